@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed before any design work. The reviewers had no part in
+writing it and were given only the statement of work and the plan. They
+worked concrete cases through it step by step (area and pins against the
+floorplan, timing budgets across the boundary and the corners, the clock and
+power plans, and the design's own hazards), recomputed its budgets and
+reported only faults that they could show with a failing case. The plan was
+then fixed, and the specification carries the fixes. Changes made to the
+architecture after that were reviewed in the same way, and their cases are
+the rows marked R2.
+
+The covering tests are the bench runs of the verification page (shown as
+``test=NAME``) and runs of the flow. A status stays pending until the test or
+run has given a result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 16 10
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - DR-1
+     - With the input saturated and ``mom_tready`` low for about ten gate
+       times, every store slot fills. After release, a header waits on
+       ``rx_`` for a slot that only the weights queued behind it can free, and
+       the input stops for good. At ``SOLVER_MACS`` = 1 the same cycle forms
+       without any output stall.
+     - serious
+     - Credit-based admission. The lane returns a credit for each freed slot,
+       and the top starts a snapshot record only with a credit, so a header
+       never waits on ``rx_``.
+     - ``test=stall`` at ``SOLVER_MACS`` = 2 and 1
+     - test written, result pending
+   * - DR-2
+     - Equal channel powers at full scale with the exponent taken from the
+       largest diagonal. At a loading factor of 0.1 a diagonal mantissa of
+       31,130 becomes 34,243, which wraps to a negative pivot (false fallback
+       and flag) or, if saturated, loses the loading.
+     - serious
+     - One guard bit in the exponent choice, and the loading factor limited
+       to [0, 1) by its register.
+     - ``test=fullscale`` with the loading factor at 0 and at its largest
+       value, bit for bit against the model
+     - test written, result pending
+   * - DR-3
+     - Records of one gate leave in any order (an all-zero gate ends its solve
+       early), but a moment record carried only the gate number. The lane has
+       no face input, and the solver's pivot flag never reached it.
+     - serious
+     - The snapshot header carries the face, the weight record ends with a
+       status beat, and word 0 of every moment record returns face, gate and
+       flags.
+     - ``test=outoforder``
+     - test written, result pending
+   * - DR-4
+     - One face's steering set takes at least 32 register writes, about 704
+       core cycles, while the solver reads the set every 1,024 cycles. Most
+       updates leave a gate solved against a mix of old and new beams, with
+       nothing to show it.
+     - serious
+     - A hold bit for each face. The solver finishes the solve it has
+       started, parks the next covariance and reports the face held. Software
+       writes the set and clears the bit.
+     - ``test=steer_update``, ``test=registers``
+     - test written, result pending
+   * - DR-5
+     - Dropping beats until the next ``snap_tlast`` loses the first good
+       record after power-up and after every reset. A record without
+       ``snap_tlast`` on beat 64 carries the next face's beats into the wrong
+       lane and overruns its slot.
+     - serious
+     - A start-of-record bit through the input FIFO. The first beat after a
+       reset starts a record, and a record that is not exactly 64 beats of
+       one face and gate ending in ``snap_tlast`` is closed, aborted and
+       counted.
+     - ``test=framing``, and a record in the first cycle after each reset in
+       ``test=reset_core``, ``test=reset_fabric``, ``test=reset_reg``
+     - test written, result pending
+   * - DR-6
+     - Inferred clock gates mapped to ``sg13g2_lgcp_1`` have no test enable,
+       and ``sg13g2_slgcp_1`` is ``dont_use`` in the kit. In shift a register
+       behind such a gate holds, and the chain flush fails. A test enable on
+       ``scan_mode`` would leave the enable logic untested in capture.
+     - serious
+     - Every gate, wrapped or inferred, is ``sg13g2_slgcp_1`` with ``SCE`` on
+       ``scan_en``, and the flow releases the cell from ``dont_use``.
+       ``scan_mode`` only bypasses the reset synchronizers.
+     - scan shift simulation through every chain of both levels, and the
+       scan check in CI that every gating cell's ``SCE`` is on ``scan_en``
+     - result pending
+   * - DR-7
+     - Counted from the clock port, ``mom_`` registers behind 3.8 ns of
+       insertion miss the 3.3-ns output delay by about 0.95 ns. The plan had
+       not said what the port budgets count from.
+     - serious
+     - Port budgets count from the mean clock arrival at the registers, and
+       the ``mom_`` registers sit at the south pins with their arrival near
+       the mean.
+     - sign-off timing of the top at the slow corner, ``mom_`` paths
+     - result pending
+   * - DR-8
+     - A 0.3-ns SRAM clock advance plus 0.2 ns of lane register spread gives
+       0.5 ns against a 0.2-ns share, 0.9 ns flat against 0.6 ns. At real
+       clock slew the SRAM input hold is up to 1.16 to 1.18 ns, not 0.85 to
+       1.08 ns.
+     - minor
+     - No clock advance. Hold is repaired with about two delay cells on each
+       SRAM input, which the cell estimates include.
+     - sign-off hold at slow and fast, and the skew script over flops and
+       SRAM clock pins
+     - result pending
+   * - DR-9
+     - 7.272 - 0.22 - 6.12 leaves 0.93 ns for an SRAM read, and the wrapper
+       flop's setup (0.38 to 0.47 ns at slow) leaves about 0.5 ns, not the
+       0.9 ns stated.
+     - minor
+     - Figure corrected. The floorplan script places every wrapper register
+       beside its SRAM's outputs.
+     - placement timing at the slow corner for every SRAM read path
+     - result pending
+   * - DR-10
+     - After uncertainty, setup, clock-to-output, skew and about 0.55 ns of
+       derate on the unshared clock path, 5.4 ns is left for link wire, not
+       the 6.3 ns that the split assumed.
+     - minor
+     - At most 1.0 ns inside the lane each way, and about 4.4 ns in the top.
+     - flat sign-off timing across both levels
+     - result pending
+   * - DR-11
+     - Metal5 runs east to west like the SRAM strips, so only TopMetal1 and
+       the strip ends cross a strip from north to south. About 300 top
+       signals crossed in the first block placement, and in the lane, where
+       TopMetal1 is grid, nothing can cross.
+     - minor
+     - TopMetal1 is kept free over the top's strips, the demultiplexer sits
+       south of them so one stream crosses, and the lane's weight SRAM is
+       outermost so its signals pass the snapshot SRAMs' ends.
+     - global route of both levels without overflow, with the congestion map
+     - result pending
+   * - R2-1
+     - A credit said that some slot was free but not in which SRAM. After one
+       aborted gate the parities no longer alternate, a header waits on
+       ``rx_`` for the other SRAM, and the weights that would free it are
+       stuck behind it.
+     - serious
+     - Per-parity credits. The lane pulses ``rx_credit[0]`` for the even-gate
+       SRAM and ``rx_credit[1]`` for the odd-gate SRAM, and the top starts a
+       record only with a credit of its gate's parity.
+     - ``test=framing``, ``test=stall``
+     - test written, result pending
+   * - R2-2
+     - A fabric reset in mid-record, with no further beat, left the record
+       open, holding that lane's ``rx_`` and the demultiplexer. The lane's
+       weights and the gates already accepted were stranded behind it.
+     - serious
+     - The demultiplexer closes the record after seeing the reset and four
+       empty FIFO cycles, or at the next beat's start-of-record bit.
+     - ``test=reset_fabric``, ``test=reset_all``
+     - test written, result pending
+   * - R2-3
+     - Flushing the input FIFO from either domain reset let one side see the
+       other's pointer step back, so the read side could take stale beats or
+       the write side overwrite unread ones.
+     - serious
+     - A fabric reset alone never moves a pointer, and beats already in the
+       FIFO are kept. The core reset resets both pointers, the write side
+       through a synchronized copy. This replaces the plan's flush on a
+       fabric reset, and the interface page states the new outcome.
+     - ``test=reset_fabric``, ``test=reset_core``, ``test=reset_all``
+     - test written, result pending
+   * - R2-4
+     - The weights' block exponent had no path from the solver to the beam
+       unit, so beam outputs came out at an unknown scale.
+     - serious
+     - Per-beam exponent ``E[b]`` in the weight record's status beat, applied
+       by the beam unit as the arithmetic page defines, so the moment record
+       has a fixed scale in units of the input LSB.
+     - ``test=workload``, ``test=fullscale``
+     - test written, result pending

@@ -1,0 +1,205 @@
+Integration notes
+=================
+
+``abf_top`` is delivered as one hard block. It contains the four face lanes,
+the shared solver, the input and output streams and the register port, and it
+needs from the chip only its three clocks, three resets, the scan pins and one
+supply pair. It is built with ``SOLVER_MACS`` = 2, which keeps the full gate
+rate. Function, ports, record formats and registers are given in the
+interface page, and sizes, budgets and the floorplan in the block's
+specification.
+
+Views
+-----
+
+The Makefile builds every view from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - layout of the top with the four lanes merged in
+   * - LEF
+     - abstract with outline, pins, supply pins and routing obstructions
+   * - Liberty
+     - boundary timing of the block, one file for each sign-off corner (slow
+       at 1.08 V and 125 C, and fast)
+   * - netlist
+     - Verilog of the top and of the lane, with the lanes as instances of
+       ``abf_lane``
+   * - SPEF
+     - extracted parasitics of both levels, one set for each corner
+   * - SDC
+     - constraints of the block for each mode, ``func`` and ``shift``
+
+Placement
+---------
+
+The outline is taken from the floorplan run, which is listed in ``runs/``.
+The block must be placed R0 or MY, so that its north pins face the snapshot
+source and the register host and its south pins face the product generator.
+It uses every routing layer up to TopMetal2 over its whole outline, so chip
+signals must route around it.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - north
+     - ``clk_core``, ``clk_fabric``, ``clk_reg``, ``rst_core_n``,
+       ``rst_fabric_n``, ``rst_reg_n``, ``snap_*``, ``reg_*``, ``scan_en``,
+       ``scan_mode``, ``scan_in[23:0]``
+   * - south
+     - ``mom_*``, ``scan_out[23:0]``
+
+Inputs are timed as driven by ``sg13g2_buf_2`` and outputs as loaded with
+10 fF. The chip should place a buffer of that strength beside each pin. The
+input and output delays that the block is closed to are in the specification,
+section Timing budgets.
+
+Clocks
+------
+
+``clk_core`` (137.5 MHz), ``clk_fabric`` (100 MHz) and ``clk_reg`` (25 MHz)
+need no phase relation, and the block synchronizes every crossing itself. The
+insertion delay from each clock pin to the registers is inside the block and
+is included in its Liberty model, so the chip balances its own tree against
+the block's pin. Clock transitions at the pins must stay within 0.4 ns.
+
+Resets and power-up
+-------------------
+
+Each reset is asserted asynchronously and released inside the block through
+its own synchronizer, so the chip needs no reset synchronizer for the block.
+The effect of each reset alone and its minimum length are in the interface
+page, section Resets.
+
+At power-up:
+
+1. Hold ``scan_en`` and ``scan_mode`` low. They stay low in functional mode.
+2. Start the three clocks.
+3. Assert ``rst_core_n``, ``rst_fabric_n`` and ``rst_reg_n`` together, with
+   the clocks running, and hold each for at least its minimum length. Four
+   ``clk_reg`` cycles cover all three.
+4. Release the resets in any order. ``snap_tready`` stays low until both the
+   core and the fabric reset are released, and a register request made
+   earlier waits until the core reset is released.
+5. Through the register port, read ``ID``, write ``DELTA``, write all 128
+   steering entries (``STEER_ADDR`` set to 0, then 128 writes of
+   ``STEER_DATA``), and then set ``ENABLE``.
+
+``ENABLE`` must come last, because the steering memory has no reset and a
+solve before step 5 would use whatever it holds.
+
+A core reset alone returns every register to its reset value, so software
+must repeat the ``DELTA`` and ``ENABLE`` writes of step 5 afterwards. The
+steering entries are kept. Records in flight are lost, and the gate numbers
+in the moment records show which. A fabric reset alone costs at most the
+record that it cuts, which is aborted and counted in ``ABORTS``.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in``, ``scan_out`` bits
+     - Chains
+     - Clock
+   * - 15:0
+     - lane chains, lane n on bits 4n+3 to 4n
+     - ``clk_core``
+   * - 21:16
+     - top chains
+     - ``clk_core``
+   * - 22
+     - top chain
+     - ``clk_fabric``
+   * - 23
+     - top chain
+     - ``clk_reg``
+
+Shift runs with ``scan_en`` and ``scan_mode`` high and every clock at
+25 MHz. ``scan_mode`` bypasses the reset synchronizers, so in test the resets
+act straight from their pins. Every chain stays in one clock domain and the
+block has no lockup latches. A chip that joins chains of different clocks
+must add its own. Every clock gate is open while ``scan_en`` is high.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``clk_reg``. The host raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, waits for
+``reg_ack``, takes ``reg_rdata`` on a read, drops ``reg_req`` and waits for
+``reg_ack`` to fall before the next access. The register map is in the
+interface page, section Register port.
+
+- ``ABORTS`` and ``RECORDS`` are read and cleared by a write. An increment
+  that meets the clearing write is lost.
+- ``FLAGS`` holds a sticky fallback flag for each face and is cleared by
+  writing ones.
+- To change ``DELTA`` at a known gate, hold every face first, so that no
+  solve is in progress while it changes.
+
+A face's steering vectors are changed under ``HOLD``:
+
+1. Read ``CONTROL``, set the face's ``HOLD`` bit, keep ``ENABLE`` and the
+   other bits, and write it back.
+2. Read ``STATUS`` until the face's ``HELD`` bit is one.
+3. Write ``STEER_ADDR`` with the face's first entry, which is the face number
+   times 32.
+4. Write the 32 entries to ``STEER_DATA``, beam 0 channel 0 first and beam 3
+   channel 7 last. The address steps after every access.
+5. Clear the face's ``HOLD`` bit.
+
+Every gate of the face is then solved against one whole set, old or new.
+While the face is held its gates are stored and wait, and the other faces go
+on. The store holds eight gates of the face, which covers an update at the
+port's rate of a few hundred nanoseconds an access. A hold kept much longer
+fills the store and stops the whole input, which resumes without loss when
+``HOLD`` is cleared. Steering writes to a face that is not held are
+performed, but a gate solved meanwhile can use a mix of old and new entries
+and is not marked.
+
+Throughput and latency
+----------------------
+
+- Each face completes one gate every 1,024 ``clk_core`` cycles, sustained,
+  which is 7.45 us. The workload run prints the measured figure as
+  ``FIGURE cycles_per_gate``.
+- The input needs 256 beats on ``snap_`` for each gate time, 64 for each
+  face, in gate-major order. A record that stops halfway holds its lane's
+  link, so the weights of that face wait behind it. The fabric should send
+  each record's 64 beats without long gaps.
+- The output carries four records of eight words for each gate time, at most
+  one word every two cycles. Records of one face leave in gate order, and
+  the faces in any order. ``mom_tready`` may be held low, and once the output
+  FIFO (32 records) is full the whole block stops, with no record lost.
+- From a record's last input beat to the last word of its moment record,
+  the cycle budget gives about 1,500 to 2,300 ``clk_core`` cycles (11 to
+  17 us) without back-pressure. This is an estimate until a run measures it.
+- An aborted record gives no moment record.
+
+Supply and grid
+---------------
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' array supply
+is joined to ``VDD`` inside. The supply pins are the TopMetal2 straps of the
+top's grid, and the chip grid joins them on TopMetal2. The block's own static
+IR drop, from these pins to any cell, stays within 3% on each rail, and the
+chip's drop up to the pins comes on top of it. The grid current density stays
+within 70% of the kit's DC electromigration limits.
+
+Status
+------
+
+The outline, chain lengths, timing, IR drop, current density, power and the
+measured throughput come from the runs in ``runs/``, and the README gives
+them against the targets. Until a full sign-off run passes at both levels,
+the README lists what is still open.
