@@ -1,0 +1,202 @@
+import math
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+UTILIZATION = 0.56
+SITE_UM = 0.48
+ROW_UM = 3.78
+MARGIN_UM = (9.6, 7.56)      # die edge to core, across and up
+SIDE_CLEARANCE_UM = 20.0     # core edge to the weight SRAM's ends
+CHANNEL_UM = 52.92           # between stacked SRAMs, 14 rows
+HALO_UM = 10.0
+MOUTH_UM = 40.0              # soft blockage reach into a channel past a strip's end
+PIN_PITCH_UM = 1.68          # four Metal3 tracks
+PIN_GAP_UM = 10.08           # between pin groups
+PIN_START_UM = 20.16         # first pin above the die's south edge
+PIN_DEPTH_UM = 1.0
+
+# South to north along the east edge
+PIN_GROUPS = [
+    ["scan_en", "scan_mode", "scan_in[*]", "scan_out[*]"],
+    ["tx_valid", "tx_ready", "tx_last", "tx_type[*]", "tx_data[*]"],
+    ["clk_core", "rst_core_n"],
+    ["rx_valid", "rx_ready", "rx_last", "rx_type[*]", "rx_credit[*]", "rx_data[*]"],
+]
+
+
+def fail(message):
+    sys.exit(f"floorplan: {message}")
+
+
+# The Tech object must outlive the design, or readDb crashes
+TECH = Tech()
+
+
+def load(path):
+    design = Design(TECH)
+    design.readDb(path)
+    return design, design.getBlock()
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def dbu(block, value):
+    return int(round(value * block.getDbUnitsPerMicron()))
+
+
+def snap(value, step):
+    return math.ceil(value / step - 1e-9) * step
+
+
+# SRAMS BY QUERY
+def srams(block):
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    weights = [inst for inst in macros if "64x64" in inst.getMaster().getName()]
+    stores = sorted((inst for inst in macros if "256x48" in inst.getMaster().getName()),
+                    key=lambda inst: "odd" in inst.getName())
+    if len(weights) != 1 or len(stores) != 2 or len(macros) != 3:
+        fail("expected one 64x64 weight SRAM and two 256x48 snapshot SRAMs, found "
+             + ", ".join(f"{inst.getName()} ({inst.getMaster().getName()})" for inst in macros))
+    return weights[0], stores
+
+
+# SIZE
+# The weight SRAM sets the width, and the height follows from the starting
+# utilization: synthesized cell area, ABC's buffers left out, plus SRAM area.
+def size(synth_db, out):
+    design, block = load(synth_db)
+    weights, stores = srams(block)
+    cells = sum(microns(block, inst.getMaster().getWidth()) * microns(block, inst.getMaster().getHeight())
+                for inst in block.getInsts()
+                if not inst.getMaster().isBlock() and not re.match(r"sg13g2_buf_", inst.getMaster().getName()))
+    macros = sum(microns(block, inst.getMaster().getWidth()) * microns(block, inst.getMaster().getHeight())
+                 for inst in [weights, *stores])
+    core_area = (cells + macros) / UTILIZATION
+    width = snap(max(microns(block, weights.getMaster().getWidth()) + 2 * SIDE_CLEARANCE_UM,
+                     math.sqrt(core_area)), SITE_UM)
+    height = snap(core_area / width, ROW_UM)
+    stack = (microns(block, weights.getMaster().getHeight())
+             + sum(microns(block, inst.getMaster().getHeight()) for inst in stores) + 2 * CHANNEL_UM)
+    if height < stack + 100:
+        fail(f"a core {height:.1f} um high leaves no room below the SRAM stack ({stack:.1f} um)")
+    die = (width + 2 * MARGIN_UM[0], height + 2 * MARGIN_UM[1])
+    with open(out, "w") as handle:
+        handle.write(f"export DIE_AREA = 0 0 {die[0]:.2f} {die[1]:.2f}\n")
+        handle.write(f"export CORE_AREA = {MARGIN_UM[0]:.2f} {MARGIN_UM[1]:.2f} "
+                     f"{MARGIN_UM[0] + width:.2f} {MARGIN_UM[1] + height:.2f}\n")
+    print(f"floorplan: cells {cells:.0f} um2, SRAMs {macros:.0f} um2, core {width:.2f} x {height:.2f} um "
+          f"at {100 * (cells + macros) / (width * height):.1f}%")
+
+
+# SRAM STACK
+# The weight SRAM is outermost at the north edge, since no layer crosses a strip
+# from north to south; its wires pass the ends of the snapshot SRAMs. All three
+# keep R0, so their pins, on the south edge, face the logic.
+def place_srams(block):
+    core = block.getCoreArea()
+    weights, stores = srams(block)
+    row = dbu(block, ROW_UM)
+    site = dbu(block, SITE_UM)
+
+    def centre_x(inst):
+        offset = (core.dx() - inst.getMaster().getWidth()) // 2
+        return core.xMin() + offset // site * site
+
+    top = core.yMax()
+    placed = []
+    for inst in [weights, *stores]:
+        y = top - inst.getMaster().getHeight()
+        if placed:
+            y = core.yMin() + (y - core.yMin()) // row * row
+        inst.setOrient("R0")
+        inst.setLocation(centre_x(inst), y)
+        inst.setPlacementStatus("FIRM")
+
+        # A halo that would leave a sliver of rows at the core edge takes it in
+        halo = dbu(block, HALO_UM)
+        box = inst.getBBox()
+        sides = [box.xMin() - core.xMin(), core.xMax() - box.xMax()]
+        left, right = (side if side < 3 * halo else halo for side in sides)
+        odb.dbBox_create(inst, left, halo, right, halo)
+        placed.append(inst)
+        top = y - dbu(block, CHANNEL_UM)
+    return placed
+
+
+# CHANNEL MOUTHS
+# The placer would fill the channels between strips, and routing then
+# overflows where they open to the sides. Soft blockages keep the logic out
+# there and leave room for buffers.
+def block_mouths(block, placed):
+    core = block.getCoreArea()
+    reach = dbu(block, MOUTH_UM)
+    for upper, lower in zip(placed, placed[1:]):
+        low = lower.getBBox().yMax()
+        high = upper.getBBox().yMin()
+        narrow = min((upper, lower), key=lambda inst: inst.getMaster().getWidth()).getBBox()
+        for x1, x2 in ((core.xMin(), narrow.xMin() + reach), (narrow.xMax() - reach, core.xMax())):
+            blockage = odb.dbBlockage_create(block, x1, low, x2, high)
+            blockage.setSoft()
+
+
+# PINS
+# Link, scan, clock and reset pins sit at the lane's inner corner, the south end
+# of the east edge, on Metal3.
+def expand(block, pattern):
+    regex = re.compile("^" + re.escape(pattern).replace(r"\*", r"(\d+)") + "$")
+    found = []
+    for bterm in block.getBTerms():
+        match = regex.match(bterm.getName())
+        if match:
+            found.append((int(match.group(1)) if match.groups() else 0, bterm))
+    if not found:
+        fail(f"no port matches {pattern}")
+    return [bterm for _, bterm in sorted(found, key=lambda item: item[0])]
+
+
+def place_pins(block):
+    tech = block.getTech()
+    layer = tech.findLayer("Metal3")
+    die = block.getDieArea()
+    half_width = layer.getWidth() // 2
+    depth = dbu(block, PIN_DEPTH_UM)
+    y = die.yMin() + dbu(block, PIN_START_UM)
+    placed = set()
+    for group in PIN_GROUPS:
+        for pattern in group:
+            for bterm in expand(block, pattern):
+                bpin = odb.dbBPin_create(bterm)
+                odb.dbBox_create(bpin, layer, die.xMax() - depth, y - half_width, die.xMax(), y + half_width)
+                bpin.setPlacementStatus("FIRM")
+                placed.add(bterm.getName())
+                y += dbu(block, PIN_PITCH_UM)
+        y += dbu(block, PIN_GAP_UM)
+    signal = {bterm.getName() for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")}
+    if signal - placed:
+        fail(f"ports without a place: {sorted(signal - placed)}")
+    if y > die.yMax() / 2:
+        fail("the pins reach past the middle of the east edge")
+    print(f"floorplan: {len(placed)} pins on the east edge up to {microns(block, y):.1f} um")
+
+
+def place(in_db, out_db):
+    design, block = load(in_db)
+    placed = place_srams(block)
+    block_mouths(block, placed)
+    place_pins(block)
+    for inst in placed:
+        box = inst.getBBox()
+        print(f"floorplan: {inst.getName()} {inst.getOrient()} at "
+              f"({microns(block, box.xMin()):.2f}, {microns(block, box.yMin()):.2f})")
+    design.writeDb(out_db)
+
+
+if __name__ == "__main__":
+    if len(sys.argv) != 4 or sys.argv[1] not in ("size", "place"):
+        fail("usage: floorplan.py size SYNTH_DB SIZE_MK | place FLOORPLAN_DB OUT_DB")
+    {"size": size, "place": place}[sys.argv[1]](sys.argv[2], sys.argv[3])
