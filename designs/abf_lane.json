@@ -2,8 +2,9 @@
   "top": "abf_lane",
   "files": [
     "rtl/common/abf_clock_gate.sv",
+    "rtl/common/abf_link_receive.sv",
+    "rtl/common/abf_link_send.sv",
     "rtl/common/abf_reset_sync.sv",
-    "rtl/common/abf_skid.sv",
     "rtl/common/abf_sram_256x48.sv",
     "rtl/common/abf_sram_256x64.sv",
     "rtl/common/abf_sram_64x64.sv",
@@ -34,8 +35,9 @@
     "top": "abf_top_tb",
     "files": [
       "rtl/common/abf_clock_gate.sv",
+      "rtl/common/abf_link_receive.sv",
+      "rtl/common/abf_link_send.sv",
       "rtl/common/abf_reset_sync.sv",
-      "rtl/common/abf_skid.sv",
       "rtl/common/abf_sram_256x48.sv",
       "rtl/common/abf_sram_256x64.sv",
       "rtl/common/abf_sram_64x64.sv",
@@ -53,6 +55,7 @@
       "rtl/top/abf_snap_in.sv",
       "rtl/top/abf_solver.sv",
       "rtl/top/abf_solver_engine.sv",
+      "rtl/top/abf_solver_multiplier.sv",
       "rtl/top/abf_solver_readout.sv",
       "rtl/top/abf_top.sv",
       "tb/abf_top_tb.sv"

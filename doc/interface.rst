@@ -201,9 +201,16 @@ Link between top and lane
 -------------------------
 
 Each lane has a link from the top (``rx_``) and a link to the top (``tx_``),
-both 64 bits with valid and ready. A beat moves on a cycle with valid and
-ready high. Valid, data, type and last never change while valid is high and
-ready is low. Records are never interleaved on a link.
+both 64 bits with valid and ready. Every link signal is driven by a flop and
+captured by a flop, with no logic between the flop and the lane port, so the
+handshake has a latency. The receiver drives ready from a flop, and the sender
+samples it into a flop. The sender raises valid only in a cycle that follows a
+cycle in which it saw ready high, and a beat moves on every cycle in which
+valid is high. The receiver therefore lowers ready while it has no room for
+the beats that can still arrive (two cycles of them after ready falls). With a
+five-entry receive buffer a link carries about 0.83 beats a cycle, which is
+more than the 0.73 beats a core cycle that the snapshot input can deliver.
+Records are never interleaved on a link.
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +426,10 @@ reset of one domain alone does this:
    * - ``rst_fabric_n``
      - 4 cycles of ``clk_fabric``
      - The snapshot input register and the write side of the input FIFO
-       return to idle, and ``snap_tready`` is low. Beats already in the FIFO
+       return to idle, and ``snap_tready`` is low from the third
+       ``clk_fabric`` edge after the reset falls at the latest, until at
+       least two edges after it rises. A beat accepted before ``snap_tready`` falls belongs to the
+       record that the reset cuts. Beats already in the FIFO
        are kept, and a record whose last beat was accepted at least four
        ``clk_fabric`` cycles before the reset fell is kept whole. A record that
        was cut is aborted at its lane and counted. Nothing else changes.
