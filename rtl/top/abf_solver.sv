@@ -1,0 +1,598 @@
+// Shared solver: covariance intake, working banks, steering memory, solve engines and weight records.
+module abf_solver #(
+  parameter int SOLVER_MACS = 2
+) (
+  input  logic             clk_core,
+  input  logic             rst_core_n,
+  input  logic             scan_en,
+  input  logic [3:0]       cov_valid,
+  output logic [3:0]       cov_ready,
+  input  logic [3:0][63:0] cov_data,
+  input  logic [3:0]       cov_last,
+  output logic [3:0]       weight_valid,
+  input  logic [3:0]       weight_ready,
+  output logic [3:0][63:0] weight_data,
+  output logic [3:0]       weight_last,
+  input  logic [15:0]      delta,
+  input  logic [3:0]       hold,
+  output logic [3:0]       held,
+  output logic [3:0]       fallback_pulse,
+  input  logic             steer_request,
+  input  logic             steer_write,
+  input  logic [6:0]       steer_index,
+  input  logic [31:0]      steer_write_data,
+  output logic             steer_done,
+  output logic [31:0]      steer_read_data
+);
+
+  localparam int ENGINES = SOLVER_MACS;
+
+  typedef enum logic [1:0] {
+    SLOT_FREE,
+    SLOT_FILLING,
+    SLOT_FULL,
+    SLOT_SOLVING
+  } slot_state_t;
+
+  // INTAKE
+  // Lane n fills slot n / 2 of bank n % 2, so lanes 0 and 2 share bank A and lanes 1 and 3 bank B.
+  slot_state_t [3:0]       slot_state;
+  logic [3:0][15:0]        slot_gate;
+  logic [3:0][1:0]         slot_face;
+  logic [3:0][17:0]        slot_trace;
+  logic [3:0][4:0]         beat_count;
+  logic [3:0]              last_seen;
+  logic [3:0]              buffer_valid;
+  logic [3:0][63:0]        buffer_data;
+  logic [3:0][4:0]         buffer_word;
+  logic [3:0]              intake_grant;
+
+  function automatic logic signed [17:0] diagonal_sum(input logic [4:0] word, input logic [63:0] data);
+    logic signed [15:0] low;
+    logic signed [15:0] high;
+    low  = data[15:0];
+    high = data[47:32];
+    case (word)
+      5'd0, 5'd4, 5'd13, 5'd15: return 18'(low);
+      5'd7, 5'd10, 5'd16, 5'd17: return 18'(high);
+      default: return '0;
+    endcase
+  endfunction
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_intake
+    logic accept;
+    logic [4:0] data_word;
+
+    assign cov_ready[lane] = (slot_state[lane] == SLOT_FREE || slot_state[lane] == SLOT_FILLING)
+                             && !buffer_valid[lane];
+    assign accept          = cov_valid[lane] && cov_ready[lane];
+    assign data_word       = beat_count[lane] - 5'd1;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        slot_gate[lane]    <= '0;
+        slot_face[lane]    <= '0;
+        slot_trace[lane]   <= '0;
+        beat_count[lane]   <= '0;
+        last_seen[lane]    <= 1'b0;
+        buffer_valid[lane] <= 1'b0;
+        buffer_data[lane]  <= '0;
+        buffer_word[lane]  <= '0;
+      end else begin
+        if (intake_grant[lane]) begin
+          buffer_valid[lane] <= 1'b0;
+        end
+        if (accept) begin
+          if (beat_count[lane] == 5'd0) begin
+            slot_gate[lane]  <= cov_data[lane][15:0];
+            slot_face[lane]  <= cov_data[lane][17:16];
+            slot_trace[lane] <= '0;
+            beat_count[lane] <= 5'd1;
+          end else begin
+            buffer_valid[lane] <= 1'b1;
+            buffer_data[lane]  <= cov_data[lane];
+            buffer_word[lane]  <= data_word;
+            slot_trace[lane]   <= slot_trace[lane] + diagonal_sum(data_word, cov_data[lane]);
+            beat_count[lane]   <= beat_count[lane] + 5'd1;
+          end
+          if (cov_last[lane]) begin
+            beat_count[lane] <= '0;
+            last_seen[lane]  <= 1'b1;
+          end
+        end else if (last_seen[lane] && (!buffer_valid[lane] || intake_grant[lane])) begin
+          last_seen[lane] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // STEERING MEMORY AND REGISTER ACCESS
+  logic        steer_enable;
+  logic        steer_sram_write;
+  logic [5:0]  steer_address;
+  logic [63:0] steer_sram_data;
+  logic [63:0] steer_mask;
+  logic [63:0] steer_sram_read;
+  logic [1:0]  copy_steer_request;
+  logic [1:0]  copy_steer_grant;
+  logic [1:0][5:0] copy_steer_address;
+  logic        access_issue;
+  logic        access_armed;
+  logic [1:0]  access_stage;
+  logic        access_half;
+
+  assign copy_steer_grant[0] = copy_steer_request[0];
+  assign copy_steer_grant[1] = copy_steer_request[1] && !copy_steer_request[0];
+  assign access_issue        = steer_request && access_armed && (copy_steer_request == 2'b00);
+
+  always_comb begin
+    steer_enable     = access_issue || (|copy_steer_request);
+    steer_sram_write = 1'b0;
+    steer_address    = steer_index[6:1];
+    steer_sram_data  = {steer_write_data, steer_write_data};
+    steer_mask       = steer_index[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    if (copy_steer_grant[0]) begin
+      steer_address = copy_steer_address[0];
+    end else if (copy_steer_grant[1]) begin
+      steer_address = copy_steer_address[1];
+    end else begin
+      steer_sram_write = steer_write;
+    end
+  end
+
+  abf_sram_64x64 u_steering (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .enable    (steer_enable),
+    .write     (steer_sram_write),
+    .address   (steer_address),
+    .write_data(steer_sram_data),
+    .write_mask(steer_mask),
+    .read_data (steer_sram_read)
+  );
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      access_armed <= 1'b1;
+      access_stage <= '0;
+      access_half  <= 1'b0;
+    end else begin
+      access_stage <= {access_stage[0], access_issue};
+      if (access_issue) begin
+        access_armed <= 1'b0;
+        access_half  <= steer_index[0];
+      end else if (!steer_request && access_stage == 2'b00) begin
+        access_armed <= 1'b1;
+      end
+    end
+  end
+
+  assign steer_done      = access_stage[1];
+  assign steer_read_data = access_half ? steer_sram_read[63:32] : steer_sram_read[31:0];
+
+  // JOBS
+  logic [ENGINES-1:0]            job_active;
+  logic [ENGINES-1:0]            job_start;
+  logic [ENGINES-1:0][1:0]       job_lane;
+  logic [ENGINES-1:0]            job_bank;
+  logic [ENGINES-1:0][1:0]       engine_face;
+  logic [ENGINES-1:0][1:0]       round_robin;
+  logic [1:0]                    bank_in_use;
+  logic [ENGINES-1:0]            starting;
+  logic [33:0]                   load_product;
+  logic [17:0]                   start_trace;
+  logic [ENGINES-1:0][1:0]       chosen_lane;
+
+  logic [ENGINES-1:0]            engine_done;
+  logic [ENGINES-1:0]            engine_fallback;
+  logic [ENGINES-1:0][3:0][7:0]  engine_exponent;
+  logic [ENGINES-1:0][3:0]       engine_zero;
+  logic [ENGINES-1:0][31:0][3:0] engine_shift;
+  logic [ENGINES-1:0]            engine_read_request;
+  logic [ENGINES-1:0][5:0]       engine_read_address;
+  logic [ENGINES-1:0]            engine_read_grant;
+  logic [ENGINES-1:0][63:0]      engine_read_data;
+  logic [ENGINES-1:0]            engine_write_request;
+  logic [ENGINES-1:0][5:0]       engine_write_address;
+  logic [ENGINES-1:0][63:0]      engine_write_data;
+  logic [ENGINES-1:0][63:0]      engine_write_mask;
+  logic [ENGINES-1:0]            engine_steering_ready;
+  logic [ENGINES-1:0]            engine_rsqrt_request;
+  logic [ENGINES-1:0][29:0]      engine_rsqrt_pivot;
+  logic [ENGINES-1:0][3:0]       engine_rsqrt_half_width;
+  logic [ENGINES-1:0]            engine_rsqrt_grant;
+  logic [ENGINES-1:0]            engine_recip_request;
+  logic [ENGINES-1:0][14:0]      engine_recip_mantissa;
+  logic [ENGINES-1:0][1:0]       engine_recip_beam;
+  logic [ENGINES-1:0]            engine_recip_grant;
+
+  logic [1:0]                    readout_busy;
+  logic [1:0]                    copy_active;
+  logic [1:0][63:0]              bank_read;
+  logic [1:0]                    bank_engine_grant;
+
+  logic                          rsqrt_valid;
+  logic                          rsqrt_tag;
+  logic [14:0]                   rsqrt_result;
+  logic                          recip_valid;
+  logic [2:0]                    recip_tag;
+  logic [14:0]                   recip_result;
+  logic                          rsqrt_choice;
+  logic                          recip_choice;
+
+  always_comb begin
+    bank_in_use = '0;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (job_active[engine]) begin
+        bank_in_use[job_bank[engine]] = 1'b1;
+      end
+    end
+  end
+
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_job
+    logic       found;
+    logic [1:0] chosen;
+
+    // Lanes of the engine's bank, or every lane with a single engine, taken in turn
+    always_comb begin
+      found  = 1'b0;
+      chosen = '0;
+      for (int offset = 0; offset < 4; offset++) begin
+        logic [1:0] candidate;
+        candidate = round_robin[engine] + 2'(offset);
+        if (!found && slot_state[candidate] == SLOT_FULL && !hold[slot_face[candidate]]
+            && (ENGINES == 1 || candidate[0] == 1'(engine))
+            && !bank_in_use[candidate[0]] && !readout_busy[candidate[0]] && !copy_active[candidate[0]]) begin
+          found  = 1'b1;
+          chosen = candidate;
+        end
+      end
+    end
+
+    // One start a cycle, so that the engines can share the loading multiplier
+    assign starting[engine] = !job_active[engine] && found && (engine == 0 || !starting[0]);
+    assign chosen_lane[engine] = chosen;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        job_active[engine]  <= 1'b0;
+        job_start[engine]   <= 1'b0;
+        job_lane[engine]    <= '0;
+        job_bank[engine]    <= 1'b0;
+        engine_face[engine] <= '0;
+        round_robin[engine] <= '0;
+      end else begin
+        job_start[engine] <= 1'b0;
+        if (starting[engine]) begin
+          job_active[engine]  <= 1'b1;
+          job_start[engine]   <= 1'b1;
+          job_lane[engine]    <= chosen;
+          job_bank[engine]    <= chosen[0];
+          engine_face[engine] <= slot_face[chosen];
+          round_robin[engine] <= chosen + 2'd1;
+        end else if (engine_done[engine]) begin
+          job_active[engine] <= 1'b0;
+        end
+      end
+    end
+
+    assign engine_steering_ready[engine] = !copy_active[job_bank[engine]];
+
+    abf_solver_engine u_engine (
+      .clk_core        (clk_core),
+      .rst_core_n      (rst_core_n),
+      .scan_en         (scan_en),
+      .start           (job_start[engine]),
+      .slot_base       (job_lane[engine][1] ? 6'd18 : 6'd0),
+      .load_product    (load_product),
+      .steering_ready  (engine_steering_ready[engine]),
+      .done            (engine_done[engine]),
+      .fallback        (engine_fallback[engine]),
+      .exponent        (engine_exponent[engine]),
+      .zero_beam       (engine_zero[engine]),
+      .shift           (engine_shift[engine]),
+      .read_request    (engine_read_request[engine]),
+      .read_address    (engine_read_address[engine]),
+      .read_grant      (engine_read_grant[engine]),
+      .read_data       (engine_read_data[engine]),
+      .write_request   (engine_write_request[engine]),
+      .write_address   (engine_write_address[engine]),
+      .write_data      (engine_write_data[engine]),
+      .write_mask      (engine_write_mask[engine]),
+      .rsqrt_request   (engine_rsqrt_request[engine]),
+      .rsqrt_pivot     (engine_rsqrt_pivot[engine]),
+      .rsqrt_half_width(engine_rsqrt_half_width[engine]),
+      .rsqrt_grant     (engine_rsqrt_grant[engine]),
+      .rsqrt_valid     (rsqrt_valid && rsqrt_tag == 1'(engine)),
+      .rsqrt_result    (rsqrt_result),
+      .recip_request   (engine_recip_request[engine]),
+      .recip_mantissa  (engine_recip_mantissa[engine]),
+      .recip_beam_index(engine_recip_beam[engine]),
+      .recip_grant     (engine_recip_grant[engine]),
+      .recip_valid     (recip_valid && recip_tag[0] == 1'(engine)),
+      .recip_result    (recip_result),
+      .recip_result_beam(recip_tag[2:1])
+    );
+  end
+
+  // LOADING
+  // The engine picks up trace times delta two cycles after its start, the trace being taken at selection.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      start_trace <= '0;
+    end else begin
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        if (starting[engine]) begin
+          start_trace <= slot_trace[chosen_lane[engine]];
+        end
+      end
+    end
+  end
+
+  abf_solver_multiplier #(
+    .A_WIDTH (18),
+    .B_WIDTH (16),
+    .A_SIGNED(1'b0),
+    .B_SIGNED(1'b0)
+  ) u_load (
+    .clk    (clk_core),
+    .rst_n  (rst_core_n),
+    .a      (start_trace),
+    .b      (delta),
+    .product(load_product)
+  );
+
+  // SLOT STATE
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      slot_state <= {4{SLOT_FREE}};
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (cov_valid[lane] && cov_ready[lane] && slot_state[lane] == SLOT_FREE) begin
+          slot_state[lane] <= SLOT_FILLING;
+        end
+        if (slot_state[lane] == SLOT_FILLING && last_seen[lane] && (!buffer_valid[lane] || intake_grant[lane])) begin
+          slot_state[lane] <= SLOT_FULL;
+        end
+      end
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        if (job_start[engine]) begin
+          slot_state[job_lane[engine]] <= SLOT_SOLVING;
+        end
+        if (engine_done[engine]) begin
+          slot_state[job_lane[engine]] <= SLOT_FREE;
+        end
+      end
+    end
+  end
+
+  // HOLD, FALLBACK
+  always_comb begin
+    held           = hold;
+    fallback_pulse = '0;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      if (job_active[engine]) begin
+        held[engine_face[engine]] = 1'b0;
+      end
+      if (engine_done[engine] && engine_fallback[engine]) begin
+        fallback_pulse[engine_face[engine]] = 1'b1;
+      end
+    end
+  end
+
+  // SHARED RECIPROCAL SQUARE ROOT AND RECIPROCAL
+
+  always_comb begin
+    engine_rsqrt_grant = '0;
+    engine_recip_grant = '0;
+    rsqrt_choice       = 1'b0;
+    recip_choice       = 1'b0;
+    if (engine_rsqrt_request[0]) begin
+      engine_rsqrt_grant[0] = 1'b1;
+    end else if (ENGINES > 1 && engine_rsqrt_request[ENGINES-1]) begin
+      engine_rsqrt_grant[ENGINES-1] = 1'b1;
+      rsqrt_choice                  = 1'b1;
+    end
+    if (engine_recip_request[0]) begin
+      engine_recip_grant[0] = 1'b1;
+    end else if (ENGINES > 1 && engine_recip_request[ENGINES-1]) begin
+      engine_recip_grant[ENGINES-1] = 1'b1;
+      recip_choice                  = 1'b1;
+    end
+  end
+
+  abf_rsqrt #(
+    .TAG_WIDTH(1)
+  ) u_rsqrt (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
+    .request     (|engine_rsqrt_request),
+    .pivot       (engine_rsqrt_pivot[rsqrt_choice]),
+    .half_width  (engine_rsqrt_half_width[rsqrt_choice]),
+    .request_tag (rsqrt_choice),
+    .result_valid(rsqrt_valid),
+    .result_tag  (rsqrt_tag),
+    .result      (rsqrt_result)
+  );
+
+  abf_recip #(
+    .TAG_WIDTH(3)
+  ) u_recip (
+    .clk         (clk_core),
+    .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
+    .request     (|engine_recip_request),
+    .mantissa    (engine_recip_mantissa[recip_choice]),
+    .request_tag ({engine_recip_beam[recip_choice], recip_choice}),
+    .result_valid(recip_valid),
+    .result_tag  (recip_tag),
+    .result      (recip_result)
+  );
+
+  // WORKING BANKS
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    localparam int ENGINE = (ENGINES == 1) ? 0 : bank;
+
+    logic        engine_here;
+    logic        sram_enable;
+    logic        sram_write;
+    logic [5:0]  sram_address;
+    logic [63:0] sram_data;
+    logic [63:0] sram_mask;
+    logic [63:0] sram_read;
+
+    logic [5:0]  copy_write_address;
+    logic [3:0]  copy_word;
+    logic [63:0] copy_buffer;
+    logic        copy_buffer_valid;
+    logic [4:0]  copy_count;
+    logic [1:0]  copy_stage;
+    logic [1:0]  copy_face;
+    logic        copy_grant;
+    logic        grant_low;
+    logic        grant_high;
+    logic        engine_grant;
+
+    logic        readout_request;
+    logic [5:0]  readout_address;
+    logic        readout_grant;
+    logic [63:0] readout_data;
+    logic        readout_valid;
+    logic        readout_last;
+    logic [1:0]  readout_lane;
+    logic        readout_ready;
+
+    assign engine_here = job_active[ENGINE] && job_bank[ENGINE] == 1'(bank);
+
+    // Port order: engine write, steering copy, intake of each lane, weight record, engine read
+    always_comb begin
+      grant_low              = 1'b0;
+      grant_high             = 1'b0;
+      engine_grant           = 1'b0;
+      copy_grant             = 1'b0;
+      readout_grant          = 1'b0;
+      sram_enable            = 1'b1;
+      sram_write             = 1'b1;
+      sram_address           = engine_write_address[ENGINE];
+      sram_data              = engine_write_data[ENGINE];
+      sram_mask              = engine_write_mask[ENGINE];
+      if (engine_here && engine_write_request[ENGINE]) begin
+      end else if (copy_buffer_valid) begin
+        copy_grant   = 1'b1;
+        sram_address = copy_write_address;
+        sram_data    = copy_buffer;
+        sram_mask    = '1;
+      end else if (buffer_valid[bank]) begin
+        grant_low          = 1'b1;
+        sram_address       = 6'(buffer_word[bank]);
+        sram_data          = buffer_data[bank];
+        sram_mask          = '1;
+      end else if (buffer_valid[bank + 2]) begin
+        grant_high             = 1'b1;
+        sram_address           = 6'd18 + 6'(buffer_word[bank + 2]);
+        sram_data              = buffer_data[bank + 2];
+        sram_mask              = '1;
+      end else if (readout_request) begin
+        readout_grant = 1'b1;
+        sram_write    = 1'b0;
+        sram_address  = readout_address;
+      end else begin
+        sram_write   = 1'b0;
+        sram_address = engine_read_address[ENGINE];
+        sram_enable  = engine_here && engine_read_request[ENGINE];
+        engine_grant = engine_here;
+      end
+    end
+
+    assign intake_grant[bank]      = grant_low;
+    assign intake_grant[bank + 2]  = grant_high;
+    assign bank_engine_grant[bank] = engine_grant;
+    assign bank_read[bank]         = sram_read;
+
+    abf_sram_64x64 u_bank (
+      .clk       (clk_core),
+      .rst_n     (rst_core_n),
+      .enable    (sram_enable),
+      .write     (sram_write),
+      .address   (sram_address),
+      .write_data(sram_data),
+      .write_mask(sram_mask),
+      .read_data (sram_read)
+    );
+
+    // STEERING COPY
+    // The face's 16 steering words go to the vector area one at a time, ahead of the forward solve.
+    assign copy_active[bank]         = (copy_count != 5'd16) || copy_buffer_valid || (copy_stage != 2'b00);
+    assign copy_steer_request[bank]  = (copy_count != 5'd16) && !copy_buffer_valid && (copy_stage == 2'b00);
+    assign copy_steer_address[bank]  = {copy_face, copy_count[3:0]};
+    assign copy_word                 = copy_count[3:0] - 4'd1;
+    assign copy_write_address        = 6'd36 + 6'(copy_word);
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        copy_count        <= 5'd16;
+        copy_stage        <= '0;
+        copy_buffer       <= '0;
+        copy_buffer_valid <= 1'b0;
+        copy_face         <= '0;
+      end else begin
+        copy_stage <= {copy_stage[0], copy_steer_grant[bank]};
+        if (copy_steer_grant[bank]) begin
+          copy_count <= copy_count + 5'd1;
+        end
+        if (copy_stage[1]) begin
+          copy_buffer       <= steer_sram_read;
+          copy_buffer_valid <= 1'b1;
+        end else if (copy_grant) begin
+          copy_buffer_valid <= 1'b0;
+        end
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          if (job_start[engine] && job_bank[engine] == 1'(bank)) begin
+            copy_count <= '0;
+            copy_face  <= engine_face[engine];
+          end
+        end
+      end
+    end
+
+    // WEIGHT RECORD
+    abf_solver_readout u_readout (
+      .clk_core     (clk_core),
+      .rst_core_n   (rst_core_n),
+      .load         (engine_done[ENGINE] && job_bank[ENGINE] == 1'(bank)),
+      .load_lane    (job_lane[ENGINE]),
+      .load_gate    (slot_gate[job_lane[ENGINE]]),
+      .load_face    (engine_face[ENGINE]),
+      .load_fallback(engine_fallback[ENGINE]),
+      .load_exponent(engine_exponent[ENGINE]),
+      .load_zero    (engine_zero[ENGINE]),
+      .load_shift   (engine_shift[ENGINE]),
+      .busy         (readout_busy[bank]),
+      .lane         (readout_lane),
+      .read_request (readout_request),
+      .read_address (readout_address),
+      .read_grant   (readout_grant),
+      .read_data    (sram_read),
+      .out_valid    (readout_valid),
+      .out_ready    (readout_ready),
+      .out_data     (readout_data),
+      .out_last     (readout_last)
+    );
+
+    assign readout_ready = weight_ready[{readout_lane[1], 1'(bank)}];
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_weight
+      assign weight_valid[2 * slot + bank] = readout_valid && readout_lane[1] == 1'(slot);
+      assign weight_data[2 * slot + bank]  = readout_data;
+      assign weight_last[2 * slot + bank]  = readout_last;
+    end
+  end
+
+  // ENGINE READ PORTS
+  for (genvar engine = 0; engine < ENGINES; engine++) begin : g_engine_port
+    assign engine_read_grant[engine] = bank_engine_grant[job_bank[engine]];
+    assign engine_read_data[engine]  = bank_read[job_bank[engine]];
+  end
+
+endmodule
