@@ -391,3 +391,207 @@ no more than a few gates are in flight at the trigger.
      - 24
      - 0
      - gates 1 to 4 of faces 1 and 3 are all zero, so those faces finish before faces 0 and 2
+
+Testbench
+---------
+
+The testbench ``tb/abf_top_tb.sv`` drives ``abf_top`` at its ports only. It
+was written from the interface and arithmetic pages of the specification, and
+it takes the input beats and the expected moment records from the top-level
+cases above. Each run is chosen by ``+test=NAME`` (with ``+seed=N`` where it
+draws random points) and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and
+the first error. The workload run also prints ``FIGURE cycles_per_gate N``.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+- ``clk_core`` runs at ``+period_ns`` (7.272 ns when it is absent),
+  ``clk_fabric`` at 10 ns and ``clk_reg`` at 40 ns, with unrelated phases.
+- At power-up the three resets are asserted together for 250 ns. Every later
+  reset is held for exactly its minimum length: 40 ns for ``rst_core_n`` and
+  ``rst_fabric_n``, 160 ns for ``rst_reg_n``.
+- Ports are sampled at the clock edge and driven 0.2 ns after it. A
+  nonblocking assignment in an initial block runs as a blocking one in
+  Verilator, so driving at the edge would race with the design's flops.
+
+Stimulus
+~~~~~~~~
+
+- The snapshot driver plays a case's beat stream with its idle cycles and
+  holds each beat until it is taken. A fabric reset that the case asks for is
+  placed at a random point at least four ``clk_fabric`` cycles after the last
+  beat was taken.
+- Runs that need more traffic than a case holds send its records again under
+  new gate numbers. Their expected records differ only in the gate field of
+  word 0, because the gate number takes no part in the arithmetic.
+- A reset of either side of the input FIFO ends the upstream's record. The
+  driver drops the rest of a record that the reset cut, and it offers the
+  first beat of the next record before ``snap_tready`` rises, so that the beat
+  is taken in the first cycle in which ``snap_tready`` is high.
+- The register host makes one four-phase access at a time. After
+  ``rst_reg_n`` it raises its next request at the instant of the release.
+- ``mom_tready`` is held high, held low for a stall, or toggled in random
+  bursts of up to 2,500 cycles low.
+
+Checks
+~~~~~~
+
+- Every moment record is matched by the face and gate in its word 0. It must
+  equal the model's record or its alternative, bit for bit. An unknown key, a
+  second copy and a record that a reset or a framing error removed all fail,
+  and every expected record must arrive. Records of one face must leave in
+  the order in which their snapshot records went in.
+- At a core reset, every record that had a beat taken and had not come out
+  is lost, and it must not appear later. At a fabric reset, a record that was
+  cut must not appear and counts one abort.
+- ``ABORTS``, ``RECORDS``, ``FLAGS`` and ``STATUS`` are read at the end of
+  each phase of a run and compared with what the scoreboard saw.
+- At the ports: ``mom_`` holds its word while ``mom_tready`` is low,
+  ``mom_tlast`` is on word 7 only, ``snap_tready`` is low at every
+  ``clk_fabric`` edge while either reset of the FIFO is asserted,
+  ``mom_tvalid`` is low while ``rst_core_n`` is, and ``reg_ack`` is low while
+  ``rst_reg_n`` is. ``reg_ack`` never rises without a request or while
+  ``rst_core_n`` is asserted, and never falls while the request is high.
+- A run fails when nothing moves on the input or the output for 20,000 core
+  cycles while records are still expected, and a watchdog ends every run at a
+  fixed simulated time.
+
+The throughput figure is taken from the arrival cycles of the records in the
+workload run. The first four records of each face carry the pipeline fill and
+are skipped. The figure is the largest, over the faces, of the mean interval
+between the remaining eight records of a face, rounded up, and the run fails
+above 1,024 cycles.
+
+Where the specification leaves a point open, the testbench takes these
+readings:
+
+- A register access is pending from the rise of ``reg_req`` until
+  ``reg_ack`` rises. A write pending when ``rst_core_n`` asserts must take
+  effect after the reset, so the register reads the written value, and its
+  ``reg_ack`` must not rise while the reset is asserted.
+- A beat taken less than two ``clk_fabric`` cycles before a fabric or core
+  reset may still sit in the snapshot input register, which the reset
+  clears. A record whose last beat is that close to a fabric reset may
+  therefore come out or be aborted, and a core reset may leave one abort
+  from such a beat.
+- While ``ENABLE`` is low the demultiplexer starts no record, and the input
+  waits. No record is dropped.
+- Bits of a register beyond its named fields are not checked.
+
+``tests/run_bench.sh`` builds the testbench with Verilator in
+``build/bench`` and runs every plusargs entry of the design file, or only
+the runs named on its command line. With no arguments it also builds a
+second model with ``SOLVER_MACS`` = 1 and runs ``+test=stall`` on it. The
+testbench passes no parameter to ``abf_top``, so that model is built from a
+copy of the top with the other default. The script takes the SRAM models
+from the PDK, with ``FUNCTIONAL`` defined, and a behavioural model of the
+clock gate cell.
+
+Test plan
+---------
+
+The runs below are the design file's bench entries. Together they take about
+11 s in Verilator on the RTL, after a build of about 2 minutes. The review
+cases DR-6 to DR-11 concern scan, timing and layout, and are covered by the
+scan shift simulation and the sign-off runs rather than by this testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 34 20
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - Case ``workload``, 48 records gate-major at the full input rate, with
+       ``mom_tready`` high
+     - Every record, and at most 1,024 core cycles per gate and face in
+       steady state (``FIGURE cycles_per_gate``)
+     - Throughput, R2-4, activity for power
+   * - ``stall``
+     - Case ``stall`` twice, 96 records. ``mom_tready`` goes low 3,000
+       cycles after the first beat is taken, for the case's 12,000 cycles and
+       on until the input has stood still for 1,024 ``clk_fabric`` cycles,
+       then high
+     - The stall reaches ``snap_tready``. After release every record comes
+       out once and matches, and the block never stops moving. Also run at
+       ``SOLVER_MACS`` = 1 by ``tests/run_bench.sh``
+     - DR-1, R2-1
+   * - ``fullscale``
+     - Cases ``fullscale_delta0`` and then ``fullscale_deltamax``, with
+       ``DELTA`` written in between
+     - Every record bit for bit, the fallback flag of the constant gate at
+       ``delta`` 0 and none at 0xFFFF
+     - DR-2
+   * - ``outoforder``
+     - Case ``outoforder``, with ``HOLD`` of face 0 set after the second
+       record for 3,000 cycles once ``HELD`` reads one
+     - Face, gate and flags of every record, order within each face, at least
+       one record that leaves after a record of a later gate, ``FLAGS``
+     - DR-3
+   * - ``steer_update``
+     - Case ``steer_update``. ``HOLD`` is set when the trigger beat is taken,
+       the 32 new entries are written once ``HELD`` reads one, and ``HOLD`` is
+       cleared, with the input running
+     - Every gate of the face matches one whole set, and no gate uses the old
+       set after an earlier one used the new set
+     - DR-4
+   * - ``framing``
+     - Case ``framing``, then five 10-beat records of face 0 ending in
+       ``snap_tlast`` at even gates, more than the lane's even slots, then two
+       good even-gate records of face 0
+     - Only good records come out, ``ABORTS`` reads 15 and ``RECORDS`` 22
+     - DR-5, R2-1
+   * - ``reset_core``
+     - 48 records. At a random point after the second record a ``DELTA``
+       write starts, and ``rst_core_n`` asserts 1 to 60 ns after its request
+     - Lost records never appear. The write completes once after the reset
+       and ``DELTA`` reads its value, every other register reads its reset
+       value, and the record offered as ``snap_tready`` rises is taken then
+       and comes out. Traffic after the reset matches
+     - DR-5, R2-3, core reset alone
+   * - ``reset_fabric``
+     - Case ``fabric_reset``, then 16 records with ``rst_fabric_n`` asserted
+       at a random beat, then 40 records with ``rst_fabric_n`` asserted in
+       mid-record while the input has stood still for 64 cycles, so that the
+       first beat after the reset meets the cut record in the FIFO
+     - ``ABORTS`` reads the case's count, then the count of cut records.
+       Whole records are kept, the record offered as ``snap_tready`` rises
+       comes out, ``DELTA`` and ``CONTROL`` are kept
+     - DR-5, R2-2, R2-3, fabric reset alone
+   * - ``reset_reg``
+     - 16 records. A ``STEER_DATA`` write that rewrites an entry with its own
+       value is cut by ``rst_reg_n`` at a random point, and ``STEER_ADDR`` is
+       read in the first ``clk_reg`` cycle after the release
+     - The write took effect at most once (``STEER_ADDR`` moved by 0 or 1),
+       ``CONTROL``, ``DELTA``, ``RECORDS`` and eight steering entries are
+       kept, and the traffic is unaffected
+     - DR-5, register reset alone
+   * - ``reset_all``
+     - The three resets together in mid-traffic, each at its minimum length,
+       with ``ID`` read in the first ``clk_reg`` cycle after. Then sweeps: a
+       core reset at every core cycle of a ``DELTA`` write, a register reset
+       at every core cycle of a ``STEER_DATA`` write, and a fabric reset and
+       then a core reset at 0 to 12 core cycles after a record's last beat
+       has been taken
+     - Reset values, traffic after the resets, the write outcome of each
+       sweep step (a write pending at a core reset reads back, a completed
+       one reads zero, a write cut by a register reset counts at most once),
+       and after each core reset a record that must come out
+     - R2-2, R2-3, resets together and at every cycle of a crossing
+   * - ``registers``
+     - Every register after power-up, writes to every register and to unused
+       indices, the steering window, ``ENABLE`` low for 4,000 cycles with
+       records waiting, case ``zero``, one aborted record
+     - Reset values, RW and RO, unused indices read zero and change nothing,
+       ``STEER_ADDR`` increments and wraps at 128, 128 entries read back,
+       ``HELD`` of idle held faces, no record while ``ENABLE`` is low,
+       fallback flags in the records and in ``FLAGS``, ``FLAGS`` cleared by
+       writing one, ``RECORDS`` and ``ABORTS`` cleared by a write
+     - DR-4
+   * - ``random``
+     - Case ``stall`` under new gate numbers, with 0 to 3 more idle cycles
+       before every beat and ``mom_tready`` in random bursts
+     - Every record once and matching, order within each face
+     - DR-1
