@@ -508,7 +508,7 @@ module abf_solver_engine (
     end
   end
 
-  // Back solve counts its own rows; every forward write has landed once the last beam was normalized
+  // The back solve counts its own rows. Every forward write has landed once the last beam is normalized.
   logic back_start;
 
   assign back_start   = (phase == PH_SCALE) && issue && (beam == 2'd3) && (column == 3'd7);
@@ -579,7 +579,7 @@ module abf_solver_engine (
           end
         end
 
-        // The forward solve starts once the last pivot has its rsqrt: its results reach the finish
+        // The forward solve starts once the last pivot has its rsqrt, so its results reach the finish
         // stages only after the last column entry has left the queue.
         PH_WAIT_FORWARD: begin
           if (fallback_found) begin
@@ -1118,7 +1118,7 @@ module abf_solver_engine (
     end
   end
 
-  // FINISH 1: PIVOT, COLUMN ROUNDING, WIDTH OF THE SUM
+  // FINISH 1: PIVOT AND WIDTH OF THE SUM
   logic [5:0]         acc_bits;
   logic [3:0]         pivot_half_width;
   logic [5:0]         pivot_bits;

@@ -4,17 +4,20 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${SOLVER_BUILD:-$root/build/solver}
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 status=0
 
 for macs in ${SOLVER_MACS_LIST:-2 1}; do
   out=$build/unit_macs$macs
   mkdir -p "$out"
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+  # Kit models of the clock gate cell and the SRAM macro, read where they are installed
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -j 4 \
     +define+FUNCTIONAL -GSOLVER_MACS=$macs \
     --top-module abf_solver_tb -Mdir "$out" -o abf_solver_tb \
-    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
-    "$root/tests/unit/clock_gate_model.sv" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
+    -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+    -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
     "$root"/rtl/common/abf_clock_gate.sv "$root"/rtl/common/abf_sram_64x64.sv \
     "$root"/rtl/top/abf_solver_multiplier.sv "$root"/rtl/top/abf_rsqrt.sv "$root"/rtl/top/abf_recip.sv \
     "$root"/rtl/top/abf_solver_engine.sv "$root"/rtl/top/abf_solver_readout.sv \
