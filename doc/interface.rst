@@ -206,9 +206,12 @@ captured by a flop, with no logic between the flop and the lane port, so the
 handshake has a latency. The receiver drives ready from a flop, and the sender
 samples it into a flop. The sender raises valid only in a cycle that follows a
 cycle in which it saw ready high, and a beat moves on every cycle in which
-valid is high. The receiver therefore lowers ready while it has no room for
-the beats that can still arrive (two cycles of them after ready falls). With a
-five-entry receive buffer a link carries about 0.83 beats a cycle, which is
+valid is high. A ready seen high in cycle n lets a beat onto the wire in cycle
+n + 2, and that beat reaches the receiver's capture register in cycle n + 3.
+The receiver therefore raises ready for the next cycle only if its buffer, its
+capture register and the beats that its last three ready cycles may still
+bring, together with one more, fit its buffer. With a five-entry buffer a link
+carries about 0.83 beats a cycle when the consumer takes every beat, which is
 more than the 0.73 beats a core cycle that the snapshot input can deliver.
 Records are never interleaved on a link.
 
@@ -391,6 +394,10 @@ Requests on one resource
      - the counter reads zero after the write, and the increment is lost
    * - ``HOLD`` set while the face's covariance is arriving
      - the solve of that covariance waits until ``HOLD`` is cleared
+   * - ``HOLD`` set in the cycle in which a solve of that face starts
+     - the solve goes on, and ``HELD`` rises when it ends
+   * - ``DELTA`` written in the cycle in which a solve starts
+     - that solve uses the old value, and the next one the new value
    * - snapshot and weight records waiting for one ``rx_``
      - the weight record goes first
    * - covariance and moment records waiting on one ``tx_``
@@ -446,10 +453,15 @@ write side through a copy of the core reset synchronized into ``clk_fabric``.
 A fabric reset alone never moves a pointer or a pointer copy, so the core side
 never sees a pointer step back and never reads a stale beat, and the write
 side never overwrites a beat that has not been read. After a fabric reset the first beat written carries the
-start-of-record bit, which closes a cut record at the demultiplexer. If no beat
-follows, the demultiplexer closes the record once it has seen the reset and the
-FIFO has been empty for four core cycles, which covers the pointer
-synchronizer's latency.
+start-of-record bit, which closes a cut record at the demultiplexer. The
+synchronized fabric reset is also brought into ``clk_core`` through a
+two-flop synchronizer, where it sets a flag that stays set until the
+demultiplexer reads a beat with the start-of-record bit or closes the cut
+record. If no beat follows, the demultiplexer closes the record once the flag
+is set, the reset has ended and the FIFO has been empty for four core cycles,
+which covers the pointer synchronizer's latency. A beat that the write side
+accepted before its synchronized reset took effect is still written, so it is
+either part of a whole record or aborted with the record it was cut from.
 
 The first cycle after a reset's release accepts a transfer: a snapshot beat
 in the first ``clk_fabric`` cycle after ``snap_tready`` rises, and a register

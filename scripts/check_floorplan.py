@@ -100,6 +100,10 @@ def macros(name, block):
     check(len(soft) >= 2 * (len(found) - 1) if len(found) > 1 else True,
           f"{name}: {len(soft)} soft blockages for the mouths of {len(found) - 1} channels")
 
+    for index, inst in enumerate(found):
+        for other in found[index + 1:]:
+            check(not overlap(rect(inst), rect(other)), f"{name}: {inst.getName()} overlaps {other.getName()}")
+
     # No cell within a halo
     intruders = 0
     for inst in found:
@@ -238,6 +242,20 @@ def scan(name, block, rules):
     print(f"{name}: {len(flops)} scan flops, {len(gates)} clock gates")
 
 
+# SUPPLIES
+def supplies(name, block):
+    nets = {net.getName(): net for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")}
+    check("VDD" in nets and "VSS" in nets, f"{name}: supply nets VDD and VSS are missing")
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    check(not loose, f"{name}: {len(loose)} supply pins unconnected, first {loose[:3]}")
+    for net in nets.values():
+        check(net.isSpecial() and len(net.getSWires()) > 0, f"{name}: supply net {net.getName()} has no grid")
+
+
 # SETTINGS
 def settings(name, config, rules):
     text = open(config).read()
@@ -257,6 +275,7 @@ def level(name, placed, floorplan, config, rules):
     if name == "lane":
         lane_stack(block, found)
     pins(name, block, rules)
+    supplies(name, block)
     scan(name, block, rules)
     settings(name, config, rules)
 
@@ -271,6 +290,8 @@ def break_copy(source, out):
     gate = next(inst for inst in block.getInsts() if inst.getMaster().getName() == "sg13g2_slgcp_1")
     gate.findITerm("SCE").disconnect()
     gate.findITerm("SCE").connect(odb.dbNet_create(block, "broken_test_enable"))
+    flop = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdfrbp"))
+    flop.findITerm("VDD").disconnect()
     bpin = block.findBTerm("rx_valid").getBPins()[0]
     box = bpin.getBoxes()[0]
     layer = box.getTechLayer()
@@ -278,7 +299,8 @@ def break_copy(source, out):
     odb.dbBox_destroy(box)
     odb.dbBox_create(bpin, layer, die.xMin(), die.yMax() // 2, die.xMin() + 1000, die.yMax() // 2 + 200)
     odb.write_db(db, out)
-    print(f"broken copy: {sram.getName()} rotated R90, {gate.getName()} SCE off scan_en, rx_valid on the west edge")
+    print(f"broken copy: {sram.getName()} rotated R90, {gate.getName()} SCE off scan_en, "
+          f"{flop.getName()} VDD unconnected, rx_valid on the west edge")
 
 
 def main():
