@@ -39,7 +39,7 @@ module abf_demux (
   logic        reset_seen;
   logic [2:0]  idle_count;
 
-  logic [3:0][1:0][2:0] credits;
+  logic [7:0][2:0] credits;             // lane 2:1, parity 0
 
   logic       out_free;
   logic       have_credit;
@@ -54,7 +54,7 @@ module abf_demux (
   logic       count_abort;
 
   assign out_free    = !out_valid || out_ready[out_lane];
-  assign have_credit = credits[in_dest][in_user[0]] != 3'd0;
+  assign have_credit = credits[{in_dest, in_user[0]}] != 3'd0;
   assign mismatch    = (in_dest != record_face) || (in_user != record_gate);
   assign timed_out   = reset_seen && (idle_count == 3'd4);
 
@@ -160,20 +160,20 @@ module abf_demux (
   end
 
   // CREDITS
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      credits <= {8{3'd4}};
-    end else begin
-      for (int lane = 0; lane < 4; lane++) begin
-        for (int parity = 0; parity < 2; parity++) begin
-          if (spend && in_dest == 2'(lane) && in_user[0] == 1'(parity)) begin
-            if (!credit_return[lane][parity]) begin
-              credits[lane][parity] <= credits[lane][parity] - 3'd1;
-            end
-          end else if (credit_return[lane][parity]) begin
-            credits[lane][parity] <= credits[lane][parity] + 3'd1;
-          end
-        end
+  for (genvar slot = 0; slot < 8; slot++) begin : g_credit
+    logic spent;
+    logic returned;
+
+    assign spent    = spend && {in_dest, in_user[0]} == 3'(slot);
+    assign returned = credit_return[slot / 2][slot % 2];
+
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        credits[slot] <= 3'd4;
+      end else if (spent && !returned) begin
+        credits[slot] <= credits[slot] - 3'd1;
+      end else if (returned && !spent) begin
+        credits[slot] <= credits[slot] + 3'd1;
       end
     end
   end
