@@ -1,0 +1,83 @@
+TOP_WORK := $(BUILD)/flow-top
+TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/abf_top/base
+TOP_STAMPS := $(TOP_WORK)/stamps
+TOP_SOURCES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+               $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+TOP_SDC ?= $(PROJECT_ROOT)/flow/constraints/abf_top.flow.sdc
+TOP_CONFIG := flow/abf_top/config.mk
+TOP_FLOORPLAN_FILES := flow/abf_top/floorplan.py flow/abf_top/scan_replace.tcl \
+  flow/abf_top/make_tracks.tcl flow/abf_top/fastroute.tcl flow/abf_top/pdn.tcl
+
+# LANE ABSTRACT
+# The top reads the lane as a LEF and one Liberty view per corner. Each view is
+# written in an ORFS session of its own, because with several corners loaded
+# the fast view takes the slow corner's clock-to-output. The session works on a
+# copy of the lane's database, so the lane's own build folder is only read.
+TOP_LANE_SOURCE ?= 3_place
+TOP_LANE_WORK := $(TOP_WORK)/lane
+TOP_LANE_VIEWS := $(TOP_LANE_WORK)/results/ihp-sg13g2/abf_lane/base
+TOP_LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/$(LANE_CONFIG) FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(TOP_LANE_WORK) PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(PROJECT_ROOT) \
+  LANE_SOURCES="$(LANE_SOURCES)" ABSTRACT_SOURCE=$(TOP_LANE_SOURCE)
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/$(TOP_CONFIG) FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(TOP_WORK) PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(PROJECT_ROOT) \
+  TOP_SOURCES="$(TOP_SOURCES)" TOP_SDC=$(TOP_SDC) LANE_VIEWS=$(TOP_LANE_VIEWS)
+TOP_PYTHON = $(OPENROAD) -no_splash -exit -python -threads 6
+
+.PHONY: top-lane-abstract top-synth top-floorplan top-place
+top-lane-abstract: $(TOP_LANE_VIEWS)/abf_lane.lef
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+
+# Each stage is stamped with the content of its inputs
+$(TOP_STAMPS)/lane: FORCE
+	@$(STAMP) $@ $(LANE_RESULTS)/$(TOP_LANE_SOURCE).odb $(LANE_RESULTS)/$(TOP_LANE_SOURCE).sdc \
+	  $(LANE_CONFIG) --value $(TOP_LANE_SOURCE)
+
+$(TOP_STAMPS)/synth: FORCE
+	@$(STAMP) $@ $(TOP_SOURCES) $(TOP_CONFIG) $(TOP_SDC) flow/synth/synth.tcl \
+	  flow/synth/join_test_enable.tcl
+
+$(TOP_STAMPS)/floorplan: FORCE
+	@$(STAMP) $@ $(TOP_CONFIG) $(TOP_FLOORPLAN_FILES)
+
+$(TOP_STAMPS)/place: FORCE
+	@$(STAMP) $@ $(TOP_CONFIG) flow/abf_top/scan_stitch.tcl flow/abf_top/pins.tcl
+
+# The clock port's driving cell would enter every arc of the views, so the copy
+# of the lane's constraints drives clk_core ideally.
+$(TOP_LANE_VIEWS)/abf_lane.lef: $(TOP_STAMPS)/lane $(PLATFORM_DONE)
+	rm -rf $(TOP_LANE_VIEWS)
+	mkdir -p $(TOP_LANE_VIEWS)
+	cp $(LANE_RESULTS)/$(TOP_LANE_SOURCE).odb $(TOP_LANE_VIEWS)/
+	cp $(LANE_RESULTS)/$(TOP_LANE_SOURCE).sdc $(TOP_LANE_VIEWS)/
+	echo "set_drive 0 [get_ports clk_core]" >> $(TOP_LANE_VIEWS)/$(TOP_LANE_SOURCE).sdc
+	for corner in slow fast typ; do \
+	  $(TOP_LANE_ORFS) CORNERS=$$corner do-generate_abstract; \
+	done
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth $(TOP_LANE_VIEWS)/abf_lane.lef $(PLATFORM_DONE)
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# Floorplan: size the die from the lane and the netlist, swap the top's flops for scan flops,
+# place lanes, SRAMs and keep-outs, then build the grid.
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan
+	$(TOP_ORFS) clean_floorplan
+	$(TOP_PYTHON) flow/abf_top/floorplan.py size --input $(TOP_RESULTS)/1_synth.odb \
+	  --out $(TOP_RESULTS)/floorplan_size.txt
+	$(TOP_ORFS) DIE_AREA="$$(cat $(TOP_RESULTS)/floorplan_size.txt)" \
+	  CORE_AREA="$$(cat $(TOP_RESULTS)/floorplan_size.txt)" do-2_1_floorplan
+	$(TOP_PYTHON) flow/abf_top/floorplan.py place --input $(TOP_RESULTS)/2_1_floorplan.odb \
+	  --output $(TOP_RESULTS)/2_2_floorplan_macro.odb
+	$(TOP_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Placement: the chains are stitched after global placement without pins, and
+# the pins are placed on their edges before the full global placement.
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
+	$(TOP_ORFS) clean_place
+	$(TOP_ORFS) do-place
