@@ -23,14 +23,14 @@
     "rtl/top/abf_link_arb.sv",
     "rtl/top/abf_link_rx.sv",
     "rtl/top/abf_out_fifo.sv",
-    "rtl/top/abf_recip.sv",
     "rtl/top/abf_reg_port.sv",
     "rtl/top/abf_regs.sv",
-    "rtl/top/abf_rsqrt.sv",
     "rtl/top/abf_snap_in.sv",
     "rtl/top/abf_solver.sv",
     "rtl/top/abf_solver_engine.sv",
+    "rtl/top/abf_solver_mac.sv",
     "rtl/top/abf_solver_multiplier.sv",
+    "rtl/top/abf_solver_newton.sv",
     "rtl/top/abf_solver_readout.sv",
     "rtl/top/abf_top.sv"
   ],

@@ -196,7 +196,9 @@ module abf_solver #(
   logic [ENGINES-1:0][5:0]       engine_write_address;
   logic [ENGINES-1:0][63:0]      engine_write_data;
   logic [ENGINES-1:0][63:0]      engine_write_mask;
-  logic [ENGINES-1:0]            engine_steering_ready;
+  logic [ENGINES-1:0]            engine_steering_valid;
+  logic [ENGINES-1:0][3:0]       engine_steering_word;
+  logic [ENGINES-1:0]            engine_steering_reload;
   logic [ENGINES-1:0]            engine_rsqrt_request;
   logic [ENGINES-1:0][29:0]      engine_rsqrt_pivot;
   logic [ENGINES-1:0][3:0]       engine_rsqrt_half_width;
@@ -208,6 +210,8 @@ module abf_solver #(
 
   logic [1:0]                    readout_busy;
   logic [1:0]                    copy_active;
+  logic [1:0]                    copy_deliver;
+  logic [1:0][3:0]               copy_deliver_word;
   logic [1:0][63:0]              bank_read;
   logic [1:0]                    bank_engine_grant;
 
@@ -217,8 +221,7 @@ module abf_solver #(
   logic                          recip_valid;
   logic [2:0]                    recip_tag;
   logic [14:0]                   recip_result;
-  logic                          rsqrt_choice;
-  logic                          recip_choice;
+  logic [14:0]                   newton_result;
 
   always_comb begin
     bank_in_use = '0;
@@ -276,7 +279,8 @@ module abf_solver #(
       end
     end
 
-    assign engine_steering_ready[engine] = !copy_active[job_bank[engine]];
+    assign engine_steering_valid[engine] = copy_deliver[job_bank[engine]];
+    assign engine_steering_word[engine]  = copy_deliver_word[job_bank[engine]];
 
     abf_solver_engine u_engine (
       .clk_core        (clk_core),
@@ -285,7 +289,10 @@ module abf_solver #(
       .start           (job_start[engine]),
       .slot_base       (job_lane[engine][1] ? 6'd18 : 6'd0),
       .load_product    (load_product),
-      .steering_ready  (engine_steering_ready[engine]),
+      .steering_valid  (engine_steering_valid[engine]),
+      .steering_word   (engine_steering_word[engine]),
+      .steering_data   (steer_sram_read),
+      .steering_reload (engine_steering_reload[engine]),
       .done            (engine_done[engine]),
       .fallback        (engine_fallback[engine]),
       .exponent        (engine_exponent[engine]),
@@ -381,54 +388,57 @@ module abf_solver #(
   end
 
   // SHARED RECIPROCAL SQUARE ROOT AND RECIPROCAL
+  // One request a cycle, pivots ahead of norms, since the pivots are on the Cholesky chain.
+  logic       newton_recip;
+  logic       newton_engine;
+  logic       newton_valid;
+  logic       newton_result_recip;
+  logic [2:0] newton_tag;
 
   always_comb begin
     engine_rsqrt_grant = '0;
     engine_recip_grant = '0;
-    rsqrt_choice       = 1'b0;
-    recip_choice       = 1'b0;
+    newton_recip       = 1'b0;
+    newton_engine      = 1'b0;
     if (engine_rsqrt_request[0]) begin
       engine_rsqrt_grant[0] = 1'b1;
     end else if (ENGINES > 1 && engine_rsqrt_request[ENGINES-1]) begin
       engine_rsqrt_grant[ENGINES-1] = 1'b1;
-      rsqrt_choice                  = 1'b1;
-    end
-    if (engine_recip_request[0]) begin
+      newton_engine                 = 1'b1;
+    end else if (engine_recip_request[0]) begin
       engine_recip_grant[0] = 1'b1;
+      newton_recip          = 1'b1;
     end else if (ENGINES > 1 && engine_recip_request[ENGINES-1]) begin
       engine_recip_grant[ENGINES-1] = 1'b1;
-      recip_choice                  = 1'b1;
+      newton_recip                  = 1'b1;
+      newton_engine                 = 1'b1;
     end
   end
 
-  abf_rsqrt #(
-    .TAG_WIDTH(1)
-  ) u_rsqrt (
-    .clk         (clk_core),
-    .rst_n       (rst_core_n),
-    .scan_en     (scan_en),
-    .request     (|engine_rsqrt_request),
-    .pivot       (engine_rsqrt_pivot[rsqrt_choice]),
-    .half_width  (engine_rsqrt_half_width[rsqrt_choice]),
-    .request_tag (rsqrt_choice),
-    .result_valid(rsqrt_valid),
-    .result_tag  (rsqrt_tag),
-    .result      (rsqrt_result)
+  abf_solver_newton #(
+    .TAG_WIDTH(3)
+  ) u_newton (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .scan_en      (scan_en),
+    .request      ((|engine_rsqrt_request) || (|engine_recip_request)),
+    .request_recip(newton_recip),
+    .value        (newton_recip ? 30'(engine_recip_mantissa[newton_engine])
+                                : engine_rsqrt_pivot[newton_engine]),
+    .half_width   (engine_rsqrt_half_width[newton_engine]),
+    .request_tag  ({engine_recip_beam[newton_engine], newton_engine}),
+    .result_valid (newton_valid),
+    .result_recip (newton_result_recip),
+    .result_tag   (newton_tag),
+    .result       (newton_result)
   );
 
-  abf_recip #(
-    .TAG_WIDTH(3)
-  ) u_recip (
-    .clk         (clk_core),
-    .rst_n       (rst_core_n),
-    .scan_en     (scan_en),
-    .request     (|engine_recip_request),
-    .mantissa    (engine_recip_mantissa[recip_choice]),
-    .request_tag ({engine_recip_beam[recip_choice], recip_choice}),
-    .result_valid(recip_valid),
-    .result_tag  (recip_tag),
-    .result      (recip_result)
-  );
+  assign rsqrt_valid  = newton_valid && !newton_result_recip;
+  assign recip_valid  = newton_valid && newton_result_recip;
+  assign rsqrt_tag    = newton_tag[0];
+  assign recip_tag    = newton_tag;
+  assign rsqrt_result = newton_result;
+  assign recip_result = newton_result;
 
   // WORKING BANKS
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
@@ -442,14 +452,11 @@ module abf_solver #(
     logic [63:0] sram_mask;
     logic [63:0] sram_read;
 
-    logic [5:0]  copy_write_address;
-    logic [3:0]  copy_word;
-    logic [63:0] copy_buffer;
-    logic        copy_buffer_valid;
     logic [4:0]  copy_count;
     logic [1:0]  copy_stage;
+    logic [1:0][3:0] copy_word;
     logic [1:0]  copy_face;
-    logic        copy_grant;
+    logic        copy_restart;
     logic        grant_low;
     logic        grant_high;
     logic        engine_grant;
@@ -465,12 +472,11 @@ module abf_solver #(
 
     assign engine_here = job_active[ENGINE] && job_bank[ENGINE] == 1'(bank);
 
-    // Port order: engine write, steering copy, intake of each lane, weight record, engine read
+    // Port order: engine write, intake of each lane, weight record, engine read
     always_comb begin
       grant_low              = 1'b0;
       grant_high             = 1'b0;
       engine_grant           = 1'b0;
-      copy_grant             = 1'b0;
       readout_grant          = 1'b0;
       sram_enable            = 1'b1;
       sram_write             = 1'b1;
@@ -478,11 +484,6 @@ module abf_solver #(
       sram_data              = engine_write_data[ENGINE];
       sram_mask              = engine_write_mask[ENGINE];
       if (engine_here && engine_write_request[ENGINE]) begin
-      end else if (copy_buffer_valid) begin
-        copy_grant   = 1'b1;
-        sram_address = copy_write_address;
-        sram_data    = copy_buffer;
-        sram_mask    = '1;
       end else if (buffer_valid[bank]) begin
         grant_low          = 1'b1;
         sram_address       = 6'(buffer_word[bank]);
@@ -522,30 +523,29 @@ module abf_solver #(
     );
 
     // STEERING COPY
-    // The face's 16 steering words go to the vector area one at a time, ahead of the forward solve.
-    assign copy_active[bank]         = (copy_count != 5'd16) || copy_buffer_valid || (copy_stage != 2'b00);
-    assign copy_steer_request[bank]  = (copy_count != 5'd16) && !copy_buffer_valid && (copy_stage == 2'b00);
-    assign copy_steer_address[bank]  = {copy_face, copy_count[3:0]};
-    assign copy_word                 = copy_count[3:0] - 4'd1;
-    assign copy_write_address        = 6'd36 + 6'(copy_word);
+    // The face's 16 steering words go to the engine one at a time, at the start of a solve and
+    // again when the engine falls back to the conventional weights.
+    assign copy_active[bank]        = (copy_count != 5'd16) || (copy_stage != 2'b00);
+    assign copy_steer_request[bank] = (copy_count != 5'd16);
+    assign copy_steer_address[bank] = {copy_face, copy_count[3:0]};
+    assign copy_deliver[bank]       = copy_stage[1];
+    assign copy_deliver_word[bank]  = copy_word[1];
+    assign copy_restart             = engine_steering_reload[ENGINE] && engine_here;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
-        copy_count        <= 5'd16;
-        copy_stage        <= '0;
-        copy_buffer       <= '0;
-        copy_buffer_valid <= 1'b0;
-        copy_face         <= '0;
+        copy_count <= 5'd16;
+        copy_stage <= '0;
+        copy_word  <= '0;
+        copy_face  <= '0;
       end else begin
         copy_stage <= {copy_stage[0], copy_steer_grant[bank]};
+        copy_word  <= {copy_word[0], copy_count[3:0]};
         if (copy_steer_grant[bank]) begin
           copy_count <= copy_count + 5'd1;
         end
-        if (copy_stage[1]) begin
-          copy_buffer       <= steer_sram_read;
-          copy_buffer_valid <= 1'b1;
-        end else if (copy_grant) begin
-          copy_buffer_valid <= 1'b0;
+        if (copy_restart) begin
+          copy_count <= '0;
         end
         for (int engine = 0; engine < ENGINES; engine++) begin
           if (job_start[engine] && job_bank[engine] == 1'(bank)) begin

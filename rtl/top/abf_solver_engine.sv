@@ -1,4 +1,4 @@
-// Solve engine of one face at a time: loading, Cholesky factor, forward and back solves on one bank.
+// Solve engine of one face at a time: Cholesky factor, forward and back solves, weights into the bank.
 module abf_solver_engine (
   input  logic             clk_core,
   input  logic             rst_core_n,
@@ -7,7 +7,10 @@ module abf_solver_engine (
   input  logic             start,
   input  logic [5:0]       slot_base,
   input  logic [33:0]      load_product,    // trace times delta, two cycles after start
-  input  logic             steering_ready,
+  input  logic             steering_valid,
+  input  logic [3:0]       steering_word,   // beam 3:2, channel pair 1:0
+  input  logic [63:0]      steering_data,
+  output logic             steering_reload,
   output logic             done,
   output logic             fallback,
   output logic [3:0][7:0]  exponent,
@@ -39,113 +42,93 @@ module abf_solver_engine (
   input  logic [1:0]       recip_result_beam
 );
 
-  localparam logic [5:0] VECTOR_BASE = 6'd36;
+  localparam logic [5:0]         VECTOR_BASE    = 6'd36;
+  localparam logic signed [13:0] EXPONENT_FLOOR = -14'sd2048;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     PH_IDLE,
     PH_LOAD,
-    PH_CHOL,
-    PH_WAIT_FORWARD,
-    PH_FORWARD,
-    PH_WAIT_FALLBACK,
-    PH_FALLBACK,
-    PH_NORM,
-    PH_SCALE,
-    PH_BACK,
-    PH_WAIT_END,
+    PH_RUN,
+    PH_FLUSH,
     PH_FINAL,
     PH_DONE
   } phase_t;
 
-  typedef enum logic [3:0] {
-    K_NONE,
-    K_CACHE,      // load the solve cache
-    K_CDIAGPRE,   // pivot start, (A[j][j] + load) << 14
-    K_CPRE,       // column entry start, conj(A[j][i]) << 14
-    K_CPROD,      // minus l[i][k] * conj(l[j][k])
-    K_CSQ,        // minus |l[j][k]|**2, keeps l[j][k] as pivot row
-    K_SPRE,       // solve start, x << 16
-    K_SPROD,      // minus cache * x, cache conjugated in the back solve
-    K_NSQ,        // |y|**2
-    K_PASS        // y for the scaling by the reciprocal
+  // Kinds of sum
+  typedef enum logic [2:0] {
+    K_PIVOT,      // (A[j][j] + load) << 14 minus |l[j][k]|**2
+    K_COLUMN,     // conj(A[j][i]) << 14 minus l[i][k] * conj(l[j][k])
+    K_FORWARD,    // a << 16 minus l[i][k] * y[k]
+    K_BACK,       // z << 16 minus conj(l[k][i]) * w[k]
+    K_NORM,       // |y|**2, two elements a step
+    K_PLAIN       // a << 16 alone, for the fallback weights
   } kind_t;
 
-  typedef enum logic [2:0] {
-    F_NONE,
-    F_PIVOT,
-    F_COLUMN,
-    F_SOLVE,
-    F_PLAIN,
-    F_NORM,
-    F_SCALE
-  } finish_t;
-
-  // Exponent of the term and of the group, found one cycle after issue
-  typedef enum logic [2:0] {
-    X_NONE,
-    X_FORWARD,     // a << 16 at -30, group at the largest earlier y
-    X_FALLBACK,    // a << 16 at -30, group at -30
-    X_PRODUCT,     // product with element slot, 7 below its exponent
-    X_NORM,        // squared mantissa at twice the exponent
-    X_PASS,        // mantissa at its own exponent
-    X_BACK         // z << 16, 16 below its exponent
-  } rule_t;
+  typedef enum logic [1:0] {
+    S_NONE,
+    S_DIAGONAL,
+    S_UPPER,
+    S_VECTOR
+  } start_t;
 
   typedef struct packed {
-    logic              valid;
-    kind_t             kind;
-    logic              read;
-    logic              reuse;       // other half of the word read by the step before
-    logic              half;
-    logic [2:0]        slot;
-    logic              conjugate;
-    logic              first;
-    logic              last;
-    rule_t             rule;
-    finish_t           finish;
-    logic [1:0]        beam;
-    logic [2:0]        index;
-    logic [5:0]        dest;
-    logic              dest_half;
-  } op_t;
-
-  typedef struct packed {
-    logic              valid;
-    finish_t           finish;
-    logic [1:0]        beam;
-    logic [2:0]        index;
-    logic [5:0]        dest;
-    logic              dest_half;
-  } result_t;
+    logic               valid;
+    logic               first;
+    logic               last;
+    kind_t              kind;
+    logic [1:0]         beam;
+    logic [2:0]         row;
+    logic [2:0]         column;
+    logic signed [13:0] exponent;
+    logic signed [13:0] product_exponent;
+    logic signed [13:0] own_exponent;
+    logic [5:0]         shift_re;
+    logic [5:0]         shift_im;
+    start_t             start;
+    logic [5:0]         start_shift;
+  } tag_t;
 
   // CLOCK GATE
   logic   gated_clk;
-  logic   busy;
   phase_t phase;
-
-  assign busy = (phase != PH_IDLE);
+  logic   pipeline_empty;
+  logic   flush_done;
 
   abf_clock_gate u_gate (
     .clk      (clk_core),
-    .enable   (start || busy),
+    .enable   (start || phase != PH_IDLE),
     .scan_en  (scan_en),
     .gated_clk(gated_clk)
   );
 
   // HELPERS
   function automatic logic [5:0] entry_index(input logic [2:0] row, input logic [2:0] column);
-    logic [5:0] base;
+    logic [5:0] first;
     case (row)
-      3'd0:    base = 6'd0;
-      3'd1:    base = 6'd8;
-      3'd2:    base = 6'd15;
-      3'd3:    base = 6'd21;
-      3'd4:    base = 6'd26;
-      3'd5:    base = 6'd30;
-      3'd6:    base = 6'd33;
-      default: base = 6'd35;
+      3'd0:    first = 6'd0;
+      3'd1:    first = 6'd8;
+      3'd2:    first = 6'd15;
+      3'd3:    first = 6'd21;
+      3'd4:    first = 6'd26;
+      3'd5:    first = 6'd30;
+      3'd6:    first = 6'd33;
+      default: first = 6'd35;
     endcase
-    return base + 6'(column) - 6'(row);
+    return first + 6'(column) - 6'(row);
+  endfunction
+
+  function automatic logic [4:0] factor_index(input logic [2:0] row, input logic [2:0] column);
+    logic [4:0] first;
+    case (row)
+      3'd2:    first = 5'd1;
+      3'd3:    first = 5'd3;
+      3'd4:    first = 5'd6;
+      3'd5:    first = 5'd10;
+      3'd6:    first = 5'd15;
+      3'd7:    first = 5'd21;
+      default: first = 5'd0;
+    endcase
+    return first + 5'(column);
   endfunction
 
   // Bit length by halving, so that the depth grows with the log of the width
@@ -180,25 +163,19 @@ module abf_solver_engine (
     return (value == '0) ? 6'd0 : index + 6'd1;
   endfunction
 
-  // Signed width minus one of the wider part: sw(v) - 1 for the larger sw
-  function automatic logic [5:0] magnitude_bits40(input logic signed [39:0] re, input logic signed [39:0] im);
-    logic [39:0] folded;
-    folded = (re ^ {40{re[39]}}) | (im ^ {40{im[39]}});
-    return bit_length(64'(folded));
-  endfunction
-
-  function automatic logic [5:0] magnitude_bits32(input logic signed [31:0] re, input logic signed [31:0] im);
-    logic [31:0] folded;
-    folded = (re ^ {32{re[31]}}) | (im ^ {32{im[31]}});
+  // Signed width minus one of the wider part
+  function automatic logic [5:0] magnitude_bits(input logic signed [35:0] re, input logic signed [35:0] im);
+    logic [35:0] folded;
+    folded = (re ^ {36{re[35]}}) | (im ^ {36{im[35]}});
     return bit_length(64'(folded));
   endfunction
 
   // rnd(c, q + 1) equals (floor(c / 2**q) + 1) >> 1, and a clamp to [-65537, 65535] before the
   // last step keeps the saturated result.
-  function automatic logic [17:0] clamp18(input logic signed [39:0] value);
-    if (value > 40'sd65535) begin
+  function automatic logic [17:0] clamp18(input logic signed [35:0] value);
+    if (value > 36'sd65535) begin
       return 18'sd65535;
-    end else if (value < -40'sd65537) begin
+    end else if (value < -36'sd65537) begin
       return -18'sd65537;
     end
     return value[17:0];
@@ -215,281 +192,585 @@ module abf_solver_engine (
     return rounded[15:0];
   endfunction
 
-  function automatic logic signed [15:0] saturate16(input logic signed [39:0] value);
-    if (value > 40'sd32767) begin
+  function automatic logic signed [15:0] saturate16(input logic signed [31:0] value);
+    if (value > 32'sd32767) begin
       return 16'sd32767;
-    end else if (value < -40'sd32768) begin
+    end else if (value < -32'sd32768) begin
       return -16'sd32768;
     end
     return value[15:0];
   endfunction
 
-  // JOB STATE
-  logic [5:0]               base;
-  logic [14:0]              load;
-  logic [1:0]               load_wait;
-  logic [2:0]               part;
-  logic [2:0]               column;      // j, or the row i of a solve
-  logic [2:0]               row;
-  logic [1:0]               beam;
-  logic [2:0]               term;        // k
-  logic                     fallback_found;
-  logic [7:0][3:0]          column_rows;
-  logic [7:0]               rho_valid;
-  logic [7:0][14:0]         rho;
-  logic [7:0][3:0]          half_width;
-  logic [2:0]               rsqrt_column;
-  logic [3:0][3:0]          beam_done;
-  logic [3:0][3:0]          beam_scaled;
-  logic [3:0]               recip_valid_beam;
-  logic [3:0][14:0]         recip_beam;
-  logic [3:0][11:0]         norm_exponent;
-  logic [3:0][7:0][11:0]    element_exponent;
-  logic [7:0][31:0]         pivot_row;
-  logic [7:0][31:0]         solve_row;
-  logic signed [13:0]       group_exponent;
-  logic [3:0][11:0]         beam_max;
-  logic [3:0][11:0]         solve_max;    // largest exponent of the forward or back solve so far
-  logic [3:0][11:0]         scale_max;    // largest exponent of the scaled vector
-
-  // PIPELINE REGISTERS
-  op_t                s1;
-  op_t                s2;
-  op_t                s3;
-  op_t                s4;
-  op_t                s5;
-  op_t                s6;
-  logic signed [13:0] s2_exponent;
-  logic signed [13:0] s3_exponent;
-  logic signed [13:0] s4_exponent;
-  logic signed [13:0] s5_exponent;
-  logic signed [13:0] s6_exponent;
-  logic [5:0]         s3_shift;
-  logic [5:0]         s4_shift;
-  logic [5:0]         s5_shift;
-  logic [31:0]        s3_x;
-  logic [31:0]        s3_c;
-  op_t                s3b;
-  logic signed [13:0] s3b_exponent;
-  logic [5:0]         s3b_shift;
-  logic [31:0]        s3b_x;
-  logic [31:0]        s4_x;
-  logic signed [31:0] s4_p0;
-  logic signed [31:0] s4_p1;
-  logic signed [31:0] s4_p2;
-  logic signed [31:0] s4_p3;
-  logic signed [35:0] s5_re;
-  logic signed [35:0] s5_im;
-  logic signed [35:0] s6_re;
-  logic signed [35:0] s6_im;
-  logic signed [39:0] acc_re;
-  logic signed [39:0] acc_im;
-
-  result_t            f1;
-  logic signed [13:0] f1_exponent;
-  result_t            f2;
-  logic signed [13:0] f2_exponent;
-  logic signed [39:0] f2_re;
-  logic signed [39:0] f2_im;
-  logic signed [6:0]  f2_shift;
-  logic               f2_zero;
-  result_t            f3;
-  logic signed [13:0] f3_exponent;
-  logic signed [15:0] f3_re;
-  logic signed [15:0] f3_im;
-  result_t            f3b;
-  logic signed [13:0] f3b_exponent;
-  result_t            f4;
-  logic signed [13:0] f4_exponent;
-  logic signed [31:0] f4_re;
-  logic signed [31:0] f4_im;
-  result_t            f5;
-  logic signed [13:0] f5_exponent;
-  logic signed [31:0] f5_re;
-  logic signed [31:0] f5_im;
-  logic signed [6:0]  f5_shift;
-  result_t            f6;
-  logic signed [13:0] f6_exponent;
-  logic signed [15:0] f6_re;
-  logic signed [15:0] f6_im;
-
-  logic pipeline_empty;
-
-
-  // OPERATION OF THE CURRENT STEP
-  op_t                op;
-  logic               dependency_met;
-  logic [2:0]         source_row;
-  logic [2:0]         source_column;
-  logic               issue;
-
-  function automatic logic [5:0] vector_address(input logic [1:0] beam_index, input logic [2:0] element);
-    return VECTOR_BASE + {2'b00, beam_index, 2'b00} + 6'(element[2:1]);
+  function automatic logic [5:0] clamp_shift(input logic signed [13:0] value);
+    if (value < 0) begin
+      return 6'd0;
+    end else if (value > 14'sd63) begin
+      return 6'd63;
+    end
+    return value[5:0];
   endfunction
 
+  // FACTOR AND VECTORS
+  logic [27:0][31:0]        factor;          // l[i][k] for i > k at i (i - 1) / 2 + k, parts 15:0 and 31:16
+  logic [7:0][2:0]          column_count;    // entries of column k written, rows k+1 upward
+  logic [7:0][14:0]         rho;
+  logic [7:0]               rho_valid;
+  logic [7:0][3:0]          half_width;      // q of each column
+  logic [3:0][7:0][31:0]    vector;          // a, then y, z and w of each beam
+  logic [3:0][7:0][11:0]    vector_exponent;
+  logic [4:0]               steering_count;
+  logic [3:0][3:0]          forward_done;    // y of rows 0 upward
+  logic [3:0][3:0]          scaled_done;     // z of rows 7 downward
+  logic [3:0][3:0]          back_done;       // w of rows 7 downward
+  logic [3:0][11:0]         forward_max;
+  logic [3:0][11:0]         forward_limit;   // max(-23, forward_max), the forward E + 7
+  logic [3:0][11:0]         scaled_max;
+  logic [3:0][11:0]         back_max;
+  logic [3:0][14:0]         recip_beam;
+  logic [3:0]               recip_ready;
+  logic [3:0][12:0]         scale_offset;    // -29 minus the norm exponent
+  logic [5:0]               stored;
+  logic                     fallback_found;
+  logic                     fallback_mode;
+  logic [14:0]              load;
+  logic [5:0]               base;
+  logic                     load_wait;
 
+  // SEQUENCERS
+  logic       cholesky_finished;
+  logic [2:0] cholesky_column;
+  logic [2:0] cholesky_row;
+  logic [2:0] cholesky_step;
+  logic       forward_finished;
+  logic [2:0] forward_row;
+  logic [1:0] forward_beam;
+  logic [2:0] forward_step;
+  logic       norm_finished;
+  logic [1:0] norm_beam;
+  logic [1:0] norm_step;
+  logic       back_finished;
+  logic [2:0] back_row;
+  logic [1:0] back_beam;
+  logic [2:0] back_step;
+  logic       scale_finished;
+  logic [1:0] scale_beam;
+  logic [2:0] scale_row;
+
+  logic       running;
+
+  assign running = (phase == PH_RUN);
+
+  // MATRIX ENTRIES AHEAD OF THE CHOLESKY TASKS
+  // The entry that starts each Cholesky sum is read in task order, up to four tasks ahead, so
+  // that no bank grant enters the issue decision.
+  logic [2:0]        ahead_column;
+  logic [2:0]        ahead_row;
+  logic              ahead_finished;
+  logic [1:0]        ahead_flight;         // reads granted one and two cycles ago
+  logic [1:0]        ahead_half;
+  logic [3:0][31:0]  ahead_value;
+  logic [1:0]        ahead_head;
+  logic [1:0]        ahead_tail;
+  logic [2:0]        ahead_count;
+  logic              ahead_pop;
+  logic [2:0]        ahead_committed;
+
+  assign ahead_committed = ahead_count + 3'(ahead_flight[0]) + 3'(ahead_flight[1]);
+  assign read_request    = (phase == PH_LOAD || running) && !fallback_found && !ahead_finished
+                           && (ahead_committed != 3'd4);
+  assign read_address    = base + 6'(entry_index(ahead_column, ahead_row) >> 1);
+
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      ahead_column   <= '0;
+      ahead_row      <= '0;
+      ahead_finished <= 1'b1;
+      ahead_flight   <= '0;
+      ahead_half     <= '0;
+      ahead_value    <= '0;
+      ahead_head     <= '0;
+      ahead_tail     <= '0;
+      ahead_count    <= '0;
+    end else if (phase == PH_IDLE) begin
+      ahead_column   <= '0;
+      ahead_row      <= '0;
+      ahead_finished <= 1'b0;
+      ahead_flight   <= '0;
+      ahead_head     <= '0;
+      ahead_tail     <= '0;
+      ahead_count    <= '0;
+    end else begin
+      ahead_flight <= {ahead_flight[0], read_request && read_grant};
+      ahead_half   <= {ahead_half[0], entry_index(ahead_column, ahead_row) % 2 == 1};
+      if (read_request && read_grant) begin
+        if (ahead_row != 3'd7) begin
+          ahead_row <= ahead_row + 3'd1;
+        end else if (ahead_column == 3'd7) begin
+          ahead_finished <= 1'b1;
+        end else begin
+          ahead_column <= ahead_column + 3'd1;
+          ahead_row    <= ahead_column + 3'd1;
+        end
+      end
+      if (ahead_flight[1]) begin
+        ahead_value[ahead_tail] <= ahead_half[1] ? read_data[63:32] : read_data[31:0];
+        ahead_tail              <= ahead_tail + 2'd1;
+      end
+      if (ahead_pop) begin
+        ahead_head <= ahead_head + 2'd1;
+      end
+      ahead_count <= ahead_count + 3'(ahead_flight[1]) - 3'(ahead_pop);
+    end
+  end
+
+  // READINESS OF THE NEXT STEP OF EACH SEQUENCER
+  // Columns are written in order, so the last column of a task decides, and a task once started
+  // never waits in the middle.
+  logic       cholesky_pivot;
+  logic [2:0] cholesky_last_step;
+  logic [2:0] forward_last_step;
+  logic [2:0] back_last_step;
+  logic       cholesky_ready;
+  logic       forward_ready;
+  logic       norm_ready;
+  logic       back_ready;
+  logic       task_open;
+  logic [1:0] task_owner;
 
   always_comb begin
-    op             = '0;
-    dependency_met = 1'b1;
-    source_row     = '0;
-    source_column  = '0;
-    case (phase)
-      PH_CHOL: begin
-        op.valid  = 1'b1;
-        op.read   = 1'b1;
-        op.index  = column;
-        op.slot   = term - 3'd1;
-        if (part == 3'd0) begin
-          op.first     = (term == 3'd0);
-          op.last      = (term == column);
-          op.finish    = F_PIVOT;
-          op.dest      = base + 6'(entry_index(column, column) >> 1);
-          op.dest_half = entry_index(column, column) % 2 == 1;
-          if (term == 3'd0) begin
-            op.kind       = K_CDIAGPRE;
-            source_row    = column;
-            source_column = column;
-          end else begin
-            op.kind        = K_CSQ;
-            source_row     = term - 3'd1;
-            source_column  = column;
-            dependency_met = (column_rows[term - 3'd1] >= 4'(column) - 4'(term) + 4'd2);
-          end
+    cholesky_pivot = (cholesky_row == cholesky_column);
+    if (cholesky_pivot) begin
+      cholesky_last_step = (cholesky_column == 3'd0) ? 3'd0 : 3'((cholesky_column - 3'd1) >> 1);
+    end else begin
+      cholesky_last_step = (cholesky_column == 3'd0) ? 3'd0 : cholesky_column - 3'd1;
+    end
+    forward_last_step = (fallback_mode || forward_row == 3'd0) ? 3'd0 : forward_row - 3'd1;
+    back_last_step    = (back_row == 3'd7) ? 3'd0 : 3'd6 - back_row;
+
+    cholesky_ready = running && !fallback_mode && !cholesky_finished && (task_open || ahead_count != 3'd0);
+    if (cholesky_column != 3'd0) begin
+      cholesky_ready = cholesky_ready
+                       && (column_count[cholesky_column - 3'd1] >= (cholesky_pivot ? 3'd1
+                                                                     : cholesky_row - cholesky_column + 3'd1));
+    end
+
+    forward_ready = running && !forward_finished && steering_count[4]
+                    && (fallback_mode || forward_done[forward_beam] >= 4'(forward_row));
+    if (!fallback_mode && forward_row != 3'd0) begin
+      forward_ready = forward_ready && (column_count[forward_row - 3'd1] != 3'd0);
+    end
+
+    norm_ready = running && !norm_finished && (forward_done[norm_beam] == 4'd8);
+
+    back_ready = running && !back_finished
+                 && (scaled_done[back_beam] >= 4'd8 - 4'(back_row))
+                 && (back_done[back_beam] >= 4'd7 - 4'(back_row));
+  end
+
+  // DECISION
+  // Tasks share one accumulator, so the sequencer that starts a task keeps the MAC until its last
+  // step. Between tasks the Cholesky factor goes first, then the forward solve, the norms and the
+  // back solve.
+  typedef struct packed {
+    logic        valid;
+    logic        first;
+    logic        last;
+    kind_t       kind;
+    logic [1:0]  beam;
+    logic [2:0]  row;
+    logic [2:0]  column;
+    logic [2:0]  step;
+    logic [31:0] entry;       // matrix entry that starts a Cholesky sum
+    logic [4:0]  first_index;
+    logic [4:0]  second_index;
+    logic [2:0]  product_element;
+    logic [2:0]  own_element;
+    logic        own_used;
+  } op_t;
+
+  logic issue_cholesky;
+  logic issue_forward;
+  logic issue_norm;
+  logic issue_back;
+  op_t  decision;
+  op_t  op;
+
+  always_comb begin
+    if (task_open) begin
+      issue_cholesky = (task_owner == 2'd0) && cholesky_ready;
+      issue_forward  = (task_owner == 2'd1) && forward_ready;
+      issue_norm     = (task_owner == 2'd2) && norm_ready;
+      issue_back     = (task_owner == 2'd3) && back_ready;
+    end else begin
+      issue_cholesky = cholesky_ready;
+      issue_back     = !cholesky_ready && back_ready;
+      issue_norm     = !cholesky_ready && !back_ready && norm_ready;
+      issue_forward  = !cholesky_ready && !back_ready && !norm_ready && forward_ready;
+    end
+
+    decision       = '0;
+    decision.valid = issue_cholesky || issue_forward || issue_norm || issue_back;
+    decision.entry = ahead_value[ahead_head];
+    if (issue_cholesky) begin
+      decision.first  = (cholesky_step == 3'd0);
+      decision.last   = (cholesky_step == cholesky_last_step);
+      decision.kind   = cholesky_pivot ? K_PIVOT : K_COLUMN;
+      decision.row    = cholesky_row;
+      decision.column = cholesky_column;
+      decision.step   = cholesky_step;
+    end
+    if (issue_forward) begin
+      decision.first = (forward_step == 3'd0);
+      decision.last  = (forward_step == forward_last_step);
+      decision.kind  = fallback_mode ? K_PLAIN : K_FORWARD;
+      decision.beam  = forward_beam;
+      decision.row   = forward_row;
+      decision.step  = forward_step;
+    end
+    if (issue_norm) begin
+      decision.first = (norm_step == 2'd0);
+      decision.last  = (norm_step == 2'd3);
+      decision.kind  = K_NORM;
+      decision.beam  = norm_beam;
+      decision.step  = 3'(norm_step);
+    end
+    if (issue_back) begin
+      decision.first = (back_step == 3'd0);
+      decision.last  = (back_step == back_last_step);
+      decision.kind  = K_BACK;
+      decision.beam  = back_beam;
+      decision.row   = back_row;
+      decision.step  = back_step;
+    end
+
+    // Read addresses of the fetch stage
+    decision.first_index     = factor_index(decision.row, decision.step);
+    decision.second_index    = factor_index(decision.column, decision.step);
+    decision.product_element = decision.step;
+    decision.own_element     = decision.row;
+    case (decision.kind)
+      K_PIVOT: begin
+        decision.first_index  = factor_index(decision.column, {decision.step[1:0], 1'b0});
+        decision.second_index = factor_index(decision.column, {decision.step[1:0], 1'b1});
+      end
+      K_BACK: begin
+        decision.first_index     = factor_index(back_row + 3'd1 + back_step, back_row);
+        decision.product_element = back_row + 3'd1 + back_step;
+      end
+      K_NORM: begin
+        decision.product_element = {norm_step, 1'b0};
+        decision.own_element     = {norm_step, 1'b1};
+      end
+      default: begin
+      end
+    endcase
+    decision.own_used = decision.valid
+                        && (issue_norm || decision.first && (issue_forward || issue_back));
+  end
+
+  assign ahead_pop = issue_cholesky && (cholesky_step == 3'd0);
+
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      op         <= '0;
+      task_open  <= 1'b0;
+      task_owner <= '0;
+    end else if (phase == PH_LOAD || phase == PH_FLUSH) begin
+      op        <= '0;
+      task_open <= 1'b0;
+    end else begin
+      op <= decision;
+      if (decision.valid) begin
+        task_open <= !decision.last;
+        if (issue_forward) begin
+          task_owner <= 2'd1;
+        end else if (issue_norm) begin
+          task_owner <= 2'd2;
+        end else if (issue_back) begin
+          task_owner <= 2'd3;
         end else begin
-          op.first     = (term == 3'd0);
-          op.last      = (term == column);
-          op.finish    = F_COLUMN;
-          op.dest      = base + 6'(entry_index(column, row) >> 1);
-          op.dest_half = entry_index(column, row) % 2 == 1;
-          if (term == 3'd0) begin
-            op.kind       = K_CPRE;
-            source_row    = column;
-            source_column = row;
+          task_owner <= 2'd0;
+        end
+      end
+    end
+  end
+
+  // SEQUENCER
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      cholesky_finished <= 1'b1;
+      cholesky_column   <= '0;
+      cholesky_row      <= '0;
+      cholesky_step     <= '0;
+      forward_finished  <= 1'b1;
+      forward_row       <= '0;
+      forward_beam      <= '0;
+      forward_step      <= '0;
+      norm_finished     <= 1'b1;
+      norm_beam         <= '0;
+      norm_step         <= '0;
+      back_finished     <= 1'b1;
+      back_row          <= '0;
+      back_beam         <= '0;
+      back_step         <= '0;
+    end else if (phase == PH_LOAD || phase == PH_FLUSH) begin
+      cholesky_finished <= (phase == PH_FLUSH);
+      cholesky_column   <= '0;
+      cholesky_row      <= '0;
+      cholesky_step     <= '0;
+      forward_finished  <= 1'b0;
+      forward_row       <= '0;
+      forward_beam      <= '0;
+      forward_step      <= '0;
+      norm_finished     <= 1'b0;
+      norm_beam         <= '0;
+      norm_step         <= '0;
+      back_finished     <= (phase == PH_FLUSH);
+      back_row          <= 3'd7;
+      back_beam         <= '0;
+      back_step         <= '0;
+    end else begin
+      if (issue_cholesky) begin
+        if (cholesky_step != cholesky_last_step) begin
+          cholesky_step <= cholesky_step + 3'd1;
+        end else begin
+          cholesky_step <= '0;
+          if (cholesky_row != 3'd7) begin
+            cholesky_row <= cholesky_row + 3'd1;
+          end else if (cholesky_column == 3'd7) begin
+            cholesky_finished <= 1'b1;
           end else begin
-            op.kind        = K_CPROD;
-            source_row     = term - 3'd1;
-            source_column  = row;
-            dependency_met = (column_rows[term - 3'd1] >= 4'(row) - 4'(term) + 4'd2);
+            cholesky_column <= cholesky_column + 3'd1;
+            cholesky_row    <= cholesky_column + 3'd1;
           end
         end
-        op.half = entry_index(source_row, source_column) % 2 == 1;
       end
 
-      PH_FORWARD: begin
-        op.valid = 1'b1;
-        op.read  = 1'b1;
-        if (part == 3'd0) begin
-          op.kind        = K_CACHE;
-          op.slot        = term;
-          source_row     = term;
-          source_column  = column;
-          op.half        = entry_index(source_row, source_column) % 2 == 1;
-          dependency_met = (column_rows[term] >= 4'(column) - 4'(term) + 4'd1);
+      if (issue_forward) begin
+        if (forward_step != forward_last_step) begin
+          forward_step <= forward_step + 3'd1;
         end else begin
-          op.first     = (term == 3'd0);
-          op.last      = (term == column);
-          op.finish    = F_SOLVE;
-          op.beam      = beam;
-          op.index     = column;
-          op.dest      = vector_address(beam, column);
-          op.dest_half = column[0];
-          if (term == 3'd0) begin
-            op.kind          = K_SPRE;
-            op.half          = column[0];
-            op.rule          = X_FORWARD;
-            dependency_met   = (beam_done[beam] >= 4'(column));
-          end else begin
-            op.kind          = K_SPROD;
-            op.slot          = column - term;
-            op.half          = op.slot[0];
-            op.reuse         = !op.slot[0];
-            op.read          = op.slot[0];
-            op.rule          = X_PRODUCT;
+          forward_step <= '0;
+          forward_beam <= forward_beam + 2'd1;
+          if (forward_beam == 2'd3) begin
+            forward_row <= forward_row + 3'd1;
+            if (forward_row == 3'd7) begin
+              forward_finished <= 1'b1;
+            end
           end
         end
       end
 
-      PH_FALLBACK: begin
-        op.valid         = 1'b1;
-        op.read          = 1'b1;
-        op.kind          = K_SPRE;
-        op.first         = 1'b1;
-        op.last          = 1'b1;
-        op.finish        = F_PLAIN;
-        op.beam          = beam;
-        op.index         = column;
-        op.half          = column[0];
-        op.dest          = vector_address(beam, column);
-        op.dest_half     = column[0];
-        op.rule          = X_FALLBACK;
-      end
-
-      PH_NORM: begin
-        op.valid         = 1'b1;
-        op.read          = !column[0];
-        op.reuse         = column[0];
-        dependency_met   = (beam_done[beam] >= 4'd8);
-        op.kind          = K_NSQ;
-        op.first         = (column == 3'd0);
-        op.last          = (column == 3'd7);
-        op.finish        = F_NORM;
-        op.beam          = beam;
-        op.half          = column[0];
-        op.rule          = X_NORM;
-        op.index         = column;
-      end
-
-      PH_SCALE: begin
-        op.valid         = 1'b1;
-        op.read          = !column[0];
-        op.reuse         = column[0];
-        op.kind          = K_PASS;
-        op.first         = 1'b1;
-        op.last          = 1'b1;
-        op.finish        = F_SCALE;
-        op.beam          = beam;
-        op.index         = column;
-        op.half          = column[0];
-        op.dest          = vector_address(beam, column);
-        op.dest_half     = column[0];
-        op.rule          = X_PASS;
-        dependency_met   = recip_valid_beam[beam];
-      end
-
-      PH_BACK: begin
-        op.valid = 1'b1;
-        op.read  = 1'b1;
-        if (part == 3'd0) begin
-          op.kind       = K_CACHE;
-          op.slot       = term;
-          source_row    = column;
-          source_column = term;
-          op.half       = entry_index(source_row, source_column) % 2 == 1;
-          op.reuse      = op.half && (term != column + 3'd1);
-          op.read       = !op.reuse;
-        end else begin
-          op.first     = (term == column);
-          op.last      = (term == 3'd7);
-          op.finish    = F_SOLVE;
-          op.beam      = beam;
-          op.index     = column;
-          op.dest      = vector_address(beam, column);
-          op.dest_half = column[0];
-          op.half      = term[0];
-          if (term == column) begin
-            op.kind          = K_SPRE;
-            op.rule          = X_BACK;
-            dependency_met   = (beam_done[beam] >= 4'd7 - 4'(column)) && (beam_scaled[beam] == 4'd8);
-          end else begin
-            op.kind          = K_SPROD;
-            op.slot          = term;
-            op.reuse         = term[0];
-            op.read          = !term[0];
-            op.conjugate     = 1'b1;
-            op.rule          = X_PRODUCT;
+      if (issue_norm) begin
+        norm_step <= norm_step + 2'd1;
+        if (norm_step == 2'd3) begin
+          norm_beam <= norm_beam + 2'd1;
+          if (norm_beam == 2'd3) begin
+            norm_finished <= 1'b1;
           end
         end
+      end
+
+      if (issue_back) begin
+        if (back_step != back_last_step) begin
+          back_step <= back_step + 3'd1;
+        end else begin
+          back_step <= '0;
+          back_beam <= back_beam + 2'd1;
+          if (back_beam == 2'd3) begin
+            back_row <= back_row - 3'd1;
+            if (back_row == 3'd0) begin
+              back_finished <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // FETCH: READ PORTS OF THE FACTOR AND THE VECTORS
+  // The element port also serves the scaling by the reciprocal of the norm, in cycles when the
+  // step in fetch does not use it.
+  logic [1:0]  own_beam;
+  logic [2:0]  own_element;
+  logic        own_used;
+  logic [31:0] first_entry;
+  logic [31:0] second_entry;
+  logic [31:0] product_value;
+  logic [31:0] own_value;
+  logic signed [13:0] product_exponent;
+  logic signed [13:0] own_exponent;
+
+  always_comb begin
+    own_used    = op.own_used;
+    own_beam    = op.beam;
+    own_element = op.own_element;
+    if (!own_used) begin
+      own_beam    = scale_beam;
+      own_element = scale_row;
+    end
+    first_entry      = factor[op.first_index];
+    second_entry     = factor[op.second_index];
+    product_value    = vector[op.beam][op.product_element];
+    own_value        = vector[own_beam][own_element];
+    product_exponent = 14'($signed(vector_exponent[op.beam][op.product_element]));
+    own_exponent     = 14'($signed(vector_exponent[own_beam][own_element]));
+  end
+
+  // FETCH: OPERANDS
+  // Every sum subtracts its products. A negated product takes the inverted a operand, and the MAC
+  // adds the correction.
+  logic signed [15:0] first_re;
+  logic signed [15:0] first_im;
+  logic signed [15:0] second_re;
+  logic signed [15:0] second_im;
+  logic signed [15:0] product_re;
+  logic signed [15:0] product_im;
+  logic signed [15:0] own_re;
+  logic signed [15:0] own_im;
+  logic [3:0][15:0]   operand_a;
+  logic [3:0][15:0]   operand_b;
+  logic [3:0]         operand_negate;
+  logic               operand_all;
+  tag_t               fetch_tag;
+  logic [31:0]        fetch_start;
+  logic               products_on;
+
+  assign first_re   = first_entry[15:0];
+  assign first_im   = first_entry[31:16];
+  assign second_re  = second_entry[15:0];
+  assign second_im  = second_entry[31:16];
+  assign product_re = product_value[15:0];
+  assign product_im = product_value[31:16];
+  assign own_re     = own_value[15:0];
+  assign own_im     = own_value[31:16];
+
+  always_comb begin
+    operand_a                  = '0;
+    operand_b                  = '0;
+    operand_negate             = '0;
+    operand_all                = 1'b0;
+    fetch_tag                  = '0;
+    fetch_tag.valid            = op.valid;
+    fetch_tag.first            = op.first;
+    fetch_tag.last             = op.last;
+    fetch_tag.kind             = op.kind;
+    fetch_tag.beam             = op.beam;
+    fetch_tag.row              = op.row;
+    fetch_tag.column           = op.column;
+    fetch_tag.product_exponent = product_exponent;
+    fetch_tag.own_exponent     = own_exponent;
+    fetch_start                = op.entry;
+    products_on                = 1'b1;
+
+    case (op.kind)
+      K_PIVOT: begin
+        fetch_tag.start = S_DIAGONAL;
+        products_on     = (op.column != 3'd0);
+        operand_all     = 1'b1;
+        operand_a       = {second_im, second_re, first_im, first_re};
+        operand_b       = {second_im, second_re, first_im, first_re};
+        operand_negate  = 4'b1111;
+        if ({op.step[1:0], 1'b1} >= op.column) begin
+          operand_a[2] = '0;
+          operand_a[3] = '0;
+          operand_b[2] = '0;
+          operand_b[3] = '0;
+        end
+      end
+
+      K_COLUMN: begin
+        fetch_tag.start = S_UPPER;
+        products_on     = (op.column != 3'd0);
+        operand_a       = {first_im, first_re, first_im, first_re};
+        operand_b       = {second_re, second_im, second_im, second_re};
+        operand_negate  = 4'b1011;
+      end
+
+      K_FORWARD, K_PLAIN: begin
+        fetch_tag.start = S_VECTOR;
+        fetch_start     = own_value;
+        products_on     = (op.kind == K_FORWARD) && (op.row != 3'd0);
+        operand_a       = {first_im, first_re, first_im, first_re};
+        operand_b       = {product_re, product_im, product_im, product_re};
+        operand_negate  = 4'b1101;
+      end
+
+      K_NORM: begin
+        fetch_tag.start = S_NONE;
+        operand_a       = {own_im, own_re, product_im, product_re};
+        operand_b       = {own_im, own_re, product_im, product_re};
+      end
+
+      default: begin
+        fetch_tag.start = S_VECTOR;
+        fetch_start     = own_value;
+        products_on     = (op.row != 3'd7);
+        operand_a       = {first_im, first_re, first_im, first_re};
+        operand_b       = {product_re, product_im, product_im, product_re};
+        operand_negate  = 4'b0111;
+      end
+    endcase
+
+    if (!products_on) begin
+      operand_a      = '0;
+      operand_b      = '0;
+      operand_negate = '0;
+    end
+    for (int index = 0; index < 4; index++) begin
+      if (operand_negate[index]) begin
+        operand_a[index] = ~operand_a[index];
+      end
+    end
+    if (!op.first) begin
+      fetch_tag.start = S_NONE;
+    end
+  end
+
+  // EXPONENTS OF THE TERMS
+  // The shifts are found while the MAC forms its partial products.
+  logic signed [13:0] task_exponent;
+  logic signed [13:0] back_exponent;     // E of the back task in progress
+  tag_t               shift_tag;
+
+  always_comb begin
+    logic signed [13:0] own_limit;
+    logic signed [13:0] back_limit;
+    logic               own_larger;
+
+    shift_tag     = tag1;
+    task_exponent = '0;
+    back_limit    = tag1.first ? 14'($signed(back_max[tag1.beam])) : back_exponent;
+    own_limit     = tag1.own_exponent - 14'sd9;
+    own_larger    = tag1.first && (own_limit > back_limit);
+    case (tag1.kind)
+      K_FORWARD: begin
+        // E = max(-30, y exponents - 7), kept as E + 7, and a << 16 sits at -30
+        shift_tag.exponent    = 14'($signed(forward_limit[tag1.beam])) - 14'sd7;
+        shift_tag.start_shift = clamp_shift(14'($signed(forward_limit[tag1.beam])) + 14'sd23);
+        shift_tag.shift_re    = clamp_shift(14'($signed(forward_limit[tag1.beam])) - tag1.product_exponent);
+        shift_tag.shift_im    = shift_tag.shift_re;
+      end
+
+      K_PLAIN: begin
+        shift_tag.exponent = -14'sd30;
+      end
+
+      K_NORM: begin
+        shift_tag.exponent = 14'($signed(forward_max[tag1.beam])) <<< 1;
+        shift_tag.shift_re = clamp_shift((14'($signed(forward_max[tag1.beam])) - tag1.product_exponent) <<< 1);
+        shift_tag.shift_im = clamp_shift((14'($signed(forward_max[tag1.beam])) - tag1.own_exponent) <<< 1);
+      end
+
+      K_BACK: begin
+        // E = max(z exponent - 16, w exponents - 7), kept as E + 7, and z << 16 sits at its
+        // exponent - 16. The first step finds E, and the others keep it.
+        task_exponent         = own_larger ? own_limit : back_limit;
+        shift_tag.exponent    = task_exponent - 14'sd7;
+        shift_tag.start_shift = own_larger ? 6'd0 : clamp_shift(back_limit - own_limit);
+        shift_tag.shift_re    = own_larger ? clamp_shift(own_limit - tag1.product_exponent)
+                                           : clamp_shift(back_limit - tag1.product_exponent);
+        shift_tag.shift_im    = shift_tag.shift_re;
       end
 
       default: begin
@@ -497,216 +778,754 @@ module abf_solver_engine (
     endcase
   end
 
-  always_comb begin
-    read_address = base + 6'(entry_index(source_row, source_column) >> 1);
-    if (phase == PH_FORWARD && part != 3'd0) begin
-      read_address = vector_address(beam, column - term);
-    end else if (phase == PH_FALLBACK || phase == PH_NORM || phase == PH_SCALE) begin
-      read_address = vector_address(beam, column);
-    end else if (phase == PH_BACK && part != 3'd0) begin
-      read_address = vector_address(beam, term);
+  // MAC
+  tag_t               tag1;
+  tag_t               tag2;
+  tag_t               tag3;
+  tag_t               tag4;
+  logic [31:0]        start1;
+  logic [31:0]        start2;
+  logic [31:0]        start3;
+  logic signed [35:0] start4_re;
+  logic signed [35:0] start4_im;
+  logic [3:0][15:0]   mac_a;
+  logic [3:0][15:0]   mac_b;
+  logic [3:0]         mac_negate;
+  logic               mac_all;
+  logic signed [33:0] term_re;
+  logic signed [33:0] term_im;
+
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      tag1          <= '0;
+      tag2          <= '0;
+      tag3          <= '0;
+      start1        <= '0;
+      start2        <= '0;
+      start3        <= '0;
+      mac_a         <= '0;
+      mac_b         <= '0;
+      mac_negate    <= '0;
+      mac_all       <= 1'b0;
+      back_exponent <= '0;
+    end else begin
+      tag1    <= fetch_tag;
+      tag2    <= shift_tag;
+      tag3    <= tag2;
+      start2  <= start1;
+      start3  <= start2;
+      mac_all <= operand_all;
+      if (op.valid) begin
+        start1     <= fetch_start;
+        mac_a      <= operand_a;
+        mac_b      <= operand_b;
+        mac_negate <= operand_negate;
+      end
+      if (tag1.valid && tag1.kind == K_BACK && tag1.first) begin
+        back_exponent <= task_exponent;
+      end
     end
   end
 
-  // The back solve counts its own rows. Every forward write has landed once the last beam is normalized.
-  logic back_start;
+  abf_solver_mac u_mac (
+    .clk    (gated_clk),
+    .rst_n  (rst_core_n),
+    .a      (mac_a),
+    .b      (mac_b),
+    .negate (mac_negate),
+    .sum_all(mac_all),
+    .term_re(term_re),
+    .term_im(term_im)
+  );
 
-  assign back_start   = (phase == PH_SCALE) && issue && (beam == 2'd3) && (column == 3'd7);
-  assign read_request = op.valid && op.read;
-  assign issue        = op.valid && dependency_met && (!op.read || read_grant)
-                        && !(phase == PH_CHOL && fallback_found);
+  // ALIGN THE TERM AND THE STARTING TERM
+  logic signed [15:0] start_re;
+  logic signed [15:0] start_im;
+  logic signed [35:0] start_value_re;
+  logic signed [35:0] start_value_im;
+  logic signed [35:0] aligned_re;
+  logic signed [35:0] aligned_im;
 
-  // SEQUENCER
+  always_comb begin
+    start_re = start3[15:0];
+    start_im = start3[31:16];
+    case (tag3.start)
+      S_DIAGONAL: begin
+        start_value_re = (36'(start_re) + 36'(load)) <<< 14;
+        start_value_im = '0;
+      end
+      S_UPPER: begin
+        start_value_re = 36'(start_re) <<< 14;
+        start_value_im = -(36'(start_im) <<< 14);
+      end
+      S_VECTOR: begin
+        start_value_re = (36'(start_re) <<< 16) >>> tag3.start_shift;
+        start_value_im = (36'(start_im) <<< 16) >>> tag3.start_shift;
+      end
+      default: begin
+        start_value_re = '0;
+        start_value_im = '0;
+      end
+    endcase
+  end
+
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      phase          <= PH_IDLE;
-      part           <= '0;
-      column         <= '0;
-      row            <= '0;
-      beam           <= '0;
-      term           <= '0;
-      base           <= '0;
-      load           <= '0;
-      load_wait      <= '0;
+      tag4       <= '0;
+      start4_re  <= '0;
+      start4_im  <= '0;
+      aligned_re <= '0;
+      aligned_im <= '0;
     end else begin
+      tag4 <= tag3;
+      if (tag3.valid) begin
+        aligned_re <= 36'(term_re) >>> tag3.shift_re;
+        aligned_im <= 36'(term_im) >>> tag3.shift_im;
+      end
+      if (tag3.valid && tag3.first) begin
+        start4_re <= start_value_re;
+        start4_im <= start_value_im;
+      end
+    end
+  end
+
+  // ACCUMULATE
+  // The loop holds one adder, and the sum that starts a task is formed beside it.
+  logic signed [35:0] acc_re;
+  logic signed [35:0] acc_im;
+  tag_t               sum_tag;
+
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      acc_re  <= '0;
+      acc_im  <= '0;
+      sum_tag <= '0;
+    end else begin
+      if (tag4.valid) begin
+        acc_re <= tag4.first ? start4_re + aligned_re : acc_re + aligned_re;
+        acc_im <= tag4.first ? start4_im + aligned_im : acc_im + aligned_im;
+      end
+      sum_tag <= (tag4.valid && tag4.last) ? tag4 : '0;
+    end
+  end
+
+  // FINISH 1: PIVOT, WIDTH OF THE SUM, OR COLUMN ENTRY SHIFTED BY q
+  tag_t               finish_tag;
+  logic signed [35:0] finish_re;
+  logic signed [35:0] finish_im;
+  logic signed [6:0]  finish_shift;
+  logic [5:0]         sum_bits;
+  logic [5:0]         pivot_bits;
+  logic [3:0]         pivot_half_width;
+  logic [3:0]         column_half_width;
+
+  always_comb begin
+    sum_bits          = magnitude_bits(acc_re, acc_im);
+    pivot_bits        = bit_length(64'(acc_re[29:0]));
+    pivot_half_width  = 4'((pivot_bits - 6'd1) >> 1);
+    column_half_width = half_width[sum_tag.column];
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      finish_tag       <= '0;
+      finish_re        <= '0;
+      finish_im        <= '0;
+      finish_shift     <= '0;
+      half_width       <= '0;
+      fallback_found   <= 1'b0;
+      rsqrt_request    <= 1'b0;
+      rsqrt_pivot      <= '0;
+      rsqrt_half_width <= '0;
+    end else begin
+      finish_tag   <= sum_tag;
+      finish_shift <= 7'(sum_bits) - 7'sd15;
+      case (sum_tag.kind)
+        K_COLUMN: begin
+          finish_re <= acc_re >>> column_half_width;
+          finish_im <= acc_im >>> column_half_width;
+        end
+        default: begin
+          finish_re <= acc_re;
+          finish_im <= acc_im;
+        end
+      endcase
+
+      if (rsqrt_grant) begin
+        rsqrt_request <= 1'b0;
+      end
+      if (phase == PH_IDLE) begin
+        fallback_found <= 1'b0;
+      end
+      if (sum_tag.valid && sum_tag.kind == K_PIVOT) begin
+        if (acc_re > 36'sd0) begin
+          half_width[sum_tag.column] <= pivot_half_width;
+          rsqrt_request              <= 1'b1;
+          rsqrt_pivot                <= acc_re[29:0];
+          rsqrt_half_width           <= pivot_half_width;
+        end else begin
+          fallback_found <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // FINISH 2: NORMALIZE THE SUM, OR ROUND THE COLUMN ENTRY
+  logic signed [35:0] normal_re;
+  logic signed [35:0] normal_im;
+  logic signed [13:0] normal_exponent;
+  logic signed [15:0] column_re;
+  logic signed [15:0] column_im;
+
+  always_comb begin
+    if (finish_shift >= 0) begin
+      normal_re = finish_re >>> finish_shift;
+      normal_im = finish_im >>> finish_shift;
+    end else begin
+      normal_re = finish_re <<< (-finish_shift);
+      normal_im = finish_im <<< (-finish_shift);
+    end
+    normal_exponent = finish_tag.exponent + 14'(finish_shift);
+    column_re       = round_half(clamp18(finish_re));
+    column_im       = round_half(clamp18(finish_im));
+  end
+
+  // Norm of a beam: the two halves added, the width, then the mantissa for the reciprocal
+  logic               total_valid;
+  logic [1:0]         total_beam;
+  logic signed [13:0] total_exponent;
+  logic signed [35:0] total;
+  logic               norm_valid;
+  logic [1:0]         norm_tag_beam;
+  logic signed [13:0] norm_tag_exponent;
+  logic signed [35:0] norm_sum;
+  logic signed [6:0]  norm_shift;
+  logic [5:0]         norm_bits;
+  logic signed [35:0] norm_mantissa;
+
+  assign norm_bits     = bit_length(64'(total));
+  assign norm_mantissa = (norm_shift >= 0) ? norm_sum >>> norm_shift : norm_sum <<< (-norm_shift);
+
+  // QUEUE OF COLUMN ENTRIES WAITING FOR THEIR PIVOT'S RECIPROCAL SQUARE ROOT
+  localparam int QUEUE_DEPTH = 8;
+
+  typedef struct packed {
+    logic [2:0]  row;
+    logic [2:0]  column;
+    logic [31:0] value;
+  } entry_t;
+
+  entry_t [QUEUE_DEPTH-1:0] queue;
+  logic [2:0]               queue_head;
+  logic [2:0]               queue_tail;
+  logic [3:0]               queue_count;
+  logic                     queue_push;
+  logic                     queue_pop;
+  entry_t                   queue_front;
+
+  // One sum of each beam waits here for its row's reciprocal square root
+  logic [3:0]              slot_valid;
+  logic [3:0][31:0]        slot_value;
+  logic [3:0][13:0]        slot_exponent;
+  logic [3:0][2:0]         slot_row;
+  logic [3:0]              slot_back;
+
+  logic flushing;
+
+  assign flushing    = (phase == PH_FLUSH) || fallback_found && !fallback_mode;
+  assign queue_front = queue[queue_head];
+  assign queue_push  = finish_tag.valid && finish_tag.kind == K_COLUMN;
+
+  // Results written straight into the vectors: fallback y
+  logic               plain_write;
+
+  assign plain_write = finish_tag.valid && finish_tag.kind == K_PLAIN;
+
+  // SCALING
+  typedef enum logic [1:0] {
+    C_FACTOR,     // l[i][j] = sat16(rnd(c1 * rho, 14))
+    C_SOLVE,      // y or w = norm(m1 * rho)
+    C_SCALED      // z = norm(y * r)
+  } scale_t;
+
+  typedef struct packed {
+    logic               valid;
+    scale_t             kind;
+    logic               back;
+    logic [1:0]         beam;
+    logic [2:0]         row;
+    logic [2:0]         column;
+    logic signed [13:0] exponent;
+  } scale_tag_t;
+
+  logic               choose_queue;
+  logic               choose_slot;
+  logic               choose_scaled;
+  logic [1:0]         slot_choice;
+  logic               slot_found;
+  scale_tag_t         scale_issue;
+  logic signed [15:0] scale_in_re;
+  logic signed [15:0] scale_in_im;
+  logic signed [15:0] scale_in_factor;
+  logic [31:0]        scaled_source;
+  logic signed [13:0] scaled_exponent;
+  logic               scale_ready;
+
+  assign scaled_source   = own_value;
+  assign scaled_exponent = own_exponent;
+
+  always_comb begin
+    slot_found  = 1'b0;
+    slot_choice = '0;
+    for (int beam = 3; beam >= 0; beam--) begin
+      if (slot_valid[beam] && rho_valid[slot_row[beam]]) begin
+        slot_found  = 1'b1;
+        slot_choice = 2'(beam);
+      end
+    end
+    scale_ready = running && !scale_finished && recip_ready[scale_beam] && !own_used;
+    if (fallback_mode) begin
+      scale_ready = scale_ready && forward_finished && !plain_write;
+    end
+    choose_queue  = !flushing && (queue_count != 4'd0) && rho_valid[queue_front.column];
+    choose_slot   = !flushing && !choose_queue && slot_found;
+    choose_scaled = !flushing && !choose_queue && !choose_slot && scale_ready;
+
+    scale_issue     = '0;
+    scale_in_re     = queue_front.value[15:0];
+    scale_in_im     = queue_front.value[31:16];
+    scale_in_factor = 16'(rho[queue_front.column]);
+    if (choose_queue) begin
+      scale_issue.valid  = 1'b1;
+      scale_issue.kind   = C_FACTOR;
+      scale_issue.row    = queue_front.row;
+      scale_issue.column = queue_front.column;
+    end
+    if (choose_slot) begin
+      scale_issue.valid    = 1'b1;
+      scale_issue.kind     = C_SOLVE;
+      scale_issue.back     = slot_back[slot_choice];
+      scale_issue.beam     = slot_choice;
+      scale_issue.row      = slot_row[slot_choice];
+      scale_issue.exponent = slot_exponent[slot_choice];
+      scale_in_re          = slot_value[slot_choice][15:0];
+      scale_in_im          = slot_value[slot_choice][31:16];
+      scale_in_factor      = 16'(rho[slot_row[slot_choice]]);
+    end
+    if (choose_scaled) begin
+      scale_issue.valid    = 1'b1;
+      scale_issue.kind     = C_SCALED;
+      scale_issue.beam     = scale_beam;
+      scale_issue.row      = scale_row;
+      scale_issue.exponent = scaled_exponent + 14'($signed(scale_offset[scale_beam]));
+      scale_in_re          = scaled_source[15:0];
+      scale_in_im          = scaled_source[31:16];
+      scale_in_factor      = 16'(recip_beam[scale_beam]);
+    end
+  end
+
+  assign queue_pop = choose_queue;
+
+  // QUEUE, SLOTS AND NORM STAGES
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      queue             <= '0;
+      queue_head        <= '0;
+      queue_tail        <= '0;
+      queue_count       <= '0;
+      slot_valid        <= '0;
+      slot_value        <= '0;
+      slot_exponent     <= '0;
+      slot_row          <= '0;
+      slot_back         <= '0;
+      total_valid       <= 1'b0;
+      total_beam        <= '0;
+      total_exponent    <= '0;
+      total             <= '0;
+      norm_valid        <= 1'b0;
+      norm_tag_beam     <= '0;
+      norm_tag_exponent <= '0;
+      norm_sum          <= '0;
+      norm_shift        <= '0;
+    end else begin
+      if (flushing) begin
+        queue_head  <= '0;
+        queue_tail  <= '0;
+        queue_count <= '0;
+        slot_valid  <= '0;
+      end else begin
+        if (queue_push) begin
+          queue[queue_tail] <= '{row: finish_tag.row, column: finish_tag.column, value: {column_im, column_re}};
+          queue_tail        <= queue_tail + 3'd1;
+        end
+        if (queue_pop) begin
+          queue_head <= queue_head + 3'd1;
+        end
+        queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
+        if (choose_slot) begin
+          slot_valid[slot_choice] <= 1'b0;
+        end
+        if (finish_tag.valid && (finish_tag.kind == K_FORWARD || finish_tag.kind == K_BACK)) begin
+          slot_valid[finish_tag.beam]    <= 1'b1;
+          slot_value[finish_tag.beam]    <= {normal_im[15:0], normal_re[15:0]};
+          slot_exponent[finish_tag.beam] <= normal_exponent - 14'sd8 - 14'(half_width[finish_tag.row]);
+          slot_row[finish_tag.beam]      <= finish_tag.row;
+          slot_back[finish_tag.beam]     <= (finish_tag.kind == K_BACK);
+        end
+      end
+
+      total_valid       <= finish_tag.valid && finish_tag.kind == K_NORM;
+      total_beam        <= finish_tag.beam;
+      total_exponent    <= finish_tag.exponent;
+      total             <= finish_re + finish_im;
+      norm_valid        <= total_valid;
+      norm_tag_beam     <= total_beam;
+      norm_tag_exponent <= total_exponent;
+      norm_sum          <= total;
+      norm_shift        <= 7'(norm_bits) - 7'sd15;
+    end
+  end
+
+  // RECIPROCAL OF THE NORM
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      recip_request    <= 1'b0;
+      recip_mantissa   <= '0;
+      recip_beam_index <= '0;
+      recip_ready      <= '0;
+      recip_beam       <= '0;
+      scale_offset     <= '0;
+      zero_beam        <= '0;
+      rho_valid        <= '0;
+      rho              <= '0;
+    end else begin
+      if (recip_grant) begin
+        recip_request <= 1'b0;
+      end
+      if (phase == PH_LOAD || phase == PH_FLUSH) begin
+        recip_ready <= '0;
+        zero_beam   <= '0;
+      end
+      if (phase == PH_LOAD) begin
+        rho_valid <= '0;
+      end
+      if (norm_valid) begin
+        scale_offset[norm_tag_beam] <= 13'(-14'sd29 - norm_tag_exponent - 14'(norm_shift));
+        if (norm_sum == '0) begin
+          zero_beam[norm_tag_beam]   <= 1'b1;
+          recip_ready[norm_tag_beam] <= 1'b1;
+          recip_beam[norm_tag_beam]  <= '0;
+        end else begin
+          recip_request    <= 1'b1;
+          recip_mantissa   <= norm_mantissa[14:0];
+          recip_beam_index <= norm_tag_beam;
+        end
+      end
+      if (recip_valid) begin
+        recip_ready[recip_result_beam] <= 1'b1;
+        recip_beam[recip_result_beam]  <= recip_result;
+      end
+      if (rsqrt_valid) begin
+        rho_valid[rsqrt_column] <= 1'b1;
+        rho[rsqrt_column]       <= rsqrt_result;
+      end
+    end
+  end
+
+  // The reciprocal square root returns in request order, one column at a time
+  logic [2:0] rsqrt_column;
+
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      rsqrt_column <= '0;
+    end else if (sum_tag.valid && sum_tag.kind == K_PIVOT) begin
+      rsqrt_column <= sum_tag.column;
+    end
+  end
+
+  // SCALING MULTIPLIERS
+  scale_tag_t         scale1;
+  scale_tag_t         scale2;
+  scale_tag_t         scale3;
+  scale_tag_t         scale4;
+  logic signed [15:0] scale_re;
+  logic signed [15:0] scale_im;
+  logic signed [15:0] scale_factor;
+  logic signed [31:0] scaled_re;
+  logic signed [31:0] scaled_im;
+
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      scale1       <= '0;
+      scale2       <= '0;
+      scale3       <= '0;
+      scale_re     <= '0;
+      scale_im     <= '0;
+      scale_factor <= '0;
+    end else begin
+      scale1 <= scale_issue;
+      scale2 <= scale1;
+      scale3 <= scale2;
+      if (scale_issue.valid) begin
+        scale_re     <= scale_in_re;
+        scale_im     <= scale_in_im;
+        scale_factor <= scale_in_factor;
+      end
+    end
+  end
+
+  abf_solver_multiplier u_scale_re (
+    .clk    (gated_clk),
+    .rst_n  (rst_core_n),
+    .a      (scale_re),
+    .b      (scale_factor),
+    .product(scaled_re)
+  );
+
+  abf_solver_multiplier u_scale_im (
+    .clk    (gated_clk),
+    .rst_n  (rst_core_n),
+    .a      (scale_im),
+    .b      (scale_factor),
+    .product(scaled_im)
+  );
+
+  // ROUND THE FACTOR ENTRY, OR WIDTH OF THE PRODUCT
+  logic signed [31:0] scale4_re;
+  logic signed [31:0] scale4_im;
+  logic signed [6:0]  scale4_shift;
+  logic [5:0]         product_bits;
+
+  assign product_bits = magnitude_bits(36'(scaled_re), 36'(scaled_im));
+
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      scale4       <= '0;
+      scale4_re    <= '0;
+      scale4_im    <= '0;
+      scale4_shift <= '0;
+      column_count <= '0;
+    end else begin
+      scale4       <= (scale3.kind == C_FACTOR) ? '0 : scale3;
+      scale4_re    <= scaled_re;
+      scale4_im    <= scaled_im;
+      scale4_shift <= 7'(product_bits) - 7'sd15;
+      // An entry counts one cycle before it is written, since a step reads it one cycle after
+      // its decision.
+      if (phase == PH_LOAD) begin
+        column_count <= '0;
+      end else if (scale2.valid && scale2.kind == C_FACTOR) begin
+        column_count[scale2.column] <= column_count[scale2.column] + 3'd1;
+      end
+    end
+  end
+
+  // Only the 28 entries below the diagonal are held
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      factor <= '0;
+    end else if (scale3.valid && scale3.kind == C_FACTOR) begin
+      factor[factor_index(scale3.row, scale3.column)] <= {saturate16((scaled_im + 32'sd8192) >>> 14),
+                                                          saturate16((scaled_re + 32'sd8192) >>> 14)};
+    end
+  end
+
+  // NORMALIZE THE PRODUCT AND WRITE THE VECTORS
+  logic signed [31:0] result_re;
+  logic signed [31:0] result_im;
+  logic signed [13:0] result_exponent;
+  logic               result_final;
+
+  always_comb begin
+    if (scale4_shift >= 0) begin
+      result_re = scale4_re >>> scale4_shift;
+      result_im = scale4_im >>> scale4_shift;
+    end else begin
+      result_re = scale4_re <<< (-scale4_shift);
+      result_im = scale4_im <<< (-scale4_shift);
+    end
+    result_exponent = scale4.exponent + 14'(scale4_shift);
+    result_final    = scale4.valid && (scale4.kind == C_SCALED ? fallback_mode : scale4.back);
+  end
+
+  // One write port for the results, from the scaling or, for the fallback, from the sum
+  logic               element_write;
+  logic [1:0]         element_beam;
+  logic [2:0]         element_row;
+  logic [31:0]        element_value;
+  logic signed [13:0] element_exponent;
+
+  always_comb begin
+    element_write    = scale4.valid || plain_write;
+    element_beam     = scale4.beam;
+    element_row      = scale4.row;
+    element_value    = {result_im[15:0], result_re[15:0]};
+    element_exponent = result_exponent;
+    if (!scale4.valid) begin
+      element_beam     = finish_tag.beam;
+      element_row      = finish_tag.row;
+      element_value    = {normal_im[15:0], normal_re[15:0]};
+      element_exponent = normal_exponent;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      vector          <= '0;
+      vector_exponent <= '0;
+      steering_count  <= '0;
+      forward_done    <= '0;
+      scaled_done     <= '0;
+      back_done       <= '0;
+      forward_max     <= '0;
+      forward_limit   <= '0;
+      scaled_max      <= '0;
+      back_max        <= '0;
+      scale_finished  <= 1'b1;
+      scale_beam      <= '0;
+      scale_row       <= '0;
+      stored          <= '0;
+    end else begin
+      if (phase == PH_LOAD || flush_done) begin
+        steering_count <= '0;
+      end
+      if (phase == PH_LOAD || phase == PH_FLUSH) begin
+        forward_done   <= '0;
+        scaled_done    <= '0;
+        back_done      <= '0;
+        forward_max    <= {4{12'(EXPONENT_FLOOR)}};
+        forward_limit  <= {4{-12'sd23}};
+        scaled_max     <= {4{12'(EXPONENT_FLOOR)}};
+        back_max       <= {4{12'(EXPONENT_FLOOR)}};
+        scale_finished <= 1'b0;
+        scale_beam     <= '0;
+        scale_row      <= 3'd7;
+        stored         <= '0;
+      end
+
+      if (steering_valid) begin
+        vector[steering_word[3:2]][{steering_word[1:0], 1'b0}] <= steering_data[31:0];
+        vector[steering_word[3:2]][{steering_word[1:0], 1'b1}] <= steering_data[63:32];
+        steering_count                                          <= steering_count + 5'd1;
+      end
+
+      if (choose_scaled) begin
+        scale_row <= scale_row - 3'd1;
+        if (scale_row == 3'd0) begin
+          scale_beam <= scale_beam + 2'd1;
+          if (scale_beam == 2'd3) begin
+            scale_finished <= 1'b1;
+          end
+        end
+      end
+
+      if (element_write) begin
+        vector[element_beam][element_row]          <= element_value;
+        vector_exponent[element_beam][element_row] <= element_exponent[11:0];
+      end
+
+      if (plain_write) begin
+        forward_done[finish_tag.beam] <= forward_done[finish_tag.beam] + 4'd1;
+        if (normal_exponent > 14'($signed(forward_max[finish_tag.beam]))) begin
+          forward_max[finish_tag.beam] <= normal_exponent[11:0];
+        end
+      end
+
+      // A result counts one cycle before it is written, since a step reads it one cycle after
+      // its decision.
+      if (scale3.valid && scale3.kind != C_FACTOR) begin
+        if (scale3.kind == C_SCALED) begin
+          scaled_done[scale3.beam] <= scaled_done[scale3.beam] + 4'd1;
+        end else if (scale3.back) begin
+          back_done[scale3.beam] <= back_done[scale3.beam] + 4'd1;
+        end else begin
+          forward_done[scale3.beam] <= forward_done[scale3.beam] + 4'd1;
+        end
+      end
+
+      if (scale4.valid) begin
+        if (scale4.kind == C_SCALED) begin
+          if (result_exponent > 14'($signed(scaled_max[scale4.beam]))) begin
+            scaled_max[scale4.beam] <= result_exponent[11:0];
+          end
+        end else if (scale4.back) begin
+          if (result_exponent > 14'($signed(back_max[scale4.beam]))) begin
+            back_max[scale4.beam] <= result_exponent[11:0];
+          end
+        end else begin
+          if (result_exponent > 14'($signed(forward_max[scale4.beam]))) begin
+            forward_max[scale4.beam] <= result_exponent[11:0];
+          end
+          if (result_exponent > 14'($signed(forward_limit[scale4.beam]))) begin
+            forward_limit[scale4.beam] <= result_exponent[11:0];
+          end
+        end
+      end
+
+      if (result_final) begin
+        stored <= stored + 6'd1;
+      end
+    end
+  end
+
+  // WEIGHTS INTO THE BANK
+  // Each final element is written as it comes, into its half of the beam's vector word.
+  assign write_request = result_final;
+  assign write_address = VECTOR_BASE + {2'b00, scale4.beam, 2'b00} + 6'(scale4.row[2:1]);
+  assign write_data    = {result_im[15:0], result_re[15:0], result_im[15:0], result_re[15:0]};
+  assign write_mask    = scale4.row[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+
+  // PHASES
+
+  assign pipeline_empty = !(op.valid || tag1.valid || tag2.valid || tag3.valid || tag4.valid || sum_tag.valid
+                            || finish_tag.valid || ahead_flight != 2'b00
+                            || total_valid || norm_valid || scale1.valid || scale2.valid || scale3.valid || scale4.valid
+                            || rsqrt_request || recip_request);
+  assign flush_done     = (phase == PH_FLUSH) && pipeline_empty && steering_count[4];
+
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      phase           <= PH_IDLE;
+      base            <= '0;
+      load            <= '0;
+      load_wait       <= 1'b0;
+      fallback_mode   <= 1'b0;
+      steering_reload <= 1'b0;
+    end else begin
+      steering_reload <= 1'b0;
       case (phase)
         PH_IDLE: begin
           if (start) begin
-            phase     <= PH_LOAD;
-            base      <= slot_base;
-            load_wait <= '0;
+            phase         <= PH_LOAD;
+            base          <= slot_base;
+            load_wait     <= 1'b0;
+            fallback_mode <= 1'b0;
           end
         end
 
         PH_LOAD: begin
-          load_wait <= load_wait + 2'd1;
-          if (load_wait == 2'd1) begin
-            load   <= 15'(load_product >> 19);
-            phase  <= PH_CHOL;
-            part   <= 3'd0;
-            column <= 3'd0;
-            term   <= 3'd0;
+          load_wait <= 1'b1;
+          if (load_wait) begin
+            load  <= 15'(load_product >> 19);
+            phase <= PH_RUN;
           end
         end
 
-        PH_CHOL: begin
-          if (fallback_found) begin
-            phase <= PH_WAIT_FALLBACK;
-          end else if (issue) begin
-            if (part == 3'd0) begin
-              if (term != column) begin
-                term <= term + 3'd1;
-              end else if (column == 3'd7) begin
-                phase <= PH_WAIT_FORWARD;
-              end else begin
-                part <= 3'd2;
-                row  <= column + 3'd1;
-                term <= 3'd0;
-              end
-            end else begin
-              if (term == column) begin
-                term <= 3'd0;
-                if (row == 3'd7) begin
-                  part   <= 3'd0;
-                  column <= column + 3'd1;
-                end else begin
-                  row <= row + 3'd1;
-                end
-              end else begin
-                term <= term + 3'd1;
-              end
-            end
-          end
-        end
-
-        // The forward solve starts once the last pivot has its rsqrt, so its results reach the finish
-        // stages only after the last column entry has left the queue.
-        PH_WAIT_FORWARD: begin
-          if (fallback_found) begin
-            phase <= PH_WAIT_FALLBACK;
-          end else if (rho_valid[7] && steering_ready) begin
-            phase  <= PH_FORWARD;
-            part   <= 3'd1;
-            column <= 3'd0;
-            beam   <= 2'd0;
-            term   <= 3'd0;
-          end
-        end
-
-        PH_FORWARD: begin
-          if (issue) begin
-            if (part == 3'd0) begin
-              if (term == column - 3'd1) begin
-                part <= 3'd1;
-                beam <= 2'd0;
-                term <= 3'd0;
-              end else begin
-                term <= term + 3'd1;
-              end
-            end else if (term == column) begin
-              term <= 3'd0;
-              if (beam == 2'd3) begin
-                beam <= 2'd0;
-                if (column == 3'd7) begin
-                  phase  <= PH_NORM;
-                  column <= 3'd0;
-                end else begin
-                  column <= column + 3'd1;
-                  part   <= 3'd0;
-                end
-              end else begin
-                beam <= beam + 2'd1;
-              end
-            end else begin
-              term <= term + 3'd1;
-            end
-          end
-        end
-
-        PH_WAIT_FALLBACK: begin
-          if (pipeline_empty && steering_ready) begin
-            phase  <= PH_FALLBACK;
-            column <= 3'd0;
-            beam   <= 2'd0;
-          end
-        end
-
-        PH_FALLBACK: begin
-          if (issue) begin
-            column <= column + 3'd1;
-            if (column == 3'd7) begin
-              beam <= beam + 2'd1;
-              if (beam == 2'd3) begin
-                phase <= PH_NORM;
-              end
-            end
-          end
-        end
-
-        PH_NORM: begin
-          if (issue) begin
-            column <= column + 3'd1;
-            if (column == 3'd7) begin
-              beam <= beam + 2'd1;
-              if (beam == 2'd3) begin
-                phase <= PH_SCALE;
-              end
-            end
-          end
-        end
-
-        PH_SCALE: begin
-          if (issue) begin
-            column <= column + 3'd1;
-            if (column == 3'd7) begin
-              beam <= beam + 2'd1;
-              if (beam == 2'd3) begin
-                if (fallback_found) begin
-                  phase <= PH_WAIT_END;
-                end else begin
-                  phase  <= PH_BACK;
-                  part   <= 3'd1;
-                  column <= 3'd7;
-                  term   <= 3'd7;
-                end
-              end
-            end
-          end
-        end
-
-        PH_BACK: begin
-          if (issue) begin
-            if (part == 3'd0) begin
-              if (term == 3'd7) begin
-                part <= 3'd1;
-                beam <= 2'd0;
-                term <= column;
-              end else begin
-                term <= term + 3'd1;
-              end
-            end else if (term == 3'd7) begin
-              term <= column;
-              if (beam == 2'd3) begin
-                beam <= 2'd0;
-                if (column == 3'd0) begin
-                  phase <= PH_WAIT_END;
-                end else begin
-                  column <= column - 3'd1;
-                  part   <= 3'd0;
-                  term   <= column;
-                end
-              end else begin
-                beam <= beam + 2'd1;
-              end
-            end else begin
-              term <= term + 3'd1;
-            end
-          end
-        end
-
-        PH_WAIT_END: begin
-          if (pipeline_empty) begin
+        PH_RUN: begin
+          if (fallback_found && !fallback_mode) begin
+            phase <= PH_FLUSH;
+          end else if (stored == 6'd32) begin
             phase <= PH_FINAL;
+          end
+        end
+
+        // The fallback starts again from the steering vectors once nothing is in flight, and once
+        // the first copy has ended, so that no word of it arrives after the second one.
+        PH_FLUSH: begin
+          if (flush_done) begin
+            phase           <= PH_RUN;
+            fallback_mode   <= 1'b1;
+            steering_reload <= 1'b1;
           end
         end
 
@@ -721,798 +1540,10 @@ module abf_solver_engine (
     end
   end
 
-  // ISSUE AND SRAM ACCESS STAGES
-  // The exponents are read one cycle after issue. The dependency checked at issue already covers
-  // every element they use, and no write to those elements can come in between.
-  logic signed [13:0] element_value;
-  logic signed [13:0] slot_value;
-  logic signed [13:0] solve_largest;
-  logic signed [13:0] rule_exponent;
-  logic signed [13:0] rule_term;
-  logic signed [13:0] s2_term;
-  logic signed [13:0] alignment;
-  logic signed [13:0] s1_element;
-  logic signed [13:0] s1_largest;
-  logic signed [13:0] s1_slot_value;
-  logic [2:0]         issue_slot;
+  // WEIGHT EXPONENTS
+  logic [3:0][11:0] beam_max;
 
-  assign issue_slot = (phase == PH_FORWARD) ? column - term : term;
-
-  always_comb begin
-    element_value = s1_element;
-    slot_value    = s1_slot_value;
-    solve_largest = s1_largest;
-    rule_exponent = '0;
-    rule_term     = '0;
-    case (s1.rule)
-      X_FORWARD: begin
-        rule_exponent = ((solve_largest > -14'sd23) ? solve_largest : -14'sd23) - 14'sd7;
-        rule_term     = -14'sd30;
-      end
-      X_FALLBACK: begin
-        rule_exponent = -14'sd30;
-        rule_term     = -14'sd30;
-      end
-      X_PRODUCT: begin
-        rule_term = slot_value - 14'sd7;
-      end
-      X_NORM: begin
-        rule_exponent = solve_largest <<< 1;
-        rule_term     = element_value <<< 1;
-      end
-      X_PASS: begin
-        rule_exponent = element_value;
-        rule_term     = element_value;
-      end
-      X_BACK: begin
-        rule_exponent = ((solve_largest > element_value - 14'sd9) ? solve_largest : element_value - 14'sd9) - 14'sd7;
-        rule_term     = element_value - 14'sd16;
-      end
-      default: begin
-      end
-    endcase
-  end
-
-  assign alignment = s2_exponent - s2_term;
-
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      s1             <= '0;
-      s1_element     <= '0;
-      s1_largest     <= '0;
-      s1_slot_value  <= '0;
-      s2             <= '0;
-      s2_exponent    <= '0;
-      s2_term        <= '0;
-      group_exponent <= '0;
-    end else begin
-      s1         <= issue ? op : '0;
-      s1_element <= 14'($signed(element_exponent[beam][column]));
-      s1_largest <= 14'($signed(solve_max[beam]));
-      s1_slot_value <= 14'($signed(element_exponent[beam][issue_slot]));
-
-      s2      <= s1;
-      s2_term <= rule_term;
-      if (s1.valid && s1.first) begin
-        group_exponent <= rule_exponent;
-        s2_exponent    <= rule_exponent;
-      end else begin
-        s2_exponent <= group_exponent;
-      end
-    end
-  end
-
-  // OPERAND SELECTION
-  logic [31:0] x_operand;
-  logic [31:0] c_operand;
-  logic [63:0] word;
-  logic [63:0] held_word;
-
-  always_comb begin
-    word      = s2.reuse ? held_word : read_data;
-    x_operand = s2.half ? word[63:32] : word[31:0];
-    case (s2.kind)
-      K_CPROD: c_operand = pivot_row[s2.slot];
-      K_SPROD: c_operand = solve_row[s2.slot];
-      default: c_operand = x_operand;
-    endcase
-  end
-
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      s3          <= '0;
-      s3_exponent <= '0;
-      s3_shift    <= '0;
-      s3_x        <= '0;
-      s3_c        <= '0;
-      pivot_row   <= '0;
-      solve_row   <= '0;
-      held_word   <= '0;
-    end else begin
-      if (s2.valid && s2.read) begin
-        held_word <= read_data;
-      end
-      s3          <= s2;
-      s3_exponent <= s2_exponent;
-      if (alignment > 14'sd40) begin
-        s3_shift <= 6'd40;
-      end else begin
-        s3_shift <= 6'(alignment);
-      end
-      if (s2.valid) begin
-        s3_x <= x_operand;
-        s3_c <= c_operand;
-      end
-      if (s2.valid && s2.kind == K_CSQ) begin
-        pivot_row[s2.slot] <= x_operand;
-      end
-      if (s2.valid && s2.kind == K_CACHE) begin
-        solve_row[s2.slot] <= x_operand;
-      end
-    end
-  end
-
-  // MULTIPLY
-  logic signed [15:0] x_re;
-  logic signed [15:0] x_im;
-  logic signed [15:0] c_re;
-  logic signed [15:0] c_im;
-
-  assign x_re = s3_x[15:0];
-  assign x_im = s3_x[31:16];
-  assign c_re = s3_c[15:0];
-  assign c_im = s3_c[31:16];
-
-  abf_solver_multiplier u_product0 (
-    .clk    (gated_clk),
-    .rst_n  (rst_core_n),
-    .a      (x_re),
-    .b      (c_re),
-    .product(s4_p0)
-  );
-
-  abf_solver_multiplier u_product1 (
-    .clk    (gated_clk),
-    .rst_n  (rst_core_n),
-    .a      (x_im),
-    .b      (c_im),
-    .product(s4_p1)
-  );
-
-  abf_solver_multiplier u_product2 (
-    .clk    (gated_clk),
-    .rst_n  (rst_core_n),
-    .a      (x_re),
-    .b      (c_im),
-    .product(s4_p2)
-  );
-
-  abf_solver_multiplier u_product3 (
-    .clk    (gated_clk),
-    .rst_n  (rst_core_n),
-    .a      (x_im),
-    .b      (c_re),
-    .product(s4_p3)
-  );
-
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      s3b          <= '0;
-      s3b_exponent <= '0;
-      s3b_shift    <= '0;
-      s3b_x        <= '0;
-      s4           <= '0;
-      s4_exponent  <= '0;
-      s4_shift     <= '0;
-      s4_x         <= '0;
-    end else begin
-      s3b          <= s3;
-      s3b_exponent <= s3_exponent;
-      s3b_shift    <= s3_shift;
-      s3b_x        <= s3_x;
-      s4           <= s3b;
-      s4_exponent  <= s3b_exponent;
-      s4_shift     <= s3b_shift;
-      s4_x         <= s3b_x;
-    end
-  end
-
-  // TERM
-  logic               negate_p0;
-  logic               negate_p1;
-  logic               negate_p2;
-  logic               negate_p3;
-  logic               imaginary_zero;
-  logic signed [35:0] term_re;
-  logic signed [35:0] term_im;
-  logic signed [15:0] px_re;
-  logic signed [15:0] px_im;
-
-  assign px_re = s4_x[15:0];
-  assign px_im = s4_x[31:16];
-
-  // Signs of the four products, decoded a stage ahead of their use
-  logic [3:0] negate;
-  logic [3:0] s4_negate;
-  logic       s4_imaginary_zero;
-
-  always_comb begin
-    negate_p0      = 1'b0;
-    negate_p1      = 1'b0;
-    negate_p2      = 1'b0;
-    negate_p3      = 1'b0;
-    imaginary_zero = 1'b0;
-    case (s3b.kind)
-      K_CPROD: begin
-        negate_p0 = 1'b1;
-        negate_p1 = 1'b1;
-        negate_p3 = 1'b1;
-      end
-      K_CSQ: begin
-        negate_p0      = 1'b1;
-        negate_p1      = 1'b1;
-        imaginary_zero = 1'b1;
-      end
-      K_SPROD: begin
-        negate_p0 = 1'b1;
-        negate_p1 = s3b.conjugate;
-        negate_p2 = !s3b.conjugate;
-        negate_p3 = 1'b1;
-      end
-      K_NSQ: begin
-        imaginary_zero = 1'b1;
-      end
-      default: begin
-      end
-    endcase
-    negate = {negate_p3, negate_p2, negate_p1, negate_p0};
-  end
-
-  // A starting term takes the place of the products in the same adder, so the adder is not
-  // followed by a wide multiplexer.
-  logic [3:0] preload;      // one-hot: diagonal, column entry, solve start, pass
-  logic [3:0] s4_preload;
-
-  always_comb begin
-    preload = '0;
-    case (s3b.kind)
-      K_CDIAGPRE: preload[0] = 1'b1;
-      K_CPRE:     preload[1] = 1'b1;
-      K_SPRE:     preload[2] = 1'b1;
-      K_PASS:     preload[3] = 1'b1;
-      default: begin
-      end
-    endcase
-  end
-
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      s4_negate         <= '0;
-      s4_imaginary_zero <= 1'b0;
-      s4_preload        <= '0;
-    end else begin
-      s4_negate         <= negate;
-      s4_imaginary_zero <= imaginary_zero;
-      s4_preload        <= preload;
-    end
-  end
-
-  logic signed [35:0] addend_re [2];
-  logic signed [35:0] addend_im [2];
-  logic [1:0]         carry_re;
-  logic [1:0]         carry_im;
-
-  always_comb begin
-    addend_re[0] = 36'($signed(s4_p0 ^ {32{s4_negate[0]}}));
-    addend_re[1] = 36'($signed(s4_p1 ^ {32{s4_negate[1]}}));
-    addend_im[0] = 36'($signed(s4_p2 ^ {32{s4_negate[2]}}));
-    addend_im[1] = 36'($signed(s4_p3 ^ {32{s4_negate[3]}}));
-    carry_re     = s4_negate[1:0];
-    carry_im     = s4_negate[3:2];
-    if (s4_imaginary_zero) begin
-      addend_im[0] = '0;
-      addend_im[1] = '0;
-      carry_im     = '0;
-    end
-    if (s4_preload[0]) begin
-      addend_re[0] = 36'(px_re) <<< 14;
-      addend_re[1] = 36'(load) <<< 14;
-      carry_re     = '0;
-      addend_im[0] = '0;
-      addend_im[1] = '0;
-      carry_im     = '0;
-    end
-    if (s4_preload[1]) begin
-      addend_re[0] = 36'(px_re) <<< 14;
-      addend_re[1] = '0;
-      carry_re     = '0;
-      addend_im[0] = ~(36'(px_im) <<< 14);
-      addend_im[1] = '0;
-      carry_im     = 2'b01;
-    end
-    if (s4_preload[2]) begin
-      addend_re[0] = 36'(px_re) <<< 16;
-      addend_re[1] = '0;
-      carry_re     = '0;
-      addend_im[0] = 36'(px_im) <<< 16;
-      addend_im[1] = '0;
-      carry_im     = '0;
-    end
-    if (s4_preload[3]) begin
-      addend_re[0] = 36'(px_re);
-      addend_re[1] = '0;
-      carry_re     = '0;
-      addend_im[0] = 36'(px_im);
-      addend_im[1] = '0;
-      carry_im     = '0;
-    end
-    term_re = addend_re[0] + addend_re[1] + 36'(carry_re[0]) + 36'(carry_re[1]);
-    term_im = addend_im[0] + addend_im[1] + 36'(carry_im[0]) + 36'(carry_im[1]);
-  end
-
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      s5          <= '0;
-      s5_exponent <= '0;
-      s5_shift    <= '0;
-      s5_re       <= '0;
-      s5_im       <= '0;
-    end else begin
-      s5          <= s4;
-      s5_exponent <= s4_exponent;
-      s5_shift    <= s4_shift;
-      if (s4.valid) begin
-        s5_re <= term_re;
-        s5_im <= term_im;
-      end
-    end
-  end
-
-  // ALIGN
-  logic s6_accumulate;
-  logic s6_load;
-
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      s6             <= '0;
-      s6_exponent    <= '0;
-      s6_accumulate  <= 1'b0;
-      s6_load        <= 1'b0;
-      s6_re       <= '0;
-      s6_im       <= '0;
-    end else begin
-      s6             <= s5;
-      s6_exponent    <= s5_exponent;
-      s6_accumulate  <= s5.valid && s5.kind != K_CACHE;
-      s6_load        <= s5.first;
-      if (s5.valid) begin
-        s6_re <= s5_re >>> s5_shift;
-        s6_im <= s5_im >>> s5_shift;
-      end
-    end
-  end
-
-  // ACCUMULATE
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      acc_re      <= '0;
-      acc_im      <= '0;
-      f1          <= '0;
-      f1_exponent <= '0;
-    end else begin
-      if (s6_accumulate) begin
-        if (s6_load) begin
-          acc_re <= 40'(s6_re);
-          acc_im <= 40'(s6_im);
-        end else begin
-          acc_re <= acc_re + 40'(s6_re);
-          acc_im <= acc_im + 40'(s6_im);
-        end
-      end
-      f1          <= '0;
-      if (s6.valid && s6.last) begin
-        f1 <= '{valid: 1'b1, finish: s6.finish, beam: s6.beam, index: s6.index, dest: s6.dest,
-                dest_half: s6.dest_half};
-      end
-      f1_exponent <= s6_exponent;
-    end
-  end
-
-  // FINISH 1: PIVOT AND WIDTH OF THE SUM
-  logic [5:0]         acc_bits;
-  logic [3:0]         pivot_half_width;
-  logic [5:0]         pivot_bits;
-
-  always_comb begin
-    acc_bits         = magnitude_bits40(acc_re, acc_im);
-    pivot_bits       = magnitude_bits40(acc_re, 40'sd0);
-    pivot_half_width = 4'((pivot_bits - 6'd1) >> 1);
-  end
-
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      f2             <= '0;
-      f2_exponent    <= '0;
-      f2_re          <= '0;
-      f2_im          <= '0;
-      f2_shift       <= '0;
-      f2_zero        <= 1'b0;
-      half_width     <= '0;
-      fallback_found <= 1'b0;
-      rsqrt_request  <= 1'b0;
-      rsqrt_pivot    <= '0;
-      rsqrt_half_width <= '0;
-      rsqrt_column   <= '0;
-    end else begin
-      f2          <= f1;
-      f2_exponent <= f1_exponent;
-      f2_zero     <= (acc_re == 40'sd0);
-      f2_re       <= acc_re;
-      f2_im       <= acc_im;
-      if (f1.finish == F_SCALE) begin
-        f2_shift <= '0;
-      end else begin
-        f2_shift <= 7'(acc_bits) - 7'sd15;
-      end
-
-      if (rsqrt_grant) begin
-        rsqrt_request <= 1'b0;
-      end
-      if (phase == PH_IDLE) begin
-        fallback_found <= 1'b0;
-      end
-      if (f1.valid && f1.finish == F_PIVOT) begin
-        if (acc_re > 40'sd0) begin
-          half_width[f1.index] <= pivot_half_width;
-          rsqrt_request        <= 1'b1;
-          rsqrt_pivot          <= acc_re[29:0];
-          rsqrt_half_width     <= pivot_half_width;
-          rsqrt_column         <= f1.index;
-        end else begin
-          fallback_found <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // FINISH 2: NORMALIZE THE SUM, OR ROUND A COLUMN ENTRY
-  logic signed [39:0] normal_value_re;
-  logic signed [39:0] normal_value_im;
-  logic [3:0]         column_half_width;
-  logic signed [39:0] column_re;
-  logic signed [39:0] column_im;
-  logic               column_entry;
-
-  // Column entries wait here for the reciprocal square root of their pivot, so that the rows of a
-  // column can be issued while the pivot is still in the rsqrt pipeline.
-  localparam int QUEUE_DEPTH = 8;
-
-  typedef struct packed {
-    logic [2:0]  index;
-    logic [5:0]  dest;
-    logic        dest_half;
-    logic [15:0] re;
-    logic [15:0] im;
-  } entry_t;
-
-  // Column entry shifted by q and clamped, one stage ahead of its rounding
-  logic                     f2b_valid;
-  logic [2:0]               f2b_index;
-  logic [5:0]               f2b_dest;
-  logic                     f2b_dest_half;
-  logic [17:0]              f2b_re;
-  logic [17:0]              f2b_im;
-
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      f2b_valid     <= 1'b0;
-      f2b_index     <= '0;
-      f2b_dest      <= '0;
-      f2b_dest_half <= 1'b0;
-      f2b_re        <= '0;
-      f2b_im        <= '0;
-    end else begin
-      f2b_valid     <= column_entry;
-      f2b_index     <= f2.index;
-      f2b_dest      <= f2.dest;
-      f2b_dest_half <= f2.dest_half;
-      f2b_re        <= clamp18(column_re);
-      f2b_im        <= clamp18(column_im);
-    end
-  end
-
-  entry_t [QUEUE_DEPTH-1:0] queue;
-  logic [2:0]               queue_head;
-  logic [2:0]               queue_tail;
-  logic [3:0]               queue_count;
-  logic                     queue_push;
-  logic                     queue_pop;
-  entry_t                   queue_front;
-
-  assign column_entry      = f2.valid && (f2.finish == F_COLUMN || f2.finish == F_PIVOT);
-  assign column_half_width = half_width[f2.index];
-  assign column_re         = f2_re >>> column_half_width;
-  assign column_im         = f2_im >>> column_half_width;
-  assign queue_front       = queue[queue_head];
-  assign queue_push        = f2b_valid && !fallback_found;
-  assign queue_pop         = (queue_count != 4'd0) && rho_valid[queue_front.index] && !fallback_found;
-
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      queue       <= '0;
-      queue_head  <= '0;
-      queue_tail  <= '0;
-      queue_count <= '0;
-    end else if (fallback_found) begin
-      queue_head  <= '0;
-      queue_tail  <= '0;
-      queue_count <= '0;
-    end else begin
-      if (queue_push) begin
-        queue[queue_tail] <= '{index: f2b_index, dest: f2b_dest, dest_half: f2b_dest_half,
-                               re: round_half(f2b_re), im: round_half(f2b_im)};
-        queue_tail        <= queue_tail + 3'd1;
-      end
-      if (queue_pop) begin
-        queue_head <= queue_head + 3'd1;
-      end
-      queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
-    end
-  end
-
-  assign pipeline_empty = !(s1.valid || s2.valid || s3.valid || s3b.valid || s4.valid || s5.valid || s6.valid
-                            || f1.valid || f2.valid || f3.valid || f3b.valid || f4.valid || f5.valid
-                            || f6.valid || f2b_valid
-                            || rsqrt_request || recip_request || queue_count != 4'd0);
-
-  // Factor and exponent change of the entry that moves on to the scaling
-  logic signed [15:0] factor;
-  logic signed [13:0] adjust;
-  logic signed [15:0] f3_factor;
-  logic signed [13:0] f3_adjust;
-
-  always_comb begin
-    factor = 16'(rho[f2.index]);
-    adjust = -14'sd8 - 14'(half_width[f2.index]);
-    if (queue_pop) begin
-      factor = 16'(rho[queue_front.index]);
-    end else if (f2.finish == F_PLAIN) begin
-      factor = 16'sd1;
-      adjust = '0;
-    end else if (f2.finish == F_SCALE) begin
-      factor = 16'(recip_beam[f2.beam]);
-      adjust = -14'sd29 - 14'($signed(norm_exponent[f2.beam]));
-    end
-  end
-
-  always_comb begin
-    if (f2_shift >= 0) begin
-      normal_value_re = f2_re >>> f2_shift;
-      normal_value_im = f2_im >>> f2_shift;
-    end else begin
-      normal_value_re = f2_re <<< (-f2_shift);
-      normal_value_im = f2_im <<< (-f2_shift);
-    end
-  end
-
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      f3               <= '0;
-      f3_exponent      <= '0;
-      f3_re            <= '0;
-      f3_im            <= '0;
-      f3_factor        <= '0;
-      f3_adjust        <= '0;
-      recip_request    <= 1'b0;
-      recip_mantissa   <= '0;
-      recip_valid_beam <= '0;
-      recip_beam       <= '0;
-      norm_exponent    <= '0;
-      zero_beam        <= '0;
-      recip_beam_index <= '0;
-      rho_valid        <= '0;
-      rho              <= '0;
-    end else begin
-      if (queue_pop) begin
-        f3           <= '0;
-        f3.valid     <= 1'b1;
-        f3.finish    <= F_COLUMN;
-        f3.index     <= queue_front.index;
-        f3.dest      <= queue_front.dest;
-        f3.dest_half <= queue_front.dest_half;
-        f3_re        <= queue_front.re;
-        f3_im        <= queue_front.im;
-      end else begin
-        f3 <= (f2.finish == F_NORM || column_entry) ? '0 : f2;
-      end
-      f3_factor <= factor;
-      f3_adjust <= adjust;
-      if (!queue_pop) begin
-        f3_exponent <= f2_exponent + 14'(f2_shift);
-        f3_re       <= normal_value_re[15:0];
-        f3_im       <= normal_value_im[15:0];
-      end
-
-      if (recip_grant) begin
-        recip_request <= 1'b0;
-      end
-      if (phase == PH_IDLE) begin
-        recip_valid_beam <= '0;
-        zero_beam        <= '0;
-        rho_valid        <= '0;
-      end
-      if (f2.valid && f2.finish == F_NORM) begin
-        norm_exponent[f2.beam] <= 12'(f2_exponent + 14'(f2_shift));
-        if (f2_zero) begin
-          zero_beam[f2.beam]        <= 1'b1;
-          recip_valid_beam[f2.beam] <= 1'b1;
-          recip_beam[f2.beam]       <= '0;
-        end else begin
-          recip_request    <= 1'b1;
-          recip_mantissa   <= normal_value_re[14:0];
-          recip_beam_index <= f2.beam;
-        end
-      end
-      if (recip_valid) begin
-        recip_valid_beam[recip_result_beam] <= 1'b1;
-        recip_beam[recip_result_beam]       <= recip_result;
-      end
-      if (rsqrt_valid) begin
-        rho_valid[rsqrt_column] <= 1'b1;
-        rho[rsqrt_column]       <= rsqrt_result;
-      end
-    end
-  end
-
-  // FINISH 3: SCALE BY THE RECIPROCAL SQUARE ROOT OR THE RECIPROCAL
-
-
-  abf_solver_multiplier u_scale_re (
-    .clk    (gated_clk),
-    .rst_n  (rst_core_n),
-    .a      (f3_re),
-    .b      (f3_factor),
-    .product(f4_re)
-  );
-
-  abf_solver_multiplier u_scale_im (
-    .clk    (gated_clk),
-    .rst_n  (rst_core_n),
-    .a      (f3_im),
-    .b      (f3_factor),
-    .product(f4_im)
-  );
-
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      f3b          <= '0;
-      f3b_exponent <= '0;
-      f4           <= '0;
-      f4_exponent  <= '0;
-    end else begin
-      f3b          <= f3;
-      f3b_exponent <= f3_exponent + f3_adjust;
-      f4           <= f3b;
-      f4_exponent  <= f3b_exponent;
-    end
-  end
-
-  // FINISH 4: ROUND THE FACTOR ENTRY, OR WIDTH OF THE PRODUCT
-  logic [5:0] product_bits;
-
-  assign product_bits = magnitude_bits32(f4_re, f4_im);
-
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      f5          <= '0;
-      f5_exponent <= '0;
-      f5_re       <= '0;
-      f5_im       <= '0;
-      f5_shift    <= '0;
-    end else begin
-      f5          <= f4;
-      f5_exponent <= f4_exponent;
-      if (f4.finish == F_COLUMN) begin
-        f5_re    <= 32'(saturate16((40'(f4_re) + 40'sd8192) >>> 14));
-        f5_im    <= 32'(saturate16((40'(f4_im) + 40'sd8192) >>> 14));
-        f5_shift <= '0;
-      end else begin
-        f5_re    <= f4_re;
-        f5_im    <= f4_im;
-        f5_shift <= (f4.finish == F_PLAIN) ? 7'sd0 : 7'(product_bits) - 7'sd15;
-      end
-    end
-  end
-
-  // FINISH 5: NORMALIZE THE PRODUCT
-  logic signed [31:0] product_value_re;
-  logic signed [31:0] product_value_im;
-
-  always_comb begin
-    if (f5_shift >= 0) begin
-      product_value_re = f5_re >>> f5_shift;
-      product_value_im = f5_im >>> f5_shift;
-    end else begin
-      product_value_re = f5_re <<< (-f5_shift);
-      product_value_im = f5_im <<< (-f5_shift);
-    end
-  end
-
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      f6          <= '0;
-      f6_exponent <= '0;
-      f6_re       <= '0;
-      f6_im       <= '0;
-    end else begin
-      f6          <= f5;
-      f6_exponent <= f5_exponent + 14'(f5_shift);
-      f6_re       <= product_value_re[15:0];
-      f6_im       <= product_value_im[15:0];
-    end
-  end
-
-  // WRITE BACK
-  assign write_request = f6.valid;
-  assign write_address = f6.dest;
-  assign write_data    = {f6_im, f6_re, f6_im, f6_re};
-  assign write_mask    = f6.dest_half ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      column_rows      <= '0;
-      beam_done        <= '0;
-      beam_scaled      <= '0;
-      element_exponent <= '0;
-    end else begin
-      if (phase == PH_IDLE) begin
-        column_rows <= '0;
-      end
-      if (phase == PH_IDLE) begin
-        beam_scaled <= '0;
-      end
-      if (phase == PH_WAIT_FORWARD || phase == PH_WAIT_FALLBACK || back_start) begin
-        beam_done <= '0;
-      end
-      if (f6.valid && f6.finish == F_SCALE) begin
-        beam_scaled[f6.beam] <= beam_scaled[f6.beam] + 4'd1;
-      end
-      if (f6.valid && f6.finish == F_COLUMN) begin
-        column_rows[f6.index] <= column_rows[f6.index] + 4'd1;
-      end
-      if (f6.valid && (f6.finish == F_SOLVE || f6.finish == F_PLAIN)) begin
-        beam_done[f6.beam] <= beam_done[f6.beam] + 4'd1;
-      end
-      if (f6.valid && f6.finish != F_COLUMN) begin
-        element_exponent[f6.beam][f6.index] <= f6_exponent[11:0];
-      end
-    end
-  end
-
-  // LARGEST EXPONENTS
-  localparam logic [11:0] EXPONENT_FLOOR = 12'h800;
-
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      solve_max <= '0;
-      scale_max <= '0;
-    end else begin
-      if (phase == PH_WAIT_FORWARD || phase == PH_WAIT_FALLBACK || back_start) begin
-        solve_max <= {4{EXPONENT_FLOOR}};
-      end else if (f6.valid && (f6.finish == F_SOLVE || f6.finish == F_PLAIN)
-                   && $signed(f6_exponent[11:0]) > $signed(solve_max[f6.beam])) begin
-        solve_max[f6.beam] <= f6_exponent[11:0];
-      end
-      if (phase == PH_IDLE) begin
-        scale_max <= {4{EXPONENT_FLOOR}};
-      end else if (f6.valid && f6.finish == F_SCALE && $signed(f6_exponent[11:0]) > $signed(scale_max[f6.beam])) begin
-        scale_max[f6.beam] <= f6_exponent[11:0];
-      end
-    end
-  end
-
-  assign beam_max = fallback_found ? scale_max : solve_max;
-
+  assign beam_max = fallback_mode ? scaled_max : back_max;
   assign done     = (phase == PH_DONE);
   assign fallback = fallback_found;
 
@@ -1527,7 +1558,7 @@ module abf_solver_engine (
       end
       for (int element = 0; element < 8; element++) begin
         logic signed [12:0] difference;
-        difference = 13'($signed(beam_max[beam_index])) - 13'($signed(element_exponent[beam_index][element]));
+        difference = 13'($signed(beam_max[beam_index])) - 13'($signed(vector_exponent[beam_index][element]));
         shift[beam_index * 8 + element] = (difference > 13'sd15) ? 4'd15 : difference[3:0];
       end
     end

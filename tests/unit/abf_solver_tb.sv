@@ -8,6 +8,7 @@ module abf_solver_tb #(
   localparam int CASE_WORDS  = 37;
   localparam int MAX_CASES   = 64;
   localparam int TIMEOUT     = 20000;
+  localparam int SOLVE_LIMIT = 512;    // last covariance beat to status beat, without contention
 
   real period_ns = 7.272;
 
@@ -174,6 +175,10 @@ module abf_solver_tb #(
       send_record(number, lane, sent);
       receive_record(number, lane, 0, received, mismatches);
     join
+    if (received - sent > SOLVE_LIMIT) begin
+      $display("case %0d: solve took %0d cycles, more than %0d", number, received - sent, SOLVE_LIMIT);
+      mismatches++;
+    end
     errors += mismatches;
     $display("case %0d lane %0d: %s, %0d cycles from last covariance beat to status beat",
              number, lane, (mismatches == 0) ? "PASS" : "FAIL", received - sent);
