@@ -28,6 +28,7 @@ LANE_WORK := $(BUILD)/flow-lane
 LANE_RESULTS := $(LANE_WORK)/results/ihp-sg13g2/abf_lane/base
 LANE_LOGS := $(LANE_WORK)/logs/ihp-sg13g2/abf_lane/base
 LANE_STAMPS := $(LANE_WORK)/stamps
+LANE_PICTURE := $(LANE_WORK)/reports/ihp-sg13g2/abf_lane/base/abf_lane_layout.png
 LANE_SOURCES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
                 $(sort $(wildcard $(PROJECT_ROOT)/rtl/lane/*.sv))
 LANE_CONFIG := flow/abf_lane/config.mk
@@ -44,7 +45,7 @@ lane-place: $(LANE_RESULTS)/3_place.odb
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 lane-grt: $(LANE_RESULTS)/5_1_grt.odb
 lane-route: $(LANE_RESULTS)/5_route.odb
-lane-final: $(LANE_RESULTS)/6_final.odb
+lane-final: $(LANE_RESULTS)/6_final.gds $(LANE_PICTURE)
 
 # Each stage is stamped with the content of its committed inputs
 $(LANE_STAMPS)/yosys: FORCE
@@ -64,7 +65,7 @@ $(LANE_STAMPS)/cts: FORCE
 	@$(STAMP) $@ $(LANE_CONFIG) flow/abf_lane/post_cts.tcl
 
 $(LANE_STAMPS)/route: FORCE
-	@$(STAMP) $@ $(LANE_CONFIG) flow/abf_lane/pre_global_route.tcl
+	@$(STAMP) $@ $(LANE_CONFIG) flow/abf_lane/pre_global_route.tcl flow/abf_lane/post_global_route.tcl
 
 $(LANE_RESULTS)/1_2_yosys.v: $(LANE_STAMPS)/yosys $(PLATFORM_DONE)
 	$(LANE_ORFS) clean_synth
@@ -99,6 +100,7 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_STAMPS)/cts
 	$(LANE_ORFS) do-cts
 
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_STAMPS)/route
+	$(LANE_ORFS) clean_route
 	$(LANE_ORFS) do-5_1_grt
 
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
@@ -106,6 +108,41 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 	$(LANE_ORFS) do-finish
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
+	$(LANE_ORFS) do-gds
+
+$(LANE_PICTURE): $(LANE_RESULTS)/6_final.odb flow/abf_lane/layout_picture.tcl
+	LANE_ODB=$< LANE_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/abf_lane/layout_picture.tcl
+
+# VIEWS
+# Each corner's timing view is written in an ORFS session of its own, on a
+# copy of the final lane: with several corners loaded, the fast view would
+# take the slow clock-to-output. The copy's constraints drive the clock port
+# ideally and carry the corner's own aging derate (view_constraints.py).
+LANE_VIEWS := $(LANE_WORK)/views
+LANE_VIEW_CORNERS := slow typ fast
+LANE_VIEW_FILES := $(LANE_VIEWS)/abf_lane.lef $(LANE_VIEWS)/abf_lane.gds \
+  $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_VIEWS)/abf_lane_$(corner).lib)
+
+.PHONY: lane-views
+lane-views: $(LANE_VIEW_FILES)
+
+$(LANE_VIEWS)/abf_lane_%.lib: $(LANE_RESULTS)/6_final.odb flow/abf_lane/view_constraints.py
+	rm -rf $(LANE_VIEWS)/$*
+	mkdir -p $(LANE_VIEWS)/$*/results/ihp-sg13g2/abf_lane/base
+	cp $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef $(LANE_VIEWS)/$*/results/ihp-sg13g2/abf_lane/base/
+	$(PYTHON) flow/abf_lane/view_constraints.py --corner $* $(LANE_RESULTS)/6_final.sdc \
+	  $(LANE_VIEWS)/$*/results/ihp-sg13g2/abf_lane/base/6_final.sdc
+	$(LANE_ORFS) WORK_HOME=$(LANE_VIEWS)/$* CORNERS=$* do-generate_abstract
+	cp $(LANE_VIEWS)/$*/results/ihp-sg13g2/abf_lane/base/abf_lane_$*.lib $@
+
+$(LANE_VIEWS)/abf_lane.lef: $(LANE_VIEWS)/abf_lane_slow.lib
+	cp $(LANE_VIEWS)/slow/results/ihp-sg13g2/abf_lane/base/abf_lane.lef $@
+
+$(LANE_VIEWS)/abf_lane.gds: $(LANE_RESULTS)/6_final.gds
+	mkdir -p $(LANE_VIEWS)
+	cp $< $@
 
 # CHECKS
 .PHONY: check-floorplan check-floorplan-selftest
@@ -124,5 +161,60 @@ check-floorplan-selftest: $(LANE_RESULTS)/3_place.odb
 	  echo "check-floorplan-selftest: the broken lane failed, as it must"; \
 	fi
 
+# Own checks on the routed lane: clock slew at every tree pin for each corner
+# and mode, skew and insertion, the trunk's layers and widths, and the aging
+# derate in each mode's constraints.
+LANE_FINAL := $(LANE_RESULTS)/6_final.odb
+LANE_SPEF := $(LANE_RESULTS)/6_final.spef
+LANE_MODES := func shift
+LANE_CHECK = $(OPENROAD) -no_splash -exit -python
+LANE_TIMING_ARGS = --platform $(PLATFORM_DIR) --odb $(LANE_FINAL) --spef $(LANE_SPEF)
+
+.PHONY: lane-checks lane-checks-selftest
+lane-checks: $(LANE_FINAL)
+	status=0; \
+	for mode in $(LANE_MODES); do \
+	  sdc=flow/constraints/abf_lane.$$mode.sdc; \
+	  for corner in slow fast; do \
+	    $(LANE_CHECK) scripts/check_clock_transition.py $(LANE_TIMING_ARGS) --corner $$corner --sdc $$sdc || status=1; \
+	  done; \
+	  $(LANE_CHECK) scripts/check_clock_skew.py $(LANE_TIMING_ARGS) --corner slow --sdc $$sdc || status=1; \
+	  $(LANE_CHECK) scripts/check_aging_derate.py --platform $(PLATFORM_DIR) --odb $(LANE_FINAL) --sdc $$sdc || status=1; \
+	done; \
+	$(LANE_CHECK) scripts/check_clock_trunk.py $(LANE_FINAL) || status=1; \
+	exit $$status
+
+# Each check must refuse a deliberately broken input: a weakened clock
+# buffer, a leaf buffer turned delay cell, a trunk rule at minimum width and
+# constraints without the aging derate.
+LANE_BROKEN := $(LANE_WORK)/broken
+lane-checks-selftest: $(LANE_FINAL)
+	mkdir -p $(LANE_BROKEN)
+	$(LANE_CHECK) scripts/check_clock_transition.py $(LANE_TIMING_ARGS) --sdc flow/constraints/abf_lane.func.sdc \
+	  --break $(LANE_BROKEN)/transition.odb
+	$(LANE_CHECK) scripts/check_clock_skew.py $(LANE_TIMING_ARGS) --sdc flow/constraints/abf_lane.func.sdc \
+	  --break $(LANE_BROKEN)/skew.odb
+	$(LANE_CHECK) scripts/check_clock_trunk.py $(LANE_FINAL) --break $(LANE_BROKEN)/trunk.odb
+	$(LANE_CHECK) scripts/check_aging_derate.py --platform $(PLATFORM_DIR) --odb $(LANE_FINAL) \
+	  --sdc flow/constraints/abf_lane.func.sdc --break $(LANE_BROKEN)/abf_lane.func.sdc
+	status=0; \
+	expect_failure() { \
+	  check=$$1; shift; \
+	  if "$$@"; then echo "lane-checks-selftest: $$check passed a broken input"; status=1; \
+	  else echo "lane-checks-selftest: $$check failed on its broken input, as it must"; fi; \
+	}; \
+	expect_failure transition $(LANE_CHECK) scripts/check_clock_transition.py --platform $(PLATFORM_DIR) \
+	  --odb $(LANE_BROKEN)/transition.odb --spef $(LANE_SPEF) --sdc flow/constraints/abf_lane.func.sdc; \
+	expect_failure skew $(LANE_CHECK) scripts/check_clock_skew.py --platform $(PLATFORM_DIR) \
+	  --odb $(LANE_BROKEN)/skew.odb --spef $(LANE_SPEF) --sdc flow/constraints/abf_lane.func.sdc; \
+	expect_failure trunk $(LANE_CHECK) scripts/check_clock_trunk.py $(LANE_BROKEN)/trunk.odb; \
+	expect_failure derate $(LANE_CHECK) scripts/check_aging_derate.py --platform $(PLATFORM_DIR) \
+	  --odb $(LANE_FINAL) --sdc $(LANE_BROKEN)/abf_lane.func.sdc; \
+	exit $$status
+
 # TOP
 -include flow/abf_top/top.mk
+
+# OWN CHECKS AND CI
+include flow/checks.mk
+include flow/ci.mk

@@ -12,6 +12,10 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The output FIFO memory of the top, which the testbench around the lane needs
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # PORT BUDGETS
 # Link ports keep 1.0 ns inside the lane. Scan ports and the synchronized core
 # reset take half the period, as the constraints derive.

@@ -46,8 +46,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # CLOCK TREE
+# The fanout limit of 8 binds the tree too. Only the mid-sized buffers are
+# offered: with the whole list the builder takes sg13g2_buf_16 everywhere,
+# which added 9% to the area and moved most cells in legalization.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
@@ -55,6 +59,7 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_HOOKS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LANE_HOOKS)/post_global_route.tcl
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

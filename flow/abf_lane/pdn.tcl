@@ -9,13 +9,24 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Metal5 runs east to west like the Metal1 rails. Straps on it over the logic
-# left the rails beside them unjoined (PDN-0179), so the rails join the
-# TopMetal1 straps, which are also the supply pins, directly.
+# The Metal1 rails join the TopMetal1 straps, which are also the supply pins,
+# through via stacks where they cross.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 75.6 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# METAL5 STRAPS
+# Metal5 runs east to west like the rails. In the core grid it would be the
+# rails' next layer up, which they never cross, and pdngen then takes every
+# rail as unjoined and fails its channel repair (PDN-0179). A second grid of the
+# same domain holds the Metal5 straps and ties them to TopMetal1 alone. Each
+# strap is centred on a rail of its own net (rows are 3.78 um), VSS five rows
+# above VDD, so no rail's via stack meets a strap of the other net.
+define_pdn_grid -name core_metal5 -voltage_domains CORE
+add_pdn_stripe -grid core_metal5 -layer Metal5 -width 2.0 -spacing 16.9 -pitch 37.8 -offset 3.78 \
+  -starts_with POWER
+add_pdn_connect -grid core_metal5 -layers {Metal5 TopMetal1}
 
 # SRAM GRID
 # The SRAM supply pins run north to south on Metal4, VDD! below VDDARRAY! in the

@@ -1,0 +1,22 @@
+# CONTINUOUS INTEGRATION
+# Lock, design and testbench checks of both levels, the lane through
+# placement with the floorplan check, and early sign-off of both levels: the
+# lane on its placed database, the top on its synthesized netlist.
+CI_OUT := $(BUILD)/ci
+SIGNOFF := signoff
+
+.PHONY: ci ci-function ci-lane ci-top
+ci: ci-function ci-lane ci-top
+
+ci-function:
+	$(SIGNOFF) run signoff/abf_top.toml --only lock,design,bench --out $(CI_OUT)/top-function
+	$(SIGNOFF) run signoff/abf_lane.toml --only lock,design,bench --out $(CI_OUT)/lane-function
+
+ci-lane: $(LANE_RESULTS)/3_place.odb
+	$(LANE_PYTHON) scripts/check_floorplan.py --lane $(LANE_RESULTS)/3_place.odb \
+	  --lane-floorplan $(LANE_RESULTS)/2_1_floorplan.odb --lane-config $(LANE_CONFIG)
+	$(MAKE) --no-print-directory check-floorplan-selftest
+	$(SIGNOFF) run signoff/abf_lane.toml --early $(LANE_RESULTS)/3_place.odb --out $(CI_OUT)/lane-early
+
+ci-top: $(TOP_RESULTS)/1_synth.odb
+	$(SIGNOFF) run signoff/abf_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/top-early
