@@ -491,7 +491,7 @@ Test plan
 ---------
 
 The runs below are the design file's bench entries. Together they take about
-11 s in Verilator on the RTL, after a build of about 2 minutes. The review
+12 s in Verilator on the RTL, after a build of about 2 minutes. The review
 cases DR-6 to DR-11 concern scan, timing and layout, and are covered by the
 scan shift simulation and the sign-off runs rather than by this testbench.
 
@@ -520,10 +520,22 @@ scan shift simulation and the sign-off runs rather than by this testbench.
      - DR-1, R2-1
    * - ``fullscale``
      - Cases ``fullscale_delta0`` and then ``fullscale_deltamax``, with
-       ``DELTA`` written in between
+       ``DELTA`` written in between. Then case ``exponents`` at ``delta`` 0:
+       face 2 alternates noise-only gates (``|w|`` about 0.125) with gates
+       that hold an interferer at a squared correlation of 0.99 with one look
+       direction (``||w||**2`` about 12.5), so every gate's ``E[b]`` differs
+       by 3 or more from both gates before it. Face 1 steers with vectors of
+       magnitude 1/32, and face 3 has an all-zero beam. Ahead of these, each
+       face in turn gets two gates of each parity in a row, the second all
+       zero, whose fallback weights arrive while the first gate still holds
+       their set
      - Every record bit for bit, the fallback flag of the constant gate at
-       ``delta`` 0 and none at 0xFFFF
-     - DR-2
+       ``delta`` 0 and none at 0xFFFF. A beam unit that took the exponent of
+       another gate or parity gives a power wrong by a factor of 64 or more.
+       Beam outputs saturated to both limits and their count in word 1, and
+       ``E[b]`` = -128 with zero power. A lane that took weights into a set
+       still in use gives a wrong first gate of the pair
+     - DR-2, R2-4
    * - ``outoforder``
      - Case ``outoforder``, with ``HOLD`` of face 0 set after the second
        record for 3,000 cycles once ``HELD`` reads one
@@ -533,15 +545,30 @@ scan shift simulation and the sign-off runs rather than by this testbench.
    * - ``steer_update``
      - Case ``steer_update``. ``HOLD`` is set when the trigger beat is taken,
        the 32 new entries are written once ``HELD`` reads one, and ``HOLD`` is
-       cleared, with the input running
+       cleared, with the input running. Then case ``credits``: face 0 is held
+       before its first gate while the other faces run. Its gates 0 to 4, 6
+       and 7 are stored and gate 5 ends early, so the even slots hold gates 0,
+       2, 4 and 6 and the odd slots 1, 3 and 7, and gate 8 needs an even
+       slot. Once the input has stood still for 1,024 ``clk_fabric`` cycles,
+       face 0 gets a new set and ``HOLD`` is cleared
      - Every gate of the face matches one whole set, and no gate uses the old
-       set after an earlier one used the new set
-     - DR-4
+       set after an earlier one used the new set. In the second case, the
+       other faces' 24 records come out while face 0 is held, ``HELD`` stays
+       set, and then every good record comes out once with the new set. A
+       single credit count for both parities sends gate 8 onto ``rx_``, where
+       it blocks the weights that would free its slot
+     - DR-4, R2-1
    * - ``framing``
      - Case ``framing``, then five 10-beat records of face 0 ending in
        ``snap_tlast`` at even gates, more than the lane's even slots, then two
-       good even-gate records of face 0
-     - Only good records come out, ``ABORTS`` reads 15 and ``RECORDS`` 22
+       good even-gate records of face 0. Then sixteen 6-beat even-gate
+       records of face 0, each after 0 to 15 idle cycles, so that a header
+       spends a credit in the cycle in which an abort returns one. Last, face
+       0 is held and nine good records of gates 0x2C0 to 0x2C8 are sent
+     - Only good records come out, ``ABORTS`` reads 15 and ``RECORDS`` 22,
+       then ``ABORTS`` 31. The held face takes its first eight records at
+       once, four of each parity, so no credit was lost, and the ninth waits
+       in the top until ``HOLD`` is cleared
      - DR-5, R2-1
    * - ``reset_core``
      - 48 records. At a random point after the second record a ``DELTA``
@@ -554,11 +581,23 @@ scan shift simulation and the sign-off runs rather than by this testbench.
    * - ``reset_fabric``
      - Case ``fabric_reset``, then 16 records with ``rst_fabric_n`` asserted
        at a random beat, then 40 records with ``rst_fabric_n`` asserted in
-       mid-record while the input has stood still for 64 cycles, so that the
-       first beat after the reset meets the cut record in the FIFO
+       mid-record while the input has stood still for 64 cycles behind a
+       held face 0, so that the first beat after the reset meets the cut
+       record in the FIFO. Then face 0 is held again and sent nine records,
+       and ``rst_fabric_n`` cuts the ninth while its first beat waits in the
+       FIFO for a credit, far longer than the reset. No beat follows. ``HOLD`` is cleared, and once every
+       earlier record is out, 8 more records are sent. Last, gates 0xB01
+       and 0xB03 of case ``exponents`` (face 0, the second all zero) are
+       sent, and gate 0xB04 follows 300 cycles later, 150 cycles later on
+       each new try, until its header is caught behind the waiting weight
+       record of gate 0xB03. ``rst_fabric_n`` then cuts it, and no beat
+       follows until the other two are out
      - ``ABORTS`` reads the case's count, then the count of cut records.
        Whole records are kept, the record offered as ``snap_tready`` rises
-       comes out, ``DELTA`` and ``CONTROL`` are kept
+       comes out, ``DELTA`` and ``CONTROL`` are kept. A record cut while
+       waiting for a credit or behind a weight record is aborted and counted
+       once the FIFO has drained, with no later beat, and the records before
+       and after it come out. The run fails when no try catches a header
      - DR-5, R2-2, R2-3, fabric reset alone
    * - ``reset_reg``
      - 16 records. A ``STEER_DATA`` write that rewrites an entry with its own

@@ -484,6 +484,103 @@ def top_outoforder():
     return case
 
 
+def top_credits():
+    rng = random.Random(0xC2)
+    case = TopCase("credits")
+    first_gate = 0x800
+    for g in range(9):
+        for face in range(model.FACES):
+            beats = record_beats(face, first_gate + g, weather_gate(rng, face))
+            if face == 0 and g == 5:
+                beats = beats[:40]
+                beats[-1].last = True
+            case.add(beats)
+    new_steering = list(case.steering)
+    new_steering[0:32] = steering_set(tilt=1.5)[0:32]
+    case.update = (0, (0, first_gate), new_steering, set())
+    return case
+
+
+def look_offset(face, beam, correlation):
+    # Angle from a look direction at which |a^H v|^2 / 64 falls to the given correlation
+    look = math.sin(math.radians(look_angle(face, beam)))
+
+    def value(offset):
+        u = math.pi * (math.sin(math.radians(look_angle(face, beam) + offset)) - look)
+        return abs(sum(cmath.exp(1j * u * c) for c in range(model.CHANNELS))) ** 2 / model.CHANNELS ** 2
+
+    low, high = 0.0, 10.0
+    for _ in range(60):
+        middle = (low + high) / 2
+        if value(middle) > correlation:
+            low = middle
+        else:
+            high = middle
+    return low
+
+
+def top_exponents():
+    rng = random.Random(0xE7)
+    other_rng = random.Random(0xE8)
+    face = 2
+    steering = steering_set(zero_beams={(3, 3)})
+    for beam in range(model.BEAMS):
+        steering[32 + 8 * beam:40 + 8 * beam] = model.steering_vector(look_angle(1, beam), 512)
+    case = TopCase("exponents", delta=0, steering=steering)
+    pair_rng = random.Random(0xE9)
+
+    # Two gates of one parity in a row on each face in turn, the second all zero, so that its
+    # fallback weights come back while the beam unit still works on the first and must wait for
+    # their set. The idle time before each face keeps the solver free for it.
+    for other in range(model.FACES):
+        for n, gate in enumerate((0xB01, 0xB03, 0xB04, 0xB06)):
+            x = zero_gate() if gate in (0xB03, 0xB06) else weather_gate(pair_rng, other)
+            beats = record_beats(other, gate, x)
+            beats[0].gap = 4000 if n == 0 and other > 0 else 0
+            case.add(beats)
+
+    pattern = [None, 0, 1, None, 2, 3, None, 0]
+    exponents = []
+    for g, beam in enumerate(pattern):
+        gate = 0xA00 + g
+        # Redraw an interferer gate whose 16-bit matrix loses a pivot, since a fallback hides the exponent
+        while True:
+            if beam is None:
+                x = gate_samples(rng, [], 200)
+            else:
+                angle = look_angle(face, beam) + rng.choice([-1, 1]) * look_offset(face, beam, 0.99)
+                x = gate_samples(rng, [(angle, 400, rng.uniform(-0.5, 0.5))], 40)
+            beats = record_beats(face, gate, x)
+            beats[0].gap = 4000 if g == 0 else 0
+            weights = model.gate_result(face, gate, [beat.data for beat in beats], case.delta, steering)[2]
+            _, _, fallback, _, beam_exponents = model.parse_weight_record(weights)
+            if not fallback:
+                break
+        exponents.append(beam_exponents)
+        case.add(beats)
+
+        # Face 1 steers with vectors of magnitude 1/32, so its unit-gain weights drive the beam
+        # outputs into saturation, and face 3 has an all-zero beam
+        if g % 4 == 1:
+            beam = g // 4
+            x = gate_samples(other_rng, [(look_angle(1, beam), 1800, 0.23)], 120)
+            case.add(record_beats(1, 0xA10 + g // 4, x))
+            weights = model.gate_result(1, 0xA10 + g // 4, model.beats_from_samples(x), case.delta, steering)[2]
+            _, _, _, wm, beam_exponents = model.parse_weight_record(weights)
+            outputs = model.beam_outputs(x, wm[beam], beam_exponents[beam])[0]
+            parts = [part for sample in outputs for part in sample]
+            if 32767 not in parts or -32768 not in parts:
+                raise AssertionError("exponents: face 1 does not saturate both ways")
+        if g % 4 == 3:
+            case.add(record_beats(3, 0xA20 + g // 4, weather_gate(other_rng, 3)))
+
+    for g in range(1, len(pattern)):
+        for back in (1, 2):
+            if g >= back and max(abs(a - b) for a, b in zip(exponents[g], exponents[g - back])) < 3:
+                raise AssertionError(f"exponents: gates {g - back} and {g} have weight exponents within 2")
+    return case
+
+
 def generate_top():
     cases = [top_workload("workload", 0x3E),
              top_workload("stall", 0x5A, (3000, 12000)),
@@ -493,7 +590,9 @@ def generate_top():
              top_fullscale("fullscale_delta0", 0),
              top_fullscale("fullscale_deltamax", 0xFFFF),
              top_steer_update(),
-             top_outoforder()]
+             top_outoforder(),
+             top_credits(),
+             top_exponents()]
     summary = []
     for case in cases:
         summary.append((case.name,) + case.write())

@@ -1092,6 +1092,13 @@ module abf_top_tb;
     reg_expect(REG_DELTA, 32'h0000_FFFF, 32'h0000_FFFF, "fullscale, delta written");
     enqueue_case(16'h0100, 0);
     finish_traffic("fullscale, delta 0xFFFF");
+
+    // Weight exponents three or more apart between neighbouring gates of one face, beam outputs
+    // saturated both ways by small steering vectors, and an all-zero beam
+    load_case("exponents");
+    configure(4'hF);
+    enqueue_case(0, 0);
+    finish_traffic("fullscale, weight exponents");
   endtask
 
   // RUN: OUT OF ORDER
@@ -1135,6 +1142,8 @@ module abf_top_tb;
     int polls;
     int face;
     int previous;
+    int credit_records;
+    longint start;
     watchdog_ns = 1.5e6;
     load_case("steer_update");
     if (!case_update) fail("steer_update: the case has no update");
@@ -1170,12 +1179,35 @@ module abf_top_tb;
                        record_name(face, entry_gate[e])));
       previous = entry_set[e];
     end
+
+    // Face held for a new set while its store fills: even slots hold gates 0, 2, 4, 6, odd slots
+    // 1, 3, 7 after gate 5 is aborted, and gate 8 must wait for an even credit without taking
+    // the link that the held face's weights need
+    load_case("credits");
+    face = case_update_face;
+    configure(4'hF);
+    reg_write(REG_CONTROL, ENABLE | (32'h1 << face));
+    reg_expect(REG_STATUS, 32'h1 << face, 32'h1 << face, "steer_update, HELD before the credit case");
+    enqueue_case(0, 0);
+    credit_records = received_count + 3 * 8;
+    start = core_cycle;
+    while ((received_count < credit_records || input_blocked_cycles < 1024) && core_cycle - start < 60000)
+      tick_core();
+    if (input_blocked_cycles < 1024) fail("steer_update: the input never waited for a credit of the held face");
+    if (received_count < credit_records) fail("steer_update: records of the faces not held are missing");
+    reg_expect(REG_STATUS, 32'h1 << face, 32'h1 << face, "steer_update, HELD while the input waits");
+    for (int i = loop_start; i < 32; i++) steering[face * 32 + i] = steering_update[i];
+    write_steering(4'(1 << face));
+    reg_write(REG_CONTROL, ENABLE);
+    finish_traffic("steer_update, credits of a held face");
   endtask
 
   // RUN: FRAMING
   task automatic run_framing();
     beat_t beat;
     int entry;
+    int target;
+    longint start;
     watchdog_ns = 1.5e6;
     load_case("framing");
     power_up();
@@ -1203,6 +1235,41 @@ module abf_top_tb;
       end
     end
     finish_traffic("framing");
+
+    // Short even-gate records of face 0, each started 0 to 15 fabric cycles after the one before,
+    // so that a header spends a credit in the cycle in which an abort returns one
+    for (int k = loop_start; k < 16; k++) begin
+      for (int n = loop_start; n < 6; n++) begin
+        beat = case_beat(n, 0, -1);
+        beat.user = 16'h02A0 + 16'(2 * k);
+        beat.last = (n == 5);
+        beat.gap = (n == 0) ? 16'(k) : 16'd0;
+        beat_queue.push_back(beat);
+      end
+      aborts_expected++;
+    end
+    finish_traffic("framing, aborts at every spacing");
+
+    // With face 0 held, its four even and four odd slots take a record each at once, and a
+    // ninth record waits in the top for a credit
+    reg_write(REG_CONTROL, ENABLE | 32'h1);
+    target = accepted_beats + 8 * 64;
+    for (int k = loop_start; k < 9; k++) begin
+      entry = new_entry(0, int'(16'h02C0 + 16'(k) - case_memory[EXPECT_BASE][15:0]), 1'b0);
+      for (int n = loop_start; n < 64; n++) begin
+        beat = case_beat(n, 0, -1);
+        beat.user = 16'(entry_gate[entry]);
+        beat_queue.push_back(beat);
+      end
+    end
+    start = core_cycle;
+    while (input_blocked_cycles < 512 && core_cycle - start < 20000) tick_core();
+    if (accepted_beats < target)
+      fail($sformatf("framing: a held face took only %0d of its eight records, so a credit was lost",
+                     (accepted_beats - target + 8 * 64) / 64));
+    if (accepted_beats > target + 16) fail("framing: the ninth record of a held face went on without a credit");
+    reg_write(REG_CONTROL, ENABLE);
+    finish_traffic("framing, every slot of a held face");
   endtask
 
   // RUN: CORE RESET
@@ -1240,8 +1307,11 @@ module abf_top_tb;
   // RUN: FABRIC RESET
   task automatic run_reset_fabric();
     int cut_at;
+    int entry;
+    int offset;
+    bit caught;
     longint start;
-    watchdog_ns = 2.5e6;
+    watchdog_ns = 5.0e6;
 
     // Resets where the case places them
     load_case("fabric_reset");
@@ -1262,17 +1332,67 @@ module abf_top_tb;
     check_first_record("reset_fabric, random cut");
 
     // A reset while the input stands still in mid-record, so that beats of the cut record are
-    // still in the FIFO when the first beat after the reset arrives behind them
+    // still in the FIFO when the first beat after the reset arrives behind them. Face 0 is held
+    // until then, because a solver that keeps up never stops the input.
+    reg_write(REG_CONTROL, ENABLE | 32'h1);
     for (int n = loop_start; n < 40; n++) void'(enqueue_next());
     start = core_cycle;
     while (!(input_blocked_cycles >= 64 && open_entry >= 0) && core_cycle - start < 40000) tick_fabric();
-    if (open_entry < 0) fail("reset_fabric: the input never stood still in mid-record");
+    if (!(input_blocked_cycles >= 64 && open_entry >= 0))
+      fail("reset_fabric: the input never stood still in mid-record");
     #(real'(random_range(100, 9900)) / 1000.0);
     pulse_resets(1'b0, 1'b1, 1'b0);
+    reg_write(REG_CONTROL, ENABLE);
     finish_traffic("reset_fabric, input standing");
     check_first_record("reset_fabric, input standing");
     reg_expect(REG_DELTA, 32'h0000_FFFF, {16'd0, case_delta}, "reset_fabric, DELTA kept");
     reg_expect(REG_CONTROL, 32'h0000_010F, ENABLE, "reset_fabric, CONTROL kept");
+
+    // A record cut while it waits for a credit. Face 0 is held, so its eight slots stay full and
+    // the ninth record stands in the FIFO, much longer than the reset. No beat follows, so only
+    // the drained FIFO can close the cut record, and until then face 0 gets no weights.
+    reg_write(REG_CONTROL, ENABLE | 32'h1);
+    for (int k = loop_start; k < 9; k++) void'(enqueue_record(4 * k, 16'h3000, 0));
+    start = core_cycle;
+    while (!(input_blocked_cycles >= 64 && open_entry >= 0) && core_cycle - start < 40000) tick_fabric();
+    if (open_entry < 0) fail("reset_fabric: the record waiting for a credit was not open");
+    #(real'(random_range(100, 9900)) / 1000.0);
+    pulse_resets(1'b0, 1'b1, 1'b0);
+    wait_core(200);
+    reg_write(REG_CONTROL, ENABLE);
+    finish_traffic("reset_fabric, record cut while waiting for a credit");
+    for (int n = loop_start; n < 8; n++) void'(enqueue_next());
+    finish_traffic("reset_fabric, records after the cut");
+
+    // A record cut while its header waits behind a weight record on the same link. The zero gate
+    // after a gate of the same parity gets its weights back while the beam unit still needs their
+    // set, so they stand on rx_ for a few hundred cycles. The next record of the face is offered
+    // later on each try until the input stands still with a credit to spare.
+    load_case("exponents");
+    configure(4'hF);
+    caught = 1'b0;
+    for (int k = loop_start; k < 20 && !caught; k++) begin
+      offset = 16'h0100 * (k + 1);
+      void'(enqueue_record(0, offset, 0));
+      void'(enqueue_record(1, offset, 0));
+      wait_accepted(accepted_beats + beat_queue.size() + int'(presenting));
+      wait_core(300 + 150 * k);
+      entry = enqueue_record(2, offset, 0);
+      start = core_cycle;
+      while (entry_accepted[entry] < 64 && !(input_blocked_cycles >= 64 && open_entry == entry)
+             && core_cycle - start < 20000) tick_fabric();
+      if (entry_accepted[entry] < 64 && open_entry == entry) begin
+        caught = 1'b1;
+        $display("reset_fabric: header caught behind a weight record, offered %0d cycles after the zero gate",
+                 300 + 150 * k);
+        #(real'(random_range(100, 9900)) / 1000.0);
+        pulse_resets(1'b0, 1'b1, 1'b0);
+      end
+      finish_traffic($sformatf("reset_fabric, record offered %0d cycles after the zero gate", 300 + 150 * k));
+    end
+    if (!caught) fail("reset_fabric: no header was caught behind a weight record");
+    for (int n = loop_start; n < 4; n++) void'(enqueue_record(n, 16'h2000, 0));
+    finish_traffic("reset_fabric, records after the cut behind weights");
   endtask
 
   // RUN: REGISTER RESET

@@ -13,6 +13,7 @@ module abf_demux (
   input  logic [15:0]       in_user,
   input  logic              in_last,
   input  logic              in_start,
+  input  logic              in_resumed,        // first beat written after a fabric reset
 
   // Freed slots, per lane and parity
   input  logic [3:0][1:0]   credit_return,
@@ -138,13 +139,15 @@ module abf_demux (
   // A record cut by a fabric reset with no beat after it is closed once the
   // FIFO has stayed empty for four cycles. The count starts when the reset
   // is seen to end, by which time the last beat accepted before it has
-  // passed the pointer synchronizer.
+  // passed the pointer synchronizer. The notice stays until the first beat
+  // written after the reset is taken, because a start bit alone can belong
+  // to a record written before the reset that is still waiting for a credit.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       reset_seen <= 1'b0;
     end else if (!fabric_running) begin
       reset_seen <= 1'b1;
-    end else if ((in_valid && in_start) || (timed_out && out_free)) begin
+    end else if ((in_valid && in_ready && in_resumed) || (timed_out && out_free)) begin
       reset_seen <= 1'b0;
     end
   end

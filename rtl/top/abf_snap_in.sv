@@ -24,12 +24,14 @@ module abf_snap_in #(
   output logic [1:0]    write_dest,
   output logic [15:0]   write_user,
   output logic          write_last,
-  output logic          write_start
+  output logic          write_start,
+  output logic          write_resumed      // first beat written after a fabric reset
 );
 
   logic ready_rst_n;
   logic accept;
   logic record_start;
+  logic resumed;
   logic [ADDR+1:0] projected;
 
   assign accept = snap_tvalid & snap_tready;
@@ -46,6 +48,7 @@ module abf_snap_in #(
       write_user  <= '0;
       write_last  <= 1'b0;
       write_start <= 1'b0;
+      write_resumed <= 1'b0;
     end else begin
       write_valid <= accept;
       write_data  <= snap_tdata;
@@ -53,6 +56,7 @@ module abf_snap_in #(
       write_user  <= snap_tuser;
       write_last  <= snap_tlast;
       write_start <= record_start;
+      write_resumed <= resumed;
     end
   end
 
@@ -65,6 +69,19 @@ module abf_snap_in #(
       record_start <= 1'b1;
     end else if (accept) begin
       record_start <= snap_tlast;
+    end
+  end
+
+  // RESUMED MARK
+  // The demultiplexer tells the beats written before a fabric reset from
+  // those written after it by this bit, since both can carry a start bit.
+  always_ff @(posedge clk_fabric or negedge fabric_core_rst_n) begin
+    if (!fabric_core_rst_n) begin
+      resumed <= 1'b1;
+    end else if (!fabric_running) begin
+      resumed <= 1'b1;
+    end else if (accept) begin
+      resumed <= 1'b0;
     end
   end
 

@@ -126,11 +126,12 @@ module abf_top #(
   logic [15:0]          write_user;
   logic                 write_last;
   logic                 write_start;
+  logic                 write_resumed;
   logic [InputAddr:0]   write_count;
 
   logic                 fifo_valid;
   logic                 fifo_ready;
-  logic [83:0]          fifo_beat;
+  logic [84:0]          fifo_beat;
 
   abf_snap_in #(.DEPTH(InputDepth)) u_snap_in (
     .clk_fabric       (clk_fabric),
@@ -150,14 +151,15 @@ module abf_top #(
     .write_dest       (write_dest),
     .write_user       (write_user),
     .write_last       (write_last),
-    .write_start      (write_start)
+    .write_start      (write_start),
+    .write_resumed    (write_resumed)
   );
 
-  abf_async_fifo #(.DEPTH(InputDepth), .WIDTH(84)) u_input_fifo (
+  abf_async_fifo #(.DEPTH(InputDepth), .WIDTH(85)) u_input_fifo (
     .clk_fabric       (clk_fabric),
     .fabric_core_rst_n(fabric_core_rst_n),
     .write_valid      (write_valid),
-    .write_beat       ({write_start, write_last, write_user, write_dest, write_data}),
+    .write_beat       ({write_resumed, write_start, write_last, write_user, write_dest, write_data}),
     .write_count      (write_count),
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
@@ -189,6 +191,7 @@ module abf_top #(
     .in_user       (fifo_beat[81:66]),
     .in_last       (fifo_beat[82]),
     .in_start      (fifo_beat[83]),
+    .in_resumed    (fifo_beat[84]),
     .credit_return (credit_return),
     .out_valid     (demux_valid),
     .out_lane      (demux_lane),
