@@ -59,7 +59,7 @@ $(LANE_STAMPS)/floorplan: FORCE
 	  flow/abf_lane/make_tracks.tcl flow/abf_lane/fastroute.tcl flow/abf_lane/pdn.tcl
 
 $(LANE_STAMPS)/place: FORCE
-	@$(STAMP) $@ $(LANE_CONFIG) flow/abf_lane/scan.py
+	@$(STAMP) $@ $(LANE_CONFIG) flow/abf_lane/scan.py scripts/connect_supplies.tcl
 
 $(LANE_STAMPS)/cts: FORCE
 	@$(STAMP) $@ $(LANE_CONFIG) flow/abf_lane/post_cts.tcl
@@ -94,6 +94,7 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE_STAMPS)/plac
 	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(LANE_PYTHON) flow/abf_lane/scan.py stitch $(LANE_RESULTS)/3_3_place_gp.odb
 	$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	DATABASE=$(LANE_RESULTS)/3_place.odb $(OPENROAD) -no_splash -exit scripts/connect_supplies.tcl
 
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(LANE_STAMPS)/cts
 	$(LANE_ORFS) clean_cts

@@ -6,7 +6,6 @@
     "rtl/common/abf_link_send.sv",
     "rtl/common/abf_reset_sync.sv",
     "rtl/common/abf_sram_256x48.sv",
-    "rtl/common/abf_sram_256x64.sv",
     "rtl/common/abf_sram_64x64.sv",
     "rtl/common/abf_sync.sv",
     "rtl/lane/abf_beam.sv",

@@ -9,7 +9,7 @@ SIGNOFF := signoff
 ci: ci-function ci-lane ci-top
 
 ci-function:
-	$(SIGNOFF) run signoff/abf_top.toml --only lock,design,bench --out $(CI_OUT)/top-function
+	$(SIGNOFF) run signoff/abf_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top-function
 	$(SIGNOFF) run signoff/abf_lane.toml --only lock,design,bench --out $(CI_OUT)/lane-function
 
 ci-lane: $(LANE_RESULTS)/3_place.odb

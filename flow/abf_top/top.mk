@@ -81,3 +81,4 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorpl
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
 	$(TOP_ORFS) clean_place
 	$(TOP_ORFS) do-place
+	DATABASE=$(TOP_RESULTS)/3_place.odb $(OPENROAD) -no_splash -exit scripts/connect_supplies.tcl
