@@ -7,13 +7,17 @@ worked concrete cases through it step by step (area and pins against the
 floorplan, timing budgets across the boundary and the corners, the clock and
 power plans, and the design's own hazards), recomputed its budgets and
 reported only faults that they could show with a failing case. The plan was
-then fixed, and the specification carries the fixes. Changes made to the
-architecture after that were reviewed in the same way, and their cases are
-the rows marked R2.
+then fixed, and the specification carries the fixes. A second reading of the
+plan gave the rows marked R2. The changes that followed (flop-to-flop links,
+per-parity credits, the fabric reset that keeps the FIFO, the weight
+exponents and the register map) were reviewed in the same way by a reviewer
+who had only the statement of work and the specification, and gave the rows
+marked R3.
 
 The covering tests are the bench runs of the verification page (shown as
 ``test=NAME``) and runs of the flow. A status stays pending until the test or
-run has given a result.
+run has given a result. The results are from the testbench at commit
+``368d5fd`` and from the runs recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +40,7 @@ run has given a result.
        and the top starts a snapshot record only with a credit, so a header
        never waits on ``rx_``.
      - ``test=stall`` at ``SOLVER_MACS`` = 2 and 1
-     - test written, result pending
+     - passes at ``SOLVER_MACS`` = 2 in sign-off's bench run and at 1 in the testbench script
    * - DR-2
      - Equal channel powers at full scale with the exponent taken from the
        largest diagonal. At a loading factor of 0.1 a diagonal mantissa of
@@ -47,7 +51,7 @@ run has given a result.
        to [0, 1) by its register.
      - ``test=fullscale`` with the loading factor at 0 and at its largest
        value, bit for bit against the model
-     - test written, result pending
+     - passes, bit for bit
    * - DR-3
      - Records of one gate leave in any order (an all-zero gate ends its solve
        early), but a moment record carried only the gate number. The lane has
@@ -57,7 +61,7 @@ run has given a result.
        status beat, and word 0 of every moment record returns face, gate and
        flags.
      - ``test=outoforder``
-     - test written, result pending
+     - passes, 27 record pairs leave out of gate order
    * - DR-4
      - One face's steering set takes at least 32 register writes, about 704
        core cycles, while the solver reads the set every 1,024 cycles. Most
@@ -68,7 +72,7 @@ run has given a result.
        started, parks the next covariance and reports the face held. Software
        writes the set and clears the bit.
      - ``test=steer_update``, ``test=registers``
-     - test written, result pending
+     - passes, every gate on one whole set
    * - DR-5
      - Dropping beats until the next ``snap_tlast`` loses the first good
        record after power-up and after every reset. A record without
@@ -81,7 +85,7 @@ run has given a result.
        counted.
      - ``test=framing``, and a record in the first cycle after each reset in
        ``test=reset_core``, ``test=reset_fabric``, ``test=reset_reg``
-     - test written, result pending
+     - passes
    * - DR-6
      - Inferred clock gates mapped to ``sg13g2_lgcp_1`` have no test enable,
        and ``sg13g2_slgcp_1`` is ``dont_use`` in the kit. In shift a register
@@ -93,7 +97,7 @@ run has given a result.
        ``scan_mode`` only bypasses the reset synchronizers.
      - scan shift simulation through every chain of both levels, and the
        scan check in CI that every gating cell's ``SCE`` is on ``scan_en``
-     - result pending
+     - the lane's four chains flush (1,031, 1,031, 1,031 and 1,030 flops); the top's 24 flushed on its trial placement; every gate of the placed lane has its test enable on ``scan_en``
    * - DR-7
      - Counted from the clock port, ``mom_`` registers behind 3.8 ns of
        insertion miss the 3.3-ns output delay by about 0.95 ns. The plan had
@@ -103,7 +107,7 @@ run has given a result.
        the ``mom_`` registers sit at the south pins with their arrival near
        the mean.
      - sign-off timing of the top at the slow corner, ``mom_`` paths
-     - result pending
+     - ``mom_`` paths +2.97 ns at the top's trial placement with ideal clocks; sign-off timing not yet run
    * - DR-8
      - A 0.3-ns SRAM clock advance plus 0.2 ns of lane register spread gives
        0.5 ns against a 0.2-ns share, 0.9 ns flat against 0.6 ns. At real
@@ -114,7 +118,7 @@ run has given a result.
        SRAM input, which the cell estimates include.
      - sign-off hold at slow and fast, and the skew script over flops and
        SRAM clock pins
-     - result pending
+     - open: the lane's first clock tree clocks the SRAMs 0.59 to 0.70 ns after the register mean, and its skew is 1.09 ns
    * - DR-9
      - 7.272 - 0.22 - 6.12 leaves 0.93 ns for an SRAM read, and the wrapper
        flop's setup (0.38 to 0.47 ns at slow) leaves about 0.5 ns, not the
@@ -123,7 +127,7 @@ run has given a result.
      - Figure corrected. The floorplan script places every wrapper register
        beside its SRAM's outputs.
      - placement timing at the slow corner for every SRAM read path
-     - result pending
+     - SRAM reads +0.52 ns at the top's trial placement and +1.07 ns in the lane's synthesis; placed lane not yet rerun
    * - DR-10
      - After uncertainty, setup, clock-to-output, skew and about 0.55 ns of
        derate on the unshared clock path, 5.4 ns is left for link wire, not
@@ -131,7 +135,7 @@ run has given a result.
      - minor
      - At most 1.0 ns inside the lane each way, and about 4.4 ns in the top.
      - flat sign-off timing across both levels
-     - result pending
+     - top-to-lane links +1.54 ns at the top's trial placement; flat timing not yet run
    * - DR-11
      - Metal5 runs east to west like the SRAM strips, so only TopMetal1 and
        the strip ends cross a strip from north to south. About 300 top
@@ -142,7 +146,7 @@ run has given a result.
        south of them so one stream crosses, and the lane's weight SRAM is
        outermost so its signals pass the snapshot SRAMs' ends.
      - global route of both levels without overflow, with the congestion map
-     - result pending
+     - the lane's first global route has no overflow; the top's global route not yet run
    * - R2-1
      - A credit said that some slot was free but not in which SRAM. After one
        aborted gate the parities no longer alternate, a header waits on
@@ -152,8 +156,8 @@ run has given a result.
      - Per-parity credits. The lane pulses ``rx_credit[0]`` for the even-gate
        SRAM and ``rx_credit[1]`` for the odd-gate SRAM, and the top starts a
        record only with a credit of its gate's parity.
-     - ``test=framing``, ``test=stall``
-     - test written, result pending
+     - ``test=steer_update``, ``test=framing``, ``test=stall``
+     - passes, with a held face whose aborted gate leaves the parities unequal
    * - R2-2
      - A fabric reset in mid-record, with no further beat, left the record
        open, holding that lane's ``rx_`` and the demultiplexer. The lane's
@@ -162,7 +166,7 @@ run has given a result.
      - The demultiplexer closes the record after seeing the reset and four
        empty FIFO cycles, or at the next beat's start-of-record bit.
      - ``test=reset_fabric``, ``test=reset_all``
-     - test written, result pending
+     - passes, also with the record cut while it waits for a credit or behind a weight record
    * - R2-3
      - Flushing the input FIFO from either domain reset let one side see the
        other's pointer step back, so the read side could take stale beats or
@@ -173,7 +177,7 @@ run has given a result.
        through a synchronized copy. This replaces the plan's flush on a
        fabric reset, and the interface page states the new outcome.
      - ``test=reset_fabric``, ``test=reset_core``, ``test=reset_all``
-     - test written, result pending
+     - passes
    * - R2-4
      - The weights' block exponent had no path from the solver to the beam
        unit, so beam outputs came out at an unknown scale.
@@ -181,5 +185,47 @@ run has given a result.
      - Per-beam exponent ``E[b]`` in the weight record's status beat, applied
        by the beam unit as the arithmetic page defines, so the moment record
        has a fixed scale in units of the input LSB.
-     - ``test=workload``, ``test=fullscale``
-     - test written, result pending
+     - ``test=workload``, ``test=fullscale``, the lane's unit testbench
+     - passes, with gates whose exponents differ by three or more
+   * - R3-1
+     - The text said the link receiver keeps room for two cycles of beats after ready falls. A receiver built to that text takes seven beats into five entries when its consumer stops.
+     - serious
+     - The interface page now counts the capture register and the beats of the last three ready cycles. The RTL already counted them.
+     - the lane's unit testbench with ``tx_ready`` stalls, ``test=stall``
+     - specification fixed, passes
+   * - R3-2
+     - The fabric-reset notice was not defined as a level or a flag. If the notice ends before the FIFO drains, a cut record stays open.
+     - serious
+     - A flag set through a synchronizer, held until the first beat written after the reset is taken or the record times out. The first version cleared it on any start bit, which ``test=reset_fabric`` caught.
+     - ``test=reset_fabric``
+     - fixed, passes
+   * - R3-3
+     - A beat accepted at the edge where the synchronized fabric reset acts could be dropped without an abort.
+     - minor
+     - The write side writes a beat it has accepted, and the interface page says so.
+     - ``test=reset_fabric``
+     - passes
+   * - R3-4
+     - ``snap_tready`` is cleared asynchronously by the fabric reset, so the input register can see it fall near a clock edge.
+     - minor
+     - None yet. Every other flop of the write side acts on the synchronized reset.
+     - none
+     - open
+   * - R3-5
+     - Loading is floored to whole mantissa units, so a gate whose largest diagonal is below 2**14 can get no loading.
+     - minor
+     - None. Such gates lie below the input noise floor (samples under about 8 LSB), and the fallback covers a singular matrix.
+     - none
+     - accepted
+   * - R3-6
+     - A register reset in mid-access with ``reg_req`` held repeats the access, which moves the steering address on by one.
+     - minor
+     - None. The interface page states that a request held through the reset is a new access, so software drops ``reg_req`` first.
+     - ``test=reset_reg``
+     - stated
+   * - R3-7
+     - The outcomes of a ``DELTA`` or ``HOLD`` write in the cycle a solve starts were not stated.
+     - minor
+     - Stated in the interface page (the solve uses the old ``DELTA`` and is not stopped by ``HOLD``).
+     - none
+     - stated, not yet tested

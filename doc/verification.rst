@@ -391,6 +391,16 @@ no more than a few gates are in flight at the trigger.
      - 24
      - 0
      - gates 1 to 4 of faces 1 and 3 are all zero, so those faces finish before faces 0 and 2
+   * - ``credits``
+     - 2280
+     - 35
+     - 1
+     - face 0 held from its first gate while the others run, gate 5 ended at beat 40, so the even slots hold gates 0, 2, 4 and 6 and the odd slots 1, 3 and 7 when gate 8 arrives, then a new steering set and ``HOLD`` cleared
+   * - ``exponents``
+     - 1792
+     - 28
+     - 0
+     - noise-only gates and gates with an interferer at 0.99 squared correlation to a look direction, whose weight exponents differ by three or more, a face with steering of magnitude 1/32 that saturates its beams, an all-zero beam, and pairs of same-parity gates
 
 Testbench
 ---------
