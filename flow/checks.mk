@@ -19,7 +19,7 @@ four-state-selftest:
 	cp -r rtl $(CHECKS_WORK)/four-state-selftest/rtl
 	sed -i -E 's/\.mom_tlast(\s*)\(mom_tlast\)/.mom_tlast\1()/' $(CHECKS_WORK)/four-state-selftest/rtl/top/abf_top.sv
 	grep -Eq '\.mom_tlast\s*\(\)' $(CHECKS_WORK)/four-state-selftest/rtl/top/abf_top.sv
-	if scripts/four_state_reset.sh --rtl $(CHECKS_WORK)/four-state-selftest/rtl \
+	set -o pipefail; if scripts/four_state_reset.sh --rtl $(CHECKS_WORK)/four-state-selftest/rtl \
 	     --work $(CHECKS_WORK)/four-state-selftest/run | tee $(CHECKS_WORK)/four-state-selftest/result.log; then \
 	  echo "four-state-selftest: the broken RTL passed"; exit 1; \
 	fi
@@ -39,12 +39,12 @@ scan-flush-top: $(SCAN_TOP_DB) $(SCAN_LANE_DB)
 # leaves flops off the chain, and once with a clock gate's test enable tied
 # low, which stops the flops behind it in shift.
 define scan_selftest
-	if $(SCAN_FLUSH) $(1) --work $(CHECKS_WORK)/$(2)-swap --break swap-scan-in \
+	set -o pipefail; if $(SCAN_FLUSH) $(1) --work $(CHECKS_WORK)/$(2)-swap --break swap-scan-in \
 	     | tee $(CHECKS_WORK)/$(2)-swap.log; then \
 	  echo "$(2): the netlist with swapped scan inputs passed"; exit 1; \
 	fi
 	grep -q "flops are on no chain" $(CHECKS_WORK)/$(2)-swap.log
-	if $(SCAN_FLUSH) $(1) --work $(CHECKS_WORK)/$(2)-gate --break gate-test-low \
+	set -o pipefail; if $(SCAN_FLUSH) $(1) --work $(CHECKS_WORK)/$(2)-gate --break gate-test-low \
 	     | tee $(CHECKS_WORK)/$(2)-gate.log; then \
 	  echo "$(2): the netlist with a closed clock gate passed"; exit 1; \
 	fi

@@ -20,3 +20,17 @@ ci-lane: $(LANE_RESULTS)/3_place.odb
 
 ci-top: $(TOP_RESULTS)/1_synth.odb
 	$(SIGNOFF) run signoff/abf_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/top-early
+
+# SIGN-OFF
+# Every level from a clean checkout, the project's own checks, then the
+# sign-off command on each level. The top's flow ends at placement for now,
+# so its run judges what exists and fails the rest.
+.PHONY: signoff own-checks
+own-checks: lane-checks scan-flush-lane four-state
+
+signoff: lane-final lane-views top-place
+	status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) run signoff/abf_lane.toml --out $(BUILD)/signoff/abf_lane || status=1; \
+	$(SIGNOFF) run signoff/abf_top.toml --out $(BUILD)/signoff/abf_top || status=1; \
+	exit $$status

@@ -29,8 +29,27 @@ if ! grep -q endmodule "$work/sg13g2_slgcp_1.v"; then
   exit 1
 fi
 
+# ELABORATION
+# Icarus reads only part of the RTL's SystemVerilog, so Yosys elaborates the
+# design as synthesis reads it and writes plain Verilog. Its multiplexers pass
+# an unknown select on as unknown, which is stricter than the RTL's if
+# statements.
+for size in 256x48 64x64 256x64; do
+  awk '/^module /{p=1} p&&/`ifdef/{exit} p' "$sram_models/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
+  echo endmodule
+done > "$work/macro_ports.v"
+printf 'module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);\n  output GCLK;\n  input GATE, CLK, SCE;\nendmodule\n' >> "$work/macro_ports.v"
+if ! yosys -q -p "read_verilog -lib $work/macro_ports.v; \
+      read_slang $rtl/common/*.sv $rtl/lane/*.sv $rtl/top/*.sv --top abf_top --keep-hierarchy; \
+      hierarchy -top abf_top; proc; opt_clean; bwmuxmap; bmuxmap; demuxmap; write_verilog -noattr $work/abf_top_elaborated.v" \
+     > "$work/elaborate.log" 2>&1; then
+  echo "FOUR-STATE FAIL: Yosys cannot elaborate the design, see $work/elaborate.log"
+  grep -E "error|ERROR" "$work/elaborate.log" | head -20
+  exit 1
+fi
+
 # COMPILE
-sources=("$rtl"/common/*.sv "$rtl"/lane/*.sv "$rtl"/top/*.sv
+sources=("$work/abf_top_elaborated.v"
          "$root/tests/own/four_state_tb.sv"
          "$work/sg13g2_slgcp_1.v" "$cell_models/sg13g2_udp.v"
          "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"

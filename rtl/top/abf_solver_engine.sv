@@ -732,6 +732,7 @@ module abf_solver_engine (
   logic signed [13:0] task_exponent;
   logic signed [13:0] back_exponent;     // E of the back task in progress
   tag_t               shift_tag;
+  tag_t               tag1;
 
   always_comb begin
     logic signed [13:0] own_limit;
@@ -779,7 +780,6 @@ module abf_solver_engine (
   end
 
   // MAC
-  tag_t               tag1;
   tag_t               tag2;
   tag_t               tag3;
   tag_t               tag4;
@@ -1155,7 +1155,7 @@ module abf_solver_engine (
         slot_valid  <= '0;
       end else begin
         if (queue_push) begin
-          queue[queue_tail] <= '{row: finish_tag.row, column: finish_tag.column, value: {column_im, column_re}};
+          queue[queue_tail] <= {finish_tag.row, finish_tag.column, column_im, column_re};
           queue_tail        <= queue_tail + 3'd1;
         end
         if (queue_pop) begin
@@ -1187,6 +1187,8 @@ module abf_solver_engine (
   end
 
   // RECIPROCAL OF THE NORM
+  logic [2:0] rsqrt_column;
+
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       recip_request    <= 1'b0;
@@ -1233,8 +1235,6 @@ module abf_solver_engine (
   end
 
   // The reciprocal square root returns in request order, one column at a time
-  logic [2:0] rsqrt_column;
-
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       rsqrt_column <= '0;

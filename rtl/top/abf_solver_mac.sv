@@ -18,18 +18,24 @@ module abf_solver_mac (
   logic signed [3:0][15:0] correction;
   logic                    all_stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      partial_low  <= '0;
-      partial_high <= '0;
-      correction   <= '0;
-      all_stage    <= 1'b0;
-    end else begin
-      for (int index = 0; index < 4; index++) begin
+  for (genvar index = 0; index < 4; index++) begin : g_partial
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        partial_low[index]  <= '0;
+        partial_high[index] <= '0;
+        correction[index]   <= '0;
+      end else begin
         partial_low[index]  <= 24'($signed(a[index]) * $signed({1'b0, b[index][7:0]}));
         partial_high[index] <= 24'($signed(a[index]) * $signed(b[index][15:8]));
         correction[index]   <= negate[index] ? b[index] : '0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      all_stage <= 1'b0;
+    end else begin
       all_stage <= sum_all;
     end
   end

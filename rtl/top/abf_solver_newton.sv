@@ -18,8 +18,9 @@ module abf_solver_newton #(
 
   localparam int LATENCY = 8;
 
-  typedef logic [14:0] seed_table_t [0:127];
-  typedef logic [16:0] square_table_t [0:127];
+  // Tables are flat vectors, entry n at bits 15n + 14 .. 15n (17n for squares)
+  typedef logic [128*15-1:0] seed_table_t;
+  typedef logic [128*17-1:0] square_table_t;
 
   function automatic logic [17:0] integer_sqrt(input logic [35:0] number);
     logic [17:0] root;
@@ -38,7 +39,7 @@ module abf_solver_newton #(
   function automatic seed_table_t make_root_seeds();
     seed_table_t table_out;
     for (int index = 0; index < 128; index++) begin
-      table_out[index] = (index < 32) ? '0 : 15'(integer_sqrt(36'((64'd1 << 36) / 64'(2 * index + 1))));
+      table_out[index*15 +: 15] = (index < 32) ? '0 : 15'(integer_sqrt(36'((64'd1 << 36) / 64'(2 * index + 1))));
     end
     return table_out;
   endfunction
@@ -49,7 +50,7 @@ module abf_solver_newton #(
     seed_table_t   seeds;
     seeds = make_root_seeds();
     for (int index = 0; index < 128; index++) begin
-      table_out[index] = 17'((32'(seeds[index]) * 32'(seeds[index])) >> 14);
+      table_out[index*17 +: 17] = 17'((32'(seeds[index*15 +: 15]) * 32'(seeds[index*15 +: 15])) >> 14);
     end
     return table_out;
   endfunction
@@ -58,7 +59,7 @@ module abf_solver_newton #(
   function automatic seed_table_t make_recip_seeds();
     seed_table_t table_out;
     for (int index = 0; index < 128; index++) begin
-      table_out[index] = (index < 64) ? '0 : 15'((32'd1 << 22) / 32'(2 * index + 1));
+      table_out[index*15 +: 15] = (index < 64) ? '0 : 15'((32'd1 << 22) / 32'(2 * index + 1));
     end
     return table_out;
   endfunction
@@ -124,13 +125,13 @@ module abf_solver_newton #(
       mantissa <= request_recip ? 30'(value[14:0]) : value << (5'd28 - {half_width, 1'b0});
 
       if (recip_pipe[0]) begin
-        seed    <= RECIP_SEEDS[mantissa[14:8]];
+        seed    <= RECIP_SEEDS[mantissa[14:8]*15 +: 15];
         first_a <= 16'(mantissa[14:0]);
-        first_b <= 17'(RECIP_SEEDS[mantissa[14:8]]);
+        first_b <= 17'(RECIP_SEEDS[mantissa[14:8]*15 +: 15]);
       end else begin
-        seed    <= ROOT_SEEDS[mantissa[29:23]];
+        seed    <= ROOT_SEEDS[mantissa[29:23]*15 +: 15];
         first_a <= mantissa[29:14];
-        first_b <= ROOT_SQUARES[mantissa[29:23]];
+        first_b <= ROOT_SQUARES[mantissa[29:23]*17 +: 17];
       end
 
       seed_delay <= {seed_delay[0], seed};
