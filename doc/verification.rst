@@ -644,3 +644,38 @@ scan shift simulation and the sign-off runs rather than by this testbench.
        before every beat and ``mom_tready`` in random bursts
      - Every record once and matching, order within each face
      - DR-1
+
+Known weaknesses
+----------------
+
+The sign-off command's mutant run on the top (commit ``ba073e2``) caught 26
+of 30 mutants over all modules and 20 of 20 in control logic. We found no
+test at the ports that catches the four survivors, and they stay listed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - bit 10 of the gate number in lane 2's covariance header stuck at 1
+     - the solver only echoes the gate in the weight record's status beat, and the lane does not read it there
+   * - the test enable of a lane's clock gate stuck at 1
+     - an open clock gate changes power only
+   * - the read enable of a snapshot SRAM held during writes
+     - a read during a write is never used
+   * - one bit of a cross-product register in the moment unit, on a branch whose value is never read
+     - the register is overwritten before use
+
+Other gaps, found by review or by reasoning:
+
+- The outcomes of a ``DELTA`` or ``HOLD`` write in the very cycle a solve
+  starts are stated in the interface page but not tested, because the
+  testbench cannot place a register write on a given core cycle.
+- ``snap_tready`` is cleared asynchronously by the fabric reset, so the input
+  register can see it fall near a clock edge (review case R3-4).
+- Judged alone, the lane's own mutant draw catches 22 of 30, because its
+  survivors sit behind the top's ports.
+- The four-state check simulates the design as Yosys elaborates it, not the
+  RTL text, because Icarus reads only part of the RTL's SystemVerilog.
+- The scan flush of the whole top takes about 53 minutes in Icarus, so only
+  the lane's runs in ``make signoff`` so far.
