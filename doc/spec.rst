@@ -13,8 +13,9 @@ We build it in two levels. The face lane does the work on one face's samples.
 It is hardened once and placed four times. The top holds what the faces
 share, which is the input, the solver, the output and the register port.
 Ports, record formats and registers are given in the interface page, and
-every number format in the arithmetic page. Every cell count and area on this
-page is an estimate until the first synthesis replaces it.
+every number format in the arithmetic page. The cell counts and areas given
+as estimates are the plan's, and the section on sizes gives what synthesis
+made of them.
 
 Levels and names
 ----------------
@@ -181,8 +182,12 @@ bank.
 
 Each bank holds an 18-word intake slot for each of its two lanes (36 entries,
 two to a word) and a 16-word vector area for the four beams, 52 of its 64
-words. The factor is built in place in the intake slot. The reciprocal square
-root and the reciprocal are pipelined units shared by both banks. At
+words. The engine reads the covariance from the slot once and keeps the
+factor and the solve vectors with their exponents in its own registers, since
+a single-port bank could not serve the operands of one MAC a cycle. The final
+weights go to the vector area, from which the weight record is read. One
+pipelined Newton unit, shared by both banks, gives both the reciprocal square
+root and the reciprocal. At
 ``SOLVER_MACS`` = 2 each bank has its own complex MAC. At 1 the single MAC
 serves both banks. Only these two values are built.
 
@@ -234,6 +239,11 @@ At ``SOLVER_MACS`` = 2 the two MACs finish all four faces within 1,024
 cycles, which is the gate rate. At ``SOLVER_MACS`` = 1 the four faces need up
 to 2,048 cycles, so the block runs at half the gate rate and the stores fill
 until the credits hold the input back.
+
+The engine overlaps the Cholesky with the forward solve and interleaves the
+beams. A solve takes 433 cycles from the last covariance beat to the weight
+record's status beat, in the solver's unit testbench on every case, and the
+testbench measures 836 core cycles a gate and face for the whole block.
 
 A pivot that is not positive after loading (an all-zero gate, for example)
 gives the conventional weights for that face and gate, flagged in the weight
@@ -479,6 +489,16 @@ Sizes
   350,000 um2 of cells and 245,000 um2 of SRAM (estimates). If the lanes come
   out shorter than the outline needs, the spare height becomes a horizontal
   arm of the top across the centre for the solver.
+
+The first syntheses replaced these estimates. The lane came out at 26,812
+cells (CI lane flow at ``91f1f9b``), so its core is 1,043 x 1,043 um at 56%,
+set by the cell area rather than by the weight SRAM. The top came out at
+131,092 cells with its macros (top second placement at ``1c0ac21``), almost
+all of them in the solver. The floorplan script derives the die from these:
+two lanes of 1,058 um and the 25-um gap need 2,142 um of height, the lanes and
+an 810-um spine need 2,935 um of width, and the top's area at 56% needs more
+than the spine holds, so the die is 2,988 x 2,490 um (7.44 mm2) at 1.2:1 with
+a 373-um arm of the top between the north and south lanes.
 
 .. code-block:: text
 
