@@ -456,8 +456,10 @@ side never overwrites a beat that has not been read. After a fabric reset the fi
 start-of-record bit, which closes a cut record at the demultiplexer. The
 synchronized fabric reset is also brought into ``clk_core`` through a
 two-flop synchronizer, where it sets a flag that stays set until the
-demultiplexer reads a beat with the start-of-record bit or closes the cut
-record. If no beat follows, the demultiplexer closes the record once the flag
+demultiplexer takes the first beat written after the reset, which carries a
+mark of its own through the FIFO, or closes the cut record. A start-of-record
+bit alone does not clear the flag, because it can belong to a record written
+before the reset that still waits for a credit. If no beat follows, the demultiplexer closes the record once the flag
 is set, the reset has ended and the FIFO has been empty for four core cycles,
 which covers the pointer synchronizer's latency. A beat that the write side
 accepted before its synchronized reset took effect is still written, so it is
