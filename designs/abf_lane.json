@@ -4,6 +4,7 @@
     "rtl/common/abf_clock_gate.sv",
     "rtl/common/abf_link_receive.sv",
     "rtl/common/abf_link_send.sv",
+    "rtl/common/abf_reset_stage.sv",
     "rtl/common/abf_reset_sync.sv",
     "rtl/common/abf_sram_256x48.sv",
     "rtl/common/abf_sram_64x64.sv",
@@ -36,6 +37,7 @@
       "rtl/common/abf_clock_gate.sv",
       "rtl/common/abf_link_receive.sv",
       "rtl/common/abf_link_send.sv",
+      "rtl/common/abf_reset_stage.sv",
       "rtl/common/abf_reset_sync.sv",
       "rtl/common/abf_sram_256x48.sv",
       "rtl/common/abf_sram_256x64.sv",

@@ -409,7 +409,13 @@ Resets
 ------
 
 The core and register resets assert asynchronously and are released through
-a synchronizer in their own domain. The fabric reset is taken through a
+a synchronizer in their own domain. Behind its synchronizer the core reset
+passes one more flop, a reset stage in front of each unit of the top and the
+lanes. All core logic therefore leaves reset together, one ``clk_core`` cycle
+after the synchronizer, which is the third ``clk_core`` edge after
+``rst_core_n`` rises when the rise meets the synchronizer's setup time. The
+stages assert with the reset, so they change neither the assertion nor the
+minimum lengths below. The fabric reset is taken through a
 two-flop synchronizer in both edges, so the snapshot input register and the
 write side of the input FIFO stop on a ``clk_fabric`` edge and never feed a
 half-reset value into a pointer. Every clock must run while a reset is low,

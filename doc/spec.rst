@@ -241,9 +241,16 @@ to 2,048 cycles, so the block runs at half the gate rate and the stores fill
 until the credits hold the input back.
 
 The engine overlaps the Cholesky with the forward solve and interleaves the
-beams. A solve takes 433 cycles from the last covariance beat to the weight
+beams. A solve takes 449 cycles from the last covariance beat to the weight
 record's status beat, in the solver's unit testbench on every case, and the
-testbench measures 836 core cycles a gate and face for the whole block.
+testbench measures 868 core cycles a gate and face for the whole block.
+
+The MAC is pipelined for the slow corner. The values read for a step are
+registered before its operands are formed, and the four real products are
+then summed over three stages: each product's rows to a sum and a carry row,
+the products of each part to another such pair, and one carry-propagate
+addition for each part. No stage holds more than a tree of 3:2 compressors or
+one 34-bit addition.
 
 A pivot that is not positive after loading (an all-zero gate, for example)
 gives the conventional weights for that face and gate, flagged in the weight
@@ -306,6 +313,25 @@ Every reset asserts asynchronously and is released through its synchronizer.
 The lanes take the top's synchronized core reset. What each reset does alone,
 and its minimum length, are given in the interface page.
 
+Behind the core synchronizer every unit on ``clk_core`` has a reset stage of
+its own (``abf_reset_stage``), one flop that asserts with its input and
+releases on the next clock edge. The synchronized reset then drives only the
+stages and the lane ports, and each stage drives one unit of at most about
+3,000 flops, so no reset tree crosses the solver. The stages are:
+
+- In the top, one each for the input FIFO's read side, the demultiplexer,
+  the arbiter and receiver of each lane's links, the moment collector, the
+  output FIFO and the registers.
+- In the solver, one for its shared units, one for each bank with its weight
+  record, and two for each engine (its factor, vectors and queue, and the
+  rest).
+- In each lane, one for each unit (link receive, store, covariance, beam,
+  moment and link transmit).
+
+Every core flop therefore leaves reset on the same edge, one ``clk_core``
+cycle after the synchronizer. A stage never delays the assertion, so the
+minimum lengths do not change.
+
 Each minimum length is four cycles of the slowest clock that the reset must
 clear. Four cycles let a two-flop synchronizer in that domain sample the
 asserted level whatever the phase of the assertion. For the fabric reset they
@@ -357,7 +383,7 @@ datapaths and the FIFOs) are gated through the ``abf_clock_gate`` wrapper,
 and synthesis infers gates for register enables. The test enable ``SCE`` of
 every gate, wrapped or inferred, is driven by ``scan_en``, so every gate is
 open in shift and the enable logic is tested in capture. ``scan_mode`` does
-nothing but bypass the reset synchronizers.
+nothing but bypass the reset synchronizers and the reset stages.
 
 Timing budgets
 --------------

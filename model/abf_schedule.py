@@ -8,7 +8,7 @@ GATE_CYCLES = 1024
 
 # Latencies in core cycles from the last issue of a step to its result being usable.
 DEFAULT_LATENCY = {
-    "mac": 4,         # bank read, multiply, accumulate
+    "mac": 6,         # read, operand register, three multiply stages, accumulate
     "norm": 2,        # leading-bit search and shift
     "rsqrt": 6,       # table, two multiplies, subtract, multiply
     "recip": 5,
@@ -211,7 +211,10 @@ def main():
                 result = solver_schedule(macs, fallback=fallback, overlap=overlap)
                 limit = GATE_CYCLES * 2 // macs
                 fits = result["gate"] <= limit
-                failed |= not fits
+                # The engine issues in overlapped order, so only that order must fit.
+                # Phase order is listed to show what the overlap buys.
+                if overlap:
+                    failed |= not fits
                 label = ("fits" if fits else "over") + (", all fallback" if fallback else "")
                 order = "overlapped" if overlap else "phase order"
                 print(f"{macs:>4} {order:>12} {result['face']:>5} {result['faces_per_mac']:>10}"

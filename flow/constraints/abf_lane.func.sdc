@@ -6,8 +6,9 @@ set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # MODE
-# Functional mode: no shift
+# Functional mode: no shift, and each unit's reset comes from its reset stage
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 
 # DERATES
 # Aging adds 5% to late cell delays at the slow corner only. Sign-off names the

@@ -20,14 +20,66 @@ module abf_lane (
 
   // SCAN
   input  logic        scan_en,
+  input  logic        scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        scan_mode,        // chains are stitched in the flow
-  input  logic [3:0]  scan_in,
+  input  logic [3:0]  scan_in,          // chains are stitched in the flow
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]  scan_out
 );
 
   assign scan_out = 4'd0;
+
+  // RESET STAGES
+  // rst_core_n comes from the top's synchronizer with half a cycle of input delay, so it drives
+  // only one stage for each unit, and each unit's reset net starts at its stage.
+  logic rx_rst_n;
+  logic store_rst_n;
+  logic cov_rst_n;
+  logic beam_rst_n;
+  logic moment_rst_n;
+  logic tx_rst_n;
+
+  abf_reset_stage u_rx_reset (
+    .clk      (clk_core),
+    .rst_in_n (rst_core_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(rx_rst_n)
+  );
+
+  abf_reset_stage u_store_reset (
+    .clk      (clk_core),
+    .rst_in_n (rst_core_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(store_rst_n)
+  );
+
+  abf_reset_stage u_cov_reset (
+    .clk      (clk_core),
+    .rst_in_n (rst_core_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(cov_rst_n)
+  );
+
+  abf_reset_stage u_beam_reset (
+    .clk      (clk_core),
+    .rst_in_n (rst_core_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(beam_rst_n)
+  );
+
+  abf_reset_stage u_moment_reset (
+    .clk      (clk_core),
+    .rst_in_n (rst_core_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(moment_rst_n)
+  );
+
+  abf_reset_stage u_tx_reset (
+    .clk      (clk_core),
+    .rst_in_n (rst_core_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(tx_rst_n)
+  );
 
   // RECORD INTAKE
   logic        header_valid;
@@ -47,7 +99,7 @@ module abf_lane (
 
   abf_lane_rx u_rx (
     .clk_core     (clk_core),
-    .rst_core_n   (rst_core_n),
+    .rst_core_n   (rx_rst_n),
     .rx_valid     (rx_valid),
     .rx_ready     (rx_ready),
     .rx_data      (rx_data),
@@ -88,7 +140,7 @@ module abf_lane (
 
   abf_store u_store (
     .clk_core         (clk_core),
-    .rst_core_n       (rst_core_n),
+    .rst_core_n       (store_rst_n),
     .header_valid     (header_valid),
     .header_accept    (header_accept),
     .header_info      (header_info),
@@ -123,7 +175,7 @@ module abf_lane (
 
   abf_cov u_cov (
     .clk_core      (clk_core),
-    .rst_core_n    (rst_core_n),
+    .rst_core_n    (cov_rst_n),
     .scan_en       (scan_en),
     .gate_valid    (cov_gate_valid),
     .gate          (cov_gate),
@@ -156,7 +208,7 @@ module abf_lane (
 
   abf_beam u_beam (
     .clk_core           (clk_core),
-    .rst_core_n         (rst_core_n),
+    .rst_core_n         (beam_rst_n),
     .scan_en            (scan_en),
     .weight_valid       (weight_valid),
     .weight_accept      (weight_accept),
@@ -195,7 +247,7 @@ module abf_lane (
 
   abf_moment u_moment (
     .clk_core         (clk_core),
-    .rst_core_n       (rst_core_n),
+    .rst_core_n       (moment_rst_n),
     .scan_en          (scan_en),
     .gate_start       (beam_gate_start),
     .moment_free      (moment_free),
@@ -216,7 +268,7 @@ module abf_lane (
   // LINK TRANSMIT
   abf_lane_tx u_tx (
     .clk_core           (clk_core),
-    .rst_core_n         (rst_core_n),
+    .rst_core_n         (tx_rst_n),
     .tx_valid           (tx_valid),
     .tx_ready           (tx_ready),
     .tx_data            (tx_data),

@@ -5,6 +5,7 @@ module abf_solver #(
   input  logic             clk_core,
   input  logic             rst_core_n,
   input  logic             scan_en,
+  input  logic             scan_mode,
   input  logic [3:0]       cov_valid,
   output logic [3:0]       cov_ready,
   input  logic [3:0][63:0] cov_data,
@@ -26,6 +27,18 @@ module abf_solver #(
 );
 
   localparam int ENGINES = SOLVER_MACS;
+
+  // RESET STAGES
+  // The shared units, each engine and each bank release through stages of their own, so that
+  // every reset net stays within one unit.
+  logic shared_rst_n;
+
+  abf_reset_stage u_shared_reset (
+    .clk      (clk_core),
+    .rst_in_n (rst_core_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(shared_rst_n)
+  );
 
   typedef enum logic [1:0] {
     SLOT_FREE,
@@ -68,8 +81,8 @@ module abf_solver #(
     assign accept          = cov_valid[lane] && cov_ready[lane];
     assign data_word       = beat_count[lane] - 5'd1;
 
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
-      if (!rst_core_n) begin
+    always_ff @(posedge clk_core or negedge shared_rst_n) begin
+      if (!shared_rst_n) begin
         slot_gate[lane]    <= '0;
         slot_face[lane]    <= '0;
         slot_trace[lane]   <= '0;
@@ -142,7 +155,7 @@ module abf_solver #(
 
   abf_sram_64x64 u_steering (
     .clk       (clk_core),
-    .rst_n     (rst_core_n),
+    .rst_n     (shared_rst_n),
     .enable    (steer_enable),
     .write     (steer_sram_write),
     .address   (steer_address),
@@ -151,8 +164,8 @@ module abf_solver #(
     .read_data (steer_sram_read)
   );
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge shared_rst_n) begin
+    if (!shared_rst_n) begin
       access_armed <= 1'b1;
       access_stage <= '0;
       access_half  <= 1'b0;
@@ -256,8 +269,8 @@ module abf_solver #(
     assign starting[engine] = !job_active[engine] && found && (engine == 0 || !starting[0]);
     assign chosen_lane[engine] = chosen;
 
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
-      if (!rst_core_n) begin
+    always_ff @(posedge clk_core or negedge shared_rst_n) begin
+      if (!shared_rst_n) begin
         job_active[engine]  <= 1'b0;
         job_start[engine]   <= 1'b0;
         job_lane[engine]    <= '0;
@@ -282,9 +295,27 @@ module abf_solver #(
     assign engine_steering_valid[engine] = copy_deliver[job_bank[engine]];
     assign engine_steering_word[engine]  = copy_deliver_word[job_bank[engine]];
 
+    logic engine_rst_n;
+    logic storage_rst_n;
+
+    abf_reset_stage u_engine_reset (
+      .clk      (clk_core),
+      .rst_in_n (rst_core_n),
+      .scan_mode(scan_mode),
+      .rst_out_n(engine_rst_n)
+    );
+
+    abf_reset_stage u_storage_reset (
+      .clk      (clk_core),
+      .rst_in_n (rst_core_n),
+      .scan_mode(scan_mode),
+      .rst_out_n(storage_rst_n)
+    );
+
     abf_solver_engine u_engine (
       .clk_core        (clk_core),
-      .rst_core_n      (rst_core_n),
+      .rst_core_n      (engine_rst_n),
+      .rst_storage_n   (storage_rst_n),
       .scan_en         (scan_en),
       .start           (job_start[engine]),
       .slot_base       (job_lane[engine][1] ? 6'd18 : 6'd0),
@@ -324,8 +355,8 @@ module abf_solver #(
 
   // LOADING
   // The engine picks up trace times delta two cycles after its start, the trace being taken at selection.
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge shared_rst_n) begin
+    if (!shared_rst_n) begin
       start_trace <= '0;
     end else begin
       for (int engine = 0; engine < ENGINES; engine++) begin
@@ -343,15 +374,15 @@ module abf_solver #(
     .B_SIGNED(1'b0)
   ) u_load (
     .clk    (clk_core),
-    .rst_n  (rst_core_n),
+    .rst_n  (shared_rst_n),
     .a      (start_trace),
     .b      (delta),
     .product(load_product)
   );
 
   // SLOT STATE
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge shared_rst_n) begin
+    if (!shared_rst_n) begin
       slot_state <= {4{SLOT_FREE}};
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -419,7 +450,7 @@ module abf_solver #(
     .TAG_WIDTH(3)
   ) u_newton (
     .clk          (clk_core),
-    .rst_n        (rst_core_n),
+    .rst_n        (shared_rst_n),
     .scan_en      (scan_en),
     .request      ((|engine_rsqrt_request) || (|engine_recip_request)),
     .request_recip(newton_recip),
@@ -470,6 +501,15 @@ module abf_solver #(
     logic [1:0]  readout_lane;
     logic        readout_ready;
 
+    logic        bank_rst_n;
+
+    abf_reset_stage u_bank_reset (
+      .clk      (clk_core),
+      .rst_in_n (rst_core_n),
+      .scan_mode(scan_mode),
+      .rst_out_n(bank_rst_n)
+    );
+
     assign engine_here = job_active[ENGINE] && job_bank[ENGINE] == 1'(bank);
 
     // Port order: engine write, intake of each lane, weight record, engine read
@@ -513,7 +553,7 @@ module abf_solver #(
 
     abf_sram_64x64 u_bank (
       .clk       (clk_core),
-      .rst_n     (rst_core_n),
+      .rst_n     (bank_rst_n),
       .enable    (sram_enable),
       .write     (sram_write),
       .address   (sram_address),
@@ -532,8 +572,8 @@ module abf_solver #(
     assign copy_deliver_word[bank]  = copy_word[1];
     assign copy_restart             = engine_steering_reload[ENGINE] && engine_here;
 
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
-      if (!rst_core_n) begin
+    always_ff @(posedge clk_core or negedge bank_rst_n) begin
+      if (!bank_rst_n) begin
         copy_count <= 5'd16;
         copy_stage <= '0;
         copy_word  <= '0;
@@ -559,7 +599,7 @@ module abf_solver #(
     // WEIGHT RECORD
     abf_solver_readout u_readout (
       .clk_core     (clk_core),
-      .rst_core_n   (rst_core_n),
+      .rst_core_n   (bank_rst_n),
       .load         (engine_done[ENGINE] && job_bank[ENGINE] == 1'(bank)),
       .load_lane    (job_lane[ENGINE]),
       .load_gate    (slot_gate[job_lane[ENGINE]]),

@@ -2,6 +2,7 @@
 module abf_solver_engine (
   input  logic             clk_core,
   input  logic             rst_core_n,
+  input  logic             rst_storage_n,   // factor, vectors, column queue and slots
   input  logic             scan_en,
 
   input  logic             start,
@@ -617,7 +618,40 @@ module abf_solver_engine (
     own_exponent     = 14'($signed(vector_exponent[own_beam][own_element]));
   end
 
-  // FETCH: OPERANDS
+  // READ REGISTERS
+  // The values read are registered before the operands are formed, so that the wide read
+  // multiplexers and the way to the MAC each have a cycle of their own.
+  op_t                read_op;
+  logic [31:0]        read_first;
+  logic [31:0]        read_second;
+  logic [31:0]        read_product;
+  logic [31:0]        read_own;
+  logic signed [13:0] read_product_exponent;
+  logic signed [13:0] read_own_exponent;
+
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_op               <= '0;
+      read_first            <= '0;
+      read_second           <= '0;
+      read_product          <= '0;
+      read_own              <= '0;
+      read_product_exponent <= '0;
+      read_own_exponent     <= '0;
+    end else begin
+      read_op <= op;
+      if (op.valid) begin
+        read_first            <= first_entry;
+        read_second           <= second_entry;
+        read_product          <= product_value;
+        read_own              <= own_value;
+        read_product_exponent <= product_exponent;
+        read_own_exponent     <= own_exponent;
+      end
+    end
+  end
+
+  // OPERANDS
   // Every sum subtracts its products. A negated product takes the inverted a operand, and the MAC
   // adds the correction.
   logic signed [15:0] first_re;
@@ -636,14 +670,14 @@ module abf_solver_engine (
   logic [31:0]        fetch_start;
   logic               products_on;
 
-  assign first_re   = first_entry[15:0];
-  assign first_im   = first_entry[31:16];
-  assign second_re  = second_entry[15:0];
-  assign second_im  = second_entry[31:16];
-  assign product_re = product_value[15:0];
-  assign product_im = product_value[31:16];
-  assign own_re     = own_value[15:0];
-  assign own_im     = own_value[31:16];
+  assign first_re   = read_first[15:0];
+  assign first_im   = read_first[31:16];
+  assign second_re  = read_second[15:0];
+  assign second_im  = read_second[31:16];
+  assign product_re = read_product[15:0];
+  assign product_im = read_product[31:16];
+  assign own_re     = read_own[15:0];
+  assign own_im     = read_own[31:16];
 
   always_comb begin
     operand_a                  = '0;
@@ -651,27 +685,27 @@ module abf_solver_engine (
     operand_negate             = '0;
     operand_all                = 1'b0;
     fetch_tag                  = '0;
-    fetch_tag.valid            = op.valid;
-    fetch_tag.first            = op.first;
-    fetch_tag.last             = op.last;
-    fetch_tag.kind             = op.kind;
-    fetch_tag.beam             = op.beam;
-    fetch_tag.row              = op.row;
-    fetch_tag.column           = op.column;
-    fetch_tag.product_exponent = product_exponent;
-    fetch_tag.own_exponent     = own_exponent;
-    fetch_start                = op.entry;
+    fetch_tag.valid            = read_op.valid;
+    fetch_tag.first            = read_op.first;
+    fetch_tag.last             = read_op.last;
+    fetch_tag.kind             = read_op.kind;
+    fetch_tag.beam             = read_op.beam;
+    fetch_tag.row              = read_op.row;
+    fetch_tag.column           = read_op.column;
+    fetch_tag.product_exponent = read_product_exponent;
+    fetch_tag.own_exponent     = read_own_exponent;
+    fetch_start                = read_op.entry;
     products_on                = 1'b1;
 
-    case (op.kind)
+    case (read_op.kind)
       K_PIVOT: begin
         fetch_tag.start = S_DIAGONAL;
-        products_on     = (op.column != 3'd0);
+        products_on     = (read_op.column != 3'd0);
         operand_all     = 1'b1;
         operand_a       = {second_im, second_re, first_im, first_re};
         operand_b       = {second_im, second_re, first_im, first_re};
         operand_negate  = 4'b1111;
-        if ({op.step[1:0], 1'b1} >= op.column) begin
+        if ({read_op.step[1:0], 1'b1} >= read_op.column) begin
           operand_a[2] = '0;
           operand_a[3] = '0;
           operand_b[2] = '0;
@@ -681,7 +715,7 @@ module abf_solver_engine (
 
       K_COLUMN: begin
         fetch_tag.start = S_UPPER;
-        products_on     = (op.column != 3'd0);
+        products_on     = (read_op.column != 3'd0);
         operand_a       = {first_im, first_re, first_im, first_re};
         operand_b       = {second_re, second_im, second_im, second_re};
         operand_negate  = 4'b1011;
@@ -689,8 +723,8 @@ module abf_solver_engine (
 
       K_FORWARD, K_PLAIN: begin
         fetch_tag.start = S_VECTOR;
-        fetch_start     = own_value;
-        products_on     = (op.kind == K_FORWARD) && (op.row != 3'd0);
+        fetch_start     = read_own;
+        products_on     = (read_op.kind == K_FORWARD) && (read_op.row != 3'd0);
         operand_a       = {first_im, first_re, first_im, first_re};
         operand_b       = {product_re, product_im, product_im, product_re};
         operand_negate  = 4'b1101;
@@ -704,8 +738,8 @@ module abf_solver_engine (
 
       default: begin
         fetch_tag.start = S_VECTOR;
-        fetch_start     = own_value;
-        products_on     = (op.row != 3'd7);
+        fetch_start     = read_own;
+        products_on     = (read_op.row != 3'd7);
         operand_a       = {first_im, first_re, first_im, first_re};
         operand_b       = {product_re, product_im, product_im, product_re};
         operand_negate  = 4'b0111;
@@ -722,7 +756,7 @@ module abf_solver_engine (
         operand_a[index] = ~operand_a[index];
       end
     end
-    if (!op.first) begin
+    if (!read_op.first) begin
       fetch_tag.start = S_NONE;
     end
   end
@@ -780,14 +814,18 @@ module abf_solver_engine (
   end
 
   // MAC
+  // The MAC takes three cycles, so the tag and the starting entry of each step wait three
+  // cycles beside it.
   tag_t               tag2;
   tag_t               tag3;
   tag_t               tag4;
+  tag_t               tag5;
   logic [31:0]        start1;
   logic [31:0]        start2;
   logic [31:0]        start3;
-  logic signed [35:0] start4_re;
-  logic signed [35:0] start4_im;
+  logic [31:0]        start4;
+  logic signed [35:0] start5_re;
+  logic signed [35:0] start5_im;
   logic [3:0][15:0]   mac_a;
   logic [3:0][15:0]   mac_b;
   logic [3:0]         mac_negate;
@@ -800,9 +838,11 @@ module abf_solver_engine (
       tag1          <= '0;
       tag2          <= '0;
       tag3          <= '0;
+      tag4          <= '0;
       start1        <= '0;
       start2        <= '0;
       start3        <= '0;
+      start4        <= '0;
       mac_a         <= '0;
       mac_b         <= '0;
       mac_negate    <= '0;
@@ -812,10 +852,12 @@ module abf_solver_engine (
       tag1    <= fetch_tag;
       tag2    <= shift_tag;
       tag3    <= tag2;
+      tag4    <= tag3;
       start2  <= start1;
       start3  <= start2;
+      start4  <= start3;
       mac_all <= operand_all;
-      if (op.valid) begin
+      if (read_op.valid) begin
         start1     <= fetch_start;
         mac_a      <= operand_a;
         mac_b      <= operand_b;
@@ -847,9 +889,9 @@ module abf_solver_engine (
   logic signed [35:0] aligned_im;
 
   always_comb begin
-    start_re = start3[15:0];
-    start_im = start3[31:16];
-    case (tag3.start)
+    start_re = start4[15:0];
+    start_im = start4[31:16];
+    case (tag4.start)
       S_DIAGONAL: begin
         start_value_re = (36'(start_re) + 36'(load)) <<< 14;
         start_value_im = '0;
@@ -859,8 +901,8 @@ module abf_solver_engine (
         start_value_im = -(36'(start_im) <<< 14);
       end
       S_VECTOR: begin
-        start_value_re = (36'(start_re) <<< 16) >>> tag3.start_shift;
-        start_value_im = (36'(start_im) <<< 16) >>> tag3.start_shift;
+        start_value_re = (36'(start_re) <<< 16) >>> tag4.start_shift;
+        start_value_im = (36'(start_im) <<< 16) >>> tag4.start_shift;
       end
       default: begin
         start_value_re = '0;
@@ -871,20 +913,20 @@ module abf_solver_engine (
 
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      tag4       <= '0;
-      start4_re  <= '0;
-      start4_im  <= '0;
+      tag5       <= '0;
+      start5_re  <= '0;
+      start5_im  <= '0;
       aligned_re <= '0;
       aligned_im <= '0;
     end else begin
-      tag4 <= tag3;
-      if (tag3.valid) begin
-        aligned_re <= 36'(term_re) >>> tag3.shift_re;
-        aligned_im <= 36'(term_im) >>> tag3.shift_im;
+      tag5 <= tag4;
+      if (tag4.valid) begin
+        aligned_re <= 36'(term_re) >>> tag4.shift_re;
+        aligned_im <= 36'(term_im) >>> tag4.shift_im;
       end
-      if (tag3.valid && tag3.first) begin
-        start4_re <= start_value_re;
-        start4_im <= start_value_im;
+      if (tag4.valid && tag4.first) begin
+        start5_re <= start_value_re;
+        start5_im <= start_value_im;
       end
     end
   end
@@ -901,11 +943,11 @@ module abf_solver_engine (
       acc_im  <= '0;
       sum_tag <= '0;
     end else begin
-      if (tag4.valid) begin
-        acc_re <= tag4.first ? start4_re + aligned_re : acc_re + aligned_re;
-        acc_im <= tag4.first ? start4_im + aligned_im : acc_im + aligned_im;
+      if (tag5.valid) begin
+        acc_re <= tag5.first ? start5_re + aligned_re : acc_re + aligned_re;
+        acc_im <= tag5.first ? start5_im + aligned_im : acc_im + aligned_im;
       end
-      sum_tag <= (tag4.valid && tag4.last) ? tag4 : '0;
+      sum_tag <= (tag5.valid && tag5.last) ? tag5 : '0;
     end
   end
 
@@ -1015,9 +1057,7 @@ module abf_solver_engine (
     logic [31:0] value;
   } entry_t;
 
-  entry_t [QUEUE_DEPTH-1:0] queue;
-  logic [2:0]               queue_head;
-  logic [2:0]               queue_tail;
+  entry_t [QUEUE_DEPTH-1:0] queue;           // front entry at position 0
   logic [3:0]               queue_count;
   logic                     queue_push;
   logic                     queue_pop;
@@ -1033,7 +1073,7 @@ module abf_solver_engine (
   logic flushing;
 
   assign flushing    = (phase == PH_FLUSH) || fallback_found && !fallback_mode;
-  assign queue_front = queue[queue_head];
+  assign queue_front = queue[0];
   assign queue_push  = finish_tag.valid && finish_tag.kind == K_COLUMN;
 
   // Results written straight into the vectors: fallback y
@@ -1117,7 +1157,7 @@ module abf_solver_engine (
       scale_issue.kind     = C_SCALED;
       scale_issue.beam     = scale_beam;
       scale_issue.row      = scale_row;
-      scale_issue.exponent = scaled_exponent + 14'($signed(scale_offset[scale_beam]));
+      scale_issue.exponent = scaled_exponent;
       scale_in_re          = scaled_source[15:0];
       scale_in_im          = scaled_source[31:16];
       scale_in_factor      = 16'(recip_beam[scale_beam]);
@@ -1127,11 +1167,9 @@ module abf_solver_engine (
   assign queue_pop = choose_queue;
 
   // QUEUE, SLOTS AND NORM STAGES
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge gated_clk or negedge rst_storage_n) begin
+    if (!rst_storage_n) begin
       queue             <= '0;
-      queue_head        <= '0;
-      queue_tail        <= '0;
       queue_count       <= '0;
       slot_valid        <= '0;
       slot_value        <= '0;
@@ -1149,17 +1187,20 @@ module abf_solver_engine (
       norm_shift        <= '0;
     end else begin
       if (flushing) begin
-        queue_head  <= '0;
-        queue_tail  <= '0;
         queue_count <= '0;
         slot_valid  <= '0;
       end else begin
-        if (queue_push) begin
-          queue[queue_tail] <= {finish_tag.row, finish_tag.column, column_im, column_re};
-          queue_tail        <= queue_tail + 3'd1;
-        end
+        // The entries move up on each pop, so the scaling choice reads the front without a
+        // multiplexer.
         if (queue_pop) begin
-          queue_head <= queue_head + 3'd1;
+          for (int position = 0; position < QUEUE_DEPTH - 1; position++) begin
+            queue[position] <= queue[position + 1];
+          end
+        end
+        for (int position = 0; position < QUEUE_DEPTH; position++) begin
+          if (queue_push && 4'(position) == queue_count - 4'(queue_pop)) begin
+            queue[position] <= {finish_tag.row, finish_tag.column, column_im, column_re};
+          end
         end
         queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
         if (choose_slot) begin
@@ -1266,6 +1307,11 @@ module abf_solver_engine (
       scale1 <= scale_issue;
       scale2 <= scale1;
       scale3 <= scale2;
+      // The norm's offset joins a scaled exponent here, off the choice path. It is written before
+      // the beam's reciprocal is ready and holds for the rest of the solve.
+      if (scale1.kind == C_SCALED) begin
+        scale2.exponent <= scale1.exponent + 14'($signed(scale_offset[scale1.beam]));
+      end
       if (scale_issue.valid) begin
         scale_re     <= scale_in_re;
         scale_im     <= scale_in_im;
@@ -1321,8 +1367,8 @@ module abf_solver_engine (
   end
 
   // Only the 28 entries below the diagonal are held
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge gated_clk or negedge rst_storage_n) begin
+    if (!rst_storage_n) begin
       factor <= '0;
     end else if (scale3.valid && scale3.kind == C_FACTOR) begin
       factor[factor_index(scale3.row, scale3.column)] <= {saturate16((scaled_im + 32'sd8192) >>> 14),
@@ -1369,8 +1415,8 @@ module abf_solver_engine (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge gated_clk or negedge rst_storage_n) begin
+    if (!rst_storage_n) begin
       vector          <= '0;
       vector_exponent <= '0;
       steering_count  <= '0;
@@ -1477,7 +1523,8 @@ module abf_solver_engine (
 
   // PHASES
 
-  assign pipeline_empty = !(op.valid || tag1.valid || tag2.valid || tag3.valid || tag4.valid || sum_tag.valid
+  assign pipeline_empty = !(op.valid || read_op.valid || tag1.valid || tag2.valid || tag3.valid || tag4.valid
+                            || tag5.valid || sum_tag.valid
                             || finish_tag.valid || ahead_flight != 2'b00
                             || total_valid || norm_valid || scale1.valid || scale2.valid || scale3.valid || scale4.valid
                             || rsqrt_request || recip_request);

@@ -1,4 +1,4 @@
-// Four real products in 8-bit slices, summed in pairs or all together.
+// Four real products summed in pairs or all together, in carry-save form until the last stage.
 module abf_solver_mac (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -10,58 +10,109 @@ module abf_solver_mac (
   output logic signed [33:0]      term_im     // +-a2 * b2 +- a3 * b3, zero with sum_all
 );
 
-  // PARTIAL PRODUCTS
-  // The low slice of b is unsigned and the high slice carries its sign. A negated product is
-  // formed as ~a * b + b, so the operand needs no incrementer, and b joins the sum.
-  logic signed [3:0][23:0] partial_low;
-  logic signed [3:0][23:0] partial_high;
-  logic signed [3:0][15:0] correction;
-  logic                    all_stage;
+  localparam int WIDTH = 34;
+  localparam int ROWS  = 17;
 
-  for (genvar index = 0; index < 4; index++) begin : g_partial
+  // Rows reduced to a sum and a carry row by levels of 3:2 compressors. Carries out of the top
+  // bit are dropped, because every result fits the width.
+  function automatic logic [1:0][WIDTH-1:0] carry_save(input logic [ROWS-1:0][WIDTH-1:0] rows_in,
+                                                       input int count_in);
+    logic [ROWS-1:0][WIDTH-1:0] rows;
+    logic [ROWS-1:0][WIDTH-1:0] next;
+    int                         count;
+    int                         groups;
+    rows  = rows_in;
+    count = count_in;
+    for (int level = 0; level < 6; level++) begin
+      next   = '0;
+      groups = count / 3;
+      for (int group = 0; group < ROWS / 3; group++) begin
+        if (group < groups) begin
+          next[2 * group]     = rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
+          next[2 * group + 1] = ((rows[3 * group] & rows[3 * group + 1]) | (rows[3 * group] & rows[3 * group + 2])
+                                 | (rows[3 * group + 1] & rows[3 * group + 2])) << 1;
+        end
+      end
+      for (int rest = 0; rest < 2; rest++) begin
+        if (rest < count % 3) begin
+          next[2 * groups + rest] = rows[3 * groups + rest];
+        end
+      end
+      rows  = next;
+      count = 2 * groups + count % 3;
+    end
+    return rows[1:0];
+  endfunction
+
+  // PRODUCTS
+  // Row k is a shifted by k where bit k of b is set. Bit 15 of b weighs -2**15, so its row is
+  // ~a shifted, and the missing 2**15 goes into the last row. A negated product is formed as
+  // ~a * b + b, so the operand needs no incrementer, and b joins the last row too. Together
+  // they need no adder: b + 2**15 is b[14:0] when bit 15 is set.
+  logic [3:0][1:0][WIDTH-1:0] product;
+  logic                       all_product;
+
+  for (genvar index = 0; index < 4; index++) begin : g_product
+    logic [ROWS-1:0][WIDTH-1:0] rows;
+    logic [WIDTH-1:0]           extended;
+
+    assign extended = WIDTH'($signed(a[index]));
+
+    always_comb begin
+      for (int bit_index = 0; bit_index < 15; bit_index++) begin
+        rows[bit_index] = b[index][bit_index] ? extended << bit_index : '0;
+      end
+      rows[15] = b[index][15] ? ~extended << 15 : '0;
+      rows[16] = {18'd0, !negate[index] && b[index][15], negate[index] ? b[index][14:0] : 15'd0};
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        partial_low[index]  <= '0;
-        partial_high[index] <= '0;
-        correction[index]   <= '0;
+        product[index] <= '0;
       end else begin
-        partial_low[index]  <= 24'($signed(a[index]) * $signed({1'b0, b[index][7:0]}));
-        partial_high[index] <= 24'($signed(a[index]) * $signed(b[index][15:8]));
-        correction[index]   <= negate[index] ? b[index] : '0;
+        product[index] <= carry_save(rows, ROWS);
       end
+    end
+  end
+
+  // PAIRS
+  // With sum_all the second pair joins the first.
+  logic [1:0][WIDTH-1:0] pair_re;
+  logic [1:0][WIDTH-1:0] pair_im;
+  logic [ROWS-1:0][WIDTH-1:0] rows_re;
+  logic [ROWS-1:0][WIDTH-1:0] rows_im;
+
+  always_comb begin
+    rows_re = '0;
+    rows_im = '0;
+    rows_re[3:0] = {product[1], product[0]};
+    if (all_product) begin
+      rows_re[7:4] = {product[3], product[2]};
+    end else begin
+      rows_im[3:0] = {product[3], product[2]};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      all_stage <= 1'b0;
+      all_product <= 1'b0;
+      pair_re     <= '0;
+      pair_im     <= '0;
     end else begin
-      all_stage <= sum_all;
+      all_product <= sum_all;
+      pair_re     <= carry_save(rows_re, 8);
+      pair_im     <= carry_save(rows_im, 4);
     end
   end
 
-  // SUMS
-  // With sum_all the second pair joins the first in one carry-save sum.
-  logic signed [3:0][33:0] product;
-  logic signed [33:0]      second [2];
-
-  always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      product[index] = 34'($signed(partial_low[index])) + (34'($signed(partial_high[index])) <<< 8)
-                     + 34'($signed(correction[index]));
-    end
-    for (int index = 0; index < 2; index++) begin
-      second[index] = all_stage ? product[2 + index] : '0;
-    end
-  end
-
+  // TERMS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       term_re <= '0;
       term_im <= '0;
     end else begin
-      term_re <= product[0] + product[1] + second[0] + second[1];
-      term_im <= all_stage ? '0 : product[2] + product[3];
+      term_re <= pair_re[0] + pair_re[1];
+      term_im <= pair_im[0] + pair_im[1];
     end
   end
 

@@ -92,13 +92,58 @@ module abf_top #(
     .sync_rst_n (reg_core_rst_n)
   );
 
+  // RESET STAGES
+  // Each unit on clk_core releases through a stage of its own, so that no reset net spans
+  // the die. The lanes and the solver hold their stages inside and take the synchronized reset,
+  // so every core flop still releases on the same edge.
+  logic input_rst_n;
+  logic demux_rst_n;
+  logic collector_rst_n;
+  logic output_rst_n;
+  logic register_rst_n;
+
+  abf_reset_stage u_input_reset (
+    .clk      (clk_core),
+    .rst_in_n (core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(input_rst_n)
+  );
+
+  abf_reset_stage u_demux_reset (
+    .clk      (clk_core),
+    .rst_in_n (core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(demux_rst_n)
+  );
+
+  abf_reset_stage u_collector_reset (
+    .clk      (clk_core),
+    .rst_in_n (core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(collector_rst_n)
+  );
+
+  abf_reset_stage u_output_reset (
+    .clk      (clk_core),
+    .rst_in_n (core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(output_rst_n)
+  );
+
+  abf_reset_stage u_register_reset (
+    .clk      (clk_core),
+    .rst_in_n (core_rst_n),
+    .scan_mode(scan_mode),
+    .rst_out_n(register_rst_n)
+  );
+
   // Each side of the input FIFO learns that the other is running
   logic core_running;
   logic core_running_fabric;
   logic fabric_running_core;
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk_core or negedge input_rst_n) begin
+    if (!input_rst_n) begin
       core_running <= 1'b0;
     end else begin
       core_running <= 1'b1;
@@ -114,7 +159,7 @@ module abf_top #(
 
   abf_sync u_fabric_running_sync (
     .clk     (clk_core),
-    .rst_n   (core_rst_n),
+    .rst_n   (input_rst_n),
     .async_in(fabric_running),
     .sync_out(fabric_running_core)
   );
@@ -162,7 +207,7 @@ module abf_top #(
     .write_beat       ({write_resumed, write_start, write_last, write_user, write_dest, write_data}),
     .write_count      (write_count),
     .clk_core         (clk_core),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (input_rst_n),
     .read_valid       (fifo_valid),
     .read_ready       (fifo_ready),
     .read_beat        (fifo_beat)
@@ -181,7 +226,7 @@ module abf_top #(
 
   abf_demux u_demux (
     .clk_core      (clk_core),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (demux_rst_n),
     .enable        (input_enable),
     .fabric_running(fabric_running_core),
     .in_valid      (fifo_valid),
@@ -230,9 +275,18 @@ module abf_top #(
   logic [3:0]        moment_last;
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_link
+    logic link_rst_n;
+
+    abf_reset_stage u_link_reset (
+      .clk      (clk_core),
+      .rst_in_n (core_rst_n),
+      .scan_mode(scan_mode),
+      .rst_out_n(link_rst_n)
+    );
+
     abf_link_arb u_arb (
       .clk_core     (clk_core),
-      .core_rst_n   (core_rst_n),
+      .core_rst_n   (link_rst_n),
       .snap_valid   (demux_valid && demux_lane == 2'(lane)),
       .snap_ready   (demux_ready[lane]),
       .snap_type    (demux_type),
@@ -253,7 +307,7 @@ module abf_top #(
 
     abf_link_rx u_rx (
       .clk_core    (clk_core),
-      .core_rst_n  (core_rst_n),
+      .core_rst_n  (link_rst_n),
       .tx_valid    (tx_valid[lane]),
       .tx_ready    (tx_ready[lane]),
       .tx_data     (tx_data[lane]),
@@ -370,6 +424,7 @@ module abf_top #(
     .clk_core        (clk_core),
     .rst_core_n      (core_rst_n),
     .scan_en         (scan_en),
+    .scan_mode       (scan_mode),
     .cov_valid       (cov_valid),
     .cov_ready       (cov_ready),
     .cov_data        (cov_data),
@@ -398,7 +453,7 @@ module abf_top #(
 
   abf_collector u_collector (
     .clk_core    (clk_core),
-    .core_rst_n  (core_rst_n),
+    .core_rst_n  (collector_rst_n),
     .moment_valid(moment_valid),
     .moment_ready(moment_ready),
     .moment_data (moment_data),
@@ -410,7 +465,7 @@ module abf_top #(
 
   abf_out_fifo u_out_fifo (
     .clk_core    (clk_core),
-    .core_rst_n  (core_rst_n),
+    .core_rst_n  (output_rst_n),
     .word_valid  (word_valid),
     .word_ready  (word_ready),
     .word_data   (word_data),
@@ -434,7 +489,7 @@ module abf_top #(
     .reg_rst_n        (reg_rst_n),
     .reg_core_rst_n   (reg_core_rst_n),
     .clk_core         (clk_core),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (register_rst_n),
     .reg_req          (reg_req),
     .reg_we           (reg_we),
     .reg_addr         (reg_addr),
@@ -451,7 +506,7 @@ module abf_top #(
 
   abf_regs u_regs (
     .clk_core         (clk_core),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (register_rst_n),
     .access_request   (access_request),
     .access_write     (access_write),
     .access_address   (access_address),

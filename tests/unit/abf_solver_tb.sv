@@ -39,6 +39,7 @@ module abf_solver_tb #(
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
     .scan_en         (1'b0),
+    .scan_mode       (1'b0),
     .cov_valid       (cov_valid),
     .cov_ready       (cov_ready),
     .cov_data        (cov_data),
