@@ -645,6 +645,308 @@ scan shift simulation and the sign-off runs rather than by this testbench.
      - Every record once and matching, order within each face
      - DR-1
 
+Own layout checks
+-----------------
+
+These scripts cover what the sign-off command does not measure. Each has a
+self-test in ``flow/checks.mk`` that feeds it a broken copy of its input and
+must see it fail.
+
+Scan flush
+~~~~~~~~~~
+
+``scripts/scan_flush.py`` traces every chain from ``scan_in`` to
+``scan_out`` through buffers and inverters in the placed netlist, then shifts
+a random pattern through all chains at once in Verilator and compares every
+bit that comes out. Cells are modelled from the kit's Liberty functions. The
+clock gate is written out as its latch, because Verilator takes no
+statetable. Every flop starts from a random value.
+
+Only the cells that shifting depends on are simulated: the fan-in of every
+flop's clock, reset, scan input and scan enable, of every gate's clock and
+test enable, and of ``scan_out``. Functional data inputs and the gates'
+functional enables are tied low, so a gate opens only through ``scan_en`` and
+a flop whose scan enable is low loads a constant and breaks its chain. A net
+in that fan-in with no driver fails the run. The self-test swaps the scan
+inputs of two flops of one chain and ties one gate's test enable low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Flops
+     - Cells simulated
+     - Shift cycles
+     - Run time
+   * - lane, placed
+     - 4
+     - 4,123
+     - 5,614 of 37,943
+     - 2,094
+     - 33 s (2 min 27 s in Icarus)
+   * - top with its four lanes, placed
+     - 24
+     - 32,711
+     - 46,322 of 290,898
+     - 5,158
+     - 3 min (53 min in Icarus)
+
+Both levels pass on the placed databases of the top's second placement and
+the lane it was built with, on two build jobs.
+
+Grid current density
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ir step writes, for each supply net, the current of every resistor
+of its solver (``ir/NET.current.csv``, in amperes, between two nodes given by
+layer and position in um). ``scripts/check_grid_current.py`` reads these files
+with the routed database and the kit's technology LEF, and holds every
+segment to 70% of the kit's ``DCCURRENTDENSITY``. It reads the kit's LEF and
+not the graded platform copy, so the margin is applied once, in the check.
+
+- A row on one layer is a wire segment. Its width is that of the net's shape
+  that holds both nodes, measured across the segment. Where the nodes lie on
+  two shapes, the narrower one counts.
+- A row between two layers is a via. The net's via there gives the number of
+  cuts, and the current is shared evenly over them.
+- A row into a cell or macro pin is listed but not judged. The solver puts
+  the instance's whole current on one node of its pin, so the row says
+  nothing of the pin's own metal. The rail segments on either side carry the
+  same current and are judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Kit limit
+     - Check fails above
+   * - Metal1
+     - 1 mA/um
+     - 0.7 mA/um
+   * - Metal2 to Metal5
+     - 2 mA/um
+     - 1.4 mA/um
+   * - TopMetal1, TopMetal2
+     - 15, 16 mA/um
+     - 10.5, 11.2 mA/um
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.28 mA a cut
+   * - TopVia1, TopVia2
+     - 1.4, 10 mA a cut
+     - 0.98, 7 mA a cut
+
+The report gives the worst segment of each layer with its share of the kit's
+limit. The check also fails on a missing file, a line it cannot read, an
+unknown layer, a node on no shape of the net, a via that is not in the
+database, and a net with no wire segment or no current at all.
+``make grid-current`` runs sign-off's ir step on each level and then the
+check. The self-test sets one segment of the lane to 75% of its limit, and
+removes a file, empties one, renames a layer and cuts a line.
+
+Sign-off's ir step has not yet written these files, because the workload
+fails on the old routed lane's netlist and the current lane is not routed.
+We therefore ran the same solver command that sign-off uses on that old
+routed lane, at the flow's default switching activity rather than the
+workload's, so the figures below are estimates. The Metal1 rails fail where a
+large clock buffer feeds its whole current into a 0.44 um rail, and 794 rail
+segments are over the bar. TopMetal1 carries nothing at the lane level,
+because its pins are the sources there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Worst segment
+     - Share of kit limit
+   * - Metal1
+     - 1.068 mA over 0.44 um (VSS rail)
+     - 243%
+   * - Via1 to Via4
+     - 1.347 mA over 10 cuts
+     - 34%
+   * - Metal5
+     - 0.043 mA over 2.0 um
+     - 1.1%
+   * - TopVia1
+     - 1.338 mA over 4 cuts
+     - 24%
+
+Top floorplan
+~~~~~~~~~~~~~
+
+``scripts/check_floorplan.py --top`` holds the placed top to its floorplan:
+
+- The die is 1.2:1 within 0.005, wider than tall.
+- ``u_lane0`` to ``u_lane3`` are fixed in the northwest, northeast, southwest
+  and southeast corners, placed R0, MY, MX and R180.
+- Between the north and south lanes of each side lies either a plain channel
+  of at most 25 um with no rows or cells, or an arm of the top that holds rows.
+- Every SRAM is fixed in the spine between the lanes, R0 or MY north of the
+  centre line and MX or R180 south of it, so that its pins face the centre.
+- No cell lies within 3 um of an SRAM or a lane, and no two macros overlap.
+- The interface pins are on their edges, every supply pin is connected, and
+  every chain is complete, with lane chain ``4n + k`` passing through
+  ``u_lane<n>`` on its ``scan_in[k]``.
+- The flow's settings give the planned routing layers.
+
+Both levels also report their starting utilization (synthesized cells and
+SRAMs over the core, the top's core less the lanes' footprints) against the
+plan's 56%, and fail outside 53 to 59%. The placed utilization, with scan,
+repair and clock buffers, is reported beside it. The self-test widens the die,
+turns one lane and moves another off its corner, flips an SRAM's pins away from
+the centre line, puts a cell beside an SRAM, moves a moments pin to the north
+edge and leaves a lane chain open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Starting utilization
+     - Placed utilization
+   * - lane
+     - 56.3%
+     - 70.0%
+   * - top
+     - 57.7%
+     - 65.0%
+
+On the top's second placement every rule holds but one: 56,928
+supply pins of repair and buffer cells are on no net, because that database
+was written by the flow's placement step without the project's global
+connection after it.
+
+Flat timing
+~~~~~~~~~~~
+
+Sign-off times each level alone, and the top sees each lane only through its
+Liberty view, so no sign-off run sees a path or a clock pin across the lane
+boundary as built. ``scripts/check_flat_timing.py`` times the block as one
+netlist. It writes both levels' netlists from their routed databases, joins
+their parasitics into one SPEF and times each mode at the slow, typical and
+fast corners, each in a ``sta`` session of its own. A session reads the top's
+constraints of its mode as sign-off does, with propagated clocks, OCV, and the
+recovery, removal and clock-gating checks. One corner is loaded at a time,
+because with several the fast corner gets slow delays on some arcs.
+
+- The top's SPEF ends at the lane pins and the lane's at its ports. The timer
+  keeps one network for each net of the flat design, so a lane read with
+  ``read_spef -path`` replaces the top's part of every net that crosses the
+  boundary, or the other way round. On the development inputs below that left
+  597 drivers partly annotated. The script therefore joins each crossing net
+  into one network, in which the lane pin becomes an inner node, and renames
+  the lane's own nets below each instance (``scripts/flat_spef.py``).
+- The flow's extraction is sign-off's nominal one. Sign-off reads it with the
+  capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner,
+  and the check does the same.
+- The clock network is traced from each clock port through buffers, gates and
+  muxes to the clock pins. Skew and insertion delay are taken for each clock
+  from the late arrival of the rising edge at the clock pins of registers and
+  SRAMs. A clock gate is no sink, as in sign-off's mean arrival.
+- The port budgets count from the mean arrival over every register of the
+  flat design, lanes and SRAMs included. Sign-off's run of the top counts only
+  the top's own registers.
+
+Each session prints one line with setup and hold WNS and TNS, the worst
+path's start and end points, the largest skew and insertion delay of its
+clocks and the worst slew on the clock tree. Recovery counts with setup and
+removal with hold. The check fails on any of these:
+
+- negative setup or hold slack in any mode and corner,
+- skew or insertion delay over the specification's flat limits (section
+  Timing budgets) at the slow corner,
+- slew over the clock-net limit at any pin of the clock tree, in every mode
+  and corner,
+- a driver with a load that is not or only partly annotated, an unconstrained
+  endpoint or an unclocked register pin,
+- a missing input, a warning while the SPEF is read, or a timer that stops.
+
+``make flat-timing`` runs it on the routed databases of both levels and joins
+``make signoff``. The self-test copies the lane's SPEF with the resistance of
+the port net of one link output raised 100,000 times and that of one leaf
+clock net 1,000 times, and times the clean and the broken copy side by side
+in functional mode at the slow corner. The broken run must fail, its worst
+setup path must pass the broken output, and the clock pins behind the broken
+net must go over the slew limit, which they are not in the clean run.
+
+The top has no routed database yet. We ran the check on the old routed lane
+of the lane's first whole sign-off run and on the top's second placement,
+whose clock nets have no tree yet. The top's parasitics were estimated from
+placement, behind a development option that make never passes. The figures
+only show that the check runs from end to end, and say nothing of the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - ``clk_core`` skew (ns)
+     - Insertion (ns)
+     - Worst clock slew (ns)
+     - Session
+   * - func
+     - slow
+     - -75.462
+     - -87.135
+     - 92.557
+     - 98.578
+     - 75.821
+     - 296 s
+   * - func
+     - typical
+     - -48.083
+     - -58.886
+     - 61.687
+     - 63.997
+     - 63.441
+     - 314 s
+   * - func
+     - fast
+     - -38.370
+     - -47.556
+     - 48.602
+     - 49.868
+     - 55.183
+     - 294 s
+   * - shift
+     - slow
+     - -42.734
+     - -79.549
+     - 92.557
+     - 98.578
+     - 75.821
+     - 301 s
+   * - shift
+     - typical
+     - -15.354
+     - -56.889
+     - 61.687
+     - 63.997
+     - 63.441
+     - 310 s
+   * - shift
+     - fast
+     - -5.642
+     - -47.547
+     - 48.602
+     - 49.868
+     - 55.183
+     - 303 s
+
+The flat design holds 438,806 instances, fill cells included. Writing the
+netlists, estimating the top and joining the SPEFs took 2 minutes, and each
+session about 5 minutes on one thread, with two sessions at a time. Within
+each lane the clock pins spread over 1.126 ns at the slow corner, against the
+lane check's 1.09 ns at nominal capacitance. Every session also finds one
+unconstrained endpoint, the D pin of ``u_fabric_reset_sync/stage1``, which
+``rst_fabric_n`` drives directly. The self-test passed on the same inputs.
+Its broken run's worst setup path ran from ``u_lane2/u_tx/u_skid`` through the
+broken output into the top at -1,955 ns, and 32 clock pins, eight in each
+lane, went over the slew limit. The routed top was not run.
+
 Known weaknesses
 ----------------
 
@@ -677,5 +979,9 @@ Other gaps, found by review or by reasoning:
   survivors sit behind the top's ports.
 - The four-state check simulates the design as Yosys elaborates it, not the
   RTL text, because Icarus reads only part of the RTL's SystemVerilog.
-- The scan flush of the whole top takes about 53 minutes in Icarus, so only
-  the lane's runs in ``make signoff`` so far.
+- The scan flush shows that every chain shifts, and nothing of capture,
+  because functional inputs are tied low in its netlist.
+- The grid current check judges no row into a cell or macro pin. The lane's
+  TopMetal1 straps are judged at neither level, because they are the sources
+  of the lane's own run and the top's run sees each lane as one load on its
+  pins.

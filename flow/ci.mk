@@ -18,7 +18,8 @@ ci-lane: $(LANE_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory check-floorplan-selftest
 	$(SIGNOFF) run signoff/abf_lane.toml --early $(LANE_RESULTS)/3_place.odb --out $(CI_OUT)/lane-early
 
-ci-top: $(TOP_RESULTS)/1_synth.odb
+ci-top: $(LANE_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory top-synth TOP_LANE_VIEWS=$(TOP_LANE_EARLY)
 	$(SIGNOFF) run signoff/abf_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/top-early
 
 # SIGN-OFF
@@ -30,7 +31,7 @@ own-checks: lane-checks scan-flush-lane four-state
 
 signoff: lane-final lane-views top-place
 	status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(SIGNOFF) run signoff/abf_lane.toml --out $(BUILD)/signoff/abf_lane || status=1; \
 	$(SIGNOFF) run signoff/abf_top.toml --out $(BUILD)/signoff/abf_top || status=1; \
 	exit $$status

@@ -5,8 +5,17 @@ import sys
 
 import odb
 
-UTILIZATION = (53.0, 59.0)
+# Planned starting utilization of each level, held within 3 points
+PLANNED_UTILIZATION = {"lane": 56.0, "top": 45.0}
+UTILIZATION_TOLERANCE = 3.0
 MIN_HALO_UM = 10.0
+ASPECT = 1.2
+ASPECT_TOLERANCE = 0.005
+MAX_CHANNEL_UM = 25.0
+TOP_KEEP_OUT_UM = 3.0       # the floorplan's narrowest keep-out, at SRAM pins and lane edges
+LANE_MASTER = "abf_lane"
+LANE_CORNERS = {"u_lane0": ("north", "west", "R0"), "u_lane1": ("north", "east", "MY"),
+                "u_lane2": ("south", "west", "MX"), "u_lane3": ("south", "east", "R180")}
 LEGAL_ORIENTS = {"R0", "MX", "MY", "R180"}
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
@@ -69,14 +78,24 @@ def area(block, master):
 
 
 # UTILIZATION
+# Cell and macro area over the core, where the top's core leaves out the
+# lanes' footprints.
+def utilization(block):
+    core = block.getCoreArea()
+    lanes = [inst for inst in block.getInsts() if inst.getMaster().getName() == LANE_MASTER]
+    used = sum(area(block, inst.getMaster()) for inst in block.getInsts()
+               if inst.getMaster().getName() != LANE_MASTER)
+    free = um(block, core.dx()) * um(block, core.dy()) - sum(area(block, inst.getMaster()) for inst in lanes)
+    return 100 * used / free
+
+
 def starting_utilization(name, path):
     db, block = load(path)
-    core = block.getCoreArea()
-    used = sum(area(block, inst.getMaster()) for inst in block.getInsts())
-    value = 100 * used / (um(block, core.dx()) * um(block, core.dy()))
-    low, high = UTILIZATION
-    check(low <= value <= high, f"{name}: starting utilization {value:.1f}% is outside {low}..{high}%")
-    print(f"{name}: starting utilization {value:.1f}%")
+    value = utilization(block)
+    planned = PLANNED_UTILIZATION[name]
+    low, high = planned - UTILIZATION_TOLERANCE, planned + UTILIZATION_TOLERANCE
+    check(low <= value <= high, f"{name}: starting utilization {value:.1f}% is outside {low:.0f}..{high:.0f}%")
+    print(f"{name}: starting utilization {value:.1f}%, planned {planned:.0f}%")
 
 
 # MACROS AND KEEP-OUTS
@@ -130,6 +149,100 @@ def lane_stack(block, found):
     top = max(inst.getBBox().yMax() for inst in stores)
     check(weights[0].getBBox().yMin() >= top, "lane: the weight SRAM is not the outermost strip")
     check(all(inst.getOrient() == "R0" for inst in found), "lane: an SRAM is not R0, so its pins do not face the logic")
+
+
+# TOP OUTLINE, LANES AND SPINE
+def top_outline(block):
+    die = block.getDieArea()
+    width, height = um(block, die.dx()), um(block, die.dy())
+    aspect = width / height
+    check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
+          f"top: the die is {width:.2f} x {height:.2f} um, aspect {aspect:.3f} and not {ASPECT}:1")
+    print(f"top: die {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
+
+
+def top_lanes(block):
+    die = block.getDieArea()
+    lanes = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName() == LANE_MASTER}
+    check(sorted(lanes) == sorted(LANE_CORNERS), f"top: lanes {sorted(lanes)}, not {sorted(LANE_CORNERS)}")
+    for name, (side, end, orient) in LANE_CORNERS.items():
+        inst = lanes.get(name)
+        if inst is None:
+            continue
+        box = inst.getBBox()
+        check(inst.getOrient() == orient, f"top: {name} is {inst.getOrient()}, not {orient}")
+        check(inst.isFixed(), f"top: {name} is not fixed")
+        flush = {"north": box.yMax() == die.yMax(), "south": box.yMin() == die.yMin(),
+                 "west": box.xMin() == die.xMin(), "east": box.xMax() == die.xMax()}
+        check(flush[side] and flush[end], f"top: {name} is not in the {side}{end} corner of the die")
+    return lanes
+
+
+# Between the north and south lanes of each side lies either a plain channel
+# of at most 25 um, with no rows or cells, or an arm of the top with rows.
+def channels(block, lanes):
+    for north, south in (("u_lane0", "u_lane2"), ("u_lane1", "u_lane3")):
+        if north not in lanes or south not in lanes:
+            continue
+        upper, lower = lanes[north].getBBox(), lanes[south].getBBox()
+        gap = (max(upper.xMin(), lower.xMin()), lower.yMax(), min(upper.xMax(), lower.xMax()), upper.yMin())
+        height = um(block, gap[3] - gap[1])
+        rows = [row for row in block.getRows() if overlap(gap, rect(row))]
+        cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()
+                 and overlap(gap, rect(inst))]
+        if height <= MAX_CHANNEL_UM + 1e-3:
+            check(not rows and not cells, f"top: the channel between {north} and {south} holds "
+                                          f"{len(rows)} rows and {len(cells)} cells")
+            print(f"top: plain channel of {height:.2f} um between {north} and {south}")
+        else:
+            check(rows, f"top: {height:.2f} um between {north} and {south}, over {MAX_CHANNEL_UM:.0f} um "
+                        f"with no rows, so a channel and not an arm of the top")
+            print(f"top: arm of the top, {height:.2f} um between {north} and {south}, with {len(rows)} rows "
+                  f"and {len(cells)} cells")
+
+
+# The SRAM strips lie in the spine between the lanes, each with its pin edge
+# toward the die's centre line. The kit's SRAMs have their pins on the bottom
+# edge when placed R0.
+def spine_srams(block, lanes):
+    die = block.getDieArea()
+    west = max((inst.getBBox().xMax() for inst in lanes.values() if inst.getBBox().xMin() == die.xMin()),
+               default=die.xMin())
+    east = min((inst.getBBox().xMin() for inst in lanes.values() if inst.getBBox().xMax() == die.xMax()),
+               default=die.xMax())
+    centre = (die.yMin() + die.yMax()) / 2
+    srams = [inst for inst in block.getInsts() if inst.getMaster().isBlock() and inst.getName() not in lanes]
+    check(srams, "top: no SRAM found")
+    for inst in srams:
+        box = inst.getBBox()
+        label = f"top: {inst.getName()}"
+        check(inst.getOrient() in LEGAL_ORIENTS, f"{label} is oriented {inst.getOrient()}, not R0, MX, MY or R180")
+        check(inst.isFixed(), f"{label} is not fixed")
+        check(west <= box.xMin() and box.xMax() <= east, f"{label} is not in the spine between the lanes")
+        north = (box.yMin() + box.yMax()) / 2 > centre
+        facing = ("R0", "MY") if north else ("MX", "R180")
+        check(inst.getOrient() in facing, f"{label} is {inst.getOrient()}, so its pins face away from the centre line")
+        print(f"top: {inst.getName()} {inst.getOrient()} at {um(block, box.xMin()):.2f} {um(block, box.yMin()):.2f}")
+    macros = srams + list(lanes.values())
+    for index, inst in enumerate(macros):
+        for other in macros[index + 1:]:
+            check(not overlap(rect(inst), rect(other)), f"top: {inst.getName()} overlaps {other.getName()}")
+    return macros
+
+
+def top_keep_outs(block, macros):
+    margin = int(TOP_KEEP_OUT_UM * block.getDbUnitsPerMicron())
+    zones = [(inst.getName(), (inst.getBBox().xMin() - margin, inst.getBBox().yMin() - margin,
+                               inst.getBBox().xMax() + margin, inst.getBBox().yMax() + margin)) for inst in macros]
+    intruders = {}
+    for cell in block.getInsts():
+        if cell.getMaster().isBlock() or not cell.isPlaced():
+            continue
+        for name, zone in zones:
+            if overlap(zone, rect(cell)):
+                intruders.setdefault(name, []).append(cell.getName())
+    for name, cells in sorted(intruders.items()):
+        check(False, f"top: {len(cells)} cells within {TOP_KEEP_OUT_UM:g} um of {name}, for example {cells[0]}")
 
 
 # PINS
@@ -212,11 +325,27 @@ def scan(name, block, rules):
         net = port.getNet()
         last = None
         length = 0
+        through = []
         while True:
-            loads = [load for load in sinks(net)
-                     if (load[0] == "pin" and load[1].getMTerm().getName() == "SCD") or load[0] == "port"]
+            loads = [load for load in sinks(net) if load[0] == "port" or load[1].getMTerm().getName() == "SCD"
+                     or (load[1].getInst().getMaster().isBlock() and load[1].getMTerm().getName().startswith("scan_in"))]
             shifts = [load for load in loads if load[0] == "pin"]
             outs = [load for load in loads if load[0] == "port" and load[1].getName().startswith("scan_out")]
+            # A lane's own chains are checked in the lane, so the top's chain
+            # goes on from the lane's scan_out of the same index.
+            if len(shifts) == 1 and shifts[0][1].getInst().getMaster().isBlock():
+                lane = shifts[0][1].getInst()
+                pin = shifts[0][1].getMTerm().getName().replace("scan_in", "scan_out")
+                if not check(lane.getName() not in through, f"{name}: chain {bit} enters {lane.getName()} twice"):
+                    break
+                through.append(lane.getName())
+                check(f"{lane.getName()}/{pin}" == f"u_lane{bit // 4}/scan_out[{bit % 4}]",
+                      f"{name}: chain {bit} runs through {lane.getName()}/{pin}, not u_lane{bit // 4}/scan_out[{bit % 4}]")
+                out = lane.findITerm(pin)
+                net = out.getNet() if out is not None else None
+                if not check(net is not None, f"{name}: chain {bit} ends at {lane.getName()}/{pin}"):
+                    break
+                continue
             if len(shifts) == 1:
                 flop = shifts[0][1].getInst()
                 if not check(flop.getName() not in chained, f"{name}: {flop.getName()} is in two chains"):
@@ -235,7 +364,7 @@ def scan(name, block, rules):
             else:
                 check(False, f"{name}: chain {bit} breaks after {length} flops")
             break
-        print(f"{name}: chain {bit}: {length} flops")
+        print(f"{name}: chain {bit}: {length} flops" + (f", through {', '.join(through)}" if through else ""))
     check(chains == rules["chains"], f"{name}: {chains} complete chains, not {rules['chains']}")
     missing = flops - chained
     check(not missing, f"{name}: {len(missing)} scan flops are in no chain, for example {sorted(missing)[:1]}")
@@ -271,9 +400,14 @@ def level(name, placed, floorplan, config, rules):
         return
     starting_utilization(name, floorplan)
     db, block = load(placed)
-    found = macros(name, block)
+    print(f"{name}: placed utilization {utilization(block):.1f}%, with scan, repair and clock buffers")
     if name == "lane":
-        lane_stack(block, found)
+        lane_stack(block, macros(name, block))
+    else:
+        top_outline(block)
+        lanes = top_lanes(block)
+        channels(block, lanes)
+        top_keep_outs(block, spine_srams(block, lanes))
     pins(name, block, rules)
     supplies(name, block)
     scan(name, block, rules)
@@ -303,6 +437,39 @@ def break_copy(source, out):
           f"{flop.getName()} VDD unconnected, rx_valid on the west edge")
 
 
+def break_top_copy(source, out):
+    db, block = load(source)
+    scale = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + 100 * scale, die.yMax()))
+
+    def move(inst, orient=None, dy=0):
+        inst.setPlacementStatus("PLACED")
+        if orient:
+            inst.setOrient(orient)
+        x, y = inst.getLocation()
+        inst.setLocation(x, y + dy)
+        inst.setPlacementStatus("FIRM")
+
+    move(block.findInst("u_lane1"), orient="R0")
+    move(block.findInst("u_lane2"), dy=10 * scale)
+    bank = next(inst for inst in block.getInsts() if inst.getMaster().isBlock() and "g_bank" in inst.getName()
+                and inst.getOrient() == "R0")
+    move(bank, orient="MX")
+    fifo = next(inst for inst in block.getInsts() if inst.getMaster().isBlock() and "out_fifo" in inst.getName())
+    cell = next(inst for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_buf"))
+    cell.setLocation(fifo.getBBox().xMin(), fifo.getBBox().yMax() + scale)
+    bpin = block.findBTerm("mom_tvalid").getBPins()[0]
+    box = bpin.getBoxes()[0]
+    layer = box.getTechLayer()
+    odb.dbBox_destroy(box)
+    odb.dbBox_create(bpin, layer, die.xMax() // 2, die.yMax() - 400, die.xMax() // 2 + 400, die.yMax())
+    block.findInst("u_lane2").findITerm("scan_out[1]").disconnect()
+    odb.write_db(db, out)
+    print(f"broken copy: die 100 um wider, u_lane1 R0, u_lane2 10 um north, {bank.getName()} MX, "
+          f"{cell.getName()} beside {fifo.getName()}, mom_tvalid on the north edge, u_lane2/scan_out[1] open")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lane")
@@ -312,10 +479,14 @@ def main():
     parser.add_argument("--top-floorplan")
     parser.add_argument("--top-config")
     parser.add_argument("--break", dest="broken", nargs=2, metavar=("DB", "OUT"))
+    parser.add_argument("--break-top", dest="broken_top", nargs=2, metavar=("DB", "OUT"))
     args = parser.parse_args()
 
     if args.broken:
         break_copy(*args.broken)
+        return
+    if args.broken_top:
+        break_top_copy(*args.broken_top)
         return
     if not args.lane and not args.top:
         parser.error("give --lane, --top or both")

@@ -10,10 +10,9 @@ from pathlib import Path
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 LIBERTY = KIT / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"
-SRAM_MODELS = KIT / "sg13g2_sram" / "verilog"
 SHIFT_PERIOD_NS = 40
-Q_DELAY_NS = 0.1
 EXTRA_BITS = 32
+SHIFT_MODULE = "scan_flush_design"
 
 
 def fail(message):
@@ -138,72 +137,38 @@ def expression(function):
     return result
 
 
-def statetable_model(table, internal):
-    """A level-sensitive statetable. Every row that an unknown input could
-    select adds its outcome, and outcomes that differ give X."""
-    inputs = table["arguments"][0].split()
-    rows = [row.strip() for row in table["attributes"]["table"].split(",") if row.strip()]
-    lines = [f"  reg {internal}_value;", "  always @* begin", f"    {internal}_value = 1'bz;"]
-    for row in rows:
-        levels, current, following = [part.split() for part in row.split(":")]
-        terms = [f"{pin} !== 1'b{'1' if level == 'L' else '0'}"
-                 for pin, level in zip(inputs, levels) if level in ("L", "H")]
-        terms += [f"{internal} !== 1'b{'1' if level == 'L' else '0'}"
-                  for level in current if level in ("L", "H")]
-        condition = " && ".join(terms) or "1'b1"
-        value = {"L": "1'b0", "H": "1'b1", "N": internal}.get(following[0], "1'bx")
-        lines.append(f"    if ({condition})")
-        lines.append(f"      {internal}_value = ({internal}_value === 1'bz || {internal}_value === {value})"
-                     f" ? {value} : 1'bx;")
-    lines.append(f"    {internal} = ({internal}_value === 1'bz) ? 1'bx : {internal}_value;")
-    lines.append("  end")
-    return lines
-
-
 def cell_model(name, cell):
     pins = {pin["arguments"][0]: pin for pin in children(cell, "pin")}
     ports = [pin for pin, group in pins.items() if group["attributes"].get("direction") != "internal"]
+    if cell["attributes"].get("clock_gating_integrated_cell"):
+        return clock_gate_model(name, cell, pins)
+    if children(cell, "statetable"):
+        fail(f"no model for {name}, whose Liberty function is a statetable")
     lines = [f"module {name} ({', '.join(ports)});"]
     for pin in ports:
         lines.append(f"  {pins[pin]['attributes']['direction']} {pin};")
 
-    # Flops and latches switch their state a little after the clock, so that
-    # no flop behind a deeper clock tree samples a neighbour's new value.
     for storage in children(cell, "ff") + children(cell, "latch"):
         state, inverse = storage["arguments"]
         attributes = storage["attributes"]
-        clear = expression(attributes["clear"]) if "clear" in attributes else "1'b0"
-        preset = expression(attributes["preset"]) if "preset" in attributes else "1'b0"
-        lines += [f"  reg {state};", f"  wire {inverse} = ~{state};",
-                  f"  wire {state}_clear = {clear};", f"  wire {state}_preset = {preset};"]
+        lines += [f"  logic {state};", f"  wire {inverse} = ~{state};"]
+        forced = []
+        for kind, value in (("clear", "1'b0"), ("preset", "1'b1")):
+            if kind in attributes:
+                lines.append(f"  wire {state}_{kind} = {expression(attributes[kind])};")
+                forced.append((f"{state}_{kind}", value))
         if storage["type"] == "ff":
-            lines += [
-                f"  wire {state}_clock = {expression(attributes['clocked_on'])};",
-                f"  wire {state}_next = {expression(attributes['next_state'])};",
-                f"  always @(posedge {state}_clock or posedge {state}_clear or posedge {state}_preset)",
-                f"    if ({state}_clear === 1'b1 && {state}_preset === 1'b1) {state} <= #{Q_DELAY_NS} 1'bx;",
-                f"    else if ({state}_clear === 1'b1) {state} <= #{Q_DELAY_NS} 1'b0;",
-                f"    else if ({state}_preset === 1'b1) {state} <= #{Q_DELAY_NS} 1'b1;",
-                f"    else if ({state}_clear !== 1'b0 || {state}_preset !== 1'b0 || {state}_clock !== 1'b1)",
-                f"      {state} <= #{Q_DELAY_NS} ({state} === {state}_next) ? {state} : 1'bx;",
-                f"    else {state} <= #{Q_DELAY_NS} {state}_next;",
-            ]
+            lines += [f"  wire {state}_clock = {expression(attributes['clocked_on'])};",
+                      f"  wire {state}_next = {expression(attributes['next_state'])};"]
+            events = " or ".join(f"posedge {signal}" for signal in [f"{state}_clock"] + [item[0] for item in forced])
+            branches = [f"if ({signal}) {state} <= {value};" for signal, value in forced]
+            lines += [f"  always @({events})", f"    {' else '.join(branches + [f'{state} <= {state}_next;'])}"]
         else:
-            lines += [
-                f"  wire {state}_enable = {expression(attributes['enable'])};",
-                f"  wire {state}_data = {expression(attributes['data_in'])};",
-                "  always @*",
-                f"    if ({state}_clear === 1'b1) {state} <= #{Q_DELAY_NS} 1'b0;",
-                f"    else if ({state}_preset === 1'b1) {state} <= #{Q_DELAY_NS} 1'b1;",
-                f"    else if ({state}_enable === 1'b1) {state} <= #{Q_DELAY_NS} {state}_data;",
-                f"    else if ({state}_enable !== 1'b0) {state} <= #{Q_DELAY_NS} 1'bx;",
-            ]
-
-    # The clock gate's latch is a statetable, and opens with no delay
-    for table in children(cell, "statetable"):
-        internal = table["arguments"][1].split()[0]
-        lines.append(f"  reg {internal};")
-        lines += statetable_model(table, internal)
+            lines += [f"  wire {state}_enable = {expression(attributes['enable'])};",
+                      f"  wire {state}_data = {expression(attributes['data_in'])};"]
+            branches = [f"if ({signal}) {state} = {value};" for signal, value in forced]
+            branches.append(f"if ({state}_enable) {state} = {state}_data;")
+            lines += ["  always_latch", f"    {' else '.join(branches)}"]
 
     for pin in ports:
         attributes = pins[pin]["attributes"]
@@ -215,6 +180,27 @@ def cell_model(name, cell):
             value = f"({expression(attributes['three_state'])}) ? 1'bz : {value}"
         lines.append(f"  assign {pin} = {value};")
     lines.append("endmodule")
+    return "\n".join(lines) + "\n"
+
+
+# The kit's clock gate is a statetable, which Verilator cannot take, so the
+# latch is written out. It is open while the clock is low.
+def clock_gate_model(name, cell, pins):
+    if cell["attributes"]["clock_gating_integrated_cell"] != "latch_posedge_precontrol":
+        fail(f"no model for clock gate {name} of kind {cell['attributes']['clock_gating_integrated_cell']}")
+    role = {kind: pin for pin, group in pins.items() for kind in ("clock_gate_clock_pin", "clock_gate_enable_pin",
+                                                                  "clock_gate_test_pin", "clock_gate_out_pin")
+            if group["attributes"].get(kind) == "true"}
+    clock, enable, gated = role["clock_gate_clock_pin"], role["clock_gate_enable_pin"], role["clock_gate_out_pin"]
+    opened = f"{enable} | {role['clock_gate_test_pin']}" if "clock_gate_test_pin" in role else enable
+    inputs = [pin for pin in (clock, enable, role.get("clock_gate_test_pin")) if pin]
+    lines = [f"module {name} ({gated}, {', '.join(inputs)});",
+             f"  output {gated};",
+             f"  input {', '.join(inputs)};",
+             "  logic open_latch;",
+             f"  always_latch if (!{clock}) open_latch = {opened};",
+             f"  assign {gated} = {clock} & open_latch;",
+             "endmodule"]
     return "\n".join(lines) + "\n"
 
 
@@ -231,6 +217,7 @@ def cell_roles(cell):
             role["buffer"] = (inputs[0], next(iter(outputs)), 0)
         elif re.fullmatch(rf"!\(?{inputs[0]}\)?|\(?{inputs[0]}\)?'", function):
             role["buffer"] = (inputs[0], next(iter(outputs)), 1)
+    functional = set()
     flops = children(cell, "ff")
     if flops:
         role["sequential"] = True
@@ -241,14 +228,18 @@ def cell_roles(cell):
         test = children(cell, "test_cell")
         scan_pins = []
         if test:
-            scan_pins = [pin["arguments"][0] for pin in children(test[0], "pin")
-                         if pin["attributes"].get("signal_type") == "test_scan_in"]
+            marked = {pin["arguments"][0]: pin["attributes"].get("signal_type") for pin in children(test[0], "pin")}
+            scan_pins = [pin for pin, kind in marked.items() if kind == "test_scan_in"]
+            next_state = set(re.findall(r"[A-Za-z_][A-Za-z0-9_]*", flops[0]["attributes"]["next_state"]))
+            functional = {pin for pin in inputs if pin in next_state and not marked.get(pin)}
         role["scan_in"] = scan_pins[0] if scan_pins else None
     if cell["attributes"].get("clock_gating_integrated_cell"):
         clock = [pin for pin, attributes in pins.items() if attributes.get("clock_gate_clock_pin") == "true"]
         gated = [pin for pin, attributes in pins.items() if attributes.get("clock_gate_out_pin") == "true"]
         test = [pin for pin, attributes in pins.items() if attributes.get("clock_gate_test_pin") == "true"]
         role["clock_gate"] = (clock[0], gated[0], test[0] if test else None)
+        functional = {pin for pin, attributes in pins.items() if attributes.get("clock_gate_enable_pin") == "true"}
+    role["shift_inputs"] = [pin for pin in inputs if pin not in functional]
     return role
 
 
@@ -537,6 +528,78 @@ def break_netlist(design, path, kind, output):
     Path(output).write_text(text)
 
 
+# SHIFT NETLIST
+# Only the cells that shifting depends on are simulated: the fan-in of every
+# flop's clock, reset, scan input and scan enable, of every clock gate's clock
+# and test enable, and of scan_out. Functional data inputs and the gates'
+# functional enables are tied low, so a gate opens only through its test
+# enable and a flop shifts only while its scan enable is high. The whole top
+# simulated in Icarus took 53 minutes.
+def write_shift_netlist(design, path):
+    module = design.module
+    constants = {design.nets.find(value): value for value in ("1'b0", "1'b1") if value in design.nets.parent}
+    outputs = [bit for port in module["ports"] if module["directions"][port] == "output"
+               for bit in expand(port, module["widths"]) if bit.startswith("scan_out")]
+    pending = [design.nets.find(bit) for bit in outputs]
+    cells = set()
+    for cell_path, (cell_name, pins) in design.cells.items():
+        if design.roles.get(cell_name, {}).get("sequential"):
+            cells.add(cell_path)
+            pending += [pins[pin] for pin in design.roles[cell_name]["shift_inputs"] if pin in pins]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for driver, _ in design.drivers.get(net, []):
+            if driver in cells:
+                continue
+            cells.add(driver)
+            cell_name, pins = design.cells[driver]
+            pending += [pins[pin] for pin in design.roles[cell_name]["shift_inputs"] if pin in pins]
+
+    driven = {net for cell_path in cells for pin, net in design.cells[cell_path][1].items()
+              if pin in design.roles[design.cells[cell_path][0]]["outputs"]}
+    inputs = {design.nets.find(bit) for port in module["ports"] if module["directions"][port] == "input"
+              for bit in expand(port, module["widths"])}
+    open_nets = sorted(net for net in seen if net not in driven and net not in inputs and net not in constants)
+    if open_nets:
+        fail(f"{len(open_nets)} nets that shifting depends on have no cell or port driving them, "
+             f"for example {open_nets[0]}")
+
+    index = {}
+    lines = [f"module {SHIFT_MODULE} ({', '.join(module['ports'])});"]
+    for port in module["ports"]:
+        bits = module["widths"][port]
+        lines.append(f"  {module['directions'][port]} {f'[{bits[0]}:{bits[1]}] ' if bits else ''}{port};")
+    body = []
+    for cell_path in sorted(cells):
+        cell_name, pins = design.cells[cell_path]
+        role = design.roles[cell_name]
+        connections = [f".{pin}(1'b0)" for pin in role["inputs"] if pin not in role["shift_inputs"]]
+        for pin in role["shift_inputs"] + role["outputs"]:
+            net = pins.get(pin)
+            if net is None:
+                continue
+            name = constants.get(net) or f"net_{index.setdefault(net, len(index))}"
+            connections.append(f".{pin}({name})")
+        body.append(f"  {cell_name} \\{cell_path} ({', '.join(connections)});")
+    for port in module["ports"]:
+        for bit in expand(port, module["widths"]):
+            net = design.nets.find(bit)
+            if net not in index:
+                continue
+            if module["directions"][port] == "input":
+                body.append(f"  assign net_{index[net]} = {bit};")
+            elif bit in outputs:
+                body.append(f"  assign {bit} = net_{index[net]};")
+    lines += [f"  wire net_{number};" for number in range(len(index))]
+    lines += body + ["endmodule"]
+    Path(path).write_text("\n".join(lines) + "\n")
+    return len(cells)
+
+
 # SIMULATION
 def write_bench(design, work, clocks, holds, width, cycles):
     module = design.module
@@ -548,7 +611,7 @@ def write_bench(design, work, clocks, holds, width, cycles):
         kind = "reg" if module["directions"][port] == "input" else "wire"
         lines.append(f"  {kind} {declaration}{port};")
         connections.append(f".{port}({port})")
-    lines.append(f"  {design.top} dut ({', '.join(connections)});")
+    lines.append(f"  {SHIFT_MODULE} dut ({', '.join(connections)});")
 
     lines += [
         "  reg clock;",
@@ -597,6 +660,7 @@ def main():
     parser.add_argument("--liberty", default=str(LIBERTY))
     parser.add_argument("--hold", nargs="*", default=[], help="input=value during shift, besides scan_en and scan_mode")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--jobs", type=int, default=2, help="Verilator's build jobs")
     parser.add_argument("--break", dest="fault", choices=["swap-scan-in", "gate-test-low"])
     args = parser.parse_args()
     work = Path(args.work).resolve()
@@ -634,12 +698,8 @@ def main():
     # CELL MODELS
     used = {cell for module in modules.values() for cell, _, _ in module["instances"]} - set(modules)
     cells = read_liberty(args.liberty, used)
-    macros = sorted(used - set(cells))
-    missing = [macro for macro in macros if not (SRAM_MODELS / f"{macro}.v").exists()]
-    if missing:
-        fail(f"no model for {', '.join(missing)}")
     models = "`timescale 1ns/1ps\n" + "".join(cell_model(name, cell) for name, cell in sorted(cells.items()))
-    Path(work, "cells.v").write_text(models)
+    Path(work, "cells.sv").write_text(models)
     roles = {name: cell_roles(cell) for name, cell in cells.items()}
 
     design = Design(modules, top, roles)
@@ -707,18 +767,22 @@ def main():
     write_bench(design, work, clocks, holds, width, cycles)
 
     # SIMULATE
-    sources = [str(work / "bench.v"), str(work / "cells.v")] + [str(netlist) for netlist in netlists]
-    if macros:
-        sources += [str(SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
-        sources += [str(SRAM_MODELS / f"{macro}.v") for macro in macros]
-    compile_command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_flush_bench",
-                       "-o", str(work / "bench.vvp")] + sources
-    result = subprocess.run(compile_command, capture_output=True, text=True)
-    Path(work, "compile.log").write_text(result.stdout + result.stderr)
+    # Every flop starts from a random value, so a flop that never shifts shows
+    # as a wrong bit.
+    simulated_cells = write_shift_netlist(design, work / "shift.v")
+    print(f"{simulated_cells} of {len(design.cells)} cells take part in shifting")
+    prepared = time.time()
+    build_command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                     "--timescale", "1ns/1ps", "--x-initial", "unique", "--x-assign", "unique",
+                     "--top-module", "scan_flush_bench", "-Mdir", str(work / "obj"), "-j", str(args.jobs),
+                     "-CFLAGS", "-O0", str(work / "bench.v"), str(work / "cells.sv"), str(work / "shift.v")]
+    result = subprocess.run(build_command, capture_output=True, text=True)
+    Path(work, "build.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
-        fail(f"Icarus could not compile the bench, see {work}/compile.log:\n{result.stderr[-2000:]}")
+        fail(f"Verilator could not build the bench, see {work}/build.log:\n{result.stderr[-2000:]}")
     compiled = time.time()
-    result = subprocess.run(["vvp", "-n", str(work / "bench.vvp")], capture_output=True, text=True, cwd=work)
+    result = subprocess.run([str(work / "obj" / "Vscan_flush_bench"), "+verilator+rand+reset+2",
+                             f"+verilator+seed+{args.seed}"], capture_output=True, text=True, cwd=work)
     Path(work, "simulation.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
         fail(f"the simulation stopped, see {work}/simulation.log")
@@ -748,8 +812,8 @@ def main():
         note = f", the pattern comes out after {shifted[0]} cycles" if shifted else ""
         failures.append(f"chain {chain['input']} ({length} flops): pattern bit {bad[0] - length + 1} "
                         f"came out as {bad[2]} for {bad[1]} in cycle {bad[0]}{note}")
-    print(f"compile {compiled - started:.0f} s, simulation {simulated - compiled:.0f} s, "
-          f"{cycles} shift cycles")
+    print(f"netlists and chains {prepared - started:.0f} s, build {compiled - prepared:.0f} s, "
+          f"simulation {simulated - compiled:.0f} s, {cycles} shift cycles")
     if failures:
         for failure in failures:
             print(f"  {failure}")

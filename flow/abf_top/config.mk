@@ -11,6 +11,7 @@ export NUM_CORES = 6
 export VERILOG_FILES = $(TOP_SOURCES)
 export VERILOG_TOP_PARAMS = SOLVER_MACS 2
 export SDC_FILE = $(TOP_SDC)
+export TOP_SDC_PATH = $(TOP_SDC)
 export CONSTRAINTS_DIR = $(PROJECT_ROOT)/flow/constraints
 
 # MACROS
@@ -58,6 +59,24 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_HOOKS)/pins.tcl
 export IO_PLACER_V = Metal4
 export IO_PLACER_H = Metal3
 
+# CLOCK TREE
+# The fanout limit of 8 binds the tree too, and only the mid-sized buffers
+# are offered, as in the lane. The lanes' clock pins are sinks whose insertion
+# delay the tree builder reads from the lane's timing views.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+export SKIP_REPORT_METRICS = 1
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/post_global_route.tcl
+
+# FINISH
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -12,16 +12,18 @@ import sys
 # strips lying east to west with room at their ends, so it is at least 810 um.
 # Where a wide lane would leave a thinner spine, the width is raised to
 # W = 2 * lane_w + 810 and the height to H = W / 1.2. Last, the top's own area,
-# the die less the four lanes, must hold the top's cells and SRAMs at 56%
-# starting utilization, W * W / 1.2 - 4 * lane_w * lane_h >= area / 0.56, or
-# the die grows further at 1.2:1. Any height beyond 2 * lane_h + 25 becomes a
+# the die less the four lanes, must hold the top's cells and SRAMs at 45%
+# starting utilization, W * W / 1.2 - 4 * lane_w * lane_h >= area / 0.45, or
+# the die grows further at 1.2:1. The lanes start at 56%, but the solver's
+# register files are far denser in wires: placed at 62.5%, the top overflowed
+# global routing on half of its tiles. Any height beyond 2 * lane_h + 25 becomes a
 # horizontal arm of the top between the north and south lanes.
 ASPECT = 1.2
 CHANNEL = 25.0
 SPINE_MIN = 810.0
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
-UTILIZATION = 0.56
+UTILIZATION = 0.45
 
 # SRAM STACK
 # Steering memory and bank A lie north of the centre line with their pins to

@@ -1,4 +1,4 @@
-TOP_WORK := $(BUILD)/flow-top
+TOP_WORK ?= $(BUILD)/flow-top
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/abf_top/base
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_SOURCES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
@@ -11,11 +11,14 @@ TOP_FLOORPLAN_FILES := flow/abf_top/floorplan.py flow/abf_top/scan_replace.tcl \
 # LANE ABSTRACT
 # The top reads the lane as a LEF and one Liberty view per corner. Each view is
 # written in an ORFS session of its own, because with several corners loaded
-# the fast view takes the slow corner's clock-to-output. The session works on a
-# copy of the lane's database, so the lane's own build folder is only read.
+# the fast view takes the slow corner's clock-to-output. The top's own build
+# uses the routed lane's views (lane-views). CI synthesizes the top early
+# against an abstract of the placed lane, written here on a copy of the lane's
+# database, so the lane's own build folder is only read.
 TOP_LANE_SOURCE ?= 3_place
 TOP_LANE_WORK := $(TOP_WORK)/lane
-TOP_LANE_VIEWS := $(TOP_LANE_WORK)/results/ihp-sg13g2/abf_lane/base
+TOP_LANE_EARLY := $(TOP_LANE_WORK)/results/ihp-sg13g2/abf_lane/base
+TOP_LANE_VIEWS ?= $(LANE_VIEWS)
 TOP_LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/$(LANE_CONFIG) FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(TOP_LANE_WORK) PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(PROJECT_ROOT) \
@@ -27,11 +30,15 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_SOURCES="$(TOP_SOURCES)" TOP_SDC=$(TOP_SDC) LANE_VIEWS=$(TOP_LANE_VIEWS)
 TOP_PYTHON = $(OPENROAD) -no_splash -exit -python -threads 6
 
-.PHONY: top-lane-abstract top-synth top-floorplan top-place
-top-lane-abstract: $(TOP_LANE_VIEWS)/abf_lane.lef
+.PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final
+top-lane-abstract: $(TOP_LANE_EARLY)/abf_lane.lef
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
 
 # Each stage is stamped with the content of its inputs
 $(TOP_STAMPS)/lane: FORCE
@@ -48,25 +55,40 @@ $(TOP_STAMPS)/floorplan: FORCE
 $(TOP_STAMPS)/place: FORCE
 	@$(STAMP) $@ $(TOP_CONFIG) flow/abf_top/scan_stitch.tcl flow/abf_top/pins.tcl
 
+# The lane's ports decide synthesis, its footprint and pins the floorplan, and
+# its timing views only the tree and what follows. A top placed against the placed
+# lane's abstract can thus take the routed lane's views from the tree onward.
+$(TOP_STAMPS)/lane-pins: FORCE | $(TOP_LANE_VIEWS)/abf_lane.lef
+	@mkdir -p $(TOP_STAMPS)
+	@sed '/^  OBS/,/^  END$$/d' $(TOP_LANE_VIEWS)/abf_lane.lef > $(TOP_WORK)/lane_pins.lef
+	@$(STAMP) $@ $(TOP_WORK)/lane_pins.lef
+
+$(TOP_STAMPS)/cts: FORCE
+	@$(STAMP) $@ $(TOP_CONFIG) $(TOP_SDC) flow/abf_top/post_cts.tcl \
+	  $(foreach corner,slow typ fast,$(TOP_LANE_VIEWS)/abf_lane_$(corner).lib)
+
+$(TOP_STAMPS)/route: FORCE
+	@$(STAMP) $@ $(TOP_CONFIG) flow/abf_top/pre_global_route.tcl flow/abf_top/post_global_route.tcl
+
 # The clock port's driving cell would enter every arc of the views, so the copy
 # of the lane's constraints drives clk_core ideally.
-$(TOP_LANE_VIEWS)/abf_lane.lef: $(TOP_STAMPS)/lane $(PLATFORM_DONE)
-	rm -rf $(TOP_LANE_VIEWS)
-	mkdir -p $(TOP_LANE_VIEWS)
-	cp $(LANE_RESULTS)/$(TOP_LANE_SOURCE).odb $(TOP_LANE_VIEWS)/
-	cp $(LANE_RESULTS)/$(TOP_LANE_SOURCE).sdc $(TOP_LANE_VIEWS)/
-	echo "set_drive 0 [get_ports clk_core]" >> $(TOP_LANE_VIEWS)/$(TOP_LANE_SOURCE).sdc
+$(TOP_LANE_EARLY)/abf_lane.lef: $(TOP_STAMPS)/lane $(PLATFORM_DONE)
+	rm -rf $(TOP_LANE_EARLY)
+	mkdir -p $(TOP_LANE_EARLY)
+	cp $(LANE_RESULTS)/$(TOP_LANE_SOURCE).odb $(TOP_LANE_EARLY)/
+	cp $(LANE_RESULTS)/$(TOP_LANE_SOURCE).sdc $(TOP_LANE_EARLY)/
+	echo "set_drive 0 [get_ports clk_core]" >> $(TOP_LANE_EARLY)/$(TOP_LANE_SOURCE).sdc
 	for corner in slow fast typ; do \
 	  $(TOP_LANE_ORFS) CORNERS=$$corner do-generate_abstract; \
 	done
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth $(TOP_LANE_VIEWS)/abf_lane.lef $(PLATFORM_DONE)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth $(PLATFORM_DONE) | $(TOP_LANE_VIEWS)/abf_lane.lef
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 # Floorplan: size the die from the lane and the netlist, swap the top's flops for scan flops,
 # place lanes, SRAMs and keep-outs, then build the grid.
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan $(TOP_STAMPS)/lane-pins
 	$(TOP_ORFS) clean_floorplan
 	$(TOP_PYTHON) flow/abf_top/floorplan.py size --input $(TOP_RESULTS)/1_synth.odb \
 	  --out $(TOP_RESULTS)/floorplan_size.txt
@@ -82,3 +104,20 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
 	$(TOP_ORFS) clean_place
 	$(TOP_ORFS) do-place
 	DATABASE=$(TOP_RESULTS)/3_place.odb $(OPENROAD) -no_splash -exit scripts/connect_supplies.tcl
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
+	$(TOP_ORFS) clean_route
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+	$(TOP_ORFS) do-gds

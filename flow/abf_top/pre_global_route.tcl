@@ -1,0 +1,50 @@
+# Room on Metal2 and Metal3 for pin access, which shortens detailed routing.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# The tree's inner nets stay on Metal4 and Metal5.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
+
+# LANE ANTENNAS
+# The lane's abstract carries no antenna areas, so the router's check cannot
+# see a long top net that ends on a lane's gate, or a lane output that drives
+# a long net to a top gate. A diode goes beside each lane input pin and beside
+# each top gate that a lane drives.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set count 0
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "abf_lane"} continue
+  foreach pin [$lane getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set places {}
+    if {[$pin isInputSignal]} {
+      lappend places [$pin getBBox]
+    } elseif {[$pin isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getInst] getMaster] ne [$lane getMaster]} {
+          lappend places [[$load getInst] getBBox]
+        }
+      }
+    }
+    foreach box $places {
+      set name "lane_antenna_$count"
+      set inst [odb::dbInst_create $block $diode $name]
+      $inst setLocation [$box xMin] [$box yMin]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      incr count
+    }
+  }
+}
+puts "lane antennas: $count diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# REPAIR EFFORT
+# Repair after global routing is slow, so only the worst 5% of the failing
+# endpoints are worked on there. The tree stage has repaired the rest.
+set ::env(TNS_END_PERCENT) 5
