@@ -1,5 +1,5 @@
 # CONTINUOUS INTEGRATION
-# Lock, design and testbench checks of both levels, the lane through
+# Lock, design, testbench, coverage and mutant checks, the lane through
 # placement with the floorplan check, and early sign-off of both levels: the
 # lane on its placed database, the top on its synthesized netlist.
 CI_OUT := $(BUILD)/ci
@@ -9,7 +9,7 @@ SIGNOFF := signoff
 ci: ci-function ci-lane ci-top
 
 ci-function:
-	$(SIGNOFF) run signoff/abf_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top-function
+	$(SIGNOFF) run signoff/abf_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top-function
 	$(SIGNOFF) run signoff/abf_lane.toml --only lock,design,bench --out $(CI_OUT)/lane-function
 
 ci-lane: $(LANE_RESULTS)/3_place.odb
@@ -23,15 +23,15 @@ ci-top: $(LANE_RESULTS)/3_place.odb
 	$(SIGNOFF) run signoff/abf_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI_OUT)/top-early
 
 # SIGN-OFF
-# Every level from a clean checkout, the project's own checks, then the
-# sign-off command on each level. The top's flow ends at placement for now,
-# so its run judges what exists and fails the rest.
+# Every level from a clean checkout to GDS, the project's own checks on the
+# routed databases, then the sign-off command on each level.
 .PHONY: signoff own-checks
 own-checks: lane-checks scan-flush-lane four-state
 
-signoff: lane-final lane-views top-place
+signoff: lane-final lane-views top-final
 	status=0; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks SCAN_LANE_STAGE=6_final SCAN_TOP_STAGE=6_final \
+	  TOP_FLOORPLAN_STAGE=6_final || status=1; \
 	$(SIGNOFF) run signoff/abf_lane.toml --out $(BUILD)/signoff/abf_lane || status=1; \
 	$(SIGNOFF) run signoff/abf_top.toml --out $(BUILD)/signoff/abf_top || status=1; \
 	exit $$status

@@ -20,9 +20,9 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[macro]]
 name = "abf_lane"
-lef = "build/flow-top/lane/results/ihp-sg13g2/abf_lane/base/abf_lane.lef"
-gds = "build/flow-lane/results/ihp-sg13g2/abf_lane/base/6_final.gds"
-lib = { slow = "build/flow-top/lane/results/ihp-sg13g2/abf_lane/base/abf_lane_slow.lib", typical = "build/flow-top/lane/results/ihp-sg13g2/abf_lane/base/abf_lane_typ.lib", fast = "build/flow-top/lane/results/ihp-sg13g2/abf_lane/base/abf_lane_fast.lib" }
+lef = "build/top-lane-views/abf_lane.lef"
+gds = "build/top-lane-views/abf_lane.gds"
+lib = { slow = "build/top-lane-views/abf_lane_slow.lib", typical = "build/top-lane-views/abf_lane_typ.lib", fast = "build/top-lane-views/abf_lane_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -31,6 +31,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_PYTHON = $(OPENROAD) -no_splash -exit -python -threads 6
 
 .PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final
+TOP_PICTURE := $(TOP_WORK)/reports/ihp-sg13g2/abf_top/base/abf_top_layout.png
 top-lane-abstract: $(TOP_LANE_EARLY)/abf_lane.lef
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -38,7 +39,7 @@ top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
-top-final: $(TOP_RESULTS)/6_final.gds
+top-final: $(TOP_RESULTS)/6_final.gds $(TOP_PICTURE)
 
 # Each stage is stamped with the content of its inputs
 $(TOP_STAMPS)/lane: FORCE
@@ -63,8 +64,10 @@ $(TOP_STAMPS)/lane-pins: FORCE | $(TOP_LANE_VIEWS)/abf_lane.lef
 	@sed '/^  OBS/,/^  END$$/d' $(TOP_LANE_VIEWS)/abf_lane.lef > $(TOP_WORK)/lane_pins.lef
 	@$(STAMP) $@ $(TOP_WORK)/lane_pins.lef
 
+# The tree stage reads the mode's constraints again, so a change to them
+# re-times the top from the tree onward.
 $(TOP_STAMPS)/cts: FORCE
-	@$(STAMP) $@ $(TOP_CONFIG) $(TOP_SDC) flow/abf_top/post_cts.tcl \
+	@$(STAMP) $@ $(TOP_CONFIG) $(TOP_SDC) flow/constraints/abf_top.func.sdc flow/abf_top/post_cts.tcl \
 	  $(foreach corner,slow typ fast,$(TOP_LANE_VIEWS)/abf_lane_$(corner).lib)
 
 $(TOP_STAMPS)/route: FORCE
@@ -82,9 +85,19 @@ $(TOP_LANE_EARLY)/abf_lane.lef: $(TOP_STAMPS)/lane $(PLATFORM_DONE)
 	  $(TOP_LANE_ORFS) CORNERS=$$corner do-generate_abstract; \
 	done
 
+# Sign-off reads the lane's views from one place, a copy of those that the
+# top was last built with.
+TOP_LANE_COPY := $(BUILD)/top-lane-views
+define copy_lane_views
+	rm -rf $(TOP_LANE_COPY)
+	mkdir -p $(TOP_LANE_COPY)
+	cp $(TOP_LANE_VIEWS)/abf_lane.lef $(TOP_LANE_VIEWS)/abf_lane_*.lib $(wildcard $(TOP_LANE_VIEWS)/abf_lane.gds) $(TOP_LANE_COPY)/
+endef
+
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth $(PLATFORM_DONE) | $(TOP_LANE_VIEWS)/abf_lane.lef
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(copy_lane_views)
 
 # Floorplan: size the die from the lane and the netlist, swap the top's flops for scan flops,
 # place lanes, SRAMs and keep-outs, then build the grid.
@@ -108,6 +121,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
 	$(TOP_ORFS) clean_cts
 	$(TOP_ORFS) do-cts
+	$(copy_lane_views)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
 	$(TOP_ORFS) clean_route
@@ -121,3 +135,6 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	$(TOP_ORFS) do-gds
+
+$(TOP_PICTURE): $(TOP_RESULTS)/6_final.odb flow/abf_top/layout_picture.tcl
+	TOP_ODB=$< TOP_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/abf_top/layout_picture.tcl

@@ -90,6 +90,10 @@ set_output_delay {*}$reg_clock -min 0.0 [get_ports {scan_out[23]}]
 # Each reset asserts asynchronously at its pin and is released through a
 # synchronizer in every domain that it clears, so its paths are bounded by the
 # core period instead of timed against a clock, and have no hold check.
+# Each pin arrives at an edge of its own clock, so that the bound applies
+set_input_delay 0.0 -clock [get_clocks clk_core] [get_ports rst_core_n]
+set_input_delay 0.0 -clock [get_clocks clk_fabric] [get_ports rst_fabric_n]
+set_input_delay 0.0 -clock [get_clocks clk_reg] [get_ports rst_reg_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n rst_reg_n}]
 # Hold does not apply to an asynchronous reset input (see above)
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n rst_reg_n}]
