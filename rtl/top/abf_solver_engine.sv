@@ -956,6 +956,8 @@ module abf_solver_engine (
   logic signed [35:0] finish_re;
   logic signed [35:0] finish_im;
   logic signed [6:0]  finish_shift;
+  logic [5:0]         finish_right;    // finish_shift where it is positive
+  logic [3:0]         finish_left;     // -finish_shift where it is negative
   logic [5:0]         sum_bits;
   logic [5:0]         pivot_bits;
   logic [3:0]         pivot_half_width;
@@ -974,6 +976,8 @@ module abf_solver_engine (
       finish_re        <= '0;
       finish_im        <= '0;
       finish_shift     <= '0;
+      finish_right     <= '0;
+      finish_left      <= '0;
       half_width       <= '0;
       fallback_found   <= 1'b0;
       rsqrt_request    <= 1'b0;
@@ -982,6 +986,8 @@ module abf_solver_engine (
     end else begin
       finish_tag   <= sum_tag;
       finish_shift <= 7'(sum_bits) - 7'sd15;
+      finish_right <= (sum_bits > 6'd15) ? sum_bits - 6'd15 : '0;
+      finish_left  <= (sum_bits < 6'd15) ? 4'(6'd15 - sum_bits) : '0;
       case (sum_tag.kind)
         K_COLUMN: begin
           finish_re <= acc_re >>> column_half_width;
@@ -1020,13 +1026,10 @@ module abf_solver_engine (
   logic signed [15:0] column_im;
 
   always_comb begin
-    if (finish_shift >= 0) begin
-      normal_re = finish_re >>> finish_shift;
-      normal_im = finish_im >>> finish_shift;
-    end else begin
-      normal_re = finish_re <<< (-finish_shift);
-      normal_im = finish_im <<< (-finish_shift);
-    end
+    // Both directions come decoded from registers, so the shift amount drives
+    // no sign test ahead of the shifters, which feed every vector entry.
+    normal_re = (finish_re >>> finish_right) <<< finish_left;
+    normal_im = (finish_im >>> finish_right) <<< finish_left;
     normal_exponent = finish_tag.exponent + 14'(finish_shift);
     column_re       = round_half(clamp18(finish_re));
     column_im       = round_half(clamp18(finish_im));
