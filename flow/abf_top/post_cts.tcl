@@ -36,6 +36,14 @@ foreach net $trunk {
 }
 puts "clock trunk: [llength $trunk] nets at twice the minimum width"
 
+# SCAN MODE NET
+# The flow holds scan_mode at its functional value, and placement's repair
+# then leaves its net unbuffered (10 ns of slew across the die), although it
+# reaches every reset synchronizer and stage. It is released for one repair.
+unset_case_analysis [get_ports scan_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
+
 # REPAIR
 repair_timing_helper
 detailed_placement
