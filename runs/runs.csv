@@ -8,4 +8,4 @@ abf_top,top_trial_placement,d840e3c,place,-1.67,-25.8,-2.41,0.19,,1659000
 abf_top,top_second_placement,1c0ac21,place,-2.23,-202.2,-2.39,0.194,,2158890
 abf_lane,lane_signoff_first,d57652a+,signoff,-2.594,-596.6,-0.122,,8,
 abf_top,top_flow_trial,1c0ac21,grt,,,,not converged,,
-abf_top,top_third_placement,8af5dde,place,-0.38,-2.97,-0.41,0.45,,
+abf_top,top_third_placement,8af5dde,place,-0.38,-2.97,-0.41,0.100,,
