@@ -62,7 +62,7 @@ $(LANE_STAMPS)/place: FORCE
 	@$(STAMP) $@ $(LANE_CONFIG) flow/abf_lane/scan.py scripts/connect_supplies.tcl
 
 $(LANE_STAMPS)/cts: FORCE
-	@$(STAMP) $@ $(LANE_CONFIG) flow/abf_lane/post_cts.tcl
+	@$(STAMP) $@ $(LANE_CONFIG) flow/abf_lane/post_cts.tcl flow/abf_lane/clock_balance.tcl
 
 $(LANE_STAMPS)/route: FORCE
 	@$(STAMP) $@ $(LANE_CONFIG) flow/abf_lane/pre_global_route.tcl flow/abf_lane/post_global_route.tcl
@@ -87,11 +87,15 @@ $(LANE_RESULTS)/2_floorplan.odb: $(LANE_RESULTS)/1_synth.odb $(LANE_STAMPS)/floo
 	$(LANE_PYTHON) flow/abf_lane/scan.py swap $(LANE_RESULTS)/2_3_floorplan_tapcell.odb
 	$(LANE_ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
-# Placement: chains are stitched by location after global placement, ahead of
-# repair, so that repair sees them.
+# Placement: the SRAM wrapper registers are held under their pins through
+# global placement. Chains are stitched by location after it, ahead of repair,
+# so that repair sees them.
 $(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/2_floorplan.odb $(LANE_STAMPS)/place
 	$(LANE_ORFS) clean_place
-	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(LANE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
+	$(LANE_PYTHON) flow/abf_lane/floorplan.py registers $(LANE_RESULTS)/3_2_place_iop.odb $(LANE_RESULTS)/3_2_place_iop.odb
+	$(LANE_ORFS) do-3_3_place_gp
+	$(LANE_PYTHON) flow/abf_lane/floorplan.py release $(LANE_RESULTS)/3_3_place_gp.odb $(LANE_RESULTS)/3_3_place_gp.odb
 	$(LANE_PYTHON) flow/abf_lane/scan.py stitch $(LANE_RESULTS)/3_3_place_gp.odb
 	$(LANE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	DATABASE=$(LANE_RESULTS)/3_place.odb $(OPENROAD) -no_splash -exit scripts/connect_supplies.tcl
@@ -104,8 +108,19 @@ $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_STAMPS)/route
 	$(LANE_ORFS) clean_route
 	$(LANE_ORFS) do-5_1_grt
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb
-	$(LANE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# After detailed routing the lane is repaired on extracted wires, and the
+# nets that the repair touched are routed again. The cells that a repair adds
+# are timed without wires until they are routed, so there are two rounds.
+LANE_REPAIR_ROUNDS := 1 2
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb flow/abf_lane/route_parasitics.tcl flow/abf_lane/route_repair.tcl
+	$(LANE_ORFS) do-5_2_route
+	for round in $(LANE_REPAIR_ROUNDS); do \
+	  $(LANE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_lane/route_parasitics.tcl \
+	    RUN_LOG_NAME_STEM=5_2_route_parasitics_$$round && \
+	  $(LANE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_lane/route_repair.tcl \
+	    RUN_LOG_NAME_STEM=5_2_route_repair_$$round || exit 1; \
+	done
+	$(LANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 	$(LANE_ORFS) do-finish

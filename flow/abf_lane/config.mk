@@ -45,6 +45,12 @@ export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Repair works on estimated wires, which came out short of the routed ones.
+# The first routed lane had 180 pins over the 0.8 ns limit and SRAM inputs
+# over their own 0.595 ns, so repair aims 20% under every limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # CLOCK TREE
 # The fanout limit of 8 binds the tree too. Only the mid-sized buffers are
 # offered: with the whole list the builder takes sg13g2_buf_16 everywhere,

@@ -10,7 +10,7 @@ SITE_UM = 0.48
 ROW_UM = 3.78
 MARGIN_UM = (9.6, 7.56)      # die edge to core, across and up
 SIDE_CLEARANCE_UM = 20.0     # core edge to the weight SRAM's ends
-CHANNEL_UM = 52.92           # between stacked SRAMs, 14 rows
+CHANNEL_UM = 68.04           # between stacked SRAMs, 18 rows
 HALO_UM = 10.0
 MOUTH_UM = 40.0              # soft blockage reach into a channel past a strip's end
 PIN_PITCH_UM = 1.68          # four Metal3 tracks
@@ -184,6 +184,60 @@ def place_pins(block):
     print(f"floorplan: {len(placed)} pins on the east edge up to {microns(block, y):.1f} um")
 
 
+# WRAPPER REGISTERS
+# A read leaves about half a nanosecond after the SRAM's access, and an output
+# drives at most 64 fF, so each output's wrapper register is fixed right under
+# its pin before global placement. Output pins stand 11.24 um apart and a scan
+# flop is 16.8 um wide, so even bits take the first row below the halo and odd
+# bits the next. The registers are released again after global placement, so
+# that repair can size them and legalization can move them a little.
+def wrapper_registers(block):
+    weights, stores = srams(block)
+    found = []
+    for inst in [weights, *stores]:
+        for pin in inst.getITerms():
+            match = re.match(r"A_DOUT\[(\d+)\]$", pin.getMTerm().getName())
+            if not match or pin.getNet() is None:
+                continue
+            loads = [term for term in pin.getNet().getITerms() if term.isInputSignal()]
+            if len(loads) != 1 or loads[0].getMTerm().getName() != "D":
+                fail(f"{inst.getName()}/{pin.getMTerm().getName()} drives more than its wrapper register")
+            found.append((inst, int(match.group(1)), pin, loads[0].getInst()))
+    if not found:
+        fail("no SRAM output drives a register")
+    return found
+
+
+def pin_registers(in_db, out_db):
+    design, block = load(in_db)
+    site = dbu(block, SITE_UM)
+    halo = dbu(block, HALO_UM)
+    rows = block.getRows()
+    count = 0
+    for sram, bit, pin, register in wrapper_registers(block):
+        edge = sram.getBBox().yMin() - halo
+        below = sorted((row for row in rows if row.getBBox().yMax() <= edge),
+                       key=lambda row: row.getBBox().yMax(), reverse=True)[:2]
+        row = below[bit % 2].getBBox()
+        width = register.getMaster().getWidth()
+        _, pin_x, _ = pin.getAvgXY()
+        x = row.xMin() + (pin_x - width // 2 - row.xMin()) // site * site
+        x = min(max(x, row.xMin()), row.xMax() - width)
+        register.setOrient(below[bit % 2].getOrient())
+        register.setLocation(x, row.yMin())
+        register.setPlacementStatus("FIRM")
+        count += 1
+    print(f"floorplan: {count} wrapper registers fixed under their SRAM outputs")
+    design.writeDb(out_db)
+
+
+def release_registers(in_db, out_db):
+    design, block = load(in_db)
+    for _, _, _, register in wrapper_registers(block):
+        register.setPlacementStatus("PLACED")
+    design.writeDb(out_db)
+
+
 def place(in_db, out_db):
     design, block = load(in_db)
     placed = place_srams(block)
@@ -197,6 +251,8 @@ def place(in_db, out_db):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4 or sys.argv[1] not in ("size", "place"):
-        fail("usage: floorplan.py size SYNTH_DB SIZE_MK | place FLOORPLAN_DB OUT_DB")
-    {"size": size, "place": place}[sys.argv[1]](sys.argv[2], sys.argv[3])
+    steps = {"size": size, "place": place, "registers": pin_registers, "release": release_registers}
+    if len(sys.argv) != 4 or sys.argv[1] not in steps:
+        fail("usage: floorplan.py size SYNTH_DB SIZE_MK | place FLOORPLAN_DB OUT_DB | "
+             "registers PLACED_DB OUT_DB | release PLACED_DB OUT_DB")
+    steps[sys.argv[1]](sys.argv[2], sys.argv[3])

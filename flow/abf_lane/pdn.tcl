@@ -21,11 +21,23 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # rails' next layer up, which they never cross, and pdngen then takes every
 # rail as unjoined and fails its channel repair (PDN-0179). A second grid of the
 # same domain holds the Metal5 straps and ties them to TopMetal1 alone. Each
-# strap is centred on a rail of its own net (rows are 3.78 um), VSS five rows
-# above VDD, so no rail's via stack meets a strap of the other net.
+# strap is centred on a rail of its own net, VSS five rows above VDD, so no
+# rail's via stack meets a strap of the other net.
+#
+# A strap on the core's first or last rail is cut in half at the core edge, and
+# its TopVia1 array then overlaps the rail's own (TV1.a). The straps stand on
+# rails 1 and 6 of every ten, and the pattern moves up by two rows where one
+# of them would be the last rail.
+set block [ord::get_db_block]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double([$block getDbUnitsPerMicron])}]
+set rails [expr {round([[$block getCoreArea] dy] / double([$block getDbUnitsPerMicron]) / $row_height)}]
+set first_rail 1
+if {($rails - 1) % 10 in {0 5}} {
+  set first_rail 3
+}
 define_pdn_grid -name core_metal5 -voltage_domains CORE
-add_pdn_stripe -grid core_metal5 -layer Metal5 -width 2.0 -spacing 16.9 -pitch 37.8 -offset 3.78 \
-  -starts_with POWER
+add_pdn_stripe -grid core_metal5 -layer Metal5 -width 2.0 -spacing [expr {5 * $row_height - 2.0}] \
+  -pitch [expr {10 * $row_height}] -offset [expr {$first_rail * $row_height}] -starts_with POWER
 add_pdn_connect -grid core_metal5 -layers {Metal5 TopMetal1}
 
 # SRAM GRID

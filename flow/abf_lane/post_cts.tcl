@@ -1,8 +1,3 @@
-# Port budgets count from the mean clock arrival, which is known only now that
-# the tree is built.
-set ::clock_tree_built 1
-read_sdc $::env(LANE_SDC)
-
 # CLOCK ENTRY
 # The constraints drive clk_core from a small buffer of the top, and the
 # tree's roots lie far from the pin. A buffer beside the pin takes the
@@ -15,6 +10,55 @@ set x [expr {[$pin xMin] / double($scale) - 10.0}]
 set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $scale}]
 insert_buffer -buffer_cell sg13g2_buf_8 -net clk_core -location [list $x $y] \
   -buffer_name clock_entry -net_name clk_core_trunk
+
+# CLOCK FANOUT
+# The tree builder fans the first buffer of some gated nets out to 16 or more
+# buffers, and the kit allows 8. Such a buffer gets twins beside it on the
+# same input, and the loads are shared out in groups of up to 8, in order along
+# the net's longer side, so no branch gains a stage.
+proc split_clock_net {net block} {
+  set driver [$net getFirstOutput]
+  set loads [lmap term [$net getITerms] { if {![$term isInputSignal]} continue; set term }]
+  if {$driver eq "NULL" || [llength $loads] <= 8} return
+  set source [$driver getInst]
+  if {![string match sg13g2_buf_* [[$source getMaster] getName]]} return
+  set xs [lmap term $loads { lindex [$term getAvgXY] 1 }]
+  set ys [lmap term $loads { lindex [$term getAvgXY] 2 }]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set loads [lsort -command [list apply {{index a b} {
+    expr {[lindex [$a getAvgXY] $index] - [lindex [$b getAvgXY] $index]}
+  }} $index] $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 1} {$group < $groups} {incr group} {
+    set twin [odb::dbInst_create $block [$source getMaster] "[$source getName]_twin$group"]
+    set branch [odb::dbNet_create $block "[$net getName]_twin$group"]
+    $branch setSigType CLOCK
+    [$twin findITerm A] connect [[$source findITerm A] getNet]
+    [$twin findITerm X] connect $branch
+    foreach term [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+      $term disconnect
+      $term connect $branch
+    }
+    $twin setLocation {*}[$source getLocation]
+    $twin setPlacementStatus PLACED
+  }
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} { split_clock_net $net $block }
+}
+
+# DELAY CHAINS
+source $::env(LANE_HOOKS)/clock_balance.tcl
+
+# PORT BUDGETS
+# Port budgets count from the mean clock arrival, which is known only now that
+# the tree is built and balanced.
+set ::clock_tree_built 1
+read_sdc $::env(LANE_SDC)
 
 # CLOCK TRUNK
 # The net from the clk_core pin and the nets of the first two buffer levels
@@ -46,6 +90,8 @@ foreach net $trunk {
 puts "clock trunk: [llength $trunk] nets at twice the minimum width"
 
 # REPAIR
+# The twins and the bypassed delay buffers left nets without parasitics
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,10 @@
 # Room on Metal2 and Metal3 for pin access, which shortens detailed routing.
+# Metal3 gives up 40% of its tracks, not half: every read and write net of an
+# upper SRAM runs along its channel to the channel's ends, and with half given
+# up the route after timing repair overflowed by one track in four cells there
+# (GRT-0232).
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # CLOCK TRUNK

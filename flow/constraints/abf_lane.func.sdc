@@ -6,8 +6,9 @@ set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # MODE
-# Functional mode: no shift, and each unit's reset comes from its reset stage
+# Functional mode: no shift
 set_case_analysis 0 [get_ports scan_en]
+# Each unit's reset comes from its reset stage, which scan_mode bypasses in test
 set_case_analysis 0 [get_ports scan_mode]
 
 # DERATES

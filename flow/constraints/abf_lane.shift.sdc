@@ -6,9 +6,9 @@ set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # MODE
-# Shift mode: every register shifts, every clock gate is open, and the reset
-# stages pass rst_core_n straight through
+# Shift mode: every register shifts, and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
+# The reset stages pass rst_core_n straight through in test
 set_case_analysis 1 [get_ports scan_mode]
 
 # DERATES
