@@ -9,3 +9,15 @@ abf_top,top_second_placement,1c0ac21,place,-2.23,-202.2,-2.39,0.194,,2158890
 abf_lane,lane_signoff_first,d57652a+,signoff,-2.594,-596.6,-0.122,,8,
 abf_top,top_flow_trial,1c0ac21,grt,,,,not converged,,
 abf_top,top_third_placement,8af5dde,place,-0.38,-2.97,-0.41,0.100,,
+abf_lane,lane_second_pass,72155ad+,place,0.16,0,,,,729400
+abf_lane,lane_second_pass,72155ad+,cts,0.005,0,-0.054,,,
+abf_lane,lane_second_pass,72155ad+,grt,,,,39,,
+abf_lane,lane_second_pass,dcd7f34+,place,-0.04,-0.13,,,,729242
+abf_lane,lane_second_pass,dcd7f34+,cts,0.001,0,-0.088,,,765906
+abf_lane,lane_second_pass,dcd7f34+,grt,-0.19,-5.80,-0.098,0,,774580
+abf_lane,lane_second_pass,dcd7f34+,route,-0.09,-0.18,-0.02,0,0,
+abf_lane,lane_second_pass,dcd7f34+,final,-0.19,-1.80,,,0,779229
+abf_lane,lane_second_pass,dcd7f34+,signoff,-0.477,-16.08,0.066,,0,
+abf_top,top_third_placement,8af5dde,cts,-0.549,-9.9,0.050,,,
+abf_top,top_third_placement,8af5dde,grt,,,,105 gcells,,
+abf_top,top_fourth_placement,ec37926,place,-0.45,-2.78,-0.42,,,
