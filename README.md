@@ -10,51 +10,58 @@ long-life grade. There are two levels: `abf_lane`, hardened once and placed
 four times, and `abf_top` with the solver, the snapshot input, the moment
 output and the register port.
 
-<img src="runs/abf_top_place.png" width="360" alt="abf_top placed, lanes as abstracts at the corners">
+<img src="runs/abf_top_place.png" width="360" alt="abf_top, fourth placement, lanes as abstracts at the corners">
 
-**Not signed off.** The function is closed; the layout is not. Figures below
-name the commit and run that made them.
+**Not signed off.** The function is closed. The lane is routed and has had a
+whole sign-off run, which fails on timing and transitions. The top is placed
+but not routed. RTL freeze has not been declared. Figures below are from
+commit `ab0cafc` and earlier, each naming the run and commit that made it.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| throughput | at most 1,024 core cycles a gate and face | 836 | sign-off bench, workload, `368d5fd` |
-| testbench | every run passes | 12 of 12 | sign-off bench, `368d5fd` |
-| coverage | 90% of lines and branches | 99.7% lines, 99.3% branches | sign-off coverage, `368d5fd` |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 | sign-off mutants, `368d5fd` |
-| core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | +0.03 ns at placement (ideal clocks) | CI lane flow, `91f1f9b` |
-| core clock, top | as above | -2.23 ns setup, -1.10 ns recovery at placement | top second placement, `1c0ac21` |
-| size | about 79,000 cells in all | 26,812 a lane, 131,092 in the top (with its macros) | synthesis, `91f1f9b` and `1c0ac21` |
-| lane floorplan | near-square at 56% starting utilization | 1043 x 1043 um core at 56% | lane placement, `91f1f9b` |
-| top outline | 1.2:1, channels of at most 25 um | 2988 x 2490 um; the lane gap holds a 373-um arm of the solver | top placement, `1c0ac21` |
-| clock skew, insertion | 0.6 ns, 5.1 ns (lane share 0.2, 2.0) | lane 1.09 ns, 3.23 ns | lane first pass (early netlist) |
-| clock transition | 0.4 ns | lane 0.354 ns at slow | lane first pass (early netlist) |
-| static IR drop | 3% a rail (lane share 1.5%) | lane 4.87% on VDD (flow's own report) | lane first pass (early netlist) |
-| DRC, LVS | clean | lane: 8 TV1.a errors; LVS clean | lane's first whole sign-off run |
+| throughput | at most 1,024 core cycles a gate and face | 868 | sign-off bench, workload, `ec37926` |
+| testbench | every run passes | 12 of 12 | sign-off bench, `ec37926` |
+| coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | CI, `e1058e4` |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 at the top; the lane's own run is open | CI, `e1058e4` |
+| core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | -0.477 ns setup at slow, hold +0.066 ns, routed | lane second pass, RTL `dcd7f34` |
+| core clock, top | as above | -0.45 ns at placement (13 endpoints), recovery +2.45 ns | top fourth placement, `ec37926` |
+| size | about 79,000 cells in all | 26,845 a lane, 133,213 instances in the top | synthesis, `dcd7f34` and `ec37926` |
+| lane die | near-square at 56% starting utilization | 1075.20 x 1073.52 um | lane second pass |
+| top die | 1.2:1 | 3348.00 x 2789.89 um, 46.4% starting utilization | top fourth placement |
+| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.65 ns, 2.82 ns; top's trial tree over 5.1 ns | lane second pass; tree of the third placement |
+| clock transition | 0.4 ns (150 ps at typical at register pins in sign-off) | lane 267 ps at typical on 49 pins | lane sign-off run |
+| static IR drop | lane 1.5% | 0.073% | lane sign-off run |
+| DRC, LVS | clean | lane clean | lane sign-off run |
 
-`SOLVER_MACS` is 2. With one MAC the solver serves both banks in turn and
-runs at half the gate rate, which misses the throughput target, and the
-solver alone still synthesizes to 69,181 cells, so no setting comes near
-79,000 cells while the throughput holds.
+`SOLVER_MACS` is 2. With one MAC the solver misses the throughput, and the
+solver alone still synthesizes to about 69,000 cells, so no setting comes
+near 79,000 cells while the throughput holds.
 
 ## Closed and open
 
 Closed: the specification and reference model, the RTL of both levels
-bit-exact against the model, the testbench with its coverage and mutants,
-the throughput, the constraints by mode with their early sign-off checks,
-the floorplans of both levels, and the CI checks.
+bit-exact against the model, the testbench with coverage and mutants in CI,
+the throughput, the constraints by mode, both floorplans, the lane through
+GDS with clean DRC, LVS, antenna and IR, and the project's own checks (flat
+timing, grid current density, scan flush of both levels, four-state reset,
+clock and floorplan checks), each with a failing self-test.
 
 Open, each with its figure in `signoff/pending`:
-- The top misses setup at placement in the solver's MAC and recovery on the
-  core reset tree, and it has no clock tree, routing or GDS yet.
-- The top is 3.4 times its planned cells, almost all in the solver, whose
+- The lane misses setup at slow by 0.477 ns, mostly through clock skew from
+  tree nets that detour round the SRAM strips, and 57 SRAM inputs exceed
+  their transition limit. The routed lane was made with one round of the
+  repair after routing, while the committed script runs two.
+- The top misses by 0.45 ns at placement in the engines' shift computation.
+  Its trial tree clocks registers past the flat 5.1 ns of insertion, and its
+  global routing leaves 105 gcells over at the pin rows of the stacked SRAM
+  pairs. It has no detailed routing, GDS or sign-off run, so flat timing
+  cannot run.
+- The top is 3.5 times its planned cells, almost all in the solver, whose
   factor and vectors sit in registers to meet the cycle budget.
-- The lane has been routed only from an early netlist: its clock skew,
-  hold, slew, IR drop and one DRC rule miss. The current lane RTL places with
-  positive slack but is not yet routed.
-- Flat timing across both levels and the grid current-density report are not
-  written yet. RTL freeze has not been declared.
+- The grid current check fails on six TopVia1 rows of the lane that it cannot
+  match to a via; every segment it judges is within 70%.
 
 ## Building and testing
 
@@ -66,7 +73,7 @@ KLayout and the `signoff` command, which is the project's sign-off.
 |---|---|
 | `make ci` | the test command: lock, design, testbench and mutant checks, the lane through placement with the floorplan check, and early sign-off of both levels |
 | `make signoff` | every level from a clean checkout, the own checks, and the sign-off command on each level |
-| `make four-state`, `make scan-flush-lane`, `make lane-checks` | the project's own checks (each has a `-selftest` target that must fail on a broken input) |
+| `make own-checks` | the project's own checks: four-state reset, scan flush of both levels, lane clock checks, flat timing, grid current density, top floorplan (each has a `-selftest` target that must fail on a broken input) |
 | `make -C model cases` | regenerates the test vectors in `tests/cases/` |
 | `tests/run_bench.sh` | the testbench in Verilator outside sign-off, also at `SOLVER_MACS` = 1 |
 
