@@ -745,14 +745,14 @@ database, and a net with no wire segment or no current at all.
 check. The self-test sets one segment of the lane to 75% of its limit, and
 removes a file, empties one, renames a layer and cuts a line.
 
-Sign-off's ir step has not yet written these files, because the workload
-fails on the old routed lane's netlist and the current lane is not routed.
-We therefore ran the same solver command that sign-off uses on that old
-routed lane, at the flow's default switching activity rather than the
-workload's, so the figures below are estimates. The Metal1 rails fail where a
-large clock buffer feeds its whole current into a 0.44 um rail, and 794 rail
-segments are over the bar. TopMetal1 carries nothing at the lane level,
-because its pins are the sources there.
+The lane's second pass gave the first current files from sign-off's own ir
+step, on the workload's activity. Every segment that the check can judge is
+within 70% of the kit's limit, the worst a Metal1 rail at 17.4%. The check
+still fails, because six TopVia1 rows of VDD name nodes at which the
+database holds no TopVia1 of VDD, so their cuts cannot be counted. Whether
+that is the check's matching of nodes to vias or a gap in the grid has not
+been settled. TopMetal1 carries nothing at the lane level, because its pins
+are the sources there.
 
 .. list-table::
    :header-rows: 1
@@ -761,17 +761,22 @@ because its pins are the sources there.
      - Worst segment
      - Share of kit limit
    * - Metal1
-     - 1.068 mA over 0.44 um (VSS rail)
-     - 243%
+     - 0.077 mA over 0.44 um (VDD rail)
+     - 17.4%
    * - Via1 to Via4
-     - 1.347 mA over 10 cuts
-     - 34%
+     - 0.085 mA over 10 cuts
+     - 2.1%
    * - Metal5
-     - 0.043 mA over 2.0 um
-     - 1.1%
+     - 0.022 mA over 2.0 um
+     - 0.6%
    * - TopVia1
-     - 1.338 mA over 4 cuts
-     - 24%
+     - 0.085 mA over 4 cuts
+     - 1.5%
+
+An earlier estimate on the lane's first routed pass, at the flow's default
+switching activity instead of the workload's, had put the Metal1 rails at
+243%. Default activity is far above the workload's, so that figure is not
+carried forward.
 
 Top floorplan
 ~~~~~~~~~~~~~
