@@ -288,7 +288,7 @@ addresses (``@`` lines). Unused words are zero.
    * - 0x0000
      - number of input beats in 31:0, number of expected records in 63:32
    * - 0x0001
-     - expected ``ABORTS`` count in 31:0, ``delta`` in 47:32
+     - expected ``ABORTS`` count in 31:0, ``delta`` in 47:32, a second ``delta`` in 63:48 (case ``same_cycle`` only)
    * - 0x0002
      - steering update: bit 0 present, face in 2:1, trigger beat index in 63:32
    * - 0x0003
@@ -321,7 +321,8 @@ The expected records are listed in the order in which their snapshot records
 arrive. Records of one face must leave in that order, and the order between
 faces is free, so the testbench matches each record by the face in bits
 17:16 of its first word. A record passes when it equals its first eight words
-or its alternative. Both are the same except in the steering update.
+or its alternative. Both are the same except in the steering update and in
+case ``same_cycle``.
 
 Bit 19 asks for a fabric reset of the minimum length (4 ``clk_fabric``
 cycles) once every earlier beat has been accepted and at least 4 more
@@ -401,6 +402,16 @@ no more than a few gates are in flight at the trigger.
      - 28
      - 0
      - noise-only gates and gates with an interferer at 0.99 squared correlation to a look direction, whose weight exponents differ by three or more, a face with steering of magnitude 1/32 that saturates its beams, an all-zero beam, and pairs of same-parity gates
+   * - ``rounding``
+     - 512
+     - 8
+     - 0
+     - two gates of face 0 with the same sample on every channel, which fall back at ``delta`` 0, and beam 0 steered by entries of 2**-14, so that the beam multiplies each sample by 16383 and real parts of 1025 and 1026 give outputs from 2**24 to 2**24 + 32767, which must saturate
+   * - ``same_cycle``
+     - 128
+     - 2
+     - 0
+     - one gate of face 0 twice: record 0 lists the gate at ``delta`` 0x0400 and at the second ``delta`` 0x4000, and record 1 with the last steering entry of face 0 old and turned by -90 degrees, which the update area holds
 
 Testbench
 ---------
@@ -501,7 +512,8 @@ Test plan
 ---------
 
 The runs below are the design file's bench entries. Together they take about
-12 s in Verilator on the RTL, after a build of about 2 minutes. The review
+16 s in Verilator on the RTL (sign-off's ``rtl_simulation_s`` gave 15.8 s),
+after a build of about 2 minutes. The review
 cases DR-6 to DR-11 concern scan, timing and layout, and are covered by the
 scan shift simulation and the sign-off runs rather than by this testbench.
 
@@ -538,19 +550,24 @@ scan shift simulation and the sign-off runs rather than by this testbench.
        magnitude 1/32, and face 3 has an all-zero beam. Ahead of these, each
        face in turn gets two gates of each parity in a row, the second all
        zero, whose fallback weights arrive while the first gate still holds
-       their set
+       their set. Last, case ``rounding``, whose beam 0 of face 0 gives
+       outputs from 2**24 to 2**24 + 32767
      - Every record bit for bit, the fallback flag of the constant gate at
        ``delta`` 0 and none at 0xFFFF. A beam unit that took the exponent of
        another gate or parity gives a power wrong by a factor of 64 or more.
        Beam outputs saturated to both limits and their count in word 1, and
        ``E[b]`` = -128 with zero power. A lane that took weights into a set
-       still in use gives a wrong first gate of the pair
+       still in use gives a wrong first gate of the pair. An output just
+       above 2**24 saturates, although its low 24 bits alone would fit
      - DR-2, R2-4
    * - ``outoforder``
      - Case ``outoforder``, with ``HOLD`` of face 0 set after the second
-       record for 3,000 cycles once ``HELD`` reads one
+       record for 3,000 cycles once ``HELD`` reads one. Then every face is
+       held, one gate of each is parked, and one write clears all four
+       bits, so both engines start within a cycle of each other
      - Face, gate and flags of every record, order within each face, at least
-       one record that leaves after a record of a later gate, ``FLAGS``
+       one record that leaves after a record of a later gate, ``FLAGS``.
+       ``HELD`` reads 0xF while the four gates are parked
      - DR-3
    * - ``steer_update``
      - Case ``steer_update``. ``HOLD`` is set when the trigger beat is taken,
@@ -573,20 +590,30 @@ scan shift simulation and the sign-off runs rather than by this testbench.
        ``snap_tlast`` at even gates, more than the lane's even slots, then two
        good even-gate records of face 0. Then sixteen 6-beat even-gate
        records of face 0, each after 0 to 15 idle cycles, so that a header
-       spends a credit in the cycle in which an abort returns one. Last, face
-       0 is held and nine good records of gates 0x2C0 to 0x2C8 are sent
+       spends a credit in the cycle in which an abort returns one. Then twelve
+       good even-gate records of face 0, each followed by a 6-beat even-gate
+       record after 1,104 to 1,115 idle ``clk_fabric`` cycles, so that the
+       abort frees an even slot in the cycle in which the beam unit frees
+       another (the eighth try does so on the current RTL). Last, face 0 is
+       held and nine good records of gates 0x2C0 to 0x2C8 are sent
      - Only good records come out, ``ABORTS`` reads 15 and ``RECORDS`` 22,
-       then ``ABORTS`` 31. The held face takes its first eight records at
-       once, four of each parity, so no credit was lost, and the ninth waits
-       in the top until ``HOLD`` is cleared
+       then ``ABORTS`` 31 and 43. The held face takes its first eight records
+       at once, four of each parity, so no credit was lost, not even when two
+       slots of one parity were freed in one cycle, and the ninth waits in the
+       top until ``HOLD`` is cleared
      - DR-5, R2-1
    * - ``reset_core``
      - 48 records. At a random point after the second record a ``DELTA``
-       write starts, and ``rst_core_n`` asserts 1 to 60 ns after its request
+       write starts, and ``rst_core_n`` asserts 1 to 60 ns after its request.
+       Then ``scan_mode`` is raised, with ``scan_en`` low, and 24 more records
+       are sent, and ``rst_core_n`` asserts once 8 to 16 of them have been
+       taken, while the covariance units are busy
      - Lost records never appear. The write completes once after the reset
        and ``DELTA`` reads its value, every other register reads its reset
        value, and the record offered as ``snap_tready`` rises is taken then
-       and comes out. Traffic after the reset matches
+       and comes out. Traffic after the reset matches. In scan mode the reset
+       reaches every unit without its synchronizer and stage, and the same
+       checks hold
      - DR-5, R2-3, core reset alone
    * - ``reset_fabric``
      - Case ``fabric_reset``, then 16 records with ``rst_fabric_n`` asserted
@@ -632,13 +659,28 @@ scan shift simulation and the sign-off runs rather than by this testbench.
    * - ``registers``
      - Every register after power-up, writes to every register and to unused
        indices, the steering window, ``ENABLE`` low for 4,000 cycles with
-       records waiting, case ``zero``, one aborted record
+       records waiting, case ``zero``, one aborted record. Then case
+       ``same_cycle`` in trials that start a whole number of clock repeats
+       apart (the least common multiple of the three periods, 36.36 us), so
+       that the clocks meet in the same phases in every trial. A trial sends
+       one gate of face 0, delayed by 0 to 5 ``clk_fabric`` cycles (the
+       point), and 117 ``clk_reg`` cycles after its start one register
+       write: ``HOLD`` of face 0, or the second ``DELTA``, or the new value of
+       the last steering entry of face 0 (points 0 to 2 only). On the current
+       RTL the writes of points 0 to 5 reach the core 2, 1 and 0 cycles after
+       and 2, 3 and 5 cycles before the cycle in which the solver takes the
+       face
      - Reset values, RW and RO, unused indices read zero and change nothing,
        ``STEER_ADDR`` increments and wraps at 128, 128 entries read back,
        ``HELD`` of idle held faces, no record while ``ENABLE`` is low,
        fallback flags in the records and in ``FLAGS``, ``FLAGS`` cleared by
-       writing one, ``RECORDS`` and ``ABORTS`` cleared by a write
-     - DR-4
+       writing one, ``RECORDS`` and ``ABORTS`` cleared by a write. At each
+       point, the solve waits for ``HOLD`` exactly when the gate uses the new
+       ``DELTA`` (the table of requests on one resource in the interface
+       page), and the points straddle the start. A steering write during the
+       solver's copy lands once and reads back, the gate uses the old or the
+       new entry, and the points straddle the copy of that entry
+     - DR-4, same-cycle outcomes
    * - ``random``
      - Case ``stall`` under new gate numbers, with 0 to 3 more idle cycles
        before every beat and ``mom_tready`` in random bursts
@@ -955,33 +997,153 @@ lane, went over the slew limit. The routed top was not run.
 Known weaknesses
 ----------------
 
-The sign-off command's mutant run on the top (commit ``ba073e2``) caught 26
-of 30 mutants over all modules and 20 of 20 in control logic. We found no
-test at the ports that catches the four survivors, and they stay listed:
+Mutants
+~~~~~~~
+
+We ran the sign-off command's mutant check at both levels on the RTL of
+commit ``ec37926``, before and after the tests of the runs ``fullscale``,
+``outoforder``, ``framing``, ``reset_core`` and ``registers`` were extended.
+Sign-off runs mutants only when every run passes, and the ``registers`` run
+fails on this RTL (see below), so the second figures come from a copy of the
+checkout in which that one comparison prints instead of failing. The draw is
+the same in both, because it follows the RTL text.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
-     - Why no port shows it
-   * - bit 10 of the gate number in lane 2's covariance header stuck at 1
-     - the solver only echoes the gate in the weight record's status beat, and the lane does not read it there
-   * - the test enable of a lane's clock gate stuck at 1
-     - an open clock gate changes power only
-   * - the read enable of a snapshot SRAM held during writes
-     - a read during a write is never used
-   * - one bit of a cross-product register in the moment unit, on a branch whose value is never read
-     - the register is overwritten before use
+   * - Level
+     - Draw
+     - Before
+     - After
+     - Bar
+   * - ``abf_lane`` (judged as ``dut.u_lane0`` to ``dut.u_lane3``)
+     - all modules
+     - 22 of 30
+     - 24 of 30
+     - 26 of 30
+   * - ``abf_lane``
+     - control logic
+     - 19 of 20
+     - 19 of 20
+     - 14 of 20
+   * - ``abf_top``
+     - all modules
+     - 26 of 30
+     - 26 of 30
+     - 26 of 30
+   * - ``abf_top``
+     - control logic
+     - 19 of 20
+     - 19 of 20
+     - 14 of 20
 
-Other gaps, found by review or by reasoning:
+The new tests catch three lane mutants: a reset stage that ignores its
+input in scan mode (the core reset in scan mode), a lost credit when an abort
+and a finished gate free slots of one parity in the same cycle (the collision
+sweep of ``framing``), and a saturation test blind to bit 24 of the rounded
+beam output (case ``rounding``). In the lane's first run the SRAM mutant in
+the table below was set aside by sign-off's own analysis, which did not
+finish in the second run, so it counts as a survivor there.
 
-- The outcomes of a ``DELTA`` or ``HOLD`` write in the very cycle a solve
-  starts are stated in the interface page but not tested, because the
-  testbench cannot place a register write on a given core cycle.
+The survivors, and why no test at the top's ports can catch them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Reason
+   * - lane
+     - ``u_moment.partial_cross_a`` never reset
+     - Equivalent. The register is loaded whenever ``factor_tag[5]`` is set, and
+       it is read only one cycle later, when ``partial_tag[5]`` (the same tag
+       delayed) is set. Both tags are reset, so no value from before a reset is
+       ever read.
+   * - lane
+     - ``u_beam.read_tag`` never reset
+     - Equivalent under the reset rules. During a reset ``issue`` is low, so
+       two clock edges clear both stages, and every reset lasts at least
+       four ``clk_fabric`` cycles, more than five core cycles, with the clocks
+       running.
+   * - lane
+     - ``enable`` of the moment unit's clock gate stuck at 1
+     - Equivalent, power only. Every register behind the gate has its own
+       enable (``sample_valid``, ``step_valid``, the tags, ``copy``), and none is
+       set while ``moment_free`` is high, because a gate starts before its
+       first sample and its record is copied after its last product.
+   * - lane
+     - ``write`` stuck at 0 in the read enable of a snapshot SRAM, so the
+       macro also reads while it writes
+     - Equivalent. The read data is used only at a fixed latency after a
+       granted read, and a write and a read of one SRAM never share a cycle,
+       so the data read during a write is never used.
+   * - lane
+     - bit 15 of the gate in the covariance header stuck at 1 (bit 10 of
+       lane 2 at the top)
+     - No port shows it. The solver echoes the gate only in the weight
+       record's status beat, and the lane reads the exponents and the
+       fallback flag there, not the gate.
+   * - lane
+     - ``beat_fire`` inverted in ``cov_release``
+     - Reachable, but no test reaches it. The mutant releases the covariance
+       buffer while the last beat of the record is held back, instead of when
+       it is sent. The solver's intake takes a beat every second cycle, so
+       the last beat is always held for one cycle and the release comes one
+       cycle early. The buffer's diagonal entry (7,7), in the last beat, is
+       overwritten 11 cycles after the release, and only when the next gate
+       has finished its diagonal. A fallback solve on the same bank writes 32
+       words on consecutive cycles and could hold the beat that long, but
+       the bank starts that solve right after the weight record that lets
+       the lane send its covariance, so the last beat passes about 70
+       cycles before the writes. Only a moment record held in the lane's
+       ``tx_`` by a full output FIFO at that moment would delay it enough.
+       The lane's unit testbench (``tests/unit/abf_lane_tb.sv``), whose
+       ``tx_ready`` does not pace the record like the intake, catches it in
+       all four of its runs.
+   * - top
+     - the test enable of lane 0's covariance clock gate stuck at 1
+     - Equivalent, power only. The gate's enable is ``phase != PhaseIdle``,
+       and no register behind it has its own enable set while the unit is
+       idle.
+   * - top
+     - bit 4 of ``partial_cross_a`` in lane 3's moment unit cleared when the
+       register is not loaded
+     - Equivalent, for the reason given for its lost reset above.
+   * - top
+     - the write of position 7 of engine 1's column queue never enabled
+       (control draw)
+     - Equivalent. The queue holds column entries until the reciprocal square
+       root of their pivot is ready. The entries of column ``j + 1`` need the
+       scaled entries of column ``j``, so only the entries below one pivot
+       wait at a time, at most the seven of column 0, and position 7 is never
+       written. With both engines asking for the unit in the same cycle (run
+       ``outoforder``) the queue still stops at seven.
+
+The lane can therefore not reach its bar with the top's testbench alone. Its
+unit testbench, run as a further bench of the lane's sign-off, would catch
+the ``cov_release`` mutant and bring the lane to 25 of 30, or 26 of 30 when
+the SRAM mutant is set aside.
+
+Same-cycle outcomes
+~~~~~~~~~~~~~~~~~~~
+
+The interface page states the outcome of a ``HOLD`` write and of a ``DELTA``
+write in the cycle in which a solve starts, and of a steering access in the
+cycle of a solver read. No port shows that cycle, so the ``registers`` run
+repeats each trial a whole number of clock repeats apart and compares the two
+writes at the same delays. It fails on the current RTL at one point. There
+the write lands in the cycle in which the solver takes the face, so ``HOLD``
+no longer stops the solve, but the new ``DELTA`` still reaches it, because
+the loading multiplier samples ``delta`` a cycle after that choice. By the
+interface page the solve that goes on past the write must use the old value.
+The same sweep passes for the steering write, which waits for the solver's
+copy and lands once.
+
+Other gaps
+~~~~~~~~~~
+
 - ``snap_tready`` is cleared asynchronously by the fabric reset, so the input
   register can see it fall near a clock edge (review case R3-4).
-- Judged alone, the lane's own mutant draw catches 22 of 30, because its
-  survivors sit behind the top's ports.
 - The four-state check simulates the design as Yosys elaborates it, not the
   RTL text, because Icarus reads only part of the RTL's SystemVerilog.
 - The scan flush shows that every chain shifts, and nothing of capture,

@@ -274,6 +274,7 @@ class TopCase:
     def __init__(self, name, delta=DEFAULT_DELTA, steering=None):
         self.name = name
         self.delta = delta
+        self.second_delta = 0
         self.steering = steering or steering_set()
         self.stream = []
         self.update = None
@@ -305,7 +306,8 @@ class TopCase:
         flags = 0
         for first, _ in expected:
             flags |= ((first[0] >> 18) & 1) << ((first[0] >> 16) & 3)
-        header = [len(self.stream) | (len(expected) << 32), aborts | (self.delta << 32), 0,
+        header = [len(self.stream) | (len(expected) << 32),
+                  aborts | (self.delta << 32) | (self.second_delta << 48), 0,
                   self.stall[0] | (self.stall[1] << 32), flags, 0, 0, 0]
         update_words = [0] * 32
         if self.update is not None:
@@ -581,6 +583,84 @@ def top_exponents():
     return case
 
 
+def beam_values(x, wm, exponent):
+    # Both parts of every beam output before saturation, as rnd(acc, -E[b])
+    values = []
+    for p in range(model.PULSES):
+        re = 0
+        im = 0
+        for c in range(model.CHANNELS):
+            prod = model.cmul(model.conj(wm[c]), x[c][p])
+            re += prod[0]
+            im += prod[1]
+        values += [model.rnd(re, -exponent), model.rnd(im, -exponent)]
+    return values
+
+
+def top_rounding():
+    # Beam outputs from 2**24 to 2**24 + 32767 must saturate, although their low 24 bits
+    # alone would fit. Beam 0 of face 0 steers with all entries 2**-14, and the face's gates
+    # hold the same sample on every channel, so they fall back at delta 0 and the beam
+    # multiplies each sample by 16383. Real parts of 1025 and 1026 land in that range.
+    rng = random.Random(0x24)
+    steering = steering_set(zero_beams={(3, 3)})
+    steering[0:8] = [(1, 0)] * model.CHANNELS
+    case = TopCase("rounding", delta=0, steering=steering)
+    window = range(1 << 24, (1 << 24) + 32768)
+    for gate in (0xC00, 0xC01):
+        pulses = [(rng.choice([1025, 1026, rng.randrange(-2048, 2048)]), rng.randrange(-2048, 2048))
+                  for _ in range(model.PULSES)]
+        x = [list(pulses) for _ in range(model.CHANNELS)]
+        beats = model.beats_from_samples(x)
+        weights = model.gate_result(0, gate, beats, case.delta, steering)[2]
+        _, _, fallback, wm, exponents = model.parse_weight_record(weights)
+        hits = sum(value in window for value in beam_values(x, wm[0], exponents[0]))
+        if not fallback or hits == 0:
+            raise AssertionError(f"rounding: gate {gate:#x} has no beam output between 2**24 and 2**24 + 32767")
+        case.add(record_beats(0, gate, x))
+        for face in range(1, model.FACES):
+            case.add(record_beats(face, gate, weather_gate(rng, face)))
+    return case
+
+
+class SameCycleCase(TopCase):
+    """One gate of face 0 twice: record 0 with two values of delta, record 1 with one steering
+    entry of face 0 old and new."""
+
+    def __init__(self, name, delta, second_delta, steering, new_steering):
+        super().__init__(name, delta, steering)
+        self.second_delta = second_delta
+        self.new_steering = new_steering
+
+    def expected(self):
+        records, aborts = model.frame(self.stream)
+        (face, gate, beats), (_, steer_gate, _) = records
+        first = model.gate_result(face, gate, beats, self.delta, self.steering)[3]
+        second = model.gate_result(face, gate, beats, self.second_delta, self.steering)[3]
+        old = model.gate_result(face, steer_gate, beats, self.delta, self.steering)[3]
+        new = model.gate_result(face, steer_gate, beats, self.delta, self.new_steering)[3]
+        if first == second or old == new:
+            raise AssertionError(f"{self.name}: the alternatives do not differ")
+        return [(first, second), (old, new)], aborts
+
+    def write(self):
+        self.update = (0, (0, 0), self.new_steering, set())
+        return super().write()
+
+
+def top_same_cycle():
+    # The entry changed is in the last word that the solver copies for face 0
+    rng = random.Random(0x5C)
+    steering = steering_set(zero_beams={(3, 3)})
+    new_steering = list(steering)
+    new_steering[31] = (steering[31][1], -steering[31][0])
+    case = SameCycleCase("same_cycle", 0x0400, 0x4000, steering, new_steering)
+    x = weather_gate(rng, 0)
+    case.add(record_beats(0, 0xD00, x))
+    case.add(record_beats(0, 0xD02, x))
+    return case
+
+
 def generate_top():
     cases = [top_workload("workload", 0x3E),
              top_workload("stall", 0x5A, (3000, 12000)),
@@ -592,7 +672,9 @@ def generate_top():
              top_steer_update(),
              top_outoforder(),
              top_credits(),
-             top_exponents()]
+             top_exponents(),
+             top_rounding(),
+             top_same_cycle()]
     summary = []
     for case in cases:
         summary.append((case.name,) + case.write())

@@ -25,6 +25,7 @@ module abf_top_tb;
   logic [31:0] reg_wdata = '0;
   logic        reg_ack;
   logic [31:0] reg_rdata;
+  logic        scan_mode = 1'b0;
   logic [23:0] scan_out;
 
   abf_top dut (
@@ -51,7 +52,7 @@ module abf_top_tb;
     .reg_ack      (reg_ack),
     .reg_rdata    (reg_rdata),
     .scan_en      (1'b0),
-    .scan_mode    (1'b0),
+    .scan_mode    (scan_mode),
     .scan_in      (24'd0),
     .scan_out     (scan_out)
   );
@@ -85,6 +86,21 @@ module abf_top_tb;
   localparam int EXPECT_BASE = 'h4000;
   localparam int CASE_WORDS = 'h6000;
   localparam int MAX_ENTRIES = 1024;
+
+  // Framing run, two even slots freed in one cycle. The short record waits about as long as a
+  // good record takes to leave the beam unit, and one more clk_fabric cycle on each try.
+  localparam int COLLISION_TRIALS = 12;
+  localparam int COLLISION_GAP = 1104;                     // clk_fabric cycles
+
+  // Same-cycle trials at the start of a solve. Point n delays the record by n clk_fabric cycles
+  // against a register write TRIAL_REG_DELAY clk_reg cycles into the trial. On the current RTL the
+  // write then lands from two core cycles after to five before the cycle that starts the solve.
+  localparam int TRIAL_HOLD = 0;
+  localparam int TRIAL_DELTA = 1;
+  localparam int TRIAL_STEER = 2;
+  localparam int TRIAL_POINTS = 6;
+  localparam int TRIAL_REG_DELAY = 117;
+  localparam int STEER_POINTS = 3;                         // the first points, for steering writes
 
   localparam int MUST = 0;                                 // record fates
   localparam int MAY = 1;
@@ -228,6 +244,7 @@ module abf_top_tb;
   int case_records = 0;
   int case_aborts = 0;
   logic [15:0] case_delta = '0;
+  logic [15:0] case_second_delta = '0;
   bit case_update = 1'b0;
   int case_update_face = 0;
   int case_update_trigger = -1;
@@ -244,6 +261,7 @@ module abf_top_tb;
     case_records = int'(case_memory[0][63:32]);
     case_aborts = int'(case_memory[1][31:0]);
     case_delta = case_memory[1][47:32];
+    case_second_delta = case_memory[1][63:48];
     case_update = case_memory[2][0];
     case_update_face = int'(case_memory[2][2:1]);
     case_update_trigger = int'(case_memory[2][63:32]);
@@ -1099,6 +1117,12 @@ module abf_top_tb;
     configure(4'hF);
     enqueue_case(0, 0);
     finish_traffic("fullscale, weight exponents");
+
+    // Beam outputs from 2**24 to 2**24 + 32767, whose low 24 bits alone would not saturate
+    load_case("rounding");
+    configure(4'hF);
+    enqueue_case(0, 0);
+    finish_traffic("fullscale, outputs just above 2**24");
   endtask
 
   // RUN: OUT OF ORDER
@@ -1134,6 +1158,16 @@ module abf_top_tb;
     if (inversions == 0) fail("outoforder: faces completed in order, so the run tested nothing");
     if (flags_seen != case_flags)
       fail($sformatf("outoforder: fallback flags %b, the case gives %b", flags_seen, case_flags));
+
+    // One gate of every face parked behind HOLD and released by one write, so that both engines
+    // start within a cycle of each other and share the reciprocal square root unit throughout
+    reg_write(REG_CONTROL, ENABLE | 32'hF);
+    for (int n = loop_start; n < 4; n++) void'(enqueue_record(n, 16'h0100, 0));
+    wait_accepted(accepted_beats + beat_queue.size() + int'(presenting));
+    wait_core(2000);
+    reg_expect(REG_STATUS, 32'h0000_000F, 32'h0000_000F, "outoforder, HELD with every face parked");
+    reg_write(REG_CONTROL, ENABLE);
+    finish_traffic("outoforder, every face released at once");
   endtask
 
   // RUN: STEERING UPDATE
@@ -1250,6 +1284,28 @@ module abf_top_tb;
     end
     finish_traffic("framing, aborts at every spacing");
 
+    // Good even-gate records of face 0, each followed by a short even-gate record one fabric
+    // cycle later than the time before, so that an abort frees an even slot in the cycle in
+    // which the beam unit frees another, and the lane owes two credits at once
+    for (int k = loop_start; k < COLLISION_TRIALS; k++) begin
+      entry = new_entry(0, int'(16'h0300 + 16'(2 * k) - case_memory[EXPECT_BASE][15:0]), 1'b0);
+      for (int n = loop_start; n < 64; n++) begin
+        beat = case_beat(n, 0, -1);
+        beat.user = 16'(entry_gate[entry]);
+        beat.gap = 16'd0;
+        beat_queue.push_back(beat);
+      end
+      for (int n = loop_start; n < 6; n++) begin
+        beat = case_beat(n, 0, -1);
+        beat.user = 16'h0380 + 16'(2 * k);
+        beat.last = (n == 5);
+        beat.gap = (n == 0) ? 16'(COLLISION_GAP + k) : 16'd0;
+        beat_queue.push_back(beat);
+      end
+      aborts_expected++;
+    end
+    finish_traffic("framing, an abort and a finished gate freeing even slots together");
+
     // With face 0 held, its four even and four odd slots take a record each at once, and a
     // ninth record waits in the top for a credit
     reg_write(REG_CONTROL, ENABLE | 32'h1);
@@ -1277,6 +1333,7 @@ module abf_top_tb;
     logic [31:0] ignored;
     bit completed;
     bit pending;
+    int target;
     watchdog_ns = 1.5e6;
     load_case("workload");
     power_up();
@@ -1302,6 +1359,22 @@ module abf_top_tb;
     configure(4'hF);
     finish_traffic("reset_core");
     check_first_record("reset_core");
+
+    // The same in scan mode, where the reset bypasses the synchronizers and the reset stages.
+    // Every flop then sees the release at once, so the reset starts about a third of a cycle
+    // after a clk_core edge to keep its release clear of the edges.
+    scan_mode = 1'b1;
+    for (int n = loop_start; n < 24; n++) void'(enqueue_next());
+    target = accepted_beats + random_range(8 * 64, 16 * 64);
+    wait_accepted(target);
+    tick_core();
+    #(core_period / 3.0);
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    check_reset_values("reset_core, scan mode", 1'b0);
+    configure(4'hF);
+    finish_traffic("reset_core, scan mode");
+    check_first_record("reset_core, scan mode");
+    scan_mode = 1'b0;
   endtask
 
   // RUN: FABRIC RESET
@@ -1585,6 +1658,8 @@ module abf_top_tb;
     beat_t beat;
     int entry;
     logic [7:0] unused [7] = '{8'h07, 8'h0A, 8'h0F, 8'h10, 8'h3C, 8'h80, 8'hFF};
+    int held_seen;
+    int steer_new_seen;
     watchdog_ns = 2.0e6;
     load_case("zero");
     power_up();
@@ -1676,6 +1751,116 @@ module abf_top_tb;
     reg_write(REG_ABORTS, 32'h0000_0000);
     aborts_expected = 0;
     reg_expect(REG_ABORTS, 32'hFFFF_FFFF, 32'd0, "registers, ABORTS after a write");
+
+    // Writes around the start of a solve. A HOLD write stops the solve exactly when it comes
+    // before the start, and a DELTA write in that same cycle must then reach the solve as well.
+    // A solve that goes on past HOLD must therefore use the old DELTA, and one that waits the new.
+    load_case("same_cycle");
+    configure(4'hF);
+    reg_write(REG_STEER_ADDR, 32'd31);
+    find_clock_repeat();
+    held_seen = 0;
+    for (int point = loop_start; point < TRIAL_POINTS; point++) begin
+      int waited;
+      int took_new;
+      same_cycle_trial(TRIAL_HOLD, point, 3 * point, waited);
+      same_cycle_trial(TRIAL_DELTA, point, 3 * point + 1, took_new);
+      $display("registers: point %0d, HOLD %0s, DELTA %0s", point, waited ? "waited" : "went on",
+               took_new ? "new" : "old");
+      held_seen += waited;
+      if (waited != took_new)
+        fail($sformatf("registers: at point %0d the solve %s HOLD but used the %s DELTA", point,
+                       waited ? "waited for" : "went on past", took_new ? "new" : "old"));
+    end
+    if (held_seen == 0 || held_seen == TRIAL_POINTS)
+      fail("registers: the same-cycle points do not straddle the start of a solve");
+
+    // A steering write while the solver copies the face's set gives either value and lands once
+    steer_new_seen = 0;
+    for (int point = loop_start; point < STEER_POINTS; point++) begin
+      int took_new;
+      same_cycle_trial(TRIAL_STEER, point, 3 * point + 2, took_new);
+      $display("registers: point %0d, steering entry %0s", point, took_new ? "new" : "old");
+      steer_new_seen += took_new;
+    end
+    if (steer_new_seen == 0 || steer_new_seen == STEER_POINTS)
+      fail("registers: the steering writes do not straddle the solver's copy of the entry");
+    finish_traffic("registers, writes at the start of a solve");
+  endtask
+
+  // SAME-CYCLE TRIALS
+  // The three clocks return to the same phases after the least common multiple of their
+  // periods, so two trials started that far apart see the same cycles throughout. A HOLD
+  // trial and a DELTA trial with the same delays therefore write in the same core cycle.
+  real clock_repeat_ns = 0.0;
+
+  function automatic longint gcd(input longint a, input longint b);
+    longint remainder;
+    while (b != 0) begin
+      remainder = a % b;
+      a = b;
+      b = remainder;
+    end
+    return a;
+  endfunction
+
+  function automatic void find_clock_repeat();
+    longint core_ps;
+    longint repeat_ps;
+    core_ps = longint'(core_period * 1000.0);
+    repeat_ps = core_ps / gcd(core_ps, 10000) * 10000;
+    repeat_ps = repeat_ps / gcd(repeat_ps, 40000) * 40000;
+    clock_repeat_ns = real'(repeat_ps) / 1000.0;
+    if (clock_repeat_ns > 200000.0) fail($sformatf("clocks repeat only every %0.0f ns", clock_repeat_ns));
+  endfunction
+
+  // Waits for the next start that is a whole number of clock repeats from time zero
+  task automatic wait_repeat_start();
+    real next_ns;
+    next_ns = real'(longint'($realtime / clock_repeat_ns) + 1) * clock_repeat_ns;
+    #(next_ns - $realtime);
+  endtask
+
+  // One gate of face 0 and, at a fixed delay from the trial's start, one register write: HOLD of
+  // face 0, the case's second DELTA, or the case's new value of the last steering entry of face
+  // 0. Returns 1 when the face waited for HOLD or the gate used the new value.
+  task automatic same_cycle_trial(input int kind, input int point, input int serial, output int outcome);
+    logic [31:0] status;
+    int entry;
+    int record;
+    wait_repeat_start();
+    record = (kind == TRIAL_STEER) ? 1 : 0;
+    entry = enqueue_record(record, 16'h0010 * (serial + 1), 0);
+    beat_queue[beat_queue.size() - 64].gap = 16'(point);
+    repeat (TRIAL_REG_DELAY) tick_reg();
+    outcome = 0;
+    case (kind)
+      TRIAL_HOLD: begin
+        reg_write(REG_CONTROL, ENABLE | 32'h1);
+        reg_read(REG_STATUS, status);
+        outcome = int'(status[0]);
+        reg_write(REG_CONTROL, ENABLE);
+        wait_for_records("registers, HOLD at the start of a solve");
+      end
+      TRIAL_DELTA: begin
+        reg_write(REG_DELTA, {16'd0, case_second_delta});
+        wait_for_records("registers, DELTA at the start of a solve");
+        outcome = entry_set[entry];
+        reg_write(REG_DELTA, {16'd0, case_delta});
+      end
+      default: begin
+        reg_write(REG_STEER_DATA, steering_update[31]);
+        wait_for_records("registers, steering entry at the start of a solve");
+        outcome = entry_set[entry];
+        reg_expect(REG_STEER_ADDR, 32'h0000_007F, 32'd32, "registers, STEER_ADDR after a write during a solve");
+        reg_write(REG_STEER_ADDR, 32'd31);
+        reg_expect(REG_STEER_DATA, 32'hFFFF_FFFF, steering_update[31], "registers, steering entry written during a solve");
+        reg_write(REG_STEER_ADDR, 32'd31);
+        reg_write(REG_STEER_DATA, steering[31]);
+        reg_write(REG_STEER_ADDR, 32'd31);
+      end
+    endcase
+    if (outcome < 0) fail("registers: a same-cycle trial gave a record that both values explain");
   endtask
 
   // RUN: RANDOM STALLS
