@@ -1131,11 +1131,13 @@ The interface page states the outcome of a ``HOLD`` write and of a ``DELTA``
 write in the cycle in which a solve starts, and of a steering access in the
 cycle of a solver read. No port shows that cycle, so the ``registers`` run
 repeats each trial a whole number of clock repeats apart and compares the two
-writes at the same delays. It fails on the current RTL at one point. There
-the write lands in the cycle in which the solver takes the face, so ``HOLD``
-no longer stops the solve, but the new ``DELTA`` still reaches it, because
-the loading multiplier samples ``delta`` a cycle after that choice. By the
+writes at the same delays. At ``ec37926`` it failed at one point. There
+the write landed in the cycle in which the solver takes the face, so ``HOLD``
+no longer stopped the solve, but the new ``DELTA`` still reached it, because
+the loading multiplier sampled ``delta`` a cycle after that choice. By the
 interface page the solve that goes on past the write must use the old value.
+The solver now registers ``delta`` with the trace at selection, and every
+point passes.
 The same sweep passes for the steering write, which waits for the solver's
 copy and lands once.
 

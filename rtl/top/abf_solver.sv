@@ -194,6 +194,7 @@ module abf_solver #(
   logic [ENGINES-1:0]            starting;
   logic [33:0]                   load_product;
   logic [17:0]                   start_trace;
+  logic [15:0]                   start_delta;
   logic [ENGINES-1:0][1:0]       chosen_lane;
 
   logic [ENGINES-1:0]            engine_done;
@@ -354,14 +355,17 @@ module abf_solver #(
   end
 
   // LOADING
-  // The engine picks up trace times delta two cycles after its start, the trace being taken at selection.
+  // The engine picks up trace times delta two cycles after its start. Trace and delta are both
+  // taken at selection, so a DELTA write in that cycle reaches the next solve, not this one.
   always_ff @(posedge clk_core or negedge shared_rst_n) begin
     if (!shared_rst_n) begin
       start_trace <= '0;
+      start_delta <= '0;
     end else begin
       for (int engine = 0; engine < ENGINES; engine++) begin
         if (starting[engine]) begin
           start_trace <= slot_trace[chosen_lane[engine]];
+          start_delta <= delta;
         end
       end
     end
@@ -376,7 +380,7 @@ module abf_solver #(
     .clk    (clk_core),
     .rst_n  (shared_rst_n),
     .a      (start_trace),
-    .b      (delta),
+    .b      (start_delta),
     .product(load_product)
   );
 
