@@ -15,16 +15,19 @@ output and the register port.
 **Not signed off.** The function is closed. The lane is routed and has had a
 whole sign-off run, which fails on timing and transitions. The top is placed
 but not routed. RTL freeze has not been declared. Figures below are from
-commit `ab0cafc` and earlier, each naming the run and commit that made it.
+commit `e52b0d5` and earlier, each naming the run and commit that made it.
+The last RTL change (`e52b0d5`, DELTA taken at selection) came after the
+top's fourth placement and the lane's second pass, which were built from
+`ec37926` and `dcd7f34`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| throughput | at most 1,024 core cycles a gate and face | 868 | sign-off bench, workload, `ec37926` |
-| testbench | every run passes | 12 of 12 | sign-off bench, `ec37926` |
-| coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | CI, `e1058e4` |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 at the top; the lane's own run is open | CI, `e1058e4` |
+| throughput | at most 1,024 core cycles a gate and face | 868 | sign-off bench, workload, `e52b0d5` |
+| testbench | every run passes | 12 of 12 | sign-off bench, `e52b0d5` |
+| coverage | 90% of lines and branches | top 99.7% lines, 99.4% branches; lane 99.5%, 99.4% | sign-off coverage, `e52b0d5` |
+| mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 19 of 20; lane 25 of 30 (1 set aside), 19 of 20 | sign-off mutants, `e52b0d5` |
 | core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | -0.477 ns setup at slow, hold +0.066 ns, routed | lane second pass, RTL `dcd7f34` |
 | core clock, top | as above | -0.45 ns at placement (13 endpoints), recovery +2.45 ns | top fourth placement, `ec37926` |
 | size | about 79,000 cells in all | 26,845 a lane, 133,213 instances in the top | synthesis, `dcd7f34` and `ec37926` |
@@ -60,6 +63,8 @@ Open, each with its figure in `signoff/pending`:
   cannot run.
 - The top is 3.5 times its planned cells, almost all in the solver, whose
   factor and vectors sit in registers to meet the cycle budget.
+- The lane catches 25 of 30 mutants when judged alone (85% needed); the
+  survivors are explained in `doc/verification.rst`.
 - The grid current check fails on six TopVia1 rows of the lane that it cannot
   match to a via; every segment it judges is within 70%.
 
