@@ -762,29 +762,44 @@ module abf_solver_engine (
   end
 
   // EXPONENTS OF THE TERMS
-  // The shifts are found while the MAC forms its partial products.
+  // The shifts are found while the MAC forms its partial products, in two steps: beside the
+  // MAC's first stage the limits are read and the differences formed (tag1 to tag2), beside its
+  // second stage the difference that applies is chosen and clamped (tag2 to tag3). The limits
+  // are read in the same cycle as before, so the outcome does not change. Kinds without a
+  // shift keep the zero amounts of the fetch stage, which a zero difference gives again.
   logic signed [13:0] task_exponent;
   logic signed [13:0] back_exponent;     // E of the back task in progress
   tag_t               shift_tag;
   tag_t               tag1;
+  logic signed [13:0] start_difference;  // clamped into start_shift
+  logic signed [13:0] own_difference;    // clamped into shift_re, or when own_chosen is low ...
+  logic signed [13:0] back_difference;   // ... this one
+  logic signed [13:0] im_difference;     // clamped into shift_im unless im_same
+  logic               own_chosen;
+  logic               im_same;
 
   always_comb begin
     logic signed [13:0] own_limit;
     logic signed [13:0] back_limit;
     logic               own_larger;
 
-    shift_tag     = tag1;
-    task_exponent = '0;
-    back_limit    = tag1.first ? 14'($signed(back_max[tag1.beam])) : back_exponent;
-    own_limit     = tag1.own_exponent - 14'sd9;
-    own_larger    = tag1.first && (own_limit > back_limit);
+    shift_tag        = tag1;
+    task_exponent    = '0;
+    start_difference = '0;
+    own_difference   = '0;
+    back_difference  = '0;
+    im_difference    = '0;
+    own_chosen       = 1'b1;
+    im_same          = 1'b1;
+    back_limit       = tag1.first ? 14'($signed(back_max[tag1.beam])) : back_exponent;
+    own_limit        = tag1.own_exponent - 14'sd9;
+    own_larger       = tag1.first && (own_limit > back_limit);
     case (tag1.kind)
       K_FORWARD: begin
         // E = max(-30, y exponents - 7), kept as E + 7, and a << 16 sits at -30
-        shift_tag.exponent    = 14'($signed(forward_limit[tag1.beam])) - 14'sd7;
-        shift_tag.start_shift = clamp_shift(14'($signed(forward_limit[tag1.beam])) + 14'sd23);
-        shift_tag.shift_re    = clamp_shift(14'($signed(forward_limit[tag1.beam])) - tag1.product_exponent);
-        shift_tag.shift_im    = shift_tag.shift_re;
+        shift_tag.exponent = 14'($signed(forward_limit[tag1.beam])) - 14'sd7;
+        start_difference   = 14'($signed(forward_limit[tag1.beam])) + 14'sd23;
+        own_difference     = 14'($signed(forward_limit[tag1.beam])) - tag1.product_exponent;
       end
 
       K_PLAIN: begin
@@ -793,19 +808,20 @@ module abf_solver_engine (
 
       K_NORM: begin
         shift_tag.exponent = 14'($signed(forward_max[tag1.beam])) <<< 1;
-        shift_tag.shift_re = clamp_shift((14'($signed(forward_max[tag1.beam])) - tag1.product_exponent) <<< 1);
-        shift_tag.shift_im = clamp_shift((14'($signed(forward_max[tag1.beam])) - tag1.own_exponent) <<< 1);
+        own_difference     = (14'($signed(forward_max[tag1.beam])) - tag1.product_exponent) <<< 1;
+        im_difference      = (14'($signed(forward_max[tag1.beam])) - tag1.own_exponent) <<< 1;
+        im_same            = 1'b0;
       end
 
       K_BACK: begin
         // E = max(z exponent - 16, w exponents - 7), kept as E + 7, and z << 16 sits at its
         // exponent - 16. The first step finds E, and the others keep it.
-        task_exponent         = own_larger ? own_limit : back_limit;
-        shift_tag.exponent    = task_exponent - 14'sd7;
-        shift_tag.start_shift = own_larger ? 6'd0 : clamp_shift(back_limit - own_limit);
-        shift_tag.shift_re    = own_larger ? clamp_shift(own_limit - tag1.product_exponent)
-                                           : clamp_shift(back_limit - tag1.product_exponent);
-        shift_tag.shift_im    = shift_tag.shift_re;
+        task_exponent      = own_larger ? own_limit : back_limit;
+        shift_tag.exponent = task_exponent - 14'sd7;
+        start_difference   = own_larger ? 14'sd0 : back_limit - own_limit;
+        own_difference     = own_limit - tag1.product_exponent;
+        back_difference    = back_limit - tag1.product_exponent;
+        own_chosen         = own_larger;
       end
 
       default: begin
@@ -813,10 +829,26 @@ module abf_solver_engine (
     endcase
   end
 
+  // The second step: choose and clamp.
+  tag_t               tag2;
+  tag_t               clamp_tag;
+  logic signed [13:0] start_difference2;
+  logic signed [13:0] own_difference2;
+  logic signed [13:0] back_difference2;
+  logic signed [13:0] im_difference2;
+  logic               own_chosen2;
+  logic               im_same2;
+
+  always_comb begin
+    clamp_tag             = tag2;
+    clamp_tag.start_shift = clamp_shift(start_difference2);
+    clamp_tag.shift_re    = clamp_shift(own_chosen2 ? own_difference2 : back_difference2);
+    clamp_tag.shift_im    = im_same2 ? clamp_tag.shift_re : clamp_shift(im_difference2);
+  end
+
   // MAC
   // The MAC takes three cycles, so the tag and the starting entry of each step wait three
   // cycles beside it.
-  tag_t               tag2;
   tag_t               tag3;
   tag_t               tag4;
   tag_t               tag5;
@@ -835,28 +867,40 @@ module abf_solver_engine (
 
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      tag1          <= '0;
-      tag2          <= '0;
-      tag3          <= '0;
-      tag4          <= '0;
-      start1        <= '0;
-      start2        <= '0;
-      start3        <= '0;
-      start4        <= '0;
-      mac_a         <= '0;
-      mac_b         <= '0;
-      mac_negate    <= '0;
-      mac_all       <= 1'b0;
-      back_exponent <= '0;
+      tag1              <= '0;
+      tag2              <= '0;
+      tag3              <= '0;
+      start_difference2 <= '0;
+      own_difference2   <= '0;
+      back_difference2  <= '0;
+      im_difference2    <= '0;
+      own_chosen2       <= 1'b1;
+      im_same2          <= 1'b1;
+      tag4              <= '0;
+      start1            <= '0;
+      start2            <= '0;
+      start3            <= '0;
+      start4            <= '0;
+      mac_a             <= '0;
+      mac_b             <= '0;
+      mac_negate        <= '0;
+      mac_all           <= 1'b0;
+      back_exponent     <= '0;
     end else begin
-      tag1    <= fetch_tag;
-      tag2    <= shift_tag;
-      tag3    <= tag2;
-      tag4    <= tag3;
-      start2  <= start1;
-      start3  <= start2;
-      start4  <= start3;
-      mac_all <= operand_all;
+      tag1              <= fetch_tag;
+      tag2              <= shift_tag;
+      tag3              <= clamp_tag;
+      start_difference2 <= start_difference;
+      own_difference2   <= own_difference;
+      back_difference2  <= back_difference;
+      im_difference2    <= im_difference;
+      own_chosen2       <= own_chosen;
+      im_same2          <= im_same;
+      tag4              <= tag3;
+      start2            <= start1;
+      start3            <= start2;
+      start4            <= start3;
+      mac_all           <= operand_all;
       if (read_op.valid) begin
         start1     <= fetch_start;
         mac_a      <= operand_a;
