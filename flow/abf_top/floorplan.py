@@ -23,6 +23,7 @@ CHANNEL = 25.0
 SPINE_MIN = 810.0
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
+MANUFACTURING_GRID = 0.005
 UTILIZATION = 0.45
 
 # SRAM STACK
@@ -35,7 +36,7 @@ SRAM_ROLES = [
     ("bank_b", r"u_solver/g_bank\\?\[1\\?\]", "MX"),
     ("output_fifo", r"u_out_fifo/", "MX"),
 ]
-PAIR_GAP = 40.0           # room for the outer SRAM's read register and hold buffers
+PAIR_GAP = 80.0           # room for the outer SRAM's pin wiring, read register and hold buffers
 SRAM_HALO = 6.0
 SRAM_PIN_HALO = 3.0
 LANE_HALO = 3.0
@@ -73,7 +74,9 @@ def outline(lane_width, lane_height, top_area):
     height = max(2 * lane_height + CHANNEL, (2 * lane_width + SPINE_MIN) / ASPECT)
     height = max(height, math.sqrt((top_area / UTILIZATION + 4 * lane_width * lane_height) / ASPECT))
     width = snap_up(ASPECT * height, SITE_WIDTH)
-    return width, round(height, 3)
+    # The die's edges lie on the kit's manufacturing grid of 5 nm; the flow
+    # refuses a die that does not contain its core once that is snapped.
+    return width, round(snap_up(height, MANUFACTURING_GRID), 3)
 
 
 # DIE SIZE

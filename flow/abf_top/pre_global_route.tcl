@@ -9,8 +9,9 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 # LANE ANTENNAS
 # The lane's abstract carries no antenna areas, so the router's check cannot
 # see a long top net that ends on a lane's gate, or a lane output that drives
-# a long net to a top gate. A diode goes beside each lane input pin and beside
-# each top gate that a lane drives.
+# a long net to a top gate. A diode goes beside each lane input pin, the clock
+# pin too, whose trunk branch is over a millimetre long, and beside each top
+# gate that a lane drives.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set count 0
@@ -18,7 +19,7 @@ foreach lane [$block getInsts] {
   if {[[$lane getMaster] getName] ne "abf_lane"} continue
   foreach pin [$lane getITerms] {
     set net [$pin getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
     set places {}
     if {[$pin isInputSignal]} {
       lappend places [$pin getBBox]

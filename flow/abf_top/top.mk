@@ -67,7 +67,7 @@ $(TOP_STAMPS)/lane-pins: FORCE | $(TOP_LANE_VIEWS)/abf_lane.lef
 # The tree stage reads the mode's constraints again, so a change to them
 # re-times the top from the tree onward.
 $(TOP_STAMPS)/cts: FORCE
-	@$(STAMP) $@ $(TOP_CONFIG) $(TOP_SDC) flow/constraints/abf_top.func.sdc flow/abf_top/post_cts.tcl \
+	@$(STAMP) $@ $(TOP_CONFIG) $(TOP_SDC) flow/constraints/abf_top.func.sdc flow/abf_top/pre_cts.tcl flow/abf_top/post_cts.tcl \
 	  $(foreach corner,slow typ fast,$(TOP_LANE_VIEWS)/abf_lane_$(corner).lib)
 
 $(TOP_STAMPS)/route: FORCE
