@@ -137,17 +137,21 @@ proc ::delay_ahead {master name terms x y} {
 lassign [::arrival_gap $lane_pins $lane_insertion] gap top lanes
 puts [format "lane trunk: lane pins at %.3f ns, lane registers near %.3f ns, top registers at %.3f ns (slow)" \
   $lanes [expr {$lanes + $lane_insertion}] $top]
-set top_entry [lmap term [$port_net getITerms] {
+# The hook is sourced inside a procedure, so what the procedures below share
+# is global.
+set ::top_entry [lmap term [$port_net getITerms] {
   if {![$term isInputSignal] || [[$term getInst] getName] eq "lane_clock_root"} continue
   set term
 }]
-set lane_entry [list [[$block findInst lane_clock_root] findITerm A]]
+set ::lane_entry [list [[$block findInst lane_clock_root] findITerm A]]
+set ::delay_place [list $port_x $port_y $toward_y $delay_master]
+set ::delays 0
 # One buffer is timed first; then as many as the gap needs go in at once, and
 # the last one or two are set by timing again. Every timing of the whole top
 # takes about half a minute.
-proc ::add_delay {count} {
-  upvar #0 top_entry top_entry lane_entry lane_entry delay_master master
-  upvar #0 port_x x port_y y toward_y toward delays delays gap gap
+proc ::add_delay {count gap} {
+  global top_entry lane_entry delay_place delays
+  lassign $delay_place x y toward master
   for {set index 0} {$index < $count} {incr index} {
     set place_y [expr {$y + $toward * (20.0 + 4.0 * ($delays % 60))}]
     set place_x [expr {$x - 30.0 * ($delays / 60)}]
@@ -159,19 +163,18 @@ proc ::add_delay {count} {
     incr delays
   }
 }
-set delays 0
 set step 0.1
 if {abs($gap) > $step / 2.0} {
-  ::add_delay 1
+  ::add_delay 1 $gap
   lassign [::arrival_gap $lane_pins $lane_insertion] next top lanes
   set step [expr {max(0.02, abs($gap - $next))}]
   set gap $next
   for {set round 0} {$round < 5 && abs($gap) > $step / 2.0} {incr round} {
-    ::add_delay [expr {max(1, int(round(abs($gap) / $step)))}]
+    ::add_delay [expr {max(1, int(round(abs($gap) / $step)))}] $gap
     lassign [::arrival_gap $lane_pins $lane_insertion] gap top lanes
   }
 }
-set count $delays
+set count $::delays
 # The port budgets are counted again from the balanced arrivals
 read_sdc $::env(TOP_SDC_PATH)
 puts [format "lane trunk: %d delay buffers; lane registers near %.3f ns, top registers at %.3f ns, gap %.3f ns (slow)" \
