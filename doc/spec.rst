@@ -445,6 +445,13 @@ Clock tree
   the top and 0.2 ns between the top's registers and the lanes'.
 - The trunks from the root into each partition, and the first two buffer
   levels inside it, run on Metal4 and Metal5 at twice the minimum width.
+- The lanes' clock pins are not sinks of the top's tree builder, which would
+  balance the top's registers against the lanes' own insertion with delay
+  ahead of the whole tree. They get a trunk of their own from the port: a
+  buffer beside the port, one halfway, one at the centre of the four pins
+  and one for each pair of lanes. The top's tree and this trunk are then
+  balanced by a chain of buffers against the middle of the lane's clock
+  tree paths in its slow view.
 
 Ports
 ~~~~~
@@ -565,7 +572,10 @@ Placement
   strip from north to south use TopMetal1 above it (about 300 free tracks
   over a strip) or the gaps at its ends. They are the input stream, the
   register bus, scan, clocks and resets, about 200 signals, and the flow
-  keeps TopMetal1 over the strips free for them.
+  keeps TopMetal1 over the strips free for them. The two SRAMs of each
+  stacked pair stand 80 um apart: the outer SRAM's pins face the back of
+  the inner one, and at 40 um global routing of the third placement
+  overflowed along those pin rows (runs, top third placement).
 - **Macros.** All 16 SRAMs are placed R0, MX, MY or R180, never turned by 90
   degrees. Their supply pins are on Metal4 and are crossed by Metal5 straps.
   ``A_DLY`` is tied to 1 and the BIST inputs are tied inactive.

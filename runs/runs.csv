@@ -21,3 +21,5 @@ abf_lane,lane_second_pass,dcd7f34+,signoff,-0.477,-16.08,0.066,,0,
 abf_top,top_third_placement,8af5dde,cts,-0.549,-9.9,0.050,,,
 abf_top,top_third_placement,8af5dde,grt,,,,105 gcells,,
 abf_top,top_fourth_placement,ec37926,place,-0.45,-2.78,-0.42,,,
+abf_top,top_fifth_placement,191d954,place,-1.026,-13.28,-0.34,,,
+abf_top,top_fifth_placement,3250928,cts,-0.76,-94.5,0.05,,,

@@ -1,11 +1,16 @@
 # Timing of the placed top against the functional constraints at the slow
 # corner, with placement parasitics: summary, worst endpoints by group, the
 # failing endpoints by unit. ODB, PLATFORM and LANE_VIEWS name the inputs.
+# With CLOCKS=propagated (a database with its tree) the clocks are propagated
+# and the port budgets count from the mean arrival, as in the tree stage.
 set P $::env(PLATFORM)
 set L $::env(LANE_VIEWS)
 foreach lib [list $P/lib/sg13g2_stdcell_slow_1p08V_125C.lib $P/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib $P/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $L/abf_lane_slow.lib] { read_liberty $lib }
 read_db $::env(ODB)
 set ::env(SIGNOFF_ROLE) slow
+if {[info exists ::env(CLOCKS)] && $::env(CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc [file dirname [info script]]/../constraints/abf_top.func.sdc
 source $P/setRC.tcl
 estimate_parasitics -placement

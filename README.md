@@ -10,30 +10,30 @@ long-life grade. There are two levels: `abf_lane`, hardened once and placed
 four times, and `abf_top` with the solver, the snapshot input, the moment
 output and the register port.
 
-<img src="runs/abf_top_place.png" width="360" alt="abf_top, fourth placement, lanes as abstracts at the corners">
+<img src="runs/abf_top_place.png" width="360" alt="abf_top, fifth placement, lanes as abstracts at the corners">
 
 **Not signed off.** The function is closed. The lane is routed and has had a
 whole sign-off run, which fails on timing and transitions. The top is placed
-but not routed. RTL freeze has not been declared. Figures below are from
-commit `e52b0d5` and earlier, each naming the run and commit that made it.
-The last RTL change (`e52b0d5`, DELTA taken at selection) came after the
-top's fourth placement and the lane's second pass, which were built from
-`ec37926` and `dcd7f34`.
+and has its clock tree, but is not routed. RTL freeze has not been declared.
+Figures below are from commit `3250928` and earlier, each naming the run and
+commit that made it. The last RTL change (`52c9eab`, the engine's shift
+computation split over two MAC stages) is in the top's fifth placement; the
+lane's RTL is unchanged since `dcd7f34`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| throughput | at most 1,024 core cycles a gate and face | 868 | sign-off bench, workload, `e52b0d5` |
-| testbench | every run passes | 12 of 12 | sign-off bench, `e52b0d5` |
-| coverage | 90% of lines and branches | top 99.7% lines, 99.4% branches; lane 99.5%, 99.4% | sign-off coverage, `e52b0d5` |
-| mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 19 of 20; lane 25 of 30 (1 set aside), 19 of 20 | sign-off mutants, `e52b0d5` |
+| throughput | at most 1,024 core cycles a gate and face | 868 | CI, sign-off bench, `191d954` |
+| testbench | every run passes | 17 of 17 items (top), 15 of 15 (lane); `tests/run_bench.sh` 13 of 13 | CI, `191d954`; `52c9eab` |
+| coverage | 90% of lines and branches | top 99.75% lines, 99.39% branches; lane 99.5%, 99.4% | CI, `191d954`; lane at `e52b0d5` |
+| mutants | 85% of 30, 70% of 20 in control | top 86.7%, 95%; lane 25 of 30 (1 set aside), 19 of 20 | CI, `191d954`; lane at `e52b0d5` |
 | core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | -0.477 ns setup at slow, hold +0.066 ns, routed | lane second pass, RTL `dcd7f34` |
-| core clock, top | as above | -0.45 ns at placement (13 endpoints), recovery +2.45 ns | top fourth placement, `ec37926` |
-| size | about 79,000 cells in all | 26,845 a lane, 133,213 instances in the top | synthesis, `dcd7f34` and `ec37926` |
-| lane die | near-square at 56% starting utilization | 1075.20 x 1073.52 um | lane second pass |
-| top die | 1.2:1 | 3348.00 x 2789.89 um, 46.4% starting utilization | top fourth placement |
-| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.65 ns, 2.82 ns; top's trial tree over 5.1 ns | lane second pass; tree of the third placement |
+| core clock, top | as above, placed within 5% (-0.36 ns) | -1.03 ns at placement (51 endpoints); after the tree -0.507 ns in the flow, -0.76 ns at slow alone; hold +0.05 ns | top fifth placement, `191d954`, `3250928` |
+| size | about 79,000 cells in all | 26,845 a lane, 133,492 instances in the top | synthesis, `dcd7f34` and `191d954` |
+| lane die | near-square at 56% starting utilization | 1075.20 x 1073.52 um (1.154 mm2) | lane second pass |
+| top die | 1.2:1 | 3351.84 x 2793.08 um (9.362 mm2), 46.5% starting utilization | top fifth placement |
+| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.65 ns, 2.82 ns; top's tree 1.8 ns of skew, about 8 ns of insertion (placement parasitics) | lane second pass; top fifth placement |
 | clock transition | 0.4 ns (150 ps at typical at register pins in sign-off) | lane 267 ps at typical on 49 pins | lane sign-off run |
 | static IR drop | lane 1.5% | 0.073% | lane sign-off run |
 | DRC, LVS | clean | lane clean | lane sign-off run |
@@ -56,10 +56,15 @@ Open, each with its figure in `signoff/pending`:
   tree nets that detour round the SRAM strips, and 57 SRAM inputs exceed
   their transition limit. The routed lane was made with one round of the
   repair after routing, while the committed script runs two.
-- The top misses by 0.45 ns at placement in the engines' shift computation.
-  Its trial tree clocks registers past the flat 5.1 ns of insertion, and its
-  global routing leaves 105 gcells over at the pin rows of the stacked SRAM
-  pairs. It has no detailed routing, GDS or sign-off run, so flat timing
+- The top misses by 1.03 ns at placement, at high-fanout registers of one
+  engine behind unsized fanout buffers (the same path in the other engine
+  has +0.79 ns); the engines' shift computation, the worst path before,
+  now reads -0.28 ns.
+- The top's clock tree is too deep: the tree builder balances 331 gated
+  branches with 581 delay buffers, so the top's registers are clocked at
+  6.25 to 8.05 ns against the flat 5.1 ns. The lanes have their own trunk
+  (pins at 1.56 ns before balancing).
+- The top has no detailed routing, GDS or sign-off run, so flat timing
   cannot run.
 - The top is 3.5 times its planned cells, almost all in the solver, whose
   factor and vectors sit in registers to meet the cycle budget.
