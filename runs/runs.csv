@@ -23,3 +23,4 @@ abf_top,top_third_placement,8af5dde,grt,,,,105 gcells,,
 abf_top,top_fourth_placement,ec37926,place,-0.45,-2.78,-0.42,,,
 abf_top,top_fifth_placement,191d954,place,-1.026,-13.28,-0.34,,,
 abf_top,top_fifth_placement,3250928,cts,-0.76,-94.5,0.05,,,
+abf_top,top_fifth_placement,3250928,grt,,,,3172 gcells (stopped),,

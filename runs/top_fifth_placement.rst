@@ -128,3 +128,45 @@ Next steps for the tree
   the lanes with the trunk's chain, as now.
 - Then the lanes' trunk can stay short (1.56 ns to the pins), for about
   3.8 ns of flat insertion.
+
+Early sign-off on the tree stage's database
+-------------------------------------------
+
+``signoff run signoff/abf_top.toml --early .../4_cts.odb`` (``3250928``):
+lock, exceptions (3 of 3), constrained (19 of 19) and sdc (24 of 24) pass,
+105,470 endpoints timed; the reset ports are timed by their maximum delay
+alone.
+
+Global routing
+--------------
+
+Global routing (12 threads) started from the tree stage's database and
+went into the router's extra iterations. The overflowing gcells in its
+congestion reports did not converge, and the run was stopped after 20
+minutes, 10 iterations into the second round of 30:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extra iterations
+     - Overflowing gcells
+   * - first round, 5, 10, 15, 20, 25
+     - 4,600 (about), 4,508, 3,278, 3,118, 3,172
+   * - second round, 5, 10
+     - 3,271, 4,265
+
+The report after 10 extra iterations of the first round lists 4,508
+overflowing gcells, nearly all
+vertical with a capacity of 1 to 3 tracks, over the SRAM strips (x 1283 to
+2068 um; y 200 to 600 and 2200 to 2460 um). Counted by net, most belong to
+the engines (their nets and gated-clock nets), then to the output FIFO,
+the steering memory, bank masks and ``delta``. The placer has put engine
+cells into the 80 um gaps between the SRAMs of each pair and beyond the
+strips, so their nets cross the strips, where only TopMetal1 runs upright.
+Cells of the two engines in the spine of the placed database: 2,492 in the
+north gap, 6,864 north of the steering memory, 2,577 in the south gap,
+3,941 south of the output FIFO, against 56,644 between the strips.
+The third placement's 40 um gaps held fewer cells and overflowed only at
+the pin rows (105 gcells). The gaps need a placement blockage that leaves
+room only for the outer SRAM's own read registers and hold buffers, or a
+fence that keeps the engines between the strips.
