@@ -116,6 +116,12 @@ read with the slow corner alone; the flow, which times slow and fast
 together, stopped at -0.507 ns. Flat insertion is about 8 ns and the top's
 own skew 1.8 ns, against 5.1 and 0.6 ns.
 
+The same builder settings on the fourth placement with
+``-no_insertion_delay`` (no latency balance, no ``CTS-0036`` delay buffers)
+clock the top's 16,210 clk_core sinks at 2.91 to 7.88 ns (median 5.94 ns,
+placement parasitics). The deepest gated branches therefore reach almost
+8 ns on their own; the balance only lifts the rest to them.
+
 Next steps for the tree
 -----------------------
 
