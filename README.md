@@ -64,8 +64,11 @@ Open, each with its figure in `signoff/pending`:
   branches with 581 delay buffers, so the top's registers are clocked at
   6.25 to 8.05 ns against the flat 5.1 ns. The lanes have their own trunk
   (pins at 1.56 ns before balancing).
-- The top has no detailed routing, GDS or sign-off run, so flat timing
-  cannot run.
+- The top's global routing did not converge on the fifth placement (about
+  3,100 to 4,500 overflowing gcells over the SRAM strips, where the placer
+  put engine cells into the widened pair gaps and beyond the strips). The
+  top has no detailed routing, GDS or sign-off run, so flat timing cannot
+  run.
 - The top is 3.5 times its planned cells, almost all in the solver, whose
   factor and vectors sit in registers to meet the cycle budget.
 - The lane catches 25 of 30 mutants when judged alone (85% needed); the
