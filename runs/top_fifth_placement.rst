@@ -62,6 +62,12 @@ Global placement took 61 minutes (6 threads), the whole placement 66.
 The tree stage
 --------------
 
+The tree and global-routing stages were run as ORFS's ``do-cts`` and
+``do-5_1_grt`` on the placed database with the settings of
+``flow/abf_top/top.mk``, not through ``make``: the stage stamps hash all of
+``config.mk``, so adding the tree hook there would have synthesized and
+placed the top again.
+
 The first tree of this placement (``pre_cts.tcl`` and ``post_cts.tcl`` at
 ``3250928``) takes the lanes' clock pins off the builder's sinks and gives
 them an H-shaped trunk of ``sg13g2_buf_16`` cells from the port:
