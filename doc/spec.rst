@@ -575,7 +575,11 @@ Placement
   keeps TopMetal1 over the strips free for them. The two SRAMs of each
   stacked pair stand 80 um apart: the outer SRAM's pins face the back of
   the inner one, and at 40 um global routing of the third placement
-  overflowed along those pin rows (runs, top third placement).
+  overflowed along those pin rows (runs, top third placement). Only a
+  25 um band beside the outer SRAM's pins is open to cells in the gap, and
+  north and south of the stack only the depth that the north and south
+  units need: left open, both filled with engine cells whose nets crossed
+  the strips (runs, top fifth placement).
 - **Macros.** All 16 SRAMs are placed R0, MX, MY or R180, never turned by 90
   degrees. Their supply pins are on Metal4 and are crossed by Metal5 straps.
   ``A_DLY`` is tied to 1 and the BIST inputs are tied inactive.

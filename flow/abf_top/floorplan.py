@@ -38,6 +38,7 @@ SRAM_ROLES = [
 ]
 PAIR_GAP = 80.0           # room for the outer SRAM's pin wiring, read register and hold buffers
 SRAM_HALO = 6.0
+PAIR_BAND = 25.0          # beside the outer SRAM's pins: its read register and hold buffers
 SRAM_PIN_HALO = 3.0
 LANE_HALO = 3.0
 
@@ -348,6 +349,29 @@ def place_all(args):
         plan.blockage(spine_west, y1, x1, y2)
         plan.blockage(x2, y1, spine_east, y2)
         plan.clear_rows(spine_west, y1 - below, spine_east, y2 + above)
+
+    # PAIR GAPS AND OUTER REGIONS
+    # A pair's gap holds only the outer SRAM's read register and hold buffers,
+    # in a band beside its pins, and the rest of it is blocked. North and south
+    # of the stack only the depth that the north and south units need stays
+    # open by the die edge. Left open, both filled with engine cells whose nets
+    # then crossed the strips, where only TopMetal1 runs upright, and global
+    # routing overflowed there (runs, top fifth placement).
+    um_box = lambda inst: [plan.um(v) for v in (inst.getBBox().yMin(), inst.getBBox().yMax())]
+    bank_a_low, bank_a_high = um_box(bank_a)
+    steering_low, steering_high = um_box(steering)
+    bank_b_low, bank_b_high = um_box(bank_b)
+    fifo_low, fifo_high = um_box(fifo)
+    outer_blocks = [
+        ("north gap", bank_a_high + SRAM_HALO, steering_low - SRAM_PIN_HALO - PAIR_BAND),
+        ("south gap", fifo_high + SRAM_PIN_HALO + PAIR_BAND, bank_b_low - SRAM_HALO),
+        ("north of the stack", steering_high + SRAM_HALO, plan.height - north_need),
+        ("south of the stack", south_need, fifo_low - SRAM_HALO),
+    ]
+    for name, low, high in outer_blocks:
+        if high - low > ROW_HEIGHT:
+            plan.blockage(spine_west, low, spine_east, high)
+            print(f"floorplan: {name} blocked from {low:.2f} to {high:.2f} um")
 
     # INPUT AND OUTPUT REGISTERS
     north = io_registers(block, NORTH_PORTS)
