@@ -54,7 +54,7 @@ $(TOP_STAMPS)/floorplan: FORCE
 	@$(STAMP) $@ $(TOP_CONFIG) $(TOP_FLOORPLAN_FILES)
 
 $(TOP_STAMPS)/place: FORCE
-	@$(STAMP) $@ $(TOP_CONFIG) flow/abf_top/scan_stitch.tcl flow/abf_top/pins.tcl
+	@$(STAMP) $@ $(TOP_CONFIG) flow/abf_top/scan_stitch.tcl flow/abf_top/pins.tcl flow/abf_top/post_resize.tcl
 
 # The lane's ports decide synthesis, its footprint and pins the floorplan, and
 # its timing views only the tree and what follows. A top placed against the placed
