@@ -15,7 +15,7 @@ output and the register port.
 **Not signed off.** The function is closed. The lane is routed and has had a
 whole sign-off run, which fails on timing and transitions. The top is placed
 and has its clock tree, but is not routed. RTL freeze has not been declared.
-Figures below are from commit `3250928` and earlier, each naming the run and
+Figures below are from commit `d6055bd` and earlier, each naming the run and
 commit that made it. The last RTL change (`52c9eab`, the engine's shift
 computation split over two MAC stages) is in the top's fifth placement; the
 lane's RTL is unchanged since `dcd7f34`.
@@ -29,7 +29,7 @@ lane's RTL is unchanged since `dcd7f34`.
 | coverage | 90% of lines and branches | top 99.75% lines, 99.39% branches; lane 99.5%, 99.4% | CI, `191d954`; lane at `e52b0d5` |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7%, 95%; lane 25 of 30 (1 set aside), 19 of 20 | CI, `191d954`; lane at `e52b0d5` |
 | core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | -0.477 ns setup at slow, hold +0.066 ns, routed | lane second pass, RTL `dcd7f34` |
-| core clock, top | as above, placed within 5% (-0.36 ns) | -1.03 ns at placement (51 endpoints); after the tree -0.507 ns in the flow, -0.76 ns at slow alone; hold +0.05 ns | top fifth placement, `191d954`, `3250928` |
+| core clock, top | as above, placed within 5% (-0.36 ns) | -0.40 ns at placement (5 endpoints); after the fifth placement's tree -0.507 ns in the flow, -0.76 ns at slow alone, hold +0.05 ns | top sixth placement, `d6055bd`; fifth, `3250928` |
 | size | about 79,000 cells in all | 26,845 a lane, 133,492 instances in the top | synthesis, `dcd7f34` and `191d954` |
 | lane die | near-square at 56% starting utilization | 1075.20 x 1073.52 um (1.154 mm2) | lane second pass |
 | top die | 1.2:1 | 3351.84 x 2793.08 um (9.362 mm2), 46.5% starting utilization | top fifth placement |
@@ -56,10 +56,9 @@ Open, each with its figure in `signoff/pending`:
   tree nets that detour round the SRAM strips, and 57 SRAM inputs exceed
   their transition limit. The routed lane was made with one round of the
   repair after routing, while the committed script runs two.
-- The top misses by 1.03 ns at placement, at high-fanout registers of one
-  engine behind unsized fanout buffers (the same path in the other engine
-  has +0.79 ns); the engines' shift computation, the worst path before,
-  now reads -0.28 ns.
+- The top misses by 0.40 ns at placement (sixth placement, 5 endpoints in
+  one engine's scaling multiplier), 0.04 ns short of the 5% aimed for. Its
+  tree and routing have not been run on this placement.
 - The top's clock tree is too deep: the tree builder balances 331 gated
   branches with 581 delay buffers, so the top's registers are clocked at
   6.25 to 8.05 ns against the flat 5.1 ns. The lanes have their own trunk
