@@ -10,7 +10,7 @@ long-life grade. There are two levels: `abf_lane`, hardened once and placed
 four times, and `abf_top` with the solver, the snapshot input, the moment
 output and the register port.
 
-<img src="runs/abf_top_place.png" width="360" alt="abf_top, fifth placement, lanes as abstracts at the corners">
+<img src="runs/abf_top_place.png" width="360" alt="abf_top, sixth placement, lanes as abstracts at the corners">
 
 **Not signed off.** The function is closed. The lane is routed and has had a
 whole sign-off run, which fails on timing and transitions. The top is placed
