@@ -13,7 +13,7 @@ output and the register port.
 <img src="runs/abf_top_place.png" width="360" alt="abf_top, sixth placement, lanes as abstracts at the corners">
 
 **Not signed off.** The function is closed. The lane is routed and has had a
-whole sign-off run, which fails on timing and transitions. The top is placed
+whole sign-off run, which fails on timing and transitions only. The top is placed
 and has its clock tree, but is not routed. RTL freeze has not been declared.
 Figures below are from commit `d6055bd` and earlier, each naming the run and
 commit that made it. The last RTL change (`52c9eab`, the engine's shift
@@ -26,17 +26,17 @@ lane's RTL is unchanged since `dcd7f34`.
 |---|---|---|---|
 | throughput | at most 1,024 core cycles a gate and face | 868 | CI, sign-off bench, `191d954` |
 | testbench | every run passes | 17 of 17 items (top), 15 of 15 (lane); `tests/run_bench.sh` 13 of 13 | CI, `191d954`; `52c9eab` |
-| coverage | 90% of lines and branches | top 99.75% lines, 99.39% branches; lane 99.5%, 99.4% | CI, `191d954`; lane at `e52b0d5` |
-| mutants | 85% of 30, 70% of 20 in control | top 86.7%, 95%; lane 25 of 30 (1 set aside), 19 of 20 | CI, `191d954`; lane at `e52b0d5` |
-| core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | -0.477 ns setup at slow, hold +0.066 ns, routed | lane second pass, RTL `dcd7f34` |
+| coverage | 90% of lines and branches | top 99.75% lines, 99.39% branches; lane 99.47%, 99.40% | CI, `191d954`; lane third pass, sign-off |
+| mutants | 85% of 30, 70% of 20 in control | top 86.7%, 95%; lane 83.3% (25 of 30, 1 set aside), 95% | CI, `191d954`; lane third pass, sign-off |
+| core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | -0.349 ns setup at slow (-0.250 ns in shift), hold +0.064 ns, routed | lane third pass, sign-off, RTL `dcd7f34`, flow `d6055bd` |
 | core clock, top | as above, placed within 5% (-0.36 ns) | -0.40 ns at placement (5 endpoints); after the fifth placement's tree -0.507 ns in the flow, -0.76 ns at slow alone, hold +0.05 ns | top sixth placement, `d6055bd`; fifth, `3250928` |
 | size | about 79,000 cells in all | 26,845 a lane, 133,492 instances in the top | synthesis, `dcd7f34` and `191d954` |
 | lane die | near-square at 56% starting utilization | 1075.20 x 1073.52 um (1.154 mm2) | lane second pass |
 | top die | 1.2:1 | 3351.84 x 2793.08 um (9.362 mm2), 46.5% starting utilization | top fifth placement |
-| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.65 ns, 2.82 ns; top's tree 1.8 ns of skew, about 8 ns of insertion (placement parasitics) | lane second pass; top fifth placement |
-| clock transition | 0.4 ns (150 ps at typical at register pins in sign-off) | lane 267 ps at typical on 49 pins | lane sign-off run |
-| static IR drop | lane 1.5% | 0.073% | lane sign-off run |
-| DRC, LVS | clean | lane clean | lane sign-off run |
+| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.66 ns, 2.29 ns at slow (sign-off); top's tree 1.8 ns of skew, about 8 ns of insertion (placement parasitics) | lane third pass; top fifth placement |
+| clock transition | 0.4 ns (150 ps at typical at register pins in sign-off) | lane 267 ps at typical on 49 pins | lane third pass, sign-off |
+| static IR drop | lane 1.5% | 0.073% | lane third pass, sign-off |
+| DRC, LVS | clean | lane clean | lane third pass, sign-off |
 
 `SOLVER_MACS` is 2. With one MAC the solver misses the throughput, and the
 solver alone still synthesizes to about 69,000 cells, so no setting comes
@@ -52,10 +52,10 @@ timing, grid current density, scan flush of both levels, four-state reset,
 clock and floorplan checks), each with a failing self-test.
 
 Open, each with its figure in `signoff/pending`:
-- The lane misses setup at slow by 0.477 ns, mostly through clock skew from
-  tree nets that detour round the SRAM strips, and 57 SRAM inputs exceed
-  their transition limit. The routed lane was made with one round of the
-  repair after routing, while the committed script runs two.
+- The lane misses setup at slow by 0.349 ns (0.250 ns in shift), mostly
+  through clock skew from tree nets that detour round the SRAM strips, and
+  43 SRAM inputs exceed their transition limit (lane third pass, routed
+  from the committed scripts). The top has not yet read its views.
 - The top misses by 0.40 ns at placement (sixth placement, 5 endpoints in
   one engine's scaling multiplier), 0.04 ns short of the 5% aimed for. Its
   tree and routing have not been run on this placement.
