@@ -57,6 +57,7 @@
       "rtl/top/abf_solver_mac.sv",
       "rtl/top/abf_solver_multiplier.sv",
       "rtl/top/abf_solver_newton.sv",
+      "rtl/top/abf_solver_operand.sv",
       "rtl/top/abf_solver_readout.sv",
       "rtl/top/abf_top.sv",
       "tb/abf_top_tb.sv"

@@ -1338,7 +1338,8 @@ module abf_solver_engine (
   scale_tag_t         scale4;
   logic signed [15:0] scale_re;
   logic signed [15:0] scale_im;
-  logic signed [15:0] scale_factor;
+  logic signed [15:0] scale_factor_re;
+  logic signed [15:0] scale_factor_im;
   logic signed [31:0] scaled_re;
   logic signed [31:0] scaled_im;
 
@@ -1349,7 +1350,6 @@ module abf_solver_engine (
       scale3       <= '0;
       scale_re     <= '0;
       scale_im     <= '0;
-      scale_factor <= '0;
     end else begin
       scale1 <= scale_issue;
       scale2 <= scale1;
@@ -1362,16 +1362,34 @@ module abf_solver_engine (
       if (scale_issue.valid) begin
         scale_re     <= scale_in_re;
         scale_im     <= scale_in_im;
-        scale_factor <= scale_in_factor;
       end
     end
   end
+
+  // The factor feeds 17 partial products in each multiplier, so each
+  // multiplier has a register of its own (placed sixth: -0.40 ns at the
+  // partial products with one register driving both).
+  abf_solver_operand u_factor_re (
+    .clk     (gated_clk),
+    .rst_n   (rst_core_n),
+    .load    (scale_issue.valid),
+    .value_in(scale_in_factor),
+    .value   (scale_factor_re)
+  );
+
+  abf_solver_operand u_factor_im (
+    .clk     (gated_clk),
+    .rst_n   (rst_core_n),
+    .load    (scale_issue.valid),
+    .value_in(scale_in_factor),
+    .value   (scale_factor_im)
+  );
 
   abf_solver_multiplier u_scale_re (
     .clk    (gated_clk),
     .rst_n  (rst_core_n),
     .a      (scale_re),
-    .b      (scale_factor),
+    .b      (scale_factor_re),
     .product(scaled_re)
   );
 
@@ -1379,7 +1397,7 @@ module abf_solver_engine (
     .clk    (gated_clk),
     .rst_n  (rst_core_n),
     .a      (scale_im),
-    .b      (scale_factor),
+    .b      (scale_factor_im),
     .product(scaled_im)
   );
 

@@ -19,7 +19,7 @@ for macs in ${SOLVER_MACS_LIST:-2 1}; do
     -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
     "$root"/rtl/common/abf_clock_gate.sv "$root"/rtl/common/abf_reset_stage.sv "$root"/rtl/common/abf_sram_64x64.sv \
-    "$root"/rtl/top/abf_solver_multiplier.sv "$root"/rtl/top/abf_solver_mac.sv "$root"/rtl/top/abf_solver_newton.sv \
+    "$root"/rtl/top/abf_solver_multiplier.sv "$root"/rtl/top/abf_solver_mac.sv "$root"/rtl/top/abf_solver_newton.sv "$root"/rtl/top/abf_solver_operand.sv \
     "$root"/rtl/top/abf_solver_engine.sv "$root"/rtl/top/abf_solver_readout.sv \
     "$root"/rtl/top/abf_solver.sv "$root/tests/unit/abf_solver_tb.sv" > "$out/build.log" 2>&1 \
     || { cat "$out/build.log"; exit 1; }
