@@ -50,35 +50,15 @@ export FASTROUTE_TCL = $(TOP_HOOKS)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(TOP_HOOKS)/scan_replace.tcl
 export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
 
-# PLACEMENT
-export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_HOOKS)/scan_stitch.tcl
-export POST_RESIZE_TCL = $(TOP_HOOKS)/post_resize.tcl
-export PRE_IO_PLACEMENT_TCL = $(TOP_HOOKS)/pins.tcl
-export IO_PLACER_V = Metal4
-export IO_PLACER_H = Metal3
-
-# CLOCK TREE
-# The fanout limit of 8 binds the tree too, and only the mid-sized buffers
-# are offered, as in the lane. The lanes' clock pins are sinks whose insertion
-# delay the tree builder reads from the lane's timing views.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
-export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(TOP_HOOKS)/pre_cts.tcl
-export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
-export SKIP_REPORT_METRICS = 1
-
-# ROUTING
+# ROUTING LAYERS
+# Placement reads them too, so they stay with the stages that every later
+# stage depends on.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/post_global_route.tcl
 
-# FINISH
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# STAGE SETTINGS
+# Each stage's settings are in a file of their own, which that stage's stamp
+# hashes, so that a tree or routing setting does not synthesize the top again.
+include $(TOP_HOOKS)/place.mk
+include $(TOP_HOOKS)/cts.mk
+include $(TOP_HOOKS)/route.mk

@@ -41,7 +41,9 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds $(TOP_PICTURE)
 
-# Each stage is stamped with the content of its inputs
+# Each stage is stamped with the content of its inputs. The common settings
+# (config.mk) enter at synthesis, and each later stage's own settings file
+# at that stage; a changed stage remakes the stages after it by date.
 $(TOP_STAMPS)/lane: FORCE
 	@$(STAMP) $@ $(LANE_RESULTS)/$(TOP_LANE_SOURCE).odb $(LANE_RESULTS)/$(TOP_LANE_SOURCE).sdc \
 	  $(LANE_CONFIG) --value $(TOP_LANE_SOURCE)
@@ -54,7 +56,7 @@ $(TOP_STAMPS)/floorplan: FORCE
 	@$(STAMP) $@ $(TOP_CONFIG) $(TOP_FLOORPLAN_FILES)
 
 $(TOP_STAMPS)/place: FORCE
-	@$(STAMP) $@ $(TOP_CONFIG) flow/abf_top/scan_stitch.tcl flow/abf_top/pins.tcl flow/abf_top/post_resize.tcl
+	@$(STAMP) $@ flow/abf_top/place.mk flow/abf_top/scan_stitch.tcl flow/abf_top/pins.tcl flow/abf_top/post_resize.tcl
 
 # The lane's ports decide synthesis, its footprint and pins the floorplan, and
 # its timing views only the tree and what follows. A top placed against the placed
@@ -67,11 +69,11 @@ $(TOP_STAMPS)/lane-pins: FORCE | $(TOP_LANE_VIEWS)/abf_lane.lef
 # The tree stage reads the mode's constraints again, so a change to them
 # re-times the top from the tree onward.
 $(TOP_STAMPS)/cts: FORCE
-	@$(STAMP) $@ $(TOP_CONFIG) $(TOP_SDC) flow/constraints/abf_top.func.sdc flow/abf_top/pre_cts.tcl flow/abf_top/post_cts.tcl \
+	@$(STAMP) $@ flow/abf_top/cts.mk $(TOP_SDC) flow/constraints/abf_top.func.sdc flow/abf_top/pre_cts.tcl flow/abf_top/post_cts.tcl \
 	  $(foreach corner,slow typ fast,$(TOP_LANE_VIEWS)/abf_lane_$(corner).lib)
 
 $(TOP_STAMPS)/route: FORCE
-	@$(STAMP) $@ $(TOP_CONFIG) flow/abf_top/pre_global_route.tcl flow/abf_top/post_global_route.tcl
+	@$(STAMP) $@ flow/abf_top/route.mk flow/abf_top/pre_global_route.tcl flow/abf_top/post_global_route.tcl
 
 # The clock port's driving cell would enter every arc of the views, so the copy
 # of the lane's constraints drives clk_core ideally.
