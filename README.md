@@ -15,10 +15,10 @@ output and the register port.
 **Not signed off.** The function is closed. The lane is routed and has had a
 whole sign-off run, which fails on timing and transitions only. The top is placed
 and has its clock tree, but is not routed. RTL freeze has not been declared.
-Figures below are from commit `d6055bd` and earlier, each naming the run and
-commit that made it. The last RTL change (`52c9eab`, the engine's shift
-computation split over two MAC stages) is in the top's fifth placement; the
-lane's RTL is unchanged since `dcd7f34`.
+Figures below are from commit `dfa29d7` and earlier, each naming the run and
+commit that made it. The last RTL change (`9080af4`, one factor register per
+scaling multiplier in the solver's engines) is in the top's seventh
+placement; the lane's RTL is unchanged since `dcd7f34`.
 
 ## Targets and results
 
@@ -29,10 +29,10 @@ lane's RTL is unchanged since `dcd7f34`.
 | coverage | 90% of lines and branches | top 99.75% lines, 99.39% branches; lane 99.47%, 99.40% | CI, `191d954`; lane third pass, sign-off |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7%, 95%; lane 83.3% (25 of 30, 1 set aside), 95% | CI, `191d954`; lane third pass, sign-off |
 | core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | -0.349 ns setup at slow (-0.250 ns in shift), hold +0.064 ns, routed | lane third pass, sign-off, RTL `dcd7f34`, flow `d6055bd` |
-| core clock, top | as above, placed within 5% (-0.36 ns) | -0.40 ns at placement (5 endpoints); after the fifth placement's tree -0.507 ns in the flow, -0.76 ns at slow alone, hold +0.05 ns | top sixth placement, `d6055bd`; fifth, `3250928` |
+| core clock, top | as above, placed within 5% (-0.36 ns) | -0.19 ns at placement (9 endpoints); after the fifth placement's tree -0.507 ns in the flow, -0.76 ns at slow alone, hold +0.05 ns | top seventh placement, `27dab02`; fifth, `3250928` |
 | size | about 79,000 cells in all | 26,845 a lane, 133,492 instances in the top | synthesis, `dcd7f34` and `191d954` |
 | lane die | near-square at 56% starting utilization | 1075.20 x 1073.52 um (1.154 mm2) | lane second pass |
-| top die | 1.2:1 | 3351.84 x 2793.08 um (9.362 mm2), 46.5% starting utilization | top fifth placement |
+| top die | 1.2:1 | 3354.72 x 2795.40 um (9.378 mm2), 46.4% starting utilization | top seventh placement |
 | clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.66 ns, 2.29 ns at slow (sign-off); top's tree 1.8 ns of skew, about 8 ns of insertion (placement parasitics) | lane third pass; top fifth placement |
 | clock transition | 0.4 ns (150 ps at typical at register pins in sign-off) | lane 267 ps at typical on 49 pins | lane third pass, sign-off |
 | static IR drop | lane 1.5% | 0.073% | lane third pass, sign-off |
@@ -56,9 +56,9 @@ Open, each with its figure in `signoff/pending`:
   through clock skew from tree nets that detour round the SRAM strips, and
   43 SRAM inputs exceed their transition limit (lane third pass, routed
   from the committed scripts). The top has not yet read its views.
-- The top misses by 0.40 ns at placement (sixth placement, 5 endpoints in
-  one engine's scaling multiplier), 0.04 ns short of the 5% aimed for. Its
-  tree and routing have not been run on this placement.
+- The top is placed within 5% of the period (-0.19 ns, seventh placement,
+  with one factor register per scaling multiplier), reading the lane third
+  pass's views.
 - The top's clock tree is too deep: the tree builder balances 331 gated
   branches with 581 delay buffers, so the top's registers are clocked at
   6.25 to 8.05 ns against the flat 5.1 ns. The lanes have their own trunk
