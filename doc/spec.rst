@@ -452,6 +452,10 @@ Clock tree
   and one for each pair of lanes. The top's tree and this trunk are then
   balanced by a chain of buffers against the middle of the lane's clock
   tree paths in its slow view.
+- The top's tree is built from ``sg13g2_buf_4`` to ``sg13g2_buf_16`` up to
+  400 um apart, since its root and the solver's gated branches cross
+  millimetres from the clock port on the north edge. Leaves take at most 8
+  sinks, the Liberty fanout limit.
 
 Ports
 ~~~~~
