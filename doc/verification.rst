@@ -512,7 +512,7 @@ Test plan
 ---------
 
 The runs below are the design file's bench entries. Together they take about
-16 s in Verilator on the RTL (sign-off's ``rtl_simulation_s`` gave 15.8 s),
+23 s in Verilator on the RTL (sign-off's ``rtl_simulation_s`` gave 22.6 s),
 after a build of about 2 minutes. The review
 cases DR-6 to DR-11 concern scan, timing and layout, and are covered by the
 scan shift simulation and the sign-off runs rather than by this testbench.
@@ -535,11 +535,20 @@ scan shift simulation and the sign-off runs rather than by this testbench.
      - Case ``stall`` twice, 96 records. ``mom_tready`` goes low 3,000
        cycles after the first beat is taken, for the case's 12,000 cycles and
        on until the input has stood still for 1,024 ``clk_fabric`` cycles,
-       then high
+       then high. Then 32 records of case ``zero`` fill the output FIFO with
+       ``mom_tready`` low, and face 0 sends all-zero gates while face 2 sends
+       gates with signal. Each of 32 tries lets 8 words out, which admits a
+       record of face 0, and another 8 words 90 + n cycles later on try n,
+       which admits one of face 2
      - The stall reaches ``snap_tready``. After release every record comes
-       out once and matches, and the block never stops moving. Also run at
-       ``SOLVER_MACS`` = 1 by ``tests/run_bench.sh``
-     - DR-1, R2-1
+       out once and matches, and the block never stops moving. In the tries,
+       each lane's covariance record waits in its ``tx_`` behind a moment
+       record. The fallback solve of face 0 stops bank A's intake for 32
+       cycles, and on the current RTL the tries at 105 and 106 cycles hold
+       face 2's covariance record at its last beat for 32 cycles while the
+       next gate's diagonal waits for the buffer. Every record matches. Also
+       run at ``SOLVER_MACS`` = 1 by ``tests/run_bench.sh``
+     - DR-1, R2-1, covariance buffer held until its last beat is sent
    * - ``fullscale``
      - Cases ``fullscale_delta0`` and then ``fullscale_deltamax``, with
        ``DELTA`` written in between. Then case ``exponents`` at ``delta`` 0:
@@ -1001,25 +1010,24 @@ Mutants
 ~~~~~~~
 
 We ran the sign-off command's mutant check at both levels on the RTL of
-commit ``ec37926``, before and after the tests of the runs ``fullscale``,
-``outoforder``, ``framing``, ``reset_core`` and ``registers`` were extended.
-Sign-off runs mutants only when every run passes, and the ``registers`` run
-fails on this RTL (see below), so the second figures come from a copy of the
-checkout in which that one comparison prints instead of failing. The draw is
-the same in both, because it follows the RTL text.
+commit ``82de2a8``, with the testbench described on this page, whose stall
+run gained its second part after that commit. The lane was also run on the
+RTL of commit ``21fc508`` with the testbench before that change. The lane's
+RTL is the same in both commits, and both lane runs drew the same mutants,
+because the draw follows the RTL text.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Draw
-     - Before
-     - After
+     - ``21fc508``, earlier testbench
+     - ``82de2a8``, this testbench
      - Bar
    * - ``abf_lane`` (judged as ``dut.u_lane0`` to ``dut.u_lane3``)
      - all modules
-     - 22 of 30
-     - 24 of 30
+     - 25 of 30
+     - 26 of 30
      - 26 of 30
    * - ``abf_lane``
      - control logic
@@ -1028,24 +1036,38 @@ the same in both, because it follows the RTL text.
      - 14 of 20
    * - ``abf_top``
      - all modules
-     - 26 of 30
-     - 26 of 30
+     - not run
+     - 27 of 30
      - 26 of 30
    * - ``abf_top``
      - control logic
-     - 19 of 20
+     - not run
      - 19 of 20
      - 14 of 20
 
-The new tests catch three lane mutants: a reset stage that ignores its
-input in scan mode (the core reset in scan mode), a lost credit when an abort
-and a finished gate free slots of one parity in the same cycle (the collision
-sweep of ``framing``), and a saturation test blind to bit 24 of the rounded
-beam output (case ``rounding``). In the lane's first run the SRAM mutant in
-the table below was set aside by sign-off's own analysis, which did not
-finish in the second run, so it counts as a survivor there.
+In both lane runs sign-off set aside seven drawn mutants by its rule on RAM
+pins and scan mode and drew others in their place, and it counted one more
+as set aside. At the top it proved three drawn mutants equivalent.
 
-The survivors, and why no test at the top's ports can catch them:
+The second part of the stall run catches the lane mutant that inverts
+``beat_fire`` in ``cov_release``. That mutant releases the covariance buffer
+while the last beat of the record is held back, instead of when it is sent.
+The buffer's diagonal entry (7,7), which travels in the last beat, is
+overwritten 11 cycles after the release once the next gate has finished its
+diagonal, so the beat must be held longer than that. The solver's intake
+takes a beat every second cycle, and only the 32 consecutive weight writes of
+a fallback solve stop it for longer. A bank starts such a solve right after
+a weight record, and that weight record lets the other lane of the bank send
+its covariance record at once, about 70 cycles ahead of the writes. The stall
+run therefore keeps each lane's covariance record waiting behind a moment
+record in its ``tx_`` while the output FIFO is full, and lets the records of
+faces 0 and 2 go at chosen cycles. A monitor bound into the lane, in a build
+outside sign-off, showed that the tries at 105 and 106 cycles hold face 2's
+last beat for 32 cycles with the next gate's diagonal done, and no other try
+holds it for more than one cycle. With the mutant, gates 0x3012 and 0x3013 of
+face 2 leave with wrong records, the first with a false fallback flag.
+
+The survivors of the runs at ``82de2a8``:
 
 .. list-table::
    :header-rows: 1
@@ -1072,43 +1094,34 @@ The survivors, and why no test at the top's ports can catch them:
        set while ``moment_free`` is high, because a gate starts before its
        first sample and its record is copied after its last product.
    * - lane
-     - ``write`` stuck at 0 in the read enable of a snapshot SRAM, so the
-       macro also reads while it writes
+     - ``open_valid`` stuck at 1 in the store's ``abort_fire`` (control draw)
+     - Equivalent at ``rx_`` as the top drives it. The demultiplexer sends an
+       abort only for a record whose header it has sent and whose last data
+       beat it has not, so the lane's record is open whenever an abort
+       arrives.
+   * - lane, and lane 2 at the top
+     - bit 15 of the gate in the covariance header stuck at 1 (bit 10 of lane
+       2 at the top)
+     - No port of the top shows it. The solver echoes the gate only in the
+       weight record's status beat, and the lane reads the exponents and the
+       fallback flag there, not the gate. The lane's ``tx_`` port shows it,
+       but sign-off does not let the testbench reach inside the design (its
+       design check fails on a reference to ``dut.u_lane0.tx_data``), so only
+       a testbench that has the lane as its design can catch it. The lane's
+       unit testbench misses it too, because all its gate numbers, from
+       0xEFC2 on, have bit 15 set.
+   * - top
+     - ``write`` stuck at 0 in the read enable of lane 0's odd snapshot SRAM,
+       so the macro also reads while it writes
      - Equivalent. The read data is used only at a fixed latency after a
        granted read, and a write and a read of one SRAM never share a cycle,
-       so the data read during a write is never used.
-   * - lane
-     - bit 15 of the gate in the covariance header stuck at 1 (bit 10 of
-       lane 2 at the top)
-     - No port shows it. The solver echoes the gate only in the weight
-       record's status beat, and the lane reads the exponents and the
-       fallback flag there, not the gate.
-   * - lane
-     - ``beat_fire`` inverted in ``cov_release``
-     - Reachable, but no test reaches it. The mutant releases the covariance
-       buffer while the last beat of the record is held back, instead of when
-       it is sent. The solver's intake takes a beat every second cycle, so
-       the last beat is always held for one cycle and the release comes one
-       cycle early. The buffer's diagonal entry (7,7), in the last beat, is
-       overwritten 11 cycles after the release, and only when the next gate
-       has finished its diagonal. A fallback solve on the same bank writes 32
-       words on consecutive cycles and could hold the beat that long, but
-       the bank starts that solve right after the weight record that lets
-       the lane send its covariance, so the last beat passes about 70
-       cycles before the writes. Only a moment record held in the lane's
-       ``tx_`` by a full output FIFO at that moment would delay it enough.
-       The lane's unit testbench (``tests/unit/abf_lane_tb.sv``), whose
-       ``tx_ready`` does not pace the record like the intake, catches it in
-       all four of its runs.
+       so the data read during a write is never used. The lane's run sets the
+       same mutant of the even-gate SRAM aside by its RAM rule.
    * - top
      - the test enable of lane 0's covariance clock gate stuck at 1
      - Equivalent, power only. The gate's enable is ``phase != PhaseIdle``,
        and no register behind it has its own enable set while the unit is
        idle.
-   * - top
-     - bit 4 of ``partial_cross_a`` in lane 3's moment unit cleared when the
-       register is not loaded
-     - Equivalent, for the reason given for its lost reset above.
    * - top
      - the write of position 7 of engine 1's column queue never enabled
        (control draw)
@@ -1119,10 +1132,8 @@ The survivors, and why no test at the top's ports can catch them:
        written. With both engines asking for the unit in the same cycle (run
        ``outoforder``) the queue still stops at seven.
 
-The lane can therefore not reach its bar with the top's testbench alone. Its
-unit testbench, run as a further bench of the lane's sign-off, would catch
-the ``cov_release`` mutant and bring the lane to 25 of 30, or 26 of 30 when
-the SRAM mutant is set aside.
+Both levels now reach their bars with the top's testbench alone. Apart from
+the equivalent mutants, only the gate bits of the covariance header survive.
 
 Same-cycle outcomes
 ~~~~~~~~~~~~~~~~~~~

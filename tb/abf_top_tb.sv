@@ -92,6 +92,15 @@ module abf_top_tb;
   localparam int COLLISION_TRIALS = 12;
   localparam int COLLISION_GAP = 1104;                     // clk_fabric cycles
 
+  // Stall run, covariance record held at its last beat. Try n lets a record of face 0 into the
+  // full output FIFO and one of face 2 HELD_DELAY + n core cycles later. The fallback solve of
+  // face 0 then stops bank A's intake for 32 cycles, which on the current RTL catches face 2's
+  // covariance record at its last beat on the tries at 105 and 106 cycles.
+  localparam int HELD_TRIES = 32;
+  localparam int HELD_DELAY = 90;
+  localparam int HELD_SPACING = 800;                       // core cycles between tries
+  localparam int HELD_FILL_CYCLES = 9000;
+
   // Same-cycle trials at the start of a solve. Point n delays the record by n clk_fabric cycles
   // against a register write TRIAL_REG_DELAY clk_reg cycles into the trial. On the current RTL the
   // write then lands from two core cycles after to five before the cycle that starts the solve.
@@ -461,6 +470,25 @@ module abf_top_tb;
       endcase
     end
   end
+
+  int words_taken = 0;                                     // words taken on mom_
+
+  always_ff @(posedge clk_core) begin
+    if (mom_tvalid && mom_tready) words_taken <= words_taken + 1;
+  end
+
+  // Lets the given number of words leave the output, then stops it again
+  task automatic release_words(input int count);
+    int target;
+    longint start;
+    target = words_taken + count;
+    start = core_cycle;
+    mom_ready_mode = READY_ALWAYS;
+    while (words_taken < target && core_cycle - start < 20000) tick_core();
+    mom_ready_mode = READY_LOW;
+    if (words_taken < target) fail($sformatf("no output word for 20000 cycles with %0d words to release",
+                                             target - words_taken));
+  endtask
 
   initial begin : moment_monitor
     logic [63:0] words [8];
@@ -1070,6 +1098,10 @@ module abf_top_tb;
   // RUN: STALL
   task automatic run_stall();
     longint stall_start;
+    int target;
+    int record;
+    int held_zero [2] = '{4, 20};                          // records of case zero, face 0
+    int held_signal [4] = '{2, 6, 14, 18};                 // and face 2
     watchdog_ns = 2.5e6;
     load_case("stall");
     if (case_stall_length < 10 * 1024) fail("stall: the case stalls the output for less than ten gate times");
@@ -1094,6 +1126,31 @@ module abf_top_tb;
     if (input_blocked_longest < 1024) fail("stall: the output stall never backed up to snap_tready");
     mom_ready_mode = READY_ALWAYS;
     finish_traffic("stall");
+
+    // Covariance record held at its last beat. 32 records fill the output FIFO, so that each
+    // later moment record stands in its lane's tx_ with a covariance record waiting behind it.
+    // Face 0 sends all-zero gates. Face 2 cycles through four gates with signal, so that a buffer
+    // entry overwritten by the next gate too early changes the solve.
+    load_case("zero");
+    mom_ready_mode = READY_LOW;
+    target = accepted_beats + 32 * 64;
+    for (int n = loop_start; n < 32; n++) void'(enqueue_record(n % 24, 16'h0200 * (n / 24 + 1), 0));
+    for (int n = loop_start; n < HELD_TRIES + 8; n++) begin
+      record = held_zero[n % 2];
+      void'(enqueue_record(record, 'h3000 + n - int'(case_memory[EXPECT_BASE + 16 * record][15:0]), 0));
+      record = held_signal[n % 4];
+      void'(enqueue_record(record, 'h3000 + n - int'(case_memory[EXPECT_BASE + 16 * record][15:0]), 0));
+    end
+    wait_accepted(target);
+    wait_core(HELD_FILL_CYCLES);
+    for (int k = loop_start; k < HELD_TRIES; k++) begin
+      wait_core(HELD_SPACING);
+      release_words(8);
+      wait_core(HELD_DELAY + k);
+      release_words(8);
+    end
+    mom_ready_mode = READY_ALWAYS;
+    finish_traffic("stall, covariance record held at its last beat");
   endtask
 
   // RUN: FULL SCALE

@@ -27,7 +27,7 @@ placement; the lane's RTL is unchanged since `dcd7f34`.
 | throughput | at most 1,024 core cycles a gate and face | 868 | CI, sign-off bench, `191d954` |
 | testbench | every run passes | 17 of 17 items (top), 15 of 15 (lane); `tests/run_bench.sh` 13 of 13 | CI, `191d954`; `52c9eab` |
 | coverage | 90% of lines and branches | top 99.75% lines, 99.39% branches; lane 99.47%, 99.40% | CI, `191d954`; lane third pass, sign-off |
-| mutants | 85% of 30, 70% of 20 in control | top 86.7%, 95%; lane 83.3% (25 of 30, 1 set aside), 95% | CI, `191d954`; lane third pass, sign-off |
+| mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30), 95%; lane 86.7% (26 of 30), 95% | sign-off `--only mutants` at `82de2a8` with the testbench of the next commit |
 | core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | -0.349 ns setup at slow (-0.250 ns in shift), hold +0.064 ns, routed | lane third pass, sign-off, RTL `dcd7f34`, flow `d6055bd` |
 | core clock, top | as above, placed within 5% (-0.36 ns) | -0.19 ns at placement (9 endpoints); after the fifth placement's tree -0.507 ns in the flow, -0.76 ns at slow alone, hold +0.05 ns | top seventh placement, `27dab02`; fifth, `3250928` |
 | size | about 79,000 cells in all | 26,845 a lane, 133,492 instances in the top | synthesis, `dcd7f34` and `191d954` |
@@ -70,8 +70,6 @@ Open, each with its figure in `signoff/pending`:
   run.
 - The top is 3.5 times its planned cells, almost all in the solver, whose
   factor and vectors sit in registers to meet the cycle budget.
-- The lane catches 25 of 30 mutants when judged alone (85% needed); the
-  survivors are explained in `doc/verification.rst`.
 - The grid current check fails on six TopVia1 rows of the lane that it cannot
   match to a via; every segment it judges is within 70%.
 
