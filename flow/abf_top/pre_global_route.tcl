@@ -6,6 +6,20 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 # The tree's inner nets stay on Metal4 and Metal5.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 
+# CLOCK RULES
+# The tree builder gives its root nets a rule of its own. Where such a net
+# crosses an overflowing gcell, global routing drops the rule and starts its
+# extra iterations again, and on the seventh placement it was in its fourth
+# round after 90 minutes. Only the trunk's rule from post_cts.tcl is kept.
+set dropped 0
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] eq "clock_trunk"} continue
+  $net setNonDefaultRule NULL
+  incr dropped
+}
+puts "clock rules: dropped the tree builder's rule on $dropped nets"
+
 # LANE ANTENNAS
 # The lane's abstract carries no antenna areas, so the router's check cannot
 # see a long top net that ends on a lane's gate, or a lane output that drives

@@ -4,9 +4,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/post_global_route.tcl
 # A few gcells stay over capacity where the solver's band meets the spine
 # between the north lanes, beside lane 1's link pins (233 on the sixth
-# placement, at most 5 in one gcell). Global routing goes on with them, and
+# placement, at most 5 in one gcell after 45 iterations on the seventh).
+# Global routing stops after 15 extra iterations and goes on with them, and
 # detailed routing resolves them or reports the shorts.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Detailed routing is bounded, so that a run that stops converging still
+# ends with its violations reported, and antenna repair reroutes twice at most.
+export DETAILED_ROUTE_END_ITERATION = 24
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
