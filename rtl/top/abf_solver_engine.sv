@@ -1366,9 +1366,8 @@ module abf_solver_engine (
     end
   end
 
-  // The factor feeds 17 partial products in each multiplier, so each
-  // multiplier has a register of its own (placed sixth: -0.40 ns at the
-  // partial products with one register driving both).
+  // Each multiplier has its own factor register, kept apart by its module
+  // boundary in synthesis, to halve the factor's fanout on the partial products.
   abf_solver_operand u_factor_re (
     .clk     (gated_clk),
     .rst_n   (rst_core_n),

@@ -1,7 +1,4 @@
-// Operand register of one multiplier, loaded when load is high.
-// Each multiplier that shares an operand gets its own copy of this register,
-// which keeps its module boundary in synthesis, so that the copies are not
-// merged and each drives only its own multiplier's partial products.
+// Operand register of one multiplier.
 module abf_solver_operand #(
   parameter int WIDTH = 16
 ) (

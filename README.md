@@ -13,27 +13,33 @@ output and the register port.
 <img src="runs/abf_top_place.png" width="360" alt="abf_top, sixth placement, lanes as abstracts at the corners">
 
 **Not signed off.** The function is closed. The lane is routed and has had a
-whole sign-off run, which fails on timing and transitions only. The top is placed
-and has its clock tree, but is not routed. RTL freeze has not been declared.
-Figures below are from commit `dfa29d7` and earlier, each naming the run and
-commit that made it. The last RTL change (`9080af4`, one factor register per
-scaling multiplier in the solver's engines) is in the top's seventh
-placement; the lane's RTL is unchanged since `dcd7f34`.
+whole sign-off run, which fails on timing and transitions only. The top is
+placed within 5% of the period and has its clock tree. Its first global
+routing of this placement did not end, and it has no detailed routing, GDS
+or sign-off run yet. Figures below are from commit `b775913` and earlier, each naming
+the run and commit that made it.
+
+**RTL freeze** is declared at the commit that adds this line. Its RTL is
+that of `9080af4` (one factor register per scaling
+multiplier), which the top's seventh placement was built from, and differs
+from it only in two comments. Later RTL changes need a reason from a report,
+a review or a failing test. Die areas at the freeze: lane 1075.20 x 1073.52
+um (1.154 mm2), top 3354.72 x 2795.40 um (9.378 mm2).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| throughput | at most 1,024 core cycles a gate and face | 868 | CI, sign-off bench, `191d954` |
-| testbench | every run passes | 17 of 17 items (top), 15 of 15 (lane); `tests/run_bench.sh` 13 of 13 | CI, `191d954`; `52c9eab` |
-| coverage | 90% of lines and branches | top 99.75% lines, 99.39% branches; lane 99.47%, 99.40% | CI, `191d954`; lane third pass, sign-off |
+| throughput | at most 1,024 core cycles a gate and face | 868 | CI, sign-off bench, `84858c6` |
+| testbench | every run passes | 17 of 17 items (top), 15 of 15 (lane); `tests/run_bench.sh` 13 of 13 | CI, `84858c6`; RTL freeze commit |
+| coverage | 90% of lines and branches | top 99.75% lines, 99.39% branches; lane 99.47%, 99.40% | CI, `84858c6`; lane, sign-off at `82de2a8` |
 | mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30), 95%; lane 86.7% (26 of 30), 95% | sign-off `--only mutants` at `82de2a8` with the testbench of the next commit |
 | core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | -0.349 ns setup at slow (-0.250 ns in shift), hold +0.064 ns, routed | lane third pass, sign-off, RTL `dcd7f34`, flow `d6055bd` |
 | core clock, top | as above, placed within 5% (-0.36 ns) | -0.19 ns at placement (9 endpoints); after the fifth placement's tree -0.507 ns in the flow, -0.76 ns at slow alone, hold +0.05 ns | top seventh placement, `27dab02`; fifth, `3250928` |
 | size | about 79,000 cells in all | 26,845 a lane, 133,492 instances in the top | synthesis, `dcd7f34` and `191d954` |
 | lane die | near-square at 56% starting utilization | 1075.20 x 1073.52 um (1.154 mm2) | lane second pass |
 | top die | 1.2:1 | 3354.72 x 2795.40 um (9.378 mm2), 46.4% starting utilization | top seventh placement |
-| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.66 ns, 2.29 ns at slow (sign-off); top's tree 1.8 ns of skew, about 8 ns of insertion (placement parasitics) | lane third pass; top fifth placement |
+| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.66 ns, 2.29 ns at slow (sign-off); top's tree: own registers 5.18 to 6.82 ns, lanes' registers about 5.7 to 6.0 ns (placement parasitics) | lane third pass; top seventh placement's tree, `21fc508` |
 | clock transition | 0.4 ns (150 ps at typical at register pins in sign-off) | lane 267 ps at typical on 49 pins | lane third pass, sign-off |
 | static IR drop | lane 1.5% | 0.073% | lane third pass, sign-off |
 | DRC, LVS | clean | lane clean | lane third pass, sign-off |
@@ -55,19 +61,18 @@ Open, each with its figure in `signoff/pending`:
 - The lane misses setup at slow by 0.349 ns (0.250 ns in shift), mostly
   through clock skew from tree nets that detour round the SRAM strips, and
   43 SRAM inputs exceed their transition limit (lane third pass, routed
-  from the committed scripts). The top has not yet read its views.
-- The top is placed within 5% of the period (-0.19 ns, seventh placement,
-  with one factor register per scaling multiplier), reading the lane third
-  pass's views.
-- The top's clock tree is too deep: the tree builder balances 331 gated
-  branches with 581 delay buffers, so the top's registers are clocked at
-  6.25 to 8.05 ns against the flat 5.1 ns. The lanes have their own trunk
-  (pins at 1.56 ns before balancing).
-- The top's global routing did not converge on the fifth placement (about
-  3,100 to 4,500 overflowing gcells over the SRAM strips, where the placer
-  put engine cells into the widened pair gaps and beyond the strips). The
-  top has no detailed routing, GDS or sign-off run, so flat timing cannot
-  run.
+  from the committed scripts).
+- The top's clock tree is too deep and too wide: its own registers are
+  clocked at 5.18 to 6.82 ns and the lanes' at about 5.7 to 6.0 ns, against
+  a flat 5.1 ns of insertion and 0.6 ns of skew (seventh placement's tree).
+  The deepest branches are the engines' two levels of gating under a root
+  tree that crosses the die from the north edge.
+- After the tree the top misses setup by 0.575 ns (85 endpoints, bank B's
+  read register behind a late SRAM clock) and hold by 0.19 ns with margin.
+- The top's first global routing of the seventh placement did not end
+  (rounds of extra iterations restarted by the tree builder's non-default
+  rules, 5 overflowing gcells at best). The top has no detailed routing,
+  GDS or sign-off run, so flat timing cannot run.
 - The top is 3.5 times its planned cells, almost all in the solver, whose
   factor and vectors sit in registers to meet the cycle budget.
 - The grid current check fails on six TopVia1 rows of the lane that it cannot
