@@ -68,3 +68,24 @@ overflowing gcell and started the iterations again. It was stopped after
 90 minutes, in its fourth round. The builder's rule is now dropped on its 794
 nets before global routing, where the trunk keeps its own double-width rule,
 and global routing stops after 15 extra iterations (``57bcd7b``).
+
+With only the trunk's rule left, global routing of the same tree ended
+without overflow after 13 extra iterations, in 8.6 minutes after 7.4 minutes
+of pin access (12 threads):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          405989        247327           60.92%             0 /  0 /  0
+   Metal3          715181        436973           61.10%             0 /  0 /  0
+   Metal4         1007294        349738           34.72%             0 /  0 /  0
+   Metal5         1229052        369158           30.04%             0 /  0 /  0
+   TopMetal1       173869         19366           11.14%             0 /  0 /  0
+   Total          3531385       1422562           40.28%             0 /  0 /  0
+
+The builder's double-spacing rule on about 800 root and branch nets, which
+the router honours only on Metal4 and Metal5 where the tree's nets are
+kept, was the cause of the overflow in the trial and the first run. The
+repair that follows global routing found 178 slew and 3 fanout violations
+and repaired them; its setup repair then started at -0.835 ns (2,498
+endpoints, global-routing parasitics).

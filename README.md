@@ -14,12 +14,11 @@ output and the register port.
 
 **Not signed off.** The function is closed. The lane is routed and has had a
 whole sign-off run, which fails on timing and transitions only. The top is
-placed within 5% of the period and has its clock tree. Its first global
-routing of this placement did not end, and it has no detailed routing, GDS
-or sign-off run yet. Figures below are from commit `b775913` and earlier, each naming
+placed within 5% of the period, has its clock tree and routes globally
+without overflow. It has no detailed routing, GDS or sign-off run yet. Figures below are from commit `b775913` and earlier, each naming
 the run and commit that made it.
 
-**RTL freeze** is declared at the commit that adds this line. Its RTL is
+**RTL freeze** is declared at commit `3d26a08`. Its RTL is
 that of `9080af4` (one factor register per scaling
 multiplier), which the top's seventh placement was built from, and differs
 from it only in two comments. Later RTL changes need a reason from a report,
@@ -69,10 +68,10 @@ Open, each with its figure in `signoff/pending`:
   tree that crosses the die from the north edge.
 - After the tree the top misses setup by 0.575 ns (85 endpoints, bank B's
   read register behind a late SRAM clock) and hold by 0.19 ns with margin.
-- The top's first global routing of the seventh placement did not end
-  (rounds of extra iterations restarted by the tree builder's non-default
-  rules, 5 overflowing gcells at best). The top has no detailed routing,
-  GDS or sign-off run, so flat timing cannot run.
+- The top's global routing ends without overflow (seventh placement, once
+  the tree builder's own rule is dropped from its root nets), but the top
+  has no detailed routing, GDS or sign-off run yet, so flat timing cannot
+  run.
 - The top is 3.5 times its planned cells, almost all in the solver, whose
   factor and vectors sit in registers to meet the cycle budget.
 - The grid current check fails on six TopVia1 rows of the lane that it cannot
