@@ -87,5 +87,13 @@ The builder's double-spacing rule on about 800 root and branch nets, which
 the router honours only on Metal4 and Metal5 where the tree's nets are
 kept, was the cause of the overflow in the trial and the first run. The
 repair that follows global routing found 178 slew and 3 fanout violations
-and repaired them; its setup repair then started at -0.835 ns (2,498
-endpoints, global-routing parasitics).
+and repaired them. Its setup repair stayed at -0.835 ns (global-routing
+parasitics, bank B's read register behind its late SRAM clock) and brought
+the failing endpoints from 2,498 to 1,974 with 362 buffers and 771 cells
+resized; hold repair then met its 0.05 ns margin with 177 hold buffers. The
+stage took 107 minutes, most of it in the setup repair.
+
+Detailed routing started on this database at ``3d26a08`` (24 iterations at
+most, two antenna rounds), run as ORFS targets on the stage's results,
+because ``make`` would have synthesized the top again after the freeze
+commit's comment change. Its results are not part of this record.

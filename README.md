@@ -15,7 +15,7 @@ output and the register port.
 **Not signed off.** The function is closed. The lane is routed and has had a
 whole sign-off run, which fails on timing and transitions only. The top is
 placed within 5% of the period, has its clock tree and routes globally
-without overflow. It has no detailed routing, GDS or sign-off run yet. Figures below are from commit `b775913` and earlier, each naming
+without overflow. It has no detailed routing, GDS or sign-off run yet. Figures below are from commit `e3a2daa` and earlier, each naming
 the run and commit that made it.
 
 **RTL freeze** is declared at commit `3d26a08`. Its RTL is
