@@ -28,4 +28,4 @@ abf_top,top_sixth_placement,d6055bd,place,-0.40,-1.08,-0.61,,,
 abf_lane,lane_third_pass,d6055bd,signoff,-0.349,-12.46,0.064,,0,
 abf_top,top_seventh_placement,27dab02,place,-0.19,-1.03,-0.26,,,
 abf_top,top_seventh_tree_route,21fc508,cts,-0.575,-13.6,-0.193,,,
-abf_top,top_seventh_tree_route,57bcd7b,grt,-0.835,-68.5,0.05,0 gcells,,
+abf_top,top_seventh_tree_route,57bcd7b,grt,-0.835,-434.5,0.05,0 gcells,,
