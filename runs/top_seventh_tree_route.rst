@@ -97,3 +97,31 @@ Detailed routing started on this database at ``3d26a08`` (24 iterations at
 most, two antenna rounds), run as ORFS targets on the stage's results,
 because ``make`` would have synthesized the top again after the freeze
 commit's comment change. Its results are not part of this record.
+
+SRAM clocks in the flow
+-----------------------
+
+The SRAM-clock trial is now in the tree hooks: ``pre_cts.tcl`` takes the
+four SRAM clock pins off the builder's sinks, and ``post_cts.tcl`` gives
+each a ``sg13g2_buf_8`` on the net that feeds the leaf buffer of its read
+register, before the lanes' balance. The whole tree stage was run again with
+it on the seventh placement, in a folder of its own (3 threads, 23 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the stage's repair (flow's view)
+     - Builder's macro tree
+     - SRAM beside its read register
+   * - setup
+     - -0.575 ns, 85 endpoints, TNS -13.6 ns
+     - -0.264 ns, 16 endpoints, TNS -1.8 ns
+   * - worst setup endpoint
+     - bank B's read register
+     - ``u_newton/u_refine/product[44]``
+   * - hold, with its 0.05 ns margin
+     - -0.193 ns, 597 hold buffers
+     - -0.143 ns, TNS -0.95 ns, 328 hold buffers
+
+The detailed routing under way was started from the database with the
+builder's macro tree, so it does not have this change.

@@ -3,6 +3,68 @@
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_PATH)
 
+# SRAM CLOCKS
+# Each SRAM's clock pin, taken off the builder's sinks in pre_cts.tcl, gets a
+# buffer on the net that feeds the leaf buffer of the register that captures
+# its read data, so that the SRAM is clocked with that register.
+set sram_master [[ord::get_db] findMaster sg13g2_buf_8]
+set sram_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set sram_count 0
+foreach sram [[ord::get_db_block] getInsts] {
+  if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} continue
+  set clock_pin [$sram findITerm A_CLK]
+  if {[$clock_pin getNet] ne "NULL"} {
+    error "SRAM clock: [$sram getName]/A_CLK is still on the builder's tree"
+  }
+  set frontier {}
+  foreach term [$sram getITerms] {
+    if {[string match A_DOUT* [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} {
+      lappend frontier [$term getNet]
+      break
+    }
+  }
+  set register "NULL"
+  for {set depth 0} {$depth < 8 && $register eq "NULL" && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach term [$net getITerms] {
+        set cell [$term getInst]
+        if {![$term isInputSignal] || $cell eq $sram} continue
+        if {[$cell findITerm CLK] ne "NULL"} {
+          set register $cell
+          break
+        }
+        foreach output [$cell getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+      if {$register ne "NULL"} break
+    }
+    set frontier $next
+  }
+  if {$register eq "NULL"} {
+    error "SRAM clock: no register captures the read data of [$sram getName]"
+  }
+  set leaf_net [[$register findITerm CLK] getNet]
+  set source $leaf_net
+  foreach term [$leaf_net getITerms] {
+    if {[$term isOutputSignal] && [string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+      set source [[[$term getInst] findITerm A] getNet]
+    }
+  }
+  lassign [$clock_pin getAvgXY] ok x y
+  set buffer [odb::dbInst_create [ord::get_db_block] $sram_master sram_clock_$sram_count]
+  $buffer setLocation $x [expr {$y - 20 * $sram_dbu}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source
+  set net [odb::dbNet_create [ord::get_db_block] sram_clock_${sram_count}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $clock_pin connect $net
+  puts "SRAM clock: [$sram getName] beside the leaf of [$register getName]"
+  incr sram_count
+}
+
 # LANE CLOCK TRUNK
 # pre_cts.tcl took the lanes' clock pins off the builder's tree. They are
 # joined here to a trunk of their own: a buffer beside the clock port, one

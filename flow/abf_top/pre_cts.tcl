@@ -21,3 +21,23 @@ if {$taken != 4} {
   error "pre_cts: found $taken lanes, expected 4"
 }
 puts "lane clock: the clock pins of $taken lanes are taken off the tree builder's sinks"
+
+# SRAM CLOCK PINS
+# The builder puts the SRAMs on a macro tree of their own, which clocked them
+# up to 0.18 ns after the registers that capture their read data, the worst
+# setup paths of the seventh placement. Their clock pins leave the builder's
+# sinks here, and post_cts.tcl hangs each beside its read register's leaf.
+set sram_pins 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm A_CLK]
+  if {[$pin getNet] eq "NULL"} {
+    error "pre_cts: [$inst getName]/A_CLK is not connected"
+  }
+  $pin disconnect
+  incr sram_pins
+}
+if {$sram_pins != 4} {
+  error "pre_cts: found $sram_pins SRAM clock pins, expected 4"
+}
+puts "SRAM clock: the clock pins of $sram_pins SRAMs are taken off the tree builder's sinks"
