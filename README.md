@@ -15,7 +15,7 @@ output and the register port.
 **Not signed off.** The function is closed. The lane is routed and has had a
 whole sign-off run, which fails on timing and transitions only. The top is
 placed within 5% of the period, has its clock tree and routes globally
-without overflow. It has no detailed routing, GDS or sign-off run yet. Figures below are from commit `e3a2daa` and earlier, each naming
+without overflow. It has no detailed routing, GDS or sign-off run yet. Figures below are from commit `06b611a` and earlier, each naming
 the run and commit that made it.
 
 **RTL freeze** is declared at commit `3d26a08`. Its RTL is
@@ -66,8 +66,9 @@ Open, each with its figure in `signoff/pending`:
   a flat 5.1 ns of insertion and 0.6 ns of skew (seventh placement's tree).
   The deepest branches are the engines' two levels of gating under a root
   tree that crosses the die from the north edge.
-- After the tree the top misses setup by 0.575 ns (85 endpoints, bank B's
-  read register behind a late SRAM clock) and hold by 0.19 ns with margin.
+- After the tree the top misses setup by 0.264 ns (16 endpoints, with each
+  SRAM clocked beside its read register, `06b611a`) and hold by 0.14 ns
+  with margin; at global route of the earlier tree, -0.835 ns.
 - The top's global routing ends without overflow (seventh placement, once
   the tree builder's own rule is dropped from its root nets), but the top
   has no detailed routing, GDS or sign-off run yet, so flat timing cannot
