@@ -96,7 +96,10 @@ stage took 107 minutes, most of it in the setup repair.
 Detailed routing started on this database at ``3d26a08`` (24 iterations at
 most, two antenna rounds), run as ORFS targets on the stage's results,
 because ``make`` would have synthesized the top again after the freeze
-commit's comment change. Its results are not part of this record.
+commit's comment change. On 12 threads its first iterations left 50,099
+violations (iteration 0, about 35 minutes after pin access) and 10,126
+(iteration 1); it had not ended when this record was written, so there is no
+routed database, GDS or sign-off run of the top yet.
 
 SRAM clocks in the flow
 -----------------------
