@@ -58,8 +58,3 @@ puts "lane antennas: $count diodes"
 global_connect
 detailed_placement
 check_placement -verbose
-
-# REPAIR EFFORT
-# Repair after global routing is slow, so only the worst 5% of the failing
-# endpoints are worked on there. The tree stage has repaired the rest.
-set ::env(TNS_END_PERCENT) 5
