@@ -58,13 +58,13 @@ $(TOP_STAMPS)/floorplan: FORCE
 $(TOP_STAMPS)/place: FORCE
 	@$(STAMP) $@ flow/abf_top/place.mk flow/abf_top/scan_stitch.tcl flow/abf_top/pins.tcl flow/abf_top/post_resize.tcl
 
-# The lane's ports decide synthesis, its footprint and pins the floorplan, and
-# its timing views only the tree and what follows. A top placed against the placed
-# lane's abstract can thus take the routed lane's views from the tree onward.
-$(TOP_STAMPS)/lane-pins: FORCE | $(TOP_LANE_VIEWS)/abf_lane.lef
+# The lane's ports decide synthesis, and its LEF the floorplan: the database
+# keeps the lane's abstract from the floorplan on, so its obstructions decide
+# routing as much as its pins decide placement. A lane whose LEF changes in
+# any way therefore places the top again. Its timing views enter at the tree.
+$(TOP_STAMPS)/lane-lef: FORCE | $(TOP_LANE_VIEWS)/abf_lane.lef
 	@mkdir -p $(TOP_STAMPS)
-	@sed '/^  OBS/,/^  END$$/d' $(TOP_LANE_VIEWS)/abf_lane.lef > $(TOP_WORK)/lane_pins.lef
-	@$(STAMP) $@ $(TOP_WORK)/lane_pins.lef
+	@$(STAMP) $@ $(TOP_LANE_VIEWS)/abf_lane.lef
 
 # The tree stage reads the mode's constraints again, so a change to them
 # re-times the top from the tree onward.
@@ -103,7 +103,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth $(PLATFORM_DONE) | $(TOP_LANE_VI
 
 # Floorplan: size the die from the lane and the netlist, swap the top's flops for scan flops,
 # place lanes, SRAMs and keep-outs, then build the grid.
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan $(TOP_STAMPS)/lane-pins
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan $(TOP_STAMPS)/lane-lef
 	$(TOP_ORFS) clean_floorplan
 	$(TOP_PYTHON) flow/abf_top/floorplan.py size --input $(TOP_RESULTS)/1_synth.odb \
 	  --out $(TOP_RESULTS)/floorplan_size.txt
