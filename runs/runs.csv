@@ -29,3 +29,9 @@ abf_lane,lane_third_pass,d6055bd,signoff,-0.349,-12.46,0.064,,0,
 abf_top,top_seventh_placement,27dab02,place,-0.19,-1.03,-0.26,,,
 abf_top,top_seventh_tree_route,21fc508,cts,-0.575,-13.6,-0.193,,,
 abf_top,top_seventh_tree_route,57bcd7b,grt,-0.835,-434.5,0.05,0 gcells,,
+abf_top,top_first_route,fba4a54,place,-2.181,-31.7,,,,
+abf_top,top_first_route,fba4a54,cts,-0.146,-0.4,-0.086,,,
+abf_top,top_first_route,fba4a54,grt,,,,0 gcells,,
+abf_top,top_first_route,fba4a54,route,,,,,0,
+abf_top,top_first_route,fba4a54,signoff,-2.907,-1130,-2.636,,1,2514958
+abf_lane,lane_clean_rebuild,fba4a54,signoff,-0.349,-12.46,0.064,,0,

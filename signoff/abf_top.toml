@@ -57,3 +57,68 @@ ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_in[19]", "scan_in[20
          "scan_out[16]", "scan_out[17]", "scan_out[18]", "scan_out[19]", "scan_out[20]", "scan_out[21]", "scan_out[22]", "scan_out[23]"]
 stage = "layout"
 reason = "the flow swaps the top's own flops for scan flops at the floorplan and stitches its eight chains by location after global placement; the RTL declares these ports and ties their outputs low, while bits 15 to 0 are the lanes' chains, wired in the RTL"
+
+# CROSSINGS
+# The schemes of the specification's section "Clocks and resets". The resets'
+# entries are for the functional mode: in test mode scan_mode bypasses every
+# reset synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.write_gray", "u_input_fifo.write_pointer[3]", "u_input_fifo.read_gray", "u_input_fifo.read_pointer[3]"]
+reason = "the input FIFO's Gray-coded pointers, each through a two-flop synchronizer; bit 3 of a binary pointer equals bit 3 of its Gray code, so synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.core_request", "u_reg_port.core_ack"]
+reason = "the register port's four-phase request and acknowledge, each a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_running", "u_fabric_reset_sync.sync_out"]
+reason = "each side of the input FIFO tells the other that it is out of reset, a level that stays high until that side's next reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_fabric_n"]
+to = ["u_fabric_reset_sync.stage1"]
+modes = ["func"]
+reason = "the fabric reset read as a level in clk_fabric behind the core reset, so that the core side learns when the write side runs"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_fabric_core_reset.stage1", "u_fabric_core_reset.stage2", "u_reg_core_reset.stage1", "u_reg_core_reset.stage2"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through a synchronizer in each of the three domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+to = ["u_fabric_reset.stage1", "u_fabric_reset.stage2"]
+modes = ["func"]
+reason = "the fabric reset asserts asynchronously and is released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset.stage1", "u_reg_reset.stage2"]
+modes = ["func"]
+reason = "the register reset asserts asynchronously and is released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_input_fifo.storage"]
+to = ["u_input_fifo.read_beat"]
+reason = "FIFO words, read only at addresses that the synchronized write pointer shows written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.address_seen", "u_reg_port.write_seen", "u_reg_port.write_data_seen"]
+to = ["u_reg_port.access_address", "u_reg_port.access_write", "u_reg_port.access_write_data"]
+reason = "the register access, frozen in clk_reg from the request until the port is idle again, and taken in clk_core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_data_held"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data, held in clk_core while the acknowledge is high and taken in clk_reg on the synchronized acknowledge"
