@@ -10,17 +10,19 @@ long-life grade. There are two levels: `abf_lane`, hardened once and placed
 four times, and `abf_top` with the solver, the snapshot input, the moment
 output and the register port.
 
-<img src="runs/abf_top_place.png" width="360" alt="abf_top, sixth placement, lanes as abstracts at the corners">
+<img src="runs/abf_top_layout.png" width="360" alt="abf_top, first routed pass, lanes as abstracts at the corners">
 
-**Not signed off.** The function is closed. The lane is routed and has had a
-whole sign-off run, which fails on timing and transitions only. The top is
-placed within 5% of the period, has its clock tree and routes globally
-without overflow. It has no detailed routing, GDS or sign-off run yet. Figures below are from commit `06b611a` and earlier, each naming
-the run and commit that made it.
+**Not signed off.** The function is closed. Both levels are routed to GDS and
+have had a whole sign-off run in both modes. The lane fails on timing, clock
+slew and SRAM input transitions only. The routed top passes LVS, routing,
+antenna, IR and power, has one DRC marker, and misses timing by far: its
+clock tree reaches 8.1 ns of insertion and 3.3 ns of skew flat, against 5.1
+and 0.6 ns. The figures below come from the clean rebuild at `fba4a54` (top
+first routed pass, lane rebuild) unless a row names another run and commit.
 
 **RTL freeze** is declared at commit `3d26a08`. Its RTL is
 that of `9080af4` (one factor register per scaling
-multiplier), which the top's seventh placement was built from, and differs
+multiplier), which the routed top was built from, and differs
 from it only in two comments. Later RTL changes need a reason from a report,
 a review or a failing test. Die areas at the freeze: lane 1075.20 x 1073.52
 um (1.154 mm2), top 3354.72 x 2795.40 um (9.378 mm2).
@@ -29,19 +31,20 @@ um (1.154 mm2), top 3354.72 x 2795.40 um (9.378 mm2).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| throughput | at most 1,024 core cycles a gate and face | 868 | CI, sign-off bench, `84858c6` |
-| testbench | every run passes | 17 of 17 items (top), 15 of 15 (lane); `tests/run_bench.sh` 13 of 13 | CI, `84858c6`; RTL freeze commit |
+| throughput | at most 1,024 core cycles a gate and face | 868 | CI and sign-off bench, `fba4a54` |
+| testbench | every run passes | 17 of 17 items (top), 15 of 15 (lane); `tests/run_bench.sh` 13 of 13 | whole sign-off runs, `fba4a54`; RTL freeze commit |
 | coverage | 90% of lines and branches | top 99.75% lines, 99.39% branches; lane 99.47%, 99.40% | CI, `84858c6`; lane, sign-off at `82de2a8` |
-| mutants | 85% of 30, 70% of 20 in control | top 90% (27 of 30), 95%; lane 86.7% (26 of 30), 95% | sign-off `--only mutants` at `82de2a8` with the testbench of the next commit |
-| core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | -0.349 ns setup at slow (-0.250 ns in shift), hold +0.064 ns, routed | lane third pass, sign-off, RTL `dcd7f34`, flow `d6055bd` |
-| core clock, top | as above, placed within 5% (-0.36 ns) | -0.19 ns at placement (9 endpoints); after the fifth placement's tree -0.507 ns in the flow, -0.76 ns at slow alone, hold +0.05 ns | top seventh placement, `27dab02`; fifth, `3250928` |
-| size | about 79,000 cells in all | 26,845 a lane, 133,492 instances in the top | synthesis, `dcd7f34` and `191d954` |
-| lane die | near-square at 56% starting utilization | 1075.20 x 1073.52 um (1.154 mm2) | lane second pass |
-| top die | 1.2:1 | 3354.72 x 2795.40 um (9.378 mm2), 46.4% starting utilization | top seventh placement |
-| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.66 ns, 2.29 ns at slow (sign-off); top's tree: own registers 5.18 to 6.82 ns, lanes' registers about 5.7 to 6.0 ns (placement parasitics) | lane third pass; top seventh placement's tree, `21fc508` |
-| clock transition | 0.4 ns (150 ps at typical at register pins in sign-off) | lane 267 ps at typical on 49 pins | lane third pass, sign-off |
-| static IR drop | lane 1.5% | 0.073% | lane third pass, sign-off |
-| DRC, LVS | clean | lane clean | lane third pass, sign-off |
+| mutants | 85% of 30, 70% of 20 in control | both levels pass | whole sign-off runs, `fba4a54` |
+| core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | -0.349 ns setup at slow (-0.250 ns in shift), hold +0.064 ns | lane rebuild, sign-off, `fba4a54` |
+| core clock, top | as above, placed within 5% (-0.36 ns) | routed: setup -2.907 ns, hold -2.636 ns at slow; after the tree -0.146 ns in the flow; placed -0.19 ns | top first routed pass, sign-off, `fba4a54`; seventh placement, `27dab02` |
+| size | about 79,000 cells in all | 26,845 a lane, 133,836 in the top | sign-off, `fba4a54` |
+| lane die | near-square at 56% starting utilization | 1075.20 x 1073.52 um (1.154 mm2) | lane rebuild |
+| top die | 1.2:1 | 3354.72 x 2795.40 um (9.378 mm2), 46.4% starting utilization | top first routed pass |
+| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | flat 3.294 ns, 8.110 ns at slow; lane alone 0.66 ns, 2.29 ns | flat timing check, top first routed pass; lane rebuild, sign-off |
+| clock transition | 0.4 ns (150 ps at typical at register pins in sign-off) | flat: 362 of 64,125 clock pins over 0.4 ns at slow (worst 2.47 ns); lane 267 ps at typical on 49 pins | flat timing check; lane rebuild, sign-off |
+| static IR drop | 1.5% | top 0.21% (VDD), lane 0.073% | sign-off, `fba4a54` |
+| power | | 172.3 mW at typical on the workload, lanes included | top first routed pass, sign-off |
+| DRC, LVS | clean | lane clean; top LVS clean, one M4.b marker on the south edge | sign-off, `fba4a54` |
 
 `SOLVER_MACS` is 2. With one MAC the solver misses the throughput, and the
 solver alone still synthesizes to about 69,000 cells, so no setting comes
@@ -51,32 +54,35 @@ near 79,000 cells while the throughput holds.
 
 Closed: the specification and reference model, the RTL of both levels
 bit-exact against the model, the testbench with coverage and mutants in CI,
-the throughput, the constraints by mode, both floorplans, the lane through
-GDS with clean DRC, LVS, antenna and IR, and the project's own checks (flat
-timing, grid current density, scan flush of both levels, four-state reset,
-clock and floorplan checks), each with a failing self-test.
+the throughput, the constraints by mode, both floorplans, both levels through
+GDS with a whole sign-off run, the lane with clean DRC, LVS, antenna and IR,
+the top with clean LVS, routing, antenna and IR and its crossings listed, and
+the project's own checks (flat timing, grid current density, scan flush of
+both levels, four-state reset, clock and floorplan checks), each with a
+failing self-test.
 
 Open, each with its figure in `signoff/pending`:
+- The top's clock tree. Flat, `clk_core` reaches 8.1 ns of insertion and
+  3.3 ns of skew at slow (limits 5.1 and 0.6 ns), and 362 clock pins are
+  over 0.4 ns. The engines' clock gates (`sg13g2_slgcp_1`) drove 0.21 pF
+  of routed wire to their branch roots. The flow now moves each gate to the
+  centre of what it clocks (`pre_cts.tcl`); that top is not yet signed off.
+- The top's timing: setup -2.907 ns and hold -2.636 ns at slow, mostly from
+  that skew, with 1,274 slew violations; global routing repairs nothing, and
+  the routed top has no repair on extracted wires yet.
+- The top's database holds the placed lane's abstract, whose obstructions
+  differ slightly from the routed lane's (sign-off's macros check), and one
+  M4.b spacing marker on the south edge.
 - The lane misses setup at slow by 0.349 ns (0.250 ns in shift), mostly
   through clock skew from tree nets that detour round the SRAM strips, and
-  43 SRAM inputs exceed their transition limit (lane third pass, routed
-  from the committed scripts).
-- The top's clock tree is too deep and too wide: its own registers are
-  clocked at 5.18 to 6.82 ns and the lanes' at about 5.7 to 6.0 ns, against
-  a flat 5.1 ns of insertion and 0.6 ns of skew (seventh placement's tree).
-  The deepest branches are the engines' two levels of gating under a root
-  tree that crosses the die from the north edge.
-- After the tree the top misses setup by 0.264 ns (16 endpoints, with each
-  SRAM clocked beside its read register, `06b611a`) and hold by 0.14 ns
-  with margin; at global route of the earlier tree, -0.835 ns.
-- The top's global routing ends without overflow (seventh placement, once
-  the tree builder's own rule is dropped from its root nets), but the top
-  has no detailed routing, GDS or sign-off run yet, so flat timing cannot
-  run.
+  43 SRAM inputs exceed their transition limit.
 - The top is 3.5 times its planned cells, almost all in the solver, whose
   factor and vectors sit in registers to meet the cycle budget.
-- The grid current check fails on six TopVia1 rows of the lane that it cannot
-  match to a via; every segment it judges is within 70%.
+- The grid current check fails on via rows that it cannot match to a via
+  (7 TopVia1 and 317 Via4 rows at the top, 6 TopVia1 rows in the lane);
+  every segment it judges is within 70% (worst 47.3%).
+- A stricter copy of the kit's antenna deck finds five gates of the top over
+  a ratio of 200 (worst 333.9), which sign-off's antenna check does not see.
 
 ## Building and testing
 
