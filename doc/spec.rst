@@ -458,10 +458,6 @@ Clock tree
   sinks, the Liberty fanout limit.
 - Each SRAM's clock pin leaves the builder's macro tree and hangs on a
   buffer beside the leaf buffer of the register that captures its read data.
-- Each clock gate stands at the centre of the registers and gates that it
-  clocks, where the builder puts the root of its branch, because the kit's
-  only gating cell, ``sg13g2_slgcp_1``, is too weak to drive a long wire to
-  that root.
 
 Ports
 ~~~~~

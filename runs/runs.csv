@@ -35,3 +35,8 @@ abf_top,top_first_route,fba4a54,grt,,,,0 gcells,,
 abf_top,top_first_route,fba4a54,route,,,,,0,
 abf_top,top_first_route,fba4a54,signoff,-2.907,-1130,-2.636,,1,2514958
 abf_lane,lane_clean_rebuild,fba4a54,signoff,-0.349,-12.46,0.064,,0,
+abf_top,top_second_route,b9e7241,place,-0.424,-5.6,,,,
+abf_top,top_second_route,b9e7241,cts,-0.286,-1.3,0.032,,,
+abf_top,top_second_route,b9e7241,grt,,,,0 gcells,,
+abf_top,top_second_route,b9e7241,route,,,,,0,
+abf_top,top_second_route,b9e7241,signoff,-3.362,-1566,-2.609,,,

@@ -159,14 +159,72 @@ Own checks on this layout
   worst at 333.9 at (2268.4, 975.9) and one at 232.3. Sign-off's antenna
   check passes; these gates are listed as a weakness and not yet mended.
 
+Second routed pass: clock gates moved
+-------------------------------------
+
+A second pass (flow of ``b9e7241``: ``make top-final`` from the floorplan)
+moved each of the 335 clock gates to the mean position of what it clocks
+before the tree was built (86 mm of moves in all), and was meant to take
+the routed lane's LEF at the floorplan. It was judged with flat timing and
+with ``signoff run --only placement,macros,routing,antenna,parasitics,
+corners,slack,clocks,electrical,lvs,crossings``; DRC, power and the
+function checks were not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - Second pass
+   * - placement repair (flow)
+     - -2.18 ns (placed lane's views)
+     - -0.42 ns, ``u_newton/u_refine``
+   * - tree stage: top sinks earliest, mean, latest (placement parasitics)
+     - 4.75, 5.31, 6.38 ns
+     - 5.21, 6.01, 7.02 ns
+   * - tree stage: hold buffers, setup after repair
+     - 15, -0.146 ns
+     - 5,050, -0.286 ns
+   * - detailed routing, antenna rounds
+     - 0 violations; 127 and 3 diodes
+     - 0 violations; 111 and 18 diodes
+   * - setup, hold at slow (sign-off)
+     - -2.907 ns (2,710), -2.636 ns
+     - -3.362 ns (3,590), -2.609 ns
+   * - flat skew, insertion at slow
+     - 3.294 ns, 8.110 ns
+     - 3.436 ns, 8.824 ns
+   * - clock pins over 0.4 ns at slow (flat)
+     - 362
+     - 393, worst 2.56 ns at a builder root
+   * - slew violations at slow (sign-off)
+     - 1,274
+     - 1,465
+   * - routing, antenna, LVS, crossings
+     - pass
+     - pass
+   * - macros
+     - lane obstructions differ
+     - lane obstructions differ
+
+The move made the tree later and wider. The builder does not put a
+branch's root at the mean of its sinks: on the routed second pass the gate
+of engine 1's ``u_factor_im`` stands at (2017.9, 601.0) um and its root at
+(2048.6, 1077.3) um, and the net between them was routed 1,729 um long, since
+the tree's nets are held to Metal4 and Metal5. The macros check failed
+again because the lane's LEF enters the top's database at synthesis
+(``1_synth.odb``), which the second pass did not rerun.
+
 What it decided
 ---------------
 
-- The database keeps the lane abstract that the floorplan read, so a top
-  placed against the placed lane's abstract is routed against its
-  obstructions, and sign-off's macros check finds them different from the
-  routed lane's. The floorplan stamp now hashes the lane's whole LEF, and
-  the top is placed against the routed lane's (``top.mk``).
-- Each clock gate moves to the centre of what it clocks before the tree is
-  built, deepest gates first (``pre_cts.tcl``); on this placement that moved
-  335 gates 85 mm in all, and legalizing moved cells by at most 77 um.
+- The lane's whole LEF is now stamped at the top's synthesis, so that a
+  changed abstract builds the top again from there (``top.mk``). Not yet
+  run.
+- The clock gates stay where placement puts them (the move is taken out of
+  ``pre_cts.tcl``); the committed flow is the first pass's with the LEF
+  stamp. A gate belongs beside the root that the builder gives its branch,
+  which is known only after the tree, and the gate's branch nets need the
+  lower metals too; neither is tried yet.
+- The routed top needs repair on extracted wires (slew, capacitance, hold),
+  as the lane has, before its timing says much beyond the clock tree.

@@ -58,10 +58,11 @@ $(TOP_STAMPS)/floorplan: FORCE
 $(TOP_STAMPS)/place: FORCE
 	@$(STAMP) $@ flow/abf_top/place.mk flow/abf_top/scan_stitch.tcl flow/abf_top/pins.tcl flow/abf_top/post_resize.tcl
 
-# The lane's ports decide synthesis, and its LEF the floorplan: the database
-# keeps the lane's abstract from the floorplan on, so its obstructions decide
-# routing as much as its pins decide placement. A lane whose LEF changes in
-# any way therefore places the top again. Its timing views enter at the tree.
+# The lane's LEF enters the top's database at synthesis (1_synth.odb), and
+# the database keeps that abstract through every later stage, so its
+# obstructions decide routing as much as its pins decide placement. A lane
+# whose LEF changes in any way therefore builds the top again from synthesis.
+# Its timing views enter at the tree.
 $(TOP_STAMPS)/lane-lef: FORCE | $(TOP_LANE_VIEWS)/abf_lane.lef
 	@mkdir -p $(TOP_STAMPS)
 	@$(STAMP) $@ $(TOP_LANE_VIEWS)/abf_lane.lef
@@ -96,14 +97,14 @@ define copy_lane_views
 	cp $(TOP_LANE_VIEWS)/abf_lane.lef $(TOP_LANE_VIEWS)/abf_lane_*.lib $(wildcard $(TOP_LANE_VIEWS)/abf_lane.gds) $(TOP_LANE_COPY)/
 endef
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth $(PLATFORM_DONE) | $(TOP_LANE_VIEWS)/abf_lane.lef
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth $(TOP_STAMPS)/lane-lef $(PLATFORM_DONE) | $(TOP_LANE_VIEWS)/abf_lane.lef
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(copy_lane_views)
 
 # Floorplan: size the die from the lane and the netlist, swap the top's flops for scan flops,
 # place lanes, SRAMs and keep-outs, then build the grid.
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan $(TOP_STAMPS)/lane-lef
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan
 	$(TOP_ORFS) clean_floorplan
 	$(TOP_PYTHON) flow/abf_top/floorplan.py size --input $(TOP_RESULTS)/1_synth.odb \
 	  --out $(TOP_RESULTS)/floorplan_size.txt

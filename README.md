@@ -64,15 +64,18 @@ failing self-test.
 Open, each with its figure in `signoff/pending`:
 - The top's clock tree. Flat, `clk_core` reaches 8.1 ns of insertion and
   3.3 ns of skew at slow (limits 5.1 and 0.6 ns), and 362 clock pins are
-  over 0.4 ns. The engines' clock gates (`sg13g2_slgcp_1`) drove 0.21 pF
-  of routed wire to their branch roots. The flow now moves each gate to the
-  centre of what it clocks (`pre_cts.tcl`); that top is not yet signed off.
+  over 0.4 ns. The clock gates (`sg13g2_slgcp_1`) drive up to 0.21 pF of
+  routed wire to the roots that the tree builder gives their branches, and
+  the tree's nets, held to Metal4 and Metal5, detour. Moving each gate to
+  the mean of its sinks before the tree made it worse (second routed pass,
+  `b9e7241`) and was taken out again.
 - The top's timing: setup -2.907 ns and hold -2.636 ns at slow, mostly from
   that skew, with 1,274 slew violations; global routing repairs nothing, and
   the routed top has no repair on extracted wires yet.
 - The top's database holds the placed lane's abstract, whose obstructions
-  differ slightly from the routed lane's (sign-off's macros check), and one
-  M4.b spacing marker on the south edge.
+  differ slightly from the routed lane's (sign-off's macros check): it
+  enters at the top's synthesis, which is now stamped with the lane's LEF
+  but not yet rerun. One M4.b spacing marker sits on the south edge.
 - The lane misses setup at slow by 0.349 ns (0.250 ns in shift), mostly
   through clock skew from tree nets that detour round the SRAM strips, and
   43 SRAM inputs exceed their transition limit.
