@@ -64,3 +64,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_gate"
 max = 1024
+
+[[goal]]
+figure = "die_area_um2"
+max = 7400000
