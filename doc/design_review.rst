@@ -12,7 +12,10 @@ plan gave the rows marked R2. The changes that followed (flop-to-flop links,
 per-parity credits, the fabric reset that keeps the FIFO, the weight
 exponents and the register map) were reviewed in the same way by a reviewer
 who had only the statement of work and the specification, and gave the rows
-marked R3.
+marked R3. The solver's revision after the first full pass (the factor formed
+in place in its bank) was reviewed in the same way, against the budgets, with
+the statement of work, the revision and the solver and arithmetic pages, and
+gave the rows marked R4.
 
 The covering tests are the bench runs of the verification page (shown as
 ``test=NAME``) and runs of the flow. A status stays pending until the test or
@@ -229,3 +232,68 @@ run has given a result. The results are from the testbench at commit
      - Stated in the interface page (the solve uses the old ``DELTA`` and is not stopped by ``HOLD``).
      - none
      - stated, not yet tested
+   * - R4-1
+     - Taking only the factor out of the engine leaves about 4,900 flops. With
+       about 500 of them in a MAC of about 7,000 cells, the flops, one read
+       port, the shifters and the rounding and exponent logic come to about
+       13,100 cells before any sequencer or bank address, so the engine cannot
+       reach 12,000.
+     - serious
+     - The engine's share is set from a flop inventory of the revised
+       schedule, about 3,900 flops and about 13,000 cells with its MAC. The
+       column queue, the beam slots and the values that travelled beside the
+       pipeline wait in place in the slot or in the vector registers. The top
+       keeps its ceiling of 38,000 cells, and 57,000 is the hard limit.
+     - cell table by unit in the specification, sign-off's size item
+     - open: inventory written; the first pass has 39,573 cells an engine
+       without its MAC, and the solver RTL is not yet reworked
+   * - R4-2
+     - The covariance record fills the slot as the upper triangle row by row,
+       so a factor formed in place there has its columns contiguous and its
+       rows spread. ``l[7][0]`` to ``l[7][5]`` sit in six different words, so
+       a six-term dot product takes six reads instead of three, and the
+       Cholesky needs about 127 port cycles a face instead of 96.
+     - serious
+     - The intake writes entry (k, i) into row i of a lower-triangle layout
+       with masked half-word writes (36 a record), each row starting on a word
+       (20 words a slot). Row j+1 is loaded into the second row register
+       while column j runs, and the column stream reads a word as soon as its
+       older entries are written.
+     - schedule count of the model with the bank port, worst case over the
+       other lane's intake and the other face's record; the solver unit
+       testbench's measured cycles
+     - model: 508 cycles worst case against 512; testbench pending the
+       reworked RTL
+   * - R4-3
+     - When face 0's solve ends, bank A must hold two 18-word slots, face 0's
+       16 weight words and a 16-word steering copy for face 2, which is 68 of
+       64 words. The copy waits for the record, the record waits for lane 0's
+       ``rx_`` (up to 88 cycles behind a snapshot record, 264 in the
+       steering-update case), and face 2's solve ends near cycle 570.
+     - serious
+     - The steering vectors go from the steering memory straight into the
+       engine's vector registers. The bank has no vector area. Each face's
+       weights are written in block form into its own slot once the back
+       solve has read the last factor column, so a waiting record never holds
+       the other slot.
+     - a bench case with the input at full rate and lane 0's ``rx_`` busy
+       with a snapshot record when face 0's weights are ready, face 2's solve
+       measured against 512 cycles
+     - model: the other face's record anywhere in the solve costs at most the
+       worst case above; bench case not yet written
+   * - R4-4
+     - A dual norm or dual scaling step reads two vector elements, and each
+       back row starts by reading its own term beside a product term. With
+       one element a read the norm, scaling and back solve take 208 cycles
+       instead of 160, and the count leaves 92 cycles for eight pivot
+       recurrences of about 18 cycles each.
+     - serious
+     - Each vector register entry holds an element pair (2k and 2k+1 of one
+       beam), so one read serves two MAC steps or a dual norm step. The own
+       term of a solve row is read ahead into an own-term register in a cycle
+       that leaves the port free.
+     - schedule count of the model with the vector read port; the solver
+       unit testbench's measured cycles
+     - model: 304 port reads a face, and without the own-term register the
+       face takes 497 cycles alone instead of 483; testbench pending the
+       reworked RTL

@@ -86,8 +86,8 @@ Cycle budget
      - 512
    * - solver, one MAC
      - schedule below, two faces on each MAC
-     - 372 plus bubbles, at most 512
-     - none for the pair
+     - 328 MAC steps plus bubbles, at most 508
+     - 8 for the pair
    * - beam
      - 4 beams x 8 channels x 16 pulses
      - 512
@@ -178,85 +178,365 @@ entries, two to a word, which fills its 64 words. Bank A serves lanes 0 and
 2, and bank B lanes 1 and 3. The input is gate-major, so the faces of one
 gate finish their covariance in face order about 90 cycles apart (64 beats at
 100 MHz). With this pairing two neighbouring faces never wait for the same
-bank.
+bank. At ``SOLVER_MACS`` = 2 each bank has its own engine. At 1 the single
+engine serves both banks. Only these two values are built. One pipelined
+Newton unit, shared by the engines, gives both the reciprocal square root
+and the reciprocal.
 
-Each bank holds an 18-word intake slot for each of its two lanes (36 entries,
-two to a word) and a 16-word vector area for the four beams, 52 of its 64
-words. The engine reads the covariance from the slot once and keeps the
-factor and the solve vectors with their exponents in its own registers, since
-a single-port bank could not serve the operands of one MAC a cycle. The final
-weights go to the vector area, from which the weight record is read. One
-pipelined Newton unit, shared by both banks, gives both the reciprocal square
-root and the reciprocal. At
-``SOLVER_MACS`` = 2 each bank has its own complex MAC. At 1 the single MAC
-serves both banks. Only these two values are built.
+Each engine has one complex MAC, one scaler (two 16-bit real multipliers
+that scale a complex value by a real factor) and one finish path. The finish
+path takes one result a cycle, from the accumulator or from the scaler, and
+does every rounding, normalization, exponent and block-form step of the
+arithmetic page. A result that leaves it is written to its home, which is
+the slot in the bank or the engine's vector registers.
 
-The work for one face, in issue cycles of one MAC, is below. A dual step
-issues two real-by-complex products or two squared magnitudes in one cycle.
+Bank layout
+~~~~~~~~~~~
+
+Each lane of a bank owns a slot of 20 words, at word 0 for lanes 0 and 1 and
+at word 32 for lanes 2 and 3. The slot holds the lower triangle row by row,
+and every row starts on a word, so positions 2m and 2m+1 of a row share word
+m. Row i starts at word 0, 1, 2, 4, 6, 9, 12 and 16 for i = 0 to 7. The
+intake writes entry (k, i) of the covariance record, for k <= i, into row i
+at position k with a masked half-word write, so a record takes 36 writes.
+The low half of a word is the even position.
+
+The factor is formed in place. The column sum of entry (i, j) waits in its
+own position as ``c1`` until ``rho[j]`` is known, and the scaled ``l[i][j]``
+then replaces it. The diagonal position keeps ``A[j][j]``. Once the back
+solve has read column 0, the slot is free, and the engine writes the final
+weights into words 0 to 15 of the same slot in block form, beam b in words
+4b to 4b + 3. The weight record is read from there. The slot stays taken
+until the record's last beat is read, which is before the lane can send its
+next covariance record, so the other slot of the bank is never held up by a
+waiting weight record. Words 20 to 31 and 52 to 63 are not used.
+
+Where each value lives
+~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
-     - Operations
-     - Issue cycles
-   * - Cholesky dot products
-     - 56 complex MACs
-     - 56
-   * - Cholesky diagonal sums
-     - 28 squared magnitudes, dual
-     - 14
-   * - column scaling by the reciprocal square root
-     - 28 real-by-complex, dual
-     - 14
-   * - forward solve, four beams interleaved
-     - 112 complex MACs and 32 scalings, dual
-     - 128
-   * - squared norm of each beam
-     - 32 squared magnitudes, dual
-     - 16
-   * - scaling by the reciprocal of the norm
-     - 32 real-by-complex, dual
-     - 16
-   * - back solve, four beams interleaved
-     - 112 complex MACs and 32 scalings, dual
-     - 128
-   * - total
-     - 
-     - 372
+   * - Value
+     - Home
+     - Read by
+   * - covariance, then ``c1`` and the factor
+     - slot, in place
+     - row registers, column stream, scaler
+   * - pivot row ``j`` and the next one, later factor columns
+     - two row registers of the engine
+     - MAC
+   * - ``a``, then ``y``, ``z`` and ``w`` with their exponents
+     - vector registers of the engine, element pairs
+     - vector read port
+   * - forward and back sums before scaling
+     - their own element in the vector registers
+     - vector read port
+   * - ``rho``, ``q``, reciprocal of each norm
+     - engine registers
+     - scaler, finish path
+   * - final weights in block form
+     - slot, words 0 to 15
+     - weight record
 
-A MAC serves two faces in each gate time, so a face may take 512 cycles.
-That leaves 140 cycles of bubbles. They go to the eight pivot recurrences
-(the last diagonal sum of a column, the reciprocal square root and the
-pivot's own scaling, before the next column can start), to the phase changes,
-and to the first rows of each solve, where interleaving the four beams does
-not yet cover the latency of a row's result. On average a pivot recurrence
-with its share of the rest must fit in about 17 cycles. The reference model
-counts the schedule, bubbles included, and the budget holds while the count
-stays at or below 512.
+The vector registers hold 16 element pairs (elements 2k and 2k+1 of one
+beam, 64 bits) and an exponent of 12 bits for each element. They have one
+read port, which gives one pair with both exponents a cycle, and one write
+port from the finish path. The steering vectors are copied from the
+steering memory straight into them at the start of a solve, one pair a word,
+pair-major, so that every beam's first pair arrives in the first four reads.
 
-At ``SOLVER_MACS`` = 2 the two MACs finish all four faces within 1,024
-cycles, which is the gate rate. At ``SOLVER_MACS`` = 1 the four faces need up
-to 2,048 cycles, so the block runs at half the gate rate and the stores fill
+Schedule of one face
+~~~~~~~~~~~~~~~~~~~~
+
+The MAC runs tasks from two ordered lists. A task is one sum, and once it has
+started it keeps the MAC to its last step, since the accumulator is shared.
+Between tasks the Cholesky list goes first, and the solve list fills the
+cycles in which the next Cholesky task is not ready.
+
+- **Cholesky list.** For j = 0 to 7, the pivot sum of column j and then the
+  column sums of rows j+1 to 7.
+- **Solve list.** The forward rows 0 to 7 with the four beams of a row in
+  turn, the four norms, then the back rows 7 to 0 with the beams in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - First operand
+     - Second operand
+     - Steps
+   * - pivot sum of column j
+     - row register, two entries a step (dual squares)
+     - same entries
+     - max(1, ceil(j/2))
+   * - column sum (i, j)
+     - column stream, row i of the slot, one word for two steps
+     - row register (row j)
+     - max(1, j)
+   * - forward row i of one beam
+     - row register (row i)
+     - vector port, one pair for two steps
+     - max(1, i)
+   * - norm of one beam
+     - vector port, one pair a step (dual squares)
+     - same pair
+     - 4
+   * - back row i of one beam
+     - row register (column i)
+     - vector port, one pair for two steps
+     - max(1, 7 - i)
+
+The forward products run from ``k = i - 1`` down to 0, and the back products
+from ``k = i + 1`` up to 7. The column stream takes the words of row i in
+order, the word that holds the starting entry ``A[j][i]`` last, and takes a
+word that holds only the starting entry beside the last product word. The
+own term of a solve row (``a[b][i]`` or ``z[b][i]``) comes with the first
+pair where that pair holds it. Otherwise it is read ahead into the own-term
+register in a cycle that leaves the vector port free. No task has a step
+without a product, except a task that has no product at all.
+
+The scaler takes one value a cycle. It scales ``c1`` by ``rho[j]``, each
+forward and back sum by ``rho[i]``, each ``y`` by its beam's reciprocal, and,
+for the block form, each final weight by one with a shift of ``Eb - e``. It
+takes the factor entries of the oldest column first, then the forward and
+back sums in task order, then the ``z`` values by row from 7 down, then the
+final weights. A ``c1`` comes from the slot, except the entry ``(j+1, j)``,
+which waits in the pivot entry register because it is on the column
+recurrence. Every other input comes through the vector port.
+
+The scaler and the MAC share the finish path. A MAC sum reaches it 7 cycles
+after the last step's decision, and a scaled value 3 cycles after its
+decision, so the scaler does not issue into a cycle that a MAC sum has
+taken. The vector port goes to the MAC first, then to the scaler, then to
+the own-term register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency, from the decision
+     - Cycles
+   * - bank read to its word in the engine
+     - 3
+   * - last MAC step to the result at home
+     - 9
+   * - scaling to the result at home
+     - 5
+   * - last pivot step to ``rho``, Newton unit included
+     - 17
+   * - last norm step to the reciprocal
+     - 18
+
+Each new entry ``l[j+1][j]`` is written into the next row register as it
+leaves the finish path, and the pivot of column j+1 can start in the next
+cycle. The two row registers take turns. Row j+1 is loaded from the slot
+while column j runs, and in the back solve column i-1 is loaded while row i
+runs. A load starts once every task that reads the register's old row has
+issued its last step.
+
+Bank accesses for one face:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Words
+     - When
+   * - pivot rows into the row registers
+     - 20 reads
+     - row j+1 during column j, once ``l[j+1][j-1]`` is written
+   * - column stream
+     - 50 reads
+     - in task order, a word once its entries before column j are written
+   * - ``c1`` waiting in place
+     - 21 writes and 21 reads
+     - write from the finish path, read back when the scaler takes it (the
+       seven entries ``(j+1, j)`` wait in the pivot entry register instead)
+   * - factor entries
+     - 28 writes
+     - from the finish path
+   * - factor columns for the back solve
+     - 28 reads
+     - column i-1 during back row i
+   * - final weights in block form
+     - 32 half-word writes
+     - from the finish path, once a beam's last weight is known
+   * - intake of the bank's other lane
+     - 36 writes
+     - any time
+   * - weight record of the bank's other face
+     - 16 reads
+     - any time
+
+The engine therefore makes 200 accesses of its own in about 480 cycles, and
+the other lane and the other face add 52.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+A write from the finish path cannot wait, so it always takes the port.
+Otherwise the engine's read goes first, unless the intake or the weight
+record has waited 8 cycles, and these two take turns between themselves. The
+engine's reads are prefetches (row loads, the column stream and ``c1``), so
+a refused read delays no decision that is already made. The engine wants a
+read in about a third of its cycles, so the other requesters are mostly
+served without waiting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requester
+     - Longest wait in the model's worst case
+     - Bound
+   * - engine read
+     - 7 cycles
+     - 1 cycle after an overdue request, plus a run of engine writes
+   * - intake of the other lane
+     - 10 cycles
+     - 8 cycles plus the longest run of engine writes (21), 29 in all
+   * - weight record of the other face
+     - 9 cycles
+     - the same as the intake
+
+The intake holds one record word and writes its two entries, so a waiting
+intake stops only its own lane's ``tx_``. The weight record requests the bank
+only when its queue has room, so a lane that does not take its record never
+holds the bank.
+
+Cycle count
+~~~~~~~~~~~
+
+The reference model's schedule count (``model/abf_schedule.py``) runs the
+rules above cycle by cycle, with the bank port, the vector port, the finish
+path and the Newton unit as resources. It counts from the start of a solve
+to the last block-form write. The worst case is taken over the cycle at which
+the bank's other lane starts its intake (every second cycle of the solve),
+the start of the other face's weight record (none, or 0 to 56 cycles), with
+the other engine's steering copy ahead of this one (16 cycles) and one cycle
+of wait at the Newton unit on every request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - MAC steps
+     - Alone
+     - Worst case
+   * - normal solve
+     - 328
+     - 483
+     - 508 (intake from cycle 18, weight record from cycle 8)
+   * - failed pivot at column 7
+     -
+     - 353
+     - 394
+
+A face takes at most 508 cycles of its engine, against 512. The 155 cycles
+without a MAC step in the normal case are the column recurrence of the first
+columns, where about 26 cycles pass from one pivot to the next and little
+other work is ready, and the back rows 7 to 4, where each row waits about 18
+cycles for the row before it. At ``SOLVER_MACS`` = 2 an engine serves two
+faces a gate, 1,016 cycles against 1,024. At 1 it serves four, 2,032 cycles
+against 2,048, so the block runs at half the gate rate and the stores fill
 until the credits hold the input back.
 
-The engine overlaps the Cholesky with the forward solve and interleaves the
-beams. A solve takes 449 cycles from the last covariance beat to the weight
-record's status beat, in the solver's unit testbench on every case, and the
-testbench measures 868 core cycles a gate and face for the whole block.
+The count is tight, and the model gives the cost of each register that the
+schedule adds:
 
-The MAC is pipelined for the slow corner. The values read for a step are
-registered before its operands are formed, and the four real products are
-then summed over three stages: each product's rows to a sum and a carry row,
-the products of each part to another such pair, and one carry-propagate
-addition for each part. No stage holds more than a tree of 3:2 compressors or
-one 34-bit addition.
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Cycles alone
+   * - as specified
+     - 483
+   * - one row register instead of two
+     - 558
+   * - no pivot entry register
+     - 493
+   * - no own-term register (an extra step for the own term)
+     - 497
+
+A column queue in registers instead of ``c1`` in place gives 494, and a
+third row register 495, so neither is built.
+
+Engine flops
+~~~~~~~~~~~~
+
+Every value that can wait in the slot waits there. The registers below are
+the ones that the schedule needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Bits
+     - Why a register
+   * - vector pairs
+     - 1,024
+     - the four beams interleave, and every MAC and scaler cycle reads a pair
+   * - vector exponents
+     - 384
+     - one for every element, read with its pair
+   * - two row registers
+     - 480
+     - 7 factor entries and a 16-bit diagonal each, read every MAC step
+   * - column stream
+     - 192
+     - three words in flight against the bank latency of 3
+   * - pivot entry and own term
+     - 76
+     - on the column recurrence and the solve rows (see the table above)
+   * - ``rho``, ``q``, reciprocals, norm offsets
+     - 264
+     - every row of both solves and every scaling of a beam read them
+   * - forward and result exponent maxima
+     - 96
+     - running maxima for ``E`` and the block exponent
+   * - MAC operands, products, pairs and terms
+     - about 590
+     - the MAC's pipeline
+   * - tags and starting values beside the MAC
+     - about 250
+     - kind, beam, row and shifts of each step
+   * - align, accumulator and finish path
+     - about 260
+     - one result a cycle
+   * - scaler
+     - about 230
+     - input, factor, partial products, tags
+   * - sequencers and counters
+     - about 80
+     -
+   * - total
+     - about 3,900
+     -
+
+The beam slots, the column queue and the factor registers of the first pass
+are gone. Against about 5,700 flops an engine, that saves about 1,800 flops
+and the random read trees over the factor, two vector read ports and the
+queue. The engine's share of about 13,000 cells holds only if its MAC comes
+to about 5,000 cells (see the sizes).
+
+Pivot failure and hold
+~~~~~~~~~~~~~~~~~~~~~~
 
 A pivot that is not positive after loading (an all-zero gate, for example)
 gives the conventional weights for that face and gate, flagged in the weight
-and moment records and in a sticky status bit. ``HOLD`` of a face lets the
-solver finish the solve it has started, parks the face's next covariance in
-its intake slot and reports ``HELD``.
+and moment records and in a sticky status bit. The engine issues nothing new
+once the finish path has seen the pivot, lets the pipeline drain, copies the
+steering vectors again and runs one step for each element (``y`` is ``a``
+normalized), then the norms and the scaling. The weights are then ``z``. The
+worst case is a failure at column 7, 394 cycles.
+
+``HOLD`` of a face lets the solver finish the solve it has started, parks the
+face's next covariance in its intake slot and reports ``HELD``.
+
+The MAC is pipelined for the slow corner. The four real products are summed
+over three stages: each product's rows to a sum and a carry row, the
+products of each part to another such pair, and one carry-propagate
+addition for each part. No stage holds more than a tree of 3:2 compressors or
+one 34-bit addition.
 
 Flow control and deadlock
 -------------------------
@@ -439,25 +719,54 @@ last flop to port. The lane's constraints therefore give each link port
 Clock tree
 ~~~~~~~~~~
 
-- Insertion delay is at most 5.1 ns flat. We plan 4.0 ns, 2.0 ns from
-  ``clk_core`` to the lane pins and 2.0 ns inside a lane.
-- Skew is at most 0.6 ns flat. We plan 0.2 ns inside a lane, 0.2 ns inside
-  the top and 0.2 ns between the top's registers and the lanes'.
-- The trunks from the root into each partition, and the first two buffer
-  levels inside it, run on Metal4 and Metal5 at twice the minimum width.
-- The lanes' clock pins are not sinks of the top's tree builder, which would
-  balance the top's registers against the lanes' own insertion with delay
-  ahead of the whole tree. They get a trunk of their own from the port: a
-  buffer beside the port, one halfway, one at the centre of the four pins
-  and one for each pair of lanes. The top's tree and this trunk are then
-  balanced by a chain of buffers against the middle of the lane's clock
-  tree paths in its slow view.
-- The top's tree is built from ``sg13g2_buf_4`` to ``sg13g2_buf_16`` up to
-  400 um apart, since its root and the solver's gated branches cross
-  millimetres from the clock port on the north edge. Leaves take at most 8
-  sinks, the Liberty fanout limit.
-- Each SRAM's clock pin leaves the builder's macro tree and hangs on a
-  buffer beside the leaf buffer of the register that captures its read data.
+The limits are flat, over every register and SRAM clock pin of the top and
+the lanes at the slow corner: insertion at most 5.1 ns and skew at most
+0.6 ns. Clock slew is at most 0.4 ns at every pin of the tree at every
+corner and mode, and 150 ps at typical at register clock pins. The trunks
+from the root into each partition, and the first two buffer levels inside
+it, run on Metal4 and Metal5 at twice the minimum width.
+
+We split the skew as 0.2 ns inside a lane, 0.2 ns inside the top and 0.2 ns
+between the top's registers and the lanes'. The top's registers must
+therefore be clocked within 0.2 ns of the lanes' register arrival, which is
+the lane's clock pin arrival plus the lane's own insertion. The lane's slow
+view gives that insertion as its clock tree paths, 1.92 to 2.52 ns (lane
+rebuild at ``fba4a54``), and we plan it at 2.3 ns. The latest register must
+stay within 5.1 ns, so with the 0.2 ns offset and 0.1 ns to spare the lane
+pins must be reached by 5.1 - 2.3 - 0.2 - 0.1 = 2.5 ns.
+
+The top's clock is built in this order:
+
+- **Clock gates.** Before the tree, each gate's registers are split into
+  groups no wider than 200 um, by halving the longer side of their spread.
+  Every group past the first gets a copy of the gate on the same clock,
+  enable and test enable, and each gate is placed in the middle of its
+  group. The builder roots a gated branch in the middle of its sinks, so the
+  net from the gate to that root stays short.
+- **Builder's tree.** The tree is built from ``clk_core`` with
+  ``sg13g2_buf_4`` to ``sg13g2_buf_16`` at most 200 um apart, and leaves of
+  at most 8 sinks, the Liberty fanout limit. The lanes' and the SRAMs' clock
+  pins are taken off its sinks, because it would balance the top's
+  registers against the lanes' insertion with delay ahead of the whole tree.
+- **Trunk.** ``clk_core`` enters at the middle of the north edge. A chain of
+  ``sg13g2_buf_16`` at most 400 um apart runs down the spine to the point
+  between the four lane clock pins, which face the centre. There the trunk
+  drives the builder's root, moved to that point, and one side buffer for
+  each pair of lanes at the spine's edge, about 340 um from each lane pin.
+- **Balance.** The lanes' register arrival and the mean of the top's
+  register arrivals are timed at slow, and a chain of ``sg13g2_buf_4`` goes
+  between the trunk's end and the builder's root (or ahead of the side
+  buffers, should the top be the later) until the gap is under half a
+  buffer's delay.
+- **SRAM clocks.** Each SRAM's clock pin hangs on a buffer beside the leaf
+  buffer of the register that captures its read data, on the SRAM's pin
+  side.
+- **Layers.** The trunk, the balancing chain, the side buffers' nets, the
+  builder's first two levels and the first two levels of ``clk_fabric`` and
+  ``clk_reg`` carry the rule of twice the minimum width and spacing, and
+  only these nets are held to Metal4 and Metal5. Branch and leaf nets route
+  on Metal2 to TopMetal1 like signals. Held to Metal4 and Metal5, one gate's
+  branch on the first routed pass ran 1,729 um for 476 um of distance.
 
 Ports
 ~~~~~
@@ -520,44 +829,142 @@ Sizes
   (2 x 596.48 x 118.78 plus 784.48 x 64.36), and the cells are estimated at
   about 282,000 um2. That needs about 846,000 um2, so the lane is about
   830 x 1,020 um (0.85 mm2, estimate), near square.
-- **Die.** Two lanes, the 25-um channel between them and the core margin
-  give a height of about 2,110 um. At 1.2:1 the width is about 2,530 um
-  (5.3 mm2, estimate).
-- **Spine.** The top's 784-um strips lie horizontally, so the spine must be
-  at least 810 um wide. The die leaves it about 870 um. It holds about
-  350,000 um2 of cells and 245,000 um2 of SRAM (estimates). If the lanes come
-  out shorter than the outline needs, the spare height becomes a horizontal
-  arm of the top across the centre for the solver.
+- **Die.** The lanes sit at the corners and the spine between them is
+  810 um wide, so W = 2 x lane width + 810 um and H = W / 1.2. W is snapped
+  up to the 0.48-um site grid and H to the 0.42-um horizontal track grid, so
+  that the east lanes' pins fall on the top's tracks. The die-area goal is
+  7.40 mm2.
+- **Spine and arms.** The top's 784.48-um strips lie horizontally in the
+  spine, about 13 um from the lanes at each end. The height that the lanes
+  leave between north and south is an arm of the top on each side.
 
-The first syntheses replaced these estimates. The lane came out at 26,812
-cells (CI lane flow at ``91f1f9b``), so its core is 1,043 x 1,043 um at 56%,
-set by the cell area rather than by the weight SRAM. The top came out at
-131,092 cells with its macros (top second placement at ``1c0ac21``), almost
-all of them in the solver. The floorplan script derives the die from these:
-two lanes of 1,058 um and the 25-um gap need 2,142 um of height, the lanes and
-an 810-um spine need 2,935 um of width, and the top's area at 56% needs more
-than the spine holds, so the die is 2,988 x 2,490 um (7.44 mm2) at 1.2:1 with
-a 373-um arm of the top between the north and south lanes.
+The first syntheses replaced the plan's estimates. The lane came out at
+26,812 cells (CI lane flow at ``91f1f9b``) and, rebuilt at ``fba4a54``, is
+1,075.20 x 1,073.52 um, set by its cell area rather than by the weight SRAM.
+The floorplan script derives the top's die from it: 2 x 1,075.20 + 810 =
+2,960.40 um, or 2,960.64 um on the site grid, and 2,960.64 / 1.2 =
+2,467.20 um, or 2,467.08 um on the track grid. The die is 7.30 mm2 at an
+aspect of 1.2001, the spine is 810.24 um wide and the arms are 320.04 um
+tall. The top's own area, the die less the four lanes, is 2.69 mm2. Its cells
+and SRAMs may use at most 45% of it, the most at which the top has routed,
+and the revised solver is planned at 35 to 40% (estimate). The first routed
+pass's netlist needs 79.7% (floorplan stage of this outline on that
+netlist), so it is not placed in this outline.
 
 .. code-block:: text
 
-               north: clk_*, rst_*, snap_*, reg_*, scan_en, scan_mode, scan_in
+               north: clk_core (middle), clk_fabric, clk_reg, rst_*, snap_*, reg_*, scan_*
         +--------------------+------------------------------+--------------------+
-        | [   u_weights    ] | snap_ registers, input FIFO  | [   u_weights    ] |
+        | [   u_weights    ] | snap_ registers, input FIFO, | [   u_weights    ] |
         |  [ u_store_even ]  | register port                |  [ u_store_even ]  |
-        |  [ u_store_odd  ]  | [ steering SRAM 64x64     ]  |  [ u_store_odd  ]  |
-        |                    | [ bank A 64x64            ]  |                    |
-        |  u_lane0   R0      | demultiplexer, arbiters,     |     u_lane1   MY   |
-        |      rx tx scan  > | solver, moment collector     |<  rx tx scan       |
-        +--------------------+                              +--------------------+  25 um
-        |      rx tx scan  > |                              |<  rx tx scan       |
-        |  u_lane2   MX      | [ bank B 64x64            ]  |     u_lane3 R180   |
-        |  [ u_store_odd  ]  | [ output FIFO 256x64      ]  |  [ u_store_odd  ]  |
-        |  [ u_store_even ]  | output stage, mom_ registers |  [ u_store_even ]  |
+        |  [ u_store_odd  ]  |              | trunk         |  [ u_store_odd  ]  |
+        |  u_lane0   R0      | link registers, arbiters     |     u_lane1   MY   |
+        |      rx tx scan  > |              |               |<  rx tx scan       |
+        +--------------------+  [ bank A 64x64, R0       ]  +--------------------+
+        |                        solver, demultiplexer,                          |
+        |  [ steering 64x64, MX ]     collector     [ output FIFO 256x64, MX ]  |  320 um
+        +--------------------+  [ bank B 64x64, MX       ]  +--------------------+
+        |      rx tx scan  > | link registers, arbiters     |<  rx tx scan       |
+        |  u_lane2   MX      |                              |     u_lane3 R180   |
+        |  [ u_store_odd  ]  | output stage, mom_ registers |  [ u_store_odd  ]  |
+        |  [ u_store_even ]  |                              |  [ u_store_even ]  |
         | [   u_weights    ] |                              | [   u_weights    ] |
         +--------------------+------------------------------+--------------------+
-              ~830 um            >= 810 um (~870)              ~830 um
+              1,075.20 um              810.24 um                 1,075.20 um
                south: mom_*, scan_out
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The tables below are taken from the synthesis report of each level
+(``synth_stat.txt`` of the flow's synthesis, the top of the first routed pass
+and the lane rebuild at ``fba4a54``). Cells include buffers and ties. The
+revision column is our estimate for the solver of the specification's
+"Solver" section, which has not yet been synthesized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit of the top
+     - Cells
+     - Flops
+     - Revision (estimate)
+   * - engines, two, without MAC and scaler
+     - 79,117
+     - 10,188
+     - 16,800
+   * - complex MACs, two
+     - 21,017
+     - 922
+     - 10,000
+   * - scalers, two (four 16-bit multipliers)
+     - 8,040
+     - 384
+     - 4,000
+   * - Newton unit
+     - 6,760
+     - 445
+     - 6,760
+   * - loading multiplier
+     - 2,071
+     - 86
+     - 2,071
+   * - weight records, two
+     - 3,897
+     - 930
+     - 1,200
+   * - rest of the solver (intake, banks, steering, jobs)
+     - 3,637
+     - 737
+     - 3,600
+   * - rest of the top (input, demultiplexer, links, output, registers)
+     - 9,305
+     - 3,587
+     - 9,305
+   * - top
+     - 133,844
+     - 17,279
+     - about 53,700
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit of the lane
+     - Cells
+     - Flops
+   * - covariance
+     - 10,709
+     - 1,902
+   * - beam
+     - 8,752
+     - 783
+   * - moment
+     - 4,896
+     - 1,265
+   * - link receive
+     - 1,034
+     - 426
+   * - snapshot store
+     - 1,001
+     - 304
+   * - link transmit
+     - 451
+     - 77
+   * - lane
+     - 26,848
+     - 4,757
+
+Every unit with a multiplier is over the plan's estimate, because the
+multipliers come out large. The MAC's four 16-bit products sign-extend every
+partial-product row to 34 bits, so its compressor trees are about twice the
+size they need to be, and each two-stage 16-bit multiplier is about 2,000
+cells. The revision's engine (about 3,900 flops, read and write multiplexers
+for one vector port and two row registers, the finish path and the
+sequencers, about 8,400 cells) reaches its share of about 13,000 only with a
+MAC of about 5,000 cells and a scaler of about 2,000. The top then comes to
+about 53,700, under the bar of 57,000 but over the ceiling of 38,000. The
+remaining distance is in the Newton unit, the loading multiplier and the
+scalers, which hold about 13,000 cells of 16-bit multipliers between them.
 
 Placement
 ~~~~~~~~~
@@ -573,24 +980,38 @@ Placement
   596-um snapshot SRAMs, where about 100 um is free on each side. The other
   way round, the snapshot SRAMs' signals would have about 20 um at the weight
   SRAM's ends.
-- **Inside the top.** The four strips stack in the middle of the spine with
-  their pins toward the solver and the output logic. Signals that cross a
-  strip from north to south use TopMetal1 above it (about 300 free tracks
-  over a strip) or the gaps at its ends. They are the input stream, the
-  register bus, scan, clocks and resets, about 200 signals, and the flow
-  keeps TopMetal1 over the strips free for them. The two SRAMs of each
-  stacked pair stand 80 um apart: the outer SRAM's pins face the back of
-  the inner one, and at 40 um global routing of the third placement
-  overflowed along those pin rows (runs, top third placement). Only a
-  25 um band beside the outer SRAM's pins is open to cells in the gap, and
-  north and south of the stack only the depth that the north and south
-  units need: left open, both filled with engine cells whose nets crossed
-  the strips (runs, top fifth placement).
+- **Inside the top.** Bank A lies north of the die's centre line with its
+  pins to the south and bank B south of it with its pins to the north, so
+  both pin rows face the engines between them. Their distance follows from
+  the solver's cell area at 55% over the die's width, and is at least
+  120 um. The steering SRAM lies in the west arm and the output FIFO in the
+  east arm, each at the spine's end of its arm with its pins to the north, so
+  neither has a strip to cross to reach the engines or the collector. Only
+  the banks lie across the spine. Signals that pass them from north to south
+  use TopMetal1 over the strip (about 300 free tracks) or the 12 to 13 um at
+  each end: the input stream, the register bus, the output stream, scan,
+  clocks and resets.
+- **Read registers.** The register that each SRAM output feeds is found from
+  the output's net, not by name, and held beside its pin through global
+  placement, even bits in the first free row and odd bits in the next. It is
+  released for repair and legalization.
+- **Link repeaters.** After global placement each link net longer than
+  350 um gets an ``sg13g2_buf_4`` every 350 um or less along its route, level
+  with the lane pin into the spine and then to its register, ahead of
+  placement's repair.
+- **Halos.** An SRAM keeps 3 um free on its pin edge and 6 um on the others,
+  and a bank's halo spans the spine, so that no sliver of row is left at its
+  ends. Each lane keeps 3 um.
+- **Pins.** ``clk_core`` enters at the middle of the north edge, above the
+  trunk. Every TopMetal1 strap drops a via stack to the edge row's Metal1
+  rail, so pins keep 1 um clear of each strap on the north and south edges.
+  On the first routed pass a Metal4 pin stood 0.055 um from such a stack
+  (M4.b at 1978.23, 0.09).
 - **Macros.** All 16 SRAMs are placed R0, MX, MY or R180, never turned by 90
   degrees. Their supply pins are on Metal4 and are crossed by Metal5 straps.
   ``A_DLY`` is tied to 1 and the BIST inputs are tied inactive.
-- **Channel.** The north and south lanes are 25 um apart. The channel is
-  plain, with no cells in it.
+- **Arms.** The north and south lanes are 320.04 um apart, so there is no
+  channel between them. Each arm has rows and holds an SRAM and cells.
 
 Layers
 ~~~~~~
