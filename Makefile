@@ -234,3 +234,4 @@ lane-checks-selftest: $(LANE_FINAL)
 # OWN CHECKS AND CI
 include flow/checks.mk
 include flow/ci.mk
+include flow/views.mk

@@ -186,6 +186,74 @@ Throughput and latency
   17 us) without back-pressure. This is an estimate until a run measures it.
 - An aborted record gives no moment record.
 
+End-of-life timing
+------------------
+
+The timing targets apply at end of life, that is at the slow corner with OCV
+and the aging derate of the specification's section Timing budgets. To show
+what aging costs, ``make end-of-life`` times each level and the flat design a
+second time at the slow corner with the aging term taken out, in both modes,
+and adds hold at the fast corner. Each corner and derate runs in a timer
+session of its own on the final database, with the flow's extraction scaled
+to the corner as sign-off scales it. The run without aging reads a run-time
+copy of the mode's constraints in which the slow corner's late cell derate is
+that of the other corners. The committed constraints are not changed.
+
+The lane's figures come from the lane rebuild at ``fba4a54`` (worst slack in
+ns, failing endpoints in parentheses):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Slow, with aging
+     - Slow, without aging
+     - Taken by aging
+     - Fast
+   * - ``func``
+     - setup
+     - -0.349 (99)
+     - -0.125 (34)
+     - 0.224
+     -
+   * - ``func``
+     - hold
+     - 0.131
+     - 0.233
+     - 0.102
+     - 0.064
+   * - ``shift``
+     - setup
+     - -0.250 (69)
+     - -0.125 (32)
+     - 0.125
+     -
+   * - ``shift``
+     - hold
+     - 0.131
+     - 0.233
+     - 0.102
+     - 0.064
+
+- With aging, the worst functional path is inside the beam unit
+  (``u_beam/shifted`` to ``u_beam/sample_re``). Without aging, the worst path
+  in both modes is the link input ``rx_data[41]`` into its port register,
+  whose budget inside the lane is 1.0 ns. The margin in the table is the
+  difference of the worst slacks, which lie on different paths here.
+- Hold at the slow corner loses 0.102 ns to aging, because the late derate
+  also lengthens the capture clock. Hold is tightest at the fast corner, at
+  the link input ``rx_data[22]``.
+- The aged figures equal those of the lane's sign-off run, so the sessions
+  read the design as sign-off reads it. The lane's tables, with the worst
+  path of each check, are kept in ``runs/abf_lane_end_of_life.txt``.
+- The top alone and the flat design were timed the same way on the top's
+  first routed pass (``fba4a54``), the database of its sign-off run. Both
+  miss functional setup by 2.907 ns with aging and by 2.400 ns without it,
+  and hold by 2.636 ns at the slow corner and 0.859 ns at the fast corner.
+  These misses come from the top's clock tree, which the README lists as
+  open.
+
 Supply and grid
 ---------------
 

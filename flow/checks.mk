@@ -68,11 +68,17 @@ scan-flush-top-selftest: $(SCAN_TOP_DB) $(SCAN_LANE_DB)
 # Sign-off's ir step writes the current of every grid segment once its power
 # run passes. Its own exit status is left aside here, because its drop limit
 # is judged in make signoff's full run. The check reads the kit's technology
-# LEF, not the graded copy, whose limits are already scaled.
+# LEF, not the graded copy, whose limits are already scaled. Every row must be
+# matched to a wire, a pin or a via of the database, or the check fails.
 GRID_WORK := $(CHECKS_WORK)/grid
 GRID_CHECK = $(OPENROAD) -no_splash -exit -python -threads 2 scripts/check_grid_current.py
 GRID_LANE_ODB := $(LANE_RESULTS)/6_final.odb
 GRID_TOP_ODB := $(TOP_RESULTS)/6_final.odb
+
+# GRID_LANE_IR or GRID_TOP_IR names the ir folder of an earlier sign-off run
+# in place of a new one. The database given must be the one that run read.
+GRID_LANE_CURRENTS = $(or $(GRID_LANE_IR),$(GRID_WORK)/abf_lane/ir)
+GRID_TOP_CURRENTS = $(or $(GRID_TOP_IR),$(GRID_WORK)/abf_top/ir)
 
 .PHONY: grid-current grid-current-lane grid-current-top grid-current-selftest
 own-checks: grid-current
@@ -85,35 +91,38 @@ grid-current:
 
 grid-current-lane:
 	mkdir -p $(GRID_WORK)
-	-$(SIGNOFF) run signoff/abf_lane.toml --only ir -j 2 --out $(GRID_WORK)/abf_lane > $(GRID_WORK)/abf_lane.log 2>&1
-	$(GRID_CHECK) --level abf_lane --odb $(GRID_LANE_ODB) --currents $(GRID_WORK)/abf_lane/ir \
-	  | tee $(GRID_WORK)/abf_lane.rpt
+	$(if $(GRID_LANE_IR),,-$(SIGNOFF) run signoff/abf_lane.toml --only ir -j 2 --out $(GRID_WORK)/abf_lane > $(GRID_WORK)/abf_lane.log 2>&1)
+	$(GRID_CHECK) --level abf_lane --odb $(GRID_LANE_ODB) --currents $(GRID_LANE_CURRENTS) \
+	  --report $(GRID_WORK)/abf_lane.rpt
 
 grid-current-top:
 	mkdir -p $(GRID_WORK)
-	-$(SIGNOFF) run signoff/abf_top.toml --only ir -j 2 --out $(GRID_WORK)/abf_top > $(GRID_WORK)/abf_top.log 2>&1
-	$(GRID_CHECK) --level abf_top --odb $(GRID_TOP_ODB) --currents $(GRID_WORK)/abf_top/ir \
-	  | tee $(GRID_WORK)/abf_top.rpt
+	$(if $(GRID_TOP_IR),,-$(SIGNOFF) run signoff/abf_top.toml --only ir -j 2 --out $(GRID_WORK)/abf_top > $(GRID_WORK)/abf_top.log 2>&1)
+	$(GRID_CHECK) --level abf_top --odb $(GRID_TOP_ODB) --currents $(GRID_TOP_CURRENTS) \
+	  --report $(GRID_WORK)/abf_top.rpt
 
 # The check must refuse copies of the lane's current files with a segment at
-# 75% of its limit, a missing file, an empty file, an unknown layer and a line
-# that cannot be read. It takes the files of the last grid-current-lane.
+# 75% of its limit, a missing file, an empty file, an unknown layer, a line
+# that cannot be read and a via row moved off the die. It takes the files of
+# the last grid-current-lane.
 grid-current-selftest:
 	rm -rf $(GRID_WORK)/selftest
 	mkdir -p $(GRID_WORK)/selftest
 	status=0; \
-	for fault in over missing empty layer unparsed; do \
+	for fault in over missing empty layer unparsed via; do \
 	  case $$fault in \
 	    over) expected="at 75.0% of the kit's limit";; \
 	    missing) expected="no current file";; \
 	    empty) expected="no wire segment";; \
 	    layer) expected="unknown layer Metal9";; \
 	    unparsed) expected="cannot be read";; \
+	    via) expected="via of VDD joins";; \
 	  esac; \
 	  broken=$(GRID_WORK)/selftest/$$fault; \
-	  $(GRID_CHECK) --level abf_lane --odb $(GRID_LANE_ODB) --currents $(GRID_WORK)/abf_lane/ir \
+	  $(GRID_CHECK) --level abf_lane --odb $(GRID_LANE_ODB) --currents $(GRID_LANE_CURRENTS) \
 	    --break $$fault $$broken || { status=1; continue; }; \
-	  if $(GRID_CHECK) --level abf_lane --odb $(GRID_LANE_ODB) --currents $$broken > $$broken.log 2>&1; then \
+	  if $(GRID_CHECK) --level abf_lane --odb $(GRID_LANE_ODB) --currents $$broken \
+	       --report $$broken.rpt > $$broken.log 2>&1; then \
 	    echo "grid-current-selftest: the copy with fault $$fault passed"; status=1; \
 	  elif grep -qF "$$expected" $$broken.log; then \
 	    echo "grid-current-selftest: the copy with fault $$fault failed on it, as it must"; \
