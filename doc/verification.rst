@@ -412,6 +412,11 @@ no more than a few gates are in flight at the trigger.
      - 2
      - 0
      - one gate of face 0 twice: record 0 lists the gate at ``delta`` 0x0400 and at the second ``delta`` 0x4000, and record 1 with the last steering entry of face 0 old and turned by -90 degrees, which the update area holds
+   * - ``norm_pairs``
+     - 1024
+     - 16
+     - 0
+     - four gates a face at ``delta`` 0. Beam 0 of faces 0 and 2 steers with 1 on channel 0 and 16383 on channel 1, and channel 0 of their gates is loud (sigma 500 to 2000) and the others quiet (14 to 40), so ``y[0]`` and ``y[1]`` of beam 0 lie 20 exponents apart (-35 and -15) in every gate and no pivot fails
 
 Testbench
 ---------
@@ -695,6 +700,189 @@ scan shift simulation and the sign-off runs rather than by this testbench.
        before every beat and ``mom_tready`` in random bursts
      - Every record once and matching, order within each face
      - DR-1
+
+Directed solver and input reset runs
+------------------------------------
+
+``tests/unit/abf_top_directed_tb.sv`` drives ``abf_top`` at its ports like
+the top testbench, and also reads the ``rx_`` and ``tx_`` ports of
+``u_lane0`` to ``u_lane3``. The solver's timing is seen there. Sign-off's
+bench may not reach inside the design, so these runs are kept out of the
+design file and run from ``tests/unit/run_top_directed.sh``, which builds
+with Verilator on one thread. Every moment record is checked bit for bit
+against the model, and the records come from the cases ``workload``,
+``fullscale_deltamax``, ``exponents`` and ``norm_pairs`` under fresh gate
+numbers.
+
+The solve itself is not visible at the ports, so we use these rules:
+
+- A solve's port interval runs from the last covariance beat on ``tx_`` to
+  the first weight beat on ``rx_``. It bounds the solve only when the solve
+  started at that beat on an idle engine, so each directed try places its
+  records by the times of one record alone and then checks from the ports
+  that the engine was idle. The bound is 516 cycles, 512 plus the ``tx_``
+  capture register and the weight record's first bank read.
+- A bank reads one weight record at a time. When a face's first weight beat
+  comes within 40 cycles after the other face's record, the interval may
+  hold that wait, and the try is reported apart and not held to the bound.
+- Two beats of one covariance record on ``tx_`` may be at most 45 cycles
+  apart, two intake writes that each wait at most 20 cycles, plus the
+  link's ready latency. Within a weight record, the top may leave at most
+  24 cycles in a row without a beat while the lane's ready allows one, a
+  wait of 20 cycles, the bank read of 3 and the send register. Both
+  are checked in every run but the two reset runs. The engine's own read
+  waits cannot be seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 32 16
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``record_wait``
+     - Eight tries. Face 0's weights become ready while a snapshot record to
+       lane 0 is on ``rx_`` (the record's header 10 or 40 cycles before),
+       and face 2's covariance record ends 2 to 64 cycles after face 0's
+       solve has ended, before face 0's weight record leaves. Records go at
+       the full input rate
+     - Face 2's port interval at most 516 (``FIGURE
+       record_wait_solve_cycles``). At least six tries must meet the case.
+       Face 0's waiting record follows the snapshot record within 24 cycles
+     - R4-3
+   * - ``bank_phases``
+     - Fifteen tries in which face 2's previous weight record is held on
+       ``rx_2`` by a snapshot record until cycle -24 to 88 of face 0's
+       solve, and lane 2's next covariance record follows it. Then 16 gates
+       a face gate-major at the full input rate
+     - Face 0's port interval at most 516 in each try. In the sustained part,
+       ``FIGURE cycles_per_gate`` at most 1,024, and an estimate of each solve
+       at most 516. The estimate starts a solve at its last covariance beat
+       or at the bank's previous weight record, and can read low by that
+       record's own bank wait
+     - worst phases of the schedule count, throughput
+   * - ``phase_sweep``
+     - The tries of ``bank_phases`` with the weight record held, paused in
+       mid-record where needed, until every fourth cycle from -32 to 500
+       (``+stride=N``). Then lane 2's intake alone, every fourth cycle from
+       52 to 508
+     - Face 0's port interval at most 516 where no record waited for the
+       other. No stretch of cycles 0 to 480 longer than 3N + 4 without a try
+       of each kind
+     - R5-1, R5-4 and R5-5 (at the ports)
+   * - ``engine_offset``
+     - Face 1 is parked under ``HOLD`` and released so that engine 1 starts
+       from about 40 cycles before face 0's solve to 20 after, in steps of
+       about 2, while face 2's weight record is held to just before or
+       about 15 cycles into face 0's solve
+     - Face 0's port interval at most 516. The offsets reached are printed
+     - the other engine's steering copy and the shared Newton unit
+   * - ``loading``
+     - Case ``fullscale_deltamax`` (trace 130,944 and ``DELTA`` 0xFFFF), with
+       every face held while its covariance arrives and one write that
+       clears the four ``HOLD`` bits, three times
+     - Every record bit for bit. The first weight beats of faces 0 and 1 are
+       printed
+     - R5-2
+   * - ``status_beat``
+     - Face 0's weight record waits behind a snapshot record that pauses for
+       about 800 cycles, while face 2 solves a gate that falls back, then one
+       with other ``E[b]``
+     - Both records bit for bit, and face 0's record left after face 2's
+       solve could end
+     - R5-3
+   * - ``latency``
+     - One record of each face alone
+     - Last covariance beat on ``tx_`` to the last weight word on ``rx_``
+       at most 512 (``FIGURE latency_alone_cycles``). The lane's own capture
+       and SRAM write come on top
+     - R5-6
+   * - ``norm_pairs``
+     - Case ``norm_pairs``
+     - Every record bit for bit
+     - R5-7
+   * - ``steer_reset``
+     - A ``STEER_DATA`` write for entry 0x25, with ``reg_req`` high, and
+       ``rst_core_n`` low for 4 ``clk_fabric`` cycles 2 ns after the request
+     - The write completes once after the reset at ``STEER_ADDR`` 0, which
+       then reads 1, as the reset table of the interface page gives. Entries
+       0 and 0x25 are printed
+     - R5-8
+   * - ``fabric_reset_phase``
+     - 57 trials. ``rst_fabric_n`` falls 9 ns before to 9 ns after the
+       ``clk_fabric`` edge that takes beat 1, beat 31 or the last beat of a
+       record, on the edge itself and 1 ps either side of it, and 40.5 to
+       70.5 ns after the last beat. A whole record follows each trial
+     - A record cut in mid-record, or before its last beat was taken, never
+       comes out. One cut at its last beat comes out whole or not at all, and
+       ``ABORTS`` equals the cut records plus those that did not come out.
+       The records after the trials come out. ``snap_tready`` is low from
+       the third ``clk_fabric`` edge of each reset
+     - R3-4
+
+The fabric reset run shows only the outcome of each ordering of
+``rst_fabric_n`` against the ``clk_fabric`` edge in a simulation without
+delays. It shows no metastability and no setup or hold window, neither in
+the input register nor in an upstream register that samples
+``snap_tready``. At an offset of 0 the simulator picks one order of the
+reset and the edge, and the other order is not run.
+
+``tests/unit/run_top_directed.sh`` at the committed solver (``c2b9afc``)
+and at the reworked solver as it stood in the working copy, before its
+commit, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Committed solver
+     - Reworked solver
+   * - ``record_wait``
+     - fails, 531 cycles (face 0's record waited 79 cycles)
+     - solve 501, fails on a weight record stall of 25 cycles
+   * - ``bank_phases``
+     - fails, 541 with the record held to cycle 80, 881 cycles a gate
+     - solve 514, 943 cycles a gate, estimate 501, fails on a stall of 25
+   * - ``phase_sweep``
+     - fails, 954 with the record held to the end of the solve
+     - solve 514, and 514 for the intake alone, 517 where a record waited
+       for the other face's record, fails on a stall of 25
+   * - ``engine_offset``
+     - passes, 492
+     - passes, 509
+   * - ``loading``, ``status_beat``, ``norm_pairs``, ``steer_reset``,
+       ``fabric_reset_phase``
+     - pass
+     - pass
+   * - ``latency``
+     - passes, 459
+     - fails, 519
+   * - covariance beats apart, longest weight record stall
+     - 3 to 5, 0 to 1
+     - 25 to 32, 6 to 25
+
+The ``latency`` run and the weight record stall fail on the reworked solver
+and stay in as misses. The stall is one cycle over the 24 that the
+arbitration bound, the bank read and the send register give, so either a
+record read waited 21 cycles or the reader has a stage that the
+specification does not count.
+
+On the committed solver the port intervals grow with the time that the
+other face's weight record stays in the bank, so a face's solve waits for
+that record to leave. On the reworked solver face 2's record in
+``status_beat`` left only after face 0's, 300 to 500 cycles after its solve
+could have ended, because the bank reads one record at a time. A row
+register that took a stale entry (review case R5-4) would show at the ports
+only as a wrong record, and every record of ``phase_sweep`` matched.
+
+Each check was seen to fail once on a scratch copy that was not kept: at
+``SOLVER_MACS`` = 1 (1,901 cycles a gate, and face 0's interval 1,465 in
+``engine_offset``), with the ``DELTA`` register missing bit 15, with
+``STEER_ADDR`` not incremented, with one expected word of ``norm_pairs``
+changed, with ``E[0]`` of a status beat forced, with a lane's ``tx_ready``
+forced low for 80 cycles and its ``rx_valid`` for 40, and with the input
+register taking a beat on the edge after ``snap_tready`` had fallen.
 
 Own layout checks
 -----------------
@@ -1156,7 +1344,8 @@ Other gaps
 ~~~~~~~~~~
 
 - ``snap_tready`` is cleared asynchronously by the fabric reset, so the input
-  register can see it fall near a clock edge (review case R3-4).
+  register can see it fall near a clock edge (review case R3-4). The
+  ``fabric_reset_phase`` run covers its outcomes in simulation only.
 - The four-state check simulates the design as Yosys elaborates it, not the
   RTL text, because Icarus reads only part of the RTL's SystemVerilog.
 - The scan flush shows that every chain shifts, and nothing of capture,

@@ -623,6 +623,45 @@ def top_rounding():
     return case
 
 
+def norm_pair_exponents(face, gate, x, delta, steering):
+    header = (gate & 0xFFFF) | (face << 16)
+    cov = model.lane_covariance(header, model.beats_from_samples(x))
+    cm = model.parse_covariance_record(cov)[3]
+    fallback, _, _, info = model.solve(cm, delta, steering, face)
+    y = info["beams"][0]["y"]
+    return fallback, max(abs(y[2 * k][1] - y[2 * k + 1][1]) for k in range(model.CHANNELS // 2))
+
+
+def top_norm_pairs():
+    # Beam 0 of faces 0 and 2 steers with 1 on channel 0 and full scale on channel 1, and
+    # channel 0 of each of their gates is loud and the others quiet. The first forward element
+    # y[0] is then tiny and y[1] large, 20 or more apart in exponent, so the first dual norm
+    # step adds two squares of very different scales. The quiet channels are kept loud enough
+    # that no pivot rounds to zero at delta 0.
+    rng = random.Random(0x57)
+    steering = steering_set(zero_beams={(3, 3)})
+    for face in (0, 2):
+        steering[face * 32:face * 32 + 8] = [(1, 0), (16383, 0)] * 4
+    case = TopCase("norm_pairs", delta=0, steering=steering)
+    for g in range(4):
+        gate = 0xE00 + g
+        for face in range(model.FACES):
+            if face in (0, 2):
+                for _ in range(2000):
+                    sigma = [rng.uniform(500.0, 2000.0)] + [rng.uniform(14.0, 40.0)] * (model.CHANNELS - 1)
+                    x = [[(clamp12(rng.gauss(0, sigma[c])), clamp12(rng.gauss(0, sigma[c])))
+                          for _ in range(model.PULSES)] for c in range(model.CHANNELS)]
+                    fallback, spread = norm_pair_exponents(face, gate, x, case.delta, steering)
+                    if not fallback and spread >= 20:
+                        break
+                else:
+                    raise AssertionError(f"norm_pairs: no gate of face {face} with y exponents 20 apart")
+            else:
+                x = weather_gate(rng, face)
+            case.add(record_beats(face, gate, x))
+    return case
+
+
 class SameCycleCase(TopCase):
     """One gate of face 0 twice: record 0 with two values of delta, record 1 with one steering
     entry of face 0 old and new."""
@@ -674,7 +713,8 @@ def generate_top():
              top_credits(),
              top_exponents(),
              top_rounding(),
-             top_same_cycle()]
+             top_same_cycle(),
+             top_norm_pairs()]
     summary = []
     for case in cases:
         summary.append((case.name,) + case.write())
