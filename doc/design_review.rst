@@ -15,7 +15,9 @@ who had only the statement of work and the specification, and gave the rows
 marked R3. The solver's revision after the first full pass (the factor formed
 in place in its bank) was reviewed in the same way, against the budgets, with
 the statement of work, the revision and the solver and arithmetic pages, and
-gave the rows marked R4.
+gave the rows marked R4. The specification as changed for R4 was then given, with the statement
+of work and nothing else, to one more reviewer who had no part in it, and
+gave the rows marked R5.
 
 The covering tests are the bench runs of the verification page (shown as
 ``test=NAME``) and runs of the flow. A status stays pending until the test or
@@ -245,8 +247,9 @@ run has given a result. The results are from the testbench at commit
        pipeline wait in place in the slot or in the vector registers. The top
        keeps its ceiling of 38,000 cells, and 57,000 is the hard limit.
      - cell table by unit in the specification, sign-off's size item
-     - open: inventory written; the first pass has 39,573 cells an engine
-       without its MAC, and the solver RTL is not yet reworked
+     - open: the revised engine has 4,070 flops and 34,638 cells with its
+       MAC and scaler (54,116 in the first pass), and the top 92,963 at
+       synthesis, over both limits
    * - R4-2
      - The covariance record fills the slot as the upper triangle row by row,
        so a factor formed in place there has its columns contiguous and its
@@ -262,8 +265,8 @@ run has given a result. The results are from the testbench at commit
      - schedule count of the model with the bank port, worst case over the
        other lane's intake and the other face's record; the solver unit
        testbench's measured cycles
-     - model: 508 cycles worst case against 512; testbench pending the
-       reworked RTL
+     - model: 480 cycles worst case and a gap of 2 against 512; the unit
+       testbench measures 461 to 467 cycles a solve on every case
    * - R4-3
      - When face 0's solve ends, bank A must hold two 18-word slots, face 0's
        16 weight words and a 16-word steering copy for face 2, which is 68 of
@@ -279,8 +282,11 @@ run has given a result. The results are from the testbench at commit
      - a bench case with the input at full rate and lane 0's ``rx_`` busy
        with a snapshot record when face 0's weights are ready, face 2's solve
        measured against 512 cycles
-     - model: the other face's record anywhere in the solve costs at most the
-       worst case above; bench case not yet written
+     - model: the other face's record from any cycle of the solve stays within
+       the worst case above. The directed case (``test=bank_phases``)
+       measures 496 cycles at the ports, but its sustained check fails at 525
+       against 516 because face 2's own weight record waited behind a
+       snapshot record on lane 2's ``rx_``, while the engine took 463
    * - R4-4
      - A dual norm or dual scaling step reads two vector elements, and each
        back row starts by reading its own term beside a product term. With
@@ -294,6 +300,101 @@ run has given a result. The results are from the testbench at commit
        that leaves the port free.
      - schedule count of the model with the vector read port; the solver
        unit testbench's measured cycles
-     - model: 304 port reads a face, and without the own-term register the
-       face takes 497 cycles alone instead of 483; testbench pending the
-       reworked RTL
+     - model: 288 port reads a face, and without the own-term register the
+       face takes 478 cycles alone instead of 464; the unit testbench passes
+       bit for bit at ``SOLVER_MACS`` = 2 and 1
+   * - R5-1
+     - The worst case of 508 cycles swept the other face's weight record only
+       over cycles 0 to 56 and the intake only on even cycles. A record held
+       behind a snapshot record on its lane's ``rx_`` can read the bank at any
+       cycle of the solve, and a steering access from the register port adds
+       a cycle.
+     - moderate
+     - The model sweeps every start cycle of the intake and of the record,
+       with the wait limits and the rule that the engine issues nothing new
+       while another requester is overdue. The engine was shortened, so the
+       worst case is 480 cycles and a gap of 2 between solves.
+     - schedule count of the model; ``test=phase_sweep`` and
+       ``test=bank_phases`` of the directed runs
+     - model: 482 against 512. ``phase_sweep`` passes; ``bank_phases`` fails
+       its sustained check at 525 cycles against 516, see R4-3
+   * - R5-2
+     - The slot was said to keep the loaded diagonal, but the intake writes
+       the unloaded one, and the loading product has no place in the schedule
+       or the flop table.
+     - moderate
+     - The slot keeps the unloaded diagonal. The intake sums the trace, the
+       loading multiplier forms the loading at the start of the solve, and
+       the engine adds it as each pivot starts. The specification says so.
+     - ``test=loading`` of the directed runs (``DELTA`` = 0xFFFF with the
+       trace near its limit)
+     - passes
+   * - R5-3
+     - A finished face's status beat (block exponents, fallback flag, gate
+       and face) had no home once the next solve overwrote the engine's
+       registers.
+     - moderate
+     - The status is kept for each slot until its record has been read. Each
+       bank has one record reader, which serves the lower lane first. The
+       review's other proposal, serving whichever link has room, is not
+       built.
+     - ``test=status_beat`` of the directed runs
+     - passes
+   * - R5-4
+     - The load of row j+1 into a row register could return after
+       ``l[j+1][j]`` had been written there and put back the unfactored
+       entry.
+     - moderate
+     - The pivot of column j+1 waits until the load has ended and the newest
+       entry has arrived. The specification says so.
+     - every record checked against the model in the solver unit testbench
+       and the top bench. A forced refusal of the load's last read is not
+       tested, because the specification names no arbiter signal
+     - passes on every case; the forced case is not run
+   * - R5-5
+     - The longest run of engine writes at the end of a solve is 23 to 25, not
+       21, and two overdue requesters take turns, so the stated bounds were
+       too low.
+     - minor
+     - Wait counts restart at each grant, an overdue intake or record takes
+       the port after 16 cycles, and the engine issues nothing new while one
+       is overdue. The specification gives 28 cycles for the intake and the
+       record and 2 cycles plus the engine's run of writes for an engine
+       read.
+     - schedule count of the model (longest waits 3, 16 and 16); the
+       directed runs' stall checks at the ports
+     - model passes; the directed runs allow 20 cycles where the
+       specification now gives 28, and still pass
+   * - R5-6
+     - The statement of work's 512 cycles from a gate's last covariance entry
+       to its last weight written back was not derived, and the count left
+       out the gap between two solves on one engine.
+     - minor
+     - The specification splits the latency and the model counts the gap.
+     - ``test=latency`` of the directed runs
+     - passes at 501 cycles, without the lane's capture and write
+   * - R5-7
+     - A dual norm step brings two elements with different exponents, which
+       need two alignment shifts in one step.
+     - minor
+     - The two squares are aligned by separate shifts and both added into the
+       real accumulator. This is exact, since each term is truncated alone.
+     - ``test=norm_pairs`` of the directed runs (neighbouring elements 20 or
+       more apart in exponent)
+     - passes
+   * - R5-8
+     - A ``STEER_DATA`` write held across a core reset lands on entry 0,
+       because ``STEER_ADDR`` is reset.
+     - minor
+     - None. The interface page gives this behaviour, and software writes the
+       steering memory again after a core reset, as the integration notes
+       say.
+     - ``test=steer_reset`` of the directed runs
+     - passes as stated in the interface page
+   * - R5-9
+     - The reset stages still named factor and queue registers that the
+       revision removed.
+     - minor
+     - The sentence names the revised units.
+     - four-state reset simulation
+     - fixed in the specification

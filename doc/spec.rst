@@ -86,8 +86,8 @@ Cycle budget
      - 512
    * - solver, one MAC
      - schedule below, two faces on each MAC
-     - 328 MAC steps plus bubbles, at most 508
-     - 8 for the pair
+     - 328 MAC steps plus bubbles, at most 482
+     - 60 for the pair
    * - beam
      - 4 beams x 8 channels x 16 pulses
      - 512
@@ -186,8 +186,9 @@ and the reciprocal.
 Each engine has one complex MAC, one scaler (two 16-bit real multipliers
 that scale a complex value by a real factor) and one finish path. The finish
 path takes one result a cycle, from the accumulator or from the scaler, and
-does every rounding, normalization, exponent and block-form step of the
-arithmetic page. A result that leaves it is written to its home, which is
+does every rounding, normalization and exponent step of the arithmetic
+page. Only the block form of the weight record has four small shifters of
+its own, because it writes a whole pair at once. A result that leaves it is written to its home, which is
 the slot in the bank or the engine's vector registers.
 
 Bank layout
@@ -203,13 +204,25 @@ The low half of a word is the even position.
 
 The factor is formed in place. The column sum of entry (i, j) waits in its
 own position as ``c1`` until ``rho[j]`` is known, and the scaled ``l[i][j]``
-then replaces it. The diagonal position keeps ``A[j][j]``. Once the back
-solve has read column 0, the slot is free, and the engine writes the final
-weights into words 0 to 15 of the same slot in block form, beam b in words
-4b to 4b + 3. The weight record is read from there. The slot stays taken
-until the record's last beat is read, which is before the lane can send its
-next covariance record, so the other slot of the bank is never held up by a
-waiting weight record. Words 20 to 31 and 52 to 63 are not used.
+then replaces it. The diagonal position keeps ``Cm[j][j]`` as it arrived.
+The intake sums the trace ``T`` of each slot (18 bits) as the record
+arrives, the shared loading multiplier forms ``load`` from ``T`` and
+``DELTA`` two cycles after the solve starts, and the pivot sum of column j
+adds ``load`` to the diagonal when it takes ``Cm[j][j]`` from the row
+register. Only one engine starts in a cycle, so a start waits at most one
+cycle for the multiplier.
+
+Once the back solve has read column 0, the slot is free, and the engine
+writes the final weights into words 0 to 15 of the same slot in block form,
+beam b in words 4b to 4b + 3. The weight record is read from there. The gate
+and face of the covariance header stay with the slot, and the fallback flag
+and the four ``E[b]`` are kept for each slot when the solve ends (33 bits a
+slot), so the next solve of the engine can start at once. The slot stays
+taken until the record's last beat is read, which is before the lane can
+send its next covariance record, so the other slot of the bank is never held
+up by a waiting weight record. The bank's record reader sends one record at
+a time, the lower lane's first when both wait. Words 20 to 31 and 52 to 63
+are not used.
 
 Where each value lives
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -243,8 +256,11 @@ The vector registers hold 16 element pairs (elements 2k and 2k+1 of one
 beam, 64 bits) and an exponent of 12 bits for each element. They have one
 read port, which gives one pair with both exponents a cycle, and one write
 port from the finish path. The steering vectors are copied from the
-steering memory straight into them at the start of a solve, one pair a word,
-pair-major, so that every beam's first pair arrives in the first four reads.
+steering memory straight into them at the start of a solve, one pair a word.
+The copy goes pair-major, so that every beam's first pair arrives in the
+first four words. The steering words and the finish path's results share
+the write data of each half of a pair, so the copy does not read a word that
+would arrive in the same cycle as a result for the vectors.
 
 Schedule of one face
 ~~~~~~~~~~~~~~~~~~~~
@@ -296,20 +312,35 @@ pair where that pair holds it. Otherwise it is read ahead into the own-term
 register in a cycle that leaves the vector port free. No task has a step
 without a product, except a task that has no product at all.
 
+A norm step squares both elements of a pair. Their terms have exponents of
+their own (``2 * y.e``), so the two parts of the step are aligned by separate
+shifts and then both added into the real accumulator. This is exact, since
+``align_sum`` truncates each term on its own.
+
 The scaler takes one value a cycle. It scales ``c1`` by ``rho[j]``, each
-forward and back sum by ``rho[i]``, each ``y`` by its beam's reciprocal, and,
-for the block form, each final weight by one with a shift of ``Eb - e``. It
-takes the factor entries of the oldest column first, then the forward and
-back sums in task order, then the ``z`` values by row from 7 down, then the
-final weights. A ``c1`` comes from the slot, except the entry ``(j+1, j)``,
-which waits in the pivot entry register because it is on the column
-recurrence. Every other input comes through the vector port.
+forward and back sum by ``rho[i]`` and each ``y`` by its beam's reciprocal.
+It takes the factor entries of the oldest column first, then a waiting
+forward or back sum (one a beam at most, the lowest beam first), then the
+``z`` values by row from 7 down. A ``c1`` comes from the slot, except the
+entry ``(j+1, j)``, which waits in the pivot entry register because it is on
+the column recurrence. Every other input comes through the vector port.
+
+Once a beam's last weight is in, its four pairs are read from the vector
+port, each element is shifted right by ``Eb - e`` (at most 16), and the pair
+is written into the slot two cycles after its read. A beam whose norm was
+zero writes zeros.
+
+The port's pair is chosen with the decision and read in the next cycle from
+registered selects, where the MAC's operand stage, the scaler's multipliers
+and the own-term register take it. The exponents of a MAC step's terms only
+matter at the alignment, so their differences and clamps are formed beside
+the MAC's first two stages.
 
 The scaler and the MAC share the finish path. A MAC sum reaches it 7 cycles
 after the last step's decision, and a scaled value 3 cycles after its
 decision, so the scaler does not issue into a cycle that a MAC sum has
-taken. The vector port goes to the MAC first, then to the scaler, then to
-the own-term register.
+taken. The vector port goes to the MAC first, then to the scaler, the
+own-term register and the block form.
 
 .. list-table::
    :header-rows: 1
@@ -328,11 +359,15 @@ the own-term register.
      - 18
 
 Each new entry ``l[j+1][j]`` is written into the next row register as it
-leaves the finish path, and the pivot of column j+1 can start in the next
-cycle. The two row registers take turns. Row j+1 is loaded from the slot
-while column j runs, and in the back solve column i-1 is loaded while row i
-runs. A load starts once every task that reads the register's old row has
-issued its last step.
+leaves the finish path, and into the slot in the same cycle. The two row
+registers take turns. Row j+1 is loaded from the slot while column j runs,
+and in the back solve column i-1 is loaded while row i runs. A load starts
+once every task that reads the register's old row has issued its last step.
+In the slot, position j of row j+1 still holds ``A[j][j+1]`` until the new
+entry is written, so a word of the load that returns after the new entry
+must not overwrite it. The register therefore drops that half of a returned
+word once the new entry is in, and the pivot of column j+1 waits until both
+the load's last word and the new entry have arrived.
 
 Bank accesses for one face:
 
@@ -359,7 +394,7 @@ Bank accesses for one face:
      - 28 reads
      - column i-1 during back row i
    * - final weights in block form
-     - 32 half-word writes
+     - 16 writes
      - from the finish path, once a beam's last weight is known
    * - intake of the bank's other lane
      - 36 writes
@@ -368,35 +403,42 @@ Bank accesses for one face:
      - 16 reads
      - any time
 
-The engine therefore makes 200 accesses of its own in about 480 cycles, and
+The engine therefore makes 184 accesses of its own in about 460 cycles, and
 the other lane and the other face add 52.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
 A write from the finish path cannot wait, so it always takes the port.
-Otherwise the engine's read goes first, unless the intake or the weight
-record has waited 8 cycles, and these two take turns between themselves. The
+Otherwise the engine's read goes first, unless the intake of a lane or the
+weight record has waited 16 cycles. These other requesters take turns among
+themselves. A wait is counted for each access and restarts at its grant, so the second entry of
+an intake word starts from zero. While one of them is overdue, the engine
+issues no factor entry and no block-form pair, so at most the 4 writes
+already issued and a run of column sums from the MAC (6 at most, in column
+0) still come ahead of it. The
 engine's reads are prefetches (row loads, the column stream and ``c1``), so
-a refused read delays no decision that is already made. The engine wants a
-read in about a third of its cycles, so the other requesters are mostly
-served without waiting.
+a refused read delays no decision that is already made.
 
 .. list-table::
    :header-rows: 1
 
    * - Requester
-     - Longest wait in the model's worst case
+     - Longest wait, model worst case
+     - Longest wait, solver testbench
      - Bound
    * - engine read
-     - 7 cycles
-     - 1 cycle after an overdue request, plus a run of engine writes
-   * - intake of the other lane
-     - 10 cycles
-     - 8 cycles plus the longest run of engine writes (21), 29 in all
-   * - weight record of the other face
-     - 9 cycles
-     - the same as the intake
+     - 3 cycles
+     - 3 cycles
+     - 2 cycles after the overdue requests, plus a run of its own writes
+   * - intake of a lane
+     - 16 cycles
+     - 17 cycles
+     - 16 + 10 + 2 = 28 cycles
+   * - weight record
+     - 16 cycles
+     - 17 cycles
+     - 16 + 10 + 2 = 28 cycles
 
 The intake holds one record word and writes its two entries, so a waiting
 intake stops only its own lane's ``tx_``. The weight record requests the bank
@@ -409,11 +451,14 @@ Cycle count
 The reference model's schedule count (``model/abf_schedule.py``) runs the
 rules above cycle by cycle, with the bank port, the vector port, the finish
 path and the Newton unit as resources. It counts from the start of a solve
-to the last block-form write. The worst case is taken over the cycle at which
-the bank's other lane starts its intake (every second cycle of the solve),
-the start of the other face's weight record (none, or 0 to 56 cycles), with
-the other engine's steering copy ahead of this one (16 cycles) and one cycle
-of wait at the Newton unit on every request.
+to the last block-form write. The worst case is taken over the start of the
+bank's other lane's intake (every cycle of the solve) and of the other
+face's weight record (none, or every fourth cycle of the solve), with the
+other engine's steering copy and one register access ahead of this one (17
+cycles), one cycle of wait at the Newton unit on every request and one at
+the loading multiplier. The intake writes and the record reads as fast as
+the port lets them, which packs their accesses most densely. After a failed
+pivot the sweep takes every second and every eighth cycle.
 
 .. list-table::
    :header-rows: 1
@@ -424,21 +469,49 @@ of wait at the Newton unit on every request.
      - Worst case
    * - normal solve
      - 328
-     - 483
-     - 508 (intake from cycle 18, weight record from cycle 8)
+     - 464
+     - 480 (intake from cycle 80, weight record from cycle 84)
    * - failed pivot at column 7
      -
-     - 353
-     - 394
+     - 335
+     - 367
 
-A face takes at most 508 cycles of its engine, against 512. The 155 cycles
-without a MAC step in the normal case are the column recurrence of the first
-columns, where about 26 cycles pass from one pivot to the next and little
-other work is ready, and the back rows 7 to 4, where each row waits about 18
-cycles for the row before it. At ``SOLVER_MACS`` = 2 an engine serves two
-faces a gate, 1,016 cycles against 1,024. At 1 it serves four, 2,032 cycles
-against 2,048, so the block runs at half the gate rate and the stores fill
-until the credits hold the input back.
+Two cycles pass from the last block-form write to the engine's next start
+(the selection of the next slot and its start pulse), so a face takes at
+most 482 cycles of its engine, against 512. At ``SOLVER_MACS`` = 2 an engine
+serves two faces a gate, 964 cycles against 1,024. At 1 it serves four,
+1,928 cycles against 2,048, so the block runs at half the gate rate and the
+stores fill until the credits hold the input back.
+
+The solver's unit testbench (``tests/unit/abf_solver_tb.sv``) measures 461
+cycles from the start of a normal solve to its last block-form write when
+the face is alone, and at most 467 with all four lanes busy, on every case at
+``SOLVER_MACS`` = 2. The failed-pivot cases take 147 to 293. The top
+testbench's sustained workload measures a ``cycles_per_gate`` of 894.
+
+The 136 cycles without a MAC step in the normal case are the column
+recurrence of the first columns, where about 26 cycles pass from one pivot
+to the next and little other work is ready, and the back rows 7 to 4, where
+each row waits about 18 cycles for the row before it.
+
+Latency
+~~~~~~~
+
+From the last covariance beat that the solver takes to the last beat of the
+weight record it gives, the unit testbench measures 486 to 489 cycles on
+every normal case without contention. The time splits as follows:
+
+- 4 cycles for the last record word's second write, the slot's selection
+  and the start,
+- about 461 cycles of the solve, up to its last block-form write,
+- about 22 cycles for the record's 16 reads and its status beat, at one
+  read a cycle behind the bank latency of 2.
+
+The top's directed latency run (``tests/unit/run_top_directed.sh latency``)
+measures 501 cycles from the last covariance beat on ``tx_`` to the last
+weight word on ``rx_``, against the statement of work's 512 from a gate's
+last covariance entry to its last weight written back. The lane's own
+capture and weight write come on top of that figure.
 
 The count is tight, and the model gives the cost of each register that the
 schedule adds:
@@ -449,16 +522,16 @@ schedule adds:
    * - Variant
      - Cycles alone
    * - as specified
-     - 483
+     - 464
    * - one row register instead of two
-     - 558
+     - 539
    * - no pivot entry register
-     - 493
+     - 474
    * - no own-term register (an extra step for the own term)
-     - 497
+     - 478
 
-A column queue in registers instead of ``c1`` in place gives 494, and a
-third row register 495, so neither is built.
+A column queue in registers instead of ``c1`` in place gives 475, and a
+third row register 476, so neither is built.
 
 Engine flops
 ~~~~~~~~~~~~
@@ -479,44 +552,49 @@ the ones that the schedule needs.
      - 384
      - one for every element, read with its pair
    * - two row registers
-     - 480
-     - 7 factor entries and a 16-bit diagonal each, read every MAC step
+     - 512
+     - four entry pairs each (a pivot row with its diagonal, or a factor
+       column), read every MAC step
    * - column stream
-     - 192
+     - 194
      - three words in flight against the bank latency of 3
-   * - pivot entry and own term
-     - 76
-     - on the column recurrence and the solve rows (see the table above)
-   * - ``rho``, ``q``, reciprocals, norm offsets
-     - 264
+   * - pivot entry, returned ``c1`` and own term
+     - 115
+     - the pivot entry is on the column recurrence, ``c1`` waits there for
+       ``rho``, and the own term saves a MAC step on half the solve rows
+   * - ``rho``, ``q``, reciprocals, norm offsets, flags
+     - 280
      - every row of both solves and every scaling of a beam read them
    * - forward and result exponent maxima
      - 96
      - running maxima for ``E`` and the block exponent
-   * - MAC operands, products, pairs and terms
-     - about 590
-     - the MAC's pipeline
+   * - decision, operand and MAC input registers
+     - about 330
+     - the step's operands, the held pair and the MAC's inputs
    * - tags and starting values beside the MAC
-     - about 250
-     - kind, beam, row and shifts of each step
+     - about 430
+     - kind, beam, row, exponent and shifts of each step, five stages
    * - align, accumulator and finish path
-     - about 260
+     - about 330
      - one result a cycle
-   * - scaler
-     - about 230
-     - input, factor, partial products, tags
-   * - sequencers and counters
+   * - scaler input and tags
+     - about 120
+     - input, factor and three tag stages
+   * - sequencers, counters and bank read tags
+     - about 175
+     -
+   * - block-form pair and shifts
      - about 80
-     -
-   * - total
-     - about 3,900
-     -
+     - one pair between the port and the bank
+   * - engine, without MAC and multipliers
+     - 4,070
+     - synthesis (``synth_stat.txt``), the sizes below
 
-The beam slots, the column queue and the factor registers of the first pass
-are gone. Against about 5,700 flops an engine, that saves about 1,800 flops
-and the random read trees over the factor, two vector read ports and the
-queue. The engine's share of about 13,000 cells holds only if its MAC comes
-to about 5,000 cells (see the sizes).
+The MAC adds 438 flops and the scaler's two multipliers 248. The beam slots,
+the column queue and the factor registers of the first pass are gone. The
+first pass had 5,092 flops in the engine module alone, so the revision saves
+about 1,100 flops, and with them the random read trees over the factor, the
+second vector read port and the queue.
 
 Pivot failure and hold
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -527,16 +605,19 @@ and moment records and in a sticky status bit. The engine issues nothing new
 once the finish path has seen the pivot, lets the pipeline drain, copies the
 steering vectors again and runs one step for each element (``y`` is ``a``
 normalized), then the norms and the scaling. The weights are then ``z``. The
-worst case is a failure at column 7, 394 cycles.
+worst case is a failure at column 7, 367 cycles in the model.
 
 ``HOLD`` of a face lets the solver finish the solve it has started, parks the
 face's next covariance in its intake slot and reports ``HELD``.
 
-The MAC is pipelined for the slow corner. The four real products are summed
-over three stages: each product's rows to a sum and a carry row, the
-products of each part to another such pair, and one carry-propagate
+The MAC is pipelined for the slow corner. Each real product is formed from
+eight radix-4 Booth rows of 18 bits, whose signs are inverted in place
+against one constant row, so that no row is sign-extended. The four products
+are summed over three stages: each product's rows to a sum and a carry row,
+the products of each part to another such pair, and one carry-propagate
 addition for each part. No stage holds more than a tree of 3:2 compressors or
-one 34-bit addition.
+one 34-bit addition. After synthesis the worst ``clk_core`` setup slack
+at the slow corner is +0.56 ns with ideal clocks.
 
 Flow control and deadlock
 -------------------------
@@ -603,7 +684,7 @@ stages and the lane ports, and each stage drives one unit of at most about
   the arbiter and receiver of each lane's links, the moment collector, the
   output FIFO and the registers.
 - In the solver, one for its shared units, one for each bank with its weight
-  record, and two for each engine (its factor, vectors and queue, and the
+  record, and two for each engine (its vector and row registers, and the
   rest).
 - In each lane, one for each unit (link receive, store, covariance, beam,
   moment and link transmit).
@@ -764,9 +845,12 @@ The top's clock is built in this order:
 - **Layers.** The trunk, the balancing chain, the side buffers' nets, the
   builder's first two levels and the first two levels of ``clk_fabric`` and
   ``clk_reg`` carry the rule of twice the minimum width and spacing, and
-  only these nets are held to Metal4 and Metal5. Branch and leaf nets route
-  on Metal2 to TopMetal1 like signals. Held to Metal4 and Metal5, one gate's
-  branch on the first routed pass ran 1,729 um for 476 um of distance.
+  only these nets are held to Metal4 and Metal5. Global routing applies one
+  layer range to every clock net above the leaves, so all clock nets are
+  first routed on Metal2 to TopMetal1 like signals, and the trunk's nets are
+  then routed again on their own on Metal4 and Metal5. Held to Metal4 and
+  Metal5, one gate's branch on the first routed pass ran 1,729 um for 476 um
+  of distance.
 
 Ports
 ~~~~~
@@ -834,9 +918,10 @@ Sizes
   up to the 0.48-um site grid and H to the 0.42-um horizontal track grid, so
   that the east lanes' pins fall on the top's tracks. The die-area goal is
   7.40 mm2.
-- **Spine and arms.** The top's 784.48-um strips lie horizontally in the
-  spine, about 13 um from the lanes at each end. The height that the lanes
-  leave between north and south is an arm of the top on each side.
+- **Spine and arms.** The height that the lanes leave between north and
+  south is an arm of the top on each side, as long as a lane is wide. Each
+  arm holds two of the top's 784.48-um strips, lying east to west at the
+  spine's end of the arm, so that no strip lies across the spine.
 
 The first syntheses replaced the plan's estimates. The lane came out at
 26,812 cells (CI lane flow at ``91f1f9b``) and, rebuilt at ``fba4a54``, is
@@ -860,10 +945,11 @@ netlist), so it is not placed in this outline.
         |  [ u_store_odd  ]  |              | trunk         |  [ u_store_odd  ]  |
         |  u_lane0   R0      | link registers, arbiters     |     u_lane1   MY   |
         |      rx tx scan  > |              |               |<  rx tx scan       |
-        +--------------------+  [ bank A 64x64, R0       ]  +--------------------+
-        |                        solver, demultiplexer,                          |
-        |  [ steering 64x64, MX ]     collector     [ output FIFO 256x64, MX ]  |  320 um
-        +--------------------+  [ bank B 64x64, MX       ]  +--------------------+
+        +--------------------+                              +--------------------+
+        |   [ bank A, R0   ] | engine 0   Newton   engine 1 | [ bank B, R0    ]  |
+        | engine 0 bank side | demultiplexer, collector     | engine 1 bank side |  320 um
+        |   [ steering, MX ] |                              | [ output FIFO, MX] |
+        +--------------------+                              +--------------------+
         |      rx tx scan  > | link registers, arbiters     |<  rx tx scan       |
         |  u_lane2   MX      |                              |     u_lane3 R180   |
         |  [ u_store_odd  ]  | output stage, mom_ registers |  [ u_store_odd  ]  |
@@ -876,55 +962,71 @@ netlist), so it is not placed in this outline.
 Cells by unit
 ~~~~~~~~~~~~~
 
-The tables below are taken from the synthesis report of each level
-(``synth_stat.txt`` of the flow's synthesis, the top of the first routed pass
-and the lane rebuild at ``fba4a54``). Cells include buffers and ties. The
-revision column is our estimate for the solver of the specification's
-"Solver" section, which has not yet been synthesized.
+The tables below are taken from the synthesis report (``synth_stat.txt``)
+of the flow's synthesis script. The first pass is the top of the first routed
+pass at ``fba4a54``. The revision is the solver of the "Solver" section,
+synthesized with the same script and settings before it was committed
+(solver revision synthesis). The lane is the lane rebuild at ``fba4a54``.
+Cells include buffers and ties.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit of the top
-     - Cells
-     - Flops
-     - Revision (estimate)
+     - First pass, cells
+     - Revision, cells
+     - Revision, flops
+     - Share
    * - engines, two, without MAC and scaler
      - 79,117
-     - 10,188
-     - 16,800
+     - 48,432
+     - 8,144
+     - 
    * - complex MACs, two
      - 21,017
-     - 922
-     - 10,000
+     - 14,436
+     - 876
+     - 
    * - scalers, two (four 16-bit multipliers)
      - 8,040
-     - 384
-     - 4,000
+     - 6,244
+     - 560
+     - 
+   * - one engine with its MAC and scaler
+     - 54,116
+     - 34,638
+     - 4,790
+     - about 13,000
    * - Newton unit
      - 6,760
-     - 445
-     - 6,760
+     - 6,052
+     - 440
+     - 
    * - loading multiplier
      - 2,071
-     - 86
-     - 2,071
+     - 1,752
+     - 98
+     - 
    * - weight records, two
      - 3,897
-     - 930
-     - 1,200
+     - 1,758
+     - 668
+     - 
    * - rest of the solver (intake, banks, steering, jobs)
      - 3,637
-     - 737
-     - 3,600
+     - 4,982
+     - 917
+     - 
    * - rest of the top (input, demultiplexer, links, output, registers)
      - 9,305
+     - 9,307
      - 3,587
-     - 9,305
+     - 
    * - top
      - 133,844
-     - 17,279
-     - about 53,700
+     - 92,963
+     - 15,290
+     - 38,000, never above 57,000
 
 .. list-table::
    :header-rows: 1
@@ -954,17 +1056,29 @@ revision column is our estimate for the solver of the specification's
      - 26,848
      - 4,757
 
-Every unit with a multiplier is over the plan's estimate, because the
-multipliers come out large. The MAC's four 16-bit products sign-extend every
-partial-product row to 34 bits, so its compressor trees are about twice the
-size they need to be, and each two-stage 16-bit multiplier is about 2,000
-cells. The revision's engine (about 3,900 flops, read and write multiplexers
-for one vector port and two row registers, the finish path and the
-sequencers, about 8,400 cells) reaches its share of about 13,000 only with a
-MAC of about 5,000 cells and a scaler of about 2,000. The top then comes to
-about 53,700, under the bar of 57,000 but over the ceiling of 38,000. The
-remaining distance is in the Newton unit, the loading multiplier and the
-scalers, which hold about 13,000 cells of 16-bit multipliers between them.
+The lane's estimate of about 15,000 cells is replaced by its 26,848, and the
+top's by the revision's 92,963. The top is over its ceiling and over the
+hard bar, and almost all of the excess is in the two engines.
+
+- **Engine.** Its module holds 4,070 flops and 2,243 buffers. The rest is
+  the write enables and data of 1,408 vector bits and 512 row-register bits,
+  the vector read port and the row-register reads, a 36-bit datapath with
+  three shifters (alignment, starting value, finish), and about 30 adders and
+  comparators of 3 to 36 bits. The flow maps every adder and comparator to a
+  Kogge-Stone carry tree, which roughly doubles their size against a ripple
+  carry. The share of about 13,000 cells with the MAC would need the
+  storage alone to come near half of it.
+- **MAC.** Radix-4 Booth rows without sign extension, four products reduced
+  in carry-save form, and two 34-bit adders, 7,217 cells with 438 flops.
+  The first pass sign-extended every row to 34 bits (10,510 cells).
+- **Multipliers.** Every 16-bit multiplier of the solver (scalers, Newton
+  unit, loading) uses the same Booth rows. A scaler's multiplier takes its
+  value straight from the vector port, so it registers after two compressor
+  levels (1,543 cells, 124 flops for 16 by 16 bits), and the others after the
+  whole compression.
+  The loading multiplier is used once a solve and could share the Newton
+  unit's first multiplier, whose widths fit the trace and ``DELTA``, to save
+  about 1,600.
 
 Placement
 ~~~~~~~~~
@@ -980,17 +1094,16 @@ Placement
   596-um snapshot SRAMs, where about 100 um is free on each side. The other
   way round, the snapshot SRAMs' signals would have about 20 um at the weight
   SRAM's ends.
-- **Inside the top.** Bank A lies north of the die's centre line with its
-  pins to the south and bank B south of it with its pins to the north, so
-  both pin rows face the engines between them. Their distance follows from
-  the solver's cell area at 55% over the die's width, and is at least
-  120 um. The steering SRAM lies in the west arm and the output FIFO in the
-  east arm, each at the spine's end of its arm with its pins to the north, so
-  neither has a strip to cross to reach the engines or the collector. Only
-  the banks lie across the spine. Signals that pass them from north to south
-  use TopMetal1 over the strip (about 300 free tracks) or the 12 to 13 um at
-  each end: the input stream, the register bus, the output stream, scan,
-  clocks and resets.
+- **Inside the top.** Bank A serves lanes 0 and 2, whose link pins flank
+  the west arm, and bank B lanes 1 and 3 beside the east arm. Each bank lies
+  at the top of its arm with its pins to the south. Below it, with its pins to
+  the north, lie the steering SRAM in the west arm and the output FIFO in the
+  east arm. The band between each pair holds their read registers and the
+  engine's bank side, and opens onto the spine, where the rest of the solver
+  lies between the two banks. The spine holds no strip, so the clock trunk,
+  the links and the input and output streams run down it without crossing
+  one. Placed across the spine on either side of the centre line, the banks
+  would stand between the north and south lanes' links and the solver.
 - **Read registers.** The register that each SRAM output feeds is found from
   the output's net, not by name, and held beside its pin through global
   placement, even bits in the first free row and odd bits in the next. It is
@@ -1000,8 +1113,8 @@ Placement
   with the lane pin into the spine and then to its register, ahead of
   placement's repair.
 - **Halos.** An SRAM keeps 3 um free on its pin edge and 6 um on the others,
-  and a bank's halo spans the spine, so that no sliver of row is left at its
-  ends. Each lane keeps 3 um.
+  and its halo runs on up to the spine, so that no sliver of row without a
+  supply strap is left at its end. Each lane keeps 3 um.
 - **Pins.** ``clk_core`` enters at the middle of the north edge, above the
   trunk. Every TopMetal1 strap drops a via stack to the edge row's Metal1
   rail, so pins keep 1 um clear of each strap on the north and south edges.

@@ -21,7 +21,10 @@ LATENCY = {
 }
 
 STREAM_DEPTH = 3
-WAIT_LIMIT = 8
+LIMITS = {"intake": 16, "readout": 16}     # cycles a request waits before it is overdue
+STEERING_WAIT = 17      # the other engine's copy and one register access
+START_WAIT = 1          # the loading multiplier, when both engines start together
+GAP = 2                 # last block-form write to the engine's next start
 LIMIT = 4000
 
 
@@ -101,7 +104,7 @@ def register_key(task):
 
 
 def scaling_order(entry):
-    rank = {"factor": 0, "forward": 1, "back": 2, "z": 3, "final": 4}[entry["kind"]]
+    rank = {"factor": 0, "forward": 1, "back": 2, "z": 3}[entry["kind"]]
     if entry["kind"] == "z":
         return (rank, -entry["key"][1], entry["key"][0])
     return (rank, entry["order"])
@@ -114,8 +117,7 @@ def scaling_order(entry):
 
 class Face:
     def __init__(self, registers=2, fallback_column=None, intake_at=None, readout_at=None,
-                 steering_wait=0, newton_wait=1, pivot_entry=True, own_step=False, column_queue=False,
-                 stream_first=True, mac_first=True):
+                 steering_wait=0, newton_wait=1, pivot_entry=True, own_step=False, column_queue=False):
         self.registers = registers
         self.fallback_column = fallback_column
         self.intake_at = intake_at
@@ -125,8 +127,6 @@ class Face:
         self.pivot_entry = pivot_entry
         self.own_step = own_step
         self.column_queue = column_queue
-        self.stream_first = stream_first
-        self.mac_first = mac_first
         self.stats = {"mac": 0, "port": 0, "bank engine": 0, "bank other": 0, "scaler": 0,
                       "engine wait": 0, "intake wait": 0, "readout wait": 0, "write burst": 0}
         self.bubbles_by_phase = {}
@@ -186,7 +186,8 @@ class Face:
         self.order = 0
         self.finish_busy = set()
         self.bank_writes = {}
-        self.final_left = 4 * CHANNELS
+        self.final_left = 4 * 4
+        self.finals = []      # (beam, pair, cycle from which it can be read)
         self.done = None
         self.fallback_at = None
         self.plain = False
@@ -232,7 +233,7 @@ class Face:
                 if self.written.get(("c1",) + entry["key"], NEVER) <= cycle:
                     wanted = ("c1", entry)
                 break
-        if wanted is None and self.stream_first:
+        if wanted is None:
             wanted = self.stream_request(cycle)
         if wanted is None and self.load_words:
             kind, index, part = self.load_words[0]
@@ -243,8 +244,6 @@ class Face:
                 ready = self.written.get((part, index), NEVER) <= cycle
             if ready:
                 wanted = ("load", None)
-        if wanted is None:
-            wanted = self.stream_request(cycle)
 
         for name, waiting in (("engine", wanted), ("intake", self.intake_left), ("readout", self.readout_left)):
             if not waiting:
@@ -268,7 +267,7 @@ class Face:
         others = [name for name in ("intake", "readout") if name in contenders]
         if len(others) == 2 and self.rotation:
             others.reverse()
-        overdue = [name for name in others if self.waiting[name] >= WAIT_LIMIT]
+        overdue = [name for name in others if self.waiting[name] >= LIMITS[name]]
         if "engine" in contenders and not overdue:
             winner = "engine"
         else:
@@ -346,6 +345,9 @@ class Face:
                 continue
             if port_busy and entry["kind"] != "factor":
                 continue
+            # an overdue intake or weight record stops the scaler's bank writes
+            if entry["kind"] == "factor" and self.overdue():
+                continue
             if cycle + lat["scale_finish"] in self.finish_busy:
                 continue
             self.scalings.remove(entry)
@@ -368,17 +370,31 @@ class Face:
                 self.w[key] = result
                 if key[1] == 0:
                     self.add_finals(key[0], result)
-            else:
-                self.bank_writes[result - 1] = True
-                self.final_left -= 1
-                if self.final_left == 0:
-                    self.done = result
             return True
         return False
 
+    def overdue(self):
+        return any(self.waiting[name] >= LIMITS[name] for name in ("intake", "readout"))
+
+    # BLOCK FORM
+    # Once a beam's last weight is home, its four pairs are read from the port one a cycle, shifted,
+    # and written into the slot two cycles after their read.
     def add_finals(self, beam, ready):
-        for i in range(CHANNELS):
-            self.add_scaling("final", (beam, i), ready, ("one", None))
+        for pair in range(4):
+            self.finals.append((beam, pair, ready))
+
+    def final_write(self, port_taken):
+        if port_taken or not self.finals or self.overdue():
+            return
+        beam, pair, ready = self.finals[0]
+        if ready > self.cycle:
+            return
+        self.finals.pop(0)
+        self.stats["port"] += 1
+        self.bank_writes[self.cycle + 2] = True
+        self.final_left -= 1
+        if self.final_left == 0:
+            self.done = self.cycle + 3
 
     # MAC
     def task_ready(self, task):
@@ -539,10 +555,13 @@ class Face:
             self.row_loads()
             issue = self.mac_step()
             mac_port = issue is not None and issue[0]["steps"][issue[1]] == "port"
-            port_taken = self.scaler(mac_port and self.mac_first)
+            port_taken = self.scaler(mac_port)
             mac_before = self.stats["port"]
             self.mac(port_taken)
-            self.own_read(port_taken or self.stats["port"] != mac_before)
+            port_taken = port_taken or self.stats["port"] != mac_before
+            own_before = self.stats["port"]
+            self.own_read(port_taken)
+            self.final_write(port_taken or self.stats["port"] != own_before)
             self.cycle += 1
         return self.done if self.done is not None else LIMIT
 
@@ -554,13 +573,16 @@ def face_cycles(**options):
     return face.run(), face
 
 
-def worst_over_phases(registers=2, fallback_column=None, **options):
+def worst_over_phases(registers=2, fallback_column=None, intake_step=1, record_step=4, **options):
+    # The other engine's steering copy and one register access go ahead of this engine's copy,
+    # and the loading multiplier's other start costs one cycle.
     alone, _ = face_cycles(registers=registers, fallback_column=fallback_column, **options)
     worst = (alone, None, None, None)
-    for intake_at in range(0, alone, 2):
-        for readout_at in (None,) + tuple(range(0, 64, 8)):
+    for intake_at in range(0, alone, intake_step):
+        for readout_at in (None,) + tuple(range(0, alone, record_step)):
             cycles, face = face_cycles(registers=registers, fallback_column=fallback_column, intake_at=intake_at,
-                                       readout_at=readout_at, steering_wait=16, **options)
+                                       readout_at=readout_at, steering_wait=STEERING_WAIT, **options)
+            cycles += START_WAIT
             if cycles > worst[0]:
                 worst = (cycles, intake_at, readout_at, face)
     return alone, worst
@@ -587,16 +609,19 @@ def main():
         print(f"  {label:<36}{face_cycles(**options)[0]:>6}")
     print()
 
-    print("Worst case over the other lane's intake (36 writes from any cycle), the other face's")
-    print("weight record (16 reads) and the other engine's steering copy ahead of this one")
+    print("Worst case over the start of the other lane's intake (36 writes) and of the other face's")
+    print("weight record (16 reads), every cycle and every fourth cycle of the solve (every second and")
+    print("eighth after a failed pivot), with the other engine's steering copy and a register access")
+    print("ahead of this one and a wait at the loading multiplier")
     print(f"  {'case':<24}{'alone':>7}{'worst':>7}{'intake at':>11}{'record at':>11}{'result':>8}")
     failed = False
     worst_face = None
     worst_all = 0
     cases = [("normal", None)] + [(f"fallback at column {j}", j) for j in range(CHANNELS)]
     for label, column in cases:
-        alone, (worst, intake_at, readout_at, face) = worst_over_phases(fallback_column=column)
-        fits = worst <= FACE_LIMIT
+        steps = {} if column is None else {"intake_step": 2, "record_step": 8}
+        alone, (worst, intake_at, readout_at, face) = worst_over_phases(fallback_column=column, **steps)
+        fits = worst + GAP <= FACE_LIMIT
         failed |= not fits
         if worst > worst_all:
             worst_all, worst_face = worst, face
@@ -610,9 +635,9 @@ def main():
         print(f"  {name:<36}{stats.get('longest ' + name + ' wait', 0):>6}")
     print()
 
-    print("Cycles a gate, two faces a MAC at SOLVER_MACS = 2 and four at 1")
+    print(f"Cycles a gate, two faces a MAC at SOLVER_MACS = 2 and four at 1, each face with its gap of {GAP}")
     for macs in (2, 1):
-        gate = worst_all * (4 // macs)
+        gate = (worst_all + GAP) * (4 // macs)
         limit = GATE_CYCLES * (2 // macs)
         print(f"  SOLVER_MACS = {macs}: {gate} against {limit}")
     return 1 if failed else 0

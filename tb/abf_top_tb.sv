@@ -103,13 +103,14 @@ module abf_top_tb;
 
   // Same-cycle trials at the start of a solve. Point n delays the record by n clk_fabric cycles
   // against a register write TRIAL_REG_DELAY clk_reg cycles into the trial. On the current RTL the
-  // write then lands from two core cycles after to five before the cycle that starts the solve.
+  // write then lands from about six core cycles after to one before the cycle that starts the solve,
+  // and the steering write of the later points lands before the solver's copy of the entry.
   localparam int TRIAL_HOLD = 0;
   localparam int TRIAL_DELTA = 1;
   localparam int TRIAL_STEER = 2;
   localparam int TRIAL_POINTS = 6;
-  localparam int TRIAL_REG_DELAY = 117;
-  localparam int STEER_POINTS = 3;                         // the first points, for steering writes
+  localparam int TRIAL_REG_DELAY = 121;
+  localparam int STEER_POINTS = 6;                         // points with a steering write
 
   localparam int MUST = 0;                                 // record fates
   localparam int MAY = 1;

@@ -40,15 +40,18 @@ module abf_solver #(
     .rst_out_n(shared_rst_n)
   );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SLOT_FREE,
     SLOT_FILLING,
     SLOT_FULL,
-    SLOT_SOLVING
+    SLOT_SOLVING,
+    SLOT_WEIGHTS     // weights in block form in the slot, waiting for their record
   } slot_state_t;
 
   // INTAKE
   // Lane n fills slot n / 2 of bank n % 2, so lanes 0 and 2 share bank A and lanes 1 and 3 bank B.
+  // Each record word holds two entries of the upper triangle, and entry (k, i) goes to position k of
+  // row i of the slot, so a word takes two half-word writes.
   slot_state_t [3:0]       slot_state;
   logic [3:0][15:0]        slot_gate;
   logic [3:0][1:0]         slot_face;
@@ -56,9 +59,11 @@ module abf_solver #(
   logic [3:0][4:0]         beat_count;
   logic [3:0]              last_seen;
   logic [3:0]              buffer_valid;
+  logic [3:0]              buffer_second;   // the low entry is written
   logic [3:0][63:0]        buffer_data;
   logic [3:0][4:0]         buffer_word;
   logic [3:0]              intake_grant;
+  logic [3:0]              buffer_done;
 
   function automatic logic signed [17:0] diagonal_sum(input logic [4:0] word, input logic [63:0] data);
     logic signed [15:0] low;
@@ -72,27 +77,59 @@ module abf_solver #(
     endcase
   endfunction
 
+  function automatic logic [4:0] row_base(input int row);
+    case (row)
+      0:       return 5'd0;
+      1:       return 5'd1;
+      2:       return 5'd2;
+      3:       return 5'd4;
+      4:       return 5'd6;
+      5:       return 5'd9;
+      6:       return 5'd12;
+      default: return 5'd16;
+    endcase
+  endfunction
+
+  // Half (bit 5) and word of the slot for entry n of the record, n = 0 to 35
+  function automatic logic [5:0] entry_place(input logic [5:0] entry);
+    logic [5:0] place;
+    place = '0;
+    for (int k = 0; k < 8; k++) begin
+      for (int i = k; i < 8; i++) begin
+        if (entry == 6'(k * (17 - k) / 2 + i - k)) begin
+          place = {1'(k % 2), row_base(i) + 5'(k / 2)};
+        end
+      end
+    end
+    return place;
+  endfunction
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_intake
     logic accept;
     logic [4:0] data_word;
 
-    assign cov_ready[lane] = (slot_state[lane] == SLOT_FREE || slot_state[lane] == SLOT_FILLING)
-                             && !buffer_valid[lane];
-    assign accept          = cov_valid[lane] && cov_ready[lane];
-    assign data_word       = beat_count[lane] - 5'd1;
+    assign cov_ready[lane]   = (slot_state[lane] == SLOT_FREE || slot_state[lane] == SLOT_FILLING)
+                               && !buffer_valid[lane];
+    assign accept            = cov_valid[lane] && cov_ready[lane];
+    assign data_word         = beat_count[lane] - 5'd1;
+    assign buffer_done[lane] = intake_grant[lane] && buffer_second[lane];
 
     always_ff @(posedge clk_core or negedge shared_rst_n) begin
       if (!shared_rst_n) begin
-        slot_gate[lane]    <= '0;
-        slot_face[lane]    <= '0;
-        slot_trace[lane]   <= '0;
-        beat_count[lane]   <= '0;
-        last_seen[lane]    <= 1'b0;
-        buffer_valid[lane] <= 1'b0;
-        buffer_data[lane]  <= '0;
-        buffer_word[lane]  <= '0;
+        slot_gate[lane]     <= '0;
+        slot_face[lane]     <= '0;
+        slot_trace[lane]    <= '0;
+        beat_count[lane]    <= '0;
+        last_seen[lane]     <= 1'b0;
+        buffer_valid[lane]  <= 1'b0;
+        buffer_second[lane] <= 1'b0;
+        buffer_data[lane]   <= '0;
+        buffer_word[lane]   <= '0;
       end else begin
         if (intake_grant[lane]) begin
+          buffer_second[lane] <= !buffer_second[lane];
+        end
+        if (buffer_done[lane]) begin
           buffer_valid[lane] <= 1'b0;
         end
         if (accept) begin
@@ -112,7 +149,7 @@ module abf_solver #(
             beat_count[lane] <= '0;
             last_seen[lane]  <= 1'b1;
           end
-        end else if (last_seen[lane] && (!buffer_valid[lane] || intake_grant[lane])) begin
+        end else if (last_seen[lane] && (!buffer_valid[lane] || buffer_done[lane])) begin
           last_seen[lane] <= 1'b0;
         end
       end
@@ -200,8 +237,6 @@ module abf_solver #(
   logic [ENGINES-1:0]            engine_done;
   logic [ENGINES-1:0]            engine_fallback;
   logic [ENGINES-1:0][3:0][7:0]  engine_exponent;
-  logic [ENGINES-1:0][3:0]       engine_zero;
-  logic [ENGINES-1:0][31:0][3:0] engine_shift;
   logic [ENGINES-1:0]            engine_read_request;
   logic [ENGINES-1:0][5:0]       engine_read_address;
   logic [ENGINES-1:0]            engine_read_grant;
@@ -213,6 +248,7 @@ module abf_solver #(
   logic [ENGINES-1:0]            engine_steering_valid;
   logic [ENGINES-1:0][3:0]       engine_steering_word;
   logic [ENGINES-1:0]            engine_steering_reload;
+  logic [ENGINES-1:0]            engine_steering_hold;
   logic [ENGINES-1:0]            engine_rsqrt_request;
   logic [ENGINES-1:0][29:0]      engine_rsqrt_pivot;
   logic [ENGINES-1:0][3:0]       engine_rsqrt_half_width;
@@ -222,12 +258,15 @@ module abf_solver #(
   logic [ENGINES-1:0][1:0]       engine_recip_beam;
   logic [ENGINES-1:0]            engine_recip_grant;
 
-  logic [1:0]                    readout_busy;
+  logic [1:0]                    readout_done;
+  logic [3:0]                    record_fallback;
+  logic [3:0][3:0][7:0]          record_exponent;
   logic [1:0]                    copy_active;
   logic [1:0]                    copy_deliver;
   logic [1:0][3:0]               copy_deliver_word;
   logic [1:0][63:0]              bank_read;
   logic [1:0]                    bank_engine_grant;
+  logic [1:0]                    bank_overdue;
 
   logic                          rsqrt_valid;
   logic                          rsqrt_tag;
@@ -259,7 +298,7 @@ module abf_solver #(
         candidate = round_robin[engine] + 2'(offset);
         if (!found && slot_state[candidate] == SLOT_FULL && !hold[slot_face[candidate]]
             && (ENGINES == 1 || candidate[0] == 1'(engine))
-            && !bank_in_use[candidate[0]] && !readout_busy[candidate[0]] && !copy_active[candidate[0]]) begin
+            && !bank_in_use[candidate[0]] && !copy_active[candidate[0]]) begin
           found  = 1'b1;
           chosen = candidate;
         end
@@ -319,22 +358,22 @@ module abf_solver #(
       .rst_storage_n   (storage_rst_n),
       .scan_en         (scan_en),
       .start           (job_start[engine]),
-      .slot_base       (job_lane[engine][1] ? 6'd18 : 6'd0),
+      .slot_high       (job_lane[engine][1]),
       .load_product    (load_product),
       .steering_valid  (engine_steering_valid[engine]),
       .steering_word   (engine_steering_word[engine]),
       .steering_data   (steer_sram_read),
       .steering_reload (engine_steering_reload[engine]),
+      .steering_hold   (engine_steering_hold[engine]),
       .done            (engine_done[engine]),
       .fallback        (engine_fallback[engine]),
       .exponent        (engine_exponent[engine]),
-      .zero_beam       (engine_zero[engine]),
-      .shift           (engine_shift[engine]),
       .read_request    (engine_read_request[engine]),
       .read_address    (engine_read_address[engine]),
       .read_grant      (engine_read_grant[engine]),
       .read_data       (engine_read_data[engine]),
       .write_request   (engine_write_request[engine]),
+      .bank_yield      (bank_overdue[job_bank[engine]]),
       .write_address   (engine_write_address[engine]),
       .write_data      (engine_write_data[engine]),
       .write_mask      (engine_write_mask[engine]),
@@ -393,7 +432,7 @@ module abf_solver #(
         if (cov_valid[lane] && cov_ready[lane] && slot_state[lane] == SLOT_FREE) begin
           slot_state[lane] <= SLOT_FILLING;
         end
-        if (slot_state[lane] == SLOT_FILLING && last_seen[lane] && (!buffer_valid[lane] || intake_grant[lane])) begin
+        if (slot_state[lane] == SLOT_FILLING && last_seen[lane] && (!buffer_valid[lane] || buffer_done[lane])) begin
           slot_state[lane] <= SLOT_FULL;
         end
       end
@@ -402,7 +441,27 @@ module abf_solver #(
           slot_state[job_lane[engine]] <= SLOT_SOLVING;
         end
         if (engine_done[engine]) begin
-          slot_state[job_lane[engine]] <= SLOT_FREE;
+          slot_state[job_lane[engine]] <= SLOT_WEIGHTS;
+        end
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (readout_done[lane[0]] && readout_lane_of[lane[0]] == 2'(lane)) begin
+          slot_state[lane] <= SLOT_FREE;
+        end
+      end
+    end
+  end
+
+  // WEIGHT RECORDS WAITING IN THEIR SLOTS
+  always_ff @(posedge clk_core or negedge shared_rst_n) begin
+    if (!shared_rst_n) begin
+      record_fallback <= '0;
+      record_exponent <= '0;
+    end else begin
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        if (engine_done[engine]) begin
+          record_fallback[job_lane[engine]] <= engine_fallback[engine];
+          record_exponent[job_lane[engine]] <= engine_exponent[engine];
         end
       end
     end
@@ -476,6 +535,8 @@ module abf_solver #(
   assign recip_result = newton_result;
 
   // WORKING BANKS
+  logic [1:0][1:0] readout_lane_of;
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     localparam int ENGINE = (ENGINES == 1) ? 0 : bank;
 
@@ -492,13 +553,13 @@ module abf_solver #(
     logic [1:0][3:0] copy_word;
     logic [1:0]  copy_face;
     logic        copy_restart;
-    logic        grant_low;
-    logic        grant_high;
-    logic        engine_grant;
 
     logic        readout_request;
     logic [5:0]  readout_address;
     logic        readout_grant;
+    logic        readout_busy;
+    logic        readout_load;
+    logic        readout_pick;
     logic [63:0] readout_data;
     logic        readout_valid;
     logic        readout_last;
@@ -516,43 +577,99 @@ module abf_solver #(
 
     assign engine_here = job_active[ENGINE] && job_bank[ENGINE] == 1'(bank);
 
-    // Port order: engine write, intake of each lane, weight record, engine read
+    // ARBITRATION
+    // A write from the engine cannot wait and always takes the port. Otherwise the engine's read
+    // goes first, unless the intake of a lane has waited INTAKE_LIMIT cycles or the weight record
+    // RECORD_LIMIT cycles. These three take turns among themselves.
+    localparam int INTAKE_LIMIT = 16;
+    localparam int RECORD_LIMIT = 16;
+
+    logic [2:0]      other_request;          // intake of the low lane, of the high lane, weight record
+    logic [2:0][5:0] other_wait;
+    logic [2:0]      other_grant;
+    logic [1:0]      turn;
+    logic            overdue;
+    logic            engine_write;
+    logic            engine_read;
+    logic            engine_grant;
+
+    assign other_request = {readout_request, buffer_valid[bank + 2], buffer_valid[bank]};
+    assign engine_write  = engine_here && engine_write_request[ENGINE];
+    assign engine_read   = engine_here && engine_read_request[ENGINE];
+
     always_comb begin
-      grant_low              = 1'b0;
-      grant_high             = 1'b0;
-      engine_grant           = 1'b0;
-      readout_grant          = 1'b0;
-      sram_enable            = 1'b1;
-      sram_write             = 1'b1;
-      sram_address           = engine_write_address[ENGINE];
-      sram_data              = engine_write_data[ENGINE];
-      sram_mask              = engine_write_mask[ENGINE];
-      if (engine_here && engine_write_request[ENGINE]) begin
-      end else if (buffer_valid[bank]) begin
-        grant_low          = 1'b1;
-        sram_address       = 6'(buffer_word[bank]);
-        sram_data          = buffer_data[bank];
-        sram_mask          = '1;
-      end else if (buffer_valid[bank + 2]) begin
-        grant_high             = 1'b1;
-        sram_address           = 6'd18 + 6'(buffer_word[bank + 2]);
-        sram_data              = buffer_data[bank + 2];
-        sram_mask              = '1;
-      end else if (readout_request) begin
-        readout_grant = 1'b1;
-        sram_write    = 1'b0;
-        sram_address  = readout_address;
-      end else begin
-        sram_write   = 1'b0;
-        sram_address = engine_read_address[ENGINE];
-        sram_enable  = engine_here && engine_read_request[ENGINE];
-        engine_grant = engine_here;
+      logic found;
+      overdue = 1'b0;
+      for (int index = 0; index < 3; index++) begin
+        if (other_request[index] && other_wait[index] >= 6'((index == 2) ? RECORD_LIMIT : INTAKE_LIMIT)) begin
+          overdue = 1'b1;
+        end
+      end
+      engine_grant = !engine_write && engine_read && !overdue;
+      other_grant  = '0;
+      found        = 1'b0;
+      if (!engine_write && !engine_grant) begin
+        for (int offset = 0; offset < 3; offset++) begin
+          if (!found && other_request[(int'(turn) + offset) % 3]) begin
+            found                                = 1'b1;
+            other_grant[(int'(turn) + offset) % 3] = 1'b1;
+          end
+        end
       end
     end
 
-    assign intake_grant[bank]      = grant_low;
-    assign intake_grant[bank + 2]  = grant_high;
+    always_ff @(posedge clk_core or negedge bank_rst_n) begin
+      if (!bank_rst_n) begin
+        other_wait <= '0;
+        turn       <= '0;
+      end else begin
+        for (int index = 0; index < 3; index++) begin
+          if (!other_request[index] || other_grant[index]) begin
+            other_wait[index] <= '0;
+          end else if (other_wait[index] != 6'h3F) begin
+            other_wait[index] <= other_wait[index] + 6'd1;
+          end
+          if (other_grant[index]) begin
+            turn <= (index == 2) ? 2'd0 : 2'(index + 1);
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      logic [5:0] place;
+      logic       high_lane;
+      sram_enable  = 1'b1;
+      sram_write   = 1'b1;
+      sram_address = engine_write_address[ENGINE];
+      sram_data    = engine_write_data[ENGINE];
+      sram_mask    = engine_write_mask[ENGINE];
+      high_lane    = other_grant[1];
+      place        = entry_place({buffer_word[bank + 2 * int'(high_lane)], buffer_second[bank + 2 * int'(high_lane)]});
+      if (engine_write) begin
+      end else if (engine_grant) begin
+        sram_write   = 1'b0;
+        sram_address = engine_read_address[ENGINE];
+      end else if (other_grant[0] || other_grant[1]) begin
+        sram_address = {high_lane, place[4:0]};
+        sram_data    = buffer_second[bank + 2 * int'(high_lane)]
+                       ? {2{buffer_data[bank + 2 * int'(high_lane)][63:32]}}
+                       : {2{buffer_data[bank + 2 * int'(high_lane)][31:0]}};
+        sram_mask    = place[5] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+      end else if (other_grant[2]) begin
+        sram_write   = 1'b0;
+        sram_address = readout_address;
+      end else begin
+        sram_enable  = 1'b0;
+        sram_write   = 1'b0;
+      end
+    end
+
+    assign intake_grant[bank]      = other_grant[0];
+    assign intake_grant[bank + 2]  = other_grant[1];
+    assign readout_grant           = other_grant[2];
     assign bank_engine_grant[bank] = engine_grant;
+    assign bank_overdue[bank]      = overdue;
     assign bank_read[bank]         = sram_read;
 
     abf_sram_64x64 u_bank (
@@ -568,10 +685,11 @@ module abf_solver #(
 
     // STEERING COPY
     // The face's 16 steering words go to the engine one at a time, at the start of a solve and
-    // again when the engine falls back to the conventional weights.
+    // again when the engine falls back to the conventional weights. The word's tag is beam, pair.
     assign copy_active[bank]        = (copy_count != 5'd16) || (copy_stage != 2'b00);
-    assign copy_steer_request[bank] = (copy_count != 5'd16);
-    assign copy_steer_address[bank] = {copy_face, copy_count[3:0]};
+    assign copy_steer_request[bank] = (copy_count != 5'd16) && !(engine_here && engine_steering_hold[ENGINE]);
+    // Pair-major, so that every beam's first pair reaches the engine in the first four words
+    assign copy_steer_address[bank] = {copy_face, copy_count[1:0], copy_count[3:2]};
     assign copy_deliver[bank]       = copy_stage[1];
     assign copy_deliver_word[bank]  = copy_word[1];
     assign copy_restart             = engine_steering_reload[ENGINE] && engine_here;
@@ -584,7 +702,7 @@ module abf_solver #(
         copy_face  <= '0;
       end else begin
         copy_stage <= {copy_stage[0], copy_steer_grant[bank]};
-        copy_word  <= {copy_word[0], copy_count[3:0]};
+        copy_word  <= {copy_word[0], copy_count[1:0], copy_count[3:2]};
         if (copy_steer_grant[bank]) begin
           copy_count <= copy_count + 5'd1;
         end
@@ -601,18 +719,23 @@ module abf_solver #(
     end
 
     // WEIGHT RECORD
+    // The record of either lane of the bank is read from its own slot, the lower lane first when
+    // both wait.
+    assign readout_pick = (slot_state[bank] == SLOT_WEIGHTS) ? 1'b0 : 1'b1;
+    assign readout_load = !readout_busy && (slot_state[bank] == SLOT_WEIGHTS || slot_state[bank + 2] == SLOT_WEIGHTS)
+                          && !readout_done[bank];
+
     abf_solver_readout u_readout (
       .clk_core     (clk_core),
       .rst_core_n   (bank_rst_n),
-      .load         (engine_done[ENGINE] && job_bank[ENGINE] == 1'(bank)),
-      .load_lane    (job_lane[ENGINE]),
-      .load_gate    (slot_gate[job_lane[ENGINE]]),
-      .load_face    (engine_face[ENGINE]),
-      .load_fallback(engine_fallback[ENGINE]),
-      .load_exponent(engine_exponent[ENGINE]),
-      .load_zero    (engine_zero[ENGINE]),
-      .load_shift   (engine_shift[ENGINE]),
-      .busy         (readout_busy[bank]),
+      .load         (readout_load),
+      .load_lane    ({readout_pick, 1'(bank)}),
+      .load_gate    (slot_gate[bank + 2 * int'(readout_pick)]),
+      .load_face    (slot_face[bank + 2 * int'(readout_pick)]),
+      .load_fallback(record_fallback[bank + 2 * int'(readout_pick)]),
+      .load_exponent(record_exponent[bank + 2 * int'(readout_pick)]),
+      .busy         (readout_busy),
+      .finished     (readout_done[bank]),
       .lane         (readout_lane),
       .read_request (readout_request),
       .read_address (readout_address),
@@ -624,7 +747,8 @@ module abf_solver #(
       .out_last     (readout_last)
     );
 
-    assign readout_ready = weight_ready[{readout_lane[1], 1'(bank)}];
+    assign readout_lane_of[bank] = readout_lane;
+    assign readout_ready         = weight_ready[{readout_lane[1], 1'(bank)}];
 
     for (genvar slot = 0; slot < 2; slot++) begin : g_weight
       assign weight_valid[2 * slot + bank] = readout_valid && readout_lane[1] == 1'(slot);

@@ -1,28 +1,28 @@
-// Solve engine of one face at a time: Cholesky factor, forward and back solves, weights into the bank.
+// Solve engine of one face at a time, with the factor formed in place in its slot of the bank.
 module abf_solver_engine (
   input  logic             clk_core,
   input  logic             rst_core_n,
-  input  logic             rst_storage_n,   // factor, vectors, column queue and slots
+  input  logic             rst_storage_n,   // vectors and row registers
   input  logic             scan_en,
 
   input  logic             start,
-  input  logic [5:0]       slot_base,
+  input  logic             slot_high,       // slot at word 32 of the bank
   input  logic [33:0]      load_product,    // trace times delta, two cycles after start
   input  logic             steering_valid,
-  input  logic [3:0]       steering_word,   // beam 3:2, channel pair 1:0
+  input  logic [3:0]       steering_word,   // beam 3:2, pair 1:0
   input  logic [63:0]      steering_data,
   output logic             steering_reload,
+  output logic             steering_hold,   // a result reaches the vectors two cycles on
   output logic             done,
   output logic             fallback,
   output logic [3:0][7:0]  exponent,
-  output logic [3:0]       zero_beam,
-  output logic [31:0][3:0] shift,
 
   output logic             read_request,
   output logic [5:0]       read_address,
   input  logic             read_grant,
   input  logic [63:0]      read_data,
-  output logic             write_request,
+  output logic             write_request,   // always taken
+  input  logic             bank_yield,      // another requester has waited its limit
   output logic [5:0]       write_address,
   output logic [63:0]      write_data,
   output logic [63:0]      write_mask,
@@ -43,27 +43,32 @@ module abf_solver_engine (
   input  logic [1:0]       recip_result_beam
 );
 
-  localparam logic [5:0]         VECTOR_BASE    = 6'd36;
-  localparam logic signed [13:0] EXPONENT_FLOOR = -14'sd2048;
+  localparam logic signed [11:0] EXPONENT_FLOOR = -12'sd2048;
 
   typedef enum logic [2:0] {
     PH_IDLE,
     PH_LOAD,
     PH_RUN,
-    PH_FLUSH,
-    PH_FINAL,
+    PH_DRAIN,
     PH_DONE
   } phase_t;
 
-  // Kinds of sum
+  // Kinds of MAC task
   typedef enum logic [2:0] {
     K_PIVOT,      // (A[j][j] + load) << 14 minus |l[j][k]|**2
     K_COLUMN,     // conj(A[j][i]) << 14 minus l[i][k] * conj(l[j][k])
     K_FORWARD,    // a << 16 minus l[i][k] * y[k]
     K_BACK,       // z << 16 minus conj(l[k][i]) * w[k]
-    K_NORM,       // |y|**2, two elements a step
+    K_NORM,       // |y|**2, one pair a step
     K_PLAIN       // a << 16 alone, for the fallback weights
   } kind_t;
+
+  // Kinds of scaling
+  typedef enum logic [1:0] {
+    C_FACTOR,     // l[i][j] = sat16(rnd(c1 * rho, 14))
+    C_SOLVE,      // y or w = norm(m1 * rho)
+    C_SCALED      // z = norm(y * r)
+  } scale_t;
 
   typedef enum logic [1:0] {
     S_NONE,
@@ -72,28 +77,9 @@ module abf_solver_engine (
     S_VECTOR
   } start_t;
 
-  typedef struct packed {
-    logic               valid;
-    logic               first;
-    logic               last;
-    kind_t              kind;
-    logic [1:0]         beam;
-    logic [2:0]         row;
-    logic [2:0]         column;
-    logic signed [13:0] exponent;
-    logic signed [13:0] product_exponent;
-    logic signed [13:0] own_exponent;
-    logic [5:0]         shift_re;
-    logic [5:0]         shift_im;
-    start_t             start;
-    logic [5:0]         start_shift;
-  } tag_t;
-
   // CLOCK GATE
-  logic   gated_clk;
   phase_t phase;
-  logic   pipeline_empty;
-  logic   flush_done;
+  logic   gated_clk;
 
   abf_clock_gate u_gate (
     .clk      (clk_core),
@@ -103,33 +89,17 @@ module abf_solver_engine (
   );
 
   // HELPERS
-  function automatic logic [5:0] entry_index(input logic [2:0] row, input logic [2:0] column);
-    logic [5:0] first;
+  function automatic logic [4:0] row_base(input logic [2:0] row);
     case (row)
-      3'd0:    first = 6'd0;
-      3'd1:    first = 6'd8;
-      3'd2:    first = 6'd15;
-      3'd3:    first = 6'd21;
-      3'd4:    first = 6'd26;
-      3'd5:    first = 6'd30;
-      3'd6:    first = 6'd33;
-      default: first = 6'd35;
+      3'd0:    return 5'd0;
+      3'd1:    return 5'd1;
+      3'd2:    return 5'd2;
+      3'd3:    return 5'd4;
+      3'd4:    return 5'd6;
+      3'd5:    return 5'd9;
+      3'd6:    return 5'd12;
+      default: return 5'd16;
     endcase
-    return first + 6'(column) - 6'(row);
-  endfunction
-
-  function automatic logic [4:0] factor_index(input logic [2:0] row, input logic [2:0] column);
-    logic [4:0] first;
-    case (row)
-      3'd2:    first = 5'd1;
-      3'd3:    first = 5'd3;
-      3'd4:    first = 5'd6;
-      3'd5:    first = 5'd10;
-      3'd6:    first = 5'd15;
-      3'd7:    first = 5'd21;
-      default: first = 5'd0;
-    endcase
-    return first + 5'(column);
   endfunction
 
   // Bit length by halving, so that the depth grows with the log of the width
@@ -193,15 +163,6 @@ module abf_solver_engine (
     return rounded[15:0];
   endfunction
 
-  function automatic logic signed [15:0] saturate16(input logic signed [31:0] value);
-    if (value > 32'sd32767) begin
-      return 16'sd32767;
-    end else if (value < -32'sd32768) begin
-      return -16'sd32768;
-    end
-    return value[15:0];
-  endfunction
-
   function automatic logic [5:0] clamp_shift(input logic signed [13:0] value);
     if (value < 0) begin
       return 6'd0;
@@ -211,167 +172,288 @@ module abf_solver_engine (
     return value[5:0];
   endfunction
 
-  // FACTOR AND VECTORS
-  logic [27:0][31:0]        factor;          // l[i][k] for i > k at i (i - 1) / 2 + k, parts 15:0 and 31:16
-  logic [7:0][2:0]          column_count;    // entries of column k written, rows k+1 upward
-  logic [7:0][14:0]         rho;
-  logic [7:0]               rho_valid;
-  logic [7:0][3:0]          half_width;      // q of each column
-  logic [3:0][7:0][31:0]    vector;          // a, then y, z and w of each beam
-  logic [3:0][7:0][11:0]    vector_exponent;
-  logic [4:0]               steering_count;
-  logic [3:0][3:0]          forward_done;    // y of rows 0 upward
-  logic [3:0][3:0]          scaled_done;     // z of rows 7 downward
-  logic [3:0][3:0]          back_done;       // w of rows 7 downward
-  logic [3:0][11:0]         forward_max;
-  logic [3:0][11:0]         forward_limit;   // max(-23, forward_max), the forward E + 7
-  logic [3:0][11:0]         scaled_max;
-  logic [3:0][11:0]         back_max;
-  logic [3:0][14:0]         recip_beam;
-  logic [3:0]               recip_ready;
-  logic [3:0][12:0]         scale_offset;    // -29 minus the norm exponent
-  logic [5:0]               stored;
-  logic                     fallback_found;
-  logic                     fallback_mode;
-  logic [14:0]              load;
-  logic [5:0]               base;
-  logic                     load_wait;
+  function automatic logic signed [13:0] widen(input logic [11:0] value);
+    return 14'($signed(value));
+  endfunction
+
+  // VECTOR REGISTERS
+  // Element pairs (2k and 2k+1 of one beam), each element with its own exponent.
+  logic [3:0][3:0][63:0]      vector;
+  logic [3:0][7:0][11:0]      vector_exponent;
+
+  // ROW REGISTERS
+  // Two registers take turns: pivot rows 0 to 7, then factor columns 6 to 0 for the back solve.
+  logic [1:0][3:0][63:0]      row_value;
+
+  // SOLVE STATE
+  logic [7:0][14:0]           rho;
+  logic [7:0]                 rho_valid;
+  logic [7:0][3:0]            half_width;     // q of each column
+  logic [3:0][14:0]           recip_beam;
+  logic [3:0]                 recip_ready;
+  logic [3:0][12:0]           scale_offset;   // -29 minus the norm exponent
+  logic [3:0]                 zero_beam;      // norm of zero, so weights of zero
+  logic [3:0][11:0]           forward_max;
+  logic [3:0][11:0]           result_max;     // w, or z for the fallback
+  logic [3:0][3:0]            forward_done;   // y final, rows 0 upward
+  logic [3:0][3:0]            scaled_done;    // z final, rows 7 downward
+  logic [3:0][3:0]            back_done;      // w final, rows 7 downward
+  logic [7:0][2:0]            columns_written; // factor entries of each row in the bank
+  logic [4:0]                 steering_count;
+  logic [14:0]                load;
+  logic                       slot;
+  logic                       fallback_found;
+  logic                       fallback_mode;
+  logic                       load_wait;
+  logic                       running;
+  logic                       stopped;        // a pivot failed, the pipeline drains
+  logic                       issuing;
+  logic                       restart;
+
+  assign running = (phase == PH_RUN);
+  assign stopped = fallback_found && !fallback_mode;
+  assign issuing = running && !stopped && !restart;
+
+  function automatic logic [5:0] slot_address(input logic slot_bit, input logic [4:0] word);
+    return {slot_bit, word};
+  endfunction
+
+  // FORWARD LIMIT
+  // E + 7 of a forward row is max(-23, the largest y exponent so far)
+  function automatic logic signed [13:0] forward_limit(input logic [11:0] largest);
+    return ($signed(largest) > -12'sd23) ? widen(largest) : -14'sd23;
+  endfunction
 
   // SEQUENCERS
+  // Cholesky list: the pivot of column j (row == column), then the column sums of rows j+1 to 7.
   logic       cholesky_finished;
   logic [2:0] cholesky_column;
   logic [2:0] cholesky_row;
   logic [2:0] cholesky_step;
-  logic       forward_finished;
-  logic [2:0] forward_row;
-  logic [1:0] forward_beam;
-  logic [2:0] forward_step;
-  logic       norm_finished;
-  logic [1:0] norm_beam;
-  logic [1:0] norm_step;
-  logic       back_finished;
-  logic [2:0] back_row;
-  logic [1:0] back_beam;
-  logic [2:0] back_step;
-  logic       scale_finished;
-  logic [1:0] scale_beam;
-  logic [2:0] scale_row;
 
-  logic       running;
+  // Solve list: forward rows 0 to 7 (or the fallback's plain rows), the norms, back rows 7 to 0.
+  typedef enum logic [1:0] {
+    L_FORWARD,
+    L_NORM,
+    L_BACK,
+    L_END
+  } list_t;
 
-  assign running = (phase == PH_RUN);
+  list_t      solve_list;
+  logic [2:0] solve_row;
+  logic [1:0] solve_beam;
+  logic [2:0] solve_step;
 
-  // MATRIX ENTRIES AHEAD OF THE CHOLESKY TASKS
-  // The entry that starts each Cholesky sum is read in task order, up to four tasks ahead, so
-  // that no bank grant enters the issue decision.
-  logic [2:0]        ahead_column;
-  logic [2:0]        ahead_row;
-  logic              ahead_finished;
-  logic [1:0]        ahead_flight;         // reads granted one and two cycles ago
-  logic [1:0]        ahead_half;
-  logic [3:0][31:0]  ahead_value;
-  logic [1:0]        ahead_head;
-  logic [1:0]        ahead_tail;
-  logic [2:0]        ahead_count;
-  logic              ahead_pop;
-  logic [2:0]        ahead_committed;
+  logic       task_open;
+  logic       task_solve;                     // the open task is the solve list's
+  logic [2:0] popped;                         // stream words of the open task already taken
 
-  assign ahead_committed = ahead_count + 3'(ahead_flight[0]) + 3'(ahead_flight[1]);
-  assign read_request    = (phase == PH_LOAD || running) && !fallback_found && !ahead_finished
-                           && (ahead_committed != 3'd4);
-  assign read_address    = base + 6'(entry_index(ahead_column, ahead_row) >> 1);
+  // Own-term register
+  logic        own_valid;
+  logic        own_pending;                    // read from the port this cycle
+  logic        own_back;
+  logic [1:0]  own_beam;
+  logic [2:0]  own_row;
+  logic [31:0] own_value;
+  logic [11:0] own_exponent;
 
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      ahead_column   <= '0;
-      ahead_row      <= '0;
-      ahead_finished <= 1'b1;
-      ahead_flight   <= '0;
-      ahead_half     <= '0;
-      ahead_value    <= '0;
-      ahead_head     <= '0;
-      ahead_tail     <= '0;
-      ahead_count    <= '0;
-    end else if (phase == PH_IDLE) begin
-      ahead_column   <= '0;
-      ahead_row      <= '0;
-      ahead_finished <= 1'b0;
-      ahead_flight   <= '0;
-      ahead_head     <= '0;
-      ahead_tail     <= '0;
-      ahead_count    <= '0;
-    end else begin
-      ahead_flight <= {ahead_flight[0], read_request && read_grant};
-      ahead_half   <= {ahead_half[0], entry_index(ahead_column, ahead_row) % 2 == 1};
-      if (read_request && read_grant) begin
-        if (ahead_row != 3'd7) begin
-          ahead_row <= ahead_row + 3'd1;
-        end else if (ahead_column == 3'd7) begin
-          ahead_finished <= 1'b1;
-        end else begin
-          ahead_column <= ahead_column + 3'd1;
-          ahead_row    <= ahead_column + 3'd1;
-        end
-      end
-      if (ahead_flight[1]) begin
-        ahead_value[ahead_tail] <= ahead_half[1] ? read_data[63:32] : read_data[31:0];
-        ahead_tail              <= ahead_tail + 2'd1;
-      end
-      if (ahead_pop) begin
-        ahead_head <= ahead_head + 2'd1;
-      end
-      ahead_count <= ahead_count + 3'(ahead_flight[1]) - 3'(ahead_pop);
-    end
-  end
+  // Stream words
+  localparam int STREAM_DEPTH = 3;
+  logic [STREAM_DEPTH-1:0][63:0] stream_word;    // circular, from stream_head
+  logic [1:0]                    stream_head;
+  logic [1:0]                    stream_count;
 
-  // READINESS OF THE NEXT STEP OF EACH SEQUENCER
-  // Columns are written in order, so the last column of a task decides, and a task once started
-  // never waits in the middle.
+  function automatic logic [1:0] stream_slot(input logic [1:0] head, input logic [1:0] offset);
+    logic [2:0] sum;
+    sum = 3'(head) + 3'(offset);
+    return (sum >= 3'(STREAM_DEPTH)) ? 2'(sum - 3'(STREAM_DEPTH)) : 2'(sum);
+  endfunction
+
+  // Row register allocation
+  logic [3:0]       load_index;              // next load: rows 0 to 7, then columns 6 to 0 as 8 to 14
+  logic [1:0][3:0]  register_content;
+  logic [1:0]       register_ready;
+  logic [1:0]       register_bypassed;
+
+  function automatic logic register_of_row(input logic [2:0] row);
+    return row[0];
+  endfunction
+
+  function automatic logic register_of_column(input logic [2:0] column);
+    return column[0];
+  endfunction
+
+  // Readiness of the next step of each list
   logic       cholesky_pivot;
   logic [2:0] cholesky_last_step;
-  logic [2:0] forward_last_step;
-  logic [2:0] back_last_step;
+  logic [2:0] solve_last_step;
   logic       cholesky_ready;
-  logic       forward_ready;
-  logic       norm_ready;
-  logic       back_ready;
-  logic       task_open;
-  logic [1:0] task_owner;
+  logic       solve_ready;
+  logic       solve_new_pair;
+  logic [2:0] solve_element;                  // product element of the step
+  logic       solve_own_in_pair;
+  logic       solve_own_needed;
+  logic [1:0] word_needed;                    // stream word of the step, from the head
+  logic       start_word_needed;
 
   always_comb begin
+    logic [2:0] product_element;
     cholesky_pivot = (cholesky_row == cholesky_column);
     if (cholesky_pivot) begin
-      cholesky_last_step = (cholesky_column == 3'd0) ? 3'd0 : 3'((cholesky_column - 3'd1) >> 1);
+      cholesky_last_step = (cholesky_column == 3'd0) ? 3'd0 : (cholesky_column - 3'd1) >> 1;
     end else begin
       cholesky_last_step = (cholesky_column == 3'd0) ? 3'd0 : cholesky_column - 3'd1;
     end
-    forward_last_step = (fallback_mode || forward_row == 3'd0) ? 3'd0 : forward_row - 3'd1;
-    back_last_step    = (back_row == 3'd7) ? 3'd0 : 3'd6 - back_row;
 
-    cholesky_ready = running && !fallback_mode && !cholesky_finished && (task_open || ahead_count != 3'd0);
-    if (cholesky_column != 3'd0) begin
-      cholesky_ready = cholesky_ready
-                       && (column_count[cholesky_column - 3'd1] >= (cholesky_pivot ? 3'd1
-                                                                     : cholesky_row - cholesky_column + 3'd1));
+    // Column stream: product word k / 2, and the starting entry's word j / 2 at the last step
+    word_needed       = 2'((cholesky_step >> 1) - popped);
+    start_word_needed = !cholesky_pivot && (cholesky_step == cholesky_last_step);
+
+    cholesky_ready = issuing && !cholesky_finished
+                     && register_ready[register_of_row(cholesky_column)]
+                     && register_content[register_of_row(cholesky_column)] == {1'b0, cholesky_column};
+    if (!cholesky_pivot) begin
+      if (start_word_needed) begin
+        cholesky_ready = cholesky_ready && (2'((cholesky_column >> 1) - popped) < stream_count);
+      end
+      if (cholesky_column != 3'd0) begin
+        cholesky_ready = cholesky_ready && (word_needed < stream_count);
+      end
     end
 
-    forward_ready = running && !forward_finished && steering_count[4]
-                    && (fallback_mode || forward_done[forward_beam] >= 4'(forward_row));
-    if (!fallback_mode && forward_row != 3'd0) begin
-      forward_ready = forward_ready && (column_count[forward_row - 3'd1] != 3'd0);
+    // Solve list
+    solve_last_step   = '0;
+    product_element   = '0;
+    solve_new_pair    = 1'b1;
+    solve_own_in_pair = 1'b1;
+    case (solve_list)
+      L_FORWARD: begin
+        if (!fallback_mode && solve_row != 3'd0) begin
+          solve_last_step   = solve_row - 3'd1;
+          product_element   = solve_row - 3'd1 - solve_step;
+          solve_new_pair    = (solve_step == 3'd0) || product_element[0];
+          solve_own_in_pair = solve_row[0];
+        end
+      end
+      L_NORM: begin
+        solve_last_step = 3'd3;
+      end
+      L_BACK: begin
+        if (solve_row != 3'd7) begin
+          solve_last_step   = 3'd6 - solve_row;
+          product_element   = solve_row + 3'd1 + solve_step;
+          solve_new_pair    = (solve_step == 3'd0) || !product_element[0];
+          solve_own_in_pair = !solve_row[0];
+        end
+      end
+      default: begin
+      end
+    endcase
+    solve_element    = product_element;
+    solve_own_needed = !solve_own_in_pair && (solve_step == 3'd0);
+
+    solve_ready = issuing && (solve_list != L_END);
+    case (solve_list)
+      L_FORWARD: begin
+        solve_ready = solve_ready && (steering_count > 5'({solve_row[2:1], solve_beam}));
+        if (!fallback_mode) begin
+          solve_ready = solve_ready && forward_done[solve_beam] >= 4'(solve_row)
+                        && register_ready[register_of_row(solve_row)]
+                        && register_content[register_of_row(solve_row)] == {1'b0, solve_row};
+        end
+      end
+      L_NORM: begin
+        solve_ready = solve_ready && (forward_done[solve_beam] == 4'd8);
+      end
+      L_BACK: begin
+        solve_ready = solve_ready && (scaled_done[solve_beam] >= 4'd8 - 4'(solve_row))
+                      && (back_done[solve_beam] >= 4'd7 - 4'(solve_row));
+        if (solve_row != 3'd7) begin
+          solve_ready = solve_ready && register_ready[register_of_column(solve_row)]
+                        && register_content[register_of_column(solve_row)] == 4'd14 - 4'(solve_row);
+        end
+      end
+      default: begin
+      end
+    endcase
+    if (solve_own_needed) begin
+      solve_ready = solve_ready && (own_valid || own_pending) && own_beam == solve_beam && own_row == solve_row
+                    && own_back == (solve_list == L_BACK);
     end
-
-    norm_ready = running && !norm_finished && (forward_done[norm_beam] == 4'd8);
-
-    back_ready = running && !back_finished
-                 && (scaled_done[back_beam] >= 4'd8 - 4'(back_row))
-                 && (back_done[back_beam] >= 4'd7 - 4'(back_row));
   end
 
   // DECISION
-  // Tasks share one accumulator, so the sequencer that starts a task keeps the MAC until its last
-  // step. Between tasks the Cholesky factor goes first, then the forward solve, the norms and the
-  // back solve.
+  // A task keeps the MAC to its last step. Between tasks the Cholesky list goes first.
+  logic issue_cholesky;
+  logic issue_solve;
+  logic issue_last;
+  logic mac_port;                             // the MAC reads a pair this cycle
+
+  always_comb begin
+    if (task_open) begin
+      issue_cholesky = !task_solve && cholesky_ready;
+      issue_solve    = task_solve && solve_ready;
+    end else begin
+      issue_cholesky = cholesky_ready;
+      issue_solve    = !cholesky_ready && solve_ready;
+    end
+    issue_last = issue_cholesky ? (cholesky_step == cholesky_last_step) : (solve_step == solve_last_step);
+    mac_port   = issue_solve && solve_new_pair;
+  end
+
+  // VECTOR READ PORT
+  // One pair a cycle: the MAC first, then the scaler, the own-term register and the block form.
+  // The pair is chosen with the decision and read in the next cycle, from registered selects.
+  logic [1:0]       port_beam;
+  logic [1:0]       port_pair;
+  logic [1:0]       read_beam;
+  logic [1:0]       read_pair;
+  logic [63:0]      port_value;
+  logic [1:0][11:0] port_exponent;
+  logic             scale_port;
+  logic [1:0]       scale_port_beam;
+  logic [1:0]       scale_port_pair;
+  logic             own_port;
+  logic [1:0]       own_target_beam;
+  logic [2:0]       own_target_row;
+  logic             own_target_back;
+
+  always_comb begin
+    port_beam = solve_beam;
+    port_pair = 2'(solve_element >> 1);
+    if (solve_list == L_NORM) begin
+      port_pair = 2'(solve_step);
+    end else if (solve_list == L_FORWARD && (fallback_mode || solve_row == 3'd0)) begin
+      port_pair = solve_row[2:1];
+    end else if (solve_list == L_BACK && solve_row == 3'd7) begin
+      port_pair = 2'd3;
+    end
+    if (!mac_port && scale_port) begin
+      port_beam = scale_port_beam;
+      port_pair = scale_port_pair;
+    end else if (!mac_port && own_port) begin
+      port_beam = own_target_beam;
+      port_pair = own_target_row[2:1];
+    end else if (!mac_port && final_port) begin
+      port_beam = final_beam;
+      port_pair = final_pair;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_beam <= '0;
+      read_pair <= '0;
+    end else begin
+      read_beam <= port_beam;
+      read_pair <= port_pair;
+    end
+  end
+
+  assign port_value    = vector[read_beam][read_pair];
+  assign port_exponent = {vector_exponent[read_beam][{read_pair, 1'b1}], vector_exponent[read_beam][{read_pair, 1'b0}]};
+
+  // OPERANDS CAPTURED AT THE DECISION
   typedef struct packed {
     logic        valid;
     logic        first;
@@ -381,161 +463,158 @@ module abf_solver_engine (
     logic [2:0]  row;
     logic [2:0]  column;
     logic [2:0]  step;
-    logic [31:0] entry;       // matrix entry that starts a Cholesky sum
-    logic [4:0]  first_index;
-    logic [4:0]  second_index;
-    logic [2:0]  product_element;
-    logic [2:0]  own_element;
-    logic        own_used;
+    logic        products;
+    logic        start_here;
+    logic [2:0]  element;     // product element, within its pair by bit 0
+    logic        new_pair;    // the step reads a pair from the port
+    logic        start_port;  // the starting value is in that pair, high half when start_high
+    logic        start_high;
   } op_t;
 
-  logic issue_cholesky;
-  logic issue_forward;
-  logic issue_norm;
-  logic issue_back;
-  op_t  decision;
-  op_t  op;
+  op_t              op;
+  logic [63:0]      op_pair;            // the step's pair, from the port or held
+  logic [1:0][11:0] op_pair_exponent;
+  logic [63:0]      held_pair;
+  logic [1:0][11:0] held_exponent;
+  logic [31:0]      op_stream;          // factor entry of the column stream
+  logic [31:0]      op_start;
+  logic [11:0]      op_own_exponent;
+  op_t              decision;
+  logic [63:0]      stream_product;
+  logic [31:0]      stream_start;
 
   always_comb begin
-    if (task_open) begin
-      issue_cholesky = (task_owner == 2'd0) && cholesky_ready;
-      issue_forward  = (task_owner == 2'd1) && forward_ready;
-      issue_norm     = (task_owner == 2'd2) && norm_ready;
-      issue_back     = (task_owner == 2'd3) && back_ready;
-    end else begin
-      issue_cholesky = cholesky_ready;
-      issue_back     = !cholesky_ready && back_ready;
-      issue_norm     = !cholesky_ready && !back_ready && norm_ready;
-      issue_forward  = !cholesky_ready && !back_ready && !norm_ready && forward_ready;
-    end
+    logic [1:0] start_index;
+    stream_product = stream_word[stream_slot(stream_head, word_needed)];
+    start_index    = 2'((cholesky_column >> 1) - popped);
+    stream_start   = cholesky_column[0] ? stream_word[stream_slot(stream_head, start_index)][63:32]
+                                          : stream_word[stream_slot(stream_head, start_index)][31:0];
 
-    decision       = '0;
-    decision.valid = issue_cholesky || issue_forward || issue_norm || issue_back;
-    decision.entry = ahead_value[ahead_head];
+    decision            = '0;
+    decision.valid      = issue_cholesky || issue_solve;
+    decision.last       = issue_last;
     if (issue_cholesky) begin
-      decision.first  = (cholesky_step == 3'd0);
-      decision.last   = (cholesky_step == cholesky_last_step);
-      decision.kind   = cholesky_pivot ? K_PIVOT : K_COLUMN;
-      decision.row    = cholesky_row;
-      decision.column = cholesky_column;
-      decision.step   = cholesky_step;
-    end
-    if (issue_forward) begin
-      decision.first = (forward_step == 3'd0);
-      decision.last  = (forward_step == forward_last_step);
-      decision.kind  = fallback_mode ? K_PLAIN : K_FORWARD;
-      decision.beam  = forward_beam;
-      decision.row   = forward_row;
-      decision.step  = forward_step;
-    end
-    if (issue_norm) begin
-      decision.first = (norm_step == 2'd0);
-      decision.last  = (norm_step == 2'd3);
-      decision.kind  = K_NORM;
-      decision.beam  = norm_beam;
-      decision.step  = 3'(norm_step);
-    end
-    if (issue_back) begin
-      decision.first = (back_step == 3'd0);
-      decision.last  = (back_step == back_last_step);
-      decision.kind  = K_BACK;
-      decision.beam  = back_beam;
-      decision.row   = back_row;
-      decision.step  = back_step;
-    end
-
-    // Read addresses of the fetch stage
-    decision.first_index     = factor_index(decision.row, decision.step);
-    decision.second_index    = factor_index(decision.column, decision.step);
-    decision.product_element = decision.step;
-    decision.own_element     = decision.row;
-    case (decision.kind)
-      K_PIVOT: begin
-        decision.first_index  = factor_index(decision.column, {decision.step[1:0], 1'b0});
-        decision.second_index = factor_index(decision.column, {decision.step[1:0], 1'b1});
+      decision.first      = (cholesky_step == 3'd0);
+      decision.kind       = cholesky_pivot ? K_PIVOT : K_COLUMN;
+      decision.row        = cholesky_row;
+      decision.column     = cholesky_column;
+      decision.step       = cholesky_step;
+      decision.products   = (cholesky_column != 3'd0);
+      decision.start_here = cholesky_pivot ? (cholesky_step == 3'd0) : (cholesky_step == cholesky_last_step);
+      decision.element    = cholesky_pivot ? {cholesky_step[1:0], 1'b0} : cholesky_step;
+    end else begin
+      decision.first      = (solve_step == 3'd0);
+      decision.beam       = solve_beam;
+      decision.row        = solve_row;
+      decision.step       = solve_step;
+      decision.start_here = (solve_step == 3'd0) && (solve_list != L_NORM);
+      decision.element    = solve_element;
+      decision.new_pair   = solve_new_pair;
+      decision.start_port = (solve_step == 3'd0) && (solve_list != L_NORM) && !solve_own_needed;
+      if (solve_list == L_FORWARD) begin
+        decision.start_high = (!fallback_mode && solve_row != 3'd0) || solve_row[0];
+      end else begin
+        decision.start_high = (solve_row == 3'd7);
       end
-      K_BACK: begin
-        decision.first_index     = factor_index(back_row + 3'd1 + back_step, back_row);
-        decision.product_element = back_row + 3'd1 + back_step;
-      end
-      K_NORM: begin
-        decision.product_element = {norm_step, 1'b0};
-        decision.own_element     = {norm_step, 1'b1};
-      end
-      default: begin
-      end
-    endcase
-    decision.own_used = decision.valid
-                        && (issue_norm || decision.first && (issue_forward || issue_back));
+      case (solve_list)
+        L_FORWARD: begin
+          decision.kind     = fallback_mode ? K_PLAIN : K_FORWARD;
+          decision.products = !fallback_mode && (solve_row != 3'd0);
+        end
+        L_NORM: begin
+          decision.kind     = K_NORM;
+          decision.products = 1'b1;
+          decision.element  = {solve_step[1:0], 1'b0};
+        end
+        default: begin
+          decision.kind     = K_BACK;
+          decision.products = (solve_row != 3'd7);
+        end
+      endcase
+    end
   end
 
-  assign ahead_pop = issue_cholesky && (cholesky_step == 3'd0);
+  // The pair of a step is read in the operand stage, and kept for the second step of the pair,
+  // since tasks never interleave.
+  always_comb begin
+    op_pair          = op.new_pair ? port_value : held_pair;
+    op_pair_exponent = op.new_pair ? port_exponent : held_exponent;
+  end
 
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      op         <= '0;
-      task_open  <= 1'b0;
-      task_owner <= '0;
-    end else if (phase == PH_LOAD || phase == PH_FLUSH) begin
-      op        <= '0;
-      task_open <= 1'b0;
+      op               <= '0;
+      held_pair        <= '0;
+      held_exponent    <= '0;
+      op_stream        <= '0;
+      op_start         <= '0;
+      op_own_exponent  <= '0;
     end else begin
       op <= decision;
-      if (decision.valid) begin
-        task_open <= !decision.last;
-        if (issue_forward) begin
-          task_owner <= 2'd1;
-        end else if (issue_norm) begin
-          task_owner <= 2'd2;
-        end else if (issue_back) begin
-          task_owner <= 2'd3;
-        end else begin
-          task_owner <= 2'd0;
+      if (op.valid && op.new_pair) begin
+        held_pair     <= port_value;
+        held_exponent <= port_exponent;
+      end
+      if (issue_cholesky && !cholesky_pivot) begin
+        op_stream <= cholesky_step[0] ? stream_product[63:32] : stream_product[31:0];
+        if (start_word_needed) begin
+          op_start <= stream_start;
         end
+      end
+      if (issue_cholesky && cholesky_pivot && cholesky_step == 3'd0) begin
+        op_start <= {16'd0, row_value[register_of_row(cholesky_column)][cholesky_column >> 1]
+                                     [32 * cholesky_column[0] +: 16]};
+      end
+      // An own term read in the previous cycle is still on the port
+      if (issue_solve && solve_step == 3'd0 && solve_own_needed) begin
+        op_start        <= !own_pending ? own_value : own_row[0] ? port_value[63:32] : port_value[31:0];
+        op_own_exponent <= !own_pending ? own_exponent : own_row[0] ? port_exponent[1] : port_exponent[0];
       end
     end
   end
 
-  // SEQUENCER
+  // SEQUENCER STATE
+  logic pipeline_empty;
+
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       cholesky_finished <= 1'b1;
       cholesky_column   <= '0;
       cholesky_row      <= '0;
       cholesky_step     <= '0;
-      forward_finished  <= 1'b1;
-      forward_row       <= '0;
-      forward_beam      <= '0;
-      forward_step      <= '0;
-      norm_finished     <= 1'b1;
-      norm_beam         <= '0;
-      norm_step         <= '0;
-      back_finished     <= 1'b1;
-      back_row          <= '0;
-      back_beam         <= '0;
-      back_step         <= '0;
-    end else if (phase == PH_LOAD || phase == PH_FLUSH) begin
-      cholesky_finished <= (phase == PH_FLUSH);
+      solve_list        <= L_END;
+      solve_row         <= '0;
+      solve_beam        <= '0;
+      solve_step        <= '0;
+      task_open         <= 1'b0;
+      task_solve        <= 1'b0;
+      popped            <= '0;
+    end else if (phase == PH_LOAD || restart) begin
+      cholesky_finished <= restart;
       cholesky_column   <= '0;
       cholesky_row      <= '0;
       cholesky_step     <= '0;
-      forward_finished  <= 1'b0;
-      forward_row       <= '0;
-      forward_beam      <= '0;
-      forward_step      <= '0;
-      norm_finished     <= 1'b0;
-      norm_beam         <= '0;
-      norm_step         <= '0;
-      back_finished     <= (phase == PH_FLUSH);
-      back_row          <= 3'd7;
-      back_beam         <= '0;
-      back_step         <= '0;
+      solve_list        <= L_FORWARD;
+      solve_row         <= '0;
+      solve_beam        <= '0;
+      solve_step        <= '0;
+      task_open         <= 1'b0;
+      popped            <= '0;
     end else begin
+      if (issue_cholesky || issue_solve) begin
+        task_open  <= !issue_last;
+        task_solve <= issue_solve;
+      end
+
       if (issue_cholesky) begin
-        if (cholesky_step != cholesky_last_step) begin
+        if (!cholesky_pivot && !issue_last && cholesky_step[0]) begin
+          popped <= popped + 3'd1;
+        end
+        if (!issue_last) begin
           cholesky_step <= cholesky_step + 3'd1;
         end else begin
           cholesky_step <= '0;
+          popped        <= '0;
           if (cholesky_row != 3'd7) begin
             cholesky_row <= cholesky_row + 3'd1;
           end else if (cholesky_column == 3'd7) begin
@@ -547,308 +626,245 @@ module abf_solver_engine (
         end
       end
 
-      if (issue_forward) begin
-        if (forward_step != forward_last_step) begin
-          forward_step <= forward_step + 3'd1;
+      if (issue_solve) begin
+        if (!issue_last) begin
+          solve_step <= solve_step + 3'd1;
         end else begin
-          forward_step <= '0;
-          forward_beam <= forward_beam + 2'd1;
-          if (forward_beam == 2'd3) begin
-            forward_row <= forward_row + 3'd1;
-            if (forward_row == 3'd7) begin
-              forward_finished <= 1'b1;
-            end
-          end
-        end
-      end
-
-      if (issue_norm) begin
-        norm_step <= norm_step + 2'd1;
-        if (norm_step == 2'd3) begin
-          norm_beam <= norm_beam + 2'd1;
-          if (norm_beam == 2'd3) begin
-            norm_finished <= 1'b1;
-          end
-        end
-      end
-
-      if (issue_back) begin
-        if (back_step != back_last_step) begin
-          back_step <= back_step + 3'd1;
-        end else begin
-          back_step <= '0;
-          back_beam <= back_beam + 2'd1;
-          if (back_beam == 2'd3) begin
-            back_row <= back_row - 3'd1;
-            if (back_row == 3'd0) begin
-              back_finished <= 1'b1;
-            end
+          solve_step <= '0;
+          solve_beam <= solve_beam + 2'd1;
+          if (solve_beam == 2'd3) begin
+            case (solve_list)
+              L_FORWARD: begin
+                solve_row <= solve_row + 3'd1;
+                if (solve_row == 3'd7) begin
+                  solve_list <= L_NORM;
+                end
+              end
+              L_NORM: begin
+                solve_list <= fallback_mode ? L_END : L_BACK;
+                solve_row  <= 3'd7;
+              end
+              default: begin
+                solve_row <= solve_row - 3'd1;
+                if (solve_row == 3'd0) begin
+                  solve_list <= L_END;
+                end
+              end
+            endcase
           end
         end
       end
     end
   end
 
-  // FETCH: READ PORTS OF THE FACTOR AND THE VECTORS
-  // The element port also serves the scaling by the reciprocal of the norm, in cycles when the
-  // step in fetch does not use it.
-  logic [1:0]  own_beam;
-  logic [2:0]  own_element;
-  logic        own_used;
-  logic [31:0] first_entry;
-  logic [31:0] second_entry;
-  logic [31:0] product_value;
-  logic [31:0] own_value;
-  logic signed [13:0] product_exponent;
-  logic signed [13:0] own_exponent;
+  // OPERANDS, SHIFTS AND THE MAC
+  typedef struct packed {
+    logic               valid;
+    logic               first;
+    logic               last;
+    kind_t              kind;
+    logic [1:0]         beam;
+    logic [2:0]         row;
+    logic [2:0]         column;
+    logic signed [13:0] exponent;    // E of the sum
+    logic [5:0]         shift_re;
+    logic [5:0]         shift_im;
+    start_t             start;
+    logic [5:0]         start_shift;
+  } tag_t;
 
-  always_comb begin
-    own_used    = op.own_used;
-    own_beam    = op.beam;
-    own_element = op.own_element;
-    if (!own_used) begin
-      own_beam    = scale_beam;
-      own_element = scale_row;
-    end
-    first_entry      = factor[op.first_index];
-    second_entry     = factor[op.second_index];
-    product_value    = vector[op.beam][op.product_element];
-    own_value        = vector[own_beam][own_element];
-    product_exponent = 14'($signed(vector_exponent[op.beam][op.product_element]));
-    own_exponent     = 14'($signed(vector_exponent[own_beam][own_element]));
-  end
-
-  // READ REGISTERS
-  // The values read are registered before the operands are formed, so that the wide read
-  // multiplexers and the way to the MAC each have a cycle of their own.
-  op_t                read_op;
-  logic [31:0]        read_first;
-  logic [31:0]        read_second;
-  logic [31:0]        read_product;
-  logic [31:0]        read_own;
-  logic signed [13:0] read_product_exponent;
-  logic signed [13:0] read_own_exponent;
-
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      read_op               <= '0;
-      read_first            <= '0;
-      read_second           <= '0;
-      read_product          <= '0;
-      read_own              <= '0;
-      read_product_exponent <= '0;
-      read_own_exponent     <= '0;
-    end else begin
-      read_op <= op;
-      if (op.valid) begin
-        read_first            <= first_entry;
-        read_second           <= second_entry;
-        read_product          <= product_value;
-        read_own              <= own_value;
-        read_product_exponent <= product_exponent;
-        read_own_exponent     <= own_exponent;
-      end
-    end
-  end
-
-  // OPERANDS
-  // Every sum subtracts its products. A negated product takes the inverted a operand, and the MAC
-  // adds the correction.
-  logic signed [15:0] first_re;
-  logic signed [15:0] first_im;
-  logic signed [15:0] second_re;
-  logic signed [15:0] second_im;
-  logic signed [15:0] product_re;
-  logic signed [15:0] product_im;
-  logic signed [15:0] own_re;
-  logic signed [15:0] own_im;
+  logic signed [13:0] task_limit;       // E + 7 of the back task in progress
+  logic signed [13:0] raw_product;      // exponents read with the operands, for the next stage
+  logic signed [13:0] raw_other;
+  logic signed [13:0] raw_own;
   logic [3:0][15:0]   operand_a;
   logic [3:0][15:0]   operand_b;
   logic [3:0]         operand_negate;
   logic               operand_all;
-  tag_t               fetch_tag;
-  logic [31:0]        fetch_start;
-  logic               products_on;
-
-  assign first_re   = read_first[15:0];
-  assign first_im   = read_first[31:16];
-  assign second_re  = read_second[15:0];
-  assign second_im  = read_second[31:16];
-  assign product_re = read_product[15:0];
-  assign product_im = read_product[31:16];
-  assign own_re     = read_own[15:0];
-  assign own_im     = read_own[31:16];
+  tag_t               operand_tag;
 
   always_comb begin
-    operand_a                  = '0;
-    operand_b                  = '0;
-    operand_negate             = '0;
-    operand_all                = 1'b0;
-    fetch_tag                  = '0;
-    fetch_tag.valid            = read_op.valid;
-    fetch_tag.first            = read_op.first;
-    fetch_tag.last             = read_op.last;
-    fetch_tag.kind             = read_op.kind;
-    fetch_tag.beam             = read_op.beam;
-    fetch_tag.row              = read_op.row;
-    fetch_tag.column           = read_op.column;
-    fetch_tag.product_exponent = read_product_exponent;
-    fetch_tag.own_exponent     = read_own_exponent;
-    fetch_start                = read_op.entry;
-    products_on                = 1'b1;
+    logic [31:0]        row_first;
+    logic [31:0]        row_second;
+    logic [63:0]        row_pair;
+    logic               row_register;
+    logic [31:0]        factor_entry;
+    logic [31:0]        product;
+    logic [31:0]        other;
+    logic signed [15:0] first_re;
+    logic signed [15:0] first_im;
+    logic signed [15:0] second_re;
+    logic signed [15:0] second_im;
+    logic signed [15:0] product_re;
+    logic signed [15:0] product_im;
+    logic signed [15:0] other_re;
+    logic signed [15:0] other_im;
 
-    case (read_op.kind)
+    row_register = (op.kind == K_BACK) ? register_of_column(op.row)
+                 : (op.kind == K_FORWARD) ? register_of_row(op.row) : register_of_row(op.column);
+    row_pair     = row_value[row_register][op.element >> 1];
+    row_first    = op.element[0] ? row_pair[63:32] : row_pair[31:0];
+    row_second   = row_pair[63:32];
+    factor_entry = (op.kind == K_COLUMN) ? op_stream : row_first;
+
+    product          = op.element[0] ? op_pair[63:32] : op_pair[31:0];
+    other            = op_pair[63:32];
+    raw_product = widen(op.element[0] ? op_pair_exponent[1] : op_pair_exponent[0]);
+    raw_other   = widen(op_pair_exponent[1]);
+    raw_own     = widen(op.start_port ? op_pair_exponent[op.start_high] : op_own_exponent);
+
+    first_re   = factor_entry[15:0];
+    first_im   = factor_entry[31:16];
+    second_re  = (op.kind == K_PIVOT) ? row_second[15:0] : row_first[15:0];
+    second_im  = (op.kind == K_PIVOT) ? row_second[31:16] : row_first[31:16];
+    product_re = product[15:0];
+    product_im = product[31:16];
+    other_re   = other[15:0];
+    other_im   = other[31:16];
+
+    operand_a      = '0;
+    operand_b      = '0;
+    operand_negate = '0;
+    operand_all    = 1'b0;
+
+    operand_tag              = '0;
+    operand_tag.valid        = op.valid;
+    operand_tag.first        = op.first;
+    operand_tag.last         = op.last;
+    operand_tag.kind         = op.kind;
+    operand_tag.beam         = op.beam;
+    operand_tag.row          = op.row;
+    operand_tag.column       = op.column;
+    operand_tag.start        = S_NONE;
+
+
+    case (op.kind)
       K_PIVOT: begin
-        fetch_tag.start = S_DIAGONAL;
-        products_on     = (read_op.column != 3'd0);
-        operand_all     = 1'b1;
-        operand_a       = {second_im, second_re, first_im, first_re};
-        operand_b       = {second_im, second_re, first_im, first_re};
-        operand_negate  = 4'b1111;
-        if ({read_op.step[1:0], 1'b1} >= read_op.column) begin
+        // row_first is entry 2s, row_second entry 2s + 1
+        operand_all    = 1'b1;
+        operand_a      = {row_second[31:16], row_second[15:0], row_first[31:16], row_first[15:0]};
+        operand_b      = operand_a;
+        operand_negate = 4'b1111;
+        if ({op.step[1:0], 1'b1} >= op.column) begin
           operand_a[2] = '0;
           operand_a[3] = '0;
           operand_b[2] = '0;
           operand_b[3] = '0;
         end
+        if (op.start_here) begin
+          operand_tag.start = S_DIAGONAL;
+        end
       end
 
       K_COLUMN: begin
-        fetch_tag.start = S_UPPER;
-        products_on     = (read_op.column != 3'd0);
-        operand_a       = {first_im, first_re, first_im, first_re};
-        operand_b       = {second_re, second_im, second_im, second_re};
-        operand_negate  = 4'b1011;
+        // l[i][k] from the stream, l[j][k] from the pivot row
+        operand_a      = {first_im, first_re, first_im, first_re};
+        operand_b      = {second_re, second_im, second_im, second_re};
+        operand_negate = 4'b1011;
+        if (op.start_here) begin
+          operand_tag.start = S_UPPER;
+        end
       end
 
       K_FORWARD, K_PLAIN: begin
-        fetch_tag.start = S_VECTOR;
-        fetch_start     = read_own;
-        products_on     = (read_op.kind == K_FORWARD) && (read_op.row != 3'd0);
-        operand_a       = {first_im, first_re, first_im, first_re};
-        operand_b       = {product_re, product_im, product_im, product_re};
-        operand_negate  = 4'b1101;
+        operand_a                = {first_im, first_re, first_im, first_re};
+        operand_b                = {product_re, product_im, product_im, product_re};
+        operand_negate           = 4'b1101;
+        if (op.start_here) begin
+          operand_tag.start = S_VECTOR;
+        end
       end
 
       K_NORM: begin
-        fetch_tag.start = S_NONE;
-        operand_a       = {own_im, own_re, product_im, product_re};
-        operand_b       = {own_im, own_re, product_im, product_re};
+        operand_a            = {other_im, other_re, op_pair[31:16], op_pair[15:0]};
+        operand_b            = operand_a;
       end
 
       default: begin
-        fetch_tag.start = S_VECTOR;
-        fetch_start     = read_own;
-        products_on     = (read_op.row != 3'd7);
-        operand_a       = {first_im, first_re, first_im, first_re};
-        operand_b       = {product_re, product_im, product_im, product_re};
-        operand_negate  = 4'b0111;
+        // K_BACK
+        operand_a      = {first_im, first_re, first_im, first_re};
+        operand_b      = {product_re, product_im, product_im, product_re};
+        operand_negate = 4'b0111;
+        if (op.start_here) begin
+          operand_tag.start = S_VECTOR;
+        end
       end
     endcase
 
-    if (!products_on) begin
+    if (!op.products) begin
       operand_a      = '0;
       operand_b      = '0;
       operand_negate = '0;
     end
-    for (int index = 0; index < 4; index++) begin
-      if (operand_negate[index]) begin
-        operand_a[index] = ~operand_a[index];
-      end
-    end
-    if (!read_op.first) begin
-      fetch_tag.start = S_NONE;
-    end
   end
 
   // EXPONENTS OF THE TERMS
-  // The shifts are found while the MAC forms its partial products, in two steps: beside the
-  // MAC's first stage the limits are read and the differences formed (tag1 to tag2), beside its
-  // second stage the difference that applies is chosen and clamped (tag2 to tag3). The limits
-  // are read in the same cycle as before, so the outcome does not change. Kinds without a
-  // shift keep the zero amounts of the fetch stage, which a zero difference gives again.
-  logic signed [13:0] task_exponent;
-  logic signed [13:0] back_exponent;     // E of the back task in progress
-  tag_t               shift_tag;
-  tag_t               tag1;
-  logic signed [13:0] start_difference;  // clamped into start_shift
-  logic signed [13:0] own_difference;    // clamped into shift_re, or when own_chosen is low ...
-  logic signed [13:0] back_difference;   // ... this one
-  logic signed [13:0] im_difference;     // clamped into shift_im unless im_same
-  logic               own_chosen;
-  logic               im_same;
+  // The shifts are only needed by the alignment, so they are found beside the MAC: the limit and
+  // the differences beside its first stage, the clamps beside its second.
+  typedef struct packed {
+    logic signed [13:0] re;
+    logic signed [13:0] im;
+    logic signed [13:0] start;
+  } difference_t;
+
+  logic [2:0][13:0]   raw1;               // product, other and own exponent of the step in stage 1
+  difference_t        stage_difference;
+  difference_t        difference;
+  tag_t               exponent_tag;
+  tag_t               clamp_tag;
+  logic signed [13:0] back_limit;
 
   always_comb begin
+    logic signed [13:0] product_exponent;
+    logic signed [13:0] other_exponent;
     logic signed [13:0] own_limit;
-    logic signed [13:0] back_limit;
-    logic               own_larger;
-
-    shift_tag        = tag1;
-    task_exponent    = '0;
-    start_difference = '0;
-    own_difference   = '0;
-    back_difference  = '0;
-    im_difference    = '0;
-    own_chosen       = 1'b1;
-    im_same          = 1'b1;
-    back_limit       = tag1.first ? 14'($signed(back_max[tag1.beam])) : back_exponent;
-    own_limit        = tag1.own_exponent - 14'sd9;
-    own_larger       = tag1.first && (own_limit > back_limit);
+    logic signed [13:0] limit;
+    product_exponent = $signed(raw1[2]);
+    other_exponent   = $signed(raw1[1]);
+    own_limit        = $signed(raw1[0]) - 14'sd9;
+    back_limit       = (own_limit > widen(result_max[tag1.beam])) ? own_limit : widen(result_max[tag1.beam]);
+    exponent_tag     = tag1;
+    stage_difference = '0;
     case (tag1.kind)
       K_FORWARD: begin
-        // E = max(-30, y exponents - 7), kept as E + 7, and a << 16 sits at -30
-        shift_tag.exponent = 14'($signed(forward_limit[tag1.beam])) - 14'sd7;
-        start_difference   = 14'($signed(forward_limit[tag1.beam])) + 14'sd23;
-        own_difference     = 14'($signed(forward_limit[tag1.beam])) - tag1.product_exponent;
+        limit                  = forward_limit(forward_max[tag1.beam]);
+        exponent_tag.exponent  = limit - 14'sd7;
+        stage_difference.re    = limit - product_exponent;
+        stage_difference.im    = stage_difference.re;
+        stage_difference.start = limit + 14'sd23;
       end
-
       K_PLAIN: begin
-        shift_tag.exponent = -14'sd30;
+        exponent_tag.exponent = -14'sd30;
       end
-
       K_NORM: begin
-        shift_tag.exponent = 14'($signed(forward_max[tag1.beam])) <<< 1;
-        own_difference     = (14'($signed(forward_max[tag1.beam])) - tag1.product_exponent) <<< 1;
-        im_difference      = (14'($signed(forward_max[tag1.beam])) - tag1.own_exponent) <<< 1;
-        im_same            = 1'b0;
+        exponent_tag.exponent = widen(forward_max[tag1.beam]) <<< 1;
+        stage_difference.re   = (widen(forward_max[tag1.beam]) - product_exponent) <<< 1;
+        stage_difference.im   = (widen(forward_max[tag1.beam]) - other_exponent) <<< 1;
       end
-
       K_BACK: begin
-        // E = max(z exponent - 16, w exponents - 7), kept as E + 7, and z << 16 sits at its
-        // exponent - 16. The first step finds E, and the others keep it.
-        task_exponent      = own_larger ? own_limit : back_limit;
-        shift_tag.exponent = task_exponent - 14'sd7;
-        start_difference   = own_larger ? 14'sd0 : back_limit - own_limit;
-        own_difference     = own_limit - tag1.product_exponent;
-        back_difference    = back_limit - tag1.product_exponent;
-        own_chosen         = own_larger;
+        // E + 7 = max(z exponent - 9, largest w exponent so far), found at the first step
+        limit                  = tag1.first ? back_limit : task_limit;
+        exponent_tag.exponent  = limit - 14'sd7;
+        stage_difference.re    = limit - product_exponent;
+        stage_difference.im    = stage_difference.re;
+        stage_difference.start = limit - own_limit;
       end
-
       default: begin
       end
     endcase
   end
 
-  // The second step: choose and clamp.
-  tag_t               tag2;
-  tag_t               clamp_tag;
-  logic signed [13:0] start_difference2;
-  logic signed [13:0] own_difference2;
-  logic signed [13:0] back_difference2;
-  logic signed [13:0] im_difference2;
-  logic               own_chosen2;
-  logic               im_same2;
-
   always_comb begin
     clamp_tag             = tag2;
-    clamp_tag.start_shift = clamp_shift(start_difference2);
-    clamp_tag.shift_re    = clamp_shift(own_chosen2 ? own_difference2 : back_difference2);
-    clamp_tag.shift_im    = im_same2 ? clamp_tag.shift_re : clamp_shift(im_difference2);
+    clamp_tag.shift_re    = clamp_shift(difference.re);
+    clamp_tag.shift_im    = clamp_shift(difference.im);
+    clamp_tag.start_shift = clamp_shift(difference.start);
   end
 
-  // MAC
-  // The MAC takes three cycles, so the tag and the starting entry of each step wait three
-  // cycles beside it.
+  // MAC STAGES
+  // The tag and the starting value wait beside the MAC's three stages until its term is out.
+  tag_t               tag1;
+  tag_t               tag2;
   tag_t               tag3;
   tag_t               tag4;
   tag_t               tag5;
@@ -856,8 +872,6 @@ module abf_solver_engine (
   logic [31:0]        start2;
   logic [31:0]        start3;
   logic [31:0]        start4;
-  logic signed [35:0] start5_re;
-  logic signed [35:0] start5_im;
   logic [3:0][15:0]   mac_a;
   logic [3:0][15:0]   mac_b;
   logic [3:0]         mac_negate;
@@ -867,48 +881,40 @@ module abf_solver_engine (
 
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      tag1              <= '0;
-      tag2              <= '0;
-      tag3              <= '0;
-      start_difference2 <= '0;
-      own_difference2   <= '0;
-      back_difference2  <= '0;
-      im_difference2    <= '0;
-      own_chosen2       <= 1'b1;
-      im_same2          <= 1'b1;
-      tag4              <= '0;
-      start1            <= '0;
-      start2            <= '0;
-      start3            <= '0;
-      start4            <= '0;
-      mac_a             <= '0;
-      mac_b             <= '0;
-      mac_negate        <= '0;
-      mac_all           <= 1'b0;
-      back_exponent     <= '0;
+      tag1       <= '0;
+      tag2       <= '0;
+      tag3       <= '0;
+      tag4       <= '0;
+      start1     <= '0;
+      start2     <= '0;
+      start3     <= '0;
+      start4     <= '0;
+      mac_a      <= '0;
+      mac_b      <= '0;
+      mac_negate <= '0;
+      mac_all    <= 1'b0;
+      task_limit <= '0;
+      raw1       <= '0;
+      difference <= '0;
     end else begin
-      tag1              <= fetch_tag;
-      tag2              <= shift_tag;
-      tag3              <= clamp_tag;
-      start_difference2 <= start_difference;
-      own_difference2   <= own_difference;
-      back_difference2  <= back_difference;
-      im_difference2    <= im_difference;
-      own_chosen2       <= own_chosen;
-      im_same2          <= im_same;
-      tag4              <= tag3;
-      start2            <= start1;
-      start3            <= start2;
-      start4            <= start3;
-      mac_all           <= operand_all;
-      if (read_op.valid) begin
-        start1     <= fetch_start;
+      tag1    <= operand_tag;
+      tag2    <= exponent_tag;
+      tag3    <= clamp_tag;
+      tag4    <= tag3;
+      start2  <= start1;
+      start3  <= start2;
+      start4  <= start3;
+      mac_all <= operand_all;
+      if (op.valid) begin
         mac_a      <= operand_a;
         mac_b      <= operand_b;
         mac_negate <= operand_negate;
+        start1     <= !op.start_port ? op_start : op.start_high ? op_pair[63:32] : op_pair[31:0];
       end
+      raw1       <= {raw_product, raw_other, raw_own};
+      difference <= stage_difference;
       if (tag1.valid && tag1.kind == K_BACK && tag1.first) begin
-        back_exponent <= task_exponent;
+        task_limit <= back_limit;
       end
     end
   end
@@ -924,15 +930,15 @@ module abf_solver_engine (
     .term_im(term_im)
   );
 
-  // ALIGN THE TERM AND THE STARTING TERM
-  logic signed [15:0] start_re;
-  logic signed [15:0] start_im;
+  // ALIGN THE TERM AND THE STARTING VALUE
   logic signed [35:0] start_value_re;
   logic signed [35:0] start_value_im;
   logic signed [35:0] aligned_re;
   logic signed [35:0] aligned_im;
 
   always_comb begin
+    logic signed [15:0] start_re;
+    logic signed [15:0] start_im;
     start_re = start4[15:0];
     start_im = start4[31:16];
     case (tag4.start)
@@ -958,25 +964,18 @@ module abf_solver_engine (
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       tag5       <= '0;
-      start5_re  <= '0;
-      start5_im  <= '0;
       aligned_re <= '0;
       aligned_im <= '0;
     end else begin
       tag5 <= tag4;
       if (tag4.valid) begin
-        aligned_re <= 36'(term_re) >>> tag4.shift_re;
-        aligned_im <= 36'(term_im) >>> tag4.shift_im;
-      end
-      if (tag4.valid && tag4.first) begin
-        start5_re <= start_value_re;
-        start5_im <= start_value_im;
+        aligned_re <= (36'(term_re) >>> tag4.shift_re) + start_value_re;
+        aligned_im <= (36'(term_im) >>> tag4.shift_im) + start_value_im;
       end
     end
   end
 
   // ACCUMULATE
-  // The loop holds one adder, and the sum that starts a task is formed beside it.
   logic signed [35:0] acc_re;
   logic signed [35:0] acc_im;
   tag_t               sum_tag;
@@ -987,342 +986,862 @@ module abf_solver_engine (
       acc_im  <= '0;
       sum_tag <= '0;
     end else begin
+      // A norm adds both elements of its pair into the real part, so that its total is ready
+      // for the finish path.
       if (tag5.valid) begin
-        acc_re <= tag5.first ? start5_re + aligned_re : acc_re + aligned_re;
-        acc_im <= tag5.first ? start5_im + aligned_im : acc_im + aligned_im;
+        acc_re <= (tag5.first ? '0 : acc_re) + aligned_re + ((tag5.kind == K_NORM) ? aligned_im : '0);
+        acc_im <= (tag5.kind == K_NORM) ? '0 : tag5.first ? aligned_im : acc_im + aligned_im;
       end
       sum_tag <= (tag5.valid && tag5.last) ? tag5 : '0;
     end
   end
 
-  // FINISH 1: PIVOT, WIDTH OF THE SUM, OR COLUMN ENTRY SHIFTED BY q
-  tag_t               finish_tag;
-  logic signed [35:0] finish_re;
-  logic signed [35:0] finish_im;
-  logic signed [6:0]  finish_shift;
-  logic [5:0]         finish_right;    // finish_shift where it is positive
-  logic [3:0]         finish_left;     // -finish_shift where it is negative
-  logic [5:0]         sum_bits;
-  logic [5:0]         pivot_bits;
-  logic [3:0]         pivot_half_width;
-  logic [3:0]         column_half_width;
+  // SCALER
+  typedef struct packed {
+    logic               valid;
+    scale_t             kind;
+    logic [1:0]         beam;
+    logic [2:0]         row;
+    logic [2:0]         column;
+    logic signed [13:0] exponent;    // exponent of the product, or Eb for the block form
+    logic               from_port;   // the input is read from the port, in its high half when high
+    logic               high;
+    logic               pivot;       // else the pivot entry, or the returned c1
+  } scale_tag_t;
+
+  // Finish slot: a MAC sum reaches the finish path 7 cycles after its last step, a scaled value
+  // 3 cycles after its issue, so a scaling does not issue 4 cycles after a last MAC step.
+  logic [3:0] last_steps;
+
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      last_steps <= '0;
+    end else begin
+      last_steps <= {last_steps[2:0], (issue_cholesky || issue_solve) && issue_last};
+    end
+  end
+
+  // Factor entries in order of column, then row
+  logic       factor_finished;
+  logic [2:0] factor_column;
+  logic [2:0] factor_row;
+  logic       pivot_entry_valid;
+  logic [31:0] pivot_entry;
+  logic       c1_valid;
+  logic       c1_pending;                    // read granted, not yet returned
+  logic [31:0] c1_value;
+  logic [2:0] sums_column;                   // column sums home: every (i, j) before (sums_row, sums_column)
+  logic [2:0] sums_row;
+  logic       sums_finished;
+
+  // Solve sums waiting at home for their scaling, one a beam at most
+  logic [3:0]      waiting;
+  logic [3:0][2:0] waiting_row;
+  logic [3:0]      waiting_back;
+
+  // z and the block-form weights, counted at issue
+  logic [3:0][3:0] scaled_issued;
+  logic [3:0][3:0] finals_done;
+  logic [5:0]      finals_count;
+
+  logic             choose_factor;
+  logic             choose_solve;
+  logic             choose_scaled;
+  logic             final_wanted;
+  logic             final_port;
+  logic [1:0]       solve_choice;
+  logic [1:0]       scaled_choice;
+  logic [1:0]       final_choice;
+  logic             slot_free;
+  logic             factor_ready;
+  scale_tag_t       scale_issue;
+  logic [15:0]      scale_factor;
 
   always_comb begin
-    sum_bits          = magnitude_bits(acc_re, acc_im);
-    pivot_bits        = bit_length(64'(acc_re[29:0]));
-    pivot_half_width  = 4'((pivot_bits - 6'd1) >> 1);
-    column_half_width = half_width[sum_tag.column];
+    logic       found;
+    logic [2:0] best_row;
+    slot_free    = !last_steps[3];
+    factor_ready = !factor_finished && rho_valid[factor_column]
+                   && ((factor_row == factor_column + 3'd1) ? pivot_entry_valid : c1_valid);
+
+    found        = 1'b0;
+    solve_choice = '0;
+    for (int beam = 3; beam >= 0; beam--) begin
+      if (waiting[beam] && rho_valid[waiting_row[beam]]) begin
+        found        = 1'b1;
+        solve_choice = 2'(beam);
+      end
+    end
+    choose_solve = found;
+
+    // z by row from 7 down, then by beam
+    found         = 1'b0;
+    best_row      = '0;
+    scaled_choice = '0;
+    for (int beam = 0; beam < 4; beam++) begin
+      if (recip_ready[beam] && scaled_issued[beam] != 4'd8 && forward_done[beam] == 4'd8) begin
+        if (!found || (3'(4'd7 - scaled_issued[beam]) > best_row)) begin
+          found         = 1'b1;
+          best_row      = 3'(4'd7 - scaled_issued[beam]);
+          scaled_choice = 2'(beam);
+        end
+      end
+    end
+    choose_scaled = found;
+
+    found        = 1'b0;
+    final_choice = '0;
+    for (int beam = 3; beam >= 0; beam--) begin
+      if ((fallback_mode ? scaled_done[beam] == 4'd8 : back_done[beam] == 4'd8) && finals_done[beam] != 4'd4) begin
+        found        = 1'b1;
+        final_choice = 2'(beam);
+      end
+    end
+    final_wanted = found && issuing;
+
+    if (!slot_free || !issuing) begin
+      choose_solve  = 1'b0;
+      choose_scaled = 1'b0;
+      factor_ready  = 1'b0;
+    end
+    if (mac_port) begin
+      choose_solve  = 1'b0;
+      choose_scaled = 1'b0;
+    end
+    // A waiting intake or weight record gets the port within a few cycles of its limit, since the
+    // writes already issued end after four cycles.
+    if (bank_yield) begin
+      factor_ready = 1'b0;
+    end
+    choose_factor = factor_ready;
+    if (choose_factor) begin
+      choose_solve = 1'b0;
+    end
+    if (choose_factor || choose_solve) begin
+      choose_scaled = 1'b0;
+    end
+
+    scale_port      = choose_solve || choose_scaled;
+    scale_port_beam = choose_solve ? solve_choice : scaled_choice;
+    scale_port_pair = choose_solve ? waiting_row[solve_choice][2:1]
+                    : 2'(3'(4'd7 - scaled_issued[scaled_choice]) >> 1);
+  end
+
+  // The exponent's addend is chosen here, and the element's own exponent joins it in the next
+  // cycle, when the port gives the pair.
+  always_comb begin
+    logic [2:0] element;
+    scale_issue  = '0;
+    scale_factor = '0;
+    element      = '0;
+    if (choose_factor) begin
+      scale_issue.valid  = 1'b1;
+      scale_issue.kind   = C_FACTOR;
+      scale_issue.row    = factor_row;
+      scale_issue.column = factor_column;
+      scale_issue.pivot  = (factor_row == factor_column + 3'd1);
+      scale_factor       = {1'b0, rho[factor_column]};
+    end else if (choose_solve || choose_scaled) begin
+      scale_issue.valid     = 1'b1;
+      scale_issue.beam      = scale_port_beam;
+      scale_issue.from_port = 1'b1;
+      if (choose_solve) begin
+        element = waiting_row[solve_choice];
+      end else begin
+        element = 3'(4'd7 - scaled_issued[scaled_choice]);
+      end
+      scale_issue.row  = element;
+      scale_issue.high = element[0];
+      if (choose_solve) begin
+        scale_issue.kind     = C_SOLVE;
+        scale_issue.column   = {2'b00, waiting_back[solve_choice]};
+        scale_issue.exponent = -14'sd8 - 14'(half_width[element]);
+        scale_factor         = {1'b0, rho[element]};
+      end else begin
+        scale_issue.kind     = C_SCALED;
+        scale_issue.exponent = 14'($signed(scale_offset[scaled_choice]));
+        scale_factor         = {1'b0, recip_beam[scaled_choice]};
+      end
+    end
+  end
+
+  scale_tag_t         scale1;
+  scale_tag_t         scale2;
+  logic [31:0]        scale_input;
+  logic signed [15:0] scale_re;
+  logic signed [15:0] scale_im;
+  logic signed [15:0] scale_factor_re;
+  logic signed [15:0] scale_factor_im;
+  logic signed [31:0] scaled_re;
+  logic signed [31:0] scaled_im;
+  logic signed [13:0] input_exponent;
+
+  always_comb begin
+    if (scale1.from_port) begin
+      scale_input    = scale1.high ? port_value[63:32] : port_value[31:0];
+      input_exponent = widen(port_exponent[scale1.high]);
+    end else begin
+      scale_input    = scale1.pivot ? pivot_entry : c1_value;
+      input_exponent = '0;
+    end
+    scale_re = scale_input[15:0];
+    scale_im = scale_input[31:16];
   end
 
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      finish_tag       <= '0;
+      scale1 <= '0;
+      scale2 <= '0;
+    end else begin
+      scale1 <= scale_issue;
+      scale2 <= scale1;
+      scale2.exponent <= scale1.exponent + input_exponent;
+    end
+  end
+
+  scale_tag_t scale_tag;
+
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      scale_tag <= '0;
+    end else begin
+      scale_tag <= scale2;
+    end
+  end
+
+  // Each multiplier has its own factor register, kept apart by its module boundary in synthesis,
+  // to halve the factor's fanout on the partial products.
+  abf_solver_operand u_factor_re (
+    .clk     (gated_clk),
+    .rst_n   (rst_core_n),
+    .load    (scale_issue.valid),
+    .value_in(scale_factor),
+    .value   (scale_factor_re)
+  );
+
+  abf_solver_operand u_factor_im (
+    .clk     (gated_clk),
+    .rst_n   (rst_core_n),
+    .load    (scale_issue.valid),
+    .value_in(scale_factor),
+    .value   (scale_factor_im)
+  );
+
+  // The value comes straight from the port, so only two levels of the rows' compression come
+  // before the multipliers' first register.
+  abf_solver_multiplier #(
+    .FIRST_LEVELS(2)
+  ) u_scale_re (
+    .clk    (gated_clk),
+    .rst_n  (rst_core_n),
+    .a      (scale_re),
+    .b      (scale_factor_re),
+    .product(scaled_re)
+  );
+
+  abf_solver_multiplier #(
+    .FIRST_LEVELS(2)
+  ) u_scale_im (
+    .clk    (gated_clk),
+    .rst_n  (rst_core_n),
+    .a      (scale_im),
+    .b      (scale_factor_im),
+    .product(scaled_im)
+  );
+
+  // FINISH PATH
+  // Stage 1 takes a sum or a scaled value and finds its width or shift. Stage 2 shifts, rounds
+  // and writes the result to its home.
+  typedef enum logic [3:0] {
+    F_NONE,
+    F_PIVOT,
+    F_COLUMN,
+    F_SUM,        // forward, back or plain sum normalized
+    F_NORM,
+    F_FACTOR,
+    F_SOLVE,
+    F_SCALED
+  } finish_t;
+
+  finish_t            finish_kind;
+  logic [1:0]         finish_beam;
+  logic [2:0]         finish_row;
+  logic [2:0]         finish_column;
+  logic               finish_back;
+  logic               finish_plain;
+  logic signed [13:0] finish_exponent;
+  logic signed [35:0] finish_re;
+  logic signed [35:0] finish_im;
+  logic [5:0]         finish_right;
+  logic [3:0]         finish_left;
+  logic               finish_round;      // rnd(v, 1) after the right shift, as sat16(rnd(c, q + 1))
+  logic signed [6:0]  finish_shift;      // normalization shift, for the exponent
+
+  logic               sum_in;
+  logic signed [35:0] stage_re;
+  logic signed [35:0] stage_im;
+  logic [5:0]         stage_bits;
+  logic signed [6:0]  stage_shift;
+  logic [3:0]         pivot_half_width;
+
+  // The widths are found on each source before the choice, and the pivot's on its own.
+  always_comb begin
+    logic [5:0] sum_bits;
+    logic [5:0] scaled_bits;
+    sum_in      = sum_tag.valid;
+    sum_bits    = magnitude_bits(acc_re, acc_im);
+    scaled_bits = magnitude_bits(36'(scaled_re), 36'(scaled_im));
+    stage_re    = sum_in ? acc_re : 36'(scaled_re);
+    stage_im    = sum_in ? acc_im : 36'(scaled_im);
+    stage_bits  = sum_in ? sum_bits : scaled_bits;
+    stage_shift      = 7'(stage_bits) - 7'sd15;
+    pivot_half_width = 4'((bit_length(64'(acc_re[29:0])) - 6'd1) >> 1);
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      finish_kind      <= F_NONE;
+      finish_beam      <= '0;
+      finish_row       <= '0;
+      finish_column    <= '0;
+      finish_back      <= 1'b0;
+      finish_plain     <= 1'b0;
+      finish_exponent  <= '0;
+      finish_shift     <= '0;
       finish_re        <= '0;
       finish_im        <= '0;
-      finish_shift     <= '0;
       finish_right     <= '0;
       finish_left      <= '0;
+      finish_round     <= 1'b0;
       half_width       <= '0;
       fallback_found   <= 1'b0;
       rsqrt_request    <= 1'b0;
       rsqrt_pivot      <= '0;
       rsqrt_half_width <= '0;
     end else begin
-      finish_tag   <= sum_tag;
-      finish_shift <= 7'(sum_bits) - 7'sd15;
-      finish_right <= (sum_bits > 6'd15) ? sum_bits - 6'd15 : '0;
-      finish_left  <= (sum_bits < 6'd15) ? 4'(6'd15 - sum_bits) : '0;
-      case (sum_tag.kind)
-        K_COLUMN: begin
-          finish_re <= acc_re >>> column_half_width;
-          finish_im <= acc_im >>> column_half_width;
-        end
-        default: begin
-          finish_re <= acc_re;
-          finish_im <= acc_im;
-        end
-      endcase
-
+      finish_kind  <= F_NONE;
+      finish_re    <= stage_re;
+      finish_im    <= stage_im;
+      finish_right <= (stage_shift > 0) ? 6'(stage_shift) : '0;
+      finish_left  <= (stage_shift < 0) ? 4'(-stage_shift) : '0;
+      finish_round <= 1'b0;
+      finish_shift <= stage_shift;
+      finish_plain <= 1'b0;
+      finish_back  <= 1'b0;
       if (rsqrt_grant) begin
         rsqrt_request <= 1'b0;
       end
       if (phase == PH_IDLE) begin
         fallback_found <= 1'b0;
       end
-      if (sum_tag.valid && sum_tag.kind == K_PIVOT) begin
-        if (acc_re > 36'sd0) begin
-          half_width[sum_tag.column] <= pivot_half_width;
-          rsqrt_request              <= 1'b1;
-          rsqrt_pivot                <= acc_re[29:0];
-          rsqrt_half_width           <= pivot_half_width;
-        end else begin
-          fallback_found <= 1'b1;
-        end
+      if (sum_in) begin
+        finish_beam     <= sum_tag.beam;
+        finish_row      <= sum_tag.row;
+        finish_column   <= sum_tag.column;
+        finish_exponent <= sum_tag.exponent;
+        case (sum_tag.kind)
+          K_PIVOT: begin
+            finish_kind <= F_PIVOT;
+            if (acc_re > 36'sd0) begin
+              half_width[sum_tag.column] <= pivot_half_width;
+              rsqrt_request              <= 1'b1;
+              rsqrt_pivot                <= acc_re[29:0];
+              rsqrt_half_width           <= pivot_half_width;
+            end else begin
+              fallback_found <= 1'b1;
+            end
+          end
+          K_COLUMN: begin
+            finish_kind  <= F_COLUMN;
+            finish_right <= 6'(half_width[sum_tag.column]);
+            finish_left  <= '0;
+            finish_round <= 1'b1;
+          end
+          K_NORM: begin
+            finish_kind <= F_NORM;
+          end
+          default: begin
+            finish_kind  <= F_SUM;
+            finish_back  <= (sum_tag.kind == K_BACK);
+            finish_plain <= (sum_tag.kind == K_PLAIN);
+          end
+        endcase
+      end else if (scale_tag.valid) begin
+        finish_beam     <= scale_tag.beam;
+        finish_row      <= scale_tag.row;
+        finish_column   <= scale_tag.column;
+        finish_exponent <= scale_tag.exponent;
+        finish_back     <= scale_tag.column[0];
+        case (scale_tag.kind)
+          C_FACTOR: begin
+            // sat16(rnd(p, 14)) is the same rounding with a shift of 13
+            finish_kind  <= F_FACTOR;
+            finish_right <= 6'd13;
+            finish_left  <= '0;
+            finish_round <= 1'b1;
+          end
+          C_SOLVE: begin
+            finish_kind <= F_SOLVE;
+          end
+          default: begin
+            finish_kind <= F_SCALED;
+          end
+        endcase
       end
     end
   end
 
-  // FINISH 2: NORMALIZE THE SUM, OR ROUND THE COLUMN ENTRY
-  logic signed [35:0] normal_re;
-  logic signed [35:0] normal_im;
-  logic signed [13:0] normal_exponent;
-  logic signed [15:0] column_re;
-  logic signed [15:0] column_im;
+  // Stage 2: one shifter for every kind, right over the whole sum and left over the 16 bits kept
+  logic signed [35:0] shifted_re;
+  logic signed [35:0] shifted_im;
+  logic signed [15:0] result_re;
+  logic signed [15:0] result_im;
+  logic signed [13:0] result_exponent;
 
   always_comb begin
-    // Both directions come decoded from registers, so the shift amount drives
-    // no sign test ahead of the shifters, which feed every vector entry.
-    normal_re = (finish_re >>> finish_right) <<< finish_left;
-    normal_im = (finish_im >>> finish_right) <<< finish_left;
-    normal_exponent = finish_tag.exponent + 14'(finish_shift);
-    column_re       = round_half(clamp18(finish_re));
-    column_im       = round_half(clamp18(finish_im));
-  end
-
-  // Norm of a beam: the two halves added, the width, then the mantissa for the reciprocal
-  logic               total_valid;
-  logic [1:0]         total_beam;
-  logic signed [13:0] total_exponent;
-  logic signed [35:0] total;
-  logic               norm_valid;
-  logic [1:0]         norm_tag_beam;
-  logic signed [13:0] norm_tag_exponent;
-  logic signed [35:0] norm_sum;
-  logic signed [6:0]  norm_shift;
-  logic [5:0]         norm_bits;
-  logic signed [35:0] norm_mantissa;
-
-  assign norm_bits     = bit_length(64'(total));
-  assign norm_mantissa = (norm_shift >= 0) ? norm_sum >>> norm_shift : norm_sum <<< (-norm_shift);
-
-  // QUEUE OF COLUMN ENTRIES WAITING FOR THEIR PIVOT'S RECIPROCAL SQUARE ROOT
-  localparam int QUEUE_DEPTH = 8;
-
-  typedef struct packed {
-    logic [2:0]  row;
-    logic [2:0]  column;
-    logic [31:0] value;
-  } entry_t;
-
-  entry_t [QUEUE_DEPTH-1:0] queue;           // front entry at position 0
-  logic [3:0]               queue_count;
-  logic                     queue_push;
-  logic                     queue_pop;
-  entry_t                   queue_front;
-
-  // One sum of each beam waits here for its row's reciprocal square root
-  logic [3:0]              slot_valid;
-  logic [3:0][31:0]        slot_value;
-  logic [3:0][13:0]        slot_exponent;
-  logic [3:0][2:0]         slot_row;
-  logic [3:0]              slot_back;
-
-  logic flushing;
-
-  assign flushing    = (phase == PH_FLUSH) || fallback_found && !fallback_mode;
-  assign queue_front = queue[0];
-  assign queue_push  = finish_tag.valid && finish_tag.kind == K_COLUMN;
-
-  // Results written straight into the vectors: fallback y
-  logic               plain_write;
-
-  assign plain_write = finish_tag.valid && finish_tag.kind == K_PLAIN;
-
-  // SCALING
-  typedef enum logic [1:0] {
-    C_FACTOR,     // l[i][j] = sat16(rnd(c1 * rho, 14))
-    C_SOLVE,      // y or w = norm(m1 * rho)
-    C_SCALED      // z = norm(y * r)
-  } scale_t;
-
-  typedef struct packed {
-    logic               valid;
-    scale_t             kind;
-    logic               back;
-    logic [1:0]         beam;
-    logic [2:0]         row;
-    logic [2:0]         column;
-    logic signed [13:0] exponent;
-  } scale_tag_t;
-
-  logic               choose_queue;
-  logic               choose_slot;
-  logic               choose_scaled;
-  logic [1:0]         slot_choice;
-  logic               slot_found;
-  scale_tag_t         scale_issue;
-  logic signed [15:0] scale_in_re;
-  logic signed [15:0] scale_in_im;
-  logic signed [15:0] scale_in_factor;
-  logic [31:0]        scaled_source;
-  logic signed [13:0] scaled_exponent;
-  logic               scale_ready;
-
-  assign scaled_source   = own_value;
-  assign scaled_exponent = own_exponent;
-
-  always_comb begin
-    slot_found  = 1'b0;
-    slot_choice = '0;
-    for (int beam = 3; beam >= 0; beam--) begin
-      if (slot_valid[beam] && rho_valid[slot_row[beam]]) begin
-        slot_found  = 1'b1;
-        slot_choice = 2'(beam);
-      end
-    end
-    scale_ready = running && !scale_finished && recip_ready[scale_beam] && !own_used;
-    if (fallback_mode) begin
-      scale_ready = scale_ready && forward_finished && !plain_write;
-    end
-    choose_queue  = !flushing && (queue_count != 4'd0) && rho_valid[queue_front.column];
-    choose_slot   = !flushing && !choose_queue && slot_found;
-    choose_scaled = !flushing && !choose_queue && !choose_slot && scale_ready;
-
-    scale_issue     = '0;
-    scale_in_re     = queue_front.value[15:0];
-    scale_in_im     = queue_front.value[31:16];
-    scale_in_factor = 16'(rho[queue_front.column]);
-    if (choose_queue) begin
-      scale_issue.valid  = 1'b1;
-      scale_issue.kind   = C_FACTOR;
-      scale_issue.row    = queue_front.row;
-      scale_issue.column = queue_front.column;
-    end
-    if (choose_slot) begin
-      scale_issue.valid    = 1'b1;
-      scale_issue.kind     = C_SOLVE;
-      scale_issue.back     = slot_back[slot_choice];
-      scale_issue.beam     = slot_choice;
-      scale_issue.row      = slot_row[slot_choice];
-      scale_issue.exponent = slot_exponent[slot_choice];
-      scale_in_re          = slot_value[slot_choice][15:0];
-      scale_in_im          = slot_value[slot_choice][31:16];
-      scale_in_factor      = 16'(rho[slot_row[slot_choice]]);
-    end
-    if (choose_scaled) begin
-      scale_issue.valid    = 1'b1;
-      scale_issue.kind     = C_SCALED;
-      scale_issue.beam     = scale_beam;
-      scale_issue.row      = scale_row;
-      scale_issue.exponent = scaled_exponent;
-      scale_in_re          = scaled_source[15:0];
-      scale_in_im          = scaled_source[31:16];
-      scale_in_factor      = 16'(recip_beam[scale_beam]);
+    shifted_re      = finish_re >>> finish_right;
+    shifted_im      = finish_im >>> finish_right;
+    result_re       = shifted_re[15:0] << finish_left;
+    result_im       = shifted_im[15:0] << finish_left;
+    result_exponent = finish_exponent + 14'(finish_shift);
+    if (finish_round) begin
+      result_re = round_half(clamp18(shifted_re));
+      result_im = round_half(clamp18(shifted_im));
     end
   end
 
-  assign queue_pop = choose_queue;
+  // A result for the vectors leaves the finish path two cycles after it is here, which is when a
+  // steering word read now would arrive.
+  assign steering_hold = (tag5.valid && tag5.last && (tag5.kind == K_FORWARD || tag5.kind == K_BACK
+                                                      || tag5.kind == K_PLAIN))
+                         || (scale2.valid && (scale2.kind == C_SOLVE || scale2.kind == C_SCALED));
 
-  // QUEUE, SLOTS AND NORM STAGES
-  always_ff @(posedge gated_clk or negedge rst_storage_n) begin
-    if (!rst_storage_n) begin
-      queue             <= '0;
-      queue_count       <= '0;
-      slot_valid        <= '0;
-      slot_value        <= '0;
-      slot_exponent     <= '0;
-      slot_row          <= '0;
-      slot_back         <= '0;
-      total_valid       <= 1'b0;
-      total_beam        <= '0;
-      total_exponent    <= '0;
-      total             <= '0;
-      norm_valid        <= 1'b0;
-      norm_tag_beam     <= '0;
-      norm_tag_exponent <= '0;
-      norm_sum          <= '0;
-      norm_shift        <= '0;
-    end else begin
-      if (flushing) begin
-        queue_count <= '0;
-        slot_valid  <= '0;
-      end else begin
-        // The entries move up on each pop, so the scaling choice reads the front without a
-        // multiplexer.
-        if (queue_pop) begin
-          for (int position = 0; position < QUEUE_DEPTH - 1; position++) begin
-            queue[position] <= queue[position + 1];
-          end
-        end
-        for (int position = 0; position < QUEUE_DEPTH; position++) begin
-          if (queue_push && 4'(position) == queue_count - 4'(queue_pop)) begin
-            queue[position] <= {finish_tag.row, finish_tag.column, column_im, column_re};
-          end
-        end
-        queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
-        if (choose_slot) begin
-          slot_valid[slot_choice] <= 1'b0;
-        end
-        if (finish_tag.valid && (finish_tag.kind == K_FORWARD || finish_tag.kind == K_BACK)) begin
-          slot_valid[finish_tag.beam]    <= 1'b1;
-          slot_value[finish_tag.beam]    <= {normal_im[15:0], normal_re[15:0]};
-          slot_exponent[finish_tag.beam] <= normal_exponent - 14'sd8 - 14'(half_width[finish_tag.row]);
-          slot_row[finish_tag.beam]      <= finish_tag.row;
-          slot_back[finish_tag.beam]     <= (finish_tag.kind == K_BACK);
-        end
-      end
+  // HOMES OF THE RESULTS
+  logic element_write;
+  logic bank_write;
+  logic column_home;
+  logic factor_home;
 
-      total_valid       <= finish_tag.valid && finish_tag.kind == K_NORM;
-      total_beam        <= finish_tag.beam;
-      total_exponent    <= finish_tag.exponent;
-      total             <= finish_re + finish_im;
-      norm_valid        <= total_valid;
-      norm_tag_beam     <= total_beam;
-      norm_tag_exponent <= total_exponent;
-      norm_sum          <= total;
-      norm_shift        <= 7'(norm_bits) - 7'sd15;
-    end
-  end
+  assign element_write = (finish_kind == F_SUM) || (finish_kind == F_SOLVE) || (finish_kind == F_SCALED);
+  assign column_home   = (finish_kind == F_COLUMN) && (finish_row != finish_column + 3'd1);
+  assign factor_home   = (finish_kind == F_FACTOR);
+  assign bank_write    = column_home || factor_home;
 
-  // RECIPROCAL OF THE NORM
-  logic [2:0] rsqrt_column;
+  // BLOCK FORM OF THE WEIGHTS
+  // Once a beam's last weight is in, its pairs are read from the port, each element is shifted to
+  // the beam's largest exponent, and the pair is written into the slot. No finish-path write is
+  // left by then, so the two writers never meet.
+  logic              final_issue;          // a pair read from the port this cycle
+  logic [1:0]        final_beam;
+  logic [1:0]        final_pair;
+  logic              final_read;           // the pair is on the port
+  logic [1:0]        final_read_beam;
+  logic [1:0]        final_read_pair;
+  logic              final_shift;          // the pair and its shifts are registered
+  logic [1:0]        final_shift_beam;
+  logic [1:0]        final_shift_pair;
+  logic [63:0]       final_value;
+  logic [1:0][4:0]   final_amount;
+  logic [63:0]       final_word;
+
+  assign final_port  = final_wanted && !scale_port && !own_port && !bank_yield;
+  assign final_issue = final_port && !mac_port;
+  assign final_beam  = final_choice;
+  assign final_pair  = 2'(finals_done[final_choice]);
 
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      recip_request    <= 1'b0;
-      recip_mantissa   <= '0;
-      recip_beam_index <= '0;
-      recip_ready      <= '0;
-      recip_beam       <= '0;
-      scale_offset     <= '0;
-      zero_beam        <= '0;
-      rho_valid        <= '0;
-      rho              <= '0;
+      final_read       <= 1'b0;
+      final_read_beam  <= '0;
+      final_read_pair  <= '0;
+      final_shift      <= 1'b0;
+      final_shift_beam <= '0;
+      final_shift_pair <= '0;
+      final_value      <= '0;
+      final_amount     <= '0;
     end else begin
-      if (recip_grant) begin
-        recip_request <= 1'b0;
-      end
-      if (phase == PH_LOAD || phase == PH_FLUSH) begin
-        recip_ready <= '0;
-        zero_beam   <= '0;
-      end
-      if (phase == PH_LOAD) begin
-        rho_valid <= '0;
-      end
-      if (norm_valid) begin
-        scale_offset[norm_tag_beam] <= 13'(-14'sd29 - norm_tag_exponent - 14'(norm_shift));
-        if (norm_sum == '0) begin
-          zero_beam[norm_tag_beam]   <= 1'b1;
-          recip_ready[norm_tag_beam] <= 1'b1;
-          recip_beam[norm_tag_beam]  <= '0;
-        end else begin
-          recip_request    <= 1'b1;
-          recip_mantissa   <= norm_mantissa[14:0];
-          recip_beam_index <= norm_tag_beam;
+      final_read      <= final_issue;
+      final_read_beam <= final_beam;
+      final_read_pair <= final_pair;
+      final_shift     <= final_read;
+      if (final_read) begin
+        final_shift_beam <= final_read_beam;
+        final_shift_pair <= final_read_pair;
+        final_value      <= port_value;
+        for (int half = 0; half < 2; half++) begin
+          logic signed [13:0] difference;
+          difference         = widen(result_max[final_read_beam]) - widen(port_exponent[half]);
+          final_amount[half] <= (difference > 14'sd16) ? 5'd16 : 5'(difference);
         end
-      end
-      if (recip_valid) begin
-        recip_ready[recip_result_beam] <= 1'b1;
-        recip_beam[recip_result_beam]  <= recip_result;
-      end
-      if (rsqrt_valid) begin
-        rho_valid[rsqrt_column] <= 1'b1;
-        rho[rsqrt_column]       <= rsqrt_result;
       end
     end
   end
 
-  // The reciprocal square root returns in request order, one column at a time
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      final_word[16 * part +: 16] = $signed(final_value[16 * part +: 16]) >>> final_amount[part / 2];
+    end
+    if (zero_beam[final_shift_beam]) begin
+      final_word = '0;
+    end
+  end
+
+  always_comb begin
+    write_request = bank_write || final_shift;
+    write_data    = {result_im, result_re, result_im, result_re};
+    write_address = slot_address(slot, row_base(finish_row) + 5'(finish_column >> 1));
+    write_mask    = finish_column[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    if (final_shift) begin
+      write_data    = final_word;
+      write_address = slot_address(slot, {1'b0, final_shift_beam, final_shift_pair});
+      write_mask    = '1;
+    end
+  end
+
+  // BANK READS: c1, column stream and row registers
+  typedef enum logic [1:0] {
+    R_NONE,
+    R_C1,
+    R_STREAM,
+    R_LOAD
+  } read_t;
+
+  logic [2:0]  stream_column;                // next stream word: column sum (stream_row, stream_column), word
+  logic [2:0]  stream_row;
+  logic [1:0]  stream_word_index;
+  logic        stream_finished;
+  logic [1:0]  stream_flight;
+  logic [2:0]  load_word;                    // next word of the load in progress (row) or next row (column)
+  logic        load_active;
+  logic        load_register;
+  logic [2:0]  load_remaining;
+
+  read_t       read_kind;
+  read_t [1:0] read_pipe;
+  logic  [1:0][2:0] read_position;           // register position of a column entry, or row word
+  logic  [1:0] read_register;
+
+  logic        c1_wanted;
+  logic        stream_wanted;
+  logic        load_wanted;
+  logic [5:0]  c1_address;
+  logic [5:0]  stream_address;
+  logic [5:0]  load_address;
+  logic        load_is_row;
+  logic [2:0]  load_row;                     // the row loaded, or the column
+
+  function automatic logic entry_written(input logic [2:0] written, input logic [2:0] needed);
+    return written >= needed;
+  endfunction
+
+  always_comb begin
+    logic [2:0] needed;
+    logic [2:0] limit;
+    limit = '0;
+    // c1 of the next factor entry, once its column sum is home
+    c1_wanted  = issuing && !factor_finished && !c1_valid && !c1_pending
+                 && (factor_row != factor_column + 3'd1)
+                 && (sums_finished || sums_column > factor_column
+                     || (sums_column == factor_column && sums_row > factor_row));
+    c1_address = slot_address(slot, row_base(factor_row) + 5'(factor_column >> 1));
+
+    // Column stream: a word once its entries before column j are in the bank
+    needed = (4'({stream_word_index, 1'b0}) + 4'd2 < 4'(stream_column)) ? 3'({stream_word_index, 1'b0}) + 3'd2
+                                                                         : stream_column;
+    stream_wanted  = (phase == PH_LOAD || issuing) && !stream_finished
+                     && (3'(stream_count) + 3'(stream_flight[0]) + 3'(stream_flight[1]) < 3'(STREAM_DEPTH))
+                     && entry_written(columns_written[stream_row], needed);
+    stream_address = slot_address(slot, row_base(stream_row) + 5'(stream_word_index));
+
+    // Row register loads: pivot rows, then factor columns for the back solve
+    load_is_row = (load_index < 4'd8);
+    load_row    = load_is_row ? load_index[2:0] : 3'(4'd14 - load_index);
+    if (load_is_row) begin
+      // entries before the newest one of the row, which the finish path also writes into the register
+      limit        = (load_row == 3'd0) ? 3'd0 : load_row - 3'd1;
+      needed       = (4'({load_word[1:0], 1'b0}) + 4'd2 < 4'(limit)) ? 3'({load_word[1:0], 1'b0}) + 3'd2 : limit;
+      load_wanted  = entry_written(columns_written[load_row], needed);
+      load_address = slot_address(slot, row_base(load_row) + 5'(load_word[1:0]));
+    end else begin
+      load_wanted  = entry_written(columns_written[load_word], load_row + 3'd1);
+      load_address = slot_address(slot, row_base(load_word) + 5'(load_row >> 1));
+    end
+    load_wanted = load_wanted && load_active && (load_remaining != 3'd0) && (phase == PH_LOAD || issuing);
+
+    read_kind    = R_NONE;
+    read_address = c1_address;
+    if (c1_wanted) begin
+      read_kind = R_C1;
+    end else if (stream_wanted) begin
+      read_kind    = R_STREAM;
+      read_address = stream_address;
+    end else if (load_wanted) begin
+      read_kind    = R_LOAD;
+      read_address = load_address;
+    end
+    read_request = (read_kind != R_NONE);
+  end
+
+  // Register release: a register is free once the lists have passed every task that reads it
+  logic [1:0] register_free;
+
+  always_comb begin
+    for (int index = 0; index < 2; index++) begin
+      logic [3:0] content;
+      content = register_content[index];
+      if (content == 4'd15) begin
+        register_free[index] = 1'b1;
+      end else if (content < 4'd8) begin
+        register_free[index] = (cholesky_finished || cholesky_column > content[2:0])
+                               && (solve_list != L_FORWARD || solve_row > content[2:0])
+                               && !(task_open && !task_solve && cholesky_column == content[2:0]);
+      end else begin
+        register_free[index] = (solve_list == L_END)
+                               || (solve_list == L_BACK && solve_row < 3'(4'd14 - content));
+      end
+    end
+  end
+
+  // Each half of every pair has two sources: a returned word of a load, and the newest entry of
+  // the next pivot row straight from the finish path.
+  logic [1:0][7:0] load_hit;
+  logic [1:0][7:0] bypass_hit;
+  logic [63:0]     returned_word;
+
+  always_comb begin
+    logic [2:0] column;
+    logic       returned;
+    column     = 3'(4'd14 - register_content[read_register[1]]);
+    returned   = (read_pipe[1] == R_LOAD);
+    // A factor column's entry goes to position k, and sits in the half of its own column
+    returned_word = (register_content[read_register[1]] >= 4'd8 && column[0] != read_position[1][0])
+                    ? {read_data[31:0], read_data[63:32]} : read_data;
+    for (int register_index = 0; register_index < 2; register_index++) begin
+      for (int position = 0; position < 8; position++) begin
+        logic is_row;
+        is_row = (register_content[register_index] < 4'd8);
+        load_hit[register_index][position] = returned && read_register[1] == 1'(register_index)
+          && (is_row ? (read_position[1][1:0] == 2'(position / 2)
+                        && !(register_bypassed[register_index]
+                             && 3'(position) == register_content[register_index][2:0] - 3'd1))
+                     : (read_position[1] == 3'(position)));
+        bypass_hit[register_index][position] = factor_home && finish_row == finish_column + 3'd1
+          && register_content[register_index] == {1'b0, finish_row}
+          && finish_column == 3'(position);
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_storage_n) begin
+    if (!rst_storage_n) begin
+      row_value <= '0;
+    end else begin
+      for (int register_index = 0; register_index < 2; register_index++) begin
+        for (int position = 0; position < 8; position++) begin
+          if (bypass_hit[register_index][position]) begin
+            row_value[register_index][position / 2][32 * (position % 2) +: 32] <= {result_im, result_re};
+          end else if (load_hit[register_index][position]) begin
+            row_value[register_index][position / 2][32 * (position % 2) +: 32] <= returned_word[32 * (position % 2) +: 32];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_pipe         <= '0;
+      read_position     <= '0;
+      read_register     <= '0;
+      stream_column     <= '0;
+      stream_row        <= '0;
+      stream_word_index <= '0;
+      stream_finished   <= 1'b1;
+      stream_flight     <= '0;
+      stream_word       <= '0;
+      stream_head       <= '0;
+      stream_count      <= '0;
+      load_index        <= '0;
+      load_word         <= '0;
+      load_active       <= 1'b0;
+      load_register     <= 1'b0;
+      load_remaining    <= '0;
+      register_content  <= '0;
+      register_ready    <= '0;
+      register_bypassed <= '0;
+      c1_valid          <= 1'b0;
+      c1_pending        <= 1'b0;
+      c1_value          <= '0;
+    end else if (phase == PH_IDLE || restart) begin
+      read_pipe         <= '0;
+      stream_column     <= '0;
+      stream_row        <= 3'd1;
+      stream_word_index <= '0;
+      stream_finished   <= restart;
+      stream_flight     <= '0;
+      stream_head       <= '0;
+      stream_count      <= '0;
+      load_index        <= restart ? 4'd15 : 4'd0;
+      load_word         <= '0;
+      load_active       <= 1'b0;
+      load_remaining    <= '0;
+      register_content  <= {4'd15, 4'd15};
+      register_ready    <= '0;
+      register_bypassed <= '0;
+      c1_valid          <= 1'b0;
+      c1_pending        <= 1'b0;
+    end else begin
+      read_pipe     <= {read_pipe[0], (read_request && read_grant) ? read_kind : R_NONE};
+      read_register <= {read_register[0], load_register};
+      read_position <= {read_position[0], load_word};
+      stream_flight <= {stream_flight[0], read_request && read_grant && read_kind == R_STREAM};
+
+      // c1 for the scaler
+      if (read_request && read_grant && read_kind == R_C1) begin
+        c1_pending <= 1'b1;
+      end
+      if (read_pipe[1] == R_C1) begin
+        c1_pending <= 1'b0;
+        c1_valid   <= 1'b1;
+        c1_value   <= factor_column[0] ? read_data[63:32] : read_data[31:0];
+      end
+      if (choose_factor && factor_row != factor_column + 3'd1) begin
+        c1_valid <= 1'b0;
+      end
+
+      // Column stream, in the order of the Cholesky list's column sums
+      if (read_request && read_grant && read_kind == R_STREAM) begin
+        if (stream_word_index != 2'(stream_column >> 1)) begin
+          stream_word_index <= stream_word_index + 2'd1;
+        end else begin
+          stream_word_index <= '0;
+          if (stream_row != 3'd7) begin
+            stream_row <= stream_row + 3'd1;
+          end else if (stream_column == 3'd6) begin
+            stream_finished <= 1'b1;
+          end else begin
+            stream_column <= stream_column + 3'd1;
+            stream_row    <= stream_column + 3'd2;
+          end
+        end
+      end
+      begin
+        logic [1:0] taken;
+        taken = '0;
+        if (issue_cholesky && !cholesky_pivot) begin
+          if (issue_last) begin
+            taken = 2'((cholesky_column >> 1) + 3'd1 - popped);
+          end else if (cholesky_step[0]) begin
+            taken = 2'd1;
+          end
+        end
+        for (int position = 0; position < STREAM_DEPTH; position++) begin
+          if (read_pipe[1] == R_STREAM && stream_slot(stream_head, stream_count) == 2'(position)) begin
+            stream_word[position] <= read_data;
+          end
+        end
+        stream_head  <= stream_slot(stream_head, taken);
+        stream_count <= stream_count + 2'(read_pipe[1] == R_STREAM) - taken;
+      end
+
+      // Row register loads
+      if (!load_active && load_index != 4'd15 && register_free[load_index[0]]) begin
+        load_active                       <= 1'b1;
+        load_register                     <= load_index[0];
+        register_content[load_index[0]]   <= load_index;
+        register_ready[load_index[0]]     <= 1'b0;
+        register_bypassed[load_index[0]]  <= 1'b0;
+        load_word                         <= (load_index < 4'd8) ? 3'd0 : 3'(4'd14 - load_index) + 3'd1;
+        load_remaining                    <= (load_index < 4'd8) ? 3'(load_index[2:1]) + 3'd1
+                                                                 : 3'(4'd7 - (4'd14 - load_index));
+      end
+      if (read_request && read_grant && read_kind == R_LOAD) begin
+        load_word      <= load_word + 3'd1;
+        load_remaining <= load_remaining - 3'd1;
+      end
+      if (load_active && load_remaining == 3'd0 && read_pipe[0] != R_LOAD) begin
+        // A row is ready once its newest entry is in, from the bank or from the finish path
+        if (load_index >= 4'd8 || load_index == 4'd0 || columns_written[load_index[2:0]] >= load_index[2:0]) begin
+          register_ready[load_register] <= 1'b1;
+          load_active                   <= 1'b0;
+          load_index                    <= load_index + 4'd1;
+        end
+      end
+      if (factor_home && register_content[register_of_row(finish_row)] == {1'b0, finish_row}
+          && finish_row == finish_column + 3'd1) begin
+        register_bypassed[register_of_row(finish_row)] <= 1'b1;
+      end
+    end
+  end
+
+  // OWN-TERM REGISTER
+  // The own term of the next solve task that needs one, read in a cycle that leaves the port free.
+  always_comb begin
+    logic [1:0] beam;
+    logic [2:0] row;
+    list_t      list;
+    beam = solve_beam;
+    row  = solve_row;
+    list = solve_list;
+    if (task_open && task_solve || !solve_own_needed) begin
+      // the task after the current one
+      beam = solve_beam + 2'd1;
+      if (solve_beam == 2'd3) begin
+        if (solve_list == L_FORWARD) begin
+          row  = solve_row + 3'd1;
+          list = (solve_row == 3'd7) ? L_NORM : L_FORWARD;
+        end else if (solve_list == L_BACK) begin
+          row = solve_row - 3'd1;
+          list = (solve_row == 3'd0) ? L_END : L_BACK;
+        end else begin
+          list = L_BACK;
+          row  = 3'd7;
+        end
+      end
+    end
+    own_target_beam = beam;
+    own_target_row  = row;
+    own_target_back = (list == L_BACK);
+    own_port        = issuing && !fallback_mode && !scale_port
+                      && ((list == L_FORWARD && !row[0] && row != 3'd0
+                           && steering_count > 5'({row[2:1], beam}))
+                          || (list == L_BACK && row[0] && row != 3'd7
+                              && scaled_done[beam] >= 4'd8 - 4'(row)))
+                      && !((own_valid || own_pending) && own_beam == beam && own_row == row
+                           && own_back == (list == L_BACK));
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      own_valid    <= 1'b0;
+      own_pending  <= 1'b0;
+      own_back     <= 1'b0;
+      own_beam     <= '0;
+      own_row      <= '0;
+      own_value    <= '0;
+      own_exponent <= '0;
+    end else if (phase == PH_IDLE || restart) begin
+      own_valid   <= 1'b0;
+      own_pending <= 1'b0;
+    end else begin
+      own_pending <= own_port && !mac_port;
+      if (own_port && !mac_port) begin
+        own_valid <= 1'b0;
+        own_back  <= own_target_back;
+        own_beam  <= own_target_beam;
+        own_row   <= own_target_row;
+      end
+      if (own_pending) begin
+        own_valid    <= 1'b1;
+        own_value    <= own_row[0] ? port_value[63:32] : port_value[31:0];
+        own_exponent <= own_row[0] ? port_exponent[1] : port_exponent[0];
+      end
+    end
+  end
+
+  // RESULTS AT HOME, COUNTS AND THE NEWTON UNIT
+  logic [2:0] rsqrt_column;
+
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       rsqrt_column <= '0;
@@ -1331,154 +1850,132 @@ module abf_solver_engine (
     end
   end
 
-  // SCALING MULTIPLIERS
-  scale_tag_t         scale1;
-  scale_tag_t         scale2;
-  scale_tag_t         scale3;
-  scale_tag_t         scale4;
-  logic signed [15:0] scale_re;
-  logic signed [15:0] scale_im;
-  logic signed [15:0] scale_factor_re;
-  logic signed [15:0] scale_factor_im;
-  logic signed [31:0] scaled_re;
-  logic signed [31:0] scaled_im;
-
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      scale1       <= '0;
-      scale2       <= '0;
-      scale3       <= '0;
-      scale_re     <= '0;
-      scale_im     <= '0;
+      rho               <= '0;
+      rho_valid         <= '0;
+      recip_request     <= 1'b0;
+      recip_mantissa    <= '0;
+      recip_beam_index  <= '0;
+      recip_ready       <= '0;
+      recip_beam        <= '0;
+      scale_offset      <= '0;
+      zero_beam         <= '0;
+      factor_finished   <= 1'b1;
+      factor_column     <= '0;
+      factor_row        <= '0;
+      pivot_entry_valid <= 1'b0;
+      pivot_entry       <= '0;
+      sums_column       <= '0;
+      sums_row          <= '0;
+      sums_finished     <= 1'b1;
+      waiting           <= '0;
+      waiting_row       <= '0;
+      waiting_back      <= '0;
+      columns_written   <= '0;
+      finals_done       <= '0;
+      finals_count      <= '0;
+      scaled_issued     <= '0;
+    end else if (phase == PH_LOAD || restart) begin
+      rho_valid         <= '0;
+      recip_ready       <= '0;
+      zero_beam         <= '0;
+      factor_finished   <= restart;
+      factor_column     <= '0;
+      factor_row        <= 3'd1;
+      pivot_entry_valid <= 1'b0;
+      sums_column       <= '0;
+      sums_row          <= 3'd1;
+      sums_finished     <= restart;
+      waiting           <= '0;
+      columns_written   <= '0;
+      finals_done       <= '0;
+      finals_count      <= '0;
+      scaled_issued     <= '0;
     end else begin
-      scale1 <= scale_issue;
-      scale2 <= scale1;
-      scale3 <= scale2;
-      // The norm's offset joins a scaled exponent here, off the choice path. It is written before
-      // the beam's reciprocal is ready and holds for the rest of the solve.
-      if (scale1.kind == C_SCALED) begin
-        scale2.exponent <= scale1.exponent + 14'($signed(scale_offset[scale1.beam]));
+      if (rsqrt_valid) begin
+        rho_valid[rsqrt_column] <= 1'b1;
+        rho[rsqrt_column]       <= rsqrt_result;
       end
-      if (scale_issue.valid) begin
-        scale_re     <= scale_in_re;
-        scale_im     <= scale_in_im;
+      if (recip_grant) begin
+        recip_request <= 1'b0;
+      end
+      if (recip_valid) begin
+        recip_ready[recip_result_beam] <= 1'b1;
+        recip_beam[recip_result_beam]  <= recip_result;
+      end
+
+      // Norm of a beam: mantissa for the reciprocal, or a zero beam
+      if (finish_kind == F_NORM) begin
+        scale_offset[finish_beam] <= 13'(-14'sd29 - result_exponent);
+        if (finish_re == '0) begin
+          zero_beam[finish_beam]   <= 1'b1;
+          recip_ready[finish_beam] <= 1'b1;
+          recip_beam[finish_beam]  <= '0;
+        end else begin
+          recip_request    <= 1'b1;
+          recip_mantissa   <= result_re[14:0];
+          recip_beam_index <= finish_beam;
+        end
+      end
+
+      // Column sums home, in the order of the Cholesky list
+      if (finish_kind == F_COLUMN) begin
+        if (finish_row != 3'd7) begin
+          sums_row <= finish_row + 3'd1;
+        end else if (finish_column == 3'd6) begin
+          sums_finished <= 1'b1;
+        end else begin
+          sums_column <= finish_column + 3'd1;
+          sums_row    <= finish_column + 3'd2;
+        end
+        if (finish_row == finish_column + 3'd1) begin
+          pivot_entry_valid <= 1'b1;
+          pivot_entry       <= {result_im, result_re};
+        end
+      end
+
+      // Factor entries taken by the scaler, and written home
+      if (choose_factor) begin
+        if (factor_row == factor_column + 3'd1) begin
+          pivot_entry_valid <= 1'b0;
+        end
+        if (factor_row != 3'd7) begin
+          factor_row <= factor_row + 3'd1;
+        end else if (factor_column == 3'd6) begin
+          factor_finished <= 1'b1;
+        end else begin
+          factor_column <= factor_column + 3'd1;
+          factor_row    <= factor_column + 3'd2;
+        end
+      end
+      if (factor_home) begin
+        columns_written[finish_row] <= finish_column + 3'd1;
+      end
+
+      // Forward and back sums wait in their element for the scaler
+      if (choose_solve) begin
+        waiting[solve_choice] <= 1'b0;
+      end
+      if (finish_kind == F_SUM && !finish_plain) begin
+        waiting[finish_beam]      <= 1'b1;
+        waiting_row[finish_beam]  <= finish_row;
+        waiting_back[finish_beam] <= finish_back;
+      end
+
+      if (final_issue) begin
+        finals_done[final_choice] <= finals_done[final_choice] + 4'd1;
+      end
+      if (choose_scaled) begin
+        scaled_issued[scaled_choice] <= scaled_issued[scaled_choice] + 4'd1;
+      end
+      if (final_shift) begin
+        finals_count <= finals_count + 6'd1;
       end
     end
   end
 
-  // Each multiplier has its own factor register, kept apart by its module
-  // boundary in synthesis, to halve the factor's fanout on the partial products.
-  abf_solver_operand u_factor_re (
-    .clk     (gated_clk),
-    .rst_n   (rst_core_n),
-    .load    (scale_issue.valid),
-    .value_in(scale_in_factor),
-    .value   (scale_factor_re)
-  );
-
-  abf_solver_operand u_factor_im (
-    .clk     (gated_clk),
-    .rst_n   (rst_core_n),
-    .load    (scale_issue.valid),
-    .value_in(scale_in_factor),
-    .value   (scale_factor_im)
-  );
-
-  abf_solver_multiplier u_scale_re (
-    .clk    (gated_clk),
-    .rst_n  (rst_core_n),
-    .a      (scale_re),
-    .b      (scale_factor_re),
-    .product(scaled_re)
-  );
-
-  abf_solver_multiplier u_scale_im (
-    .clk    (gated_clk),
-    .rst_n  (rst_core_n),
-    .a      (scale_im),
-    .b      (scale_factor_im),
-    .product(scaled_im)
-  );
-
-  // ROUND THE FACTOR ENTRY, OR WIDTH OF THE PRODUCT
-  logic signed [31:0] scale4_re;
-  logic signed [31:0] scale4_im;
-  logic signed [6:0]  scale4_shift;
-  logic [5:0]         product_bits;
-
-  assign product_bits = magnitude_bits(36'(scaled_re), 36'(scaled_im));
-
-  always_ff @(posedge gated_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      scale4       <= '0;
-      scale4_re    <= '0;
-      scale4_im    <= '0;
-      scale4_shift <= '0;
-      column_count <= '0;
-    end else begin
-      scale4       <= (scale3.kind == C_FACTOR) ? '0 : scale3;
-      scale4_re    <= scaled_re;
-      scale4_im    <= scaled_im;
-      scale4_shift <= 7'(product_bits) - 7'sd15;
-      // An entry counts one cycle before it is written, since a step reads it one cycle after
-      // its decision.
-      if (phase == PH_LOAD) begin
-        column_count <= '0;
-      end else if (scale2.valid && scale2.kind == C_FACTOR) begin
-        column_count[scale2.column] <= column_count[scale2.column] + 3'd1;
-      end
-    end
-  end
-
-  // Only the 28 entries below the diagonal are held
-  always_ff @(posedge gated_clk or negedge rst_storage_n) begin
-    if (!rst_storage_n) begin
-      factor <= '0;
-    end else if (scale3.valid && scale3.kind == C_FACTOR) begin
-      factor[factor_index(scale3.row, scale3.column)] <= {saturate16((scaled_im + 32'sd8192) >>> 14),
-                                                          saturate16((scaled_re + 32'sd8192) >>> 14)};
-    end
-  end
-
-  // NORMALIZE THE PRODUCT AND WRITE THE VECTORS
-  logic signed [31:0] result_re;
-  logic signed [31:0] result_im;
-  logic signed [13:0] result_exponent;
-  logic               result_final;
-
-  always_comb begin
-    if (scale4_shift >= 0) begin
-      result_re = scale4_re >>> scale4_shift;
-      result_im = scale4_im >>> scale4_shift;
-    end else begin
-      result_re = scale4_re <<< (-scale4_shift);
-      result_im = scale4_im <<< (-scale4_shift);
-    end
-    result_exponent = scale4.exponent + 14'(scale4_shift);
-    result_final    = scale4.valid && (scale4.kind == C_SCALED ? fallback_mode : scale4.back);
-  end
-
-  // One write port for the results, from the scaling or, for the fallback, from the sum
-  logic               element_write;
-  logic [1:0]         element_beam;
-  logic [2:0]         element_row;
-  logic [31:0]        element_value;
-  logic signed [13:0] element_exponent;
-
-  always_comb begin
-    element_write    = scale4.valid || plain_write;
-    element_beam     = scale4.beam;
-    element_row      = scale4.row;
-    element_value    = {result_im[15:0], result_re[15:0]};
-    element_exponent = result_exponent;
-    if (!scale4.valid) begin
-      element_beam     = finish_tag.beam;
-      element_row      = finish_tag.row;
-      element_value    = {normal_im[15:0], normal_re[15:0]};
-      element_exponent = normal_exponent;
-    end
-  end
-
+  // Vectors and their exponents
   always_ff @(posedge gated_clk or negedge rst_storage_n) begin
     if (!rst_storage_n) begin
       vector          <= '0;
@@ -1488,127 +1985,84 @@ module abf_solver_engine (
       scaled_done     <= '0;
       back_done       <= '0;
       forward_max     <= '0;
-      forward_limit   <= '0;
-      scaled_max      <= '0;
-      back_max        <= '0;
-      scale_finished  <= 1'b1;
-      scale_beam      <= '0;
-      scale_row       <= '0;
-      stored          <= '0;
+      result_max      <= '0;
     end else begin
-      if (phase == PH_LOAD || flush_done) begin
-        steering_count <= '0;
+      if (phase == PH_LOAD || restart) begin
+        forward_done <= '0;
+        scaled_done  <= '0;
+        back_done    <= '0;
+        forward_max  <= {4{EXPONENT_FLOOR}};
+        result_max   <= {4{EXPONENT_FLOOR}};
       end
-      if (phase == PH_LOAD || phase == PH_FLUSH) begin
-        forward_done   <= '0;
-        scaled_done    <= '0;
-        back_done      <= '0;
-        forward_max    <= {4{12'(EXPONENT_FLOOR)}};
-        forward_limit  <= {4{-12'sd23}};
-        scaled_max     <= {4{12'(EXPONENT_FLOOR)}};
-        back_max       <= {4{12'(EXPONENT_FLOOR)}};
-        scale_finished <= 1'b0;
-        scale_beam     <= '0;
-        scale_row      <= 3'd7;
-        stored         <= '0;
+      if (phase == PH_IDLE || steering_reload) begin
+        steering_count <= '0;
       end
 
       if (steering_valid) begin
-        vector[steering_word[3:2]][{steering_word[1:0], 1'b0}] <= steering_data[31:0];
-        vector[steering_word[3:2]][{steering_word[1:0], 1'b1}] <= steering_data[63:32];
-        steering_count                                          <= steering_count + 5'd1;
+        steering_count <= steering_count + 5'd1;
       end
 
-      if (choose_scaled) begin
-        scale_row <= scale_row - 3'd1;
-        if (scale_row == 3'd0) begin
-          scale_beam <= scale_beam + 2'd1;
-          if (scale_beam == 2'd3) begin
-            scale_finished <= 1'b1;
+      // Decoded writes, one enable for each element. Steering words and results share the data
+      // of each half, since the copy holds back a word that would arrive with a result.
+      for (int beam = 0; beam < 4; beam++) begin
+        for (int element = 0; element < 8; element++) begin
+          if (steering_valid && steering_word == 4'({beam[1:0], 2'(element / 2)})
+              || element_write && finish_beam == 2'(beam) && finish_row == 3'(element)) begin
+            vector[beam][element / 2][32 * (element % 2) +: 32] <= steering_valid
+                                                                    ? steering_data[32 * (element % 2) +: 32]
+                                                                    : {result_im, result_re};
+          end
+          if (element_write && finish_beam == 2'(beam) && finish_row == 3'(element)) begin
+            vector_exponent[beam][element] <= result_exponent[11:0];
           end
         end
       end
 
-      if (element_write) begin
-        vector[element_beam][element_row]          <= element_value;
-        vector_exponent[element_beam][element_row] <= element_exponent[11:0];
-      end
-
-      if (plain_write) begin
-        forward_done[finish_tag.beam] <= forward_done[finish_tag.beam] + 4'd1;
-        if (normal_exponent > 14'($signed(forward_max[finish_tag.beam]))) begin
-          forward_max[finish_tag.beam] <= normal_exponent[11:0];
+      if (finish_kind == F_SUM && finish_plain || finish_kind == F_SOLVE && !finish_back) begin
+        forward_done[finish_beam] <= forward_done[finish_beam] + 4'd1;
+        if (result_exponent > widen(forward_max[finish_beam])) begin
+          forward_max[finish_beam] <= result_exponent[11:0];
         end
       end
-
-      // A result counts one cycle before it is written, since a step reads it one cycle after
-      // its decision.
-      if (scale3.valid && scale3.kind != C_FACTOR) begin
-        if (scale3.kind == C_SCALED) begin
-          scaled_done[scale3.beam] <= scaled_done[scale3.beam] + 4'd1;
-        end else if (scale3.back) begin
-          back_done[scale3.beam] <= back_done[scale3.beam] + 4'd1;
-        end else begin
-          forward_done[scale3.beam] <= forward_done[scale3.beam] + 4'd1;
+      if (finish_kind == F_SCALED) begin
+        scaled_done[finish_beam] <= scaled_done[finish_beam] + 4'd1;
+        if (fallback_mode && result_exponent > widen(result_max[finish_beam])) begin
+          result_max[finish_beam] <= result_exponent[11:0];
         end
       end
-
-      if (scale4.valid) begin
-        if (scale4.kind == C_SCALED) begin
-          if (result_exponent > 14'($signed(scaled_max[scale4.beam]))) begin
-            scaled_max[scale4.beam] <= result_exponent[11:0];
-          end
-        end else if (scale4.back) begin
-          if (result_exponent > 14'($signed(back_max[scale4.beam]))) begin
-            back_max[scale4.beam] <= result_exponent[11:0];
-          end
-        end else begin
-          if (result_exponent > 14'($signed(forward_max[scale4.beam]))) begin
-            forward_max[scale4.beam] <= result_exponent[11:0];
-          end
-          if (result_exponent > 14'($signed(forward_limit[scale4.beam]))) begin
-            forward_limit[scale4.beam] <= result_exponent[11:0];
-          end
+      if (finish_kind == F_SOLVE && finish_back) begin
+        back_done[finish_beam] <= back_done[finish_beam] + 4'd1;
+        if (result_exponent > widen(result_max[finish_beam])) begin
+          result_max[finish_beam] <= result_exponent[11:0];
         end
-      end
-
-      if (result_final) begin
-        stored <= stored + 6'd1;
       end
     end
   end
 
-  // WEIGHTS INTO THE BANK
-  // Each final element is written as it comes, into its half of the beam's vector word.
-  assign write_request = result_final;
-  assign write_address = VECTOR_BASE + {2'b00, scale4.beam, 2'b00} + 6'(scale4.row[2:1]);
-  assign write_data    = {result_im[15:0], result_re[15:0], result_im[15:0], result_re[15:0]};
-  assign write_mask    = scale4.row[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-
   // PHASES
-
-  assign pipeline_empty = !(op.valid || read_op.valid || tag1.valid || tag2.valid || tag3.valid || tag4.valid
-                            || tag5.valid || sum_tag.valid
-                            || finish_tag.valid || ahead_flight != 2'b00
-                            || total_valid || norm_valid || scale1.valid || scale2.valid || scale3.valid || scale4.valid
-                            || rsqrt_request || recip_request);
-  assign flush_done     = (phase == PH_FLUSH) && pipeline_empty && steering_count[4];
+  assign pipeline_empty = !(op.valid || tag1.valid || tag2.valid || tag3.valid || tag4.valid || tag5.valid
+                            || sum_tag.valid
+                            || scale1.valid || scale2.valid || scale_tag.valid
+                            || finish_kind != F_NONE || final_read || final_shift
+                            || read_pipe != '0 || rsqrt_request || recip_request);
 
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       phase           <= PH_IDLE;
-      base            <= '0;
+      slot            <= 1'b0;
       load            <= '0;
       load_wait       <= 1'b0;
       fallback_mode   <= 1'b0;
       steering_reload <= 1'b0;
+      restart         <= 1'b0;
     end else begin
       steering_reload <= 1'b0;
+      restart         <= 1'b0;
       case (phase)
         PH_IDLE: begin
           if (start) begin
             phase         <= PH_LOAD;
-            base          <= slot_base;
+            slot          <= slot_high;
             load_wait     <= 1'b0;
             fallback_mode <= 1'b0;
           end
@@ -1624,24 +2078,21 @@ module abf_solver_engine (
 
         PH_RUN: begin
           if (fallback_found && !fallback_mode) begin
-            phase <= PH_FLUSH;
-          end else if (stored == 6'd32) begin
-            phase <= PH_FINAL;
+            phase <= PH_DRAIN;
+          end else if (finals_count == 6'd16) begin
+            phase <= PH_DONE;
           end
         end
 
-        // The fallback starts again from the steering vectors once nothing is in flight, and once
-        // the first copy has ended, so that no word of it arrives after the second one.
-        PH_FLUSH: begin
-          if (flush_done) begin
+        // The fallback starts again from the steering vectors once nothing is in flight and the
+        // first copy has ended, so that no word of it arrives after the second one.
+        PH_DRAIN: begin
+          if (pipeline_empty && steering_count[4]) begin
             phase           <= PH_RUN;
             fallback_mode   <= 1'b1;
             steering_reload <= 1'b1;
+            restart         <= 1'b1;
           end
-        end
-
-        PH_FINAL: begin
-          phase <= PH_DONE;
         end
 
         default: begin
@@ -1652,25 +2103,17 @@ module abf_solver_engine (
   end
 
   // WEIGHT EXPONENTS
-  logic [3:0][11:0] beam_max;
-
-  assign beam_max = fallback_mode ? scaled_max : back_max;
   assign done     = (phase == PH_DONE);
   assign fallback = fallback_found;
 
   always_comb begin
     for (int beam_index = 0; beam_index < 4; beam_index++) begin
-      if (zero_beam[beam_index] || $signed(beam_max[beam_index]) < -12'sd128) begin
+      if (zero_beam[beam_index] || $signed(result_max[beam_index]) < -12'sd128) begin
         exponent[beam_index] = 8'h80;
-      end else if ($signed(beam_max[beam_index]) > 12'sd127) begin
+      end else if ($signed(result_max[beam_index]) > 12'sd127) begin
         exponent[beam_index] = 8'h7F;
       end else begin
-        exponent[beam_index] = beam_max[beam_index][7:0];
-      end
-      for (int element = 0; element < 8; element++) begin
-        logic signed [12:0] difference;
-        difference = 13'($signed(beam_max[beam_index])) - 13'($signed(vector_exponent[beam_index][element]));
-        shift[beam_index * 8 + element] = (difference > 13'sd15) ? 4'd15 : difference[3:0];
+        exponent[beam_index] = result_max[beam_index][7:0];
       end
     end
   end

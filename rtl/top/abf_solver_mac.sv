@@ -2,7 +2,7 @@
 module abf_solver_mac (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic [3:0][15:0]        a,          // signed, inverted where negate is set
+  input  logic [3:0][15:0]        a,          // signed
   input  logic [3:0][15:0]        b,          // signed
   input  logic [3:0]              negate,
   input  logic                    sum_all,
@@ -11,7 +11,7 @@ module abf_solver_mac (
 );
 
   localparam int WIDTH = 34;
-  localparam int ROWS  = 17;
+  localparam int ROWS  = 10;
 
   // Rows reduced to a sum and a carry row by levels of 3:2 compressors. Carries out of the top
   // bit are dropped, because every result fits the width.
@@ -23,7 +23,7 @@ module abf_solver_mac (
     int                         groups;
     rows  = rows_in;
     count = count_in;
-    for (int level = 0; level < 6; level++) begin
+    for (int level = 0; level < 5; level++) begin
       next   = '0;
       groups = count / 3;
       for (int group = 0; group < ROWS / 3; group++) begin
@@ -45,25 +45,42 @@ module abf_solver_mac (
   endfunction
 
   // PRODUCTS
-  // Row k is a shifted by k where bit k of b is set. Bit 15 of b weighs -2**15, so its row is
-  // ~a shifted, and the missing 2**15 goes into the last row. A negated product is formed as
-  // ~a * b + b, so the operand needs no incrementer, and b joins the last row too. Together
-  // they need no adder: b + 2**15 is b[14:0] when bit 15 is set.
+  // Radix-4 Booth digits of b select 0, a or 2a. A negative digit, or a negated product, inverts the
+  // row and adds one at its lowest bit. The sign of each 18-bit row is inverted in place, and the
+  // constant row takes 2**17 off every row, so no row needs sign extension.
+  localparam logic [WIDTH-1:0] SIGN_OFFSET = WIDTH'(-(64'sd21845 <<< 17));
+
   logic [3:0][1:0][WIDTH-1:0] product;
   logic                       all_product;
 
   for (genvar index = 0; index < 4; index++) begin : g_product
     logic [ROWS-1:0][WIDTH-1:0] rows;
-    logic [WIDTH-1:0]           extended;
+    logic [16:0]                extended;
 
-    assign extended = WIDTH'($signed(a[index]));
+    assign extended = {a[index][15], a[index]};
 
     always_comb begin
-      for (int bit_index = 0; bit_index < 15; bit_index++) begin
-        rows[bit_index] = b[index][bit_index] ? extended << bit_index : '0;
+      logic [7:0] negative;
+      rows = '0;
+      for (int digit = 0; digit < 8; digit++) begin
+        logic        low;
+        logic        one;
+        logic        two;
+        logic [17:0] magnitude;
+        logic [17:0] row;
+        low       = (digit == 0) ? 1'b0 : b[index][2 * digit - 1];
+        one       = b[index][2 * digit] ^ low;
+        two       = (b[index][2 * digit + 1] & !b[index][2 * digit] & !low)
+                    | (!b[index][2 * digit + 1] & b[index][2 * digit] & low);
+        magnitude = one ? {extended[16], extended} : two ? {extended, 1'b0} : 18'd0;
+        negative[digit] = b[index][2 * digit + 1] ^ negate[index];
+        row       = negative[digit] ? ~magnitude : magnitude;
+        rows[digit] = WIDTH'({!row[17], row[16:0]}) << (2 * digit);
       end
-      rows[15] = b[index][15] ? ~extended << 15 : '0;
-      rows[16] = {18'd0, !negate[index] && b[index][15], negate[index] ? b[index][14:0] : 15'd0};
+      for (int digit = 0; digit < 8; digit++) begin
+        rows[8][2 * digit] = negative[digit];
+      end
+      rows[9] = SIGN_OFFSET;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -77,8 +94,8 @@ module abf_solver_mac (
 
   // PAIRS
   // With sum_all the second pair joins the first.
-  logic [1:0][WIDTH-1:0] pair_re;
-  logic [1:0][WIDTH-1:0] pair_im;
+  logic [1:0][WIDTH-1:0]      pair_re;
+  logic [1:0][WIDTH-1:0]      pair_im;
   logic [ROWS-1:0][WIDTH-1:0] rows_re;
   logic [ROWS-1:0][WIDTH-1:0] rows_im;
 

@@ -1,4 +1,4 @@
-// Weight record of one bank, read from its vector area in block form and sent to the lane.
+// Weight record of one bank, read in block form from the face's own slot and sent to the lane.
 module abf_solver_readout (
   input  logic             clk_core,
   input  logic             rst_core_n,
@@ -9,9 +9,8 @@ module abf_solver_readout (
   input  logic [1:0]       load_face,
   input  logic             load_fallback,
   input  logic [3:0][7:0]  load_exponent,
-  input  logic [3:0]       load_zero,
-  input  logic [31:0][3:0] load_shift,
   output logic             busy,
+  output logic             finished,       // last beat taken
   output logic [1:0]       lane,
 
   output logic             read_request,
@@ -25,18 +24,15 @@ module abf_solver_readout (
   output logic             out_last
 );
 
-  localparam logic [5:0] VECTOR_BASE = 6'd36;
-  localparam int         DEPTH       = 4;
+  localparam int DEPTH = 4;
 
   logic [15:0]       gate;
   logic [1:0]        face;
   logic              fallback;
   logic [3:0][7:0]   exponent;
-  logic [3:0]        zero;
-  logic [31:0][3:0]  shift;
   logic [4:0]        requested;
-  logic [3:0]        returned;
-  logic [1:0]        in_flight;    // reads issued one and two cycles ago
+  logic [4:0]        returned;
+  logic [1:0]        in_flight;    // reads granted one and two cycles ago
   logic              status_sent;
 
   // OUTPUT QUEUE
@@ -52,46 +48,21 @@ module abf_solver_readout (
   assign out_data  = queue[head][63:0];
   assign out_last  = queue[head][64];
   assign pop       = out_valid && out_ready;
+  assign finished  = pop && out_last;
 
   // READ REQUESTS
+  // Only with room in the queue, so that a lane that does not take its record never holds the bank.
   logic [2:0] committed;
+  logic       status_ready;
 
   assign committed    = count + 3'(in_flight[0]) + 3'(in_flight[1]);
   assign read_request = busy && (requested < 5'd16) && (committed < 3'(DEPTH));
-  assign read_address = VECTOR_BASE + 6'(requested);
-
-  // BLOCK FORM OF A RETURNED WORD
-  logic [1:0]         word_beam;
-  logic [1:0]         word_pair;
-  logic signed [15:0] parts [4];
-  logic [63:0]        shifted;
-  logic               status_ready;
-
-  assign word_beam = returned[3:2];
-  assign word_pair = returned[1:0];
-
-  always_comb begin
-    parts[0] = read_data[15:0];
-    parts[1] = read_data[31:16];
-    parts[2] = read_data[47:32];
-    parts[3] = read_data[63:48];
-    for (int part = 0; part < 4; part++) begin
-      logic [3:0] amount;
-      amount = shift[{word_beam, word_pair, 1'b0} + 5'(part / 2)];
-      if (zero[word_beam]) begin
-        shifted[16 * part +: 16] = '0;
-      end else begin
-        shifted[16 * part +: 16] = parts[part] >>> amount;
-      end
-    end
-  end
-
-  assign status_ready = busy && !status_sent && (returned == 4'd0) && (requested == 5'd16)
-                        && (in_flight == 2'd0) && (committed < 3'(DEPTH));
+  assign read_address = {lane[1], 1'b0, requested[3:0]};
+  assign status_ready = busy && !status_sent && (returned == 5'd16) && (committed < 3'(DEPTH));
 
   always_comb begin
     push       = 1'b0;
-    push_entry = {1'b0, shifted};
+    push_entry = {1'b0, read_data};
     if (in_flight[1]) begin
       push = 1'b1;
     end else if (status_ready) begin
@@ -108,8 +79,6 @@ module abf_solver_readout (
       face        <= '0;
       fallback    <= 1'b0;
       exponent    <= '0;
-      zero        <= '0;
-      shift       <= '0;
       requested   <= '0;
       returned    <= '0;
       in_flight   <= '0;
@@ -126,8 +95,6 @@ module abf_solver_readout (
         face        <= load_face;
         fallback    <= load_fallback;
         exponent    <= load_exponent;
-        zero        <= load_zero;
-        shift       <= load_shift;
         requested   <= '0;
         returned    <= '0;
         status_sent <= 1'b0;
@@ -136,12 +103,12 @@ module abf_solver_readout (
           requested <= requested + 5'd1;
         end
         if (in_flight[1]) begin
-          returned <= returned + 4'd1;
+          returned <= returned + 5'd1;
         end
-        if (status_ready) begin
+        if (status_ready && !in_flight[1]) begin
           status_sent <= 1'b1;
         end
-        if (pop && out_last) begin
+        if (finished) begin
           busy <= 1'b0;
         end
       end
