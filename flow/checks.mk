@@ -160,7 +160,7 @@ check-floorplan-top-selftest: $(TOP_FLOORPLAN_DB)
 	  echo "check-floorplan-top-selftest: the broken top passed"; exit 1; \
 	fi
 	status=0; \
-	for expected in "aspect 1.238" "u_lane1 is R0, not MY" "u_lane2 is not in the southwest corner" \
+	for expected in "not the outline of the lanes and spine" "u_lane1 is R0, not MY" "u_lane2 is not in the southwest corner" \
 	    "pins face away from the centre line" "within 3 um of u_out_fifo" \
 	    "port mom_tvalid is not on the south edge" "chain 9 ends at u_lane2/scan_out[1]"; do \
 	  grep -qF "$$expected" $(FLOORPLAN_WORK)/broken-top.log || \

@@ -1,16 +1,24 @@
 import argparse
+import math
 import os
 import re
 import sys
 
 import odb
 
-# Planned starting utilization of each level, held within 3 points
-PLANNED_UTILIZATION = {"lane": 56.0, "top": 45.0}
+# Planned starting utilization of the lane, held within 3 points. The top's
+# outline follows from the lanes, so its utilization is only held under the
+# most at which it has routed.
+PLANNED_UTILIZATION = {"lane": 56.0}
 UTILIZATION_TOLERANCE = 3.0
+TOP_UTILIZATION_CEILING = 45.0
 MIN_HALO_UM = 10.0
 ASPECT = 1.2
 ASPECT_TOLERANCE = 0.005
+SPINE_UM = 810.0
+SITE_UM = 0.48
+TRACK_PITCH_UM = 0.42
+DIE_AREA_GOAL_UM2 = 7_400_000.0
 MAX_CHANNEL_UM = 25.0
 TOP_KEEP_OUT_UM = 3.0       # the floorplan's narrowest keep-out, at SRAM pins and lane edges
 LANE_MASTER = "abf_lane"
@@ -92,6 +100,11 @@ def utilization(block):
 def starting_utilization(name, path):
     db, block = load(path)
     value = utilization(block)
+    if name == "top":
+        check(value <= TOP_UTILIZATION_CEILING,
+              f"top: starting utilization {value:.1f}% is over {TOP_UTILIZATION_CEILING:.0f}%")
+        print(f"top: starting utilization {value:.1f}%, at most {TOP_UTILIZATION_CEILING:.0f}%")
+        return
     planned = PLANNED_UTILIZATION[name]
     low, high = planned - UTILIZATION_TOLERANCE, planned + UTILIZATION_TOLERANCE
     check(low <= value <= high, f"{name}: starting utilization {value:.1f}% is outside {low:.0f}..{high:.0f}%")
@@ -152,13 +165,24 @@ def lane_stack(block, found):
 
 
 # TOP OUTLINE, LANES AND SPINE
+# The outline is W = 2 x lane width + 810 um on the site grid and H = W / 1.2
+# on the horizontal track grid, within the die-area goal.
 def top_outline(block):
     die = block.getDieArea()
     width, height = um(block, die.dx()), um(block, die.dy())
     aspect = width / height
     check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
           f"top: the die is {width:.2f} x {height:.2f} um, aspect {aspect:.3f} and not {ASPECT}:1")
-    print(f"top: die {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
+    lane = block.getDb().findMaster(LANE_MASTER)
+    if check(lane is not None, "top: no lane master in the database"):
+        planned_width = math.ceil((2 * um(block, lane.getWidth()) + SPINE_UM) / SITE_UM - 1e-9) * SITE_UM
+        planned_height = round(planned_width / ASPECT / TRACK_PITCH_UM) * TRACK_PITCH_UM
+        check(abs(width - planned_width) < 0.001 and abs(height - planned_height) < 0.001,
+              f"top: the die is {width:.2f} x {height:.2f} um, not the outline of the lanes and spine "
+              f"({planned_width:.2f} x {planned_height:.2f} um)")
+    check(width * height <= DIE_AREA_GOAL_UM2,
+          f"top: the die is {width * height:.0f} um2, over the goal of {DIE_AREA_GOAL_UM2:.0f} um2")
+    print(f"top: die {width:.2f} x {height:.2f} um ({width * height:.0f} um2), aspect {aspect:.3f}")
 
 
 def top_lanes(block):
@@ -201,15 +225,19 @@ def channels(block, lanes):
                   f"and {len(cells)} cells")
 
 
-# The SRAM strips lie in the spine between the lanes, each with its pin edge
-# toward the die's centre line. The kit's SRAMs have their pins on the bottom
-# edge when placed R0.
+# The SRAM strips lie in the spine between the lanes or in an arm between a
+# north and a south lane, each with its pin edge toward the die's centre
+# line. The kit's SRAMs have their pins on the bottom edge when placed R0.
 def spine_srams(block, lanes):
     die = block.getDieArea()
     west = max((inst.getBBox().xMax() for inst in lanes.values() if inst.getBBox().xMin() == die.xMin()),
                default=die.xMin())
     east = min((inst.getBBox().xMin() for inst in lanes.values() if inst.getBBox().xMax() == die.xMax()),
                default=die.xMax())
+    arm_low = max((inst.getBBox().yMax() for inst in lanes.values() if inst.getBBox().yMin() == die.yMin()),
+                  default=die.yMin())
+    arm_high = min((inst.getBBox().yMin() for inst in lanes.values() if inst.getBBox().yMax() == die.yMax()),
+                   default=die.yMax())
     centre = (die.yMin() + die.yMax()) / 2
     srams = [inst for inst in block.getInsts() if inst.getMaster().isBlock() and inst.getName() not in lanes]
     check(srams, "top: no SRAM found")
@@ -218,7 +246,9 @@ def spine_srams(block, lanes):
         label = f"top: {inst.getName()}"
         check(inst.getOrient() in LEGAL_ORIENTS, f"{label} is oriented {inst.getOrient()}, not R0, MX, MY or R180")
         check(inst.isFixed(), f"{label} is not fixed")
-        check(west <= box.xMin() and box.xMax() <= east, f"{label} is not in the spine between the lanes")
+        in_spine = west <= box.xMin() and box.xMax() <= east
+        in_arm = arm_low <= box.yMin() and box.yMax() <= arm_high
+        check(in_spine or in_arm, f"{label} is neither in the spine nor in an arm between the lanes")
         north = (box.yMin() + box.yMax()) / 2 > centre
         facing = ("R0", "MY") if north else ("MX", "R180")
         check(inst.getOrient() in facing, f"{label} is {inst.getOrient()}, so its pins face away from the centre line")

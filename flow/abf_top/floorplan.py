@@ -4,51 +4,35 @@ import re
 import sys
 
 # OUTLINE
-# The die is 1.2:1, wider than tall. The four lanes sit at its corners, flush
-# with the north and south edges, so the height follows from the lane height
-# and the 25 um channel between north and south lanes, H = 2 * lane_h + 25.
-# The width is then W = 1.2 * H, which leaves a spine of W - 2 * lane_w
-# between the west and east lanes. The spine must hold the 784.48 um SRAM
-# strips lying east to west with room at their ends, so it is at least 810 um.
-# Where a wide lane would leave a thinner spine, the width is raised to
-# W = 2 * lane_w + 810 and the height to H = W / 1.2. Last, the top's own area,
-# the die less the four lanes, must hold the top's cells and SRAMs at 45%
-# starting utilization, W * W / 1.2 - 4 * lane_w * lane_h >= area / 0.45, or
-# the die grows further at 1.2:1. The lanes start at 56%, but the solver's
-# register files are far denser in wires: placed at 62.5%, the top overflowed
-# global routing on half of its tiles. Any height beyond 2 * lane_h + 25 becomes a
-# horizontal arm of the top between the north and south lanes.
+# The lanes sit at the die's corners and the spine between them is 810 um
+# wide. The width is W = 2 * lane_w + 810 and the height H = W / 1.2. W is
+# snapped up to the site width and H to the horizontal track pitch, so that
+# the east lanes' pins fall on the top's tracks, and the aspect stays within
+# 0.005 of 1.2. The height that the lanes leave between north and south is
+# an arm of the top on each side, 320 um with the lanes as built.
 ASPECT = 1.2
-CHANNEL = 25.0
-SPINE_MIN = 810.0
+SPINE = 810.0
 SITE_WIDTH = 0.48
+TRACK_PITCH = 0.42
 ROW_HEIGHT = 3.78
-MANUFACTURING_GRID = 0.005
-UTILIZATION = 0.45
+DIE_AREA_GOAL = 7_400_000.0
+UTILIZATION_CEILING = 0.45   # the most at which the top has routed
 
-# SRAM STACK
-# Steering memory and bank A lie north of the centre line with their pins to
-# the south, bank B and the output FIFO south of it with their pins to the
-# north, so every pin row faces the solver between them.
-SRAM_ROLES = [
-    ("steering", r"u_solver/u_steering/", "R0"),
-    ("bank_a", r"u_solver/g_bank\\?\[0\\?\]", "R0"),
-    ("bank_b", r"u_solver/g_bank\\?\[1\\?\]", "MX"),
-    ("output_fifo", r"u_out_fifo/", "MX"),
-]
-PAIR_GAP = 80.0           # room for the outer SRAM's pin wiring, read register and hold buffers
+# SRAMS IN THE ARMS
+# Bank A serves lanes 0 and 2, whose link pins flank the west arm, and bank B
+# lanes 1 and 3 beside the east arm. Each bank lies at the top of its arm with
+# its pins to the south, and below it, pins to the north, the steering SRAM
+# in the west arm and the output FIFO in the east arm. The band between each
+# pair holds the read registers and the engine's bank side, and opens onto
+# the spine, where the rest of the solver lies between the banks. No strip
+# lies across the spine, so the clock trunk, the links and the input and
+# output streams run down it without crossing one.
+ARM_BAND_MIN = 40.0          # between the read register rows of a pair
 SRAM_HALO = 6.0
-PAIR_BAND = 25.0          # beside the outer SRAM's pins: its read register and hold buffers
 SRAM_PIN_HALO = 3.0
 LANE_HALO = 3.0
-
-# Units outside the SRAM stack: the input side and register port north of it,
-# the output stage south of it. Every other cell works beside the lane links
-# (demultiplexer, arbiters, solver, moment collector) in the centre region.
-NORTH_UNITS = r"^(u_snap_in|u_input_fifo|u_reg_port|u_regs)/"
-SOUTH_UNITS = r"^u_out_fifo/"
-REGION_DENSITY = 0.55
-OUTER_MIN = 100.0
+ARM_MARGIN = 10.0            # between an arm SRAM and the lanes or the spine
+REGISTER_ROWS = 2            # read registers alternate over two rows at the pins
 
 # Input and output registers are held this close to their die edge.
 IO_REGION_DEPTH = 50.0
@@ -71,25 +55,43 @@ def snap_down(value, grid):
     return math.floor(value / grid + 1e-9) * grid
 
 
-def outline(lane_width, lane_height, top_area):
-    height = max(2 * lane_height + CHANNEL, (2 * lane_width + SPINE_MIN) / ASPECT)
-    height = max(height, math.sqrt((top_area / UTILIZATION + 4 * lane_width * lane_height) / ASPECT))
-    width = snap_up(ASPECT * height, SITE_WIDTH)
-    # The die's edges lie on the kit's manufacturing grid of 5 nm; the flow
-    # refuses a die that does not contain its core once that is snapped.
-    return width, round(snap_up(height, MANUFACTURING_GRID), 3)
+def snap_near(value, grid):
+    return round(value / grid) * grid
+
+
+def outline(lane_width, lane_height):
+    width = round(snap_up(2 * lane_width + SPINE, SITE_WIDTH), 3)
+    height = round(snap_near(width / ASPECT, TRACK_PITCH), 3)
+    if height < 2 * lane_height:
+        sys.exit(f"floorplan: a die {height:.2f} um tall cannot hold two lanes of {lane_height:.2f} um")
+    if width * height > DIE_AREA_GOAL:
+        sys.exit(f"floorplan: the die {width:.2f} x {height:.2f} um is {width * height:.0f} um2, "
+                 f"over the goal of {DIE_AREA_GOAL:.0f} um2")
+    return width, height
+
+
+def load(path):
+    # The database lives as long as its Tech object, so that is kept too
+    global tech
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(path)
+    return design, design.getBlock()
+
+
+def lane_size(block):
+    dbu = block.getDbUnitsPerMicron()
+    lane = block.getDb().findMaster("abf_lane")
+    if lane is None:
+        sys.exit("floorplan: no abf_lane master in the database")
+    return lane.getWidth() / dbu, lane.getHeight() / dbu
 
 
 # DIE SIZE
 def write_size(args):
-    tech = Tech()
-    design = Design(tech)
-    design.readDb(args.input)
-    block = design.getBlock()
+    design, block = load(args.input)
     dbu = block.getDbUnitsPerMicron()
-    lane = block.getDb().findMaster("abf_lane")
-    lane_width = lane.getWidth() / dbu
-    lane_height = lane.getHeight() / dbu
+    lane_width, lane_height = lane_size(block)
     cells = 0.0
     srams = 0.0
     for inst in block.getInsts():
@@ -99,15 +101,19 @@ def write_size(args):
             srams += area
         elif not master.isBlock():
             cells += area
-    width, height = outline(lane_width, lane_height, cells + srams)
+    width, height = outline(lane_width, lane_height)
     top_area = width * height - 4 * lane_width * lane_height
+    used = (cells + srams) / top_area
     with open(args.out, "w") as out:
         out.write(f"0 0 {width:.3f} {height:.3f}\n")
     print(f"floorplan: lane {lane_width:.2f} x {lane_height:.2f} um, top cells {cells:.0f} um2, "
           f"SRAMs {srams:.0f} um2")
-    print(f"floorplan: die {width:.2f} x {height:.2f} um (aspect {width / height:.3f}), "
-          f"spine {width - 2 * lane_width:.2f} um, between north and south lanes {height - 2 * lane_height:.2f} um, "
-          f"top utilization {100 * (cells + srams) / top_area:.1f}%")
+    print(f"floorplan: die {width:.2f} x {height:.2f} um ({width * height:.0f} um2, aspect {width / height:.4f}), "
+          f"spine {width - 2 * lane_width:.2f} um, arms {height - 2 * lane_height:.2f} um tall, "
+          f"top utilization {100 * used:.1f}%")
+    if used > UTILIZATION_CEILING:
+        print(f"floorplan: the top's cells need {100 * used:.1f}% of its area, over "
+              f"{100 * UTILIZATION_CEILING:.0f}%, so placement will not fit")
 
 
 # PLACEMENT
@@ -125,10 +131,17 @@ class Floorplan:
     def dbu_of(self, value):
         return int(round(value * self.dbu))
 
-    def blockage(self, x1, y1, x2, y2):
+    def box(self, inst):
+        bounds = inst.getBBox()
+        return [self.um(v) for v in (bounds.xMin(), bounds.yMin(), bounds.xMax(), bounds.yMax())]
+
+    def keep_out(self, x1, y1, x2, y2):
+        x1, y1 = max(x1, 0.0), max(y1, 0.0)
+        x2, y2 = min(x2, self.width), min(y2, self.height)
         if x2 - x1 > 0.01 and y2 - y1 > 0.01:
             odb.dbBlockage_create(self.block, self.dbu_of(x1), self.dbu_of(y1),
                                   self.dbu_of(x2), self.dbu_of(y2))
+            self.clear_rows(x1, y1, x2, y2)
 
     def clear_rows(self, x1, y1, x2, y2):
         # Rows in a slice too narrow for a supply strap would leave their rails
@@ -162,19 +175,15 @@ class Floorplan:
         inst.setOrient(orient)
         inst.setLocation(self.dbu_of(x), self.dbu_of(y))
         inst.setPlacementStatus("FIRM")
-        box = inst.getBBox()
+        x1, y1, x2, y2 = self.box(inst)
         print(f"floorplan: {inst.getName()} ({inst.getMaster().getName()}) {orient} at "
-              f"{self.um(box.xMin()):.2f} {self.um(box.yMin()):.2f} .. {self.um(box.xMax()):.2f} {self.um(box.yMax()):.2f}")
+              f"{x1:.2f} {y1:.2f} .. {x2:.2f} {y2:.2f}")
 
-    def cell_area(self, pattern=None, exclude=None):
+    def cell_area(self, pattern):
         area = 0
         for inst in self.block.getInsts():
             master = inst.getMaster()
-            if master.isBlock():
-                continue
-            if pattern and not re.search(pattern, inst.getName()):
-                continue
-            if exclude and re.search(exclude, inst.getName()):
+            if master.isBlock() or not re.search(pattern, inst.getName()):
                 continue
             area += master.getWidth() * master.getHeight()
         return area / self.dbu ** 2
@@ -193,36 +202,29 @@ def find_lanes(block):
     return lanes
 
 
+# SRAM ROLES
+# The output FIFO is the only 256x64 SRAM and the steering memory the 64x64
+# under a name with "steering". The other two 64x64 SRAMs are the banks, bank
+# A being the one with the lower bank index in its name.
 def find_srams(block):
     srams = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("RM_IHPSG13")]
-    roles = {}
-    for role, pattern, orient in SRAM_ROLES:
-        matches = [inst for inst in srams
-                   if re.search(pattern, inst.getName()) or re.search(pattern, inst.getMaster().getName())]
-        if len(matches) != 1:
-            names = ", ".join(inst.getName() for inst in srams)
-            sys.exit(f"floorplan: {len(matches)} SRAMs match the {role} pattern '{pattern}' among {names}")
-        roles[role] = (matches[0], orient)
-    if len(srams) != len(SRAM_ROLES):
-        sys.exit(f"floorplan: {len(srams)} SRAMs at the top, {len(SRAM_ROLES)} expected")
-    return roles
+    fifo = [inst for inst in srams if "256x64" in inst.getMaster().getName()]
+    small = [inst for inst in srams if "64x64" in inst.getMaster().getName() and "256x64" not in inst.getMaster().getName()]
+    steering = [inst for inst in small if "steering" in inst.getName()]
+    banks = sorted((inst for inst in small if inst not in steering),
+                   key=lambda inst: [int(n) for n in re.findall(r"\d+", inst.getName())])
+    if len(fifo) != 1 or len(steering) != 1 or len(banks) != 2 or len(srams) != 4:
+        names = ", ".join(f"{inst.getName()} ({inst.getMaster().getName()})" for inst in srams)
+        sys.exit(f"floorplan: expected one 256x64 FIFO, one steering and two bank SRAMs, found {names}")
+    return {"steering": steering[0], "bank_a": banks[0], "bank_b": banks[1], "output_fifo": fifo[0]}
 
 
-def link_pin_reach(plan, lane):
-    # Distance from the die's centre line to the farthest link pin of a placed lane
-    centre = plan.height / 2
-    reach = 0.0
-    for iterm in lane.getITerms():
-        if re.match(r"(rx_|tx_)", iterm.getMTerm().getName()):
-            box = iterm.getBBox()
-            reach = max(reach, abs(plan.um(box.yMin() + box.yMax()) / 2 - centre))
-    return reach
+def pins_south(orient):
+    return orient in ("R0", "MY")
 
 
 def check_pins_face_spine(plan, lane):
-    lane_box = lane.getBBox()
-    lane_x = plan.um(lane_box.xMin() + lane_box.xMax()) / 2
-    lane_y = plan.um(lane_box.yMin() + lane_box.yMax()) / 2
+    lane_x1, lane_y1, lane_x2, lane_y2 = plan.box(lane)
     xs, ys = [], []
     for iterm in lane.getITerms():
         if re.match(r"(rx_|tx_|clk_core|scan_)", iterm.getMTerm().getName()):
@@ -231,8 +233,8 @@ def check_pins_face_spine(plan, lane):
             ys.append(plan.um(box.yMin() + box.yMax()) / 2)
     pin_x = sum(xs) / len(xs)
     pin_y = sum(ys) / len(ys)
-    towards_spine = abs(pin_x - plan.width / 2) < abs(lane_x - plan.width / 2)
-    towards_centre = abs(pin_y - plan.height / 2) < abs(lane_y - plan.height / 2)
+    towards_spine = abs(pin_x - plan.width / 2) < abs((lane_x1 + lane_x2) / 2 - plan.width / 2)
+    towards_centre = abs(pin_y - plan.height / 2) < abs((lane_y1 + lane_y2) / 2 - plan.height / 2)
     if not (towards_spine and towards_centre):
         sys.exit(f"floorplan: the link pins of {lane.getName()} do not face the spine and the centre line")
 
@@ -260,10 +262,7 @@ def hold_near_edge(plan, name, registers, x1, y1, x2, y2):
 
 
 def place_all(args):
-    tech = Tech()
-    design = Design(tech)
-    design.readDb(args.input)
-    block = design.getBlock()
+    design, block = load(args.input)
     plan = Floorplan(block)
 
     # LANES
@@ -277,101 +276,55 @@ def place_all(args):
         y = plan.height - lane_height if side == "north" else 0.0
         plan.place(inst, x, y, orient)
         check_pins_face_spine(plan, inst)
-
     spine_west = lane_width
     spine_east = plan.width - lane_width
-    north_lane_bottom = plan.height - lane_height
-    gap = north_lane_bottom - lane_height
-    print(f"floorplan: spine {spine_east - spine_west:.2f} um wide, {gap:.2f} um between north and south lanes")
+    arm_low = lane_height
+    arm_high = plan.height - lane_height
+    print(f"floorplan: spine {spine_east - spine_west:.2f} um wide, arms {arm_high - arm_low:.2f} um tall")
 
-    # LANE HALOS AND CHANNEL
-    # The channel between north and south lanes stays free of cells, unless the
-    # outline made it an arm of the top.
-    for x1, x2 in ((0.0, lane_width), (spine_east, plan.width)):
-        if gap <= CHANNEL + 0.01:
-            plan.blockage(x1, lane_height, x2, north_lane_bottom)
-            plan.clear_rows(x1, lane_height, x2, north_lane_bottom)
-    plan.blockage(spine_west, 0.0, spine_west + LANE_HALO, lane_height + LANE_HALO)
-    plan.blockage(spine_west, north_lane_bottom - LANE_HALO, spine_west + LANE_HALO, plan.height)
-    plan.blockage(spine_east - LANE_HALO, 0.0, spine_east, lane_height + LANE_HALO)
-    plan.blockage(spine_east - LANE_HALO, north_lane_bottom - LANE_HALO, spine_east, plan.height)
+    # LANE HALOS
+    for inst in lanes.values():
+        x1, y1, x2, y2 = plan.box(inst)
+        plan.keep_out(x1 - LANE_HALO, y1 - LANE_HALO, x2 + LANE_HALO, y2 + LANE_HALO)
 
-    # CENTRE REGION
-    # The region between bank A and bank B spans every link pin, and together
-    # with the arm between the lanes it holds the centre cells at the planned
-    # density. The regions north and south of the stack hold their own units.
-    spine = spine_east - spine_west
-    reach = max(link_pin_reach(plan, inst) for inst in lanes.values())
-    north_cells = plan.cell_area(NORTH_UNITS)
-    south_cells = plan.cell_area(SOUTH_UNITS)
-    centre_cells = plan.cell_area(exclude=f"{NORTH_UNITS}|{SOUTH_UNITS}")
-    arm = 2 * lane_width * max(0.0, gap - CHANNEL)
-    centre_gap = max(2 * reach + 2 * SRAM_PIN_HALO, (centre_cells / REGION_DENSITY - arm) / spine)
-    north_need = max(OUTER_MIN, north_cells / (REGION_DENSITY * spine) + IO_REGION_DEPTH)
-    south_need = max(OUTER_MIN, south_cells / (REGION_DENSITY * spine) + IO_REGION_DEPTH)
+    # ARM SRAMS
     srams = find_srams(block)
-    stack_height = sum(plan.um(inst.getMaster().getHeight()) for inst, _ in srams.values())
-    room = plan.height - stack_height - 2 * PAIR_GAP - 2 * max(north_need, south_need)
-    centre_gap = min(centre_gap, room)
-    print(f"floorplan: cells north {north_cells:.0f}, centre {centre_cells:.0f}, south {south_cells:.0f} um2; "
-          f"link pins reach {reach:.1f} um from the centre line; centre region {centre_gap:.1f} um tall")
-
-    # SRAM STACK
-    centre_y = plan.height / 2
-    sram_width = max(plan.um(inst.getMaster().getWidth()) for inst, _ in srams.values())
-    x = snap_down((plan.width - sram_width) / 2, SITE_WIDTH)
-    bank_a, orient_a = srams["bank_a"]
-    steering, orient_s = srams["steering"]
-    bank_b, orient_b = srams["bank_b"]
-    fifo, orient_f = srams["output_fifo"]
     height_of = lambda inst: plan.um(inst.getMaster().getHeight())
-    y_bank_a = snap_up(centre_y + centre_gap / 2, ROW_HEIGHT)
-    y_steering = snap_up(y_bank_a + height_of(bank_a) + PAIR_GAP, ROW_HEIGHT)
-    y_bank_b = snap_down(centre_y - centre_gap / 2 - height_of(bank_b), ROW_HEIGHT)
-    y_fifo = snap_down(y_bank_b - PAIR_GAP - height_of(fifo), ROW_HEIGHT)
-    plan.place(bank_a, x, y_bank_a, orient_a)
-    plan.place(steering, x, y_steering, orient_s)
-    plan.place(bank_b, x, y_bank_b, orient_b)
-    plan.place(fifo, x, y_fifo, orient_f)
+    width_of = lambda inst: plan.um(inst.getMaster().getWidth())
+    registers = REGISTER_ROWS * ROW_HEIGHT + SRAM_PIN_HALO
+    pairs = (("west", srams["bank_a"], srams["steering"]), ("east", srams["bank_b"], srams["output_fifo"]))
+    for side, upper, lower in pairs:
+        needed = (height_of(upper) + height_of(lower) + 2 * registers + ARM_BAND_MIN
+                  + 2 * (LANE_HALO + ARM_MARGIN))
+        if arm_high - arm_low < needed:
+            sys.exit(f"floorplan: the {side} arm is {arm_high - arm_low:.2f} um tall, and "
+                     f"{upper.getName()} and {lower.getName()} need {needed:.2f} um")
+        if side == "west":
+            x_upper = snap_down(spine_west - ARM_MARGIN - width_of(upper), SITE_WIDTH)
+            x_lower = snap_down(spine_west - ARM_MARGIN - width_of(lower), SITE_WIDTH)
+        else:
+            x_upper = x_lower = snap_up(spine_east + ARM_MARGIN, SITE_WIDTH)
+        y_upper = snap_down(arm_high - LANE_HALO - ARM_MARGIN - height_of(upper), ROW_HEIGHT)
+        y_lower = snap_up(arm_low + LANE_HALO + ARM_MARGIN, ROW_HEIGHT)
+        plan.place(upper, x_upper, y_upper, "R0")
+        plan.place(lower, x_lower, y_lower, "MX")
+        band = y_upper - (y_lower + height_of(lower)) - 2 * registers
+        print(f"floorplan: {band:.2f} um in the {side} arm between the read register rows")
 
     # SRAM HALOS
-    # The pin edge keeps a narrow halo, so that the read registers sit beside
-    # the pins. The ends of each strip stay clear to the lanes for routing.
-    for inst, orient in srams.values():
-        box = inst.getBBox()
-        x1, y1 = plan.um(box.xMin()), plan.um(box.yMin())
-        x2, y2 = plan.um(box.xMax()), plan.um(box.yMax())
-        pins_south = orient in ("R0", "MY")
-        below = SRAM_PIN_HALO if pins_south else SRAM_HALO
-        above = SRAM_HALO if pins_south else SRAM_PIN_HALO
-        plan.blockage(spine_west, y1 - below, spine_east, y1)
-        plan.blockage(spine_west, y2, spine_east, y2 + above)
-        plan.blockage(spine_west, y1, x1, y2)
-        plan.blockage(x2, y1, spine_east, y2)
-        plan.clear_rows(spine_west, y1 - below, spine_east, y2 + above)
-
-    # PAIR GAPS AND OUTER REGIONS
-    # A pair's gap holds only the outer SRAM's read register and hold buffers,
-    # in a band beside its pins, and the rest of it is blocked. North and south
-    # of the stack only the depth that the north and south units need stays
-    # open by the die edge. Left open, both filled with engine cells whose nets
-    # then crossed the strips, where only TopMetal1 runs upright, and global
-    # routing overflowed there (runs, top fifth placement).
-    um_box = lambda inst: [plan.um(v) for v in (inst.getBBox().yMin(), inst.getBBox().yMax())]
-    bank_a_low, bank_a_high = um_box(bank_a)
-    steering_low, steering_high = um_box(steering)
-    bank_b_low, bank_b_high = um_box(bank_b)
-    fifo_low, fifo_high = um_box(fifo)
-    outer_blocks = [
-        ("north gap", bank_a_high + SRAM_HALO, steering_low - SRAM_PIN_HALO - PAIR_BAND),
-        ("south gap", fifo_high + SRAM_PIN_HALO + PAIR_BAND, bank_b_low - SRAM_HALO),
-        ("north of the stack", steering_high + SRAM_HALO, plan.height - north_need),
-        ("south of the stack", south_need, fifo_low - SRAM_HALO),
-    ]
-    for name, low, high in outer_blocks:
-        if high - low > ROW_HEIGHT:
-            plan.blockage(spine_west, low, spine_east, high)
-            print(f"floorplan: {name} blocked from {low:.2f} to {high:.2f} um")
+    # The pin edge keeps a narrow halo, so that the read registers sit right
+    # beside the pins. Each halo runs on up to the spine, because a sliver of
+    # row left between a halo and the spine's edge has no supply strap
+    # (PDN-0179).
+    for inst in srams.values():
+        x1, y1, x2, y2 = plan.box(inst)
+        below = SRAM_PIN_HALO if pins_south(inst.getOrient()) else SRAM_HALO
+        above = SRAM_HALO if pins_south(inst.getOrient()) else SRAM_PIN_HALO
+        if x2 <= spine_west:
+            x2 = spine_west - SRAM_HALO
+        else:
+            x1 = spine_east + SRAM_HALO
+        plan.keep_out(x1 - SRAM_HALO, y1 - below, x2 + SRAM_HALO, y2 + above)
 
     # INPUT AND OUTPUT REGISTERS
     north = io_registers(block, NORTH_PORTS)
@@ -384,20 +337,87 @@ def place_all(args):
     design.writeDb(args.output)
 
 
+# READ REGISTERS
+# An SRAM read leaves about half a nanosecond after access, and an output
+# drives at most 64 fF, so the register that each output feeds is fixed right
+# beside its pin through global placement and released after it. Registers
+# are found from the output nets, since the RTL's names change with the
+# solver. Output pins stand about 12 um apart and a scan flop is 16.8 um
+# wide, so even bits take the row next to the halo and odd bits the one
+# beyond.
+def read_registers(block):
+    found = []
+    for inst in block.getInsts():
+        if not inst.getMaster().getName().startswith("RM_IHPSG13"):
+            continue
+        for pin in inst.getITerms():
+            match = re.match(r"A_DOUT\[(\d+)\]$", pin.getMTerm().getName())
+            if not match or pin.getNet() is None:
+                continue
+            loads = [term for term in pin.getNet().getITerms() if term.isInputSignal()]
+            if not loads:
+                continue
+            flops = [term.getInst() for term in loads
+                     if term.getInst().getMaster().isSequential() and term.getMTerm().getName() == "D"]
+            if len(loads) != 1 or len(flops) != 1:
+                sys.exit(f"floorplan: {inst.getName()}/{pin.getMTerm().getName()} drives "
+                         f"{len(loads)} loads, not one register")
+            found.append((inst, int(match.group(1)), pin, flops[0]))
+    if not found:
+        sys.exit("floorplan: no SRAM output drives a register")
+    return found
+
+
+def fix_registers(args):
+    design, block = load(args.input)
+    rows = list(block.getRows())
+    site = int(round(SITE_WIDTH * block.getDbUnitsPerMicron()))
+    count = 0
+    for sram, bit, pin, register in read_registers(block):
+        box = sram.getBBox()
+        if pins_south(sram.getOrient()):
+            edge = box.yMin()
+            near = sorted((row for row in rows if row.getBBox().yMax() <= edge
+                           and row.getBBox().xMin() <= box.xMin() and row.getBBox().xMax() >= box.xMax()),
+                          key=lambda row: -row.getBBox().yMax())
+        else:
+            edge = box.yMax()
+            near = sorted((row for row in rows if row.getBBox().yMin() >= edge
+                           and row.getBBox().xMin() <= box.xMin() and row.getBBox().xMax() >= box.xMax()),
+                          key=lambda row: row.getBBox().yMin())
+        if len(near) < REGISTER_ROWS:
+            sys.exit(f"floorplan: no rows beside the pins of {sram.getName()}")
+        row = near[bit % REGISTER_ROWS]
+        bounds = row.getBBox()
+        width = register.getMaster().getWidth()
+        _, pin_x, _ = pin.getAvgXY()
+        x = bounds.xMin() + (pin_x - width // 2 - bounds.xMin()) // site * site
+        x = min(max(x, bounds.xMin()), bounds.xMax() - width)
+        register.setOrient(row.getOrient())
+        register.setLocation(x, bounds.yMin())
+        register.setPlacementStatus("FIRM")
+        count += 1
+    print(f"floorplan: {count} read registers fixed beside their SRAM outputs")
+    design.writeDb(args.output)
+
+
+def release_registers(args):
+    design, block = load(args.input)
+    for _, _, _, register in read_registers(block):
+        register.setPlacementStatus("PLACED")
+    design.writeDb(args.output)
+
+
 def main():
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest="step", required=True)
-    size = sub.add_parser("size")
-    size.add_argument("--input", required=True)
-    size.add_argument("--out", required=True)
-    place = sub.add_parser("place")
-    place.add_argument("--input", required=True)
-    place.add_argument("--output", required=True)
+    steps = {"size": write_size, "place": place_all, "registers": fix_registers, "release": release_registers}
+    for name in steps:
+        step = sub.add_parser(name)
+        step.add_argument("--input", required=True)
+        step.add_argument("--out" if name == "size" else "--output", required=True)
     args = parser.parse_args()
-    if args.step == "size":
-        write_size(args)
-    else:
-        place_all(args)
+    steps[args.step](args)
 
 
 if __name__ == "__main__":

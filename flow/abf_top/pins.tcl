@@ -23,8 +23,49 @@ set clearance [expr { 10 * $dbu }]
 set west [expr { double($spine_west + $clearance) / $dbu }]
 set east [expr { double($spine_east - $clearance) / $dbu }]
 
-set north_pins [get_ports {snap_* reg_* clk_* rst_* scan_en scan_mode scan_in*}]
+# CLOCK PIN
+# clk_core enters at the middle of the north edge, right above the trunk that
+# runs down the spine to the lanes' clock pins.
+set middle [expr { double($centre_x) / $dbu }]
+set_io_pin_constraint -pin_names [get_ports clk_core] -region top:[expr { $middle - 4 }]-[expr { $middle + 4 }]
+
+set north_pins [get_ports {snap_* reg_* clk_fabric clk_reg rst_* scan_en scan_mode scan_in*}]
 set south_pins [get_ports {mom_* scan_out*}]
 set_io_pin_constraint -pin_names $north_pins -region top:$west-$east
 set_io_pin_constraint -pin_names $south_pins -region bottom:$west-$east
 puts "pins: [llength $north_pins] north, [llength $south_pins] south, between x = $west and $east um"
+
+# GRID VIAS AT THE EDGES
+# Each TopMetal1 strap drops a via stack to the Metal1 rail of the edge row,
+# and the stack's Metal4 landing stood 0.055 um from a Metal4 pin beside it
+# (M4.b at 1978.23, 0.09 on the first routed pass). Pins keep 1 um clear of
+# every such strap on the north and south edges.
+set excluded {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if { [$shape isVia] || [[$shape getTechLayer] getName] != "TopMetal1" } {
+        continue
+      }
+      set x1 [expr { double([$shape xMin]) / $dbu - 1.0 }]
+      set x2 [expr { double([$shape xMax]) / $dbu + 1.0 }]
+      if { $x2 < $west || $x1 > $east } {
+        continue
+      }
+      if { [$shape yMin] <= [$die yMin] } {
+        lappend excluded -exclude bottom:$x1-$x2
+      }
+      if { [$shape yMax] >= [$die yMax] } {
+        lappend excluded -exclude top:$x1-$x2
+      }
+    }
+  }
+}
+if { [llength $excluded] == 0 } {
+  utl::error FLW 4 "pins: no TopMetal1 strap reaches the north or south edge, so the grid is missing"
+}
+set ::env(PLACE_PINS_ARGS) [concat [env_var_or_empty PLACE_PINS_ARGS] $excluded]
+puts "pins: [expr { [llength $excluded] / 2 }] strap crossings kept free of pins"

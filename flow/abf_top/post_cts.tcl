@@ -54,7 +54,8 @@ foreach sram [[ord::get_db_block] getInsts] {
   }
   lassign [$clock_pin getAvgXY] ok x y
   set buffer [odb::dbInst_create [ord::get_db_block] $sram_master sram_clock_$sram_count]
-  $buffer setLocation $x [expr {$y - 20 * $sram_dbu}]
+  set outward [expr {[$sram getOrient] in {R0 MY} ? -20 : 20}]
+  $buffer setLocation $x [expr {$y + $outward * $sram_dbu}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $source
   set net [odb::dbNet_create [ord::get_db_block] sram_clock_${sram_count}_net]
@@ -65,18 +66,18 @@ foreach sram [[ord::get_db_block] getInsts] {
   incr sram_count
 }
 
-# LANE CLOCK TRUNK
-# pre_cts.tcl took the lanes' clock pins off the builder's tree. They are
-# joined here to a trunk of their own: a buffer beside the clock port, one
-# halfway to the centre of the four lane clock pins, one at that centre, and
-# one for each pair of lanes level with their pins, so that the trunk is
-# H-shaped and each buffer drives at most about 1.3 mm of wire. The lanes'
-# pins are then reached in about four buffer delays, against 3.4 to 3.8 ns
-# through the builder's tree.
+# TRUNK
+# One trunk runs from the clk_core pin at the middle of the north edge down
+# the spine to the point between the four lane clock pins, with an
+# sg13g2_buf_16 at most 400 um apart. At that point it feeds the builder's
+# root and two side buffers, one for each pair of lanes, which stand at the
+# spine's edges level with the point and reach their lanes' pins in about
+# 340 um each way.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
+set trunk_step 400.0
 
 proc ::trunk_buffer {master name x y input} {
   set block [ord::get_db_block]
@@ -102,59 +103,97 @@ set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
 set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 
 set lane_pins {}
+set spine_west 0.0
+set spine_east [expr {[[$block getDieArea] xMax] / double($dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "abf_lane"} continue
   set pin [$inst findITerm clk_core]
   if {[$pin getNet] ne "NULL"} {
-    error "lane trunk: [$inst getName]/clk_core is still on the builder's tree"
+    error "trunk: [$inst getName]/clk_core is still on the builder's tree"
   }
   lassign [$pin getAvgXY] ok x y
   lappend lane_pins [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set lane_box [$inst getBBox]
+  if {[$lane_box xMin] == 0} {
+    set spine_west [expr {max($spine_west, [$lane_box xMax] / double($dbu))}]
+  } else {
+    set spine_east [expr {min($spine_east, [$lane_box xMin] / double($dbu))}]
+  }
 }
 if {[llength $lane_pins] != 4} {
-  error "lane trunk: found [llength $lane_pins] lane clock pins, expected 4"
+  error "trunk: found [llength $lane_pins] lane clock pins, expected 4"
 }
 set centre_x [::mean [lmap entry $lane_pins { lindex $entry 1 }]]
 set centre_y [::mean [lmap entry $lane_pins { lindex $entry 2 }]]
-set north [lmap entry $lane_pins { if {[lindex $entry 2] <= $centre_y} continue; set entry }]
-set south [lmap entry $lane_pins { if {[lindex $entry 2] > $centre_y} continue; set entry }]
-if {[llength $north] != 2 || [llength $south] != 2} {
-  error "lane trunk: expected two lanes north and two south of the centre"
-}
-set north_y [::mean [lmap entry $north { lindex $entry 2 }]]
-set south_y [::mean [lmap entry $south { lindex $entry 2 }]]
 
-# Halfway along the path down (or up) from the port and across to the centre
+# The builder's roots are what the port drove after the tree
+set top_roots [lmap term [$port_net getITerms] { if {![$term isInputSignal]} continue; set term }]
+if {![llength $top_roots]} {
+  error "trunk: clk_core drives no tree"
+}
+
 set down [expr {abs($port_y - $centre_y)}]
 set across [expr {abs($port_x - $centre_x)}]
-set half [expr {($down + $across) / 2.0}]
+set stages [expr {max(1, int(ceil(($down + $across) / $trunk_step)))}]
+set step [expr {($down + $across) / $stages}]
 set toward_y [expr {$centre_y < $port_y ? -1 : 1}]
 set toward_x [expr {$centre_x < $port_x ? -1 : 1}]
-if {$half <= $down} {
-  set mid_x $port_x
-  set mid_y [expr {$port_y + $toward_y * $half}]
-} else {
-  set mid_x [expr {$port_x + $toward_x * ($half - $down)}]
-  set mid_y $centre_y
+set net [::trunk_buffer $trunk_master clock_trunk_0 $port_x [expr {$port_y + $toward_y * 10.0}] $port_net]
+set trunk [list $port_net $net]
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set along [expr {$stage * $step}]
+  if {$along <= $down} {
+    set x $port_x
+    set y [expr {$port_y + $toward_y * $along}]
+  } else {
+    set x [expr {$port_x + $toward_x * ($along - $down)}]
+    set y $centre_y
+  }
+  set net [::trunk_buffer $trunk_master clock_trunk_$stage $x $y $net]
+  lappend trunk $net
 }
-set root_net [::trunk_buffer $trunk_master lane_clock_root $port_x [expr {$port_y + $toward_y * 10.0}] $port_net]
-set mid_net [::trunk_buffer $trunk_master lane_clock_mid $mid_x $mid_y $root_net]
-set centre_net [::trunk_buffer $trunk_master lane_clock_centre $centre_x $centre_y $mid_net]
-set north_net [::trunk_buffer $trunk_master lane_clock_north $centre_x $north_y $centre_net]
-set south_net [::trunk_buffer $trunk_master lane_clock_south $centre_x $south_y $centre_net]
-foreach entry $north { [lindex $entry 0] connect $north_net }
-foreach entry $south { [lindex $entry 0] connect $south_net }
-set lane_trunk [list $port_net $root_net $mid_net $centre_net $north_net $south_net]
-puts [format "lane trunk: port at %.1f %.1f, halfway buffer at %.1f %.1f, centre at %.1f %.1f, pairs at y %.1f and %.1f" \
-  $port_x $port_y $mid_x $mid_y $centre_x $centre_y $north_y $south_y]
+set centre_net $net
+foreach term $top_roots {
+  $term disconnect
+  $term connect $centre_net
+}
+
+# The builder puts its root, and any chain of delay buffers ahead of it, by
+# the port. Those within 100 um of the port move to the trunk's end, so that
+# the trunk does not run back up the spine to them.
+set offset 10.0
+foreach term $top_roots {
+  set cell [$term getInst]
+  while {[$cell findITerm X] ne "NULL"} {
+    lassign [$cell getLocation] x y
+    if {abs($x / double($dbu) - $port_x) + abs($y / double($dbu) - $port_y) > 100.0} break
+    puts [format "trunk: builder buffer %s moved from %.1f %.1f to the trunk's end" [$cell getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    $cell setLocation [expr {round(($centre_x + $offset) * $dbu)}] [expr {round($centre_y * $dbu)}]
+    set offset [expr {$offset + 5.0}]
+    set loads [lmap load [[[$cell findITerm X] getNet] getITerms] { if {![$load isInputSignal]} continue; set load }]
+    if {[llength $loads] != 1} break
+    set cell [[lindex $loads 0] getInst]
+  }
+}
+set side_offset 20.0
+set west_net [::trunk_buffer $trunk_master clock_lanes_west [expr {$spine_west + $side_offset}] $centre_y $centre_net]
+set east_net [::trunk_buffer $trunk_master clock_lanes_east [expr {$spine_east - $side_offset}] $centre_y $centre_net]
+foreach entry $lane_pins {
+  [lindex $entry 0] connect [expr {[lindex $entry 1] < $centre_x ? $west_net : $east_net}]
+}
+lappend trunk $west_net $east_net
+puts [format "trunk: pin at %.1f %.1f, %d buffers down to %.1f %.1f, lane pairs fed from x %.1f and %.1f" \
+  $port_x $port_y [expr {$stages + 1}] $centre_x $centre_y [expr {$spine_west + $side_offset}] \
+  [expr {$spine_east - $side_offset}]]
 
 # BALANCE
 # The lanes' registers lie behind their clock pins by the lane's own tree,
 # whose early and late insertion the lane's slow view gives as its clock tree
 # paths. The top's registers are brought level with the middle of that range
-# by a chain of buffers ahead of the builder's tree (or ahead of the lanes'
-# trunk, should the top be the later), one buffer at a time, until the next
-# would overshoot.
+# by a chain of buffers between the trunk's end and the builder's root (or
+# ahead of the side buffers, should the top be the later), one buffer at a
+# time, until the next would overshoot.
 set view [open $::env(LANE_VIEWS)/abf_lane_slow.lib]
 set text [read $view]
 close $view
@@ -162,7 +201,7 @@ set lane_tree {}
 foreach kind {min_clock_tree_path max_clock_tree_path} {
   set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
   if {![regexp $pattern $text -> value]} {
-    error "lane trunk: no $kind in the lane's slow view"
+    error "balance: no $kind in the lane's slow view"
   }
   lappend lane_tree $value
 }
@@ -197,30 +236,32 @@ proc ::delay_ahead {master name terms x y} {
 }
 
 lassign [::arrival_gap $lane_pins $lane_insertion] gap top lanes
-puts [format "lane trunk: lane pins at %.3f ns, lane registers near %.3f ns, top registers at %.3f ns (slow)" \
+puts [format "balance: lane pins at %.3f ns, lane registers near %.3f ns, top registers at %.3f ns (slow)" \
   $lanes [expr {$lanes + $lane_insertion}] $top]
 # The hook is sourced inside a procedure, so what the procedures below share
 # is global.
-set ::top_entry [lmap term [$port_net getITerms] {
-  if {![$term isInputSignal] || [[$term getInst] getName] eq "lane_clock_root"} continue
-  set term
-}]
-set ::lane_entry [list [[$block findInst lane_clock_root] findITerm A]]
-set ::delay_place [list $port_x $port_y $toward_y $delay_master]
+set ::top_entry $top_roots
+set ::lane_entry [list [[$block findInst clock_lanes_west] findITerm A] [[$block findInst clock_lanes_east] findITerm A]]
+set ::delay_place [list $centre_x $centre_y $delay_master]
 set ::delays 0
+set ::delay_nets {}
 # One buffer is timed first; then as many as the gap needs go in at once, and
 # the last one or two are set by timing again. Every timing of the whole top
 # takes about half a minute.
 proc ::add_delay {count gap} {
-  global top_entry lane_entry delay_place delays
-  lassign $delay_place x y toward master
+  global top_entry lane_entry delay_place delays delay_nets
+  lassign $delay_place x y master
   for {set index 0} {$index < $count} {incr index} {
-    set place_y [expr {$y + $toward * (20.0 + 4.0 * ($delays % 60))}]
-    set place_x [expr {$x - 30.0 * ($delays / 60)}]
+    set place_x [expr {$x - 20.0 - 12.0 * ($delays / 20)}]
+    set place_y [expr {$y - 40.0 + 4.0 * ($delays % 20)}]
     if {$gap > 0} {
       set top_entry [list [::delay_ahead $master top_clock_delay$delays $top_entry $place_x $place_y]]
+      lappend delay_nets [[lindex $top_entry 0] getNet]
+      set ::last_delay top_clock_delay$delays
     } else {
       set lane_entry [list [::delay_ahead $master lane_clock_delay$delays $lane_entry $place_x $place_y]]
+      lappend delay_nets [[lindex $lane_entry 0] getNet]
+      set ::last_delay lane_clock_delay$delays
     }
     incr delays
   }
@@ -236,25 +277,45 @@ if {abs($gap) > $step / 2.0} {
     lassign [::arrival_gap $lane_pins $lane_insertion] gap top lanes
   }
 }
-set count $::delays
+# A delay buffer is nearly as coarse a step as the 0.2 ns that the balance
+# must meet, so the last one then takes whichever size of buffer leaves the
+# smallest gap.
+if {$::delays > 0} {
+  set last [$block findInst $::last_delay]
+  set best [list [expr {abs($gap)}] [[$last getMaster] getName]]
+  foreach size {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16} {
+    $last swapMaster [[ord::get_db] findMaster $size]
+    lassign [::arrival_gap $lane_pins $lane_insertion] trial top lanes
+    if {abs($trial) < [lindex $best 0]} {
+      set best [list [expr {abs($trial)}] $size]
+    }
+  }
+  $last swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  lassign [::arrival_gap $lane_pins $lane_insertion] gap top lanes
+  puts "balance: the last delay buffer, $::last_delay, is [lindex $best 1]"
+}
+foreach net $::delay_nets { lappend trunk $net }
 # The port budgets are counted again from the balanced arrivals
 read_sdc $::env(TOP_SDC_PATH)
-puts [format "lane trunk: %d delay buffers; lane registers near %.3f ns, top registers at %.3f ns, gap %.3f ns (slow)" \
-  $count [expr {$lanes + $lane_insertion}] $top $gap]
+puts [format "balance: %d delay buffers; lane pins at %.3f ns, lane registers near %.3f ns, top registers at %.3f ns, gap %.3f ns (slow)" \
+  $::delays $lanes [expr {$lanes + $lane_insertion}] $top $gap]
+if {$lanes > 2.5} {
+  puts [format "balance: the lane pins are reached at %.3f ns, later than the 2.5 ns planned" $lanes]
+}
 
-# CLOCK TRUNK
-# The net from each clock pin and the nets of the first two buffer levels
-# below it are routed at twice the minimum width and spacing on Metal4 and
-# Metal5 (pre_global_route.tcl keeps the tree's inner nets there), and so is
-# every net of the lanes' trunk.
+# TRUNK RULE
+# The trunk above, the builder's first two buffer levels below it, and the
+# net from each of the other clock pins with its first two levels are routed
+# at twice the minimum width and spacing on Metal4 and Metal5. Only these nets
+# keep the layers (clock_layers.tcl); the tree's branches and leaves route on
+# the lower metals too.
 set rule {Metal1:Metal3 *1 Metal4:Metal5 *2 TopMetal1:TopMetal2 *1}
 create_ndr -name clock_trunk -width $rule -spacing $rule
 
-set trunk {}
-foreach port {clk_core clk_fabric clk_reg} {
-  set level [list [[$block findBTerm $port] getNet]]
-  lappend trunk {*}$level
-  foreach depth {1 2} {
+proc ::buffer_levels {nets depth} {
+  set found {}
+  set level $nets
+  for {set index 0} {$index < $depth} {incr index} {
     set next {}
     foreach net $level {
       foreach load [$net getITerms] {
@@ -267,14 +328,26 @@ foreach port {clk_core clk_fabric clk_reg} {
       }
     }
     set level $next
-    lappend trunk {*}$level
+    lappend found {*}$level
   }
+  return $found
 }
-lappend trunk {*}$lane_trunk
+
+set root_nets [lmap term $top_roots {
+  set output [[$term getInst] findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  $output getNet
+}]
+lappend trunk {*}$root_nets {*}[::buffer_levels $root_nets 1]
+foreach port {clk_fabric clk_reg} {
+  set net [[$block findBTerm $port] getNet]
+  lappend trunk $net {*}[::buffer_levels [list $net] 2]
+}
 foreach net [lsort -unique $trunk] {
+  $net setSigType CLOCK
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-puts "clock trunk: [llength $trunk] nets at twice the minimum width"
+puts "clock trunk: [llength [lsort -unique $trunk]] nets at twice the minimum width"
 
 # SCAN MODE NET
 # The flow holds scan_mode at its functional value, and placement's repair

@@ -11,4 +11,9 @@ if {[ord::openroad_gui_compiled]} {
     save_image -resolution 8 $picture
   " false
 }
+
+# TRUNK LAYERS
+# The map above is of the whole routing. The trunk's second pass routes only
+# its own nets.
+::route_trunk
 global_connect

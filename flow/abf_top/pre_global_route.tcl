@@ -1,11 +1,3 @@
-# Room on Metal2 and Metal3 for pin access, which shortens detailed routing.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-
-# The tree's inner nets stay on Metal4 and Metal5.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
-
 # CLOCK RULES
 # The tree builder gives its root nets a rule of its own. Where such a net
 # crosses an overflowing gcell, global routing drops the rule and starts its
@@ -58,3 +50,6 @@ puts "lane antennas: $count diodes"
 global_connect
 detailed_placement
 check_placement -verbose
+
+# LAYERS
+source $::env(TOP_HOOKS)/route_layers.tcl

@@ -6,7 +6,8 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/post_global_route.tcl
 # than the extracted wires do, and on the seventh placement's tree its repair
 # took 90 of the stage's 107 minutes and still ended at -0.835 ns on 1,974
 # endpoints. The tree stage has repaired setup and hold on placement
-# parasitics, and what is left is judged on the routed, extracted top.
+# parasitics, and what is left is repaired on the routed, extracted top
+# (route_repair.tcl, then eco.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 # A few gcells stay over capacity where the solver's band meets the spine
 # between the north lanes, beside lane 1's link pins (233 on the sixth

@@ -30,7 +30,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_SOURCES="$(TOP_SOURCES)" TOP_SDC=$(TOP_SDC) LANE_VIEWS=$(TOP_LANE_VIEWS)
 TOP_PYTHON = $(OPENROAD) -no_splash -exit -python -threads 6
 
-.PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final
 TOP_PICTURE := $(TOP_WORK)/reports/ihp-sg13g2/abf_top/base/abf_top_layout.png
 top-lane-abstract: $(TOP_LANE_EARLY)/abf_lane.lef
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -38,7 +38,8 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
-top-route: $(TOP_RESULTS)/5_route.odb
+top-route: $(TOP_RESULTS)/5_2_route.odb
+top-eco: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds $(TOP_PICTURE)
 
 # Each stage is stamped with the content of its inputs. The common settings
@@ -56,7 +57,8 @@ $(TOP_STAMPS)/floorplan: FORCE
 	@$(STAMP) $@ $(TOP_CONFIG) $(TOP_FLOORPLAN_FILES)
 
 $(TOP_STAMPS)/place: FORCE
-	@$(STAMP) $@ flow/abf_top/place.mk flow/abf_top/scan_stitch.tcl flow/abf_top/pins.tcl flow/abf_top/post_resize.tcl
+	@$(STAMP) $@ flow/abf_top/place.mk flow/abf_top/scan_stitch.tcl flow/abf_top/pins.tcl flow/abf_top/post_resize.tcl \
+	  flow/abf_top/floorplan.py flow/abf_top/link_repeaters.py scripts/connect_supplies.tcl
 
 # The lane's LEF enters the top's database at synthesis (1_synth.odb), and
 # the database keeps that abstract through every later stage, so its
@@ -74,7 +76,14 @@ $(TOP_STAMPS)/cts: FORCE
 	  $(foreach corner,slow typ fast,$(TOP_LANE_VIEWS)/abf_lane_$(corner).lib)
 
 $(TOP_STAMPS)/route: FORCE
-	@$(STAMP) $@ flow/abf_top/route.mk flow/abf_top/pre_global_route.tcl flow/abf_top/post_global_route.tcl
+	@$(STAMP) $@ flow/abf_top/route.mk flow/abf_top/pre_global_route.tcl flow/abf_top/post_global_route.tcl \
+	  flow/abf_top/route_layers.tcl
+
+$(TOP_STAMPS)/route-repair: FORCE
+	@$(STAMP) $@ flow/abf_top/route_parasitics.tcl flow/abf_top/route_repair.tcl flow/abf_top/route_layers.tcl
+
+$(TOP_STAMPS)/eco: FORCE
+	@$(STAMP) $@ flow/abf_top/route_parasitics.tcl flow/abf_top/eco.tcl flow/abf_top/route_layers.tcl
 
 # The clock port's driving cell would enter every arc of the views, so the copy
 # of the lane's constraints drives clk_core ideally.
@@ -102,7 +111,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth $(TOP_STAMPS)/lane-lef $(PLATFOR
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(copy_lane_views)
 
-# Floorplan: size the die from the lane and the netlist, swap the top's flops for scan flops,
+# Floorplan: size the die from the lane, swap the top's flops for scan flops,
 # place lanes, SRAMs and keep-outs, then build the grid.
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan
 	$(TOP_ORFS) clean_floorplan
@@ -115,10 +124,20 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorpl
 	$(TOP_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 # Placement: the chains are stitched after global placement without pins, and
-# the pins are placed on their edges before the full global placement.
+# the pins are placed on their edges before the full global placement. The
+# SRAM read registers are held beside their pins through it, and the link
+# nets get their repeaters after it, ahead of repair.
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place
 	$(TOP_ORFS) clean_place
-	$(TOP_ORFS) do-place
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop
+	$(TOP_PYTHON) flow/abf_top/floorplan.py registers --input $(TOP_RESULTS)/3_2_place_iop.odb \
+	  --output $(TOP_RESULTS)/3_2_place_iop.odb
+	$(TOP_ORFS) do-3_3_place_gp
+	$(TOP_PYTHON) flow/abf_top/floorplan.py release --input $(TOP_RESULTS)/3_3_place_gp.odb \
+	  --output $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_PYTHON) flow/abf_top/link_repeaters.py --input $(TOP_RESULTS)/3_3_place_gp.odb \
+	  --output $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	DATABASE=$(TOP_RESULTS)/3_place.odb $(OPENROAD) -no_splash -exit scripts/connect_supplies.tcl
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts
@@ -134,8 +153,37 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
 	$(TOP_ORFS) clean_route
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# After detailed routing the top is repaired on extracted wires, and the nets
+# that the repair touched are routed again. The cells that a repair adds are
+# timed without wires until they are routed, so there are two rounds.
+TOP_REPAIR_ROUNDS := 1 2
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route-repair
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
+	for round in $(TOP_REPAIR_ROUNDS); do \
+	  PARASITICS_DATABASE=5_2_route.odb $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_top/route_parasitics.tcl RUN_LOG_NAME_STEM=5_2_route_parasitics_$$round && \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_top/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair_$$round || exit 1; \
+	done
+
+# ECO: what the repair leaves of slew, capacitance, fanout, hold and setup is
+# mended on a copy of the repaired database, which keeps its own stamp, so a
+# change to the ECO script reruns only this stage. The filled result stands
+# in for the flow's fill step.
+TOP_ECO_ROUNDS := 1 2
+$(TOP_RESULTS)/5_3_eco.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_STAMPS)/eco
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_eco.tmp.odb
+	for round in $(TOP_ECO_ROUNDS); do \
+	  PARASITICS_DATABASE=5_3_eco.tmp.odb $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_top/route_parasitics.tcl RUN_LOG_NAME_STEM=5_3_eco_parasitics_$$round && \
+	  ECO_DATABASE=5_3_eco.tmp.odb $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_top/eco.tcl RUN_LOG_NAME_STEM=5_3_eco_$$round || exit 1; \
+	done
+	mv $(TOP_RESULTS)/5_3_eco.tmp.odb $(TOP_RESULTS)/5_3_eco.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_eco.odb
+	cp $(TOP_RESULTS)/5_3_eco.odb $(TOP_RESULTS)/5_3_fillcell.odb
+	$(TOP_ORFS) do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_ORFS) do-finish

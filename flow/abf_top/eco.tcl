@@ -1,0 +1,108 @@
+# The routed, repaired top is mended on its own extracted wires for what is
+# left of slew, capacitance, fanout, hold and setup. Fillers come out first
+# and go back in last, and only the nets that the changes touched are routed
+# again, so that each round leaves a whole routed database. ECO_DATABASE
+# names the database, which is written back in place.
+source $::env(SCRIPTS_DIR)/load.tcl
+set database $::env(ECO_DATABASE)
+load_design $database 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(TOP_HOOKS)/route_layers.tcl
+read_spef $::env(OBJECTS_DIR)/[file rootname $database].spef
+
+# The last round aims at the limits themselves
+set ::env(SLEW_MARGIN) 0
+set ::env(CAP_MARGIN) 0
+set ::env(TNS_END_PERCENT) 100
+
+# BEFORE
+set block [ord::get_db_block]
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+
+# SLEW, CAPACITANCE AND FANOUT
+repair_design_helper
+
+# HOLD AND SETUP
+repair_timing_helper -hold
+repair_timing_helper -setup
+
+# LEFTOVER HOLD
+# repair_timing can leave a few hold endpoints in every round (RSZ-0064).
+# Each gets one delay cell right ahead of its pin, where its setup slack
+# pays for the cell's 0.4 ns or so at slow. insert_buffer crashes on a net
+# that a port drives, so such endpoints are left to the report.
+set delay_cell sg13g2_dlygate4sd1_1
+set mended 0
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin direction] ne "input" || [get_property $pin slack_max] < 0.6} continue
+  set net [get_nets -of_objects $pin]
+  if {[llength [get_ports -quiet -of_objects $net]] > 0} continue
+  insert_buffer -buffer_cell $delay_cell -net $net -load_pins [list $pin] \
+    -buffer_name eco_hold_$mended -net_name eco_hold_${mended}_net
+  incr mended
+}
+puts "eco: $mended hold endpoints mended with $delay_cell"
+
+# LEGALIZE
+# Only new and resized cells move, so that the nets of every unchanged cell
+# keep their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+# A net is routed again when a cell on it is new, resized or moved.
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set changed [$net getName] $net
+  }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $changed] nets routed again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# ROUTE AGAIN
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+if {[repair_antennas]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "eco left unrouted nets"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/$database
