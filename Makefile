@@ -62,7 +62,8 @@ $(LANE_STAMPS)/place: FORCE
 	@$(STAMP) $@ $(LANE_CONFIG) flow/abf_lane/scan.py scripts/connect_supplies.tcl
 
 $(LANE_STAMPS)/cts: FORCE
-	@$(STAMP) $@ $(LANE_CONFIG) flow/abf_lane/post_cts.tcl flow/abf_lane/clock_balance.tcl
+	@$(STAMP) $@ $(LANE_CONFIG) flow/abf_lane/clock_plan.tcl flow/abf_lane/post_cts.tcl \
+	  flow/abf_lane/clock_balance.tcl flow/abf_lane/clock_leaves.tcl
 
 $(LANE_STAMPS)/route: FORCE
 	@$(STAMP) $@ $(LANE_CONFIG) flow/abf_lane/pre_global_route.tcl flow/abf_lane/post_global_route.tcl
@@ -112,7 +113,8 @@ $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_STAMPS)/route
 # nets that the repair touched are routed again. The cells that a repair adds
 # are timed without wires until they are routed, so there are two rounds.
 LANE_REPAIR_ROUNDS := 1 2
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb flow/abf_lane/route_parasitics.tcl flow/abf_lane/route_repair.tcl
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb flow/abf_lane/route_parasitics.tcl flow/abf_lane/route_repair.tcl \
+  flow/abf_lane/clock_leaves.tcl
 	$(LANE_ORFS) do-5_2_route
 	for round in $(LANE_REPAIR_ROUNDS); do \
 	  $(LANE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_lane/route_parasitics.tcl \

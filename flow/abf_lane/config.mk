@@ -59,6 +59,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(LANE_HOOKS)/clock_plan.tcl
 export POST_CTS_TCL = $(LANE_HOOKS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0

@@ -68,6 +68,12 @@ def srams(block):
 # SIZE
 # The weight SRAM sets the width, and the height follows from the starting
 # utilization: synthesized cell area, ABC's buffers left out, plus SRAM area.
+# The die is frozen at the size that the freeze netlist gave, because the top
+# is planned around it. A netlist that needs more fails, and one that needs
+# less leaves the utilization a little under 56%.
+FROZEN_DIE_UM = (1075.20, 1073.52)
+
+
 def size(synth_db, out):
     design, block = load(synth_db)
     weights, stores = srams(block)
@@ -84,7 +90,12 @@ def size(synth_db, out):
              + sum(microns(block, inst.getMaster().getHeight()) for inst in stores) + 2 * CHANNEL_UM)
     if height < stack + 100:
         fail(f"a core {height:.1f} um high leaves no room below the SRAM stack ({stack:.1f} um)")
-    die = (width + 2 * MARGIN_UM[0], height + 2 * MARGIN_UM[1])
+    need = (width, height)
+    width, height = (FROZEN_DIE_UM[0] - 2 * MARGIN_UM[0], FROZEN_DIE_UM[1] - 2 * MARGIN_UM[1])
+    if need[0] > width + 1e-6 or need[1] > height + 1e-6:
+        fail(f"the netlist needs a core of {need[0]:.2f} x {need[1]:.2f} um, more than the frozen "
+             f"die's {width:.2f} x {height:.2f} um")
+    die = FROZEN_DIE_UM
     with open(out, "w") as handle:
         handle.write(f"export DIE_AREA = 0 0 {die[0]:.2f} {die[1]:.2f}\n")
         handle.write(f"export CORE_AREA = {MARGIN_UM[0]:.2f} {MARGIN_UM[1]:.2f} "
@@ -228,13 +239,85 @@ def pin_registers(in_db, out_db):
         register.setPlacementStatus("FIRM")
         count += 1
     print(f"floorplan: {count} wrapper registers fixed under their SRAM outputs")
+    place_input_buffers(block)
     design.writeDb(out_db)
+
+
+# INPUT DRIVERS
+# The SRAM inputs are slow to drive: each pin allows 0.595 ns of transition, and
+# the hold cells in front of the address and data reach the pins over long
+# wires. Every switching input gets a buffer of its own in the third row below
+# the halo, under its pin. The net from the buffer to the pin is dont_touch, so
+# that repair puts its hold cells in front of the buffer, never between it and
+# the pin, and cannot remove the buffer.
+DRIVEN_PINS = re.compile(r"A_(DIN|BM|ADDR)\[\d+\]$|A_(MEN|WEN|REN)$")
+INPUT_BUFFER = "sg13g2_buf_2"
+
+
+def input_pins(block):
+    weights, stores = srams(block)
+    found = []
+    for inst in [weights, *stores]:
+        for pin in inst.getITerms():
+            net = pin.getNet()
+            if not DRIVEN_PINS.match(pin.getMTerm().getName()) or net is None:
+                continue
+            driver = net.getFirstOutput()
+            if driver is not None and driver.getInst().getMaster().getName().startswith("sg13g2_tie"):
+                continue
+            found.append((inst, pin))
+    return found
+
+
+def place_input_buffers(block):
+    master = block.getDataBase().findMaster(INPUT_BUFFER)
+    site = dbu(block, SITE_UM)
+    halo = dbu(block, HALO_UM)
+    rows = block.getRows()
+    count = 0
+    taken = {}
+    for sram, pin in sorted(input_pins(block), key=lambda item: item[1].getAvgXY()[1]):
+        name = f"{sram.getName()}_{pin.getMTerm().getName()}_drive"
+        name = re.sub(r"[\[\]]", "_", name)
+        if block.findInst(name) is not None:
+            continue
+        edge = sram.getBBox().yMin() - halo
+        row_box = sorted((row for row in rows if row.getBBox().yMax() <= edge),
+                         key=lambda row: row.getBBox().yMax(), reverse=True)[2]
+        box = row_box.getBBox()
+        _, pin_x, _ = pin.getAvgXY()
+        x = box.xMin() + (pin_x - master.getWidth() // 2 - box.xMin()) // site * site
+        used = taken.setdefault(box.yMin(), [])
+        while any(x < right and x + master.getWidth() > left for left, right in used):
+            x += site
+        used.append((x, x + master.getWidth()))
+
+        buffer = odb.dbInst_create(block, master, name)
+        driven = odb.dbNet_create(block, f"{name}_net")
+        source = pin.getNet()
+        pin.disconnect()
+        pin.connect(driven)
+        buffer.findITerm("A").connect(source)
+        buffer.findITerm("X").connect(driven)
+        buffer.setOrient(row_box.getOrient())
+        buffer.setLocation(x, box.yMin())
+        buffer.setPlacementStatus("FIRM")
+        driven.setDoNotTouch(True)
+        count += 1
+    print(f"floorplan: {count} SRAM inputs driven by buffers under their pins")
+
+
+def input_buffers(block):
+    return [inst for inst in block.getInsts() if inst.getName().endswith("_drive")
+            and inst.getMaster().getName() == INPUT_BUFFER]
 
 
 def release_registers(in_db, out_db):
     design, block = load(in_db)
     for _, _, _, register in wrapper_registers(block):
         register.setPlacementStatus("PLACED")
+    for buffer in input_buffers(block):
+        buffer.setPlacementStatus("PLACED")
     design.writeDb(out_db)
 
 

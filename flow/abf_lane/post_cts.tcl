@@ -51,8 +51,77 @@ foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} { split_clock_net $net $block }
 }
 
+# GATE OUTPUTS
+# A clock gate (sg13g2_slgcp_1) is weak, and the builder puts the root of its
+# gated branch at the centre of the branch's sinks. A gate that drives a wire
+# of more than 20 um then reaches half a nanosecond of transition. A lone
+# root moves next to its gate, and several loads get a buffer there.
+set gate_reach [expr {round(20.0 * $scale)}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  lassign [$inst getLocation] gate_x gate_y
+  set loads [lmap term [$net getITerms] { if {![$term isInputSignal]} continue; set term }]
+  set far [lmap term $loads {
+    lassign [[$term getInst] getLocation] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) <= $gate_reach} continue
+    set term
+  }]
+  if {![llength $far]} continue
+  set root [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$root getMaster] getName]]} {
+    $root setLocation $gate_x $gate_y
+  } else {
+    set gate_pin [get_pins [string map {\\ {}} [$inst getName]]/GCLK]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $gate_pin] \
+      -location [list [expr {$gate_x / double($scale)}] [expr {$gate_y / double($scale)}]] \
+      -buffer_name clock_gate_drive -net_name clock_gate_driven
+    set gate_net [[$inst findITerm GCLK] getNet]
+    $gate_net setSigType CLOCK
+    foreach term [$gate_net getITerms] {
+      if {[$term isInputSignal]} { [[[$term getInst] findITerm X] getNet] setSigType CLOCK }
+    }
+  }
+  incr moved
+}
+puts "clock gates: $moved gate outputs driven from beside the gate"
+
+# MOUTH ROOTS
+# Below each channel mouth the builder starts with a root buffer that is the
+# mouth's only load, a stage that adds a tenth of a nanosecond and nothing
+# else. The mouth drives the root's loads itself.
+set bypassed 0
+foreach inst [$block getInsts] {
+  if {![string match clock_channel* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  set loads [lmap term [$net getITerms] { if {![$term isInputSignal]} continue; set term }]
+  if {[llength $loads] != 1} continue
+  set root [[lindex $loads 0] getInst]
+  if {![string match clkbuf_* [$root getName]]} continue
+  set below [[$root findITerm X] getNet]
+  foreach term [$below getITerms] {
+    if {[$term isInputSignal]} {
+      $term disconnect
+      $term connect $net
+    }
+  }
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $below
+  incr bypassed
+}
+puts "clock plan: $bypassed mouth roots taken out"
+
 # DELAY CHAINS
 source $::env(LANE_HOOKS)/clock_balance.tcl
+
+# LEAF BALANCE
+# The channel branches are balanced 0.2 ns early. Routed, they came out 0.18
+# to 0.27 ns later against the rest of the tree than placement estimates put
+# them, because their nets run the length of the channels.
+source $::env(LANE_HOOKS)/clock_leaves.tcl
+balance_leaves cts 6 0.75 0.1 0.2 {estimate_parasitics -placement}
 
 # PORT BUDGETS
 # Port budgets count from the mean clock arrival, which is known only now that

@@ -111,6 +111,12 @@ foreach inst [$block getInsts] {
 }
 puts "route repair: $eased link input delays eased for setup"
 
+# CLOCK LEAVES
+# The tree was balanced on estimated wires, and the routed leaves move by up
+# to a few tenths of a nanosecond, so they are balanced again on extracted ones.
+source $::env(LANE_HOOKS)/clock_leaves.tcl
+balance_leaves route 5 0.75 0.1 0.0 {}
+
 report_tns
 report_wns
 report_worst_slack -min

@@ -36,7 +36,10 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 
-# Each port keeps 1.0 ns inside the lane, as in functional mode.
+# Link ports keep the functional split of 1.0 ns inside the lane, although a
+# shift cycle is 40 ns. The same port flops, wires and tree serve both modes,
+# so the lane's timing views give the top one internal delay for each link
+# port, and the sign-off configuration holds the shift budget to that figure.
 set link_delay [expr {$period - 0.22 - 1.0}]
 
 # LINK FROM TOP

@@ -5,18 +5,27 @@ module abf_beam_round (
   output logic               clamped
 );
 
-  logic signed [50:0] rounded;
+  // (shifted + 1) / 2 fits 16 bits exactly when shifted lies in [-65537, 65534].
+  // The range is read from the shifted bits, and only the low 17 bits pass through
+  // an adder, because a 51-bit increment and compare took more than the period.
+  logic        negative;
+  logic        above;
+  logic        below;
+  logic [15:0] rounded;
 
-  assign rounded = (shifted + 51'sd1) >>> 1;
-  assign clamped = (rounded > 51'sd32767) || (rounded < -51'sd32768);
+  assign negative = shifted[50];
+  assign above    = !negative && ((|shifted[49:16]) || (&shifted[15:0]));
+  assign below    = negative && (!(&shifted[49:17]) || (!shifted[16] && !(&shifted[15:0])));
+  assign clamped  = above || below;
+  assign rounded  = shifted[16:1] + 16'(shifted[0]);
 
   always_comb begin
-    if (!clamped) begin
-      result = rounded[15:0];
-    end else if (rounded[50]) begin
+    if (below) begin
       result = -16'sd32768;
-    end else begin
+    end else if (above) begin
       result = 16'sd32767;
+    end else begin
+      result = signed'(rounded);
     end
   end
 
