@@ -161,10 +161,12 @@ def connect_chain(block, chain, bit):
             for inst in drivers:
                 odb.dbInst_destroy(inst)
             odb.dbNet_destroy(tie)
-    if source.getBTermCount() == 0:
+    loads = [term for term in source.getITerms() if term.isInputSignal()]
+    if source.getBTermCount() == 0 and not loads:
         out.connect(source)
     else:
-        # A flop that already drives a port reaches scan_out through a buffer
+        # A flop that already drives a port or logic reaches scan_out through
+        # a buffer, so that the port has a driver of its own
         buffer = odb.dbInst_create(block, block.getDataBase().findMaster("sg13g2_buf_1"),
                                    f"scan_out_buffer_{bit}")
         buffer.findITerm("A").connect(source)
