@@ -966,8 +966,11 @@ The tables below are taken from the synthesis report (``synth_stat.txt``)
 of the flow's synthesis script. The first pass is the top of the first routed
 pass at ``fba4a54``. The revision is the solver of the "Solver" section,
 synthesized with the same script and settings before it was committed
-(solver revision synthesis). The lane is the lane rebuild at ``fba4a54``.
-Cells include buffers and ties.
+(solver revision synthesis). The rework is the same solver after the engine's
+read ports and exponent arithmetic were rewritten on top of ``2b8a5dd``,
+synthesized again with the same script and settings on one thread (engine
+rework synthesis). The lane is the lane rebuild at ``fba4a54``. Cells include
+buffers and ties.
 
 .. list-table::
    :header-rows: 1
@@ -975,57 +978,68 @@ Cells include buffers and ties.
    * - Unit of the top
      - First pass, cells
      - Revision, cells
-     - Revision, flops
+     - Rework, cells
+     - Rework, flops
      - Share
    * - engines, two, without MAC and scaler
      - 79,117
      - 48,432
-     - 8,144
+     - 43,453
+     - 8,304
      - 
    * - complex MACs, two
      - 21,017
      - 14,436
+     - 14,432
      - 876
      - 
    * - scalers, two (four 16-bit multipliers)
      - 8,040
      - 6,244
+     - 6,256
      - 560
      - 
    * - one engine with its MAC and scaler
      - 54,116
      - 34,638
-     - 4,790
+     - 31,934
+     - 4,870
      - about 13,000
    * - Newton unit
      - 6,760
      - 6,052
+     - 6,053
      - 440
      - 
    * - loading multiplier
      - 2,071
+     - 1,752
      - 1,752
      - 98
      - 
    * - weight records, two
      - 3,897
      - 1,758
+     - 1,761
      - 668
      - 
    * - rest of the solver (intake, banks, steering, jobs)
      - 3,637
      - 4,982
+     - 5,029
      - 917
      - 
    * - rest of the top (input, demultiplexer, links, output, registers)
      - 9,305
+     - 9,307
      - 9,307
      - 3,587
      - 
    * - top
      - 133,844
      - 92,963
-     - 15,290
+     - 88,043
+     - 15,450
      - 38,000, never above 57,000
 
 .. list-table::
@@ -1057,17 +1071,39 @@ Cells include buffers and ties.
      - 4,757
 
 The lane's estimate of about 15,000 cells is replaced by its 26,848, and the
-top's by the revision's 92,963. The top is over its ceiling and over the
-hard bar, and almost all of the excess is in the two engines.
+top's by the rework's 88,043. The top is still over its ceiling and over the
+hard bar, and most of the excess is in the two engines. The same synthesis
+with ``SOLVER_MACS`` = 1 gives 55,206 cells (engine rework synthesis), which
+is under the bar but misses the throughput. Of the 88,043 cells, 6,795 are
+buffers that ABC inserts and the floorplan stage removes again
+(``REMOVE_ABC_BUFFERS``), but the size check counts the synthesized netlist,
+so they count against the bar.
 
-- **Engine.** Its module holds 4,070 flops and 2,243 buffers. The rest is
-  the write enables and data of 1,408 vector bits and 512 row-register bits,
-  the vector read port and the row-register reads, a 36-bit datapath with
-  three shifters (alignment, starting value, finish), and about 30 adders and
-  comparators of 3 to 36 bits. The flow maps every adder and comparator to a
-  Kogge-Stone carry tree, which roughly doubles their size against a ripple
-  carry. The share of about 13,000 cells with the MAC would need the
-  storage alone to come near half of it.
+- **Engine.** The module of engine 0 has 21,576 cells, of which 4,150 are
+  flops, 1,906 buffers and 113 clock gates. Its storage is 2,112 of the
+  flops: 1,024 vector bits, 384 exponent bits, 512 row-register bits and the
+  192 bits of the column stream. The rest of the flops are the MAC, finish
+  and block-form pipelines. The logic is mainly the vector read port
+  (16 pairs with their exponents), the row-register reads, two three-input
+  36-bit accumulators, the shifters (alignment, starting value, finish and
+  block form) and about 30 adders and comparators of 3 to 36 bits. The flow
+  maps every adder and comparator to a Kogge-Stone carry tree, which roughly
+  doubles their size against a ripple carry.
+- **What the rework changed.** The vector port and the row registers are
+  read through one-hot selects that are registered with the decision, and
+  the column stream and the diagonal entry through decoded selects. The MAC
+  operands are formed once for the kinds that share a pattern, the exponent
+  stage has one difference per operand for every kind, one comparator serves
+  the largest exponents of ``y`` and ``w``, the starting value enters the
+  accumulator as its third input, so the alignment stage has no adder, and
+  the constant clamps test the upper bits only. Each engine body lost about
+  2,500 cells, and the cycle counts of the unit testbench and the directed
+  top runs are unchanged.
+- **Share.** The share of about 13,000 cells for one engine with its MAC and
+  scaler leaves about 2,650 for the body once the MAC (7,217) and the scaler
+  (3,128) are counted, which is less than the body's 4,150 flops alone.
+  Even at the body's inventory of about 8,400 cells the top would come to
+  about 61,400, so two engines cannot meet the bar by the engine body alone.
 - **MAC.** Radix-4 Booth rows without sign extension, four products reduced
   in carry-save form, and two 34-bit adders, 7,217 cells with 438 flops.
   The first pass sign-extended every row to 34 bits (10,510 cells).

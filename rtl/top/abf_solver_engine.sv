@@ -142,11 +142,12 @@ module abf_solver_engine (
   endfunction
 
   // rnd(c, q + 1) equals (floor(c / 2**q) + 1) >> 1, and a clamp to [-65537, 65535] before the
-  // last step keeps the saturated result.
+  // last step keeps the saturated result. The clamps test the upper bits only, so that no carry
+  // chain is built for a constant bound.
   function automatic logic [17:0] clamp18(input logic signed [35:0] value);
-    if (value > 36'sd65535) begin
+    if (!value[35] && |value[34:16]) begin
       return 18'sd65535;
-    end else if (value < -36'sd65537) begin
+    end else if (value[35] && !(&value[34:17] && (value[16] || &value[15:0]))) begin
       return -18'sd65537;
     end
     return value[17:0];
@@ -155,18 +156,18 @@ module abf_solver_engine (
   function automatic logic signed [15:0] round_half(input logic [17:0] value);
     logic signed [18:0] rounded;
     rounded = (19'($signed(value)) + 19'sd1) >>> 1;
-    if (rounded > 19'sd32767) begin
+    if (!rounded[18] && |rounded[17:15]) begin
       return 16'sd32767;
-    end else if (rounded < -19'sd32768) begin
+    end else if (rounded[18] && !(&rounded[17:15])) begin
       return -16'sd32768;
     end
     return rounded[15:0];
   endfunction
 
   function automatic logic [5:0] clamp_shift(input logic signed [13:0] value);
-    if (value < 0) begin
+    if (value[13]) begin
       return 6'd0;
-    end else if (value > 14'sd63) begin
+    end else if (|value[12:6]) begin
       return 6'd63;
     end
     return value[5:0];
@@ -406,8 +407,6 @@ module abf_solver_engine (
   // The pair is chosen with the decision and read in the next cycle, from registered selects.
   logic [1:0]       port_beam;
   logic [1:0]       port_pair;
-  logic [1:0]       read_beam;
-  logic [1:0]       read_pair;
   logic [63:0]      port_value;
   logic [1:0][11:0] port_exponent;
   logic             scale_port;
@@ -440,18 +439,25 @@ module abf_solver_engine (
     end
   end
 
+  logic [15:0] read_select;
+
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      read_beam <= '0;
-      read_pair <= '0;
+      read_select <= 16'd1;
     end else begin
-      read_beam <= port_beam;
-      read_pair <= port_pair;
+      read_select <= 16'b1 << {port_beam, port_pair};
     end
   end
 
-  assign port_value    = vector[read_beam][read_pair];
-  assign port_exponent = {vector_exponent[read_beam][{read_pair, 1'b1}], vector_exponent[read_beam][{read_pair, 1'b0}]};
+  always_comb begin
+    port_value    = '0;
+    port_exponent = '0;
+    for (int index = 0; index < 16; index++) begin
+      port_value    = port_value | (vector[index / 4][index % 4] & {64{read_select[index]}});
+      port_exponent = port_exponent | ({vector_exponent[index / 4][2 * (index % 4) + 1],
+                                        vector_exponent[index / 4][2 * (index % 4)]} & {24{read_select[index]}});
+    end
+  end
 
   // OPERANDS CAPTURED AT THE DECISION
   typedef struct packed {
@@ -480,15 +486,32 @@ module abf_solver_engine (
   logic [31:0]      op_start;
   logic [11:0]      op_own_exponent;
   op_t              decision;
+  logic [7:0]       row_select;         // one-hot pair of the row registers for the operand stage
   logic [63:0]      stream_product;
   logic [31:0]      stream_start;
+  logic [15:0]      diagonal_entry;     // real part of A[j][j] in the pivot row
 
   always_comb begin
-    logic [1:0] start_index;
-    stream_product = stream_word[stream_slot(stream_head, word_needed)];
+    logic [1:0]  start_index;
+    logic [1:0]  product_slot;
+    logic [1:0]  start_slot;
+    logic [63:0] start_word;
     start_index    = 2'((cholesky_column >> 1) - popped);
-    stream_start   = cholesky_column[0] ? stream_word[stream_slot(stream_head, start_index)][63:32]
-                                          : stream_word[stream_slot(stream_head, start_index)][31:0];
+    product_slot   = stream_slot(stream_head, word_needed);
+    start_slot     = stream_slot(stream_head, start_index);
+    stream_product = '0;
+    start_word     = '0;
+    for (int index = 0; index < STREAM_DEPTH; index++) begin
+      stream_product = stream_product | (stream_word[index] & {64{product_slot == 2'(index)}});
+      start_word     = start_word | (stream_word[index] & {64{start_slot == 2'(index)}});
+    end
+    stream_start = cholesky_column[0] ? start_word[63:32] : start_word[31:0];
+
+    diagonal_entry = '0;
+    for (int column = 0; column < 8; column++) begin
+      diagonal_entry = diagonal_entry | (row_value[column % 2][column / 2][32 * (column % 2) +: 16]
+                                         & {16{cholesky_column == 3'(column)}});
+    end
 
     decision            = '0;
     decision.valid      = issue_cholesky || issue_solve;
@@ -544,6 +567,7 @@ module abf_solver_engine (
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       op               <= '0;
+      row_select       <= 8'd1;
       held_pair        <= '0;
       held_exponent    <= '0;
       op_stream        <= '0;
@@ -551,6 +575,9 @@ module abf_solver_engine (
       op_own_exponent  <= '0;
     end else begin
       op <= decision;
+      row_select <= 8'b1 << {(decision.kind == K_BACK || decision.kind == K_FORWARD) ? decision.row[0]
+                                                                                    : decision.column[0],
+                             decision.element[2:1]};
       if (op.valid && op.new_pair) begin
         held_pair     <= port_value;
         held_exponent <= port_exponent;
@@ -562,8 +589,7 @@ module abf_solver_engine (
         end
       end
       if (issue_cholesky && cholesky_pivot && cholesky_step == 3'd0) begin
-        op_start <= {16'd0, row_value[register_of_row(cholesky_column)][cholesky_column >> 1]
-                                     [32 * cholesky_column[0] +: 16]};
+        op_start <= {16'd0, diagonal_entry};
       end
       // An own term read in the previous cycle is still on the port
       if (issue_solve && solve_step == 3'd0 && solve_own_needed) begin
@@ -687,109 +713,66 @@ module abf_solver_engine (
     logic [31:0]        row_first;
     logic [31:0]        row_second;
     logic [63:0]        row_pair;
-    logic               row_register;
     logic [31:0]        factor_entry;
     logic [31:0]        product;
-    logic [31:0]        other;
-    logic signed [15:0] first_re;
-    logic signed [15:0] first_im;
-    logic signed [15:0] second_re;
-    logic signed [15:0] second_im;
-    logic signed [15:0] product_re;
-    logic signed [15:0] product_im;
-    logic signed [15:0] other_re;
-    logic signed [15:0] other_im;
+    logic [31:0]        multiplier;
 
-    row_register = (op.kind == K_BACK) ? register_of_column(op.row)
-                 : (op.kind == K_FORWARD) ? register_of_row(op.row) : register_of_row(op.column);
-    row_pair     = row_value[row_register][op.element >> 1];
+    row_pair = '0;
+    for (int index = 0; index < 8; index++) begin
+      row_pair = row_pair | (row_value[index / 4][index % 4] & {64{row_select[index]}});
+    end
     row_first    = op.element[0] ? row_pair[63:32] : row_pair[31:0];
     row_second   = row_pair[63:32];
     factor_entry = (op.kind == K_COLUMN) ? op_stream : row_first;
 
-    product          = op.element[0] ? op_pair[63:32] : op_pair[31:0];
-    other            = op_pair[63:32];
+    product     = op.element[0] ? op_pair[63:32] : op_pair[31:0];
     raw_product = widen(op.element[0] ? op_pair_exponent[1] : op_pair_exponent[0]);
     raw_other   = widen(op_pair_exponent[1]);
     raw_own     = widen(op.start_port ? op_pair_exponent[op.start_high] : op_own_exponent);
 
-    first_re   = factor_entry[15:0];
-    first_im   = factor_entry[31:16];
-    second_re  = (op.kind == K_PIVOT) ? row_second[15:0] : row_first[15:0];
-    second_im  = (op.kind == K_PIVOT) ? row_second[31:16] : row_first[31:16];
-    product_re = product[15:0];
-    product_im = product[31:16];
-    other_re   = other[15:0];
-    other_im   = other[31:16];
+    operand_tag        = '0;
+    operand_tag.valid  = op.valid;
+    operand_tag.first  = op.first;
+    operand_tag.last   = op.last;
+    operand_tag.kind   = op.kind;
+    operand_tag.beam   = op.beam;
+    operand_tag.row    = op.row;
+    operand_tag.column = op.column;
+    operand_tag.start  = S_NONE;
+    if (op.start_here) begin
+      case (op.kind)
+        K_PIVOT:  operand_tag.start = S_DIAGONAL;
+        K_COLUMN: operand_tag.start = S_UPPER;
+        K_NORM:   operand_tag.start = S_NONE;
+        default:  operand_tag.start = S_VECTOR;
+      endcase
+    end
 
-    operand_a      = '0;
-    operand_b      = '0;
-    operand_negate = '0;
-    operand_all    = 1'b0;
-
-    operand_tag              = '0;
-    operand_tag.valid        = op.valid;
-    operand_tag.first        = op.first;
-    operand_tag.last         = op.last;
-    operand_tag.kind         = op.kind;
-    operand_tag.beam         = op.beam;
-    operand_tag.row          = op.row;
-    operand_tag.column       = op.column;
-    operand_tag.start        = S_NONE;
-
+    // A pivot squares entries 2s and 2s + 1 of its row and a norm both elements of its pair. The
+    // other kinds take the factor entry and the conjugate pattern of l[j][k] or the vector element.
+    multiplier = (op.kind == K_COLUMN) ? row_first : product;
+    if (op.kind == K_PIVOT) begin
+      operand_a = {row_second, row_first};
+      if ({op.step[1:0], 1'b1} >= op.column) begin
+        operand_a[3:2] = '0;
+      end
+      operand_b = operand_a;
+    end else if (op.kind == K_NORM) begin
+      operand_a = op_pair;
+      operand_b = op_pair;
+    end else begin
+      operand_a = {factor_entry, factor_entry};
+      operand_b = {multiplier[15:0], multiplier[31:16], multiplier[31:16], multiplier[15:0]};
+    end
 
     case (op.kind)
-      K_PIVOT: begin
-        // row_first is entry 2s, row_second entry 2s + 1
-        operand_all    = 1'b1;
-        operand_a      = {row_second[31:16], row_second[15:0], row_first[31:16], row_first[15:0]};
-        operand_b      = operand_a;
-        operand_negate = 4'b1111;
-        if ({op.step[1:0], 1'b1} >= op.column) begin
-          operand_a[2] = '0;
-          operand_a[3] = '0;
-          operand_b[2] = '0;
-          operand_b[3] = '0;
-        end
-        if (op.start_here) begin
-          operand_tag.start = S_DIAGONAL;
-        end
-      end
-
-      K_COLUMN: begin
-        // l[i][k] from the stream, l[j][k] from the pivot row
-        operand_a      = {first_im, first_re, first_im, first_re};
-        operand_b      = {second_re, second_im, second_im, second_re};
-        operand_negate = 4'b1011;
-        if (op.start_here) begin
-          operand_tag.start = S_UPPER;
-        end
-      end
-
-      K_FORWARD, K_PLAIN: begin
-        operand_a                = {first_im, first_re, first_im, first_re};
-        operand_b                = {product_re, product_im, product_im, product_re};
-        operand_negate           = 4'b1101;
-        if (op.start_here) begin
-          operand_tag.start = S_VECTOR;
-        end
-      end
-
-      K_NORM: begin
-        operand_a            = {other_im, other_re, op_pair[31:16], op_pair[15:0]};
-        operand_b            = operand_a;
-      end
-
-      default: begin
-        // K_BACK
-        operand_a      = {first_im, first_re, first_im, first_re};
-        operand_b      = {product_re, product_im, product_im, product_re};
-        operand_negate = 4'b0111;
-        if (op.start_here) begin
-          operand_tag.start = S_VECTOR;
-        end
-      end
+      K_PIVOT:            operand_negate = 4'b1111;
+      K_COLUMN:           operand_negate = 4'b1011;
+      K_FORWARD, K_PLAIN: operand_negate = 4'b1101;
+      K_NORM:             operand_negate = 4'b0000;
+      default:            operand_negate = 4'b0111;
     endcase
+    operand_all = (op.kind == K_PIVOT);
 
     if (!op.products) begin
       operand_a      = '0;
@@ -818,36 +801,44 @@ module abf_solver_engine (
     logic signed [13:0] product_exponent;
     logic signed [13:0] other_exponent;
     logic signed [13:0] own_limit;
+    logic signed [13:0] largest;
     logic signed [13:0] limit;
+    logic signed [13:0] to_product;
+    logic signed [13:0] to_other;
     product_exponent = $signed(raw1[2]);
     other_exponent   = $signed(raw1[1]);
     own_limit        = $signed(raw1[0]) - 14'sd9;
     back_limit       = (own_limit > widen(result_max[tag1.beam])) ? own_limit : widen(result_max[tag1.beam]);
+    largest          = widen(forward_max[tag1.beam]);
+
+    // E + 7 of a row, or the largest y exponent for a norm. The back row's is max(z exponent - 9,
+    // largest w exponent so far), found at its first step.
+    if (tag1.kind == K_BACK) begin
+      limit = tag1.first ? back_limit : task_limit;
+    end else if (tag1.kind == K_NORM) begin
+      limit = largest;
+    end else begin
+      limit = forward_limit(forward_max[tag1.beam]);
+    end
+    to_product = limit - product_exponent;
+    to_other   = limit - other_exponent;
+
     exponent_tag     = tag1;
     stage_difference = '0;
     case (tag1.kind)
-      K_FORWARD: begin
-        limit                  = forward_limit(forward_max[tag1.beam]);
+      K_FORWARD, K_BACK: begin
         exponent_tag.exponent  = limit - 14'sd7;
-        stage_difference.re    = limit - product_exponent;
-        stage_difference.im    = stage_difference.re;
-        stage_difference.start = limit + 14'sd23;
+        stage_difference.re    = to_product;
+        stage_difference.im    = to_product;
+        stage_difference.start = limit - ((tag1.kind == K_BACK) ? own_limit : -14'sd23);
       end
       K_PLAIN: begin
         exponent_tag.exponent = -14'sd30;
       end
       K_NORM: begin
-        exponent_tag.exponent = widen(forward_max[tag1.beam]) <<< 1;
-        stage_difference.re   = (widen(forward_max[tag1.beam]) - product_exponent) <<< 1;
-        stage_difference.im   = (widen(forward_max[tag1.beam]) - other_exponent) <<< 1;
-      end
-      K_BACK: begin
-        // E + 7 = max(z exponent - 9, largest w exponent so far), found at the first step
-        limit                  = tag1.first ? back_limit : task_limit;
-        exponent_tag.exponent  = limit - 14'sd7;
-        stage_difference.re    = limit - product_exponent;
-        stage_difference.im    = stage_difference.re;
-        stage_difference.start = limit - own_limit;
+        exponent_tag.exponent = largest <<< 1;
+        stage_difference.re   = to_product <<< 1;
+        stage_difference.im   = to_other <<< 1;
       end
       default: begin
       end
@@ -935,6 +926,8 @@ module abf_solver_engine (
   logic signed [35:0] start_value_im;
   logic signed [35:0] aligned_re;
   logic signed [35:0] aligned_im;
+  logic signed [35:0] aligned_start_re;
+  logic signed [35:0] aligned_start_im;
 
   always_comb begin
     logic signed [15:0] start_re;
@@ -963,14 +956,18 @@ module abf_solver_engine (
 
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      tag5       <= '0;
-      aligned_re <= '0;
-      aligned_im <= '0;
+      tag5             <= '0;
+      aligned_re       <= '0;
+      aligned_im       <= '0;
+      aligned_start_re <= '0;
+      aligned_start_im <= '0;
     end else begin
       tag5 <= tag4;
       if (tag4.valid) begin
-        aligned_re <= (36'(term_re) >>> tag4.shift_re) + start_value_re;
-        aligned_im <= (36'(term_im) >>> tag4.shift_im) + start_value_im;
+        aligned_re       <= 36'(term_re) >>> tag4.shift_re;
+        aligned_im       <= 36'(term_im) >>> tag4.shift_im;
+        aligned_start_re <= start_value_re;
+        aligned_start_im <= start_value_im;
       end
     end
   end
@@ -986,11 +983,12 @@ module abf_solver_engine (
       acc_im  <= '0;
       sum_tag <= '0;
     end else begin
-      // A norm adds both elements of its pair into the real part, so that its total is ready
-      // for the finish path.
+      // The term and the starting value are added in one three-input sum, so that the alignment
+      // stage has no adder of its own. A norm has no starting value and adds both elements of its
+      // pair into the real part, so that its total is ready for the finish path.
       if (tag5.valid) begin
-        acc_re <= (tag5.first ? '0 : acc_re) + aligned_re + ((tag5.kind == K_NORM) ? aligned_im : '0);
-        acc_im <= (tag5.kind == K_NORM) ? '0 : tag5.first ? aligned_im : acc_im + aligned_im;
+        acc_re <= (tag5.first ? '0 : acc_re) + aligned_re + ((tag5.kind == K_NORM) ? aligned_im : aligned_start_re);
+        acc_im <= (tag5.kind == K_NORM) ? '0 : (tag5.first ? '0 : acc_im) + aligned_im + aligned_start_im;
       end
       sum_tag <= (tag5.valid && tag5.last) ? tag5 : '0;
     end
@@ -1471,7 +1469,8 @@ module abf_solver_engine (
         for (int half = 0; half < 2; half++) begin
           logic signed [13:0] difference;
           difference         = widen(result_max[final_read_beam]) - widen(port_exponent[half]);
-          final_amount[half] <= (difference > 14'sd16) ? 5'd16 : 5'(difference);
+          final_amount[half] <= (!difference[13] && (|difference[12:5] || difference[4] && |difference[3:0]))
+                                ? 5'd16 : 5'(difference);
         end
       end
     end
@@ -1976,6 +1975,12 @@ module abf_solver_engine (
   end
 
   // Vectors and their exponents
+  logic forward_home;                        // a y is written
+  logic above_largest;                       // the result's exponent is above its beam's largest
+
+  assign forward_home  = (finish_kind == F_SUM && finish_plain) || (finish_kind == F_SOLVE && !finish_back);
+  assign above_largest = result_exponent > widen(forward_home ? forward_max[finish_beam] : result_max[finish_beam]);
+
   always_ff @(posedge gated_clk or negedge rst_storage_n) begin
     if (!rst_storage_n) begin
       vector          <= '0;
@@ -2018,21 +2023,21 @@ module abf_solver_engine (
         end
       end
 
-      if (finish_kind == F_SUM && finish_plain || finish_kind == F_SOLVE && !finish_back) begin
+      if (forward_home) begin
         forward_done[finish_beam] <= forward_done[finish_beam] + 4'd1;
-        if (result_exponent > widen(forward_max[finish_beam])) begin
+        if (above_largest) begin
           forward_max[finish_beam] <= result_exponent[11:0];
         end
       end
       if (finish_kind == F_SCALED) begin
         scaled_done[finish_beam] <= scaled_done[finish_beam] + 4'd1;
-        if (fallback_mode && result_exponent > widen(result_max[finish_beam])) begin
+        if (fallback_mode && above_largest) begin
           result_max[finish_beam] <= result_exponent[11:0];
         end
       end
       if (finish_kind == F_SOLVE && finish_back) begin
         back_done[finish_beam] <= back_done[finish_beam] + 4'd1;
-        if (result_exponent > widen(result_max[finish_beam])) begin
+        if (above_largest) begin
           result_max[finish_beam] <= result_exponent[11:0];
         end
       end
@@ -2108,9 +2113,9 @@ module abf_solver_engine (
 
   always_comb begin
     for (int beam_index = 0; beam_index < 4; beam_index++) begin
-      if (zero_beam[beam_index] || $signed(result_max[beam_index]) < -12'sd128) begin
+      if (zero_beam[beam_index] || result_max[beam_index][11] && !(&result_max[beam_index][10:7])) begin
         exponent[beam_index] = 8'h80;
-      end else if ($signed(result_max[beam_index]) > 12'sd127) begin
+      end else if (!result_max[beam_index][11] && |result_max[beam_index][10:7]) begin
         exponent[beam_index] = 8'h7F;
       end else begin
         exponent[beam_index] = result_max[beam_index][7:0];
