@@ -194,3 +194,12 @@ flat-timing:
 # clock net raised, on the slew of the clock pins behind it.
 flat-timing-selftest:
 	$(FLAT_CHECK) --work $(FLAT_WORK)/selftest --selftest
+
+# DIRECTED TOP RUNS
+# Runs outside sign-off's bench, which reads ports only and holds at most 12
+# runs: record waits, bank phases, latency and the fabric reset at every phase.
+.PHONY: directed-top
+own-checks: directed-top
+
+directed-top:
+	DIRECTED_BUILD=$(CHECKS_WORK)/directed tests/unit/run_top_directed.sh
