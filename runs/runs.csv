@@ -42,3 +42,4 @@ abf_top,top_second_route,b9e7241,route,,,,,0,
 abf_top,top_second_route,b9e7241,signoff,-3.362,-1566,-2.609,,,
 abf_top,top_new_outline_placement,2b8a5dd,place,-0.38,-63.57,-0.53,,,
 abf_top,top_new_outline_placement,ce0acea,place,-0.70,-237.63,-0.42,,,
+abf_lane,lane_fourth_pass,fd1f71e,signoff,-0.378,-10.74,0.055,,0,590335
