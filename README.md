@@ -10,82 +10,80 @@ long-life grade. There are two levels: `abf_lane`, hardened once and placed
 four times, and `abf_top` with the solver, the snapshot input, the moment
 output and the register port.
 
-<img src="runs/abf_top_layout.png" width="360" alt="abf_top, first routed pass, lanes as abstracts at the corners">
+<img src="runs/abf_top_new_outline_place.png" width="360" alt="abf_top placed on the outline of the lanes and the spine, placement density, lanes as abstracts at the corners">
 
-**Not signed off.** The function is closed. Both levels are routed to GDS and
-have had a whole sign-off run in both modes. The lane fails on timing, clock
-slew and SRAM input transitions only. The routed top passes LVS, routing,
-antenna, IR and power, has one DRC marker, and misses timing by far: its
-clock tree reaches 8.1 ns of insertion and 3.3 ns of skew flat, against 5.1
-and 0.6 ns. The figures below come from the clean rebuild at `fba4a54` (top
-first routed pass, lane rebuild) unless a row names another run and commit.
+**Not signed off.** The lane is routed, and its whole sign-off run in both
+modes fails only on setup (-0.378 ns), 28 slew violations and its mutant
+score. The top's solver
+was reworked after the first full pass so that it factors the covariance in
+place in its banks. The top shrank from 133,836 to 88,035 cells and now
+places on the outline of the lanes and the spine (7.30 mm2), but it is still
+over sign-off's size bar and has not been routed since. The figures below
+name their run and commit. The top's routed figures of the first pass
+(`fba4a54`, earlier solver) are kept in `runs/top_first_route.rst` and are
+not repeated here.
 
-**RTL freeze** is declared at commit `3d26a08`. Its RTL is
-that of `9080af4` (one factor register per scaling
-multiplier), which the routed top was built from, and differs
-from it only in two comments. Later RTL changes need a reason from a report,
-a review or a failing test. Die areas at the freeze: lane 1075.20 x 1073.52
-um (1.154 mm2), top 3354.72 x 2795.40 um (9.378 mm2).
+**RTL freeze** is declared again at `ce0acea` (solver reworked, with the
+lane's rounding stage of `24848c5`). Later
+RTL changes need a reason from a report, a review or a failing test. The top's
+placement gives one: the banks' inputs are reached from the engine's read
+request through the bank arbitration in one cycle, a path longer than the
+period. Die areas at the freeze: lane 1075.20 x 1073.52 um (1.154 mm2), top
+2960.64 x 2467.08 um (7.304 mm2).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| throughput | at most 1,024 core cycles a gate and face | 868 | CI and sign-off bench, `fba4a54` |
-| testbench | every run passes | 17 of 17 items (top), 15 of 15 (lane); `tests/run_bench.sh` 13 of 13 | whole sign-off runs, `fba4a54`; RTL freeze commit |
-| coverage | 90% of lines and branches | top 99.75% lines, 99.39% branches; lane 99.47%, 99.40% | CI, `84858c6`; lane, sign-off at `82de2a8` |
-| mutants | 85% of 30, 70% of 20 in control | both levels pass | whole sign-off runs, `fba4a54` |
-| core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | -0.349 ns setup at slow (-0.250 ns in shift), hold +0.064 ns | lane rebuild, sign-off, `fba4a54` |
-| core clock, top | as above, placed within 5% (-0.36 ns) | routed: setup -2.907 ns, hold -2.636 ns at slow; after the tree -0.146 ns in the flow; placed -0.19 ns | top first routed pass, sign-off, `fba4a54`; seventh placement, `27dab02` |
-| size | about 79,000 cells in all | 26,845 a lane, 133,836 in the top | sign-off, `fba4a54` |
-| lane die | near-square at 56% starting utilization | 1075.20 x 1073.52 um (1.154 mm2) | lane rebuild |
-| top die | 1.2:1 | 3354.72 x 2795.40 um (9.378 mm2), 46.4% starting utilization | top first routed pass |
-| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | flat 3.294 ns, 8.110 ns at slow; lane alone 0.66 ns, 2.29 ns | flat timing check, top first routed pass; lane rebuild, sign-off |
-| clock transition | 0.4 ns (150 ps at typical at register pins in sign-off) | flat: 362 of 64,125 clock pins over 0.4 ns at slow (worst 2.47 ns); lane 267 ps at typical on 49 pins | flat timing check; lane rebuild, sign-off |
-| static IR drop | 1.5% | top 0.21% (VDD), lane 0.073% | sign-off, `fba4a54` |
-| power | | 172.3 mW at typical on the workload, lanes included | top first routed pass, sign-off |
-| DRC, LVS | clean | lane clean; top LVS clean, one M4.b marker on the south edge | sign-off, `fba4a54` |
+| throughput | at most 1,024 core cycles a gate and face | 894; schedule model 964 worst case | sign-off bench, `ce0acea` and lane fourth pass `fd1f71e`; `model/abf_schedule.py` |
+| solve latency | at most 512 cycles from the last covariance entry to the last weight, without contention | 501 at the lane ports | `make directed-top`, `24944bc` |
+| testbench | every run passes | top 17 of 17, lane 15 of 15; `tests/run_bench.sh` 13 of 13; directed runs 9 of 10 (`bank_phases` fails, 525 against 516 cycles) | sign-off bench, `ce0acea`, `fd1f71e`; `make directed-top` |
+| coverage | 90% of lines and branches | top 99.75%, 99.23%; lane 99.47%, 99.40% | sign-off, `ce0acea`; lane fourth pass |
+| mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95%; lane 80% and 95% | sign-off, `ce0acea`; lane fourth pass |
+| core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | setup -0.378 ns (shift -0.237 ns), hold +0.055 ns | lane fourth pass, sign-off, `fd1f71e` |
+| core clock, top | as above, placed within 5% (-0.36 ns) | placed -0.70 ns (1,258 endpoints, bank inputs) | top on the new outline, `ce0acea` |
+| size, top | 38,000 cells, sign-off bar 57,000 | 88,035 synthesized, 81,239 without buffers and ties | `signoff --only size`, `ce0acea` |
+| size, lane | | 26,669 synthesized | lane fourth pass |
+| lane die | at most 1,160,000 um2 | 1075.20 x 1073.52 um (1,154,249 um2) | lane fourth pass |
+| top die | at most 7,400,000 um2, 1.2:1 | 2960.64 x 2467.08 um (7,304,136 um2), 62.5% of the top's own area | top on the new outline, `ce0acea` |
+| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.443 ns, 2.951 ns (own check); top not built | lane fourth pass, `make lane-checks` |
+| clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 0.230 ns at slow, 128.7 ps at typical | lane fourth pass |
+| static IR drop | 1.5% | lane 0.097% | lane fourth pass |
+| grid current density | 70% of the kit's DC limits | lane 21.8% (every row judged) | `make grid-current`, `8d725f0`, lane rebuild `fba4a54` |
+| power | | lane 19.2 mW at typical on the workload | lane fourth pass |
+| DRC, LVS | clean | lane clean | lane fourth pass |
 
-`SOLVER_MACS` is 2. With one MAC the solver misses the throughput, and the
-solver alone still synthesizes to about 69,000 cells, so no setting comes
-near 79,000 cells while the throughput holds.
+`SOLVER_MACS` is 2. With one MAC the top synthesizes to 55,206 cells, under
+the bar, but the block then runs at half the gate rate (1,928 cycles a gate),
+which misses the throughput goal.
 
 ## Closed and open
 
-Closed: the specification and reference model, the RTL of both levels
-bit-exact against the model, the testbench with coverage and mutants in CI,
-the throughput, the constraints by mode, both floorplans, both levels through
-GDS with a whole sign-off run, the lane with clean DRC, LVS, antenna and IR,
-the top with clean LVS, routing, antenna and IR and its crossings listed, and
-the project's own checks (flat timing, grid current density, scan flush of
-both levels, four-state reset, clock and floorplan checks), each with a
-failing self-test.
+Closed: the specification with the solver revision and its two reviews (R4
+and R5 rows of the design review), the reference model and its schedule
+count, the RTL of both levels bit-exact against the model, the testbench with
+coverage in CI, the constraints by mode, the lane routed with clean DRC, LVS,
+antenna and IR, and clock slew and SRAM inputs within their limits, and the
+project's own checks (flat timing, grid current density, end-of-life timing,
+scan flush of both levels, four-state reset, clock and floorplan checks),
+each with a failing self-test. `make views` builds the hand-off views.
 
 Open, each with its figure in `signoff/pending`:
-- The top's clock tree. Flat, `clk_core` reaches 8.1 ns of insertion and
-  3.3 ns of skew at slow (limits 5.1 and 0.6 ns), and 362 clock pins are
-  over 0.4 ns. The clock gates (`sg13g2_slgcp_1`) drive up to 0.21 pF of
-  routed wire to the roots that the tree builder gives their branches, and
-  the tree's nets, held to Metal4 and Metal5, detour. Moving each gate to
-  the mean of its sinks before the tree made it worse (second routed pass,
-  `b9e7241`) and was taken out again.
-- The top's timing: setup -2.907 ns and hold -2.636 ns at slow, mostly from
-  that skew, with 1,274 slew violations; global routing repairs nothing, and
-  the routed top has no repair on extracted wires yet.
-- The top's database holds the placed lane's abstract, whose obstructions
-  differ slightly from the routed lane's (sign-off's macros check): it
-  enters at the top's synthesis, which is now stamped with the lane's LEF
-  but not yet rerun. One M4.b spacing marker sits on the south edge.
-- The lane misses setup at slow by 0.349 ns (0.250 ns in shift), mostly
-  through clock skew from tree nets that detour round the SRAM strips, and
-  43 SRAM inputs exceed their transition limit.
-- The top is 3.5 times its planned cells, almost all in the solver, whose
-  factor and vectors sit in registers to meet the cycle budget.
-- The grid current check fails on via rows that it cannot match to a via
-  (7 TopVia1 and 317 Via4 rows at the top, 6 TopVia1 rows in the lane);
-  every segment it judges is within 70% (worst 47.3%).
-- A stricter copy of the kit's antenna deck finds five gates of the top over
-  a ratio of 200 (worst 333.9), which sign-off's antenna check does not see.
+- The top's size: 81,239 cells against the bar of 57,000. The two engine
+  bodies hold 43,453 cells against an inventory of about 8,400 each.
+- The top has not been taken through its tree, routing or sign-off since the
+  solver was reworked. Its placement misses by 0.70 ns on a path through the
+  bank arbitration that must be cut in the RTL, and its clock plan (gates
+  split by register group, trunk on Metal4 and Metal5) has run only on a
+  test top, where a second repair round after routing stopped on the trunk
+  nets (DRT-0206).
+- The lane's setup (-0.378 ns at the weight SRAM's write data, and the link
+  inputs, which lose 0.40 ns of their 1.0 ns budget to the derated clock
+  arrival), 28 slew violations, its skew and insertion (0.443 ns and
+  2.951 ns against 0.2 and 2.0 ns), its trunk check and its mutant score.
+- The directed run `bank_phases` (525 cycles against 516 at the ports).
+- A stricter copy of the kit's antenna deck found five gates of the earlier
+  top over a ratio of 200, which sign-off's antenna check does not see.
 
 ## Building and testing
 
@@ -95,11 +93,25 @@ KLayout and the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench and mutant checks, the lane through placement with the floorplan check, and early sign-off of both levels |
+| `make ci` | the test command: lock, design, testbench, coverage and mutant checks, the lane through placement with the floorplan check, and early sign-off of both levels |
 | `make signoff` | every level from a clean checkout, the own checks, and the sign-off command on each level |
-| `make own-checks` | the project's own checks: four-state reset, scan flush of both levels, lane clock checks, flat timing, grid current density, top floorplan (each has a `-selftest` target that must fail on a broken input) |
+| `make own-checks` | the project's own checks: four-state reset, scan flush of both levels, lane clock checks, flat timing, grid current density, top floorplan, directed top runs (each check has a `-selftest` target that must fail on a broken input) |
+| `make end-of-life` | timing at the slow corner with and without the aging derate in both modes, and hold at the fast corner, for each level and flat |
+| `make views` | the hand-off views of each level (below) |
 | `make -C model cases` | regenerates the test vectors in `tests/cases/` |
 | `tests/run_bench.sh` | the testbench in Verilator outside sign-off, also at `SOLVER_MACS` = 1 |
+| `tests/unit/run_top_directed.sh` | the directed top runs |
+
+Views, none of them committed (LEVEL is `abf_lane` or `abf_top`):
+
+| View | Path |
+|---|---|
+| GDS | `build/views/LEVEL/LEVEL.gds` |
+| LEF | `build/views/LEVEL/LEVEL.lef` |
+| Liberty | `build/views/LEVEL/LEVEL_slow.lib`, `_typ.lib`, `_fast.lib` |
+| netlist | `build/views/LEVEL/LEVEL.v` |
+| SPEF | `build/views/LEVEL/LEVEL_slow.spef`, `_typ.spef`, `_fast.spef` |
+| SDC | `build/views/LEVEL/LEVEL.func.sdc`, `LEVEL.shift.sdc` |
 
 `build/` is a link to a folder outside the checkout (for example under
 `/var/cache`); a clean run makes an empty one. The specification is in `doc/`
