@@ -147,8 +147,9 @@ Floating values of the solves
 -----------------------------
 
 The forward and back solves carry each complex element as a 16-bit mantissa
-pair with its own exponent, ``(mr + j * mi) * 2**e``. The exponents are held in
-registers (12 bits signed), and the mantissas in the bank's vector area.
+pair with its own exponent, ``(mr + j * mi) * 2**e``. The mantissas and their
+exponents (12 bits signed) are held in the engine's vector registers, an
+element pair to an entry.
 
 ``norm(v, e)`` takes a complex integer ``v`` at exponent ``e`` and returns it
 with 16-bit parts:

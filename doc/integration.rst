@@ -12,7 +12,9 @@ specification.
 Views
 -----
 
-The Makefile builds every view from a clean checkout.
+``make views`` builds every view of both levels from the final databases,
+under ``build/views/abf_lane/`` and ``build/views/abf_top/``. None is
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +26,9 @@ The Makefile builds every view from a clean checkout.
    * - LEF
      - abstract with outline, pins, supply pins and routing obstructions
    * - Liberty
-     - boundary timing of the block, one file for each sign-off corner (slow
-       at 1.08 V and 125 C, and fast)
+     - boundary timing of the block, one file for each corner (slow at 1.08 V
+       and 125 C, typical and fast), each written in a timer session of its
+       own
    * - netlist
      - Verilog of the top and of the lane, with the lanes as instances of
        ``abf_lane``
@@ -263,6 +266,23 @@ top's grid, and the chip grid joins them on TopMetal2. The block's own static
 IR drop, from these pins to any cell, stays within 3% on each rail, and the
 chip's drop up to the pins comes on top of it. The grid current density stays
 within 70% of the kit's DC electromigration limits.
+
+Limits not met
+--------------
+
+The block is not signed off. These limits are missed at the last runs, and
+``signoff/pending`` carries each with its run and commit:
+
+- The top has 81,239 cells without buffers and ties against sign-off's bar
+  of 57,000 (ceiling 38,000), at ``ce0acea``.
+- The top has not been routed since the solver was reworked. Placed on its
+  outline of 2960.64 x 2467.08 um it misses setup at slow by 0.70 ns, so its
+  clocks, insertion delay, skew, IR drop and pin timing as built are not yet
+  known.
+- The lane misses setup at slow by 0.378 ns in functional mode and 0.237 ns
+  in shift, has 28 pins over 0.8 ns of slew, and its clock reaches 2.951 ns
+  of insertion with 0.443 ns of skew against its shares of 2.0 and 0.2 ns
+  (lane fourth pass, ``fd1f71e``).
 
 Status
 ------

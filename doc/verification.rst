@@ -142,57 +142,39 @@ format of the covariance already carries.
 Solver schedule
 ~~~~~~~~~~~~~~~
 
-``solver_schedule(macs, latency)`` in ``model/abf_schedule.py`` builds every
-step of one face's solve as a dependency graph in half cycles (a dual step
-takes one half) and list-schedules it on one complex MAC, longest path first.
-The issue count is 372 cycles, as in the solver step table of the architecture
-plan (section Top). Each result is usable a fixed latency after its last
-issue: 4 cycles for a MAC result, 2 more after a normalization, 6 for the
-reciprocal square root, 5 for the reciprocal, 6 for the loading before the
-first pivot and 19 for the weight record at the end. Two orders are counted.
-In overlapped order a step issues as soon as its inputs are in, so the forward
-solve of row ``i`` runs during the Cholesky columns after ``i``. In phase
-order no step of a phase issues before the previous phase has drained.
+``model/abf_schedule.py`` runs the schedule of the specification's "Solver"
+section cycle by cycle, with the bank port, the vector read port, the finish
+path and the Newton unit as resources, and counts from the start of a solve
+to its last block-form write. It sweeps the start of the other lane's intake
+and of the other face's weight record over every cycle of the solve, and
+adds the gap of 2 cycles between two solves on one engine.
 
 .. list-table::
    :header-rows: 1
 
-   * - MACs
-     - Order
-     - One face
-     - Faces a MAC
-     - Cycles a gate
+   * - Case
+     - Cycles
      - Limit
-   * - 2
-     - overlapped
-     - 426
-     - 2
-     - 852
-     - 1024
-   * - 2
-     - phase order
-     - 479
-     - 2
-     - 958
-     - 1024
-   * - 1
-     - overlapped
-     - 426
-     - 4
-     - 1704
-     - 2048
-   * - 1
-     - phase order
-     - 479
-     - 4
-     - 1916
-     - 2048
+   * - one face alone
+     - 464
+     -
+   * - one face, worst phase of intake and record, with the gap
+     - 482
+     - 512
+   * - one gate at ``SOLVER_MACS`` = 2
+     - 964
+     - 1,024
+   * - one gate at ``SOLVER_MACS`` = 1
+     - 1,928
+     - 2,048
+   * - fallback at column 7, alone and worst
+     - 335, 367
+     -
 
-A face that falls back takes 72 cycles (76 in phase order), because only the
-norm and the scaling run. At two MACs each bank serves two faces in 1,024
-cycles, so one face may take 512. Phase order passes that limit when the MAC
-latency reaches 6 cycles (522) or the reciprocal square root takes 16 (558).
-Overlapped order stays below 460 up to a MAC latency of 8.
+The longest waits at the bank port in the worst case are 3 cycles for the
+engine and 16 for the intake and the weight record. The solver's unit
+testbench measures 461 to 467 cycles a solve on every case, and the top's
+workload run 894 core cycles a gate.
 
 Test vectors
 ------------
