@@ -79,5 +79,21 @@ cells, 63.6%) read -0.38 ns with 581 failing endpoints, worst in engine 1's
 ``final_amount``. The engine changes of ``ce0acea`` left the bank inputs as
 the worst paths.
 
-Not run: the tree, routing and sign-off of this placement; the lane's fourth
+Tree stage
+----------
+
+The tree stage was started on this placement (``make ... -o 3_place.odb
+top-cts``) to try the clock plan on the real netlist. It split the clock
+gates and then stopped in the builder's legalization::
+
+   clock gates: 305 gates, 681 copies for groups wider than 200 um
+   [INFO DPL-0034] Detailed placement failed on the following 253 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+The 253 cells are engine 0's vector registers and their select flops, with
+one of the builder's buffers: at 62.5% of the top's area the spine has no
+free site left near them for the 681 gate copies and the tree's buffers. The
+clock plan therefore waits for a smaller top.
+
+Not run: routing and sign-off of this placement; the lane's fourth
 pass views (the top read the rebuild at ``fba4a54``).
