@@ -424,6 +424,8 @@ module abf_solver #(
   );
 
   // SLOT STATE
+  logic [1:0][1:0] readout_lane_of;
+
   always_ff @(posedge clk_core or negedge shared_rst_n) begin
     if (!shared_rst_n) begin
       slot_state <= {4{SLOT_FREE}};
@@ -535,8 +537,6 @@ module abf_solver #(
   assign recip_result = newton_result;
 
   // WORKING BANKS
-  logic [1:0][1:0] readout_lane_of;
-
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     localparam int ENGINE = (ENGINES == 1) ? 0 : bank;
 

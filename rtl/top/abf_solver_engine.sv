@@ -417,6 +417,10 @@ module abf_solver_engine (
   logic [2:0]       own_target_row;
   logic             own_target_back;
 
+  logic             final_port;
+  logic [1:0]       final_beam;
+  logic [1:0]       final_pair;
+
   always_comb begin
     port_beam = solve_beam;
     port_pair = 2'(solve_element >> 1);
@@ -793,6 +797,8 @@ module abf_solver_engine (
   logic [2:0][13:0]   raw1;               // product, other and own exponent of the step in stage 1
   difference_t        stage_difference;
   difference_t        difference;
+  tag_t               tag1;
+  tag_t               tag2;
   tag_t               exponent_tag;
   tag_t               clamp_tag;
   logic signed [13:0] back_limit;
@@ -854,8 +860,6 @@ module abf_solver_engine (
 
   // MAC STAGES
   // The tag and the starting value wait beside the MAC's three stages until its term is out.
-  tag_t               tag1;
-  tag_t               tag2;
   tag_t               tag3;
   tag_t               tag4;
   tag_t               tag5;
@@ -1046,7 +1050,6 @@ module abf_solver_engine (
   logic             choose_solve;
   logic             choose_scaled;
   logic             final_wanted;
-  logic             final_port;
   logic [1:0]       solve_choice;
   logic [1:0]       scaled_choice;
   logic [1:0]       final_choice;
@@ -1430,8 +1433,6 @@ module abf_solver_engine (
   // the beam's largest exponent, and the pair is written into the slot. No finish-path write is
   // left by then, so the two writers never meet.
   logic              final_issue;          // a pair read from the port this cycle
-  logic [1:0]        final_beam;
-  logic [1:0]        final_pair;
   logic              final_read;           // the pair is on the port
   logic [1:0]        final_read_beam;
   logic [1:0]        final_read_pair;
