@@ -24,7 +24,9 @@ name their run and commit. The top's routed figures of the first pass
 not repeated here.
 
 **RTL freeze** is declared again at `ce0acea` (solver reworked, with the
-lane's rounding stage of `24848c5`). Later
+lane's rounding stage of `24848c5`). The next commit moves six declarations of the
+solver ahead of their first use, with no change of logic, because the
+four-state check's elaboration refused them. Later
 RTL changes need a reason from a report, a review or a failing test. The top's
 placement gives one: the banks' inputs are reached from the engine's read
 request through the bank arbitration in one cycle, a path longer than the
@@ -49,7 +51,7 @@ period. Die areas at the freeze: lane 1075.20 x 1073.52 um (1.154 mm2), top
 | clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.443 ns, 2.951 ns (own check); top not built | lane fourth pass, `make lane-checks` |
 | clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 0.230 ns at slow, 128.7 ps at typical | lane fourth pass |
 | static IR drop | 1.5% | lane 0.097% | lane fourth pass |
-| grid current density | 70% of the kit's DC limits | lane 21.8% (every row judged) | `make grid-current`, `8d725f0`, lane rebuild `fba4a54` |
+| grid current density | 70% of the kit's DC limits | lane 35.6% (VDD Metal1, every row judged) | `make grid-current-lane`, lane fourth pass |
 | power | | lane 19.2 mW at typical on the workload | lane fourth pass |
 | DRC, LVS | clean | lane clean | lane fourth pass |
 
