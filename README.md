@@ -24,7 +24,7 @@ name their run and commit. The top's routed figures of the first pass
 not repeated here.
 
 **RTL freeze** is declared again at `ce0acea` (solver reworked, with the
-lane's rounding stage of `24848c5`). The next commit moves six declarations of the
+lane's rounding stage of `24848c5`). Commit `6e9040b` moves six declarations of the
 solver ahead of their first use, with no change of logic, because the
 four-state check's elaboration refused them. Later
 RTL changes need a reason from a report, a review or a failing test. The top's
