@@ -530,11 +530,11 @@ scan shift simulation and the sign-off runs rather than by this testbench.
      - The stall reaches ``snap_tready``. After release every record comes
        out once and matches, and the block never stops moving. In the tries,
        each lane's covariance record waits in its ``tx_`` behind a moment
-       record. The fallback solve of face 0 stops bank A's intake for 32
-       cycles, and on the current RTL the tries at 105 and 106 cycles hold
-       face 2's covariance record at its last beat for 32 cycles while the
-       next gate's diagonal waits for the buffer. Every record matches. Also
-       run at ``SOLVER_MACS`` = 1 by ``tests/run_bench.sh``
+       record, and face 2's covariance record meets the bank traffic of face
+       0's fallback solve. Since the solver's rework no try holds face 2's
+       last beat long enough to expose an early release of the buffer (see
+       Known weaknesses). Every record matches. Also run at ``SOLVER_MACS`` = 1
+       by ``tests/run_bench.sh``
      - DR-1, R2-1, covariance buffer held until its last beat is sent
    * - ``fullscale``
      - Cases ``fullscale_delta0`` and then ``fullscale_deltamax``, with
@@ -586,17 +586,18 @@ scan shift simulation and the sign-off runs rather than by this testbench.
        ``snap_tlast`` at even gates, more than the lane's even slots, then two
        good even-gate records of face 0. Then sixteen 6-beat even-gate
        records of face 0, each after 0 to 15 idle cycles, so that a header
-       spends a credit in the cycle in which an abort returns one. Then twelve
-       good even-gate records of face 0, each followed by a 6-beat even-gate
-       record after 1,104 to 1,115 idle ``clk_fabric`` cycles, so that the
-       abort frees an even slot in the cycle in which the beam unit frees
-       another (the eighth try does so on the current RTL). Last, face 0 is
-       held and nine good records of gates 0x2C0 to 0x2C8 are sent
+       spends a credit in the cycle in which an abort returns one. Then 24
+       good even-gate records of face 0. Each is followed by 2-beat
+       even-gate records, ``snap_tlast`` on beat 2 and 0 to 2 idle
+       ``clk_fabric`` cycles apart, until its moment record is out, so that
+       an abort frees an even slot in the cycle in which the beam unit frees
+       another. Last, face 0 is held and nine good records of gates 0x2C0 to
+       0x2C8 are sent
      - Only good records come out, ``ABORTS`` reads 15 and ``RECORDS`` 22,
-       then ``ABORTS`` 31 and 43. The held face takes its first eight records
-       at once, four of each parity, so no credit was lost, not even when two
-       slots of one parity were freed in one cycle, and the ninth waits in the
-       top until ``HOLD`` is cleared
+       then 31, and then the number of short records sent. The held face
+       takes its first eight records at once, four of each parity, so no
+       credit was lost, not even when two slots of one parity were freed in
+       one cycle, and the ninth waits in the top until ``HOLD`` is cleared
      - DR-5, R2-1
    * - ``reset_core``
      - 48 records. At a random point after the second record a ``DELTA``
@@ -1179,25 +1180,26 @@ Known weaknesses
 Mutants
 ~~~~~~~
 
-We ran the sign-off command's mutant check at both levels on the RTL of
-commit ``82de2a8``, with the testbench described on this page, whose stall
-run gained its second part after that commit. The lane was also run on the
-RTL of commit ``21fc508`` with the testbench before that change. The lane's
-RTL is the same in both commits, and both lane runs drew the same mutants,
-because the draw follows the RTL text.
+The lane's RTL has not changed since the lane fourth pass (``fd1f71e``), so
+its mutant draw is the one of that pass. We ran the sign-off command's mutant
+check on it with the testbench of that pass and with the testbench on this
+page, whose framing run was changed since. Both runs and the monitor builds
+below used commit ``f356da4`` with changes to the solver RTL in progress, and
+so did the top's run with this testbench. Its draw differs from the one at
+``82de2a8``, because the solver's RTL text has changed.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Draw
-     - ``21fc508``, earlier testbench
-     - ``82de2a8``, this testbench
+     - Earlier testbench
+     - This testbench
      - Bar
    * - ``abf_lane`` (judged as ``dut.u_lane0`` to ``dut.u_lane3``)
      - all modules
+     - 24 of 30
      - 25 of 30
-     - 26 of 30
      - 26 of 30
    * - ``abf_lane``
      - control logic
@@ -1206,38 +1208,50 @@ because the draw follows the RTL text.
      - 14 of 20
    * - ``abf_top``
      - all modules
-     - not run
-     - 27 of 30
+     - 27 of 30 (``82de2a8``)
+     - 26 of 30
      - 26 of 30
    * - ``abf_top``
      - control logic
-     - not run
+     - 19 of 20 (``82de2a8``)
      - 19 of 20
      - 14 of 20
 
-In both lane runs sign-off set aside seven drawn mutants by its rule on RAM
-pins and scan mode and drew others in their place, and it counted one more
-as set aside. At the top it proved three drawn mutants equivalent.
+Sign-off set aside seven drawn lane mutants by its rule on RAM pins and scan
+mode and drew others in their place, and it counted one more as set aside.
+It proved one lane mutant of the control draw equivalent.
 
-The second part of the stall run catches the lane mutant that inverts
-``beat_fire`` in ``cov_release``. That mutant releases the covariance buffer
-while the last beat of the record is held back, instead of when it is sent.
-The buffer's diagonal entry (7,7), which travels in the last beat, is
-overwritten 11 cycles after the release once the next gate has finished its
-diagonal, so the beat must be held longer than that. The solver's intake
-takes a beat every second cycle, and only the 32 consecutive weight writes of
-a fallback solve stop it for longer. A bank starts such a solve right after
-a weight record, and that weight record lets the other lane of the bank send
-its covariance record at once, about 70 cycles ahead of the writes. The stall
-run therefore keeps each lane's covariance record waiting behind a moment
-record in its ``tx_`` while the output FIFO is full, and lets the records of
-faces 0 and 2 go at chosen cycles. A monitor bound into the lane, in a build
-outside sign-off, showed that the tries at 105 and 106 cycles hold face 2's
-last beat for 32 cycles with the next gate's diagonal done, and no other try
-holds it for more than one cycle. With the mutant, gates 0x3012 and 0x3013 of
-face 2 leave with wrong records, the first with a false fallback flag.
+The framing run now catches the lane mutant that holds bit 0 of the
+even-gate credit count at zero in the credit sum of ``u_rx``. That mutant
+loses the second credit when an abort and a finished gate free two even slots
+in one cycle. Its earlier tries placed one short record at a fixed delay
+after a good record, tuned to the solver before its rework, and a monitor
+bound into the lane, in a build outside sign-off, showed that no run freed two
+slots of one parity in one cycle in any lane. Each try now follows its good
+record with 2-beat records at uneven spacing until the good record's moment
+record is out, so the tries no longer depend on the solver's latency. In the
+same monitor build 10 of the 24 tries freed two even slots of lane 0 in one
+cycle. With the mutant, the held face at the end of the run took only six of
+its eight records.
 
-The survivors of the runs at ``82de2a8``:
+The lane mutant that inverts ``beat_fire`` in ``cov_release`` still
+survives. It releases the covariance buffer in the first cycle in which the
+last beat of a record waits, instead of when the beat is sent. The buffer's
+diagonal entry (7,7), which travels in the last beat, is overwritten 11
+cycles after the release when the next gate has finished its diagonal, so
+the beat must wait 12 cycles or more for ``mom_`` to show a wrong record. A
+last beat sent without waiting would leave the buffer claimed and send the
+record twice, but the solver's intake takes a data beat at most every third
+cycle, so every last beat waits. In the monitor build the last beat waited
+at most 9 cycles, over all 12 runs and all four lanes, with the stall run's
+tries widened to 120 delays from 0 to 595 cycles, and with faces 0 and 2
+alone sent back to back. The intake can wait 16 cycles for each of its two
+bank writes during a solve, but no test placed that wait under a last beat. The stall run's
+tries held face 2's last beat for 32 cycles behind the fallback writes of the
+solver before its rework, and no longer reach the hazard.
+
+The survivors of the lane run with this testbench, and of the top run at
+``82de2a8``:
 
 .. list-table::
    :header-rows: 1
@@ -1247,16 +1261,22 @@ The survivors of the runs at ``82de2a8``:
      - Reason
    * - lane
      - ``u_moment.partial_cross_a`` never reset
-     - Equivalent. The register is loaded whenever ``factor_tag[5]`` is set, and
-       it is read only one cycle later, when ``partial_tag[5]`` (the same tag
-       delayed) is set. Both tags are reset, so no value from before a reset is
-       ever read.
+     - Equivalent. A stale value would reach ``P0`` or ``R1`` in words 2 to 7
+       on ``mom_``, but the register is loaded whenever ``factor_tag[5]`` is
+       set, and it is read only one cycle later, when ``partial_tag[5]`` (the
+       same tag delayed) is set. Both tags are reset, so no value from before a
+       reset is ever read.
    * - lane
      - ``u_beam.read_tag`` never reset
-     - Equivalent under the reset rules. During a reset ``issue`` is low, so
-       two clock edges clear both stages, and every reset lasts at least
-       four ``clk_fabric`` cycles, more than five core cycles, with the clocks
-       running.
+     - Equivalent under the reset rules. Sign-off keeps the first stage out of
+       reset, and a valid tag left there would add a beam sample and show on
+       ``mom_`` as a wrong or extra record. The stage is clocked during the
+       reset, and ``issue`` is low from the reset's assertion, so the first
+       edge clears it. The top's synchronizer and reset stage hold the lane's
+       reset low for at least two ``clk_core`` edges after any pulse on
+       ``rst_core_n``, and in scan mode, where the pin reaches the lane
+       directly, the reset's minimum of four ``clk_fabric`` cycles covers more
+       than five edges.
    * - lane
      - ``enable`` of the moment unit's clock gate stuck at 1
      - Equivalent, power only. Every register behind the gate has its own
@@ -1269,15 +1289,23 @@ The survivors of the runs at ``82de2a8``:
        abort only for a record whose header it has sent and whose last data
        beat it has not, so the lane's record is open whenever an abort
        arrives.
+   * - lane
+     - ``beat_fire`` inverted in ``cov_release``
+     - Not reached. A last beat that waits 12 cycles or more with the next
+       gate's diagonal done gives a wrong record of its own gate on ``mom_``,
+       but no test makes it wait that long (see above).
    * - lane, and lane 2 at the top
      - bit 15 of the gate in the covariance header stuck at 1 (bit 10 of lane
        2 at the top)
-     - No port of the top shows it. The solver echoes the gate only in the
-       weight record's status beat, and the lane reads the exponents and the
-       fallback flag there, not the gate. The lane's ``tx_`` port shows it,
-       but sign-off does not let the testbench reach inside the design (its
-       design check fails on a reference to ``dut.u_lane0.tx_data``), so only
-       a testbench that has the lane as its design can catch it. The lane's
+     - No port of the top shows it. The bit is the top bit of the gate number.
+       The moment record takes its gate from the snapshot header kept in the
+       lane's store, and no register holds a gate. The solver echoes the
+       covariance header's gate only in the weight record's status beat, and
+       the lane reads the exponents and the fallback flag there, not the gate.
+       The lane's ``tx_`` port shows it, but sign-off does not let the
+       testbench reach inside the design (its design check fails on a
+       reference to ``dut.u_lane0.tx_data``), so only a testbench that has the
+       lane as its design can catch it. The lane's
        unit testbench misses it too, because all its gate numbers, from
        0xEFC2 on, have bit 15 set.
    * - top
@@ -1302,8 +1330,19 @@ The survivors of the runs at ``82de2a8``:
        written. With both engines asking for the unit in the same cycle (run
        ``outoforder``) the queue still stops at seven.
 
-Both levels now reach their bars with the top's testbench alone. Apart from
-the equivalent mutants, only the gate bits of the covariance header survive.
+The lane stays one mutant short of its bar with the draw of the fourth pass.
+Apart from the mutants that no port of the top can show, only the covariance
+release survives there.
+
+At the top, the run with this testbench proved two drawn mutants equivalent
+and set one aside. Its survivors are bit 10 of lane 2's covariance header
+gate and the test enable of lane 0's covariance clock gate, both in the
+table above, and three in the solver that is being changed, which we have not
+analyzed: ``status_sent`` of bank 1's readout never reset, ``value`` of engine
+1's ``u_factor_im`` operand never reset, and ``factor_finished`` of engine 1
+held low after ``choose_factor`` (control draw). Only the framing run's
+stimulus differs from the earlier testbench, and none of the five fails that
+run with the earlier testbench either, so the change costs the top no mutant.
 
 Same-cycle outcomes
 ~~~~~~~~~~~~~~~~~~~

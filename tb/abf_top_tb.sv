@@ -87,15 +87,14 @@ module abf_top_tb;
   localparam int CASE_WORDS = 'h6000;
   localparam int MAX_ENTRIES = 1024;
 
-  // Framing run, two even slots freed in one cycle. The short record waits about as long as a
-  // good record takes to leave the beam unit, and one more clk_fabric cycle on each try.
-  localparam int COLLISION_TRIALS = 12;
-  localparam int COLLISION_GAP = 1104;                     // clk_fabric cycles
+  // Framing run, two even slots freed in one cycle. Two-beat records follow each good record, 0 to
+  // COLLISION_SPREAD idle clk_fabric cycles apart, until its moment record is out.
+  localparam int COLLISION_TRIALS = 24;
+  localparam int COLLISION_SPREAD = 2;
 
   // Stall run, covariance record held at its last beat. Try n lets a record of face 0 into the
-  // full output FIFO and one of face 2 HELD_DELAY + n core cycles later. The fallback solve of
-  // face 0 then stops bank A's intake for 32 cycles, which on the current RTL catches face 2's
-  // covariance record at its last beat on the tries at 105 and 106 cycles.
+  // full output FIFO and one of face 2 HELD_DELAY + n core cycles later, so that face 2's
+  // covariance record meets the bank traffic of face 0's fallback solve.
   localparam int HELD_TRIES = 32;
   localparam int HELD_DELAY = 90;
   localparam int HELD_SPACING = 800;                       // core cycles between tries
@@ -1342,9 +1341,10 @@ module abf_top_tb;
     end
     finish_traffic("framing, aborts at every spacing");
 
-    // Good even-gate records of face 0, each followed by a short even-gate record one fabric
-    // cycle later than the time before, so that an abort frees an even slot in the cycle in
-    // which the beam unit frees another, and the lane owes two credits at once
+    // Good even-gate records of face 0, each followed by two-beat even-gate records until its
+    // moment record is out, so that an abort frees an even slot in the cycle in which the beam
+    // unit frees another, and the lane owes two credits at once. The uneven spacing keeps the
+    // aborts from falling into a fixed pattern against the core clock.
     for (int k = loop_start; k < COLLISION_TRIALS; k++) begin
       entry = new_entry(0, int'(16'h0300 + 16'(2 * k) - case_memory[EXPECT_BASE][15:0]), 1'b0);
       for (int n = loop_start; n < 64; n++) begin
@@ -1353,14 +1353,20 @@ module abf_top_tb;
         beat.gap = 16'd0;
         beat_queue.push_back(beat);
       end
-      for (int n = loop_start; n < 6; n++) begin
-        beat = case_beat(n, 0, -1);
-        beat.user = 16'h0380 + 16'(2 * k);
-        beat.last = (n == 5);
-        beat.gap = (n == 0) ? 16'(COLLISION_GAP + k) : 16'd0;
-        beat_queue.push_back(beat);
+      start = core_cycle;
+      while (!entry_received[entry] && core_cycle - start < 20000) begin
+        if (beat_queue.size() == 0) begin
+          for (int n = loop_start; n < 2; n++) begin
+            beat = case_beat(n, 0, -1);
+            beat.user = 16'h0380 + 16'(2 * k);
+            beat.last = (n == 1);
+            beat.gap = (n == 0) ? 16'(random_range(0, COLLISION_SPREAD)) : 16'd0;
+            beat_queue.push_back(beat);
+          end
+          aborts_expected++;
+        end
+        tick_fabric();
       end
-      aborts_expected++;
     end
     finish_traffic("framing, an abort and a finished gate freeing even slots together");
 
