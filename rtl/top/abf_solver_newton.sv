@@ -101,15 +101,23 @@ module abf_solver_newton #(
   // Square root: m = D << (28 - 2q) in [2**28, 2**30), t = (m >> 14) * ((y0 * y0) >> 14),
   // u = 3 * 2**30 - t, y1 = (y0 * u) >> 31. Reciprocal: t = n * r0, u = 2**30 - t, r1 = (r0 * u) >> 29.
   // The kind of each stage is read from the valid pipeline, recip_pipe[n] being n + 1 cycles late.
-  logic [29:0]      mantissa;
-  logic [14:0]      seed;
-  logic [15:0]      first_a;
-  logic [16:0]      first_b;
-  logic [32:0]      first_product;
-  logic [1:0][14:0] seed_delay;
-  logic [31:0]      correction;
-  logic [14:0]      seed_hold;
-  logic [46:0]      refined;
+  // The step multiplies the seed by d = u - 2**31 and adds the seed back after the shift, which is
+  // exact. For the reciprocal d = 4 * (u - 2**29), so that both kinds shift by 31. Over every
+  // mantissa d lies within 25 bits signed (-16,451,580 to 16,711,680), so the second multiplier
+  // is 15 by 25 bits, and the result never reaches the clamp.
+  logic [29:0]        mantissa;
+  logic [14:0]        seed;
+  logic [15:0]        first_a;
+  logic [16:0]        first_b;
+  logic [32:0]        first_product;
+  logic [1:0][14:0]   seed_delay;
+  logic [24:0]        correction;
+  logic [14:0]        seed_hold;
+  logic [1:0][14:0]   seed_late;
+  logic signed [39:0] refined;
+  logic signed [16:0] stepped;
+
+  assign stepped = 17'(seed_late[1]) + 17'(refined >>> 31);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,6 +128,7 @@ module abf_solver_newton #(
       seed_delay <= '0;
       correction <= '0;
       seed_hold  <= '0;
+      seed_late  <= '0;
       result     <= '0;
     end else begin
       mantissa <= request_recip ? 30'(value[14:0]) : value << (5'd28 - {half_width, 1'b0});
@@ -137,17 +146,14 @@ module abf_solver_newton #(
       seed_delay <= {seed_delay[0], seed};
 
       if (recip_pipe[3]) begin
-        correction <= 32'((33'd1 << 30) - first_product);
+        correction <= 25'(((33'd1 << 29) - first_product) << 2);
       end else begin
-        correction <= 32'((33'd3 << 30) - first_product);
+        correction <= 25'((33'd1 << 30) - first_product);
       end
       seed_hold <= seed_delay[1];
+      seed_late <= {seed_late[0], seed_hold};
 
-      if (recip_pipe[6]) begin
-        result <= (refined[46:29] > 18'd32767) ? 15'd32767 : refined[43:29];
-      end else begin
-        result <= (refined[46:31] > 16'd32767) ? 15'd32767 : refined[45:31];
-      end
+      result <= (stepped > 17'sd32767) ? 15'd32767 : stepped[14:0];
     end
   end
 
@@ -166,9 +172,9 @@ module abf_solver_newton #(
 
   abf_solver_multiplier #(
     .A_WIDTH (15),
-    .B_WIDTH (32),
+    .B_WIDTH (25),
     .A_SIGNED(1'b0),
-    .B_SIGNED(1'b0)
+    .B_SIGNED(1'b1)
   ) u_refine (
     .clk    (gated_clk),
     .rst_n  (rst_n),
