@@ -86,8 +86,8 @@ Cycle budget
      - 512
    * - solver, one MAC
      - schedule below, two faces on each MAC
-     - 328 MAC steps plus bubbles, at most 482
-     - 60 for the pair
+     - 328 MAC steps plus bubbles, at most 497
+     - 30 for the pair
    * - beam
      - 4 beams x 8 channels x 16 pulses
      - 512
@@ -188,8 +188,11 @@ that scale a complex value by a real factor) and one finish path. The finish
 path takes one result a cycle, from the accumulator or from the scaler, and
 does every rounding, normalization and exponent step of the arithmetic
 page. Only the block form of the weight record has four small shifters of
-its own, because it writes a whole pair at once. A result that leaves it is written to its home, which is
-the slot in the bank or the engine's vector registers.
+its own, because it writes a whole pair at once. A factor entry or a column
+sum that leaves it is written into the slot in the same cycle. A result for
+the engine's vector registers waits one cycle in a home register and is
+written from there, because the rounding and the decoded write of the 1,024
+vector flops do not fit into one cycle together.
 
 Bank layout
 ~~~~~~~~~~~
@@ -255,12 +258,12 @@ Where each value lives
 The vector registers hold 16 element pairs (elements 2k and 2k+1 of one
 beam, 64 bits) and an exponent of 12 bits for each element. They have one
 read port, which gives one pair with both exponents a cycle, and one write
-port from the finish path. The steering vectors are copied from the
-steering memory straight into them at the start of a solve, one pair a word.
-The copy goes pair-major, so that every beam's first pair arrives in the
-first four words. The steering words and the finish path's results share
-the write data of each half of a pair, so the copy does not read a word that
-would arrive in the same cycle as a result for the vectors.
+port from the home register behind the finish path. The steering vectors
+are copied from the steering memory straight into them at the start of a
+solve, one pair a word. The copy goes pair-major, so that every beam's first
+pair arrives in the first four words. The steering words and the results
+share the write data of each half of a pair, so the copy does not read a
+word that would arrive in the same cycle as a result for the vectors.
 
 Schedule of one face
 ~~~~~~~~~~~~~~~~~~~~
@@ -349,10 +352,14 @@ own-term register and the block form.
      - Cycles
    * - bank read to its word in the engine
      - 3
-   * - last MAC step to the result at home
+   * - last MAC step to ``c1`` in the slot
      - 9
-   * - scaling to the result at home
+   * - last MAC step to a sum in the vector registers
+     - 10
+   * - scaling to a factor entry in the slot
      - 5
+   * - scaling to ``y``, ``z`` or ``w`` in the vector registers
+     - 6
    * - last pivot step to ``rho``, Newton unit included
      - 17
    * - last norm step to the reciprocal
@@ -403,7 +410,7 @@ Bank accesses for one face:
      - 16 reads
      - any time
 
-The engine therefore makes 184 accesses of its own in about 460 cycles, and
+The engine therefore makes 184 accesses of its own in about 480 cycles, and
 the other lane and the other face add 52.
 
 Bank arbitration
@@ -419,6 +426,16 @@ already issued and a run of column sums from the MAC (6 at most, in column
 0) still come ahead of it. The
 engine's reads are prefetches (row loads, the column stream and ``c1``), so
 a refused read delays no decision that is already made.
+
+The engine's read request is combinational and comes late in the cycle, so
+the port's inputs are built to let it in at the last level only:
+
+- the turn among the other requesters is taken from their requests and
+  waits, which are registered, before the engine's grant is known,
+- the write data and the mask come from the engine's write or from the
+  intake, since they are ignored on a read,
+- the engine's grant only chooses the address and sets the enable and the
+  write strobe.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +453,7 @@ a refused read delays no decision that is already made.
      - 17 cycles
      - 16 + 10 + 2 = 28 cycles
    * - weight record
-     - 16 cycles
+     - 17 cycles
      - 17 cycles
      - 16 + 10 + 2 = 28 cycles
 
@@ -469,46 +486,46 @@ pivot the sweep takes every second and every eighth cycle.
      - Worst case
    * - normal solve
      - 328
-     - 464
-     - 480 (intake from cycle 80, weight record from cycle 84)
+     - 484
+     - 495 (intake from cycle 0, weight record from cycle 52)
    * - failed pivot at column 7
      -
-     - 335
-     - 367
+     - 348
+     - 376
 
 Two cycles pass from the last block-form write to the engine's next start
 (the selection of the next slot and its start pulse), so a face takes at
-most 482 cycles of its engine, against 512. At ``SOLVER_MACS`` = 2 an engine
-serves two faces a gate, 964 cycles against 1,024. At 1 it serves four,
-1,928 cycles against 2,048, so the block runs at half the gate rate and the
+most 497 cycles of its engine, against 512. At ``SOLVER_MACS`` = 2 an engine
+serves two faces a gate, 994 cycles against 1,024. At 1 it serves four,
+1,988 cycles against 2,048, so the block runs at half the gate rate and the
 stores fill until the credits hold the input back.
 
-The solver's unit testbench (``tests/unit/abf_solver_tb.sv``) measures 461
-cycles from the start of a normal solve to its last block-form write when
-the face is alone, and at most 467 with all four lanes busy, on every case at
-``SOLVER_MACS`` = 2. The failed-pivot cases take 147 to 293. The top
-testbench's sustained workload measures a ``cycles_per_gate`` of 894.
+The solver's unit testbench (``tests/unit/abf_solver_tb.sv``) measures 495
+cycles from the last covariance beat to the status beat on every normal case,
+at ``SOLVER_MACS`` = 2 and 1, and 175 to 316 cycles on the failed-pivot
+cases. The top testbench's sustained workload measures a
+``cycles_per_gate`` of 912.
 
-The 136 cycles without a MAC step in the normal case are the column
-recurrence of the first columns, where about 26 cycles pass from one pivot
-to the next and little other work is ready, and the back rows 7 to 4, where
-each row waits about 18 cycles for the row before it.
+The 156 cycles without a MAC step in the normal case are the column
+recurrence of the first columns, where little other work is ready between
+one pivot and the next, and the back rows 7 to 4, where each row waits for
+the weights of the row before it to reach the vector registers.
 
 Latency
 ~~~~~~~
 
 From the last covariance beat that the solver takes to the last beat of the
-weight record it gives, the unit testbench measures 486 to 489 cycles on
-every normal case without contention. The time splits as follows:
+weight record it gives, the unit testbench measures 495 cycles on every
+normal case without contention. The time splits as follows:
 
 - 4 cycles for the last record word's second write, the slot's selection
   and the start,
-- about 461 cycles of the solve, up to its last block-form write,
+- about 469 cycles of the solve, up to its last block-form write,
 - about 22 cycles for the record's 16 reads and its status beat, at one
   read a cycle behind the bank latency of 2.
 
 The top's directed latency run (``tests/unit/run_top_directed.sh latency``)
-measures 501 cycles from the last covariance beat on ``tx_`` to the last
+measures 510 cycles from the last covariance beat on ``tx_`` to the last
 weight word on ``rx_``, against the statement of work's 512 from a gate's
 last covariance entry to its last weight written back. The lane's own
 capture and weight write come on top of that figure.
@@ -522,16 +539,18 @@ schedule adds:
    * - Variant
      - Cycles alone
    * - as specified
-     - 464
+     - 484
    * - one row register instead of two
-     - 539
+     - 546
    * - no pivot entry register
-     - 474
+     - 484
    * - no own-term register (an extra step for the own term)
-     - 478
+     - 496
 
-A column queue in registers instead of ``c1`` in place gives 475, and a
-third row register 476, so neither is built.
+A column queue in registers instead of ``c1`` in place gives 487, and a
+third row register 487, so neither is built. Since the vector registers are
+written one cycle after the finish path, the pivot entry register no longer
+shortens the solve alone. Its effect on the worst case has not been counted.
 
 Engine flops
 ~~~~~~~~~~~~
@@ -577,6 +596,10 @@ the ones that the schedule needs.
    * - align, accumulator and finish path
      - about 330
      - one result a cycle
+   * - home register of the vectors
+     - 57
+     - the result, its exponent, beam, row and kind, between the finish path
+       and the vector write
    * - scaler input and tags
      - about 120
      - input, factor and three tag stages
@@ -587,7 +610,7 @@ the ones that the schedule needs.
      - about 80
      - one pair between the port and the bank
    * - engine, without MAC and multipliers
-     - 4,070
+     - 4,127
      - synthesis (``synth_stat.txt``), the sizes below
 
 The MAC adds 438 flops and the scaler's two multipliers 248. The beam slots,
@@ -969,8 +992,11 @@ synthesized with the same script and settings before it was committed
 (solver revision synthesis). The rework is the same solver after the engine's
 read ports and exponent arithmetic were rewritten on top of ``2b8a5dd``,
 synthesized again with the same script and settings on one thread (engine
-rework synthesis). The lane is the lane rebuild at ``fba4a54``. Cells include
-buffers and ties.
+rework synthesis). The arithmetic column is the working tree after
+``ce0acea`` with the MAC, the multipliers and the Newton unit rewritten as
+below, synthesized with the same script and settings on one thread
+(arithmetic synthesis). Its flops are those of that synthesis. The lane is
+the lane rebuild at ``fba4a54``. Cells include buffers and ties.
 
 .. list-table::
    :header-rows: 1
@@ -979,47 +1005,55 @@ buffers and ties.
      - First pass, cells
      - Revision, cells
      - Rework, cells
-     - Rework, flops
+     - Arithmetic, cells
+     - Arithmetic, flops
      - Share
    * - engines, two, without MAC and scaler
      - 79,117
      - 48,432
      - 43,453
+     - 43,505
      - 8,304
      - 
    * - complex MACs, two
      - 21,017
      - 14,436
      - 14,432
-     - 876
+     - 12,534
+     - 794
      - 
    * - scalers, two (four 16-bit multipliers)
      - 8,040
      - 6,244
      - 6,256
-     - 560
+     - 5,864
+     - 612
      - 
    * - one engine with its MAC and scaler
      - 54,116
      - 34,638
      - 31,934
-     - 4,870
+     - 30,840
+     - 4,855
      - about 13,000
    * - Newton unit
      - 6,760
      - 6,052
      - 6,053
-     - 440
+     - 5,196
+     - 449
      - 
    * - loading multiplier
      - 2,071
      - 1,752
      - 1,752
-     - 98
+     - 1,660
+     - 101
      - 
    * - weight records, two
      - 3,897
      - 1,758
+     - 1,761
      - 1,761
      - 668
      - 
@@ -1027,19 +1061,22 @@ buffers and ties.
      - 3,637
      - 4,982
      - 5,029
+     - 4,997
      - 917
      - 
    * - rest of the top (input, demultiplexer, links, output, registers)
      - 9,305
      - 9,307
      - 9,307
+     - 9,309
      - 3,587
      - 
    * - top
      - 133,844
      - 92,963
      - 88,043
-     - 15,450
+     - 84,826
+     - 15,432
      - 38,000, never above 57,000
 
 .. list-table::
@@ -1100,21 +1137,35 @@ so they count against the bar.
   2,500 cells, and the cycle counts of the unit testbench and the directed
   top runs are unchanged.
 - **Share.** The share of about 13,000 cells for one engine with its MAC and
-  scaler leaves about 2,650 for the body once the MAC (7,217) and the scaler
-  (3,128) are counted, which is less than the body's 4,150 flops alone.
-  Even at the body's inventory of about 8,400 cells the top would come to
-  about 61,400, so two engines cannot meet the bar by the engine body alone.
-- **MAC.** Radix-4 Booth rows without sign extension, four products reduced
-  in carry-save form, and two 34-bit adders, 7,217 cells with 438 flops.
-  The first pass sign-extended every row to 34 bits (10,510 cells).
-- **Multipliers.** Every 16-bit multiplier of the solver (scalers, Newton
-  unit, loading) uses the same Booth rows. A scaler's multiplier takes its
-  value straight from the vector port, so it registers after two compressor
-  levels (1,543 cells, 124 flops for 16 by 16 bits), and the others after the
-  whole compression.
+  scaler leaves about 3,800 for the body once the MAC (6,267) and the scaler
+  (2,932 with its factor registers) are counted, which is still less than
+  the body's 4,150 flops alone. Even at the body's inventory of about 8,400
+  cells the top would come to about 58,400, so the engine bodies hold the top
+  over the bar, and the arithmetic units cannot bring it under by
+  themselves.
+- **MAC.** Radix-4 Booth rows without sign extension. The rows of the two
+  products of a pair go into one Dadda tree by bit column, whose first five
+  levels of full and half adders leave at most three bits a column at the
+  first register. The second stage adds both pairs, or the imaginary pair
+  alone, in at most three more levels, and the third holds the two 34-bit
+  adders. It has 6,267 cells with 397 flops. The first pass sign-extended
+  every row to 34 bits (10,510 cells), and the rework reduced whole rows,
+  with a half adder wherever the rows of a group did not overlap (7,217
+  cells, 438 flops).
+- **Multipliers.** The scalers, the Newton unit and the loading use one
+  multiplier module with the same Booth rows and the same kind of tree. A
+  scaler's multiplier takes its value straight from the vector port, so it
+  registers after two levels, at most four bits a column (1,448 cells with
+  137 flops for 16 by 16 bits), and the others after the whole tree.
   The loading multiplier is used once a solve and could share the Newton
   unit's first multiplier, whose widths fit the trace and ``DELTA``, to save
   about 1,600.
+- **Newton unit.** The step multiplies the seed by ``u - 2**31`` (for the
+  reciprocal by ``4 * (u - 2**29)``) and adds the seed back after the shift,
+  which gives the same bits. Over every mantissa of the arithmetic page that
+  factor fits 25 bits signed, so the step's multiplier is 15 by 25 bits
+  rather than 15 by 32. The unit has 5,196 cells with 449 flops, and its
+  latency is still 8 cycles.
 
 Placement
 ~~~~~~~~~

@@ -9,15 +9,17 @@ NEVER = 10 ** 9
 # Latencies in core cycles, from the decision of an operation to the first decision that can use its result.
 LATENCY = {
     "bank": 3,            # read granted, wrapper register, engine register
-    "sum": 9,             # last MAC step to its result at home
+    "sum": 9,             # last MAC step to its result in the bank
+    "sum_vector": 10,     # last MAC step to its result in the vector registers
     "sum_finish": 7,      # last MAC step to the finish stage
-    "scale": 5,           # scaler issue to its result at home
+    "scale": 5,           # scaler issue to its result in the bank
+    "scale_vector": 6,    # scaler issue to its result in the vector registers
     "scale_finish": 3,    # scaler issue to the finish stage
     "pivot": 17,          # last pivot step to rho, through the Newton unit
     "norm": 18,           # last norm step to the reciprocal
     "load": 3,            # trace times delta
     "steering": 3,        # steering read to its pair in the vector registers
-    "drain": 10,          # failed pivot to an empty pipeline
+    "drain": 11,          # failed pivot to an empty pipeline
 }
 
 STREAM_DEPTH = 3
@@ -353,8 +355,8 @@ class Face:
             self.scalings.remove(entry)
             self.finish_busy.add(cycle + lat["scale_finish"])
             self.stats["scaler"] += 1
-            result = cycle + lat["scale"]
             kind, key = entry["kind"], entry["key"]
+            result = cycle + lat["scale" if kind == "factor" else "scale_vector"]
             if kind != "factor":
                 self.stats["port"] += 1
             if kind == "factor":
@@ -486,6 +488,7 @@ class Face:
             if self.users[key] == 0 and key in self.register_of:
                 self.register_free[self.register_of[key]] = cycle + 2
         home = cycle + lat["sum"]
+        vector_home = cycle + lat["sum_vector"]
         kind = task["kind"]
         if kind == "pivot":
             if task["column"] == self.fallback_column:
@@ -500,11 +503,11 @@ class Face:
                 self.bank_writes[home - 1] = True
                 self.add_scaling("factor", (task["row"], task["column"]), None, ("rho", task["column"]))
         elif kind == "forward":
-            self.add_scaling("forward", (task["beam"], task["row"]), home, ("rho", task["row"]))
+            self.add_scaling("forward", (task["beam"], task["row"]), vector_home, ("rho", task["row"]))
         elif kind == "back":
-            self.add_scaling("back", (task["beam"], task["row"]), home, ("rho", task["row"]))
+            self.add_scaling("back", (task["beam"], task["row"]), vector_home, ("rho", task["row"]))
         elif kind == "plain":
-            self.y[(task["beam"], task["row"])] = home
+            self.y[(task["beam"], task["row"])] = vector_home
         else:
             b = task["beam"]
             self.recip[b] = cycle + lat["norm"] + self.newton_wait

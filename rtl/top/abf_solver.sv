@@ -597,6 +597,10 @@ module abf_solver #(
     assign engine_write  = engine_here && engine_write_request[ENGINE];
     assign engine_read   = engine_here && engine_read_request[ENGINE];
 
+    // The other requesters' turn is taken from registers alone, so that the engine's read request
+    // only meets the last level of the port's selects.
+    logic [2:0] other_pick;
+
     always_comb begin
       logic found;
       overdue = 1'b0;
@@ -605,17 +609,16 @@ module abf_solver #(
           overdue = 1'b1;
         end
       end
-      engine_grant = !engine_write && engine_read && !overdue;
-      other_grant  = '0;
-      found        = 1'b0;
-      if (!engine_write && !engine_grant) begin
-        for (int offset = 0; offset < 3; offset++) begin
-          if (!found && other_request[(int'(turn) + offset) % 3]) begin
-            found                                = 1'b1;
-            other_grant[(int'(turn) + offset) % 3] = 1'b1;
-          end
+      other_pick = '0;
+      found      = 1'b0;
+      for (int offset = 0; offset < 3; offset++) begin
+        if (!found && other_request[(int'(turn) + offset) % 3]) begin
+          found                                 = 1'b1;
+          other_pick[(int'(turn) + offset) % 3] = 1'b1;
         end
       end
+      engine_grant = !engine_write && engine_read && !overdue;
+      other_grant  = (engine_write || engine_grant) ? 3'b000 : other_pick;
     end
 
     always_ff @(posedge clk_core or negedge bank_rst_n) begin
@@ -636,33 +639,32 @@ module abf_solver #(
       end
     end
 
+    // PORT SELECTS
+    // Data and mask only matter for a write, so they never wait for the engine's read grant.
+    logic [5:0]  other_address;
+    logic [63:0] intake_data;
+    logic [63:0] intake_mask;
+    logic        intake_pick;
+
     always_comb begin
       logic [5:0] place;
       logic       high_lane;
-      sram_enable  = 1'b1;
-      sram_write   = 1'b1;
-      sram_address = engine_write_address[ENGINE];
-      sram_data    = engine_write_data[ENGINE];
-      sram_mask    = engine_write_mask[ENGINE];
-      high_lane    = other_grant[1];
-      place        = entry_place({buffer_word[bank + 2 * int'(high_lane)], buffer_second[bank + 2 * int'(high_lane)]});
-      if (engine_write) begin
-      end else if (engine_grant) begin
-        sram_write   = 1'b0;
-        sram_address = engine_read_address[ENGINE];
-      end else if (other_grant[0] || other_grant[1]) begin
-        sram_address = {high_lane, place[4:0]};
-        sram_data    = buffer_second[bank + 2 * int'(high_lane)]
-                       ? {2{buffer_data[bank + 2 * int'(high_lane)][63:32]}}
-                       : {2{buffer_data[bank + 2 * int'(high_lane)][31:0]}};
-        sram_mask    = place[5] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-      end else if (other_grant[2]) begin
-        sram_write   = 1'b0;
-        sram_address = readout_address;
-      end else begin
-        sram_enable  = 1'b0;
-        sram_write   = 1'b0;
-      end
+      high_lane     = other_pick[1];
+      intake_pick   = other_pick[0] || other_pick[1];
+      place         = entry_place({buffer_word[bank + 2 * int'(high_lane)], buffer_second[bank + 2 * int'(high_lane)]});
+      intake_data   = buffer_second[bank + 2 * int'(high_lane)]
+                      ? {2{buffer_data[bank + 2 * int'(high_lane)][63:32]}}
+                      : {2{buffer_data[bank + 2 * int'(high_lane)][31:0]}};
+      intake_mask   = place[5] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+      other_address = intake_pick ? {high_lane, place[4:0]} : readout_address;
+
+      sram_enable  = engine_write || engine_grant || (|other_request);
+      sram_write   = engine_write || (!engine_grant && intake_pick);
+      sram_data    = (intake_pick && !engine_write) ? intake_data : engine_write_data[ENGINE];
+      sram_mask    = (intake_pick && !engine_write) ? intake_mask : engine_write_mask[ENGINE];
+      sram_address = engine_write ? engine_write_address[ENGINE]
+                   : engine_grant ? engine_read_address[ENGINE]
+                   : other_address;
     end
 
     assign intake_grant[bank]      = other_grant[0];

@@ -407,12 +407,16 @@ module abf_solver_engine (
   // The pair is chosen with the decision and read in the next cycle, from registered selects.
   logic [1:0]       port_beam;
   logic [1:0]       port_pair;
+  logic [1:0]       other_beam;
+  logic [1:0]       other_pair;
   logic [63:0]      port_value;
   logic [1:0][11:0] port_exponent;
   logic             scale_port;
+  logic             scale_wanted;      // scale_port without the MAC's claim
   logic [1:0]       scale_port_beam;
   logic [1:0]       scale_port_pair;
   logic             own_port;
+  logic             own_wanted;        // own_port without the scaler's claim
   logic [1:0]       own_target_beam;
   logic [2:0]       own_target_row;
   logic             own_target_back;
@@ -421,6 +425,8 @@ module abf_solver_engine (
   logic [1:0]       final_beam;
   logic [1:0]       final_pair;
 
+  // The other users' pair is chosen as if the MAC left the port free. A pair that no user takes is
+  // never looked at, so the MAC's decision only picks between two decoded selects at the end.
   always_comb begin
     port_beam = solve_beam;
     port_pair = 2'(solve_element >> 1);
@@ -431,25 +437,29 @@ module abf_solver_engine (
     end else if (solve_list == L_BACK && solve_row == 3'd7) begin
       port_pair = 2'd3;
     end
-    if (!mac_port && scale_port) begin
-      port_beam = scale_port_beam;
-      port_pair = scale_port_pair;
-    end else if (!mac_port && own_port) begin
-      port_beam = own_target_beam;
-      port_pair = own_target_row[2:1];
-    end else if (!mac_port && final_port) begin
-      port_beam = final_beam;
-      port_pair = final_pair;
+    other_beam = final_beam;
+    other_pair = final_pair;
+    if (scale_wanted) begin
+      other_beam = scale_port_beam;
+      other_pair = scale_port_pair;
+    end else if (own_wanted) begin
+      other_beam = own_target_beam;
+      other_pair = own_target_row[2:1];
     end
   end
 
   logic [15:0] read_select;
+  logic [15:0] mac_select;
+  logic [15:0] other_select;
+
+  assign mac_select   = 16'b1 << {port_beam, port_pair};
+  assign other_select = 16'b1 << {other_beam, other_pair};
 
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       read_select <= 16'd1;
     end else begin
-      read_select <= 16'b1 << {port_beam, port_pair};
+      read_select <= mac_port ? mac_select : other_select;
     end
   end
 
@@ -1048,6 +1058,8 @@ module abf_solver_engine (
 
   logic             choose_factor;
   logic             choose_solve;
+  logic             solve_pick;                 // choose_solve before the MAC's claim on the port
+  logic             scale_pending;
   logic             choose_scaled;
   logic             final_wanted;
   logic [1:0]       solve_choice;
@@ -1059,8 +1071,12 @@ module abf_solver_engine (
   logic [15:0]      scale_factor;
 
   always_comb begin
-    logic       found;
-    logic [2:0] best_row;
+    logic            found;
+    logic [3:0]      scaled_ready;
+    logic [1:0]      pair_ready;
+    logic [1:0][1:0] pair_beam;
+    logic [1:0][3:0] pair_issued;
+    logic            upper;
     slot_free    = !last_steps[3];
     factor_ready = !factor_finished && rho_valid[factor_column]
                    && ((factor_row == factor_column + 3'd1) ? pivot_entry_valid : c1_valid);
@@ -1075,20 +1091,21 @@ module abf_solver_engine (
     end
     choose_solve = found;
 
-    // z by row from 7 down, then by beam
-    found         = 1'b0;
-    best_row      = '0;
-    scaled_choice = '0;
+    // z by row from 7 down, then by beam. The highest row is the fewest issued, and a tie goes to
+    // the lower beam, so two levels of pairs give the same choice as a scan over the beams.
     for (int beam = 0; beam < 4; beam++) begin
-      if (recip_ready[beam] && scaled_issued[beam] != 4'd8 && forward_done[beam] == 4'd8) begin
-        if (!found || (3'(4'd7 - scaled_issued[beam]) > best_row)) begin
-          found         = 1'b1;
-          best_row      = 3'(4'd7 - scaled_issued[beam]);
-          scaled_choice = 2'(beam);
-        end
-      end
+      scaled_ready[beam] = recip_ready[beam] && scaled_issued[beam] != 4'd8 && forward_done[beam] == 4'd8;
     end
-    choose_scaled = found;
+    for (int half = 0; half < 2; half++) begin
+      upper             = scaled_ready[2 * half + 1]
+                          && (!scaled_ready[2 * half] || scaled_issued[2 * half + 1] < scaled_issued[2 * half]);
+      pair_ready[half]  = scaled_ready[2 * half] || scaled_ready[2 * half + 1];
+      pair_beam[half]   = {1'(half), upper};
+      pair_issued[half] = upper ? scaled_issued[2 * half + 1] : scaled_issued[2 * half];
+    end
+    upper         = pair_ready[1] && (!pair_ready[0] || pair_issued[1] < pair_issued[0]);
+    scaled_choice = upper ? pair_beam[1] : pair_beam[0];
+    choose_scaled = pair_ready[0] || pair_ready[1];
 
     found        = 1'b0;
     final_choice = '0;
@@ -1105,6 +1122,8 @@ module abf_solver_engine (
       choose_scaled = 1'b0;
       factor_ready  = 1'b0;
     end
+    solve_pick    = choose_solve;
+    scale_pending = choose_solve || choose_scaled;
     if (mac_port) begin
       choose_solve  = 1'b0;
       choose_scaled = 1'b0;
@@ -1123,45 +1142,45 @@ module abf_solver_engine (
     end
 
     scale_port      = choose_solve || choose_scaled;
-    scale_port_beam = choose_solve ? solve_choice : scaled_choice;
-    scale_port_pair = choose_solve ? waiting_row[solve_choice][2:1]
+    scale_wanted    = scale_pending && !choose_factor;
+    scale_port_beam = solve_pick ? solve_choice : scaled_choice;
+    scale_port_pair = solve_pick ? waiting_row[solve_choice][2:1]
                     : 2'(3'(4'd7 - scaled_issued[scaled_choice]) >> 1);
   end
 
   // The exponent's addend is chosen here, and the element's own exponent joins it in the next
-  // cycle, when the port gives the pair.
+  // cycle, when the port gives the pair. Fields other than valid are only looked at in a cycle that
+  // issues, so they are chosen before the MAC's claim on the port.
   always_comb begin
     logic [2:0] element;
     scale_issue  = '0;
-    scale_factor = '0;
-    element      = '0;
+    element      = solve_pick ? waiting_row[solve_choice] : 3'(4'd7 - scaled_issued[scaled_choice]);
+    scale_factor = {1'b0, recip_beam[scaled_choice]};
+    if (choose_factor) begin
+      scale_factor = {1'b0, rho[factor_column]};
+    end else if (solve_pick) begin
+      scale_factor = {1'b0, rho[element]};
+    end
+
     if (choose_factor) begin
       scale_issue.valid  = 1'b1;
       scale_issue.kind   = C_FACTOR;
       scale_issue.row    = factor_row;
       scale_issue.column = factor_column;
       scale_issue.pivot  = (factor_row == factor_column + 3'd1);
-      scale_factor       = {1'b0, rho[factor_column]};
-    end else if (choose_solve || choose_scaled) begin
-      scale_issue.valid     = 1'b1;
+    end else begin
+      scale_issue.valid     = choose_solve || choose_scaled;
       scale_issue.beam      = scale_port_beam;
       scale_issue.from_port = 1'b1;
-      if (choose_solve) begin
-        element = waiting_row[solve_choice];
-      end else begin
-        element = 3'(4'd7 - scaled_issued[scaled_choice]);
-      end
-      scale_issue.row  = element;
-      scale_issue.high = element[0];
-      if (choose_solve) begin
+      scale_issue.row       = element;
+      scale_issue.high      = element[0];
+      if (solve_pick) begin
         scale_issue.kind     = C_SOLVE;
         scale_issue.column   = {2'b00, waiting_back[solve_choice]};
         scale_issue.exponent = -14'sd8 - 14'(half_width[element]);
-        scale_factor         = {1'b0, rho[element]};
       end else begin
         scale_issue.kind     = C_SCALED;
         scale_issue.exponent = 14'($signed(scale_offset[scaled_choice]));
-        scale_factor         = {1'b0, recip_beam[scaled_choice]};
       end
     end
   end
@@ -1211,11 +1230,12 @@ module abf_solver_engine (
   end
 
   // Each multiplier has its own factor register, kept apart by its module boundary in synthesis,
-  // to halve the factor's fanout on the partial products.
+  // to halve the factor's fanout on the partial products. The registers load in every cycle, since
+  // the product of a cycle without a scaling is never used, and the choice stays off their inputs.
   abf_solver_operand u_factor_re (
     .clk     (gated_clk),
     .rst_n   (rst_core_n),
-    .load    (scale_issue.valid),
+    .load    (1'b1),
     .value_in(scale_factor),
     .value   (scale_factor_re)
   );
@@ -1223,7 +1243,7 @@ module abf_solver_engine (
   abf_solver_operand u_factor_im (
     .clk     (gated_clk),
     .rst_n   (rst_core_n),
-    .load    (scale_issue.valid),
+    .load    (1'b1),
     .value_in(scale_factor),
     .value   (scale_factor_im)
   );
@@ -1411,11 +1431,17 @@ module abf_solver_engine (
     end
   end
 
-  // A result for the vectors leaves the finish path two cycles after it is here, which is when a
-  // steering word read now would arrive.
-  assign steering_hold = (tag5.valid && tag5.last && (tag5.kind == K_FORWARD || tag5.kind == K_BACK
-                                                      || tag5.kind == K_PLAIN))
-                         || (scale2.valid && (scale2.kind == C_SOLVE || scale2.kind == C_SCALED));
+  // A factor entry always takes the fixed shift of 13, so the copy for the row registers is rounded
+  // on its own, without the shifter, to keep it within the cycle of the column recurrence.
+  logic [31:0] factor_result;
+
+  assign factor_result = {round_half(clamp18(finish_im >>> 13)), round_half(clamp18(finish_re >>> 13))};
+
+  // A result for the vectors is written two cycles after it is here, which is when a steering word
+  // read now would arrive.
+  assign steering_hold = (sum_tag.valid && (sum_tag.kind == K_FORWARD || sum_tag.kind == K_BACK
+                                            || sum_tag.kind == K_PLAIN))
+                         || (scale_tag.valid && (scale_tag.kind == C_SOLVE || scale_tag.kind == C_SCALED));
 
   // HOMES OF THE RESULTS
   logic element_write;
@@ -1427,6 +1453,49 @@ module abf_solver_engine (
   assign column_home   = (finish_kind == F_COLUMN) && (finish_row != finish_column + 3'd1);
   assign factor_home   = (finish_kind == F_FACTOR);
   assign bank_write    = column_home || factor_home;
+
+  // VECTOR HOME STAGE
+  // Results for the vector registers are written one cycle after the finish path, from a register,
+  // because the rounding and the decoded writes of 1,024 flops do not fit one cycle. Factor entries
+  // and column sums still go home from the finish path.
+  logic               home_write;
+  logic               home_forward;      // a y is written
+  logic               home_scaled;
+  logic               home_back;         // w of the back solve
+  logic               home_waiting;      // a forward or back sum waits for its scaling
+  logic               home_sum_back;
+  logic [1:0]         home_beam;
+  logic [2:0]         home_row;
+  logic [31:0]        home_value;
+  logic signed [13:0] home_exponent;
+
+  always_ff @(posedge gated_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      home_write    <= 1'b0;
+      home_forward  <= 1'b0;
+      home_scaled   <= 1'b0;
+      home_back     <= 1'b0;
+      home_waiting  <= 1'b0;
+      home_sum_back <= 1'b0;
+      home_beam     <= '0;
+      home_row      <= '0;
+      home_value    <= '0;
+      home_exponent <= '0;
+    end else begin
+      home_write    <= element_write;
+      home_forward  <= (finish_kind == F_SUM && finish_plain) || (finish_kind == F_SOLVE && !finish_back);
+      home_scaled   <= (finish_kind == F_SCALED);
+      home_back     <= (finish_kind == F_SOLVE && finish_back);
+      home_waiting  <= (finish_kind == F_SUM && !finish_plain);
+      home_sum_back <= finish_back;
+      if (element_write) begin
+        home_beam     <= finish_beam;
+        home_row      <= finish_row;
+        home_value    <= {result_im, result_re};
+        home_exponent <= result_exponent;
+      end
+    end
+  end
 
   // BLOCK FORM OF THE WEIGHTS
   // Once a beam's last weight is in, its pairs are read from the port, each element is shifted to
@@ -1639,7 +1708,7 @@ module abf_solver_engine (
       for (int register_index = 0; register_index < 2; register_index++) begin
         for (int position = 0; position < 8; position++) begin
           if (bypass_hit[register_index][position]) begin
-            row_value[register_index][position / 2][32 * (position % 2) +: 32] <= {result_im, result_re};
+            row_value[register_index][position / 2][32 * (position % 2) +: 32] <= factor_result;
           end else if (load_hit[register_index][position]) begin
             row_value[register_index][position / 2][32 * (position % 2) +: 32] <= returned_word[32 * (position % 2) +: 32];
           end
@@ -1802,7 +1871,7 @@ module abf_solver_engine (
     own_target_beam = beam;
     own_target_row  = row;
     own_target_back = (list == L_BACK);
-    own_port        = issuing && !fallback_mode && !scale_port
+    own_wanted      = issuing && !fallback_mode
                       && ((list == L_FORWARD && !row[0] && row != 3'd0
                            && steering_count > 5'({row[2:1], beam}))
                           || (list == L_BACK && row[0] && row != 3'd7
@@ -1810,6 +1879,8 @@ module abf_solver_engine (
                       && !((own_valid || own_pending) && own_beam == beam && own_row == row
                            && own_back == (list == L_BACK));
   end
+
+  assign own_port = own_wanted && !scale_port;
 
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -1957,10 +2028,10 @@ module abf_solver_engine (
       if (choose_solve) begin
         waiting[solve_choice] <= 1'b0;
       end
-      if (finish_kind == F_SUM && !finish_plain) begin
-        waiting[finish_beam]      <= 1'b1;
-        waiting_row[finish_beam]  <= finish_row;
-        waiting_back[finish_beam] <= finish_back;
+      if (home_waiting) begin
+        waiting[home_beam]      <= 1'b1;
+        waiting_row[home_beam]  <= home_row;
+        waiting_back[home_beam] <= home_sum_back;
       end
 
       if (final_issue) begin
@@ -1976,11 +2047,9 @@ module abf_solver_engine (
   end
 
   // Vectors and their exponents
-  logic forward_home;                        // a y is written
   logic above_largest;                       // the result's exponent is above its beam's largest
 
-  assign forward_home  = (finish_kind == F_SUM && finish_plain) || (finish_kind == F_SOLVE && !finish_back);
-  assign above_largest = result_exponent > widen(forward_home ? forward_max[finish_beam] : result_max[finish_beam]);
+  assign above_largest = home_exponent > widen(home_forward ? forward_max[home_beam] : result_max[home_beam]);
 
   always_ff @(posedge gated_clk or negedge rst_storage_n) begin
     if (!rst_storage_n) begin
@@ -2013,33 +2082,33 @@ module abf_solver_engine (
       for (int beam = 0; beam < 4; beam++) begin
         for (int element = 0; element < 8; element++) begin
           if (steering_valid && steering_word == 4'({beam[1:0], 2'(element / 2)})
-              || element_write && finish_beam == 2'(beam) && finish_row == 3'(element)) begin
+              || home_write && home_beam == 2'(beam) && home_row == 3'(element)) begin
             vector[beam][element / 2][32 * (element % 2) +: 32] <= steering_valid
                                                                     ? steering_data[32 * (element % 2) +: 32]
-                                                                    : {result_im, result_re};
+                                                                    : home_value;
           end
-          if (element_write && finish_beam == 2'(beam) && finish_row == 3'(element)) begin
-            vector_exponent[beam][element] <= result_exponent[11:0];
+          if (home_write && home_beam == 2'(beam) && home_row == 3'(element)) begin
+            vector_exponent[beam][element] <= home_exponent[11:0];
           end
         end
       end
 
-      if (forward_home) begin
-        forward_done[finish_beam] <= forward_done[finish_beam] + 4'd1;
+      if (home_forward) begin
+        forward_done[home_beam] <= forward_done[home_beam] + 4'd1;
         if (above_largest) begin
-          forward_max[finish_beam] <= result_exponent[11:0];
+          forward_max[home_beam] <= home_exponent[11:0];
         end
       end
-      if (finish_kind == F_SCALED) begin
-        scaled_done[finish_beam] <= scaled_done[finish_beam] + 4'd1;
+      if (home_scaled) begin
+        scaled_done[home_beam] <= scaled_done[home_beam] + 4'd1;
         if (fallback_mode && above_largest) begin
-          result_max[finish_beam] <= result_exponent[11:0];
+          result_max[home_beam] <= home_exponent[11:0];
         end
       end
-      if (finish_kind == F_SOLVE && finish_back) begin
-        back_done[finish_beam] <= back_done[finish_beam] + 4'd1;
+      if (home_back) begin
+        back_done[home_beam] <= back_done[home_beam] + 4'd1;
         if (above_largest) begin
-          result_max[finish_beam] <= result_exponent[11:0];
+          result_max[home_beam] <= home_exponent[11:0];
         end
       end
     end
@@ -2049,7 +2118,7 @@ module abf_solver_engine (
   assign pipeline_empty = !(op.valid || tag1.valid || tag2.valid || tag3.valid || tag4.valid || tag5.valid
                             || sum_tag.valid
                             || scale1.valid || scale2.valid || scale_tag.valid
-                            || finish_kind != F_NONE || final_read || final_shift
+                            || finish_kind != F_NONE || home_write || final_read || final_shift
                             || read_pipe != '0 || rsqrt_request || recip_request);
 
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
