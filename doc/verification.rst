@@ -867,6 +867,51 @@ changed, with ``E[0]`` of a status beat forced, with a lane's ``tx_ready``
 forced low for 80 cycles and its ``rx_valid`` for 40, and with the input
 register taking a beat on the edge after ``snap_tready`` had fallen.
 
+Arithmetic units
+----------------
+
+The solver's multiplier, complex MAC and Newton unit each have a unit
+testbench whose reference is written from the arithmetic page, not from the
+RTL. ``tests/unit/run_arith.sh`` (``make arith-units`` among the own checks) builds them with Verilator on one thread in
+``build/arith`` (or ``$ARITH_BUILD``), runs them and prints one PASS or FAIL
+line for each. A testbench passes only when it ends with its own
+``UNIT PASS`` line. ``$ARITH_RTL`` points the script at another copy of the
+three unit files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Inputs
+     - Reference
+     - Result
+   * - ``abf_solver_multiplier_tb.sv``
+     - the four shapes that the solver places (18 x 16 unsigned, 16 x 16
+       signed with two levels ahead of the register, 16 x 17 unsigned, 15
+       unsigned by 25 signed), every pair of corner operands (zero, one, all
+       ones, the extremes, powers of two and their neighbours), then random
+       ones, 150,000 products a shape
+     - exact product at a latency of 2
+     - pass, no miss
+   * - ``abf_solver_mac_tb.sv``
+     - 200,000 terms in random order, in the engine's operand patterns for
+       pivot, column, forward, back and norm steps and with no products,
+       parts drawn from the extremes, powers of two and random values
+     - complex products, conjugates and squared magnitudes, negated as each
+       step needs, at a latency of 3
+     - pass, no miss
+   * - ``abf_solver_newton_tb.sv``
+     - every ``m >> 14`` of the square root once (49,152, with a random
+       ``q`` of 7 or more and random low bits), every pivot below 2**14 with
+       its ``q`` (16,383), every norm mantissa (16,384), in random order with
+       gaps
+     - seed and step formulas of the arithmetic page, the tag and kind, and a
+       latency of 8
+     - pass, no miss
+
+The results are from ``tests/unit/run_arith.sh`` on the units of commit
+``53e12b6``.
+
 Own layout checks
 -----------------
 

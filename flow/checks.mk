@@ -203,3 +203,12 @@ own-checks: directed-top
 
 directed-top:
 	DIRECTED_BUILD=$(CHECKS_WORK)/directed tests/unit/run_top_directed.sh
+
+# ARITHMETIC UNITS
+# The solver's multipliers, complex MAC and Newton unit against the
+# arithmetic page's formulas, exhaustively where the input space allows.
+.PHONY: arith-units
+own-checks: arith-units
+
+arith-units:
+	ARITH_BUILD=$(CHECKS_WORK)/arith tests/unit/run_arith.sh
