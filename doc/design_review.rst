@@ -265,8 +265,10 @@ run has given a result. The results are from the testbench at commit
      - schedule count of the model with the bank port, worst case over the
        other lane's intake and the other face's record; the solver unit
        testbench's measured cycles
-     - model: 480 cycles worst case and a gap of 2 against 512; the unit
-       testbench measures 461 to 467 cycles a solve on every case
+     - model at ``49add0e``: 495 cycles worst case and a gap of 2 against
+       512 (480 before vector results went through a home register); the
+       unit testbench measures 495 cycles from the last covariance beat to
+       the status beat on every normal case
    * - R4-3
      - When face 0's solve ends, bank A must hold two 18-word slots, face 0's
        16 weight words and a 16-word steering copy for face 2, which is 68 of
@@ -284,9 +286,10 @@ run has given a result. The results are from the testbench at commit
        measured against 512 cycles
      - model: the other face's record from any cycle of the solve stays within
        the worst case above. The directed case (``test=bank_phases``)
-       measures 496 cycles at the ports, but its sustained check fails at 525
-       against 516 because face 2's own weight record waited behind a
-       snapshot record on lane 2's ``rx_``, while the engine took 463
+       failed its sustained check at 525 against 516 at ``24944bc``, because
+       face 2's own weight record waited behind a snapshot record on lane 2's
+       ``rx_``. At ``49add0e`` it passes at 492. The schedule's phases moved,
+       and the cause was not removed, so this is no proof of margin
    * - R4-4
      - A dual norm or dual scaling step reads two vector elements, and each
        back row starts by reading its own term beside a product term. With
@@ -300,9 +303,9 @@ run has given a result. The results are from the testbench at commit
        that leaves the port free.
      - schedule count of the model with the vector read port; the solver
        unit testbench's measured cycles
-     - model: 288 port reads a face, and without the own-term register the
-       face takes 478 cycles alone instead of 464; the unit testbench passes
-       bit for bit at ``SOLVER_MACS`` = 2 and 1
+     - model at ``c2b9afc``: 288 port reads a face, and without the own-term
+       register the face takes 478 cycles alone instead of 464; the unit
+       testbench passes bit for bit at ``SOLVER_MACS`` = 2 and 1
    * - R5-1
      - The worst case of 508 cycles swept the other face's weight record only
        over cycles 0 to 56 and the intake only on even cycles. A record held
@@ -316,8 +319,8 @@ run has given a result. The results are from the testbench at commit
        worst case is 480 cycles and a gap of 2 between solves.
      - schedule count of the model; ``test=phase_sweep`` and
        ``test=bank_phases`` of the directed runs
-     - model: 482 against 512. ``phase_sweep`` passes; ``bank_phases`` fails
-       its sustained check at 525 cycles against 516, see R4-3
+     - model at ``49add0e``: 497 against 512. ``phase_sweep`` and
+       ``bank_phases`` pass, see R4-3
    * - R5-2
      - The slot was said to keep the loaded diagonal, but the intake writes
        the unloaded one, and the loading product has no place in the schedule
@@ -372,7 +375,8 @@ run has given a result. The results are from the testbench at commit
      - minor
      - The specification splits the latency and the model counts the gap.
      - ``test=latency`` of the directed runs
-     - passes at 501 cycles, without the lane's capture and write
+     - passes at 510 cycles at ``49add0e`` (501 before), without the lane's
+       capture and write
    * - R5-7
      - A dual norm step brings two elements with different exponents, which
        need two alignment shifts in one step.

@@ -156,25 +156,28 @@ adds the gap of 2 cycles between two solves on one engine.
      - Cycles
      - Limit
    * - one face alone
-     - 464
+     - 484
      -
    * - one face, worst phase of intake and record, with the gap
-     - 482
+     - 497
      - 512
    * - one gate at ``SOLVER_MACS`` = 2
-     - 964
+     - 994
      - 1,024
    * - one gate at ``SOLVER_MACS`` = 1
-     - 1,928
+     - 1,988
      - 2,048
    * - fallback at column 7, alone and worst
-     - 335, 367
+     - 348, 376
      -
 
-The longest waits at the bank port in the worst case are 3 cycles for the
-engine and 16 for the intake and the weight record. The solver's unit
-testbench measures 461 to 467 cycles a solve on every case, and the top's
-workload run 894 core cycles a gate.
+The figures are from the model at ``49add0e``, where vector results reach
+their registers one cycle after the finish stage. The longest waits at the
+bank port in the worst case are 3 cycles for the engine, 16 for the intake
+and 17 for the weight record. At the same commit the solver's unit
+testbench measures 495 cycles from the last covariance beat to the status
+beat on every normal case, and the top's workload run 912 core cycles a
+gate (sign-off bench).
 
 Test vectors
 ------------
@@ -526,15 +529,20 @@ scan shift simulation and the sign-off runs rather than by this testbench.
        ``mom_tready`` low, and face 0 sends all-zero gates while face 2 sends
        gates with signal. Each of 32 tries lets 8 words out, which admits a
        record of face 0, and another 8 words 90 + n cycles later on try n,
-       which admits one of face 2
+       which admits one of face 2. Then face 0 also sends gates with signal,
+       and 48 paired tries, 1,400 cycles apart, let 8 words out and another
+       8 words k cycles later on try k (k from 0 to 47), which admits one
+       record of each face, face 2's first
      - The stall reaches ``snap_tready``. After release every record comes
        out once and matches, and the block never stops moving. In the tries,
        each lane's covariance record waits in its ``tx_`` behind a moment
-       record, and face 2's covariance record meets the bank traffic of face
-       0's fallback solve. Since the solver's rework no try holds face 2's
-       last beat long enough to expose an early release of the buffer (see
-       Known weaknesses). Every record matches. Also run at ``SOLVER_MACS`` = 1
-       by ``tests/run_bench.sh``
+       record. In the first tries face 2's covariance record meets the bank
+       traffic of face 0's fallback solve. In the paired tries both lanes of
+       bank A send their covariance records together, and on some tries face
+       0's last beat waits 20 to 30 cycles with its next gate's diagonal
+       done, so a buffer released before that beat is sent gives a wrong
+       record of face 0 (see Known weaknesses). Every record matches. Also
+       run at ``SOLVER_MACS`` = 1 by ``tests/run_bench.sh``
      - DR-1, R2-1, covariance buffer held until its last beat is sent
    * - ``fullscale``
      - Cases ``fullscale_delta0`` and then ``fullscale_deltamax``, with
@@ -1231,7 +1239,10 @@ check on it with the testbench of that pass and with the testbench on this
 page, whose framing run was changed since. Both runs and the monitor builds
 below used commit ``f356da4`` with changes to the solver RTL in progress, and
 so did the top's run with this testbench. Its draw differs from the one at
-``82de2a8``, because the solver's RTL text has changed.
+``82de2a8``, because the solver's RTL text has changed. The lane's figure for
+this testbench, and the monitor build of the stall run's paired tries, are
+from later runs on the working tree at ``df84107``, where the solver RTL was
+again being changed, after the stall run gained those tries.
 
 .. list-table::
    :header-rows: 1
@@ -1244,7 +1255,7 @@ so did the top's run with this testbench. Its draw differs from the one at
    * - ``abf_lane`` (judged as ``dut.u_lane0`` to ``dut.u_lane3``)
      - all modules
      - 24 of 30
-     - 25 of 30
+     - 26 of 30
      - 26 of 30
    * - ``abf_lane``
      - control logic
@@ -1279,21 +1290,30 @@ same monitor build 10 of the 24 tries freed two even slots of lane 0 in one
 cycle. With the mutant, the held face at the end of the run took only six of
 its eight records.
 
-The lane mutant that inverts ``beat_fire`` in ``cov_release`` still
-survives. It releases the covariance buffer in the first cycle in which the
-last beat of a record waits, instead of when the beat is sent. The buffer's
-diagonal entry (7,7), which travels in the last beat, is overwritten 11
-cycles after the release when the next gate has finished its diagonal, so
-the beat must wait 12 cycles or more for ``mom_`` to show a wrong record. A
-last beat sent without waiting would leave the buffer claimed and send the
-record twice, but the solver's intake takes a data beat at most every third
-cycle, so every last beat waits. In the monitor build the last beat waited
-at most 9 cycles, over all 12 runs and all four lanes, with the stall run's
-tries widened to 120 delays from 0 to 595 cycles, and with faces 0 and 2
-alone sent back to back. The intake can wait 16 cycles for each of its two
-bank writes during a solve, but no test placed that wait under a last beat. The stall run's
-tries held face 2's last beat for 32 cycles behind the fallback writes of the
-solver before its rework, and no longer reach the hazard.
+The stall run's paired tries now catch the lane mutant that inverts
+``beat_fire`` in ``cov_release``. That mutant releases the covariance buffer
+in the first cycle in which the last beat of a record waits, instead of when
+the beat is sent. The buffer's diagonal entry (7,7), which travels in the
+last beat, is overwritten 11 cycles after the release when the next gate has
+finished its diagonal, so the beat must wait 12 cycles or more for ``mom_`` to
+show a wrong record. A lone intake rarely waits that long, because the reads
+of a normal solve leave it most cycles and a fallback solve since the rework
+writes the bank in short runs. In the earlier monitor build the last beat
+waited at most 9 cycles over all 12 runs.
+
+The paired tries let lanes 0 and 2 send covariance records at once, which the
+solver allows because a lane's slot is free as soon as its weight record has
+been read. The later record then shares the bank port with the earlier one's
+intake and with the reads that start its solve, which go first. We did not log
+which requester held the port in each cycle. A monitor bound into the lane, in
+a build outside sign-off, showed face 0's last beat waiting 20 to 30 cycles on
+10 of the 48 tries (k from 27 to 32 and 35 to 38), each time with the next
+gate's diagonal done, and at most 10 cycles on the others. With the mutant in
+the same build the stall run failed on those 10 records of face 0 (gates
+0x303D to 0x3048), the first with a false fallback flag. The window depends on
+the solver's schedule at the start of a solve, so a change there can move it
+within the 48 delays or out of them, and the monitor has to be run again after
+such a change.
 
 The survivors of the lane run with this testbench, and of the top run at
 ``82de2a8``:
@@ -1334,11 +1354,6 @@ The survivors of the lane run with this testbench, and of the top run at
        abort only for a record whose header it has sent and whose last data
        beat it has not, so the lane's record is open whenever an abort
        arrives.
-   * - lane
-     - ``beat_fire`` inverted in ``cov_release``
-     - Not reached. A last beat that waits 12 cycles or more with the next
-       gate's diagonal done gives a wrong record of its own gate on ``mom_``,
-       but no test makes it wait that long (see above).
    * - lane, and lane 2 at the top
      - bit 15 of the gate in the covariance header stuck at 1 (bit 10 of lane
        2 at the top)
@@ -1375,9 +1390,9 @@ The survivors of the lane run with this testbench, and of the top run at
        written. With both engines asking for the unit in the same cycle (run
        ``outoforder``) the queue still stops at seven.
 
-The lane stays one mutant short of its bar with the draw of the fourth pass.
-Apart from the mutants that no port of the top can show, only the covariance
-release survives there.
+With the paired tries the lane reaches its bar with the draw of the fourth
+pass, 26 of 30 (86.7%) and 19 of 20 in control logic. Its survivors are
+equivalent, or cannot be seen at the top's ports.
 
 At the top, the run with this testbench proved two drawn mutants equivalent
 and set one aside. Its survivors are bit 10 of lane 2's covariance header
