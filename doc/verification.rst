@@ -1403,6 +1403,9 @@ analyzed: ``status_sent`` of bank 1's readout never reset, ``value`` of engine
 held low after ``choose_factor`` (control draw). Only the framing run's
 stimulus differs from the earlier testbench, and none of the five fails that
 run with the earlier testbench either, so the change costs the top no mutant.
+With the stall run's paired tries added, the top's run on the working tree at
+``df84107`` left the same five survivors, 26 of 30 and 19 of 20 in control
+logic, with 99.75% of lines and 99.32% of branches covered.
 
 Same-cycle outcomes
 ~~~~~~~~~~~~~~~~~~~

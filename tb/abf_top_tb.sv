@@ -100,6 +100,13 @@ module abf_top_tb;
   localparam int HELD_SPACING = 800;                       // core cycles between tries
   localparam int HELD_FILL_CYCLES = 9000;
 
+  // Stall run, both lanes of bank A sending covariance records together. Paired try k lets a record
+  // of each of faces 0 and 2 into the full output FIFO, k core cycles apart, with signal on both.
+  // The two intakes then share the bank port with the reads that start the first face's solve, and
+  // the later face's last beat can wait long enough for an early release of its buffer to show.
+  localparam int PAIRED_TRIES = 48;
+  localparam int PAIRED_SPACING = 1400;                    // longer than two solves of bank A
+
   // Same-cycle trials at the start of a solve. Point n delays the record by n clk_fabric cycles
   // against a register write TRIAL_REG_DELAY clk_reg cycles into the trial. On the current RTL the
   // write then lands from about six core cycles after to one before the cycle that starts the solve,
@@ -1102,6 +1109,7 @@ module abf_top_tb;
     int record;
     int held_zero [2] = '{4, 20};                          // records of case zero, face 0
     int held_signal [4] = '{2, 6, 14, 18};                 // and face 2
+    int paired_signal [4] = '{0, 8, 12, 16};               // face 0 with signal
     watchdog_ns = 2.5e6;
     load_case("stall");
     if (case_stall_length < 10 * 1024) fail("stall: the case stalls the output for less than ten gate times");
@@ -1129,14 +1137,15 @@ module abf_top_tb;
 
     // Covariance record held at its last beat. 32 records fill the output FIFO, so that each
     // later moment record stands in its lane's tx_ with a covariance record waiting behind it.
-    // Face 0 sends all-zero gates. Face 2 cycles through four gates with signal, so that a buffer
-    // entry overwritten by the next gate too early changes the solve.
+    // Face 0 sends all-zero gates, then gates with signal for the paired tries. Face 2 cycles
+    // through four gates with signal, so that a buffer entry overwritten by the next gate too early
+    // changes the solve.
     load_case("zero");
     mom_ready_mode = READY_LOW;
     target = accepted_beats + 32 * 64;
     for (int n = loop_start; n < 32; n++) void'(enqueue_record(n % 24, 16'h0200 * (n / 24 + 1), 0));
-    for (int n = loop_start; n < HELD_TRIES + 8; n++) begin
-      record = held_zero[n % 2];
+    for (int n = loop_start; n < HELD_TRIES + PAIRED_TRIES + 8; n++) begin
+      record = (n < HELD_TRIES) ? held_zero[n % 2] : paired_signal[n % 4];
       void'(enqueue_record(record, 'h3000 + n - int'(case_memory[EXPECT_BASE + 16 * record][15:0]), 0));
       record = held_signal[n % 4];
       void'(enqueue_record(record, 'h3000 + n - int'(case_memory[EXPECT_BASE + 16 * record][15:0]), 0));
@@ -1147,6 +1156,12 @@ module abf_top_tb;
       wait_core(HELD_SPACING);
       release_words(8);
       wait_core(HELD_DELAY + k);
+      release_words(8);
+    end
+    for (int k = loop_start; k < PAIRED_TRIES; k++) begin
+      wait_core(PAIRED_SPACING);
+      release_words(8);
+      wait_core(k);
       release_words(8);
     end
     mom_ready_mode = READY_ALWAYS;
