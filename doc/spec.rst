@@ -588,8 +588,9 @@ the ones that the schedule needs.
      - 96
      - running maxima for ``E`` and the block exponent
    * - decision, operand and MAC input registers
-     - about 330
-     - the step's operands, the held pair and the MAC's inputs
+     - about 285
+     - the step's operands, the partner element of the pair just read and
+       the MAC's inputs
    * - tags and starting values beside the MAC
      - about 430
      - kind, beam, row, exponent and shifts of each step, five stages
@@ -610,10 +611,11 @@ the ones that the schedule needs.
      - about 80
      - one pair between the port and the bank
    * - engine, without MAC and multipliers
-     - 4,127
-     - synthesis (``synth_stat.txt``), the sizes below
+     - 4,158
+     - area pass synthesis (``synth_stat.txt``), 4,207 at ``df84107``
 
-The MAC adds 438 flops and the scaler's two multipliers 248. The beam slots,
+The MAC adds 397 flops, the scaler's two multipliers 272 and their factor
+registers 30 (area pass synthesis). The beam slots,
 the column queue and the factor registers of the first pass are gone. The
 first pass had 5,092 flops in the engine module alone, so the revision saves
 about 1,100 flops, and with them the random read trees over the factor, the
@@ -995,8 +997,12 @@ synthesized again with the same script and settings on one thread (engine
 rework synthesis). The arithmetic column is the working tree after
 ``ce0acea`` with the MAC, the multipliers and the Newton unit rewritten as
 below, synthesized with the same script and settings on one thread
-(arithmetic synthesis). Its flops are those of that synthesis. The lane is
-the lane rebuild at ``fba4a54``. Cells include buffers and ties.
+(arithmetic synthesis). Its flops are those of that synthesis. The
+``df84107`` column is that commit, with the solver's timing cuts, and the
+area pass is the working tree after ``df84107`` with the changes below, both
+synthesized with the same script and settings on one thread (area pass
+synthesis). The lane is the lane rebuild at ``fba4a54``. Cells include
+buffers and ties.
 
 .. list-table::
    :header-rows: 1
@@ -1007,6 +1013,9 @@ the lane rebuild at ``fba4a54``. Cells include buffers and ties.
      - Rework, cells
      - Arithmetic, cells
      - Arithmetic, flops
+     - ``df84107``, cells
+     - Area pass, cells
+     - Area pass, flops
      - Share
    * - engines, two, without MAC and scaler
      - 79,117
@@ -1014,6 +1023,9 @@ the lane rebuild at ``fba4a54``. Cells include buffers and ties.
      - 43,453
      - 43,505
      - 8,304
+     - 44,375
+     - 42,276
+     - 8,320
      - 
    * - complex MACs, two
      - 21,017
@@ -1021,13 +1033,19 @@ the lane rebuild at ``fba4a54``. Cells include buffers and ties.
      - 14,432
      - 12,534
      - 794
+     - 12,536
+     - 12,580
+     - 794
      - 
-   * - scalers, two (four 16-bit multipliers)
+   * - scalers, two (four multipliers)
      - 8,040
      - 6,244
      - 6,256
      - 5,864
      - 612
+     - 5,864
+     - 5,592
+     - 604
      - 
    * - one engine with its MAC and scaler
      - 54,116
@@ -1035,12 +1053,18 @@ the lane rebuild at ``fba4a54``. Cells include buffers and ties.
      - 31,934
      - 30,840
      - 4,855
+     - 31,398
+     - 30,243
+     - 4,859
      - about 13,000
    * - Newton unit
      - 6,760
      - 6,052
      - 6,053
      - 5,196
+     - 449
+     - 5,232
+     - 5,245
      - 449
      - 
    * - loading multiplier
@@ -1049,10 +1073,16 @@ the lane rebuild at ``fba4a54``. Cells include buffers and ties.
      - 1,752
      - 1,660
      - 101
+     - 1,660
+     - 1,589
+     - 98
      - 
    * - weight records, two
      - 3,897
      - 1,758
+     - 1,761
+     - 1,761
+     - 668
      - 1,761
      - 1,761
      - 668
@@ -1063,11 +1093,17 @@ the lane rebuild at ``fba4a54``. Cells include buffers and ties.
      - 5,029
      - 4,997
      - 917
+     - 4,945
+     - 4,939
+     - 912
      - 
    * - rest of the top (input, demultiplexer, links, output, registers)
      - 9,305
      - 9,307
      - 9,307
+     - 9,309
+     - 3,587
+     - 9,309
      - 9,309
      - 3,587
      - 
@@ -1076,6 +1112,9 @@ the lane rebuild at ``fba4a54``. Cells include buffers and ties.
      - 92,963
      - 88,043
      - 84,826
+     - 15,432
+     - 85,682
+     - 83,291
      - 15,432
      - 38,000, never above 57,000
 
@@ -1108,24 +1147,24 @@ the lane rebuild at ``fba4a54``. Cells include buffers and ties.
      - 4,757
 
 The lane's estimate of about 15,000 cells is replaced by its 26,848, and the
-top's by the rework's 88,043. The top is still over its ceiling and over the
-hard bar, and most of the excess is in the two engines. The same synthesis
+top's by the 83,291 of the area pass. The top is still over its ceiling and
+over the hard bar, and most of the excess is in the two engines. The same synthesis
 with ``SOLVER_MACS`` = 1 gives 55,206 cells (engine rework synthesis), which
 is under the bar but misses the throughput. Of the 88,043 cells, 6,795 are
 buffers that ABC inserts and the floorplan stage removes again
 (``REMOVE_ABC_BUFFERS``), but the size check counts the synthesized netlist,
 so they count against the bar.
 
-- **Engine.** The module of engine 0 has 21,576 cells, of which 4,150 are
-  flops, 1,906 buffers and 113 clock gates. Its storage is 2,112 of the
-  flops: 1,024 vector bits, 384 exponent bits, 512 row-register bits and the
-  192 bits of the column stream. The rest of the flops are the MAC, finish
-  and block-form pipelines. The logic is mainly the vector read port
-  (16 pairs with their exponents), the row-register reads, two three-input
-  36-bit accumulators, the shifters (alignment, starting value, finish and
-  block form) and about 30 adders and comparators of 3 to 36 bits. The flow
-  maps every adder and comparator to a Kogge-Stone carry tree, which roughly
-  doubles their size against a ripple carry.
+- **Engine.** The module of engine 0 has 21,144 cells, of which 4,158 are
+  flops, 1,797 buffers and 114 clock gates (area pass synthesis). Its
+  storage is 2,112 of the flops: 1,024 vector bits, 384 exponent bits, 512
+  row-register bits and the 192 bits of the column stream. The rest of the
+  flops are the MAC, finish and block-form pipelines. The logic is mainly
+  the vector read port (16 pairs with their exponents), the row-register
+  reads, two three-input 36-bit accumulators, the shifters (alignment,
+  starting value, finish and block form) and about 30 adders and comparators
+  of 3 to 36 bits. The flow maps every adder and comparator to a Kogge-Stone
+  carry tree, which roughly doubles their size against a ripple carry.
 - **What the rework changed.** The vector port and the row registers are
   read through one-hot selects that are registered with the decision, and
   the column stream and the diagonal entry through decoded selects. The MAC
@@ -1136,11 +1175,41 @@ so they count against the bar.
   the constant clamps test the upper bits only. Each engine body lost about
   2,500 cells, and the cycle counts of the unit testbench and the directed
   top runs are unchanged.
+- **Area pass.** The working tree after ``df84107`` removes logic that
+  carried no information. The arithmetic is bit-exact, and the cycle counts
+  of the unit testbench (both MAC counts) and of the ten directed top runs
+  are those of ``df84107``. The engine body alone, mapped like the flow, goes
+  from 22,284 to 21,173 cells.
+
+  - A row register only ever holds rows of its own parity, so the newest
+    entry of its row, which comes from the finish path, always lands in the
+    other half of a word. The bypass is decoded for those seven positions
+    only, and the other nine lose their select between the factor entry and
+    the returned word (954 cells an engine, engine alone).
+  - The scaling factor is never negative. Each scaler multiplier takes it as
+    15 bits unsigned, so its top Booth digit needs no negation (272 cells for
+    the two scalers).
+  - Eight diagonals of at most 16,383 sum to less than ``2**17``, so the
+    loading multiplier takes 17 bits of the trace (71 cells).
+  - Only the partner element of a pair is held for the next step of a task,
+    not the whole pair (44 flops an engine). The finish shifter's right
+    amount (at most 20), the starting value's shift (only sign bits from 31
+    on) and the block form's shift (only sign bits from 15 on) each lose a
+    bit. Together these save 157 cells an engine, engine alone.
+
+  A register for each row register's diagonal, in place of the eight-way
+  select of the pivot's starting value, saved no cells and added 32 flops, so
+  it is not built. Nor is a MAC input register of 64 bits spread to both
+  operands after the register. It saves 181 cells and 126 flops for the two
+  engines, but its select drives 96 loads ahead of the MAC's first stage,
+  and that family loses 0.8 ns in the wire-free OpenSTA report of its
+  synthesis.
+
 - **Share.** The share of about 13,000 cells for one engine with its MAC and
-  scaler leaves about 3,800 for the body once the MAC (6,267) and the scaler
-  (2,932 with its factor registers) are counted, which is still less than
-  the body's 4,150 flops alone. Even at the body's inventory of about 8,400
-  cells the top would come to about 58,400, so the engine bodies hold the top
+  scaler leaves about 3,900 for the body once the MAC (6,290) and the scaler
+  (2,796 with its factor registers) are counted, which is still less than
+  the body's 4,158 flops alone. Even at the body's inventory of about 8,400
+  cells the top would come to about 57,800, so the engine bodies hold the top
   over the bar, and the arithmetic units cannot bring it under by
   themselves.
 - **MAC.** Radix-4 Booth rows without sign extension. The rows of the two

@@ -229,8 +229,8 @@ module abf_solver #(
   logic [ENGINES-1:0][1:0]       round_robin;
   logic [1:0]                    bank_in_use;
   logic [ENGINES-1:0]            starting;
-  logic [33:0]                   load_product;
-  logic [17:0]                   start_trace;
+  logic [32:0]                   load_product;
+  logic [16:0]                   start_trace;     // eight diagonals of at most 16,383
   logic [15:0]                   start_delta;
   logic [ENGINES-1:0][1:0]       chosen_lane;
 
@@ -403,7 +403,7 @@ module abf_solver #(
     end else begin
       for (int engine = 0; engine < ENGINES; engine++) begin
         if (starting[engine]) begin
-          start_trace <= slot_trace[chosen_lane[engine]];
+          start_trace <= slot_trace[chosen_lane[engine]][16:0];
           start_delta <= delta;
         end
       end
@@ -411,7 +411,7 @@ module abf_solver #(
   end
 
   abf_solver_multiplier #(
-    .A_WIDTH (18),
+    .A_WIDTH (17),
     .B_WIDTH (16),
     .A_SIGNED(1'b0),
     .B_SIGNED(1'b0)

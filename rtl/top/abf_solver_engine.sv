@@ -7,7 +7,7 @@ module abf_solver_engine (
 
   input  logic             start,
   input  logic             slot_high,       // slot at word 32 of the bank
-  input  logic [33:0]      load_product,    // trace times delta, two cycles after start
+  input  logic [32:0]      load_product,    // trace times delta, two cycles after start
   input  logic             steering_valid,
   input  logic [3:0]       steering_word,   // beam 3:2, pair 1:0
   input  logic [63:0]      steering_data,
@@ -171,6 +171,15 @@ module abf_solver_engine (
       return 6'd63;
     end
     return value[5:0];
+  endfunction
+
+  function automatic logic [4:0] clamp_start_shift(input logic signed [13:0] value);
+    if (value[13]) begin
+      return 5'd0;
+    end else if (|value[12:5]) begin
+      return 5'd31;
+    end
+    return value[4:0];
   endfunction
 
   function automatic logic signed [13:0] widen(input logic [11:0] value);
@@ -492,10 +501,8 @@ module abf_solver_engine (
   } op_t;
 
   op_t              op;
-  logic [63:0]      op_pair;            // the step's pair, from the port or held
-  logic [1:0][11:0] op_pair_exponent;
-  logic [63:0]      held_pair;
-  logic [1:0][11:0] held_exponent;
+  logic [31:0]      held_element;       // partner of the element just read, for the next step
+  logic [11:0]      held_exponent;
   logic [31:0]      op_stream;          // factor entry of the column stream
   logic [31:0]      op_start;
   logic [11:0]      op_own_exponent;
@@ -571,18 +578,13 @@ module abf_solver_engine (
     end
   end
 
-  // The pair of a step is read in the operand stage, and kept for the second step of the pair,
-  // since tasks never interleave.
-  always_comb begin
-    op_pair          = op.new_pair ? port_value : held_pair;
-    op_pair_exponent = op.new_pair ? port_exponent : held_exponent;
-  end
-
+  // The pair of a step is read in the operand stage. Steps run through a pair from one element to
+  // its partner and tasks never interleave, so only the partner is kept for the next step.
   always_ff @(posedge gated_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       op               <= '0;
       row_select       <= 8'd1;
-      held_pair        <= '0;
+      held_element     <= '0;
       held_exponent    <= '0;
       op_stream        <= '0;
       op_start         <= '0;
@@ -593,8 +595,8 @@ module abf_solver_engine (
                                                                                     : decision.column[0],
                              decision.element[2:1]};
       if (op.valid && op.new_pair) begin
-        held_pair     <= port_value;
-        held_exponent <= port_exponent;
+        held_element  <= op.element[0] ? port_value[31:0] : port_value[63:32];
+        held_exponent <= op.element[0] ? port_exponent[0] : port_exponent[1];
       end
       if (issue_cholesky && !cholesky_pivot) begin
         op_stream <= cholesky_step[0] ? stream_product[63:32] : stream_product[31:0];
@@ -710,7 +712,7 @@ module abf_solver_engine (
     logic [5:0]         shift_re;
     logic [5:0]         shift_im;
     start_t             start;
-    logic [5:0]         start_shift;
+    logic [4:0]         start_shift;   // a 16-bit start is all sign bits from 31 on
   } tag_t;
 
   logic signed [13:0] task_limit;       // E + 7 of the back task in progress
@@ -739,10 +741,15 @@ module abf_solver_engine (
     row_second   = row_pair[63:32];
     factor_entry = (op.kind == K_COLUMN) ? op_stream : row_first;
 
-    product     = op.element[0] ? op_pair[63:32] : op_pair[31:0];
-    raw_product = widen(op.element[0] ? op_pair_exponent[1] : op_pair_exponent[0]);
-    raw_other   = widen(op_pair_exponent[1]);
-    raw_own     = widen(op.start_port ? op_pair_exponent[op.start_high] : op_own_exponent);
+    if (!op.new_pair) begin
+      product     = held_element;
+      raw_product = widen(held_exponent);
+    end else begin
+      product     = op.element[0] ? port_value[63:32] : port_value[31:0];
+      raw_product = widen(op.element[0] ? port_exponent[1] : port_exponent[0]);
+    end
+    raw_other = widen(port_exponent[1]);
+    raw_own   = widen(op.start_port ? port_exponent[op.start_high] : op_own_exponent);
 
     operand_tag        = '0;
     operand_tag.valid  = op.valid;
@@ -772,8 +779,8 @@ module abf_solver_engine (
       end
       operand_b = operand_a;
     end else if (op.kind == K_NORM) begin
-      operand_a = op_pair;
-      operand_b = op_pair;
+      operand_a = port_value;
+      operand_b = port_value;
     end else begin
       operand_a = {factor_entry, factor_entry};
       operand_b = {multiplier[15:0], multiplier[31:16], multiplier[31:16], multiplier[15:0]};
@@ -865,7 +872,7 @@ module abf_solver_engine (
     clamp_tag             = tag2;
     clamp_tag.shift_re    = clamp_shift(difference.re);
     clamp_tag.shift_im    = clamp_shift(difference.im);
-    clamp_tag.start_shift = clamp_shift(difference.start);
+    clamp_tag.start_shift = clamp_start_shift(difference.start);
   end
 
   // MAC STAGES
@@ -914,7 +921,7 @@ module abf_solver_engine (
         mac_a      <= operand_a;
         mac_b      <= operand_b;
         mac_negate <= operand_negate;
-        start1     <= !op.start_port ? op_start : op.start_high ? op_pair[63:32] : op_pair[31:0];
+        start1     <= !op.start_port ? op_start : op.start_high ? port_value[63:32] : port_value[31:0];
       end
       raw1       <= {raw_product, raw_other, raw_own};
       difference <= stage_difference;
@@ -1068,7 +1075,7 @@ module abf_solver_engine (
   logic             slot_free;
   logic             factor_ready;
   scale_tag_t       scale_issue;
-  logic [15:0]      scale_factor;
+  logic [14:0]      scale_factor;      // rho or 1/|y|, never negative
 
   always_comb begin
     logic            found;
@@ -1155,11 +1162,11 @@ module abf_solver_engine (
     logic [2:0] element;
     scale_issue  = '0;
     element      = solve_pick ? waiting_row[solve_choice] : 3'(4'd7 - scaled_issued[scaled_choice]);
-    scale_factor = {1'b0, recip_beam[scaled_choice]};
+    scale_factor = recip_beam[scaled_choice];
     if (choose_factor) begin
-      scale_factor = {1'b0, rho[factor_column]};
+      scale_factor = rho[factor_column];
     end else if (solve_pick) begin
-      scale_factor = {1'b0, rho[element]};
+      scale_factor = rho[element];
     end
 
     if (choose_factor) begin
@@ -1190,8 +1197,10 @@ module abf_solver_engine (
   logic [31:0]        scale_input;
   logic signed [15:0] scale_re;
   logic signed [15:0] scale_im;
-  logic signed [15:0] scale_factor_re;
-  logic signed [15:0] scale_factor_im;
+  logic [14:0]        scale_factor_re;
+  logic [14:0]        scale_factor_im;
+  logic [30:0]        scaled_product_re;
+  logic [30:0]        scaled_product_im;
   logic signed [31:0] scaled_re;
   logic signed [31:0] scaled_im;
   logic signed [13:0] input_exponent;
@@ -1232,7 +1241,9 @@ module abf_solver_engine (
   // Each multiplier has its own factor register, kept apart by its module boundary in synthesis,
   // to halve the factor's fanout on the partial products. The registers load in every cycle, since
   // the product of a cycle without a scaling is never used, and the choice stays off their inputs.
-  abf_solver_operand u_factor_re (
+  abf_solver_operand #(
+    .WIDTH(15)
+  ) u_factor_re (
     .clk     (gated_clk),
     .rst_n   (rst_core_n),
     .load    (1'b1),
@@ -1240,7 +1251,9 @@ module abf_solver_engine (
     .value   (scale_factor_re)
   );
 
-  abf_solver_operand u_factor_im (
+  abf_solver_operand #(
+    .WIDTH(15)
+  ) u_factor_im (
     .clk     (gated_clk),
     .rst_n   (rst_core_n),
     .load    (1'b1),
@@ -1249,26 +1262,34 @@ module abf_solver_engine (
   );
 
   // The value comes straight from the port, so only two levels of the rows' compression come
-  // before the multipliers' first register.
+  // before the multipliers' first register. The factor is unsigned, so the top Booth digit is
+  // never negative.
   abf_solver_multiplier #(
+    .B_WIDTH     (15),
+    .B_SIGNED    (1'b0),
     .FIRST_LEVELS(2)
   ) u_scale_re (
     .clk    (gated_clk),
     .rst_n  (rst_core_n),
     .a      (scale_re),
     .b      (scale_factor_re),
-    .product(scaled_re)
+    .product(scaled_product_re)
   );
 
   abf_solver_multiplier #(
+    .B_WIDTH     (15),
+    .B_SIGNED    (1'b0),
     .FIRST_LEVELS(2)
   ) u_scale_im (
     .clk    (gated_clk),
     .rst_n  (rst_core_n),
     .a      (scale_im),
     .b      (scale_factor_im),
-    .product(scaled_im)
+    .product(scaled_product_im)
   );
+
+  assign scaled_re = 32'($signed(scaled_product_re));
+  assign scaled_im = 32'($signed(scaled_product_im));
 
   // FINISH PATH
   // Stage 1 takes a sum or a scaled value and finds its width or shift. Stage 2 shifts, rounds
@@ -1293,7 +1314,7 @@ module abf_solver_engine (
   logic signed [13:0] finish_exponent;
   logic signed [35:0] finish_re;
   logic signed [35:0] finish_im;
-  logic [5:0]         finish_right;
+  logic [4:0]         finish_right;      // at most 20, from a width of 35 bits
   logic [3:0]         finish_left;
   logic               finish_round;      // rnd(v, 1) after the right shift, as sat16(rnd(c, q + 1))
   logic signed [6:0]  finish_shift;      // normalization shift, for the exponent
@@ -1343,7 +1364,7 @@ module abf_solver_engine (
       finish_kind  <= F_NONE;
       finish_re    <= stage_re;
       finish_im    <= stage_im;
-      finish_right <= (stage_shift > 0) ? 6'(stage_shift) : '0;
+      finish_right <= (stage_shift > 0) ? 5'(stage_shift) : '0;
       finish_left  <= (stage_shift < 0) ? 4'(-stage_shift) : '0;
       finish_round <= 1'b0;
       finish_shift <= stage_shift;
@@ -1374,7 +1395,7 @@ module abf_solver_engine (
           end
           K_COLUMN: begin
             finish_kind  <= F_COLUMN;
-            finish_right <= 6'(half_width[sum_tag.column]);
+            finish_right <= 5'(half_width[sum_tag.column]);
             finish_left  <= '0;
             finish_round <= 1'b1;
           end
@@ -1397,7 +1418,7 @@ module abf_solver_engine (
           C_FACTOR: begin
             // sat16(rnd(p, 14)) is the same rounding with a shift of 13
             finish_kind  <= F_FACTOR;
-            finish_right <= 6'd13;
+            finish_right <= 5'd13;
             finish_left  <= '0;
             finish_round <= 1'b1;
           end
@@ -1509,7 +1530,7 @@ module abf_solver_engine (
   logic [1:0]        final_shift_beam;
   logic [1:0]        final_shift_pair;
   logic [63:0]       final_value;
-  logic [1:0][4:0]   final_amount;
+  logic [1:0][3:0]   final_amount;         // a shift of 15 already leaves only sign bits
   logic [63:0]       final_word;
 
   assign final_port  = final_wanted && !scale_port && !own_port && !bank_yield;
@@ -1537,10 +1558,9 @@ module abf_solver_engine (
         final_shift_pair <= final_read_pair;
         final_value      <= port_value;
         for (int half = 0; half < 2; half++) begin
-          logic signed [13:0] difference;
-          difference         = widen(result_max[final_read_beam]) - widen(port_exponent[half]);
-          final_amount[half] <= (!difference[13] && (|difference[12:5] || difference[4] && |difference[3:0]))
-                                ? 5'd16 : 5'(difference);
+          logic signed [12:0] exponent_gap;
+          exponent_gap       = 13'($signed(result_max[final_read_beam])) - 13'($signed(port_exponent[half]));
+          final_amount[half] <= (!exponent_gap[12] && |exponent_gap[11:4]) ? 4'd15 : 4'(exponent_gap);
         end
       end
     end
@@ -1694,7 +1714,9 @@ module abf_solver_engine (
                         && !(register_bypassed[register_index]
                              && 3'(position) == register_content[register_index][2:0] - 3'd1))
                      : (read_position[1] == 3'(position)));
-        bypass_hit[register_index][position] = factor_home && finish_row == finish_column + 3'd1
+        // A register holds rows of its own parity, so its newest entry is always in the other half
+        bypass_hit[register_index][position] = (position % 2 != register_index) && position != 7
+          && factor_home && finish_row == finish_column + 3'd1
           && register_content[register_index] == {1'b0, finish_row}
           && finish_column == 3'(position);
       end
