@@ -9,7 +9,10 @@
 # most.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
-export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# The builder put sg13g2_buf_16 on branches into the arms, where up to 42 of
+# them stood at one arm's end and could not be legalized. Its buffers stop at
+# sg13g2_buf_8, and only the trunk (post_cts.tcl) uses sg13g2_buf_16.
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_HOOKS)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl

@@ -32,6 +32,7 @@ SRAM_HALO = 6.0
 SRAM_PIN_HALO = 3.0
 LANE_HALO = 3.0
 ARM_MARGIN = 10.0            # between an arm SRAM and the lanes or the spine
+ARM_DENSITY = 50.0           # percent of the arms' free sites that placement may fill
 REGISTER_ROWS = 2            # read registers alternate over two rows at the pins
 
 # Input and output registers are held this close to their die edge.
@@ -325,6 +326,18 @@ def place_all(args):
         else:
             x1 = spine_east + SRAM_HALO
         plan.keep_out(x1 - SRAM_HALO, y1 - below, x2 + SRAM_HALO, y2 + above)
+
+    # ARM DENSITY
+    # The arms' channels and their dead ends beyond the SRAMs are reached only
+    # round the SRAMs, and at the spine's density the tree's buffers found no
+    # site there (DPL-0036 on 106 and 160 cells, all in the arms). A partial
+    # blockage holds the arms' logic to ARM_DENSITY, and the spine takes the
+    # rest.
+    for x1, x2 in ((0.0, spine_west), (spine_east, plan.width)):
+        arm = odb.dbBlockage_create(block, plan.dbu_of(x1), plan.dbu_of(arm_low + LANE_HALO),
+                                    plan.dbu_of(x2), plan.dbu_of(arm_high - LANE_HALO))
+        arm.setMaxDensity(ARM_DENSITY)
+    print(f"floorplan: arms held to {ARM_DENSITY:.0f}% of their free sites")
 
     # INPUT AND OUTPUT REGISTERS
     north = io_registers(block, NORTH_PORTS)
