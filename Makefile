@@ -32,11 +32,12 @@ LANE_PICTURE := $(LANE_WORK)/reports/ihp-sg13g2/abf_lane/base/abf_lane_layout.pn
 LANE_SOURCES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
                 $(sort $(wildcard $(PROJECT_ROOT)/rtl/lane/*.sv))
 LANE_CONFIG := flow/abf_lane/config.mk
+LANE_THREADS ?= 8
 LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/$(LANE_CONFIG) FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(LANE_WORK) PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_ROOT=$(PROJECT_ROOT) \
-  LANE_SOURCES="$(LANE_SOURCES)"
-LANE_PYTHON = $(OPENROAD) -no_splash -exit -python -threads 8
+  LANE_SOURCES="$(LANE_SOURCES)" NUM_CORES=$(LANE_THREADS)
+LANE_PYTHON = $(OPENROAD) -no_splash -exit -python -threads $(LANE_THREADS)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final
 lane-synth: $(LANE_RESULTS)/1_synth.odb
@@ -111,10 +112,13 @@ $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_STAMPS)/route
 
 # After detailed routing the lane is repaired on extracted wires, and the
 # nets that the repair touched are routed again. The cells that a repair adds
-# are timed without wires until they are routed, so there are two rounds.
-LANE_REPAIR_ROUNDS := 1 2
+# are timed without wires until they are routed, which a second round would
+# correct. That round stopped three times on DRT-0206 (a connectivity break
+# on clknet_0_clk_core, a trunk net at twice the width), so only one round is
+# run until the cause is found.
+LANE_REPAIR_ROUNDS := 1
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb flow/abf_lane/route_parasitics.tcl flow/abf_lane/route_repair.tcl \
-  flow/abf_lane/clock_leaves.tcl
+  flow/abf_lane/clock_leaves.tcl flow/abf_lane/route_trunk.tcl
 	$(LANE_ORFS) do-5_2_route
 	for round in $(LANE_REPAIR_ROUNDS); do \
 	  $(LANE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_lane/route_parasitics.tcl \
@@ -122,6 +126,7 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb flow/abf_lane/route_par
 	  $(LANE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_lane/route_repair.tcl \
 	    RUN_LOG_NAME_STEM=5_2_route_repair_$$round || exit 1; \
 	done
+	$(LANE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_lane/route_trunk.tcl RUN_LOG_NAME_STEM=5_2_route_trunk
 	$(LANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb

@@ -1,12 +1,14 @@
 # CLOCK ENTRY
 # The constraints drive clk_core from a small buffer of the top, and the
-# tree's roots lie far from the pin. A buffer beside the pin takes the
+# tree's roots lie far from the pin. A buffer near the pin takes the
 # trunk's load, so the root net stays short. It goes in after the tree,
 # because the tree builder skips a clock net that already has a buffer.
+# It stands 30 um inside the edge. At 10 um the port's net was routed on the
+# pin's Metal3 alone, off the trunk layers.
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
 set pin [[$block findBTerm clk_core] getBBox]
-set x [expr {[$pin xMin] / double($scale) - 10.0}]
+set x [expr {[$pin xMin] / double($scale) - 30.0}]
 set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $scale}]
 insert_buffer -buffer_cell sg13g2_buf_8 -net clk_core -location [list $x $y] \
   -buffer_name clock_entry -net_name clk_core_trunk
