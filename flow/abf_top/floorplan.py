@@ -423,7 +423,7 @@ def release_registers(args):
     # on 5,726 cells that global placement had put in the arms. The arms'
     # blockages have served global placement and go here, which also leaves
     # the arms open to the tree's buffers.
-    partial = [b for b in block.getBlockages() if b.getMaxDensity() < 100.0 and not b.isSoft()]
+    partial = [b for b in block.getBlockages() if 0.0 < b.getMaxDensity() < 100.0 and not b.isSoft()]
     for blockage in partial:
         odb.dbBlockage_destroy(blockage)
     print(f"floorplan: {len(partial)} partial arm blockages taken out after global placement")
