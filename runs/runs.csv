@@ -43,3 +43,7 @@ abf_top,top_second_route,b9e7241,signoff,-3.362,-1566,-2.609,,,
 abf_top,top_new_outline_placement,2b8a5dd,place,-0.38,-63.57,-0.53,,,
 abf_top,top_new_outline_placement,ce0acea,place,-0.70,-237.63,-0.42,,,
 abf_lane,lane_fourth_pass,fd1f71e,signoff,-0.378,-10.74,0.055,,0,590335
+abf_lane,lane_fifth_pass,fa61d11,signoff,-0.371,,0.017,,0,589557
+abf_top,top_timing_cut_placement,df84107,place,-0.35,-1.48,-0.58,,,
+abf_top,top_timing_cut_placement,df84107 routability off,place,-0.44,-3.76,-0.60,,,
+abf_top,top_timing_cut_placement,1f5342a,place,-0.17,-2.40,-0.40,,,
