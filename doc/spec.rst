@@ -208,7 +208,7 @@ The low half of a word is the even position.
 The factor is formed in place. The column sum of entry (i, j) waits in its
 own position as ``c1`` until ``rho[j]`` is known, and the scaled ``l[i][j]``
 then replaces it. The diagonal position keeps ``Cm[j][j]`` as it arrived.
-The intake sums the trace ``T`` of each slot (18 bits) as the record
+The intake sums the trace ``T`` of each slot (17 bits) as the record
 arrives, the shared loading multiplier forms ``load`` from ``T`` and
 ``DELTA`` two cycles after the solve starts, and the pivot sum of column j
 adds ``load`` to the diagonal when it takes ``Cm[j][j]`` from the row
@@ -1280,7 +1280,14 @@ Placement
   degrees. Their supply pins are on Metal4 and are crossed by Metal5 straps.
   ``A_DLY`` is tied to 1 and the BIST inputs are tied inactive.
 - **Arms.** The north and south lanes are 320.04 um apart, so there is no
-  channel between them. Each arm has rows and holds an SRAM and cells.
+  channel between them. Each arm has rows and holds an SRAM and cells. The
+  arms are reached only round their SRAMs, and the end beyond the SRAMs is a
+  dead end about 270 um long. Global placement holds the arms to half of
+  their free sites by a partial blockage, which is taken out afterwards
+  because the detailed placer reads it as a full one. The tree stage's
+  legalization searches 600 um across and 800 um along the spine. Without
+  these, the tree stage failed on cells in the arms (``runs/`` record of the
+  top's placement after the timing cuts).
 
 Layers
 ~~~~~~
