@@ -61,6 +61,9 @@ Pins
    * - south
      - ``mom_*``, ``scan_out[23:0]``
 
+Every signal pin is on Metal4, within the spine and at least 10 um from the
+lanes, and keeps 1 um clear of each TopMetal1 strap's via stack at the edge.
+``clk_core`` stands at the middle of the north edge, above the clock trunk.
 Inputs are timed as driven by ``sg13g2_buf_2`` and outputs as loaded with
 10 fF. The chip should place a buffer of that strength beside each pin. The
 input and output delays that the block is closed to are in the specification,
@@ -273,16 +276,18 @@ Limits not met
 The block is not signed off. These limits are missed at the last runs, and
 ``signoff/pending`` carries each with its run and commit:
 
-- The top has 81,239 cells without buffers and ties against sign-off's bar
-  of 57,000 (ceiling 38,000), at ``ce0acea``.
-- The top has not been routed since the solver was reworked. Placed on its
-  outline of 2960.64 x 2467.08 um it misses setup at slow by 0.70 ns, so its
-  clocks, insertion delay, skew, IR drop and pin timing as built are not yet
-  known.
-- The lane misses setup at slow by 0.378 ns in functional mode and 0.237 ns
-  in shift, has 28 pins over 0.8 ns of slew, and its clock reaches 2.951 ns
-  of insertion with 0.443 ns of skew against its shares of 2.0 and 0.2 ns
-  (lane fourth pass, ``fd1f71e``).
+- The top has 76,996 cells without buffers and ties against sign-off's bar
+  of 57,000 (ceiling 38,000), at ``6b91de5``, after three measured attempts
+  at its size.
+- The top has not been routed since the solver was reworked. It places on
+  its outline of 2960.64 x 2467.08 um at -0.17 ns of setup at slow with ideal
+  clocks (``1f5342a``), and its first tree leaves its registers far apart in
+  arrival, so its clocks, insertion delay, skew, IR drop and pin timing as
+  built are not yet known.
+- The lane misses setup at slow by 0.371 ns in functional mode and 0.152 ns
+  in shift, has four pins over 0.8 ns of slew, and its clock reaches
+  2.980 ns of insertion with 0.463 ns of skew against its shares of 2.0 and
+  0.2 ns (lane fifth pass, ``fa61d11``).
 
 Status
 ------
