@@ -358,7 +358,14 @@ repair_design_helper
 set_case_analysis 0 [get_ports scan_mode]
 
 # REPAIR
+# The tree is written before the repair, so that its arrivals can be read
+# when the repair's legalization fails, as it did on 18 cells after 2,755
+# hold buffers at 1f5342a.
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 repair_timing_helper
-detailed_placement
+if {[catch {detailed_placement} message]} {
+  orfs_write_db $::env(RESULTS_DIR)/4_1_repair_error.odb
+  error "post_cts: legalization after the repair failed: $message"
+}
 check_placement -verbose
 global_connect
