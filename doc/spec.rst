@@ -1284,10 +1284,10 @@ Placement
   arms are reached only round their SRAMs, and the end beyond the SRAMs is a
   dead end about 270 um long. Global placement holds the arms to half of
   their free sites by a partial blockage, which is taken out afterwards
-  because the detailed placer reads it as a full one. The tree stage's
-  legalization searches 600 um across and 800 um along the spine. Without
-  these, the tree stage failed on cells in the arms (``runs/`` record of the
-  top's placement after the timing cuts).
+  because the detailed placer reads it as a full one. Without it, the tree
+  stage failed on cells in the arms (``runs/`` record of the top's placement
+  after the timing cuts). With it, the spine holds 75% of its free sites,
+  which leaves the tree no room (same record).
 
 Layers
 ~~~~~~

@@ -108,19 +108,3 @@ foreach gate $gates {
   }
 }
 puts "clock gates: [llength $gates] gates, $copies copies for groups wider than 200 um"
-
-# LEGALIZATION AFTER THE TREE
-# The tree's buffers and gate copies land where the spine is fullest, and
-# the stage's legalization within its default reach (500 sites, 100 rows)
-# failed on the last few cells (DPL-0036 on 36 flops beside a lane halo).
-# Every legalization of this stage searches up to 600 um across and 800 um
-# along the spine instead.
-if {[info commands ::stock_detailed_placement] eq ""} {
-  rename ::detailed_placement ::stock_detailed_placement
-  proc ::detailed_placement {args} {
-    if {[lsearch -exact $args -max_displacement] < 0} {
-      lappend args -max_displacement {600 800}
-    }
-    ::stock_detailed_placement {*}$args
-  }
-}
