@@ -281,9 +281,9 @@ The block is not signed off. These limits are missed at the last runs, and
   at its size.
 - The top has not been routed since the solver was reworked. It places on
   its outline of 2960.64 x 2467.08 um at -0.17 ns of setup at slow with ideal
-  clocks (``1f5342a``), and its first tree leaves its registers far apart in
-  arrival, so its clocks, insertion delay, skew, IR drop and pin timing as
-  built are not yet known.
+  clocks (``1f5342a``), but its clock tree does not fit that placement, so
+  its clocks, insertion delay, skew, IR drop and pin timing as built are not
+  yet known.
 - The lane misses setup at slow by 0.371 ns in functional mode and 0.152 ns
   in shift, has four pins over 0.8 ns of slew, and its clock reaches
   2.980 ns of insertion with 0.463 ns of skew against its shares of 2.0 and

@@ -112,55 +112,41 @@ The tree stage then split the gates into 1,315 copies, and the builder
 inserted 1,501 delay buffers. Legalization failed on 36 flops at the spine's
 edge beside a lane halo, within its default reach of 500 sites and 100
 rows. With a reach of 600 um across and 800 um along the spine
-(``pre_cts.tcl``, ``1f5342a``) every cell was placed at the first try::
+(``pre_cts.tcl`` at ``1f5342a``) every cell was placed, but only by moving
+the cells round the tree's new ones::
 
    [INFO DPL-0005] Max displacement: +/- 1250 sites horizontally, +/- 211 rows vertically.
    Diamond Move Success:         109247 (100.00%)
+   average displacement       26.3 u
+   max displacement          490.5 u
+   original HPWL         7764714.0 u
+   legalized HPWL       11375254.6 u
+   delta HPWL                   46 %
    balance: 8 delay buffers; lane pins at 2.413 ns, lane registers near 4.850 ns, top registers at 5.026 ns, gap -0.176 ns (slow)
 
-This is the first tree of the reworked solver. With propagated clocks the
-repair that follows the tree started from -3.08 ns of setup on 3,052
-endpoints, so the top's registers are far apart in arrival even though their
-mean meets the lanes' within 0.18 ns. The gated branches, split into 1,315
-groups, are the cause to examine next.
+The tree itself, written before the repair (``4_1_tree.odb``, post_cts.tcl
+of ``aa97d6c``) and read by ``flow/abf_top/report_clock.tcl``::
 
-.. list-table::
-   :header-rows: 1
+   top clk_core sinks: 14484, earliest 4.540 ns, mean 5.026 ns, latest 5.932 ns
+   lane clock pin u_lane0/clk_core: 2.407 ns
+   delay buffers in the clock trees: 1509
 
-   * - Figure
-     - ``ce0acea``
-     - ``df84107``
-     - ``df84107``, routability off
-   * - cells at synthesis
-     - 88,035
-     - 85,682
-     - 85,682
-   * - placement utilization (free sites)
-     - 71.7%
-     - 70.3%
-     - 70.3%
-   * - WNS at slow, ideal clocks
-     - -0.70 ns
-     - -0.35 ns
-     - -0.44 ns
-   * - failing endpoints
-     - 1,258
-     - 11
-     - 37
-   * - tree stage
-     - DPL-0036, 253 cells
-     - DPL-0036, 106 cells (west arm)
-     - DPL-0036, 160 cells (both arms)
+The top's registers spread over 1.39 ns against the flat skew of 0.6 ns, and
+the latest is over the flat insertion of 5.1 ns. With propagated clocks,
+``report_place.tcl`` read setup at -7.03 ns on 2,044 endpoints, worst from
+``u_solver/round_robin`` to ``start_trace`` through ``sg13g2_buf_1`` and
+gates driving 0.05 to 0.09 pF each, with 0.5 to 0.75 ns of slew: the
+legalization had pulled the solver's control apart. The repair that follows
+the tree took setup to -2.13 ns on 2,689 endpoints and added 2,755 hold
+buffers in 15 minutes, and the legalization after it failed on 18 cells at
+the north and south edges. The wider reach was taken back (``07bdb9e``), so
+the stage fails plainly rather than degrade the placement.
 
-Size
-----
-
-The engine's area pass (``758aea8``) brings the top to 83,291 cells at the
-flow's synthesis. Sign-off's size item counts 76,996 without buffers and
-ties (``signoff run --only size`` on that netlist, build of ``6b91de5``),
-against the bar of 57,000. The two engine bodies still hold about 42,300
-cells with 8,320 flops.
-
+The cause is the spine's density. At 75% of its free sites, with the arms
+held to half, there is no room for about 1,300 gate copies, 1,500 delay
+buffers, the leaf buffers and the hold buffers. The tree needs the spine at
+about the density at which it was first built on the earlier solver (46% of
+the top's area), that is a smaller top or a larger die.
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +165,7 @@ cells with 8,320 flops.
      - -0.17 ns (36 endpoints)
    * - tree stage
      - DPL-0036, 106 cells
-     - legalized with the wider reach; setup -3.08 ns before repair
+     - DPL-0036, 36 cells; with a wider reach legalized at +46% wire length,
+       skew 1.39 ns, setup -7.03 ns before repair
 
 Not run: routing and sign-off of these placements.

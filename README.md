@@ -18,8 +18,8 @@ violations and the record check, whose bench figure moved with the top's
 RTL. The top's solver was reworked so that it factors the covariance in
 place in its banks, then cut for timing and reduced in area. The top now
 places within 5% of the period on the outline of the lanes and the spine
-(7.30 mm2) and its first tree legalizes, but it is still over sign-off's size
-bar and has not been routed since the rework. The figures below name their
+(7.30 mm2), but it is still over sign-off's size bar, its clock tree does not
+fit the placement, and it has not been routed since the rework. The figures below name their
 run and commit. The top's routed figures of the first pass (`fba4a54`,
 earlier solver) are kept in `runs/top_first_route.rst`.
 
@@ -46,7 +46,7 @@ The lane's RTL is unchanged since `24848c5`. Die areas: lane 1075.20 x
 | size, lane | | 26,669 synthesized | lane fifth pass |
 | lane die | at most 1,160,000 um2 | 1075.20 x 1073.52 um (1,154,249 um2) | lane fifth pass |
 | top die | at most 7,400,000 um2, 1.2:1 | 2960.64 x 2467.08 um (7,304,136 um2), 75.0% of the free sites at placement | top placement, `1f5342a` |
-| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.463 ns, 2.980 ns (own check); top tree built, not routed | lane fifth pass, `make lane-checks` |
+| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.463 ns, 2.980 ns (own check); top's registers 4.540 to 5.932 ns on a tree that needed a wider legalization reach, not routed | lane fifth pass, `make lane-checks`; `report_clock.tcl`, `1f5342a` |
 | clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 0.249 ns at slow, 143.9 ps at typical | lane fifth pass |
 | static IR drop | 1.5% | lane 0.092% | lane fifth pass |
 | grid current density | 70% of the kit's DC limits | lane 35.6% (VDD Metal1, every row judged) | `make grid-current-lane`, lane fourth pass |
@@ -74,8 +74,10 @@ Open, each with its figure in `signoff/pending`:
 - The top's size: 76,996 cells against the bar of 57,000, after three
   measured attempts. The two engine bodies hold about 42,300 cells with 8,320
   flops, against an inventory of about 8,400 cells each.
-- The top's tree: the first tree of the reworked solver legalizes, but its
-  registers arrive far apart (setup -3.08 ns before repair), and the top has
+- The top's tree: at 75% of the spine's free sites there is no room for it.
+  Legalized with a wider reach, the first tree of the reworked solver spread
+  the top's registers over 1.39 ns and pulled the placement apart (setup
+  -7.03 ns, -2.13 ns after repair), so that reach was taken back. The top has
   not been routed or signed off since the rework.
 - The lane's setup (-0.371 ns on a beam multiply path and the weight SRAM's
   write data, and the link inputs, whose 1.0 ns inside the lane loses about
