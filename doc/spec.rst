@@ -994,12 +994,12 @@ synthesized with the same script and settings before it was committed
 (solver revision synthesis). The rework is the same solver after the engine's
 read ports and exponent arithmetic were rewritten on top of ``2b8a5dd``,
 synthesized again with the same script and settings on one thread (engine
-rework synthesis). The arithmetic column is the working tree after
-``ce0acea`` with the MAC, the multipliers and the Newton unit rewritten as
-below, synthesized with the same script and settings on one thread
+rework synthesis). The arithmetic column is ``ce0acea`` with the MAC, the
+multipliers and the Newton unit rewritten as below (committed as
+``53e12b6``), synthesized with the same script and settings on one thread
 (arithmetic synthesis). Its flops are those of that synthesis. The
 ``df84107`` column is that commit, with the solver's timing cuts, and the
-area pass is the working tree after ``df84107`` with the changes below, both
+area pass is ``758aea8``, both
 synthesized with the same script and settings on one thread (area pass
 synthesis). The lane is the lane rebuild at ``fba4a54``. Cells include
 buffers and ties.
@@ -1175,7 +1175,7 @@ so they count against the bar.
   the constant clamps test the upper bits only. Each engine body lost about
   2,500 cells, and the cycle counts of the unit testbench and the directed
   top runs are unchanged.
-- **Area pass.** The working tree after ``df84107`` removes logic that
+- **Area pass.** ``758aea8`` removes logic that
   carried no information. The arithmetic is bit-exact, and the cycle counts
   of the unit testbench (both MAC counts) and of the ten directed top runs
   are those of ``df84107``. The engine body alone, mapped like the flow, goes

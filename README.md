@@ -23,12 +23,12 @@ fit the placement, and it has not been routed since the rework. The figures belo
 run and commit. The top's routed figures of the first pass (`fba4a54`,
 earlier solver) are kept in `runs/top_first_route.rst`.
 
-**RTL freeze** was declared at `ce0acea`. The changes after it each have a
-reason from a report: six declarations moved ahead of their use for the
-four-state check (`6e9040b`), the solver's structurally long paths cut
-(`49add0e`, from the top's placement), and the arithmetic units and the
-engine reduced in area (`53e12b6`, `758aea8`, from sign-off's size item).
-The lane's RTL is unchanged since `24848c5`. Die areas: lane 1075.20 x
+**RTL freeze** is declared again at `758aea8`. The changes since the
+freeze at `ce0acea` each have a reason from a report: six declarations moved
+ahead of their use for the four-state check (`6e9040b`), the solver's
+structurally long paths cut (`49add0e`, from the top's placement), and the
+arithmetic units and the engine reduced in area (`53e12b6`, `758aea8`, from
+sign-off's size item). The lane's RTL is unchanged since `24848c5`. Die areas: lane 1075.20 x
 1073.52 um (1.154 mm2), top 2960.64 x 2467.08 um (7.304 mm2).
 
 ## Targets and results
