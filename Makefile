@@ -39,13 +39,14 @@ LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LANE_SOURCES="$(LANE_SOURCES)" NUM_CORES=$(LANE_THREADS)
 LANE_PYTHON = $(OPENROAD) -no_splash -exit -python -threads $(LANE_THREADS)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-eco lane-final
 lane-synth: $(LANE_RESULTS)/1_synth.odb
 lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
 lane-place: $(LANE_RESULTS)/3_place.odb
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 lane-grt: $(LANE_RESULTS)/5_1_grt.odb
-lane-route: $(LANE_RESULTS)/5_route.odb
+lane-route: $(LANE_RESULTS)/5_2_route.odb
+lane-eco: $(LANE_RESULTS)/5_route.odb
 lane-final: $(LANE_RESULTS)/6_final.gds $(LANE_PICTURE)
 
 # Each stage is stamped with the content of its committed inputs
@@ -68,6 +69,9 @@ $(LANE_STAMPS)/cts: FORCE
 
 $(LANE_STAMPS)/route: FORCE
 	@$(STAMP) $@ $(LANE_CONFIG) flow/abf_lane/pre_global_route.tcl flow/abf_lane/post_global_route.tcl
+
+$(LANE_STAMPS)/eco: FORCE
+	@$(STAMP) $@ flow/abf_lane/eco.tcl scripts/extract_corner.tcl
 
 $(LANE_RESULTS)/1_2_yosys.v: $(LANE_STAMPS)/yosys $(PLATFORM_DONE)
 	$(LANE_ORFS) clean_synth
@@ -117,7 +121,7 @@ $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_STAMPS)/route
 # on clknet_0_clk_core, a trunk net at twice the width), so only one round is
 # run until the cause is found.
 LANE_REPAIR_ROUNDS := 1
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb flow/abf_lane/route_parasitics.tcl flow/abf_lane/route_repair.tcl \
+$(LANE_RESULTS)/5_2_route.odb: $(LANE_RESULTS)/5_1_grt.odb flow/abf_lane/route_parasitics.tcl flow/abf_lane/route_repair.tcl \
   flow/abf_lane/clock_leaves.tcl flow/abf_lane/route_trunk.tcl
 	$(LANE_ORFS) do-5_2_route
 	for round in $(LANE_REPAIR_ROUNDS); do \
@@ -127,7 +131,25 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb flow/abf_lane/route_par
 	    RUN_LOG_NAME_STEM=5_2_route_repair_$$round || exit 1; \
 	done
 	$(LANE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_lane/route_trunk.tcl RUN_LOG_NAME_STEM=5_2_route_trunk
-	$(LANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ECO: the routed lane is mended on each corner's parasitics, extracted and
+# scaled as sign-off does it, and only the nets of resized cells are routed
+# again. The stage keeps a stamp of its own, so a change to eco.tcl reruns
+# only this stage, and its filled result stands in for the flow's fill step.
+LANE_OBJECTS := $(LANE_WORK)/objects/ihp-sg13g2/abf_lane/base
+$(LANE_RESULTS)/5_3_eco.odb: $(LANE_RESULTS)/5_2_route.odb $(LANE_STAMPS)/eco $(PLATFORM_DONE)
+	mkdir -p $(LANE_LOGS)
+	for corner in slow fast; do \
+	  VIEW_ODB=$< VIEW_CORNER=$$corner VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    VIEW_SPEF=$(LANE_OBJECTS)/5_2_route_$$corner.spef \
+	    $(OPENROAD) -no_splash -exit -threads $(LANE_THREADS) scripts/extract_corner.tcl \
+	    > $(LANE_LOGS)/5_3_eco_extract_$$corner.log 2>&1 || exit 1; \
+	done
+	$(LANE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_lane/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_3_eco.odb
+	cp $< $(LANE_RESULTS)/5_3_fillcell.odb
+	$(LANE_ORFS) do-5_route do-5_route.sdc
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 	$(LANE_ORFS) do-finish

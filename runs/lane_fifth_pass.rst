@@ -328,3 +328,128 @@ What failed or went unchecked
   ``route_repair.tcl`` were reworded after the run. The code is the code that
   ran, so a make in the same folder will run again from the tree stage.
 - The top has not read this pass's views.
+
+ECO
+---
+
+The lane now has an ECO stage between the trunk step and the fill
+(``flow/abf_lane/eco.tcl``, ``make lane-eco``). Each corner is extracted in a
+session of its own with ``scripts/extract_corner.tcl``, with the capacitance
+scaled by 1.12 at slow and 0.88 at fast as sign-off scales it, and the ECO
+session reads both SPEF files. On run B's routed database that session read
+-0.371 ns of setup and 4 pins over 0.8 ns, which are sign-off's figures for
+run B.
+
+Every edit swaps a master and keeps the nets, so the extracted wires stay
+valid for the next edit. Each candidate cell is timed at both corners and is
+kept where it gains at least 5 ps (total negative slack, or slew on the
+driven net for the slew step), hold through the cell keeps 0.03 ns at slow
+and at fast, and no slew or capacitance violation is added. The session takes
+the slow corner's aging derate at fast too, so its hold at fast is a little
+pessimistic. The ECO made these changes on run B::
+
+   eco: u_rx/u_link/hold13890 sg13g2_dlygate4sd3_1 -> sg13g2_buf_1, setup gain 0.273 ns
+   eco: 1 of 9 delay cells on failing paths made lighter
+   eco: fanout13849 sg13g2_buf_1 -> sg13g2_buf_16, setup gain 1.729 ns
+   eco: 19 drivers on failing paths resized
+   eco: u_beam/_14687_ sg13g2_nand2b_1 -> sg13g2_nand2b_2, slew gain 0.462 ns
+   eco: place10125 sg13g2_buf_4 -> sg13g2_buf_16, slew gain 0.356 ns
+   eco: 54 nets routed again
+
+The other 18 drivers are seven gates of ``u_beam`` one drive up (28 to
+127 ps each), and ten link input buffers and the ``sg13g2_buf_1`` in front
+of ``rx_data[18]``, each made ``sg13g2_buf_2`` or ``sg13g2_buf_4`` (5 to
+17 ps each). The second delay cell of the write path (``hold13891``) and the link
+inputs' delay cells stayed, because no lighter cell kept hold at 0.03 ns or
+gained 5 ps. The 22 resized cells were legalized with every other cell
+locked (40.2 um at most), and one antenna repair added 2 diodes.
+
+The first run of the stage left the two double-width trunk nets open, though
+no cell on them had changed, and the detailed router reported no violation::
+
+   fail opens: 2 of 32758 signal nets open: clk_core_trunk13229 (clock_entry13230/X on Metal1
+   at 1044.890 180.530 um does not reach clkbuf_0_clk_core/A), clknet_0_clk_core
+   (delaybuf_173_clk_core/A on Metal1 at 830.000 610.678 um does not reach
+   clkbuf_1_0__f_clk_core/A)
+
+In that run setup read -0.151 ns in both modes (12 endpoints, link inputs),
+no pin was over the slew limit, and routing, LVS and parasitics failed on
+those two nets. ``eco.tcl`` now takes up the wires of every clock net with a
+non-default rule after the incremental route and routes them again on their
+own, as ``route_trunk.tcl`` does after the repair.
+
+With the trunk routed again (269 clock nets, 938 router violations down to
+none), ``make BUILD=/var/cache/abf-build/lane5 LANE_THREADS=6 -o ... lane-final
+lane-views`` ran through with ``-o`` on every stage up to the trunk step, and
+the stage took 23 minutes on 6 threads. Sign-off (run D, ``signoff run`` with
+``-j 6``) then passed routing, LVS, DRC, antenna and parasitics, and no pin
+was over the slew limit. Setup misses by 0.187 ns in both modes, only at link inputs::
+
+   fail setup/func/slow_1p08V_125C: -0.18735 ns (at least 0), rx_data[56] to
+   u_rx/u_link/port_data[56]$_DFF_PN0_/D; 26 of 9788 endpoints miss, by 1.514 ns in all
+
+The beam path and the weight SRAM's ``A_DIN[5]`` pass. The link inputs read
+worse than in run B (-0.152 ns, 24 endpoints), because routing the trunk
+again moved the clock (latest arrival 2.980 to 2.986 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run B
+     - ECO, trunk open (run C)
+     - ECO, trunk routed again (run D)
+   * - setup, func
+     - -0.371 ns, 37 endpoints
+     - -0.151 ns, 12 endpoints (link inputs)
+     - -0.187 ns, 26 endpoints (link inputs)
+   * - setup, shift
+     - -0.152 ns, 24 endpoints
+     - -0.151 ns
+     - -0.187 ns, 26 endpoints
+   * - hold
+     - +0.017 ns (fast)
+     - not judged (clock nets open)
+     - +0.017 ns (fast, ``rx_type[0]``, no edited cell), +0.048 ns at slow
+   * - pins over 0.8 ns of slew
+     - 4 (1.017 ns)
+     - 0
+     - 0
+   * - routing, LVS
+     - pass
+     - fail (two trunk nets open)
+     - pass
+   * - DRC
+     - pass
+     - not run (stopped)
+     - pass
+   * - antenna
+     - pass
+     - pass
+     - pass
+   * - own checks (``make lane-checks``)
+     - skew 0.463 ns, insertion 2.980 ns, trunk pass
+     - not run
+     - skew 0.471 ns, insertion 2.986 ns (fail as before), clock slew and
+       trunk pass
+   * - flow's final report (nominal extraction)
+     - WNS -0.19 ns, TNS -3.39 ns
+     - WNS -0.18 ns, TNS -1.42 ns
+     - WNS -0.22 ns, TNS -2.90 ns
+
+What failed or went unchecked in the ECO:
+
+- The link inputs are not closed. The ECO made ten of their buffers
+  stronger for 5 to 17 ps each, which the clock's move after the trunk
+  reroute more than took back.
+- The trunk nets break in every incremental route on this lane, and neither
+  ``design_is_routed`` nor the router's own check saw it in run C. Only
+  sign-off's routing and LVS checks find it.
+- ``fanout13849`` and ``place10125`` became ``sg13g2_buf_16``, and one of the
+  22 cells moved 40.2 um in legalization. The edits were weighed on the wires
+  as routed before the ECO, and their new routes were judged only by
+  sign-off.
+- Hold at fast is judged in a session with the slow corner's aging derate, so
+  the 0.03 ns kept through each edited cell is a little pessimistic.
+- The ECO's edits take about 6 minutes, because each candidate master is
+  timed with a full search of the total negative slack.
