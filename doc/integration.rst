@@ -284,10 +284,10 @@ The block is not signed off. These limits are missed at the last runs, and
   clocks (``1f5342a``), but its clock tree does not fit that placement, so
   its clocks, insertion delay, skew, IR drop and pin timing as built are not
   yet known.
-- The lane misses setup at slow by 0.371 ns in functional mode and 0.152 ns
-  in shift, has four pins over 0.8 ns of slew, and its clock reaches
-  2.980 ns of insertion with 0.463 ns of skew against its shares of 2.0 and
-  0.2 ns (lane fifth pass, ``fa61d11``).
+- The lane misses setup at slow by 0.187 ns at its link inputs in both
+  modes, and its clock reaches 2.986 ns of insertion with 0.471 ns of skew
+  against its shares of 2.0 and 0.2 ns (lane fifth pass with its ECO stage,
+  ``069be51``).
 
 Status
 ------

@@ -1,17 +1,17 @@
 name,figure,value
-abf_lane,bench_cycles_per_gate,894
-abf_lane,cell_area_um2,590335
+abf_lane,bench_cycles_per_gate,912
+abf_lane,cell_area_um2,589709
 abf_lane,core_area_um2,1.11767e+06
 abf_lane,die_area_um2,1.15425e+06
 abf_lane,excepted_endpoints,0
 abf_lane,exceptions,4
-abf_lane,hold_slack_ns,0.055292
+abf_lane,hold_slack_ns,0.016593
 abf_lane,period_ns,7.272
-abf_lane,power_mw,19.2101
-abf_lane,setup_slack_ns,-0.377726
+abf_lane,power_mw,19.1056
+abf_lane,setup_slack_ns,-0.187345
 abf_lane,synth_cells,26669
 abf_lane,timed_endpoints,29240
-abf_lane,wire_length_um,1.64486e+06
+abf_lane,wire_length_um,1.63825e+06
 abf_top,bench_cycles_per_gate,868
 abf_top,cell_area_um2,2.51496e+06
 abf_top,core_area_um2,9.37114e+06

@@ -12,10 +12,9 @@ output and the register port.
 
 <img src="runs/abf_top_timing_cut_place.png" width="360" alt="abf_top placed on the outline of the lanes and the spine, placement density, lanes as abstracts at the corners">
 
-**Not signed off.** The lane is routed, and its whole sign-off run in both
-modes fails on setup (-0.371 ns in func, -0.152 ns in shift), four slew
-violations and the record check, whose bench figure moved with the top's
-RTL. The top's solver was reworked so that it factors the covariance in
+**Not signed off.** The lane is routed with its ECO stage, and its whole
+sign-off run in both modes (recorded, `069be51`) is open only on setup at its
+link inputs (-0.187 ns in func and shift, 26 endpoints). The top's solver was reworked so that it factors the covariance in
 place in its banks, then cut for timing and reduced in area. The top now
 places within 5% of the period on the outline of the lanes and the spine
 (7.30 mm2), but it is still over sign-off's size bar, its clock tree does not
@@ -38,20 +37,20 @@ sign-off's size item). The lane's RTL is unchanged since `24848c5`. Die areas: l
 | throughput | at most 1,024 core cycles a gate and face | 912; schedule model 994 worst case | sign-off bench, `758aea8`; `model/abf_schedule.py` |
 | solve latency | at most 512 cycles from the last covariance entry to the last weight, without contention | 510 at the lane ports | `tests/unit/run_top_directed.sh`, `df84107` |
 | testbench | every run passes | top 17 of 17, lane 15 of 15; `tests/run_bench.sh` 13 of 13; directed runs 10 of 10; arithmetic units 3 of 3 | sign-off bench, `758aea8`; `make directed-top`, `make arith-units` |
-| coverage | 90% of lines and branches | top 99.75%, 99.32%; lane 99.47%, 99.40% | sign-off, `758aea8`; lane fifth pass |
+| coverage | 90% of lines and branches | top 99.75%, 99.32%; lane 99.47%, 99.40% | sign-off, `758aea8`; lane, `069be51` |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95%; lane 86.7% and 95% | sign-off, `758aea8` |
-| core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | setup -0.371 ns (shift -0.152 ns), hold +0.017 ns | lane fifth pass, sign-off, `fa61d11` |
+| core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | setup -0.187 ns in both modes (26 link inputs), hold +0.017 ns | lane fifth pass with ECO, recorded sign-off, `069be51` |
 | core clock, top | as above, placed within 5% (-0.36 ns) | placed -0.17 ns (36 endpoints); -0.35 ns before the arms were held to half density | top placement, `1f5342a`; `df84107` |
 | size, top | 38,000 cells, sign-off bar 57,000 | 83,291 synthesized, 76,996 without buffers and ties | `signoff --only size`, `6b91de5` (RTL of `758aea8`) |
 | size, lane | | 26,669 synthesized | lane fifth pass |
 | lane die | at most 1,160,000 um2 | 1075.20 x 1073.52 um (1,154,249 um2) | lane fifth pass |
 | top die | at most 7,400,000 um2, 1.2:1 | 2960.64 x 2467.08 um (7,304,136 um2), 75.0% of the free sites at placement | top placement, `1f5342a` |
-| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.463 ns, 2.980 ns (own check); top's registers 4.540 to 5.932 ns on a tree that needed a wider legalization reach, not routed | lane fifth pass, `make lane-checks`; `report_clock.tcl`, `1f5342a` |
-| clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 0.249 ns at slow, 143.9 ps at typical | lane fifth pass |
-| static IR drop | 1.5% | lane 0.092% | lane fifth pass |
+| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.471 ns, 2.986 ns (own check, after the ECO); top's registers 4.540 to 5.932 ns on a tree that needed a wider legalization reach, not routed | lane fifth pass, `make lane-checks`; `report_clock.tcl`, `1f5342a` |
+| clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 0.249 ns at slow (before the ECO), 143.6 ps at typical | lane fifth pass, `069be51` |
+| static IR drop | 1.5% | lane 0.092% | lane, `069be51` |
 | grid current density | 70% of the kit's DC limits | lane 35.6% (VDD Metal1, every row judged) | `make grid-current-lane`, lane fourth pass |
-| power | | lane 19.1 mW at typical on the workload | lane fifth pass |
-| DRC, LVS | clean | lane clean | lane fifth pass |
+| power | | lane 19.1 mW at typical on the workload | lane, `069be51` |
+| DRC, LVS | clean | lane clean | lane, `069be51` |
 
 `SOLVER_MACS` is 2. With one MAC the top synthesized to 55,206 cells at
 `ce0acea`, under the bar, but the block then runs at half the gate rate
@@ -79,10 +78,10 @@ Open, each with its figure in `signoff/pending`:
   the top's registers over 1.39 ns and pulled the placement apart (setup
   -7.03 ns, -2.13 ns after repair), so that reach was taken back. The top has
   not been routed or signed off since the rework.
-- The lane's setup (-0.371 ns on a beam multiply path and the weight SRAM's
-  write data, and the link inputs, whose 1.0 ns inside the lane loses about
-  0.35 ns to the derated clock arrival), four slew violations, and its skew
-  and insertion (0.463 ns and 2.980 ns against 0.2 and 2.0 ns).
+- The lane's setup at its link inputs (-0.187 ns), whose 1.0 ns inside the
+  lane loses about 0.35 ns to the derated clock arrival and 0.34 ns to the
+  scan flop's setup, and its skew and insertion (0.471 ns and 2.986 ns
+  against 0.2 and 2.0 ns).
 - A stricter copy of the kit's antenna deck found five gates of the earlier
   top over a ratio of 200, which sign-off's antenna check does not see.
 
