@@ -15,7 +15,7 @@ TOP_UTILIZATION_CEILING = 45.0
 MIN_HALO_UM = 10.0
 ASPECT = 1.2
 ASPECT_TOLERANCE = 0.005
-SPINE_UM = 810.0
+SPINE_UM = 920.0
 SITE_UM = 0.48
 TRACK_PITCH_UM = 0.42
 DIE_AREA_GOAL_UM2 = 7_400_000.0
@@ -165,7 +165,7 @@ def lane_stack(block, found):
 
 
 # TOP OUTLINE, LANES AND SPINE
-# The outline is W = 2 x lane width + 810 um on the site grid and H = W / 1.2
+# The outline is W = 2 x lane width + 920 um on the site grid and H = W / 1.2
 # on the horizontal track grid, within the die-area goal.
 def top_outline(block):
     die = block.getDieArea()
