@@ -205,8 +205,9 @@ to the corner as sign-off scales it. The run without aging reads a run-time
 copy of the mode's constraints in which the slow corner's late cell derate is
 that of the other corners. The committed constraints are not changed.
 
-The lane's figures come from the lane rebuild at ``fba4a54`` (worst slack in
-ns, failing endpoints in parentheses):
+The lane's figures come from the lane fifth pass with its ECO stage
+(``069be51``, ``make end-of-life-lane``), in ns, with failing endpoints in
+parentheses:
 
 .. list-table::
    :header-rows: 1
@@ -219,37 +220,35 @@ ns, failing endpoints in parentheses):
      - Fast
    * - ``func``
      - setup
-     - -0.349 (99)
-     - -0.125 (34)
-     - 0.224
+     - -0.187 (26)
+     - -0.052 (4)
+     - 0.136
      -
    * - ``func``
      - hold
-     - 0.131
-     - 0.233
-     - 0.102
-     - 0.064
+     - 0.048
+     - 0.163
+     - 0.115
+     - 0.017
    * - ``shift``
      - setup
-     - -0.250 (69)
-     - -0.125 (32)
-     - 0.125
+     - -0.187 (26)
+     - -0.052 (4)
+     - 0.136
      -
    * - ``shift``
      - hold
-     - 0.131
-     - 0.233
-     - 0.102
-     - 0.064
+     - 0.048
+     - 0.163
+     - 0.115
+     - 0.017
 
-- With aging, the worst functional path is inside the beam unit
-  (``u_beam/shifted`` to ``u_beam/sample_re``). Without aging, the worst path
-  in both modes is the link input ``rx_data[41]`` into its port register,
-  whose budget inside the lane is 1.0 ns. The margin in the table is the
-  difference of the worst slacks, which lie on different paths here.
-- Hold at the slow corner loses 0.102 ns to aging, because the late derate
+- In both modes and with or without aging, the worst setup path is the link
+  input ``rx_data[56]`` into its port register, whose budget inside the lane
+  is 1.0 ns. Without aging, 4 link inputs still miss.
+- Hold at the slow corner loses 0.115 ns to aging, because the late derate
   also lengthens the capture clock. Hold is tightest at the fast corner, at
-  the link input ``rx_data[22]``.
+  the link input ``rx_type[0]``.
 - The aged figures equal those of the lane's sign-off run, so the sessions
   read the design as sign-off reads it. The lane's tables, with the worst
   path of each check, are kept in ``runs/abf_lane_end_of_life.txt``.

@@ -939,10 +939,10 @@ Sizes
   about 282,000 um2. That needs about 846,000 um2, so the lane is about
   830 x 1,020 um (0.85 mm2, estimate), near square.
 - **Die.** The lanes sit at the corners and the spine between them is
-  810 um wide, so W = 2 x lane width + 810 um and H = W / 1.2. W is snapped
+  920 um wide, so W = 2 x lane width + 920 um and H = W / 1.2. W is snapped
   up to the 0.48-um site grid and H to the 0.42-um horizontal track grid, so
   that the east lanes' pins fall on the top's tracks. The die-area goal is
-  7.40 mm2.
+  7.40 mm2, which this outline misses (see below).
 - **Spine and arms.** The height that the lanes leave between north and
   south is an arm of the top on each side, as long as a lane is wide. Each
   arm holds two of the top's 784.48-um strips, lying east to west at the
@@ -951,15 +951,21 @@ Sizes
 The first syntheses replaced the plan's estimates. The lane came out at
 26,812 cells (CI lane flow at ``91f1f9b``) and, rebuilt at ``fba4a54``, is
 1,075.20 x 1,073.52 um, set by its cell area rather than by the weight SRAM.
-The floorplan script derives the top's die from it: 2 x 1,075.20 + 810 =
-2,960.40 um, or 2,960.64 um on the site grid, and 2,960.64 / 1.2 =
-2,467.20 um, or 2,467.08 um on the track grid. The die is 7.30 mm2 at an
-aspect of 1.2001, the spine is 810.24 um wide and the arms are 320.04 um
-tall. The top's own area, the die less the four lanes, is 2.69 mm2. Its cells
-and SRAMs may use at most 45% of it, the most at which the top has routed,
-and the revised solver is planned at 35 to 40% (estimate). The first routed
-pass's netlist needs 79.7% (floorplan stage of this outline on that
-netlist), so it is not placed in this outline.
+The plan's spine was 810 um, which gives a die of 2,960.64 x 2,467.08 um
+(7.30 mm2) and a top area of 2.69 mm2 for a top of about 38,000 cells at 35 to
+40% (estimate). The reworked solver left the top at about 77,000 cells (see
+"Cells by unit"), which filled 75.0% of that outline's free sites at global
+placement (top placement at ``1f5342a``). The clock tree's buffers, gate
+copies and balance delays then found no legal sites in the spine (DPL-0036),
+and a wider legalization reach moved cells 26 um on average, raised the wire
+length by 46% and left setup at -7.03 ns. We therefore widened the spine to
+920 um. The floorplan script now gives 2 x 1,075.20 + 920 = 3,070.40 um, or
+3,070.56 um on the site grid, and 3,070.56 / 1.2 = 2,558.80 um, or
+2,558.64 um on the track grid. The die is 7.86 mm2 (7,856,458 um2) at an
+aspect of 1.2001, 6.2% over the goal, with a spine of 920.16 um and arms of
+411.60 um. The top's cells and SRAMs use 50.1% of its own area of 3.24 mm2
+(floorplan stage of the top at ``54cee2c``), above the 45% at which it has
+routed before. The goal miss follows from the size miss and is listed with it.
 
 .. code-block:: text
 
@@ -972,7 +978,7 @@ netlist), so it is not placed in this outline.
         |      rx tx scan  > |              |               |<  rx tx scan       |
         +--------------------+                              +--------------------+
         |   [ bank A, R0   ] | engine 0   Newton   engine 1 | [ bank B, R0    ]  |
-        | engine 0 bank side | demultiplexer, collector     | engine 1 bank side |  320 um
+        | engine 0 bank side | demultiplexer, collector     | engine 1 bank side |  412 um
         |   [ steering, MX ] |                              | [ output FIFO, MX] |
         +--------------------+                              +--------------------+
         |      rx tx scan  > | link registers, arbiters     |<  rx tx scan       |
@@ -981,7 +987,7 @@ netlist), so it is not placed in this outline.
         |  [ u_store_even ]  |                              |  [ u_store_even ]  |
         | [   u_weights    ] |                              | [   u_weights    ] |
         +--------------------+------------------------------+--------------------+
-              1,075.20 um              810.24 um                 1,075.20 um
+              1,075.20 um              920.16 um                 1,075.20 um
                south: mom_*, scan_out
 
 Cells by unit
