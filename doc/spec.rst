@@ -817,10 +817,22 @@ Lane and top meet flop to flop, with no logic on either side.
    * - left for wire
      - about 5.4
 
-Each lane port takes at most 1.0 ns inside the lane, port to first flop and
-last flop to port. The lane's constraints therefore give each link port
-6.052 ns outside (7.272 - 0.22 - 1.0). The top has about 4.4 ns for up to
-1.2 mm of buffered wire.
+Each lane port takes at most 1.0 ns of wire and buffers inside the lane,
+port to first flop and last flop to port. The port flop's setup or
+clock-to-output and the derate on the lane's own clock path are rows of the
+table above, so the lane also keeps its half of each, 0.45 ns and 0.275 ns.
+The lane's constraints therefore give each link port 5.327 ns outside
+(7.272 - 0.22 - 1.0 - 0.45 - 0.275). The top has about 4.4 ns for up to
+1.2 mm of buffered wire, and the flat timing check times each link whole.
+
+Up to the fifth lane pass the lane's constraints gave 6.052 ns outside
+(7.272 - 0.22 - 1.0), which charged the port flop's setup of about 0.34 ns
+and about 0.39 ns of clock derate inside the lane to the port's 1.0 ns of
+wire. The 26 link inputs then missed setup by up to 0.187 ns with 0.445 ns of
+wire and buffers, and no useful skew could recover it without breaking hold
+at the fast corner (``abf_lane:slack`` in the pending list of ``d0d446f``).
+Timed with 5.327 ns, the same routed lane has 0.123 ns of setup slack
+(``signoff --only timing`` on the lane fifth pass database).
 
 Clock tree
 ~~~~~~~~~~
@@ -905,8 +917,8 @@ lose the whole insertion delay.
      - 23.78
    * - lane ``rx_``, ``tx_``
      - ``clk_core``, 7.272 ns
-     - 6.052
-     - 1.0
+     - 5.327
+     - 1.725
 
 The inside figure is the period less the setup uncertainty and the outside
 delay, before derates.

@@ -17,7 +17,8 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # PORT BUDGETS
-# Link ports keep 1.0 ns inside the lane. Scan ports and the synchronized core
+# Link ports keep 1.0 ns of wire inside the lane, with the port flop's share of
+# setup and derate, 1.725 ns in all. Scan ports and the synchronized core
 # reset take half the period, as the constraints derive.
 
 [[timing.port]]
@@ -44,8 +45,8 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 6.052]
-output_ns = [0.0, 6.052]
+input_ns = [0.0, 5.327]
+output_ns = [0.0, 5.327]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
@@ -73,8 +74,8 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 38.78]
-output_ns = [0.0, 38.78]
+input_ns = [0.0, 38.055]
+output_ns = [0.0, 38.055]
 driver = "sg13g2_buf_2"
 load_ff = 10
 

@@ -36,8 +36,11 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 
-# Each link port keeps 1.0 ns inside the lane: 7.272 - 0.22 - 1.0 = 6.052 ns outside.
-set link_delay [expr {$period - 0.22 - 1.0}]
+# Each link port keeps 1.0 ns of wire and buffers inside the lane. The port
+# flop's setup or clock-to-output and the derate on the lane's own clock path
+# are rows of their own in the period's budget, so the lane also keeps half of
+# each (0.45 and 0.275 ns): 7.272 - 0.22 - 1.0 - 0.45 - 0.275 = 5.327 ns outside.
+set link_delay [expr {$period - 0.22 - 1.0 - 0.45 - 0.275}]
 
 # LINK FROM TOP
 set rx_inputs [get_ports {rx_valid rx_data[*] rx_type[*] rx_last}]

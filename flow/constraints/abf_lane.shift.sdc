@@ -36,11 +36,12 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 
-# Link ports keep the functional split of 1.0 ns inside the lane, although a
-# shift cycle is 40 ns. The same port flops, wires and tree serve both modes,
+# Link ports keep the functional split of 1.725 ns inside the lane (1.0 ns of
+# wire with the port flop's share of setup and derate), although a shift cycle
+# is 40 ns. The same port flops, wires and tree serve both modes,
 # so the lane's timing views give the top one internal delay for each link
 # port, and the sign-off configuration holds the shift budget to that figure.
-set link_delay [expr {$period - 0.22 - 1.0}]
+set link_delay [expr {$period - 0.22 - 1.0 - 0.45 - 0.275}]
 
 # LINK FROM TOP
 set rx_inputs [get_ports {rx_valid rx_data[*] rx_type[*] rx_last}]
