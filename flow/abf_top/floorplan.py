@@ -322,7 +322,9 @@ def place_all(args):
     # The pin edge keeps a narrow halo, so that the read registers sit right
     # beside the pins. Each halo runs on up to the spine, because a sliver of
     # row left between a halo and the spine's edge has no supply strap
-    # (PDN-0179).
+    # (PDN-0179). On the lane's side the halo runs on to the lane's halo: the
+    # one row left there took hold and input buffers whose pins global routing
+    # could reach only through blocked gcells (GRT-0116 at 54cee2c).
     for inst in srams.values():
         x1, y1, x2, y2 = plan.box(inst)
         below = SRAM_PIN_HALO if pins_south(inst.getOrient()) else SRAM_HALO
@@ -331,7 +333,12 @@ def place_all(args):
             x2 = spine_west - SRAM_HALO
         else:
             x1 = spine_east + SRAM_HALO
-        plan.keep_out(x1 - SRAM_HALO, y1 - below, x2 + SRAM_HALO, y2 + above)
+        bottom, top = y1 - below, y2 + above
+        if bottom - arm_low < LANE_HALO + ARM_MARGIN + ROW_HEIGHT:
+            bottom = arm_low
+        if arm_high - top < LANE_HALO + ARM_MARGIN + ROW_HEIGHT:
+            top = arm_high
+        plan.keep_out(x1 - SRAM_HALO, bottom, x2 + SRAM_HALO, top)
 
     # ARM DENSITY
     # The arms' channels and their dead ends beyond the SRAMs are reached only

@@ -9,12 +9,11 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_HOOKS)/post_global_route.tcl
 # parasitics, and what is left is repaired on the routed, extracted top
 # (route_repair.tcl, then eco.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
-# A few gcells stay over capacity where the solver's band meets the spine
-# between the north lanes, beside lane 1's link pins (233 on the sixth
-# placement, at most 5 in one gcell after 45 iterations on the seventh).
-# Global routing stops after 15 extra iterations and goes on with them, and
-# detailed routing resolves them or reports the shorts.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The earlier solver's seventh placement needed 45 extra iterations to clear
+# its overflow, and 15 left 255 overflowing gcells at the arms' mouths on the
+# wider spine. The stage's later incremental routes stop on any overflow
+# (GRT-0116), so the first route gets 50.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose -allow_congestion
 
 # Detailed routing is bounded, so that a run that stops converging still
 # ends with its violations reported, and antenna repair reroutes twice at most.
