@@ -132,6 +132,38 @@ if {![llength $top_roots]} {
   error "trunk: clk_core drives no tree"
 }
 
+# The builder repairs the long net from the port to its roots with buffers of
+# its own (wire*), which the trunk would then feed from the trunk's end: one
+# at 1 mm north of it cost 0.72 ns of insertion at 7081640. They are taken
+# out, and the trunk's end drives the builder's roots.
+set removed 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set next {}
+  set found 0
+  foreach term $top_roots {
+    set cell [$term getInst]
+    if {![string match wire* [$cell getName]] || [$cell findITerm X] eq "NULL"} {
+      lappend next $term
+      continue
+    }
+    set output [[$cell findITerm X] getNet]
+    set loads [lmap load [$output getITerms] { if {![$load isInputSignal]} continue; set load }]
+    foreach load $loads {
+      $load disconnect
+      $load connect $port_net
+      lappend next $load
+    }
+    $term disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    incr removed
+    incr found
+  }
+  set top_roots $next
+  if {!$found} break
+}
+puts "trunk: $removed repair buffers of the builder taken off the port's net"
+
 set down [expr {abs($port_y - $centre_y)}]
 set across [expr {abs($port_x - $centre_x)}]
 set stages [expr {max(1, int(ceil(($down + $across) / $trunk_step)))}]
