@@ -41,6 +41,9 @@ set core_clock [at_mean_arrival clk_core]
 # are rows of their own in the period's budget, so the lane also keeps half of
 # each (0.45 and 0.275 ns): 7.272 - 0.22 - 1.0 - 0.45 - 0.275 = 5.327 ns outside.
 set link_delay [expr {$period - 0.22 - 1.0 - 0.45 - 0.275}]
+if {[info exists ::link_margin]} {
+  set link_delay [expr {$link_delay + $::link_margin}]
+}
 
 # LINK FROM TOP
 set rx_inputs [get_ports {rx_valid rx_data[*] rx_type[*] rx_last}]
