@@ -318,18 +318,6 @@ def place_all(args):
         band = y_upper - (y_lower + height_of(lower)) - 2 * registers
         print(f"floorplan: {band:.2f} um in the {side} arm between the read register rows")
 
-        # Cells placed beyond the SRAMs' outer ends reach the spine only over
-        # the SRAMs or along the whole band, and at 7081640 about 1,000 of them
-        # in each arm (link receiver, solver) left the arms' mouths overflowing
-        # after 50 rounds of global routing. That dead end holds no cells.
-        if side == "west":
-            outer = min(x_upper, x_lower) - SRAM_HALO
-            plan.keep_out(0.0, arm_low, outer, arm_high)
-        else:
-            outer = max(x_upper + width_of(upper), x_lower + width_of(lower)) + SRAM_HALO
-            plan.keep_out(outer, arm_low, plan.width, arm_high)
-        print(f"floorplan: the {side} arm holds no cells beyond x = {outer:.2f} um")
-
     # SRAM HALOS
     # The pin edge keeps a narrow halo, so that the read registers sit right
     # beside the pins. Each halo runs on up to the spine, because a sliver of
