@@ -1,7 +1,10 @@
 # LAYER ADJUSTMENTS
-# Room on Metal2 and Metal3 for pin access, which shortens detailed routing.
+# Room on Metal2 for pin access, which shortens detailed routing. Metal3 is
+# the band's main horizontal layer at the arms' mouths, where only Metal5
+# also runs across, and at half its tracks the mouths still overflowed after
+# 39 extra iterations (7081640), so it keeps 70% of them.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
 # CLOCK LAYERS
