@@ -82,3 +82,47 @@ The flow's constraints therefore keep the link ports at 6.052 ns outside
 constraints carry the budget itself (``402dba7``). Rebuilt so, the lane
 equals the fifth pass byte for byte up to the tree (``1_synth.odb`` to
 ``4_cts.odb``), with the same global routing wire length and via count.
+
+Sign-off
+--------
+
+The rebuild at ``402dba7`` (``make BUILD=... LANE_THREADS=6 lane-final
+lane-views``) gives a ``6_final.odb`` equal to the fifth pass's and the same
+LEF and Liberty views, so the top's runs that read the fifth pass's views
+read this lane. Only the GDS differs, by its date. The whole sign-off run
+with ``--record`` at ``3b39c0b`` passes::
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS abf_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fifth pass with ECO (``069be51``)
+     - Corrected budget (``3b39c0b``)
+   * - setup, slow, func and shift (ns)
+     - -0.187 (26 link inputs)
+     - +0.123 (``u_beam/op_weight`` to ``u_beam/partial_low``)
+   * - hold, fast (ns)
+     - +0.017
+     - +0.017
+   * - port skew, func, slow (ns)
+     - 0.060
+     - 0.060
+   * - clock slew, typical (ps)
+     - 143.6
+     - 143.6
+   * - IR drop, VDD
+     - 0.092%
+     - 0.092%
+   * - power, typical (mW)
+     - 19.1
+     - 19.1
+
+The lane's own clock check still misses its shares of the flat budget
+(skew 0.471 ns against 0.2 ns, insertion 2.986 ns against 2.0 ns), which
+sign-off does not judge at the lane. It stays listed.

@@ -48,3 +48,4 @@ abf_top,top_timing_cut_placement,df84107,place,-0.35,-1.48,-0.58,,,
 abf_top,top_timing_cut_placement,df84107 routability off,place,-0.44,-3.76,-0.60,,,
 abf_top,top_timing_cut_placement,1f5342a,place,-0.17,-2.40,-0.40,,,
 abf_lane,lane_fifth_pass_eco,069be51,signoff,-0.187,-1.514,0.017,,0,589709
+abf_lane,lane_link_budget,3b39c0b,signoff,0.123,0,0.017,,0,589709
