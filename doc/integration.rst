@@ -205,9 +205,8 @@ to the corner as sign-off scales it. The run without aging reads a run-time
 copy of the mode's constraints in which the slow corner's late cell derate is
 that of the other corners. The committed constraints are not changed.
 
-The lane's figures come from the lane fifth pass with its ECO stage
-(``069be51``, ``make end-of-life-lane``), in ns, with failing endpoints in
-parentheses:
+The lane's figures come from the signed-off lane (rebuilt at ``402dba7``,
+constraints of ``3b39c0b``, ``make end-of-life-lane``), in ns:
 
 .. list-table::
    :header-rows: 1
@@ -220,9 +219,9 @@ parentheses:
      - Fast
    * - ``func``
      - setup
-     - -0.187 (26)
-     - -0.052 (4)
-     - 0.136
+     - 0.123
+     - 0.471
+     - 0.348
      -
    * - ``func``
      - hold
@@ -232,8 +231,8 @@ parentheses:
      - 0.017
    * - ``shift``
      - setup
-     - -0.187 (26)
-     - -0.052 (4)
+     - 0.538
+     - 0.673
      - 0.136
      -
    * - ``shift``
@@ -243,9 +242,11 @@ parentheses:
      - 0.115
      - 0.017
 
-- In both modes and with or without aging, the worst setup path is the link
-  input ``rx_data[56]`` into its port register, whose budget inside the lane
-  is 1.0 ns. Without aging, 4 link inputs still miss.
+- In func the worst setup path lies in the beam unit's multiplier
+  (``u_beam/op_weight`` to ``u_beam/partial_low``), with or without aging. In
+  shift it is the link input ``rx_data[56]`` into its port register, whose
+  budget inside the lane is 1.0 ns of wire with the flop's share of setup and
+  derate (1.725 ns).
 - Hold at the slow corner loses 0.115 ns to aging, because the late derate
   also lengthens the capture clock. Hold is tightest at the fast corner, at
   the link input ``rx_type[0]``.
@@ -283,10 +284,9 @@ The block is not signed off. These limits are missed at the last runs, and
   clocks (``1f5342a``), but its clock tree does not fit that placement, so
   its clocks, insertion delay, skew, IR drop and pin timing as built are not
   yet known.
-- The lane misses setup at slow by 0.187 ns at its link inputs in both
-  modes, and its clock reaches 2.986 ns of insertion with 0.471 ns of skew
-  against its shares of 2.0 and 0.2 ns (lane fifth pass with its ECO stage,
-  ``069be51``).
+- The lane passes sign-off, but its clock reaches 2.986 ns of insertion
+  with 0.471 ns of skew against its shares of 2.0 and 0.2 ns of the flat
+  budget (own clock check on the signed-off lane).
 
 Status
 ------

@@ -12,15 +12,18 @@ output and the register port.
 
 <img src="runs/abf_top_timing_cut_place.png" width="360" alt="abf_top placed on the outline of the lanes and the spine, placement density, lanes as abstracts at the corners">
 
-**Not signed off.** The lane is routed with its ECO stage, and its whole
-sign-off run in both modes (recorded, `069be51`) is open only on setup at its
-link inputs (-0.187 ns in func and shift, 26 endpoints). The top's solver was reworked so that it factors the covariance in
-place in its banks, then cut for timing and reduced in area. The top now
-places within 5% of the period on the outline of the lanes and the spine
-(7.30 mm2), but it is still over sign-off's size bar, its clock tree does not
-fit the placement, and it has not been routed since the rework. The figures below name their
-run and commit. The top's routed figures of the first pass (`fba4a54`,
-earlier solver) are kept in `runs/top_first_route.rst`.
+**Not signed off as a block.** The lane `abf_lane` is signed off: its whole
+sign-off run gives SIGNOFF PASS (recorded at `3b39c0b`, setup +0.123 ns,
+hold +0.017 ns), after its link ports' budget was corrected to count the
+port flop's setup and clock derate apart from the 1.0 ns of wire, as the
+specification's period budget does. The top's solver was reworked to factor
+the covariance in place in its banks, but the top is still 1.35 times
+sign-off's size bar. Its spine was widened to 920 um so that its clock tree
+fits, which misses the die-area goal (7.86 mm2 against 7.40 mm2). On that
+outline the top places, builds its tree and global-routes without overflow
+(`5b3b62d`), and its detailed routing, repair and sign-off are open. The
+figures below name their run and commit. The top's routed figures of the
+first pass (`fba4a54`, earlier solver) are kept in `runs/top_first_route.rst`.
 
 **RTL freeze** is declared again at `758aea8`. The changes since the
 freeze at `ce0acea` each have a reason from a report: six declarations moved
@@ -28,7 +31,8 @@ ahead of their use for the four-state check (`6e9040b`), the solver's
 structurally long paths cut (`49add0e`, from the top's placement), and the
 arithmetic units and the engine reduced in area (`53e12b6`, `758aea8`, from
 sign-off's size item). The lane's RTL is unchanged since `24848c5`. Die areas: lane 1075.20 x
-1073.52 um (1.154 mm2), top 2960.64 x 2467.08 um (7.304 mm2).
+1073.52 um (1.154 mm2), top 3070.56 x 2558.64 um (7.856 mm2) since the spine
+was widened (`54cee2c`).
 
 ## Targets and results
 
@@ -37,20 +41,20 @@ sign-off's size item). The lane's RTL is unchanged since `24848c5`. Die areas: l
 | throughput | at most 1,024 core cycles a gate and face | 912; schedule model 994 worst case | sign-off bench, `758aea8`; `model/abf_schedule.py` |
 | solve latency | at most 512 cycles from the last covariance entry to the last weight, without contention | 510 at the lane ports | `tests/unit/run_top_directed.sh`, `df84107` |
 | testbench | every run passes | top 17 of 17, lane 15 of 15; `tests/run_bench.sh` 13 of 13; directed runs 10 of 10; arithmetic units 3 of 3 | sign-off bench, `758aea8`; `make directed-top`, `make arith-units` |
-| coverage | 90% of lines and branches | top 99.75%, 99.32%; lane 99.47%, 99.40% | sign-off, `758aea8`; lane, `069be51` |
+| coverage | 90% of lines and branches | top 99.75%, 99.32%; lane 99.47%, 99.40% | sign-off, `758aea8`; lane, `3b39c0b` |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95%; lane 86.7% and 95% | sign-off, `758aea8` |
-| core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | setup -0.187 ns in both modes (26 link inputs), hold +0.017 ns | lane fifth pass with ECO, recorded sign-off, `069be51` |
-| core clock, top | as above, placed within 5% (-0.36 ns) | placed -0.17 ns (36 endpoints); -0.35 ns before the arms were held to half density | top placement, `1f5342a`; `df84107` |
+| core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | setup +0.123 ns, hold +0.017 ns, both modes | lane sign-off, recorded, `3b39c0b` |
+| core clock, top | as above, placed within 5% (-0.36 ns) | after the tree's repair -0.141 ns (8 endpoints), hold +0.050 ns; placed -0.17 ns on the planned outline | top tree, `5b3b62d`; top placement, `1f5342a` |
 | size, top | 38,000 cells, sign-off bar 57,000 | 83,291 synthesized, 76,996 without buffers and ties | `signoff --only size`, `6b91de5` (RTL of `758aea8`) |
 | size, lane | | 26,669 synthesized | lane fifth pass |
 | lane die | at most 1,160,000 um2 | 1075.20 x 1073.52 um (1,154,249 um2) | lane fifth pass |
-| top die | at most 7,400,000 um2, 1.2:1 | 2960.64 x 2467.08 um (7,304,136 um2), 75.0% of the free sites at placement | top placement, `1f5342a` |
-| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.471 ns, 2.986 ns (own check, after the ECO); top's registers 4.540 to 5.932 ns on a tree that needed a wider legalization reach, not routed | lane fifth pass, `make lane-checks`; `report_clock.tcl`, `1f5342a` |
-| clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 0.249 ns at slow (before the ECO), 143.6 ps at typical | lane fifth pass, `069be51` |
-| static IR drop | 1.5% | lane 0.092% | lane, `069be51` |
+| top die | at most 7,400,000 um2, 1.2:1 | 3070.56 x 2558.64 um (7,856,458 um2), 62% of the free sites at placement; missed | floorplan, `54cee2c` |
+| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.471 ns, 2.986 ns (own check); top's registers 4.340 to 5.184 ns, lane pins 2.085 ns, at placement | lane, `make lane-checks`; top tree, `5b3b62d` |
+| clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 143.6 ps at typical | lane sign-off, `3b39c0b` |
+| static IR drop | 1.5% | lane 0.092% | lane sign-off, `3b39c0b` |
 | grid current density | 70% of the kit's DC limits | lane 35.6% (VDD Metal1, every row judged) | `make grid-current-lane`, lane fourth pass |
-| power | | lane 19.1 mW at typical on the workload | lane, `069be51` |
-| DRC, LVS | clean | lane clean | lane, `069be51` |
+| power | | lane 19.1 mW at typical on the workload | lane sign-off, `3b39c0b` |
+| DRC, LVS | clean | lane clean; top global routing without overflow, not yet detail-routed | lane sign-off, `3b39c0b`; top, `5b3b62d` |
 
 `SOLVER_MACS` is 2. With one MAC the top synthesized to 55,206 cells at
 `ce0acea`, under the bar, but the block then runs at half the gate rate
@@ -62,26 +66,28 @@ Closed: the specification with the solver revision and its two reviews (R4
 and R5 rows of the design review), the reference model and its schedule
 count, the RTL of both levels bit-exact against the model, the testbench with
 coverage and mutants passing at both levels, unit tests of the solver's
-arithmetic, the constraints by mode, the lane routed with clean DRC, LVS,
-antenna and IR and its trunk on Metal4 and Metal5, the top placed within 5%
-of the period, and the project's own checks (flat timing, grid current
-density, end-of-life timing, scan flush of both levels, four-state reset,
-clock and floorplan checks), each with a failing self-test. `make views`
-builds the hand-off views.
+arithmetic, the constraints by mode, the lane signed off (SIGNOFF PASS,
+`3b39c0b`), the top global-routed without overflow on its wider outline, and
+the project's own checks (flat timing, grid current density, end-of-life
+timing, scan flush of both levels, four-state reset, clock and floorplan
+checks), each with a failing self-test. `make views` builds the hand-off
+views.
 
 Open, each with its figure in `signoff/pending`:
 - The top's size: 76,996 cells against the bar of 57,000, after three
   measured attempts. The two engine bodies hold about 42,300 cells with 8,320
   flops, against an inventory of about 8,400 cells each.
-- The top's tree: at 75% of the spine's free sites there is no room for it.
-  Legalized with a wider reach, the first tree of the reworked solver spread
-  the top's registers over 1.39 ns and pulled the placement apart (setup
-  -7.03 ns, -2.13 ns after repair), so that reach was taken back. The top has
-  not been routed or signed off since the rework.
-- The lane's setup at its link inputs (-0.187 ns), whose 1.0 ns inside the
-  lane loses about 0.35 ns to the derated clock arrival and 0.34 ns to the
-  scan flop's setup, and its skew and insertion (0.471 ns and 2.986 ns
-  against 0.2 and 2.0 ns).
+- The top's die: 7.86 mm2 against the goal of 7.40 mm2. On the planned
+  outline the top's cells filled 75% of the free sites and its tree could not
+  be legalized, so the spine is 920 um wide instead of 810 um.
+- The top's tree: the builder balances every branch to the deepest gated
+  one, so the top's registers spread from 4.340 to 5.184 ns at placement,
+  over the flat skew of 0.6 ns and, at the latest, over the flat insertion of
+  5.1 ns. The lane's own clock check also misses its shares (0.471 ns and
+  2.986 ns against 0.2 and 2.0 ns).
+- The top's detailed routing, repair, ECO and sign-off on the new outline,
+  and with them the flat timing, the top's electrical checks, DRC, LVS and
+  IR.
 - A stricter copy of the kit's antenna deck found five gates of the earlier
   top over a ratio of 200, which sign-off's antenna check does not see.
 
