@@ -10,6 +10,12 @@ BUILD=... TOP_LANE_VIEWS=... top-grt`` on 6 threads (12 for global routing)
 in a clean worktree of the named commit, reading the lane fifth pass's views.
 Timing is at the slow corner on placement parasitics.
 
+.. image:: abf_top_wide_place.png
+   :width: 480
+
+The picture is the tree stage's database at ``5b3b62d`` with its placement
+density (``flow/abf_top/layout_picture.tcl``).
+
 ::
 
    floorplan: die 3070.56 x 2558.64 um (7856458 um2, aspect 1.2001), spine 920.16 um, arms 411.60 um tall, top utilization 50.1%
