@@ -52,7 +52,7 @@ was widened (`54cee2c`).
 | clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.471 ns, 2.986 ns (own check); top's registers 4.340 to 5.184 ns, lane pins 2.085 ns, at placement | lane, `make lane-checks`; top tree, `5b3b62d` |
 | clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 143.6 ps at typical | lane sign-off, `3b39c0b` |
 | static IR drop | 1.5% | lane 0.092% | lane sign-off, `3b39c0b` |
-| grid current density | 70% of the kit's DC limits | lane 35.6% (VDD Metal1, every row judged) | `make grid-current-lane`, lane fourth pass |
+| grid current density | 70% of the kit's DC limits | lane 32.7% of that (VDD Metal1, every row judged) | `make grid-current-lane`, lane sign-off at `3b39c0b` |
 | power | | lane 19.1 mW at typical on the workload | lane sign-off, `3b39c0b` |
 | DRC, LVS | clean | lane clean; top global routing without overflow, not yet detail-routed | lane sign-off, `3b39c0b`; top, `5b3b62d` |
 
