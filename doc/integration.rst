@@ -279,11 +279,14 @@ The block is not signed off. These limits are missed at the last runs, and
 - The top has 76,996 cells without buffers and ties against sign-off's bar
   of 57,000 (ceiling 38,000), at ``6b91de5``, after three measured attempts
   at its size.
-- The top has not been routed since the solver was reworked. It places on
-  its outline of 2960.64 x 2467.08 um at -0.17 ns of setup at slow with ideal
-  clocks (``1f5342a``), but its clock tree does not fit that placement, so
-  its clocks, insertion delay, skew, IR drop and pin timing as built are not
-  yet known.
+- The top's die is 3070.56 x 2558.64 um (7.86 mm2) against the goal of
+  7.40 mm2, because its spine was widened from 810 to 920 um for its clock
+  tree (``54cee2c``).
+- The top has not been signed off since the solver was reworked. Its tree
+  reaches the lanes' clock pins at 2.085 ns and its own registers from 4.340
+  to 5.184 ns at placement (``5b3b62d``), over the flat skew of 0.6 ns and,
+  at the latest, over the flat insertion of 5.1 ns. Its pin timing, IR drop
+  and clocks as built are therefore not yet known.
 - The lane passes sign-off, but its clock reaches 2.986 ns of insertion
   with 0.471 ns of skew against its shares of 2.0 and 0.2 ns of the flat
   budget (own clock check on the signed-off lane).
