@@ -125,3 +125,41 @@ routing converged after 25 extra iterations (33 gcells over after 10, 6 after
    Metal5          823048        194372           23.62%             0 /  0 /  0
    TopMetal1         117663         18098           15.38%             0 /  0 /  0
    Total          2528915       1157767           45.78%             0 /  0 /  0
+
+Detailed routing
+----------------
+
+``make ... top-final`` on the same worktree went on from that global
+routing. Detailed routing on 12 threads took 49 minutes and ended clean
+after the antenna repair's reroutes::
+
+   [INFO DRT-0199]   Number of violations = 38511.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 9047.    (iteration 1)
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 8409781 um.
+   Total number of vias = 848825.
+
+On the extracted wires, before the first repair round, setup reads -2.705 ns
+(TNS -313.5 ns) and hold -0.879 ns at slow. The worst setup path ends at
+bank A's ``A_DIN[9]``. Its driver, ``u_solver/_5974_`` (``sg13g2_o21ai_1``),
+stands 96 x 68 um from its only load, but the routed net carries 0.272 pF,
+more than a millimetre of wire, so the gate takes 3.16 ns with a 4.05 ns
+slew::
+
+   u_solver/_5973_/Y (sg13g2_inv_1)                          0.083   11.013
+   u_solver/_5974_/Y (sg13g2_o21ai_1)      0.272 pF  4.048   3.158   14.171
+   u_solver/g_bank[0].u_bank/place35430/X (sg13g2_buf_16)    1.024   15.195
+   u_solver/g_bank[0].u_bank/u_macro/A_DIN[9]                        15.237
+   library setup time                                        0.711   12.532
+                                                                    -2.705 slack
+
+Both ends lie at the west arm's mouth, where global routing converged only
+by detours, and the SRAM's clock comes off the ungated branch, whose
+``clkbuf_4_4_0_clk_core_regs`` drives 0.367 pF there. The worst hold path
+is the same pairing seen from the other side: bank B's ``A_DIN[19]`` needs
+0.932 ns of hold at slow, and the SRAM's clock (5.49 ns, on the ungated
+branch) is 1.5 ns later than that of the register that launches the data
+(3.99 ns, behind a gate). The first repair round found 356 slew, 24 fanout
+and 4 capacitance violations and 790 setup endpoints, and ended at setup
+-2.011 ns (24 endpoints) and hold -0.341 ns with 156 hold buffers; the
+rebuffering of the worst net failed (RSZ-0075).
