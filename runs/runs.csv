@@ -49,3 +49,12 @@ abf_top,top_timing_cut_placement,df84107 routability off,place,-0.44,-3.76,-0.60
 abf_top,top_timing_cut_placement,1f5342a,place,-0.17,-2.40,-0.40,,,
 abf_lane,lane_fifth_pass_eco,069be51,signoff,-0.187,-1.514,0.017,,0,589709
 abf_lane,lane_link_budget,3b39c0b,signoff,0.123,0,0.017,,0,589709
+abf_top,top_wide_spine,54cee2c,cts,-0.202,-3.1,-0.044,,,
+abf_top,top_wide_spine,54cee2c,grt,,,,255 (GRT-0116),,
+abf_top,top_wide_spine,7081640,cts,-0.141,-0.3,0.050,,,
+abf_top,top_wide_spine,7081640,grt,,,,101 gcells at iteration 30 (stopped),,
+abf_top,top_wide_spine,402dba7,cts,-0.014,0.0,-0.161,,,
+abf_top,top_wide_spine,402dba7,grt,,,,780 gcells at iteration 20 (stopped),,
+abf_top,top_wide_spine,5b3b62d,cts,-0.141,-0.3,0.050,,,
+abf_top,top_wide_spine,5b3b62d,grt,,,,0 gcells,,
+abf_top,top_wide_spine,5b3b62d,route,-2.705,-313.5,-0.879,,0,
