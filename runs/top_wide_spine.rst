@@ -126,6 +126,14 @@ routing converged after 25 extra iterations (33 gcells over after 10, 6 after
    TopMetal1         117663         18098           15.38%             0 /  0 /  0
    Total          2528915       1157767           45.78%             0 /  0 /  0
 
+.. image:: abf_top_wide_congestion.png
+   :width: 400
+
+The map is global routing's usage at ``5b3b62d`` (``post_global_route.tcl``).
+The lanes and the SRAMs read as full, since they block the lower layers.
+Most of the spine runs at 80 to 100% of its tracks, so the solver's routing
+has little room anywhere, not only at the arms' mouths.
+
 Detailed routing
 ----------------
 
