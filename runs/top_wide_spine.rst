@@ -171,3 +171,10 @@ branch) is 1.5 ns later than that of the register that launches the data
 and 4 capacitance violations and 790 setup endpoints, and ended at setup
 -2.011 ns (24 endpoints) and hold -0.341 ns with 156 hold buffers; the
 rebuffering of the worst net failed (RSZ-0075).
+
+The floorplan check on the placed top at ``5b3b62d`` (``scripts/check_floorplan.py
+--top``) passes every item but two: the starting utilization is 55.4%, over
+the 45% at which the top has routed before, and the die is over its goal::
+
+   FAIL top: starting utilization 55.4% is over 45%
+   FAIL top: the die is 7856458 um2, over the goal of 7400000 um2
