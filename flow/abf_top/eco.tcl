@@ -42,9 +42,13 @@ repair_timing_helper -setup
 # Each gets one delay cell right ahead of its pin, where its setup slack
 # pays for the cell's 0.4 ns or so at slow. insert_buffer crashes on a net
 # that a port drives, so such endpoints are left to the report.
+# The path search aborted in OpenROAD (Signal 6 in a vector's operator[])
+# after a setup repair that had left no hold miss (5b3b62d), so it runs only
+# when hold fails.
 set delay_cell sg13g2_dlygate4sd1_1
 set mended 0
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+set hold_paths [expr {[worst_slack -min] < 0 ? [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] : {}}]
+foreach path $hold_paths {
   set pin [get_property $path endpoint]
   if {[get_property $pin direction] ne "input" || [get_property $pin slack_max] < 0.6} continue
   set net [get_nets -of_objects $pin]
