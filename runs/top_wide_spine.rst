@@ -178,3 +178,39 @@ the 45% at which the top has routed before, and the die is over its goal::
 
    FAIL top: starting utilization 55.4% is over 45%
    FAIL top: the die is 7856458 um2, over the goal of 7400000 um2
+
+Repair rounds and ECO
+---------------------
+
+Each repair round extracts the routed top, repairs it and routes the
+touched nets again. The reroutes stay clean, but they lengthen nets again
+through the full spine, so the extracted slack at the start of each round is
+worse than at the end of the one before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup at the start (ns)
+     - Setup after repair (ns)
+     - Hold after repair (ns)
+   * - first repair round
+     - -2.705
+     - -2.011 (24)
+     - -0.341, 156 hold buffers
+   * - second repair round
+     - -3.81
+     - -0.961 (73, ``u_collector/word_data[22]``)
+     - +0.050, 220 hold buffers
+   * - ECO stage, first round
+     - -4.09 (152 slew pins)
+     - -1.087 (78)
+     - +0.050
+
+The ECO stage then aborted in OpenROAD (Signal 6 in a vector's
+``operator[]``) in the path search for leftover hold endpoints, although
+hold had no miss left. That search now runs only when hold fails (``eco.tcl``
+after ``5b3b62d``), and the stage runs again. What these figures show is that
+the top cannot close by repair on this placement: the spine is used at 80 to
+100% of its tracks, so every rerouted net detours, and the clock's ungated
+branch puts the SRAMs 1.5 ns after the gated registers that feed them.
