@@ -38,26 +38,11 @@ repair_timing_helper -hold
 repair_timing_helper -setup
 
 # LEFTOVER HOLD
-# repair_timing can leave a few hold endpoints in every round (RSZ-0064).
-# Each gets one delay cell right ahead of its pin, where its setup slack
-# pays for the cell's 0.4 ns or so at slow. insert_buffer crashes on a net
-# that a port drives, so such endpoints are left to the report.
-# The path search aborted in OpenROAD (Signal 6 in a vector's operator[])
-# after a setup repair that had left no hold miss (5b3b62d), so it runs only
-# when hold fails.
-set delay_cell sg13g2_dlygate4sd1_1
-set mended 0
-set hold_paths [expr {[worst_slack -min] < 0 ? [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] : {}}]
-foreach path $hold_paths {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin direction] ne "input" || [get_property $pin slack_max] < 0.6} continue
-  set net [get_nets -of_objects $pin]
-  if {[llength [get_ports -quiet -of_objects $net]] > 0} continue
-  insert_buffer -buffer_cell $delay_cell -net $net -load_pins [list $pin] \
-    -buffer_name eco_hold_$mended -net_name eco_hold_${mended}_net
-  incr mended
-}
-puts "eco: $mended hold endpoints mended with $delay_cell"
+# Hold endpoints that repair_timing leaves (RSZ-0064) are left to the report.
+# Walking the hold paths with find_timing_paths after the repairs aborted
+# OpenROAD (Signal 6, an assertion in sta::TableBlock<Edge>) on the routed
+# top at 5b3b62d and on the lane's final database alike, so the delay cells
+# that mended them before are not inserted.
 
 # LEGALIZE
 # Only new and resized cells move, so that the nets of every unchanged cell
