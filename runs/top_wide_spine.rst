@@ -207,10 +207,12 @@ worse than at the end of the one before:
      - -1.087 (78)
      - +0.050
 
-The ECO stage then aborted in OpenROAD (Signal 6 in a vector's
-``operator[]``) in the path search for leftover hold endpoints, although
-hold had no miss left. That search now runs only when hold fails (``eco.tcl``
-after ``5b3b62d``), and the stage runs again. What these figures show is that
+The ECO stage then aborted in OpenROAD (Signal 6, an assertion in its
+timing graph, under ``sta::Properties::getProperty``) in the walk over the
+hold paths that mends leftover hold endpoints with delay cells. The same walk
+aborts on the lane's final database in a session of its own, so the pass is
+dropped (``67696a0``) and leftover hold endpoints are left to the report.
+The stage runs again from the second repair round's database. What these figures show is that
 the top cannot close by repair on this placement: the spine is used at 80 to
 100% of its tracks, so every rerouted net detours, and the clock's ungated
 branch puts the SRAMs 1.5 ns after the gated registers that feed them.
