@@ -216,3 +216,15 @@ The stage runs again from the second repair round's database. What these figures
 the top cannot close by repair on this placement: the spine is used at 80 to
 100% of its tracks, so every rerouted net detours, and the clock's ungated
 branch puts the SRAMs 1.5 ns after the gated registers that feed them.
+
+Final database
+--------------
+
+The restarted ECO stage ran both rounds: the first read -4.09 ns and left
+-1.087 ns, the second read -1.70 ns and left -1.080 ns (28 endpoints,
+``u_collector/word_data[22]``), hold +0.050 ns, and its reroute ended with no
+violation. Fill, the final database and the GDS followed
+(``6_final.odb``, ``6_final.gds`` at ``67696a0``).
+
+.. image:: abf_top_wide_layout.png
+   :width: 480

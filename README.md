@@ -10,7 +10,7 @@ long-life grade. There are two levels: `abf_lane`, hardened once and placed
 four times, and `abf_top` with the solver, the snapshot input, the moment
 output and the register port.
 
-<img src="runs/abf_top_wide_place.png" width="360" alt="abf_top after its clock tree on the wider spine, placement density, lanes as abstracts at the corners">
+<img src="runs/abf_top_wide_layout.png" width="360" alt="abf_top routed on the wider spine, lanes as abstracts at the corners">
 
 **Not signed off as a block.** The lane `abf_lane` is signed off: its whole
 sign-off run gives SIGNOFF PASS (recorded at `3b39c0b`, setup +0.123 ns,
