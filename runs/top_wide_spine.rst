@@ -228,3 +228,37 @@ violation. Fill, the final database and the GDS followed
 
 .. image:: abf_top_wide_layout.png
    :width: 480
+
+Sign-off on the final database
+------------------------------
+
+``signoff run signoff/abf_top.toml --only
+slack,clocks,electrical,size,macros,placement,routing`` on that database
+(excerpt in ``runs/abf_top_wide_signoff.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - setup, slow, func
+     - -2.231 ns, 997 endpoints (``gen_link[0].u_rx`` to a collector clock gate)
+   * - recovery, slow, shift
+     - -2.689 ns from ``rst_core_n``
+   * - hold, fast
+     - +0.066 ns
+   * - port skew, ``clk_core``, slow
+     - 0.860 ns against 0.5 ns
+   * - slew, slow
+     - 499 pins over (worst 2.626 ns at the output FIFO's ``A_DIN[4]``)
+   * - routing
+     - 2 clock nets open (``clknet_1_0_0_clk_core``, ``clknet_0_clk_fabric``)
+   * - macros, placement
+     - pass
+   * - size
+     - 76,996 cells against 57,000
+
+Sign-off's extraction at slow is 12% heavier than the flow's, so setup reads
+1.15 ns worse than the flow's last figure. The two open clock nets are new
+defects of the ECO's reroutes and have not been traced. DRC, LVS, IR,
+antennas and the function checks were not run on this database.

@@ -21,9 +21,10 @@ the covariance in place in its banks, but the top is still 1.35 times
 sign-off's size bar. Its spine was widened to 920 um so that its clock tree
 fits, which misses the die-area goal (7.86 mm2 against 7.40 mm2). On that
 outline the top places, builds its tree, global-routes without overflow and
-detail-routes clean (`5b3b62d`), but its repair does not converge (setup
--0.961 ns after the second round, -4.09 ns again after its reroute), and its
-final database and sign-off are open. The
+detail-routes clean (`5b3b62d`), and its first final database (`67696a0`)
+reads setup -2.231 ns, hold +0.066 ns, 499 slew pins and 2 open clock nets
+at sign-off's timing and routing checks. Its repair does not converge,
+because every reroute in the crowded spine detours. The
 figures below name their run and commit. The top's routed figures of the
 first pass (`fba4a54`, earlier solver) are kept in `runs/top_first_route.rst`.
 
@@ -46,7 +47,7 @@ was widened (`54cee2c`).
 | coverage | 90% of lines and branches | top 99.75%, 99.32%; lane 99.47%, 99.40% | sign-off, `758aea8`; lane, `3b39c0b` |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95%; lane 86.7% and 95% | sign-off, `758aea8` |
 | core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | setup +0.123 ns, hold +0.017 ns, both modes | lane sign-off, recorded, `3b39c0b` |
-| core clock, top | as above, placed within 5% (-0.36 ns) | routed and extracted: -0.961 ns after two repair rounds, -4.09 ns after the reroute; after the tree -0.141 ns (8 endpoints) | top route, tree, `5b3b62d` |
+| core clock, top | as above, placed within 5% (-0.36 ns) | final database: setup -2.231 ns (997 endpoints), hold +0.066 ns; after the tree -0.141 ns | `signoff --only`, `67696a0`; top tree, `5b3b62d` |
 | size, top | 38,000 cells, sign-off bar 57,000 | 83,291 synthesized, 76,996 without buffers and ties | `signoff --only size`, `6b91de5` (RTL of `758aea8`) |
 | size, lane | | 26,669 synthesized | lane fifth pass |
 | lane die | at most 1,160,000 um2 | 1075.20 x 1073.52 um (1,154,249 um2) | lane fifth pass |
@@ -56,7 +57,7 @@ was widened (`54cee2c`).
 | static IR drop | 1.5% | lane 0.092% | lane sign-off, `3b39c0b` |
 | grid current density | 70% of the kit's DC limits | lane 32.7% of that (VDD Metal1, every row judged) | `make grid-current-lane`, lane sign-off at `3b39c0b` |
 | power | | lane 19.1 mW at typical on the workload | lane sign-off, `3b39c0b` |
-| DRC, LVS | clean | lane clean; top detailed routing with 0 router violations, no GDS yet | lane sign-off, `3b39c0b`; top, `5b3b62d` |
+| DRC, LVS | clean | lane clean; top 0 router violations but 2 open clock nets, DRC and LVS not run | lane sign-off, `3b39c0b`; top `signoff --only routing`, `67696a0` |
 
 `SOLVER_MACS` is 2. With one MAC the top synthesized to 55,206 cells at
 `ce0acea`, under the bar, but the block then runs at half the gate rate
