@@ -58,3 +58,4 @@ abf_top,top_wide_spine,402dba7,grt,,,,780 gcells at iteration 20 (stopped),,
 abf_top,top_wide_spine,5b3b62d,cts,-0.141,-0.3,0.050,,,
 abf_top,top_wide_spine,5b3b62d,grt,,,,0 gcells,,
 abf_top,top_wide_spine,5b3b62d,route,-2.705,-313.5,-0.879,,0,
+abf_top,top_wide_spine,67696a0,signoff,-2.231,-242.2,0.066,,,2037200
