@@ -219,6 +219,54 @@ puts [format "trunk: pin at %.1f %.1f, %d buffers down to %.1f %.1f, lane pairs 
   $port_x $port_y [expr {$stages + 1}] $centre_x $centre_y [expr {$spine_west + $side_offset}] \
   [expr {$spine_east - $side_offset}]]
 
+# CLOCK FANOUT
+# The builder's root buffer of some gated branches drives up to 32 buffers of
+# the next level, against the Liberty fanout limit of 8 (33 such pins on the
+# final top at 67696a0). The loads of every tree buffer that drives more than
+# 8 are split into groups of at most 8 by halving the longer side, and each
+# group gets an sg13g2_buf_8 at its middle, ahead of the balance below.
+proc ::fanout_groups {terms limit} {
+  if {[llength $terms] <= $limit} {
+    return [list $terms]
+  }
+  set xs [lmap term $terms { lindex [$term getAvgXY] 1 }]
+  set ys [lmap term $terms { lindex [$term getAvgXY] 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set terms [lsort -command [list apply {{index a b} {
+    expr {[lindex [$a getAvgXY] $index] - [lindex [$b getAvgXY] $index]}
+  }} $index] $terms]
+  set half [expr {[llength $terms] / 2}]
+  return [concat [::fanout_groups [lrange $terms 0 [expr {$half - 1}]] $limit] \
+                 [::fanout_groups [lrange $terms $half end] $limit]]
+}
+set fanout_master [[ord::get_db] findMaster sg13g2_buf_8]
+set wide {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} { set output [$inst findITerm Y] }
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [lmap term [$net getITerms] { if {![$term isInputSignal]} continue; set term }]
+  if {[llength $loads] > 8} { lappend wide [list $net $loads] }
+}
+set fanout_buffers 0
+foreach entry $wide {
+  lassign $entry net loads
+  foreach group [::fanout_groups $loads 8] {
+    foreach term $group { $term disconnect }
+    lassign [::group_centre $group] x y
+    set out [::trunk_buffer $fanout_master clock_fanout_$fanout_buffers [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}] $net]
+    foreach term $group { $term connect $out }
+    incr fanout_buffers
+  }
+}
+puts "clock fanout: [llength $wide] tree nets over 8 loads, split by $fanout_buffers buffers"
+
 # BALANCE
 # The lanes' registers lie behind their clock pins by the lane's own tree,
 # whose early and late insertion the lane's slow view gives as its clock tree

@@ -1,11 +1,15 @@
 # LAYER ADJUSTMENTS
-# Room on Metal2 for pin access, which shortens detailed routing. Metal3 is
-# the band's main horizontal layer at the arms' mouths, where only Metal5
-# also runs across, and at half its tracks the mouths still overflowed after
-# 39 extra iterations (7081640), so it keeps 70% of them.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+# Global routing keeps part of each layer's tracks for pin access. At 65% of
+# Metal2, 30% of Metal3 and 15% above (67696a0) it converged only by detours
+# through the spine: 345 nets got a route box over 200 um larger than their
+# pins' box, one collector net 1,882 um of wire for 253 um of distance, and
+# those nets gave the final top most of its slew and setup misses. On the same
+# tree (4_cts.odb of 67696a0), 45%, 20% and 10% converged after 9 extra
+# iterations instead of 21, with 59 such nets (the worst 476 um over its box
+# instead of 1,260 um) and 5% less wire; 30%, 15% and 5% left 7.
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 
 # CLOCK LAYERS
 # Global routing holds every clock net above the leaves to one layer range.
