@@ -9,7 +9,8 @@ load_design $database 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(TOP_HOOKS)/route_layers.tcl
-read_spef $::env(OBJECTS_DIR)/[file rootname $database].spef
+read_spef -corner slow $::env(OBJECTS_DIR)/[file rootname $database]_slow.spef
+read_spef -corner fast $::env(OBJECTS_DIR)/[file rootname $database]_fast.spef
 
 # The last round aims at the limits themselves
 set ::env(SLEW_MARGIN) 0

@@ -1,10 +1,22 @@
 # Extraction rewrites the router's wires in memory, and detailed routing
-# then stops on them (DRT-1010), so the routed top is extracted in a session
-# of its own, ahead of each repair or ECO round. PARASITICS_DATABASE names the
-# database, and the SPEF takes its name.
-source $::env(SCRIPTS_DIR)/load.tcl
+# then stops on them (DRT-1010), so the routed top is extracted in sessions
+# of their own, ahead of each repair or ECO round. PARASITICS_DATABASE names
+# the database, and the SPEFs take its name and the corner's.
+#
+# The kit's extraction rules hold one corner. Sign-off scales the extracted
+# capacitance by 1.12 at slow and 0.88 at fast, and the top's repair on the
+# nominal extraction read setup 1.15 ns better than sign-off on the final
+# database of 67696a0. Each corner is therefore written as sign-off reads it,
+# by extract_corner.tcl, the script of the views and of the lane's ECO, each
+# in a session of its own: two corners extracted in one session gave another
+# fast SPEF than a session of its own did (lane final database).
 set database $::env(PARASITICS_DATABASE)
-load_design $database 5_1_grt.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/[file rootname $database].spef
+foreach corner {slow fast} {
+  set ::env(VIEW_ODB) $::env(RESULTS_DIR)/$database
+  set ::env(VIEW_CORNER) $corner
+  set ::env(VIEW_RULES) $::env(RCX_RULES)
+  set ::env(VIEW_SPEF) $::env(OBJECTS_DIR)/[file rootname $database]_$corner.spef
+  exec $::env(OPENROAD_EXE) -no_splash -exit -threads $::env(NUM_CORES) \
+    $::env(PROJECT_ROOT)/scripts/extract_corner.tcl >@ stdout 2>@ stderr
+  puts "parasitics: $::env(VIEW_SPEF)"
+}

@@ -25,7 +25,8 @@ proc ::cell_places {block} {
 set block [ord::get_db_block]
 set before [::cell_places $block]
 global_route -start_incremental
-read_spef $::env(OBJECTS_DIR)/5_2_route.spef
+read_spef -corner slow $::env(OBJECTS_DIR)/5_2_route_slow.spef
+read_spef -corner fast $::env(OBJECTS_DIR)/5_2_route_fast.spef
 report_tns
 report_wns
 report_worst_slack -min
