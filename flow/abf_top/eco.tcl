@@ -25,10 +25,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+source $::env(TOP_HOOKS)/eco_nets.tcl
+set before [::cell_places $block]
+set terminals [::net_terminals $block]
 global_route -start_incremental
 
 # SLEW, CAPACITANCE AND FANOUT
@@ -63,22 +62,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN
-# A net is routed again when a cell on it is new, resized or moved.
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set changed [$net getName] $net
-  }
-}
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco: [dict size $changed] nets routed again"
+puts "eco: [::reroute_changed_nets $block $before $terminals] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # ROUTE AGAIN

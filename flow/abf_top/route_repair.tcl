@@ -13,17 +13,12 @@ set ::env(SLEW_MARGIN) 5
 set ::env(CAP_MARGIN) 5
 set ::env(TNS_END_PERCENT) 100
 
-proc ::cell_places {block} {
-  set places [dict create]
-  foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  return $places
-}
+source $::env(TOP_HOOKS)/eco_nets.tcl
 
 # BEFORE
 set block [ord::get_db_block]
 set before [::cell_places $block]
+set terminals [::net_terminals $block]
 global_route -start_incremental
 read_spef -corner slow $::env(OBJECTS_DIR)/5_2_route_slow.spef
 read_spef -corner fast $::env(OBJECTS_DIR)/5_2_route_fast.spef
@@ -54,25 +49,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN
-# A net is routed again when a cell on it is new, resized or moved.
-proc ::changed_nets {block before} {
-  set changed [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]
-        && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set changed [$net getName] $net
-    }
-  }
-  dict for {name net} $changed {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  return [dict size $changed]
-}
-puts "route repair: [::changed_nets $block $before] nets routed again"
+puts "route repair: [::reroute_changed_nets $block $before $terminals] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 
 # ROUTE AGAIN

@@ -80,10 +80,12 @@ $(TOP_STAMPS)/route: FORCE
 	  flow/abf_top/route_layers.tcl
 
 $(TOP_STAMPS)/route-repair: FORCE
-	@$(STAMP) $@ flow/abf_top/route_parasitics.tcl flow/abf_top/route_repair.tcl flow/abf_top/route_layers.tcl
+	@$(STAMP) $@ flow/abf_top/route_parasitics.tcl flow/abf_top/route_repair.tcl flow/abf_top/route_layers.tcl \
+	  flow/abf_top/eco_nets.tcl scripts/extract_corner.tcl
 
 $(TOP_STAMPS)/eco: FORCE
-	@$(STAMP) $@ flow/abf_top/route_parasitics.tcl flow/abf_top/eco.tcl flow/abf_top/route_layers.tcl
+	@$(STAMP) $@ flow/abf_top/route_parasitics.tcl flow/abf_top/eco.tcl flow/abf_top/route_layers.tcl \
+	  flow/abf_top/eco_nets.tcl scripts/extract_corner.tcl
 
 # The clock port's driving cell would enter every arc of the views, so the copy
 # of the lane's constraints drives clk_core ideally.
