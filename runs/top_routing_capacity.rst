@@ -1,0 +1,121 @@
+Top: routing capacity in the spine, per-corner repair and rerouted nets
+=======================================================================
+
+The first final top on the wider spine (``67696a0``, ``runs/top_wide_spine.rst``)
+failed sign-off's timing with 997 setup endpoints, 499 slew pins and two open
+clock nets. This record follows the causes found in that database and the
+run that carries their fixes.
+
+Cause: detours in global routing
+--------------------------------
+
+The worst slew and capacitance pins sit on nets whose wire is several times
+the distance between their pins. The collector's ``_0705_`` drives one load
+253 um away (Manhattan) through 1,882 um of routed wire, 419 fF at slow.
+That route was already in global routing's guides: they take the net 540 um
+west, away from both pins, before it turns back. Global routing had converged
+without overflow only by such detours, and the repair rounds and the ECO,
+which route the nets that they touch again in the same crowded spine, added
+more of them.
+
+``scripts/route_detours.py`` compares each net's guide box with the box of
+its pins (plus one gcell). On the routed top of ``67696a0``::
+
+   nets with guides and two or more pins: 108919
+   guide box over pin box: under 1.5 108291, 1.5 to 2 561, 2 to 3 50, 3 or more 17
+   nets over 200 um beyond their pins' box: 345, 142.1 mm in all
+         1260 um  net54329
+          958 um  u_out_fifo/u_sram/net55579
+          908 um  u_solver/g_job\[1\].u_engine/scaled_product_re\[11\]
+
+Global routing kept 65% of Metal2's tracks, 30% of Metal3's and 15% of those
+above for pin access (layer adjustments 0.65, 0.3 and 0.15), a setting taken
+for the time that detailed routing takes. Three global routes of the same
+tree database (``4_cts.odb`` of ``67696a0``, without the lane antennas of
+the stage's own hook, 3 threads each) differ only in those adjustments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustments, Metal2 / Metal3 / above
+     - Extra iterations to no overflow
+     - Guide wire (m)
+     - Nets over 200 um beyond their box
+     - Worst (um)
+   * - 0.65 / 0.3 / 0.15 (as before)
+     - 21
+     - 10.79
+     - 345
+     - 1,260
+   * - 0.45 / 0.2 / 0.1
+     - 9
+     - 10.24
+     - 59
+     - 476
+   * - 0.3 / 0.15 / 0.05
+     - 5
+     - 10.15
+     - 7
+     - 262
+
+The middle setting removes five sixths of the detours and leaves detailed
+routing some of its pin-access room; it is the top's setting since
+``33e5aea`` (``flow/abf_top/route_layers.tcl``). The stage's own global
+route on the new tree then converged after 9 extra iterations with 39 nets
+over 200 um beyond their box (11.2 mm in all, worst 447 um)::
+
+   Metal2          442777        287265           64.88%             0 /  0 /  0
+   Metal3          759758        425954           56.06%             0 /  0 /  0
+   Metal4          716322        257679           35.97%             0 /  0 /  0
+   Metal5          882022        116952           13.26%             0 /  0 /  0
+   TopMetal1         117663          9674            8.22%             0 /  0 /  0
+
+Cause: repair on nominal wires
+------------------------------
+
+The flow's last ECO round read -1.080 ns, and sign-off read -2.231 ns on the
+same database. The top's repair rounds read one nominal SPEF, while sign-off
+scales the extracted capacitance by 1.12 at slow and 0.88 at fast, as the
+lane's ECO already does. From ``9bfe4ab`` the top's extraction writes one SPEF
+per corner, each in an OpenROAD session of its own (``extract_corner.tcl``),
+and the repair rounds and the ECO read both. Two corners extracted in one
+session gave a different fast SPEF than a session of its own (0.3757 fF
+against 0.4208 fF on the lane's first net), so the sessions stay apart.
+
+Cause: open nets after a reroute
+--------------------------------
+
+Sign-off's routing check found ``clknet_1_0_0_clk_core`` and
+``clknet_0_clk_fabric`` open. In the final database the wire of
+``clknet_0_clk_fabric`` spans x 1798.1 to 1834.1 um, while its load
+``clkbuf_1_1__f_clk_fabric/A`` stands at x 1866.3 um. The repair rounds and
+the ECO routed a net again only when a cell on it was new, resized or moved.
+A repair that removes a buffer (``UnbufferMove``) or swaps input pins moves
+terminals between nets of cells that stay in place, and such a net kept its
+old wire. From ``b3b019a`` a net is also routed again when its terminals
+differ from before the round (``flow/abf_top/eco_nets.tcl``); on a copy of
+the final top, a removed buffer's input net is found by the terminals alone.
+Which edit of the last ECO reconnected the two clock nets was not traced.
+
+Clock fanout
+------------
+
+The builder's root buffer of 33 gated branches drove 16 or 32 buffers,
+against the Liberty fanout limit of 8. The tree stage now splits every tree
+net over 8 loads into groups of at most 8 with an ``sg13g2_buf_8`` each
+(``post_cts.tcl``, ``33e5aea``): 74 buffers on the placement of ``7081640``,
+ahead of the balance, which then left the top's registers at 4.661 ns and
+the lanes' pins at 2.085 ns (slow, placement parasitics).
+
+Shift-mode reset
+----------------
+
+In shift, ``scan_mode`` bypasses every reset synchronizer, so ``rst_core_n``
+reaches the reset pins directly; the shift constraints still bounded it by
+the functional 7.272 ns, and sign-off read recovery -2.689 ns there
+(a 9.6 ns path through the engines' reset trees). The reset ports are now
+timed in shift like the scan ports and like the lane's ``rst_core_n``: input
+delay half the shift period, recovery against the shift clock
+(``flow/constraints/abf_top.shift.sdc``, ``33e5aea``). The functional
+recovery miss (-0.117 ns from an engine's reset stage) stays a matter of the
+reset tree's buffering.
