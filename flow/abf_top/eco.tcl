@@ -31,11 +31,13 @@ set terminals [::net_terminals $block]
 global_route -start_incremental
 
 # SLEW, CAPACITANCE AND FANOUT
+::hold_clock_nets $block 1
 repair_design_helper
 
 # HOLD AND SETUP
 repair_timing_helper -hold
 repair_timing_helper -setup
+::hold_clock_nets $block 0
 
 # LEFTOVER HOLD
 # Hold endpoints that repair_timing leaves (RSZ-0064) are left to the report.

@@ -51,3 +51,19 @@ proc ::reroute_changed_nets {block places terminals} {
   puts "changed nets: [dict size $changed], of which $reconnected only by their terminals"
   return [dict size $changed]
 }
+
+# The repairs leave the clock tree alone. In the second repair round at
+# b3b019a, a repair moved two of the five pins of clock_lanes_east_clk (the
+# trunk net from the east side buffer to two lanes' clock pins, at twice the
+# minimum width) to a net of its own, and detailed routing then stopped on
+# the rerouted net (DRT-0206, its three pins not reached). Every clock net is
+# held (dont-touch) through the repairs and released after them.
+proc ::hold_clock_nets {block hold} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    $net setDoNotTouch $hold
+    incr count
+  }
+  puts "clock nets: [expr {$hold ? {held} : {released}}] $count"
+}

@@ -28,8 +28,10 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # REPAIR
+::hold_clock_nets $block 1
 repair_design_helper
 repair_timing_helper
+::hold_clock_nets $block 0
 
 # LEGALIZE
 # Only new and resized cells move, so that the nets of every unchanged cell

@@ -156,23 +156,30 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_1_grt
 
 # After detailed routing the top is repaired on extracted wires, and the nets
-# that the repair touched are routed again. The cells that a repair adds are
-# timed without wires until they are routed, so there are two rounds.
-TOP_REPAIR_ROUNDS := 1 2
+# that the repair touched are routed again. Each reroute in the crowded spine
+# lengthens nets again: at b3b019a the first round ended at -0.772 ns and its
+# reroute left -2.27 ns for the second. One round is run here, and the ECO
+# stage mends what its reroute leaves. The detailed route and each round are
+# kept under names of their own, since a failing later step deletes the
+# target.
+TOP_REPAIR_ROUNDS := 1
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route-repair
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_detailed.odb
 	for round in $(TOP_REPAIR_ROUNDS); do \
 	  PARASITICS_DATABASE=5_2_route.odb $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_top/route_parasitics.tcl RUN_LOG_NAME_STEM=5_2_route_parasitics_$$round && \
 	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run \
-	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_top/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair_$$round || exit 1; \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_top/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair_$$round && \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_round$$round.odb || exit 1; \
 	done
 
 # ECO: what the repair leaves of slew, capacitance, fanout, hold and setup is
 # mended on a copy of the repaired database, which keeps its own stamp, so a
 # change to the ECO script reruns only this stage. The filled result stands
 # in for the flow's fill step.
-TOP_ECO_ROUNDS := 1 2
+# One round, for the reason given at the repair rounds above
+TOP_ECO_ROUNDS := 1
 $(TOP_RESULTS)/5_3_eco.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_STAMPS)/eco
 	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_eco.tmp.odb
 	for round in $(TOP_ECO_ROUNDS); do \
