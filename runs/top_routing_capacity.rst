@@ -119,3 +119,52 @@ delay half the shift period, recovery against the shift clock
 (``flow/constraints/abf_top.shift.sdc``, ``33e5aea``). The functional
 recovery miss (-0.117 ns from an engine's reset stage) stays a matter of the
 reset tree's buffering.
+
+Run at ``b3b019a``: a stopped second repair round
+-------------------------------------------------
+
+``make ... top-final`` from the tree stage (``33e5aea``; the extraction,
+repair and ECO scripts of ``b3b019a`` were in place before the repair
+rounds began), 6 threads to the tree and 12 from global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - tree
+     - 74 fanout buffers; top registers 4.661 ns, lane pins 2.085 ns; after
+       its repair setup -0.198 ns (14 endpoints), hold +0.050 ns with 2,914
+       hold buffers
+   * - global routing
+     - 0 overflow after 9 extra iterations, 10.26 m of guides
+   * - detailed routing
+     - 63 minutes, 0 violations after two antenna rounds (53,090 violations
+       after the first pass, against 38,511 at the earlier adjustments),
+       8.07 m of wire against 8.41 m
+   * - first repair round
+     - on the slow SPEF scaled as sign-off: setup -1.72 ns (TNS -472 ns),
+       hold -0.22 ns before (the earlier run read -2.705 ns on its nominal
+       SPEF); -0.772 ns (52 endpoints) and +0.050 ns (455 hold buffers)
+       after; 4,060 nets routed again, 565 of them found by their terminals
+       alone
+   * - second repair round
+     - -2.27 ns (TNS -172 ns) after the first round's reroute, -0.832 ns
+       (57 endpoints) after repair; 1,305 nets routed again
+       (533 by their terminals)
+
+Detailed routing of the second round stopped::
+
+   Error: clock_lanes_east_clk 3 pin not visited #guides = 26
+   Error: checkConnectivity break, net clock_lanes_east_clk
+   [ERROR DRT-0206] checkConnectivity error.
+
+At global routing that trunk net had five pins (the east side buffer, the
+clock pins of ``u_lane1`` and ``u_lane3``, and their two antenna diodes); in
+the failing round it had three, so a repair had moved two of them to a net
+of its own, and the trunk's rule (twice the minimum width) came with the
+reroute. make then deleted the stage's target, which the rounds had written
+in place, and the routed database was lost. Since ``a79964e`` every clock
+net is held (dont-touch) through the repairs, the stage keeps the detailed
+route and each round under names of their own, and there is one repair round
+and one ECO round, since each reroute undid most of the round before.
