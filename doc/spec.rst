@@ -866,6 +866,12 @@ The top's clock is built in this order:
   at most 8 sinks, the Liberty fanout limit. The lanes' and the SRAMs' clock
   pins are taken off its sinks, because it would balance the top's
   registers against the lanes' insertion with delay ahead of the whole tree.
+- **Fanout.** The builder's root buffer of some gated branches drives 16
+  or 32 buffers of the next level, over the Liberty fanout limit of 8. The
+  loads of every tree buffer that drives more than 8 are split into groups
+  of at most 8 by halving the longer side of their spread, and each group
+  gets an ``sg13g2_buf_8`` at its middle (74 buffers on 33 nets at
+  ``33e5aea``), ahead of the balance.
 - **Trunk.** ``clk_core`` enters at the middle of the north edge. A chain of
   ``sg13g2_buf_16`` at most 400 um apart runs down the spine to the point
   between the four lane clock pins, which face the centre. There the trunk
@@ -1329,6 +1335,15 @@ Layers
 The top joins the lanes' TopMetal1 supply pins from TopMetal2. Above the
 SRAM strips the double-width clock trunks and the buses share Metal5, which
 is the main routing risk at both levels.
+
+The top's global routing keeps 45% of Metal2's tracks, 20% of Metal3's and
+10% of those above for pin access. With 65%, 30% and 15% it converged in the
+spine only by detours (345 nets over 200 um beyond their pins' box, one net
+1,882 um long for 253 um of distance), and those nets carried most of the
+final top's slew and setup misses at ``67696a0``; the record of the top's
+routing capacity gives the trials. Once routed, the top is repaired on a
+SPEF for each corner scaled as sign-off scales it, with every clock net held
+untouched, and each net whose cells or terminals changed is routed again.
 
 Grade changes in the flow
 -------------------------

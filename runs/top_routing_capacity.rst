@@ -111,14 +111,18 @@ Shift-mode reset
 ----------------
 
 In shift, ``scan_mode`` bypasses every reset synchronizer, so ``rst_core_n``
-reaches the reset pins directly; the shift constraints still bounded it by
-the functional 7.272 ns, and sign-off read recovery -2.689 ns there
-(a 9.6 ns path through the engines' reset trees). The reset ports are now
-timed in shift like the scan ports and like the lane's ``rst_core_n``: input
-delay half the shift period, recovery against the shift clock
-(``flow/constraints/abf_top.shift.sdc``, ``33e5aea``). The functional
-recovery miss (-0.117 ns from an engine's reset stage) stays a matter of the
-reset tree's buffering.
+reaches the reset pins directly, and the shift constraints bound that path
+by 7.272 ns; sign-off read recovery -2.689 ns there (a 9.6 ns path through
+the engines' reset trees). Two other constraints were tried at ``33e5aea``
+and after it, and sign-off's early run on the top's netlist refused both:
+timing the reset ports against the shift clock with their hold cut fails
+``constrained`` (``port_hold``: an asynchronous port needs a
+``set_max_delay``), and a ``set_max_delay`` of half the shift period fails
+``sdc`` (``set_max_delay: 20 (at most 7.272)``), since the specification
+bounds every maximum delay by the functional period in every mode. The
+shift constraints are those of ``b7d2b12`` again, and the miss stays with
+the reset trees, whose repair builds chains of ``sg13g2_buf_1`` (12 stages
+and 5 ns from an engine's reset stage to its flops).
 
 Run at ``b3b019a``: a stopped second repair round
 -------------------------------------------------

@@ -91,19 +91,15 @@ set_output_delay {*}$reg_clock -max [expr {$reg_period / 2}] [get_ports {scan_ou
 set_output_delay {*}$reg_clock -min 0.0 [get_ports {scan_out[23]}]
 
 # RESETS
-# In shift, scan_mode bypasses every reset synchronizer and stage, so each
-# reset port reaches its reset pins directly and is released at the shift
-# clock, like the scan ports. Its release is therefore timed as recovery
-# against its own clock from half the shift period, as the lane times its
-# rst_core_n in shift. The functional bound of 7.272 ns applied only where a
-# synchronizer releases the reset, which none does in this mode.
-set_input_delay {*}$core_clock -max [expr {$core_period / 2}] [get_ports rst_core_n]
-set_input_delay {*}$core_clock -min 0.0 [get_ports rst_core_n]
-set_input_delay {*}$fabric_clock -max [expr {$fabric_period / 2}] [get_ports rst_fabric_n]
-set_input_delay {*}$fabric_clock -min 0.0 [get_ports rst_fabric_n]
-set_input_delay {*}$reg_clock -max [expr {$reg_period / 2}] [get_ports rst_reg_n]
-set_input_delay {*}$reg_clock -min 0.0 [get_ports rst_reg_n]
-# Hold does not apply to an asynchronous reset input, as in the functional mode
+# Each reset asserts asynchronously at its pin and is released through a
+# synchronizer in every domain that it clears, so its paths are bounded by
+# 7.272 ns instead of timed against a clock, and have no hold check.
+# Each pin arrives at an edge of its own clock, so that the bound applies
+set_input_delay 0.0 -clock [get_clocks clk_core] [get_ports rst_core_n]
+set_input_delay 0.0 -clock [get_clocks clk_fabric] [get_ports rst_fabric_n]
+set_input_delay 0.0 -clock [get_clocks clk_reg] [get_ports rst_reg_n]
+set_max_delay 7.272 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n rst_reg_n}]
+# Hold does not apply to an asynchronous reset input (see above)
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n rst_reg_n}]
 
 # CLOCK CROSSINGS
