@@ -63,8 +63,29 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Incremental detailed routing breaks nets of the trunk's rule (twice the
+# minimum width): after the first repair round at a79964e the wire of
+# clock_lanes_east_clk had shrunk from 790 um to 409 um and no longer
+# reached three of its five pins, and the ECO's detailed routing stopped
+# on it (DRT-0206); at 67696a0 the last ECO left two such nets open without
+# an error. The ECO therefore takes the rule off every trunk net and routes
+# each of them again from scratch at the default width.
+proc ::reroute_trunk_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+    $net setNonDefaultRule NULL
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr count
+  }
+  puts "trunk nets: $count routed again at the default width"
+  return $count
+}
+
 # NETS TO ROUTE AGAIN
 puts "eco: [::reroute_changed_nets $block $before $terminals] nets routed again"
+::reroute_trunk_nets $block
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # ROUTE AGAIN
