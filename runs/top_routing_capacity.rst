@@ -172,3 +172,27 @@ in place, and the routed database was lost. Since ``a79964e`` every clock
 net is held (dont-touch) through the repairs, the stage keeps the detailed
 route and each round under names of their own, and there is one repair round
 and one ECO round, since each reroute undid most of the round before.
+
+Run at ``a79964e`` and ``faef500``
+----------------------------------
+
+The stage was run again from global routing at ``a79964e``. Detailed
+routing repeated itself exactly (58 minutes, 53,090 violations after the
+first pass, 0 at the end), and the one repair round gave the same figures as
+the first round above; holding the clock nets changed nothing there. The ECO
+round then read setup -2.27 ns (TNS -172 ns) and hold +0.01 ns before its
+repair and -0.832 ns (57 endpoints) after it, and its detailed routing
+stopped on the same trunk net::
+
+   Error: clock_lanes_east_clk 3 pin not visited #guides = 28
+   [ERROR DRT-0206] checkConnectivity error.
+
+The net still had its five pins at the ECO's start, but its wire had shrunk
+from 790 um after detailed routing to 409 um after the repair round's
+reroute, which had ended without an error. Incremental detailed routing
+therefore breaks nets of the trunk's rule (twice the minimum width) when it
+rips up their neighbours, and reports it only in a later run; the two open
+clock nets of ``67696a0`` were trunk nets too. Since ``faef500`` the ECO
+takes the rule off every trunk net and routes each of them again from
+scratch at the default width. The trunk's double width is then lost after
+routing, which the specification's clock section asks for; this is listed.
