@@ -78,6 +78,36 @@ insertion delay from each clock pin to the registers is inside the block and
 is included in its Liberty model, so the chip balances its own tree against
 the block's pin. Clock transitions at the pins must stay within 0.4 ns.
 
+The top's Liberty views of its latest final database (``faef500``,
+``make views-top``, each corner in a session of its own) give these clock
+tree paths from the pin to the top's own registers, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core``
+     - 3.731 to 4.699
+     - 2.427 to 3.064
+     - 1.669 to 2.157
+   * - ``clk_fabric``
+     - 0.760 to 0.875
+     - 0.485 to 0.568
+     - 0.334 to 0.392
+   * - ``clk_reg``
+     - 0.671 to 0.681
+     - 0.426 to 0.437
+     - 0.289 to 0.299
+
+The lanes' registers lie behind the lanes' clock pins by the lane's own tree.
+At the tree stage of that run (slow, placement parasitics) the trunk reached
+the lanes' pins at 2.085 ns and the lanes' registers near 4.541 ns, against
+4.661 ns for the mean of the top's registers. The spread of ``clk_core`` is
+over the block's skew limit; see Limits not met.
+
 Resets and power-up
 -------------------
 
@@ -265,10 +295,15 @@ Supply and grid
 
 The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' array supply
 is joined to ``VDD`` inside. The supply pins are the TopMetal2 straps of the
-top's grid, and the chip grid joins them on TopMetal2. The block's own static
-IR drop, from these pins to any cell, stays within 3% on each rail, and the
-chip's drop up to the pins comes on top of it. The grid current density stays
-within 70% of the kit's DC electromigration limits.
+top's grid (102 pin shapes for each net), and the chip grid joins them on
+TopMetal2. The block's own static IR drop, from these pins to any cell, is
+0.161% on ``VSS`` and 0.143% on ``VDD`` at the sustained workload (sign-off's
+IR check on the final top of ``faef500``, supplies ideal at the pins), and
+the chip's drop up to the pins comes on top of it. The block draws 169.8 mW
+at typical on that workload, the four lanes counted with their own runs.
+The grid current density reaches 27.4% of 70% of the kit's DC
+electromigration limits (``VSS`` on Metal1, ``make grid-current-top`` on the
+same database), and 32.7% in the lane.
 
 Limits not met
 --------------
@@ -282,11 +317,16 @@ The block is not signed off. These limits are missed at the last runs, and
 - The top's die is 3070.56 x 2558.64 um (7.86 mm2) against the goal of
   7.40 mm2, because its spine was widened from 810 to 920 um for its clock
   tree (``54cee2c``).
-- The top has not been signed off since the solver was reworked. Its tree
-  reaches the lanes' clock pins at 2.085 ns and its own registers from 4.340
-  to 5.184 ns at placement (``5b3b62d``), over the flat skew of 0.6 ns and,
-  at the latest, over the flat insertion of 5.1 ns. Its pin timing, IR drop
-  and clocks as built are therefore not yet known.
+- The top's latest final database (``faef500``) misses functional setup by
+  1.930 ns (436 endpoints) and output setup by 0.176 ns at ``mom_tdata[56]``,
+  and in shift the release of ``rst_core_n`` through the bypassed reset
+  stages misses its 7.272 ns bound by 0.959 ns. Hold passes at every corner.
+  The output ports' timing in the Liberty views therefore holds only at the
+  block's own late paths as built.
+- On that database ``clk_core``'s port registers spread 0.615 ns against
+  the port skew limit of 0.5 ns, six register clock pins have transitions up
+  to 272.6 ps at typical against 150 ps, and 200 pins exceed their slew limit
+  at slow. DRC was not run on it.
 - The lane passes sign-off, but its clock reaches 2.986 ns of insertion
   with 0.471 ns of skew against its shares of 2.0 and 0.2 ns of the flat
   budget (own clock check on the signed-off lane).

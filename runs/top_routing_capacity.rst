@@ -196,3 +196,79 @@ clock nets of ``67696a0`` were trunk nets too. Since ``faef500`` the ECO
 takes the rule off every trunk net and routes each of them again from
 scratch at the default width. The trunk's double width is then lost after
 routing, which the specification's clock section asks for; this is listed.
+
+The ECO at ``faef500`` took the rule off the 25 trunk nets and routed them
+again with the 1,239 nets that its repair had changed (531 of them by their
+terminals alone); detailed routing ended clean after one antenna round
+(14 diodes), and the stage went on to fill, the final report and GDS.
+
+.. image:: abf_top_capacity_layout.png
+   :width: 480
+
+.. image:: abf_top_capacity_congestion.png
+   :width: 400
+
+The pictures are the final database (``layout_picture.tcl``) and global
+routing's usage at ``33e5aea`` (``post_global_route.tcl``). Sign-off on the
+final database (``signoff run --only``, two runs; excerpt in
+``runs/abf_top_capacity_signoff.txt``), against the final database of
+``67696a0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``67696a0``
+     - ``faef500``
+   * - setup, func, slow
+     - -2.231 ns, 997 endpoints, TNS -242.2 ns
+     - -1.930 ns, 436 endpoints, TNS -73.5 ns
+   * - output setup
+     - -0.895 ns, 6 endpoints
+     - -0.176 ns, 1 endpoint
+   * - recovery, func / shift
+     - -0.117 / -2.689 ns
+     - passes / -0.959 ns (895 endpoints)
+   * - hold, fast
+     - +0.066 ns
+     - +0.067 ns
+   * - slew / capacitance / fanout pins over, slow
+     - 499 / 10 / 33
+     - 200 / 2 / 0
+   * - port skew, ``clk_core``, slow
+     - 0.860 ns
+     - 0.615 ns
+   * - register clock pins over 150 ps, typical
+     - 7 (254.5 ps)
+     - 6 (272.6 ps)
+   * - routing, parasitics
+     - 2 open clock nets
+     - pass
+   * - LVS
+     - 2 opens
+     - pass (12 of 12)
+   * - IR drop
+     - 0.21% (earlier solver)
+     - 0.161% (VSS), 0.143% (VDD)
+   * - wire
+     - 8.50 m
+     - 8.14 m
+
+The worst setup path still runs through a repair buffer: ``fanout59075``,
+an ``sg13g2_buf_1``, drives 379 fF with a 2.39 ns slew, on a net that the
+ECO routed again after its repair. Each reroute lengthens nets that the
+repair has just mended, because the cells that a repair adds are timed
+without wires until they are routed. A last round that only resizes cells
+(``repair_timing`` with ``-skip_buffering``, ``-skip_gate_cloning`` and
+``-skip_buffer_removal``, and the slew and capacitance drivers sized up)
+keeps every extracted wire valid, as the lane's ECO does, and is the next
+step. The shift recovery miss is the engines' reset trees: placement's
+repair built them as chains of ``sg13g2_buf_1`` (12 stages and 5 ns from an
+engine's reset stage to its flops).
+
+The top's end-of-life timing (``make end-of-life-top``,
+``runs/abf_top_end_of_life.txt``) equals sign-off's and gives -1.414 ns
+without the aging derate, so aging takes 0.516 ns of functional setup. Its
+grid current density (``make grid-current-top``,
+``runs/abf_top_grid_current.txt``) peaks at 27.43% of the derated limit, on
+``VSS`` Metal1, every row judged.

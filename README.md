@@ -10,23 +10,26 @@ long-life grade. There are two levels: `abf_lane`, hardened once and placed
 four times, and `abf_top` with the solver, the snapshot input, the moment
 output and the register port.
 
-<img src="runs/abf_top_wide_layout.png" width="360" alt="abf_top routed on the wider spine, lanes as abstracts at the corners">
+<img src="runs/abf_top_capacity_layout.png" width="360" alt="abf_top routed at faef500, lanes as abstracts at the corners">
 
 **Not signed off as a block.** The lane `abf_lane` is signed off: its whole
 sign-off run gives SIGNOFF PASS (recorded at `3b39c0b`, setup +0.123 ns,
-hold +0.017 ns), after its link ports' budget was corrected to count the
-port flop's setup and clock derate apart from the 1.0 ns of wire, as the
-specification's period budget does. The top's solver was reworked to factor
-the covariance in place in its banks, but the top is still 1.35 times
-sign-off's size bar. Its spine was widened to 920 um so that its clock tree
-fits, which misses the die-area goal (7.86 mm2 against 7.40 mm2). On that
-outline the top places, builds its tree, global-routes without overflow and
-detail-routes clean (`5b3b62d`), and its first final database (`67696a0`)
-reads setup -2.231 ns, hold +0.066 ns, 499 slew pins and 2 open clock nets
-at sign-off's timing and routing checks. Its repair does not converge,
-because every reroute in the crowded spine detours. The
-figures below name their run and commit. The top's routed figures of the
-first pass (`fba4a54`, earlier solver) are kept in `runs/top_first_route.rst`.
+hold +0.017 ns). The top is not: it is still 1.35 times sign-off's size bar,
+and its die misses the area goal (7.86 mm2 against 7.40 mm2) because its
+spine was widened to 920 um for its clock tree. Its latest final database
+(`faef500`, picture above) routes without opens and passes sign-off's LVS,
+routing, parasitics, IR (0.161%), antenna, power, placement, macros and
+levels checks, but reads setup -1.930 ns (436 endpoints), shift recovery
+-0.959 ns, output setup -0.176 ns, 200 slew pins and a port skew of
+0.615 ns; hold passes (+0.067 ns). DRC was not run on it. The spine's
+global routing had converged only by detours, which more of each layer's
+tracks removed, and the repair now reads each corner's SPEF as sign-off
+does; what limits it now is that every reroute after a repair lengthens the
+nets that the repair just mended (`runs/top_routing_capacity.rst`). These
+figures come from `signoff run --only` on that database; no whole sign-off
+run of the top was made on it. The top's earlier databases are kept in
+`runs/top_wide_spine.rst` (`67696a0`) and `runs/top_first_route.rst`
+(`fba4a54`, earlier solver).
 
 **RTL freeze** is declared again at `758aea8`. The changes since the
 freeze at `ce0acea` each have a reason from a report: six declarations moved
@@ -47,17 +50,17 @@ was widened (`54cee2c`).
 | coverage | 90% of lines and branches | top 99.75%, 99.32%; lane 99.47%, 99.40% | sign-off, `758aea8`; lane, `3b39c0b` |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95%; lane 86.7% and 95% | sign-off, `758aea8` |
 | core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | setup +0.123 ns, hold +0.017 ns, both modes | lane sign-off, recorded, `3b39c0b` |
-| core clock, top | as above, placed within 5% (-0.36 ns) | final database: setup -2.231 ns (997 endpoints), hold +0.066 ns; after the tree -0.141 ns | `signoff --only`, `67696a0`; top tree, `5b3b62d` |
+| core clock, top | as above, placed within 5% (-0.36 ns) | final database: setup -1.930 ns (436 endpoints), shift recovery -0.959 ns, hold +0.067 ns; after the tree -0.198 ns; without aging -1.414 ns | `signoff --only`, `faef500`; `make end-of-life-top`, `faef500` |
 | size, top | 38,000 cells, sign-off bar 57,000 | 83,291 synthesized, 76,996 without buffers and ties | `signoff --only size`, `6b91de5` (RTL of `758aea8`) |
 | size, lane | | 26,669 synthesized | lane fifth pass |
 | lane die | at most 1,160,000 um2 | 1075.20 x 1073.52 um (1,154,249 um2) | lane fifth pass |
 | top die | at most 7,400,000 um2, 1.2:1 | 3070.56 x 2558.64 um (7,856,458 um2), 62% of the free sites at placement; missed | floorplan, `54cee2c` |
-| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.471 ns, 2.986 ns (own check); top's registers 4.340 to 5.184 ns, lane pins 2.085 ns, at placement | lane, `make lane-checks`; top tree, `5b3b62d` |
-| clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 143.6 ps at typical | lane sign-off, `3b39c0b` |
-| static IR drop | 1.5% | lane 0.092% | lane sign-off, `3b39c0b` |
-| grid current density | 70% of the kit's DC limits | lane 32.7% of that (VDD Metal1, every row judged) | `make grid-current-lane`, lane sign-off at `3b39c0b` |
-| power | | lane 19.1 mW at typical on the workload | lane sign-off, `3b39c0b` |
-| DRC, LVS | clean | lane clean; top 0 router violations but 2 open clock nets, DRC and LVS not run | lane sign-off, `3b39c0b`; top `signoff --only routing`, `67696a0` |
+| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.471 ns, 2.986 ns (own check); top's registers 3.731 to 4.699 ns in its slow view, port skew 0.615 ns against 0.5 ns | lane, `make lane-checks`; top `make views-top` and `signoff --only clocks`, `faef500` |
+| clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 143.6 ps at typical; top 272.6 ps at typical at 6 register pins, within 0.4 ns elsewhere | lane sign-off, `3b39c0b`; top `signoff --only clocks`, `faef500` |
+| static IR drop | 1.5% | lane 0.092%; top 0.161% (VSS) | lane sign-off, `3b39c0b`; top `signoff --only ir`, `faef500` |
+| grid current density | 70% of the kit's DC limits | lane 32.7% of that (VDD Metal1), top 27.4% (VSS Metal1), every row judged | `make grid-current-lane`, `3b39c0b`; `make grid-current-top`, `faef500` |
+| power | | lane 19.1 mW, block 169.8 mW (four lanes with their own runs), at typical on the workload | lane sign-off, `3b39c0b`; top `signoff --only power`, `faef500` |
+| DRC, LVS | clean | lane clean; top LVS clean, no opens, 0 router violations, DRC not run | lane sign-off, `3b39c0b`; top `signoff --only lvs,routing`, `faef500` |
 
 `SOLVER_MACS` is 2. With one MAC the top synthesized to 55,206 cells at
 `ce0acea`, under the bar, but the block then runs at half the gate rate
@@ -70,8 +73,9 @@ and R5 rows of the design review), the reference model and its schedule
 count, the RTL of both levels bit-exact against the model, the testbench with
 coverage and mutants passing at both levels, unit tests of the solver's
 arithmetic, the constraints by mode, the lane signed off (SIGNOFF PASS,
-`3b39c0b`), the top global-routed without overflow on its wider outline, and
-the project's own checks (flat timing, grid current density, end-of-life
+`3b39c0b`), the top routed without opens and clean at LVS, IR and grid
+current density on its wider outline (`faef500`), and the project's own
+checks (flat timing, grid current density, end-of-life
 timing, scan flush of both levels, four-state reset, clock and floorplan
 checks), each with a failing self-test. `make views` builds the hand-off
 views.
@@ -84,13 +88,21 @@ Open, each with its figure in `signoff/pending`:
   outline the top's cells filled 75% of the free sites and its tree could not
   be legalized, so the spine is 920 um wide instead of 810 um.
 - The top's tree: the builder balances every branch to the deepest gated
-  one, so the top's registers spread from 4.340 to 5.184 ns at placement,
-  over the flat skew of 0.6 ns and, at the latest, over the flat insertion of
-  5.1 ns. The lane's own clock check also misses its shares (0.471 ns and
-  2.986 ns against 0.2 and 2.0 ns).
-- The top's repair, ECO and sign-off on the new outline: every reroute in
-  the crowded spine detours, so its slack does not converge, and the flat
-  timing, the top's electrical checks, DRC, LVS and IR are not yet judged.
+  one, and the top's registers spread from 3.731 to 4.699 ns in its slow
+  view at `faef500`, with a port skew of 0.615 ns against 0.5 ns and six
+  register clock pins over 150 ps at typical. The lane's own clock check
+  also misses its shares (0.471 ns and 2.986 ns against 0.2 and 2.0 ns).
+- The top's timing and electrical checks at `faef500`: setup -1.930 ns,
+  shift recovery -0.959 ns (the reset trees are chains of small buffers),
+  output setup -0.176 ns, 200 slew and 2 capacitance pins. Each reroute
+  after a repair lengthens the nets just mended, because the cells that a
+  repair adds are timed without wires; a last sizing-only round, which keeps
+  the extracted wires valid, is the next step.
+- DRC was not run on the top's final database, and the trunk nets lose
+  their double width in the ECO, where they are routed again at the default
+  width because incremental detailed routing broke them.
+- Flat timing of the top at `faef500` is in `signoff/pending` with its
+  figures.
 - A stricter copy of the kit's antenna deck found five gates of the earlier
   top over a ratio of 200, which sign-off's antenna check does not see.
 
