@@ -212,7 +212,10 @@ The pictures are the final database (``layout_picture.tcl``) and global
 routing's usage at ``33e5aea`` (``post_global_route.tcl``). Sign-off on the
 final database (``signoff run --only``, two runs; excerpt in
 ``runs/abf_top_capacity_signoff.txt``), against the final database of
-``67696a0``:
+``67696a0`` (a whole sign-off run at ``b7d2b12`` on 4 cores, beside the
+detailed routing above; its DRC stopped when the machine ran out of memory,
+and its function checks, bench, coverage, mutants, gate simulation,
+equivalence, crossings, IR and power passed):
 
 .. list-table::
    :header-rows: 1
@@ -245,10 +248,10 @@ final database (``signoff run --only``, two runs; excerpt in
      - 2 open clock nets
      - pass
    * - LVS
-     - 2 opens
+     - 2 opens (and the lane's own run not found in that run's folder)
      - pass (12 of 12)
    * - IR drop
-     - 0.21% (earlier solver)
+     - 0.280% (VSS), 0.181% (VDD)
      - 0.161% (VSS), 0.143% (VDD)
    * - wire
      - 8.50 m
