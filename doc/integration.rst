@@ -283,12 +283,65 @@ constraints of ``3b39c0b``, ``make end-of-life-lane``), in ns:
 - The aged figures equal those of the lane's sign-off run, so the sessions
   read the design as sign-off reads it. The lane's tables, with the worst
   path of each check, are kept in ``runs/abf_lane_end_of_life.txt``.
-- The top alone and the flat design were timed the same way on the top's
-  first routed pass (``fba4a54``), the database of its sign-off run. Both
-  miss functional setup by 2.907 ns with aging and by 2.400 ns without it,
-  and hold by 2.636 ns at the slow corner and 0.859 ns at the fast corner.
-  These misses come from the top's clock tree, which the README lists as
-  open.
+- The top alone (``make end-of-life-top``) and the flat design
+  (``make end-of-life-flat``, the lanes' parasitics joined to the top's) were
+  timed the same way on the top's latest final database (``faef500``), in ns:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Level
+       - Mode
+       - Check
+       - Slow, with aging
+       - Slow, without aging
+       - Fast
+     * - top
+       - ``func``
+       - setup
+       - -1.930
+       - -1.414
+       -
+     * - top
+       - ``func``
+       - hold
+       - 0.110
+       - 0.233
+       - 0.067
+     * - top
+       - ``shift``
+       - recovery
+       - -0.959
+       - -0.621
+       -
+     * - flat
+       - ``func``
+       - setup
+       - -1.930
+       - -1.414
+       -
+     * - flat
+       - ``func``
+       - hold
+       - 0.100
+       - 0.209
+       - 0.058
+     * - flat
+       - ``shift``
+       - recovery
+       - -1.365
+       - -0.997
+       -
+
+- Aging takes 0.516 ns of the top's functional setup. The worst functional
+  path is the same at both levels, from a link receiver's read index to a
+  collector clock gate through a repair buffer that drives 379 fF. In shift
+  the flat design misses the reset bound of 7.272 ns at 8,559 reset pins,
+  most of them inside the lanes: with ``scan_mode`` high the reset passes the
+  top's and the lanes' reset stages, and the lane's shift constraints give its
+  reset port half the shift period, which the block's bound does not allow.
+  The excerpts are ``runs/abf_top_end_of_life.txt`` and
+  ``runs/abf_flat_end_of_life.txt``.
 
 Supply and grid
 ---------------
