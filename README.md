@@ -55,7 +55,7 @@ was widened (`54cee2c`).
 | size, lane | | 26,669 synthesized | lane fifth pass |
 | lane die | at most 1,160,000 um2 | 1075.20 x 1073.52 um (1,154,249 um2) | lane fifth pass |
 | top die | at most 7,400,000 um2, 1.2:1 | 3070.56 x 2558.64 um (7,856,458 um2), 62% of the free sites at placement; missed | floorplan, `54cee2c` |
-| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | lane 0.471 ns, 2.986 ns (own check); top's registers 3.731 to 4.699 ns in its slow view, port skew 0.615 ns against 0.5 ns | lane, `make lane-checks`; top `make views-top` and `signoff --only clocks`, `faef500` |
+| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | flat 1.101 ns, 5.427 ns; lane 0.471 ns, 2.986 ns (own check); top's port skew 0.615 ns against 0.5 ns | `make flat-timing`, `faef500`; lane, `make lane-checks`; `signoff --only clocks`, `faef500` |
 | clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 143.6 ps at typical; top 272.6 ps at typical at 6 register pins, within 0.4 ns elsewhere | lane sign-off, `3b39c0b`; top `signoff --only clocks`, `faef500` |
 | static IR drop | 1.5% | lane 0.092%; top 0.161% (VSS) | lane sign-off, `3b39c0b`; top `signoff --only ir`, `faef500` |
 | grid current density | 70% of the kit's DC limits | lane 32.7% of that (VDD Metal1), top 27.4% (VSS Metal1), every row judged | `make grid-current-lane`, `3b39c0b`; `make grid-current-top`, `faef500` |
@@ -101,8 +101,11 @@ Open, each with its figure in `signoff/pending`:
 - DRC was not run on the top's final database, and the trunk nets lose
   their double width in the ECO, where they are routed again at the default
   width because incremental detailed routing broke them.
-- Flat timing of the top at `faef500` is in `signoff/pending` with its
-  figures.
+- Flat timing at `faef500` (`make flat-timing`): skew 1.101 ns and
+  insertion 5.427 ns against 0.6 and 5.1 ns, setup -1.930 ns, and in shift
+  -1.365 ns at 8,559 reset pins, most inside the lanes, whose shift
+  constraints give the reset port half the shift period while the flat bound
+  is 7.272 ns. Hold passes at every corner.
 - A stricter copy of the kit's antenna deck found five gates of the earlier
   top over a ratio of 200, which sign-off's antenna check does not see.
 
