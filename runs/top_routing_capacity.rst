@@ -163,15 +163,17 @@ Detailed routing of the second round stopped::
    Error: checkConnectivity break, net clock_lanes_east_clk
    [ERROR DRT-0206] checkConnectivity error.
 
-At global routing that trunk net had five pins (the east side buffer, the
-clock pins of ``u_lane1`` and ``u_lane3``, and their two antenna diodes); in
-the failing round it had three, so a repair had moved two of them to a net
-of its own, and the trunk's rule (twice the minimum width) came with the
-reroute. make then deleted the stage's target, which the rounds had written
-in place, and the routed database was lost. Since ``a79964e`` every clock
-net is held (dont-touch) through the repairs, the stage keeps the detailed
-route and each round under names of their own, and there is one repair round
-and one ECO round, since each reroute undid most of the round before.
+That trunk net has five pins (the east side buffer, the clock pins of
+``u_lane1`` and ``u_lane3``, and their two antenna diodes), and the error
+names three of them as not reached. It was read at first as a repair that
+had split the net, and since ``a79964e`` every clock net is held
+(dont-touch) through the repairs; the next run showed that the net had kept
+its pins and that its wire had been broken by the reroute of the round
+before (below). make then deleted the stage's target, which the rounds had
+written in place, and the routed database was lost. Since ``a79964e`` the
+stage keeps the detailed route and each round under names of their own, and
+there is one repair round and one ECO round, since each reroute undid most
+of the round before.
 
 Run at ``a79964e`` and ``faef500``
 ----------------------------------

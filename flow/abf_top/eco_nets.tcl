@@ -52,12 +52,14 @@ proc ::reroute_changed_nets {block places terminals} {
   return [dict size $changed]
 }
 
-# The repairs leave the clock tree alone. In the second repair round at
-# b3b019a, a repair moved two of the five pins of clock_lanes_east_clk (the
-# trunk net from the east side buffer to two lanes' clock pins, at twice the
-# minimum width) to a net of its own, and detailed routing then stopped on
-# the rerouted net (DRT-0206, its three pins not reached). Every clock net is
-# held (dont-touch) through the repairs and released after them.
+# The repairs leave the clock tree alone: every clock net is held
+# (dont-touch) through them and released after them. This was added when
+# detailed routing stopped on a trunk net in the second repair round at
+# b3b019a (DRT-0206, three of the five pins of clock_lanes_east_clk not
+# reached), read then as a repair that had split the net. The net had kept
+# its pins; its wire had been broken by the reroute of the round before
+# (eco.tcl, trunk nets). Holding the clock nets changed nothing in the first
+# round at a79964e, and it stays as a guard.
 proc ::hold_clock_nets {block hold} {
   set count 0
   foreach net [$block getNets] {
