@@ -277,3 +277,48 @@ without the aging derate, so aging takes 0.516 ns of functional setup. Its
 grid current density (``make grid-current-top``,
 ``runs/abf_top_grid_current.txt``) peaks at 27.43% of the derated limit, on
 ``VSS`` Metal1, every row judged.
+
+Trial: a sizing-only round
+--------------------------
+
+To judge the next step before it enters the flow, a copy of the ECO's
+result at ``faef500`` (``5_3_eco.odb``) was given one more round outside
+make: per-corner SPEFs by ``route_parasitics.tcl``, then, in the ECO's
+session setup, the clock nets held and::
+
+   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering \
+     -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -match_cell_footprint
+
+followed by the ECO's legalization of resized cells, rerouting of the 815
+nets that they touched, fill and ``write_db``. The repair resized 442 cells
+and read -1.93 ns before and -0.92 ns after it on the extracted wires, which
+stay valid because no net changes. Sign-off's slack and electrical checks on
+the result (``runs/abf_top_sizing_trial.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``faef500``
+     - sizing trial
+   * - setup, func, slow
+     - -1.930 ns, 436 endpoints, TNS -73.5 ns
+     - -0.959 ns, 243 endpoints, TNS -34.1 ns
+   * - output setup
+     - -0.176 ns
+     - passes
+   * - recovery, shift
+     - -0.959 ns
+     - -0.960 ns
+   * - hold, fast
+     - +0.067 ns
+     - +0.067 ns
+   * - slew / capacitance pins over, slow
+     - 200 / 2
+     - 192 / 0
+
+Unlike every round before it, the reroute after this one kept the repair's
+gain (-0.92 ns after the repair, -0.959 ns at sign-off). The trial is not
+part of the flow and its database is not the final one; it is the next
+stage to add, with a sizing pass for the slew drivers (the worst are the
+scan enables of an engine's clock gates, at 1.997 ns).
