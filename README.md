@@ -96,8 +96,10 @@ Open, each with its figure in `signoff/pending`:
   shift recovery -0.959 ns (the reset trees are chains of small buffers),
   output setup -0.176 ns, 200 slew and 2 capacitance pins. Each reroute
   after a repair lengthens the nets just mended, because the cells that a
-  repair adds are timed without wires; a last sizing-only round, which keeps
-  the extracted wires valid, is the next step.
+  repair adds are timed without wires. A sizing-only round, which keeps the
+  extracted wires valid, was tried on a copy of the final database and read
+  -0.959 ns at sign-off (`runs/top_routing_capacity.rst`); it is not yet a
+  stage of the flow.
 - DRC was not run on the top's final database, and the trunk nets lose
   their double width in the ECO, where they are routed again at the default
   width because incremental detailed routing broke them.
