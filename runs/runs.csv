@@ -59,3 +59,8 @@ abf_top,top_wide_spine,5b3b62d,cts,-0.141,-0.3,0.050,,,
 abf_top,top_wide_spine,5b3b62d,grt,,,,0 gcells,,
 abf_top,top_wide_spine,5b3b62d,route,-2.705,-313.5,-0.879,,0,
 abf_top,top_wide_spine,67696a0,signoff,-2.231,-242.2,0.066,,,2037200
+abf_top,top_routing_capacity,33e5aea,cts,-0.198,-0.5,0.050,,,
+abf_top,top_routing_capacity,33e5aea,grt,,,,0 gcells,,
+abf_top,top_routing_capacity,b3b019a,route,-1.72,-472.08,-0.22,,0,
+abf_top,top_routing_capacity,faef500,signoff,-1.930,-73.5,0.067,,,2014200
+abf_top,top_routing_capacity,faef500 sizing trial,signoff,-0.959,-34.1,0.067,,,
