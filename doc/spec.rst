@@ -1360,6 +1360,26 @@ final top's slew and setup misses at ``67696a0``; the record of the top's
 routing capacity gives the trials. Once routed, the top is repaired on a
 SPEF for each corner scaled as sign-off scales it, with every clock net held
 untouched, and each net whose cells or terminals changed is routed again.
+After one repair round and one ECO round, three last steps work on the
+extracted wires of the routed top (the record of the sizing stage):
+
+- **Sizing.** Cells are resized for setup in the functional mode, and the
+  drivers of nets over their slew or capacitance limit are sized up; a
+  resize that would leave under 0.04 ns of hold at the cell's outputs is
+  taken back. A driver with no larger size and 0.3 ns of setup slack gets a
+  buffer beside it, or beside the SRAM pin that is over its limit. A second
+  session reads the shift constraints, under which ``rst_core_n`` reaches
+  every reset pin through the bypassed reset stages, and sizes those paths,
+  which the flow's constraints (``scan_mode`` held functional) hide from
+  every earlier step.
+- **Clock changes.** The two branch buffers under
+  ``clkbuf_5_31_0_clk_core_regs``, which the tree builder placed up to
+  1,030 um from their loads at the east edge, move to their loads with the
+  builder's dummy load, and ``mom_tvalid`` is clocked from its branch net
+  instead of through one more buffer (port skew).
+- **Hold.** The sizing stage's reroute changes the wires of the nets it
+  touches, so hold is repaired last on its extracted result, 0.05 ns above
+  zero.
 
 Grade changes in the flow
 -------------------------

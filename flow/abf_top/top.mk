@@ -30,7 +30,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_SOURCES="$(TOP_SOURCES)" TOP_SDC=$(TOP_SDC) LANE_VIEWS=$(TOP_LANE_VIEWS)
 TOP_PYTHON = $(OPENROAD) -no_splash -exit -python -threads 6
 
-.PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final
+.PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-size top-hold top-final
 TOP_PICTURE := $(TOP_WORK)/reports/ihp-sg13g2/abf_top/base/abf_top_layout.png
 top-lane-abstract: $(TOP_LANE_EARLY)/abf_lane.lef
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -39,7 +39,9 @@ top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_2_route.odb
-top-eco: $(TOP_RESULTS)/5_route.odb
+top-eco: $(TOP_RESULTS)/5_3_eco.odb
+top-size: $(TOP_RESULTS)/5_4_size.odb
+top-hold: $(TOP_RESULTS)/5_5_hold.odb
 top-final: $(TOP_RESULTS)/6_final.gds $(TOP_PICTURE)
 
 # Each stage is stamped with the content of its inputs. The common settings
@@ -85,6 +87,15 @@ $(TOP_STAMPS)/route-repair: FORCE
 
 $(TOP_STAMPS)/eco: FORCE
 	@$(STAMP) $@ flow/abf_top/route_parasitics.tcl flow/abf_top/eco.tcl flow/abf_top/route_layers.tcl \
+	  flow/abf_top/eco_nets.tcl scripts/extract_corner.tcl
+
+$(TOP_STAMPS)/size: FORCE
+	@$(STAMP) $@ flow/abf_top/route_parasitics.tcl flow/abf_top/size.tcl flow/abf_top/clock_eco.tcl \
+	  flow/abf_top/route_layers.tcl flow/abf_top/eco_nets.tcl scripts/extract_corner.tcl \
+	  flow/constraints/abf_top.shift.sdc
+
+$(TOP_STAMPS)/hold: FORCE
+	@$(STAMP) $@ flow/abf_top/route_parasitics.tcl flow/abf_top/hold.tcl flow/abf_top/route_layers.tcl \
 	  flow/abf_top/eco_nets.tcl scripts/extract_corner.tcl
 
 # The clock port's driving cell would enter every arc of the views, so the copy
@@ -190,8 +201,31 @@ $(TOP_RESULTS)/5_3_eco.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_STAMPS)/eco
 	done
 	mv $(TOP_RESULTS)/5_3_eco.tmp.odb $(TOP_RESULTS)/5_3_eco.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_eco.odb
-	cp $(TOP_RESULTS)/5_3_eco.odb $(TOP_RESULTS)/5_3_fillcell.odb
+# SIZING: the last round only resizes cells, on the ECO's routed and
+# extracted database, in the functional mode and then in the shift mode
+# (size.tcl), and makes two changes to the clock tree (clock_eco.tcl).
+$(TOP_RESULTS)/5_4_size.odb: $(TOP_RESULTS)/5_3_eco.odb $(TOP_STAMPS)/size
+	cp $(TOP_RESULTS)/5_3_eco.odb $(TOP_RESULTS)/5_4_size.tmp.odb
+	PARASITICS_DATABASE=5_4_size.tmp.odb $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_top/route_parasitics.tcl RUN_LOG_NAME_STEM=5_4_size_parasitics
+	for mode in func shift; do \
+	  SIZE_DATABASE=5_4_size.tmp.odb SIZE_MODE=$$mode $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run \
+	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_top/size.tcl RUN_LOG_NAME_STEM=5_4_size_$$mode || exit 1; \
+	done
+	mv $(TOP_RESULTS)/5_4_size.tmp.odb $(TOP_RESULTS)/5_4_size.odb
+
+# HOLD: the sizing stage's reroute changes wires, so hold is mended last on
+# its extracted result (hold.tcl).
+$(TOP_RESULTS)/5_5_hold.odb: $(TOP_RESULTS)/5_4_size.odb $(TOP_STAMPS)/hold
+	cp $(TOP_RESULTS)/5_4_size.odb $(TOP_RESULTS)/5_5_hold.tmp.odb
+	PARASITICS_DATABASE=5_5_hold.tmp.odb $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_top/route_parasitics.tcl RUN_LOG_NAME_STEM=5_5_hold_parasitics
+	HOLD_DATABASE=5_5_hold.tmp.odb $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_top/hold.tcl RUN_LOG_NAME_STEM=5_5_hold
+	mv $(TOP_RESULTS)/5_5_hold.tmp.odb $(TOP_RESULTS)/5_5_hold.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_5_hold.odb
+	cp $(TOP_RESULTS)/5_5_hold.odb $(TOP_RESULTS)/5_3_fillcell.odb
 	$(TOP_ORFS) do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
