@@ -64,3 +64,6 @@ abf_top,top_routing_capacity,33e5aea,grt,,,,0 gcells,,
 abf_top,top_routing_capacity,b3b019a,route,-1.72,-472.08,-0.22,,0,
 abf_top,top_routing_capacity,faef500,signoff,-1.930,-73.5,0.067,,,2014200
 abf_top,top_routing_capacity,faef500 sizing trial,signoff,-0.959,-34.1,0.067,,,
+abf_top,top_size_stage,uncommitted first run,signoff,-0.953,-33.6,-0.0003,,,
+abf_top,top_size_stage,uncommitted second run,signoff,-0.955,-33.8,-0.069,,,
+abf_top,top_size_stage,a8e767c,signoff,-0.957,-34.5,0.067,,,
