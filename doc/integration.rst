@@ -78,7 +78,7 @@ insertion delay from each clock pin to the registers is inside the block and
 is included in its Liberty model, so the chip balances its own tree against
 the block's pin. Clock transitions at the pins must stay within 0.4 ns.
 
-The top's Liberty views of its latest final database (``faef500``,
+The top's Liberty views of its latest final database (``a8e767c``,
 ``make views-top``, each corner in a session of its own) give these clock
 tree paths from the pin to the top's own registers, in ns:
 
@@ -90,9 +90,9 @@ tree paths from the pin to the top's own registers, in ns:
      - Typical
      - Fast
    * - ``clk_core``
-     - 3.731 to 4.699
-     - 2.427 to 3.064
-     - 1.669 to 2.157
+     - 3.731 to 4.641
+     - 2.426 to 3.023
+     - 1.669 to 2.123
    * - ``clk_fabric``
      - 0.760 to 0.875
      - 0.485 to 0.568
@@ -285,7 +285,7 @@ constraints of ``3b39c0b``, ``make end-of-life-lane``), in ns:
   path of each check, are kept in ``runs/abf_lane_end_of_life.txt``.
 - The top alone (``make end-of-life-top``) and the flat design
   (``make end-of-life-flat``, the lanes' parasitics joined to the top's) were
-  timed the same way on the top's latest final database (``faef500``), in ns:
+  timed the same way on the top's latest final database (``a8e767c``), in ns:
 
   .. list-table::
      :header-rows: 1
@@ -299,26 +299,26 @@ constraints of ``3b39c0b``, ``make end-of-life-lane``), in ns:
      * - top
        - ``func``
        - setup
-       - -1.930
-       - -1.414
+       - -0.957
+       - -0.476
        -
      * - top
        - ``func``
        - hold
        - 0.110
-       - 0.233
+       - 0.237
        - 0.067
      * - top
        - ``shift``
        - recovery
-       - -0.959
-       - -0.621
+       - 0.052
+       - 0.347
        -
      * - flat
        - ``func``
        - setup
-       - -1.930
-       - -1.414
+       - -0.957
+       - -0.476
        -
      * - flat
        - ``func``
@@ -329,17 +329,18 @@ constraints of ``3b39c0b``, ``make end-of-life-lane``), in ns:
      * - flat
        - ``shift``
        - recovery
-       - -1.365
-       - -0.997
+       - -0.969
+       - -0.618
        -
 
-- Aging takes 0.516 ns of the top's functional setup. The worst functional
-  path is the same at both levels, from a link receiver's read index to a
-  collector clock gate through a repair buffer that drives 379 fF. In shift
-  the flat design misses the reset bound of 7.272 ns at 8,559 reset pins,
-  most of them inside the lanes: with ``scan_mode`` high the reset passes the
-  top's and the lanes' reset stages, and the lane's shift constraints give its
-  reset port half the shift period, which the block's bound does not allow.
+- Aging takes 0.481 ns of the top's functional setup. The worst functional
+  path is the same at both levels, from an engine's ``tag5`` register to its
+  accumulator through 37 buffers in series that the flow's ECO left. In
+  shift the top alone meets the reset bound of 7.272 ns, and the flat design
+  misses it at 3,836 reset pins inside the lanes: with ``scan_mode`` high the
+  reset passes the top's and the lanes' reset stages, and the lane's shift
+  constraints give its reset port half the shift period, which the block's
+  bound does not allow.
   The excerpts are ``runs/abf_top_end_of_life.txt`` and
   ``runs/abf_flat_end_of_life.txt``.
 
@@ -350,13 +351,13 @@ The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' array supply
 is joined to ``VDD`` inside. The supply pins are the TopMetal2 straps of the
 top's grid (102 pin shapes for each net), and the chip grid joins them on
 TopMetal2. The block's own static IR drop, from these pins to any cell, is
-0.161% on ``VSS`` and 0.143% on ``VDD`` at the sustained workload (sign-off's
-IR check on the final top of ``faef500``, supplies ideal at the pins), and
-the chip's drop up to the pins comes on top of it. The block draws 169.8 mW
-at typical on that workload, the four lanes counted with their own runs.
-The grid current density reaches 27.4% of 70% of the kit's DC
-electromigration limits (``VSS`` on Metal1, ``make grid-current-top`` on the
-same database), and 32.7% in the lane.
+0.179% on ``VSS`` and 0.143% on ``VDD`` at the sustained workload (the whole
+sign-off run at ``1547bf6`` on the final top of ``a8e767c``, supplies ideal
+at the pins), and the chip's drop up to the pins comes on top of it. The
+block draws 169.9 mW at typical on that workload, the four lanes counted
+with their own runs. The grid current density reaches 27.4% of 70% of the
+kit's DC electromigration limits (``VSS`` on Metal1, ``make
+grid-current-top`` on the same database), and 32.7% in the lane.
 
 Limits not met
 --------------
@@ -370,16 +371,17 @@ The block is not signed off. These limits are missed at the last runs, and
 - The top's die is 3070.56 x 2558.64 um (7.86 mm2) against the goal of
   7.40 mm2, because its spine was widened from 810 to 920 um for its clock
   tree (``54cee2c``).
-- The top's latest final database (``faef500``) misses functional setup by
-  1.930 ns (436 endpoints) and output setup by 0.176 ns at ``mom_tdata[56]``,
-  and in shift the release of ``rst_core_n`` through the bypassed reset
-  stages misses its 7.272 ns bound by 0.959 ns. Hold passes at every corner.
-  The output ports' timing in the Liberty views therefore holds only at the
-  block's own late paths as built.
-- On that database ``clk_core``'s port registers spread 0.615 ns against
-  the port skew limit of 0.5 ns, six register clock pins have transitions up
-  to 272.6 ps at typical against 150 ps, and 200 pins exceed their slew limit
-  at slow. DRC was not run on it.
+- The top's latest final database (``a8e767c``) misses functional setup by
+  0.957 ns (248 endpoints) at slow, on a path through 37 buffers in series
+  that the flow's ECO left, and 11 pins exceed their slew limit at slow.
+  Output setup, shift recovery and hold pass at every corner. The output
+  ports' timing in the Liberty views holds only at the block's own late
+  paths as built.
+- The flat design (the lanes joined to the top) reads a ``clk_core`` skew
+  of 1.033 ns against 0.6 ns and an insertion of 5.360 ns against 5.1 ns,
+  and in shift the release of ``rst_core_n`` through the top's and the
+  lanes' bypassed reset stages misses its 7.272 ns bound by 0.969 ns at
+  3,836 reset pins inside the lanes.
 - The lane passes sign-off, but its clock reaches 2.986 ns of insertion
   with 0.471 ns of skew against its shares of 2.0 and 0.2 ns of the flat
   budget (own clock check on the signed-off lane).

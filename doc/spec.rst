@@ -895,18 +895,23 @@ The top's clock is built in this order:
   Metal5, one gate's branch on the first routed pass ran 1,729 um for 476 um
   of distance.
 
-As built in the top's latest final database (``faef500``): the tree stage
+As built in the top's latest final database (``a8e767c``): the tree stage
 split 33 of the builder's nets with 74 fanout buffers, put 5 delay buffers
 ahead of the lanes' side buffers, and reached the lanes' pins at 2.085 ns,
 the lanes' registers near 4.541 ns and the top's registers at a mean of
-4.661 ns (slow, placement parasitics). On the routed database the top's slow
-view gives 3.731 to 4.699 ns from ``clk_core`` to the top's own registers,
-and sign-off reads a port skew of 0.615 ns (``mom_tvalid`` at 5.062 ns
-against a mean of 4.447 ns), both over the limits. The ECO routes the 25
-trunk nets again at the default width, because incremental detailed routing
-broke them at twice the width, so the finished trunk is not at twice the
-minimum width. The tree's figures are in the README's table and the record
-of the top's routing capacity.
+4.661 ns (slow, placement parasitics). After routing, the clock changes of
+the sizing stage moved the two branch buffers under
+``clkbuf_5_31_0_clk_core_regs`` to their loads at the east edge and clocked
+``mom_tvalid`` from its branch net. The top's slow view then gives 3.731 to
+4.641 ns from ``clk_core`` to the top's own registers, sign-off reads a
+port skew of 0.417 ns (``mom_tvalid`` at 4.866 ns against a mean of
+4.449 ns; 0.615 ns before the change) and a worst register clock slew of
+139.1 ps at typical, and the flat design reads a skew of 1.033 ns and an
+insertion of 5.360 ns, over the limits. The ECO routes the 25 trunk nets
+again at the default width, because incremental detailed routing broke them
+at twice the width, so the finished trunk is not at twice the minimum width.
+The tree's figures are in the README's table and the record of the sizing
+stage.
 
 Ports
 ~~~~~
@@ -998,7 +1003,7 @@ aspect of 1.2001, 6.2% over the goal, with a spine of 920.16 um and arms of
 (floorplan stage of the top at ``54cee2c``), above the 45% at which it has
 routed before. The goal miss follows from the size miss and is listed with it.
 
-The latest final top (``faef500``) holds 2,014,200 um2 of its own cells and SRAMs
+The latest final top (``a8e767c``) holds 2,018,456 um2 of its own cells and SRAMs
 (sign-off's figure) on its 7.85 mm2 core, with 8.14 m of routed wire.
 
 .. code-block:: text

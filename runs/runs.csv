@@ -67,3 +67,4 @@ abf_top,top_routing_capacity,faef500 sizing trial,signoff,-0.959,-34.1,0.067,,,
 abf_top,top_size_stage,uncommitted first run,signoff,-0.953,-33.6,-0.0003,,,
 abf_top,top_size_stage,uncommitted second run,signoff,-0.955,-33.8,-0.069,,,
 abf_top,top_size_stage,a8e767c,signoff,-0.957,-34.5,0.067,,,
+abf_top,top_size_stage,1547bf6 whole run (database of a8e767c),signoff,-0.957,-34.5,0.067,,0,2018456

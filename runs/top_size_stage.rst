@@ -152,7 +152,27 @@ chain in the sizing stage was tried: under incremental global routing
 pin position), and without it the global router has no route for the merged
 net. The design has 152 cells of that name and this is the only chain longer
 than two. The chain should not be built: the ECO's setup repair is the place
-for that fix, and it reruns detailed routing.
+for that fix, and it reruns detailed routing. Its log shows the cause: the
+repair failed to rebuffer the drivers on this path again and again
+(``RSZ-0075 makeBufferedNet failed``, 1,001 times, most on the engines'
+nets, ``_18398_`` and ``tag5[41]`` among them), so a repair round without
+the rebuffering move is the next attempt.
+
+Whole sign-off run
+------------------
+
+The whole sign-off run at ``1547bf6`` on the third run's database, with
+``--record`` and 8 jobs, took 55 minutes (DRC the longest, 3,282 s with the
+kit's extra rules) and ends ``SIGNOFF OPEN abf_top (not signed off): 25
+passed; open: size, slack, electrical, goals; not applicable: lock, frozen,
+rebuilt, faults, record`` (excerpt in ``runs/abf_top_whole_signoff.txt``).
+The lock check is N/A there only because that checkout had no copy of the
+locked limits beside it. DRC ran 862 rules without a marker, LVS compared
+224,719 instances and 111,031 nets without a fault, IR is 0.179% on ``VSS``
+and 0.143% on ``VDD``, power 169.9 mW, and bench, coverage, mutants (86.7%
+and 95%), gate simulation, equivalence, crossings and the constraint checks
+pass. The open items are those of ``signoff/pending``: size, functional
+setup, 11 slew pins and the die-area goal.
 
 Limits of the stages
 --------------------

@@ -10,26 +10,33 @@ long-life grade. There are two levels: `abf_lane`, hardened once and placed
 four times, and `abf_top` with the solver, the snapshot input, the moment
 output and the register port.
 
-<img src="runs/abf_top_capacity_layout.png" width="360" alt="abf_top routed at faef500, lanes as abstracts at the corners">
+<img src="runs/abf_top_size_layout.png" width="360" alt="abf_top routed at a8e767c, lanes as abstracts at the corners">
 
 **Not signed off as a block.** The lane `abf_lane` is signed off: its whole
 sign-off run gives SIGNOFF PASS (recorded at `3b39c0b`, setup +0.123 ns,
 hold +0.017 ns). The top is not: it is still 1.35 times sign-off's size bar,
 and its die misses the area goal (7.86 mm2 against 7.40 mm2) because its
 spine was widened to 920 um for its clock tree. Its latest final database
-(`faef500`, picture above) routes without opens and passes sign-off's LVS,
-routing, parasitics, IR (0.161%), antenna, power, placement, macros and
-levels checks, but reads setup -1.930 ns (436 endpoints), shift recovery
--0.959 ns, output setup -0.176 ns, 200 slew pins and a port skew of
-0.615 ns; hold passes (+0.067 ns). DRC was not run on it. The spine's
-global routing had converged only by detours, which more of each layer's
-tracks removed, and the repair now reads each corner's SPEF as sign-off
-does; what limits it now is that every reroute after a repair lengthens the
-nets that the repair just mended (`runs/top_routing_capacity.rst`). These
-figures come from `signoff run --only` on that database; no whole sign-off
-run of the top was made on it. The top's earlier databases are kept in
-`runs/top_wide_spine.rst` (`67696a0`) and `runs/top_first_route.rst`
-(`fba4a54`, earlier solver).
+(`a8e767c`, picture above) comes from the flow's new last stages, which
+size cells on extracted wires, size the shift-mode reset paths, move two
+clock branch buffers to their loads and mend hold
+(`runs/top_size_stage.rst`); they were run by make on the routed and
+repaired database of `faef500`, whose scripts differ from `a8e767c` only in
+a comment. A whole sign-off run at `1547bf6` on that
+database, recorded, ends with `SIGNOFF OPEN abf_top (not signed off): 25
+passed; open: size, slack, electrical, goals; not applicable: lock, frozen,
+rebuilt, faults, record` (`runs/abf_top_whole_signoff.txt`; the lock check
+is N/A there because that checkout had no copy of the locked limits beside
+it, and CI's lock check compares them). Functional setup misses by
+0.957 ns (248 endpoints), on a path through 37 buffers in series that the
+ECO's setup repair left, and 11 slew pins are over; clocks, shift
+recovery, hold, antenna, LVS, routing, IR, DRC (862 rules, no marker),
+bench, coverage, mutants and gate simulation pass. The
+top's earlier databases are kept in `runs/top_routing_capacity.rst`
+(`faef500`), `runs/top_wide_spine.rst` (`67696a0`) and
+`runs/top_first_route.rst` (`fba4a54`, earlier solver). No `make signoff`
+from a clean checkout has been run on this flow (it rebuilds both levels,
+longer than one working session), and no release is made.
 
 **RTL freeze** is declared again at `758aea8`. The changes since the
 freeze at `ce0acea` each have a reason from a report: six declarations moved
@@ -50,17 +57,17 @@ was widened (`54cee2c`).
 | coverage | 90% of lines and branches | top 99.75%, 99.32%; lane 99.47%, 99.40% | sign-off, `758aea8`; lane, `3b39c0b` |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95%; lane 86.7% and 95% | sign-off, `758aea8` |
 | core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | setup +0.123 ns, hold +0.017 ns, both modes | lane sign-off, recorded, `3b39c0b` |
-| core clock, top | as above, placed within 5% (-0.36 ns) | final database: setup -1.930 ns (436 endpoints), shift recovery -0.959 ns, hold +0.067 ns; after the tree -0.198 ns; without aging -1.414 ns | `signoff --only`, `faef500`; `make end-of-life-top`, `faef500` |
+| core clock, top | as above, placed within 5% (-0.36 ns) | final database: setup -0.957 ns (248 endpoints), shift recovery +0.052 ns, hold +0.067 ns; after the tree -0.198 ns; without aging -0.476 ns | whole sign-off, `1547bf6` (database of `a8e767c`); `make end-of-life-top`, `a8e767c` |
 | size, top | 38,000 cells, sign-off bar 57,000 | 83,291 synthesized, 76,996 without buffers and ties | `signoff --only size`, `6b91de5` (RTL of `758aea8`) |
 | size, lane | | 26,669 synthesized | lane fifth pass |
 | lane die | at most 1,160,000 um2 | 1075.20 x 1073.52 um (1,154,249 um2) | lane fifth pass |
 | top die | at most 7,400,000 um2, 1.2:1 | 3070.56 x 2558.64 um (7,856,458 um2), 62% of the free sites at placement; missed | floorplan, `54cee2c` |
-| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | flat 1.101 ns, 5.427 ns; lane 0.471 ns, 2.986 ns (own check); top's port skew 0.615 ns against 0.5 ns | `make flat-timing`, `faef500`; lane, `make lane-checks`; `signoff --only clocks`, `faef500` |
-| clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 143.6 ps at typical; top 272.6 ps at typical at 6 register pins, within 0.4 ns elsewhere | lane sign-off, `3b39c0b`; top `signoff --only clocks`, `faef500` |
-| static IR drop | 1.5% | lane 0.092%; top 0.161% (VSS) | lane sign-off, `3b39c0b`; top `signoff --only ir`, `faef500` |
-| grid current density | 70% of the kit's DC limits | lane 32.7% of that (VDD Metal1), top 27.4% (VSS Metal1), every row judged | `make grid-current-lane`, `3b39c0b`; `make grid-current-top`, `faef500` |
-| power | | lane 19.1 mW, block 169.8 mW (four lanes with their own runs), at typical on the workload | lane sign-off, `3b39c0b`; top `signoff --only power`, `faef500` |
-| DRC, LVS | clean | lane clean; top LVS clean, no opens, 0 router violations, DRC not run | lane sign-off, `3b39c0b`; top `signoff --only lvs,routing`, `faef500` |
+| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | flat 1.033 ns, 5.360 ns; lane 0.471 ns, 2.986 ns (own check); top's port skew 0.417 ns against 0.5 ns | `make flat-timing`, `a8e767c`; lane, `make lane-checks`; whole sign-off, `1547bf6` |
+| clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 143.6 ps at typical; top 139.1 ps at typical, within 0.4 ns everywhere | lane sign-off, `3b39c0b`; whole sign-off, `1547bf6` |
+| static IR drop | 1.5% | lane 0.092%; top 0.179% (VSS), 0.143% (VDD) | lane sign-off, `3b39c0b`; whole sign-off, `1547bf6` |
+| grid current density | 70% of the kit's DC limits | lane 32.7% of that (VDD Metal1), top 27.4% (VSS Metal1), every row judged | `make grid-current-lane`, `3b39c0b`; `make grid-current-top`, `a8e767c` |
+| power | | lane 19.1 mW, block 169.9 mW (four lanes with their own runs), at typical on the workload | lane sign-off, `3b39c0b`; whole sign-off, `1547bf6` |
+| DRC, LVS | clean | lane clean; top clean at DRC (862 rules) and LVS, no opens, 0 router violations | lane sign-off, `3b39c0b`; whole sign-off, `1547bf6` |
 
 `SOLVER_MACS` is 2. With one MAC the top synthesized to 55,206 cells at
 `ce0acea`, under the bar, but the block then runs at half the gate rate
@@ -73,12 +80,12 @@ and R5 rows of the design review), the reference model and its schedule
 count, the RTL of both levels bit-exact against the model, the testbench with
 coverage and mutants passing at both levels, unit tests of the solver's
 arithmetic, the constraints by mode, the lane signed off (SIGNOFF PASS,
-`3b39c0b`), the top routed without opens and clean at LVS, IR and grid
-current density on its wider outline (`faef500`), and the project's own
-checks (flat timing, grid current density, end-of-life
-timing, scan flush of both levels, four-state reset, clock and floorplan
-checks), each with a failing self-test. `make views` builds the hand-off
-views.
+`3b39c0b`), the top's clocks, shift recovery, hold, antenna, LVS, routing,
+IR and grid current density on its wider outline (`a8e767c`, whole sign-off
+run at `1547bf6`), and the project's own checks (flat timing, grid current
+density, end-of-life timing, scan flush of both levels, four-state reset,
+clock and floorplan checks), each with a failing self-test. `make views`
+builds the hand-off views.
 
 Open, each with its figure in `signoff/pending`:
 - The top's size: 76,996 cells against the bar of 57,000, after three
@@ -87,27 +94,27 @@ Open, each with its figure in `signoff/pending`:
 - The top's die: 7.86 mm2 against the goal of 7.40 mm2. On the planned
   outline the top's cells filled 75% of the free sites and its tree could not
   be legalized, so the spine is 920 um wide instead of 810 um.
-- The top's tree: the builder balances every branch to the deepest gated
-  one, and the top's registers spread from 3.731 to 4.699 ns in its slow
-  view at `faef500`, with a port skew of 0.615 ns against 0.5 ns and six
-  register clock pins over 150 ps at typical. The lane's own clock check
-  also misses its shares (0.471 ns and 2.986 ns against 0.2 and 2.0 ns).
-- The top's timing and electrical checks at `faef500`: setup -1.930 ns,
-  shift recovery -0.959 ns (the reset trees are chains of small buffers),
-  output setup -0.176 ns, 200 slew and 2 capacitance pins. Each reroute
-  after a repair lengthens the nets just mended, because the cells that a
-  repair adds are timed without wires. A sizing-only round, which keeps the
-  extracted wires valid, was tried on a copy of the final database and read
-  -0.959 ns at sign-off (`runs/top_routing_capacity.rst`); it is not yet a
-  stage of the flow.
-- DRC was not run on the top's final database, and the trunk nets lose
-  their double width in the ECO, where they are routed again at the default
-  width because incremental detailed routing broke them.
-- Flat timing at `faef500` (`make flat-timing`): skew 1.101 ns and
-  insertion 5.427 ns against 0.6 and 5.1 ns, setup -1.930 ns, and in shift
-  -1.365 ns at 8,559 reset pins, most inside the lanes, whose shift
-  constraints give the reset port half the shift period while the flat bound
-  is 7.272 ns. Hold passes at every corner.
+- The top's functional setup at `a8e767c`: -0.957 ns (248 endpoints, TNS
+  -34.5 ns). The worst path runs through 37 buffers in series, each driving
+  only the next, which the ECO's setup repair built while it failed to
+  rebuffer the same drivers again and again (`RSZ-0075`, 1,001 times in its
+  log); hold through them has 2.0 ns to spare at fast. Taking them out in
+  the sizing stage stopped in incremental global routing (`GRT-0703`); the
+  next path is -0.838 ns. 11 slew pins remain, behind drivers with no
+  larger size.
+- The top's tree as the flat design sees it (`make flat-timing`): skew
+  1.033 ns and insertion 5.360 ns against 0.6 and 5.1 ns; the builder
+  balances every branch to the deepest gated one. The lane's own clock
+  check also misses its shares (0.471 ns and 2.986 ns against 0.2 and
+  2.0 ns).
+- Flat timing in shift: recovery -0.969 ns at 3,836 of the lanes' reset
+  pins, whose shift
+  constraints give the lane's reset port half the shift period while the
+  flat bound is 7.272 ns (the lane would need new constraints and a
+  rebuild).
+- The trunk nets lose their double width in the ECO, where they are routed
+  again at the default width because incremental detailed routing broke
+  them.
 - A stricter copy of the kit's antenna deck found five gates of the earlier
   top over a ratio of 200, which sign-off's antenna check does not see.
 
