@@ -335,7 +335,8 @@ constraints of ``3b39c0b``, ``make end-of-life-lane``), in ns:
 
 - Aging takes 0.481 ns of the top's functional setup. The worst functional
   path is the same at both levels, from an engine's ``tag5`` register to its
-  accumulator through 37 buffers in series that the flow's ECO left. In
+  accumulator through 37 buffers in series that the flow's tree stage
+  built. In
   shift the top alone meets the reset bound of 7.272 ns, and the flat design
   misses it at 3,836 reset pins inside the lanes: with ``scan_mode`` high the
   reset passes the top's and the lanes' reset stages, and the lane's shift
@@ -373,7 +374,8 @@ The block is not signed off. These limits are missed at the last runs, and
   tree (``54cee2c``).
 - The top's latest final database (``a8e767c``) misses functional setup by
   0.957 ns (248 endpoints) at slow, on a path through 37 buffers in series
-  that the flow's ECO left, and 11 pins exceed their slew limit at slow.
+  that the flow's tree stage built, and 11 pins exceed their slew limit at
+  slow.
   Output setup, shift recovery and hold pass at every corner. The output
   ports' timing in the Liberty views holds only at the block's own late
   paths as built.

@@ -141,7 +141,7 @@ The worst setup path
 The worst functional path after sizing runs from an engine's ``tag5[41]``
 to ``acc_re[1]`` through 37 buffers in series (``rebuffer55130`` to
 ``rebuffer55168``), each driving only the next, 4.6 ns at slow, all within
-70 um of the endpoint. The ECO's setup repair left them. The hold slack
+70 um of the endpoint. The hold slack
 through the chain at fast is +2.01 ns (``report_checks -path_delay min
 -through`` on the second run's database with sign-off's fast SPEF), so the
 chain is not needed for hold; removing it would leave about 0.3 ns of hold
@@ -151,12 +151,21 @@ chain in the sizing stage was tried: under incremental global routing
 ``remove_buffers`` stopped on ``GRT-0703`` (no routed segment reaches the
 pin position), and without it the global router has no route for the merged
 net. The design has 152 cells of that name and this is the only chain longer
-than two. The chain should not be built: the ECO's setup repair is the place
-for that fix, and it reruns detailed routing. Its log shows the cause: the
-repair failed to rebuffer the drivers on this path again and again
-(``RSZ-0075 makeBufferedNet failed``, 1,001 times, most on the engines'
-nets, ``_18398_`` and ``tag5[41]`` among them), so a repair round without
-the rebuffering move is the next attempt.
+than two.
+
+Where the chain comes from: it is already in the tree stage's database
+(``4_cts.odb``, the same 37-cell chain), and not in the tree written just
+before that stage's repair (``4_1_tree.odb``, where no two such buffers are
+in series); it is among the 138 buffers that the repair in ``post_cts.tcl``
+inserted (``RSZ-0040``). The later repair round and the ECO inserted no setup buffer
+at all: their rebuffering failed on each try (``RSZ-0075 makeBufferedNet
+failed``, 1,001 times in each log, on ``_18398_``, ``tag5[41]`` and
+``rebuffer55128`` among others), and they only resized cells and swapped
+pins. A trial of the ECO with ``-skip_buffering`` on its setup repair,
+started on a copy of the build, therefore wrote a database of the same size
+and the same timing before sizing (-1.93 ns, TNS -73.64 ns) and was stopped
+in its sizing stage. The fix belongs in the tree stage's setup repair
+(``post_cts.tcl``), which reruns routing; it is the next attempt.
 
 Whole sign-off run
 ------------------

@@ -29,7 +29,7 @@ rebuilt, faults, record` (`runs/abf_top_whole_signoff.txt`; the lock check
 is N/A there because that checkout had no copy of the locked limits beside
 it, and CI's lock check compares them). Functional setup misses by
 0.957 ns (248 endpoints), on a path through 37 buffers in series that the
-ECO's setup repair left, and 11 slew pins are over; clocks, shift
+tree stage's setup repair built, and 11 slew pins are over; clocks, shift
 recovery, hold, antenna, LVS, routing, IR, DRC (862 rules, no marker),
 bench, coverage, mutants and gate simulation pass. The
 top's earlier databases are kept in `runs/top_routing_capacity.rst`
@@ -96,9 +96,9 @@ Open, each with its figure in `signoff/pending`:
   be legalized, so the spine is 920 um wide instead of 810 um.
 - The top's functional setup at `a8e767c`: -0.957 ns (248 endpoints, TNS
   -34.5 ns). The worst path runs through 37 buffers in series, each driving
-  only the next, which the ECO's setup repair built while it failed to
-  rebuffer the same drivers again and again (`RSZ-0075`, 1,001 times in its
-  log); hold through them has 2.0 ns to spare at fast. Taking them out in
+  only the next, which the tree stage's setup repair built (it is in the
+  tree stage's database, among the 138 buffers that repair inserted); hold
+  through them has 2.0 ns to spare at fast. Taking them out in
   the sizing stage stopped in incremental global routing (`GRT-0703`); the
   next path is -0.838 ns. 11 slew pins remain, behind drivers with no
   larger size.
