@@ -51,11 +51,11 @@ was widened (`54cee2c`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| throughput | at most 1,024 core cycles a gate and face | 912; schedule model 994 worst case | sign-off bench, `758aea8`; `model/abf_schedule.py` |
+| throughput | at most 1,024 core cycles a gate and face | 912; schedule model 994 worst case | sign-off bench, `758aea8` and whole top sign-off, `1547bf6`; `model/abf_schedule.py` |
 | solve latency | at most 512 cycles from the last covariance entry to the last weight, without contention | 510 at the lane ports | `tests/unit/run_top_directed.sh`, `df84107` |
 | testbench | every run passes | top 17 of 17, lane 15 of 15; `tests/run_bench.sh` 13 of 13; directed runs 10 of 10; arithmetic units 3 of 3 | sign-off bench, `758aea8`; `make directed-top`, `make arith-units` |
-| coverage | 90% of lines and branches | top 99.75%, 99.32%; lane 99.47%, 99.40% | sign-off, `758aea8`; lane, `3b39c0b` |
-| mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95%; lane 86.7% and 95% | sign-off, `758aea8` |
+| coverage | 90% of lines and branches | top 99.75%, 99.32%; lane 99.47%, 99.40% | whole top sign-off, `1547bf6` (as at `758aea8`); lane, `3b39c0b` |
+| mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95%; lane 86.7% and 95% | sign-off, `758aea8`; the top again in the whole sign-off, `1547bf6` |
 | core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | setup +0.123 ns, hold +0.017 ns, both modes | lane sign-off, recorded, `3b39c0b` |
 | core clock, top | as above, placed within 5% (-0.36 ns) | final database: setup -0.957 ns (248 endpoints), shift recovery +0.052 ns, hold +0.067 ns; after the tree -0.198 ns; without aging -0.476 ns | whole sign-off, `1547bf6` (database of `a8e767c`); `make end-of-life-top`, `a8e767c` |
 | size, top | 38,000 cells, sign-off bar 57,000 | 83,291 synthesized, 76,996 without buffers and ties | `signoff --only size`, `6b91de5` (RTL of `758aea8`) |
