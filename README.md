@@ -27,7 +27,8 @@ database, recorded, ends with `SIGNOFF OPEN abf_top (not signed off): 25
 passed; open: size, slack, electrical, goals; not applicable: lock, frozen,
 rebuilt, faults, record` (`runs/abf_top_whole_signoff.txt`; the lock check
 is N/A there because that checkout had no copy of the locked limits beside
-it, and CI's lock check compares them). Functional setup misses by
+it; `signoff lock` in the project's own checkout gives LOCK PASS at
+`3e39c7d`). Functional setup misses by
 0.957 ns (248 endpoints), on a path through 37 buffers in series that the
 tree stage's setup repair built, and 11 slew pins are over; clocks, shift
 recovery, hold, antenna, LVS, routing, IR, DRC (862 rules, no marker),
