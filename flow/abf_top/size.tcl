@@ -4,8 +4,9 @@
 # buffers, which are timed without wires until they are routed, and each of
 # their reroutes gave back part of what they mended
 # (runs/top_routing_capacity.rst). The stage adds a buffer only after a
-# driver that has no larger size, and its one reconnection is the clock
-# change of clock_eco.tcl.
+# driver that has no larger size, takes delay buffers out of chains on
+# failing paths, and its one other reconnection is the clock change of
+# clock_eco.tcl.
 #
 # SIZE_DATABASE names the database, written back in place, and its SPEFs
 # (route_parasitics.tcl) are read in both sessions. Two sessions run:
@@ -42,8 +43,10 @@ if {$mode eq "func"} {
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(TOP_HOOKS)/route_layers.tcl
-read_spef -corner slow $::env(OBJECTS_DIR)/${stem}_slow.spef
-read_spef -corner fast $::env(OBJECTS_DIR)/${stem}_fast.spef
+proc ::read_parasitics {stem} {
+  read_spef -corner slow $::env(OBJECTS_DIR)/${stem}_slow.spef
+  read_spef -corner fast $::env(OBJECTS_DIR)/${stem}_fast.spef
+}
 source $::env(TOP_HOOKS)/eco_nets.tcl
 set block [ord::get_db_block]
 
@@ -152,6 +155,194 @@ set ::buffer_slack 0.3
 set ::buffer_cell sg13g2_buf_8
 set ::to_buffer [dict create]
 
+# BUFFER CHAINS ON FAILING PATHS
+# The tree stage's repair (post_cts.tcl) left 37 buffers in series within
+# about 60 um on one engine's path into acc_re[1], 4.6 ns at slow, where
+# sign-off read setup -0.957 ns at a8e767c and hold +2.01 ns through them at
+# fast. A chain here is a run of buffers or delay cells, each the only load
+# of the one before, whose output fails setup and whose driver and last
+# load lie within CHAIN_SPAN um; farther apart, its buffers are repeaters.
+# Its cells are taken out, the slowest first, while the worst hold path
+# through it keeps HOLD_KEEP at both corners with their least delays taken
+# off. The functional session chooses them, and the shift session takes
+# them out before it reads the parasitics.
+set ::hold_keep 0.1
+set ::chain_span 100
+
+# The earliest arrival of each transition at a pin, by corner (scene)
+proc ::early_arrivals {pin} {
+  set found [dict create]
+  set vertex [lindex [$pin vertices] 0]
+  foreach edge {rise fall} {
+    set paths [$vertex path_iterator $edge min]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) } [$path tag] -> scene]} continue
+      set key [list $scene $edge]
+      if {![dict exists $found $key] || [$path arrival] < [dict get $found $key]} {
+        dict set found $key [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# A cell's least delay at a corner, the larger of rise and fall, in seconds
+proc ::cell_delay {name scene} {
+  set before [::early_arrivals [get_pins $name/A]]
+  set after [::early_arrivals [get_pins $name/X]]
+  set delay 0.0
+  set found 0
+  foreach edge {rise fall} {
+    set key [list $scene $edge]
+    if {[dict exists $before $key] && [dict exists $after $key]} {
+      set delay [expr {max($delay, [dict get $after $key] - [dict get $before $key])}]
+      set found 1
+    }
+  }
+  if {!$found} { error "size: no early arrival at $name at the $scene corner" }
+  return $delay
+}
+
+# The worst hold path through a pin at a corner: its slack in seconds and
+# the names of its pins
+proc ::corner_hold {pin scene} {
+  set ends [find_timing_paths -through $pin -path_delay min -scenes $scene]
+  if {![llength $ends]} { return {} }
+  set end [lindex $ends 0]
+  list [$end slack] [lmap p [[$end path] pins] { get_full_name $p }]
+}
+
+# The chains, as lists of timer cell names from the first to the last
+proc ::failing_chains {block} {
+  set member [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} continue
+    if {[$inst isDoNotTouch]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    if {[$input getSigType] eq "CLOCK" || [$output getSigType] eq "CLOCK"} continue
+    if {[$input isDoNotTouch] || [$output isDoNotTouch] || [llength [$output getBTerms]]} continue
+    set loads [lmap term [$output getITerms] {
+      if {![$term isInputSignal] || [string match sg13g2_antenna* [[[$term getInst] getMaster] getName]]} continue
+      set term
+    }]
+    if {[llength $loads] != 1} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set slack [get_property [get_pins $name/X] slack_max]
+    if {$slack eq "" || $slack >= 0.0} continue
+    dict set member [$inst getName] [list $name [[lindex $loads 0] getInst]]
+  }
+  # A chain starts at a member that no member drives
+  set driven [dict create]
+  dict for {key entry} $member {
+    dict set driven [[lindex $entry 1] getName] 1
+  }
+  set chains {}
+  dict for {key entry} $member {
+    if {[dict exists $driven $key]} continue
+    set chain {}
+    set next $key
+    while {[dict exists $member $next]} {
+      lassign [dict get $member $next] name load
+      lappend chain $name
+      set next [$load getName]
+    }
+    if {[llength $chain] < 2} continue
+    # A chain that spans a long wire holds repeaters, not delay
+    set source {}
+    foreach term [[[[$block findInst $key] findITerm A] getNet] getITerms] {
+      if {[$term isOutputSignal]} { set source [$term getInst] }
+    }
+    if {$source eq ""} continue
+    set from [$source getBBox]
+    set to [$load getBBox]
+    set span [expr {abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])}]
+    if {$span > $::chain_span * [$block getDbUnitsPerMicron]} continue
+    lappend chains $chain
+  }
+  return $chains
+}
+
+# Chooses the cells to take out of each chain, longest chain first. Two
+# chains on one hold path would spend its slack twice, so a chain is kept
+# whole when a cell of another trimmed chain lies on its hold paths.
+proc ::chain_removals {block} {
+  set chains [lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} [::failing_chains $block]]
+  set member [dict create]
+  foreach chain $chains {
+    foreach name $chain { dict set member $name 1 }
+  }
+  set removals {}
+  set touched [dict create]
+  foreach chain $chains {
+    set last [get_pins [lindex $chain end]/X]
+    set budget [dict create]
+    set cells $chain
+    foreach scene {slow fast} {
+      set found [::corner_hold $last $scene]
+      if {![llength $found]} { error "size: no hold path through [lindex $chain end]/X at $scene" }
+      lassign $found slack path_pins
+      dict set budget $scene [expr {$slack - $::hold_keep * 1e-9}]
+      foreach pin $path_pins {
+        set cell [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        if {[dict exists $member $cell]} { lappend cells $cell }
+      }
+    }
+    if {[llength [lmap cell $cells { if {![dict exists $touched $cell]} continue; set cell }]]} {
+      puts "size: chain of [llength $chain] to [lindex $chain end] shares a hold path with a trimmed chain; kept"
+      continue
+    }
+    set delays [lmap name $chain {
+      list $name [::cell_delay $name slow] [::cell_delay $name fast]
+    }]
+    set taken {}
+    set used_slow 0.0
+    set used_fast 0.0
+    foreach cell [lsort -real -decreasing -index 1 $delays] {
+      lassign $cell name slow fast
+      if {$used_slow + $slow > [dict get $budget slow] || $used_fast + $fast > [dict get $budget fast]} continue
+      set used_slow [expr {$used_slow + $slow}]
+      set used_fast [expr {$used_fast + $fast}]
+      lappend taken $name
+    }
+    puts [format "size: chain of %d to %s, hold %.3f/%.3f ns at slow/fast, %d taken out (%.3f/%.3f ns)" \
+      [llength $chain] [lindex $chain end] \
+      [expr {([dict get $budget slow] + $::hold_keep * 1e-9) * 1e9}] [expr {([dict get $budget fast] + $::hold_keep * 1e-9) * 1e9}] \
+      [llength $taken] [expr {$used_slow * 1e9}] [expr {$used_fast * 1e9}]]
+    if {![llength $taken]} continue
+    foreach cell $cells { dict set touched $cell 1 }
+    lappend removals {*}$taken
+  }
+  return $removals
+}
+
+# Takes the listed cells out, each one's loads moved to its input net, and
+# returns their database names. The timer must hold no parasitics yet: the
+# functional session's first trial took cells out after reading them, and
+# OpenROAD stopped (Signal 11) in the next report.
+proc ::remove_chain_cells {block names} {
+  set removed [dict create]
+  foreach name $names {
+    set inst [sta::sta_to_db_inst [sta::find_instance $name]]
+    if {$inst eq "" || $inst eq "NULL"} { error "size: chain cell $name is not in the database" }
+    dict set removed [$inst getName] 1
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach term [$output getITerms] {
+      if {[$term getInst] eq $inst} continue
+      $term disconnect
+      $term connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  puts "size: [llength $names] chain cells taken out"
+  return $removed
+}
+
 # Every resize marks its nets for the global router, which holds no routes
 # and crashed on the first resize (Signal 11 in GlobalRouter::addDirtyNet)
 # until incremental routing was started; the functional session never ends
@@ -160,27 +351,38 @@ set sizes_file $::env(OBJECTS_DIR)/${stem}_func_sizes.tcl
 if {$mode eq "func"} {
   set before [::cell_places $block]
   global_route -start_incremental
+  ::read_parasitics $stem
+  set removals [::chain_removals $block]
 } else {
   remove_fillers
   set before [::cell_places $block]
   set terminals [::net_terminals $block]
   global_route -start_incremental
-  # The functional session's sizes
+  # The functional session's chain cells and sizes
+  set func_removals {}
   set func_sizes {}
   set func_buffers {}
   source $sizes_file
+  set removed [::remove_chain_cells $block $func_removals]
+  ::read_parasitics $stem
   foreach {name master} $func_sizes {
+    if {[dict exists $removed $name]} continue
     replace_cell [sta::find_instance $name] $master
   }
   puts "size: [expr {[llength $func_sizes] / 2}] sizes of the functional session applied"
   # A buffer beside each driver that the functional session listed
   set count 0
   dict for {name entry} $func_buffers {
-    lassign $entry pin x y
+    if {[dict exists $removed $name]} continue
+    lassign $entry pin x y cell prefix
+    if {$cell eq ""} {
+      set cell $::buffer_cell
+      set prefix size_slew
+    }
     set inst [$block findInst $name]
     set net [get_nets -of_objects [[::timer_inst $inst] find_pin $pin]]
     set unit [expr {double([$block getDbUnitsPerMicron])}]
-    insert_buffer -net $net -buffer_cell $::buffer_cell -buffer_name size_slew \
+    insert_buffer -net $net -buffer_cell $cell -buffer_name $prefix \
       -location [list [expr {$x / $unit}] [expr {$y / $unit}]]
     incr count
   }
@@ -295,6 +497,35 @@ if {$mode eq "func"} {
   }
 }
 
+# SLOW DRIVERS ON FAILING PATHS
+# After sizing at a8e767c the failing paths still carried single-size cells
+# (sg13g2_a221oi_1, sg13g2_nand4_1, sg13g2_xnor2_1) that drive 30 to 40 fF
+# of wire at 0.55 to 0.65 ns of slew, up to 0.85 ns a stage, and no larger
+# size exists. Each such driver on a failing path gets a buffer beside it
+# in the shift session, so that it drives only the buffer's input.
+set ::setup_buffer_cell sg13g2_buf_4
+if {$mode eq "func"} {
+  set slow_drivers 0
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew < 0.4} continue
+      set timer_inst [get_cells -of_objects $pin]
+      set inst [sta::sta_to_db_inst $timer_inst]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+      if {[dict exists $::to_buffer [$inst getName]]} continue
+      if {[::next_size [[$inst getMaster] getName]] ne ""} continue
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} continue
+      if {[::output_hold_slack $timer_inst] < 0.1} continue
+      dict set ::to_buffer [$inst getName] [list [lindex [split [get_full_name $pin] /] end] {*}[$inst getLocation] $::setup_buffer_cell size_setup]
+      incr slow_drivers
+    }
+  }
+  puts "size: $slow_drivers slow drivers on failing paths to be buffered in the shift session"
+}
+
 ::hold_clock_nets $block 0
 ::size_report AFTER
 
@@ -312,6 +543,7 @@ if {$mode eq "func"} {
   }
   set out [open $sizes_file w]
   puts $out "# Written by size.tcl (SIZE_MODE=func): cell and new size"
+  puts $out [list set func_removals $removals]
   puts $out [list set func_sizes $sizes]
   puts $out [list set func_buffers $::to_buffer]
   close $out
@@ -330,7 +562,7 @@ set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
-    if {![string match size_slew* [lindex [split $name /] end]]} {
+    if {![regexp {^size_(slew|setup)} [lindex [split $name /] end]]} {
       error "size: cell $name is new, and this stage adds only buffers after drivers"
     }
     incr resized
