@@ -391,6 +391,42 @@ if {$mode eq "func"} {
 }
 ::size_report BEFORE
 
+# SLOW DRIVERS ON FAILING PATHS
+# After sizing at a8e767c the failing paths still carried single-size cells
+# (sg13g2_a221oi_1, sg13g2_nand4_1, sg13g2_xnor2_1) that drive 30 to 40 fF
+# of wire at 0.55 to 0.65 ns of slew, up to 0.85 ns a stage, and no larger
+# size exists. Each such driver on a failing path gets a buffer beside it
+# in the shift session, so that it drives only the buffer's input.
+set ::setup_buffer_cell sg13g2_buf_4
+if {$mode eq "func"} {
+  # The paths are chosen before sizing, and every path's pins are read
+  # before the first property: placed after sizing, this step stopped
+  # OpenROAD (Signal 11) on its first run.
+  set slow_drivers 0
+  set path_pins {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    lappend path_pins [[$end path] pins]
+  }
+  foreach pins $path_pins {
+    foreach pin $pins {
+      if {[get_property $pin direction] ne "output"} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew < 0.4} continue
+      set timer_inst [get_cells -of_objects $pin]
+      set inst [sta::sta_to_db_inst $timer_inst]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+      if {[dict exists $::to_buffer [$inst getName]]} continue
+      if {[::next_size [[$inst getMaster] getName]] ne ""} continue
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} continue
+      if {[::output_hold_slack $timer_inst] < 0.1} continue
+      dict set ::to_buffer [$inst getName] [list [lindex [split [get_full_name $pin] /] end] {*}[$inst getLocation] $::setup_buffer_cell size_setup]
+      incr slow_drivers
+    }
+  }
+  puts "size: $slow_drivers slow drivers on failing paths to be buffered in the shift session"
+}
+
 # SETUP (recovery counts as a setup check)
 # The shift session aims 0.1 ns above zero: on its first run it ended at 0
 # and sign-off read -0.030 ns of shift recovery on 21 reset pins. No other
@@ -496,35 +532,6 @@ if {$mode eq "func"} {
   for {set pass 1} {$pass <= 4} {incr pass} {
     if {[::upsize_pass $pass] == 0} break
   }
-}
-
-# SLOW DRIVERS ON FAILING PATHS
-# After sizing at a8e767c the failing paths still carried single-size cells
-# (sg13g2_a221oi_1, sg13g2_nand4_1, sg13g2_xnor2_1) that drive 30 to 40 fF
-# of wire at 0.55 to 0.65 ns of slew, up to 0.85 ns a stage, and no larger
-# size exists. Each such driver on a failing path gets a buffer beside it
-# in the shift session, so that it drives only the buffer's input.
-set ::setup_buffer_cell sg13g2_buf_4
-if {$mode eq "func"} {
-  set slow_drivers 0
-  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-    foreach pin [[$end path] pins] {
-      if {[get_property $pin direction] ne "output"} continue
-      set slew [get_property $pin slew_max]
-      if {$slew eq "" || $slew < 0.4} continue
-      set timer_inst [get_cells -of_objects $pin]
-      set inst [sta::sta_to_db_inst $timer_inst]
-      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-      if {[dict exists $::to_buffer [$inst getName]]} continue
-      if {[::next_size [[$inst getMaster] getName]] ne ""} continue
-      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} continue
-      if {[::output_hold_slack $timer_inst] < 0.1} continue
-      dict set ::to_buffer [$inst getName] [list [lindex [split [get_full_name $pin] /] end] {*}[$inst getLocation] $::setup_buffer_cell size_setup]
-      incr slow_drivers
-    }
-  }
-  puts "size: $slow_drivers slow drivers on failing paths to be buffered in the shift session"
 }
 
 ::hold_clock_nets $block 0
