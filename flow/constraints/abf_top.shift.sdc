@@ -91,18 +91,19 @@ set_output_delay {*}$reg_clock -max [expr {$reg_period / 2}] [get_ports {scan_ou
 set_output_delay {*}$reg_clock -min 0.0 [get_ports {scan_out[23]}]
 
 # RESETS
-# In test the reset stages pass each reset pin straight through, so the
-# tester releases a reset on the shift clock, as it drives a scan input.
-# Each reset pin is timed like the scan ports, with half the period outside;
-# the lane takes the same split at its rst_core_n. The functional bound of
-# one core period gave the lanes' reset trees 7.272 ns in all, against the
-# 20 ns that the lane was built to.
-set_input_delay {*}$core_clock -max [expr {$core_period / 2}] [get_ports rst_core_n]
-set_input_delay {*}$core_clock -min 0.0 [get_ports rst_core_n]
-set_input_delay {*}$fabric_clock -max [expr {$fabric_period / 2}] [get_ports rst_fabric_n]
-set_input_delay {*}$fabric_clock -min 0.0 [get_ports rst_fabric_n]
-set_input_delay {*}$reg_clock -max [expr {$reg_period / 2}] [get_ports rst_reg_n]
-set_input_delay {*}$reg_clock -min 0.0 [get_ports rst_reg_n]
+# Each reset asserts asynchronously at its pin. In test the reset stages pass
+# it straight through, so the tester releases it on the shift clock, as it
+# drives a scan input, and its paths are bounded by half the shift period,
+# the split of the scan ports; the lane takes the same split at its
+# rst_core_n. The functional bound of 7.272 ns left the lanes' reset trees
+# far less than the 20 ns that the lane was built to.
+# Each pin arrives at an edge of its own clock, so that the bound applies
+set_input_delay 0.0 -clock [get_clocks clk_core] [get_ports rst_core_n]
+set_input_delay 0.0 -clock [get_clocks clk_fabric] [get_ports rst_fabric_n]
+set_input_delay 0.0 -clock [get_clocks clk_reg] [get_ports rst_reg_n]
+set_max_delay [expr {$shift_period / 2}] -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n rst_reg_n}]
+# Hold does not apply to an asynchronous reset input (see above)
+set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n rst_reg_n}]
 
 # CLOCK CROSSINGS
 # The input FIFO's Gray pointers and the reset synchronizers cross from
