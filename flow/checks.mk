@@ -183,6 +183,19 @@ FLAT_LANE_SPEF := $(LANE_RESULTS)/6_final.spef
 FLAT_CHECK = $(PYTHON) scripts/check_flat_timing.py --platform $(PLATFORM_DIR) --jobs 2 \
   --top-odb $(FLAT_TOP_DB) --top-spef $(FLAT_TOP_SPEF) --lane-odb $(FLAT_LANE_DB) --lane-spef $(FLAT_LANE_SPEF)
 
+# TOP TRUNK
+# The trunk from each clock pin of the top through two buffer levels; the
+# check's broken input is the lane's (lane-checks-selftest).
+.PHONY: top-trunk
+own-checks: top-trunk
+
+top-trunk: $(TOP_RESULTS)/6_final.odb
+	status=0; \
+	for port in clk_core clk_fabric clk_reg; do \
+	  $(LANE_CHECK) scripts/check_clock_trunk.py $(TOP_RESULTS)/6_final.odb --port $$port || status=1; \
+	done; \
+	exit $$status
+
 .PHONY: flat-timing flat-timing-selftest
 own-checks: flat-timing
 
