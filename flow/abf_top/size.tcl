@@ -14,12 +14,12 @@
 #                   functional mode, upsizes the drivers of nets over their
 #                   slew or capacitance limit, and writes the choices and
 #                   sizes to a list, not to the database;
-#   SIZE_MODE=shift loads the shift-mode constraints, under which the reset
-#                   pins reach every reset pin through the bypassed reset
-#                   stages, applies the list, sizes for that mode's paths,
-#                   makes the clock changes of clock_eco.tcl, then
-#                   legalizes the resized and moved cells, routes their
-#                   nets again and fills.
+#   SIZE_MODE=shift loads the shift-mode constraints, under which rst_core_n
+#                   reaches every reset pin through the bypassed reset
+#                   stages within 7.272 ns, applies the list, sizes for the
+#                   reset paths, makes the clock changes of clock_eco.tcl,
+#                   then legalizes the resized and moved cells, routes
+#                   their nets again and fills.
 # The list is applied inside the second session's incremental global route,
 # so that the router sees every resized cell's nets as changed.
 # The flow's constraints hold scan_mode at its functional value, so no stage

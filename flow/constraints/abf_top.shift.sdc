@@ -91,17 +91,14 @@ set_output_delay {*}$reg_clock -max [expr {$reg_period / 2}] [get_ports {scan_ou
 set_output_delay {*}$reg_clock -min 0.0 [get_ports {scan_out[23]}]
 
 # RESETS
-# Each reset asserts asynchronously at its pin. In test the reset stages pass
-# it straight through, so the tester releases it on the shift clock, as it
-# drives a scan input, and its paths are bounded by half the shift period,
-# the split of the scan ports; the lane takes the same split at its
-# rst_core_n. The functional bound of 7.272 ns left the lanes' reset trees
-# far less than the 20 ns that the lane was built to.
+# Each reset asserts asynchronously at its pin and is released through a
+# synchronizer in every domain that it clears, so its paths are bounded by
+# 7.272 ns instead of timed against a clock, and have no hold check.
 # Each pin arrives at an edge of its own clock, so that the bound applies
 set_input_delay 0.0 -clock [get_clocks clk_core] [get_ports rst_core_n]
 set_input_delay 0.0 -clock [get_clocks clk_fabric] [get_ports rst_fabric_n]
 set_input_delay 0.0 -clock [get_clocks clk_reg] [get_ports rst_reg_n]
-set_max_delay [expr {$shift_period / 2}] -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n rst_reg_n}]
+set_max_delay 7.272 -ignore_clock_latency -from [get_ports {rst_core_n rst_fabric_n rst_reg_n}]
 # Hold does not apply to an asynchronous reset input (see above)
 set_false_path -hold -from [get_ports {rst_core_n rst_fabric_n rst_reg_n}]
 
