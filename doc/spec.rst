@@ -895,23 +895,25 @@ The top's clock is built in this order:
   Metal5, one gate's branch on the first routed pass ran 1,729 um for 476 um
   of distance.
 
-As built in the top's latest final database (``a8e767c``): the tree stage
+As built in the top's latest final database (``30a7014``): the tree stage
 split 33 of the builder's nets with 74 fanout buffers, put 5 delay buffers
 ahead of the lanes' side buffers, and reached the lanes' pins at 2.085 ns,
 the lanes' registers near 4.541 ns and the top's registers at a mean of
 4.661 ns (slow, placement parasitics). After routing, the clock changes of
 the sizing stage moved the two branch buffers under
 ``clkbuf_5_31_0_clk_core_regs`` to their loads at the east edge and clocked
-``mom_tvalid`` from its branch net. The top's slow view then gives 3.731 to
-4.641 ns from ``clk_core`` to the top's own registers, sign-off reads a
-port skew of 0.417 ns (``mom_tvalid`` at 4.866 ns against a mean of
-4.449 ns; 0.615 ns before the change) and a worst register clock slew of
-139.1 ps at typical, and the flat design reads a skew of 1.033 ns and an
-insertion of 5.360 ns, over the limits. The ECO routes the 25 trunk nets
-again at the default width, because incremental detailed routing broke them
-at twice the width, so the finished trunk is not at twice the minimum width.
-The tree's figures are in the README's table and the record of the sizing
-stage.
+``mom_tvalid`` from its branch net. The ECO routes the 25 trunk nets again
+at the default width, because incremental detailed routing broke them at
+twice the width, and the last stage gives them the rule back and routes
+them alone on Metal4 and Metal5. The top's slow view then gives 3.705 to
+4.594 ns from ``clk_core`` to the top's own registers, sign-off reads a
+port skew of 0.398 ns and a worst register clock slew of 139.1 ps
+at typical, and the flat design reads a skew of 1.132 ns and an insertion
+of 5.428 ns, over the limits, with two clock pins in the lanes at up to
+0.422 ns of slew. Before the trunk stage (``ebef171``) the flat figures
+were 1.027 ns and 5.357 ns, with no clock pin over 0.4 ns.
+The tree's figures are in the README's table and the records of the sizing
+stage and of the chains and trunk.
 
 Ports
 ~~~~~
@@ -1003,8 +1005,8 @@ aspect of 1.2001, 6.2% over the goal, with a spine of 920.16 um and arms of
 (floorplan stage of the top at ``54cee2c``), above the 45% at which it has
 routed before. The goal miss follows from the size miss and is listed with it.
 
-The latest final top (``a8e767c``) holds 2,018,456 um2 of its own cells and SRAMs
-(sign-off's figure) on its 7.85 mm2 core, with 8.14 m of routed wire.
+The latest final top (``30a7014``) holds 2,019,033 um2 of its own cells and SRAMs
+(sign-off's figure) on its 7.85 mm2 core, with 8.15 m of routed wire.
 
 .. code-block:: text
 
@@ -1366,25 +1368,37 @@ routing capacity gives the trials. Once routed, the top is repaired on a
 SPEF for each corner scaled as sign-off scales it, with every clock net held
 untouched, and each net whose cells or terminals changed is routed again.
 After one repair round and one ECO round, three last steps work on the
-extracted wires of the routed top (the record of the sizing stage):
+extracted wires of the routed top (the record of the sizing stage), and a
+fourth routes the clock trunk again:
 
-- **Sizing.** Cells are resized for setup in the functional mode, and the
-  drivers of nets over their slew or capacitance limit are sized up; a
-  resize that would leave under 0.04 ns of hold at the cell's outputs is
-  taken back. A driver with no larger size and 0.3 ns of setup slack gets a
-  buffer beside it, or beside the SRAM pin that is over its limit. A second
-  session reads the shift constraints, under which ``rst_core_n`` reaches
-  every reset pin through the bypassed reset stages, and sizes those paths,
-  which the flow's constraints (``scan_mode`` held functional) hide from
-  every earlier step.
+- **Sizing.** Delay chains on failing paths are trimmed first. A chain is
+  a run of buffers or delay cells, each the only load of the one before,
+  whose driver and last load lie within 100 um; it loses its slowest cells
+  while the worst hold path through it keeps 0.1 ns at both corners. The
+  tree stage's repair had left 37 buffers in series (4.6 ns at slow) on
+  one engine's path into its accumulator. Cells are then resized for setup
+  in the functional mode, and the drivers of nets over their slew or
+  capacitance limit are sized up; a resize that would leave under 0.04 ns
+  of hold at the cell's outputs is taken back. A driver with no larger size
+  gets a buffer beside it when it has 0.3 ns of setup slack and its net is
+  over its limit, or beside the SRAM pin that is over its limit, and a
+  ``sg13g2_buf_4`` when it lies on a failing path with over 0.4 ns of slew.
+  A second session reads the shift constraints, under which ``rst_core_n``
+  reaches every reset pin through the bypassed reset stages within
+  7.272 ns, and sizes those paths, which the flow's constraints
+  (``scan_mode`` held functional) hide from every earlier step.
 - **Clock changes.** The two branch buffers under
   ``clkbuf_5_31_0_clk_core_regs``, which the tree builder placed up to
   1,030 um from their loads at the east edge, move to their loads with the
   builder's dummy load, and ``mom_tvalid`` is clocked from its branch net
   instead of through one more buffer (port skew).
 - **Hold.** The sizing stage's reroute changes the wires of the nets it
-  touches, so hold is repaired last on its extracted result, 0.05 ns above
+  touches, so hold is repaired on its extracted result, 0.05 ns above
   zero.
+- **Trunk.** The ECO routes the trunk nets at the default width, because
+  incremental detailed routing broke them at their rule. Once every other
+  net has its last wire, the 25 trunk nets take the double-width rule back
+  and are routed alone on Metal4 and Metal5.
 
 Grade changes in the flow
 -------------------------

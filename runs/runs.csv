@@ -68,3 +68,5 @@ abf_top,top_size_stage,uncommitted first run,signoff,-0.953,-33.6,-0.0003,,,
 abf_top,top_size_stage,uncommitted second run,signoff,-0.955,-33.8,-0.069,,,
 abf_top,top_size_stage,a8e767c,signoff,-0.957,-34.5,0.067,,,
 abf_top,top_size_stage,1547bf6 whole run (database of a8e767c),signoff,-0.957,-34.5,0.067,,0,2018456
+abf_top,top_size_chains,ebef171 (whole run),signoff,-0.782,-29.07,0.057,,0,2018919
+abf_top,top_size_chains,30a7014 (whole run),signoff,-0.737,-28.62,0.067,,0,2019033
