@@ -16,7 +16,8 @@
 #                   sizes to a list, not to the database;
 #   SIZE_MODE=shift loads the shift-mode constraints, under which rst_core_n
 #                   reaches every reset pin through the bypassed reset
-#                   stages within 7.272 ns, applies the list, sizes for the
+#                   stages within 7.272 ns, with the lanes' share of that
+#                   bound taken off at their pins, applies the list, sizes for the
 #                   reset paths, makes the clock changes of clock_eco.tcl,
 #                   then legalizes the resized and moved cells, routes
 #                   their nets again and fills.
@@ -38,6 +39,19 @@ if {$mode eq "func"} {
   read_db $::env(RESULTS_DIR)/$database
   read_sdc $::env(PROJECT_ROOT)/flow/constraints/abf_top.shift.sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # THE LANES' SHARE OF THE RESET BOUND
+  # In shift, rst_core_n runs from its port through the top's bypassed
+  # reset stage and each lane's to the lane's reset pins, all within the
+  # bound of 7.272 ns. Timed alone, the top sees only the lane's pin, where
+  # its timing view puts a setup time of -0.752 ns at slow, and at 30a7014
+  # the flat check (make flat-timing) read -0.969 ns at 3,829 reset pins
+  # inside the lanes while the top passed. The lane takes 4.856 ns from its
+  # pin to its latest reset pin and 0.328 ns of recovery there, 5.184 ns in
+  # all, so the top has 7.272 - 5.184 = 2.088 ns to each lane's pin, which
+  # is a bound of 2.088 - 0.752 = 1.336 ns against the lane's view. This
+  # bound is the flow's own budget and not part of the mode's constraints.
+  set_max_delay 1.336 -ignore_clock_latency -from [get_ports rst_core_n] \
+    -to [get_pins {u_lane0/rst_core_n u_lane1/rst_core_n u_lane2/rst_core_n u_lane3/rst_core_n}]
 } else {
   error "size: SIZE_MODE is '$mode', not func or shift"
 }
@@ -155,6 +169,22 @@ set ::hold_floor 0.04
 set ::buffer_slack 0.3
 set ::buffer_cell sg13g2_buf_8
 set ::to_buffer [dict create]
+
+# A logic gate with no larger size that drives its net over the limit
+# drives a long wire from a weak output. A buffer beside it leaves the gate
+# only the buffer's input to drive, so the gate's own delay falls by about
+# what the buffer adds, and such a driver is buffered when its output has
+# LOGIC_BUFFER_SLACK to spare. At 30a7014 sign-off read 0.631 ns of slew at
+# u_solver/g_bank[1].u_bank/u_macro/A_BM[2], driven by an sg13g2_o21ai_1
+# with 0.097 ns of setup slack, which BUFFER_SLACK left alone.
+set ::logic_buffer_slack 0.03
+
+# SRAM INPUT SLEW
+# Sign-off extracts more capacitance than the flow on some SRAM input nets:
+# at 30a7014 three steering A_DIN pins read up to 0.618 ns at sign-off,
+# over the macro's 0.595 ns, and within it on the flow's extraction. The
+# SRAMs' input pins are therefore held to SRAM_SLEW_TARGET here.
+set ::sram_slew_target 0.55
 
 # BUFFER CHAINS ON FAILING PATHS
 # The tree stage's repair (post_cts.tcl) left 37 buffers in series within
@@ -448,15 +478,35 @@ proc ::upsize_pass {pass} {
   set kept [dict create]
   set at_macro [dict create]
   set pins 0
+  set over {}
   set fh [open $report]
   while {[gets $fh line] >= 0} {
     if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)} $line -> name]} continue
-    incr pins
     set found [::find_pin_by_name $name]
     if {$found eq "" || [lindex $found 1] eq ""} {
       close $fh
       error "size: no pin or port named $name in $report"
     }
+    lappend over $found
+  }
+  close $fh
+  set sram_pins 0
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match RM_IHPSG13* [[$inst getMaster] getName]]} continue
+    set timer_inst [::timer_inst $inst]
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+      set pin [$timer_inst find_pin [[$term getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $::sram_slew_target} continue
+      if {[lsearch -exact $over [list pin $pin]] >= 0} continue
+      lappend over [list pin $pin]
+      incr sram_pins
+    }
+  }
+  puts "size: pass $pass, $sram_pins SRAM input pins over [format %.2f $::sram_slew_target] ns and within their limit"
+  foreach found $over {
+    incr pins
     lassign [::driver_of {*}$found] inst net
     if {$inst eq ""} {
       dict set kept [$net getName] "no driving cell (port or macro)"
@@ -476,7 +526,6 @@ proc ::upsize_pass {pass} {
       }
     }
   }
-  close $fh
   set resized 0
   set changes {}
   dict for {name entry} $drivers {
@@ -496,6 +545,9 @@ proc ::upsize_pass {pass} {
       set slack [get_property [$timer_inst find_pin [[$term getMTerm] getName]] slack_max]
       if {[$inst getMaster] ne "NULL" && [[$inst getMaster] isBlock]} {
         dict set kept $name "$master, a macro"
+      } elseif {$slack ne "" && $slack > $::logic_buffer_slack && ![regexp {_buf_|dlygate} $master]} {
+        dict set ::to_buffer $name [list [[$term getMTerm] getName] {*}[$inst getLocation]]
+        dict set kept $name "$master, no larger size, a logic gate; buffered beside it in the shift session"
       } elseif {$slack ne "" && $slack > $::buffer_slack} {
         if {[dict exists $at_macro $name]} {
           set place [dict get $at_macro $name]
