@@ -1,5 +1,7 @@
-# HOLD: the last stage on the routed top mends hold on the extracted wires of
-# the sizing stage's result. Every reroute changes the wires of the nets it
+# HOLD: the last stage on the routed top first clocks the capturing
+# registers of the worst setup paths later where their other paths leave
+# room (skew.tcl), then mends hold on the extracted wires of the sizing
+# stage's result. Every reroute changes the wires of the nets it
 # touches: the first full run of the sizing stage rerouted an SRAM data net
 # shorter (220 to 194 fF), and sign-off then read hold at slow 0.069 ns
 # short there. Each SPEF of HOLD_DATABASE (route_parasitics.tcl) is read,
@@ -16,6 +18,7 @@ source $::env(TOP_HOOKS)/route_layers.tcl
 read_spef -corner slow $::env(OBJECTS_DIR)/${stem}_slow.spef
 read_spef -corner fast $::env(OBJECTS_DIR)/${stem}_fast.spef
 source $::env(TOP_HOOKS)/eco_nets.tcl
+source $::env(TOP_HOOKS)/skew.tcl
 set block [ord::get_db_block]
 
 proc ::hold_report {label} {
@@ -31,6 +34,11 @@ remove_fillers
 set before [::cell_places $block]
 set terminals [::net_terminals $block]
 global_route -start_incremental
+
+# USEFUL SKEW
+# Before the clock nets are held, since a held net takes no buffer
+::useful_skew $block
+::hold_report SKEW
 
 # HOLD
 # The flow's timing read hold about 0.03 ns better than sign-off on the

@@ -96,8 +96,8 @@ $(TOP_STAMPS)/size: FORCE
 	  flow/constraints/abf_top.shift.sdc
 
 $(TOP_STAMPS)/hold: FORCE
-	@$(STAMP) $@ flow/abf_top/route_parasitics.tcl flow/abf_top/hold.tcl flow/abf_top/route_layers.tcl \
-	  flow/abf_top/eco_nets.tcl scripts/extract_corner.tcl
+	@$(STAMP) $@ flow/abf_top/route_parasitics.tcl flow/abf_top/hold.tcl flow/abf_top/skew.tcl \
+	  flow/abf_top/route_layers.tcl flow/abf_top/eco_nets.tcl scripts/extract_corner.tcl
 
 $(TOP_STAMPS)/trunk: FORCE
 	@$(STAMP) $@ flow/abf_top/route_trunk.tcl flow/abf_top/route_layers.tcl
@@ -218,8 +218,10 @@ $(TOP_RESULTS)/5_4_size.odb: $(TOP_RESULTS)/5_3_eco.odb $(TOP_STAMPS)/size
 	done
 	mv $(TOP_RESULTS)/5_4_size.tmp.odb $(TOP_RESULTS)/5_4_size.odb
 
-# HOLD: the sizing stage's reroute changes wires, so hold is mended last on
-# its extracted result (hold.tcl).
+# HOLD: the sizing stage's reroute changes wires, so the capturing registers
+# of the worst setup paths are clocked later where their other paths leave
+# room (skew.tcl), and hold is mended last on its extracted result
+# (hold.tcl).
 $(TOP_RESULTS)/5_5_hold.odb: $(TOP_RESULTS)/5_4_size.odb $(TOP_STAMPS)/hold
 	cp $(TOP_RESULTS)/5_4_size.odb $(TOP_RESULTS)/5_5_hold.tmp.odb
 	PARASITICS_DATABASE=5_5_hold.tmp.odb $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run \
