@@ -11,15 +11,32 @@ source $::env(TOP_HOOKS)/route_layers.tcl
 set block [ord::get_db_block]
 
 # TRUNK NETS
-# The nets that carry the rule when global routing starts
+# The nets that carry the rule when global routing starts, but for the
+# lanes' branches. The trunk runs from each clock pin to the point between
+# the four lane clock pins, and the two nets from there to the lanes' pins
+# (clock_lanes_east_clk and clock_lanes_west_clk) are branches below it. At
+# double width their added capacitance put two clock pins inside the lanes
+# over 0.4 ns of slew in the flat check (0.422 ns at 30a7014, none at
+# ebef171 before this stage), so they keep the ECO's default width. They
+# are told by their loads: a net that reaches a lane's pin is a branch.
 set routed_db [odb::dbDatabase_create]
 odb::read_db $routed_db $::env(RESULTS_DIR)/5_1_grt.odb
+set branches {}
 set names [lmap net [[[$routed_db getChip] getBlock] getNets] {
   set rule [$net getNonDefaultRule]
   if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+  set to_lane 0
+  foreach term [$net getITerms] {
+    if {[[$term getInst] getMaster] ne "NULL" && [[[$term getInst] getMaster] isBlock]} { set to_lane 1 }
+  }
+  if {$to_lane} {
+    lappend branches [$net getName]
+    continue
+  }
   $net getName
 }]
 odb::dbDatabase_destroy $routed_db
+puts "trunk: [llength $branches] lane branches keep the default width: $branches"
 if {![llength $names]} {
   error "trunk: no net of the global routing stage has the clock_trunk rule"
 }
