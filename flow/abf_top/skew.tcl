@@ -27,6 +27,14 @@
 # more gets a second buffer below the first. SRAMs, clock gates and the
 # lanes are left alone: their clock pins also time reads, enables and links.
 #
+# A register's clock arrival also stays under SKEW_CEILING at slow. The
+# first run of this stage (flow of f73f1b0) had no ceiling and clocked one
+# engine's adder registers at up to 5.591 ns, later than the lanes'
+# registers (5.428 ns), so the flat check's skew rose from 1.132 to 1.293 ns
+# and its insertion from 5.428 to 5.591 ns. The ceiling is 0.1 ns under the
+# flat insertion limit of 5.1 ns, so that no delayed register sets the flat
+# design's latest clock arrival.
+#
 # Must run before the clock nets are held (eco_nets.tcl), since a held net
 # takes no buffer.
 
@@ -39,6 +47,7 @@ set ::skew_hold_keep 0.10
 # eight register clock pins nearby takes about 0.1 ns at slow
 set ::skew_step 0.15
 set ::skew_rounds 6
+set ::skew_ceiling 5.0
 set ::skew_cell sg13g2_buf_4
 
 # Worst slack over a cell's pins in one direction; min or max; {} if none
@@ -67,8 +76,8 @@ proc ::skew_clock_pin {cell} {
   return [lindex $found 0]
 }
 
-# Room for a later clock at a register: {room limit} with limit "launch"
-# or "hold", or {} for a cell that takes none
+# Room for a later clock at a register: {room limit clock_pin} with limit
+# "launch", "hold" or "ceiling", or {} for a cell that takes none
 proc ::skew_room {cell} {
   set clock_pin [::skew_clock_pin $cell]
   if {$clock_pin eq ""} { return {} }
@@ -81,6 +90,10 @@ proc ::skew_room {cell} {
   if {$launch eq "" || $hold eq ""} { return {} }
   set by_launch [expr {$launch - $::skew_setup_keep}]
   set by_hold [expr {$hold - $::skew_hold_keep}]
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} { return {} }
+  set by_ceiling [expr {$::skew_ceiling - $arrival}]
+  if {$by_ceiling < min($by_launch, $by_hold)} { return [list $by_ceiling ceiling $clock_pin] }
   if {$by_launch < $by_hold} { return [list $by_launch launch $clock_pin] }
   return [list $by_hold hold $clock_pin]
 }
