@@ -30,7 +30,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_SOURCES="$(TOP_SOURCES)" TOP_SDC=$(TOP_SDC) LANE_VIEWS=$(TOP_LANE_VIEWS)
 TOP_PYTHON = $(OPENROAD) -no_splash -exit -python -threads 6
 
-.PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-size top-hold top-trunk top-final
+.PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-size top-hold top-electrical top-trunk top-final
 TOP_PICTURE := $(TOP_WORK)/reports/ihp-sg13g2/abf_top/base/abf_top_layout.png
 top-lane-abstract: $(TOP_LANE_EARLY)/abf_lane.lef
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -42,7 +42,8 @@ top-route: $(TOP_RESULTS)/5_2_route.odb
 top-eco: $(TOP_RESULTS)/5_3_eco.odb
 top-size: $(TOP_RESULTS)/5_4_size.odb
 top-hold: $(TOP_RESULTS)/5_5_hold.odb
-top-trunk: $(TOP_RESULTS)/5_6_trunk.odb
+top-electrical: $(TOP_RESULTS)/5_6_electrical.odb
+top-trunk: $(TOP_RESULTS)/5_7_trunk.odb
 top-final: $(TOP_RESULTS)/6_final.gds $(TOP_PICTURE)
 
 # Each stage is stamped with the content of its inputs. The common settings
@@ -98,6 +99,10 @@ $(TOP_STAMPS)/size: FORCE
 $(TOP_STAMPS)/hold: FORCE
 	@$(STAMP) $@ flow/abf_top/route_parasitics.tcl flow/abf_top/hold.tcl flow/abf_top/skew.tcl \
 	  flow/abf_top/route_layers.tcl flow/abf_top/eco_nets.tcl scripts/extract_corner.tcl
+
+$(TOP_STAMPS)/electrical: FORCE
+	@$(STAMP) $@ flow/abf_top/route_parasitics.tcl flow/abf_top/electrical.tcl flow/abf_top/route_layers.tcl \
+	  flow/abf_top/eco_nets.tcl scripts/extract_corner.tcl
 
 $(TOP_STAMPS)/trunk: FORCE
 	@$(STAMP) $@ flow/abf_top/route_trunk.tcl flow/abf_top/route_layers.tcl
@@ -230,16 +235,28 @@ $(TOP_RESULTS)/5_5_hold.odb: $(TOP_RESULTS)/5_4_size.odb $(TOP_STAMPS)/hold
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_top/hold.tcl RUN_LOG_NAME_STEM=5_5_hold
 	mv $(TOP_RESULTS)/5_5_hold.tmp.odb $(TOP_RESULTS)/5_5_hold.odb
 
-# TRUNK: the trunk nets take their rule back and are routed again on their
-# own, on Metal4 and Metal5 (route_trunk.tcl).
-$(TOP_RESULTS)/5_6_trunk.odb: $(TOP_RESULTS)/5_5_hold.odb $(TOP_STAMPS)/trunk
-	cp $(TOP_RESULTS)/5_5_hold.odb $(TOP_RESULTS)/5_6_trunk.tmp.odb
-	TRUNK_DATABASE=5_6_trunk.tmp.odb $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run \
-	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_top/route_trunk.tcl RUN_LOG_NAME_STEM=5_6_trunk
-	mv $(TOP_RESULTS)/5_6_trunk.tmp.odb $(TOP_RESULTS)/5_6_trunk.odb
+# ELECTRICAL: the hold stage's reroute changes wires too, so slew and
+# capacitance are mended once more on its extracted result, with a margin
+# on every limit (electrical.tcl).
+$(TOP_RESULTS)/5_6_electrical.odb: $(TOP_RESULTS)/5_5_hold.odb $(TOP_STAMPS)/electrical
+	cp $(TOP_RESULTS)/5_5_hold.odb $(TOP_RESULTS)/5_6_electrical.tmp.odb
+	PARASITICS_DATABASE=5_6_electrical.tmp.odb $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_top/route_parasitics.tcl RUN_LOG_NAME_STEM=5_6_electrical_parasitics
+	ELECTRICAL_DATABASE=5_6_electrical.tmp.odb $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_top/electrical.tcl RUN_LOG_NAME_STEM=5_6_electrical
+	mv $(TOP_RESULTS)/5_6_electrical.tmp.odb $(TOP_RESULTS)/5_6_electrical.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_6_trunk.odb
-	cp $(TOP_RESULTS)/5_6_trunk.odb $(TOP_RESULTS)/5_3_fillcell.odb
+# TRUNK: the trunk nets take their rule back and are routed again on their
+# own, on Metal4 and Metal5 (route_trunk.tcl), once every other net has its
+# last wire.
+$(TOP_RESULTS)/5_7_trunk.odb: $(TOP_RESULTS)/5_6_electrical.odb $(TOP_STAMPS)/trunk
+	cp $(TOP_RESULTS)/5_6_electrical.odb $(TOP_RESULTS)/5_7_trunk.tmp.odb
+	TRUNK_DATABASE=5_7_trunk.tmp.odb $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_top/route_trunk.tcl RUN_LOG_NAME_STEM=5_7_trunk
+	mv $(TOP_RESULTS)/5_7_trunk.tmp.odb $(TOP_RESULTS)/5_7_trunk.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_7_trunk.odb
+	cp $(TOP_RESULTS)/5_7_trunk.odb $(TOP_RESULTS)/5_3_fillcell.odb
 	$(TOP_ORFS) do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb

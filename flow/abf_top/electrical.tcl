@@ -1,0 +1,291 @@
+# ELECTRICAL: the slew and capacitance limits are mended once more on the
+# extracted wires of the hold stage's result, ahead of the trunk stage.
+#
+# Each stage after sizing routes the nets that it changed again, and a net
+# rerouted beside new cells can come out longer. The whole sign-off run on
+# the database built by the flow of f73f1b0 read 20 slew pins over at slow:
+# clock-gate enables (SCE and GATE) of one engine and one link receiver at
+# up to 0.942 ns against 0.8 ns, behind sg13g2_buf_1 and sg13g2_buf_4
+# drivers whose nets had not changed since sizing, when they were within
+# the limit, and a bank SRAM data pin behind an sg13g2_buf_16 on 964 um of
+# wire. This stage therefore works with a margin: every pin is held to
+# LIMIT_SHARE of the 0.8 ns data limit, and every SRAM input to
+# SRAM_SLEW_TARGET at slow (sizing holds them to the same), so that a
+# reroute's change stays inside the limit.
+#
+# Each violating pin names its net's driver. A driver with a larger size
+# takes it, unless that leaves under HOLD_FLOOR of hold at its outputs. A
+# logic cell with no larger size gets a buffer beside it. A buffer at its
+# largest size on a net of at most three loads gets a second one halfway to
+# its loads, unless a load holds less than REPEATER_HOLD of hold slack,
+# since the repeater shortens the path. Clock nets are the tree's and stay.
+# ELECTRICAL_DATABASE names the database, written back in place, and its
+# SPEFs (route_parasitics.tcl) are read.
+source $::env(SCRIPTS_DIR)/load.tcl
+set database $::env(ELECTRICAL_DATABASE)
+set stem [file rootname $database]
+load_design $database 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(TOP_HOOKS)/route_layers.tcl
+read_spef -corner slow $::env(OBJECTS_DIR)/${stem}_slow.spef
+read_spef -corner fast $::env(OBJECTS_DIR)/${stem}_fast.spef
+source $::env(TOP_HOOKS)/eco_nets.tcl
+set block [ord::get_db_block]
+
+set ::limit_share 0.9
+set ::data_limit 0.8
+set ::sram_slew_target 0.55
+set ::hold_floor 0.04
+set ::repeater_hold 0.15
+set ::logic_buffer_slack 0.03
+set ::repeater_cell sg13g2_buf_16
+set ::beside_cell sg13g2_buf_4
+
+proc ::electrical_report {label} {
+  puts "electrical $label"
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+::electrical_report BEFORE
+
+# HELPERS
+# The next larger cell of the same function, none if there is none or it is
+# not to be used
+proc ::next_size {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> base size]} { return {} }
+  set best {}
+  set best_size 0
+  foreach cell [get_lib_cells */${base}_*] {
+    set name [get_name $cell]
+    if {![regexp "^[string map {. \\.} $base]_(\\d+)\$" $name -> candidate]} continue
+    if {$candidate <= $size} continue
+    set banned 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} { set banned 1 }
+    }
+    if {$banned} continue
+    if {$best eq "" || $candidate < $best_size} {
+      set best $name
+      set best_size $candidate
+    }
+  }
+  return $best
+}
+
+# The worst slack over a timer cell's pins of one direction; {} if none
+proc ::cell_slack {cell direction kind} {
+  set worst {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == $direction"] {
+    set slack [get_property $pin slack_$kind]
+    if {$slack eq "" || $slack eq "INF" || $slack > 1e20} continue
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc ::timer_inst {inst} {
+  set timer_inst [sta::find_instance [string map {\\ {}} [$inst getName]]]
+  if {$timer_inst eq "" || $timer_inst eq "NULL" || [sta::sta_to_db_inst $timer_inst] ne $inst} {
+    error "electrical: the timer does not find cell [$inst getName]"
+  }
+  return $timer_inst
+}
+
+proc ::pin_center {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# PINS OVER THE MARGIN
+# The data limit is tightened for the whole design, which the SRAMs' own
+# lower limits still undercut, and the SRAM inputs are read one by one.
+set_max_transition [expr {$::limit_share * $::data_limit}] [current_design]
+proc ::pins_over {block} {
+  set report $::env(REPORTS_DIR)/5_6_electrical_checks.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set over {}
+  set fh [open $report]
+  while {[gets $fh line] >= 0} {
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)} $line -> name]} continue
+    set slash [string last / $name]
+    if {$slash < 0} continue
+    set inst [sta::find_instance [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "" || $inst eq "NULL"} {
+      close $fh
+      error "electrical: no cell for pin $name in $report"
+    }
+    set pin [$inst find_pin [string range $name [expr {$slash + 1}] end]]
+    if {$pin eq "" || $pin eq "NULL"} {
+      close $fh
+      error "electrical: no pin named $name in $report"
+    }
+    lappend over $pin
+  }
+  close $fh
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match RM_IHPSG13* [[$inst getMaster] getName]]} continue
+    set timer_inst [::timer_inst $inst]
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+      set pin [$timer_inst find_pin [[$term getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $::sram_slew_target} continue
+      if {[lsearch -exact $over $pin] < 0} { lappend over $pin }
+    }
+  }
+  return $over
+}
+
+remove_fillers
+set before [::cell_places $block]
+set terminals [::net_terminals $block]
+global_route -start_incremental
+::hold_clock_nets $block 1
+
+set over [::pins_over $block]
+set drivers [dict create]
+foreach pin $over {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$net eq "" || $net eq "NULL"} { error "electrical: no net at [get_full_name $pin]" }
+  set driver {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { set driver $term }
+  }
+  if {$driver eq ""} {
+    puts "electrical: keeps [$net getName]: no driving cell"
+    continue
+  }
+  dict set drivers [[$driver getInst] getName] [list $driver $net]
+}
+puts "electrical: [llength $over] pins over the margin, [dict size $drivers] drivers"
+
+set resized 0
+set buffered 0
+set kept 0
+dict for {name entry} $drivers {
+  lassign $entry driver net
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    puts "electrical: keeps $name: drives a clock net"
+    incr kept
+    continue
+  }
+  if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+    puts "electrical: keeps $name: $master, a macro or dont-touch"
+    incr kept
+    continue
+  }
+  set timer_inst [::timer_inst $inst]
+  set bigger [::next_size $master]
+  if {$bigger ne ""} {
+    set hold_before [::cell_slack $timer_inst output min]
+    replace_cell $timer_inst $bigger
+    set hold_after [::cell_slack $timer_inst output min]
+    if {$hold_after ne "" && $hold_after < $::hold_floor && $hold_after < $hold_before} {
+      replace_cell $timer_inst $master
+      puts "electrical: keeps $name: $master, hold [format %.3f $hold_after] ns once resized"
+      incr kept
+      continue
+    }
+    incr resized
+    continue
+  }
+  set loads [lmap term [$net getITerms] {
+    if {$term eq $driver} continue
+    set term
+  }]
+  set unit [expr {double([$block getDbUnitsPerMicron])}]
+  set timer_net [get_nets -of_objects [$timer_inst find_pin [[$driver getMTerm] getName]]]
+  if {![regexp {_buf_|dlygate} $master]} {
+    set slack [::cell_slack $timer_inst output max]
+    if {$slack eq "" || $slack <= $::logic_buffer_slack} {
+      puts "electrical: keeps $name: $master, no larger size, setup slack $slack ns"
+      incr kept
+      continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -net $timer_net -buffer_cell $::beside_cell -buffer_name electrical_beside \
+      -location [list [expr {$x / $unit}] [expr {$y / $unit}]]
+    incr buffered
+    continue
+  }
+  if {[llength $loads] > 3} {
+    puts "electrical: keeps $name: $master at its largest size, [llength $loads] loads"
+    incr kept
+    continue
+  }
+  set hold {}
+  foreach term $loads {
+    set pin [[::timer_inst [$term getInst]] find_pin [[$term getMTerm] getName]]
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack > 1e20} continue
+    if {$hold eq "" || $slack < $hold} { set hold $slack }
+  }
+  if {$hold ne "" && $hold < $::repeater_hold} {
+    puts "electrical: keeps $name: $master at its largest size, hold [format %.3f $hold] ns at a load"
+    incr kept
+    continue
+  }
+  lassign [::pin_center $driver] dx dy
+  set lx 0.0
+  set ly 0.0
+  foreach term $loads {
+    lassign [::pin_center $term] x y
+    set lx [expr {$lx + $x}]
+    set ly [expr {$ly + $y}]
+  }
+  set n [llength $loads]
+  set x [expr {($dx + $lx / $n) / 2.0 / $unit}]
+  set y [expr {($dy + $ly / $n) / 2.0 / $unit}]
+  insert_buffer -net $timer_net -buffer_cell $::repeater_cell -buffer_name electrical_repeater \
+    -location [list $x $y]
+  incr buffered
+}
+puts "electrical: $resized drivers resized, $buffered buffers inserted, $kept kept"
+::hold_clock_nets $block 0
+::electrical_report AFTER
+
+# LEGALIZE
+# Only new and resized cells move, so that the nets of every other cell
+# keep their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTE AGAIN
+set changed [::reroute_changed_nets $block $before $terminals]
+puts "electrical: $changed nets routed again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_electrical.rpt
+if {$changed > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_electrical_drc.rpt -verbose 1
+  for {set round 1} {$round <= 3} {incr round} {
+    if {![repair_antennas]} break
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_electrical_drc.rpt -verbose 1
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/electrical_antennas.log
+if {![design_is_routed]} {
+  error "electrical: unrouted nets are left"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/$database
