@@ -27,13 +27,16 @@
 # more gets a second buffer below the first. SRAMs, clock gates and the
 # lanes are left alone: their clock pins also time reads, enables and links.
 #
-# A register's clock arrival also stays under SKEW_CEILING at slow. The
-# first run of this stage (flow of f73f1b0) had no ceiling and clocked one
-# engine's adder registers at up to 5.591 ns, later than the lanes'
-# registers (5.428 ns), so the flat check's skew rose from 1.132 to 1.293 ns
-# and its insertion from 5.428 to 5.591 ns. The ceiling is 0.1 ns under the
-# flat insertion limit of 5.1 ns, so that no delayed register sets the flat
-# design's latest clock arrival.
+# A register's late clock arrival also stays under SKEW_CEILING at slow.
+# The first run of this stage (flow of f73f1b0) had no ceiling and clocked
+# one engine's adder registers at up to 5.591 ns, later than the lanes'
+# latest registers (5.428 ns), so the flat check's skew rose from 1.132 to
+# 1.293 ns and its insertion from 5.428 to 5.591 ns. A ceiling of 5.0 ns,
+# under the flat insertion limit of 5.1 ns, left the worst path as it was
+# (-0.740 ns in the flow's timing, flow of 2c7e63a): late arrivals carry
+# the OCV and aging derates, and the top's registers already reach about
+# 4.9 ns. The ceiling therefore sits just under the lanes' latest register,
+# so that no delayed register sets the flat design's latest clock arrival.
 #
 # Must run before the clock nets are held (eco_nets.tcl), since a held net
 # takes no buffer.
@@ -47,7 +50,7 @@ set ::skew_hold_keep 0.10
 # eight register clock pins nearby takes about 0.1 ns at slow
 set ::skew_step 0.15
 set ::skew_rounds 6
-set ::skew_ceiling 5.0
+set ::skew_ceiling 5.4
 set ::skew_cell sg13g2_buf_4
 
 # Worst slack over a cell's pins in one direction; min or max; {} if none
