@@ -78,13 +78,18 @@ insertion delay from each clock pin to the registers is inside the block and
 is included in its Liberty model, so the chip balances its own tree against
 the block's pin. Clock transitions at the pins must stay within 0.4 ns.
 
-The top's Liberty views of its latest final database (``30a7014``,
-``make views-top``, each corner in a session of its own) give these clock
-tree paths from the pin to the top's own registers at the slow corner:
+The top's Liberty views of its final database of ``30a7014`` (``make
+views-top``, each corner in a session of its own; the views of the latest
+database, built by the flow of ``5100729``, were not rebuilt, and its
+useful skew clocks some engine registers up to 5.4 ns late at slow) give
+these clock tree paths from the pin to the top's own registers at the slow
+corner:
 ``clk_core`` 3.705 to 4.594 ns, ``clk_fabric`` 0.762 to 0.881 ns and
 ``clk_reg`` 0.673 to 0.683 ns. The typical and fast views of that database
 give ``clk_core`` a longest path shorter than its shortest (at fast 0.901 ns
-against 1.653 ns), so their clock tree paths are not quoted here; the views
+against 1.653 ns; at typical the longest path's rise and fall values read
+1.236 and 3.108 ns against 2.407 and 1.033 ns for the shortest), so their
+clock tree paths are not quoted here; the cause was not found. The views
 of ``a8e767c`` gave 2.426 to 3.023 ns at typical and 1.669 to 2.123 ns at
 fast.
 
@@ -271,7 +276,8 @@ constraints of ``3b39c0b``, ``make end-of-life-lane``), in ns:
   path of each check, are kept in ``runs/abf_lane_end_of_life.txt``.
 - The top alone (``make end-of-life-top``) and the flat design
   (``make end-of-life-flat``, the lanes' parasitics joined to the top's) were
-  timed the same way on the top's latest final database (``30a7014``), in ns:
+  timed the same way on the top's latest final database (built by the flow
+  of ``5100729``), in ns:
 
   .. list-table::
      :header-rows: 1
@@ -285,49 +291,48 @@ constraints of ``3b39c0b``, ``make end-of-life-lane``), in ns:
      * - top
        - ``func``
        - setup
-       - -0.737
-       - -0.260
-       -
+       - -0.523
+       - -0.053
+       - -
      * - top
        - ``func``
        - hold
-       - 0.088
-       - 0.238
-       - 0.067
+       - 0.078
+       - 0.232
+       - 0.057
      * - top
        - ``shift``
        - recovery
-       - 0.042
-       - 0.338
-       -
+       - 0.337
+       - 0.613
+       - -
      * - flat
        - ``func``
        - setup
-       - -0.737
-       - -0.260
-       -
+       - -0.523
+       - -0.053
+       - -
      * - flat
        - ``func``
        - hold
-       - 0.088
+       - 0.078
        - 0.209
-       - 0.021
+       - 0.057
      * - flat
        - ``shift``
        - recovery
-       - -0.969
-       - -0.619
-       -
+       - 0.082
+       - 0.380
+       - -
 
-- Aging takes 0.477 ns of the top's functional setup. The worst functional
+- Aging takes 0.470 ns of the top's functional setup. The worst functional
   path is the same at both levels, from an engine's ``read_select``
-  register to its scaler's adder. In shift the top alone meets the reset
-  bound of 7.272 ns, and the flat design misses it at 3,829 reset pins
-  inside the lanes: with ``scan_mode`` high the reset passes the top's and
-  the lanes' reset stages, and the lane's shift constraints give its reset
-  port half the shift period, which the block's bound does not allow. Hold
-  at fast is tightest in the flat design on a link from the top into a
-  lane (0.021 ns).
+  register to its scaler's adder; without the aging derate one endpoint
+  misses, by 0.053 ns. In shift the release of ``rst_core_n`` through the
+  top's and the lanes' bypassed reset stages now meets the block's bound of
+  7.272 ns in the flat design too (+0.082 ns at a lane's reset pins): the
+  top's flow holds its own share of that bound to each lane's reset pin.
+  Hold at fast is tightest inside an engine (0.057 ns).
   The excerpts are ``runs/abf_top_end_of_life.txt`` and
   ``runs/abf_flat_end_of_life.txt``.
 
@@ -338,11 +343,12 @@ The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' array supply
 is joined to ``VDD`` inside. The supply pins are the TopMetal2 straps of the
 top's grid (102 pin shapes for each net), and the chip grid joins them on
 TopMetal2. The block's own static IR drop, from these pins to any cell, is
-0.179% on ``VSS`` and 0.143% on ``VDD`` at the sustained workload (the whole
-sign-off run at ``30a7014`` on its final top, supplies ideal at the pins),
-and the chip's drop up to the pins comes on top of it. The block draws
-169.9 mW at typical on that workload, the four lanes counted with their own
-runs. The grid current density reaches 27.5% of 70% of the kit's DC
+0.179% on ``VSS`` and 0.144% on ``VDD`` at the sustained workload (the whole
+sign-off run at ``5100729`` on its final top, supplies ideal at the pins),
+and the chip's drop up to the pins comes on top of it. The block drew
+169.9 mW at typical on that workload at ``30a7014``, the four lanes counted
+with their own runs; the power check of the ``5100729`` run passes, and its
+figure was not yet written at this landing. The grid current density reaches 27.5% of 70% of the kit's DC
 electromigration limits (``VSS`` on Metal1, ``make grid-current-top`` on the
 same database), and 32.7% in the lane.
 
@@ -358,9 +364,10 @@ The block is not signed off. These limits are missed at the last runs, and
 - The top's die is 3070.56 x 2558.64 um (7.86 mm2) against the goal of
   7.40 mm2, because its spine was widened from 810 to 920 um for its clock
   tree (``54cee2c``).
-- The top's latest final database (``30a7014``) misses functional setup by
-  0.737 ns (213 endpoints) at slow, in the engines' logic, and 4 SRAM input
-  pins exceed their slew limit at slow.
+- The top's latest final database (built by the flow of ``5100729``)
+  misses functional setup by 0.523 ns (53 endpoints) at slow, in the
+  engines' logic, and 9 pins of one engine's scan enable distribution
+  exceed the 0.8 ns slew limit at slow by up to 0.019 ns.
   Output setup, shift recovery and hold pass at every corner. The output
   ports' timing in the Liberty views holds only at the block's own late
   paths as built.
@@ -369,11 +376,10 @@ The block is not signed off. These limits are missed at the last runs, and
   for longer than a pin access, two of them short ``clk_reg`` delay nets
   with no wire on Metal4 or Metal5.
 - The flat design (the lanes joined to the top) reads a ``clk_core`` skew
-  of 1.132 ns against 0.6 ns and an insertion of 5.428 ns against 5.1 ns,
-  two clock pins in the lanes at up to 0.422 ns of slew against 0.4 ns,
-  and in shift the release of ``rst_core_n`` through the top's and the
-  lanes' bypassed reset stages misses its 7.272 ns bound by 0.969 ns at
-  3,829 reset pins inside the lanes.
+  of 1.133 ns against 0.6 ns and an insertion of 5.428 ns against 5.1 ns.
+  The top's registers that capture its worst setup paths are clocked later
+  on purpose (useful skew), up to 5.4 ns at slow, just under the lanes'
+  latest registers. No clock pin is over 0.4 ns of slew.
 - The lane passes sign-off, but its clock reaches 2.986 ns of insertion
   with 0.471 ns of skew against its shares of 2.0 and 0.2 ns of the flat
   budget (own clock check on the signed-off lane).

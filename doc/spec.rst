@@ -895,23 +895,28 @@ The top's clock is built in this order:
   Metal5, one gate's branch on the first routed pass ran 1,729 um for 476 um
   of distance.
 
-As built in the top's latest final database (``30a7014``): the tree stage
-split 33 of the builder's nets with 74 fanout buffers, put 5 delay buffers
-ahead of the lanes' side buffers, and reached the lanes' pins at 2.085 ns,
-the lanes' registers near 4.541 ns and the top's registers at a mean of
-4.661 ns (slow, placement parasitics). After routing, the clock changes of
-the sizing stage moved the two branch buffers under
+As built in the top's latest final database (flow of ``5100729``): the
+tree stage split 33 of the builder's nets with 74 fanout buffers, put 5
+delay buffers ahead of the lanes' side buffers, and reached the lanes' pins
+at 2.085 ns, the lanes' registers near 4.541 ns and the top's registers at
+a mean of 4.661 ns (slow, placement parasitics). After routing, the clock
+changes of the sizing stage moved the two branch buffers under
 ``clkbuf_5_31_0_clk_core_regs`` to their loads at the east edge and clocked
-``mom_tvalid`` from its branch net. The ECO routes the 25 trunk nets again
-at the default width, because incremental detailed routing broke them at
-twice the width, and the last stage gives them the rule back and routes
-them alone on Metal4 and Metal5. The top's slow view then gives 3.705 to
-4.594 ns from ``clk_core`` to the top's own registers, sign-off reads a
-port skew of 0.398 ns and a worst register clock slew of 139.1 ps
-at typical, and the flat design reads a skew of 1.132 ns and an insertion
-of 5.428 ns, over the limits, with two clock pins in the lanes at up to
-0.422 ns of slew. Before the trunk stage (``ebef171``) the flat figures
-were 1.027 ns and 5.357 ns, with no clock pin over 0.4 ns.
+``mom_tvalid`` from its branch net, and the useful skew of the hold stage
+put 444 buffers on leaf nets, so that the capturing registers of failing
+setup paths are clocked later, each no later than 5.4 ns at slow. The ECO
+routes the 25 trunk nets again at the default width, because incremental
+detailed routing broke them at twice the width, and the last stage gives
+23 of them the rule back and routes them alone on Metal4 and Metal5; the
+lanes' two branch nets keep the default width. Sign-off's clock checks pass
+(the whole run's figures were not yet written at this landing; 0.398 ns of
+port skew and 139.1 ps of register clock slew at typical at ``30a7014``),
+and the flat design reads a skew of 1.133 ns and an insertion of 5.428 ns,
+over the limits, with no clock pin over 0.4 ns (0.382 ns). The latest flat
+clock pin is an engine register that the useful skew clocked later; at
+``30a7014``, before it, the flat figures were 1.132 ns and 5.428 ns with
+two lane clock pins at up to 0.422 ns, and at ``ebef171``, before the trunk
+stage, 1.027 ns and 5.357 ns.
 The tree's figures are in the README's table and the records of the sizing
 stage and of the chains and trunk.
 
@@ -1367,9 +1372,9 @@ final top's slew and setup misses at ``67696a0``; the record of the top's
 routing capacity gives the trials. Once routed, the top is repaired on a
 SPEF for each corner scaled as sign-off scales it, with every clock net held
 untouched, and each net whose cells or terminals changed is routed again.
-After one repair round and one ECO round, three last steps work on the
+After one repair round and one ECO round, four last steps work on the
 extracted wires of the routed top (the record of the sizing stage), and a
-fourth routes the clock trunk again:
+fifth routes the clock trunk again:
 
 - **Sizing.** Delay chains on failing paths are trimmed first. A chain is
   a run of buffers or delay cells, each the only load of the one before,
@@ -1378,27 +1383,48 @@ fourth routes the clock trunk again:
   tree stage's repair had left 37 buffers in series (4.6 ns at slow) on
   one engine's path into its accumulator. Cells are then resized for setup
   in the functional mode, and the drivers of nets over their slew or
-  capacitance limit are sized up; a resize that would leave under 0.04 ns
-  of hold at the cell's outputs is taken back. A driver with no larger size
-  gets a buffer beside it when it has 0.3 ns of setup slack and its net is
-  over its limit, or beside the SRAM pin that is over its limit, and a
-  ``sg13g2_buf_4`` when it lies on a failing path with over 0.4 ns of slew.
-  A second session reads the shift constraints, under which ``rst_core_n``
-  reaches every reset pin through the bypassed reset stages within
-  7.272 ns, and sizes those paths, which the flow's constraints
-  (``scan_mode`` held functional) hide from every earlier step.
+  capacitance limit, and of SRAM inputs over 0.55 ns, are sized up; a
+  resize that would leave under 0.04 ns of hold at the cell's outputs is
+  taken back. A driver with no larger size gets a buffer beside it when it
+  is a logic cell with 0.03 ns of setup slack, or a buffer with 0.3 ns,
+  or beside the SRAM pin that is over its limit, and a ``sg13g2_buf_4``
+  when it lies on a failing path with over 0.4 ns of slew. A second session
+  reads the shift constraints, under which ``rst_core_n`` reaches every
+  reset pin through the bypassed reset stages within 7.272 ns, and sizes
+  those paths, which the flow's constraints (``scan_mode`` held functional)
+  hide from every earlier step. It also bounds the paths to each lane's
+  reset pin by the top's share of the flat bound: the lane takes 4.856 ns
+  from its pin to its latest reset pin and 0.328 ns of recovery there,
+  which leaves the top 2.088 ns (a bound of 1.336 ns against the lane's
+  view, whose setup time at the pin is -0.752 ns). This is a budget of the
+  flow, not part of the mode's constraints.
 - **Clock changes.** The two branch buffers under
   ``clkbuf_5_31_0_clk_core_regs``, which the tree builder placed up to
   1,030 um from their loads at the east edge, move to their loads with the
   builder's dummy load, and ``mom_tvalid`` is clocked from its branch net
   instead of through one more buffer (port skew).
-- **Hold.** The sizing stage's reroute changes the wires of the nets it
-  touches, so hold is repaired on its extracted result, 0.05 ns above
-  zero.
+- **Useful skew and hold.** The sizing stage's reroute changes the wires of
+  the nets it touches, so hold is repaired on its extracted result, 0.05 ns
+  above zero. Before that repair, each register that captures a failing
+  setup path is clocked later by a buffer on its leaf net where the paths
+  it launches keep 0.1 ns, its data and reset inputs keep 0.1 ns of hold,
+  and its late clock arrival stays under 5.4 ns at slow, just under the
+  lanes' latest registers, so that no delayed register sets the flat
+  design's latest arrival. A register whose own launched paths are short
+  of room has their capturing registers clocked later with it. The scan
+  inputs are left to the hold repair.
+- **Electrical.** The hold stage's reroute changes wires too, so the slew
+  and capacitance limits are mended once more on its extracted result,
+  with every pin held to 90% of the 0.8 ns data limit and every SRAM input
+  to 0.55 ns: the driver takes a larger size, or a buffer beside it (a
+  logic cell), or a repeater halfway to its loads (a buffer at its largest
+  size driving at most three loads with 0.15 ns of hold).
 - **Trunk.** The ECO routes the trunk nets at the default width, because
   incremental detailed routing broke them at their rule. Once every other
-  net has its last wire, the 25 trunk nets take the double-width rule back
-  and are routed alone on Metal4 and Metal5.
+  net has its last wire, the 23 trunk nets take the double-width rule back
+  and are routed alone on Metal4 and Metal5. The two branch nets from the
+  trunk's end to the lanes' clock pins keep the default width: at double
+  width they put two clock pins inside the lanes over 0.4 ns of slew.
 
 Grade changes in the flow
 -------------------------

@@ -10,30 +10,35 @@ long-life grade. There are two levels: `abf_lane`, hardened once and placed
 four times, and `abf_top` with the solver, the snapshot input, the moment
 output and the register port.
 
-<img src="runs/abf_top_chains_layout.png" width="360" alt="abf_top routed at 30a7014, lanes as abstracts at the corners">
+<img src="runs/abf_top_skew_layout.png" width="360" alt="abf_top routed by the flow of 5100729, lanes as abstracts at the corners">
 
 **Not signed off as a block.** The lane `abf_lane` is signed off: its whole
 sign-off run gives SIGNOFF PASS (recorded at `3b39c0b`, setup +0.123 ns,
 hold +0.017 ns). The top is not: it is still 1.35 times sign-off's size bar,
 and its die misses the area goal (7.86 mm2 against 7.40 mm2) because its
 spine was widened to 920 um for its clock tree. Its latest final database
-(`30a7014`, picture above) was built by make from the routed and repaired
-database of `faef500` (whose later scripts differ from `a8e767c` only in a
-comment) through the flow's last stages: sizing on extracted wires, which
-now also trims delay chains on failing paths and buffers slow single-size
-drivers, hold, and a new stage that gives the clock trunk its double-width
-rule back (`runs/top_size_chains.rst`). A whole sign-off run at `30a7014`
-on that database, recorded, ends with `SIGNOFF OPEN abf_top (not signed off): 26 passed; open: size, slack, electrical, goals; not applicable: frozen, rebuilt, faults, record`
-(`runs/abf_top_chains_signoff.txt`). Functional setup misses by 0.737 ns
-(213 endpoints, 0.260 ns and 3 endpoints without the aging derate), in the
-engines' logic, and 4 SRAM input pins are over their slew limit; clocks,
-shift recovery, hold, antenna, LVS, routing, IR, DRC (862 rules, no
-marker), bench, coverage, mutants and gate simulation pass. The top's
-earlier databases are kept in `runs/top_size_stage.rst` (`a8e767c`),
-`runs/top_routing_capacity.rst` (`faef500`), `runs/top_wide_spine.rst`
-(`67696a0`) and `runs/top_first_route.rst` (`fba4a54`, earlier solver). No
-`make signoff` from a clean checkout has been run on this flow (it rebuilds
-both levels, longer than one working session), and no release is made.
+(picture above) was built by the flow of `5100729` from the routed and
+repaired database of `faef500`, through the flow's last stages: sizing on
+extracted wires, useful skew and hold, a new electrical stage, and the
+trunk stage (`runs/top_skew_electrical.rst`). A whole sign-off run at
+`5100729` on that database, recorded, had no verdict yet at this landing:
+its DRC check was still running, and every other check had ended
+(`runs/abf_top_skew_signoff.txt`), with size, slack and electrical open
+and lvs stopped with an error, since that build folder held no sign-off
+report of the lane; with the lane's report linked in, `signoff run --only
+lvs` passed 12 of 12 on the same database. Functional setup misses by
+0.523 ns (53 endpoints; 0.053 ns and 1 endpoint without the aging derate),
+in the engines' logic, and 9 pins of one engine's scan enable distribution
+are over the 0.8 ns slew limit by up to 0.019 ns; clocks, shift recovery
+(now also in the flat design), hold, antenna, routing, IR, power, bench,
+coverage, mutants and gate simulation pass. `runs/signoff.csv` still holds
+the figures of `30a7014`, since the run records at its end. The top's
+earlier databases are kept in `runs/top_size_chains.rst` (`30a7014`),
+`runs/top_size_stage.rst` (`a8e767c`), `runs/top_routing_capacity.rst`
+(`faef500`), `runs/top_wide_spine.rst` (`67696a0`) and
+`runs/top_first_route.rst` (`fba4a54`, earlier solver). No `make signoff`
+from a clean checkout has been run on this flow (it rebuilds both levels,
+longer than one working session), and no release is made.
 
 **RTL freeze** is declared again at `758aea8`. The changes since the
 freeze at `ce0acea` each have a reason from a report: six declarations moved
@@ -54,17 +59,17 @@ was widened (`54cee2c`).
 | coverage | 90% of lines and branches | top 99.75%, 99.32%; lane 99.47%, 99.40% | whole top sign-off, `30a7014` (as at `758aea8`); lane, `3b39c0b` |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95%; lane 86.7% and 95% | sign-off, `758aea8`; the top again in the whole sign-off, `30a7014` |
 | core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | setup +0.123 ns, hold +0.017 ns, both modes | lane sign-off, recorded, `3b39c0b` |
-| core clock, top | as above, placed within 5% (-0.36 ns) | final database: setup -0.737 ns (213 endpoints), shift recovery +0.042 ns, hold +0.067 ns; after the tree -0.198 ns; without aging -0.260 ns | whole sign-off, `30a7014`; `make end-of-life-top`, `30a7014` |
+| core clock, top | as above, placed within 5% (-0.36 ns) | final database: setup -0.523 ns (53 endpoints), shift recovery +0.337 ns, hold +0.078 ns slow and +0.057 ns fast; after the tree -0.198 ns; without aging -0.053 ns | whole sign-off, `5100729`; `make end-of-life-top`, `5100729` |
 | size, top | 38,000 cells, sign-off bar 57,000 | 83,291 synthesized, 76,996 without buffers and ties | `signoff --only size`, `6b91de5` (RTL of `758aea8`) |
 | size, lane | | 26,669 synthesized | lane fifth pass |
 | lane die | at most 1,160,000 um2 | 1075.20 x 1073.52 um (1,154,249 um2) | lane fifth pass |
 | top die | at most 7,400,000 um2, 1.2:1 | 3070.56 x 2558.64 um (7,856,458 um2), 62% of the free sites at placement; missed | floorplan, `54cee2c` |
-| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | flat 1.132 ns, 5.428 ns; lane 0.471 ns, 2.986 ns (own check); top's port skew 0.398 ns against 0.5 ns | `make flat-timing`, `30a7014`; lane, `make lane-checks`; whole sign-off, `30a7014` |
-| clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 143.6 ps at typical; top 139.1 ps at typical and within 0.4 ns at its own pins; flat 2 pins in the lanes at up to 0.422 ns | lane sign-off, `3b39c0b`; whole sign-off, `30a7014`; `make flat-timing`, `30a7014` |
-| static IR drop | 1.5% | lane 0.092%; top 0.179% (VSS), 0.143% (VDD) | lane sign-off, `3b39c0b`; whole sign-off, `30a7014` |
-| grid current density | 70% of the kit's DC limits | lane 32.7% of that (VDD Metal1), top 27.5% (VSS Metal1), every row judged | `make grid-current-lane`, `3b39c0b`; `make grid-current-top`, `30a7014` |
-| power | | lane 19.1 mW, block 169.9 mW (four lanes with their own runs), at typical on the workload | lane sign-off, `3b39c0b`; whole sign-off, `30a7014` |
-| DRC, LVS | clean | lane clean; top clean at DRC (862 rules) and LVS, no opens, 0 router violations | lane sign-off, `3b39c0b`; whole sign-off, `30a7014` |
+| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | flat 1.133 ns, 5.428 ns; lane 0.471 ns, 2.986 ns (own check); top's port skew passes against 0.5 ns (figure not yet written at this landing) | `make flat-timing`, `5100729`; lane, `make lane-checks`; whole sign-off, `5100729` |
+| clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 143.6 ps at typical; top passes at typical and within 0.4 ns at its own pins (figure not yet written at this landing); flat within 0.4 ns at every pin (0.382 ns) | lane sign-off, `3b39c0b`; whole sign-off, `5100729`; `make flat-timing`, `5100729` |
+| static IR drop | 1.5% | lane 0.092%; top 0.179% (VSS), 0.144% (VDD) | lane sign-off, `3b39c0b`; whole sign-off, `5100729` |
+| grid current density | 70% of the kit's DC limits | lane 32.7% of that (VDD Metal1), top 27.5% (VSS Metal1), every row judged | `make grid-current-lane`, `3b39c0b`; `make grid-current-top`, `5100729` |
+| power | | lane 19.1 mW, block 169.9 mW at `30a7014`; the power check passes at `5100729` (figure not yet written at this landing) (four lanes with their own runs), at typical on the workload | lane sign-off, `3b39c0b`; whole sign-off, `5100729` |
+| DRC, LVS | clean | lane clean; top DRC still running at this landing; the whole run's lvs check stopped with an error for want of the lane's sign-off report in that build folder, and `signoff run --only lvs` with the report linked in passed 12 of 12; routing passes (no opens, 0 router violations) | lane sign-off, `3b39c0b`; whole sign-off, `5100729` |
 
 `SOLVER_MACS` is 2. With one MAC the top synthesized to 55,206 cells at
 `ce0acea`, under the bar, but the block then runs at half the gate rate
@@ -77,9 +82,9 @@ and R5 rows of the design review), the reference model and its schedule
 count, the RTL of both levels bit-exact against the model, the testbench with
 coverage and mutants passing at both levels, unit tests of the solver's
 arithmetic, the constraints by mode, the lane signed off (SIGNOFF PASS,
-`3b39c0b`), the top's clocks, shift recovery, hold, antenna, LVS, routing,
-IR and grid current density on its wider outline (whole sign-off run at
-`30a7014`), and the project's own checks (flat timing, grid current
+`3b39c0b`), the top's clocks, shift recovery (now also in the flat
+design), hold, antenna, LVS, routing, IR and grid current density on its
+wider outline (whole sign-off run at `5100729`), and the project's own checks (flat timing, grid current
 density, end-of-life timing, scan flush of both levels, four-state reset,
 clock and floorplan checks), each with a failing self-test. `make views`
 builds the hand-off views.
@@ -91,36 +96,31 @@ Open, each with its figure in `signoff/pending`:
 - The top's die: 7.86 mm2 against the goal of 7.40 mm2. On the planned
   outline the top's cells filled 75% of the free sites and its tree could not
   be legalized, so the spine is 920 um wide instead of 810 um.
-- The top's functional setup at `30a7014`: -0.737 ns (213 endpoints, TNS
-  -28.62 ns). The sizing stage now takes out the 37 buffers in series that
-  the tree stage's repair had left on the worst path of `a8e767c`
-  (-0.957 ns), and buffers the slow single-size drivers on failing paths.
-  The misses left lie in the engines' logic: the worst starts at one
-  engine's `read_select[12]`, whose fanout tree alone takes 0.95 ns, and
-  runs 16 logic stages to its scaler's adder. Aging takes 0.477 ns of it.
-  4 slew pins remain, all at SRAM inputs: a bank's `A_BM[2]` behind an
-  `sg13g2_o21ai_1` that has no larger size, and three steering data pins
-  that the flow's extraction reads within the limit and sign-off up to
-  0.023 ns over.
+- The top's functional setup: -0.523 ns (53 endpoints, TNS -7.70 ns). The
+  hold stage now clocks the capturing registers of failing paths later
+  where their other paths leave room (useful skew), which took the misses
+  from 213 endpoints to 53 (-0.737 ns at `30a7014`). The worst starts at
+  one engine's `read_select[12]`, whose fanout tree alone takes 0.95 ns,
+  and its capturing adder register has no more room; 25 misses end at the
+  bank SRAMs' data inputs, whose clock pins also time the read data. Aging
+  takes 0.470 ns of it.
+- Slew: 9 pins of one engine's scan enable distribution are over 0.8 ns by
+  up to 0.019 ns, on a 1,383 um net to five clock gates that the new
+  electrical stage sized up once. The SRAM input pins of `30a7014` are
+  within their limits.
 - The top's tree as the flat design sees it (`make flat-timing`): skew
-  1.132 ns and insertion 5.428 ns against 0.6 and 5.1 ns; the
-  builder balances every branch to the deepest gated one. The lane's own
-  clock check also misses its shares (0.471 ns and 2.986 ns against 0.2 and
-  2.0 ns).
-- Flat timing in shift: recovery -0.969 ns at 3,829 of the lanes' reset pins,
-  whose shift constraints give the lane's reset port half the shift period
-  while the block's bound is 7.272 ns. Half the shift period at the top
-  passed the flat check but failed sign-off's limit on `set_max_delay`
-  (at most 7.272 ns in every mode), so it was taken back.
-- The top's clock trunk: a new last stage routes the 25 trunk nets again at
+  1.133 ns and insertion 5.428 ns against 0.6 and 5.1 ns; the builder
+  balances every branch to the deepest gated one, and the useful skew
+  clocks some engine registers later, up to 5.4 ns, just under the lanes'
+  latest registers. The lane's own clock check also misses its shares
+  (0.471 ns and 2.986 ns against 0.2 and 2.0 ns).
+- The top's clock trunk: the trunk stage routes the 23 trunk nets again at
   twice the minimum width on Metal4 and Metal5 (every checked wire there is
   0.40 um), but the trunk check still finds 11 problems, pin access of 4 to
   8 um on Metal2 and Metal3 and two short `clk_reg` delay nets with no wire
-  on Metal4 or Metal5. Since that stage, flat skew and insertion are
-  0.105 and 0.071 ns larger, and two clock pins in the lanes (the worst at
-  `u_lane3`'s clock entry buffer) read up to 0.422 ns of slew against
-  0.4 ns, most likely from the added capacitance of the wider wires on the
-  lanes' long trunk nets.
+  on Metal4 or Metal5. The lanes' two branch nets below the trunk's end
+  keep the default width, since at double width they put two clock pins in
+  the lanes over 0.4 ns.
 - A stricter copy of the kit's antenna deck found five gates of the earlier
   top over a ratio of 200, which sign-off's antenna check does not see.
 
