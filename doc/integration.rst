@@ -347,8 +347,8 @@ TopMetal2. The block's own static IR drop, from these pins to any cell, is
 sign-off run at ``5100729`` on its final top, supplies ideal at the pins),
 and the chip's drop up to the pins comes on top of it. The block drew
 169.9 mW at typical on that workload at ``30a7014``, the four lanes counted
-with their own runs; the power check of the ``5100729`` run passes, and its
-figure was not yet written at this landing. The grid current density reaches 27.5% of 70% of the kit's DC
+with their own runs; the ``5100729`` run counted the lanes by their Liberty
+views only (94.6 mW), for want of the lane's report in its build folder. The grid current density reaches 27.5% of 70% of the kit's DC
 electromigration limits (``VSS`` on Metal1, ``make grid-current-top`` on the
 same database), and 32.7% in the lane.
 

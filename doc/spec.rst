@@ -908,9 +908,8 @@ setup paths are clocked later, each no later than 5.4 ns at slow. The ECO
 routes the 25 trunk nets again at the default width, because incremental
 detailed routing broke them at twice the width, and the last stage gives
 23 of them the rule back and routes them alone on Metal4 and Metal5; the
-lanes' two branch nets keep the default width. Sign-off's clock checks pass
-(the whole run's figures were not yet written at this landing; 0.398 ns of
-port skew and 139.1 ps of register clock slew at typical at ``30a7014``),
+lanes' two branch nets keep the default width. Sign-off reads a port skew
+of 0.389 ns and a worst register clock slew of 139.1 ps at typical,
 and the flat design reads a skew of 1.133 ns and an insertion of 5.428 ns,
 over the limits, with no clock pin over 0.4 ns (0.382 ns). The latest flat
 clock pin is an engine register that the useful skew clocked later; at

@@ -71,4 +71,4 @@ abf_top,top_size_stage,1547bf6 whole run (database of a8e767c),signoff,-0.957,-3
 abf_top,top_size_chains,ebef171 (whole run),signoff,-0.782,-29.07,0.057,,0,2018919
 abf_top,top_size_chains,30a7014 (whole run),signoff,-0.737,-28.62,0.067,,0,2019033
 abf_top,top_skew_electrical,f73f1b0 (whole run stopped after 21 checks),signoff,-0.537,-7.74,,,,
-abf_top,top_skew_electrical,5100729 (whole run; drc still running at landing),signoff,-0.523,-7.70,0.057,,,
+abf_top,top_skew_electrical,5100729 (whole run; drc deck ended by memory limit),signoff,-0.523,-7.70,0.057,,,2027270

@@ -137,9 +137,12 @@ The electrical stage's detailed routing ended at no violation after three
 antenna rounds (15 and 3 diodes), and the trunk stage's at none.
 
 Its whole sign-off run (``signoff run --record -j 7``, run alone on the
-machine) had no verdict at this landing: its DRC check was still running,
-and every other check had ended, size, slack and electrical open and the
-rest passed but lvs, which stopped with an error::
+machine) ended ``SIGNOFF FAIL abf_top (not signed off): 23 passed; failed: drc, lvs, levels; open: size, slack, electrical, goals; not applicable: frozen, rebuilt, faults, record``. Its DRC failed because one KLayout deck was
+ended by the machine's memory limit (``klayout exited with -9: no output``,
+the kernel's log names the deck's process), with no marker read; the run
+itself peaks near the machine's 47 GB, and DRC was not run again. Its
+levels check failed (``abf_lane: no run of its own has judged this GDS``),
+and its lvs check stopped with an error::
 
   error inside/abf_lane: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
 
@@ -147,8 +150,10 @@ The build folder of these runs held no sign-off report of the lane, which
 sign-off looks for under ``build/signoff``; the lane's signed-off run
 (``3b39c0b``, the same GDS and netlist by their hashes) was linked in, and
 ``signoff run --only lvs`` with its own output folder then passed 12 of 12
-items on the same database. DRC had run over 140 minutes at this landing, against 52 at ``30a7014``;
-the cause was not looked into.
+items on the same database. The run's power figure (94.6 mW) counts the
+lanes by their Liberty views only, for the same reason, so its record in
+``runs/signoff.csv`` is not kept. DRC took 161 minutes, against 52 at
+``30a7014``; the cause was not looked into.
 
 Figures
 -------
@@ -187,7 +192,7 @@ Figures
    * - port skew, clock slew at typical
      - 0.398 ns, 139.1 ps
      - passed (figures not kept)
-     - passed (figures not yet written at this landing)
+     - 0.389 ns, 139.1 ps
    * - trunk check, problems over three pins
      - 11
      - 11
@@ -195,7 +200,7 @@ Figures
    * - verdict of the whole run
      - open: size, slack, electrical, goals
      - stopped after 21 checks
-     - DRC still running at this landing; open: size, slack, electrical; lvs error (no lane report), passed in a run of its own
+     - failed: drc (a deck ended by the memory limit), lvs and levels (no lane report; lvs passed 12 of 12 in a run of its own); open: size, slack, electrical, goals
 
 The second run's worst paths are in ``runs/abf_top_skew_paths.txt``, its
 sign-off excerpt in ``runs/abf_top_skew_signoff.txt`` and its layout

@@ -21,18 +21,20 @@ spine was widened to 920 um for its clock tree. Its latest final database
 repaired database of `faef500`, through the flow's last stages: sizing on
 extracted wires, useful skew and hold, a new electrical stage, and the
 trunk stage (`runs/top_skew_electrical.rst`). A whole sign-off run at
-`5100729` on that database, recorded, had no verdict yet at this landing:
-its DRC check was still running, and every other check had ended
-(`runs/abf_top_skew_signoff.txt`), with size, slack and electrical open
-and lvs stopped with an error, since that build folder held no sign-off
-report of the lane; with the lane's report linked in, `signoff run --only
-lvs` passed 12 of 12 on the same database. Functional setup misses by
+`5100729` on that database, recorded, ends with `SIGNOFF FAIL abf_top (not signed off): 23 passed; failed: drc, lvs, levels; open: size, slack, electrical, goals; not applicable: frozen, rebuilt, faults, record`
+(`runs/abf_top_skew_signoff.txt`). Its DRC failed because one of its
+KLayout decks was ended by the machine's memory limit (exit -9, no
+output), not on a marker, and DRC was not run again; lvs and levels failed
+because that build folder held no sign-off report of the lane. With the
+lane's report linked in, `signoff run --only lvs` passed 12 of 12 on the
+same database. Functional setup misses by
 0.523 ns (53 endpoints; 0.053 ns and 1 endpoint without the aging derate),
 in the engines' logic, and 9 pins of one engine's scan enable distribution
 are over the 0.8 ns slew limit by up to 0.019 ns; clocks, shift recovery
 (now also in the flat design), hold, antenna, routing, IR, power, bench,
-coverage, mutants and gate simulation pass. `runs/signoff.csv` still holds
-the figures of `30a7014`, since the run records at its end. The top's
+coverage, mutants and gate simulation pass. `runs/signoff.csv` keeps the
+figures of `30a7014`: this run's power figure (94.6 mW) counts the lanes by
+their Liberty views only, for want of the lane's report. The top's
 earlier databases are kept in `runs/top_size_chains.rst` (`30a7014`),
 `runs/top_size_stage.rst` (`a8e767c`), `runs/top_routing_capacity.rst`
 (`faef500`), `runs/top_wide_spine.rst` (`67696a0`) and
@@ -64,12 +66,12 @@ was widened (`54cee2c`).
 | size, lane | | 26,669 synthesized | lane fifth pass |
 | lane die | at most 1,160,000 um2 | 1075.20 x 1073.52 um (1,154,249 um2) | lane fifth pass |
 | top die | at most 7,400,000 um2, 1.2:1 | 3070.56 x 2558.64 um (7,856,458 um2), 62% of the free sites at placement; missed | floorplan, `54cee2c` |
-| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | flat 1.133 ns, 5.428 ns; lane 0.471 ns, 2.986 ns (own check); top's port skew passes against 0.5 ns (figure not yet written at this landing) | `make flat-timing`, `5100729`; lane, `make lane-checks`; whole sign-off, `5100729` |
-| clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 143.6 ps at typical; top passes at typical and within 0.4 ns at its own pins (figure not yet written at this landing); flat within 0.4 ns at every pin (0.382 ns) | lane sign-off, `3b39c0b`; whole sign-off, `5100729`; `make flat-timing`, `5100729` |
+| clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | flat 1.133 ns, 5.428 ns; lane 0.471 ns, 2.986 ns (own check); top's port skew 0.389 ns against 0.5 ns | `make flat-timing`, `5100729`; lane, `make lane-checks`; whole sign-off, `5100729` |
+| clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 143.6 ps at typical; top 139.1 ps at typical and within 0.4 ns at its own pins; flat within 0.4 ns at every pin (0.382 ns) | lane sign-off, `3b39c0b`; whole sign-off, `5100729`; `make flat-timing`, `5100729` |
 | static IR drop | 1.5% | lane 0.092%; top 0.179% (VSS), 0.144% (VDD) | lane sign-off, `3b39c0b`; whole sign-off, `5100729` |
 | grid current density | 70% of the kit's DC limits | lane 32.7% of that (VDD Metal1), top 27.5% (VSS Metal1), every row judged | `make grid-current-lane`, `3b39c0b`; `make grid-current-top`, `5100729` |
-| power | | lane 19.1 mW, block 169.9 mW at `30a7014`; the power check passes at `5100729` (figure not yet written at this landing) (four lanes with their own runs), at typical on the workload | lane sign-off, `3b39c0b`; whole sign-off, `5100729` |
-| DRC, LVS | clean | lane clean; top DRC still running at this landing; the whole run's lvs check stopped with an error for want of the lane's sign-off report in that build folder, and `signoff run --only lvs` with the report linked in passed 12 of 12; routing passes (no opens, 0 router violations) | lane sign-off, `3b39c0b`; whole sign-off, `5100729` |
+| power | | lane 19.1 mW, block 169.9 mW (four lanes with their own runs) at `30a7014`; the run at `5100729` counted the lanes by their Liberty views only, at typical on the workload | lane sign-off, `3b39c0b`; whole sign-off, `5100729` |
+| DRC, LVS | clean | lane clean; top clean at DRC (862 rules) at `30a7014`, DRC not judged at `5100729` (a deck ended by the memory limit), LVS 12 of 12 in a run of its own, no opens, 0 router violations | lane sign-off, `3b39c0b`; whole sign-offs, `30a7014` and `5100729`; `signoff --only lvs`, `5100729` |
 
 `SOLVER_MACS` is 2. With one MAC the top synthesized to 55,206 cells at
 `ce0acea`, under the bar, but the block then runs at half the gate rate
