@@ -24,7 +24,12 @@ ci-top: $(LANE_RESULTS)/3_place.odb
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the project's own checks on the
-# routed databases, then the sign-off command on each level.
+# routed databases, then the sign-off command on each level. The sign-off
+# runs use SIGNOFF_JOBS cores: at 7 the top's DRC decks together outgrew
+# this machine's 47 GB, and one deck was ended by the memory limit.
+# SIGNOFF_FLAGS passes --record or --release.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 .PHONY: signoff own-checks
 own-checks: lane-checks scan-flush-lane four-state
 
@@ -32,6 +37,8 @@ signoff: lane-final lane-views top-final
 	status=0; \
 	$(MAKE) --no-print-directory -k own-checks SCAN_LANE_STAGE=6_final SCAN_TOP_STAGE=6_final \
 	  TOP_FLOORPLAN_STAGE=6_final || status=1; \
-	$(SIGNOFF) run signoff/abf_lane.toml --out $(BUILD)/signoff/abf_lane || status=1; \
-	$(SIGNOFF) run signoff/abf_top.toml --out $(BUILD)/signoff/abf_top || status=1; \
+	$(SIGNOFF) run signoff/abf_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out $(BUILD)/signoff/abf_lane || status=1; \
+	$(SIGNOFF) run signoff/abf_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out $(BUILD)/signoff/abf_top || status=1; \
 	exit $$status

@@ -19,6 +19,15 @@
 # largest size on a net of at most three loads gets a second one halfway to
 # its loads, unless a load holds less than REPEATER_HOLD of hold slack,
 # since the repeater shortens the path. Clock nets are the tree's and stay.
+#
+# A buffer whose loads lie further than SPLIT_DISTANCE from it is not sized
+# up: its loads beyond that distance get a repeater of their own, halfway
+# from the buffer to their centre, under the same hold condition. The whole sign-off run on the
+# database built by the flow of 5100729 read 9 slew pins at up to 0.819 ns,
+# all on one engine's scan enable net: an sg13g2_buf_8, which this stage
+# had sized up once, driving five clock gates 1,386 um away (half-perimeter),
+# whose reroute after the stage came out longer than the extracted wire that
+# the stage judged. A repeater at the far loads leaves both nets short.
 # ELECTRICAL_DATABASE names the database, written back in place, and its
 # SPEFs (route_parasitics.tcl) are read.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -41,6 +50,7 @@ set ::repeater_hold 0.15
 set ::logic_buffer_slack 0.03
 set ::repeater_cell sg13g2_buf_16
 set ::beside_cell sg13g2_buf_4
+set ::split_distance 400.0
 
 proc ::electrical_report {label} {
   puts "electrical $label"
@@ -98,6 +108,55 @@ proc ::timer_inst {inst} {
 proc ::pin_center {term} {
   set box [$term getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# The least hold slack over a list of load terminals; {} if none is timed
+proc ::loads_hold {loads} {
+  set hold {}
+  foreach term $loads {
+    set pin [[::timer_inst [$term getInst]] find_pin [[$term getMTerm] getName]]
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack > 1e20} continue
+    if {$hold eq "" || $slack < $hold} { set hold $slack }
+  }
+  return $hold
+}
+
+# A repeater for the loads that lie further than SPLIT_DISTANCE from the
+# driver, halfway from the driver to their centre; 1 if it was inserted
+proc ::split_far_loads {block driver net timer_inst} {
+  set unit [expr {double([$block getDbUnitsPerMicron])}]
+  lassign [::pin_center $driver] dx dy
+  set far {}
+  foreach term [$net getITerms] {
+    if {$term eq $driver} continue
+    lassign [::pin_center $term] x y
+    if {(abs($x - $dx) + abs($y - $dy)) / $unit > $::split_distance} { lappend far $term }
+  }
+  if {[llength $far] == 0} { return 0 }
+  set name [[$driver getInst] getName]
+  set hold [::loads_hold $far]
+  if {$hold ne "" && $hold < $::repeater_hold} {
+    puts "electrical: no repeater after $name: hold [format %.3f $hold] ns at a far load"
+    return 0
+  }
+  set lx 0.0
+  set ly 0.0
+  set pins {}
+  foreach term $far {
+    lassign [::pin_center $term] x y
+    set lx [expr {$lx + $x}]
+    set ly [expr {$ly + $y}]
+    lappend pins [[::timer_inst [$term getInst]] find_pin [[$term getMTerm] getName]]
+  }
+  set n [llength $far]
+  set timer_net [get_nets -of_objects [$timer_inst find_pin [[$driver getMTerm] getName]]]
+  set x [expr {($dx + $lx / $n) / 2.0 / $unit}]
+  set y [expr {($dy + $ly / $n) / 2.0 / $unit}]
+  insert_buffer -net $timer_net -load_pins $pins -buffer_cell $::repeater_cell \
+    -buffer_name electrical_split -location [list $x $y]
+  puts "electrical: repeater after $name for $n loads beyond [format %.0f $::split_distance] um"
+  return 1
 }
 
 # PINS OVER THE MARGIN
@@ -181,6 +240,10 @@ dict for {name entry} $drivers {
     continue
   }
   set timer_inst [::timer_inst $inst]
+  if {[regexp {_buf_} $master] && [::split_far_loads $block $driver $net $timer_inst]} {
+    incr buffered
+    continue
+  }
   set bigger [::next_size $master]
   if {$bigger ne ""} {
     set hold_before [::cell_slack $timer_inst output min]
