@@ -277,7 +277,7 @@ constraints of ``3b39c0b``, ``make end-of-life-lane``), in ns:
 - The top alone (``make end-of-life-top``) and the flat design
   (``make end-of-life-flat``, the lanes' parasitics joined to the top's) were
   timed the same way on the top's latest final database (built by the flow
-  of ``5100729``), in ns:
+  of ``da5a59b``), in ns:
 
   .. list-table::
      :header-rows: 1
@@ -291,46 +291,46 @@ constraints of ``3b39c0b``, ``make end-of-life-lane``), in ns:
      * - top
        - ``func``
        - setup
-       - -0.523
-       - -0.053
+       - -0.526
+       - -0.056
        - -
      * - top
        - ``func``
        - hold
-       - 0.078
+       - 0.070
        - 0.232
        - 0.057
      * - top
        - ``shift``
        - recovery
-       - 0.337
-       - 0.613
+       - 0.366
+       - 0.640
        - -
      * - flat
        - ``func``
        - setup
-       - -0.523
-       - -0.053
+       - -0.526
+       - -0.056
        - -
      * - flat
        - ``func``
        - hold
-       - 0.078
+       - 0.070
        - 0.209
        - 0.057
      * - flat
        - ``shift``
        - recovery
-       - 0.082
-       - 0.380
+       - 0.092
+       - 0.390
        - -
 
 - Aging takes 0.470 ns of the top's functional setup. The worst functional
   path is the same at both levels, from an engine's ``read_select``
   register to its scaler's adder; without the aging derate one endpoint
-  misses, by 0.053 ns. In shift the release of ``rst_core_n`` through the
+  misses, by 0.056 ns. In shift the release of ``rst_core_n`` through the
   top's and the lanes' bypassed reset stages now meets the block's bound of
-  7.272 ns in the flat design too (+0.082 ns at a lane's reset pins): the
+  7.272 ns in the flat design too (+0.092 ns at a lane's reset pins): the
   top's flow holds its own share of that bound to each lane's reset pin.
   Hold at fast is tightest inside an engine (0.057 ns).
   The excerpts are ``runs/abf_top_end_of_life.txt`` and
@@ -343,12 +343,11 @@ The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' array supply
 is joined to ``VDD`` inside. The supply pins are the TopMetal2 straps of the
 top's grid (102 pin shapes for each net), and the chip grid joins them on
 TopMetal2. The block's own static IR drop, from these pins to any cell, is
-0.179% on ``VSS`` and 0.144% on ``VDD`` at the sustained workload (the whole
-sign-off run at ``5100729`` on its final top, supplies ideal at the pins),
+0.178% on ``VSS`` and 0.144% on ``VDD`` at the sustained workload (the whole
+sign-off run at ``da5a59b`` on its final top, supplies ideal at the pins),
 and the chip's drop up to the pins comes on top of it. The block drew
-169.9 mW at typical on that workload at ``30a7014``, the four lanes counted
-with their own runs; the ``5100729`` run counted the lanes by their Liberty
-views only (94.6 mW), for want of the lane's report in its build folder. The grid current density reaches 27.5% of 70% of the kit's DC
+171.1 mW at typical on that workload in the same run, the four lanes counted
+with their own runs (19.1 mW each). The grid current density reaches 27.5% of 70% of the kit's DC
 electromigration limits (``VSS`` on Metal1, ``make grid-current-top`` on the
 same database), and 32.7% in the lane.
 
@@ -364,11 +363,10 @@ The block is not signed off. These limits are missed at the last runs, and
 - The top's die is 3070.56 x 2558.64 um (7.86 mm2) against the goal of
   7.40 mm2, because its spine was widened from 810 to 920 um for its clock
   tree (``54cee2c``).
-- The top's latest final database (built by the flow of ``5100729``)
-  misses functional setup by 0.523 ns (53 endpoints) at slow, in the
-  engines' logic, and 9 pins of one engine's scan enable distribution
-  exceed the 0.8 ns slew limit at slow by up to 0.019 ns.
-  Output setup, shift recovery and hold pass at every corner. The output
+- The top's latest final database (built by the flow of ``da5a59b``)
+  misses functional setup by 0.526 ns (52 endpoints) at slow, in the
+  engines' logic. Output setup, shift recovery, hold and the electrical
+  limits pass at every corner. The output
   ports' timing in the Liberty views holds only at the block's own late
   paths as built.
 - The top's clock trunk is at twice the minimum width on Metal4 and Metal5,
@@ -376,7 +374,7 @@ The block is not signed off. These limits are missed at the last runs, and
   for longer than a pin access, two of them short ``clk_reg`` delay nets
   with no wire on Metal4 or Metal5.
 - The flat design (the lanes joined to the top) reads a ``clk_core`` skew
-  of 1.133 ns against 0.6 ns and an insertion of 5.428 ns against 5.1 ns.
+  of 1.133 ns against 0.6 ns and an insertion of 5.425 ns against 5.1 ns.
   The top's registers that capture its worst setup paths are clocked later
   on purpose (useful skew), up to 5.4 ns at slow, just under the lanes'
   latest registers. No clock pin is over 0.4 ns of slew.

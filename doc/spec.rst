@@ -895,7 +895,9 @@ The top's clock is built in this order:
   Metal5, one gate's branch on the first routed pass ran 1,729 um for 476 um
   of distance.
 
-As built in the top's latest final database (flow of ``5100729``): the
+As built in the top's latest final database (flow of ``5100729``, whose
+last three stages the flow of ``da5a59b`` ran again without changing the
+tree): the
 tree stage split 33 of the builder's nets with 74 fanout buffers, put 5
 delay buffers ahead of the lanes' side buffers, and reached the lanes' pins
 at 2.085 ns, the lanes' registers near 4.541 ns and the top's registers at
@@ -909,9 +911,10 @@ routes the 25 trunk nets again at the default width, because incremental
 detailed routing broke them at twice the width, and the last stage gives
 23 of them the rule back and routes them alone on Metal4 and Metal5; the
 lanes' two branch nets keep the default width. Sign-off reads a port skew
-of 0.389 ns and a worst register clock slew of 139.1 ps at typical,
-and the flat design reads a skew of 1.133 ns and an insertion of 5.428 ns,
-over the limits, with no clock pin over 0.4 ns (0.382 ns). The latest flat
+of 0.396 ns and a worst register clock slew of 139.1 ps at typical (whole
+run at ``da5a59b``; 0.389 ns at ``5100729``), and the flat design reads a
+skew of 1.133 ns and an insertion of 5.425 ns, over the limits, with no
+clock pin over 0.4 ns (0.382 ns). The latest flat
 clock pin is an engine register that the useful skew clocked later; at
 ``30a7014``, before it, the flat figures were 1.132 ns and 5.428 ns with
 two lane clock pins at up to 0.422 ns, and at ``ebef171``, before the trunk
@@ -1009,8 +1012,9 @@ aspect of 1.2001, 6.2% over the goal, with a spine of 920.16 um and arms of
 (floorplan stage of the top at ``54cee2c``), above the 45% at which it has
 routed before. The goal miss follows from the size miss and is listed with it.
 
-The latest final top (``30a7014``) holds 2,019,033 um2 of its own cells and SRAMs
-(sign-off's figure) on its 7.85 mm2 core, with 8.15 m of routed wire.
+The latest final top (flow of ``da5a59b``) holds 2,028,369 um2 of its own
+cells and SRAMs (sign-off's figure) on its 7.85 mm2 core, with 8.16 m of
+routed wire.
 
 .. code-block:: text
 
@@ -1415,9 +1419,13 @@ fifth routes the clock trunk again:
 - **Electrical.** The hold stage's reroute changes wires too, so the slew
   and capacitance limits are mended once more on its extracted result,
   with every pin held to 90% of the 0.8 ns data limit and every SRAM input
-  to 0.55 ns: the driver takes a larger size, or a buffer beside it (a
-  logic cell), or a repeater halfway to its loads (a buffer at its largest
-  size driving at most three loads with 0.15 ns of hold).
+  to 0.55 ns. A buffer whose loads lie further than 400 um from it gets a
+  repeater for those loads, halfway from it to their centre, when they keep
+  0.15 ns of hold: one size more did not cover the 1,386 um scan enable net
+  of one engine, which came out over its limit after the stage's own
+  reroute. Otherwise the driver takes a larger size, or a buffer beside it
+  (a logic cell), or a repeater halfway to its loads (a buffer at its
+  largest size driving at most three loads with 0.15 ns of hold).
 - **Trunk.** The ECO routes the trunk nets at the default width, because
   incremental detailed routing broke them at their rule. Once every other
   net has its last wire, the 23 trunk nets take the double-width rule back

@@ -72,3 +72,4 @@ abf_top,top_size_chains,ebef171 (whole run),signoff,-0.782,-29.07,0.057,,0,20189
 abf_top,top_size_chains,30a7014 (whole run),signoff,-0.737,-28.62,0.067,,0,2019033
 abf_top,top_skew_electrical,f73f1b0 (whole run stopped after 21 checks),signoff,-0.537,-7.74,,,,
 abf_top,top_skew_electrical,5100729 (whole run; drc deck ended by memory limit),signoff,-0.523,-7.70,0.057,,,2027270
+abf_top,top_electrical_split,da5a59b (whole run),signoff,-0.526,-7.51,0.057,,0,2028370
