@@ -78,20 +78,36 @@ insertion delay from each clock pin to the registers is inside the block and
 is included in its Liberty model, so the chip balances its own tree against
 the block's pin. Clock transitions at the pins must stay within 0.4 ns.
 
-The top's Liberty views of its final database of ``30a7014`` (``make
-views-top``, each corner in a session of its own; the views of the latest
-database, built by the flow of ``5100729``, were not rebuilt, and its
-useful skew clocks some engine registers up to 5.4 ns late at slow) give
-these clock tree paths from the pin to the top's own registers at the slow
-corner:
-``clk_core`` 3.705 to 4.594 ns, ``clk_fabric`` 0.762 to 0.881 ns and
-``clk_reg`` 0.673 to 0.683 ns. The typical and fast views of that database
-give ``clk_core`` a longest path shorter than its shortest (at fast 0.901 ns
-against 1.653 ns; at typical the longest path's rise and fall values read
-1.236 and 3.108 ns against 2.407 and 1.033 ns for the shortest), so their
-clock tree paths are not quoted here; the cause was not found. The views
-of ``a8e767c`` gave 2.426 to 3.023 ns at typical and 1.669 to 2.123 ns at
-fast.
+The top's Liberty views of its final database built by the flow of
+``da5a59b`` (the commands of ``make views-top``, each corner in a session of
+its own, run on that database's build folder) give these clock tree paths
+from the pin to the top's own registers, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core``
+     - 3.702 to 4.736
+     - 2.403 to 3.030
+     - 1.651 to 2.092
+   * - ``clk_fabric``
+     - 0.758 to 0.877
+     - 0.484 to 0.569
+     - 0.333 to 0.393
+   * - ``clk_reg``
+     - 0.671 to 0.681
+     - 0.426 to 0.437
+     - 0.289 to 0.299
+
+The views' clock ports are driven ideally, and each view carries its
+corner's own late derate. The views of ``30a7014`` gave ``clk_core`` 3.705 to 4.594 ns at
+slow, and at typical and fast a longest path shorter than its shortest; the
+views of ``da5a59b`` do not, and the cause of that earlier reading was not
+found.
 
 The lanes' registers lie behind the lanes' clock pins by the lane's own tree.
 At the tree stage of that run (slow, placement parasitics) the trunk reached

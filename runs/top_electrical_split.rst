@@ -119,6 +119,10 @@ Own checks on the same database:
   Metal1), every row judged, PASS (``runs/abf_top_grid_current.txt``).
 - ``top-trunk`` (the check's commands, run outside make so that make does
   not visit the build's older stages): 11 problems, as before.
+- The top's views (the commands of ``make views-top``, outside make for the
+  same reason): ``clk_core`` tree paths 3.702 to 4.736 ns at slow, 2.403
+  to 3.030 ns at typical and 1.651 to 2.092 ns at fast, each corner in a
+  session of its own; the figures are in the integration notes.
 
 What is left
 ------------
