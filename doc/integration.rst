@@ -78,6 +78,11 @@ insertion delay from each clock pin to the registers is inside the block and
 is included in its Liberty model, so the chip balances its own tree against
 the block's pin. Clock transitions at the pins must stay within 0.4 ns.
 
+``clk_fabric`` and ``clk_reg`` may stop between transfers while their resets
+are high. Each clock may run below its rated frequency, in any ratio to the
+others. Each reset then lasts at least four cycles of the slowest clock, and
+the throughput figures hold at the rated frequencies.
+
 The top's Liberty views of its final database built by the flow of
 ``da5a59b`` (the commands of ``make views-top``, each corner in a session of
 its own, run on that database's build folder) give these clock tree paths
@@ -218,11 +223,12 @@ Throughput and latency
   ``FIGURE cycles_per_gate``.
 - The input needs 256 beats on ``snap_`` for each gate time, 64 for each
   face, in gate-major order. A record that stops halfway holds its lane's
-  link, so the weights of that face wait behind it. The fabric should send
+  link, so the weights of that face, and those of the other face of its
+  solver bank (faces 0 and 2, or 1 and 3), wait behind it. The fabric should send
   each record's 64 beats without long gaps.
 - The output carries four records of eight words for each gate time, at most
-  one word every two cycles. Records of one face leave in gate order, and
-  the faces in any order. ``mom_tready`` may be held low, and once the output
+  one word every two cycles. Records of one face leave in the order in which
+  their snapshot records arrived, and the faces in any order. ``mom_tready`` may be held low, and once the output
   FIFO (32 records) is full the whole block stops, with no record lost.
 - From a record's last input beat to the last word of its moment record,
   the cycle budget gives about 1,500 to 2,300 ``clk_core`` cycles (11 to

@@ -153,7 +153,8 @@ Moment output
 -------------
 
 Each face and gate gives one record of eight 64-bit words on ``mom_``, with
-``mom_tlast`` on the eighth. Records of one face leave in gate order. The order
+``mom_tlast`` on the eighth. Records of one face leave in the order in which
+their snapshot records arrived. The order
 between faces is free, so the first word carries face and gate.
 
 .. list-table::
@@ -295,7 +296,9 @@ The register port is a four-phase handshake on ``clk_reg``. The host raises
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block
 performs the access once, then raises ``reg_ack`` with ``reg_rdata`` valid. The
 host drops ``reg_req``, and the block drops ``reg_ack``. Registers live in the
-core domain, so an access takes a few cycles of each clock.
+core domain, so an access takes a few cycles of each clock. An access takes
+at most 20 ``clk_reg`` cycles from ``reg_req`` rising to ``reg_ack`` rising at
+the rated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +342,7 @@ core domain, so an access takes a few cycles of each clock.
      - ``RECORDS``
      - RO, write clears
      - 0
-     - moment records sent, saturating
+     - moment records whose last word has left on ``mom_``, saturating
    * - 0x08
      - ``STEER_ADDR``
      - RW
@@ -351,12 +354,13 @@ core domain, so an access takes a few cycles of each clock.
      - none
      - steering entry at ``STEER_ADDR``, real part in 15:0 and imaginary part in 31:16, in units of 2**-14
 
-Reads of other indices return zero and writes to them are ignored.
+Reads of other indices return zero and writes to them are ignored. Bits
+that no field names read as zero, and writes to them are ignored.
 
 While ``ENABLE`` is low the demultiplexer starts no new record. A record
 already started is completed, and ``snap_tready`` falls once the input FIFO is
-full. ``ENABLE`` is low after a core reset, so software writes the steering
-vectors and ``DELTA`` before it sets ``ENABLE``.
+full. ``ENABLE`` is low after a core reset, so software writes ``DELTA``, and at
+power-up the steering vectors, before it sets ``ENABLE``.
 
 The solver reads ``DELTA`` once for each solve, when the solve starts. A gate
 whose solve starts before a write completes uses the old value, and one that
@@ -371,7 +375,9 @@ Hold and steering updates
 A face's steering vectors are changed only while the face is held. When
 ``HOLD`` is set, the solver finishes any solve of that face already started,
 starts no new one, and keeps the face's next covariance in its intake slot.
-``HELD`` reads one once no solve of the face is in progress. Software then
+``HELD`` reads one once no solve of the face is in progress, at most 512
+``clk_core`` cycles after the write that sets ``HOLD`` completes (a face's
+solve takes at most 497 cycles). Software then
 writes the face's entries and clears ``HOLD``. Every gate is therefore solved
 against one whole set, the old one or the new one.
 
@@ -433,8 +439,8 @@ reset of one domain alone does this:
      - 4 cycles of ``clk_fabric``
      - All core logic of the top and the lanes returns to idle, and records in
        flight are lost. Registers return to their reset values. The input FIFO
-       is emptied, and ``snap_tready`` is low until the reset has been released
-       in both domains. A pending register access is held and completes after
+       is emptied, and ``snap_tready`` falls with the reset and is low until
+       the reset has been released in both domains. A pending register access is held and completes after
        the reset.
    * - ``rst_fabric_n``
      - 4 cycles of ``clk_fabric``
@@ -444,8 +450,9 @@ reset of one domain alone does this:
        least two edges after it rises. A beat accepted before ``snap_tready`` falls belongs to the
        record that the reset cuts. Beats already in the FIFO
        are kept, and a record whose last beat was accepted at least four
-       ``clk_fabric`` cycles before the reset fell is kept whole. A record that
-       was cut is aborted at its lane and counted. Nothing else changes.
+       ``clk_fabric`` cycles before the reset fell is kept whole. A record
+       whose last beat came later, but before ``snap_tready`` fell, is kept
+       whole or aborted and counted. A record that was cut is aborted at its lane and counted. Nothing else changes.
    * - ``rst_reg_n``
      - 4 cycles of ``clk_reg``
      - The register port returns to idle and ``reg_ack`` is low. A write already
@@ -470,6 +477,9 @@ is set, the reset has ended and the FIFO has been empty for four core cycles,
 which covers the pointer synchronizer's latency. A beat that the write side
 accepted before its synchronized reset took effect is still written, so it is
 either part of a whole record or aborted with the record it was cut from.
+
+``snap_tready`` rises at most 8 ``clk_fabric`` cycles after the later of the
+core and fabric releases, once the input FIFO has room.
 
 The first cycle after a reset's release accepts a transfer: a snapshot beat
 in the first ``clk_fabric`` cycle after ``snap_tready`` rises, and a register
