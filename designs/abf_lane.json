@@ -45,6 +45,7 @@
       "rtl/common/abf_sync.sv",
       "rtl/top/abf_async_fifo.sv",
       "rtl/top/abf_collector.sv",
+      "rtl/top/abf_core_reset.sv",
       "rtl/top/abf_demux.sv",
       "rtl/top/abf_link_arb.sv",
       "rtl/top/abf_link_rx.sv",

@@ -387,14 +387,25 @@ run has given a result. The results are from the testbench at commit
        more apart in exponent)
      - passes
    * - R5-8
-     - A ``STEER_DATA`` write held across a core reset lands on entry 0,
-       because ``STEER_ADDR`` is reset.
-     - minor
-     - None. The interface page gives this behaviour, and software writes the
-       steering memory again after a core reset, as the integration notes
-       say.
-     - ``test=steer_reset`` of the directed runs
-     - passes as stated in the interface page
+     - A register access that the core has performed is performed again
+       after a reset of either domain. A ``STEER_DATA`` write held across a
+       core reset lands on entry 0 as well as on its own entry, and one held
+       across a register reset on the next entry too. A register reset on the
+       edge at which the core copies a command, or a core reset on the edge
+       at which the steering macro takes a write, can turn the access into
+       another one or damage a steering entry, which a core reset must keep.
+     - major
+     - The port's handshake state is cleared only by both resets together.
+       The core side keeps its record of a performed access until the
+       acknowledge has been taken, and the command registers load only as an
+       access starts. The core reset asserts on a ``clk_core`` edge, and a
+       run flag holds the steering macro's enable low from the edge before.
+       A steering write is done on the edge at which the macro takes it.
+     - ``test=steer_reset``, ``steer_core_reset_sweep``,
+       ``steer_reg_reset_sweep``, ``command_reset_skew`` and
+       ``steer_macro_reset_skew`` of the directed runs, and the
+       infrastructure bench
+     - passes; the four sweeps fail on the design before the fix
    * - R5-9
      - The reset stages still named factor and queue registers that the
        revision removed.

@@ -123,14 +123,16 @@ over the block's skew limit; see Limits not met.
 Resets and power-up
 -------------------
 
-Each reset is asserted asynchronously and released inside the block through
-its own synchronizer, so the chip needs no reset synchronizer for the block.
+Each reset may be asserted and released at any time, and the block takes it
+into each of its domains through its own synchronizers, so the chip needs no
+reset synchronizer for the block.
 The effect of each reset alone and its minimum length are in the interface
 page, section Resets.
 
 At power-up:
 
-1. Hold ``scan_en`` and ``scan_mode`` low. They stay low in functional mode.
+1. Hold ``scan_en``, ``scan_mode`` and ``reg_req`` low. ``scan_en`` and
+   ``scan_mode`` stay low in functional mode.
 2. Start the three clocks.
 3. Assert ``rst_core_n``, ``rst_fabric_n`` and ``rst_reg_n`` together, with
    the clocks running, and hold each for at least its minimum length. Four
@@ -147,7 +149,11 @@ solve before step 5 would use whatever it holds.
 
 A core reset alone returns every register to its reset value, so software
 must repeat the ``DELTA`` and ``ENABLE`` writes of step 5 afterwards. The
-steering entries are kept. Records in flight are lost, and the gate numbers
+steering entries are kept. A write that is acknowledged during or after a
+core reset may have been performed before it, and then reads its reset
+value. A ``STEER_DATA`` write lands once, at its own entry if it was
+performed before the reset, and otherwise at entry 0, where ``STEER_ADDR``
+points after the reset. Records in flight are lost, and the gate numbers
 in the moment records show which. A fabric reset alone costs at most the
 record that it cuts, which is aborted and counted in ``ABORTS``.
 

@@ -298,7 +298,7 @@ performs the access once, then raises ``reg_ack`` with ``reg_rdata`` valid. The
 host drops ``reg_req``, and the block drops ``reg_ack``. Registers live in the
 core domain, so an access takes a few cycles of each clock. An access takes
 at most 20 ``clk_reg`` cycles from ``reg_req`` rising to ``reg_ack`` rising at
-the rated clocks.
+the rated clocks, when no reset meets it.
 
 .. list-table::
    :header-rows: 1
@@ -414,13 +414,13 @@ Requests on one resource
 Resets
 ------
 
-The core and register resets assert asynchronously and are released through
-a synchronizer in their own domain. Behind its synchronizer the core reset
-passes one more flop, a reset stage in front of each unit of the top and the
-lanes. All core logic therefore leaves reset together, one ``clk_core`` cycle
-after the synchronizer, which is the third ``clk_core`` edge after
-``rst_core_n`` rises when the rise meets the synchronizer's setup time. The
-stages assert with the reset, so they change neither the assertion nor the
+The register reset asserts asynchronously and is released through a
+synchronizer. The core reset is sampled on ``clk_core`` edges in both
+directions: all core logic enters reset after the third ``clk_core`` edge
+after ``rst_core_n`` falls, and leaves it on the fourth edge after
+``rst_core_n`` rises, when the fall or rise meets the synchronizer's setup
+time. A reset stage in front of each unit of the top and the lanes asserts
+with the synchronized reset, so it changes neither the assertion nor the
 minimum lengths below. The fabric reset is taken through a
 two-flop synchronizer in both edges, so the snapshot input register and the
 write side of the input FIFO stop on a ``clk_fabric`` edge and never feed a
@@ -438,10 +438,14 @@ reset of one domain alone does this:
    * - ``rst_core_n``
      - 4 cycles of ``clk_fabric``
      - All core logic of the top and the lanes returns to idle, and records in
-       flight are lost. Registers return to their reset values. The input FIFO
-       is emptied, and ``snap_tready`` falls with the reset and is low until
-       the reset has been released in both domains. A pending register access is held and completes after
-       the reset.
+       flight are lost. Registers return to their reset values, and the
+       steering entries are kept. The input FIFO is emptied, and
+       ``snap_tready`` falls with the reset and is low until the reset has
+       been released in both domains. A register access that the core
+       performed before the reset is acknowledged after it and not performed
+       again. One that it had not performed is held and performed once after
+       the reset. A steering write is performed whole at its own entry or not
+       at all.
    * - ``rst_fabric_n``
      - 4 cycles of ``clk_fabric``
      - The snapshot input register and the write side of the input FIFO
@@ -455,10 +459,25 @@ reset of one domain alone does this:
        whole or aborted and counted. A record that was cut is aborted at its lane and counted. Nothing else changes.
    * - ``rst_reg_n``
      - 4 cycles of ``clk_reg``
-     - The register port returns to idle and ``reg_ack`` is low. A write already
-       seen in the core domain takes effect once, and register contents are
-       kept. A request that the host still holds high after the reset is taken
-       as a new access.
+     - ``reg_ack`` is low during the reset, and register contents are kept.
+       An access that the host still holds after the reset is performed once:
+       if the core performed it before or during the reset, ``reg_ack`` rises
+       without a second access. An access whose request the host drops during
+       the reset is performed once, without an acknowledge, if the port had
+       passed it to the core domain, and not at all otherwise.
+
+The register port samples ``reg_req`` during its reset as well, and a request
+that is low at a ``clk_reg`` edge counts as dropped. A ``STEER_DATA`` access
+that is performed after a core reset uses ``STEER_ADDR`` as the reset left
+it, that is entry 0.
+
+The core and register resets together return the register port to its
+power-up state. They count as together when ``rst_reg_n`` is low at a
+``clk_reg`` edge while ``rst_core_n`` is low or within two ``clk_reg`` edges
+after it rose, and they always do when they overlap for two ``clk_reg``
+cycles. A request that the host holds across both is then neither performed
+nor acknowledged, because it may have been performed before them. The port
+takes the next request once it has seen ``reg_req`` low.
 
 The core reset empties the input FIFO by resetting both of its pointers and
 both synchronized pointer copies: the read side with the core domain, and the
@@ -480,6 +499,10 @@ either part of a whole record or aborted with the record it was cut from.
 
 ``snap_tready`` rises at most 8 ``clk_fabric`` cycles after the later of the
 core and fabric releases, once the input FIFO has room.
+
+``mom_tvalid`` falls as soon as ``rst_core_n`` falls, and a record cut by the
+reset ends without ``mom_tlast``. The first record after the reset starts at
+word 0.
 
 The first cycle after a reset's release accepts a transfer: a snapshot beat
 in the first ``clk_fabric`` cycle after ``snap_tready`` rises, and a register

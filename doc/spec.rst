@@ -695,9 +695,47 @@ wrappers:
 - Each domain has its own reset synchronizer, and a copy of the core reset is
   synchronized into ``clk_fabric`` for the write side of the input FIFO.
 
-Every reset asserts asynchronously and is released through its synchronizer.
-The lanes take the top's synchronized core reset. What each reset does alone,
-and its minimum length, are given in the interface page.
+The register reset asserts asynchronously into its synchronizer, and so do
+the core reset's copies in ``clk_fabric`` (the FIFO's write side), in
+``clk_reg`` (the register port's view of it) and in ``clk_core`` for
+``mom_tvalid``, which falls at once as a stream master's valid must. The
+fabric reset is taken through a two-flop synchronizer in both edges, as the
+interface page describes. The core reset itself is sampled as a level by a
+two-flop synchronizer and passes one more flop (``abf_core_reset``), so it
+asserts as well as releases on a ``clk_core`` edge. The steering memory and
+the register port keep their contents over a core reset, and a reset that
+cleared a flop between two edges could hand them a half-cleared address or
+command. The lanes take the top's synchronized core reset. What each reset
+does alone, and its minimum length, are given in the interface page.
+
+The same block gives a run flag, low from the edge before the core reset
+asserts until the edge after the reset stages release. It holds the steering
+macro's enable low and stops the core side of the register port, so neither
+acts while a unit that it depends on is in reset or entering it. Scan mode
+bypasses the synchronizer but not the run flag.
+
+The register port keeps its handshake over a reset of either domain alone:
+
+- The command registers (write flag, index and data) lie in ``clk_reg``. They
+  load only as the port starts an access, which it does only once the core
+  side has dropped the acknowledge of the last one, so they never change
+  while the core side may copy them.
+- The register reset clears only ``reg_ack`` at once. The rest of the
+  ``clk_reg`` logic sees it as a level through a synchronizer, starts no
+  access while it is low and keeps sampling ``reg_req``, so a request that
+  is low at a ``clk_reg`` edge counts as dropped.
+- The core side holds its state while the core reset runs and while the
+  register side is in reset. It keeps its record of a performed access until
+  the register side has taken the acknowledge, so a performed access is
+  acknowledged after a reset of either domain and never performed again.
+- A steering write is done on the edge at which the macro takes it.
+- Both sides are cleared only when the core and register resets are low
+  together at a ``clk_reg`` edge, with the core reset seen through its
+  copy in ``clk_reg`` (power-up). The register side decides, and the core
+  side clears when that decision reaches it, so the two sides never
+  disagree. After a clear the port takes a request only once it has seen
+  ``reg_req`` low, because a request held over both resets may have been
+  performed already.
 
 Behind the core synchronizer every unit on ``clk_core`` has a reset stage of
 its own (``abf_reset_stage``), one flop that asserts with its input and
@@ -714,9 +752,11 @@ stages and the lane ports, and each stage drives one unit of at most about
 - In each lane, one for each unit (link receive, store, covariance, beam,
   moment and link transmit).
 
-Every core flop therefore leaves reset on the same edge, one ``clk_core``
-cycle after the synchronizer. A stage never delays the assertion, so the
-minimum lengths do not change.
+Every core flop that a reset clears therefore enters reset after the same
+edge, and leaves it on the same edge, one ``clk_core`` cycle after the
+synchronizer. A stage never delays the assertion, so the minimum lengths do
+not change. The synchronizers and the register port's core side have no
+reset of their own.
 
 Each minimum length is four cycles of the slowest clock that the reset must
 clear. Four cycles let a two-flop synchronizer in that domain sample the
@@ -724,7 +764,7 @@ asserted level whatever the phase of the assertion. For the fabric reset they
 also exceed the demultiplexer's wait of four core cycles for an empty FIFO,
 which closes a record cut by the reset. The core reset reaches ``clk_fabric``
 through the FIFO's write side, so its slowest clock is ``clk_fabric``. The
-register reset only clears ``clk_reg`` logic.
+register reset only reaches ``clk_reg`` logic.
 
 Only the core reset moves the input FIFO's pointers. It resets the read side
 with the core domain and the write side through its copy in ``clk_fabric``.

@@ -477,9 +477,12 @@ Where the specification leaves a point open, the testbench takes these
 readings:
 
 - A register access is pending from the rise of ``reg_req`` until
-  ``reg_ack`` rises. A write pending when ``rst_core_n`` asserts must take
-  effect after the reset, so the register reads the written value, and its
-  ``reg_ack`` must not rise while the reset is asserted.
+  ``reg_ack`` rises. The ports do not show when the core performs it, so a
+  write pending when ``rst_core_n`` asserts may read its value after the
+  reset (performed after it) or zero (performed before it, and cleared).
+  It must read its value when the reset came within one ``clk_reg`` period
+  of the request, before the request can have crossed into ``clk_core``,
+  and zero when ``reg_ack`` rose before or during the reset.
 - A beat taken less than two ``clk_fabric`` cycles before a fabric or core
   reset may still sit in the snapshot input register, which the reset
   clears. A record whose last beat is that close to a fabric reset may
@@ -657,8 +660,9 @@ scan shift simulation and the sign-off runs rather than by this testbench.
        then a core reset at 0 to 12 core cycles after a record's last beat
        has been taken
      - Reset values, traffic after the resets, the write outcome of each
-       sweep step (a write pending at a core reset reads back, a completed
-       one reads zero, a write cut by a register reset counts at most once),
+       sweep step (a write pending at a core reset reads as the reading
+       above gives, a completed one reads zero, a write cut by a register
+       reset counts at most once),
        and after each core reset a record that must come out
      - R2-2, R2-3, resets together and at every cycle of a crossing
    * - ``registers``
@@ -721,7 +725,7 @@ The solve itself is not visible at the ports, so we use these rules:
   link's ready latency. Within a weight record, the top may leave at most
   24 cycles in a row without a beat while the lane's ready allows one, a
   wait of 20 cycles, the bank read of 3 and the send register. Both
-  are checked in every run but the two reset runs. The engine's own read
+  are checked in every run but the reset runs. The engine's own read
   waits cannot be seen at the ports.
 
 .. list-table::
@@ -799,6 +803,55 @@ The solve itself is not visible at the ports, so we use these rules:
      - The write completes once after the reset at ``STEER_ADDR`` 0, which
        then reads 1, as the reset table of the interface page gives. Entries
        0 and 0x25 are printed
+     - R5-8
+   * - ``steer_core_reset_sweep``
+     - Held ``STEER_DATA`` writes at entries 0x29, 0x2E and 0x55 and held
+       reads at 0x29, with ``rst_core_n`` low for 4 ``clk_fabric`` cycles
+       from 60 ns before ``reg_req`` rises to 80 ns after an access without
+       a reset is acknowledged, in steps of 1.5 ns (762 writes, 254 reads).
+       Both ``SOLVER_MACS`` values
+     - One rise of ``reg_ack`` for each access. A write is performed once,
+       at its own entry before the reset (``STEER_ADDR`` then reads 0) or at
+       entry 0 after it (``STEER_ADDR`` reads 1), and no other entry changes,
+       also while the reset is low. A read returns its own entry with
+       ``STEER_ADDR`` at 0, or entry 0 with ``STEER_ADDR`` at 1
+     - R5-8
+   * - ``steer_reg_reset_sweep``
+     - The same sweep with ``rst_reg_n`` low for 4 ``clk_reg`` cycles from
+       180 ns before ``reg_req`` rises, writes at entries 0x2B and 0x46 and
+       reads at 0x2B, the host holding ``reg_req`` until ``reg_ack`` (668
+       writes, 334 reads). Then 94 writes at 0x46 in which the host drops
+       ``reg_req`` in mid-reset and raises a new write in the first
+       ``clk_reg`` cycle after the reset, starts 3 ns apart. Both
+       ``SOLVER_MACS`` values
+     - A held access is performed once at its own entry, so ``STEER_ADDR``
+       steps once, and ``reg_ack`` rises once. The dropped write is
+       performed at most once, and always when it was acknowledged, and the
+       new write exactly once after it
+     - R5-8
+   * - ``command_reset_skew``
+     - A ``STEER_DATA`` write of 0x00001234 at entry 0x2A. ``rst_reg_n``
+       falls 0.35 ns before to 0.15 ns after the ``clk_core`` edge at which
+       the core copies the command, as a dry run dates it, and more than
+       0.3 ns from a ``clk_reg`` edge, and the host drops ``reg_req`` with
+       it. Of the command register bits that the reset moves, one or two, or
+       those of whole registers, keep their old value for 0.2 ns (43 late
+       sets, 301 trials). Both ``SOLVER_MACS`` values
+     - ``CONTROL``, ``DELTA`` and every other steering entry unchanged. The
+       write is performed at most once, and always when the core copied it
+       before the reset. Entry 0x2A holds its old value or 0x00001234, and
+       ``STEER_ADDR`` (0x2A or 0x2B) agrees
+     - R5-8
+   * - ``steer_macro_reset_skew``
+     - Held ``STEER_DATA`` writes at entries 0x2C, 0x33 and 0x6A, with
+       ``rst_core_n`` falling 0.3 ns before to 0.1 ns after each of the 36
+       ``clk_core`` edges of the access (10 offsets, 360 trials). A steering
+       macro enable or write that the reset moves keeps its old value for
+       0.2 ns, while the address, data and mask follow the reset. Both
+       ``SOLVER_MACS`` values
+     - While the reset is low no entry but the target changes, and the
+       target holds its old value or the written one. Afterwards the
+       outcomes of ``steer_core_reset_sweep``
      - R5-8
    * - ``fabric_reset_phase``
      - 57 trials. ``rst_fabric_n`` falls 9 ns before to 9 ns after the

@@ -69,8 +69,8 @@ reason = "the input FIFO's Gray-coded pointers, each through a two-flop synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.core_request", "u_reg_port.core_ack"]
-reason = "the register port's four-phase request and acknowledge, each a level through a two-flop synchronizer"
+from = ["u_reg_port.core_request", "u_reg_port.core_ack", "u_reg_port.port_clear", "u_reg_port.go"]
+reason = "the register port's four-phase request and acknowledge, the clear of its state when the core and register resets are low together, and the flag that holds its core side while the register side is in reset, each a level through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -85,11 +85,18 @@ modes = ["func"]
 reason = "the fabric reset read as a level in clk_fabric behind the core reset, so that the core side learns when the write side runs"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_reg_n"]
+to = ["u_core_reset.u_level_sync.stage1", "u_reg_port.u_reset_level_sync.stage1"]
+modes = ["func"]
+reason = "the core reset read as a level in clk_core, so that it asserts and releases on clock edges, and the register reset read as a level in clk_reg, so that the register port starts no access during it"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_fabric_core_reset.stage1", "u_fabric_core_reset.stage2", "u_reg_core_reset.stage1", "u_reg_core_reset.stage2"]
+to = ["u_fabric_core_reset.stage1", "u_fabric_core_reset.stage2", "u_reg_core_reset.stage1", "u_reg_core_reset.stage2", "u_output_live.stage1", "u_output_live.stage2"]
 modes = ["func"]
-reason = "the core reset asserts asynchronously and is released through a synchronizer in each of the three domains"
+reason = "the core reset's copies for the input FIFO's write side, for the register port's view of it in clk_reg and for mom_tvalid assert asynchronously and are released through their synchronizers"
 
 [[crossing]]
 scheme = "reset"
@@ -115,7 +122,7 @@ reason = "FIFO words, read only at addresses that the synchronized write pointer
 scheme = "qualified"
 from = ["u_reg_port.address_seen", "u_reg_port.write_seen", "u_reg_port.write_data_seen"]
 to = ["u_reg_port.access_address", "u_reg_port.access_write", "u_reg_port.access_write_data"]
-reason = "the register access, frozen in clk_reg from the request until the port is idle again, and taken in clk_core on the synchronized request"
+reason = "the register access, loaded in clk_reg only as the port starts an access while the core side is idle, cleared by neither reset alone, and taken in clk_core on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

@@ -87,9 +87,11 @@ set_output_delay {*}$reg_clock -max [expr {$reg_period / 2}] [get_ports {scan_ou
 set_output_delay {*}$reg_clock -min 0.0 [get_ports {scan_out[23]}]
 
 # RESETS
-# Each reset asserts asynchronously at its pin and is released through a
-# synchronizer in every domain that it clears, so its paths are bounded by the
-# core period instead of timed against a clock, and have no hold check.
+# Each reset pin enters every domain that it clears through a synchronizer,
+# which it clears asynchronously or, for the core reset in clk_core and both
+# resets in clk_reg, which samples it as a level. Its paths are therefore
+# bounded by the core period instead of timed against a clock, and have no
+# hold check.
 # Each pin arrives at an edge of its own clock, so that the bound applies
 set_input_delay 0.0 -clock [get_clocks clk_core] [get_ports rst_core_n]
 set_input_delay 0.0 -clock [get_clocks clk_fabric] [get_ports rst_fabric_n]

@@ -18,6 +18,7 @@ module abf_solver #(
   input  logic [3:0]       hold,
   output logic [3:0]       held,
   output logic [3:0]       fallback_pulse,
+  input  logic             steer_live,        // core logic out of reset, one edge ahead of the reset
   input  logic             steer_request,
   input  logic             steer_write,
   input  logic [6:0]       steer_index,
@@ -173,10 +174,12 @@ module abf_solver #(
 
   assign copy_steer_grant[0] = copy_steer_request[0];
   assign copy_steer_grant[1] = copy_steer_request[1] && !copy_steer_request[0];
-  assign access_issue        = steer_request && access_armed && (copy_steer_request == 2'b00);
+  assign access_issue        = steer_live && steer_request && access_armed && (copy_steer_request == 2'b00);
 
+  // The macro keeps its contents over a core reset. Its enable is held low from the edge before
+  // the reset asserts, so it never samples pins that a reset is clearing.
   always_comb begin
-    steer_enable     = access_issue || (|copy_steer_request);
+    steer_enable     = steer_live && (access_issue || (|copy_steer_request));
     steer_sram_write = 1'b0;
     steer_address    = steer_index[6:1];
     steer_sram_data  = {steer_write_data, steer_write_data};
@@ -217,7 +220,9 @@ module abf_solver #(
     end
   end
 
-  assign steer_done      = access_stage[1];
+  // A write is done on the edge at which the macro takes it, so a reset after that edge
+  // cannot have the register port perform it again
+  assign steer_done      = steer_write ? access_issue : access_stage[1];
   assign steer_read_data = access_half ? steer_sram_read[63:32] : steer_sram_read[31:0];
 
   // JOBS

@@ -39,17 +39,21 @@ module abf_top #(
 
   // RESETS
   logic core_rst_n;
+  logic core_run;
   logic fabric_core_rst_n;
   logic fabric_rst_n;
   logic fabric_running;
   logic reg_rst_n;
   logic reg_core_rst_n;
 
-  abf_reset_sync u_core_reset (
+  // The core reset asserts on a clk_core edge as well, so that the steering memory and the
+  // register port, which keep their state over it, never see a flop cleared between two edges.
+  abf_core_reset u_core_reset (
     .clk        (clk_core),
     .async_rst_n(rst_core_n),
     .scan_mode  (scan_mode),
-    .sync_rst_n (core_rst_n)
+    .sync_rst_n (core_rst_n),
+    .run        (core_run)
   );
 
   // The core reset also empties the write side of the input FIFO
@@ -84,7 +88,7 @@ module abf_top #(
     .sync_rst_n (reg_rst_n)
   );
 
-  // The register port holds an access over a core reset
+  // The register port tells an overlap of the core and register resets from either alone
   abf_reset_sync u_reg_core_reset (
     .clk        (clk_reg),
     .async_rst_n(rst_core_n),
@@ -437,6 +441,7 @@ module abf_top #(
     .hold            (hold),
     .held            (held),
     .fallback_pulse  (fallback_pulse),
+    .steer_live      (core_run),
     .steer_request   (steer_request),
     .steer_write     (steer_write),
     .steer_index     (steer_index),
@@ -463,6 +468,22 @@ module abf_top #(
     .word_data   (word_data)
   );
 
+  // mom_tvalid falls as soon as rst_core_n does, as a stream master's valid must, while the
+  // logic behind it enters reset on the third edge
+  logic output_live;
+  logic stream_valid;
+  logic stream_ready;
+
+  abf_reset_sync u_output_live (
+    .clk        (clk_core),
+    .async_rst_n(rst_core_n),
+    .scan_mode  (scan_mode),
+    .sync_rst_n (output_live)
+  );
+
+  assign mom_tvalid   = stream_valid && output_live;
+  assign stream_ready = mom_tready && output_live;
+
   abf_out_fifo u_out_fifo (
     .clk_core    (clk_core),
     .core_rst_n  (output_rst_n),
@@ -470,8 +491,8 @@ module abf_top #(
     .word_ready  (word_ready),
     .word_data   (word_data),
     .mom_tdata   (mom_tdata),
-    .mom_tvalid  (mom_tvalid),
-    .mom_tready  (mom_tready),
+    .mom_tvalid  (stream_valid),
+    .mom_tready  (stream_ready),
     .mom_tlast   (mom_tlast),
     .record_pulse(record_pulse)
   );
@@ -488,8 +509,9 @@ module abf_top #(
     .clk_reg          (clk_reg),
     .reg_rst_n        (reg_rst_n),
     .reg_core_rst_n   (reg_core_rst_n),
+    .reg_reset_pin_n  (rst_reg_n),
     .clk_core         (clk_core),
-    .core_rst_n       (register_rst_n),
+    .core_run         (core_run),
     .reg_req          (reg_req),
     .reg_we           (reg_we),
     .reg_addr         (reg_addr),

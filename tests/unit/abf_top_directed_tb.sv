@@ -1402,10 +1402,737 @@ module abf_top_directed_tb;
       fail("steer_reset: the pending write did not complete once at STEER_ADDR 0 after the reset");
   endtask
 
+  // REGISTER PORT RESETS
+  localparam real CORE_RESET_NS = 4.0 * FABRIC_PERIOD;
+  localparam real REG_RESET_NS = 4.0 * REG_PERIOD;
+  localparam real REG_FIRST_TOGGLE = 11.7;
+  localparam real REQUEST_LEAD = 5.0 * REG_PERIOD;         // a reset may start this long before reg_req
+  localparam real SETTLE_NS = 0.001;                       // one time step, for the design to take a reset
+  localparam real SKEW_NS = 0.2;                           // late leaf of a reset tree
+  localparam real REG_EDGE_MARGIN = 0.3;
+
+  logic [31:0] steering_model [128];
+  logic [31:0] steering_at_release [128];
+  bit          reset_busy = 1'b0;
+  int          ack_rises = 0;
+  int          trial_acks = 0;                             // rises of reg_ack in the last trial
+  int          skewed_resets = 0;                          // resets that moved a signal held late
+  int          release_damage = 0;                         // trials with an entry damaged in the reset
+  longint      reg_cycle = 0;
+
+  always @(posedge clk_reg) reg_cycle <= reg_cycle + 1;
+
+  always @(posedge reg_ack) ack_rises++;
+
+  // Values forced onto the design while a reset is emulated as late
+  logic        enable_held;
+  logic        write_held;
+  logic [40:0] command_held;
+
+  // The core's copy of a command is sampled on the falling clk_core edge and dated to the rising one
+  real         core_rise_ns = 0.0;
+  real         command_copied_ns = -1.0;
+  logic [40:0] command_copy = '0;
+  real         steering_write_ns = -1.0;
+
+  always @(posedge clk_core) begin
+    core_rise_ns = $realtime;
+    if (dut.u_solver.u_steering.enable && dut.u_solver.u_steering.write && steering_write_ns < 0.0)
+      steering_write_ns = $realtime;
+  end
+
+  always @(negedge clk_core) begin
+    if ({dut.u_reg_port.access_write, dut.u_reg_port.access_address, dut.u_reg_port.access_write_data} !== command_copy
+        && command_copied_ns < 0.0) command_copied_ns = core_rise_ns;
+    command_copy = {dut.u_reg_port.access_write, dut.u_reg_port.access_address, dut.u_reg_port.access_write_data};
+  end
+
+  // Clock edges
+  function automatic real core_first_edge();
+    return 0.9 + core_period / 2.0;
+  endfunction
+
+  function automatic real next_core_edge(input real now);
+    return core_first_edge() + ($floor((now - core_first_edge()) / core_period) + 1.0) * core_period;
+  endfunction
+
+  function automatic real nearest_core_edge(input real now);
+    return core_first_edge() + $floor((now - core_first_edge()) / core_period + 0.5) * core_period;
+  endfunction
+
+  function automatic real reg_edge_distance(input real now);
+    real phase;
+    phase = (now - REG_FIRST_TOGGLE) - $floor((now - REG_FIRST_TOGGLE) / (REG_PERIOD / 2.0)) * (REG_PERIOD / 2.0);
+    return (phase < REG_PERIOD / 4.0) ? phase : REG_PERIOD / 2.0 - phase;
+  endfunction
+
+  // Steering entries, read from the macro model without an access
+  function automatic logic [31:0] steering_entry(input int entry);
+    logic [63:0] word;
+    word = dut.u_solver.u_steering.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[entry / 2];
+    return (entry % 2 == 1) ? word[63:32] : word[31:0];
+  endfunction
+
+  function automatic void load_steering_model();
+    for (int i = 0; i < 128; i++) steering_model[i] = steering_entry(i);
+  endfunction
+
+  // First entry outside `first` and `second` that differs from the model, or -1
+  function automatic int steering_moved(input int first, input int second);
+    for (int i = 0; i < 128; i++)
+      if (i != first && i != second && steering_entry(i) !== steering_model[i]) return i;
+    return -1;
+  endfunction
+
+  function automatic int release_moved(input int first);
+    for (int i = 0; i < 128; i++)
+      if (i != first && steering_at_release[i] !== steering_model[i]) return i;
+    return -1;
+  endfunction
+
+  function automatic string moved_note(input int moved);
+    string note;
+    note = "";
+    if (moved >= 0) note = $sformatf(", entry 0x%02h moved", moved);
+    return note;
+  endfunction
+
+  // Trial value that no entry holds
+  function automatic logic [31:0] fresh_value(input int trial);
+    logic [31:0] value;
+    value = {8'hA5, 24'(trial * 7 + 1)};
+    for (int i = 0; i < 128; i++) if (steering_model[i] === value) value = ~value;
+    return value;
+  endfunction
+
+  // Resets of the minimum length, run beside the host
+  task automatic core_reset_pulse(input real fall, input bit skewed);
+    logic enable_before;
+    logic write_before;
+    bit enable_moved;
+    bit write_moved;
+    if (fall > $realtime) #(fall - $realtime);
+    enable_before = dut.u_solver.steer_enable;
+    write_before = dut.u_solver.steer_sram_write;
+    rst_core_n = 1'b0;
+    #(SETTLE_NS);
+
+    // A late leaf of the reset tree: the macro's enable and write keep their old value for
+    // SKEW_NS, while its address, data and mask follow the reset at once.
+    enable_moved = skewed && (dut.u_solver.steer_enable !== enable_before);
+    write_moved = skewed && (dut.u_solver.steer_sram_write !== write_before);
+    if (enable_moved || write_moved) begin
+      if (enable_before && write_before) skewed_resets++;
+      enable_held = enable_before;
+      write_held = write_before;
+      if (enable_moved) force dut.u_solver.steer_enable = enable_held;
+      if (write_moved) force dut.u_solver.steer_sram_write = write_held;
+      #(SKEW_NS - SETTLE_NS);
+      enable_held = ~enable_before;
+      write_held = ~write_before;
+      if (enable_moved) begin
+        force dut.u_solver.steer_enable = enable_held;
+        release dut.u_solver.steer_enable;
+      end
+      if (write_moved) begin
+        force dut.u_solver.steer_sram_write = write_held;
+        release dut.u_solver.steer_sram_write;
+      end
+    end
+    #(fall + CORE_RESET_NS - $realtime);
+    rst_core_n = 1'b1;
+    for (int i = 0; i < 128; i++) steering_at_release[i] = steering_entry(i);
+    reset_busy = 1'b0;
+  endtask
+
+  task automatic reg_reset_pulse(input real fall);
+    if (fall > $realtime) #(fall - $realtime);
+    rst_reg_n = 1'b0;
+    #(REG_RESET_NS);
+    rst_reg_n = 1'b1;
+    reset_busy = 1'b0;
+  endtask
+
+  // STEER_DATA access from a clk_reg tick, with reg_req held until reg_ack
+  task automatic held_access(input bit write, input logic [31:0] data, output logic [31:0] read_data,
+                             output bit acked, output real acked_ns);
+    int cycles;
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = REG_STEER_DATA;
+    reg_wdata = data;
+    cycles = 0;
+    while (!reg_ack && cycles <= REG_TIMEOUT) begin
+      tick_reg();
+      cycles++;
+    end
+    acked = reg_ack;
+    acked_ns = $realtime;
+    read_data = reg_rdata;
+    tick_reg();
+    reg_req = 1'b0;
+    cycles = 0;
+    while (reg_ack && cycles <= REG_TIMEOUT) begin
+      tick_reg();
+      cycles++;
+    end
+  endtask
+
+  // Request to acknowledge, and to the macro's write, without a reset
+  task automatic time_access(input int target, input bit write, input logic [31:0] data, output real access_ns,
+                             output real write_ns);
+    logic [31:0] ignored;
+    bit acked;
+    real request_at;
+    real acked_ns;
+    reg_write(REG_STEER_ADDR, 32'(target));
+    tick_reg();
+    request_at = $realtime;
+    steering_write_ns = -1.0;
+    held_access(write, data, ignored, acked, acked_ns);
+    access_ns = acked_ns - request_at;
+    write_ns = steering_write_ns - request_at;
+    if (!acked) fail($sformatf("STEER_DATA access at entry 0x%02h not acknowledged without a reset", target));
+    load_steering_model();
+  endtask
+
+  // One held STEER_DATA access at `target`, with a reset of the core or of the register port
+  // starting `start` ns after reg_req rises. With `edge_index` above 0 the start is taken
+  // `start` ns from that clk_core edge after reg_req instead, and returned from reg_req.
+  task automatic reset_trial(input bit core_domain, input bit skewed, input bit write, input int target,
+                             input logic [31:0] value, input int edge_index, inout real start,
+                             output logic [31:0] read_data, output bit acked);
+    real request_at;
+    real acked_ns;
+    reg_write(REG_STEER_ADDR, 32'(target));
+    tick_reg();
+    request_at = $realtime + REQUEST_LEAD;
+    if (edge_index > 0) start = next_core_edge(request_at) + (edge_index - 1) * core_period + start - request_at;
+    reset_busy = 1'b1;
+    fork
+      if (core_domain) core_reset_pulse(request_at + start, skewed);
+      else reg_reset_pulse(request_at + start);
+    join_none
+    while ($realtime < request_at - 1.0) tick_reg();
+    ack_rises = 0;
+    held_access(write, value, read_data, acked, acked_ns);
+    while (reset_busy) tick_reg();
+    repeat (4) tick_reg();
+    trial_acks = ack_rises;
+  endtask
+
+  task automatic read_entries(input int target, output logic [31:0] entry_zero, output logic [31:0] entry_target,
+                              output logic [31:0] entry_next);
+    reg_write(REG_STEER_ADDR, 32'd0);
+    reg_read(REG_STEER_DATA, entry_zero);
+    reg_write(REG_STEER_ADDR, 32'(target));
+    reg_read(REG_STEER_DATA, entry_target);
+    reg_read(REG_STEER_DATA, entry_next);
+  endtask
+
+  // Failing trials of a sweep, by start
+  int  failed_trials = 0;
+  real failed_first = 0.0;
+  real failed_last = 0.0;
+
+  function automatic void note_failed(input string label, input real start, input string message);
+    if (failed_trials == 0) failed_first = start;
+    failed_last = start;
+    failed_trials++;
+    fail($sformatf("%s, start %0.1f ns: %s", label, start, message));
+  endfunction
+
+  task automatic report_sweep(input string label, input int trials, input string outcomes);
+    $display("%s: %0d trials%s, %0d failed", label, trials, outcomes, failed_trials);
+    if (failed_trials > 0)
+      $display("%s: failing starts from %0.1f to %0.1f ns after reg_req", label, failed_first, failed_last);
+    failed_trials = 0;
+  endtask
+
+  // Held STEER_DATA write across a core reset: once at `target` before the reset, which then
+  // clears STEER_ADDR, or once at entry 0 after it
+  task automatic core_write_trial(input string label, input int target, input int edge_index, input real offset,
+                                  input bit skewed, input int trial, inout int performed_prior, inout int performed_later);
+    logic [31:0] value;
+    logic [31:0] ignored;
+    logic [31:0] address;
+    logic [31:0] entry_zero;
+    logic [31:0] entry_target;
+    logic [31:0] entry_next;
+    bit acked;
+    bit done_before;
+    bit done_after;
+    int moved;
+    real start;
+    value = fresh_value(trial);
+    start = offset;
+    reset_trial(1'b1, skewed, 1'b1, target, value, edge_index, start, ignored, acked);
+    moved = release_moved(target);
+    if (moved >= 0 || (steering_at_release[target] !== steering_model[target] && steering_at_release[target] !== value))
+      release_damage++;
+    reg_read(REG_STEER_ADDR, address);
+    read_entries(target, entry_zero, entry_target, entry_next);
+    done_before = entry_target === value && entry_zero === steering_model[0] && address[6:0] == 7'd0;
+    done_after = entry_zero === value && entry_target === steering_model[target] && address[6:0] == 7'd1;
+    if (moved >= 0)
+      note_failed(label, start, $sformatf("entry 0x%02h reads 0x%08h when the reset ends, was 0x%08h", moved,
+                                          steering_at_release[moved], steering_model[moved]));
+    else if (steering_at_release[target] !== steering_model[target] && steering_at_release[target] !== value)
+      note_failed(label, start, $sformatf("entry 0x%02h reads 0x%08h when the reset ends, neither 0x%08h nor 0x%08h",
+                                          target, steering_at_release[target], steering_model[target], value));
+    else if (!acked || trial_acks != 1)
+      note_failed(label, start, $sformatf("%0d rises of reg_ack, the host saw %0d", trial_acks, acked));
+    else if (!(done_before || done_after) || entry_next !== steering_model[target + 1] || steering_moved(0, target) >= 0)
+      note_failed(label, start, $sformatf("write of 0x%08h at 0x%02h: entry 0x00 0x%08h, entry 0x%02h 0x%08h, entry 0x%02h 0x%08h, STEER_ADDR 0x%02h%s",
+                                          value, target, entry_zero, target, entry_target, target + 1, entry_next,
+                                          address, moved_note(steering_moved(0, target))));
+    if (done_before) performed_prior++;
+    if (done_after) performed_later++;
+    load_steering_model();
+  endtask
+
+  // RUN: CORE RESET ACROSS A STEERING ACCESS
+  // The reset starts from before reg_req rises to after reg_ack, in steps of 1.5 ns
+  task automatic run_steer_core_reset_sweep();
+    int targets [3] = '{'h29, 'h2E, 'h55};
+    real access_ns;
+    real write_ns;
+    real start;
+    real trial_start;
+    int trial;
+    int performed_prior;
+    int performed_later;
+    logic [31:0] address;
+    logic [31:0] read_data;
+    bit acked;
+    bit done_before;
+    bit done_after;
+    int moved;
+
+    watchdog_ns = 3.0e7;
+    load_case("workload");
+    power_up();
+    configure();
+    load_steering_model();
+    time_access(targets[0], 1'b1, fresh_value(0), access_ns, write_ns);
+    $display("steer_core_reset_sweep: a STEER_DATA write takes %0.1f ns from reg_req to reg_ack", access_ns);
+
+    // writes
+    trial = 1;
+    performed_prior = 0;
+    performed_later = 0;
+    foreach (targets[t]) begin
+      for (start = -CORE_RESET_NS - 20.0; start <= access_ns + 2.0 * REG_PERIOD; start += 1.5) begin
+        core_write_trial("steer_core_reset_sweep, write", targets[t], 0, start, 1'b0, trial, performed_prior,
+                         performed_later);
+        trial++;
+      end
+    end
+    report_sweep("steer_core_reset_sweep, writes", trial - 1,
+                 $sformatf(" at entries 0x%02h, 0x%02h and 0x%02h, %0d performed before the reset and %0d after it",
+                           targets[0], targets[1], targets[2], performed_prior, performed_later));
+
+    // reads, with entries 0 and 0x29 told apart
+    reg_write(REG_STEER_ADDR, 32'd0);
+    reg_write(REG_STEER_DATA, 32'h0BAD_0000);
+    reg_write(REG_STEER_ADDR, 32'(targets[0]));
+    reg_write(REG_STEER_DATA, 32'h0600_D029);
+    load_steering_model();
+    performed_prior = 0;
+    performed_later = 0;
+    trial = 0;
+    for (start = -CORE_RESET_NS - 20.0; start <= access_ns + 2.0 * REG_PERIOD; start += 1.5) begin
+      trial_start = start;
+      reset_trial(1'b1, 1'b0, 1'b0, targets[0], '0, 0, trial_start, read_data, acked);
+      reg_read(REG_STEER_ADDR, address);
+      done_before = read_data === steering_model[targets[0]] && address[6:0] == 7'd0;
+      done_after = read_data === steering_model[0] && address[6:0] == 7'd1;
+      moved = steering_moved(-1, -1);
+      if (!acked || trial_acks != 1)
+        note_failed("steer_core_reset_sweep, read", start, $sformatf("%0d rises of reg_ack, the host saw %0d", trial_acks, acked));
+      else if (!(done_before || done_after) || moved >= 0 || release_moved(-1) >= 0)
+        note_failed("steer_core_reset_sweep, read", start,
+                    $sformatf("read at 0x%02h returned 0x%08h (entry 0x00 0x%08h, entry 0x%02h 0x%08h), STEER_ADDR 0x%02h%s",
+                              targets[0], read_data, steering_model[0], targets[0], steering_model[targets[0]], address,
+                              moved_note(moved)));
+      if (done_before) performed_prior++;
+      if (done_after) performed_later++;
+      load_steering_model();
+      trial++;
+    end
+    report_sweep("steer_core_reset_sweep, reads", trial,
+                 $sformatf(" at entry 0x%02h, %0d performed before the reset and %0d after it", targets[0], performed_prior, performed_later));
+  endtask
+
+  // RUN: REGISTER RESET ACROSS A STEERING ACCESS
+  // Register contents are kept, so a held access is performed once at its own entry, whenever
+  // the reset comes.
+  task automatic run_steer_reg_reset_sweep();
+    int targets [2] = '{'h2B, 'h46};
+    real access_ns;
+    real write_ns;
+    real start;
+    real trial_start;
+    real drop_at;
+    real acked_ns;
+    int trial;
+    int count;
+    int first_done;
+    logic [31:0] value;
+    logic [31:0] second_value;
+    logic [31:0] address;
+    logic [31:0] read_data;
+    logic [31:0] entry_zero;
+    logic [31:0] entry_target;
+    logic [31:0] entry_next;
+    bit acked;
+    bit first_acked;
+    int moved;
+    int cycles;
+
+    watchdog_ns = 3.0e7;
+    load_case("workload");
+    power_up();
+    configure();
+    load_steering_model();
+    time_access(targets[0], 1'b1, fresh_value(0), access_ns, write_ns);
+    $display("steer_reg_reset_sweep: a STEER_DATA write takes %0.1f ns from reg_req to reg_ack", access_ns);
+
+    // writes
+    trial = 1;
+    foreach (targets[t]) begin
+      for (start = -REG_RESET_NS - 20.0; start <= access_ns + 2.0 * REG_PERIOD; start += 1.5) begin
+        value = fresh_value(trial);
+        trial_start = start;
+        reset_trial(1'b0, 1'b0, 1'b1, targets[t], value, 0, trial_start, read_data, acked);
+        reg_read(REG_STEER_ADDR, address);
+        read_entries(targets[t], entry_zero, entry_target, entry_next);
+        moved = steering_moved(targets[t], -1);
+        if (!acked || trial_acks != 1)
+          note_failed("steer_reg_reset_sweep, write", start, $sformatf("%0d rises of reg_ack, the host saw %0d", trial_acks, acked));
+        else if (entry_target !== value || entry_next !== steering_model[targets[t] + 1] || entry_zero !== steering_model[0]
+                 || address[6:0] != 7'(targets[t] + 1) || moved >= 0)
+          note_failed("steer_reg_reset_sweep, write", start,
+                      $sformatf("write of 0x%08h at 0x%02h: entry 0x%02h 0x%08h, entry 0x%02h 0x%08h, STEER_ADDR 0x%02h%s",
+                                value, targets[t], targets[t], entry_target, targets[t] + 1, entry_next, address,
+                                moved_note(moved)));
+        load_steering_model();
+        trial++;
+      end
+    end
+    report_sweep("steer_reg_reset_sweep, writes", trial - 1,
+                 $sformatf(" at entries 0x%02h and 0x%02h", targets[0], targets[1]));
+
+    // reads
+    count = 0;
+    for (start = -REG_RESET_NS - 20.0; start <= access_ns + 2.0 * REG_PERIOD; start += 1.5) begin
+      trial_start = start;
+      reset_trial(1'b0, 1'b0, 1'b0, targets[0], '0, 0, trial_start, read_data, acked);
+      reg_read(REG_STEER_ADDR, address);
+      moved = steering_moved(-1, -1);
+      if (!acked || trial_acks != 1)
+        note_failed("steer_reg_reset_sweep, read", start, $sformatf("%0d rises of reg_ack, the host saw %0d", trial_acks, acked));
+      else if (read_data !== steering_model[targets[0]] || address[6:0] != 7'(targets[0] + 1) || moved >= 0)
+        note_failed("steer_reg_reset_sweep, read", start,
+                    $sformatf("read at 0x%02h returned 0x%08h, entry holds 0x%08h, STEER_ADDR 0x%02h", targets[0],
+                              read_data, steering_model[targets[0]], address));
+      count++;
+    end
+    report_sweep("steer_reg_reset_sweep, reads", count, $sformatf(" at entry 0x%02h", targets[0]));
+
+    // The host drops reg_req in the reset and raises a new write in the first clk_reg cycle
+    // after it. The first write is performed at most once and the second exactly once.
+    count = 0;
+    first_done = 0;
+    for (start = -20.0; start <= access_ns + 20.0; start += 3.0) begin
+      value = fresh_value(trial);
+      second_value = ~value;
+      trial++;
+      reg_write(REG_STEER_ADDR, 32'(targets[1]));
+      tick_reg();
+      drop_at = $realtime + REQUEST_LEAD + start + REG_RESET_NS / 2.0;
+      reset_busy = 1'b1;
+      fork
+        reg_reset_pulse($realtime + REQUEST_LEAD + start);
+      join_none
+      repeat (5) tick_reg();
+      ack_rises = 0;
+      reg_req = 1'b1;
+      reg_we = 1'b1;
+      reg_addr = REG_STEER_DATA;
+      reg_wdata = value;
+      while (!reg_ack && $realtime < drop_at) tick_reg();
+      first_acked = reg_ack;
+      if (first_acked) tick_reg();
+      reg_req = 1'b0;
+      cycles = 0;
+      while (reg_ack && cycles <= REG_TIMEOUT) begin
+        tick_reg();
+        cycles++;
+      end
+      while (reset_busy) tick_reg();
+      held_access(1'b1, second_value, read_data, acked, acked_ns);
+      repeat (4) tick_reg();
+      trial_acks = ack_rises;
+
+      reg_read(REG_STEER_ADDR, address);
+      read_entries(targets[1], entry_zero, entry_target, entry_next);
+      moved = steering_moved(targets[1], targets[1] + 1);
+      if (entry_target === value) first_done++;
+      if (!acked || trial_acks != (first_acked ? 2 : 1))
+        note_failed("steer_reg_reset_sweep, new request", start,
+                    $sformatf("%0d rises of reg_ack, the host saw %0d for its first write and %0d for its second", trial_acks,
+                              first_acked, acked));
+      else if (!((entry_target === value && entry_next === second_value && address[6:0] == 7'(targets[1] + 2))
+                 || (!first_acked && entry_target === second_value && entry_next === steering_model[targets[1] + 1]
+                     && address[6:0] == 7'(targets[1] + 1))) || moved >= 0)
+        note_failed("steer_reg_reset_sweep, new request", start,
+                    $sformatf("writes of 0x%08h and 0x%08h from 0x%02h: entry 0x%02h 0x%08h, entry 0x%02h 0x%08h, STEER_ADDR 0x%02h",
+                              value, second_value, targets[1], targets[1], entry_target, targets[1] + 1, entry_next, address));
+      load_steering_model();
+      count++;
+    end
+    $display("steer_reg_reset_sweep, new request: %0d trials, the dropped write performed in %0d, %0d failed", count,
+             first_done, failed_trials);
+    failed_trials = 0;
+  endtask
+
+  // RUN: COMMAND REGISTERS ON A SKEWED REGISTER RESET
+  // rst_reg_n falls near the clk_core edge at which the core copies a STEER_DATA write, and the
+  // host drops reg_req with it. A late set of the command bits that the reset moves keeps its
+  // old value for SKEW_NS: one or two of them, counted from the top of {write, address, data},
+  // or those of whole registers (`group` bit 2 write_seen, bit 1 address_seen, bit 0
+  // write_data_seen).
+  function automatic logic [40:0] late_bits(input logic [40:0] moved, input int first, input int second,
+                                            input int group);
+    logic [40:0] late;
+    int rank;
+    if (group != 0) return moved & {group[2], {8{group[1]}}, {32{group[0]}}};
+    late = '0;
+    rank = 0;
+    for (int b = 40; b >= 0; b--) begin
+      if (!moved[b]) continue;
+      if (rank == first || rank == second) late[b] = 1'b1;
+      rank++;
+    end
+    return late;
+  endfunction
+
+  function automatic string late_name(input int first, input int second, input int group);
+    string name;
+    if (group != 0) begin
+      name = "late";
+      if (group[2]) name = {name, " write_seen"};
+      if (group[1]) name = {name, " address_seen"};
+      if (group[0]) name = {name, " write_data_seen"};
+      return name;
+    end
+    if (first == second) return $sformatf("late moved bit %0d", first);
+    return $sformatf("late moved bits %0d and %0d", first, second);
+  endfunction
+
+  task automatic run_command_reset_skew();
+    localparam int TARGET = 'h2A;
+    localparam logic [31:0] VALUE = 32'h0000_1234;
+    localparam logic [31:0] CONTROL_VALUE = ENABLE | 32'hA;
+    localparam logic [31:0] DELTA_VALUE = 32'h0000_5A5A;
+    real offsets [7] = '{-0.35, -0.25, -0.15, -0.1, -0.05, 0.05, 0.15};
+    int firsts [$];
+    int seconds [$];
+    int groups [$];
+    real copy_delay;
+    real request_at;
+    real predicted;
+    real fall;
+    real acked_ns;
+    logic [40:0] command_before;
+    logic [40:0] command_after;
+    logic [40:0] late;
+    logic [40:0] copied;
+    logic [31:0] fill;
+    logic [31:0] read_data;
+    logic [31:0] control;
+    logic [31:0] delta;
+    logic [31:0] address;
+    bit acked;
+    bit performed;
+    int trials;
+    int performed_count;
+    int inside_window;
+    int moved;
+    bit placed;
+    longint dry_cycle;
+    int copy_moved;
+
+    watchdog_ns = 3.0e7;
+    load_case("workload");
+    power_up();
+    configure();
+    reg_write(REG_CONTROL, CONTROL_VALUE);
+    reg_write(REG_DELTA, DELTA_VALUE);
+    load_steering_model();
+
+    // late sets: each of the first eight moved bits, each pair of them, and each set of registers
+    for (int i = 0; i < 8; i++) begin
+      for (int j = i; j < 8; j++) begin
+        firsts.push_back(i);
+        seconds.push_back(j);
+        groups.push_back(0);
+      end
+    end
+    for (int group = 1; group < 8; group++) begin
+      firsts.push_back(-1);
+      seconds.push_back(-1);
+      groups.push_back(group);
+    end
+
+    trials = 0;
+    performed_count = 0;
+    inside_window = 0;
+    copy_moved = 0;
+    foreach (firsts[p]) begin
+      foreach (offsets[k]) begin
+        // The dry run dates the copy. The trial follows an even number of clk_reg cycles later,
+        // because 40 ns is 5.5 clk_core cycles and an odd number would move the copy by half a
+        // cycle. A dry run whose copy would put the fall near a clk_reg edge is repeated one,
+        // two or three cycles later, so that one of the retries has the other phase.
+        placed = 1'b0;
+        for (int attempt = 0; attempt < 4 && !placed; attempt++) begin
+          fill = fresh_value(trials);
+          repeat (attempt) tick_reg();
+          reg_write(REG_STEER_ADDR, TARGET);
+          tick_reg();
+          request_at = $realtime;
+          dry_cycle = reg_cycle;
+          command_copied_ns = -1.0;
+          held_access(1'b1, fill, read_data, acked, acked_ns);
+          if (command_copied_ns < 0.0) begin
+            fail("command_reset_skew: the core's copy of the command did not change in the dry run");
+            break;
+          end
+          copy_delay = command_copied_ns - request_at;
+          reg_write(REG_STEER_ADDR, TARGET);
+          load_steering_model();
+          tick_reg();
+          if ((reg_cycle - dry_cycle) % 2 != 0) tick_reg();
+          predicted = nearest_core_edge($realtime + copy_delay);
+          fall = predicted + offsets[k];
+          placed = reg_edge_distance(fall) > REG_EDGE_MARGIN;
+        end
+        if (!placed) begin
+          if (command_copied_ns >= 0.0)
+            fail($sformatf("command_reset_skew: no clk_reg phase puts the fall %0.2f ns from the copy", offsets[k]));
+          continue;
+        end
+        command_copied_ns = -1.0;
+        reg_req = 1'b1;
+        reg_we = 1'b1;
+        reg_addr = REG_STEER_DATA;
+        reg_wdata = VALUE;
+        #(fall - $realtime);
+        command_before = {dut.u_reg_port.write_seen, dut.u_reg_port.address_seen, dut.u_reg_port.write_data_seen};
+        rst_reg_n = 1'b0;
+        reg_req = 1'b0;
+        #(SETTLE_NS);
+        command_after = {dut.u_reg_port.write_seen, dut.u_reg_port.address_seen, dut.u_reg_port.write_data_seen};
+        late = late_bits(command_before ^ command_after, firsts[p], seconds[p], groups[p]);
+        if (late != '0) begin
+          skewed_resets++;
+          command_held = (command_after & ~late) | (command_before & late);
+          force dut.u_reg_port.write_seen = command_held[40];
+          force dut.u_reg_port.address_seen = command_held[39:32];
+          force dut.u_reg_port.write_data_seen = command_held[31:0];
+          #(SKEW_NS - SETTLE_NS);
+          command_held = command_after;
+          force dut.u_reg_port.write_seen = command_held[40];
+          force dut.u_reg_port.address_seen = command_held[39:32];
+          force dut.u_reg_port.write_data_seen = command_held[31:0];
+          release dut.u_reg_port.write_seen;
+          release dut.u_reg_port.address_seen;
+          release dut.u_reg_port.write_data_seen;
+        end
+        #(fall + REG_RESET_NS - $realtime);
+        rst_reg_n = 1'b1;
+        repeat (8) tick_reg();
+        copied = command_copy;
+        if (command_copied_ns > fall && command_copied_ns - fall < SKEW_NS) inside_window++;
+        if (command_copied_ns > 0.0 && (command_copied_ns - predicted > 0.01 || predicted - command_copied_ns > 0.01)) copy_moved++;
+
+        // checks
+        reg_read(REG_CONTROL, control);
+        reg_read(REG_DELTA, delta);
+        reg_read(REG_STEER_ADDR, address);
+        moved = steering_moved(TARGET, -1);
+        performed = steering_entry(TARGET) === VALUE;
+        if (performed) performed_count++;
+        if (control !== CONTROL_VALUE || delta !== DELTA_VALUE)
+          fail($sformatf("command_reset_skew, %s, fall %0.2f ns from the copy: CONTROL 0x%08h, DELTA 0x%08h",
+                         late_name(firsts[p], seconds[p], groups[p]), fall - predicted, control, delta));
+        if (moved >= 0 || (steering_entry(TARGET) !== fill && !performed) || address[6:0] != (performed ? 7'(TARGET + 1) : 7'(TARGET)))
+          fail($sformatf("command_reset_skew, %s, fall %0.2f ns from the copy: entry 0x%02h 0x%08h (was 0x%08h), STEER_ADDR 0x%02h%s",
+                         late_name(firsts[p], seconds[p], groups[p]), fall - predicted, TARGET, steering_entry(TARGET), fill, address,
+                         moved_note(moved)));
+        if (control !== CONTROL_VALUE || delta !== DELTA_VALUE || moved >= 0 || address[6:0] != (performed ? 7'(TARGET + 1) : 7'(TARGET)))
+          $display("command_reset_skew: the core copied write %0d, address 0x%02h, data 0x%08h", copied[40],
+                   copied[39:32], copied[31:0]);
+        if (command_copied_ns > 0.0 && command_copied_ns < fall && !performed)
+          fail($sformatf("command_reset_skew, %s: the core copied the command %0.2f ns before the reset, and the write was lost",
+                         late_name(firsts[p], seconds[p], groups[p]), fall - command_copied_ns));
+        if (control !== CONTROL_VALUE) reg_write(REG_CONTROL, CONTROL_VALUE);
+        if (delta !== DELTA_VALUE) reg_write(REG_DELTA, DELTA_VALUE);
+        load_steering_model();
+        trials++;
+      end
+    end
+    $display("command_reset_skew: %0d trials, %0d with a late set held, %0d with the copy inside the late window, %0d with the copy off its predicted edge, write performed in %0d",
+             trials, skewed_resets, inside_window, copy_moved, performed_count);
+  endtask
+
+  // RUN: STEERING MACRO ON A SKEWED CORE RESET
+  // rst_core_n falls 0.3 ns before to 0.1 ns after each clk_core edge of a held STEER_DATA
+  // write, and an enable or write of the macro that the reset moves keeps its old value for
+  // SKEW_NS. No entry but the target may change while the reset is low.
+  task automatic run_steer_macro_reset_skew();
+    int targets [3] = '{'h2C, 'h33, 'h6A};
+    real offsets [10] = '{-0.3, -0.25, -0.2, -0.15, -0.1, -0.05, -0.02, 0.02, 0.05, 0.1};
+    real access_ns;
+    real write_ns;
+    int edges;
+    int trial;
+    int performed_prior;
+    int performed_later;
+
+    watchdog_ns = 3.0e7;
+    load_case("workload");
+    power_up();
+    configure();
+    load_steering_model();
+    time_access(targets[0], 1'b1, fresh_value(0), access_ns, write_ns);
+    edges = int'($ceil(access_ns / core_period)) + 2;
+    $display("steer_macro_reset_skew: a STEER_DATA write takes %0.1f ns from reg_req to reg_ack, the macro takes it %0.1f ns after reg_req, %0d clk_core edges are swept",
+             access_ns, write_ns, edges);
+
+    trial = 1;
+    performed_prior = 0;
+    performed_later = 0;
+    for (int edge_index = 1; edge_index <= edges; edge_index++) begin
+      foreach (offsets[k]) begin
+        core_write_trial("steer_macro_reset_skew", targets[trial % 3], edge_index, offsets[k], 1'b1, trial,
+                         performed_prior, performed_later);
+        trial++;
+      end
+    end
+    report_sweep("steer_macro_reset_skew", trial - 1,
+                 $sformatf(", %0d with the macro's enable and write held late, %0d performed before the reset and %0d after it",
+                           skewed_resets, performed_prior, performed_later));
+    $display("steer_macro_reset_skew: %0d trials changed an entry other than the target while the reset was low", release_damage);
+  endtask
+
   // MAIN
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     $display("run %s", test_name);
+    $display("SOLVER_MACS %0d", dut.SOLVER_MACS);
     case (test_name)
       "record_wait": run_record_wait();
       "bank_phases": run_bank_phases();
@@ -1417,6 +2144,10 @@ module abf_top_directed_tb;
       "norm_pairs": run_norm_pairs();
       "latency": run_latency();
       "steer_reset": run_steer_reset();
+      "steer_core_reset_sweep": run_steer_core_reset_sweep();
+      "steer_reg_reset_sweep": run_steer_reg_reset_sweep();
+      "command_reset_skew": run_command_reset_skew();
+      "steer_macro_reset_skew": run_steer_macro_reset_skew();
       default: fail({"unknown run ", test_name});
     endcase
     $display("%s: %0d records checked at %0.0f ns", test_name, received_count, $realtime);

@@ -300,6 +300,25 @@ module abf_top_infra_tb;
     fabric_running_before = dut.fabric_running;
   end
 
+  // Whether the core had performed the access under test when its reset asserted
+  bit performed = 1'b0;
+  bit performed_before_core_reset = 1'b0;
+
+  always @(posedge reg_req) begin
+    performed = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    if (dut.access_request && dut.access_done) begin
+      performed = 1'b1;
+    end
+  end
+
+  always @(negedge dut.core_rst_n) begin
+    performed_before_core_reset = performed;
+  end
+
+  // An access that the core performed before its reset may be acknowledged during it
   bit reg_ack_before = 1'b0;
   bit core_reset_before = 1'b0;
 
@@ -307,23 +326,11 @@ module abf_top_infra_tb;
     if (reg_ack && !dut.reg_rst_n) begin
       fail("reg_ack high during the register reset");
     end
-    if (reg_ack && !reg_ack_before && core_reset_before) begin
-      fail("reg_ack rose during a core reset");
+    if (reg_ack && !reg_ack_before && core_reset_before && !performed_before_core_reset) begin
+      fail("reg_ack rose during a core reset for an access that the core had not performed");
     end
     reg_ack_before    = reg_ack;
-    core_reset_before = !rst_core_n;
-  end
-
-  // Whether the access under test was acknowledged before a core reset began
-  bit ack_seen = 1'b0;
-  bit ack_before_core_reset = 1'b0;
-
-  always @(posedge reg_ack) begin
-    ack_seen = 1'b1;
-  end
-
-  always @(negedge rst_core_n) begin
-    ack_before_core_reset = ack_seen;
+    core_reset_before = !rst_core_n || !dut.core_rst_n;
   end
 
   // REGISTER ACCESS
@@ -715,12 +722,12 @@ module abf_top_infra_tb;
         fail($sformatf("ID read around a core reset gave 0x%08h", data));
       end
     end
-    // A write that is not yet acknowledged when a core reset starts is done after it
+    // A write that the core has not performed when its reset asserts is done after it, and
+    // one that it has performed is not done again
     for (int offset = 0; offset < 48; offset += 3) begin
       fork
         begin
           @(posedge clk_reg);
-          ack_seen = 1'b0;
           reg_access(1'b1, 8'h02, 32'h2000 + 32'(offset), data);
         end
         begin
@@ -729,13 +736,14 @@ module abf_top_infra_tb;
           core_reset();
         end
       join
-      reg_expect(8'h02, ack_before_core_reset ? 32'h0 : 32'h2000 + 32'(offset),
+      reg_expect(8'h02, performed_before_core_reset ? 32'h0 : 32'h2000 + 32'(offset),
                  $sformatf("DELTA written with a core reset %0d cycles in", offset));
     end
     enable_input();
     reg_write(8'h02, 32'h0000_4321);
 
-    // Register reset during a steering write: the write lands once
+    // Register reset during a steering write that the host drops in the reset: the write
+    // lands once, without an acknowledge
     $display("PHASE register reset");
     reg_write(8'h08, 32'h0000_0040);
     @(posedge clk_reg);
@@ -744,8 +752,13 @@ module abf_top_infra_tb;
     reg_addr  <= 8'h09;
     reg_wdata <= 32'h5555_AAAA;
     repeat (4) @(posedge clk_reg);
-    reg_reset();
-    reg_req <= 1'b0;
+    fork
+      reg_reset();
+      begin
+        repeat (2) @(posedge clk_reg);
+        reg_req <= 1'b0;
+      end
+    join
     // Request in the first cycle after the reset ends
     reg_access(1'b0, 8'h08, '0, data);
     if (data !== 32'h41) begin

@@ -10,7 +10,7 @@ common="$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavio
   $root/rtl/common/abf_link_send.sv $root/rtl/common/abf_link_receive.sv
   $root/rtl/common/abf_sram_256x64.sv"
 
-infra="$root/rtl/top/abf_snap_in.sv $root/rtl/top/abf_async_fifo.sv $root/rtl/top/abf_demux.sv
+infra="$root/rtl/top/abf_core_reset.sv $root/rtl/top/abf_snap_in.sv $root/rtl/top/abf_async_fifo.sv $root/rtl/top/abf_demux.sv
   $root/rtl/top/abf_link_arb.sv $root/rtl/top/abf_link_rx.sv $root/rtl/top/abf_collector.sv
   $root/rtl/top/abf_out_fifo.sv $root/rtl/top/abf_reg_port.sv $root/rtl/top/abf_regs.sv
   $root/tests/unit/abf_top_infra_lane_model.sv $root/tests/unit/abf_top_infra_solver_model.sv $root/tests/unit/abf_top_infra_harness.sv
