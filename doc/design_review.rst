@@ -17,7 +17,9 @@ in place in its bank) was reviewed in the same way, against the budgets, with
 the statement of work, the revision and the solver and arithmetic pages, and
 gave the rows marked R4. The specification as changed for R4 was then given, with the statement
 of work and nothing else, to one more reviewer who had no part in it, and
-gave the rows marked R5.
+gave the rows marked R5. The register port's reset scheme as changed for
+R5-8 was reviewed in the same way, with the statement of work and the
+specification, and gave the rows marked R6.
 
 The covering tests are the bench runs of the verification page (shown as
 ``test=NAME``) and runs of the flow. A status stays pending until the test or
@@ -413,3 +415,73 @@ run has given a result. The results are from the testbench at commit
      - The sentence names the revised units.
      - four-state reset simulation
      - fixed in the specification
+   * - R6-1
+     - With the core and register resets overlapping while the host holds a
+       ``STEER_DATA`` write that the core has already performed, the cleared
+       port takes the held request as a new access and writes entry 0 too.
+     - major
+     - After the clear the port takes a request only once it has seen
+       ``reg_req`` low, so a held request is neither performed nor
+       acknowledged.
+     - ``test=overlap_reset_sweep`` of the directed runs
+     - pending
+   * - R6-2
+     - If each side of the port decides alone whether the two resets
+       overlapped, one side can clear while the other keeps a performed
+       access, and the access is performed again.
+     - major
+     - Only the register side decides, with the core reset seen through its
+       copy in ``clk_reg``. The core side clears when that decision reaches
+       it.
+     - ``test=overlap_reset_sweep`` of the directed runs
+     - pending
+   * - R6-3
+     - A ``STEER_DATA`` write that the core had not performed before a core
+       reset is performed after it at entry 0, because ``STEER_ADDR`` is
+       reset.
+     - minor
+     - None. The interface page gives this outcome, and it writes one entry
+       once.
+     - ``test=steer_core_reset_sweep`` of the directed runs (307 of 762
+       trials)
+     - passes as stated in the interface page
+   * - R6-4
+     - With every reset at its minimum length at power-up, the overlap that
+       clears the port may be too short, and a random power-up state could
+       perform an access before the port is cleared.
+     - major
+     - The overlap is judged with the core reset's copy in ``clk_reg``, which
+       asserts at once and stays low two ``clk_reg`` edges after the pin. The
+       core side waits for the register side, which holds it until the
+       register reset is released and the clear is done.
+     - ``test=power_up_minimum`` of the directed runs
+     - pending
+   * - R6-5
+     - The specification did not say how the register reset reaches the
+       logic that starts an access, and an asynchronous clear there could
+       start an access with a half-loaded command.
+     - major
+     - The register reset clears only ``reg_ack`` at once. The rest of the
+       port's ``clk_reg`` logic sees it as a synchronized level.
+     - ``test=command_reset_skew`` and ``steer_reg_reset_sweep`` of the
+       directed runs
+     - fixed in the specification, passes
+   * - R6-6
+     - A request dropped during a register reset and raised again in the
+       first cycle after it could be acknowledged with the completion of the
+       access before the reset.
+     - major
+     - The port samples ``reg_req`` during its reset as well, and a request
+       that is low at a ``clk_reg`` edge counts as dropped.
+     - ``test=steer_reg_reset_sweep`` of the directed runs (94 trials with a
+       new request)
+     - passes
+   * - R6-7
+     - Since the core reset asserts on the third ``clk_core`` edge,
+       ``mom_tvalid`` stays high for up to three cycles after ``rst_core_n``
+       falls, which a stream receiver held in the same reset does not allow.
+     - minor
+     - ``mom_tvalid`` is gated by a copy of the core reset that asserts at
+       once. A record cut by the reset ends without ``mom_tlast``.
+     - ``test=mom_reset_valid`` of the directed runs
+     - pending

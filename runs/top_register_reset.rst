@@ -1,0 +1,119 @@
+Top: register port and steering memory across resets
+====================================================
+
+Four faults in the top's register port and steering memory port had one
+root: a reset of one domain cleared the record or the command of an access
+while the other domain, or the steering macro that a core reset keeps,
+still used it. We mended the RTL at ``a6d57a2`` and added directed runs
+that fail on the design before it (``1561331``). The top's layout of the
+mended RTL is not yet built, so this record holds simulation results only.
+
+Faults
+------
+
+- A core reset after the core had performed a ``STEER_DATA`` write cleared
+  the port's core side and its acknowledge record while the request was
+  still raised. The core performed the write again after the reset, at
+  entry 0, since the reset had cleared ``STEER_ADDR``.
+- ``rst_reg_n`` returned the port to idle while the core side held the
+  acknowledge of a performed access. The request that the host still held
+  started a second access, one entry further on.
+- ``rst_reg_n`` cleared the frozen command registers asynchronously while
+  the core copied them, so a late reset leaf could turn a ``STEER_DATA``
+  write into a write of zero to ``CONTROL``.
+- The steering macro's pins were combinational from registers that the
+  core reset clears asynchronously. A reset in the macro's sampling window
+  of a write could write a damaged word into another entry.
+
+Fix
+---
+
+- ``abf_core_reset`` samples ``rst_core_n`` as a level, so the core reset
+  asserts on a ``clk_core`` edge (the third after the pin falls) as well as
+  releasing on one (the fourth after it rises). Its run flag is low from
+  the edge before the reset asserts until the reset stages have released.
+- ``abf_reg_port`` keeps its handshake over either reset alone. The command
+  registers load only as an access starts. The register reset reaches the
+  ``clk_reg`` logic as a synchronized level and clears only ``reg_ack`` at
+  once. The core side holds while the core reset runs or the register side
+  is in reset, and keeps a performed access's acknowledge until it has been
+  taken. Both sides are cleared only when both resets are low together,
+  which the register side decides, and after that a request is taken only
+  once ``reg_req`` has been low.
+- ``abf_solver`` holds the steering macro's enable low with the run flag and
+  finishes a steering write on the edge at which the macro takes it.
+- ``abf_top`` gates ``mom_tvalid`` with a copy of the core reset that
+  asserts at once, since the logic behind it now enters reset three edges
+  after the pin.
+
+A review of the changed specification, with the statement of work and the
+specification only, gave the rows R6-1 to R6-7 of the design review. The
+overlap rule, the register side's decision with the core reset's copy in
+``clk_reg``, the core side's wait for the register side and the gating of
+``mom_tvalid`` come from it and are in ``a6d57a2``.
+
+Directed runs
+-------------
+
+``tests/unit/run_top_directed.sh``, at the rated clocks, each reset at its
+minimum length. The old design's runs used an export of ``1561331`` with the
+new testbench; figures are the same at both ``SOLVER_MACS`` values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``1561331``
+     - ``a6d57a2``
+   * - ``steer_core_reset_sweep``
+     - fails: 344 of 762 write trials wrote twice (reset 106.5 to 279.0 ns
+       after ``reg_req``), for example entries 0x00 and 0x29 both 0xa5000311
+       with ``STEER_ADDR`` 0x01
+     - passes: 455 writes performed before the reset and 307 after it, 254
+       reads
+   * - ``steer_reg_reset_sweep``
+     - fails: 240 of 668 writes and 119 of 334 reads stepped ``STEER_ADDR``
+       twice, for example entries 0x2b and 0x2c both written
+     - passes: 668 writes, 334 reads, 94 dropped requests followed by a new
+       one (the dropped write performed in 87)
+   * - ``command_reset_skew``
+     - fails: 18 errors at offsets -0.15 to -0.05 ns from the copy edge, the
+       core copying a write of zero to ``CONTROL``, ``STEER_ADDR`` or
+       ``STEER_DATA``, or a read
+     - passes: 301 trials, no command bit moved by the reset
+   * - ``steer_macro_reset_skew``
+     - fails: 215 errors, 4 trials zeroed entry 0 while the reset was low
+     - passes: 360 trials, no entry but the target changed
+
+The ten earlier directed runs pass on ``a6d57a2``. The skew runs emulate a
+late reset leaf by holding a signal that the reset moved for 0.2 ns. On
+``a6d57a2`` the reset moves none of them, so those runs show only that the
+command registers and the macro's enable no longer change between edges.
+Simulation without delays shows no metastability and no setup or hold
+window.
+
+Benches and sign-off items
+--------------------------
+
+The infrastructure bench and the sign-off bench held the old reset rows: a
+write pending at a core reset always performed after it, no ``reg_ack``
+during a core reset, and a request held over a register reset taken as a
+new one. Their expectations now follow the new rows. The sign-off bench
+keeps a strict reading where the reset comes within one ``clk_reg`` period
+of the request. With the looser reading alone, one new mutant survived (the
+run flag stuck at one in the core side's state machine), and the mutant
+score fell to 83.3% (25 of 30).
+
+At ``a6d57a2``:
+
+- ``signoff run signoff/abf_top.toml --only lock,design,bench,coverage,mutants``:
+  all five pass, mutants 26 of 30 caught (86.7%), survivors 4, 7, 17, 25
+  and 105 (control), as before the change.
+- ``tests/run_bench.sh``: 13 of 13. ``tests/unit/run_abf_top_infra.sh``:
+  8 of 8. ``make four-state``: PASS.
+
+Not run
+-------
+
+The top has not been synthesized, laid out or signed off at ``a6d57a2``.
+Its crossing entries, timing and DRC are unchecked for the new RTL.
