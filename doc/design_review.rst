@@ -420,11 +420,11 @@ run has given a result. The results are from the testbench at commit
        ``STEER_DATA`` write that the core has already performed, the cleared
        port takes the held request as a new access and writes entry 0 too.
      - major
-     - After the clear the port takes a request only once it has seen
-       ``reg_req`` low, so a held request is neither performed nor
-       acknowledged.
-     - ``test=overlap_reset_sweep`` of the directed runs
-     - pending
+     - After the clear the port does not take a request that the host
+       raised before the register reset and still holds, and gives no
+       acknowledge while the clear is being decided.
+     - ``test=overlap_reset_sweep`` of the directed runs (1,200 trials)
+     - passes; 319 trials wrote twice before the fix
    * - R6-2
      - If each side of the port decides alone whether the two resets
        overlapped, one side can clear while the other keeps a performed
@@ -432,9 +432,10 @@ run has given a result. The results are from the testbench at commit
      - major
      - Only the register side decides, with the core reset seen through its
        copy in ``clk_reg``. The core side clears when that decision reaches
-       it.
+       it. The flag that holds the core side stays low until the decision
+       is made.
      - ``test=overlap_reset_sweep`` of the directed runs
-     - pending
+     - passes
    * - R6-3
      - A ``STEER_DATA`` write that the core had not performed before a core
        reset is performed after it at entry 0, because ``STEER_ADDR`` is
@@ -452,10 +453,12 @@ run has given a result. The results are from the testbench at commit
      - major
      - The overlap is judged with the core reset's copy in ``clk_reg``, which
        asserts at once and stays low two ``clk_reg`` edges after the pin. The
-       core side waits for the register side, which holds it until the
-       register reset is released and the clear is done.
-     - ``test=power_up_minimum`` of the directed runs
-     - pending
+       core side waits for the register side, whose flag falls with the
+       register reset pin and rises once the reset is released and the clear
+       is done.
+     - ``test=power_up_minimum`` of the directed runs, also from random flop
+       values, and the four-state reset simulation at minimum lengths
+     - passes; two random seeds wrote a register before the fix
    * - R6-5
      - The specification did not say how the register reset reaches the
        logic that starts an access, and an asynchronous clear there could
@@ -483,5 +486,5 @@ run has given a result. The results are from the testbench at commit
      - minor
      - ``mom_tvalid`` is gated by a copy of the core reset that asserts at
        once. A record cut by the reset ends without ``mom_tlast``.
-     - ``test=mom_reset_valid`` of the directed runs
-     - pending
+     - ``test=mom_reset_valid`` of the directed runs (80 resets)
+     - passes

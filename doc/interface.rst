@@ -473,11 +473,13 @@ it, that is entry 0.
 
 The core and register resets together return the register port to its
 power-up state. They count as together when ``rst_reg_n`` is low at a
-``clk_reg`` edge while ``rst_core_n`` is low or within two ``clk_reg`` edges
-after it rose, and they always do when they overlap for two ``clk_reg``
-cycles. A request that the host holds across both is then neither performed
-nor acknowledged, because it may have been performed before them. The port
-takes the next request once it has seen ``reg_req`` low.
+``clk_reg`` edge and ``rst_core_n`` is low at some time in the two
+``clk_reg`` cycles after that edge. Within one ``clk_reg`` cycle of these
+bounds either outcome can occur, and an overlap of two ``clk_reg`` cycles
+always counts. A request that the host raised before the register reset fell, or
+less than one ``clk_reg`` cycle after, and holds across both is then neither
+performed nor acknowledged until the host drops it, because it may have been
+performed before them. A request raised later is taken.
 
 The core reset empties the input FIFO by resetting both of its pointers and
 both synchronized pointer copies: the read side with the core domain, and the

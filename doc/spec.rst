@@ -733,9 +733,12 @@ The register port keeps its handshake over a reset of either domain alone:
   together at a ``clk_reg`` edge, with the core reset seen through its
   copy in ``clk_reg`` (power-up). The register side decides, and the core
   side clears when that decision reaches it, so the two sides never
-  disagree. After a clear the port takes a request only once it has seen
-  ``reg_req`` low, because a request held over both resets may have been
-  performed already.
+  disagree. After a clear the port does not take a request that the host
+  raised before the register reset and still holds, because it may have
+  been performed already. One raised during or after the reset is taken.
+- The flag that holds the core side falls with the register reset pin, so
+  at power-up the core side waits before a core reset of minimum length has
+  ended, and rises only once the register reset is over and any clear done.
 
 Behind the core synchronizer every unit on ``clk_core`` has a reset stage of
 its own (``abf_reset_stage``), one flop that asserts with its input and

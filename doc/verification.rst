@@ -707,7 +707,10 @@ design file and run from ``tests/unit/run_top_directed.sh``, which builds
 with Verilator on one thread. Every moment record is checked bit for bit
 against the model, and the records come from the cases ``workload``,
 ``fullscale_deltamax``, ``exponents`` and ``norm_pairs`` under fresh gate
-numbers.
+numbers. In every run ``mom_tvalid`` must be low at each ``clk_core`` edge
+while ``rst_core_n`` is low and 1 ps after it falls, ``snap_tready`` must be
+low at each ``clk_fabric`` edge while ``rst_core_n`` is low, and the first
+word on ``mom_`` after a core reset must be word 0 of a record.
 
 The solve itself is not visible at the ports, so we use these rules:
 
@@ -853,6 +856,61 @@ The solve itself is not visible at the ports, so we use these rules:
        target holds its old value or the written one. Afterwards the
        outcomes of ``steer_core_reset_sweep``
      - R5-8
+   * - ``overlap_reset_sweep``
+     - A ``STEER_DATA`` write at entry 0x2D, 0x51 or 0x6B, held until
+       ``reg_ack`` or 40 ``clk_reg`` cycles after the later release, meets
+       both resets in 30 shapes. ``rst_core_n`` is low for 40 ns at 0 to
+       120 ns into a ``rst_reg_n`` low for 160 ns, or low for 100 ns with
+       ``rst_reg_n`` falling 80 ns before it to 120 ns after it rose, or
+       falls 20 ns before to 120 ns after the end of ``rst_reg_n``. The
+       first fall moves from 40.05 ns before ``reg_req`` to 10 ns after an
+       access without a reset is acknowledged, in steps of 7.3 ns, so that
+       no pin changes in the time step of a ``clk_reg`` edge (1,200 trials).
+       Both ``SOLVER_MACS`` values
+     - The write lands at most once, at its own entry or at entry 0, no other
+       entry changes, and ``reg_ack`` rises at most once and only for a
+       performed write. Each trial is judged together or apart by the rule
+       of the interface page, from the pins and the ``clk_reg`` edges, and
+       left unjudged with a pin within 1 ns of an edge. A write held across
+       resets that count as together is neither acknowledged nor written at
+       entry 0, and with the resets apart it is written once and
+       acknowledged. Then a read of ``STEER_ADDR`` (1 after a write at entry
+       0, else 0) and a new write complete within 20 ``clk_reg`` cycles, the
+       write at that entry. The outcomes are counted (``FIGURE overlap_*``)
+     - R6-1, R6-2
+   * - ``power_up_minimum``
+     - All three resets low from time 0 with the clocks running, ``reg_req``
+       low, ``rst_core_n`` and ``rst_fabric_n`` released at 40 ns and
+       ``rst_reg_n`` at 160 ns. A read of ``CONTROL`` starts in the first
+       ``clk_reg`` cycle after the release, the other registers are read,
+       and then the block is configured and one record of each face is sent.
+       Both ``SOLVER_MACS`` values from zero, and
+       ``power_up_minimum/random`` from random flop and memory values (a
+       model built with ``--x-initial unique --x-initial-edge``, run with
+       ``+verilator+rand+reset+2`` at seeds 1 to 8, with the first
+       ``clk_reg`` edge at 0.5 to 39.5 ns, and at seeds 336 and 17611)
+     - ``reg_ack`` low at every ``clk_reg`` edge before the first request.
+       The first access is acknowledged within 20 ``clk_reg`` cycles
+       (``FIGURE power_up_first_access_cycles``). ``ID``, ``CONTROL``,
+       ``DELTA``, ``STATUS``, ``FLAGS``, ``ABORTS``, ``RECORDS`` and
+       ``STEER_ADDR`` read their reset values, and no steering entry in the
+       macro changes from the release to the end of these reads. After
+       configuration every entry holds its written value, the records match,
+       ``RECORDS`` reads 4 and ``ABORTS`` 0
+     - R6-4
+   * - ``mom_reset_valid``
+     - Case ``workload``, four records at a time. ``rst_core_n`` falls while
+       word 0 to 7 of a record is offered on ``mom_``, 0.5 to 7.3 ns after
+       a ``clk_core`` edge, with ``mom_tready`` high or holding the word for
+       three cycles, and stays low for 40 or 93.7 ns (80 resets). The first
+       record after each reset comes out before the next reset. Both
+       ``SOLVER_MACS`` values
+     - The checks of every run on ``mom_tvalid``, ``snap_tready`` and the
+       first word after a reset, whose bits 63:24 must be zero. That record
+       matches bit for bit. Records that had entered the block never come
+       out, and the ones not yet started do. At least 40 resets cut a record
+       after its first word (``FIGURE mom_reset_cut_records``)
+     - R6-7
    * - ``fabric_reset_phase``
      - 57 trials. ``rst_fabric_n`` falls 9 ns before to 9 ns after the
        ``clk_fabric`` edge that takes beat 1, beat 31 or the last beat of a
@@ -1485,6 +1543,10 @@ Other gaps
   ``fabric_reset_phase`` run covers its outcomes in simulation only.
 - The four-state check simulates the design as Yosys elaborates it, not the
   RTL text, because Icarus reads only part of the RTL's SystemVerilog.
+- The four-state check holds the core, fabric and register resets low for
+  290, 316 and 371 ns. ``scripts/four_state_reset.sh --minimum`` holds them
+  for their minimum lengths of 40, 40 and 160 ns and checks from the release
+  of the core and fabric resets. ``make four-state`` runs both.
 - The scan flush shows that every chain shifts, and nothing of capture,
   because functional inputs are tied low in its netlist.
 - The grid current check judges no row into a cell or macro pin. The lane's

@@ -12,6 +12,7 @@ SCAN_WORK := $(CHECKS_WORK)/scan
 # FOUR-STATE RESET
 four-state:
 	scripts/four_state_reset.sh --work $(CHECKS_WORK)/four-state
+	scripts/four_state_reset.sh --minimum --work $(CHECKS_WORK)/four-state-minimum
 
 # The check must name mom_tlast once it is left undriven in a copy of the RTL
 four-state-selftest:

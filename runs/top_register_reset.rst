@@ -92,6 +92,65 @@ command registers and the macro's enable no longer change between edges.
 Simulation without delays shows no metastability and no setup or hold
 window.
 
+Overlapping resets and power-up
+-------------------------------
+
+Three more directed runs, written from the changed interface page, found two
+faults in ``a6d57a2``:
+
+- ``overlap_reset_sweep`` (1,200 trials of a ``STEER_DATA`` write held over
+  both resets in 30 shapes) failed with 319 double writes. The clear zeroed
+  the port's copy of ``reg_req``, so the rule "take a request only once
+  ``reg_req`` has been seen low" was met one cycle later although the host
+  never dropped it, and the held request was performed again at entry 0.
+- ``power_up_minimum/random`` (power-up with every reset at its minimum
+  length, from random flop values) wrote ``DELTA`` or ``CONTROL`` at seeds
+  336 and 17611 (6 of 20,000 seeds at one clock phase). The flag that holds
+  the port's core side fell only three ``clk_reg`` edges into the register
+  reset, after a 40 ns core reset had already ended, so the core side
+  copied a random command. The four-state simulation at minimum lengths
+  showed the same as unknown values.
+
+Fix (``abf_reg_port.sv``, committed after ``aed623d``):
+
+- The copy of ``reg_req`` is no longer cleared. A request that was seen
+  while the port ran and is held over a clear is refused until it drops, and
+  one raised later is taken.
+- ``reg_ack`` does not rise while a clear is being decided. A first try
+  without this acknowledged a held request in the cycle before its clear
+  (102 trials). That try also kept the port from starting an access in
+  that cycle. Its mutant (the term stuck at one) survived the sign-off
+  bench, and the term has no effect at the outputs, because the core side
+  is held until the clear has reached it and the clear then drops the
+  access. The term was therefore left out.
+- The flag that holds the core side is cleared by the register reset at
+  once and rises only after the clear has been decided. A first try that
+  let it rise in the cycle in which the clear was decided let the core side
+  perform a held write before its clear arrived (1 trial).
+
+With the fix, at both ``SOLVER_MACS`` values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``overlap_reset_sweep``
+     - passes: 618 trials together (247 neither performed nor acknowledged,
+       305 performed and not acknowledged, 66 performed once and
+       acknowledged), 562 apart (all performed once and acknowledged), 20
+       with a pin within 1 ns of a ``clk_reg`` edge; none performed twice
+   * - ``power_up_minimum``, also from random values at 10 seeds
+     - passes, first access acknowledged after 6 ``clk_reg`` cycles
+   * - ``mom_reset_valid``
+     - passes: 80 resets, 70 cutting a record, ``mom_tvalid`` never high in
+       a reset
+   * - ``make four-state``
+     - passes with the long resets and at minimum lengths
+
+The directed runs pass 34 of 34, ``tests/run_bench.sh`` 13 of 13 and the
+infrastructure bench 8 of 8.
+
 Benches and sign-off items
 --------------------------
 
@@ -115,5 +174,6 @@ At ``a6d57a2``:
 Not run
 -------
 
-The top has not been synthesized, laid out or signed off at ``a6d57a2``.
-Its crossing entries, timing and DRC are unchecked for the new RTL.
+The top's layout of the RTL with the second fix is not built. The layout of
+``a6d57a2`` was started from an empty build folder in this run; its figures
+follow below once its stages end.

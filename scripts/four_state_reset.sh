@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
-# Usage: scripts/four_state_reset.sh [--rtl DIR] [--work DIR]
+# Usage: scripts/four_state_reset.sh [--rtl DIR] [--work DIR] [--minimum]   (--minimum: every reset at its minimum length)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=$root/rtl
 work=$root/build/own-checks/four-state
+plusargs=()
 while [ $# -gt 0 ]; do
   case $1 in
     --rtl) rtl=$(cd "$2" && pwd); shift 2 ;;
     --work) work=$2; shift 2 ;;
-    *) echo "usage: $0 [--rtl DIR] [--work DIR]" >&2; exit 2 ;;
+    --minimum) plusargs+=(+minimum_resets); shift ;;
+    *) echo "usage: $0 [--rtl DIR] [--work DIR] [--minimum]" >&2; exit 2 ;;
   esac
 done
 mkdir -p "$work"
@@ -65,7 +67,7 @@ if ! iverilog -g2012 -DFUNCTIONAL -s four_state_tb -o "$work/four_state.vvp" "${
 fi
 
 # SIMULATE
-vvp -n "$work/four_state.vvp" > "$work/simulation.log" 2>&1 || true
+vvp -n "$work/four_state.vvp" "${plusargs[@]}" > "$work/simulation.log" 2>&1 || true
 grep "^FOUR-STATE" "$work/simulation.log" || true
 echo "run time $((SECONDS - start)) s"
 if grep -q "^FOUR-STATE FAIL" "$work/simulation.log"; then

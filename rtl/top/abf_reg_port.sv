@@ -43,7 +43,8 @@ module abf_reg_port (
   logic        both_sampled;
   logic        port_clear;
   logic        core_clear;
-  logic        armed;            // reg_req seen low since the last clear
+  logic        before_reset;     // the request that the host holds was seen while the port ran
+  logic        refused;          // that request was held over a clear
   logic        go;
   logic        go_synced;
   logic        core_step;
@@ -78,9 +79,14 @@ module abf_reg_port (
     port_clear   <= both_sampled;
   end
 
-  // The core side waits while this side is in reset or clearing
-  always_ff @(posedge clk_reg) begin
-    go <= reg_live && !port_clear;
+  // The core side waits while this side is in reset or clearing. The flag falls with the reset
+  // pin, so that at power-up the core side waits before a short core reset has ended.
+  always_ff @(posedge clk_reg or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      go <= 1'b0;
+    end else begin
+      go <= reg_live && !both_sampled && !port_clear;
+    end
   end
 
   // REGISTER DOMAIN
@@ -91,22 +97,23 @@ module abf_reg_port (
     .sync_out(ack_synced)
   );
 
-  // A request held over a clear may have been performed already, so it is not taken again
-  assign starting = (link_state == LinkIdle) && reg_live && armed && request_seen && !done && !ack_synced;
+  // A request held from before a register reset over a clear may have been performed already,
+  // so it is not taken again. One raised during or after the reset is taken.
+  always_ff @(posedge clk_reg) begin
+    request_seen <= reg_req;
+    before_reset <= request_seen && (before_reset || reg_live);
+    refused      <= request_seen && (refused || (port_clear && before_reset));
+  end
+
+  assign starting = (link_state == LinkIdle) && reg_live && !refused && request_seen && !done && !ack_synced;
 
   always_ff @(posedge clk_reg) begin
     if (port_clear) begin
-      request_seen <= 1'b0;
-      armed        <= 1'b0;
       link_state   <= LinkIdle;
       core_request <= 1'b0;
       owned        <= 1'b0;
       done         <= 1'b0;
     end else begin
-      request_seen <= reg_req;
-      if (!request_seen) begin
-        armed <= 1'b1;
-      end
       case (link_state)
         LinkIdle: begin
           if (starting) begin
@@ -162,7 +169,8 @@ module abf_reg_port (
     if (!reg_rst_n) begin
       reg_ack <= 1'b0;
     end else begin
-      reg_ack <= done && request_seen && reg_live;
+      // No acknowledge while a clear is being decided, since the clear may refuse the request
+      reg_ack <= done && request_seen && reg_live && !both_sampled && !port_clear;
     end
   end
 

@@ -176,16 +176,27 @@ module four_state_tb;
     scan_en      = 1'b0;
     scan_mode    = 1'b0;
 
-    repeat (4) @(posedge clk_reg);
-    checking = 1'b1;
-    repeat (4) @(posedge clk_reg);
+    if ($test$plusargs("minimum_resets")) begin
+      // four clk_fabric cycles for the core and fabric resets, four clk_reg cycles for the register reset
+      #40;
+      phase = "after the core and fabric resets";
+      rst_core_n = 1'b1;
+      rst_fabric_n = 1'b1;
+      checking = 1'b1;
+      #120;
+      rst_reg_n = 1'b1;
+    end else begin
+      repeat (4) @(posedge clk_reg);
+      checking = 1'b1;
+      repeat (4) @(posedge clk_reg);
 
-    phase = "after reset";
-    rst_core_n = 1'b1;
-    repeat (3) @(posedge clk_fabric);
-    #1 rst_fabric_n = 1'b1;
-    repeat (2) @(posedge clk_reg);
-    #1 rst_reg_n = 1'b1;
+      phase = "after reset";
+      rst_core_n = 1'b1;
+      repeat (3) @(posedge clk_fabric);
+      #1 rst_fabric_n = 1'b1;
+      repeat (2) @(posedge clk_reg);
+      #1 rst_reg_n = 1'b1;
+    end
 
     phase = "idle";
     repeat (400) @(posedge clk_core);

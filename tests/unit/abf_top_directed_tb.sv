@@ -62,9 +62,13 @@ module abf_top_directed_tb;
   localparam real REG_PERIOD = 40.0;
   localparam real FABRIC_RESET_NS = 4.0 * FABRIC_PERIOD;
 
+  localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONTROL = 8'h01;
   localparam logic [7:0] REG_DELTA = 8'h02;
+  localparam logic [7:0] REG_STATUS = 8'h03;
+  localparam logic [7:0] REG_FLAGS = 8'h04;
   localparam logic [7:0] REG_ABORTS = 8'h05;
+  localparam logic [7:0] REG_RECORDS = 8'h06;
   localparam logic [7:0] REG_STEER_ADDR = 8'h08;
   localparam logic [7:0] REG_STEER_DATA = 8'h09;
   localparam logic [31:0] ENABLE = 32'h0000_0100;
@@ -115,9 +119,17 @@ module abf_top_directed_tb;
     forever #(FABRIC_PERIOD / 2.0) clk_fabric = ~clk_fabric;
   end
 
+  real reg_first_rise = 31.7;                              // first rising edge of clk_reg
+
   initial begin
-    #11.7;
-    forever #(REG_PERIOD / 2.0) clk_reg = ~clk_reg;
+    void'($value$plusargs("reg_first_rise_ns=%f", reg_first_rise));
+    #(reg_first_rise);
+    forever begin
+      clk_reg = 1'b1;
+      #(REG_PERIOD / 2.0);
+      clk_reg = 1'b0;
+      #(REG_PERIOD / 2.0);
+    end
   end
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
@@ -302,23 +314,72 @@ module abf_top_directed_tb;
   endfunction
 
   // MOMENT OUTPUT
+  int moment_word = 0;                                     // words of the current record taken so far
+  int moment_cut = 0;                                      // records cut by a core reset
+  bit moment_restart = 1'b0;                               // the next word is the first after a core reset
+  int restart_words = 0;
+
+  // The first word after a core reset must be word 0 of a record that is still to come
+  function automatic void check_restart_word(input logic [63:0] word);
+    int key;
+    moment_restart = 1'b0;
+    restart_words++;
+    key = record_key(int'(word[17:16]), int'(word[15:0]));
+    if (word[63:24] !== 40'd0 || !entry_of_key.exists(key))
+      fail($sformatf("first word on mom_ after a core reset is %016h, not word 0 of a record", word));
+    else if (entry_received[entry_of_key[key]])
+      fail($sformatf("first word on mom_ after a core reset is %016h, a record that already came out", word));
+  endfunction
+
   initial begin : moment_monitor
     logic [63:0] words [8];
-    int count;
-    count = 0;
     forever begin
       tick_core();
       if (mom_tvalid_sampled && mom_tready_sampled) begin
-        words[count] = mom_tdata_sampled;
-        if (mom_tlast_sampled !== (count == 7))
-          fail($sformatf("mom_tlast is %b on word %0d of a record", mom_tlast_sampled, count));
-        count++;
-        if (count == 8 || mom_tlast_sampled) begin
-          if (count == 8) check_record(words);
-          count = 0;
+        if (moment_restart) check_restart_word(mom_tdata_sampled);
+        words[moment_word] = mom_tdata_sampled;
+        if (mom_tlast_sampled !== (moment_word == 7))
+          fail($sformatf("mom_tlast is %b on word %0d of a record", mom_tlast_sampled, moment_word));
+        moment_word++;
+        if (moment_word == 8 || mom_tlast_sampled) begin
+          if (moment_word == 8) check_record(words);
+          moment_word = 0;
         end
       end
+
+      // a core reset cuts the record, which then ends without mom_tlast
+      if (!rst_core_n) begin
+        if (moment_word > 0) moment_cut++;
+        moment_word = 0;
+        moment_restart = 1'b1;
+      end
     end
+  end
+
+  // Stream ports in a core reset
+  int valid_in_reset = 0;
+  int reset_samples = 0;
+
+  function automatic void check_valid_in_reset(input string when);
+    if (rst_core_n) return;
+    reset_samples++;
+    if (mom_tvalid !== 1'b0) begin
+      valid_in_reset++;
+      fail($sformatf("mom_tvalid is %b while rst_core_n is low (%s)", mom_tvalid, when));
+    end
+  endfunction
+
+  // A model started from random values can see clock edges at time 0, so checks begin after it
+  always @(posedge clk_core or negedge clk_core) if ($realtime > 0.0) check_valid_in_reset("clk_core edge");
+
+  always @(negedge rst_core_n) begin
+    #0.001;
+    check_valid_in_reset("1 ps after rst_core_n fell");
+  end
+
+  always @(posedge clk_fabric) begin
+    if ($realtime > 0.0 && !rst_core_n && snap_tready !== 1'b0)
+      fail("snap_tready high at a clk_fabric edge while rst_core_n is low");
   end
 
   // SNAPSHOT INPUT
@@ -1405,7 +1466,6 @@ module abf_top_directed_tb;
   // REGISTER PORT RESETS
   localparam real CORE_RESET_NS = 4.0 * FABRIC_PERIOD;
   localparam real REG_RESET_NS = 4.0 * REG_PERIOD;
-  localparam real REG_FIRST_TOGGLE = 11.7;
   localparam real REQUEST_LEAD = 5.0 * REG_PERIOD;         // a reset may start this long before reg_req
   localparam real SETTLE_NS = 0.001;                       // one time step, for the design to take a reset
   localparam real SKEW_NS = 0.2;                           // late leaf of a reset tree
@@ -1462,7 +1522,7 @@ module abf_top_directed_tb;
 
   function automatic real reg_edge_distance(input real now);
     real phase;
-    phase = (now - REG_FIRST_TOGGLE) - $floor((now - REG_FIRST_TOGGLE) / (REG_PERIOD / 2.0)) * (REG_PERIOD / 2.0);
+    phase = (now - reg_first_rise) - $floor((now - reg_first_rise) / (REG_PERIOD / 2.0)) * (REG_PERIOD / 2.0);
     return (phase < REG_PERIOD / 4.0) ? phase : REG_PERIOD / 2.0 - phase;
   endfunction
 
@@ -2128,6 +2188,533 @@ module abf_top_directed_tb;
     $display("steer_macro_reset_skew: %0d trials changed an entry other than the target while the reset was low", release_damage);
   endtask
 
+  // RUN: OVERLAPPING CORE AND REGISTER RESETS
+  // A held STEER_DATA write meets a core and a register reset placed close together. The
+  // relation of the two resets is judged from the pins and the clk_reg edges, and a trial
+  // with a pin within PIN_MARGIN of an edge is judged neither together nor apart.
+  localparam int TOGETHER = 0;                             // reset relations
+  localparam int APART = 1;
+  localparam int BORDER = 2;
+  localparam real PIN_MARGIN = 1.0;
+  localparam int ACCESS_LIMIT = 20;                        // clk_reg cycles from reg_req to reg_ack
+  localparam real ACK_WAIT_NS = 2.0 * ACCESS_LIMIT * REG_PERIOD;
+
+  localparam int PERFORMED_BEFORE = 0;                     // outcomes
+  localparam int PERFORMED_AFTER = 1;
+  localparam int NOT_PERFORMED = 2;
+  localparam int PERFORMED_UNACKED = 3;
+  localparam int MISPLACED = 4;
+  localparam int ACKED_UNPERFORMED = 5;
+  localparam int OUTCOMES = 6;
+  localparam int FAULTS = 10;
+  localparam string FAULT_MARKS = "WDRUKZPBSN";            // first fault of a trial in the maps
+
+  int pulses_running = 0;
+
+  task automatic reset_window(input bit core_domain, input real fall, input real rise);
+    if (fall > $realtime) #(fall - $realtime);
+    if (core_domain) rst_core_n = 1'b0;
+    else rst_reg_n = 1'b0;
+    #(rise - $realtime);
+    if (core_domain) rst_core_n = 1'b1;
+    else rst_reg_n = 1'b1;
+    pulses_running--;
+  endtask
+
+  function automatic real reg_rise_after(input real now);
+    return reg_first_rise + ($floor((now - reg_first_rise) / REG_PERIOD) + 1.0) * REG_PERIOD;
+  endfunction
+
+  // rst_reg_n low at a clk_reg edge and rst_core_n low at some time in the two cycles after it
+  function automatic bit counts_together(input real core_fall, input real core_rise, input real reg_fall,
+                                         input real reg_rise);
+    for (real edge_time = reg_rise_after(reg_fall); edge_time < reg_rise; edge_time += REG_PERIOD)
+      if (core_rise > edge_time && core_fall < edge_time + 2.0 * REG_PERIOD) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int reset_relation(input real core_fall, input real core_rise, input real reg_fall,
+                                        input real reg_rise);
+    bit together;
+    real shift;
+    together = counts_together(core_fall, core_rise, reg_fall, reg_rise);
+    for (int sign = -1; sign <= 1; sign += 2) begin
+      shift = sign * PIN_MARGIN;
+      if (counts_together(core_fall + shift, core_rise, reg_fall, reg_rise) != together
+          || counts_together(core_fall, core_rise + shift, reg_fall, reg_rise) != together
+          || counts_together(core_fall, core_rise, reg_fall + shift, reg_rise) != together
+          || counts_together(core_fall, core_rise, reg_fall, reg_rise + shift) != together) return BORDER;
+    end
+    return together ? TOGETHER : APART;
+  endfunction
+
+  function automatic string relation_name(input int relation);
+    if (relation == TOGETHER) return "together";
+    if (relation == APART) return "apart";
+    return "on an edge";
+  endfunction
+
+  function automatic string fault_name(input int fault);
+    case (fault)
+      0: return "written twice or at another entry";
+      1: return "another entry damaged";
+      2: return "reg_ack rose more than once";
+      3: return "acknowledged and not performed";
+      4: return "held across both resets together and acknowledged";
+      5: return "held across both resets together and performed at entry 0, after the core reset";
+      6: return "resets apart and not performed once and acknowledged";
+      7: return "acknowledged before the resets and not performed once at its entry";
+      8: return "next read of STEER_ADDR failed";
+      default: return "next STEER_DATA write failed";
+    endcase
+  endfunction
+
+  // Access without a reset, waiting at most ACCESS_LIMIT clk_reg cycles for reg_ack
+  task automatic bounded_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                output logic [31:0] read_data, output bit acked, output int cycles);
+    int wait_cycles;
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    cycles = 0;
+    while (!reg_ack && cycles < ACCESS_LIMIT) begin
+      tick_reg();
+      cycles++;
+    end
+    acked = reg_ack;
+    read_data = reg_rdata;
+    tick_reg();
+    reg_req = 1'b0;
+    wait_cycles = 0;
+    while (reg_ack && wait_cycles <= REG_TIMEOUT) begin
+      tick_reg();
+      wait_cycles++;
+    end
+    if (reg_ack) fail($sformatf("reg_ack stays high after the request to 0x%02h fell", address));
+  endtask
+
+  // Reset shapes, times in ns from the earlier fall
+  real   shape_core_at [$];
+  real   shape_core_length [$];
+  real   shape_reg_at [$];
+  real   shape_reg_length [$];
+  string shape_name [$];
+
+  function automatic void add_shape(input real core_at, input real core_length, input real reg_at, input real reg_length,
+                                    input string name);
+    real first;
+    first = (core_at < reg_at) ? core_at : reg_at;
+    shape_core_at.push_back(core_at - first);
+    shape_core_length.push_back(core_length);
+    shape_reg_at.push_back(reg_at - first);
+    shape_reg_length.push_back(reg_length);
+    shape_name.push_back(name);
+  endfunction
+
+  int outcome_count [3][OUTCOMES];
+  int fault_count [FAULTS];
+  int shape_failed [$];
+  string relation_map [$];
+  string failure_map [$];
+
+  task automatic overlap_trial(input int shape, input real base, input int target, input int trial);
+    logic [31:0] value;
+    logic [31:0] second_value;
+    logic [31:0] address;
+    logic [31:0] ignored;
+    logic [FAULTS-1:0] faults;
+    real request_at;
+    real core_fall;
+    real core_rise;
+    real reg_fall;
+    real reg_rise;
+    real first_fall;
+    real last_rise;
+    real deadline;
+    real acked_ns;
+    real dropped_ns;
+    bit acked;
+    bit address_acked;
+    bit write_acked;
+    bit held;
+    bit done_target;
+    bit done_zero;
+    int copies;
+    int relation;
+    int outcome;
+    int cycles;
+    int first_fault;
+    string timing;
+    string written;
+    string message;
+
+    value = fresh_value(trial);
+    reg_write(REG_STEER_ADDR, 32'(target));
+    load_steering_model();
+    tick_reg();
+    request_at = $realtime + REQUEST_LEAD;
+    core_fall = request_at + base + shape_core_at[shape];
+    core_rise = core_fall + shape_core_length[shape];
+    reg_fall = request_at + base + shape_reg_at[shape];
+    reg_rise = reg_fall + shape_reg_length[shape];
+    first_fall = (core_fall < reg_fall) ? core_fall : reg_fall;
+    last_rise = (core_rise > reg_rise) ? core_rise : reg_rise;
+    relation = reset_relation(core_fall, core_rise, reg_fall, reg_rise);
+    pulses_running = 2;
+    fork
+      reset_window(1'b1, core_fall, core_rise);
+      reset_window(1'b0, reg_fall, reg_rise);
+    join_none
+
+    // held write, dropped after reg_ack or a timeout
+    while ($realtime < request_at - 1.0) tick_reg();
+    ack_rises = 0;
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = REG_STEER_DATA;
+    reg_wdata = value;
+    deadline = ((last_rise > $realtime) ? last_rise : $realtime) + ACK_WAIT_NS;
+    while (!reg_ack && $realtime < deadline) tick_reg();
+    acked = reg_ack;
+    acked_ns = $realtime;
+    tick_reg();
+    reg_req = 1'b0;
+    dropped_ns = $realtime;
+    cycles = 0;
+    while (reg_ack && cycles <= REG_TIMEOUT) begin
+      tick_reg();
+      cycles++;
+    end
+    while (pulses_running > 0) tick_reg();
+    repeat (4) tick_reg();
+    trial_acks = ack_rises;
+    held = request_at < first_fall && dropped_ns > last_rise;
+
+    // outcome, from the macro array
+    faults = '0;
+    copies = 0;
+    written = "";
+    for (int i = 0; i < 128; i++) begin
+      if (steering_entry(i) === value) begin
+        copies++;
+        written = {written, $sformatf(" 0x%02h", i)};
+        if (i != 0 && i != target) faults[0] = 1'b1;
+      end else if (steering_entry(i) !== steering_model[i]) begin
+        faults[1] = 1'b1;
+      end
+    end
+    done_target = steering_entry(target) === value;
+    done_zero = steering_entry(0) === value;
+    if (copies > 1 || faults[0]) outcome = MISPLACED;
+    else if (copies == 0) outcome = acked ? ACKED_UNPERFORMED : NOT_PERFORMED;
+    else if (!acked) outcome = PERFORMED_UNACKED;
+    else outcome = done_zero ? PERFORMED_AFTER : PERFORMED_BEFORE;
+    outcome_count[relation][outcome]++;
+
+    // rules for every trial
+    if (copies > 1) faults[0] = 1'b1;
+    if (trial_acks > 1) faults[2] = 1'b1;
+    if (acked && copies == 0) faults[3] = 1'b1;
+
+    // rules of the reset relation
+    if (relation == TOGETHER && held && trial_acks != 0) faults[4] = 1'b1;
+    if (relation == TOGETHER && held && done_zero) faults[5] = 1'b1;
+    if (relation == APART && (!acked || trial_acks != 1 || copies != 1)) faults[6] = 1'b1;
+    if (acked && acked_ns < first_fall && (!done_target || copies != 1 || trial_acks != 1)) faults[7] = 1'b1;
+
+    // a fresh read of STEER_ADDR and a fresh write
+    load_steering_model();
+    tick_reg();
+    bounded_access(1'b0, REG_STEER_ADDR, '0, address, address_acked, cycles);
+    if (!address_acked || (copies <= 1 && address[6:0] != 7'(done_zero))) faults[8] = 1'b1;
+    second_value = fresh_value(trial + 'h10_0000);
+    tick_reg();
+    bounded_access(1'b1, REG_STEER_DATA, second_value, ignored, write_acked, cycles);
+    if (!write_acked || steering_entry(int'(address[6:0])) !== second_value || steering_moved(int'(address[6:0]), -1) >= 0)
+      faults[9] = 1'b1;
+    load_steering_model();
+
+    // report
+    relation_map[shape] = {relation_map[shape], (relation == TOGETHER) ? "T" : (relation == APART) ? "A" : "e"};
+    if (faults == '0) begin
+      failure_map[shape] = {failure_map[shape], "."};
+      return;
+    end
+    for (int fault = FAULTS - 1; fault >= 0; fault--) if (faults[fault]) first_fault = fault;
+    failure_map[shape] = {failure_map[shape], FAULT_MARKS.substr(first_fault, first_fault)};
+    shape_failed[shape]++;
+    timing = $sformatf("core %0.2f to %0.2f ns, register %0.2f to %0.2f ns after reg_req (clk_reg rises %0.1f ns after reg_req and every 40 ns)",
+                       core_fall - request_at, core_rise - request_at, reg_fall - request_at, reg_rise - request_at,
+                       reg_rise_after(request_at) - request_at);
+    for (int fault = 0; fault < FAULTS; fault++) begin
+      if (!faults[fault]) continue;
+      fault_count[fault]++;
+      error_count++;
+      if (fault_count[fault] > 1) continue;
+      message = $sformatf("overlap_reset_sweep, %s: %s, %s, %s%s, value at entries%s, %0d rises of reg_ack%s, STEER_ADDR 0x%02h after the trial",
+                          shape_name[shape], fault_name(fault), timing, relation_name(relation),
+                          held ? ", held through both" : "", written, trial_acks,
+                          acked ? $sformatf(" (seen %0.1f ns after reg_req)", acked_ns - request_at) : "", address);
+      if (error_count == 1) first_error = message;
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+    end
+  endtask
+
+  task automatic run_overlap_reset_sweep();
+    int targets [3] = '{'h2D, 'h51, 'h6B};
+    real core_inside [5] = '{0.0, 30.0, 60.0, 90.0, 120.0};
+    real register_around [6] = '{-80.0, -20.0, 0.0, 30.0, 60.0, 90.0};
+    real register_gap [11] = '{0.0, 5.0, 10.0, 20.0, 30.0, 40.0, 50.0, 60.0, 80.0, 100.0, 120.0};
+    real core_gap [8] = '{-20.0, 0.0, 10.0, 20.0, 40.0, 60.0, 80.0, 120.0};
+    real access_ns;
+    real write_ns;
+    real base;
+    int trial;
+    int positions;
+    int relation_trials;
+
+    watchdog_ns = 3.0e7;
+    load_case("workload");
+    power_up();
+    configure();
+    load_steering_model();
+    time_access(targets[0], 1'b1, fresh_value(0), access_ns, write_ns);
+    $display("overlap_reset_sweep: a STEER_DATA write takes %0.1f ns from reg_req to reg_ack, the macro takes it %0.1f ns after reg_req",
+             access_ns, write_ns);
+
+    // core reset of 40 ns inside the register reset, core reset of 100 ns with the register
+    // reset before, in or after it, and the register reset first with the core reset at or
+    // after its end
+    foreach (core_inside[i])
+      add_shape(core_inside[i], CORE_RESET_NS, 0.0, REG_RESET_NS, $sformatf("core 40 ns at %0.0f ns into register 160 ns", core_inside[i]));
+    foreach (register_around[i])
+      add_shape(0.0, 100.0, register_around[i], REG_RESET_NS, $sformatf("register 160 ns at %0.0f ns from core 100 ns", register_around[i]));
+    foreach (register_gap[i])
+      add_shape(0.0, 100.0, 100.0 + register_gap[i], REG_RESET_NS,
+                $sformatf("register 160 ns %0.0f ns after core 100 ns rose", register_gap[i]));
+    foreach (core_gap[i])
+      add_shape(REG_RESET_NS + core_gap[i], CORE_RESET_NS, 0.0, REG_RESET_NS,
+                $sformatf("core 40 ns %0.0f ns after register 160 ns rose", core_gap[i]));
+    foreach (shape_name[s]) begin
+      shape_failed.push_back(0);
+      relation_map.push_back("");
+      failure_map.push_back("");
+    end
+    for (int r = 0; r < 3; r++) for (int o = 0; o < OUTCOMES; o++) outcome_count[r][o] = 0;
+    for (int fault = 0; fault < FAULTS; fault++) fault_count[fault] = 0;
+
+    // First fall from 40 ns before reg_req to past reg_ack. The grid is 0.05 ns off the ns, so
+    // that no pin changes in the time step of a clk_reg edge, where the order is the simulator's.
+    trial = 1;
+    foreach (shape_name[s]) begin
+      positions = 0;
+      for (base = -40.05; base <= access_ns + 10.0; base += 7.3) begin
+        overlap_trial(s, base, targets[trial % 3], trial);
+        trial++;
+        positions++;
+      end
+    end
+
+    // One character a position, T together, A apart, e a pin on a clk_reg edge, and a failed
+    // trial marked with the first letter of FAULT_MARKS that applies
+    $display("overlap_reset_sweep: %0d positions a shape, the first fall from -40.05 ns after reg_req in steps of 7.3 ns",
+             positions);
+    foreach (shape_name[s])
+      $display("overlap_reset_sweep: %-48s %s  %s  %0d failed", shape_name[s], relation_map[s], failure_map[s], shape_failed[s]);
+    for (int r = 0; r < 3; r++) begin
+      relation_trials = 0;
+      for (int o = 0; o < OUTCOMES; o++) relation_trials += outcome_count[r][o];
+      $display("overlap_reset_sweep: %0d trials %s: %0d performed at the entry and acknowledged, %0d at entry 0 and acknowledged, %0d neither, %0d performed and not acknowledged, %0d performed twice or at another entry, %0d acknowledged and not performed",
+               relation_trials, relation_name(r), outcome_count[r][PERFORMED_BEFORE], outcome_count[r][PERFORMED_AFTER],
+               outcome_count[r][NOT_PERFORMED], outcome_count[r][PERFORMED_UNACKED], outcome_count[r][MISPLACED],
+               outcome_count[r][ACKED_UNPERFORMED]);
+    end
+    for (int fault = 0; fault < FAULTS; fault++)
+      if (fault_count[fault] > 0)
+        $display("overlap_reset_sweep: %0d trials %s (%s)", fault_count[fault], fault_name(fault),
+                 FAULT_MARKS.substr(fault, fault));
+    $display("FIGURE overlap_trials %0d", trial - 1);
+    for (int o = 0; o < OUTCOMES; o++) begin
+      relation_trials = outcome_count[TOGETHER][o] + outcome_count[APART][o] + outcome_count[BORDER][o];
+      case (o)
+        PERFORMED_BEFORE: $display("FIGURE overlap_performed_before_acked %0d", relation_trials);
+        PERFORMED_AFTER: $display("FIGURE overlap_performed_after_acked %0d", relation_trials);
+        NOT_PERFORMED: $display("FIGURE overlap_not_performed_not_acked %0d", relation_trials);
+        PERFORMED_UNACKED: $display("FIGURE overlap_performed_not_acked %0d", relation_trials);
+        MISPLACED: $display("FIGURE overlap_performed_twice_or_elsewhere %0d", relation_trials);
+        default: $display("FIGURE overlap_acked_not_performed %0d", relation_trials);
+      endcase
+    end
+  endtask
+
+  // RUN: POWER-UP AT THE MINIMUM RESET LENGTHS
+  bit  request_seen_yet = 1'b0;
+  bit  power_up_watch = 1'b0;
+
+  always @(posedge clk_reg or negedge clk_reg) begin
+    if ($realtime > 0.0 && power_up_watch && !request_seen_yet && reg_ack !== 1'b0)
+      fail($sformatf("reg_ack is %b at a clk_reg edge without a request", reg_ack));
+  end
+
+  always @(posedge reg_req) request_seen_yet = 1'b1;
+
+  // The run starts at time 0, so the resets are low from the start with the clocks running
+  task automatic run_power_up_minimum();
+    logic [31:0] steering_at_release [128];
+    logic [31:0] read_data;
+    logic [7:0]  addresses [8] = '{REG_ID, REG_CONTROL, REG_DELTA, REG_STATUS, REG_FLAGS, REG_ABORTS, REG_RECORDS,
+                                   REG_STEER_ADDR};
+    logic [31:0] reset_values [8] = '{32'h0ABF_0100, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0};
+    bit acked;
+    int cycles;
+    int first_cycles;
+    int moved;
+
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    rst_reg_n = 1'b0;
+    power_up_watch = 1'b1;
+    watchdog_ns = 2.0e6;
+    load_case("workload");
+    $display("power_up_minimum: clk_reg first rises at %0.1f ns", reg_first_rise);
+    #0.001;
+    $display("power_up_minimum: start state of the register port link %0d, core %0d, go %b, steering entry 0 0x%08h",
+             dut.u_reg_port.link_state, dut.u_reg_port.core_state, dut.u_reg_port.go, steering_entry(0));
+
+    #(CORE_RESET_NS - $realtime);
+    rst_core_n = 1'b1;
+    rst_fabric_n = 1'b1;
+    #(REG_RESET_NS - $realtime);
+    rst_reg_n = 1'b1;
+    for (int i = 0; i < 128; i++) steering_at_release[i] = steering_entry(i);
+
+    // first access in the first clk_reg cycle after the release
+    tick_reg();
+    moved = -1;
+    for (int i = 0; i < 128 && moved < 0; i++) if (steering_entry(i) !== steering_at_release[i]) moved = i;
+    if (moved >= 0) fail($sformatf("power_up_minimum: steering entry 0x%02h changed before the first access", moved));
+    $display("power_up_minimum: first request at %0.1f ns", $realtime);
+    bounded_access(1'b0, REG_CONTROL, '0, read_data, acked, first_cycles);
+    if (!acked) fail($sformatf("power_up_minimum: the first access was not acknowledged within %0d clk_reg cycles", ACCESS_LIMIT));
+    else if (read_data !== 32'd0) fail($sformatf("power_up_minimum: CONTROL reads 0x%08h", read_data));
+    $display("FIGURE power_up_first_access_cycles %0d", first_cycles);
+
+    // reset values
+    foreach (addresses[i]) begin
+      tick_reg();
+      bounded_access(1'b0, addresses[i], '0, read_data, acked, cycles);
+      if (!acked) fail($sformatf("power_up_minimum: read of 0x%02h not acknowledged", addresses[i]));
+      else if (read_data !== reset_values[i])
+        fail($sformatf("power_up_minimum: register 0x%02h reads 0x%08h, reset value 0x%08h", addresses[i], read_data,
+                       reset_values[i]));
+    end
+    moved = -1;
+    for (int i = 0; i < 128 && moved < 0; i++) if (steering_entry(i) !== steering_at_release[i]) moved = i;
+    if (moved >= 0) fail($sformatf("power_up_minimum: steering entry 0x%02h changed during the register reads", moved));
+
+    // configuration and one record a face
+    configure();
+    moved = -1;
+    for (int i = 0; i < 128 && moved < 0; i++) if (steering_entry(i) !== case_memory[STEERING_BASE + i][31:0]) moved = i;
+    if (moved >= 0) fail($sformatf("power_up_minimum: steering entry 0x%02h does not hold its written value", moved));
+    for (int face = 0; face < 4; face++) void'(enqueue_record(workload_record(face, 0), 0, 0));
+    wait_for_records("power_up_minimum");
+    tick_reg();
+    bounded_access(1'b0, REG_RECORDS, '0, read_data, acked, cycles);
+    if (!acked || read_data !== 32'd4) fail($sformatf("power_up_minimum: RECORDS reads 0x%08h after four records", read_data));
+    tick_reg();
+    bounded_access(1'b0, REG_ABORTS, '0, read_data, acked, cycles);
+    if (!acked || read_data !== 32'd0) fail($sformatf("power_up_minimum: ABORTS reads 0x%08h", read_data));
+  endtask
+
+  // RUN: MOMENT OUTPUT ACROSS A CORE RESET
+  // rst_core_n falls while word 0 to 7 of a record is on mom_, at five points of the clk_core
+  // cycle, with mom_tready high or holding the word. The first record after each reset comes
+  // out whole before the next reset.
+  task automatic run_mom_reset_valid();
+    real offsets [5] = '{0.3, 1.7, 3.4, 5.2, 7.1};         // from the tick that saw the word
+    real lengths [3] = '{CORE_RESET_NS, CORE_RESET_NS, 93.7};
+    real fall;
+    longint start;
+    bit found;
+    int number;
+    int trials;
+    int valid_at_fall;
+    int stalled_at_fall;
+    int cut_before;
+    int cut_in_record;
+    int received_before;
+
+    watchdog_ns = 2.0e7;
+    load_case("workload");
+    power_up();
+    configure();
+    number = 0;
+    trials = 0;
+    valid_at_fall = 0;
+    stalled_at_fall = 0;
+    cut_in_record = 0;
+    for (int stall = 0; stall < 2; stall++) begin
+      for (int word = 0; word < 8; word++) begin
+        foreach (offsets[k]) begin
+          received_before = received_count;
+          for (int face = 0; face < 4; face++) void'(enqueue_record(workload_record(face, number), fresh_offset(), 0));
+          number++;
+
+          // the first record after the last reset whole, then word `word` of a later one
+          start = core_cycle;
+          while (received_count == received_before && core_cycle - start < 40000) tick_core();
+          found = 1'b0;
+          while (!found && core_cycle - start < 40000) begin
+            tick_core();
+            found = mom_tvalid && moment_word == word;
+          end
+          if (!found) begin
+            fail($sformatf("mom_reset_valid: word %0d of a record never came out", word));
+            continue;
+          end
+          if (stall == 1) begin
+            mom_tready = 1'b0;
+            wait_core(3);
+          end
+
+          fall = $realtime + offsets[k];
+          #(fall - $realtime);
+          if (mom_tvalid) valid_at_fall++;
+          if (mom_tvalid && !mom_tready) stalled_at_fall++;
+          cut_before = moment_cut;
+          rst_core_n = 1'b0;
+          #(lengths[trials % 3]);
+          rst_core_n = 1'b1;
+          mom_tready = 1'b1;
+          if (moment_cut > cut_before) cut_in_record++;
+
+          // records in flight are lost, and the ones not yet started must still come out
+          for (int e = 0; e < entry_count; e++)
+            if (!entry_received[e] && entry_accepted[e] > 0 && entry_fate[e] != LOST) set_fate(e, LOST);
+          reg_write(REG_DELTA, {16'd0, case_delta});
+          reg_write(REG_CONTROL, ENABLE);
+          trials++;
+        end
+      end
+    end
+    void'(enqueue_record(workload_record(0, number), fresh_offset(), 0));
+    wait_for_records("mom_reset_valid");
+
+    $display("mom_reset_valid: %0d resets, %0d with mom_tvalid high at the fall (%0d of them held by mom_tready), %0d cut a record after its first word",
+             trials, valid_at_fall, stalled_at_fall, cut_in_record);
+    $display("mom_reset_valid: %0d samples of mom_tvalid in reset, %0d high, %0d first words after a reset checked",
+             reset_samples, valid_in_reset, restart_words);
+    $display("FIGURE mom_reset_cut_records %0d", cut_in_record);
+    $display("FIGURE mom_reset_valid_high %0d", valid_in_reset);
+    if (cut_in_record < 40) fail($sformatf("mom_reset_valid: only %0d resets cut a record after its first word", cut_in_record));
+
+    // every reset, the power-up one too, is followed by a whole record
+    if (restart_words != trials + 1)
+      fail($sformatf("mom_reset_valid: %0d first words after a reset checked, expected %0d", restart_words, trials + 1));
+  endtask
+
   // MAIN
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -2148,6 +2735,9 @@ module abf_top_directed_tb;
       "steer_reg_reset_sweep": run_steer_reg_reset_sweep();
       "command_reset_skew": run_command_reset_skew();
       "steer_macro_reset_skew": run_steer_macro_reset_skew();
+      "overlap_reset_sweep": run_overlap_reset_sweep();
+      "power_up_minimum": run_power_up_minimum();
+      "mom_reset_valid": run_mom_reset_valid();
       default: fail({"unknown run ", test_name});
     endcase
     $display("%s: %0d records checked at %0.0f ns", test_name, received_count, $realtime);
