@@ -111,7 +111,7 @@ faults in ``a6d57a2``:
   copied a random command. The four-state simulation at minimum lengths
   showed the same as unknown values.
 
-Fix (``abf_reg_port.sv``, committed after ``aed623d``):
+Fix (``abf_reg_port.sv``, ``ef6ba8d``):
 
 - The copy of ``reg_req`` is no longer cleared. A request that was seen
   while the port ran and is held over a clear is refused until it drops, and

@@ -15,7 +15,7 @@ output and the register port.
 **Not signed off as a block.** The RTL of the top changed in two steps:
 at `a6d57a2` the register port and the steering memory keep an access whole
 over a reset of either domain and the core reset asserts on a `clk_core`
-edge, and in the commit after `aed623d` the port also holds overlapping
+edge, and at `ef6ba8d` the port also holds overlapping
 resets and power-up at minimum reset lengths (`runs/top_register_reset.rst`).
 The top's layout of the current RTL is not built. The layout, timing and
 sign-off figures of the top below are those of the RTL before both steps
@@ -59,7 +59,7 @@ then the own checks and both sign-off runs. No release is made.
 
 **RTL freeze** is declared again at `758aea8`. The changes since the
 freeze at `ce0acea` each have a reason from a report: the register port and
-reset mend (`a6d57a2`, from accesses performed twice over a reset), six declarations moved
+reset mend (`a6d57a2` and `ef6ba8d`, from accesses performed twice over a reset), six declarations moved
 ahead of their use for the four-state check (`6e9040b`), the solver's
 structurally long paths cut (`49add0e`, from the top's placement), and the
 arithmetic units and the engine reduced in area (`53e12b6`, `758aea8`, from
@@ -73,9 +73,9 @@ was widened (`54cee2c`).
 |---|---|---|---|
 | throughput | at most 1,024 core cycles a gate and face | 912; schedule model 994 worst case | sign-off bench, `758aea8` and whole top sign-off, `30a7014`; `model/abf_schedule.py` |
 | solve latency | at most 512 cycles from the last covariance entry to the last weight, without contention | 510 at the lane ports | `tests/unit/run_top_directed.sh`, `df84107` |
-| testbench | every run passes | top 17 of 17, lane 15 of 15; `tests/run_bench.sh` 13 of 13; directed runs 34 of 34; arithmetic units 3 of 3 | top: `signoff --only lock,design,bench,coverage,mutants`, `a6d57a2`; lane sign-off, `758aea8`; `tests/run_bench.sh` and `tests/unit/run_top_directed.sh`, `a6d57a2`; `make arith-units` |
-| coverage | 90% of lines and branches | top 99.75%, 99.32%; lane 99.47%, 99.40% | top, `a6d57a2`; lane, `3b39c0b` and `da5a59b` |
-| mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95%; lane 86.7% and 95% | top, `a6d57a2`; lane, `758aea8` |
+| testbench | every run passes | top 17 of 17, lane 15 of 15; `tests/run_bench.sh` 13 of 13; directed runs 34 of 34; arithmetic units 3 of 3 | top: `signoff --only lock,design,bench,coverage,mutants`, `ef6ba8d`; lane sign-off, `758aea8`; `tests/run_bench.sh` and `tests/unit/run_top_directed.sh`, `ef6ba8d`; `make arith-units` |
+| coverage | 90% of lines and branches | top 99.75%, 99.32%; lane 99.47%, 99.40% | top, `ef6ba8d`; lane, `3b39c0b` and `da5a59b` |
+| mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95%; lane 86.7% and 95% | top, `ef6ba8d`; lane, `758aea8` |
 | core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | setup +0.123 ns, hold +0.017 ns, both modes | lane sign-off, recorded, `3b39c0b` |
 | core clock, top | as above, placed within 5% (-0.36 ns) | final database: setup -0.526 ns (52 endpoints), shift setup and recovery +0.366 ns, hold +0.070 ns slow and +0.057 ns fast; after the tree -0.198 ns; without aging -0.056 ns | whole sign-off, `da5a59b`; `make end-of-life-top`, `da5a59b` |
 | size, top | 38,000 cells, sign-off bar 57,000 | 83,291 synthesized, 76,996 without buffers and ties | `signoff --only size`, `6b91de5` (RTL of `758aea8`) |
