@@ -73,3 +73,10 @@ abf_top,top_size_chains,30a7014 (whole run),signoff,-0.737,-28.62,0.067,,0,20190
 abf_top,top_skew_electrical,f73f1b0 (whole run stopped after 21 checks),signoff,-0.537,-7.74,,,,
 abf_top,top_skew_electrical,5100729 (whole run; drc deck ended by memory limit),signoff,-0.523,-7.70,0.057,,,2027270
 abf_top,top_electrical_split,da5a59b (whole run),signoff,-0.526,-7.51,0.057,,0,2028370
+abf_lane,top_register_reset,a6d57a2 (clean build),signoff,0.123,0,0.017,,0,5.8971e5
+abf_top,top_register_reset,a6d57a2,place,-0.171,-1.3,,,,
+abf_top,top_register_reset,a6d57a2,cts,-0.346,-5.6,0.050,,,
+abf_top,top_register_reset,a6d57a2,grt,,,,0 gcells,,
+abf_top,top_register_reset,a6d57a2,route (after repair),-1.515,-31.9,0.050,,0,
+abf_top,top_register_reset,ef6ba8d,place,-0.226,-1.2,,,,
+abf_top,top_register_reset,ef6ba8d,cts,-0.543,-6.1,0.050,,,

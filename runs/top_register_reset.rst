@@ -171,9 +171,43 @@ At ``a6d57a2``:
 - ``tests/run_bench.sh``: 13 of 13. ``tests/unit/run_abf_top_infra.sh``:
   8 of 8. ``make four-state``: PASS.
 
-Not run
+Layouts
 -------
 
-The top's layout of the RTL with the second fix is not built. The layout of
-``a6d57a2`` was started from an empty build folder in this run; its figures
-follow below once its stages end.
+The lane was built again from an empty build folder (``make lane-views``, 70
+minutes), and its whole sign-off run at ``a6d57a2`` gave
+``SIGNOFF PASS abf_lane: 30 passed`` with setup +0.123 ns and hold
++0.017 ns, as at ``3b39c0b``.
+
+The top was built from an empty build folder by ``make top-final`` at
+``a6d57a2``, and at ``ef6ba8d`` in a build folder of its own against the same
+lane views. The stages print their own timing (slow, func; placement and
+tree on estimated wires, the later stages on the flow's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``a6d57a2``
+     - ``ef6ba8d``
+   * - placement, after repair
+     - -0.171 ns, 12 endpoints
+     - -0.226 ns, 11 endpoints
+   * - tree, after repair
+     - -0.346 ns, TNS -5.6 ns, hold +0.050 ns
+     - -0.543 ns, TNS -6.1 ns, hold +0.050 ns
+   * - global routing
+     - no overflow (Metal2 65% used)
+     - running at the end of this record
+   * - detailed routing and its repair
+     - 0 violations; -1.515 ns, TNS -31.9 ns, 154 endpoints
+     -
+   * - sizing stage
+     - -1.610 ns, 316 endpoints on its own extraction
+     -
+
+The worst paths of both builds end in an engine's MAC accumulator
+(``acc_re``), where the build of ``da5a59b`` ended at an engine's
+``read_select`` fanout. Of the register port and its reset blocks, the
+repair logs name only hold and slew repairs (``u_regs/records``,
+``u_reg_port/access_write_data``).
