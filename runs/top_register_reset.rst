@@ -198,12 +198,16 @@ tree on estimated wires, the later stages on the flow's extraction):
      - -0.543 ns, TNS -6.1 ns, hold +0.050 ns
    * - global routing
      - no overflow (Metal2 65% used)
-     - running at the end of this record
+     - no overflow; the build was then stopped to leave the cores to the
+       build of ``a6d57a2`` and its sign-off
    * - detailed routing and its repair
      - 0 violations; -1.515 ns, TNS -31.9 ns, 154 endpoints
      -
    * - sizing stage
      - -1.610 ns, 316 endpoints on its own extraction
+     -
+   * - final, ``signoff run --only`` (below)
+     - setup -1.102 ns, 143 endpoints
      -
 
 The worst paths of both builds end in an engine's MAC accumulator
@@ -211,3 +215,34 @@ The worst paths of both builds end in an engine's MAC accumulator
 ``read_select`` fanout. Of the register port and its reset blocks, the
 repair logs name only hold and slew repairs (``u_regs/records``,
 ``u_reg_port/access_write_data``).
+
+Sign-off items on the layout of ``a6d57a2``
+-------------------------------------------
+
+A whole sign-off run takes longer than was left, so ``signoff run
+--only`` ran on the final database of ``a6d57a2``, from a checkout of
+``aed623d`` whose RTL is that of the layout. These are items of sign-off,
+not a sign-off verdict (``runs/abf_top_reset_signoff.txt``):
+
+- pass: placement, structure, antenna, crossings (13 of 13, with the new
+  entries), grid, parasitics, corners, power, macros, exceptions,
+  constrained, sdc, routing;
+- open: setup at slow in func, -1.102 ns, 143 of 32,774 endpoints, 40.07 ns
+  in all (da5a59b's database: -0.526 ns, 52 endpoints);
+- fail: electrical, 13 slew pins over 0.8 ns at slow in both modes, worst
+  1.154 ns at an engine's ``finish_re[29]`` scan input and 1.13 ns in lane
+  link 3's receiver (da5a59b: none);
+- fail: clocks, 7 of 15,373 clock pins over 150 ps at typical, worst
+  295.7 ps at lane link 1's receiver ``write_index[0]`` (da5a59b: 139.1 ps).
+
+The worst path (``runs/abf_top_reset_paths.txt``) runs from an engine's
+``finish_right[0]`` through the rounding logic and the bank's write
+multiplexer to the bank SRAM's ``A_DIN[48]``, as the bank misses did before.
+On it the hold stage placed a ``sg13g2_dlygate4sd3_1`` of 0.69 ns
+(``u_solver/hold57943``) for the SRAM's hold at the fast corner. The slew
+and clock pins and the delay cell are not diagnosed further in this run.
+
+The layout was built once from an empty folder, so it starts where the
+flow's stages lead from this netlist. The database of ``da5a59b`` came from
+the build of ``faef500`` restarted stage by stage, and was not rebuilt here.
+DRC and LVS (``--only drc,lvs``) had not ended when this record was written.

@@ -20,7 +20,12 @@ resets and power-up at minimum reset lengths (`runs/top_register_reset.rst`).
 The top's layout of the current RTL is not built. The layout, timing and
 sign-off figures of the top below are those of the RTL before both steps
 (`da5a59b`); its function figures (testbench, coverage, mutants) are of the
-current RTL.
+current RTL. A layout of `a6d57a2`, built once from an empty build folder
+by `make top-final` (picture in `runs/abf_top_reset_layout.png`), was timed
+by sign-off's items but not signed off whole: setup -1.102 ns at 143
+endpoints, 13 slew pins and 7 clock pins over their limits, with placement,
+routing, antenna, crossings, power and the grid passing
+(`runs/top_register_reset.rst`).
 
 The lane `abf_lane` is signed off: its whole
 sign-off run gives SIGNOFF PASS (recorded at `3b39c0b`, setup +0.123 ns,
@@ -110,6 +115,11 @@ floorplan checks) run, each with a failing self-test. `make views` builds
 the hand-off views.
 
 Open, each with its figure in `signoff/pending`:
+- The top's layout of the current RTL. The one built from an empty folder
+  at `a6d57a2` misses setup by 1.102 ns and has 13 slew pins and 7 clock
+  pins over their limits (`abf_top:slack`, `abf_top:electrical`,
+  `abf_top:clocks`), where the restarted database of `da5a59b` met the
+  electrical and clock limits.
 - The top's size: 76,996 cells against the bar of 57,000, after three
   measured attempts. The two engine bodies hold about 42,300 cells with 8,320
   flops, against an inventory of about 8,400 cells each.
