@@ -81,4 +81,4 @@ abf_top,top_register_reset,a6d57a2,route (after repair),-1.515,-31.9,0.050,,0,
 abf_top,top_register_reset,ef6ba8d,place,-0.226,-1.2,,,,
 abf_top,top_register_reset,ef6ba8d,cts,-0.543,-6.1,0.050,,,
 abf_top,top_register_reset,ef6ba8d,grt,,,,0 gcells,,
-abf_top,top_register_reset,a6d57a2 (signoff --only),signoff,-1.102,-40.07,,,,
+abf_top,top_register_reset,a6d57a2 (signoff --only),signoff,-1.102,-40.07,0.040,,,2052000

@@ -224,9 +224,11 @@ A whole sign-off run takes longer than was left, so ``signoff run
 ``aed623d`` whose RTL is that of the layout. These are items of sign-off,
 not a sign-off verdict (``runs/abf_top_reset_signoff.txt``):
 
+- verdict of these items: ``SIGNOFF FAIL abf_top (not signed off): 14
+  passed; failed: clocks, electrical; open: slack``;
 - pass: placement, structure, antenna, crossings (13 of 13, with the new
-  entries), grid, parasitics, corners, power, macros, exceptions,
-  constrained, sdc, routing;
+  entries), grid, parasitics, corners, power (170.3 mW), IR, macros,
+  exceptions, constrained, sdc, routing, and hold (+0.040 ns);
 - open: setup at slow in func, -1.102 ns, 143 of 32,774 endpoints, 40.07 ns
   in all (da5a59b's database: -0.526 ns, 52 endpoints);
 - fail: electrical, 13 slew pins over 0.8 ns at slow in both modes, worst
