@@ -247,4 +247,5 @@ and clock pins and the delay cell are not diagnosed further in this run.
 The layout was built once from an empty folder, so it starts where the
 flow's stages lead from this netlist. The database of ``da5a59b`` came from
 the build of ``faef500`` restarted stage by stage, and was not rebuilt here.
-DRC and LVS (``--only drc,lvs``) had not ended when this record was written.
+``signoff run --only drc,lvs -j 4`` on the same database: LVS passes 12 of
+12 (2,032 s). DRC had not ended when this record was written.
