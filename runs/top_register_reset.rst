@@ -248,4 +248,7 @@ The layout was built once from an empty folder, so it starts where the
 flow's stages lead from this netlist. The database of ``da5a59b`` came from
 the build of ``faef500`` restarted stage by stage, and was not rebuilt here.
 ``signoff run --only drc,lvs -j 4`` on the same database: LVS passes 12 of
-12 (2,032 s). DRC had not ended when this record was written.
+12 (2,032 s) and DRC 3 of 3 (3,633 s).
+
+Of sign-off's items, only those of function and logic that need a whole run
+(gatesim, size, equiv, rtl) were not run on this layout.

@@ -24,7 +24,7 @@ current RTL. A layout of `a6d57a2`, built once from an empty build folder
 by `make top-final` (picture in `runs/abf_top_reset_layout.png`), was timed
 by sign-off's items but not signed off whole: setup -1.102 ns at 143
 endpoints, 13 slew pins and 7 clock pins over their limits, with placement,
-routing, antenna, crossings, power, IR, the grid and LVS passing
+routing, antenna, crossings, power, IR, the grid, DRC and LVS passing
 (`runs/top_register_reset.rst`).
 
 The lane `abf_lane` is signed off: its whole
