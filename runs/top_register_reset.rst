@@ -250,5 +250,6 @@ the build of ``faef500`` restarted stage by stage, and was not rebuilt here.
 ``signoff run --only drc,lvs -j 4`` on the same database: LVS passes 12 of
 12 (2,032 s) and DRC 3 of 3 (3,633 s).
 
-Of sign-off's items, only those of function and logic that need a whole run
-(gatesim, size, equiv, rtl) were not run on this layout.
+Not run on this layout: gatesim, size, equiv, rtl, and the project items
+(frozen, rebuilt, levels, goals, faults, record). Lock, design, bench,
+coverage and mutants ran on the RTL, as above.
