@@ -1,78 +1,161 @@
-# CLOCK ECO: changes to the built clock tree at the output FIFO and the east
-# link receiver, sourced by size.tcl before it legalizes and routes again.
-# Sign-off on the final top of faef500 read two clock misses there, both
-# under clkbuf_5_31_0_clk_core_regs, whose two branch buffers the builder
-# placed 725 to 1,030 um west of their loads at the east edge:
-# - clkbuf_6_62__f_clk_core_regs (x = 2094 um; its loads lie between
-#   x = 2819 and 3034 um) and clkbuf_6_63__f_clk_core_regs (x = 1984 um,
-#   loads between 2907 and 3019 um) drive long output wires, and the slew at
-#   their register pins reaches 272.6 ps at typical against 150 ps
-#   (u_out_fifo/record_pulse and link receiver registers). Upsizing the
-#   first to sg13g2_buf_16 on the extracted wires gave 232 ps, so each
-#   buffer moves to its loads instead, with the builder's dummy load and any
-#   antenna diode on its output, and the long wire moves to its input,
-#   where the limit is 0.4 ns. A first run moved the buffer alone, and its
-#   output wire still ran back to the dummy load (clkload34): the port skew
-#   fell only from 0.615 to 0.519 ns.
-# - u_out_fifo/mom_tvalid is clocked through one more buffer
-#   (clkbuf_leaf_193) and arrives 0.615 ns after the mean of the 79 port
-#   registers at slow, against 0.5 ns. It is tapped from the branch net
-#   itself, as record_pulse is, which leaves out the leaf buffer's delay.
+# CLOCK ECO: changes to the built clock tree where the builder left a
+# buffer far from the cells that it drives, sourced by size.tcl before it
+# legalizes and routes again.
+#
+# The builder places some branch buffers of clk_core's register tree inside
+# the spine, up to 1,100 um from their loads in the lanes' channels, and
+# hangs some registers on those branch nets beside the leaf buffers. Their
+# long output wires give slow edges at the register clock pins, where the
+# limit is 150 ps at typical:
+# - at faef500, clkbuf_6_62__f_clk_core_regs and clkbuf_6_63__f_clk_core_regs,
+#   725 to 1,030 um west of their loads at the east edge, gave 272.6 ps at
+#   u_out_fifo/record_pulse and link receiver registers. Upsizing the first
+#   to sg13g2_buf_16 on the extracted wires gave 232 ps. Moving each buffer
+#   to its loads, with the builder's dummy load and any antenna diode on its
+#   output, met the limit (139.1 ps on the final top of da5a59b);
+# - on the layout of a6d57a2, whose tree named other buffers, the named moves
+#   missed four such branches (clknet_6_56, 6_58 and 6_59 of
+#   clk_core_regs, up to 1,271 um from driver to load) and one branch with
+#   a far group of loads beside near ones (clknet_6_31, 900 to 1,003 um).
+#   Sign-off read 7 register clock pins over, at up to 295.7 ps.
+# So the rule now reads the tree itself. For each clock net driven by one of
+# the builder's buffers (clkbuf_*), the loads further than CLOCK_FAR from
+# the driver are taken, leaving out dummy loads and antenna diodes. Where
+# they include a register's clock pin, the pin that the limit judges, and
+# lie within a box of half-perimeter CLOCK_GROUP:
+# - and they are all of its loads, the buffer moves to the centre of their
+#   box, and its dummy loads and diodes with it, so that the long wire moves
+#   to its input, where the limit is 0.4 ns;
+# - otherwise a new buffer at the centre of their box drives them
+#   (clock_split), and the near loads stay on the old net.
+# Each change delays or advances a few registers by some tens of
+# picoseconds; the hold stage runs after this one.
+#
+# u_out_fifo/mom_tvalid is clocked from the branch net above its leaf
+# buffer, as record_pulse is: at faef500 it was clocked through one more
+# buffer (clkbuf_leaf_193) and arrived 0.615 ns after the mean of the 79
+# port registers at slow, against 0.5 ns.
 set block [ord::get_db_block]
+source $::env(TOP_HOOKS)/legalize.tcl
+set ::clock_far 300.0
+set ::clock_group 400.0
+set ::clock_split_cell sg13g2_buf_8
 
-proc ::clock_eco_inst {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} { error "clock eco: no cell $name" }
-  return $inst
+proc ::clock_eco_follower {inst} {
+  set name [$inst getName]
+  return [expr {[string match clkload* $name] || [string match ANTENNA* $name]
+                || [string match *antenna* [[$inst getMaster] getName]]}]
 }
 
-# Moves a buffer to the centre of the box of the cells that its output
-# drives, and the dummy loads and antenna diodes on that output with it; the
-# legalizer then finds each a site.
-proc ::clock_eco_move_to_loads {name} {
-  set inst [::clock_eco_inst $name]
-  set net [[$inst findITerm X] getNet]
+proc ::clock_eco_center {terms} {
   set xs {}
   set ys {}
-  set followers {}
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} continue
-    set load [$term getInst]
-    if {[string match clkload* [$load getName]] || [string match ANTENNA* [$load getName]]} {
-      lappend followers $load
-      continue
-    }
-    lassign [$load getLocation] x y
+  foreach term $terms {
+    lassign [[$term getInst] getLocation] x y
     lappend xs $x
     lappend ys $y
   }
-  if {[llength $xs] == 0} { error "clock eco: $name drives no load" }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
-  set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
-  set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
-  puts "clock eco: $name moves from [$inst getLocation] to $x $y ([llength $xs] loads, [llength $followers] dummy loads and diodes with it)"
+  return [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] \
+               [expr {([lindex $ys 0] + [lindex $ys end]) / 2}] \
+               [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+}
+
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set moves {}
+set splits {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  set driver {}
+  set loads {}
+  set followers {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    } elseif {[::clock_eco_follower [$term getInst]]} {
+      lappend followers [$term getInst]
+    } else {
+      lappend loads $term
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} continue
+  set inst [$driver getInst]
+  if {![string match clkbuf_* [$inst getName]]} continue
+  lassign [$inst getLocation] dx dy
+  set far {}
+  foreach term $loads {
+    lassign [[$term getInst] getLocation] x y
+    if {(abs($x - $dx) + abs($y - $dy)) / $unit > $::clock_far} { lappend far $term }
+  }
+  set registers 0
+  foreach term $far {
+    if {[regexp {^sg13g2_s?df} [[[$term getInst] getMaster] getName]]} { incr registers }
+  }
+  if {$registers == 0} continue
+  lassign [::clock_eco_center $far] x y span
+  if {$span / $unit > $::clock_group} {
+    puts "clock eco: keeps [$inst getName]: [llength $far] far loads over [format %.0f [expr {$span / $unit}]] um"
+    continue
+  }
+  lassign [::placeable_point $block [expr {$x / $unit}] [expr {$y / $unit}] \
+    [expr {$dx / $unit}] [expr {$dy / $unit}]] x y
+  set x [expr {round($x * $unit)}]
+  set y [expr {round($y * $unit)}]
+  if {[llength $far] == [llength $loads]} {
+    lappend moves $inst $x $y $followers [llength $loads]
+  } else {
+    lappend splits $net $far $x $y
+  }
+}
+
+foreach {inst x y followers count} $moves {
+  puts "clock eco: [$inst getName] moves from [$inst getLocation] to $x $y ($count loads, [llength $followers] dummy loads and diodes with it)"
   foreach cell [list $inst {*}$followers] {
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
   }
 }
 
+set index 0
+foreach {net far x y} $splits {
+  set pins [lmap term $far {
+    get_pins "[string map {\\ {}} [[$term getInst] getName]]/[[$term getMTerm] getName]"
+  }]
+  set timer_net [get_nets -of_objects [lindex $pins 0]]
+  set buffer [insert_buffer -net $timer_net -load_pins $pins -buffer_cell $::clock_split_cell \
+    -buffer_name clock_split -location [list [expr {$x / $unit}] [expr {$y / $unit}]]]
+  set new_inst [sta::sta_to_db_inst $buffer]
+  set new_net [[$new_inst findITerm X] getNet]
+  $new_net setSigType CLOCK
+  puts "clock eco: [$new_inst getName] on [$net getName] drives [llength $far] far loads at $x $y"
+  incr index
+}
+puts "clock eco: [expr {[llength $moves] / 5}] buffers moved to their loads, $index far groups split off"
+
 # Connects a register's clock pin to another net of the same clock
-proc ::clock_eco_retap {name pin net_name} {
-  set inst [::clock_eco_inst $name]
+proc ::clock_eco_retap {name pin net} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} { error "clock eco: no cell $name" }
   set term [$inst findITerm $pin]
-  set net [$::block findNet $net_name]
-  if {$net eq "NULL"} { error "clock eco: no net $net_name" }
   set old [$term getNet]
   if {[$old getSigType] ne "CLOCK" || [$net getSigType] ne "CLOCK"} {
     error "clock eco: $name/$pin moves between clock nets only"
   }
-  puts "clock eco: $name/$pin from [$old getName] to $net_name"
+  puts "clock eco: $name/$pin from [$old getName] to [$net getName]"
   $term disconnect
   $term connect $net
 }
 
-::clock_eco_move_to_loads clkbuf_6_62__f_clk_core_regs
-::clock_eco_move_to_loads clkbuf_6_63__f_clk_core_regs
-::clock_eco_retap {u_out_fifo/mom_tvalid$_DFF_PN0_} CLK clknet_6_62__leaf_clk_core_regs
+# mom_tvalid: the branch net above its leaf buffer, if it is behind one
+set tvalid {u_out_fifo/mom_tvalid$_DFF_PN0_}
+set leaf [[[$block findInst $tvalid] findITerm CLK] getNet]
+foreach term [$leaf getITerms] {
+  if {![$term isOutputSignal]} continue
+  set leaf_buffer [$term getInst]
+  if {[string match clkbuf_leaf_* [$leaf_buffer getName]]} {
+    ::clock_eco_retap $tvalid CLK [[$leaf_buffer findITerm A] getNet]
+  } else {
+    puts "clock eco: $tvalid is clocked from [$leaf getName], behind [$leaf_buffer getName]"
+  }
+}

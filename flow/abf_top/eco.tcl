@@ -47,21 +47,9 @@ repair_timing_helper -setup
 # that mended them before are not inserted.
 
 # LEGALIZE
-# Only new and resized cells move, so that the nets of every unchanged cell
-# keep their wires.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Only new and resized cells move (legalize.tcl)
+source $::env(TOP_HOOKS)/legalize.tcl
+::legalize_changed $block $before eco
 
 # Incremental detailed routing breaks nets of the trunk's rule (twice the
 # minimum width): after the first repair round at a79964e the wire of

@@ -17,12 +17,14 @@
 # takes it, unless that leaves under HOLD_FLOOR of hold at its outputs. A
 # logic cell with no larger size gets a buffer beside it. A buffer at its
 # largest size on a net of at most three loads gets a second one halfway to
-# its loads, unless a load holds less than REPEATER_HOLD of hold slack,
-# since the repeater shortens the path. Clock nets are the tree's and stay.
+# its loads, and a delay cell one beside it, unless a load holds less than
+# REPEATER_HOLD of hold slack, since the repeater shortens the path. Clock
+# nets are the tree's and stay.
 #
-# A buffer whose loads lie further than SPLIT_DISTANCE from it is not sized
-# up: its loads beyond that distance get a repeater of their own, halfway
-# from the buffer to their centre, under the same hold condition. The whole sign-off run on the
+# A buffer whose loads lie further than SPLIT_DISTANCE from it first gives
+# its loads beyond that distance a repeater of their own, halfway from the
+# buffer to their centre, under the same hold condition, and is then sized
+# up as above. The whole sign-off run on the
 # database built by the flow of 5100729 read 9 slew pins at up to 0.819 ns,
 # all on one engine's scan enable net: an sg13g2_buf_8, which this stage
 # had sized up once, driving five clock gates 1,386 um away (half-perimeter),
@@ -40,6 +42,7 @@ source $::env(TOP_HOOKS)/route_layers.tcl
 read_spef -corner slow $::env(OBJECTS_DIR)/${stem}_slow.spef
 read_spef -corner fast $::env(OBJECTS_DIR)/${stem}_fast.spef
 source $::env(TOP_HOOKS)/eco_nets.tcl
+source $::env(TOP_HOOKS)/legalize.tcl
 set block [ord::get_db_block]
 
 set ::limit_share 0.9
@@ -153,6 +156,7 @@ proc ::split_far_loads {block driver net timer_inst} {
   set timer_net [get_nets -of_objects [$timer_inst find_pin [[$driver getMTerm] getName]]]
   set x [expr {($dx + $lx / $n) / 2.0 / $unit}]
   set y [expr {($dy + $ly / $n) / 2.0 / $unit}]
+  lassign [::placeable_point $block $x $y [expr {$dx / $unit}] [expr {$dy / $unit}]] x y
   insert_buffer -net $timer_net -load_pins $pins -buffer_cell $::repeater_cell \
     -buffer_name electrical_split -location [list $x $y]
   puts "electrical: repeater after $name for $n loads beyond [format %.0f $::split_distance] um"
@@ -240,11 +244,17 @@ dict for {name entry} $drivers {
     continue
   }
   set timer_inst [::timer_inst $inst]
+  # A buffer with far loads gets a repeater for them, and is still sized up:
+  # the wire to the repeater is half the way to those loads, and on the
+  # layout of a6d57a2 a repeater behind an sg13g2_buf_1, sg13g2_buf_4 or
+  # sg13g2_buf_8 read 0.83 to 0.90 ns at its own input.
+  set split 0
   if {[regexp {_buf_} $master] && [::split_far_loads $block $driver $net $timer_inst]} {
     incr buffered
-    continue
+    set split 1
   }
   set bigger [::next_size $master]
+  if {$split && $bigger eq ""} continue
   if {$bigger ne ""} {
     set hold_before [::cell_slack $timer_inst output min]
     replace_cell $timer_inst $bigger
@@ -305,6 +315,14 @@ dict for {name entry} $drivers {
   set n [llength $loads]
   set x [expr {($dx + $lx / $n) / 2.0 / $unit}]
   set y [expr {($dy + $ly / $n) / 2.0 / $unit}]
+  # A delay cell's output is weak: behind u_out_fifo/u_sram/hold57193 on the
+  # layout of a6d57a2, a repeater halfway to the load still read 0.88 ns at
+  # its input. The repeater goes beside such a driver instead.
+  if {[regexp {dlygate} $master]} {
+    set x [expr {$dx / $unit}]
+    set y [expr {$dy / $unit}]
+  }
+  lassign [::placeable_point $block $x $y [expr {$dx / $unit}] [expr {$dy / $unit}]] x y
   insert_buffer -net $timer_net -buffer_cell $::repeater_cell -buffer_name electrical_repeater \
     -location [list $x $y]
   incr buffered
@@ -314,22 +332,8 @@ puts "electrical: $resized drivers resized, $buffered buffers inserted, $kept ke
 ::electrical_report AFTER
 
 # LEGALIZE
-# Only new and resized cells move, so that the nets of every other cell
-# keep their wires.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Only new and resized cells move (legalize.tcl)
+::legalize_changed $block $before electrical
 
 # ROUTE AGAIN
 set changed [::reroute_changed_nets $block $before $terminals]

@@ -49,22 +49,9 @@ repair_timing -hold -hold_margin 0.05 -setup_margin 0 -verbose
 ::hold_report AFTER
 
 # LEGALIZE
-# Only new and resized cells move, so that the nets of every other cell
-# keep their wires.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Only new and resized cells move (legalize.tcl)
+source $::env(TOP_HOOKS)/legalize.tcl
+::legalize_changed $block $before hold
 
 # ROUTE AGAIN
 set changed [::reroute_changed_nets $block $before $terminals]

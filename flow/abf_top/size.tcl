@@ -615,33 +615,24 @@ if {$mode eq "func"} {
 source $::env(TOP_HOOKS)/clock_eco.tcl
 
 # LEGALIZE
-# Only resized and moved cells move, so that the nets of every other cell
-# keep their wires.
-set locked {}
+# Only resized, new and moved cells move (legalize.tcl)
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
-    if {![regexp {^size_(slew|setup)} [lindex [split $name /] end]]} {
-      error "size: cell $name is new, and this stage adds only buffers after drivers"
+    if {![regexp {^(size_(slew|setup)|clock_split)} [lindex [split $name /] end]]} {
+      error "size: cell $name is new, and this stage adds only buffers after drivers and clock_eco.tcl's"
     }
     incr resized
     continue
   }
   if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     incr resized
-    continue
   }
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
 }
 puts "size: $resized cells resized in both sessions or moved"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+source $::env(TOP_HOOKS)/legalize.tcl
+::legalize_changed $block $before size
 
 # ROUTE AGAIN
 puts "size: [::reroute_changed_nets $block $before $terminals] nets routed again"

@@ -89,20 +89,20 @@ $(TOP_STAMPS)/route-repair: FORCE
 
 $(TOP_STAMPS)/eco: FORCE
 	@$(STAMP) $@ flow/abf_top/route_parasitics.tcl flow/abf_top/eco.tcl flow/abf_top/route_layers.tcl \
-	  flow/abf_top/eco_nets.tcl scripts/extract_corner.tcl
+	  flow/abf_top/eco_nets.tcl flow/abf_top/legalize.tcl scripts/extract_corner.tcl
 
 $(TOP_STAMPS)/size: FORCE
 	@$(STAMP) $@ flow/abf_top/route_parasitics.tcl flow/abf_top/size.tcl flow/abf_top/clock_eco.tcl \
-	  flow/abf_top/route_layers.tcl flow/abf_top/eco_nets.tcl scripts/extract_corner.tcl \
+	  flow/abf_top/route_layers.tcl flow/abf_top/eco_nets.tcl flow/abf_top/legalize.tcl scripts/extract_corner.tcl \
 	  flow/constraints/abf_top.shift.sdc
 
 $(TOP_STAMPS)/hold: FORCE
 	@$(STAMP) $@ flow/abf_top/route_parasitics.tcl flow/abf_top/hold.tcl flow/abf_top/skew.tcl \
-	  flow/abf_top/route_layers.tcl flow/abf_top/eco_nets.tcl scripts/extract_corner.tcl
+	  flow/abf_top/route_layers.tcl flow/abf_top/eco_nets.tcl flow/abf_top/legalize.tcl scripts/extract_corner.tcl
 
 $(TOP_STAMPS)/electrical: FORCE
 	@$(STAMP) $@ flow/abf_top/route_parasitics.tcl flow/abf_top/electrical.tcl flow/abf_top/route_layers.tcl \
-	  flow/abf_top/eco_nets.tcl scripts/extract_corner.tcl
+	  flow/abf_top/eco_nets.tcl flow/abf_top/legalize.tcl scripts/extract_corner.tcl
 
 $(TOP_STAMPS)/trunk: FORCE
 	@$(STAMP) $@ flow/abf_top/route_trunk.tcl flow/abf_top/route_layers.tcl
@@ -212,7 +212,7 @@ $(TOP_RESULTS)/5_3_eco.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_STAMPS)/eco
 
 # SIZING: the last round only resizes cells, on the ECO's routed and
 # extracted database, in the functional mode and then in the shift mode
-# (size.tcl), and makes two changes to the clock tree (clock_eco.tcl).
+# (size.tcl), and moves or splits the clock tree's far branches (clock_eco.tcl).
 $(TOP_RESULTS)/5_4_size.odb: $(TOP_RESULTS)/5_3_eco.odb $(TOP_STAMPS)/size
 	cp $(TOP_RESULTS)/5_3_eco.odb $(TOP_RESULTS)/5_4_size.tmp.odb
 	PARASITICS_DATABASE=5_4_size.tmp.odb $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run \
