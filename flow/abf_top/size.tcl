@@ -193,6 +193,11 @@ set ::sram_slew_target 0.55
 # fast. A chain here is a run of buffers or delay cells, each the only load
 # of the one before, whose output fails setup and whose driver and last
 # load lie within CHAIN_SPAN um; farther apart, its buffers are repeaters.
+# A single delay cell is a chain of its own: on the layout of a6d57a2 the
+# worst setup path (-1.102 ns at slow) ran through one sg13g2_dlygate4sd3_1
+# of 0.691 ns that an earlier hold repair had put ahead of a bank SRAM's
+# A_DIN[48], where sign-off read 0.558 ns of hold at fast with the cell's
+# 0.249 ns in it.
 # Its cells are taken out, the slowest first, while the worst hold path
 # through it keeps HOLD_KEEP at both corners with their least delays taken
 # off. The functional session chooses them, and the shift session takes
@@ -281,7 +286,8 @@ proc ::failing_chains {block} {
       lappend chain $name
       set next [$load getName]
     }
-    if {[llength $chain] < 2} continue
+    # One delay cell alone counts too: it is never a repeater
+    if {[llength $chain] < 2 && ![string match *dlygate* [[[$block findInst $key] getMaster] getName]]} continue
     # A chain that spans a long wire holds repeaters, not delay
     set source {}
     foreach term [[[[$block findInst $key] findITerm A] getNet] getITerms] {
