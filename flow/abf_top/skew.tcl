@@ -24,8 +24,21 @@
 # of its leaf net, and each group gets one buffer beside its registers,
 # which drives their clock pins alone. Each round adds one buffer's delay at
 # most, and the next round reads the timing again, so a register that needs
-# more gets a second buffer below the first. SRAMs, clock gates and the
-# lanes are left alone: their clock pins also time reads, enables and links.
+# more gets a second buffer below the first. Clock gates and the lanes are
+# left alone: their clock pins also time enables and links.
+#
+# An SRAM is clocked later in the same way, by a buffer ahead of its A_CLK,
+# where its read paths and the hold at its inputs leave room. On the layout
+# of a6d57a2 each bank SRAM was clocked 0.74 ns before the engine registers
+# that write it: its clock hangs beside the leaf of the register that takes
+# its read data (post_cts.tcl), and the engines' registers lie behind their
+# clock gates. Sign-off read -0.70 and -1.10 ns at the banks' data inputs,
+# with +0.87 and +0.73 ns on their read paths. The hold at the inputs with
+# more than SKEW_SRAM_PAD_SETUP of setup slack (the address, enables and
+# some data bits) does not bound the room, since the hold repair that
+# follows pads them without slowing a failing path; at a6d57a2 the banks'
+# least hold slack at fast was 0.11 and 0.14 ns, at A_ADDR[3] and
+# A_DIN[34].
 #
 # A register's late clock arrival also stays under SKEW_CEILING at slow.
 # The first run of this stage (flow of f73f1b0) had no ceiling and clocked
@@ -52,6 +65,14 @@ set ::skew_step 0.15
 set ::skew_rounds 6
 set ::skew_ceiling 5.4
 set ::skew_cell sg13g2_buf_4
+# Setup slack at an SRAM input, in ns, from which its hold does not bound
+# the SRAM's later clock. A later clock by d at slow gains d of setup there,
+# and a hold pad costs about 2.8 times its delay at fast (an
+# sg13g2_dlygate4sd3_1 took 0.691 ns at slow and 0.249 ns at fast on the
+# layout of a6d57a2), so a pin with this much slack keeps it.
+set ::skew_sram_pad_setup 0.15
+# A later clock's delay at fast over its delay at slow, for the SRAMs' hold
+set ::skew_sram_fast_share 0.4
 
 # Worst slack over a cell's pins in one direction; min or max; {} if none
 proc ::skew_pin_slack {cell direction kind skip} {
@@ -65,11 +86,13 @@ proc ::skew_pin_slack {cell direction kind skip} {
   return $worst
 }
 
-# The register clock pin of a standard cell, {} for an SRAM, a lane, a
+# The register clock pin of a standard cell or an SRAM, {} for a lane, a
 # clock gate or a cell with none
 proc ::skew_clock_pin {cell} {
   set db_inst [sta::sta_to_db_inst $cell]
-  if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} { return {} }
+  if {$db_inst eq "NULL"} { return {} }
+  if {[::skew_is_sram $db_inst]} { return [get_pins -of_objects $cell -filter "lib_pin_name == A_CLK"] }
+  if {[[$db_inst getMaster] isBlock]} { return {} }
   if {[string match *lgcp* [[$db_inst getMaster] getName]]} { return {} }
   set found {}
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
@@ -79,6 +102,10 @@ proc ::skew_clock_pin {cell} {
   return [lindex $found 0]
 }
 
+proc ::skew_is_sram {db_inst} {
+  return [string match RM_IHPSG13_* [[$db_inst getMaster] getName]]
+}
+
 # Room for a later clock at a register: {room limit clock_pin} with limit
 # "launch", "hold" or "ceiling", or {} for a cell that takes none
 proc ::skew_room {cell} {
@@ -86,19 +113,52 @@ proc ::skew_room {cell} {
   if {$clock_pin eq ""} { return {} }
   set launch [::skew_pin_slack $cell output max {}]
   set skip [list [get_full_name $clock_pin]]
+  set sram [::skew_is_sram [sta::sta_to_db_inst $cell]]
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
     if {[get_property $pin lib_pin_name] in {SCD SCE}} { lappend skip [get_full_name $pin] }
+    # An SRAM input with setup room to spare takes hold padding without
+    # slowing a failing path, so its hold sets no bound
+    if {$sram} {
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup eq "INF" || $setup > 1e20 || $setup >= $::skew_sram_pad_setup} {
+        lappend skip [get_full_name $pin]
+      }
+    }
   }
-  set hold [::skew_pin_slack $cell input min $skip]
+  if {$sram} {
+    set by_hold [::skew_sram_hold_room $cell $skip]
+    set hold $by_hold
+  } else {
+    set hold [::skew_pin_slack $cell input min $skip]
+    if {$hold ne ""} { set by_hold [expr {$hold - $::skew_hold_keep}] }
+  }
   if {$launch eq "" || $hold eq ""} { return {} }
   set by_launch [expr {$launch - $::skew_setup_keep}]
-  set by_hold [expr {$hold - $::skew_hold_keep}]
   set arrival [get_property $clock_pin arrival_max_rise]
   if {$arrival eq "" || $arrival eq "INF"} { return {} }
   set by_ceiling [expr {$::skew_ceiling - $arrival}]
   if {$by_ceiling < min($by_launch, $by_hold)} { return [list $by_ceiling ceiling $clock_pin] }
   if {$by_launch < $by_hold} { return [list $by_launch launch $clock_pin] }
   return [list $by_hold hold $clock_pin]
+}
+
+# Room for a later SRAM clock by the hold at its inputs, in ns at slow; {}
+# if no input is timed. A later clock shortens the hold paths at the fast
+# corner by only SKEW_SRAM_FAST_SHARE of its delay at slow, so each corner's
+# hold slack counts at its own scale. The path search returns seconds.
+proc ::skew_sram_hold_room {cell skip} {
+  set room {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[lsearch -exact $skip [get_full_name $pin]] >= 0} continue
+    foreach scene {slow fast} share [list 1.0 $::skew_sram_fast_share] {
+      set ends [find_timing_paths -to $pin -path_delay min -scenes $scene]
+      if {![llength $ends]} continue
+      set slack [expr {[[lindex $ends 0] slack] * 1e9}]
+      set by [expr {($slack - $::skew_hold_keep) / $share}]
+      if {$room eq "" || $by < $room} { set room $by }
+    }
+  }
+  return $room
 }
 
 # A register whose own launched paths leave it too little room gets it from
