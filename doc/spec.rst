@@ -927,7 +927,17 @@ The top's clock is built in this order:
   buffer's delay.
 - **SRAM clocks.** Each SRAM's clock pin hangs on a buffer beside the leaf
   buffer of the register that captures its read data, on the SRAM's pin
-  side.
+  side. After routing, the hold stage's useful skew may clock an SRAM later
+  by a buffer ahead of its clock pin, where its read paths keep 0.1 ns of
+  setup slack and the hold at its inputs allows.
+- **Far branches.** After routing, the sizing stage reads the built tree.
+  Where one of the builder's buffers has loads more than 300 um away that
+  include a register clock pin, and those loads lie within a box of 400 um
+  half-perimeter, the buffer moves to the middle of that box if they are
+  all its loads, and otherwise a new ``sg13g2_buf_8`` there drives them.
+  The long wire then ends at a buffer input, which is judged against
+  0.4 ns, and not at a register clock pin, which is judged against 150 ps
+  at typical.
 - **Layers.** The trunk, the balancing chain, the side buffers' nets, the
   builder's first two levels and the first two levels of ``clk_fabric`` and
   ``clk_reg`` carry the rule of twice the minimum width and spacing, and
@@ -1377,6 +1387,15 @@ Placement
 - **Macros.** All 16 SRAMs are placed R0, MX, MY or R180, never turned by 90
   degrees. Their supply pins are on Metal4 and are crossed by Metal5 straps.
   ``A_DLY`` is tied to 1 and the BIST inputs are tied inactive.
+- **Changes after routing.** The ECO, sizing, hold and electrical stages
+  legalize only the cells that they add, resize or move, with every other
+  cell locked. The spine is nearly full where it meets the lanes' channels,
+  so a resize there can find its nearest free sites far away: on the layout
+  of ``a6d57a2`` one link receiver register went 249 um. A resize that the
+  legalizer takes more than 20 um goes back to its old size and place, and a
+  new buffer taken that far is made one size smaller where its stage put it.
+  A repeater that would land on a lane or a macro is moved back toward its
+  driver until it is clear of them.
 - **Arms.** The north and south lanes are 320.04 um apart, so there is no
   channel between them. Each arm has rows and holds an SRAM and cells. The
   arms are reached only round their SRAMs, and the end beyond the SRAMs is a
