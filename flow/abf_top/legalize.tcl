@@ -12,15 +12,36 @@
 # had judged 0.83 ns before the resize. The sizing stage had moved 58 resized
 # cells more than 20 um, and 30 more than 50 um.
 #
-# So a resized cell that the legalizer takes more than LEGALIZE_REACH from
-# where it stood goes back to its old size and place, locked there, and the
-# legalizer runs again for the cells that it had put in those places. A
-# new buffer taken beyond the reach is made one size smaller (down to
-# sg13g2_buf_2) at the place that its stage chose, and legalized again. A
-# cell that a stage moved on purpose, a new clock buffer and a hold buffer,
-# whose delay is what it was chosen for, keep their size; how far the
-# legalizer took each kind is printed.
+# So a resized cell whose nets the legalizer makes more than LEGALIZE_WIRE
+# longer (half-perimeter, all its nets together) goes back to its old size
+# and place, locked there, and the legalizer runs again for the cells that
+# it had put in those places. A new buffer whose nets grow as much is made
+# one size smaller (down to sg13g2_buf_2) at the place that its stage
+# chose, and legalized again. A cell that a stage moved on purpose, a new
+# clock buffer and a hold buffer, whose delay is what it was chosen for,
+# keep their size. How far the legalizer took each kind of cell, and which
+# went beyond LEGALIZE_REACH, is printed.
+#
+# The first form of the rule undid every resize moved more than 20 um. On
+# the build of ef6ba8d's RTL (flow of 7fd0a4a) the sizing stage then undid
+# 118 resizes, one of them fanout60604 (sg13g2_buf_8 back to sg13g2_buf_1),
+# which drives 396 fF to one engine's clock gate enables: moved 28 um, it
+# lengthened no net by much, and undone it left 2.49 ns of slew and the
+# worst setup path (-1.626 ns at slow) at the hold stage.
 set ::legalize_reach 20.0
+set ::legalize_wire 40.0
+
+# Half-perimeter wire over a cell's signal nets, in database units
+proc ::legalize_wire_of {inst} {
+  set total 0
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set box [$net getTermBBox]
+    set total [expr {$total + [$box dx] + [$box dy]}]
+  }
+  return $total
+}
 
 # ::legalize_changed block before label
 #   before: the master and location of every cell ahead of the stage
@@ -50,6 +71,10 @@ proc ::legalize_changed {block before label} {
     }
     lappend placed $inst
   }
+  set wire [dict create]
+  foreach inst [concat $resized $placed] {
+    dict set wire [$inst getName] [::legalize_wire_of $inst]
+  }
   detailed_placement
 
   # Resized cells taken beyond the reach go back
@@ -59,11 +84,12 @@ proc ::legalize_changed {block before label} {
     lassign [dict get $wanted $name] x y
     lassign [$inst getLocation] nx ny
     set moved [expr {(abs($nx - $x) + abs($ny - $y)) / $unit}]
-    if {$moved <= $::legalize_reach} continue
+    set grown [expr {([::legalize_wire_of $inst] - [dict get $wire $name]) / $unit}]
+    if {$grown <= $::legalize_wire} continue
     lassign [dict get $before $name] master ox oy
     set old_master [$db findMaster $master]
     if {$old_master eq "NULL"} { error "$label: no master $master for $name" }
-    puts "$label: [[$inst getMaster] getName] at $name moved [format %.1f $moved] um; back to $master"
+    puts "$label: [[$inst getMaster] getName] at $name moved [format %.1f $moved] um, its nets [format %.1f $grown] um longer; back to $master"
     $inst swapMaster $old_master
     $inst setLocation $ox $oy
     lappend undone $inst
@@ -90,8 +116,7 @@ proc ::legalize_changed {block before label} {
     set output [$inst findITerm X]
     if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
     lassign [dict get $wanted $name] x y
-    lassign [$inst getLocation] nx ny
-    if {(abs($nx - $x) + abs($ny - $y)) / $unit <= $::legalize_reach} continue
+    if {([::legalize_wire_of $inst] - [dict get $wire $name]) / $unit <= $::legalize_wire} continue
     $inst swapMaster [$db findMaster sg13g2_buf_[expr {$size / 2}]]
     $inst setLocation $x $y
     lappend shrunk $inst
