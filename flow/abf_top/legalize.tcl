@@ -20,7 +20,11 @@
 # chose, and legalized again. A cell that a stage moved on purpose, a new
 # clock buffer and a hold buffer, whose delay is what it was chosen for,
 # keep their size. How far the legalizer took each kind of cell, and which
-# went beyond LEGALIZE_REACH, is printed.
+# went beyond LEGALIZE_REACH, is printed. An undone cell gets back its old
+# orientation too: the legalizer flips a cell to suit the row that it moves
+# to, and on the build of ef6ba8d's RTL 66 undone cells stood in their old
+# rows flipped, with their supply pins on the other rail (PSM-0069 in the
+# final report).
 #
 # The first form of the rule undid every resize moved more than 20 um. On
 # the build of ef6ba8d's RTL (flow of 7fd0a4a) the sizing stage then undid
@@ -72,8 +76,10 @@ proc ::legalize_changed {block before label} {
     lappend placed $inst
   }
   set wire [dict create]
+  set orient [dict create]
   foreach inst [concat $resized $placed] {
     dict set wire [$inst getName] [::legalize_wire_of $inst]
+    dict set orient [$inst getName] [$inst getOrient]
   }
   detailed_placement
 
@@ -92,6 +98,7 @@ proc ::legalize_changed {block before label} {
     puts "$label: [[$inst getMaster] getName] at $name moved [format %.1f $moved] um, its nets [format %.1f $grown] um longer; back to $master"
     $inst swapMaster $old_master
     $inst setLocation $ox $oy
+    $inst setOrient [dict get $orient $name]
     lappend undone $inst
   }
   # The undone cells are locked at their old places, which were legal for
