@@ -10,29 +10,31 @@ long-life grade. There are two levels: `abf_lane`, hardened once and placed
 four times, and `abf_top` with the solver, the snapshot input, the moment
 output and the register port.
 
-<img src="runs/abf_top_split_layout.png" width="360" alt="abf_top routed by the flow of da5a59b, lanes as abstracts at the corners">
+<img src="runs/abf_top_mend_layout.png" width="360" alt="abf_top with the RTL of ef6ba8d, routed by the flow of 2163191's stages, lanes as abstracts at the corners">
 
 **Not signed off as a block.** The RTL of the top changed in two steps:
 at `a6d57a2` the register port and the steering memory keep an access whole
 over a reset of either domain and the core reset asserts on a `clk_core`
 edge, and at `ef6ba8d` the port also holds overlapping
 resets and power-up at minimum reset lengths (`runs/top_register_reset.rst`).
-The top's layout of the current RTL is not built. The layout, timing and
+The top's layout of this RTL (picture) is built: its stages up to global
+routing ran at `ef6ba8d`, the flow of `7fd0a4a` ran detailed routing to the
+hold stage, the flow of `2c93e1e` the electrical stage, the one-off ECO
+`flow/abf_top/eco/orient.tcl` of `2163191` then flipped 66 cells that an
+earlier form of the legalization had left in the wrong orientation, and
+the trunk and final stages ran at `2163191` (`runs/top_reset_layout.rst`).
+Its whole sign-off run has not been recorded yet. The layout, timing and
 sign-off figures of the top below are those of the RTL before both steps
-(`da5a59b`); its function figures (testbench, coverage, mutants) are of the
-current RTL. A layout of `a6d57a2`, built once from an empty build folder
-by `make top-final` (picture in `runs/abf_top_reset_layout.png`), was timed
-by sign-off's items but not signed off whole: setup -1.102 ns at 143
-endpoints, 13 slew pins and 7 clock pins over their limits, with placement,
-routing, antenna, crossings, power, IR, the grid, DRC and LVS passing
-(`runs/top_register_reset.rst`).
+(`da5a59b`), unless a row names another commit; its function figures
+(testbench, coverage, mutants) are of the current RTL.
 
 The lane `abf_lane` is signed off: its whole
 sign-off run gives SIGNOFF PASS (recorded at `3b39c0b`, setup +0.123 ns,
 hold +0.017 ns). At `a6d57a2` the lane was built again from an empty build
 folder (`make lane-views`, 70 minutes), and its whole sign-off run, whose
 testbench runs the lane inside the top's RTL, gave SIGNOFF PASS with the
-same setup, hold and power (19.1 mW). The
+same setup, hold and power (19.1 mW); so did its whole run at `7fd0a4a`,
+with the top's RTL of `ef6ba8d`. The
 top is not. Its whole sign-off run at `da5a59b`, recorded in
 `runs/signoff.csv`, ends with
 `SIGNOFF OPEN abf_top (not signed off): 27 passed; open: size, slack, goals; not applicable: frozen, rebuilt, faults, record`
@@ -115,11 +117,14 @@ floorplan checks) run, each with a failing self-test. `make views` builds
 the hand-off views.
 
 Open, each with its figure in `signoff/pending`:
-- The top's layout of the current RTL. The one built from an empty folder
-  at `a6d57a2` misses setup by 1.102 ns and has 13 slew pins and 7 clock
-  pins over their limits (`abf_top:slack`, `abf_top:electrical`,
+- The top's sign-off on the layout of the current RTL
+  (`runs/top_reset_layout.rst`), whose whole run is not yet recorded. The
+  layout of `a6d57a2` missed setup by 1.102 ns and had 13 slew pins and 7
+  clock pins over their limits (`abf_top:slack`, `abf_top:electrical`,
   `abf_top:clocks`), where the restarted database of `da5a59b` met the
-  electrical and clock limits.
+  electrical and clock limits. An OpenSTA session on the flow's
+  extraction of its first final pass, before the orientation ECO, found 6
+  slew pins and 8 register clock pins over.
 - The top's size: 76,996 cells against the bar of 57,000, after three
   measured attempts. The two engine bodies hold about 42,300 cells with 8,320
   flops, against an inventory of about 8,400 cells each.
