@@ -23,10 +23,19 @@ hold stage, the flow of `2c93e1e` the electrical stage, the one-off ECO
 `flow/abf_top/eco/orient.tcl` of `2163191` then flipped 66 cells that an
 earlier form of the legalization had left in the wrong orientation, and
 the trunk and final stages ran at `2163191` (`runs/top_reset_layout.rst`).
-Its whole sign-off run has not been recorded yet. The layout, timing and
-sign-off figures of the top below are those of the RTL before both steps
-(`da5a59b`), unless a row names another commit; its function figures
-(testbench, coverage, mutants) are of the current RTL.
+Its whole sign-off run (`signoff run signoff/abf_top.toml --record -j 4`
+from a checkout of `2163191`) was still running when this was written; of
+the items it had finished, these miss, each with a pending row: setup at
+slow, -1.143 ns at 167 endpoints (TNS -32.33 ns; -0.526 ns on the layout
+of `da5a59b`); 31 slew pins over 0.8 ns (worst 1.101 ns); 8 register clock
+pins over 150 ps at typical (worst 194.8 ps); and the size, 77,368 cells.
+Placement, structure, antenna, grid, equivalence, the testbench (17 of
+17), crossings, parasitics, corners, coverage, clocks' other items, sdc,
+constraints, exceptions, macros, power and LVS (12 of 12) pass, and hold
+is +0.053 ns at fast (`runs/abf_top_mend_signoff.txt`). The layout, timing
+and sign-off figures of the top in the table are those of the RTL before
+both steps (`da5a59b`), unless a row names another commit; its function
+figures (testbench, coverage, mutants) are of the current RTL.
 
 The lane `abf_lane` is signed off: its whole
 sign-off run gives SIGNOFF PASS (recorded at `3b39c0b`, setup +0.123 ns,
@@ -117,16 +126,18 @@ floorplan checks) run, each with a failing self-test. `make views` builds
 the hand-off views.
 
 Open, each with its figure in `signoff/pending`:
-- The top's sign-off on the layout of the current RTL
-  (`runs/top_reset_layout.rst`), whose whole run is not yet recorded. The
-  layout of `a6d57a2` missed setup by 1.102 ns and had 13 slew pins and 7
-  clock pins over their limits (`abf_top:slack`, `abf_top:electrical`,
-  `abf_top:clocks`), where the restarted database of `da5a59b` met the
-  electrical and clock limits. An OpenSTA session on the flow's
-  extraction of its first final pass, before the orientation ECO, found 6
-  slew pins and 8 register clock pins over.
-- The top's size: 76,996 cells against the bar of 57,000, after three
-  measured attempts. The two engine bodies hold about 42,300 cells with 8,320
+- The top's layout of the current RTL (`runs/top_reset_layout.rst`)
+  misses setup by 1.143 ns and has 31 slew pins and 8 register clock pins
+  over their limits (`abf_top:slack`, `abf_top:electrical`,
+  `abf_top:clocks`). The layout of `a6d57a2` missed setup by 1.102 ns with
+  13 slew pins and 7 clock pins over, and the restarted database of
+  `da5a59b` met the electrical and clock limits. The worst path runs
+  inside one engine to a register behind two clock gates in series, clocked
+  0.99 ns before the launching one. The project's own checks (flat timing,
+  the trunk check, grid current density, end-of-life timing) were not run
+  on the new layout; their rows in `signoff/pending` are of `da5a59b`.
+- The top's size: 77,368 cells against the bar of 57,000 (76,996 before
+  the reset mend), after three measured attempts. The two engine bodies hold about 42,300 cells with 8,320
   flops, against an inventory of about 8,400 cells each.
 - The top's die: 7.86 mm2 against the goal of 7.40 mm2. On the planned
   outline the top's cells filled 75% of the free sites and its tree could not
