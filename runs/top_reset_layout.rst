@@ -167,3 +167,35 @@ pins over 150 ps at typical (at most 195 ps), under
 whose far loads the clock ECO left alone since they spread over 405 and
 904 um, and under one gated leaf of ``u_collector``. Sign-off's figures
 follow once its whole run is recorded.
+
+Sign-off
+--------
+
+``signoff run signoff/abf_top.toml --record -j 4`` from a checkout of
+``2163191`` (``runs/abf_top_mend_signoff.txt``, worst path and slew pins in
+``runs/abf_top_mend_paths.txt``):
+
+- setup at slow in func: -1.143 ns at 167 of 32,843 endpoints, TNS
+  -32.33 ns (layout of ``a6d57a2``: -1.102 ns at 143, TNS -40.07 ns). The
+  worst path runs from one engine's ``tag5[41]`` to its ``acc_re[35]``,
+  6.97 ns from clock to data; the capturing register sits behind two clock
+  gates in series and is clocked at 4.121 ns against the launching
+  register's 5.107 ns. The bank SRAMs' data inputs are no longer the worst;
+- electrical: 31 slew pins over 0.8 ns at slow (13 on the layout of
+  ``a6d57a2``), worst 1.101 ns at two inputs behind one engine's
+  ``finish_re[3]``, and 1.086 ns at a readout's scan input; 12 of the rest
+  are antenna diodes and 6 clock gate enables on one engine's net;
+- clocks: 8 of 15,374 register clock pins over 150 ps at typical, worst
+  194.8 ps (295.7 ps at 7 pins on the layout of ``a6d57a2``), under the two
+  branches whose far loads spread over more than 400 um and one gated leaf;
+- hold: +0.053 ns at fast (hold reports);
+- pass: placement, structure, antenna, grid, equivalence, the testbench (17
+  of 17), crossings (13 of 13), parasitics, corners, coverage, sdc,
+  constraints, exceptions, macros, power and LVS (12 of 12).
+
+The flow changes of this session did not make the layout better overall:
+the slew and clock misses of ``a6d57a2`` that they aimed at are gone, but
+the sizing stage's first undo rule left other nets weak (above), and setup
+is where it was. What is left for the next build: the rule by net length
+from the ECO stage on, which this build used only in its electrical stage,
+and the clock gates in series inside the engines.
