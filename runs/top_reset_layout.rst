@@ -193,9 +193,9 @@ Sign-off
   of 17), crossings (13 of 13), parasitics, corners, coverage, sdc,
   constraints, exceptions, macros, power and LVS (12 of 12).
 
-The flow changes of this session did not make the layout better overall:
-the slew and clock misses of ``a6d57a2`` that they aimed at are gone, but
-the sizing stage's first undo rule left other nets weak (above), and setup
-is where it was. What is left for the next build: the rule by net length
+The flow changes did not make the layout better overall. Its clock pins
+are less far over the limit (194.8 against 295.7 ps), but it has more slew
+pins over (31 against 13), since the sizing stage's first undo rule left
+other nets weak (above), and setup is where it was. What is left for the next build: the rule by net length
 from the ECO stage on, which this build used only in its electrical stage,
 and the clock gates in series inside the engines.
