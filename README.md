@@ -116,10 +116,13 @@ and R5 rows of the design review), the reference model and its schedule
 count, the RTL of both levels bit-exact against the model, the testbench with
 coverage and mutants passing at both levels, unit tests of the solver's
 arithmetic, the constraints by mode, the lane signed off (SIGNOFF PASS,
-`3b39c0b`), and at the top every sign-off check but size, setup and the
-die's goal (whole run at `da5a59b`): clocks, electrical limits, shift
-recovery (also in the flat design), hold, antenna, DRC, LVS, routing, IR,
-power, equivalence, gate simulation, mutants and coverage. Grid current
+`3b39c0b`, again at `a6d57a2` and `7fd0a4a`), and at the top, on the
+layout of the RTL before the reset mend, every sign-off check but size,
+setup and the die's goal (whole run at `da5a59b`): clocks, electrical
+limits, shift recovery (also in the flat design), hold, antenna, DRC, LVS,
+routing, IR, power, equivalence, gate simulation, mutants and coverage. On
+the layout of the current RTL the clock and electrical limits are open as
+well (below). Grid current
 density and the project's own checks (flat timing, grid current density,
 end-of-life timing, scan flush of both levels, four-state reset, clock and
 floorplan checks) run, each with a failing self-test. `make views` builds
