@@ -93,17 +93,17 @@ was widened (`54cee2c`).
 | coverage | 90% of lines and branches | top 99.75%, 99.32%; lane 99.47%, 99.40% | top, `ef6ba8d`; lane, `3b39c0b` and `da5a59b` |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95%; lane 86.7% and 95% | top, `ef6ba8d`; lane, `758aea8` |
 | core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | setup +0.123 ns, hold +0.017 ns, both modes | lane sign-off, recorded, `3b39c0b` |
-| core clock, top | as above, placed within 5% (-0.36 ns) | final database: setup -0.526 ns (52 endpoints), shift setup and recovery +0.366 ns, hold +0.070 ns slow and +0.057 ns fast; after the tree -0.198 ns; without aging -0.056 ns | whole sign-off, `da5a59b`; `make end-of-life-top`, `da5a59b` |
-| size, top | 38,000 cells, sign-off bar 57,000 | 83,291 synthesized, 76,996 without buffers and ties | `signoff --only size`, `6b91de5` (RTL of `758aea8`) |
+| core clock, top | as above, placed within 5% (-0.36 ns) | final database: setup -0.526 ns (52 endpoints), shift setup and recovery +0.366 ns, hold +0.070 ns slow and +0.057 ns fast; after the tree -0.198 ns; without aging -0.056 ns. Layout of the current RTL: setup -1.143 ns (167 endpoints), hold +0.053 ns fast | whole sign-off, `da5a59b`; `make end-of-life-top`, `da5a59b`; whole sign-off run from `2163191`, items finished |
+| size, top | 38,000 cells, sign-off bar 57,000 | 83,291 synthesized, 76,996 without buffers and ties; 77,368 with the reset mend | `signoff --only size`, `6b91de5` (RTL of `758aea8`); whole sign-off run from `2163191` |
 | size, lane | | 26,669 synthesized | lane fifth pass |
 | lane die | at most 1,160,000 um2 | 1075.20 x 1073.52 um (1,154,249 um2) | lane fifth pass |
 | top die | at most 7,400,000 um2, 1.2:1 | 3070.56 x 2558.64 um (7,856,458 um2), 62% of the free sites at placement; missed | floorplan, `54cee2c` |
 | clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | flat 1.133 ns, 5.425 ns; lane 0.471 ns, 2.986 ns (own check); top's port skew 0.396 ns against 0.5 ns | `make flat-timing`, `da5a59b`; lane, `make lane-checks`; whole sign-off, `da5a59b` |
-| clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 143.6 ps at typical; top 139.1 ps at typical and within 0.4 ns at its own pins; flat within 0.4 ns at every pin (0.382 ns) | lane sign-off, `3b39c0b`; whole sign-off, `da5a59b`; `make flat-timing`, `da5a59b` |
+| clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 143.6 ps at typical; top 139.1 ps at typical and within 0.4 ns at its own pins; flat within 0.4 ns at every pin (0.382 ns). Layout of the current RTL: 8 register pins over, worst 194.8 ps | lane sign-off, `3b39c0b`; whole sign-off, `da5a59b`; `make flat-timing`, `da5a59b`; whole sign-off run from `2163191`, items finished |
 | static IR drop | 1.5% | lane 0.092%; top 0.178% (VSS), 0.144% (VDD) | lane sign-off, `3b39c0b`; whole sign-off, `da5a59b` |
 | grid current density | 70% of the kit's DC limits | lane 32.7% of that (VDD Metal1), top 27.5% (VSS Metal1), every row judged | `make grid-current-lane`, `3b39c0b`; `make grid-current-top`, `da5a59b` |
 | power | | lane 19.1 mW, block 171.1 mW (four lanes with their own runs), at typical on the sustained workload | lane sign-off, `3b39c0b`; whole sign-off, `da5a59b` |
-| DRC, LVS | clean | lane clean; top clean (862 rules, LVS 12 of 12), no opens, 0 router violations | lane sign-off, `3b39c0b`; whole top sign-off, `da5a59b` |
+| DRC, LVS | clean | lane clean; top clean (862 rules, LVS 12 of 12), no opens, 0 router violations. Layout of the current RTL: LVS 12 of 12; DRC not yet reported | lane sign-off, `3b39c0b`; whole top sign-off, `da5a59b`; whole sign-off run from `2163191`, items finished |
 
 `SOLVER_MACS` is 2. With one MAC the top synthesized to 55,206 cells at
 `ce0acea`, under the bar, but the block then runs at half the gate rate
