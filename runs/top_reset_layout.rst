@@ -191,7 +191,11 @@ Sign-off
 - hold: +0.053 ns at fast (hold reports);
 - pass: placement, structure, antenna, grid, equivalence, the testbench (17
   of 17), crossings (13 of 13), parasitics, corners, coverage, sdc,
-  constraints, exceptions, macros, power and LVS (12 of 12).
+  constraints, exceptions, macros, power, LVS (12 of 12) and DRC (3 of
+  3);
+- not reported when this record was written, about 5,600 s into the run:
+  routing, IR, gate simulation, the RTL checks and mutants, so the run has
+  no verdict here.
 
 The flow changes did not make the layout better overall. Its clock pins
 are less far over the limit (194.8 against 295.7 ps), but it has more slew

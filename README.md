@@ -31,8 +31,9 @@ of `da5a59b`); 31 slew pins over 0.8 ns (worst 1.101 ns); 8 register clock
 pins over 150 ps at typical (worst 194.8 ps); and the size, 77,368 cells.
 Placement, structure, antenna, grid, equivalence, the testbench (17 of
 17), crossings, parasitics, corners, coverage, clocks' other items, sdc,
-constraints, exceptions, macros, power and LVS (12 of 12) pass, and hold
-is +0.053 ns at fast (`runs/abf_top_mend_signoff.txt`). The layout, timing
+constraints, exceptions, macros, power, LVS (12 of 12) and DRC (3 of 3)
+pass, and hold is +0.053 ns at fast; routing, IR, gate simulation, the RTL
+checks and mutants had not reported (`runs/abf_top_mend_signoff.txt`). The layout, timing
 and sign-off figures of the top in the table are those of the RTL before
 both steps (`da5a59b`), unless a row names another commit; its function
 figures (testbench, coverage, mutants) are of the current RTL.
@@ -103,7 +104,7 @@ was widened (`54cee2c`).
 | static IR drop | 1.5% | lane 0.092%; top 0.178% (VSS), 0.144% (VDD) | lane sign-off, `3b39c0b`; whole sign-off, `da5a59b` |
 | grid current density | 70% of the kit's DC limits | lane 32.7% of that (VDD Metal1), top 27.5% (VSS Metal1), every row judged | `make grid-current-lane`, `3b39c0b`; `make grid-current-top`, `da5a59b` |
 | power | | lane 19.1 mW, block 171.1 mW (four lanes with their own runs), at typical on the sustained workload | lane sign-off, `3b39c0b`; whole sign-off, `da5a59b` |
-| DRC, LVS | clean | lane clean; top clean (862 rules, LVS 12 of 12), no opens, 0 router violations. Layout of the current RTL: LVS 12 of 12; DRC not yet reported | lane sign-off, `3b39c0b`; whole top sign-off, `da5a59b`; whole sign-off run from `2163191`, items finished |
+| DRC, LVS | clean | lane clean; top clean (862 rules, LVS 12 of 12), no opens, 0 router violations. Layout of the current RTL: LVS 12 of 12, DRC 3 of 3 | lane sign-off, `3b39c0b`; whole top sign-off, `da5a59b`; whole sign-off run from `2163191`, items finished |
 
 `SOLVER_MACS` is 2. With one MAC the top synthesized to 55,206 cells at
 `ce0acea`, under the bar, but the block then runs at half the gate rate
