@@ -479,7 +479,9 @@ bounds either outcome can occur, and an overlap of two ``clk_reg`` cycles
 always counts. A request that the host raised before the register reset fell, or
 less than one ``clk_reg`` cycle after, and holds across both is then neither
 performed nor acknowledged until the host drops it, because it may have been
-performed before them. A request raised later is taken.
+performed before them. A request raised later, while the resets are low or
+after they end, is performed once after both resets have ended and is
+acknowledged.
 
 The core reset empties the input FIFO by resetting both of its pointers and
 both synchronized pointer copies: the read side with the core domain, and the

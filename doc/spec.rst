@@ -736,6 +736,12 @@ The register port keeps its handshake over a reset of either domain alone:
   disagree. After a clear the port does not take a request that the host
   raised before the register reset and still holds, because it may have
   been performed already. One raised during or after the reset is taken.
+  The register side counts a request as held from before only if it saw
+  it in a cycle in which the port ran, that is with the register reset
+  released and no clear being decided. The synchronized register reset
+  rises up to two ``clk_reg`` edges before the clear ends, so it alone
+  would count a request raised just after the release as held from
+  before.
 - The flag that holds the core side falls with the register reset pin, so
   at power-up the core side waits before a core reset of minimum length has
   ended, and rises only once the register reset is over and any clear done.

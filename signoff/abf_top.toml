@@ -70,7 +70,7 @@ reason = "the input FIFO's Gray-coded pointers, each through a two-flop synchron
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.core_request", "u_reg_port.core_ack", "u_reg_port.port_clear", "u_reg_port.go"]
-reason = "the register port's four-phase request and acknowledge, the clear of its state when the core and register resets are low together, and the flag that holds its core side while the register side is in reset, each a level through a two-flop synchronizer"
+reason = "the register port's four-phase request and acknowledge, the clear of its state when the core and register resets are low together, and the flag that holds its core side while the register side is in reset or its clear is being decided, each a level through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -42,6 +42,7 @@ module abf_reg_port (
   logic        reg_live;
   logic        both_sampled;
   logic        port_clear;
+  logic        port_running;     // register reset released and no clear being decided
   logic        core_clear;
   logic        before_reset;     // the request that the host holds was seen while the port ran
   logic        refused;          // that request was held over a clear
@@ -79,13 +80,17 @@ module abf_reg_port (
     port_clear   <= both_sampled;
   end
 
+  // reg_live rises up to two clk_reg edges before port_clear falls, so it alone does not mean
+  // that the port runs
+  assign port_running = reg_live && !both_sampled && !port_clear;
+
   // The core side waits while this side is in reset or clearing. The flag falls with the reset
   // pin, so that at power-up the core side waits before a short core reset has ended.
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       go <= 1'b0;
     end else begin
-      go <= reg_live && !both_sampled && !port_clear;
+      go <= port_running;
     end
   end
 
@@ -97,15 +102,15 @@ module abf_reg_port (
     .sync_out(ack_synced)
   );
 
-  // A request held from before a register reset over a clear may have been performed already,
-  // so it is not taken again. One raised during or after the reset is taken.
+  // A request held over a clear from a cycle in which the port ran may have been performed
+  // already, so it is not taken again. One raised during either reset or the clear is taken.
   always_ff @(posedge clk_reg) begin
     request_seen <= reg_req;
-    before_reset <= request_seen && (before_reset || reg_live);
+    before_reset <= request_seen && (before_reset || port_running);
     refused      <= request_seen && (refused || (port_clear && before_reset));
   end
 
-  assign starting = (link_state == LinkIdle) && reg_live && !refused && request_seen && !done && !ack_synced;
+  assign starting = (link_state == LinkIdle) && port_running && !refused && request_seen && !done && !ack_synced;
 
   always_ff @(posedge clk_reg) begin
     if (port_clear) begin
@@ -170,7 +175,7 @@ module abf_reg_port (
       reg_ack <= 1'b0;
     end else begin
       // No acknowledge while a clear is being decided, since the clear may refuse the request
-      reg_ack <= done && request_seen && reg_live && !both_sampled && !port_clear;
+      reg_ack <= done && request_seen && port_running;
     end
   end
 
