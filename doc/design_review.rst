@@ -488,3 +488,18 @@ run has given a result. The results are from the testbench at commit
        once. A record cut by the reset ends without ``mom_tlast``.
      - ``test=mom_reset_valid`` of the directed runs (80 resets)
      - passes
+   * - R6-8
+     - After both resets, the synchronized register reset rises up to two
+       ``clk_reg`` edges before the clear ends. A request that the host
+       raised during both resets, or in the first cycle after the register
+       reset, was then counted as held from before the clear and refused,
+       so ``reg_ack`` never rose. A power-up that releases the register
+       reset before the core reset hung in the same way.
+     - major
+     - A request counts as held from before only if it was seen in a cycle
+       in which the port ran, with the register reset released and no clear
+       being decided. The same condition starts an access, raises the core
+       side's flag and gives ``reg_ack``.
+     - ``test=overlap_release`` of the directed runs (96 trials and a
+       power-up)
+     - passes; 92 of 96 trials failed before the fix

@@ -878,6 +878,23 @@ The solve itself is not visible at the ports, so we use these rules:
        0, else 0) and a new write complete within 20 ``clk_reg`` cycles, the
        write at that entry. The outcomes are counted (``FIGURE overlap_*``)
      - R6-1, R6-2
+   * - ``overlap_release``
+     - ``rst_core_n``, ``rst_reg_n`` and in two trials of three
+       ``rst_fabric_n`` fall together, 5.05, 20.05 or 35.05 ns after a
+       ``clk_reg`` edge, and ``rst_reg_n`` rises 160 ns later. A read of
+       ``ID`` or a write of ``DELTA`` is raised in the first ``clk_reg``
+       cycle after that rise, with ``rst_core_n`` released 20 ns before to
+       100 ns after it (54 trials), or two ``clk_reg`` cycles after the
+       fall, with ``rst_core_n`` released 0 to 100 ns after ``rst_reg_n``
+       (42 trials). The host holds ``reg_req`` until ``reg_ack`` or for
+       1.6 us. Then a power-up with the three resets released in one of six
+       orders (drawn from the ``SOLVER_MACS`` value) and an ``ID`` read
+       raised as ``rst_reg_n`` rises. Both ``SOLVER_MACS`` values
+     - One rise of ``reg_ack`` for each request, with the reset value of
+       ``ID`` or with the write done, and exactly one access performed,
+       after both releases. A fresh read of ``DELTA`` returns the written
+       value (``FIGURE overlap_release_*``)
+     - R6-8
    * - ``power_up_minimum``
      - All three resets low from time 0 with the clocks running, ``reg_req``
        low, ``rst_core_n`` and ``rst_fabric_n`` released at 40 ns and

@@ -2715,6 +2715,309 @@ module abf_top_directed_tb;
       fail($sformatf("mom_reset_valid: %0d first words after a reset checked, expected %0d", restart_words, trials + 1));
   endtask
 
+  // RUN: REGISTER ACCESS AFTER OVERLAPPING RESETS
+  // The core and register resets, and in some trials the fabric reset, fall together, and
+  // rst_core_n rises from 20 ns before to 100 ns after rst_reg_n. A held ID read or DELTA write,
+  // raised two clk_reg cycles into the resets or in the first clk_reg cycle after rst_reg_n
+  // rises, must be performed once after both resets and acknowledged once.
+  localparam int RAISED_IN_RESET = 0;                      // request times
+  localparam int RAISED_AFTER_RELEASE = 1;
+  localparam int RELEASE_FAULTS = 6;
+  localparam string RELEASE_MARKS = "NRPDVH";              // first fault of a trial in the maps
+  localparam real RELEASE_SPACING = 50.0;                  // between the power-up releases
+
+  // Accesses of the core side, sampled on the falling clk_core edge and dated to the rising one
+  int         performed_count = 0;
+  real        performed_ns = 0.0;
+  logic [7:0] performed_address = '0;
+  logic       performed_write = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (dut.u_reg_port.access_request && dut.u_reg_port.access_done) begin
+      performed_count++;
+      performed_ns = $realtime + core_period / 2.0;
+      performed_address = dut.u_reg_port.access_address;
+      performed_write = dut.u_reg_port.access_write;
+    end
+  end
+
+  int fabric_running = 0;
+
+  task automatic fabric_window(input real fall, input real rise);
+    if (fall > $realtime) #(fall - $realtime);
+    rst_fabric_n = 1'b0;
+    #(rise - $realtime);
+    rst_fabric_n = 1'b1;
+    fabric_running--;
+  endtask
+
+  function automatic string release_fault_name(input int fault);
+    case (fault)
+      0: return "never acknowledged";
+      1: return "reg_ack rose more than once";
+      2: return "not performed once after both resets";
+      3: return "ID read returned a wrong value";
+      4: return "DELTA reads a wrong value afterwards";
+      default: return "reg_ack high after reg_req fell, or the next read failed";
+    endcase
+  endfunction
+
+  int release_fault_count [RELEASE_FAULTS];
+  int release_failed = 0;
+  int release_worst_cycles = 0;
+
+  // Held access from the current clk_reg tick until reg_ack or `deadline`, then dropped
+  task automatic held_register_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                      input real deadline, output bit acked, output real acked_ns,
+                                      output logic [31:0] read_data);
+    int cycles;
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    while (!reg_ack && $realtime < deadline) tick_reg();
+    acked = reg_ack;
+    acked_ns = $realtime - DRIVE_DELAY;
+    read_data = reg_rdata;
+    tick_reg();
+    reg_req = 1'b0;
+    cycles = 0;
+    while (reg_ack && cycles <= REG_TIMEOUT) begin
+      tick_reg();
+      cycles++;
+    end
+  endtask
+
+  // One trial. The resets fall `phase` ns after a clk_reg edge, rst_reg_n rises four clk_reg
+  // cycles later and rst_core_n `offset` ns from it. `fabric` 1 lets rst_fabric_n rise with
+  // rst_core_n, 2 with rst_reg_n.
+  task automatic release_trial(input int request_time, input bit write, input real phase, input real offset,
+                               input int fabric, input int trial, output logic [RELEASE_FAULTS-1:0] faults);
+    logic [31:0] value;
+    logic [31:0] read_data;
+    logic [31:0] delta;
+    logic [31:0] expected;
+    logic [7:0]  address;
+    real fall;
+    real reg_rise;
+    real core_rise;
+    real fabric_rise;
+    real last_rise;
+    real raised_ns;
+    real acked_ns;
+    real start;
+    bit acked;
+    bit delta_acked;
+    int accesses;
+    real access_ns;
+    logic [7:0] access_address;
+    logic access_write;
+    int acks;
+    int cycles;
+    string message;
+    string access_name;
+    string request_name;
+    string fabric_name;
+    string performed_note;
+    string acked_note;
+
+    address = write ? REG_DELTA : REG_ID;
+    value = {16'd0, 16'hC000 | 16'(trial)};
+    tick_reg();
+    fall = reg_rise_after($realtime) + phase;
+    reg_rise = fall + REG_RESET_NS;
+    core_rise = reg_rise + offset;
+    fabric_rise = (fabric == 1) ? core_rise : reg_rise;
+    last_rise = (core_rise > reg_rise) ? core_rise : reg_rise;
+    ack_rises = 0;
+    performed_count = 0;
+    pulses_running = 2;
+    fork
+      reset_window(1'b1, fall, core_rise);
+      reset_window(1'b0, fall, reg_rise);
+    join_none
+    if (fabric != 0) begin
+      fabric_running = 1;
+      fork
+        fabric_window(fall, fabric_rise);
+      join_none
+    end
+
+    // request two cycles into the resets, or in the first cycle after rst_reg_n rises
+    if (request_time == RAISED_IN_RESET) begin
+      while ($realtime < fall + 2.0 * REG_PERIOD) tick_reg();
+    end else begin
+      while ($realtime < reg_rise) tick_reg();
+    end
+    raised_ns = $realtime;
+    start = (raised_ns > last_rise) ? raised_ns : last_rise;
+    held_register_access(write, address, value, start + ACK_WAIT_NS, acked, acked_ns, read_data);
+    while (pulses_running > 0 || fabric_running > 0) tick_reg();
+    repeat (4) tick_reg();
+    acks = ack_rises;
+    accesses = performed_count;
+    access_ns = performed_ns;
+    access_address = performed_address;
+    access_write = performed_write;
+
+    // a fresh read of DELTA
+    tick_reg();
+    bounded_access(1'b0, REG_DELTA, '0, delta, delta_acked, cycles);
+    expected = write ? value : 32'd0;
+
+    faults = '0;
+    if (!acked) faults[0] = 1'b1;
+    if (acks > 1) faults[1] = 1'b1;
+    if (accesses != 1 || access_address != address || access_write != write || access_ns < last_rise
+        || (acked && access_ns > acked_ns)) faults[2] = 1'b1;
+    if (acked && !write && read_data !== 32'h0ABF_0100) faults[3] = 1'b1;
+    if (delta_acked && delta !== expected) faults[4] = 1'b1;
+    if (reg_ack || !delta_acked) faults[5] = 1'b1;
+
+    if (acked) begin
+      cycles = int'($ceil((acked_ns - start) / REG_PERIOD));
+      if (cycles > release_worst_cycles) release_worst_cycles = cycles;
+    end
+    if (faults == '0) return;
+    release_failed++;
+    message = "";
+    for (int fault = 0; fault < RELEASE_FAULTS; fault++) begin
+      if (!faults[fault]) continue;
+      release_fault_count[fault]++;
+      if (message != "") message = {message, ", "};
+      message = {message, release_fault_name(fault)};
+    end
+    access_name = "ID read";
+    if (write) access_name = $sformatf("DELTA write of 0x%08h", value);
+    request_name = "after the release";
+    if (request_time == RAISED_IN_RESET) request_name = "in the resets";
+    fabric_name = "";
+    if (fabric == 1) fabric_name = ", rst_fabric_n with rst_core_n";
+    if (fabric == 2) fabric_name = ", rst_fabric_n with rst_reg_n";
+    performed_note = "";
+    if (accesses > 0) performed_note = $sformatf(", the last %0.2f ns after rst_reg_n rose", access_ns - reg_rise);
+    acked_note = "";
+    if (acked) acked_note = $sformatf(", reg_ack %0.2f ns after rst_reg_n rose", acked_ns - reg_rise);
+    fail($sformatf("overlap_release, %s raised %s, rst_core_n %0.0f ns from rst_reg_n, resets fell %0.2f ns after a clk_reg edge%s: %s (reg_req from %0.2f ns after rst_reg_n rose, %0d accesses performed%s, %0d rises of reg_ack%s, DELTA then 0x%08h)",
+                   access_name, request_name, offset, phase, fabric_name, message, raised_ns - reg_rise, accesses,
+                   performed_note, acks, acked_note, delta));
+  endtask
+
+  // Power-up in one order of the list, drawn with +order_seed=N, and an ID read raised in the
+  // first clk_reg cycle after rst_reg_n rises, so that it waits for any reset still low
+  task automatic release_power_up();
+    int orders [6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+    string names [3] = '{"rst_core_n", "rst_fabric_n", "rst_reg_n"};
+    real rises [3];
+    real last_rise;
+    real acked_ns;
+    logic [31:0] read_data;
+    int seed;
+    int order;
+    int cycles;
+    bit acked;
+
+    // The default seed follows SOLVER_MACS, so that the two models draw different orders
+    seed = dut.SOLVER_MACS;
+    void'($value$plusargs("order_seed=%d", seed));
+    order = int'($urandom(seed) % 6);
+    for (int k = 0; k < 3; k++) rises[orders[order][k]] = REG_RESET_NS + 10.05 + RELEASE_SPACING * k;
+    last_rise = REG_RESET_NS + 10.05 + RELEASE_SPACING * 2.0;
+    $display("overlap_release: power-up releases %s, %s and %s at %0.2f, %0.2f and %0.2f ns (seed %0d)",
+             names[orders[order][0]], names[orders[order][1]], names[orders[order][2]], rises[orders[order][0]],
+             rises[orders[order][1]], rises[orders[order][2]], seed);
+
+    ack_rises = 0;
+    performed_count = 0;
+    pulses_running = 2;
+    fabric_running = 1;
+    fork
+      reset_window(1'b1, 0.0, rises[0]);
+      fabric_window(0.0, rises[1]);
+      reset_window(1'b0, 0.0, rises[2]);
+    join_none
+    while ($realtime < rises[2]) tick_reg();
+    held_register_access(1'b0, REG_ID, '0, last_rise + ACK_WAIT_NS, acked, acked_ns, read_data);
+    while (pulses_running > 0 || fabric_running > 0) tick_reg();
+    repeat (4) tick_reg();
+
+    if (!acked) begin
+      fail("overlap_release, power-up: the ID read was never acknowledged");
+      return;
+    end
+    cycles = int'($ceil((acked_ns - last_rise) / REG_PERIOD));
+    $display("FIGURE overlap_release_power_up_ack_cycles %0d", cycles);
+    if (read_data !== 32'h0ABF_0100 || ack_rises != 1 || performed_count != 1 || performed_ns < rises[0]
+        || performed_ns < rises[2])
+      fail($sformatf("overlap_release, power-up: ID read 0x%08h, %0d rises of reg_ack, %0d accesses performed, the last %0.2f ns after the last release",
+                     read_data, ack_rises, performed_count, performed_ns - last_rise));
+  endtask
+
+  task automatic run_overlap_release();
+    real after_release [9] = '{-20.0, -10.0, 0.0, 10.0, 20.0, 40.0, 60.0, 80.0, 100.0};
+    real in_reset [7] = '{0.0, 10.0, 20.0, 40.0, 60.0, 80.0, 100.0};
+    real phases [3] = '{5.05, 20.05, 35.05};             // from a clk_reg edge to the fall
+    logic [RELEASE_FAULTS-1:0] faults;
+    string map;
+    string offsets;
+    string raised;
+    string access_name;
+    int trial;
+    int first_fault;
+
+    // The resets are low from time 0 with the clocks running
+    rst_core_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    rst_reg_n = 1'b0;
+    power_up_watch = 1'b1;
+    watchdog_ns = 2.0e6;
+    release_power_up();
+
+    for (int fault = 0; fault < RELEASE_FAULTS; fault++) release_fault_count[fault] = 0;
+    trial = 0;
+    for (int request_time = RAISED_IN_RESET; request_time <= RAISED_AFTER_RELEASE; request_time++) begin
+      offsets = "";
+      raised = "in the first clk_reg cycle after rst_reg_n rose";
+      if (request_time == RAISED_IN_RESET) begin
+        raised = "two clk_reg cycles into the resets";
+        foreach (in_reset[i]) offsets = {offsets, $sformatf(" %0.0f", in_reset[i])};
+      end else begin
+        foreach (after_release[i]) offsets = {offsets, $sformatf(" %0.0f", after_release[i])};
+      end
+      $display("overlap_release: reg_req raised %s, rst_core_n rising%s ns from rst_reg_n", raised, offsets);
+      for (int write = 0; write < 2; write++) begin
+        foreach (phases[p]) begin
+          map = "";
+          for (int i = 0; i < ((request_time == RAISED_IN_RESET) ? 7 : 9); i++) begin
+            release_trial(request_time, 1'(write), phases[p], (request_time == RAISED_IN_RESET) ? in_reset[i] : after_release[i],
+                          trial % 3, trial, faults);
+            trial++;
+            if (faults == '0) begin
+              map = {map, "."};
+              continue;
+            end
+            for (int fault = RELEASE_FAULTS - 1; fault >= 0; fault--) if (faults[fault]) first_fault = fault;
+            map = {map, RELEASE_MARKS.substr(first_fault, first_fault)};
+          end
+          access_name = "ID";
+          if (write != 0) access_name = "DELTA";
+          $display("overlap_release: %-5s fall %5.2f ns after a clk_reg edge  %s", access_name, phases[p], map);
+        end
+      end
+    end
+
+    // One character a trial, in the order of the offsets, and a failed trial marked with the
+    // first letter of RELEASE_MARKS that applies
+    $display("overlap_release: %0d trials, %0d failed", trial, release_failed);
+    for (int fault = 0; fault < RELEASE_FAULTS; fault++)
+      $display("overlap_release: %0d trials %s (%s)", release_fault_count[fault], release_fault_name(fault),
+               RELEASE_MARKS.substr(fault, fault));
+    $display("FIGURE overlap_release_trials %0d", trial);
+    $display("FIGURE overlap_release_failed %0d", release_failed);
+    $display("FIGURE overlap_release_never_acked %0d", release_fault_count[0]);
+    $display("FIGURE overlap_release_ack_cycles %0d", release_worst_cycles);
+  endtask
+
   // MAIN
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -2738,6 +3041,7 @@ module abf_top_directed_tb;
       "overlap_reset_sweep": run_overlap_reset_sweep();
       "power_up_minimum": run_power_up_minimum();
       "mom_reset_valid": run_mom_reset_valid();
+      "overlap_release": run_overlap_release();
       default: fail({"unknown run ", test_name});
     endcase
     $display("%s: %0d records checked at %0.0f ns", test_name, received_count, $realtime);

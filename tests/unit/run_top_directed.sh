@@ -9,7 +9,7 @@ build=${DIRECTED_BUILD:-$root/build/tests/top_directed}
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 runs=("$@")
 reset_runs=(steer_core_reset_sweep steer_reg_reset_sweep command_reset_skew steer_macro_reset_skew overlap_reset_sweep
-            power_up_minimum mom_reset_valid)
+            power_up_minimum mom_reset_valid overlap_release)
 if [ ${#runs[@]} -eq 0 ]; then
   runs=(record_wait bank_phases fabric_reset_phase phase_sweep engine_offset loading status_beat norm_pairs latency steer_reset
         "${reset_runs[@]}" power_up_minimum/random)
