@@ -28,6 +28,11 @@
 #   to its input, where the limit is 0.4 ns;
 # - otherwise a new buffer at the centre of their box drives them
 #   (clock_split), and the near loads stay on the old net.
+# Far loads that spread wider are taken in groups that each fit that box,
+# and each group with a register is split off. On the layout of ef6ba8d the
+# branches clknet_6_59 and clknet_6_30 of clk_core_regs had far loads over
+# 405 and 904 um, which the rule without groups kept, and 8 register clock
+# pins read up to 194.8 ps.
 # Each change delays or advances a few registers by some tens of
 # picoseconds; the hold stage runs after this one.
 #
@@ -62,6 +67,36 @@ proc ::clock_eco_center {terms} {
                [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
 }
 
+# Far loads that spread wider than CLOCK_GROUP, in groups that each fit a
+# box of half-perimeter CLOCK_GROUP: the westmost load left and the loads
+# within half of it east and a quarter of it north or south
+proc ::clock_eco_groups {terms unit} {
+  set left [lsort -command ::clock_eco_west $terms]
+  set groups {}
+  while {[llength $left]} {
+    lassign [[[lindex $left 0] getInst] getLocation] sx sy
+    set group {}
+    set rest {}
+    foreach term $left {
+      lassign [[$term getInst] getLocation] x y
+      if {($x - $sx) / $unit <= $::clock_group / 2.0 && abs($y - $sy) / $unit <= $::clock_group / 4.0} {
+        lappend group $term
+      } else {
+        lappend rest $term
+      }
+    }
+    lappend groups $group
+    set left $rest
+  }
+  return $groups
+}
+
+proc ::clock_eco_west {a b} {
+  set ax [lindex [[$a getInst] getLocation] 0]
+  set bx [lindex [[$b getInst] getLocation] 0]
+  return [expr {$ax < $bx ? -1 : ($ax > $bx ? 1 : 0)}]
+}
+
 set unit [expr {double([$block getDbUnitsPerMicron])}]
 set moves {}
 set splits {}
@@ -88,24 +123,30 @@ foreach net [$block getNets] {
     lassign [[$term getInst] getLocation] x y
     if {(abs($x - $dx) + abs($y - $dy)) / $unit > $::clock_far} { lappend far $term }
   }
-  set registers 0
-  foreach term $far {
-    if {[regexp {^sg13g2_s?df} [[[$term getInst] getMaster] getName]]} { incr registers }
-  }
-  if {$registers == 0} continue
+  if {![llength $far]} continue
   lassign [::clock_eco_center $far] x y span
   if {$span / $unit > $::clock_group} {
-    puts "clock eco: keeps [$inst getName]: [llength $far] far loads over [format %.0f [expr {$span / $unit}]] um"
-    continue
-  }
-  lassign [::placeable_point $block [expr {$x / $unit}] [expr {$y / $unit}] \
-    [expr {$dx / $unit}] [expr {$dy / $unit}]] x y
-  set x [expr {round($x * $unit)}]
-  set y [expr {round($y * $unit)}]
-  if {[llength $far] == [llength $loads]} {
-    lappend moves $inst $x $y $followers [llength $loads]
+    set groups [::clock_eco_groups $far $unit]
+    puts "clock eco: [$inst getName]: [llength $far] far loads over [format %.0f [expr {$span / $unit}]] um, in [llength $groups] groups"
   } else {
-    lappend splits $net $far $x $y
+    set groups [list $far]
+  }
+  foreach group $groups {
+    set registers 0
+    foreach term $group {
+      if {[regexp {^sg13g2_s?df} [[[$term getInst] getMaster] getName]]} { incr registers }
+    }
+    if {$registers == 0} continue
+    lassign [::clock_eco_center $group] x y span
+    lassign [::placeable_point $block [expr {$x / $unit}] [expr {$y / $unit}] \
+      [expr {$dx / $unit}] [expr {$dy / $unit}]] x y
+    set x [expr {round($x * $unit)}]
+    set y [expr {round($y * $unit)}]
+    if {[llength $group] == [llength $loads]} {
+      lappend moves $inst $x $y $followers [llength $loads]
+    } else {
+      lappend splits $net $group $x $y
+    }
   }
 }
 

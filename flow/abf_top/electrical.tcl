@@ -15,7 +15,8 @@
 #
 # Each violating pin names its net's driver. A driver with a larger size
 # takes it, unless that leaves under HOLD_FLOOR of hold at its outputs. A
-# logic cell with no larger size gets a buffer beside it. A buffer at its
+# logic cell with no larger size gets a buffer beside it, which on a
+# failing path stays only if the path gets faster. A buffer at its
 # largest size on a net of at most three loads gets a second one halfway to
 # its loads, and a delay cell one beside it, unless a load holds less than
 # REPEATER_HOLD of hold slack, since the repeater shortens the path. Clock
@@ -53,6 +54,13 @@ set ::repeater_hold 0.15
 set ::logic_buffer_slack 0.03
 set ::repeater_cell sg13g2_buf_16
 set ::beside_cell sg13g2_buf_4
+# A register or gate at its largest size on a failing path drives its whole
+# net through a buffer beside it where that makes the path faster by
+# FAILING_GAIN. On the layout of ef6ba8d one engine's finish_re[3], an
+# sg13g2_sdfrbpq_2, drove 324 fF of rerouted wire at 1.07 ns of slew and
+# started the worst paths into a bank SRAM (-0.70 ns at sign-off).
+set ::failing_beside_cell sg13g2_buf_8
+set ::failing_gain 0.02
 set ::split_distance 400.0
 
 proc ::electrical_report {label} {
@@ -276,14 +284,30 @@ dict for {name entry} $drivers {
   set timer_net [get_nets -of_objects [$timer_inst find_pin [[$driver getMTerm] getName]]]
   if {![regexp {_buf_|dlygate} $master]} {
     set slack [::cell_slack $timer_inst output max]
-    if {$slack eq "" || $slack <= $::logic_buffer_slack} {
-      puts "electrical: keeps $name: $master, no larger size, setup slack $slack ns"
+    lassign [$inst getLocation] x y
+    if {$slack ne "" && $slack > $::logic_buffer_slack} {
+      insert_buffer -net $timer_net -buffer_cell $::beside_cell -buffer_name electrical_beside \
+        -location [list [expr {$x / $unit}] [expr {$y / $unit}]]
+      incr buffered
+      continue
+    }
+    # On a failing path the buffer stays only where it makes the path faster
+    set hold [::cell_slack $timer_inst output min]
+    insert_buffer -net $timer_net -buffer_cell $::failing_beside_cell -buffer_name electrical_failing \
+      -location [list [expr {$x / $unit}] [expr {$y / $unit}]]
+    set output [$timer_inst find_pin [[$driver getMTerm] getName]]
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+    if {[llength $buffer] != 1} { error "electrical: no single buffer after $name" }
+    set slack_after [::cell_slack $timer_inst output max]
+    set hold_after [::cell_slack [lindex $buffer 0] output min]
+    if {$slack eq "" || $slack_after eq "" || $slack_after < $slack + $::failing_gain
+        || ($hold_after ne "" && $hold_after < $::hold_floor && $hold_after < $hold)} {
+      remove_buffers $buffer
+      puts "electrical: keeps $name: $master, no larger size, setup slack $slack ns, [format %s $slack_after] ns with a buffer"
       incr kept
       continue
     }
-    lassign [$inst getLocation] x y
-    insert_buffer -net $timer_net -buffer_cell $::beside_cell -buffer_name electrical_beside \
-      -location [list [expr {$x / $unit}] [expr {$y / $unit}]]
+    puts "electrical: buffer after $name: $master, setup slack [format %.3f $slack] to [format %.3f $slack_after] ns"
     incr buffered
     continue
   }
