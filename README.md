@@ -90,7 +90,7 @@ was widened (`54cee2c`).
 |---|---|---|---|
 | throughput | at most 1,024 core cycles a gate and face | 912; schedule model 994 worst case | sign-off bench, `758aea8` and whole top sign-off, `30a7014`; `model/abf_schedule.py` |
 | solve latency | at most 512 cycles from the last covariance entry to the last weight, without contention | 510 at the lane ports | `tests/unit/run_top_directed.sh`, `df84107` |
-| testbench | every run passes | top 17 of 17, lane 15 of 15; `tests/run_bench.sh` 13 of 13; directed runs 34 of 34; arithmetic units 3 of 3 | top: `signoff --only lock,design,bench,coverage,mutants`, `ef6ba8d`; lane sign-off, `758aea8`; `tests/run_bench.sh` and `tests/unit/run_top_directed.sh`, `ef6ba8d`; `make arith-units` |
+| testbench | every run passes | top 17 of 17, lane 15 of 15; `tests/run_bench.sh` 13 of 13; directed runs 36 of 36; arithmetic units 3 of 3 | top: `signoff --only lock,design,bench,coverage,mutants`, `ef6ba8d`; lane sign-off, `758aea8`; `tests/run_bench.sh`, `ef6ba8d`; `tests/unit/run_top_directed.sh`, `b7a51d1`; `make arith-units` |
 | coverage | 90% of lines and branches | top 99.75%, 99.32%; lane 99.47%, 99.40% | top, `ef6ba8d`; lane, `3b39c0b` and `da5a59b` |
 | mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95%; lane 86.7% and 95% | top, `ef6ba8d`; lane, `758aea8` |
 | core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | setup +0.123 ns, hold +0.017 ns, both modes | lane sign-off, recorded, `3b39c0b` |
