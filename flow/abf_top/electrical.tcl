@@ -183,7 +183,17 @@ proc ::pins_over {block} {
   while {[gets $fh line] >= 0} {
     if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)} $line -> name]} continue
     set slash [string last / $name]
-    if {$slash < 0} continue
+    # An output port over the limit names the pin that drives its net
+    if {$slash < 0} {
+      set net [get_nets -quiet $name]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        close $fh
+        error "electrical: no single driver for port $name in $report"
+      }
+      lappend over [lindex $driver 0]
+      continue
+    }
     set inst [sta::find_instance [string range $name 0 [expr {$slash - 1}]]]
     if {$inst eq "" || $inst eq "NULL"} {
       close $fh
@@ -309,6 +319,11 @@ dict for {name entry} $drivers {
     }
     puts "electrical: buffer after $name: $master, setup slack [format %.3f $slack] to [format %.3f $slack_after] ns"
     incr buffered
+    continue
+  }
+  if {[llength $loads] == 0} {
+    puts "electrical: keeps $name: $master at its largest size, drives ports only"
+    incr kept
     continue
   }
   if {[llength $loads] > 3} {
