@@ -658,11 +658,14 @@ scan shift simulation and the sign-off runs rather than by this testbench.
        core reset at every core cycle of a ``DELTA`` write, a register reset
        at every core cycle of a ``STEER_DATA`` write, and a fabric reset and
        then a core reset at 0 to 12 core cycles after a record's last beat
-       has been taken
+       has been taken. Between the sweeps, a ``DELTA`` write that the host
+       holds after its acknowledge across core and register resets low
+       together for 6 ``clk_reg`` cycles, and for 40 cycles after them
      - Reset values, traffic after the resets, the write outcome of each
        sweep step (a write pending at a core reset reads as the reading
        above gives, a completed one reads zero, a write cut by a register
-       reset counts at most once),
+       reset counts at most once), no acknowledge for the held write and
+       ``DELTA`` at its reset value after it,
        and after each core reset a record that must come out
      - R2-2, R2-3, resets together and at every cycle of a crossing
    * - ``registers``
@@ -1504,6 +1507,12 @@ The survivors of the lane run with this testbench, and of the top run at
        so the data read during a write is never used. The lane's run sets the
        same mutant of the even-gate SRAM aside by its RAM rule.
    * - top
+     - ``status_sent`` of bank 1's readout never reset
+     - Equivalent. It is read only through ``status_ready``, which needs
+       ``busy``. A reset clears ``busy``, and only ``load`` sets it, which
+       clears ``status_sent`` in the same edge, so no value from before a
+       reset reaches an output.
+   * - top
      - the test enable of lane 0's covariance clock gate stuck at 1
      - Equivalent, power only. The gate's enable is ``phase != PhaseIdle``,
        and no register behind it has its own enable set while the unit is
@@ -1534,6 +1543,18 @@ run with the earlier testbench either, so the change costs the top no mutant.
 With the stall run's paired tries added, the top's run on the working tree at
 ``df84107`` left the same five survivors, 26 of 30 and 19 of 20 in control
 logic, with 99.75% of lines and 99.32% of branches covered.
+
+On the register port's mend for overlapping resets (``7c5145a``) the draw
+changed, and one survivor was in the port: the term that starts an access
+only while the port is idle, running and not refusing the held request,
+held at 1. The ``reset_all`` run now holds a ``DELTA`` write across both
+resets, which catches it (``reg_ack`` stayed high for 32 cycles and
+``DELTA`` read the held value), and the draw gives 26 of 30 (86.7%) and
+19 of 20 in control logic. The other survivors are the gate bit of lane 2,
+the odd snapshot SRAM's read enable, the test enable of lane 0's
+covariance clock gate and ``status_sent``, all in the table above, and
+``factor_finished`` of engine 1 in the control draw, which we have not
+analyzed.
 
 Same-cycle outcomes
 ~~~~~~~~~~~~~~~~~~~

@@ -118,6 +118,10 @@ module abf_top_tb;
   localparam int TRIAL_REG_DELAY = 121;
   localparam int STEER_POINTS = 6;                         // points with a steering write
 
+  // Write held across the core and register resets together, lengths in clk_reg cycles
+  localparam int HELD_RESET_CYCLES = 6;
+  localparam int HELD_AFTER_CYCLES = 40;
+
   localparam int MUST = 0;                                 // record fates
   localparam int MAY = 1;
   localparam int LOST = 2;
@@ -1688,6 +1692,57 @@ module abf_top_tb;
     forget_steering();
   endtask
 
+  // A DELTA write that the core performed before the core and register resets fell together,
+  // with reg_req held across both and some time after the release. The port is driven here
+  // rather than by the host process, because pulse_resets drops reg_req with the register reset.
+  task automatic held_request_both_resets();
+    int cycles;
+    int early_acks;
+
+    // Write performed and acknowledged
+    tick_reg();
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = REG_DELTA;
+    reg_wdata = 32'h0000_5A3C;
+    cycles = 0;
+    while (!reg_ack && cycles <= REG_TIMEOUT) begin
+      tick_reg();
+      cycles++;
+    end
+    if (!reg_ack) fail("reset_all: held DELTA write not acknowledged before the resets");
+    repeat (3) tick_reg();
+
+    // Both resets fall and rise a third of a clk_reg cycle after an edge, well clear of the
+    // bounds at which the port may take them as apart
+    #(REG_PERIOD / 3.0);
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    account_core_reset();
+    repeat (HELD_RESET_CYCLES) tick_reg();
+    #(REG_PERIOD / 3.0);
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+
+    // Request still held after the release
+    early_acks = 0;
+    repeat (HELD_AFTER_CYCLES) begin
+      tick_reg();
+      if (reg_ack !== 1'b0) early_acks++;
+    end
+    if (early_acks > 0)
+      fail($sformatf("reset_all: reg_ack high for %0d cycles on a write held across both resets", early_acks));
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    repeat (4) tick_reg();
+    if (reg_ack !== 1'b0) fail("reset_all: reg_ack high after a write held across both resets was dropped");
+
+    reg_expect(REG_DELTA, 32'h0000_FFFF, 32'h0000_0000, "reset_all, DELTA after a write held across both resets");
+    reg_write(REG_DELTA, 32'h0000_0C35);
+    reg_expect(REG_DELTA, 32'h0000_FFFF, 32'h0000_0C35, "reset_all, DELTA written after a held request");
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "reset_all, ID after a held request");
+  endtask
+
   task automatic run_reset_all();
     logic [31:0] data;
     bit completed;
@@ -1710,10 +1765,12 @@ module abf_top_tb;
     finish_traffic("reset_all, all three");
     check_first_record("reset_all, all three");
 
-    // Register accesses cut by a core reset, then by a register reset, at every core cycle
+    // Register accesses cut by a core reset, then by a register reset, at every core cycle,
+    // then a write held across both
     quiet_resets = 1'b1;
     sweep_core_reset_register();
     sweep_register_reset_register();
+    held_request_both_resets();
     configure(4'hF);
 
     // A last beat cut by a fabric reset at every core cycle of its way through the FIFO
