@@ -85,3 +85,7 @@ abf_top,top_register_reset,a6d57a2 (signoff --only),signoff,-1.102,-40.07,0.040,
 abf_lane,top_reset_layout,7fd0a4a (RTL of ef6ba8d),signoff,0.123,0,0.017,,0,5.8971e5
 abf_top,top_reset_layout,7fd0a4a,route (after repair),-1.458,-17.2,0.050,,0,
 abf_top,top_reset_layout,7fd0a4a,eco (after repair),-1.408,-106.4,0.050,,0,
+abf_lane,top_overlap_layout,7c5145a (clean build),route,,,,,0,
+abf_top,top_overlap_layout,2be9e0f (clean build),place,-1.359,-172.7,,,,
+abf_top,top_overlap_layout,2be9e0f (clean build),cts,-1.650,-428.1,0.050,,,
+abf_top,top_overlap_layout,2be9e0f (clean build),grt,,,,0 gcells,,

@@ -1,0 +1,116 @@
+Top: overlapping resets, and the layout built from an empty folder
+==================================================================
+
+The register port refused a request that the host raised during both
+resets, or in the first ``clk_reg`` cycle after the register reset, when
+the core reset overlapped it, so ``reg_ack`` never rose and a power-up that
+released ``rst_reg_n`` before ``rst_core_n`` hung. We mended the RTL at
+``7c5145a`` and built both levels again from an empty build folder, the
+lane at ``7c5145a`` and the top by the flow of ``2be9e0f`` (``make
+lane-final lane-views``, then ``make top-final``), so that one commit's
+flow makes the whole layout.
+
+Cause and fix
+-------------
+
+The port marked a held request as seen while the port ran as soon as the
+synchronized register reset level (``reg_live``) rose. The clear of an
+overlap ends up to two ``clk_reg`` edges later, so the mark and the clear
+met and the request was refused. One term, ``port_running`` (register
+reset released, no clear being decided), now gates the mark, the start of
+an access, the core side's flag and ``reg_ack``.
+
+A trace of the directed run ``overlap_release`` on the port before the
+mend (ID read, core released 40 ns after the register reset), at
+successive ``clk_reg`` edges:
+
+- ``reg_req`` high, ``reg_live`` low, ``both_sampled`` and ``port_clear``
+  high;
+- ``request_seen`` and ``reg_live`` high, ``both_sampled`` still high,
+  ``before_reset`` set;
+- ``port_clear`` and ``before_reset`` high, ``refused`` set, and no access
+  starts while the request is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before the mend
+     - ``7c5145a``
+   * - ``overlap_release``, 96 trials and a power-up, each ``SOLVER_MACS``
+     - 92 of 96 never acknowledged; the power-up hangs when ``rst_reg_n``
+       is released first
+     - 96 of 96, at most 9 ``clk_reg`` cycles from the later release to
+       ``reg_ack``
+   * - directed runs (``tests/unit/run_top_directed.sh``)
+     - 34 runs
+     - 36 of 36 (``b7a51d1``)
+   * - mutants, ``signoff --only mutants``
+     -
+     - 25 of 30 (83.3%) at ``7c5145a``: the new term held at 1 survived;
+       26 of 30 (86.7%) and 19 of 20 once ``reset_all`` held a write
+       across both resets (``a406b21``)
+
+The sign-off items lock, design, bench (17 of 17), coverage (99.75% of
+lines, 99.32% of branches) and mutants pass at ``a406b21``
+(``signoff run --only lock,design,bench,coverage,mutants``).
+
+Flow changes before the build
+-----------------------------
+
+Read from the layout of ``ef6ba8d`` and tried on its stage databases in a
+scratch folder (each stage run up to its legalization):
+
+- ``electrical.tcl``: a register or gate at its largest size on a failing
+  path gets an ``sg13g2_buf_8`` beside it where that makes its output's
+  setup slack better and keeps hold; otherwise the buffer is removed.
+  ``finish_re[3]`` of engine 1, an ``sg13g2_sdfrbpq_2`` on 324 fF of
+  rerouted wire at 1.07 ns of slew, was buffered (-1.223 to -1.082 ns in
+  the stage's timing), and two buffers that slowed their paths were
+  removed again.
+- ``electrical.tcl``: an output port over the margin names its net's
+  driver. ``mom_tdata[24]`` (0.859 ns at sign-off) read 0.75 ns after its
+  driver was sized up.
+- ``clock_eco.tcl``: far loads that spread over more than 400 um are
+  taken in groups that each fit the 400 um box. The branches
+  ``clknet_6_30``, ``6_53`` and ``6_59`` of ``clk_core_regs``, which the
+  rule had kept, now give five split buffers among the eight of that run.
+
+The build
+---------
+
+The lane took 80 minutes. Its LEF and its three Liberty views are byte
+for byte those of the earlier build at ``7fd0a4a``. Its GDS has the same
+size, and 2,120 bytes differ from byte 16 on (the library's time stamp is
+there); the structures were not compared.
+
+The top's stages up to global routing use the same scripts as at
+``ef6ba8d``, and its RTL differs only in the register port, yet the
+placement came out far slower:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's timing, slow)
+     - RTL of ``ef6ba8d``
+     - RTL of ``7c5145a``
+   * - placement, after repair
+     - -0.226 ns, 11 endpoints
+     - -1.359 ns, 360 endpoints
+   * - tree, after repair
+     - -0.543 ns, 18 endpoints
+     - -1.650 ns, 1,000 endpoints; 4,100 hold buffers (3,046 before)
+   * - global routing
+     - no overflow
+     - no overflow
+
+The worst path at the tree runs inside engine 1, from ``finish_right[0]``
+to ``home_value[13]`` (8.0 ns with ideal clocks), and ends in 0.9 ns of
+buffers on the way to a register that was placed far from its logic.
+Each engine's 34,000 cells spread over most of one half of the spine: the
+standard deviation of engine 1's cell positions is 316 by 480 um, against
+305 by 463 um at ``ef6ba8d``. With no setup margin in the engines, a small
+change in the netlist moves the worst paths by a nanosecond. We read the
+tree's figure only after make had started detailed routing, and let the
+build go on, because a new placement would not reach the later stages in
+this session.
