@@ -114,3 +114,34 @@ change in the netlist moves the worst paths by a nanosecond. We read the
 tree's figure only after make had started detailed routing, and let the
 build go on, because a new placement would not reach the later stages in
 this session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's timing, slow)
+     - RTL of ``ef6ba8d``
+     - RTL of ``7c5145a``
+   * - detailed routing
+     - 0 violations, 289 antenna diodes, 8.03 m of wire
+     - 0 violations, 274 antenna diodes, 8.17 m of wire; 82 minutes
+   * - before the route repair
+     - -2.14 ns
+     - -3.62 ns, TNS -1,634 ns
+   * - route repair's own timing
+     - -1.458 ns, 34 endpoints
+     - -2.475 ns, 378 endpoints; 349 hold buffers
+
+With propagated clocks and placement parasitics, the tree's database
+(``4_cts.odb``, after the tree stage's hold repair) reads -2.72 ns at
+741 endpoints, 326 in engine 0 and 312 in engine 1, against -1.24 ns at
+133 endpoints for the RTL of ``ef6ba8d``. Both engines are slower, not
+one branch of the tree. Of the solver's register clock pins that a
+partial read of the tree (10,426 of the top's pins) reached, the 3,666
+behind two clock gates in series arrive at 4.41 to 4.91 ns (mean
+4.65 ns), the 2,954 behind one gate at 4.45 to 5.11 ns (mean 4.80 ns)
+and the 264 ungated ones at 5.18 to 5.70 ns (mean 5.42 ns). The builder's
+latency balance (805 delay buffers) leaves the nested gates' registers
+about 0.15 ns early and the ungated ones about 0.6 ns late, a spread of
+1.3 ns inside the solver. The worst path of the final layout of
+``ef6ba8d``'s RTL had its capturing register, behind two gates, clocked
+0.99 ns before the launching one.

@@ -12,31 +12,39 @@ output and the register port.
 
 <img src="runs/abf_top_mend_layout.png" width="360" alt="abf_top with the RTL of ef6ba8d, routed by the flow of 2163191's stages, lanes as abstracts at the corners">
 
-**Not signed off as a block.** The RTL of the top changed in two steps:
-at `a6d57a2` the register port and the steering memory keep an access whole
-over a reset of either domain and the core reset asserts on a `clk_core`
-edge, and at `ef6ba8d` the port also holds overlapping
-resets and power-up at minimum reset lengths (`runs/top_register_reset.rst`).
-The top's layout of this RTL (picture) is built: its stages up to global
-routing ran at `ef6ba8d`, the flow of `7fd0a4a` ran detailed routing to the
-hold stage, the flow of `2c93e1e` the electrical stage, the one-off ECO
-`flow/abf_top/eco/orient.tcl` of `2163191` then flipped 66 cells that an
-earlier form of the legalization had left in the wrong orientation, and
-the trunk and final stages ran at `2163191` (`runs/top_reset_layout.rst`).
-Its whole sign-off run (`signoff run signoff/abf_top.toml --record -j 4`
-from a checkout of `2163191`) was still running when this was written; of
-the items it had finished, these miss, each with a pending row: setup at
-slow, -1.143 ns at 167 endpoints (TNS -32.33 ns; -0.526 ns on the layout
-of `da5a59b`); 31 slew pins over 0.8 ns (worst 1.101 ns); 8 register clock
-pins over 150 ps at typical (worst 194.8 ps); and the size, 77,368 cells.
-Placement, structure, antenna, grid, equivalence, the testbench (17 of
-17), crossings, parasitics, corners, coverage, clocks' other items, sdc,
-constraints, exceptions, macros, power, LVS (12 of 12) and DRC (3 of 3)
-pass, and hold is +0.053 ns at fast; routing, IR, gate simulation, the RTL
-checks and mutants had not reported (`runs/abf_top_mend_signoff.txt`). The layout, timing
-and sign-off figures of the top in the table are those of the RTL before
-both steps (`da5a59b`), unless a row names another commit; its function
-figures (testbench, coverage, mutants) are of the current RTL.
+**Not signed off as a block.** The top's RTL changed in three steps since
+the layout of `da5a59b`: at `a6d57a2` the register port and the steering
+memory keep an access whole over a reset of either domain and the core
+reset asserts on a `clk_core` edge, at `ef6ba8d` the port also holds
+overlapping resets and power-up at minimum reset lengths
+(`runs/top_register_reset.rst`), and at `7c5145a` it takes a request
+raised during both resets or just after the register reset
+(`runs/top_overlap_layout.rst`). The layout of the current RTL is being
+built from an empty build folder by the flow of one commit, `2be9e0f`
+(`make lane-final lane-views`, then `make top-final`). The lane is built,
+with the same LEF and Liberty views as before. The top has reached
+its route repair: detailed routing ended with 0 violations, and the
+repair's own timing reads -2.475 ns at slow (378 endpoints). With the same
+scripts up to global routing as
+`ef6ba8d`, its placement came out far slower, -1.359 ns after placement
+and -1.650 ns after the tree (-0.226 and -0.543 ns for the RTL of
+`ef6ba8d`), with its worst paths inside both engines. No sign-off has run on
+it yet.
+
+The layout of the RTL of `ef6ba8d` (picture) was built by the stages of
+several commits, and the one-off ECO `flow/abf_top/eco/orient.tcl`, which
+runs at `2163191` on that database only and is outside make and CI,
+flipped 66 cells that an earlier form of the legalization had left in the
+wrong orientation (`runs/top_reset_layout.rst`). Its whole sign-off run,
+stopped before routing, IR, gate simulation, the RTL checks and mutants
+reported, read setup at slow -1.143 ns at 167 endpoints, 31 slew pins over
+0.8 ns and 8 register clock pins over 150 ps at typical, and passed
+placement, structure, antenna, grid, equivalence, crossings, parasitics,
+corners, sdc, constraints, exceptions, macros, power, LVS and DRC
+(`runs/abf_top_mend_signoff.txt`). The layout, timing and sign-off figures
+of the top in the table are those of `da5a59b` unless a row names another
+commit. Its function figures (testbench, coverage, mutants) are of the
+current RTL.
 
 The lane `abf_lane` is signed off: its whole
 sign-off run gives SIGNOFF PASS (recorded at `3b39c0b`, setup +0.123 ns,
@@ -71,7 +79,7 @@ earlier databases are kept in `runs/top_size_chains.rst` (`30a7014`),
 `runs/top_first_route.rst` (`fba4a54`, earlier solver).
 
 No `make signoff` from a clean checkout has completed on this flow. It
-rebuilds both levels: about 2 hours for the lane and 7 to 8 for the top,
+rebuilds both levels: about 1.5 hours for the lane (80 minutes at `7c5145a`) and 7 to 8 for the top,
 then the own checks and both sign-off runs. No release is made.
 
 **RTL freeze** is declared again at `758aea8`. The changes since the
@@ -90,21 +98,21 @@ was widened (`54cee2c`).
 |---|---|---|---|
 | throughput | at most 1,024 core cycles a gate and face | 912; schedule model 994 worst case | sign-off bench, `758aea8` and whole top sign-off, `30a7014`; `model/abf_schedule.py` |
 | solve latency | at most 512 cycles from the last covariance entry to the last weight, without contention | 510 at the lane ports | `tests/unit/run_top_directed.sh`, `df84107` |
-| testbench | every run passes | top 17 of 17, lane 15 of 15; `tests/run_bench.sh` 13 of 13; directed runs 36 of 36; arithmetic units 3 of 3 | top: `signoff --only lock,design,bench,coverage,mutants`, `ef6ba8d`; lane sign-off, `758aea8`; `tests/run_bench.sh`, `ef6ba8d`; `tests/unit/run_top_directed.sh`, `b7a51d1`; `make arith-units` |
-| coverage | 90% of lines and branches | top 99.75%, 99.32%; lane 99.47%, 99.40% | top, `ef6ba8d`; lane, `3b39c0b` and `da5a59b` |
-| mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95%; lane 86.7% and 95% | top, `ef6ba8d`; lane, `758aea8` |
+| testbench | every run passes | top 17 of 17, lane 15 of 15; `tests/run_bench.sh` 13 of 13; directed runs 36 of 36; arithmetic units 3 of 3 | top: `signoff --only lock,design,bench,coverage,mutants`, `a406b21`; lane sign-off, `758aea8`; `tests/run_bench.sh`, `a406b21`; `tests/unit/run_top_directed.sh`, `b7a51d1`; `make arith-units` |
+| coverage | 90% of lines and branches | top 99.75%, 99.32%; lane 99.47%, 99.40% | top, `a406b21`; lane, `3b39c0b` and `da5a59b` |
+| mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95%; lane 86.7% and 95% | top, `a406b21`; lane, `758aea8` |
 | core clock, lane | 7.272 ns at 1.08 V, 125 C, with OCV and aging | setup +0.123 ns, hold +0.017 ns, both modes | lane sign-off, recorded, `3b39c0b` |
-| core clock, top | as above, placed within 5% (-0.36 ns) | final database: setup -0.526 ns (52 endpoints), shift setup and recovery +0.366 ns, hold +0.070 ns slow and +0.057 ns fast; after the tree -0.198 ns; without aging -0.056 ns. Layout of the current RTL: setup -1.143 ns (167 endpoints), hold +0.053 ns fast | whole sign-off, `da5a59b`; `make end-of-life-top`, `da5a59b`; whole sign-off run from `2163191`, items finished |
+| core clock, top | as above, placed within 5% (-0.36 ns) | final database: setup -0.526 ns (52 endpoints), shift setup and recovery +0.366 ns, hold +0.070 ns slow and +0.057 ns fast; after the tree -0.198 ns; without aging -0.056 ns. Layout of the RTL of `ef6ba8d`: setup -1.143 ns (167 endpoints), hold +0.053 ns fast | whole sign-off, `da5a59b`; `make end-of-life-top`, `da5a59b`; whole sign-off run from `2163191`, items finished |
 | size, top | 38,000 cells, sign-off bar 57,000 | 83,291 synthesized, 76,996 without buffers and ties; 77,368 with the reset mend | `signoff --only size`, `6b91de5` (RTL of `758aea8`); whole sign-off run from `2163191` |
 | size, lane | | 26,669 synthesized | lane fifth pass |
 | lane die | at most 1,160,000 um2 | 1075.20 x 1073.52 um (1,154,249 um2) | lane fifth pass |
 | top die | at most 7,400,000 um2, 1.2:1 | 3070.56 x 2558.64 um (7,856,458 um2), 62% of the free sites at placement; missed | floorplan, `54cee2c` |
 | clock skew, insertion | 0.6 ns, 5.1 ns flat (lane share 0.2, 2.0) | flat 1.133 ns, 5.425 ns; lane 0.471 ns, 2.986 ns (own check); top's port skew 0.396 ns against 0.5 ns | `make flat-timing`, `da5a59b`; lane, `make lane-checks`; whole sign-off, `da5a59b` |
-| clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 143.6 ps at typical; top 139.1 ps at typical and within 0.4 ns at its own pins; flat within 0.4 ns at every pin (0.382 ns). Layout of the current RTL: 8 register pins over, worst 194.8 ps | lane sign-off, `3b39c0b`; whole sign-off, `da5a59b`; `make flat-timing`, `da5a59b`; whole sign-off run from `2163191`, items finished |
+| clock transition | 0.4 ns at every pin, 150 ps at typical at register pins | lane 143.6 ps at typical; top 139.1 ps at typical and within 0.4 ns at its own pins; flat within 0.4 ns at every pin (0.382 ns). Layout of the RTL of `ef6ba8d`: 8 register pins over, worst 194.8 ps | lane sign-off, `3b39c0b`; whole sign-off, `da5a59b`; `make flat-timing`, `da5a59b`; whole sign-off run from `2163191`, items finished |
 | static IR drop | 1.5% | lane 0.092%; top 0.178% (VSS), 0.144% (VDD) | lane sign-off, `3b39c0b`; whole sign-off, `da5a59b` |
 | grid current density | 70% of the kit's DC limits | lane 32.7% of that (VDD Metal1), top 27.5% (VSS Metal1), every row judged | `make grid-current-lane`, `3b39c0b`; `make grid-current-top`, `da5a59b` |
 | power | | lane 19.1 mW, block 171.1 mW (four lanes with their own runs), at typical on the sustained workload | lane sign-off, `3b39c0b`; whole sign-off, `da5a59b` |
-| DRC, LVS | clean | lane clean; top clean (862 rules, LVS 12 of 12), no opens, 0 router violations. Layout of the current RTL: LVS 12 of 12, DRC 3 of 3 | lane sign-off, `3b39c0b`; whole top sign-off, `da5a59b`; whole sign-off run from `2163191`, items finished |
+| DRC, LVS | clean | lane clean; top clean (862 rules, LVS 12 of 12), no opens, 0 router violations. Layout of the RTL of `ef6ba8d`: LVS 12 of 12, DRC 3 of 3 | lane sign-off, `3b39c0b`; whole top sign-off, `da5a59b`; whole sign-off run from `2163191`, items finished |
 
 `SOLVER_MACS` is 2. With one MAC the top synthesized to 55,206 cells at
 `ce0acea`, under the bar, but the block then runs at half the gate rate
@@ -122,7 +130,7 @@ layout of the RTL before the reset mend, every sign-off check but size,
 setup and the die's goal (whole run at `da5a59b`): clocks, electrical
 limits, shift recovery (also in the flat design), hold, antenna, DRC, LVS,
 routing, IR, power, equivalence, gate simulation, mutants and coverage. On
-the layout of the current RTL the clock and electrical limits are open as
+the layout of the RTL of `ef6ba8d` the clock and electrical limits are open as
 well (below). Grid current
 density and the project's own checks (flat timing, grid current density,
 end-of-life timing, scan flush of both levels, four-state reset, clock and
@@ -130,16 +138,19 @@ floorplan checks) run, each with a failing self-test. `make views` builds
 the hand-off views.
 
 Open, each with its figure in `signoff/pending`:
-- The top's layout of the current RTL (`runs/top_reset_layout.rst`)
-  misses setup by 1.143 ns and has 31 slew pins and 8 register clock pins
-  over their limits (`abf_top:slack`, `abf_top:electrical`,
-  `abf_top:clocks`). The layout of `a6d57a2` missed setup by 1.102 ns with
-  13 slew pins and 7 clock pins over, and the restarted database of
-  `da5a59b` met the electrical and clock limits. The worst path runs
-  inside one engine to a register behind two clock gates in series, clocked
-  0.99 ns before the launching one. The project's own checks (flat timing,
-  the trunk check, grid current density, end-of-life timing) were not run
-  on the new layout; their rows in `signoff/pending` are of `da5a59b`.
+- The top's layout of the current RTL (`7c5145a`) is in its clean build
+  by the flow of `2be9e0f` and has not been signed off
+  (`runs/top_overlap_layout.rst`). Its tree stage reads -1.650 ns at
+  slow in the flow's timing, against -0.543 ns for the RTL of `ef6ba8d`
+  with the same scripts, so the engines' paths move by about a
+  nanosecond with small changes to the netlist. The layout of `ef6ba8d`'s
+  RTL missed setup by 1.143 ns and had 31 slew pins and 8 register clock
+  pins over their limits (`abf_top:slack`, `abf_top:electrical`,
+  `abf_top:clocks`), where the restarted database of `da5a59b` met the
+  electrical and clock limits. The project's own checks (flat timing,
+  the trunk check, grid current density, end-of-life timing) have not
+  run on either new layout; their rows in `signoff/pending` are of
+  `da5a59b`.
 - The top's size: 77,368 cells against the bar of 57,000 (76,996 before
   the reset mend), after three measured attempts. The two engine bodies hold about 42,300 cells with 8,320
   flops, against an inventory of about 8,400 cells each.
