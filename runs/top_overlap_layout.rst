@@ -145,3 +145,43 @@ about 0.15 ns early and the ungated ones about 0.6 ns late, a spread of
 1.3 ns inside the solver. The worst path of the final layout of
 ``ef6ba8d``'s RTL had its capturing register, behind two gates, clocked
 0.99 ns before the launching one.
+
+To see what the tree stage's repair costs, we ran its setup repair alone
+on this build's tree (``4_1_tree.odb``) in a scratch folder, legalized,
+and timed again with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree database
+     - Setup at slow
+     - Hold at fast
+   * - before the repair
+     - -1.88 ns, TNS -587 ns
+     -
+   * - setup repair, its own timing
+     - -1.650 ns
+     -
+   * - setup repair, then legalized
+     - -2.72 ns, TNS -442 ns
+     - -1.67 ns; 877 data, 1,683 scan and 404 other pins under 0.05 ns
+   * - the flow's repair (setup and 4,100 hold buffers), legalized
+     - -2.72 ns, TNS -587 ns
+     -
+
+The hold buffers cost TNS but not the worst path. The worst path loses
+about 1 ns between the repair's own timing and the legalized database,
+as the routed stages did on the layout of ``a6d57a2`` when the spine's
+full rows moved resized cells far. The hold misses of up to 1.67 ns at
+fast come from the tree's spread inside the solver (above).
+
+What was not done
+-----------------
+
+- The top's stages after the route repair, its sign-off and the
+  project's own checks have not run on this build. The build continues
+  in its folder, and ``make top-final`` at ``2be9e0f`` resumes from the
+  last stage that it finished.
+- The cause of the slower placement was not removed. The two measured
+  effects, legalization in the full spine after each repair and the clock
+  spread between gated and ungated solver registers, are the next work.
