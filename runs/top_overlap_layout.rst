@@ -6,9 +6,10 @@ resets, or in the first ``clk_reg`` cycle after the register reset, when
 the core reset overlapped it, so ``reg_ack`` never rose and a power-up that
 released ``rst_reg_n`` before ``rst_core_n`` hung. We mended the RTL at
 ``7c5145a`` and built both levels again from an empty build folder, the
-lane at ``7c5145a`` and the top by the flow of ``2be9e0f`` (``make
-lane-final lane-views``, then ``make top-final``), so that one commit's
-flow makes the whole layout.
+lane from a checkout of ``05ab473``, whose lane inputs no later commit
+changes, and the top by the flow of ``2be9e0f`` (``make lane-final
+lane-views``, then ``make top-final``), so that one commit's flow makes
+the whole layout.
 
 Cause and fix
 -------------
