@@ -170,11 +170,17 @@ and timed again with placement parasitics:
      - -2.72 ns, TNS -587 ns
      -
 
-The hold buffers cost TNS but not the worst path. The worst path loses
-about 1 ns between the repair's own timing and the legalized database,
-as the routed stages did on the layout of ``a6d57a2`` when the spine's
-full rows moved resized cells far. The hold misses of up to 1.67 ns at
-fast come from the tree's spread inside the solver (above).
+The hold buffers cost TNS but not the worst path. The tree itself
+legalizes without loss (-1.88 ns before and after). After the setup
+repair, legalization moved six of the repair's wire buffers
+(``sg13g2_buf_8``) by 81 to 352 um, since they had been put where the
+spine's rows were full, and one of them made engine 1's ``acc_re[1]`` the
+worst endpoint (-2.72 ns). The next endpoints stayed where the repair had
+left them (``home_value[13]`` -1.65 to -1.66 ns). So the legalization
+costs one path about 1 ns, as the routed stages did on the layout of
+``a6d57a2`` before ``legalize.tcl``, and the rest of the loss against
+``ef6ba8d``'s RTL is the placement itself. The hold misses of up to
+1.67 ns at fast come from the tree's spread inside the solver (above).
 
 What was not done
 -----------------
@@ -183,6 +189,8 @@ What was not done
   project's own checks have not run on this build. The build continues
   in its folder, and ``make top-final`` at ``2be9e0f`` resumes from the
   last stage that it finished.
-- The cause of the slower placement was not removed. The two measured
-  effects, legalization in the full spine after each repair and the clock
-  spread between gated and ungated solver registers, are the next work.
+- The cause of the slower placement was not removed. The measured
+  effects are the tree stage's legalization of repair buffers in the full
+  spine, which the stages after routing already undo by net length
+  (``legalize.tcl``) and the tree stage does not, and the clock spread
+  between gated and ungated solver registers. They are the next work.
