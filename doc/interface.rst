@@ -471,15 +471,16 @@ that is low at a ``clk_reg`` edge counts as dropped. A ``STEER_DATA`` access
 that is performed after a core reset uses ``STEER_ADDR`` as the reset left
 it, that is entry 0.
 
-The core and register resets together return the register port to its
-power-up state. They count as together when ``rst_reg_n`` is low at a
-``clk_reg`` edge and ``rst_core_n`` is low at some time in the two
-``clk_reg`` cycles after that edge. Within one ``clk_reg`` cycle of these
-bounds either outcome can occur, and an overlap of two ``clk_reg`` cycles
-always counts. A request that the host raised before the register reset fell, or
-less than one ``clk_reg`` cycle after, and holds across both is then neither
-performed nor acknowledged until the host drops it, because it may have been
-performed before them. A request raised later, while the resets are low or
+The core and register resets together return the register port to its power-up
+state. They count as together when ``rst_reg_n`` is low at a ``clk_reg`` edge
+and ``rst_core_n`` is low at some time in the two ``clk_reg`` cycles after
+that edge. Within one ``clk_reg`` cycle of these bounds either outcome can
+occur, and an overlap of two ``clk_reg`` cycles always counts. A request that
+the host raised before the register reset fell and holds across both is then
+neither performed nor acknowledged until the host drops it, because it may
+have been performed before them. One raised less than one ``clk_reg`` cycle
+after the fall is either refused in the same way or performed once after both
+resets and acknowledged. A request raised later, while the resets are low or
 after they end, is performed once after both resets have ended and is
 acknowledged.
 

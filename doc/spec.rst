@@ -735,7 +735,8 @@ The register port keeps its handshake over a reset of either domain alone:
   side clears when that decision reaches it, so the two sides never
   disagree. After a clear the port does not take a request that the host
   raised before the register reset and still holds, because it may have
-  been performed already. One raised during or after the reset is taken.
+  been performed already. One raised more than one ``clk_reg`` cycle after
+  the reset fell is taken.
   The register side counts a request as held from before only if it saw
   it in a cycle in which the port ran, that is with the register reset
   released and no clear being decided. The synchronized register reset
