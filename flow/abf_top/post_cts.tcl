@@ -442,10 +442,65 @@ set_case_analysis 0 [get_ports scan_mode]
 # when the repair's legalization fails, as it did on 18 cells after 2,755
 # hold buffers at 1f5342a.
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
-repair_timing_helper
+
+# The tree's own cells are legalized ahead of the repair, so that the repair
+# starts from legal places and only its own cells move after it.
 if {[catch {detailed_placement} message]} {
   orfs_write_db $::env(RESULTS_DIR)/4_1_repair_error.odb
-  error "post_cts: legalization after the repair failed: $message"
+  error "post_cts: legalization of the tree failed: $message"
 }
+source $::env(TOP_HOOKS)/eco_nets.tcl
+source $::env(TOP_HOOKS)/legalize.tcl
+set before [::cell_places $block]
+repair_timing_helper
+
+# LEGALIZE THE REPAIR
+# The repair puts its buffers where the spine's rows may be full. On the
+# build of 7c5145a's RTL (flow of 2be9e0f) the legalization moved six of its
+# sg13g2_buf_8 wire buffers by 81 to 352 um, and one of them made engine 1's
+# acc_re[1] the worst endpoint: -2.72 ns once legalized, against -1.650 ns
+# in the repair's own timing, while the next endpoints kept their slack. As
+# on the routed stages, only new and resized cells move (legalize.tcl): a
+# resize that lengthens its nets by more than LEGALIZE_WIRE goes back, and
+# such a new buffer is made one size smaller. A new buffer, other than a
+# hold buffer, whose nets are still that much longer is taken out again,
+# since its net was better without it.
+set chosen [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] || [string match hold* $name]} continue
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
+  dict set chosen $name [::legalize_wire_of $inst]
+}
+# Should the locked rows leave the new cells no room, every cell may move
+# again, as before this rule.
+set movable [lmap inst [$block getInsts] { if {[$inst getPlacementStatus] ne "PLACED"} continue; set inst }]
+if {[catch {::legalize_changed $block $before cts} message]} {
+  puts "cts: legalization of the repair's cells alone failed ($message); every cell moves"
+  foreach inst $movable { $inst setPlacementStatus PLACED }
+  if {[catch {detailed_placement} message]} {
+    orfs_write_db $::env(RESULTS_DIR)/4_1_repair_error.odb
+    error "post_cts: legalization after the repair failed: $message"
+  }
+}
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+set far {}
+dict for {name wire} $chosen {
+  set inst [$block findInst $name]
+  set grown [expr {([::legalize_wire_of $inst] - $wire) / $unit}]
+  if {$grown > $::legalize_wire} {
+    puts [format "cts: %s (%s), its nets %.1f um longer than where the repair put it; taken out" \
+      $name [[$inst getMaster] getName] $grown]
+    lappend far $name
+  }
+}
+if {[llength $far] > 0} {
+  # remove_buffers strips every buffer, the clock tree too, when its list is
+  # empty, so it is called only with names
+  remove_buffers {*}$far
+}
+puts "cts: [llength $far] repair buffers taken out after legalization"
 check_placement -verbose
 global_connect
