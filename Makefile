@@ -70,6 +70,16 @@ $(LANE_STAMPS)/cts: FORCE
 $(LANE_STAMPS)/route: FORCE
 	@$(STAMP) $@ $(LANE_CONFIG) flow/abf_lane/pre_global_route.tcl flow/abf_lane/post_global_route.tcl
 
+$(LANE_STAMPS)/route-repair: FORCE
+	@$(STAMP) $@ flow/abf_lane/route_parasitics.tcl flow/abf_lane/route_repair.tcl \
+	  flow/abf_lane/clock_leaves.tcl flow/abf_lane/route_trunk.tcl
+
+$(LANE_STAMPS)/picture: FORCE
+	@$(STAMP) $@ flow/abf_lane/layout_picture.tcl
+
+$(LANE_STAMPS)/views: FORCE
+	@$(STAMP) $@ flow/abf_lane/view_constraints.py
+
 $(LANE_STAMPS)/eco: FORCE
 	@$(STAMP) $@ flow/abf_lane/eco.tcl scripts/extract_corner.tcl
 
@@ -121,8 +131,7 @@ $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_STAMPS)/route
 # on clknet_0_clk_core, a trunk net at twice the width), so only one round is
 # run until the cause is found.
 LANE_REPAIR_ROUNDS := 1
-$(LANE_RESULTS)/5_2_route.odb: $(LANE_RESULTS)/5_1_grt.odb flow/abf_lane/route_parasitics.tcl flow/abf_lane/route_repair.tcl \
-  flow/abf_lane/clock_leaves.tcl flow/abf_lane/route_trunk.tcl
+$(LANE_RESULTS)/5_2_route.odb: $(LANE_RESULTS)/5_1_grt.odb $(LANE_STAMPS)/route-repair
 	$(LANE_ORFS) do-5_2_route
 	for round in $(LANE_REPAIR_ROUNDS); do \
 	  $(LANE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_lane/route_parasitics.tcl \
@@ -157,7 +166,7 @@ $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
 	$(LANE_ORFS) do-gds
 
-$(LANE_PICTURE): $(LANE_RESULTS)/6_final.odb flow/abf_lane/layout_picture.tcl
+$(LANE_PICTURE): $(LANE_RESULTS)/6_final.odb $(LANE_STAMPS)/picture
 	LANE_ODB=$< LANE_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/abf_lane/layout_picture.tcl
 
 # VIEWS
@@ -173,7 +182,7 @@ LANE_VIEW_FILES := $(LANE_VIEWS)/abf_lane.lef $(LANE_VIEWS)/abf_lane.gds \
 .PHONY: lane-views
 lane-views: $(LANE_VIEW_FILES)
 
-$(LANE_VIEWS)/abf_lane_%.lib: $(LANE_RESULTS)/6_final.odb flow/abf_lane/view_constraints.py
+$(LANE_VIEWS)/abf_lane_%.lib: $(LANE_RESULTS)/6_final.odb $(LANE_STAMPS)/views
 	rm -rf $(LANE_VIEWS)/$*
 	mkdir -p $(LANE_VIEWS)/$*/results/ihp-sg13g2/abf_lane/base
 	cp $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef $(LANE_VIEWS)/$*/results/ihp-sg13g2/abf_lane/base/

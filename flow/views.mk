@@ -42,20 +42,29 @@ views: views-lane views-top
 # Netlist, SPEF of each corner and SDC of each mode, for level $(1) built in
 # $(2). The SDC is written at the slow corner, and $(3) adds the Liberty
 # views of the level's own hardened blocks.
+# The scripts and constraints enter by their content (stamp.py), like every
+# stage's inputs.
+$(BUILD)/stamps/view-scripts: FORCE
+	@$(STAMP) $@ scripts/write_netlist.tcl scripts/extract_corner.tcl scripts/write_mode_sdc.tcl \
+	  flow/abf_lane/view_constraints.py
+
+$(BUILD)/stamps/view-constraints: FORCE
+	@$(STAMP) $@ $(wildcard flow/constraints/*.sdc)
+
 define level_views
-$(VIEWS_DIR)/$(1)/$(1).v: $(2)/6_final.odb scripts/write_netlist.tcl
+$(VIEWS_DIR)/$(1)/$(1).v: $(2)/6_final.odb $(BUILD)/stamps/view-scripts
 	mkdir -p $$(@D) $(VIEW_LOGS)
 	VIEW_ODB=$(2)/6_final.odb VIEW_NETLIST=$$@ \
 	  $(VIEW_SESSION) scripts/write_netlist.tcl > $(VIEW_LOGS)/$$(@F).log 2>&1
 
-$(VIEWS_DIR)/$(1)/$(1)_%.spef: $(2)/6_final.odb scripts/extract_corner.tcl $(PLATFORM_DONE)
+$(VIEWS_DIR)/$(1)/$(1)_%.spef: $(2)/6_final.odb $(BUILD)/stamps/view-scripts $(PLATFORM_DONE)
 	mkdir -p $$(@D) $(VIEW_LOGS)
 	VIEW_ODB=$(2)/6_final.odb VIEW_CORNER=$$* VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_SPEF=$$@ \
 	  $(VIEW_SESSION) scripts/extract_corner.tcl > $(VIEW_LOGS)/$$(@F).log 2>&1
 
-$(VIEWS_DIR)/$(1)/$(1).%.sdc: flow/constraints/$(1).%.sdc $(VIEWS_DIR)/$(1)/$(1)_slow.spef scripts/write_mode_sdc.tcl
+$(VIEWS_DIR)/$(1)/$(1).%.sdc: $(BUILD)/stamps/view-constraints $(VIEWS_DIR)/$(1)/$(1)_slow.spef $(BUILD)/stamps/view-scripts
 	VIEW_LIBERTY="$(VIEW_SLOW_LIBERTY) $(3)" VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(VIEWS_DIR)/$(1)/$(1)_slow.spef \
-	  VIEW_SDC=$$< VIEW_MODE=$$* VIEW_OUT=$$@ \
+	  VIEW_SDC=flow/constraints/$(1).$$*.sdc VIEW_MODE=$$* VIEW_OUT=$$@ \
 	  $(VIEW_SESSION) scripts/write_mode_sdc.tcl > $(VIEW_LOGS)/$$(@F).log 2>&1
 
 $(VIEWS_DIR)/$(1)/$(1).gds: $(2)/6_final.gds
@@ -92,7 +101,7 @@ $(eval $(call level_views,abf_top,$(TOP_RESULTS),$(TOP_LANE_COPY)/abf_lane_slow.
 
 views-top: $(call LEVEL_VIEW_FILES,abf_top)
 
-$(TOP_VIEWS)/abf_top_%.lib: $(TOP_RESULTS)/6_final.odb flow/abf_lane/view_constraints.py
+$(TOP_VIEWS)/abf_top_%.lib: $(TOP_RESULTS)/6_final.odb $(BUILD)/stamps/view-scripts
 	rm -rf $(TOP_VIEWS)/$*
 	mkdir -p $(TOP_VIEWS)/$*/results/ihp-sg13g2/abf_top/base
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc \

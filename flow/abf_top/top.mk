@@ -266,5 +266,8 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	$(TOP_ORFS) do-gds
 
-$(TOP_PICTURE): $(TOP_RESULTS)/6_final.odb flow/abf_top/layout_picture.tcl
+$(TOP_STAMPS)/picture: FORCE
+	@$(STAMP) $@ flow/abf_top/layout_picture.tcl
+
+$(TOP_PICTURE): $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/picture
 	TOP_ODB=$< TOP_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/abf_top/layout_picture.tcl
