@@ -451,8 +451,26 @@ if {[catch {detailed_placement} message]} {
 }
 source $::env(TOP_HOOKS)/eco_nets.tcl
 source $::env(TOP_HOOKS)/legalize.tcl
+source $::env(TOP_HOOKS)/rebuffer_chains.tcl
 set before [::cell_places $block]
-repair_timing_helper
+
+# Setup is repaired first. On the build of 7c5145a's RTL the repair left
+# 18 chains of 3 to 47 rebuffer cells (rebuffer_chains.tcl). Taking them out
+# of its legalized result alone took acc_re[1] (-2.72 ns) off the worst
+# endpoints, but other nets that they had buffered then read worse (worst
+# -2.49 ns, TNS -587 to -651 ns), so repair_design gives those nets
+# repeaters and setup is repaired once more. Chains that the second repair builds are taken out
+# too, and hold is repaired last.
+repair_timing_helper -setup
+::remove_rebuffer_chains $block 3 cts
+estimate_parasitics -placement
+repair_design_helper
+repair_timing_helper -setup
+::remove_rebuffer_chains $block 3 cts
+estimate_parasitics -placement
+report_wns
+report_tns
+repair_timing_helper -hold
 
 # LEGALIZE THE REPAIR
 # The repair puts its buffers where the spine's rows may be full. On the

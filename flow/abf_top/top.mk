@@ -77,7 +77,7 @@ $(TOP_STAMPS)/lane-lef: FORCE | $(TOP_LANE_VIEWS)/abf_lane.lef
 # re-times the top from the tree onward.
 $(TOP_STAMPS)/cts: FORCE
 	@$(STAMP) $@ flow/abf_top/cts.mk $(TOP_SDC) flow/constraints/abf_top.func.sdc flow/abf_top/pre_cts.tcl flow/abf_top/post_cts.tcl \
-	  flow/abf_top/eco_nets.tcl flow/abf_top/legalize.tcl \
+	  flow/abf_top/eco_nets.tcl flow/abf_top/legalize.tcl flow/abf_top/rebuffer_chains.tcl \
 	  $(foreach corner,slow typ fast,$(TOP_LANE_VIEWS)/abf_lane_$(corner).lib)
 
 $(TOP_STAMPS)/route: FORCE
