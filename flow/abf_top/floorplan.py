@@ -443,10 +443,51 @@ def release_registers(args):
     design.writeDb(args.output)
 
 
+# DEAD ENDS
+# Beyond the arm SRAMs each arm ends in about 280 um of rows that reach the
+# rest of the top only round the SRAMs. Held to ARM_DENSITY like the rest of
+# the arms, they took over 1,500 of one engine's cells and 450 of the other's
+# (placements of ef6ba8d's and 7c5145a's RTL alike), 800 to 1,000 um from the
+# spine, and paths that ran out there and back set the worst setup at
+# placement: -1.359 ns at 360 endpoints for the RTL of 7c5145a, where one
+# engine's finish path ran from x 1,959 to 3,000 um and back to 1,669 um.
+# With both dead ends blocked from DEAD_END_MARGIN beyond the SRAMs, the same
+# netlist placed at -0.495 ns on 11 endpoints (TNS -4.0 against -172.7 ns)
+# with 7% less wire. Nothing needs a site there: the lanes' link pins face
+# the spine. The blockage is added to the floorplan's final database, after
+# taps and grid, so that the rows keep their taps and straps.
+DEAD_END_MARGIN = 6.0
+
+
+def block_dead_ends(args):
+    design, block = load(args.input)
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    width, height = die.xMax() / dbu, die.yMax() / dbu
+    lanes = [inst for inst in block.getInsts() if inst.getMaster().getName() == "abf_lane"]
+    if len(lanes) != 4:
+        sys.exit(f"floorplan: found {len(lanes)} lanes, expected 4")
+    boxes = [[v / dbu for v in (b.xMin(), b.yMin(), b.xMax(), b.yMax())] for b in (i.getBBox() for i in lanes)]
+    arm_low = max(box[3] for box in boxes if box[1] < height / 2)
+    arm_high = min(box[1] for box in boxes if box[1] >= height / 2)
+    srams = find_srams(block)
+    sram_boxes = [[v / dbu for v in (b.xMin(), b.yMin(), b.xMax(), b.yMax())]
+                  for b in (inst.getBBox() for inst in srams.values())]
+    west_end = min(box[0] for box in sram_boxes if box[2] < width / 2) - DEAD_END_MARGIN
+    east_end = max(box[2] for box in sram_boxes if box[0] > width / 2) + DEAD_END_MARGIN
+    y1, y2 = arm_low + LANE_HALO, arm_high - LANE_HALO
+    for x1, x2 in ((0.0, west_end), (east_end, width)):
+        odb.dbBlockage_create(block, round(x1 * dbu), round(y1 * dbu), round(x2 * dbu), round(y2 * dbu))
+    print(f"floorplan: dead ends blocked west of x {west_end:.2f} and east of x {east_end:.2f} um, "
+          f"y {y1:.2f} to {y2:.2f} um")
+    design.writeDb(args.output)
+
+
 def main():
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest="step", required=True)
-    steps = {"size": write_size, "place": place_all, "registers": fix_registers, "release": release_registers}
+    steps = {"size": write_size, "place": place_all, "registers": fix_registers, "release": release_registers,
+             "dead-ends": block_dead_ends}
     for name in steps:
         step = sub.add_parser(name)
         step.add_argument("--input", required=True)

@@ -459,14 +459,15 @@ set before [::cell_places $block]
 # of its legalized result alone took acc_re[1] (-2.72 ns) off the worst
 # endpoints, but other nets that they had buffered then read worse (worst
 # -2.49 ns, TNS -587 to -651 ns), so repair_design gives those nets
-# repeaters and setup is repaired once more. Chains that the second repair builds are taken out
-# too, and hold is repaired last.
+# repeaters and setup is repaired once more (-1.650 ns, TNS -425 ns after
+# the first repair; -1.681 ns, TNS -352 ns after the second). The second
+# repair's own short chains (3 to 8 cells) stay: taken out without a third
+# repair, they left -2.10 ns. Hold is repaired last.
 repair_timing_helper -setup
 ::remove_rebuffer_chains $block 3 cts
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper -setup
-::remove_rebuffer_chains $block 3 cts
 estimate_parasitics -placement
 report_wns
 report_tns
@@ -507,18 +508,17 @@ set unit [expr {double([$block getDbUnitsPerMicron])}]
 set far {}
 dict for {name wire} $chosen {
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
   set grown [expr {([::legalize_wire_of $inst] - $wire) / $unit}]
   if {$grown > $::legalize_wire} {
     puts [format "cts: %s (%s), its nets %.1f um longer than where the repair put it; taken out" \
       $name [[$inst getMaster] getName] $grown]
-    lappend far $name
+    lappend far $inst
   }
 }
-if {[llength $far] > 0} {
-  # remove_buffers strips every buffer, the clock tree too, when its list is
-  # empty, so it is called only with names
-  remove_buffers {*}$far
-}
-puts "cts: [llength $far] repair buffers taken out after legalization"
+# Taken out in the database: remove_buffers, given a name that the timer
+# does not find (the database's escaped brackets), strips every buffer of
+# the design, the clock tree too, as it did on the first run of this rule.
+::bypass_buffers $block $far "cts: repair buffers after legalization,"
 check_placement -verbose
 global_connect

@@ -63,3 +63,29 @@ proc ::remove_rebuffer_chains {block min_length label} {
   puts "$label: [llength $chains] rebuffer chains of $min_length or more taken out, $removed buffers, longest $longest"
   return $removed
 }
+
+# ::bypass_buffers block insts label
+#   takes each given buffer out in the database: its loads join the net
+#   ahead of it. A buffer that drives a port, or whose input net is missing,
+#   stays. Returns how many it took out.
+proc ::bypass_buffers {block insts label} {
+  set removed 0
+  foreach inst $insts {
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    set ahead [$input getNet]
+    set behind [$output getNet]
+    if {$ahead eq "NULL" || $behind eq "NULL" || [llength [$behind getBTerms]] > 0} continue
+    set loads [lmap term [$behind getITerms] { if {![$term isInputSignal]} continue; set term }]
+    odb::dbInst_destroy $inst
+    foreach term $loads {
+      $term disconnect
+      $term connect $ahead
+    }
+    odb::dbNet_destroy $behind
+    incr removed
+  }
+  puts "$label: $removed buffers bypassed"
+  return $removed
+}

@@ -145,6 +145,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorpl
 	$(TOP_PYTHON) flow/abf_top/floorplan.py place --input $(TOP_RESULTS)/2_1_floorplan.odb \
 	  --output $(TOP_RESULTS)/2_2_floorplan_macro.odb
 	$(TOP_ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(TOP_PYTHON) flow/abf_top/floorplan.py dead-ends --input $(TOP_RESULTS)/2_floorplan.odb \
+	  --output $(TOP_RESULTS)/2_floorplan.odb
 
 # Placement: the chains are stitched after global placement without pins, and
 # the pins are placed on their edges before the full global placement. The
