@@ -1,0 +1,137 @@
+Top: the arms' dead ends, rebuffer chains and the tree stage's legalization
+=========================================================================
+
+The clean build of the RTL of ``7c5145a`` by the flow of ``2be9e0f``
+(``runs/top_overlap_layout.rst``) placed at -1.359 ns and reached
+-1.650 ns after the tree, against -0.226 and -0.543 ns for the RTL of
+``ef6ba8d`` with the same scripts. Its tree database was read again
+before any later stage ran, and three causes were found and mended in the
+flow. The top is being built again in the same build folder from its
+floorplan on, by the flow of ``c6e1c34``; make redoes every stage whose
+inputs' content changed, which here is every stage from the floorplan on.
+
+Where the worst paths ran
+-------------------------
+
+With propagated clocks and placement parasitics, the tree database of that
+build (``4_cts.odb``) reads -2.72 ns at 741 endpoints. Of the 1,029
+failing register-to-register paths read there, the worst 90 have their
+capturing clock within 0.05 ns of their launching clock on average, so the
+clock tree does not set them. The worst ones run through one engine's
+finish path:
+
+- ``finish_right[0]`` to ``home_value[13]`` of engine 1 (-1.66 ns): the
+  register stands in the spine at x 1,959 um, and the path's gates stand
+  at x 2,060 to 3,000 um, in the east arm beyond its SRAMs, and come back
+  to the capturing register near x 1,669 um, over 2.5 mm of wire.
+- ``tag5[43]`` to ``acc_re[1]`` of engine 1 (-2.72 ns): the path runs
+  through 19 ``sg13g2_buf_1`` cells in series (``rebuffer58032`` to
+  ``rebuffer58050``), and through a repair buffer that the legalization
+  had moved.
+
+The arms' dead ends
+-------------------
+
+Each arm holds a bank SRAM and the steering SRAM or the output FIFO, from
+the spine's edge to x 280 um in the west and from the spine to x 2,790 um
+in the east. Beyond them each arm ends in about 280 um of rows that reach
+the rest of the top only round the SRAMs, held like the rest of the arms
+to 50% of their sites during global placement. Cells of the placed top
+counted in 200 um bands of each arm (``3_place.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Engine 0, west arm beyond x 275 um from the spine
+     - Engine 1, east arm beyond 600 um from the spine
+   * - RTL of ``ef6ba8d``
+     - 1,112 and 409 cells in the last two bands
+     - 174 and 344
+   * - RTL of ``7c5145a``
+     - 1,102 and 422
+     - 653 and 115
+
+Both placements put about 1,500 of engine 0's cells 800 to 1,000 um from
+the spine. Which paths straddle the spine and the dead ends changes from
+one placement to the next, which is why a change to the register port
+moved the engines' worst paths by a nanosecond. The lanes' link pins face
+the spine, so nothing needs a site in the dead ends.
+
+``floorplan.py dead-ends`` blocks both dead ends from 6 um beyond the
+SRAMs, across the arm's height less the lanes' halos, on the floorplan's
+final database, after taps and grid. On a copy of the same floorplan in a
+scratch folder, placed by the flow's placement steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement of the RTL of ``7c5145a`` (flow's timing, slow, ideal clocks)
+     - Dead ends open
+     - Dead ends blocked
+   * - after the placement's setup repair
+     - -1.359 ns, 360 endpoints, TNS -172.7 ns
+     - -0.495 ns, 11 endpoints, TNS -4.0 ns
+   * - wire after legalization (half-perimeter)
+     - 6.61 m
+     - 6.14 m
+   * - largest legalization move
+     - 522 um
+     - 354 um
+
+The build by the flow of ``c6e1c34`` (``make top-final``) placed the top
+with the same figures, -0.495 ns on 11 endpoints and TNS -4.0 ns.
+
+Rebuffer chains
+---------------
+
+The tree stage's setup repair strings single-load buffers in series
+(``rebuffer*``), one a pass, on paths that it cannot mend. The tree
+database held 466 such cells, 250 of them in 18 chains of 3 to 47.
+``rebuffer_chains.tcl`` takes a chain out in the database and joins its
+loads to the net ahead of it. Taken out of the legalized tree database
+alone, the chains took ``acc_re[1]`` off the worst endpoints, but nets
+that they had buffered read worse (worst -2.49 ns, TNS -587 to -651 ns).
+The tree stage (``post_cts.tcl``) therefore repairs setup, takes the
+chains out, gives the freed nets repeaters (``repair_design``), repairs
+setup again, and then repairs hold. On the old placement (flow of
+``8ec6e24``, ``make top-cts``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the tree stage, old placement
+     - Setup in the repair's own timing
+   * - first setup repair
+     - -1.650 ns, TNS -425.0 ns, 997 endpoints; 19 chains, 253 buffers,
+       longest 47
+   * - chains out, repeaters, second setup repair
+     - -1.681 ns, TNS -352.5 ns, 897 endpoints
+   * - the second repair's own 3 chains (14 buffers, 3 to 8 long) out,
+     - -2.10 ns, TNS -385.5 ns
+   * - hold repair
+     - 4,545 hold buffers
+
+The second removal, with no repair after it, cost 0.42 ns, and is not
+part of the stage at ``c6e1c34``.
+
+The tree stage's legalization
+-----------------------------
+
+At ``2be9e0f`` the tree stage legalized every cell after its repair, and
+moved six of the repair's ``sg13g2_buf_8`` wire buffers by 81 to 352 um.
+The tree's own cells are now legalized ahead of the repair, and after it
+only the repair's new and resized cells move (``legalize.tcl``, as on the
+routed stages): a resize that lengthens its nets by more than 40 um goes
+back, and such a new buffer is made one size smaller. On the old placement
+the locked rows left 3 overlaps (DPL-0033), and the stage then legalized
+every cell, as the rule allows; 10 resizes were undone.
+
+A new buffer whose nets are still more than 40 um longer than where the
+repair put it is then taken out. In the first run of this rule (flow of
+``8ec6e24``) it was taken out with ``remove_buffers`` by name. The timer
+did not find the database's escaped name (``gen_link\[0\].u_rx/...``), and
+``remove_buffers`` with no instance stripped every buffer of the design,
+clock tree included: the stage's database then read -93 ns. The stage
+now bypasses such buffers in the database (``::bypass_buffers``), and
+that database was never used by a later stage.

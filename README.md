@@ -20,16 +20,17 @@ overlapping resets and power-up at minimum reset lengths
 (`runs/top_register_reset.rst`), and at `7c5145a` it takes a request
 raised during both resets or just after the register reset
 (`runs/top_overlap_layout.rst`). The layout of the current RTL is being
-built from an empty build folder by the flow of one commit, `2be9e0f`
-(`make lane-final lane-views`, then `make top-final`). The lane is built,
-with the same LEF and Liberty views as before. The top has reached
-its route repair: detailed routing ended with 0 violations, and the
-repair's own timing reads -2.475 ns at slow (378 endpoints). With the same
-scripts up to global routing as
-`ef6ba8d`, its placement came out far slower, -1.359 ns after placement
-and -1.650 ns after the tree (-0.226 and -0.543 ns for the RTL of
-`ef6ba8d`), with its worst paths inside both engines. No sign-off has run on
-it yet.
+built by the flow of `c6e1c34`, from its floorplan on, in the build folder
+where the flow of `2be9e0f` built the lane and the top from empty
+(`runs/top_dead_ends.rst`). That first build placed at -1.359 ns and
+reached -1.650 ns after the tree: the arms' dead ends beyond their SRAMs
+held about 2,000 engine cells 800 to 1,000 um from the spine, and the
+tree stage's repair had strung chains of up to 47 buffers. With the dead
+ends blocked the top places at -0.495 ns on 11 endpoints (flow's timing,
+slow, ideal clocks); the tree stage now takes the chains out between two
+setup repairs and legalizes only the repair's own cells. No stage after
+placement of this build had finished when this was written, and no
+sign-off has run on it.
 
 The layout of the RTL of `ef6ba8d` (picture) was built by the stages of
 several commits, and the one-off ECO `flow/abf_top/eco/orient.tcl`, which
@@ -138,12 +139,9 @@ floorplan checks) run, each with a failing self-test. `make views` builds
 the hand-off views.
 
 Open, each with its figure in `signoff/pending`:
-- The top's layout of the current RTL (`7c5145a`) is in its clean build
-  by the flow of `2be9e0f` and has not been signed off
-  (`runs/top_overlap_layout.rst`). Its tree stage reads -1.650 ns at
-  slow in the flow's timing, against -0.543 ns for the RTL of `ef6ba8d`
-  with the same scripts, so the engines' paths move by about a
-  nanosecond with small changes to the netlist. The layout of `ef6ba8d`'s
+- The top's layout of the current RTL (`7c5145a`) is being built by the
+  flow of `c6e1c34` and has not been signed off (`runs/top_dead_ends.rst`):
+  -0.495 ns after placement in the flow's timing. The layout of `ef6ba8d`'s
   RTL missed setup by 1.143 ns and had 31 slew pins and 8 register clock
   pins over their limits (`abf_top:slack`, `abf_top:electrical`,
   `abf_top:clocks`), where the restarted database of `da5a59b` met the
