@@ -440,6 +440,17 @@ def release_registers(args):
     for blockage in partial:
         odb.dbBlockage_destroy(blockage)
     print(f"floorplan: {len(partial)} partial arm blockages taken out after global placement")
+
+    # The dead ends' blockages have served global placement too. Kept, they
+    # made the tree builder put 277 buffers and dummy loads of branches in
+    # the arms at the die's edge, 400 um and more from their sinks, where the
+    # tree's legalization found no site (DPL-0036, flow of c6e1c34).
+    dead_ends = [b for b in block.getBlockages() if is_dead_end(block, b)]
+    if len(dead_ends) != 2:
+        sys.exit(f"floorplan: found {len(dead_ends)} dead-end blockages, expected 2")
+    for blockage in dead_ends:
+        odb.dbBlockage_destroy(blockage)
+    print("floorplan: the dead ends' blockages taken out after global placement")
     design.writeDb(args.output)
 
 
@@ -455,8 +466,32 @@ def release_registers(args):
 # netlist placed at -0.495 ns on 11 endpoints (TNS -4.0 against -172.7 ns)
 # with 7% less wire. Nothing needs a site there: the lanes' link pins face
 # the spine. The blockage is added to the floorplan's final database, after
-# taps and grid, so that the rows keep their taps and straps.
+# taps and grid, so that the rows keep their taps and straps, and taken
+# out again after global placement (release).
 DEAD_END_MARGIN = 6.0
+
+
+def arm_bounds(block):
+    dbu = block.getDbUnitsPerMicron()
+    height = block.getDieArea().yMax() / dbu
+    boxes = [[v / dbu for v in (b.xMin(), b.yMin(), b.xMax(), b.yMax())]
+             for b in (i.getBBox() for i in block.getInsts() if i.getMaster().getName() == "abf_lane")]
+    if len(boxes) != 4:
+        sys.exit(f"floorplan: found {len(boxes)} lanes, expected 4")
+    return (max(box[3] for box in boxes if box[1] < height / 2),
+            min(box[1] for box in boxes if box[1] >= height / 2))
+
+
+def is_dead_end(block, blockage):
+    # A hard blockage on the die's west or east edge within an arm's height
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    box = blockage.getBBox()
+    arm_low, arm_high = arm_bounds(block)
+    on_edge = box.xMin() == die.xMin() or box.xMax() == die.xMax()
+    within = (box.yMin() / dbu >= arm_low + LANE_HALO - 0.01
+              and box.yMax() / dbu <= arm_high - LANE_HALO + 0.01)
+    return on_edge and within and not blockage.isSoft() and blockage.getMaxDensity() in (0.0, 100.0)
 
 
 def block_dead_ends(args):
@@ -464,12 +499,7 @@ def block_dead_ends(args):
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     width, height = die.xMax() / dbu, die.yMax() / dbu
-    lanes = [inst for inst in block.getInsts() if inst.getMaster().getName() == "abf_lane"]
-    if len(lanes) != 4:
-        sys.exit(f"floorplan: found {len(lanes)} lanes, expected 4")
-    boxes = [[v / dbu for v in (b.xMin(), b.yMin(), b.xMax(), b.yMax())] for b in (i.getBBox() for i in lanes)]
-    arm_low = max(box[3] for box in boxes if box[1] < height / 2)
-    arm_high = min(box[1] for box in boxes if box[1] >= height / 2)
+    arm_low, arm_high = arm_bounds(block)
     srams = find_srams(block)
     sram_boxes = [[v / dbu for v in (b.xMin(), b.yMin(), b.xMax(), b.yMax())]
                   for b in (inst.getBBox() for inst in srams.values())]
