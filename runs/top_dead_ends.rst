@@ -7,7 +7,7 @@ The clean build of the RTL of ``7c5145a`` by the flow of ``2be9e0f``
 ``ef6ba8d`` with the same scripts. Its tree database was read again
 before any later stage ran, and three causes were found and mended in the
 flow. The top is being built again in the same build folder from its
-floorplan on, by the flow of ``c6e1c34``; make redoes every stage whose
+floorplan on, by the flow of ``1f732cc``; make redoes every stage whose
 inputs' content changed, which here is every stage from the floorplan on.
 
 Where the worst paths ran
@@ -80,7 +80,15 @@ scratch folder, placed by the flow's placement steps:
      - 354 um
 
 The build by the flow of ``c6e1c34`` (``make top-final``) placed the top
-with the same figures, -0.495 ns on 11 endpoints and TNS -4.0 ns.
+with the same figures, -0.495 ns on 11 endpoints and TNS -4.0 ns. Its
+tree stage then stopped in the legalization that follows the tree builder
+(DPL-0036 on 277 cells): with the blockages still in place, the builder
+had put leaf buffers and their dummy loads (``clkload*``) in the arms at
+the die's edge, at x -6.24 and 3,070.56 um, although their sinks, bank
+and FIFO read registers, stood at x 989 to 1,011 and 2,558 to 2,602 um.
+At ``1f732cc`` the dead ends' blockages serve global placement only and
+are taken out with the arms' partial blockages after it
+(``floorplan.py release``), and the build runs again from its floorplan.
 
 Rebuffer chains
 ---------------
@@ -135,3 +143,22 @@ did not find the database's escaped name (``gen_link\[0\].u_rx/...``), and
 clock tree included: the stage's database then read -93 ns. The stage
 now bypasses such buffers in the database (``::bypass_buffers``), and
 that database was never used by a later stage.
+
+What was not done
+-----------------
+
+- The build by the flow of ``1f732cc`` was at its placement when this was
+  written. Its tree, routing and later stages, its sign-off and the
+  project's own checks have not run, so the issue of a layout at or above
+  -0.526 ns with the electrical and clock limits met stays open.
+- The tree stage's new sequence (chains out between two setup repairs,
+  only the repair's cells legalized) was measured only on the old
+  placement, up to its own timing; its legalized result there was lost to
+  the ``remove_buffers`` fault above and was not read again.
+- The solver's clock spread (ungated registers about 0.6 ns later than
+  gated ones, ``runs/top_overlap_layout.rst``) was read but not changed:
+  the worst paths read here are not set by it.
+- ``rtl/top/abf_reg_port.sv`` still says that a request raised during
+  either reset is taken; the interface page and the specification now
+  state the boundary. The comment is left until the next change to the
+  RTL, since any change to the RTL's text rebuilds the top from synthesis.

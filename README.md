@@ -20,7 +20,7 @@ overlapping resets and power-up at minimum reset lengths
 (`runs/top_register_reset.rst`), and at `7c5145a` it takes a request
 raised during both resets or just after the register reset
 (`runs/top_overlap_layout.rst`). The layout of the current RTL is being
-built by the flow of `c6e1c34`, from its floorplan on, in the build folder
+built by the flow of `1f732cc`, from its floorplan on, in the build folder
 where the flow of `2be9e0f` built the lane and the top from empty
 (`runs/top_dead_ends.rst`). That first build placed at -1.359 ns and
 reached -1.650 ns after the tree: the arms' dead ends beyond their SRAMs
@@ -140,7 +140,7 @@ the hand-off views.
 
 Open, each with its figure in `signoff/pending`:
 - The top's layout of the current RTL (`7c5145a`) is being built by the
-  flow of `c6e1c34` and has not been signed off (`runs/top_dead_ends.rst`):
+  flow of `1f732cc` and has not been signed off (`runs/top_dead_ends.rst`):
   -0.495 ns after placement in the flow's timing. The layout of `ef6ba8d`'s
   RTL missed setup by 1.143 ns and had 31 slew pins and 8 register clock
   pins over their limits (`abf_top:slack`, `abf_top:electrical`,
