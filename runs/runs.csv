@@ -92,3 +92,4 @@ abf_top,top_overlap_layout,2be9e0f (clean build),grt,,,,0 gcells,,
 abf_top,top_dead_ends,scratch placement of 2be9e0f's floorplan with the dead ends blocked,place,-0.495,-4.0,,,,
 abf_top,top_dead_ends,8ec6e24 (tree stage on 2be9e0f's placement; not carried on),cts,-1.681,-352.5,,,,
 abf_top,top_dead_ends,c6e1c34 (floorplan on),place,-0.495,-4.0,,,,
+abf_top,top_dead_ends,1f732cc (floorplan on; dead ends released after global placement),place,-0.495,-4.0,,,,

@@ -89,6 +89,8 @@ and FIFO read registers, stood at x 989 to 1,011 and 2,558 to 2,602 um.
 At ``1f732cc`` the dead ends' blockages serve global placement only and
 are taken out with the arms' partial blockages after it
 (``floorplan.py release``), and the build runs again from its floorplan.
+Its placement reads the same: -0.495 ns on 11 endpoints, TNS -4.0 ns,
+6.14 m of wire after legalization, largest move 354 um.
 
 Rebuffer chains
 ---------------
@@ -147,8 +149,8 @@ that database was never used by a later stage.
 What was not done
 -----------------
 
-- The build by the flow of ``1f732cc`` was at its placement when this was
-  written. Its tree, routing and later stages, its sign-off and the
+- The build by the flow of ``1f732cc`` had finished its placement and was
+  in its tree stage when this was written. Its tree, routing and later stages, its sign-off and the
   project's own checks have not run, so the issue of a layout at or above
   -0.526 ns with the electrical and clock limits met stays open.
 - The tree stage's new sequence (chains out between two setup repairs,
