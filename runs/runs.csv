@@ -93,3 +93,5 @@ abf_top,top_dead_ends,scratch placement of 2be9e0f's floorplan with the dead end
 abf_top,top_dead_ends,8ec6e24 (tree stage on 2be9e0f's placement; not carried on),cts,-1.681,-352.5,,,,
 abf_top,top_dead_ends,c6e1c34 (floorplan on),place,-0.495,-4.0,,,,
 abf_top,top_dead_ends,1f732cc (floorplan on; dead ends released after global placement),place,-0.495,-4.0,,,,
+abf_top,top_dead_ends,1f732cc (floorplan on),cts,-0.442,-3.1,0.050,,,
+abf_top,top_dead_ends,1f732cc (floorplan on),grt,,,,0 gcells,,

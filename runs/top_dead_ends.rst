@@ -92,6 +92,32 @@ are taken out with the arms' partial blockages after it
 Its placement reads the same: -0.495 ns on 11 endpoints, TNS -4.0 ns,
 6.14 m of wire after legalization, largest move 354 um.
 
+Its tree stage and global routing (``make top-final`` at ``1f732cc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (flow's timing, slow)
+     - Dead ends open (flow of ``2be9e0f``)
+     - Dead ends blocked (flow of ``1f732cc``)
+   * - tree stage, first setup repair
+     - -1.650 ns, 1,000 endpoints
+     - -0.596 ns, 17 endpoints, TNS -4.8 ns; 13 chains, 206 buffers,
+       longest 42
+   * - chains out, repeaters, second setup repair
+     -
+     - -0.442 ns, 10 endpoints, TNS -3.1 ns
+   * - hold repair
+     - 4,100 hold buffers
+     - 2,895 hold buffers
+   * - legalization
+     - every cell moved
+     - the locked rows left overlaps (DPL-0033), so every cell moved;
+       78 resizes undone, 10 repair buffers bypassed
+   * - global routing
+     - no overflow
+     - no overflow, 10.15 m
+
 Rebuffer chains
 ---------------
 
@@ -149,14 +175,13 @@ that database was never used by a later stage.
 What was not done
 -----------------
 
-- The build by the flow of ``1f732cc`` had finished its placement and was
-  in its tree stage when this was written. Its tree, routing and later stages, its sign-off and the
+- The build by the flow of ``1f732cc`` had finished its global routing
+  and was in its detailed routing when this was written. Its tree, routing and later stages, its sign-off and the
   project's own checks have not run, so the issue of a layout at or above
   -0.526 ns with the electrical and clock limits met stays open.
-- The tree stage's new sequence (chains out between two setup repairs,
-  only the repair's cells legalized) was measured only on the old
-  placement, up to its own timing; its legalized result there was lost to
-  the ``remove_buffers`` fault above and was not read again.
+- The tree stage's figures above are the repair's own timing, before
+  legalization; the legalized tree database had not been read when this
+  was written.
 - The solver's clock spread (ungated registers about 0.6 ns later than
   gated ones, ``runs/top_overlap_layout.rst``) was read but not changed:
   the worst paths read here are not set by it.

@@ -28,9 +28,11 @@ held about 2,000 engine cells 800 to 1,000 um from the spine, and the
 tree stage's repair had strung chains of up to 47 buffers. With the dead
 ends blocked the top places at -0.495 ns on 11 endpoints (flow's timing,
 slow, ideal clocks); the tree stage now takes the chains out between two
-setup repairs and legalizes only the repair's own cells. No stage after
-placement of this build had finished when this was written, and no
-sign-off has run on it.
+setup repairs and legalizes only the repair's own cells; its repair's
+own timing reads -0.442 ns on 10 endpoints (-1.650 ns on 1,000 before),
+and global routing has no overflow. Detailed routing and the later stages
+of this build had not finished when this was written, and no sign-off has
+run on it.
 
 The layout of the RTL of `ef6ba8d` (picture) was built by the stages of
 several commits, and the one-off ECO `flow/abf_top/eco/orient.tcl`, which
@@ -141,7 +143,8 @@ the hand-off views.
 Open, each with its figure in `signoff/pending`:
 - The top's layout of the current RTL (`7c5145a`) is being built by the
   flow of `1f732cc` and has not been signed off (`runs/top_dead_ends.rst`):
-  -0.495 ns after placement in the flow's timing. The layout of `ef6ba8d`'s
+  -0.495 ns after placement and -0.442 ns in the tree stage's repair, in
+  the flow's timing. The layout of `ef6ba8d`'s
   RTL missed setup by 1.143 ns and had 31 slew pins and 8 register clock
   pins over their limits (`abf_top:slack`, `abf_top:electrical`,
   `abf_top:clocks`), where the restarted database of `da5a59b` met the
