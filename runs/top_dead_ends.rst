@@ -180,8 +180,12 @@ What was not done
   project's own checks have not run, so the issue of a layout at or above
   -0.526 ns with the electrical and clock limits met stays open.
 - The tree stage's figures above are the repair's own timing, before
-  legalization; the legalized tree database had not been read when this
-  was written.
+  legalization. Read with propagated clocks and placement parasitics, the
+  legalized tree database (``4_cts.odb``) gives -1.00 ns, TNS -105.1 ns,
+  against -2.72 ns and TNS -586.9 ns for the flow of ``2be9e0f``; the
+  worst path runs from engine 1's ``read_select[8]`` to its scaler's adder
+  register. The full legalization that the fallback ran costs about
+  0.56 ns there, and why the locked rows left overlaps was not read.
 - The solver's clock spread (ungated registers about 0.6 ns later than
   gated ones, ``runs/top_overlap_layout.rst``) was read but not changed:
   the worst paths read here are not set by it.
