@@ -24,7 +24,10 @@
 # orientation too: the legalizer flips a cell to suit the row that it moves
 # to, and on the build of ef6ba8d's RTL 66 undone cells stood in their old
 # rows flipped, with their supply pins on the other rail (PSM-0069 in the
-# final report).
+# final report). The orientation is set ahead of the location, since
+# setOrient keeps the origin: set after it, a flip to MX put the cell one
+# row lower, over its neighbours (DPL-0033 on 35 cells in the tree stage of
+# the build by the flow of 1f732cc).
 #
 # The first form of the rule undid every resize moved more than 20 um. On
 # the build of ef6ba8d's RTL (flow of 7fd0a4a) the sizing stage then undid
@@ -97,8 +100,8 @@ proc ::legalize_changed {block before label} {
     if {$old_master eq "NULL"} { error "$label: no master $master for $name" }
     puts "$label: [[$inst getMaster] getName] at $name moved [format %.1f $moved] um, its nets [format %.1f $grown] um longer; back to $master"
     $inst swapMaster $old_master
-    $inst setLocation $ox $oy
     $inst setOrient [dict get $orient $name]
+    $inst setLocation $ox $oy
     lappend undone $inst
   }
   # The undone cells are locked at their old places, which were legal for
