@@ -103,7 +103,7 @@ module abf_reg_port (
   );
 
   // A request held over a clear from a cycle in which the port ran may have been performed
-  // already, so it is not taken again. One raised during either reset or the clear is taken.
+  // already, so it is not taken again. One raised more than a clk_reg cycle after rst_reg_n fell is taken.
   always_ff @(posedge clk_reg) begin
     request_seen <= reg_req;
     before_reset <= request_seen && (before_reset || port_running);
