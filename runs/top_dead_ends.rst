@@ -112,7 +112,7 @@ Its tree stage and global routing (``make top-final`` at ``1f732cc``):
      - 2,895 hold buffers
    * - legalization
      - every cell moved
-     - the locked rows left overlaps (DPL-0033), so every cell moved;
+     - the locked rows left overlaps (DPL-0033, the undo's fault, below), so every cell moved;
        78 resizes undone, 10 repair buffers bypassed
    * - global routing
      - no overflow
@@ -160,7 +160,7 @@ The tree's own cells are now legalized ahead of the repair, and after it
 only the repair's new and resized cells move (``legalize.tcl``, as on the
 routed stages): a resize that lengthens its nets by more than 40 um goes
 back, and such a new buffer is made one size smaller. On the old placement
-the locked rows left 3 overlaps (DPL-0033), and the stage then legalized
+the locked rows left 3 overlaps (DPL-0033, below), and the stage then legalized
 every cell, as the rule allows; 10 resizes were undone.
 
 A new buffer whose nets are still more than 40 um longer than where the
@@ -172,24 +172,68 @@ clock tree included: the stage's database then read -93 ns. The stage
 now bypasses such buffers in the database (``::bypass_buffers``), and
 that database was never used by a later stage.
 
+Why the locked rows left overlaps
+--------------------------------
+
+The tree stage of the flow of ``1f732cc`` was replayed in a scratch folder
+from that build's ``4_1_tree.odb`` (the tree legalized, both setup repairs,
+chain removal and hold repair), with a placement check after each pass of
+``::legalize_changed``. The first pass, with every unchanged cell locked,
+was legal. The second, in which the 78 undone resizes stand locked at their
+old places, was not. An undone cell went one row below its old place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``g_job[0].u_engine/_31560_``
+     - Cell
+     - Orientation
+     - Lower left (um)
+   * - repaired tree database
+     - ``sg13g2_inv_2``
+     - MX
+     - 1192.80, 1493.10
+   * - after the undo
+     - ``sg13g2_inv_1``
+     - MX
+     - 1192.80, 1489.32, over ``vector[156]``
+
+The undo set the old location and then the old orientation. ``setOrient``
+keeps the instance's origin, so a cell that the first pass had moved to a
+row of the other parity, and so flipped to R0, came back to MX one row
+(3.78 um) lower. The fault came in with the orientation rule of
+``2163191``. The routed stages (ECO, sizing, hold, electrical) call the
+same procedure but had not run it with that rule yet, so on their first
+undone cell in a flipped row they would have stopped with DPL-0033. A
+small session on the repaired database showed the cause: with the
+orientation set first and the location after it, the cell stands at its
+old place. At ``c8196d5`` the undo sets the orientation first. Replayed on
+the same repaired tree database, the locked legalization then passes with
+the same 78 resizes undone and 2 buffers made one size smaller.
+
+The build by the flow of ``1f732cc`` was stopped in its detailed routing
+(0 violations after the fourth pass). It runs again from the tree stage
+on by the flow of ``c8196d5``, in the same build folder, since make finds
+only the tree stage's inputs changed.
+
 What was not done
 -----------------
 
-- The build by the flow of ``1f732cc`` had finished its global routing
-  and was in its detailed routing when this was written. Its tree, routing and later stages, its sign-off and the
+- The build by the flow of ``c8196d5`` was in its tree stage when this was
+  written. Its tree, routing and later stages, its sign-off and the
   project's own checks have not run, so the issue of a layout at or above
   -0.526 ns with the electrical and clock limits met stays open.
-- The tree stage's figures above are the repair's own timing, before
-  legalization. Read with propagated clocks and placement parasitics, the
-  legalized tree database (``4_cts.odb``) gives -1.00 ns, TNS -105.1 ns,
-  against -2.72 ns and TNS -586.9 ns for the flow of ``2be9e0f``; the
-  worst path runs from engine 1's ``read_select[8]`` to its scaler's adder
-  register. The full legalization that the fallback ran costs about
-  0.56 ns there, and why the locked rows left overlaps was not read.
+- The tree stage's figures above are those of the flow of ``1f732cc``, in
+  the repair's own timing, before legalization. Read with propagated
+  clocks and placement parasitics, its legalized tree database
+  (``4_cts.odb``) gave -1.00 ns, TNS -105.1 ns, against -2.72 ns and
+  TNS -586.9 ns for the flow of ``2be9e0f``; the worst path ran from
+  engine 1's ``read_select[8]`` to its scaler's adder register.
 - The solver's clock spread (ungated registers about 0.6 ns later than
   gated ones, ``runs/top_overlap_layout.rst``) was read but not changed:
   the worst paths read here are not set by it.
-- ``rtl/top/abf_reg_port.sv`` still says that a request raised during
-  either reset is taken; the interface page and the specification now
-  state the boundary. The comment is left until the next change to the
-  RTL, since any change to the RTL's text rebuilds the top from synthesis.
+- The comment in ``rtl/top/abf_reg_port.sv`` on held requests now states
+  the boundary as the interface page does (``447611e``). The top's
+  synthesis of that RTL writes a netlist byte-identical to that of
+  ``1f732cc`` (Yosys steps of the flow, scratch folder), so the layout of
+  the flow of ``c8196d5`` is also the layout of this RTL.

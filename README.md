@@ -12,88 +12,43 @@ output and the register port.
 
 <img src="runs/abf_top_mend_layout.png" width="360" alt="abf_top with the RTL of ef6ba8d, routed by the flow of 2163191's stages, lanes as abstracts at the corners">
 
-**Not signed off as a block.** The top's RTL changed in three steps since
-the layout of `da5a59b`: at `a6d57a2` the register port and the steering
-memory keep an access whole over a reset of either domain and the core
-reset asserts on a `clk_core` edge, at `ef6ba8d` the port also holds
-overlapping resets and power-up at minimum reset lengths
-(`runs/top_register_reset.rst`), and at `7c5145a` it takes a request
-raised during both resets or just after the register reset
-(`runs/top_overlap_layout.rst`). The layout of the current RTL is being
-built by the flow of `1f732cc`, from its floorplan on, in the build folder
-where the flow of `2be9e0f` built the lane and the top from empty
-(`runs/top_dead_ends.rst`). That first build placed at -1.359 ns and
-reached -1.650 ns after the tree: the arms' dead ends beyond their SRAMs
-held about 2,000 engine cells 800 to 1,000 um from the spine, and the
-tree stage's repair had strung chains of up to 47 buffers. With the dead
-ends blocked the top places at -0.495 ns on 11 endpoints (flow's timing,
-slow, ideal clocks); the tree stage now takes the chains out between two
-setup repairs and legalizes only the repair's own cells; its repair's
-own timing reads -0.442 ns on 10 endpoints (-1.650 ns on 1,000 before),
-and global routing has no overflow. Detailed routing and the later stages
-of this build had not finished when this was written, and no sign-off has
-run on it.
+**Not signed off as a block.** The lane `abf_lane` is signed off: its
+whole sign-off run gives SIGNOFF PASS (recorded at `3b39c0b`, setup
++0.123 ns, hold +0.017 ns), and again at `a6d57a2` from an empty build
+folder and at `7fd0a4a`. The top `abf_top` is not.
 
-The layout of the RTL of `ef6ba8d` (picture) was built by the stages of
-several commits, and the one-off ECO `flow/abf_top/eco/orient.tcl`, which
-runs at `2163191` on that database only and is outside make and CI,
-flipped 66 cells that an earlier form of the legalization had left in the
-wrong orientation (`runs/top_reset_layout.rst`). Its whole sign-off run,
-stopped before routing, IR, gate simulation, the RTL checks and mutants
-reported, read setup at slow -1.143 ns at 167 endpoints, 31 slew pins over
-0.8 ns and 8 register clock pins over 150 ps at typical, and passed
-placement, structure, antenna, grid, equivalence, crossings, parasitics,
-corners, sdc, constraints, exceptions, macros, power, LVS and DRC
-(`runs/abf_top_mend_signoff.txt`). The layout, timing and sign-off figures
-of the top in the table are those of `da5a59b` unless a row names another
-commit. Its function figures (testbench, coverage, mutants) are of the
-current RTL.
-
-The lane `abf_lane` is signed off: its whole
-sign-off run gives SIGNOFF PASS (recorded at `3b39c0b`, setup +0.123 ns,
-hold +0.017 ns). At `a6d57a2` the lane was built again from an empty build
-folder (`make lane-views`, 70 minutes), and its whole sign-off run, whose
-testbench runs the lane inside the top's RTL, gave SIGNOFF PASS with the
-same setup, hold and power (19.1 mW); so did its whole run at `7fd0a4a`,
-with the top's RTL of `ef6ba8d`. The
-top is not. Its whole sign-off run at `da5a59b`, recorded in
-`runs/signoff.csv`, ends with
-`SIGNOFF OPEN abf_top (not signed off): 27 passed; open: size, slack, goals; not applicable: frozen, rebuilt, faults, record`
-(`runs/abf_top_split_signoff.txt`): every check that is not on the pending
-list passes, DRC (862 rules) and LVS included. Three items stay open:
-
-- size: 76,996 cells against sign-off's bar of 57,000;
-- the die: 7.86 mm2 against the goal of 7.40 mm2, since the spine was
-  widened to 920 um for the clock tree;
-- functional setup at slow: -0.526 ns (52 endpoints; 0.056 ns and 1
-  endpoint without the aging derate), in the engines' logic.
-
-The top's final database (picture above) comes from the routed and
-repaired database of `faef500`, through the flow's last stages: the
-sizing, useful skew and hold stages of `5100729`, then the electrical,
-trunk and final stages of `da5a59b` (`runs/top_electrical_split.rst`). The
-electrical stage now gives a buffer's far loads a repeater of their own,
-which cleared the 9 scan enable slew pins of `5100729`
-(`runs/top_skew_electrical.rst`). The project's flat timing check still
-misses the flat clock skew and insertion. The top's
-earlier databases are kept in `runs/top_size_chains.rst` (`30a7014`),
-`runs/top_size_stage.rst` (`a8e767c`), `runs/top_routing_capacity.rst`
-(`faef500`), `runs/top_wide_spine.rst` (`67696a0`) and
-`runs/top_first_route.rst` (`fba4a54`, earlier solver).
+- The top's last whole sign-off run on a finished layout is that of
+  `da5a59b`, with the RTL from before the register port's reset mend
+  (`runs/abf_top_split_signoff.txt`). It ended
+  `SIGNOFF OPEN abf_top (not signed off): 27 passed; open: size, slack, goals`.
+  Setup missed by 0.526 ns at 52 endpoints, and the electrical and clock
+  limits, DRC (862 rules) and LVS passed. The table gives its figures
+  unless a row names another run.
+- The layout of the RTL of `ef6ba8d` (picture) was built by the stages of
+  several commits, with the one-off ECO `flow/abf_top/eco/orient.tcl`,
+  which runs at `2163191` on that database only and is outside make and
+  CI. Its whole sign-off run read setup -1.143 ns at 167 endpoints, 31
+  slew pins over 0.8 ns and 8 register clock pins over 150 ps at typical
+  (`runs/abf_top_mend_signoff.txt`).
+- The layout of the current RTL (`7c5145a`; `447611e` changed one comment
+  and gives the same netlist) is being built by the flow of `c8196d5`,
+  from the tree stage on, in a build folder where the lane and the top's
+  synthesis, floorplan and placement were built by make from empty. The
+  placement reads -0.495 ns on 11 endpoints in the flow's timing
+  (`runs/top_dead_ends.rst`). No sign-off has run on it, and none of its
+  later stages had finished when this was written.
 
 No `make signoff` from a clean checkout has completed on this flow. It
-rebuilds both levels: about 1.5 hours for the lane (80 minutes at `7c5145a`) and 7 to 8 for the top,
-then the own checks and both sign-off runs. No release is made.
+rebuilds both levels, about 1.5 hours for the lane and 7 to 8 for the
+top, then the own checks and both sign-off runs. No release is made.
 
-**RTL freeze** is declared again at `758aea8`. The changes since the
-freeze at `ce0acea` each have a reason from a report: the register port and
-reset mend (`a6d57a2` and `ef6ba8d`, from accesses performed twice over a reset), six declarations moved
-ahead of their use for the four-state check (`6e9040b`), the solver's
-structurally long paths cut (`49add0e`, from the top's placement), and the
-arithmetic units and the engine reduced in area (`53e12b6`, `758aea8`, from
-sign-off's size item). The lane's RTL is unchanged since `24848c5`. Die areas: lane 1075.20 x
-1073.52 um (1.154 mm2), top 3070.56 x 2558.64 um (7.856 mm2) since the spine
-was widened (`54cee2c`).
+The RTL freeze is declared at `758aea8`, after the freeze at `ce0acea`
+had been followed by declarations moved for the four-state check
+(`6e9040b`), the solver's timing cuts (`49add0e`) and its area passes
+(`53e12b6`, `758aea8`). Since `758aea8` only the register port has changed,
+each time from a report of an access performed twice or refused over a
+reset (`a6d57a2`, `ef6ba8d`, `7c5145a`), and one comment (`447611e`). The
+lane's RTL is unchanged since `24848c5`.
 
 ## Targets and results
 
@@ -123,64 +78,36 @@ was widened (`54cee2c`).
 
 ## Closed and open
 
-Closed: the specification with the solver revision and its two reviews (R4
-and R5 rows of the design review), the reference model and its schedule
-count, the RTL of both levels bit-exact against the model, the testbench with
-coverage and mutants passing at both levels, unit tests of the solver's
-arithmetic, the constraints by mode, the lane signed off (SIGNOFF PASS,
-`3b39c0b`, again at `a6d57a2` and `7fd0a4a`), and at the top, on the
-layout of the RTL before the reset mend, every sign-off check but size,
-setup and the die's goal (whole run at `da5a59b`): clocks, electrical
-limits, shift recovery (also in the flat design), hold, antenna, DRC, LVS,
-routing, IR, power, equivalence, gate simulation, mutants and coverage. On
-the layout of the RTL of `ef6ba8d` the clock and electrical limits are open as
-well (below). Grid current
-density and the project's own checks (flat timing, grid current density,
-end-of-life timing, scan flush of both levels, four-state reset, clock and
-floorplan checks) run, each with a failing self-test. `make views` builds
-the hand-off views.
+Closed: the specification with its two reviews (design review rows R4 and
+R5), the reference model and its schedule count, the RTL of both levels
+bit-exact against the model, the testbench with coverage and mutants at
+both levels, unit tests of the solver's arithmetic, the constraints by
+mode, and the lane's sign-off. On the top's layout of `da5a59b` every
+sign-off check passed but size, setup and the die's goal. The project's own
+checks (flat timing, grid current density, end-of-life timing, scan flush
+of both levels, four-state reset, clock and floorplan checks) each run with
+a failing self-test. `make views` builds the hand-off views.
 
-Open, each with its figure in `signoff/pending`:
-- The top's layout of the current RTL (`7c5145a`) is being built by the
-  flow of `1f732cc` and has not been signed off (`runs/top_dead_ends.rst`):
-  -0.495 ns after placement and -0.442 ns in the tree stage's repair, in
-  the flow's timing. The layout of `ef6ba8d`'s
-  RTL missed setup by 1.143 ns and had 31 slew pins and 8 register clock
-  pins over their limits (`abf_top:slack`, `abf_top:electrical`,
-  `abf_top:clocks`), where the restarted database of `da5a59b` met the
-  electrical and clock limits. The project's own checks (flat timing,
-  the trunk check, grid current density, end-of-life timing) have not
-  run on either new layout; their rows in `signoff/pending` are of
-  `da5a59b`.
-- The top's size: 77,368 cells against the bar of 57,000 (76,996 before
-  the reset mend), after three measured attempts. The two engine bodies hold about 42,300 cells with 8,320
-  flops, against an inventory of about 8,400 cells each.
-- The top's die: 7.86 mm2 against the goal of 7.40 mm2. On the planned
-  outline the top's cells filled 75% of the free sites and its tree could not
-  be legalized, so the spine is 920 um wide instead of 810 um.
-- The top's functional setup: -0.526 ns (52 endpoints, TNS -7.51 ns,
-  whole run at `da5a59b`). The hold stage clocks the capturing registers
-  of failing paths later where their other paths leave room (useful skew),
-  which took the misses from 213 endpoints to 53 (-0.737 ns at `30a7014`).
-  The worst starts at one engine's `read_select[12]`, whose fanout tree
-  alone takes 0.95 ns, and its capturing adder register has no more room;
-  24 misses end at the bank SRAMs' data inputs, whose clock
-  pins also time the read data. Aging takes 0.470 ns of it.
-- The top's tree as the flat design sees it (`make flat-timing`): skew
-  1.133 ns and insertion 5.425 ns against 0.6 and 5.1 ns; the builder
-  balances every branch to the deepest gated one, and the useful skew
-  clocks some engine registers later, up to 5.4 ns, just under the lanes'
-  latest registers. The lane's own clock check also misses its shares
-  (0.471 ns and 2.986 ns against 0.2 and 2.0 ns).
-- The top's clock trunk: the trunk stage routes the 23 trunk nets again at
-  twice the minimum width on Metal4 and Metal5 (every checked wire there is
-  0.40 um), but the trunk check still finds 11 problems, pin access of 4 to
-  8 um on Metal2 and Metal3 and two short `clk_reg` delay nets with no wire
-  on Metal4 or Metal5. The lanes' two branch nets below the trunk's end
-  keep the default width, since at double width they put two clock pins in
-  the lanes over 0.4 ns.
-- A stricter copy of the kit's antenna deck found five gates of the earlier
+Open, each with its figure and attempts in `signoff/pending`:
+
+- The top's layout of the current RTL, by the flow of `c8196d5`, is not
+  finished or signed off. The project's own checks have not run on it.
+- Functional setup at slow: -0.526 ns at 52 endpoints on the layout of
+  `da5a59b`, in the engines' logic; aging takes 0.470 ns of it.
+- Size: 77,368 cells without buffers and ties against sign-off's bar of
+  57,000, after three measured attempts.
+- The die: 7.86 mm2 against the goal of 7.40 mm2, since the spine was
+  widened from 810 to 920 um for the tree (`54cee2c`).
+- The clock tree as the flat design sees it: skew 1.133 ns and insertion
+  5.425 ns against 0.6 and 5.1 ns (`make flat-timing`, `da5a59b`). The
+  lane's own tree misses its shares (0.471 ns and 2.986 ns against 0.2 and
+  2.0 ns).
+- The top's clock trunk: 11 places where it runs on Metal2 or Metal3 for
+  longer than a pin access (`make top-trunk`, `da5a59b`).
+- A stricter copy of the kit's antenna deck found five gates of an earlier
   top over a ratio of 200, which sign-off's antenna check does not see.
+- Design review row R3-4 (`snap_tready` cleared asynchronously by the
+  fabric reset) is open.
 
 ## Building and testing
 
