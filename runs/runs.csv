@@ -95,3 +95,5 @@ abf_top,top_dead_ends,c6e1c34 (floorplan on),place,-0.495,-4.0,,,,
 abf_top,top_dead_ends,1f732cc (floorplan on; dead ends released after global placement),place,-0.495,-4.0,,,,
 abf_top,top_dead_ends,1f732cc (floorplan on),cts,-0.442,-3.1,0.050,,,
 abf_top,top_dead_ends,1f732cc (floorplan on),grt,,,,0 gcells,,
+abf_top,top_dead_ends,c8196d5 (tree stage on; legalized tree read with propagated clocks),cts,-0.909,-85.4,0.050,,,
+abf_top,top_dead_ends,c8196d5 (tree stage on),grt,,,,0 gcells,,

@@ -216,11 +216,42 @@ The build by the flow of ``1f732cc`` was stopped in its detailed routing
 on by the flow of ``c8196d5``, in the same build folder, since make finds
 only the tree stage's inputs changed.
 
+The tree stage by the flow of ``c8196d5``
+-----------------------------------------
+
+Up to its legalization the stage repeated that of ``1f732cc`` exactly
+(same chains, same repair figures, 2,895 hold buffers). The locked
+legalization then passed: 399 resized and 4,259 new or moved cells were
+legalized, 1,956 of them (mostly hold buffers at the spine's full rows)
+more than 20 um from where the repair put them, the farthest by 217.9 um.
+78 resizes were undone, 2 new buffers made one size smaller and 12 repair
+buffers bypassed. Global routing has no overflow (10.10 m).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Legalized tree database (slow, propagated clocks, placement parasitics)
+     - Flow of ``1f732cc``, every cell moved
+     - Flow of ``c8196d5``, repair's cells only
+   * - setup
+     - -1.00 ns, TNS -105.1 ns
+     - -0.909 ns, TNS -85.4 ns
+
+The worst path is still engine 1's ``read_select[8]`` to its scaler's
+adder register ``g_level[3]...g_column[12].g_full[0].z``. Its data take
+6.88 ns, but the launching register is clocked at 4.298 ns and the
+capturing one at 3.445 ns. Both hang below clones of the engine's clock
+gate (``u_cell_part23`` and ``u_cell_part57``), and the launching branch
+carries four more of the builder's delay buffers. The solver's register
+clock pins are reached at 3.65 to 4.85 ns in this reading. The hold stage's
+useful skew clocks capturing registers later where their own paths leave
+room; the tree itself was not changed in this build.
+
 What was not done
 -----------------
 
-- The build by the flow of ``c8196d5`` was in its tree stage when this was
-  written. Its tree, routing and later stages, its sign-off and the
+- The build by the flow of ``c8196d5`` was in its detailed routing when
+  this was written. Its tree, routing and later stages, its sign-off and the
   project's own checks have not run, so the issue of a layout at or above
   -0.526 ns with the electrical and clock limits met stays open.
 - The tree stage's figures above are those of the flow of ``1f732cc``, in
