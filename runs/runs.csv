@@ -97,3 +97,5 @@ abf_top,top_dead_ends,1f732cc (floorplan on),cts,-0.442,-3.1,0.050,,,
 abf_top,top_dead_ends,1f732cc (floorplan on),grt,,,,0 gcells,,
 abf_top,top_dead_ends,c8196d5 (tree stage on; legalized tree read with propagated clocks),cts,-0.909,-85.4,0.050,,,
 abf_top,top_dead_ends,c8196d5 (tree stage on),grt,,,,0 gcells,,
+abf_top,top_dead_ends,c8196d5 (tree stage on; routed, extracted, before route repair),route,-1.77,-852.3,-0.48,,0,
+abf_top,top_dead_ends,c8196d5 (tree stage on; route repair own timing before its reroute),route-repair,-0.727,-14.7,0.050,,,

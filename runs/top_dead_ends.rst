@@ -247,11 +247,46 @@ clock pins are reached at 3.65 to 4.85 ns in this reading. The hold stage's
 useful skew clocks capturing registers later where their own paths leave
 room; the tree itself was not changed in this build.
 
+On a scratch copy of that database the builder's delay buffers were
+bypassed wherever every register below one stood more than 0.2 ns after the
+median arrival (15 buffers in two rounds). The top's register clock pins
+then spread from 3.649 to 4.865 ns (95% by 4.383 ns), against 3.654 to
+5.058 ns (4.569 ns) before, but the worst path did not move (-0.910 ns):
+its launching register is at the median, and its capturing register is at
+the early end. Lifting early gated branches, or useful skew at the tree
+stage, was not tried.
+
+Routing by the flow of ``c8196d5``
+----------------------------------
+
+Detailed routing ended with 0 violations in 75.6 minutes at 12 threads.
+The route repair's own timing, on the per-corner extraction of the routed
+database, at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup
+     - Hold
+   * - routed, before the repair
+     - -1.77 ns, TNS -852.3 ns
+     - -0.48 ns
+   * - after the repair (1,288 resizes, 409 pin swaps, 446 hold buffers)
+     - -0.727 ns, 43 endpoints, TNS -14.7 ns
+     - +0.050 ns
+
+The worst endpoint after the repair is engine 1's ``acc_re[35]``, as on
+the layout of ``ef6ba8d``. The repair's legalization moves every cell, and
+4,294 nets are routed again. That routing had 38,975 violations after its
+first pass and 5,602 after its sixth, slower to converge than on the
+layout of ``ef6ba8d`` (20,510 after the first, 71 after the fourth).
+
 What was not done
 -----------------
 
-- The build by the flow of ``c8196d5`` was in its detailed routing when
-  this was written. Its tree, routing and later stages, its sign-off and the
+- The build by the flow of ``c8196d5`` was in its route repair's
+  detailed routing when this was written. Its tree, routing and later stages, its sign-off and the
   project's own checks have not run, so the issue of a layout at or above
   -0.526 ns with the electrical and clock limits met stays open.
 - The tree stage's figures above are those of the flow of ``1f732cc``, in
