@@ -182,13 +182,16 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
 # that the repair touched are routed again. Each reroute in the crowded spine
 # lengthens nets again: at b3b019a the first round ended at -0.772 ns and its
 # reroute left -2.27 ns for the second. One round is run here, and the ECO
-# stage mends what its reroute leaves. The detailed route and each round are
-# kept under names of their own, since a failing later step deletes the
-# target.
+# stage mends what its reroute leaves. The detailed route is a target of its
+# own, so that a stopped or changed repair starts again from it, and each
+# round keeps a copy under its own name.
 TOP_REPAIR_ROUNDS := 1
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route-repair
+$(TOP_RESULTS)/5_2_route_detailed.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route
-	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_detailed.odb
+	mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_detailed.odb
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_route_detailed.odb $(TOP_STAMPS)/route-repair
+	cp $(TOP_RESULTS)/5_2_route_detailed.odb $(TOP_RESULTS)/5_2_route.odb
 	for round in $(TOP_REPAIR_ROUNDS); do \
 	  PARASITICS_DATABASE=5_2_route.odb $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run \
 	    RUN_SCRIPT=$(PROJECT_ROOT)/flow/abf_top/route_parasitics.tcl RUN_LOG_NAME_STEM=5_2_route_parasitics_$$round && \
