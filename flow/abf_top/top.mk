@@ -129,7 +129,10 @@ define copy_lane_views
 	cp $(TOP_LANE_VIEWS)/abf_lane.lef $(TOP_LANE_VIEWS)/abf_lane_*.lib $(wildcard $(TOP_LANE_VIEWS)/abf_lane.gds) $(TOP_LANE_COPY)/
 endef
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth $(TOP_STAMPS)/lane-lef $(PLATFORM_DONE) | $(TOP_LANE_VIEWS)/abf_lane.lef
+# Synthesis reads the lane's view at every corner, so the routed lane's views
+# are all made first. The early abstract's rule writes its views together.
+TOP_LANE_FILES := $(if $(filter $(LANE_VIEWS),$(TOP_LANE_VIEWS)),$(LANE_VIEW_FILES),$(TOP_LANE_VIEWS)/abf_lane.lef)
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth $(TOP_STAMPS)/lane-lef $(PLATFORM_DONE) | $(TOP_LANE_FILES)
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(copy_lane_views)
