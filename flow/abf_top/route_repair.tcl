@@ -55,7 +55,9 @@ puts "route repair: [::reroute_changed_nets $block $before $terminals] nets rout
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
 
 # ROUTE AGAIN
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1
+# Each pass writes its violations, so that a reroute that converges slowly
+# shows where they gather while it runs
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -drc_report_iter_step 1 -verbose 1
 if {[repair_antennas]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1
 }
