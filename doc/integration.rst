@@ -385,9 +385,8 @@ Limits not met
 The block is not signed off. These limits are missed at the last runs, and
 ``signoff/pending`` carries each with its run and commit. The figures of
 the top below are those of its final database built by the flow of
-``da5a59b``, before the register port's reset mend. The layout of the
-current RTL is being built by the flow of ``c8196d5`` and has not been
-timed by sign-off.
+``da5a59b``, before the register port's reset mends. The current RTL is
+in no finished layout, so no figure below is of it.
 
 - The top has 76,996 cells without buffers and ties against sign-off's bar
   of 57,000 (ceiling 38,000), at ``6b91de5``, after three measured attempts

@@ -99,3 +99,9 @@ abf_top,top_dead_ends,c8196d5 (tree stage on; legalized tree read with propagate
 abf_top,top_dead_ends,c8196d5 (tree stage on),grt,,,,0 gcells,,
 abf_top,top_dead_ends,c8196d5 (tree stage on; routed, extracted, before route repair),route,-1.77,-852.3,-0.48,,0,
 abf_top,top_dead_ends,c8196d5 (tree stage on; route repair own timing before its reroute),route-repair,-0.727,-14.7,0.050,,,
+abf_lane,top_clean_build,d232883 (clean build),signoff,0.123,0,0.017,,0,5.8971e5
+abf_top,top_clean_build,d232883 (clean build),place,-0.495,-4.0,,,,
+abf_top,top_clean_build,d232883 (clean build),grt,,,,0 gcells,,
+abf_top,top_clean_build,d232883 (clean build; routed before route repair),route,-1.77,-852.3,-0.48,,0,
+abf_top,top_clean_build,d232883 (clean build; route repair own timing before its reroute),route-repair,-0.727,-14.7,0.050,,,
+abf_top,top_clean_build,d232883 (clean build; route repair reroute after pass 5),route-repair,,,,,5602,

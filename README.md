@@ -14,33 +14,36 @@ output and the register port.
 
 **Not signed off as a block.** The lane `abf_lane` is signed off: its
 whole sign-off run gives SIGNOFF PASS (recorded at `3b39c0b`, setup
-+0.123 ns, hold +0.017 ns), and again at `a6d57a2` from an empty build
-folder and at `7fd0a4a`. The top `abf_top` is not.
++0.123 ns, hold +0.017 ns), and again from an empty build folder at
+`a6d57a2` and at `d232883`. The top `abf_top` is not.
 
-- The top's last whole sign-off run on a finished layout is that of
-  `da5a59b`, with the RTL from before the register port's reset mend
-  (`runs/abf_top_split_signoff.txt`). It ended
+- The RTL in the tree is that of `7c5145a` with one comment changed at
+  `447611e` (same netlist). It holds the register port's mend for
+  overlapping resets, and it is in no finished layout. Its build from an
+  empty build folder by `make top-final` at `d232883` matched the earlier
+  builds up to the route repair (-0.727 ns at 43 endpoints before the
+  repair's reroute), but the reroute did not converge: after its fifth
+  pass 4,761 of 5,602 violations stood in the spine's north-west corner
+  beside a bank SRAM (`runs/top_clean_build.rst`). No stage after it, no
+  sign-off and none of the project's own checks has run on that layout.
+- The last finished layout of the top holds the RTL of `ef6ba8d`, without
+  that mend. It was built by the stages of several commits, with the
+  one-off ECO `flow/abf_top/eco/orient.tcl`, which runs at `2163191` on
+  that database only and is outside make and CI. Its whole sign-off run
+  read setup -1.143 ns at 167 endpoints, 31 slew pins over 0.8 ns and 8
+  register clock pins over 150 ps at typical
+  (`runs/abf_top_mend_signoff.txt`; picture).
+- The last whole sign-off run with the electrical and clock limits met is
+  that of `da5a59b`, on a layout of the RTL from before the register
+  port's reset mends (`runs/abf_top_split_signoff.txt`). It ended
   `SIGNOFF OPEN abf_top (not signed off): 27 passed; open: size, slack, goals`.
-  Setup missed by 0.526 ns at 52 endpoints, and the electrical and clock
-  limits, DRC (862 rules) and LVS passed. The table gives its figures
-  unless a row names another run.
-- The layout of the RTL of `ef6ba8d` (picture) was built by the stages of
-  several commits, with the one-off ECO `flow/abf_top/eco/orient.tcl`,
-  which runs at `2163191` on that database only and is outside make and
-  CI. Its whole sign-off run read setup -1.143 ns at 167 endpoints, 31
-  slew pins over 0.8 ns and 8 register clock pins over 150 ps at typical
-  (`runs/abf_top_mend_signoff.txt`).
-- The layout of the current RTL (`7c5145a`; `447611e` changed one comment
-  and gives the same netlist) is being built by the flow of `c8196d5`,
-  from the tree stage on, in a build folder where the lane and the top's
-  synthesis, floorplan and placement were built by make from empty. The
-  placement reads -0.495 ns on 11 endpoints in the flow's timing
-  (`runs/top_dead_ends.rst`). No sign-off has run on it, and none of its
-  later stages had finished when this was written.
+  Setup missed by 0.526 ns at 52 endpoints, and DRC (862 rules) and LVS
+  passed. The table gives its figures unless a row names another run.
 
 No `make signoff` from a clean checkout has completed on this flow. It
-rebuilds both levels, about 1.5 hours for the lane and 7 to 8 for the
-top, then the own checks and both sign-off runs. No release is made.
+rebuilds both levels (on this machine about 1.6 hours for the lane, and
+2 hours for the top up to its route repair), then the own checks and both
+sign-off runs. No release is made.
 
 The RTL freeze is declared at `758aea8`, after the freeze at `ce0acea`
 had been followed by declarations moved for the four-state check
@@ -90,8 +93,10 @@ a failing self-test. `make views` builds the hand-off views.
 
 Open, each with its figure and attempts in `signoff/pending`:
 
-- The top's layout of the current RTL, by the flow of `c8196d5`, is not
-  finished or signed off. The project's own checks have not run on it.
+- The top's layout of the current RTL is not finished or signed off: the
+  route repair's reroute sticks in the spine's north-west corner
+  (`runs/top_clean_build.rst`). The project's own checks have not run on
+  it.
 - Functional setup at slow: -0.526 ns at 52 endpoints on the layout of
   `da5a59b`, in the engines' logic; aging takes 0.470 ns of it.
 - Size: 77,368 cells without buffers and ties against sign-off's bar of
