@@ -40,6 +40,9 @@ LANE_HALO = 3.0
 ARM_MARGIN = 10.0            # between an arm SRAM and the lanes or the spine
 ARM_DENSITY = 50.0           # percent of the arms' free sites that placement may fill
 REGISTER_ROWS = 2            # read registers alternate over two rows at the pins
+CORNER_WIDTH = 100.0         # into the spine, beside each bank SRAM's end
+CORNER_BELOW = 10.0          # below the bank's pin halo
+CORNER_ABOVE = 15.0          # above the lane's halo, below the lane's first pin
 
 # Input and output registers are held this close to their die edge.
 IO_REGION_DEPTH = 50.0
@@ -339,6 +342,30 @@ def place_all(args):
         if arm_high - top < LANE_HALO + ARM_MARGIN + ROW_HEIGHT:
             top = arm_high
         plan.keep_out(x1 - SRAM_HALO, bottom, x2 + SRAM_HALO, top)
+
+    # BANK CORNERS
+    # Where each bank SRAM ends beside the spine, the arm's nets come out of
+    # its mouth under the lane's link pins, which start about 20 um above the
+    # lane's lower edge. On the build by the flow of d232883 the tree stage and
+    # the route repair filled the west corner's rows (7,791 um2 of cells in the
+    # 8,000 um2 of x 1100 to 1180 um, y 1400 to 1500 um), and the repair's
+    # reroute stopped converging there with 4,761 of its 5,602 violations,
+    # mostly Metal2 shorts. Each corner's rows are cut, from the spine's edge
+    # CORNER_WIDTH into the spine and from CORNER_BELOW under the bank's pin
+    # halo to CORNER_ABOVE over the lane's halo, so that no stage puts cells
+    # there and the nets that meet there keep their tracks.
+    for inst in (srams["bank_a"], srams["bank_b"]):
+        x1, y1, x2, y2 = plan.box(inst)
+        bottom = y1 - SRAM_PIN_HALO - CORNER_BELOW
+        top = arm_high + LANE_HALO + CORNER_ABOVE
+        if x2 <= spine_west:
+            plan.keep_out(spine_west, bottom, spine_west + CORNER_WIDTH, top)
+            where = (spine_west, spine_west + CORNER_WIDTH)
+        else:
+            plan.keep_out(spine_east - CORNER_WIDTH, bottom, spine_east, top)
+            where = (spine_east - CORNER_WIDTH, spine_east)
+        print(f"floorplan: bank corner beside {inst.getName()} kept free, x {where[0]:.2f} to "
+              f"{where[1]:.2f} um, y {bottom:.2f} to {top:.2f} um")
 
     # ARM DENSITY
     # The arms' channels and their dead ends beyond the SRAMs are reached only
