@@ -28,9 +28,12 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # REPAIR
+# Setup only: hold is mended by the ECO stage and again by the hold stage.
+# Hold buffers added here gather at the bank SRAMs' address inputs in the
+# spine's corners, where the reroute below has the least room.
 ::hold_clock_nets $block 1
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -setup
 ::hold_clock_nets $block 0
 
 # LEGALIZE
