@@ -105,3 +105,9 @@ abf_top,top_clean_build,d232883 (clean build),grt,,,,0 gcells,,
 abf_top,top_clean_build,d232883 (clean build; routed before route repair),route,-1.77,-852.3,-0.48,,0,
 abf_top,top_clean_build,d232883 (clean build; route repair own timing before its reroute),route-repair,-0.727,-14.7,0.050,,,
 abf_top,top_clean_build,d232883 (clean build; route repair reroute after pass 5),route-repair,,,,,5602,
+abf_lane,top_bank_corners,1ace2fc (clean build),signoff,0.123,0,0.017,,0,5.8971e5
+abf_top,top_bank_corners,1ace2fc (clean build; tree stage before its hold repair),cts,-0.179,-1.7,,,,
+abf_top,top_bank_corners,1ace2fc (clean build),grt,,,,0 gcells,,
+abf_top,top_bank_corners,1ace2fc (clean build; routed before route repair),route,-3.42,-574.75,-0.16,,0,
+abf_top,top_bank_corners,1ace2fc (clean build; route repair own timing before its reroute),route-repair,-0.651,-13.4,,,,
+abf_top,top_bank_corners,1ace2fc (clean build; route repair reroute after pass 3),route-repair,,,,,12418,

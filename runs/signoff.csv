@@ -7,7 +7,7 @@ abf_lane,excepted_endpoints,0
 abf_lane,exceptions,4
 abf_lane,hold_slack_ns,0.016593
 abf_lane,period_ns,7.272
-abf_lane,power_mw,19.1056
+abf_lane,power_mw,19.1112
 abf_lane,setup_slack_ns,0.123479
 abf_lane,synth_cells,26669
 abf_lane,timed_endpoints,29240

@@ -13,19 +13,22 @@ output and the register port.
 <img src="runs/abf_top_mend_layout.png" width="360" alt="abf_top with the RTL of ef6ba8d, routed by the flow of 2163191's stages, lanes as abstracts at the corners">
 
 **Not signed off as a block.** The lane `abf_lane` is signed off: its
-whole sign-off run gives SIGNOFF PASS (recorded at `3b39c0b`, setup
-+0.123 ns, hold +0.017 ns), and again from an empty build folder at
-`a6d57a2` and at `d232883`. The top `abf_top` is not.
+whole sign-off run gives SIGNOFF PASS (setup +0.123 ns, hold +0.017 ns),
+first recorded at `3b39c0b` and last recorded from an empty build folder at
+`1ace2fc` (`runs/signoff.csv`), and also from empty ones at `a6d57a2` and
+`d232883`. The top `abf_top` is not.
 
 - The RTL in the tree is that of `7c5145a` with one comment changed at
   `447611e` (same netlist). It holds the register port's mend for
-  overlapping resets, and it is in no finished layout. Its build from an
-  empty build folder by `make top-final` at `d232883` matched the earlier
-  builds up to the route repair (-0.727 ns at 43 endpoints before the
-  repair's reroute), but the reroute did not converge: after its fifth
-  pass 4,761 of 5,602 violations stood in the spine's north-west corner
-  beside a bank SRAM (`runs/top_clean_build.rst`). No stage after it, no
-  sign-off and none of the project's own checks has run on that layout.
+  overlapping resets, and it is in no finished layout. Its latest build
+  from an empty build folder by `make top-final`, by the flow of `1ace2fc`
+  (the spine's corners beside the bank SRAMs kept free, and a route repair
+  for setup only), reached -0.651 ns at 55 endpoints after the route
+  repair's repair, but the repair's reroute stuck again, now just north of
+  the free corner: 12,418 violations after its third pass, 8,391 of them
+  in x 1100 to 1200 um, y 1500 to 1600 um (`runs/top_bank_corners.rst`).
+  No stage after it, no sign-off and none of the project's own checks has
+  run on a layout of this RTL.
 - The last finished layout of the top holds the RTL of `ef6ba8d`, without
   that mend. It was built by the stages of several commits, with the
   one-off ECO `flow/abf_top/eco/orient.tcl`, which runs at `2163191` on
@@ -41,9 +44,9 @@ whole sign-off run gives SIGNOFF PASS (recorded at `3b39c0b`, setup
   passed. The table gives its figures unless a row names another run.
 
 No `make signoff` from a clean checkout has completed on this flow. It
-rebuilds both levels (on this machine about 1.6 hours for the lane, and
-2 hours for the top up to its route repair), then the own checks and both
-sign-off runs. No release is made.
+rebuilds both levels (on this machine about 1.1 hours for the lane to its
+views, and 2.1 hours more for the top up to its route repair), then the own
+checks and both sign-off runs. No release is made.
 
 The RTL freeze is declared at `758aea8`, after the freeze at `ce0acea`
 had been followed by declarations moved for the four-state check
@@ -94,8 +97,9 @@ a failing self-test. `make views` builds the hand-off views.
 Open, each with its figure and attempts in `signoff/pending`:
 
 - The top's layout of the current RTL is not finished or signed off: the
-  route repair's reroute sticks in the spine's north-west corner
-  (`runs/top_clean_build.rst`). The project's own checks have not run on
+  route repair's reroute sticks in the spine's north-west corner, where the
+  tree stage fills the rows round engine 0's registers
+  (`runs/top_bank_corners.rst`). The project's own checks have not run on
   it.
 - Functional setup at slow: -0.526 ns at 52 endpoints on the layout of
   `da5a59b`, in the engines' logic; aging takes 0.470 ns of it.
