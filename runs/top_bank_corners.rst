@@ -147,6 +147,36 @@ gates, and 93 of the balance delay buffers, with 284 hold buffers
 than emptying them: round the corner the spine holds engine 0's registers,
 whose gated clocks the tree serves with many small branches.
 
+The east corner, the mirror window x 1670 to 1995 um, y 1380 to 1800 um,
+went from 61.1% to 67.6% in the tree stage, 8,756 um2 added. The clock
+buffers in the two windows after the tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock buffers of
+     - North-west window
+     - North-east window
+   * - engine 0
+     - 374 (8,822 um2)
+     - 17 (401 um2)
+   * - engine 1
+     -
+     - 136 (3,208 um2)
+   * - balance delay
+     - 87 (2,052 um2)
+     - 41 (967 um2)
+   * - link receiver 0 or 1
+     - 68 (1,604 um2)
+     - 1 (24 um2)
+   * - ungated clk_core
+     - 49 (1,156 um2)
+     - 48 (1,132 um2)
+
+Engine 0's registers gather round the north-west corner, where engine 1's
+spread further from the north-east one, and the tree's branches follow
+them.
+
 A trial of a density limit round the corners
 --------------------------------------------
 
@@ -193,9 +223,10 @@ limit, and put the cells in the spine's centre, which the tree stage then
 filled to 86%; paths grew longer and the hold repair needed 65% more
 buffers. That limit is not taken into the flow. What the figures point to
 is the tree's area round engine 0's registers (the clock cells above)
-rather than the placement's: fewer and smaller branch buffers on the split
-clock gates, or the balance delay buffers kept out of the spine's crowded
-part, would leave room without moving the logic.
+rather than the placement's: fewer and smaller branch buffers on engine 0's
+split clock gates, or the balance delay buffers kept out of the spine's
+crowded part, would leave room without moving the logic. Neither was
+tried.
 
 What was not done
 -----------------
